@@ -1,0 +1,203 @@
+// Fill tracker. Each entry follows one page with fills in flight and holds the
+// tag-cache way of that page, so an install never replaces it. Page compares are
+// made in S2 against the entries as they stand and registered; in S3 they are
+// corrected for the allocation and retirements of the cycle before, which leaves
+// only the pending bitmap select, mask and merge in the S3 loop.
+module slice_tracker #(
+  parameter int ENTRIES = 16
+) (
+  input  logic                clk,
+  input  logic                rst_n,
+  input  logic                scan_en,
+
+  // set lookup for a fill-done about to enter S1
+  input  logic [3:0]          lookup_entry,
+  output logic [7:0]          lookup_set,
+
+  // S2 page compare
+  input  logic                s2_valid,
+  input  logic [7:0]          s2_set,
+  input  logic [23:0]         s2_tag,
+
+  // S3 corrections, from registered compares against the previous S3 operation
+  input  logic                s3_same_page_prev,
+  input  logic                s3_same_set_prev,
+
+  // S3 results
+  output logic                s3_match_any,
+  output logic [3:0]          s3_match_index,
+  output logic [31:0]         s3_pending,
+  output logic [3:0]          s3_held_ways,
+  output logic                s3_free_any,
+  output logic [3:0]          s3_free_index,
+  input  logic [3:0]          s3_fill_entry,
+  output logic [1:0]          s3_fill_way,
+  output logic [31:0]         s3_fill_pending,
+
+  // S3 updates
+  input  logic                alloc_valid,
+  input  logic [7:0]          alloc_set,
+  input  logic [23:0]         alloc_tag,
+  input  logic [1:0]          alloc_way,
+  input  logic [31:0]         alloc_lines,
+  input  logic                merge_valid,
+  input  logic [31:0]         merge_lines,
+  input  logic                fill_valid,
+  input  logic [31:0]         fill_lines,
+
+  output logic                retire
+);
+
+  logic [ENTRIES-1:0]  busy;
+  logic [7:0]          entry_set [ENTRIES];
+  logic [23:0]         entry_tag [ENTRIES];
+  logic [1:0]          entry_way [ENTRIES];
+  logic [31:0]         entry_pending [ENTRIES];
+
+  // S2 compares
+  logic [ENTRIES-1:0]  s2_set_match;
+  logic [ENTRIES-1:0]  s2_page_match;
+  logic [ENTRIES-1:0]  set_match_q;
+  logic [ENTRIES-1:0]  page_match_q;
+
+  always_comb begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      s2_set_match[e] = s2_valid && busy[e] && (entry_set[e] == s2_set);
+      s2_page_match[e] = s2_set_match[e] && (entry_tag[e] == s2_tag);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      set_match_q <= '0;
+      page_match_q <= '0;
+    end else begin
+      set_match_q <= s2_set_match;
+      page_match_q <= s2_page_match;
+    end
+  end
+
+  // Previous allocation
+  logic                alloc_prev;
+  logic [3:0]          alloc_prev_index;
+  logic [ENTRIES-1:0]  alloc_prev_onehot;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      alloc_prev <= 1'b0;
+      alloc_prev_index <= '0;
+    end else begin
+      alloc_prev <= alloc_valid;
+      alloc_prev_index <= s3_free_index;
+    end
+  end
+
+  always_comb begin
+    alloc_prev_onehot = '0;
+    alloc_prev_onehot[alloc_prev_index] = alloc_prev;
+  end
+
+  // Corrected matches
+  logic [ENTRIES-1:0]  set_match;
+  logic [ENTRIES-1:0]  page_match;
+
+  assign set_match = (set_match_q & busy) | (s3_same_set_prev ? alloc_prev_onehot : '0);
+  assign page_match = (page_match_q & busy) | (s3_same_page_prev ? alloc_prev_onehot : '0);
+
+  always_comb begin
+    s3_match_any = |page_match;
+    s3_match_index = '0;
+    s3_pending = '0;
+    s3_held_ways = '0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      if (page_match[e]) begin
+        s3_match_index = 4'(e);
+      end
+      s3_pending = s3_pending | (page_match[e] ? entry_pending[e] : '0);
+      if (set_match[e]) begin
+        s3_held_ways[entry_way[e]] = 1'b1;
+      end
+    end
+  end
+
+  // Lowest free entry
+  always_comb begin
+    s3_free_any = ~&busy;
+    s3_free_index = '0;
+    for (int e = ENTRIES - 1; e >= 0; e--) begin
+      if (!busy[e]) begin
+        s3_free_index = 4'(e);
+      end
+    end
+  end
+
+  // Entry reads by index
+  assign lookup_set = entry_set[lookup_entry];
+  assign s3_fill_way = entry_way[s3_fill_entry];
+  assign s3_fill_pending = entry_pending[s3_fill_entry];
+
+  // Entry updates
+  logic [ENTRIES-1:0]  entry_alloc;
+  logic [ENTRIES-1:0]  entry_merge;
+  logic [ENTRIES-1:0]  entry_fill;
+  logic [ENTRIES-1:0]  entry_write;
+  logic [ENTRIES-1:0]  entry_clk;
+
+  always_comb begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      entry_alloc[e] = alloc_valid && (s3_free_index == 4'(e));
+      entry_merge[e] = merge_valid && page_match[e];
+      entry_fill[e] = fill_valid && busy[e] && (s3_fill_entry == 4'(e));
+      entry_write[e] = entry_alloc[e] | entry_merge[e] | entry_fill[e];
+    end
+  end
+
+  assign retire = fill_valid && busy[s3_fill_entry] && ((s3_fill_pending & ~fill_lines) == '0);
+
+  for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
+    dct_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (entry_write[e] | ~rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk[e])
+    );
+
+    logic        busy_q;
+    logic [31:0] pending_q;
+    logic [7:0]  set_q;
+    logic [23:0] tag_q;
+    logic [1:0]  way_q;
+    logic [31:0] pending_next;
+
+    assign pending_next = entry_fill[e] ? (pending_q & ~fill_lines) : (pending_q | merge_lines);
+
+    always_ff @(posedge entry_clk[e]) begin
+      if (!rst_n) begin
+        busy_q <= 1'b0;
+        pending_q <= '0;
+      end else if (entry_alloc[e]) begin
+        busy_q <= 1'b1;
+        pending_q <= alloc_lines;
+      end else if (entry_write[e]) begin
+        busy_q <= |pending_next;
+        pending_q <= pending_next;
+      end
+    end
+
+    // Page and way are written only at allocation and read only while busy
+    always_ff @(posedge entry_clk[e]) begin
+      if (entry_alloc[e]) begin
+        set_q <= alloc_set;
+        tag_q <= alloc_tag;
+        way_q <= alloc_way;
+      end
+    end
+
+    assign busy[e] = busy_q;
+    assign entry_pending[e] = pending_q;
+    assign entry_set[e] = set_q;
+    assign entry_tag[e] = tag_q;
+    assign entry_way[e] = way_q;
+  end
+
+endmodule
