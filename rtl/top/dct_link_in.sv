@@ -1,0 +1,123 @@
+// Request link input: pin register, 8-entry FIFO and slice hash.
+// A flit is registered at the pins, hashed onto its slice and queued, and an empty FIFO passes
+// the registered flit straight to the crossbar. Each flit that leaves returns one credit to the
+// mesh, and the link's whole depth is returned once the slices are ready.
+module dct_link_in (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+  input  logic        link_enable,
+  input  logic        link_open,
+
+  input  logic        req_valid,
+  input  logic [95:0] req_flit,
+  output logic        req_credit,
+
+  output logic        head_valid,
+  output logic [95:0] head_flit,
+  output logic [2:0]  head_slice,
+  input  logic        grant
+);
+
+  localparam int Depth = 8;
+
+  logic        input_valid;
+  logic [95:0] input_flit;
+  logic [34:0] page;
+  logic [2:0]  fold;
+  logic [2:0]  input_slice;
+
+  logic [Depth-1:0][98:0] entry;
+  logic [Depth-1:0]       entry_write;
+  logic [Depth-1:0]       entry_clk;
+  logic [2:0]             write_pointer;
+  logic [2:0]             read_pointer;
+  logic [3:0]             count;
+  logic                   empty;
+  logic                   bypass;
+  logic                   push;
+  logic                   pop;
+
+  logic [3:0] pending_credits;
+  logic       credit_send;
+
+  // Pin register
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      input_valid <= 1'b0;
+      input_flit <= '0;
+    end else begin
+      input_valid <= req_valid && link_open;
+      if (req_valid) begin
+        input_flit <= req_flit;
+      end
+    end
+  end
+
+  // Slice hash
+  assign page = input_flit[45:11];
+  assign fold = page[5:3] ^ page[8:6] ^ page[11:9] ^ page[14:12] ^ page[17:15] ^ page[20:18]
+              ^ page[23:21] ^ page[26:24] ^ page[29:27] ^ page[32:30] ^ {1'b0, page[34:33]};
+  assign input_slice = page[2:0] ^ fold;
+
+  // FIFO control
+  assign empty = (count == 4'd0);
+  assign bypass = empty && input_valid && grant;
+  assign push = input_valid && !bypass;
+  assign pop = grant && !empty;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_pointer <= 3'd0;
+      read_pointer <= 3'd0;
+      count <= 4'd0;
+    end else begin
+      write_pointer <= write_pointer + 3'(push);
+      read_pointer <= read_pointer + 3'(pop);
+      count <= count + 4'(push) - 4'(pop);
+    end
+  end
+
+  // FIFO entries
+  for (genvar i = 0; i < Depth; i++) begin : gen_entry
+    logic [98:0] data;
+
+    assign entry_write[i] = push && (write_pointer == 3'(i));
+
+    dct_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (entry_write[i] || !rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk[i])
+    );
+
+    always_ff @(posedge entry_clk[i]) begin
+      if (!rst_n) begin
+        data <= '0;
+      end else begin
+        data <= {input_slice, input_flit};
+      end
+    end
+
+    assign entry[i] = data;
+  end
+
+  // Head to the crossbar
+  assign head_valid = !empty || input_valid;
+  assign head_flit = empty ? input_flit : entry[read_pointer][95:0];
+  assign head_slice = empty ? input_slice : entry[read_pointer][98:96];
+
+  // Credit return
+  assign credit_send = link_enable && (pending_credits != 4'd0);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pending_credits <= 4'(Depth);
+      req_credit <= 1'b0;
+    end else begin
+      pending_credits <= pending_credits + 4'(grant) - 4'(credit_send);
+      req_credit <= credit_send;
+    end
+  end
+
+endmodule
