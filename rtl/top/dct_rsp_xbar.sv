@@ -1,0 +1,152 @@
+// Response crossbar from the eight slices to the four response links.
+// Each slice and link pair has a 2-entry egress queue, credited to the slice, which an arriving
+// response passes straight through when it is empty. Each link picks one queue head per cycle in
+// round-robin order over the slices while it holds a mesh credit, and registers it at the pins.
+// A taken response is reported to the request crossbar, which returns that pair's credit.
+module dct_rsp_xbar (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             scan_en,
+  input  logic             link_enable,
+  input  logic             link_open,
+
+  input  logic [7:0]       slice_valid,
+  input  logic [7:0][47:0] slice_flit,
+  input  logic [7:0][1:0]  slice_link,
+  output logic [7:0][3:0]  slice_credit,
+  output logic [7:0][3:0]  response_taken,
+
+  output logic [3:0]       rsp_valid,
+  output logic [3:0][47:0] rsp_flit,
+  input  logic [3:0]       rsp_credit
+);
+
+  logic [7:0][3:0]       arrive;
+  logic [7:0][3:0]       push;
+  logic [7:0][3:0]       pop;
+  logic [7:0][3:0]       taken;
+  logic [7:0][3:0][1:0]  count;
+  logic [7:0][3:0]       write_pointer;
+  logic [7:0][3:0]       read_pointer;
+  logic [7:0][3:0]       head_valid;
+  logic [7:0][3:0][47:0] head_flit;
+  logic [7:0][3:0][1:0][47:0] entry;
+
+  logic [3:0][4:0]       mesh_credits;
+  logic [3:0][2:0]       pointer;
+  logic [3:0]            send;
+  logic [3:0][2:0]       pick;
+  logic [3:0][47:0]      pick_flit;
+
+  logic [7:0][3:0][1:0]  pending_credits;
+  logic [7:0][3:0]       credit_send;
+
+  // Egress queues
+  for (genvar s = 0; s < 8; s++) begin : gen_slice
+    for (genvar l = 0; l < 4; l++) begin : gen_link
+      assign arrive[s][l] = slice_valid[s] && (slice_link[s] == 2'(l));
+      assign push[s][l] = arrive[s][l] && !((count[s][l] == 2'd0) && taken[s][l]);
+      assign pop[s][l] = taken[s][l] && (count[s][l] != 2'd0);
+      assign head_valid[s][l] = (count[s][l] != 2'd0) || arrive[s][l];
+      assign head_flit[s][l] = (count[s][l] == 2'd0) ? slice_flit[s] : entry[s][l][read_pointer[s][l]];
+
+      always_ff @(posedge clk) begin
+        if (!rst_n) begin
+          count[s][l] <= 2'd0;
+          write_pointer[s][l] <= 1'b0;
+          read_pointer[s][l] <= 1'b0;
+        end else begin
+          count[s][l] <= count[s][l] + 2'(push[s][l]) - 2'(pop[s][l]);
+          write_pointer[s][l] <= write_pointer[s][l] ^ push[s][l];
+          read_pointer[s][l] <= read_pointer[s][l] ^ pop[s][l];
+        end
+      end
+
+      for (genvar i = 0; i < 2; i++) begin : gen_entry
+        logic        entry_clk;
+        logic [47:0] data;
+
+        dct_clock_gate u_gate (
+          .clk         (clk),
+          .enable      ((push[s][l] && (write_pointer[s][l] == 1'(i))) || !rst_n),
+          .test_enable (scan_en),
+          .gated_clk   (entry_clk)
+        );
+
+        always_ff @(posedge entry_clk) begin
+          if (!rst_n) begin
+            data <= '0;
+          end else begin
+            data <= slice_flit[s];
+          end
+        end
+
+        assign entry[s][l][i] = data;
+      end
+    end
+  end
+
+  // Link arbiters
+  always_comb begin
+    for (int l = 0; l < 4; l++) begin
+      send[l] = 1'b0;
+      pick[l] = 3'd0;
+      for (int step = 7; step >= 0; step--) begin
+        if (head_valid[pointer[l] + 3'(step)][l]) begin
+          send[l] = 1'b1;
+          pick[l] = pointer[l] + 3'(step);
+        end
+      end
+      send[l] = send[l] && (mesh_credits[l] != 5'd0);
+      pick_flit[l] = head_flit[pick[l]][l];
+      for (int s = 0; s < 8; s++) begin
+        taken[s][l] = send[l] && (pick[l] == 3'(s));
+      end
+    end
+  end
+
+  // Egress registers and mesh credits
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < 4; l++) begin
+      if (!rst_n) begin
+        rsp_valid[l] <= 1'b0;
+        rsp_flit[l] <= '0;
+        mesh_credits[l] <= 5'd0;
+        pointer[l] <= 3'd0;
+      end else begin
+        rsp_valid[l] <= send[l];
+        if (send[l]) begin
+          rsp_flit[l] <= pick_flit[l];
+          pointer[l] <= pick[l] + 3'd1;
+        end
+        mesh_credits[l] <= mesh_credits[l] + 5'(rsp_credit[l] && link_open) - 5'(send[l]);
+      end
+    end
+  end
+
+  // Credits to the slices and the request crossbar
+  always_comb begin
+    for (int s = 0; s < 8; s++) begin
+      for (int l = 0; l < 4; l++) begin
+        credit_send[s][l] = link_enable && (pending_credits[s][l] != 2'd0);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < 8; s++) begin
+      for (int l = 0; l < 4; l++) begin
+        if (!rst_n) begin
+          pending_credits[s][l] <= 2'd2;
+          slice_credit[s][l] <= 1'b0;
+          response_taken[s][l] <= 1'b0;
+        end else begin
+          pending_credits[s][l] <= pending_credits[s][l] + 2'(taken[s][l]) - 2'(credit_send[s][l]);
+          slice_credit[s][l] <= credit_send[s][l];
+          response_taken[s][l] <= taken[s][l];
+        end
+      end
+    end
+  end
+
+endmodule
