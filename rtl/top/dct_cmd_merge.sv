@@ -1,0 +1,396 @@
+// Merge of the slices' commands onto the two HBM links and the far-memory link.
+// Every slice writes its HBM commands into its own 4-entry buffer. Each HBM link takes the
+// buffers of four slices in round-robin order and packs two 64-bit commands into one flit, or
+// sends a metadata write alone, keeping each slice's commands in order. Far commands pass
+// through a chain of four stages, one per slice column, from west to east. A stage weights its
+// upstream input by the number of slices behind it, so every slice gets one eighth of the link.
+module dct_cmd_merge (
+  input  logic              clk,
+  input  logic              rst_n,
+  input  logic              scan_en,
+  input  logic              link_enable,
+  input  logic              link_open,
+
+  input  logic [7:0]        slice_cmd_valid,
+  input  logic [7:0][127:0] slice_cmd_flit,
+  input  logic [7:0]        slice_cmd_wide,
+  output logic [7:0]        slice_cmd_credit,
+
+  input  logic [7:0]        slice_far_valid,
+  input  logic [7:0][95:0]  slice_far_flit,
+  output logic [7:0]        slice_far_credit,
+
+  output logic [1:0]        hbm_valid,
+  output logic [1:0][127:0] hbm_flit,
+  input  logic [1:0]        hbm_credit,
+
+  output logic              far_valid,
+  output logic [95:0]       far_flit,
+  input  logic              far_credit
+);
+
+  localparam int CommandDepth = 4;
+  localparam int FarDepth = 2;
+
+  localparam logic [1:0] Upstream = 2'd0;
+  localparam logic [1:0] LocalA = 2'd1;
+  localparam logic [1:0] LocalB = 2'd2;
+
+  // Command buffers
+  logic [7:0][1:0]   command_write_pointer;
+  logic [7:0][1:0]   command_read_pointer;
+  logic [7:0][2:0]   command_count;
+  logic [7:0][1:0]   command_pop;
+  logic [7:0][128:0] command_head;
+  logic [7:0][128:0] command_next;
+  logic [7:0][2:0]   command_pending;
+  logic [7:0]        command_credit_send;
+
+  for (genvar s = 0; s < 8; s++) begin : gen_command
+    logic [CommandDepth-1:0][128:0] entry;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        command_write_pointer[s] <= 2'd0;
+        command_read_pointer[s] <= 2'd0;
+        command_count[s] <= 3'd0;
+      end else begin
+        command_write_pointer[s] <= command_write_pointer[s] + 2'(slice_cmd_valid[s]);
+        command_read_pointer[s] <= command_read_pointer[s] + command_pop[s];
+        command_count[s] <= command_count[s] + 3'(slice_cmd_valid[s]) - 3'(command_pop[s]);
+      end
+    end
+
+    for (genvar i = 0; i < CommandDepth; i++) begin : gen_entry
+      logic         entry_clk;
+      logic [128:0] data;
+
+      dct_clock_gate u_gate (
+        .clk         (clk),
+        .enable      ((slice_cmd_valid[s] && (command_write_pointer[s] == 2'(i))) || !rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (entry_clk)
+      );
+
+      always_ff @(posedge entry_clk) begin
+        if (!rst_n) begin
+          data <= '0;
+        end else begin
+          data <= {slice_cmd_wide[s], slice_cmd_flit[s]};
+        end
+      end
+
+      assign entry[i] = data;
+    end
+
+    assign command_head[s] = entry[command_read_pointer[s]];
+    assign command_next[s] = entry[command_read_pointer[s] + 2'd1];
+
+    // Credit return
+    assign command_credit_send[s] = link_enable && (command_pending[s] != 3'd0);
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        command_pending[s] <= 3'(CommandDepth);
+        slice_cmd_credit[s] <= 1'b0;
+      end else begin
+        command_pending[s] <= command_pending[s] + 3'(command_pop[s]) - 3'(command_credit_send[s]);
+        slice_cmd_credit[s] <= command_credit_send[s];
+      end
+    end
+  end
+
+  // HBM flit packing
+  for (genvar h = 0; h < 2; h++) begin : gen_hbm
+    logic [1:0]   pointer;
+    logic [4:0]   credits;
+    logic         first_found;
+    logic         second_found;
+    logic [1:0]   first;
+    logic [1:0]   second;
+    logic         first_wide;
+    logic         pair_own;
+    logic         send;
+    logic [127:0] flit;
+    logic [3:0]   available;
+    logic [3:0]   narrow;
+    logic [3:0]   has_two;
+    logic [3:0][128:0] head;
+    logic [3:0][128:0] next;
+
+    for (genvar k = 0; k < 4; k++) begin : gen_view
+      assign available[k] = command_count[4*h+k] != 3'd0;
+      assign has_two[k] = command_count[4*h+k] > 3'd1;
+      assign head[k] = command_head[4*h+k];
+      assign next[k] = command_next[4*h+k];
+      assign narrow[k] = !command_head[4*h+k][128];
+    end
+
+    // The first pick is the next slice in round-robin order with a command. A 64-bit command
+    // pairs with the head of a later slice in that order, else with the first slice's next
+    // command, so a slice's older command always takes slot 0.
+    always_comb begin
+      first_found = 1'b0;
+      second_found = 1'b0;
+      first = 2'd0;
+      second = 2'd0;
+      for (int step = 0; step < 4; step++) begin
+        if (available[pointer + 2'(step)]) begin
+          if (!first_found) begin
+            first_found = 1'b1;
+            first = pointer + 2'(step);
+          end else if (!second_found && narrow[pointer + 2'(step)]) begin
+            second_found = 1'b1;
+            second = pointer + 2'(step);
+          end
+        end
+      end
+      first_wide = !narrow[first];
+      pair_own = !second_found && has_two[first] && !next[first][128];
+      send = first_found && (credits != 5'd0);
+
+      if (first_wide) begin
+        flit = head[first][127:0];
+      end else if (second_found) begin
+        flit = {head[second][63:0], head[first][63:0]};
+      end else if (pair_own) begin
+        flit = {next[first][63:0], head[first][63:0]};
+      end else begin
+        flit = {64'd0, head[first][63:0]};
+      end
+
+      for (int k = 0; k < 4; k++) begin
+        command_pop[4*h+k] = 2'd0;
+        if (send && (first == 2'(k))) begin
+          command_pop[4*h+k] = (!first_wide && pair_own) ? 2'd2 : 2'd1;
+        end
+        if (send && !first_wide && second_found && (second == 2'(k))) begin
+          command_pop[4*h+k] = 2'd1;
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        pointer <= 2'd0;
+        credits <= 5'd0;
+        hbm_valid[h] <= 1'b0;
+        hbm_flit[h] <= '0;
+      end else begin
+        credits <= credits + 5'(hbm_credit[h] && link_open) - 5'(send);
+        hbm_valid[h] <= send;
+        if (send) begin
+          hbm_flit[h] <= flit;
+          pointer <= ((!first_wide && second_found) ? second : first) + 2'd1;
+        end
+      end
+    end
+  end
+
+  // Far-memory chain
+  logic [7:0]       local_valid;
+  logic [7:0][95:0] local_head;
+  logic [7:0]       local_pop;
+  logic [3:0]       stage_send;
+  logic [3:0]       stage_valid;
+  logic [3:0][95:0] stage_flit;
+  logic [3:0]       stage_room;
+  logic [4:0]       far_credits;
+
+  for (genvar s = 0; s < 8; s++) begin : gen_far_local
+    logic [1:0]                count;
+    logic                      write_pointer;
+    logic                      read_pointer;
+    logic [1:0]                pending;
+    logic                      credit_send;
+    logic [FarDepth-1:0][95:0] entry;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        count <= 2'd0;
+        write_pointer <= 1'b0;
+        read_pointer <= 1'b0;
+      end else begin
+        count <= count + 2'(slice_far_valid[s]) - 2'(local_pop[s]);
+        write_pointer <= write_pointer ^ slice_far_valid[s];
+        read_pointer <= read_pointer ^ local_pop[s];
+      end
+    end
+
+    for (genvar i = 0; i < FarDepth; i++) begin : gen_entry
+      logic        entry_clk;
+      logic [95:0] data;
+
+      dct_clock_gate u_gate (
+        .clk         (clk),
+        .enable      ((slice_far_valid[s] && (write_pointer == 1'(i))) || !rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (entry_clk)
+      );
+
+      always_ff @(posedge entry_clk) begin
+        if (!rst_n) begin
+          data <= '0;
+        end else begin
+          data <= slice_far_flit[s];
+        end
+      end
+
+      assign entry[i] = data;
+    end
+
+    assign local_valid[s] = count != 2'd0;
+    assign local_head[s] = entry[read_pointer];
+
+    // Credit return
+    assign credit_send = link_enable && (pending != 2'd0);
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        pending <= 2'(FarDepth);
+        slice_far_credit[s] <= 1'b0;
+      end else begin
+        pending <= pending + 2'(local_pop[s]) - 2'(credit_send);
+        slice_far_credit[s] <= credit_send;
+      end
+    end
+  end
+
+  for (genvar c = 0; c < 4; c++) begin : gen_far_stage
+    localparam int Slots = 2 * c + 2;
+
+    logic [2:0]  position;
+    logic [1:0]  preferred;
+    logic [1:0]  pick;
+    logic        upstream_valid;
+    logic [95:0] upstream_flit;
+    logic [95:0] pick_flit;
+
+    // Upstream buffer with bypass when empty
+    if (c == 0) begin : gen_edge
+      assign upstream_valid = 1'b0;
+      assign upstream_flit = '0;
+    end else begin : gen_upstream
+      logic [1:0]       count;
+      logic             write_pointer;
+      logic             read_pointer;
+      logic             upstream_taken;
+      logic             push;
+      logic             pop;
+      logic [1:0][95:0] entry;
+      logic             credit_return;
+      logic [1:0]       credits;
+
+      assign upstream_taken = stage_send[c] && (pick == Upstream);
+
+      assign push = stage_valid[c-1] && !((count == 2'd0) && upstream_taken);
+      assign pop = upstream_taken && (count != 2'd0);
+      assign upstream_valid = (count != 2'd0) || stage_valid[c-1];
+      assign upstream_flit = (count == 2'd0) ? stage_flit[c-1] : entry[read_pointer];
+
+      always_ff @(posedge clk) begin
+        if (!rst_n) begin
+          count <= 2'd0;
+          write_pointer <= 1'b0;
+          read_pointer <= 1'b0;
+        end else begin
+          count <= count + 2'(push) - 2'(pop);
+          write_pointer <= write_pointer ^ push;
+          read_pointer <= read_pointer ^ pop;
+        end
+      end
+
+      for (genvar i = 0; i < 2; i++) begin : gen_entry
+        logic        entry_clk;
+        logic [95:0] data;
+
+        dct_clock_gate u_gate (
+          .clk         (clk),
+          .enable      ((push && (write_pointer == 1'(i))) || !rst_n),
+          .test_enable (scan_en),
+          .gated_clk   (entry_clk)
+        );
+
+        always_ff @(posedge entry_clk) begin
+          if (!rst_n) begin
+            data <= '0;
+          end else begin
+            data <= stage_flit[c-1];
+          end
+        end
+
+        assign entry[i] = data;
+      end
+
+      // Credits for this buffer, kept at the stage upstream
+      always_ff @(posedge clk) begin
+        if (!rst_n) begin
+          credit_return <= 1'b0;
+          credits <= 2'd2;
+        end else begin
+          credit_return <= upstream_taken;
+          credits <= credits + 2'(credit_return) - 2'(stage_send[c-1]);
+        end
+      end
+
+      assign stage_room[c-1] = credits != 2'd0;
+    end
+
+    // Weighted round robin
+    // Positions 0 to 2c-1 prefer the upstream input, then one each for the two local slices.
+    always_comb begin
+      if (position == 3'(Slots - 2)) begin
+        preferred = LocalA;
+      end else if (position == 3'(Slots - 1)) begin
+        preferred = LocalB;
+      end else begin
+        preferred = Upstream;
+      end
+
+      case (preferred)
+        Upstream: pick = upstream_valid ? Upstream : (local_valid[2*c] ? LocalA : LocalB);
+        LocalA:   pick = local_valid[2*c] ? LocalA : (local_valid[2*c+1] ? LocalB : Upstream);
+        default:  pick = local_valid[2*c+1] ? LocalB : (upstream_valid ? Upstream : LocalA);
+      endcase
+
+      case (pick)
+        Upstream: pick_flit = upstream_flit;
+        LocalA:   pick_flit = local_head[2*c];
+        default:  pick_flit = local_head[2*c+1];
+      endcase
+    end
+
+    assign stage_send[c] = (upstream_valid || local_valid[2*c] || local_valid[2*c+1]) && stage_room[c];
+    assign local_pop[2*c] = stage_send[c] && (pick == LocalA);
+    assign local_pop[2*c+1] = stage_send[c] && (pick == LocalB);
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        position <= 3'd0;
+        stage_valid[c] <= 1'b0;
+        stage_flit[c] <= '0;
+      end else begin
+        stage_valid[c] <= stage_send[c];
+        if (stage_send[c]) begin
+          stage_flit[c] <= pick_flit;
+          position <= (position == 3'(Slots - 1)) ? 3'd0 : position + 3'd1;
+        end
+      end
+    end
+  end
+
+  // Far link
+  assign stage_room[3] = far_credits != 5'd0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      far_credits <= 5'd0;
+    end else begin
+      far_credits <= far_credits + 5'(far_credit && link_open) - 5'(stage_send[3]);
+    end
+  end
+
+  assign far_valid = stage_valid[3];
+  assign far_flit = stage_flit[3];
+
+endmodule
