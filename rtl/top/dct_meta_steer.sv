@@ -1,0 +1,128 @@
+// Metadata return link: pin register, 4-entry FIFO and steering to the slices.
+// The FIFO head goes to the slice named in flit bits [124:122] once that slice has room in its
+// 2-entry metadata input, over one flit bus shared by all slices. Each flit that leaves the FIFO
+// returns one credit to the link partner.
+module dct_meta_steer (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+  input  logic         link_enable,
+  input  logic         link_open,
+
+  input  logic         meta_valid,
+  input  logic [127:0] meta_flit,
+  output logic         meta_credit,
+
+  output logic [7:0]   slice_meta_valid,
+  output logic [127:0] slice_meta_flit,
+  input  logic [7:0]   slice_meta_credit
+);
+
+  localparam int Depth = 4;
+
+  logic         input_valid;
+  logic [127:0] input_flit;
+
+  logic [Depth-1:0][127:0] entry;
+  logic [1:0]              write_pointer;
+  logic [1:0]              read_pointer;
+  logic [2:0]              count;
+  logic [127:0]            head;
+  logic [2:0]              target;
+  logic                    send;
+
+  logic [7:0][1:0] slice_credits;
+  logic [2:0]      pending_credits;
+  logic            credit_send;
+
+  // Pin register
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      input_valid <= 1'b0;
+      input_flit <= '0;
+    end else begin
+      input_valid <= meta_valid && link_open;
+      if (meta_valid) begin
+        input_flit <= meta_flit;
+      end
+    end
+  end
+
+  // FIFO
+  for (genvar i = 0; i < Depth; i++) begin : gen_entry
+    logic         entry_clk;
+    logic [127:0] data;
+
+    dct_clock_gate u_gate (
+      .clk         (clk),
+      .enable      ((input_valid && (write_pointer == 2'(i))) || !rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      if (!rst_n) begin
+        data <= '0;
+      end else begin
+        data <= input_flit;
+      end
+    end
+
+    assign entry[i] = data;
+  end
+
+  assign head = entry[read_pointer];
+  assign target = head[124:122];
+  assign send = (count != 3'd0) && (slice_credits[target] != 2'd0);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_pointer <= 2'd0;
+      read_pointer <= 2'd0;
+      count <= 3'd0;
+    end else begin
+      write_pointer <= write_pointer + 2'(input_valid);
+      read_pointer <= read_pointer + 2'(send);
+      count <= count + 3'(input_valid) - 3'(send);
+    end
+  end
+
+  // Slice outputs and their credits
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slice_meta_valid <= 8'd0;
+      slice_meta_flit <= '0;
+    end else begin
+      for (int s = 0; s < 8; s++) begin
+        slice_meta_valid[s] <= send && (target == 3'(s));
+      end
+      if (send) begin
+        slice_meta_flit <= head;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < 8; s++) begin
+      if (!rst_n) begin
+        slice_credits[s] <= 2'd0;
+      end else begin
+        slice_credits[s] <= slice_credits[s] + 2'(slice_meta_credit[s]) - 2'(send && (target == 3'(s)));
+      end
+    end
+  end
+
+  // Credit return
+  assign credit_send = link_enable && (pending_credits != 3'd0);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pending_credits <= 3'(Depth);
+      meta_credit <= 1'b0;
+    end else begin
+      pending_credits <= pending_credits + 3'(send) - 3'(credit_send);
+      meta_credit <= credit_send;
+    end
+  end
+
+endmodule
