@@ -1,0 +1,521 @@
+// S1 and S2 of the slice pipeline. S1 picks one operation per cycle (slot and
+// fill-done operations, then replays, then new requests) and addresses all nine
+// SRAMs from its register; a cycle without an operation drains one write-buffer
+// entry. An operation is taken only if the write buffer and the output queues
+// have room for everything that S1 to S3 may still produce, so S3 never stalls.
+// S2 merges the write buffer into the read data, compares the four tags and
+// applies the write that S3 makes in the same cycle to a word of the same set.
+module slice_lookup (
+  input  logic                clk,
+  input  logic                rst_n,
+
+  // SRAM clear after reset
+  input  logic                clear_active,
+  input  logic [7:0]          clear_address,
+  input  logic                ready,
+
+  // S0 head
+  input  logic                s0_valid,
+  input  logic [95:6]         s0_flit,
+  input  logic [1:0]          s0_link,
+  output logic                s0_pop,
+
+  // fill-done from the metadata input
+  input  logic                fill_request,
+  input  logic [3:0]          fill_entry,
+  input  logic [31:0]         fill_lines,
+  input  logic [7:0]          fill_set,
+  output logic                fill_grant,
+
+  // install slot operations
+  input  logic                slot_request,
+  input  logic [1:0]          slot_index,
+  input  logic                slot_install,
+  input  logic                slot_pick,
+  input  logic                slot_complete,
+  input  logic [34:0]         slot_page,
+  input  logic [6:0]          slot_fp,
+  output logic                slot_grant,
+
+  // replay queue head
+  input  logic                replay_request,
+  input  logic [2:0]          replay_index,
+  input  logic [1:0]          replay_link,
+  input  logic [29:0]         replay_id,
+  input  logic                replay_write,
+  input  logic                replay_error,
+  input  logic [34:0]         replay_page,
+  input  logic [4:0]          replay_line,
+  input  logic [6:0]          replay_fp,
+  output logic                replay_grant,
+
+  // room
+  input  logic [2:0]          wb_free,
+  input  logic [3:0]          cmd_free,
+  input  logic [3:0]          far_free,
+  input  logic [3:0]          replay_free,
+  input  logic                slot_push,
+  output logic [1:0]          cmd_reserved,
+
+  // write buffer drain
+  input  logic                wb_drain_valid,
+  input  logic [1:0]          wb_drain_index,
+  input  logic [7:0]          wb_drain_set,
+  output logic                s1_drain,
+  output logic [1:0]          s1_drain_index,
+  input  logic [7:0]          drain_mask,
+  input  logic [3:0][31:0]    drain_tag_words,
+  input  logic [3:0][63:0]    drain_map_words,
+
+  // footprint read
+  output logic                fp_read,
+  output logic [6:0]          fp_read_index,
+
+  // write buffer forwarding to S2
+  output logic                s2_valid,
+  output logic [7:0]          s2_set,
+  output logic [23:0]         s2_tag,
+  output logic [4:0]          s2_line,
+  output logic                s2_request,
+  input  logic [7:0]          fwd_mask,
+  input  logic [3:0][31:0]    fwd_tag_words,
+  input  logic [3:0][63:0]    fwd_map_words,
+
+  // S3 write, applied to an S2 operation of the same set
+  input  logic                s3_write_valid,
+  input  logic [7:0]          s3_write_mask,
+  input  logic [3:0][31:0]    s3_write_tag_words,
+  input  logic [3:0][63:0]    s3_write_map_words,
+
+  // S3 register
+  output logic                s3_valid,
+  output logic                s3_request,
+  output logic                s3_fill,
+  output logic                s3_install,
+  output logic                s3_pick,
+  output logic                s3_complete,
+  output logic                s3_replay,
+  output logic [2:0]          s3_replay_index,
+  output logic [1:0]          s3_link,
+  output logic [29:0]         s3_id,
+  output logic                s3_write,
+  output logic                s3_error,
+  output logic [34:0]         s3_page,
+  output logic [4:0]          s3_line,
+  output logic [6:0]          s3_fp,
+  output logic [3:0]          s3_entry,
+  output logic [31:0]         s3_lines,
+  output logic [1:0]          s3_slot,
+  output logic [3:0][31:0]    s3_tag_words,
+  output logic [3:0][63:0]    s3_map_words,
+  output logic                s3_hit,
+  output logic [1:0]          s3_hit_way,
+  output logic                s3_same_page_prev,
+  output logic                s3_same_set_prev,
+  output logic                s3_same_line_prev
+);
+
+  // S0 decode
+  logic [34:0] s0_page;
+  logic [4:0]  s0_line;
+  logic [15:0] s0_pc;
+  logic [6:0]  s0_fp;
+  logic [3:0]  s0_op;
+  logic        s0_write;
+  logic        s0_error;
+
+  assign s0_page = s0_flit[45:11];
+  assign s0_line = s0_flit[10:6];
+  assign s0_op = s0_flit[49:46];
+  assign s0_pc = s0_flit[65:50];
+  assign s0_fp = s0_pc[6:0] ^ s0_pc[13:7] ^ {s0_pc[15:14], s0_line};
+  assign s0_write = (s0_op == 4'd1);
+  assign s0_error = (s0_op > 4'd1);
+
+  // Pipeline registers
+  logic        s1_valid;
+  logic        s1_request;
+  logic        s1_fill;
+  logic        s1_install;
+  logic        s1_pick;
+  logic        s1_complete;
+  logic        s1_replay;
+  logic [2:0]  s1_replay_index;
+  logic [1:0]  s1_link;
+  logic [29:0] s1_id;
+  logic        s1_write;
+  logic        s1_error;
+  logic [34:0] s1_page;
+  logic [4:0]  s1_line;
+  logic [6:0]  s1_fp;
+  logic [3:0]  s1_entry;
+  logic [31:0] s1_lines;
+  logic [1:0]  s1_slot;
+  logic [7:0]  s1_drain_set;
+  logic        s1_wb_need;
+  logic        s1_cmd_need;
+  logic        s1_far_need;
+  logic        s1_new;
+
+  logic        s2_fill;
+  logic        s2_install;
+  logic        s2_pick;
+  logic        s2_complete;
+  logic        s2_replay;
+  logic [2:0]  s2_replay_index;
+  logic [1:0]  s2_link;
+  logic [29:0] s2_id;
+  logic        s2_write;
+  logic        s2_error;
+  logic [34:0] s2_page;
+  logic [6:0]  s2_fp;
+  logic [3:0]  s2_entry;
+  logic [31:0] s2_lines;
+  logic [1:0]  s2_slot;
+  logic        s2_wb_need;
+  logic        s2_cmd_need;
+  logic        s2_far_need;
+  logic        s2_new;
+
+  logic        s3_wb_need;
+  logic        s3_cmd_need;
+  logic        s3_far_need;
+  logic        s3_new;
+
+  // Room
+  logic [1:0]  wb_reserved;
+  logic [1:0]  far_reserved;
+  logic [1:0]  new_reserved;
+  logic        s1_slot_op;
+  logic        s2_slot_op;
+
+  assign wb_reserved = 2'(s1_wb_need) + 2'(s2_wb_need) + 2'(s3_wb_need);
+  assign cmd_reserved = 2'(s1_cmd_need) + 2'(s2_cmd_need) + 2'(s3_cmd_need);
+  assign far_reserved = 2'(s1_far_need) + 2'(s2_far_need) + 2'(s3_far_need);
+  assign new_reserved = 2'(s1_new) + 2'(s2_new) + 2'(s3_new);
+  assign s1_slot_op = s1_install | s1_pick | s1_complete;
+  assign s2_slot_op = s2_install | s2_pick | s2_complete;
+
+  logic [3:0]  wb_left;
+  logic [3:0]  cmd_left;
+  logic [3:0]  far_left;
+  logic [3:0]  replay_left;
+
+  assign wb_left = 4'(wb_free) - 4'(wb_reserved);
+  assign cmd_left = cmd_free - 4'(cmd_reserved) - 4'(slot_push);
+  assign far_left = far_free - 4'(far_reserved);
+  assign replay_left = replay_free - 4'(new_reserved);
+
+  // Candidate needs
+  logic        fill_fits;
+  logic        slot_fits;
+  logic        replay_fits;
+  logic        new_fits;
+  logic        replay_wb_need;
+  logic        replay_cmd_need;
+  logic        replay_far_need;
+  logic        new_wb_need;
+  logic        new_cmd_need;
+  logic        new_far_need;
+
+  assign replay_wb_need = replay_write & ~replay_error;
+  assign replay_cmd_need = ~replay_error;
+  assign replay_far_need = ~replay_write & ~replay_error;
+  assign new_wb_need = s0_write;
+  assign new_cmd_need = ~s0_error;
+  assign new_far_need = ~s0_write & ~s0_error;
+
+  // The wb_left, cmd_left and far_left differences never wrap: room is never below what is reserved.
+  assign fill_fits = (wb_left != 4'd0);
+  assign slot_fits = (wb_left != 4'd0) && (cmd_left != 4'd0) && (!slot_complete || (far_left != 4'd0)) && !s2_slot_op;
+  assign replay_fits = (!replay_wb_need || (wb_left != 4'd0)) && (!replay_cmd_need || (cmd_left != 4'd0))
+                    && (!replay_far_need || (far_left != 4'd0));
+  assign new_fits = (!new_wb_need || (wb_left != 4'd0)) && (!new_cmd_need || (cmd_left != 4'd0))
+                 && (!new_far_need || (far_left != 4'd0)) && (replay_left != 4'd0);
+
+  // Arbitration
+  logic        issue_allowed;
+  logic        take_drain;
+
+  // One empty cycle follows every slot operation, so that nothing reads its set in S2 while it writes in S3.
+  assign issue_allowed = ready && !clear_active && !s1_slot_op;
+  assign fill_grant = issue_allowed && fill_request && fill_fits;
+  assign slot_grant = issue_allowed && !fill_grant && slot_request && slot_fits;
+  assign replay_grant = issue_allowed && !fill_grant && !slot_grant && replay_request && replay_fits;
+  assign s0_pop = issue_allowed && !fill_grant && !slot_grant && !replay_grant && s0_valid && new_fits;
+  assign take_drain = !clear_active && !fill_grant && !slot_grant && !replay_grant && !s0_pop && wb_drain_valid;
+
+  // S1 register
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s1_valid <= 1'b0;
+      s1_request <= 1'b0;
+      s1_fill <= 1'b0;
+      s1_install <= 1'b0;
+      s1_pick <= 1'b0;
+      s1_complete <= 1'b0;
+      s1_replay <= 1'b0;
+      s1_drain <= 1'b0;
+      s1_wb_need <= 1'b0;
+      s1_cmd_need <= 1'b0;
+      s1_far_need <= 1'b0;
+      s1_new <= 1'b0;
+    end else begin
+      s1_valid <= fill_grant | slot_grant | replay_grant | s0_pop;
+      s1_request <= replay_grant | s0_pop;
+      s1_fill <= fill_grant;
+      s1_install <= slot_grant & slot_install;
+      s1_pick <= slot_grant & slot_pick;
+      s1_complete <= slot_grant & slot_complete;
+      s1_replay <= replay_grant;
+      s1_drain <= take_drain;
+      s1_wb_need <= fill_grant | slot_grant | (replay_grant & replay_wb_need) | (s0_pop & new_wb_need);
+      s1_cmd_need <= slot_grant | (replay_grant & replay_cmd_need) | (s0_pop & new_cmd_need);
+      s1_far_need <= (slot_grant & slot_complete) | (replay_grant & replay_far_need) | (s0_pop & new_far_need);
+      s1_new <= s0_pop;
+    end
+  end
+
+  // Operation fields are only read while the operation is valid
+  always_ff @(posedge clk) begin
+    if (replay_grant) begin
+      s1_replay_index <= replay_index;
+      s1_link <= replay_link;
+      s1_id <= replay_id;
+      s1_write <= replay_write;
+      s1_error <= replay_error;
+      s1_page <= replay_page;
+      s1_line <= replay_line;
+      s1_fp <= replay_fp;
+    end else if (slot_grant) begin
+      s1_page <= slot_page;
+      s1_fp <= slot_fp;
+      s1_slot <= slot_index;
+    end else if (fill_grant) begin
+      s1_page <= {24'd0, fill_set, 3'd0};
+      s1_entry <= fill_entry;
+      s1_lines <= fill_lines;
+    end else begin
+      s1_link <= s0_link;
+      s1_id <= s0_flit[95:66];
+      s1_write <= s0_write;
+      s1_error <= s0_error;
+      s1_page <= s0_page;
+      s1_line <= s0_line;
+      s1_fp <= s0_fp;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (take_drain) begin
+      s1_drain_index <= wb_drain_index;
+      s1_drain_set <= wb_drain_set;
+    end
+  end
+
+  // SRAM port
+  logic        sram_enable;
+  logic        sram_write;
+  logic [7:0]  sram_address;
+  logic [7:0]  sram_word_enable;
+  logic [3:0][31:0] sram_tag_data;
+  logic [3:0][63:0] sram_map_data;
+  logic [3:0][31:0] tag_read;
+  logic [3:0][63:0] map_read;
+
+  assign sram_enable = clear_active | s1_valid | s1_drain;
+  assign sram_write = clear_active | s1_drain;
+  assign sram_address = clear_active ? clear_address : (s1_drain ? s1_drain_set : s1_page[10:3]);
+  assign sram_word_enable = (clear_active | s1_valid) ? 8'hff : (s1_drain ? drain_mask : 8'h00);
+
+  always_comb begin
+    for (int w = 0; w < 4; w++) begin
+      sram_tag_data[w] = clear_active ? {30'd0, 2'(3 - w)} : drain_tag_words[w];
+      sram_map_data[w] = clear_active ? 64'd0 : drain_map_words[w];
+    end
+  end
+
+  for (genvar w = 0; w < 4; w++) begin : g_way
+    slice_tag_ram u_tag_ram (
+      .clk        (clk),
+      .enable     (sram_enable & sram_word_enable[w]),
+      .write      (sram_write),
+      .address    (sram_address),
+      .write_data (sram_tag_data[w]),
+      .read_data  (tag_read[w])
+    );
+
+    slice_map_ram u_map_ram (
+      .clk        (clk),
+      .enable     (sram_enable & sram_word_enable[4 + w]),
+      .write      (sram_write),
+      .address    (sram_address),
+      .write_data (sram_map_data[w]),
+      .read_data  (map_read[w])
+    );
+  end
+
+  assign fp_read = s1_valid & ~s1_fill;
+  assign fp_read_index = s1_fp;
+
+  // S2 register
+  logic        s2_valid_q;
+  logic        s2_request_q;
+  logic [4:0]  s2_line_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s2_valid_q <= 1'b0;
+      s2_request_q <= 1'b0;
+      s2_fill <= 1'b0;
+      s2_install <= 1'b0;
+      s2_pick <= 1'b0;
+      s2_complete <= 1'b0;
+      s2_replay <= 1'b0;
+      s2_wb_need <= 1'b0;
+      s2_cmd_need <= 1'b0;
+      s2_far_need <= 1'b0;
+      s2_new <= 1'b0;
+    end else begin
+      s2_valid_q <= s1_valid;
+      s2_request_q <= s1_request;
+      s2_fill <= s1_fill;
+      s2_install <= s1_install;
+      s2_pick <= s1_pick;
+      s2_complete <= s1_complete;
+      s2_replay <= s1_replay;
+      s2_wb_need <= s1_wb_need;
+      s2_cmd_need <= s1_cmd_need;
+      s2_far_need <= s1_far_need;
+      s2_new <= s1_new;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (s1_valid) begin
+      s2_replay_index <= s1_replay_index;
+      s2_link <= s1_link;
+      s2_id <= s1_id;
+      s2_write <= s1_write;
+      s2_error <= s1_error;
+      s2_page <= s1_page;
+      s2_line_q <= s1_line;
+      s2_fp <= s1_fp;
+      s2_entry <= s1_entry;
+      s2_lines <= s1_lines;
+      s2_slot <= s1_slot;
+    end
+  end
+
+  assign s2_valid = s2_valid_q;
+  assign s2_request = s2_request_q;
+  assign s2_set = s2_page[10:3];
+  assign s2_tag = s2_page[34:11];
+  assign s2_line = s2_line_q;
+
+  // Write buffer forwarding
+  logic [3:0][31:0] tag_merged;
+  logic [3:0][63:0] map_merged;
+
+  always_comb begin
+    for (int w = 0; w < 4; w++) begin
+      tag_merged[w] = fwd_mask[w] ? fwd_tag_words[w] : tag_read[w];
+      map_merged[w] = fwd_mask[4 + w] ? fwd_map_words[w] : map_read[w];
+    end
+  end
+
+  // Tag compare
+  logic [3:0]  way_hit;
+  logic        hit;
+  logic [1:0]  hit_way;
+
+  always_comb begin
+    hit_way = '0;
+    for (int w = 0; w < 4; w++) begin
+      way_hit[w] = tag_merged[w][31] && (tag_merged[w][29:6] == s2_tag);
+      if (way_hit[w]) begin
+        hit_way = 2'(w);
+      end
+    end
+    hit = |way_hit;
+  end
+
+  // The write that S3 makes in this cycle is not yet in the write buffer
+  logic        s3_same_set;
+  logic [3:0][31:0] tag_corrected;
+  logic [3:0][63:0] map_corrected;
+
+  assign s3_same_set = s3_write_valid && (s3_page[10:3] == s2_set);
+
+  always_comb begin
+    for (int w = 0; w < 4; w++) begin
+      tag_corrected[w] = (s3_same_set && s3_write_mask[w]) ? s3_write_tag_words[w] : tag_merged[w];
+      map_corrected[w] = (s3_same_set && s3_write_mask[4 + w]) ? s3_write_map_words[w] : map_merged[w];
+    end
+  end
+
+  // Compares against the operation now in S3, which is the previous one when this one reaches S3
+  logic        same_set_now;
+  logic        same_page_now;
+  logic        same_line_now;
+
+  assign same_set_now = s3_valid && (s3_page[10:3] == s2_set);
+  assign same_page_now = same_set_now && (s3_page[34:11] == s2_tag);
+  assign same_line_now = same_page_now && s3_request && (s3_line == s2_line_q);
+
+  // S3 register
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s3_valid <= 1'b0;
+      s3_request <= 1'b0;
+      s3_fill <= 1'b0;
+      s3_install <= 1'b0;
+      s3_pick <= 1'b0;
+      s3_complete <= 1'b0;
+      s3_replay <= 1'b0;
+      s3_wb_need <= 1'b0;
+      s3_cmd_need <= 1'b0;
+      s3_far_need <= 1'b0;
+      s3_new <= 1'b0;
+      s3_same_page_prev <= 1'b0;
+      s3_same_set_prev <= 1'b0;
+      s3_same_line_prev <= 1'b0;
+    end else begin
+      s3_valid <= s2_valid_q;
+      s3_request <= s2_request_q;
+      s3_fill <= s2_fill;
+      s3_install <= s2_install;
+      s3_pick <= s2_pick;
+      s3_complete <= s2_complete;
+      s3_replay <= s2_replay;
+      s3_wb_need <= s2_wb_need;
+      s3_cmd_need <= s2_cmd_need;
+      s3_far_need <= s2_far_need;
+      s3_new <= s2_new;
+      s3_same_page_prev <= same_page_now;
+      s3_same_set_prev <= same_set_now;
+      s3_same_line_prev <= same_line_now;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (s2_valid_q) begin
+      s3_replay_index <= s2_replay_index;
+      s3_link <= s2_link;
+      s3_id <= s2_id;
+      s3_write <= s2_write;
+      s3_error <= s2_error;
+      s3_page <= s2_page;
+      s3_line <= s2_line_q;
+      s3_fp <= s2_fp;
+      s3_entry <= s2_entry;
+      s3_lines <= s2_lines;
+      s3_slot <= s2_slot;
+      s3_tag_words <= tag_corrected;
+      s3_map_words <= map_corrected;
+      s3_hit <= hit;
+      s3_hit_way <= hit_way;
+    end
+  end
+
+endmodule
