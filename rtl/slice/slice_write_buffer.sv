@@ -1,0 +1,162 @@
+// SRAM write buffer. Each entry holds the words written to one set (four tag and
+// four map words with a mask), so writes to a held set merge. S2 reads a held set
+// from here instead of the SRAMs. One entry drains, all its words in one SRAM
+// cycle, whenever S1 has no operation.
+module slice_write_buffer (
+  input  logic                clk,
+  input  logic                rst_n,
+  input  logic                scan_en,
+
+  // S3 write
+  input  logic                write_valid,
+  input  logic [7:0]          write_set,
+  input  logic [7:0]          write_mask,
+  input  logic [3:0][31:0]    write_tag_words,
+  input  logic [3:0][63:0]    write_map_words,
+
+  // forwarding to S2
+  input  logic [7:0]          s2_set,
+  output logic [7:0]          fwd_mask,
+  output logic [3:0][31:0]    fwd_tag_words,
+  output logic [3:0][63:0]    fwd_map_words,
+
+  // drain
+  output logic                drain_valid,
+  output logic [1:0]          drain_index,
+  output logic [7:0]          drain_set,
+  input  logic                s1_drain,
+  input  logic [1:0]          s1_drain_index,
+  output logic [7:0]          drain_mask,
+  output logic [3:0][31:0]    drain_tag_words,
+  output logic [3:0][63:0]    drain_map_words,
+
+  output logic [2:0]          free_count
+);
+
+  logic [3:0]               valid;
+  logic [7:0]               entry_set [4];
+  logic [7:0]               entry_mask [4];
+  logic [3:0][31:0]         entry_tag_words [4];
+  logic [3:0][63:0]         entry_map_words [4];
+
+  // Merge or allocate
+  logic [3:0]  set_hit;
+  logic        write_merge;
+  logic [1:0]  free_index;
+  logic [3:0]  entry_alloc;
+  logic [3:0]  entry_merge;
+  logic [3:0]  entry_drained;
+  logic [3:0]  entry_write;
+  logic [3:0]  entry_clk;
+
+  always_comb begin
+    for (int e = 0; e < 4; e++) begin
+      set_hit[e] = valid[e] && (entry_set[e] == write_set);
+    end
+    write_merge = |set_hit;
+    free_index = '0;
+    for (int e = 3; e >= 0; e--) begin
+      if (!valid[e]) begin
+        free_index = 2'(e);
+      end
+    end
+    for (int e = 0; e < 4; e++) begin
+      entry_merge[e] = write_valid && set_hit[e];
+      entry_alloc[e] = write_valid && !write_merge && (free_index == 2'(e));
+      entry_drained[e] = s1_drain && (s1_drain_index == 2'(e));
+      entry_write[e] = entry_merge[e] | entry_alloc[e] | entry_drained[e];
+    end
+  end
+
+  for (genvar e = 0; e < 4; e++) begin : g_entry
+    dct_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (entry_write[e] | ~rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk[e])
+    );
+
+    logic             valid_q;
+    logic [7:0]       set_q;
+    logic [7:0]       mask_q;
+    logic [3:0][31:0] tag_q;
+    logic [3:0][63:0] map_q;
+
+    // A merge in the cycle of the entry's drain keeps the entry, which then drains again.
+    always_ff @(posedge entry_clk[e]) begin
+      if (!rst_n) begin
+        valid_q <= 1'b0;
+      end else begin
+        valid_q <= entry_alloc[e] | entry_merge[e];
+      end
+    end
+
+    // Set, mask and words are read only while the entry is valid
+    always_ff @(posedge entry_clk[e]) begin
+      if (entry_alloc[e]) begin
+        set_q <= write_set;
+        mask_q <= write_mask;
+      end else if (entry_merge[e]) begin
+        mask_q <= mask_q | write_mask;
+      end
+    end
+
+    for (genvar w = 0; w < 4; w++) begin : g_word
+      always_ff @(posedge entry_clk[e]) begin
+        if ((entry_alloc[e] | entry_merge[e]) && write_mask[w]) begin
+          tag_q[w] <= write_tag_words[w];
+        end
+        if ((entry_alloc[e] | entry_merge[e]) && write_mask[4 + w]) begin
+          map_q[w] <= write_map_words[w];
+        end
+      end
+    end
+
+    assign valid[e] = valid_q;
+    assign entry_set[e] = set_q;
+    assign entry_mask[e] = mask_q;
+    assign entry_tag_words[e] = tag_q;
+    assign entry_map_words[e] = map_q;
+  end
+
+  // Forwarding
+  always_comb begin
+    fwd_mask = '0;
+    fwd_tag_words = '0;
+    fwd_map_words = '0;
+    for (int e = 0; e < 4; e++) begin
+      if (valid[e] && (entry_set[e] == s2_set)) begin
+        fwd_mask = entry_mask[e];
+        fwd_tag_words = entry_tag_words[e];
+        fwd_map_words = entry_map_words[e];
+      end
+    end
+  end
+
+  // Drain choice, never the entry that drains in this cycle
+  logic [3:0]  drain_candidates;
+
+  always_comb begin
+    drain_candidates = valid & ~entry_drained;
+    drain_valid = |drain_candidates;
+    drain_index = '0;
+    for (int e = 3; e >= 0; e--) begin
+      if (drain_candidates[e]) begin
+        drain_index = 2'(e);
+      end
+    end
+  end
+
+  assign drain_set = entry_set[drain_index];
+  assign drain_mask = entry_mask[s1_drain_index];
+  assign drain_tag_words = entry_tag_words[s1_drain_index];
+  assign drain_map_words = entry_map_words[s1_drain_index];
+
+  always_comb begin
+    free_count = '0;
+    for (int e = 0; e < 4; e++) begin
+      free_count = free_count + 3'(!valid[e]);
+    end
+  end
+
+endmodule
