@@ -43,7 +43,6 @@ module slice_lookup (
   input  logic [1:0]          replay_link,
   input  logic [29:0]         replay_id,
   input  logic                replay_write,
-  input  logic                replay_error,
   input  logic [34:0]         replay_page,
   input  logic [4:0]          replay_line,
   input  logic [6:0]          replay_fp,
@@ -218,9 +217,10 @@ module slice_lookup (
   logic        new_cmd_need;
   logic        new_far_need;
 
-  assign replay_wb_need = replay_write & ~replay_error;
-  assign replay_cmd_need = ~replay_error;
-  assign replay_far_need = ~replay_write & ~replay_error;
+  // A request with a reserved opcode is answered at once and never parks
+  assign replay_wb_need = replay_write;
+  assign replay_cmd_need = 1'b1;
+  assign replay_far_need = ~replay_write;
   assign new_wb_need = s0_write;
   assign new_cmd_need = ~s0_error;
   assign new_far_need = ~s0_write & ~s0_error;
@@ -283,7 +283,7 @@ module slice_lookup (
       s1_link <= replay_link;
       s1_id <= replay_id;
       s1_write <= replay_write;
-      s1_error <= replay_error;
+      s1_error <= 1'b0;
       s1_page <= replay_page;
       s1_line <= replay_line;
       s1_fp <= replay_fp;

@@ -1,0 +1,582 @@
+// Tag-miss handling. Four install slots each follow one metadata read from its
+// reservation to the install, through the fence and fence-done when HBM offers a
+// victim. Returns and fence-dones are absorbed by their slot at once, so the
+// metadata input never waits behind an install; fill-dones wait there for S1.
+// Parked requests stay in place in an eight-entry replay queue. An entry replays
+// when something it may wait for has changed and no older entry of its line is
+// left, so the requests to one line are decided in arrival order. A metadata
+// message arrives here as {flit[127:125], flit[121:84], flit[63:0]}.
+module slice_miss (
+  input  logic                clk,
+  input  logic                rst_n,
+  input  logic                scan_en,
+  input  logic [2:0]          slice_id,
+
+  // metadata input
+  input  logic                meta_valid,
+  input  logic [104:0]        meta_message,
+  output logic                meta_pop,
+
+  // fill-done to S1
+  output logic                fill_request,
+  output logic [3:0]          fill_entry,
+  output logic [31:0]         fill_lines,
+  input  logic                fill_grant,
+
+  // slot operation to S1
+  output logic                slot_request,
+  output logic [1:0]          slot_index,
+  output logic                slot_install,
+  output logic                slot_pick,
+  output logic                slot_complete,
+  output logic [34:0]         slot_page,
+  output logic [6:0]          slot_read_fp,
+  input  logic                slot_grant,
+
+  // replay to S1
+  output logic                replay_request,
+  output logic [2:0]          replay_index,
+  output logic [1:0]          replay_link,
+  output logic [29:0]         replay_id,
+  output logic                replay_write,
+  output logic [34:0]         replay_page,
+  output logic [4:0]          replay_line,
+  output logic [6:0]          replay_fp,
+  input  logic                replay_grant,
+  output logic [3:0]          replay_free,
+
+  // metadata reads and fences
+  input  logic [3:0]          cmd_free,
+  input  logic [1:0]          cmd_reserved,
+  output logic                slot_push,
+  output logic [63:0]         slot_command,
+  output logic                tag_miss_sent,
+
+  // S2 compares
+  input  logic                s2_valid,
+  input  logic                s2_request,
+  input  logic [7:0]          s2_set,
+  input  logic [23:0]         s2_tag,
+  input  logic [4:0]          s2_line,
+
+  // S3 operation
+  input  logic                s3_valid,
+  input  logic                s3_request,
+  input  logic                s3_replay,
+  input  logic [2:0]          s3_replay_index,
+  input  logic                s3_fill,
+  input  logic [1:0]          s3_slot,
+  input  logic [1:0]          s3_link,
+  input  logic [29:0]         s3_id,
+  input  logic                s3_write,
+  input  logic [34:0]         s3_page,
+  input  logic [4:0]          s3_line,
+  input  logic [6:0]          s3_fp,
+  input  logic                s3_same_page_prev,
+  input  logic                s3_same_line_prev,
+
+  // S3 results
+  output logic                line_blocked,
+  output logic                slot_match,
+  output logic                victim_match,
+  output logic                slot_free_any,
+  output logic [3:0]          s3_slot_hbm_way,
+  output logic [31:0]         s3_slot_valid_lines,
+  output logic [31:0]         s3_slot_dirty_lines,
+  output logic                s3_slot_victim_present,
+  output logic [23:0]         s3_slot_victim_tag,
+  output logic [1:0]          s3_slot_way,
+  output logic [6:0]          s3_slot_fp,
+  output logic [3:0]          s3_slot_reserved_ways,
+
+  // S3 decisions
+  input  logic                park,
+  input  logic                replay_done,
+  input  logic                reserve,
+  input  logic                install_done,
+  input  logic                pick_done,
+  input  logic                slot_blocked,
+  input  logic [1:0]          pick_way,
+  input  logic                pick_cached,
+  input  logic [31:0]         pick_valid_lines,
+  input  logic [31:0]         pick_dirty_lines,
+  input  logic                complete_done,
+  input  logic                retire
+);
+
+  localparam logic [2:0] FREE       = 3'd0;
+  localparam logic [2:0] READ       = 3'd1;
+  localparam logic [2:0] WAIT       = 3'd2;
+  localparam logic [2:0] INSTALL    = 3'd3;
+  localparam logic [2:0] PICK       = 3'd4;
+  localparam logic [2:0] FENCE      = 3'd5;
+  localparam logic [2:0] FENCE_WAIT = 3'd6;
+  localparam logic [2:0] COMPLETE   = 3'd7;
+
+  localparam logic [2:0] MSG_FOUND      = 3'd1;
+  localparam logic [2:0] MSG_NOT_FOUND  = 3'd2;
+  localparam logic [2:0] MSG_FILL_DONE  = 3'd3;
+  localparam logic [2:0] MSG_FENCE_DONE = 3'd4;
+
+  localparam logic [2:0] CMD_META_READ = 3'd3;
+  localparam logic [2:0] CMD_FENCE     = 3'd4;
+
+  // Something a parked request or a blocked slot may wait for has changed
+  logic        wake_event;
+
+  assign wake_event = (s3_valid && s3_fill) || retire || install_done || pick_done || complete_done || replay_done;
+
+  // Metadata input
+  logic [2:0]  meta_kind;
+  logic [1:0]  meta_slot;
+  logic        meta_found;
+  logic        meta_not_found;
+  logic        meta_fence_done;
+
+  assign meta_kind = meta_message[104:102];
+  assign meta_slot = meta_message[101:100];
+  assign meta_found = meta_valid && (meta_kind == MSG_FOUND);
+  assign meta_not_found = meta_valid && (meta_kind == MSG_NOT_FOUND);
+  assign meta_fence_done = meta_valid && (meta_kind == MSG_FENCE_DONE);
+  assign fill_request = meta_valid && (meta_kind == MSG_FILL_DONE);
+  assign fill_entry = meta_message[101:98];
+  assign fill_lines = meta_message[31:0];
+  assign meta_pop = meta_valid && (!fill_request || fill_grant);
+
+  // Slot state
+  logic [2:0]  state [4];
+  logic [3:0]  blocked;
+  logic [3:0]  inflight;
+  logic [34:0] page [4];
+  logic [6:0]  fp [4];
+  logic [3:0]  hbm_way [4];
+  logic [31:0] valid_lines [4];
+  logic [31:0] dirty_lines [4];
+  logic        victim_present [4];
+  logic [23:0] victim_tag [4];
+  logic [6:0]  victim_fp [4];
+  logic [1:0]  way [4];
+
+  logic [3:0]  slot_busy;
+  logic [3:0]  slot_has_victim;
+  logic [3:0]  slot_holds_way;
+  logic [3:0]  slot_wants_op;
+  logic [3:0]  slot_wants_push;
+
+  always_comb begin
+    for (int s = 0; s < 4; s++) begin
+      slot_busy[s] = (state[s] != FREE);
+      slot_has_victim[s] = (state[s] >= PICK);
+      slot_holds_way[s] = (state[s] >= FENCE);
+      slot_wants_op[s] = ((state[s] == INSTALL) || (state[s] == PICK) || (state[s] == COMPLETE)) && !blocked[s] && !inflight[s];
+      slot_wants_push[s] = (state[s] == READ) || (state[s] == FENCE);
+    end
+  end
+
+  // Lowest free slot for a reservation
+  logic [1:0]  free_slot;
+
+  always_comb begin
+    slot_free_any = ~&slot_busy;
+    free_slot = '0;
+    for (int s = 3; s >= 0; s--) begin
+      if (!slot_busy[s]) begin
+        free_slot = 2'(s);
+      end
+    end
+  end
+
+  // Slot operation request
+  always_comb begin
+    slot_request = |slot_wants_op;
+    slot_index = '0;
+    for (int s = 3; s >= 0; s--) begin
+      if (slot_wants_op[s]) begin
+        slot_index = 2'(s);
+      end
+    end
+    slot_install = (state[slot_index] == INSTALL);
+    slot_pick = (state[slot_index] == PICK);
+    slot_complete = (state[slot_index] == COMPLETE);
+    slot_page = page[slot_index];
+    slot_read_fp = victim_fp[slot_index];
+  end
+
+  // Metadata read or fence
+  logic [1:0]  push_slot;
+  logic        push_any;
+
+  always_comb begin
+    push_any = |slot_wants_push;
+    push_slot = '0;
+    for (int s = 3; s >= 0; s--) begin
+      if (slot_wants_push[s]) begin
+        push_slot = 2'(s);
+      end
+    end
+    slot_push = push_any && (cmd_free > 4'(cmd_reserved));
+    slot_command = '0;
+    slot_command[60:58] = slice_id;
+    slot_command[57:56] = push_slot;
+    if (state[push_slot] == READ) begin
+      slot_command[63:61] = CMD_META_READ;
+      slot_command[55:21] = page[push_slot];
+    end else begin
+      slot_command[63:61] = CMD_FENCE;
+    end
+  end
+
+  assign tag_miss_sent = slot_push && (state[push_slot] == READ);
+
+  // Slot updates
+  logic [3:0]  slot_reserve;
+  logic [3:0]  slot_pushed;
+  logic [3:0]  slot_found;
+  logic [3:0]  slot_not_found;
+  logic [3:0]  slot_fenced;
+  logic [3:0]  slot_done;
+  logic [3:0]  slot_picked;
+  logic [3:0]  slot_block;
+  logic [3:0]  slot_granted;
+  logic [3:0]  slot_write;
+  logic [3:0]  slot_clk;
+
+  always_comb begin
+    for (int s = 0; s < 4; s++) begin
+      slot_reserve[s] = reserve && (free_slot == 2'(s));
+      slot_pushed[s] = slot_push && (push_slot == 2'(s));
+      slot_found[s] = meta_found && (meta_slot == 2'(s)) && (state[s] == WAIT);
+      slot_not_found[s] = meta_not_found && (meta_slot == 2'(s)) && (state[s] == WAIT);
+      slot_fenced[s] = meta_fence_done && (meta_slot == 2'(s)) && (state[s] == FENCE_WAIT);
+      slot_done[s] = (install_done || complete_done) && (s3_slot == 2'(s));
+      slot_picked[s] = pick_done && (s3_slot == 2'(s));
+      slot_block[s] = slot_blocked && (s3_slot == 2'(s));
+      slot_granted[s] = slot_grant && (slot_index == 2'(s));
+      slot_write[s] = slot_reserve[s] | slot_pushed[s] | slot_found[s] | slot_not_found[s] | slot_fenced[s]
+                    | slot_done[s] | slot_picked[s] | slot_block[s] | slot_granted[s] | (wake_event && blocked[s]);
+    end
+  end
+
+  for (genvar s = 0; s < 4; s++) begin : g_slot
+    dct_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (slot_write[s] | ~rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (slot_clk[s])
+    );
+
+    logic [2:0]  state_q;
+    logic        blocked_q;
+    logic        inflight_q;
+    logic [34:0] page_q;
+    logic [6:0]  fp_q;
+    logic [3:0]  hbm_way_q;
+    logic [31:0] valid_q;
+    logic [31:0] dirty_q;
+    logic        present_q;
+    logic [23:0] victim_tag_q;
+    logic [6:0]  victim_fp_q;
+    logic [1:0]  way_q;
+
+    always_ff @(posedge slot_clk[s]) begin
+      if (!rst_n) begin
+        state_q <= FREE;
+        blocked_q <= 1'b0;
+        inflight_q <= 1'b0;
+      end else begin
+        if (slot_reserve[s]) begin
+          state_q <= READ;
+        end else if (slot_pushed[s]) begin
+          state_q <= (state_q == READ) ? WAIT : FENCE_WAIT;
+        end else if (slot_found[s]) begin
+          state_q <= INSTALL;
+        end else if (slot_not_found[s]) begin
+          state_q <= PICK;
+        end else if (slot_fenced[s]) begin
+          state_q <= COMPLETE;
+        end else if (slot_picked[s]) begin
+          state_q <= FENCE;
+        end else if (slot_done[s]) begin
+          state_q <= FREE;
+        end
+
+        if (slot_granted[s]) begin
+          inflight_q <= 1'b1;
+        end else if (slot_done[s] | slot_picked[s] | slot_block[s]) begin
+          inflight_q <= 1'b0;
+        end
+
+        if (slot_block[s]) begin
+          blocked_q <= 1'b1;
+        end else if (wake_event) begin
+          blocked_q <= 1'b0;
+        end
+      end
+    end
+
+    // Slot contents are read only in the states that follow their writes
+    always_ff @(posedge slot_clk[s]) begin
+      if (slot_reserve[s]) begin
+        page_q <= s3_page;
+        fp_q <= s3_fp;
+      end
+      if (slot_found[s] | slot_not_found[s]) begin
+        hbm_way_q <= meta_message[99:96];
+        valid_q <= meta_message[31:0];
+        dirty_q <= meta_message[63:32];
+        present_q <= slot_not_found[s] && meta_message[64];
+        victim_tag_q <= meta_message[88:65];
+        victim_fp_q <= meta_message[95:89];
+      end else if (slot_picked[s]) begin
+        way_q <= pick_way;
+        if (pick_cached) begin
+          valid_q <= pick_valid_lines;
+          dirty_q <= pick_dirty_lines;
+        end
+      end
+    end
+
+    assign state[s] = state_q;
+    assign blocked[s] = blocked_q;
+    assign inflight[s] = inflight_q;
+    assign page[s] = page_q;
+    assign fp[s] = fp_q;
+    assign hbm_way[s] = hbm_way_q;
+    assign valid_lines[s] = valid_q;
+    assign dirty_lines[s] = dirty_q;
+    assign victim_present[s] = present_q;
+    assign victim_tag[s] = victim_tag_q;
+    assign victim_fp[s] = victim_fp_q;
+    assign way[s] = way_q;
+  end
+
+  // Slot compares in S2
+  logic [3:0]  page_match_q;
+  logic [3:0]  victim_match_q;
+  logic        reserve_prev;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      page_match_q <= '0;
+      victim_match_q <= '0;
+      reserve_prev <= 1'b0;
+    end else begin
+      for (int s = 0; s < 4; s++) begin
+        page_match_q[s] <= s2_valid && s2_request && slot_busy[s] && (page[s][34:3] == {s2_tag, s2_set});
+        victim_match_q[s] <= s2_valid && s2_request && slot_has_victim[s] && victim_present[s]
+                          && (page[s][10:3] == s2_set) && (victim_tag[s] == s2_tag);
+      end
+      reserve_prev <= reserve;
+    end
+  end
+
+  // A slot freed since S2 no longer matches, and one reserved for this page in the previous cycle does
+  assign slot_match = |(page_match_q & slot_busy) | (s3_same_page_prev && reserve_prev);
+  assign victim_match = |(victim_match_q & slot_has_victim);
+
+  // S3 slot operation
+  always_comb begin
+    s3_slot_hbm_way = hbm_way[s3_slot];
+    s3_slot_valid_lines = valid_lines[s3_slot];
+    s3_slot_dirty_lines = dirty_lines[s3_slot];
+    s3_slot_victim_present = victim_present[s3_slot];
+    s3_slot_victim_tag = victim_tag[s3_slot];
+    s3_slot_way = way[s3_slot];
+    s3_slot_fp = fp[s3_slot];
+    s3_slot_reserved_ways = '0;
+    for (int s = 0; s < 4; s++) begin
+      if (slot_holds_way[s] && (s3_slot != 2'(s)) && (page[s][10:3] == s3_page[10:3])) begin
+        s3_slot_reserved_ways[way[s]] = 1'b1;
+      end
+    end
+  end
+
+  // Replay queue
+  logic [7:0]  rq_valid;
+  logic [7:0]  rq_inflight;
+  logic [7:0]  rq_wake;
+  logic [7:0]  rq_wait [8];
+  logic [1:0]  rq_link [8];
+  logic [29:0] rq_id [8];
+  logic        rq_write [8];
+  logic [34:0] rq_page [8];
+  logic [4:0]  rq_line [8];
+  logic [6:0]  rq_fp [8];
+
+  // Line compares in S2
+  logic [7:0]  line_match_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      line_match_q <= '0;
+    end else begin
+      for (int q = 0; q < 8; q++) begin
+        line_match_q[q] <= s2_valid && s2_request && rq_valid[q] && (rq_page[q][34:3] == {s2_tag, s2_set}) && (rq_line[q] == s2_line);
+      end
+    end
+  end
+
+  // Park of the previous cycle, which the S2 compare could not see
+  logic        park_new;
+  logic [2:0]  park_index;
+  logic        park_new_prev;
+  logic [2:0]  park_index_prev;
+  logic [7:0]  park_prev_onehot;
+  logic [7:0]  older_same_line;
+
+  always_comb begin
+    park_index = '0;
+    for (int q = 7; q >= 0; q--) begin
+      if (!rq_valid[q]) begin
+        park_index = 3'(q);
+      end
+    end
+  end
+
+  assign park_new = park && !s3_replay;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      park_new_prev <= 1'b0;
+      park_index_prev <= '0;
+    end else begin
+      park_new_prev <= park_new;
+      park_index_prev <= park_index;
+    end
+  end
+
+  always_comb begin
+    park_prev_onehot = '0;
+    park_prev_onehot[park_index_prev] = park_new_prev && s3_same_line_prev;
+    older_same_line = (line_match_q & rq_valid) | park_prev_onehot;
+  end
+
+  assign line_blocked = |older_same_line;
+
+  // Replay choice
+  logic [7:0]  rq_ready;
+
+  always_comb begin
+    for (int q = 0; q < 8; q++) begin
+      rq_ready[q] = rq_valid[q] && !rq_inflight[q] && rq_wake[q] && (rq_wait[q] == '0);
+    end
+    replay_request = |rq_ready;
+    replay_index = '0;
+    for (int q = 7; q >= 0; q--) begin
+      if (rq_ready[q]) begin
+        replay_index = 3'(q);
+      end
+    end
+    replay_link = rq_link[replay_index];
+    replay_id = rq_id[replay_index];
+    replay_write = rq_write[replay_index];
+    replay_page = rq_page[replay_index];
+    replay_line = rq_line[replay_index];
+    replay_fp = rq_fp[replay_index];
+  end
+
+  always_comb begin
+    replay_free = '0;
+    for (int q = 0; q < 8; q++) begin
+      replay_free = replay_free + 4'(!rq_valid[q]);
+    end
+  end
+
+  // Entry updates
+  logic        s3_replay_op;
+  logic [7:0]  rq_alloc;
+  logic [7:0]  rq_repark;
+  logic [7:0]  rq_remove;
+  logic [7:0]  rq_granted;
+  logic [7:0]  rq_write_enable;
+  logic [7:0]  rq_clk;
+  logic [7:0]  removed_mask;
+
+  assign s3_replay_op = s3_valid && s3_request && s3_replay;
+
+  always_comb begin
+    for (int q = 0; q < 8; q++) begin
+      rq_alloc[q] = park_new && (park_index == 3'(q));
+      rq_repark[q] = s3_replay_op && park && (s3_replay_index == 3'(q));
+      rq_remove[q] = replay_done && (s3_replay_index == 3'(q));
+      rq_granted[q] = replay_grant && (replay_index == 3'(q));
+    end
+    removed_mask = rq_remove;
+    for (int q = 0; q < 8; q++) begin
+      rq_write_enable[q] = rq_alloc[q] | rq_repark[q] | rq_remove[q] | rq_granted[q]
+                         | (wake_event && rq_valid[q]) | (|(rq_wait[q] & removed_mask));
+    end
+  end
+
+  for (genvar q = 0; q < 8; q++) begin : g_replay
+    dct_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (rq_write_enable[q] | ~rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (rq_clk[q])
+    );
+
+    logic        valid_q;
+    logic        inflight_q;
+    logic        wake_q;
+    logic [7:0]  wait_q;
+    logic [1:0]  link_q;
+    logic [29:0] id_q;
+    logic        write_q;
+    logic [34:0] page_q;
+    logic [4:0]  line_q;
+    logic [6:0]  fp_q;
+
+    always_ff @(posedge rq_clk[q]) begin
+      if (!rst_n) begin
+        valid_q <= 1'b0;
+        inflight_q <= 1'b0;
+        wake_q <= 1'b0;
+        wait_q <= '0;
+      end else if (rq_alloc[q]) begin
+        valid_q <= 1'b1;
+        inflight_q <= 1'b0;
+        wake_q <= 1'b0;
+        wait_q <= older_same_line;
+      end else begin
+        if (rq_remove[q]) begin
+          valid_q <= 1'b0;
+        end
+        if (rq_granted[q]) begin
+          inflight_q <= 1'b1;
+        end else if (rq_repark[q] | rq_remove[q]) begin
+          inflight_q <= 1'b0;
+        end
+        if (wake_event) begin
+          wake_q <= 1'b1;
+        end else if (rq_granted[q]) begin
+          wake_q <= 1'b0;
+        end
+        wait_q <= wait_q & ~removed_mask;
+      end
+    end
+
+    always_ff @(posedge rq_clk[q]) begin
+      if (rq_alloc[q]) begin
+        link_q <= s3_link;
+        id_q <= s3_id;
+        write_q <= s3_write;
+        page_q <= s3_page;
+        line_q <= s3_line;
+        fp_q <= s3_fp;
+      end
+    end
+
+    assign rq_valid[q] = valid_q;
+    assign rq_inflight[q] = inflight_q;
+    assign rq_wake[q] = wake_q;
+    assign rq_wait[q] = wait_q;
+    assign rq_link[q] = link_q;
+    assign rq_id[q] = id_q;
+    assign rq_write[q] = write_q;
+    assign rq_page[q] = page_q;
+    assign rq_line[q] = line_q;
+    assign rq_fp[q] = fp_q;
+  end
+
+endmodule
