@@ -1,0 +1,37 @@
+# Testbench build and runs with Verilator, outside sign-off: make -f tb/bench.mk bench
+
+BENCH_DIR ?= build/bench
+BENCH_RTL ?= $(wildcard rtl/common/*.sv) $(wildcard rtl/macros/*.sv) $(wildcard rtl/slice/*.sv) $(wildcard rtl/top/*.sv)
+BENCH_TB := tb/dct_bench_pkg.sv tb/dct_model_pkg.sv tb/dct_top_tb.sv
+BENCH_RUNS ?= workload latency r1_tracker r2_install r3_victim r4_parked r5_one_slice r6_rsp_credit r8_replay reset_core reset_apb regs
+BENCH_PERIOD_NS ?= 1.25
+BENCH_BINARY := $(BENCH_DIR)/obj/Vdct_top_tb
+
+.PHONY: bench bench-build
+
+bench-build: $(BENCH_BINARY)
+
+$(BENCH_BINARY): $(BENCH_RTL) $(BENCH_TB)
+	mkdir -p $(BENCH_DIR)
+	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module dct_top_tb \
+	  -Mdir $(BENCH_DIR)/obj $(BENCH_RTL) $(BENCH_TB) > $(BENCH_DIR)/build.log 2>&1 \
+	  || { tail -40 $(BENCH_DIR)/build.log; exit 1; }
+
+# Every run must end with BENCH PASS; the target fails if any run does not
+bench: $(BENCH_BINARY)
+	mkdir -p $(BENCH_DIR)/logs
+	@failed=0; total_start=$$(date +%s.%N); \
+	for run in $(BENCH_RUNS); do \
+	  start=$$(date +%s.%N); \
+	  timeout 120 $(BENCH_BINARY) +test=$$run +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_DIR)/logs/$$run.log 2>&1; \
+	  seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+	  if [ "$$(grep -v -e '^- ' -e '^FIGURE ' $(BENCH_DIR)/logs/$$run.log | tail -n 1)" = "BENCH PASS" ] \
+	     && ! grep -q -e 'BENCH FAIL' -e '%Error' $(BENCH_DIR)/logs/$$run.log; then \
+	    result=PASS; \
+	  else \
+	    result=FAIL; failed=1; \
+	  fi; \
+	  printf '%-14s %s %6.2f s  %s\n' $$run $$result $$seconds "$$(grep -h '^FIGURE' $(BENCH_DIR)/logs/$$run.log | grep -v cycles | tr '\n' ' ')"; \
+	done; \
+	echo "total $$(echo "$$(date +%s.%N) - $$total_start" | bc) s"; \
+	exit $$failed

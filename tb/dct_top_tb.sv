@@ -1,0 +1,1777 @@
+// Self-checking testbench of dct_top
+`timescale 1ns / 1ps
+
+module dct_top_tb;
+  import dct_bench_pkg::*;
+  import dct_model_pkg::*;
+
+  // Clocks and resets
+  real core_period_ns = 1.25;
+  logic core_clk = 1'b0;
+  logic apb_clk = 1'b0;
+  logic core_rst_n = 1'b0;
+  logic apb_rst_n = 1'b0;
+  logic scan_en = 1'b0;
+  logic test_mode = 1'b0;
+  logic [7:0] scan_in = '0;
+  logic [7:0] scan_out;
+
+  // Links
+  logic req_valid [4];
+  logic [95:0] req_flit [4];
+  logic req_credit [4];
+  logic rsp_valid [4];
+  logic [47:0] rsp_flit [4];
+  logic rsp_credit [4];
+  logic hbm_valid [2];
+  logic [127:0] hbm_flit [2];
+  logic hbm_credit [2];
+  logic meta_valid;
+  logic [127:0] meta_flit;
+  logic meta_credit;
+  logic far_valid;
+  logic [95:0] far_flit;
+  logic far_credit;
+
+  // APB
+  logic apb_psel = 1'b0;
+  logic apb_penable = 1'b0;
+  logic apb_pwrite = 1'b0;
+  logic [11:0] apb_paddr = '0;
+  logic [31:0] apb_pwdata = '0;
+  logic [31:0] apb_prdata;
+  logic apb_pready;
+  logic apb_pslverr;
+
+  dct_top dut (
+    .core_clk    (core_clk),
+    .core_rst_n  (core_rst_n),
+    .apb_clk     (apb_clk),
+    .apb_rst_n   (apb_rst_n),
+    .scan_en     (scan_en),
+    .test_mode   (test_mode),
+    .scan_in     (scan_in),
+    .scan_out    (scan_out),
+    .req0_valid  (req_valid[0]),
+    .req0_flit   (req_flit[0]),
+    .req0_credit (req_credit[0]),
+    .req1_valid  (req_valid[1]),
+    .req1_flit   (req_flit[1]),
+    .req1_credit (req_credit[1]),
+    .req2_valid  (req_valid[2]),
+    .req2_flit   (req_flit[2]),
+    .req2_credit (req_credit[2]),
+    .req3_valid  (req_valid[3]),
+    .req3_flit   (req_flit[3]),
+    .req3_credit (req_credit[3]),
+    .rsp0_valid  (rsp_valid[0]),
+    .rsp0_flit   (rsp_flit[0]),
+    .rsp0_credit (rsp_credit[0]),
+    .rsp1_valid  (rsp_valid[1]),
+    .rsp1_flit   (rsp_flit[1]),
+    .rsp1_credit (rsp_credit[1]),
+    .rsp2_valid  (rsp_valid[2]),
+    .rsp2_flit   (rsp_flit[2]),
+    .rsp2_credit (rsp_credit[2]),
+    .rsp3_valid  (rsp_valid[3]),
+    .rsp3_flit   (rsp_flit[3]),
+    .rsp3_credit (rsp_credit[3]),
+    .hbm0_valid  (hbm_valid[0]),
+    .hbm0_flit   (hbm_flit[0]),
+    .hbm0_credit (hbm_credit[0]),
+    .hbm1_valid  (hbm_valid[1]),
+    .hbm1_flit   (hbm_flit[1]),
+    .hbm1_credit (hbm_credit[1]),
+    .meta_valid  (meta_valid),
+    .meta_flit   (meta_flit),
+    .meta_credit (meta_credit),
+    .far_valid   (far_valid),
+    .far_flit    (far_flit),
+    .far_credit  (far_credit),
+    .apb_psel    (apb_psel),
+    .apb_penable (apb_penable),
+    .apb_pwrite  (apb_pwrite),
+    .apb_paddr   (apb_paddr),
+    .apb_pwdata  (apb_pwdata),
+    .apb_prdata  (apb_prdata),
+    .apb_pready  (apb_pready),
+    .apb_pslverr (apb_pslverr)
+  );
+
+  dct_model model;
+  string test_name;
+  int seed;
+  longint cycle;
+  longint watchdog_cycles = 20000;
+  int bench_errors;
+
+  initial begin
+    for (int n = 0; n < 4; n++) begin
+      req_valid[n] = 1'b0;
+      req_flit[n] = '0;
+      rsp_credit[n] = 1'b0;
+    end
+    for (int n = 0; n < 2; n++) begin
+      hbm_credit[n] = 1'b0;
+    end
+    meta_valid = 1'b0;
+    meta_flit = '0;
+    far_credit = 1'b0;
+  end
+
+  // Clock generators; apb_clk starts off the core_clk grid because the clocks are asynchronous
+  initial begin
+    if (!$value$plusargs("period_ns=%f", core_period_ns)) begin
+      core_period_ns = 1.25;
+    end
+    forever begin
+      #(core_period_ns / 2.0) core_clk = ~core_clk;
+    end
+  end
+
+  initial begin
+    #3.37;
+    forever begin
+      #5.0 apb_clk = ~apb_clk;
+    end
+  end
+
+  function automatic void fail(string message);
+    model.fail(message);
+  endfunction
+
+  function automatic void check(string name, bit condition, string detail = "");
+    $display("[%0d] CHECK %s: %s %s", cycle, name, condition ? "PASS" : "FAIL", detail);
+    if (!condition) begin
+      fail($sformatf("check %s failed %s", name, detail));
+    end
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Partner configuration, set by the tests
+
+  typedef struct {
+    page_t page;
+    logic [4:0] line;
+    logic [3:0] op;
+    logic [15:0] pc;
+    logic [29:0] id;
+    longint not_before;
+  } request_t;
+
+  request_t request_queue [4][$];
+  bit random_traffic [4];
+  int read_percent = 70;
+  int fresh_per_mille = 6;
+  int reserved_per_mille = 0;
+  int offer_percent = 100;
+  page_t working_set [$];
+  logic [27:0] next_id;
+
+  int rsp_depth [4] = '{8, 8, 8, 8};
+  int rsp_stall_percent [4] = '{0, 0, 0, 0};
+  bit rsp_hold [4];
+  int hbm_depth [2] = '{16, 16};
+  int hbm_stall_percent [2] = '{0, 0};
+  bit hbm_hold [2];
+  int hbm_latency = 24;
+  bit prefer_empty_victim = 1'b1;
+  int far_depth = 8;
+  int far_stall_percent = 0;
+  bit far_hold;
+  int fill_latency_min = 30;
+  int fill_latency_max = 80;
+  bit fill_hold;
+  int meta_gap = 12;
+
+  int forced_victim [page_t];
+
+  // Partner state
+  int req_credits [4];
+  int meta_credits;
+  int rsp_owed [4];
+  int rsp_to_return [4];
+  int hbm_owed [2];
+  int hbm_to_return [2];
+  int far_owed;
+  int far_to_return;
+  bit credits_seen;
+  bit returns_started;
+  longint reset_asserted_at;
+  longint reset_released_at;
+  longint first_credit_at;
+  bit in_reset;
+
+  typedef struct {
+    longint ready;
+    logic [127:0] flit;
+  } message_t;
+
+  typedef struct {
+    longint arrived;
+    int kind;
+    logic [63:0] command;
+  } hbm_command_t;
+
+  message_t meta_queue [$];
+  message_t held_fill_done [$];
+  hbm_command_t hbm_queue [SLICES][$];
+  longint last_fill_done [logic [10:0]];
+  longint last_return [logic [10:0]];
+  bit awaiting_registration [page_t];
+
+  // Figures
+  longint window_start;
+  longint window_end;
+  bit window_open;
+  longint window_responses;
+  longint window_tag_misses;
+  longint window_read_misses;
+  longint link_responses [4];
+  int max_hit_latency;
+  bit measure_latency;
+  logic [1:0] status_of_id [logic [29:0]];
+  longint response_cycle [logic [29:0]];
+  longint fills_seen;
+  longint fill_lines_seen;
+
+  // ------------------------------------------------------------------
+  // Request generation
+
+  function automatic logic [29:0] new_id(int link);
+    next_id++;
+    return {2'(link), next_id};
+  endfunction
+
+  function automatic void send(int link, page_t page, logic [4:0] line, logic [3:0] op, logic [15:0] pc,
+                               longint not_before = 0, output logic [29:0] id);
+    request_t request;
+    request.page = page;
+    request.line = line;
+    request.op = op;
+    request.pc = pc;
+    request.id = new_id(link);
+    request.not_before = not_before;
+    id = request.id;
+    request_queue[link].push_back(request);
+  endfunction
+
+  function automatic void send_request(int link, page_t page, logic [4:0] line, logic [3:0] op, logic [15:0] pc);
+    logic [29:0] id;
+    send(link, page, line, op, pc, 0, id);
+  endfunction
+
+  function automatic page_t random_page(int slice);
+    return make_page(24'($urandom()), 8'($urandom()), 3'(slice));
+  endfunction
+
+  function automatic bit random_request(int link, output request_t request);
+    page_t page;
+    int pick;
+    for (int attempt = 0; attempt < 4; attempt++) begin
+      if (working_set.size() == 0 || $urandom_range(999) < fresh_per_mille) begin
+        page = random_page($urandom_range(SLICES - 1));
+      end else begin
+        page = working_set[$urandom_range(working_set.size() - 1)];
+      end
+      if (!model.page_busy(page)) begin
+        request.page = page;
+        request.line = 5'($urandom());
+        request.op = $urandom_range(99) < read_percent ? 4'd0 : 4'd1;
+        if ($urandom_range(999) < reserved_per_mille) begin
+          request.op = 4'($urandom_range(15, 2));
+        end
+        request.pc = 16'($urandom());
+        request.id = new_id(link);
+        request.not_before = 0;
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Partner reset: the SoC resets the link partners with the core
+
+  function automatic void partners_reset();
+    for (int n = 0; n < 4; n++) begin
+      req_credits[n] = 0;
+      rsp_owed[n] = 0;
+      rsp_to_return[n] = 0;
+      request_queue[n].delete();
+    end
+    for (int n = 0; n < 2; n++) begin
+      hbm_owed[n] = 0;
+      hbm_to_return[n] = 0;
+    end
+    for (int s = 0; s < SLICES; s++) begin
+      hbm_queue[s].delete();
+    end
+    meta_credits = 0;
+    far_owed = 0;
+    far_to_return = 0;
+    meta_queue.delete();
+    held_fill_done.delete();
+    awaiting_registration.delete();
+    credits_seen = 1'b0;
+    returns_started = 1'b0;
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Output checks
+
+  function automatic void check_outputs();
+    bit idle_required;
+    if (in_reset && cycle - reset_asserted_at <= 4) begin
+      return;
+    end
+    idle_required = in_reset ? (cycle - reset_asserted_at > 4) : !credits_seen;
+    for (int n = 0; n < 4; n++) begin
+      if ($isunknown(req_credit[n]) || $isunknown(rsp_valid[n])) begin
+        fail($sformatf("link %0d request credit or response valid is X", n));
+      end
+      if (!rsp_valid[n] && rsp_flit[n] !== '0) begin
+        fail($sformatf("response link %0d idle flit is %h, not 0", n, rsp_flit[n]));
+      end
+      if (idle_required && (req_credit[n] || rsp_valid[n])) begin
+        fail($sformatf("link %0d credit or valid high during reset or before the first credit", n));
+      end
+    end
+    for (int n = 0; n < 2; n++) begin
+      if ($isunknown(hbm_valid[n])) begin
+        fail($sformatf("HBM link %0d valid is X", n));
+      end
+      if (!hbm_valid[n] && hbm_flit[n] !== '0) begin
+        fail($sformatf("HBM link %0d idle flit is %h, not 0", n, hbm_flit[n]));
+      end
+      if (idle_required && hbm_valid[n]) begin
+        fail($sformatf("HBM link %0d valid during reset or before the first credit", n));
+      end
+    end
+    if ($isunknown(meta_credit) || $isunknown(far_valid)) begin
+      fail("metadata credit or far valid is X");
+    end
+    if (!far_valid && far_flit !== '0) begin
+      fail($sformatf("far idle flit is %h, not 0", far_flit));
+    end
+    if (idle_required && (meta_credit || far_valid)) begin
+      fail("metadata credit or far valid high during reset or before the first credit");
+    end
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Credits from the block
+
+  function automatic void take_block_credits();
+    bit any = 1'b0;
+    for (int n = 0; n < 4; n++) begin
+      if (req_credit[n] === 1'b1) begin
+        req_credits[n]++;
+        any = 1'b1;
+        if (req_credits[n] > REQ_DEPTH) begin
+          fail($sformatf("request link %0d credits above its depth of %0d", n, REQ_DEPTH));
+        end
+      end
+    end
+    if (meta_credit === 1'b1) begin
+      meta_credits++;
+      any = 1'b1;
+      if (meta_credits > META_DEPTH) begin
+        fail($sformatf("metadata credits above the depth of %0d", META_DEPTH));
+      end
+    end
+    if (any && !credits_seen) begin
+      credits_seen = 1'b1;
+      first_credit_at = cycle;
+      if (cycle - reset_released_at < 256) begin
+        fail($sformatf("first credit %0d cycles after reset, before the SRAM clear can be done",
+                       cycle - reset_released_at));
+      end
+    end
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Response receivers
+
+  function automatic void watch_responses();
+    logic [29:0] id;
+    int latency;
+    for (int n = 0; n < 4; n++) begin
+      if (rsp_valid[n] === 1'b1) begin
+        if (rsp_owed[n] == 0) begin
+          fail($sformatf("response on link %0d without a credit", n));
+        end else begin
+          rsp_owed[n]--;
+        end
+        rsp_to_return[n]++;
+        id = rsp_flit[n][29:0];
+        if (model.requests.exists(id)) begin
+          latency = int'(cycle - 1 - model.requests[id].accepted);
+          if (measure_latency && latency > max_hit_latency) begin
+            max_hit_latency = latency;
+          end
+        end
+        status_of_id[id] = rsp_flit[n][31:30];
+        response_cycle[id] = cycle;
+        model.response(n, rsp_flit[n]);
+        link_responses[n]++;
+        if (window_open) begin
+          window_responses++;
+          if (rsp_flit[n][31:30] == STATUS_MISS) begin
+            window_read_misses++;
+          end
+        end
+      end
+    end
+  endfunction
+
+  // ------------------------------------------------------------------
+  // HBM side
+
+  function automatic void hbm_command(int link, logic [63:0] command, bit second);
+    logic [2:0] kind = command[63:61];
+    int slice;
+    hbm_command_t entry;
+    case (kind)
+      HBM_READ, HBM_WRITE: begin
+        if (command[31:30] != 0) begin
+          fail($sformatf("HBM access with nonzero unused bits %h", command));
+        end
+        slice = int'(command[51:49]);
+        model.hbm_access(link, kind, command[60:37], command[36:32], command[29:0]);
+      end
+      HBM_META_READ: begin
+        if (command[20:0] != 0) begin
+          fail($sformatf("metadata read with nonzero unused bits %h", command));
+        end
+        slice = int'(command[60:58]);
+        model.meta_read(link, command[60:58], command[57:56], command[55:21]);
+        if (window_open) begin
+          window_tag_misses++;
+        end
+      end
+      HBM_FENCE: begin
+        if (command[55:0] != 0) begin
+          fail($sformatf("fence with nonzero unused bits %h", command));
+        end
+        slice = int'(command[60:58]);
+        model.fence(link, command[60:58], command[57:56]);
+      end
+      default: begin
+        fail($sformatf("HBM command slot %0d with kind %0d", second, kind));
+        return;
+      end
+    endcase
+    entry.arrived = cycle;
+    entry.kind = int'(kind);
+    entry.command = command;
+    hbm_queue[slice].push_back(entry);
+  endfunction
+
+  function automatic void watch_hbm();
+    logic [127:0] flit;
+    hbm_command_t entry;
+    page_t page;
+    for (int n = 0; n < 2; n++) begin
+      if (hbm_valid[n] === 1'b1) begin
+        flit = hbm_flit[n];
+        if (hbm_owed[n] == 0) begin
+          fail($sformatf("HBM link %0d flit without a credit", n));
+        end else begin
+          hbm_owed[n]--;
+        end
+        hbm_to_return[n]++;
+        if (flit[127:125] == HBM_META_WRITE) begin
+          model.meta_write(n, flit);
+          page = frame_page(flit[123:100], flit[99:76]);
+          if (flit[124]) begin
+            awaiting_registration.delete(page);
+          end
+          entry.arrived = cycle;
+          entry.kind = int'(HBM_META_WRITE);
+          entry.command = '0;
+          hbm_queue[flit[114:112]].push_back(entry);
+        end else if (flit[63:61] == HBM_EMPTY) begin
+          fail($sformatf("HBM link %0d flit with an empty slot 0: %h", n, flit));
+        end else begin
+          hbm_command(n, flit[63:0], 1'b0);
+          if (flit[127:125] != HBM_EMPTY) begin
+            hbm_command(n, flit[127:64], 1'b1);
+          end else if (flit[127:64] != 0) begin
+            fail($sformatf("HBM link %0d empty slot 1 with nonzero bits %h", n, flit[127:64]));
+          end
+        end
+      end
+    end
+  endfunction
+
+  // Executes each slice's commands in link order after the HBM latency
+  function automatic void hbm_execute();
+    hbm_command_t entry;
+    message_t message;
+    page_t page;
+    int way;
+    hbm_memory::frame_t victim;
+    logic [2:0] slice;
+    logic [1:0] slot;
+    for (int s = 0; s < SLICES; s++) begin
+      while (hbm_queue[s].size() > 0 && hbm_queue[s][0].arrived + hbm_latency <= cycle) begin
+        entry = hbm_queue[s].pop_front();
+        slice = entry.command[60:58];
+        slot = entry.command[57:56];
+        message.ready = cycle;
+        if (entry.kind == int'(HBM_META_READ)) begin
+          page = entry.command[55:21];
+          if (awaiting_registration.exists(page)) begin
+            fail($sformatf("metadata read of page %h before its registration", page));
+          end
+          way = model.hbm.find(page);
+          if (way >= 0) begin
+            victim = model.hbm.get(page_frame(page, 4'(way)));
+            model.hbm.frames[page_frame(page, 4'(way))].found_at = cycle;
+            message.flit = meta_found(slice, slot, 4'(way), victim.dirty_lines, victim.valid_lines);
+          end else begin
+            if (forced_victim.exists(page)) begin
+              way = forced_victim[page];
+            end else begin
+              way = model.hbm.choose_victim(page, prefer_empty_victim, cycle);
+            end
+            if (way < 0) begin
+              way = $urandom_range(HBM_WAYS - 1);
+            end
+            victim = model.hbm.get(page_frame(page, 4'(way)));
+            model.hbm.frames[page_frame(page, 4'(way))] = victim;
+            model.hbm.frames[page_frame(page, 4'(way))].offered = 1'b1;
+            awaiting_registration[page] = 1'b1;
+            message.flit = meta_not_found(slice, slot, 4'(way), victim.fp, victim.tag, victim.present,
+                                          victim.dirty_lines, victim.valid_lines);
+          end
+          meta_queue.push_back(message);
+        end else if (entry.kind == int'(HBM_FENCE)) begin
+          message.flit = meta_fence_done(slice, slot);
+          meta_queue.push_back(message);
+        end
+      end
+    end
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Far side
+
+  function automatic void watch_far();
+    message_t message;
+    if (far_valid === 1'b1) begin
+      if (far_owed == 0) begin
+        fail("far flit without a credit");
+      end else begin
+        far_owed--;
+      end
+      far_to_return++;
+      case (far_flit[95:93])
+        FAR_DEMAND: begin
+          if (far_flit[52:30] != 0) begin
+            fail($sformatf("far demand read with nonzero unused bits %h", far_flit));
+          end
+          model.far_demand(far_flit[92:58], far_flit[57:53], far_flit[29:0]);
+        end
+        FAR_FILL: begin
+          if (far_flit[46:32] != 0) begin
+            fail($sformatf("fill with nonzero unused bits %h", far_flit));
+          end
+          model.far_fill(far_flit[92:58], far_flit[57:54], far_flit[53:50], far_flit[49:47], far_flit[31:0]);
+          fills_seen++;
+          fill_lines_seen += popcount32(far_flit[31:0]);
+          message.ready = cycle + $urandom_range(fill_latency_max, fill_latency_min);
+          message.flit = meta_fill_done(far_flit[49:47], far_flit[53:50], far_flit[31:0]);
+          if (fill_hold) begin
+            held_fill_done.push_back(message);
+          end else begin
+            meta_queue.push_back(message);
+          end
+        end
+        FAR_WRITE_BACK: begin
+          if (far_flit[53:32] != 0) begin
+            fail($sformatf("far write-back with nonzero unused bits %h", far_flit));
+          end
+          model.far_write_back(far_flit[92:58], far_flit[57:54], far_flit[31:0]);
+        end
+        default: fail($sformatf("far command of kind %0d", far_flit[95:93]));
+      endcase
+    end
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Metadata return sender
+
+  // Returns and fill-dones of one tag set are kept apart by meta_gap cycles, so that the model
+  // knows which ways the tracker holds when an install picks its way
+  function automatic bit gap_allows(logic [127:0] flit);
+    logic [10:0] key;
+    page_t page;
+    if (meta_gap == 0) begin
+      return 1'b1;
+    end
+    if (flit[127:125] == META_FILL_DONE) begin
+      page = model.tracker[flit[124:122]][flit[121:118]].page;
+      key = {flit[124:122], page_set(page)};
+      return !last_return.exists(key) || cycle - last_return[key] > meta_gap;
+    end
+    if (flit[127:125] == META_FOUND || flit[127:125] == META_NOT_FOUND) begin
+      page = model.slots[flit[124:122]][flit[121:120]].page;
+      key = {flit[124:122], page_set(page)};
+      return !last_fill_done.exists(key) || cycle - last_fill_done[key] > meta_gap;
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic void send_meta();
+    logic [127:0] flit;
+    page_t page;
+    meta_valid <= 1'b0;
+    meta_flit <= '0;
+    if (meta_credits == 0) begin
+      return;
+    end
+    foreach (meta_queue[i]) begin
+      if (meta_queue[i].ready <= cycle && gap_allows(meta_queue[i].flit)) begin
+        flit = meta_queue[i].flit;
+        meta_queue.delete(i);
+        meta_valid <= 1'b1;
+        meta_flit <= flit;
+        meta_credits--;
+        if (flit[127:125] == META_FILL_DONE) begin
+          page = model.tracker[flit[124:122]][flit[121:118]].page;
+          last_fill_done[{flit[124:122], page_set(page)}] = cycle;
+          if ((flit[31:0] & ~model.tracker[flit[124:122]][flit[121:118]].pending) != 0) begin
+            fail($sformatf("bench fill-done for lines that are not pending: %h", flit));
+          end
+        end else if (flit[127:125] == META_FOUND || flit[127:125] == META_NOT_FOUND) begin
+          page = model.slots[flit[124:122]][flit[121:120]].page;
+          last_return[{flit[124:122], page_set(page)}] = cycle;
+        end
+        model.meta_sent(flit);
+        return;
+      end
+    end
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Request senders
+
+  function automatic void send_requests();
+    request_t request;
+    request_record record;
+    bit have;
+    for (int n = 0; n < 4; n++) begin
+      req_valid[n] <= 1'b0;
+      req_flit[n] <= '0;
+      if (req_credits[n] == 0) begin
+        continue;
+      end
+      have = 1'b0;
+      if (request_queue[n].size() > 0) begin
+        if (request_queue[n][0].not_before <= cycle) begin
+          request = request_queue[n].pop_front();
+          have = 1'b1;
+        end
+      end else if (random_traffic[n]) begin
+        have = random_request(n, request);
+      end
+      if (!have) begin
+        continue;
+      end
+      req_valid[n] <= 1'b1;
+      req_flit[n] <= request_flit(request.page, request.line, request.op, request.pc, request.id);
+      req_credits[n]--;
+      record = new();
+      record.link = n;
+      record.id = request.id;
+      record.page = request.page;
+      record.line = request.line;
+      record.op = request.op;
+      record.pc = request.pc;
+      record.accepted = cycle;
+      model.request_accepted(record);
+    end
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Credit returns of the receivers
+
+  function automatic void return_credits();
+    for (int n = 0; n < 4; n++) begin
+      rsp_credit[n] <= 1'b0;
+    end
+    for (int n = 0; n < 2; n++) begin
+      hbm_credit[n] <= 1'b0;
+    end
+    far_credit <= 1'b0;
+    if (!credits_seen) begin
+      return;
+    end
+    if (!returns_started) begin
+      returns_started = 1'b1;
+      for (int n = 0; n < 4; n++) begin
+        rsp_to_return[n] = rsp_depth[n];
+      end
+      for (int n = 0; n < 2; n++) begin
+        hbm_to_return[n] = hbm_depth[n];
+      end
+      far_to_return = far_depth;
+      return;
+    end
+    for (int n = 0; n < 4; n++) begin
+      if (rsp_to_return[n] > 0 && !rsp_hold[n] && $urandom_range(99) >= rsp_stall_percent[n]) begin
+        rsp_credit[n] <= 1'b1;
+        rsp_to_return[n]--;
+        rsp_owed[n]++;
+      end
+    end
+    for (int n = 0; n < 2; n++) begin
+      if (hbm_to_return[n] > 0 && !hbm_hold[n] && $urandom_range(99) >= hbm_stall_percent[n]) begin
+        hbm_credit[n] <= 1'b1;
+        hbm_to_return[n]--;
+        hbm_owed[n]++;
+      end
+    end
+    if (far_to_return > 0 && !far_hold && $urandom_range(99) >= far_stall_percent) begin
+      far_credit <= 1'b1;
+      far_to_return--;
+      far_owed++;
+    end
+  endfunction
+
+  // ------------------------------------------------------------------
+  // One core_clk cycle of every partner
+
+  always @(posedge core_clk) begin
+    cycle++;
+    model.now = cycle;
+    if (!in_reset && core_rst_n !== 1'b1) begin
+      in_reset = 1'b1;
+      reset_asserted_at = cycle;
+    end
+    if (in_reset) begin
+      check_outputs();
+      partners_reset();
+      model.reset(cycle);
+      for (int n = 0; n < 4; n++) begin
+        req_valid[n] <= 1'b0;
+        req_flit[n] <= '0;
+        rsp_credit[n] <= 1'b0;
+      end
+      hbm_credit[0] <= 1'b0;
+      hbm_credit[1] <= 1'b0;
+      far_credit <= 1'b0;
+      meta_valid <= 1'b0;
+      meta_flit <= '0;
+      if (core_rst_n === 1'b1) begin
+        in_reset = 1'b0;
+        reset_released_at = cycle;
+      end
+    end else begin
+      check_outputs();
+      take_block_credits();
+      watch_responses();
+      watch_hbm();
+      watch_far();
+      hbm_execute();
+      send_meta();
+      send_requests();
+      return_credits();
+    end
+    if (cycle > watchdog_cycles) begin
+      fail($sformatf("watchdog: run still going after %0d cycles", watchdog_cycles));
+      finish_run();
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // APB master
+
+  longint apb_cycle;
+  always @(posedge apb_clk) begin
+    apb_cycle++;
+    if (apb_rst_n === 1'b1 && ($isunknown(apb_pready) || $isunknown(apb_pslverr))) begin
+      fail("APB pready or pslverr is X");
+    end
+  end
+
+  // Test-side signals change a quarter period after an edge and are sampled on the falling
+  // edge, because Verilator runs nonblocking assignments in initial blocks as blocking ones
+  task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] write_data,
+                            output logic [31:0] read_data, output bit error, output realtime started,
+                            output realtime ended);
+    int waited;
+    bit ready;
+    @(posedge apb_clk);
+    #2.5;
+    started = $realtime;
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = write;
+    apb_paddr = address;
+    apb_pwdata = write_data;
+    @(posedge apb_clk);
+    #2.5;
+    apb_penable = 1'b1;
+    waited = 0;
+    do begin
+      @(negedge apb_clk);
+      ready = apb_pready === 1'b1 && apb_rst_n === 1'b1;
+      read_data = apb_prdata;
+      error = apb_pslverr;
+      @(posedge apb_clk);
+      #2.5;
+      waited++;
+    end while (!ready && waited < 400 && apb_rst_n === 1'b1);
+    ended = $realtime;
+    if (!ready) begin
+      error = 1'b1;
+      if (apb_rst_n === 1'b1) begin
+        fail($sformatf("APB access to %h got no pready in 400 cycles", address));
+      end
+    end else if ($isunknown(read_data) && !write) begin
+      fail($sformatf("APB read of %h returned X", address));
+    end
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b0;
+    apb_paddr = '0;
+    apb_pwdata = '0;
+  endtask
+
+  task automatic apb_read(input logic [11:0] address, output logic [31:0] data, output bit error);
+    realtime started;
+    realtime ended;
+    apb_access(1'b0, address, 32'h0, data, error, started, ended);
+  endtask
+
+  task automatic apb_write(input logic [11:0] address, input logic [31:0] data, output bit error);
+    logic [31:0] unused;
+    realtime started;
+    realtime ended;
+    apb_access(1'b1, address, data, unused, error, started, ended);
+  endtask
+
+  task automatic expect_read(input logic [11:0] address, input logic [31:0] expected, input string name);
+    logic [31:0] data;
+    bit error;
+    apb_read(address, data, error);
+    check(name, !error && data == expected, $sformatf("read %h err %0d, expected %h", data, error, expected));
+  endtask
+
+  // CONTROL writes reach the core in the access, so the model follows at its end
+  task automatic write_control(input logic [31:0] value);
+    bit error;
+    apb_write(12'h004, value, error);
+    if (error) begin
+      fail("CONTROL write ended with an error");
+    end
+    model.set_predict(value[0]);
+  endtask
+
+  // ------------------------------------------------------------------
+  // Common sequences
+
+  task automatic core_reset(input int length);
+    @(posedge core_clk);
+    #(core_period_ns / 4.0);
+    core_rst_n = 1'b0;
+    repeat (length) @(posedge core_clk);
+    #(core_period_ns / 4.0);
+    core_rst_n = 1'b1;
+  endtask
+
+  task automatic apb_reset(input int length);
+    @(posedge apb_clk);
+    #2.5;
+    apb_rst_n = 1'b0;
+    repeat (length) @(posedge apb_clk);
+    #2.5;
+    apb_rst_n = 1'b1;
+  endtask
+
+  task automatic wait_ready();
+    longint started = cycle;
+    while (!(credits_seen && req_credits[0] == REQ_DEPTH && req_credits[1] == REQ_DEPTH
+             && req_credits[2] == REQ_DEPTH && req_credits[3] == REQ_DEPTH && meta_credits == META_DEPTH)) begin
+      @(posedge core_clk);
+      if (cycle - started > 2000) begin
+        fail("credits not all returned 2000 cycles after reset");
+        finish_run();
+      end
+    end
+    if (cycle - first_credit_at > 40) begin
+      fail($sformatf("credits took %0d cycles after the first one", cycle - first_credit_at));
+    end
+    repeat (2) @(posedge core_clk);
+  endtask
+
+  function automatic bit queues_empty();
+    for (int n = 0; n < 4; n++) begin
+      if (request_queue[n].size() > 0 || random_traffic[n]) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  // Waits until every request that was sent is finished
+  task automatic wait_idle(input int limit, input string where);
+    longint started = cycle;
+    while (!(queues_empty() && model.outstanding() == 0 && meta_queue.size() == 0)) begin
+      @(posedge core_clk);
+      if (cycle - started > limit) begin
+        fail($sformatf("%s: not idle after %0d cycles, %0d requests outstanding", where, limit,
+                       model.outstanding()));
+        model.drain_check(where);
+        finish_run();
+      end
+    end
+    repeat (hbm_latency + 40) @(posedge core_clk);
+    model.drain_check(where);
+  endtask
+
+  task automatic wait_done(input logic [29:0] id, input int limit);
+    longint started = cycle;
+    while (!response_cycle.exists(id)) begin
+      @(posedge core_clk);
+      if (cycle - started > limit) begin
+        fail($sformatf("no response for ID %h in %0d cycles", id, limit));
+        return;
+      end
+    end
+  endtask
+
+  task automatic release_fill_dones();
+    foreach (held_fill_done[i]) begin
+      held_fill_done[i].ready = cycle;
+      meta_queue.push_back(held_fill_done[i]);
+    end
+    held_fill_done.delete();
+  endtask
+
+  function automatic logic [15:0] pc_for(logic [6:0] fp, logic [4:0] line);
+    return {9'h0, fp ^ {2'b00, line}};
+  endfunction
+
+  // A page that HBM holds, for directed tests
+  function automatic page_t hbm_page(int slice, logic [7:0] set, logic [31:0] valid_lines, logic [31:0] dirty_lines);
+    page_t page;
+    do begin
+      page = make_page(24'($urandom()), set, 3'(slice));
+    end while (model.hbm.find(page) >= 0);
+    model.hbm.preload(page, 4'($urandom_range(HBM_WAYS - 1)), 7'($urandom()), valid_lines, dirty_lines);
+    return page;
+  endfunction
+
+  // Installs pages through tag misses and waits until all are done
+  task automatic install_pages(input page_t pages [$], input int link);
+    foreach (pages[i]) begin
+      send_request(link, pages[i], 5'd0, 4'd1, 16'h0);
+    end
+    wait_idle(4000, "install");
+  endtask
+
+  task automatic read_counters(input string where);
+    logic [31:0] data;
+    bit error;
+    apb_read(12'h010, data, error);
+    check({where, " LOOKUPS"}, !error && data == 32'(model.count_lookups),
+          $sformatf("%0d, model %0d", data, model.count_lookups));
+    apb_read(12'h014, data, error);
+    check({where, " HITS"}, !error && data == 32'(model.count_hits),
+          $sformatf("%0d, model %0d", data, model.count_hits));
+    apb_read(12'h018, data, error);
+    check({where, " MISSES"}, !error && data == 32'(model.count_misses),
+          $sformatf("%0d, model %0d", data, model.count_misses));
+    apb_read(12'h01C, data, error);
+    check({where, " TAG_MISSES"}, !error && data == 32'(model.count_tag_misses),
+          $sformatf("%0d, model %0d", data, model.count_tag_misses));
+    apb_read(12'h020, data, error);
+    check({where, " EVICTIONS"}, !error && data == 32'(model.count_evictions),
+          $sformatf("%0d, model %0d", data, model.count_evictions));
+  endtask
+
+  task automatic finish_run();
+    if (model.errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("%0d errors", model.errors);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  // ------------------------------------------------------------------
+  // Tests
+
+  // Footprint training through two not-found installs whose victims have the given valid
+  // lines, which lifts those counters of index fp to 2 in the slice
+  task automatic train_footprint(input int slice, input logic [6:0] fp, input logic [31:0] lines);
+    page_t page;
+    page_t victim;
+    int way;
+    for (int k = 0; k < 2; k++) begin
+      do begin
+        page = random_page(slice);
+      end while (model.hbm.find(page) >= 0 || model.lookup(page) >= 0);
+      way = $urandom_range(HBM_WAYS - 1);
+      victim = make_page({page_tag(page)[23:9] + 15'd1 + 15'(k), page_tag(page)[8:0]}, page_set(page), 3'(slice));
+      model.hbm.preload(victim, 4'(way), fp, lines, 32'h0);
+      forced_victim[page] = way;
+      send_request(k, page, 5'd0, 4'd1, 16'h0);
+      wait_idle(3000, "training");
+    end
+  endtask
+
+  function automatic void build_working_set(int count, int slice, logic [31:0] invalid_odds, int per_set);
+    int per_set_count [logic [10:0]];
+    page_t page;
+    logic [31:0] valid_lines;
+    logic [10:0] key;
+    working_set.delete();
+    while (working_set.size() < count) begin
+      page = random_page(slice < 0 ? $urandom_range(SLICES - 1) : slice);
+      key = {page_slice(page), page_set(page)};
+      if (per_set_count.exists(key) && per_set_count[key] >= per_set) begin
+        continue;
+      end
+      if (model.hbm.find(page) >= 0) begin
+        continue;
+      end
+      per_set_count[key] = per_set_count.exists(key) ? per_set_count[key] + 1 : 1;
+      valid_lines = '1;
+      for (int i = 0; i < 32; i++) begin
+        if (invalid_odds != 0 && $urandom_range(invalid_odds - 1) == 0) begin
+          valid_lines[i] = 1'b0;
+        end
+      end
+      model.hbm.preload(page, 4'($urandom_range(HBM_WAYS - 1)), 7'($urandom()), valid_lines, 32'($urandom()));
+      working_set.push_back(page);
+    end
+  endfunction
+
+  // One request to every page of the working set, spread over the links
+  task automatic warm_up(input int limit);
+    foreach (working_set[i]) begin
+      send_request(i % 4, working_set[i], 5'($urandom()), 4'd0, 16'($urandom()));
+    end
+    wait_idle(limit, "warm-up");
+  endtask
+
+  function automatic void set_random_traffic(bit on);
+    for (int n = 0; n < 4; n++) begin
+      random_traffic[n] = on;
+    end
+  endfunction
+
+  task automatic measure(input int cycles);
+    window_responses = 0;
+    window_tag_misses = 0;
+    window_read_misses = 0;
+    for (int n = 0; n < 4; n++) begin
+      link_responses[n] = 0;
+    end
+    window_start = cycle;
+    window_open = 1'b1;
+    repeat (cycles) @(posedge core_clk);
+    window_open = 1'b0;
+    window_end = cycle;
+  endtask
+
+  function automatic longint per_kcycle(longint count);
+    return count * 1000 / (window_end - window_start);
+  endfunction
+
+  task automatic stop_traffic(input int limit, input string where);
+    set_random_traffic(1'b0);
+    wait_idle(limit, where);
+  endtask
+
+  // ------------------------------------------------------------------
+  // Sustained workload: 70% reads, 30% writes over 512 pages that HBM holds with about one line
+  // in 24 not valid, and 0.5% of requests to new pages that HBM does not hold
+  task automatic test_workload();
+    int stalled;
+    watchdog_cycles = 20000;
+    build_working_set(512, -1, 24, 2);
+    warm_up(3000);
+    read_percent = 70;
+    fresh_per_mille = 5;
+    prefer_empty_victim = 1'b0;
+    set_random_traffic(1'b1);
+    repeat (200) @(posedge core_clk);
+    measure(10000);
+    $display("FIGURE lookups_per_kcycle %0d", per_kcycle(window_responses));
+    $display("FIGURE tag_miss_pct_x100 %0d", window_tag_misses * 10000 / window_responses);
+    $display("FIGURE sector_miss_pct_x100 %0d", window_read_misses * 10000 / window_responses);
+    $display("workload: %0d responses in %0d cycles, %0d metadata reads, %0d read misses", window_responses,
+             window_end - window_start, window_tag_misses, window_read_misses);
+    check("workload tag-miss rate under 2%", window_tag_misses * 10000 / window_responses < 200);
+    check("workload sector-miss rate under 5%", window_read_misses * 10000 / window_responses < 500);
+
+    // Backpressure on every outgoing link
+    for (int n = 0; n < 4; n++) begin
+      rsp_stall_percent[n] = 40;
+    end
+    hbm_stall_percent = '{30, 30};
+    far_stall_percent = 30;
+    reserved_per_mille = 10;
+    stalled = int'(model.total_responses);
+    repeat (1200) @(posedge core_clk);
+    check("workload progress under credit stalls", model.total_responses - stalled > 1200);
+    stop_traffic(4000, "workload drain");
+    for (int n = 0; n < 4; n++) begin
+      rsp_stall_percent[n] = 0;
+    end
+    hbm_stall_percent = '{0, 0};
+    far_stall_percent = 0;
+    read_counters("workload");
+  endtask
+
+  // ------------------------------------------------------------------
+  // Uncontended hits, one at a time, from every link into every slice
+  task automatic test_latency();
+    page_t pages [$];
+    logic [29:0] id;
+    watchdog_cycles = 6000;
+    for (int s = 0; s < SLICES; s++) begin
+      pages.push_back(hbm_page(s, 8'($urandom()), '1, 32'h0));
+    end
+    install_pages(pages, 0);
+    measure_latency = 1'b1;
+    for (int n = 0; n < 4; n++) begin
+      foreach (pages[i]) begin
+        send(n, pages[i], 5'($urandom()), 4'd0, 16'($urandom()), 0, id);
+        wait_done(id, 200);
+        check($sformatf("latency link %0d slice %0d hit", n, i), status_of_id[id] == STATUS_HIT);
+        repeat (30) @(posedge core_clk);
+      end
+    end
+    measure_latency = 1'b0;
+    $display("FIGURE hit_latency_cycles %0d", max_hit_latency);
+    wait_idle(1000, "latency");
+  endtask
+
+  // ------------------------------------------------------------------
+  // Tracker match and merge in consecutive slots of slice 0
+  task automatic test_r1_tracker();
+    localparam logic [6:0] PREDICT_FP = 7'h15;
+    localparam logic [31:0] PREDICT_LINES = 32'h0000_0F0F;
+    page_t p;
+    page_t q;
+    page_t pages [$];
+    logic [29:0] id;
+    longint fills_before;
+    longint start;
+    watchdog_cycles = 9000;
+    meta_gap = 0;
+    train_footprint(0, PREDICT_FP, PREDICT_LINES);
+
+    // P, Q, P on one link in consecutive cycles, and P, Q, P from three links at once
+    for (int round = 0; round < 2; round++) begin
+      p = hbm_page(0, 8'($urandom()), 32'h8000_0000, 32'h0);
+      q = hbm_page(0, 8'($urandom()), 32'h8000_0000, 32'h0);
+      pages = '{p, q};
+      install_pages(pages, 0);
+      fill_hold = 1'b1;
+      fills_before = fills_seen;
+      start = cycle + 4;
+      if (round == 0) begin
+        send(0, p, 5'd0, 4'd0, pc_for(PREDICT_FP, 5'd0), start, id);
+        send(0, q, 5'd1, 4'd0, pc_for(PREDICT_FP, 5'd1), start, id);
+        send(0, p, 5'd9, 4'd0, pc_for(PREDICT_FP, 5'd9), start, id);
+      end else begin
+        send(0, p, 5'd0, 4'd0, pc_for(PREDICT_FP, 5'd0), start, id);
+        send(1, q, 5'd1, 4'd0, pc_for(PREDICT_FP, 5'd1), start, id);
+        send(2, p, 5'd9, 4'd0, pc_for(PREDICT_FP, 5'd9), start, id);
+        send(3, p, 5'd20, 4'd0, pc_for(PREDICT_FP, 5'd20), start, id);
+      end
+      repeat (100) @(posedge core_clk);
+      check($sformatf("r1 P Q P round %0d: one fill per page", round),
+            fills_seen - fills_before == 2 + round, $sformatf("%0d fills", fills_seen - fills_before));
+      fill_hold = 1'b0;
+      release_fill_dones();
+      wait_idle(2000, "r1 P Q P");
+    end
+
+    // P, idle, P
+    p = hbm_page(0, 8'($urandom()), 32'h8000_0000, 32'h0);
+    pages = '{p};
+    install_pages(pages, 0);
+    fill_hold = 1'b1;
+    fills_before = fills_seen;
+    start = cycle + 4;
+    send(0, p, 5'd2, 4'd0, pc_for(PREDICT_FP, 5'd2), start, id);
+    send(0, p, 5'd16, 4'd0, 16'h0, start + 2, id);
+    send(0, p, 5'd8, 4'd0, pc_for(PREDICT_FP, 5'd8), start + 4, id);
+    repeat (100) @(posedge core_clk);
+    check("r1 P idle P: lines fetched once", fills_seen - fills_before == 2,
+          $sformatf("%0d fills", fills_seen - fills_before));
+    fill_hold = 1'b0;
+    release_fill_dones();
+    wait_idle(2000, "r1 P idle P");
+
+    // A fill-done at the pins d cycles before a miss to its page: the predicted lines that the
+    // fill-done reports are valid or pending for the miss, never fetched again
+    for (int d = -2; d <= 5; d++) begin
+      p = hbm_page(0, 8'($urandom()), 32'h8000_0000, 32'h0);
+      pages = '{p};
+      install_pages(pages, 0);
+      fill_hold = 1'b1;
+      send(0, p, 5'd0, 4'd0, pc_for(PREDICT_FP, 5'd0), 0, id);
+      wait_done(id, 300);
+      repeat (20) @(posedge core_clk);
+      fill_hold = 1'b0;
+      start = cycle + 6;
+      foreach (held_fill_done[i]) begin
+        held_fill_done[i].ready = start;
+        meta_queue.push_back(held_fill_done[i]);
+      end
+      held_fill_done.delete();
+      send(1, p, 5'd5, 4'd0, pc_for(PREDICT_FP, 5'd5), start + d, id);
+      send(2, p, 5'd1, 4'd0, 16'h0, start + d, id);
+      wait_idle(1000, $sformatf("r1 fill-done race %0d", d));
+      $display("[%0d] CHECK r1 fill-done %0d cycles ahead of a miss: done", cycle, d);
+    end
+  endtask
+
+  // ------------------------------------------------------------------
+  // Every way of one set held by tracker entries and more tag misses than install slots
+  task automatic test_r2_install();
+    logic [7:0] set;
+    page_t held [$];
+    page_t fresh [$];
+    page_t page;
+    logic [29:0] id;
+    longint reads_before;
+    longint sent_before;
+    watchdog_cycles = 9000;
+    meta_gap = 0;
+    set = 8'h5A;
+    for (int w = 0; w < WAYS; w++) begin
+      held.push_back(hbm_page(0, set, 32'h0, 32'h0));
+    end
+    foreach (held[i]) begin
+      send_request(0, held[i], 5'd31, 4'd1, 16'h0);
+      wait_idle(1000, "r2 install");
+    end
+    fill_hold = 1'b1;
+    foreach (held[i]) begin
+      send_request(1, held[i], 5'd3, 4'd0, 16'h0);
+    end
+    repeat (60) @(posedge core_clk);
+    check("r2 four fills held", held_fill_done.size() == WAYS, $sformatf("%0d", held_fill_done.size()));
+
+    reads_before = model.count_tag_misses;
+    for (int k = 0; k < 6; k++) begin
+      do begin
+        page = make_page({16'($urandom()), 8'($urandom())}, set, 3'd0);
+      end while (model.hbm.find(page) >= 0);
+      fresh.push_back(page);
+      send_request(k % 4, page, 5'(k), 4'd1, 16'h0);
+    end
+    repeat (hbm_latency + 120) @(posedge core_clk);
+    check("r2 metadata reads limited by the install slots", model.count_tag_misses - reads_before == INSTALL_SLOTS,
+          $sformatf("%0d reads", model.count_tag_misses - reads_before));
+    check("r2 no install with every way held", model.count_evictions == 0);
+
+    // Fill-dones behind the waiting returns must get through
+    sent_before = meta_queue.size();
+    fill_hold = 1'b0;
+    release_fill_dones();
+    repeat (40) @(posedge core_clk);
+    check("r2 fill-dones pass the waiting installs", meta_queue.size() == 0,
+          $sformatf("%0d messages still queued", meta_queue.size()));
+    wait_idle(6000, "r2 progress");
+    check("r2 every tag miss installed", model.count_evictions == 6, $sformatf("%0d", model.count_evictions));
+  endtask
+
+  // ------------------------------------------------------------------
+  // Victim frame of a cached dirty page, with the fence behind withheld HBM credits
+  task automatic test_r3_victim();
+    page_t v;
+    page_t p;
+    page_t other;
+    page_t pages [$];
+    logic [29:0] id;
+    logic [29:0] late_read;
+    longint reads_before;
+    longint fill_lines_before;
+    watchdog_cycles = 8000;
+    hbm_depth[0] = 2;
+    core_reset(8);
+    wait_ready();
+
+    v = hbm_page(0, 8'h33, 32'hFFFF_FFFF, 32'h0);
+    other = hbm_page(1, 8'h12, 32'hFFFF_FFFF, 32'h0);
+    pages = '{v, other};
+    install_pages(pages, 0);
+    send(0, v, 5'd7, 4'd1, 16'h0, 0, id);
+    wait_idle(500, "r3 write hit");
+    check("r3 write to V is a hit", status_of_id[id] == STATUS_HIT);
+
+    // P shares V's HBM set; HBM offers V's frame
+    p = make_page({page_tag(v)[23:9] + 15'd1, page_tag(v)[8:0]}, page_set(v), 3'd0);
+    forced_victim[p] = model.hbm.find(v);
+    hbm_latency = 80;
+    reads_before = model.count_tag_misses;
+    send(1, p, 5'd3, 4'd0, 16'h0, 0, id);
+    while (model.count_tag_misses == reads_before) begin
+      @(posedge core_clk);
+    end
+    hbm_hold[0] = 1'b1;
+    send_request(0, other, 5'd1, 4'd0, 16'h0);
+    send_request(0, other, 5'd2, 4'd0, 16'h0);
+    send_request(0, other, 5'd4, 4'd0, 16'h0);
+    repeat (20) @(posedge core_clk);
+    send(2, v, 5'd7, 4'd0, 16'h0, 0, late_read);
+    send_request(3, v, 5'd9, 4'd1, 16'h0);
+    repeat (140) @(posedge core_clk);
+    hbm_hold[0] = 1'b0;
+    wait_idle(2000, "r3 install");
+    check("r3 read of V before the install is a hit", status_of_id[late_read] == STATUS_HIT);
+    check("r3 registration seen", model.count_evictions == 1);
+    hbm_latency = 24;
+
+    // V has left: its next access is a tag miss
+    reads_before = model.count_tag_misses;
+    send(0, v, 5'd7, 4'd0, 16'h0, 0, id);
+    wait_idle(1000, "r3 V again");
+    check("r3 later access to V is a tag miss", model.count_tag_misses == reads_before + 1);
+    check("r3 later read of V misses", status_of_id[id] == STATUS_MISS);
+    hbm_depth[0] = 16;
+  endtask
+
+  // ------------------------------------------------------------------
+  // Requests parked behind a write to a pending line
+  task automatic test_r4_parked();
+    page_t p;
+    page_t pages [$];
+    logic [29:0] ids [$];
+    logic [29:0] id;
+    bit parked;
+    bit all_hit;
+    watchdog_cycles = 5000;
+    model.strict_cross_link = 1'b1;
+    for (int round = 0; round < 3; round++) begin
+      p = hbm_page(0, 8'($urandom()), 32'h0, 32'h0);
+      pages = '{p};
+      install_pages(pages, 0);
+      fill_hold = 1'b1;
+      send(0, p, 5'd5, 4'd0, 16'h0, 0, id);
+      wait_done(id, 300);
+      ids.delete();
+      send(round % 4, p, 5'd5, 4'd1, 16'h0, 0, id);
+      ids.push_back(id);
+      send(round % 4, p, 5'd5, 4'd0, 16'h0, 0, id);
+      ids.push_back(id);
+      repeat (50) @(posedge core_clk);
+      send((round + 1) % 4, p, 5'd5, 4'd0, 16'h0, 0, id);
+      ids.push_back(id);
+      repeat (50) @(posedge core_clk);
+      send((round + 2) % 4, p, 5'd5, 4'd1, 16'h0, 0, id);
+      ids.push_back(id);
+      repeat (50) @(posedge core_clk);
+      send((round + 3) % 4, p, 5'd5, 4'd0, 16'h0, 0, id);
+      ids.push_back(id);
+      send((round + 3) % 4, p, 5'd6, 4'd0, 16'h0, 0, id);
+      repeat (100) @(posedge core_clk);
+      parked = 1'b1;
+      foreach (ids[i]) begin
+        parked &= !response_cycle.exists(ids[i]);
+      end
+      check($sformatf("r4 round %0d: write to a pending line and requests behind it are parked", round), parked);
+      check($sformatf("r4 round %0d: other line not held up", round), response_cycle.exists(id));
+      fill_hold = 1'b0;
+      release_fill_dones();
+      wait_idle(1000, "r4 replay");
+      all_hit = 1'b1;
+      foreach (ids[i]) begin
+        all_hit &= status_of_id.exists(ids[i]) && status_of_id[ids[i]] == STATUS_HIT;
+      end
+      check($sformatf("r4 round %0d: replays after the fill are hits", round), all_hit);
+    end
+    model.strict_cross_link = 1'b0;
+  endtask
+
+  // ------------------------------------------------------------------
+  // Read hits from four links into slice 0
+  task automatic test_r5_one_slice();
+    longint rate;
+    watchdog_cycles = 6000;
+    build_working_set(128, 0, 0, 1);
+    warm_up(3000);
+    read_percent = 100;
+    fresh_per_mille = 0;
+    set_random_traffic(1'b1);
+    repeat (100) @(posedge core_clk);
+    measure(2000);
+    rate = per_kcycle(window_responses);
+    $display("r5: %0d lookups per 1000 cycles into slice 0", rate);
+    check("r5 slice 0 does one lookup per cycle", rate >= 950, $sformatf("%0d per kcycle", rate));
+    stop_traffic(2000, "r5 drain");
+  endtask
+
+  // ------------------------------------------------------------------
+  // One response link without credits
+  task automatic test_r6_rsp_credit();
+    longint rate;
+    watchdog_cycles = 6000;
+    build_working_set(256, -1, 0, 1);
+    warm_up(3000);
+    read_percent = 70;
+    fresh_per_mille = 0;
+    set_random_traffic(1'b1);
+    repeat (100) @(posedge core_clk);
+    rsp_hold[2] = 1'b1;
+    repeat (100) @(posedge core_clk);
+    measure(2000);
+    for (int n = 0; n < 4; n++) begin
+      rate = per_kcycle(link_responses[n]);
+      if (n == 2) begin
+        check("r6 held link sends nothing", link_responses[n] == 0, $sformatf("%0d responses", link_responses[n]));
+      end else begin
+        check($sformatf("r6 link %0d keeps its rate", n), rate >= 850, $sformatf("%0d per kcycle", rate));
+      end
+    end
+    rsp_hold[2] = 1'b0;
+    stop_traffic(2000, "r6 drain");
+  endtask
+
+  // ------------------------------------------------------------------
+  // Long fills: the tracker and the replay queue fill while requests keep coming
+  task automatic test_r8_replay();
+    page_t pages [$];
+    int most_busy = 0;
+    longint responses_before;
+    watchdog_cycles = 9000;
+    build_working_set(64, 0, 1, 1);
+    foreach (working_set[i]) begin
+      model.hbm.preload(working_set[i], 4'($urandom_range(HBM_WAYS - 1)), 7'($urandom()), 32'h0, 32'h0);
+    end
+    pages = working_set;
+    foreach (pages[i]) begin
+      send_request(i % 4, pages[i], 5'd0, 4'd1, 16'h0);
+    end
+    wait_idle(3000, "r8 install");
+    fill_latency_min = 1800;
+    fill_latency_max = 2000;
+    read_percent = 85;
+    fresh_per_mille = 0;
+    set_random_traffic(1'b1);
+    responses_before = model.total_responses;
+    for (int t = 0; t < 2500; t++) begin
+      @(posedge core_clk);
+      if (model.busy_entries(0) > most_busy) begin
+        most_busy = model.busy_entries(0);
+      end
+    end
+    check("r8 tracker full", most_busy == TRACKER_ENTRIES, $sformatf("%0d entries busy at most", most_busy));
+    check("r8 progress while fills are slow", model.total_responses - responses_before > 500,
+          $sformatf("%0d responses", model.total_responses - responses_before));
+    set_random_traffic(1'b0);
+    fill_latency_min = 30;
+    fill_latency_max = 80;
+    wait_idle(4000, "r8 drain");
+  endtask
+
+  // ------------------------------------------------------------------
+  // Core reset in mid-traffic
+  task automatic test_reset_core();
+    page_t pending_page;
+    page_t cached_page;
+    int pending_line;
+    int e;
+    logic [29:0] id;
+    longint reads_before;
+    watchdog_cycles = 12000;
+    build_working_set(128, -1, 4, 1);
+    for (int round = 0; round < 3; round++) begin
+      warm_up(3000);
+      fill_latency_min = 300;
+      fill_latency_max = 500;
+      read_percent = 70;
+      fresh_per_mille = 10;
+      set_random_traffic(1'b1);
+      repeat ($urandom_range(600, 200)) @(posedge core_clk);
+
+      // A page of slice 0 with a pending line, if any
+      pending_line = -1;
+      for (e = 0; e < TRACKER_ENTRIES; e++) begin
+        if (model.tracker[0][e].busy) begin
+          pending_page = model.tracker[0][e].page;
+          for (int i = 0; i < 32; i++) begin
+            if (model.tracker[0][e].pending[i]) begin
+              pending_line = i;
+            end
+          end
+          break;
+        end
+      end
+      cached_page = working_set[0];
+      set_random_traffic(1'b0);
+      core_reset(8);
+      fill_latency_min = 30;
+      fill_latency_max = 80;
+      wait_ready();
+
+      // First access after the reset
+      reads_before = model.count_tag_misses;
+      send(0, cached_page, 5'd1, 4'd0, 16'h0, 0, id);
+      wait_idle(1000, "reset first access");
+      check($sformatf("reset round %0d: first access is a tag miss", round), model.count_tag_misses == reads_before + 1);
+      if (pending_line >= 0) begin
+        send(1, pending_page, 5'(pending_line), 4'd0, 16'h0, 0, id);
+        wait_idle(1000, "reset pending page");
+        check($sformatf("reset round %0d: sector miss to a page pending before reset fetches its line", round),
+              status_of_id[id] == STATUS_MISS);
+      end
+    end
+  endtask
+
+  // ------------------------------------------------------------------
+  // APB against core reset, APB reset alone and both
+  task automatic test_reset_apb();
+    logic [31:0] data;
+    bit error;
+    realtime started;
+    realtime ended;
+    realtime asserted;
+    realtime released;
+    bit expect_error;
+    bit allow_either;
+    bit write;
+    logic [31:0] control;
+    int length;
+    watchdog_cycles = 14000;
+
+    // Accesses started in each APB cycle around the start and the end of a core reset
+    for (int k = 0; k < 12; k++) begin
+      write = k % 2;
+      length = k < 6 ? 8 : 48;
+      control = 32'h1;
+      fork
+        begin
+          repeat (k < 6 ? k : k - 6) @(posedge apb_clk);
+          apb_access(write, write ? 12'h004 : 12'h000, 32'h0, data, error, started, ended);
+        end
+        begin
+          repeat (3) @(posedge apb_clk);
+          #(($urandom_range(9)) * 1.0);
+          asserted = $realtime;
+          core_rst_n = 1'b0;
+          repeat (length) @(posedge core_clk);
+          #(core_period_ns / 4.0);
+          core_rst_n = 1'b1;
+          released = $realtime;
+        end
+      join
+      expect_error = ended >= asserted && started <= released;
+      allow_either = started > released && started <= released + 60.0;
+      if (!allow_either) begin
+        check($sformatf("reset_apb access %0d (%s, %0.1f..%0.1f ns, reset %0.1f..%0.1f ns)", k,
+                        write ? "write" : "read", started, ended, asserted, released),
+              error == expect_error, $sformatf("pslverr %0d", error));
+      end
+      if (error && !write && data != 0) begin
+        fail($sformatf("APB read with pslverr returned %h", data));
+      end
+      if (!error && !write && data != 32'h4443_5401) begin
+        fail($sformatf("ID read %h", data));
+      end
+      if (!error && write && ended > released) begin
+        control = 32'h0;
+      end
+      wait_ready();
+      expect_read(12'h004, control, $sformatf("reset_apb access %0d: CONTROL after core reset", k));
+      write_control(32'h1);
+    end
+
+    // CONTROL after a core reset alone
+    write_control(32'h0);
+    expect_read(12'h004, 32'h0, "CONTROL written 0");
+    core_reset(8);
+    wait_ready();
+    expect_read(12'h004, 32'h1, "CONTROL reset value after a core reset alone");
+
+    // APB reset alone in mid-traffic
+    build_working_set(128, -1, 8, 1);
+    warm_up(3000);
+    write_control(32'h0);
+    set_random_traffic(1'b1);
+    repeat (300) @(posedge core_clk);
+    apb_reset(4);
+    repeat (300) @(posedge core_clk);
+    stop_traffic(3000, "APB reset traffic");
+    read_counters("after APB reset alone");
+    expect_read(12'h004, 32'h0, "CONTROL kept over an APB reset alone");
+    write_control(32'h1);
+
+    // Both resets together, each at its minimum length, in three orders
+    for (int order = 0; order < 3; order++) begin
+      fork
+        begin
+          if (order == 1) begin
+            repeat (2) @(posedge apb_clk);
+          end
+          core_reset(8);
+        end
+        begin
+          if (order == 2) begin
+            repeat (2) @(posedge core_clk);
+          end
+          apb_reset(4);
+        end
+      join
+      wait_ready();
+      expect_read(12'h000, 32'h4443_5401, $sformatf("ID after both resets, order %0d", order));
+      expect_read(12'h004, 32'h1, $sformatf("CONTROL after both resets, order %0d", order));
+      send_request(0, working_set[0], 5'd2, 4'd0, 16'h0);
+      send_request(3, working_set[1], 5'd3, 4'd1, 16'h0);
+      wait_idle(1000, "after both resets");
+    end
+
+    // An APB reset in each cycle of a transfer
+    for (int k = 0; k < 8; k++) begin
+      fork
+        begin
+          apb_access(1'b1, 12'h004, 32'h0, data, error, started, ended);
+        end
+        begin
+          repeat (k) @(posedge apb_clk);
+          apb_reset(4);
+        end
+      join
+      repeat (2) @(posedge apb_clk);
+      apb_read(12'h004, data, error);
+      check($sformatf("APB reset in cycle %0d of a CONTROL write leaves CONTROL 0 or 1", k),
+            !error && (data == 32'h0 || data == 32'h1), $sformatf("%h err %0d", data, error));
+      write_control(32'h1);
+      expect_read(12'h004, 32'h1, $sformatf("CONTROL works after APB reset in cycle %0d", k));
+    end
+  endtask
+
+  // ------------------------------------------------------------------
+  // Registers
+  task automatic test_regs();
+    localparam logic [6:0] PREDICT_FP = 7'h2B;
+    localparam logic [31:0] PREDICT_LINES = 32'h00F0_00F0;
+    logic [31:0] data;
+    bit error;
+    page_t p;
+    page_t pages [$];
+    logic [29:0] id;
+    longint lines_before;
+    longint fills_before;
+    logic [11:0] unmapped [$];
+    watchdog_cycles = 10000;
+
+    expect_read(12'h000, 32'h4443_5401, "ID reset value");
+    expect_read(12'h003, 32'h4443_5401, "ID with paddr[1:0] set");
+    expect_read(12'h004, 32'h0000_0001, "CONTROL reset value");
+    expect_read(12'h008, 32'h0000_FF01, "STATUS all slices ready");
+    for (logic [11:0] a = 12'h010; a <= 12'h020; a += 12'h004) begin
+      expect_read(a, 32'h0, $sformatf("counter %h reset value", a));
+    end
+    apb_write(12'h000, 32'h0, error);
+    check("ID write ignored without error", !error);
+    expect_read(12'h000, 32'h4443_5401, "ID after a write");
+    apb_write(12'h008, 32'h0, error);
+    expect_read(12'h008, 32'h0000_FF01, "STATUS after a write");
+    apb_write(12'h010, 32'h55, error);
+    expect_read(12'h010, 32'h0, "LOOKUPS after a write");
+    write_control(32'hFFFF_FFFE);
+    expect_read(12'h004, 32'h0, "CONTROL written 0");
+    write_control(32'hFFFF_FFFF);
+    expect_read(12'h004, 32'h1, "CONTROL written 1, other bits read 0");
+    unmapped = '{12'h00C, 12'h024, 12'h03C, 12'h044, 12'h100, 12'h800, 12'hFFC};
+    foreach (unmapped[i]) begin
+      apb_read(unmapped[i], data, error);
+      check($sformatf("unmapped read %h", unmapped[i]), error && data == 0, $sformatf("%h err %0d", data, error));
+      apb_write(unmapped[i], 32'hFFFF_FFFF, error);
+      check($sformatf("unmapped write %h", unmapped[i]), error);
+    end
+
+    // Counters after traffic with reserved opcodes and new pages
+    build_working_set(128, -1, 6, 1);
+    warm_up(3000);
+    reserved_per_mille = 30;
+    fresh_per_mille = 20;
+    prefer_empty_victim = 1'b0;
+    set_random_traffic(1'b1);
+    repeat (1200) @(posedge core_clk);
+    stop_traffic(3000, "regs traffic");
+    read_counters("after traffic");
+    apb_write(12'h040, 32'h0, error);
+    check("CLEAR written 0", !error);
+    read_counters("after CLEAR 0");
+    apb_write(12'h040, 32'h1, error);
+    check("CLEAR written 1", !error);
+    model.clear_counters();
+    read_counters("after CLEAR");
+    reserved_per_mille = 0;
+    fresh_per_mille = 0;
+
+    // PREDICT on and off
+    train_footprint(0, PREDICT_FP, PREDICT_LINES);
+    for (int on = 1; on >= 0; on--) begin
+      write_control(32'(on));
+      p = hbm_page(0, 8'($urandom()), 32'h8000_0000, 32'h0);
+      pages = '{p};
+      install_pages(pages, 0);
+      lines_before = fill_lines_seen;
+      fills_before = fills_seen;
+      send(0, p, 5'd1, 4'd0, pc_for(PREDICT_FP, 5'd1), 0, id);
+      wait_idle(1000, "regs predict");
+      check($sformatf("PREDICT %0d fetch set", on), fills_seen == fills_before + 1
+            && fill_lines_seen - lines_before == (on ? 1 + popcount32(PREDICT_LINES) : 1),
+            $sformatf("%0d lines", fill_lines_seen - lines_before));
+    end
+    write_control(32'h1);
+    read_counters("at the end");
+  endtask
+
+  task automatic run_test(input string name);
+    case (name)
+      "workload": test_workload();
+      "latency": test_latency();
+      "r1_tracker": test_r1_tracker();
+      "r2_install": test_r2_install();
+      "r3_victim": test_r3_victim();
+      "r4_parked": test_r4_parked();
+      "r5_one_slice": test_r5_one_slice();
+      "r6_rsp_credit": test_r6_rsp_credit();
+      "r8_replay": test_r8_replay();
+      "reset_core": test_reset_core();
+      "reset_apb": test_reset_apb();
+      "regs": test_regs();
+      default: fail($sformatf("unknown test %s", name));
+    endcase
+    wait_idle(4000, "end of run");
+    $display("FIGURE cycles %0d", cycle);
+  endtask
+
+  initial begin
+    model = new();
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    if ($value$plusargs("seed=%d", seed)) begin
+      void'($urandom(seed));
+    end
+    $display("test %s, core_clk period %0.3f ns", test_name, core_period_ns);
+    core_rst_n = 1'b0;
+    apb_rst_n = 1'b0;
+    repeat (10) @(posedge core_clk);
+    #(core_period_ns / 4.0);
+    apb_rst_n = 1'b1;
+    core_rst_n = 1'b1;
+    wait_ready();
+    run_test(test_name);
+    finish_run();
+  end
+
+endmodule
