@@ -1,0 +1,144 @@
+Design review
+=============
+
+The design plan was reviewed before any design work by reviewers who had no part in it and had only the requirements and the plan. They worked concrete cases through it and recomputed its budgets, and each finding comes with the case that fails. The plan was corrected for every finding. The last column names the testbench runs that cover it (the design plan, section Verification and sign-off).
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 34 33 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R1
+     - high
+     - Sector misses to pages P, Q and P in consecutive cycles of one slice. The second P was compared with the tracker before the first P's allocation and corrected only for Q, so P got two entries and its lines were fetched twice. A fill-done could also leave a line neither valid nor pending for a request in S2.
+     - The page compares are registered in S2, and S3 corrects them for every tracker update made while the request was in S1 and S2. A fill-done clears its pending bits in the cycle that its valid bits are forwarded to S2.
+     - ``r1_tracker``, and the pipeline model
+   * - R2
+     - high
+     - All four ways of a set held by tracker entries and two tag misses to it. The first return waited in the single install register and the second blocked the shared metadata FIFO, with the fill-dones that would free the ways queued behind it. Every slice's metadata path stopped.
+     - A metadata read goes out only with an install slot reserved for its return.
+     - ``r2_install``, and the message model
+   * - R3
+     - high
+     - A write hit set a dirty bit of cached page V in the map RAM only. A later tag miss was offered V's frame with HBM's stale entry, so the dirty line was not written back, and V's way still pointed at the frame.
+     - The HBM set index contains the slice and tag-set bits, so the install compares the victim with the four ways that it reads. A cached victim gives its own bitmaps, waits for its tracker entry and has its way invalidated.
+     - ``r3_victim``
+   * - R4
+     - medium
+     - A write to a pending line was parked, and a later read of the same line was answered with the data from before the write.
+     - A request to a line with a parked request is parked behind it, and a line's parked requests replay in arrival order.
+     - ``r4_parked``
+   * - R5
+     - high
+     - With the age rewritten on most hits, each taking a cycle of the 1RW SRAMs, a slice needed about one write per lookup and the block reached about 3.15 lookups per cycle.
+     - The age is the install order, written only at an install, so a hit writes only the dirty bit of a clean line. The input queue has 6 entries.
+     - ``workload``, ``r5_one_slice``
+   * - R6
+     - high
+     - Eight response buffers, one per slice, with their heads spread over four links, carried about 3.37 responses per cycle, because a response for a busy link held up the rest.
+     - One response queue per link in each slice, and egress entries for each slice and link.
+     - ``workload``, ``r6_rsp_credit``
+   * - R7
+     - medium
+     - At 3.5 lookups per cycle each HBM link is 1.75 of 2 slots busy with accesses, so a tag-miss rate above about 3.6% stalls half of the block.
+     - A metadata read is a 64-bit slot that pairs with an access. The workload's tag-miss and sector-miss rates are stated (under 2% and 5%).
+     - ``workload``, which prints both rates
+   * - R8
+     - high
+     - Every tracker entry busy, the replay queue full and a tag miss in S3. S3 could neither park nor pass the request, parked requests could not re-enter S1 behind it, and the slice and then every link stopped.
+     - S1 takes a request only while the replay queue has room for it and for every request in S1 to S3, and replays go first.
+     - ``r8_replay``
+   * - R9
+     - high
+     - The tag RAMs are not reset, so after power-up or a core reset alone a lookup could hit a random or old entry, and an install could write a random entry over real HBM metadata.
+     - Each slice clears its 256 tag sets and the footprint table after reset and only then returns credits. The SRAM models power up unknown.
+     - ``reset_core``, and the gate-level runs from random starts
+   * - R10
+     - medium
+     - A tracker entry behind a clock gate got no edge during a synchronous reset, stayed busy on its page, and later misses to the page waited for a fill that never came.
+     - The synchronous reset is ORed into every clock-gate enable.
+     - ``reset_core``
+   * - R11
+     - medium
+     - An APB read whose acknowledge was sampled just as a core reset began completed without error with the cleared value. A control field written before a core reset alone read back its old value while the core ran on the reset value.
+     - Control, status and counters live in the core domain only, and a flag that core reset sets at once makes every access that completes during the reset end with an error.
+     - ``regs``, ``reset_core``
+   * - R12
+     - low
+     - The hit latency was counted as 7 cycles, but the link FIFO and the egress buffer add up to two more.
+     - A budget of 8 to 9 cycles against the limit of 10, with empty FIFOs and buffers passing a flit straight through.
+     - ``latency``
+
+The review also checked and found sound the slice and top areas at 54% utilization with the kit's SRAM sizes, the 2:1 outline with 10 um channels, the pin counts on every edge, the spine's tracks against about 1,300 trunk wires, the clock trunk against the 595 ps insertion limit, the tag-compare path with the SRAMs' derated delay, and the rates of the far-memory and metadata links.
+
+Second review
+-------------
+
+A second review of the plan found two more cases in the eviction.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 34 33 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - S1
+     - high
+     - A frame F taken from page V for page P stayed registered to V in HBM metadata. A later metadata read for V was answered as found at F, whose lines now belong to P.
+     - At each replacement a registration metadata write names P's tag, footprint index and empty bitmaps for F, ahead of any later metadata read from that slice. The footprint index lives in HBM metadata because the tag word has no room for it.
+     - ``r3_victim``
+   * - S2
+     - high
+     - An eviction's far write-back of V's dirty lines could overtake HBM accesses to F still queued on the HBM link, so far memory kept data from before a write hit.
+     - The victim's way is invalidated and a fence is sent on the HBM link. The write-back, training, registration and install wait for the fence-done on the metadata link, and requests to V are parked meanwhile.
+     - ``r3_victim``
+
+Changes beyond the plan
+-----------------------
+
+The interface specification made four further changes while fixing the formats.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 34 33 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - C1
+     - high
+     - R6 again: a response link without credits filled its queue in every slice, S4 of each slice stopped, and with it the requests of the other three links.
+     - The request crossbar grants link n to a slice only while it holds one of 4 response credits for that slice and link, which match the slice's 4-entry response queue per link, so one link without response credits cannot stall a slice.
+     - ``r6_rsp_credit``
+   * - C2
+     - high
+     - The plan wrote a displaced entry back only if its bitmaps had changed, but kept no record of a change. A fill-done or a first write to a clean line would be lost from HBM's copy, and a dirty line with it.
+     - A "changed" bit in the tag word, set by any change of the bitmaps after the install.
+     - ``r3_victim``, ``workload``
+   * - C3
+     - low
+     - The plan left the number of HBM ways open.
+     - 16 HBM ways per HBM set, the 4 bits left in the 32-bit tag word beside the valid bit, the 24-bit tag, the rank and the changed bit.
+     - every run, through the frame field of the access commands
+   * - C4
+     - medium
+     - Each way keeps its rank in its own tag RAM. An install that wrote only its own way left the other ranks stale, so two ways could claim to be oldest.
+     - An install rewrites the ranks in all four ways in the same SRAM cycle.
+     - ``r2_install``, ``workload``
+
+State
+-----
+
+The RTL is being written and the testbench does not exist yet, so none of the runs above has been run. Their results will be recorded in the README.

@@ -1,0 +1,345 @@
+Gerygone-DCT design plan
+========================
+
+Gerygone-DCT is the tag controller of one HBM stack that the server SoC uses as a page-granular cache in front of DDR5 and CXL memory. The mesh sends it up to four lookups per cycle, one on each request link, and for each lookup the block answers hit or miss and sends the HBM accesses, metadata traffic and far-memory reads, fills and write-backs that follow. Data never passes through the block. There is one controller per stack and four on the die.
+
+The block is built in two levels on ASAP7 with RVT and LVT cells only, at 800 MHz at the slow corner (SS, 0.63 V, 100 C). The tag slice ``dct_slice`` is hardened once and placed eight times (``u_slice0`` to ``u_slice7``). Each slice owns a tag cache of 256 sets of 4 ways in nine SRAMs, a fill tracker and the miss logic, and does one lookup per cycle. The top ``dct_top`` holds the four link inputs, the request and response crossbars, the command merge onto two HBM links and one far-memory link, the metadata steering and the APB registers. Everything runs on ``core_clk`` except the APB slave, which runs on ``apb_clk`` (100 MHz, asynchronous).
+
+Ports, flit formats, registers and the outcome of every request are in the interface specification. The slice's pipeline is described in Slice design, the top's units in Top design, and the checked protocol models in Protocol models. This document gives the reasons for the rules, the sizes and budgets, the floorplan and the clocking.
+
+Throughput
+----------
+
+The target is 3.5 lookups per cycle on the sustained workload, which the testbench's ``workload`` run measures. In that workload each of the four links is offered a request in every cycle that its credits allow, addresses are hashed, 70% of the requests are reads and 30% writes, the tag-miss rate (metadata reads per lookup) stays under 2% and the sector-miss rate (miss responses per lookup) under 5%. The run prints the rates that it measured next to the lookup rate, so a result is only valid together with them.
+
+3.5 of 4 is 87.5%, which leaves little room for conflicts between links. With hashed addresses two of the four link heads often target one slice in the same cycle. If a slice took one grant per cycle, the loser would block its whole link behind it, and an idealized simulation of the arbitration alone gives about 3.27 lookups per cycle. The request crossbar therefore grants up to two requests per slice per cycle into a 6-entry input queue, which gives about 3.9 before the slice's own stalls (write-buffer cycles and replays). The slice still does one lookup per cycle, and the queue absorbs the burst.
+
+The return path has the same trap. With one response queue per slice, a response waiting for a busy link holds up the responses behind it for the other links, and eight such queues carry only about 3.4 responses per cycle. Each slice therefore keeps one response queue per link and sends from any queue whose link has an egress credit.
+
+HBM link 0 carries the commands of slices 0 to 3 and link 1 those of slices 4 to 7. At 3.5 lookups per cycle each link carries up to 1.75 access commands per cycle, counting every lookup as a hit, against its 2 slots (two 64-bit commands per flit). That leaves 0.25 slots per cycle for tag misses. In the worst case a tag miss costs 6 slots: the metadata read, the write-back of the displaced entry (2 slots), the fence and the registration write (2 slots). The highest tag-miss rate that a link can then carry is 0.25 / (1.75 x 6) = 2.4% of lookups, which is why the workload holds it under 2%. A found return with a changed entry costs 3 slots and would allow 4.8%.
+
+The other links have more room. The far-memory link needs at most 0.18 demand reads, 0.18 fills and 0.07 write-backs per cycle at the workload's rates, 0.42 of its one flit per cycle, and the metadata return link about 0.32 messages per cycle.
+
+Address mapping
+---------------
+
+The page number is split into a slice, a tag set and a 24-bit tag, and every frame of one HBM set belongs to one tag set of one slice (the interface specification, section Address mapping).
+
+The slice hash is an XOR fold that does not use the three page bits that it is XORed into, so it can be inverted. A slice rebuilds the whole page number from its set, its tag and its own slice number, and the tag word needs to hold only the 24 bits above the set. For example, page 0x4A5F3 has set 0xBE, tag 0x94, low bits 3 and fold 1, so it lives in slice 3 ^ 1 = 2, and slice 2 recovers the low bits as 2 ^ 1 = 3. Its HBM set is 0x4A2BE.
+
+The HBM set index includes the slice and the tag-set bits. This removes the stale-victim hazard: a not-found return offers a victim frame from the same HBM set as the missing page, so the victim's page can only be cached in the tag set that the install is already reading. The install compares the victim with its four ways at no extra cost. Without this property a write hit to a cached page V would set a dirty bit in the map RAM only, a later miss could be offered V's frame with HBM's clean copy of V's entry, and V's dirty line would never be written back.
+
+Tag cache and lookup
+--------------------
+
+Each lookup reads the four tag RAMs and the four map RAMs of its set together, with the footprint RAM at the request's footprint index, so one lookup per cycle is the limit of a slice. The tag word of a way holds the valid bit, the 24-bit tag, the 4-bit HBM way, the 2-bit rank and the "changed" bit, 32 bits in all, and the map word holds the 32-bit valid and dirty bitmaps. The four-way tag compare on the SRAM read data is the slice's critical path, which is why the tag RAMs sit in the row nearest the logic.
+
+Each SRAM write takes a cycle in which no lookup runs. Writes wait in a 4-entry write buffer, which merges writes to one set and forwards its data to the lookup of that set. To keep writes rare, the rank (replacement age) changes only at an install, so a hit writes an SRAM only when it sets the dirty bit of a clean line. For example, a stream of read hits writes nothing, a write hit to a clean line writes its dirty bit once, and further writes to that line write nothing. With the age updated on every hit, a slice needed about one write per lookup and the block fell to about 3.15 lookups per cycle.
+
+Fill tracker
+------------
+
+The tracker has ``TRACKER_ENTRIES`` entries in flops, 16 by default. An entry holds one page's pending bitmap, and a page has at most one entry. A read miss fetches the demanded line and the predicted lines less those that are valid or pending, so a partial fill carries only lines that are neither present nor in flight. The merge of one request must be visible to the next request to the same page in the next cycle.
+
+The page compares are registered in S2 against the entries as they stand, and S3 corrects the match for every allocation, merge and retirement made while the request was in S1 and S2. Without the correction, sector misses to pages P, Q and P in consecutive cycles gave P two entries: the second P was compared before the first P's allocation, and S3 corrected only for Q. A fill-done clears its pending bits in the same cycle that its valid bits enter the write buffer, which forwards them to S2, so a request never finds a line neither valid nor pending. Slice design gives the cycle-by-cycle detail.
+
+The entry count sets how many fills a slice can have outstanding, not its lookup rate. At 3.5 lookups per cycle a slice sees 0.44 lookups per cycle, and at a 5% sector-miss rate 0.022 fills per cycle. With a far fill latency of 400 ns (320 cycles, a CXL read and the HBM write behind it) that is 7 entries busy on average. 16 entries hold bursts of more than twice the mean, and 10, the smallest accepted size, still leave 40% over it. When every entry is busy a read whose fetch set is not empty is parked, and hits go on.
+
+Parked requests
+---------------
+
+A request that cannot be decided yet waits in the replay queue and goes through S1 again later. A write to a line with a fill pending is parked until the fill is done, because the fill would otherwise overwrite the written line in HBM with the older data from far memory. Every later request to a line with a parked request is parked behind it, reads included, and a line's parked requests replay in arrival order. Without that rule a write to a pending line was parked and a read of the same line granted after it was answered from before the write. For example, a write W and then a read R to line 5 of page P, while line 5 is pending: W parks, R parks behind W, the fill-done arrives, W replays as a hit, and R then hits and sees W's data. Requests to other lines are not held up.
+
+S1 takes a new request only while the replay queue has room for it and for every request already in S1 to S3, and replays go ahead of new requests. Otherwise, with every tracker entry busy and the queue full, a request reaching S3 that had to be parked could neither be parked nor passed on, parked requests could not re-enter S1 behind it, and first the slice and then every link would stop.
+
+Footprint prediction and training
+---------------------------------
+
+The footprint table has 128 entries of 32 two-bit counters, indexed by a hash of the PC and the line offset of a request (the interface specification, section Outcome of a request). A line whose counter is 2 or more is predicted and added to the fill while ``CONTROL.PREDICT`` is 1.
+
+A page's footprint is only known when the page leaves, so the table is trained at eviction, with the victim's valid bitmap, at the footprint index of the request that brought the page in. That index has to survive for as long as the page stays in HBM, which is far longer than its tag-cache entry. The tag word has no room for its 7 bits, so the index is stored in HBM metadata by the registration write and returns with the victim in a not-found message. Note that a predicted line becomes valid whether or not it is used, so training strengthens a prediction that has been made. Counters of lines that were not fetched decay.
+
+Replacement
+-----------
+
+Replacement is first in, first out among the ways of the set that no tracker entry holds and no other install has reserved. A way held by a tracker entry has a fill in flight whose fill-done must find the entry, and a reserved way is the target of an install already under way. First-in-first-out order needs a write only at an install, and it can be followed exactly from the ports, so the testbench's reference model predicts every eviction.
+
+Each way's rank is kept in its own tag RAM, so an install rewrites the rank in all four ways, in one SRAM cycle because the four tag RAMs are written together. After the clear the ranks of ways 0 to 3 are 3, 2, 1 and 0. For example, the first install in a set takes way 0 and leaves the ranks 0, 3, 2, 1, and the next one takes way 1 and leaves 1, 0, 3, 2.
+
+Tag miss and install
+--------------------
+
+A request whose page is not in the tag cache is parked in the replay queue, and the slice sends one metadata read for the page on its HBM link. It sends the read only once it has reserved one of its 4 install slots for the return. The hazard is a deadlock across the whole block. Without reserved slots, two tag misses to a set whose four ways are held by tracker entries sent two reads, the first return waited for a free way in the single install register, and the second return blocked the shared metadata FIFO. The fill-dones that would have freed the ways were queued behind it, and every slice's metadata path stopped. With a slot reserved per read, a return always has somewhere to wait, and the fill-dones behind it are consumed.
+
+A found return installs the page over the oldest free way. If the displaced entry has its changed bit set, its bitmaps are written back to HBM metadata (a write-back with ``register`` = 0). A clean entry costs no write, which keeps tag misses inside the HBM slot budget above.
+
+Eviction and the fence
+----------------------
+
+A not-found return offers a victim frame F with its page V and HBM's copy of V's entry, and the slice replaces V by the missing page P in four steps (the interface specification, section Tag miss, install and eviction). Each step removes a hazard.
+
+The victim is compared with the four ways first, because HBM's copy of V's entry is stale while V is cached. A cached V gives its own bitmaps and its way, and the install waits until no tracker entry holds V.
+
+The way that P will take is then invalidated, and a fence goes out on the HBM link. The write-back, the training, the registration and the install wait for the fence-done on the metadata link. An eviction's far write-back travels on the far-memory link and could otherwise overtake HBM accesses to F that were still queued on the HBM link. For example, a write hit to V line 3 is sent to HBM, and the far side then copies line 3 of F to far memory before that write lands, so far memory keeps the old data. After the fence-done every access to V that was sent before the invalidation is complete. Requests to V that arrive in the meantime are parked, and they replay after the install and miss the tag cache.
+
+The registration write (``register`` = 1, with P's tag and footprint index and empty bitmaps) makes HBM's metadata name P as the owner of F. Without it F stayed registered to V, and a later metadata read for V was answered as found at F, whose lines now belong to P. The HBM side executes one slice's commands in link order, so the registration is in place before any later metadata read from that slice.
+
+Finally the slice sends the far write-back of V's dirty lines, trains the footprint table with V's valid bitmap, and installs P with empty bitmaps. The far side executes the commands of one frame in link order, so the write-back of V's lines leaves F before any fill of P's lines arrives in it. The requests parked on P replay.
+
+Queue sizes
+-----------
+
+Every size below is set by a credit round trip or by the rate that the queue must carry. The loop delays count one cycle for each register on the way, with the link partners taken to register their pins as the block does.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 64
+
+   * - queue
+     - size
+     - reason
+   * - request link FIFO
+     - 8 per link
+     - The mesh credit loop is 5 cycles (credit register, partner in and out, input register, FIFO write). 3 more entries keep the link sending while a slice refuses grants.
+   * - slice input queue
+     - 6 per slice
+     - The credit loop between the crossbar's counter and the queue is 4 cycles at one read per cycle. 2 more entries take a double grant in a cycle in which the slice cannot read.
+   * - response credits
+     - 4 per slice and link
+     - A credit is held from the grant until the response crossbar takes the response, about 8 cycles for a hit, while a hashed link needs about 0.11 grants per cycle in each slice. The rest cover requests parked on tag misses.
+   * - slice response queue
+     - 4 per link
+     - Equal to the response credits, so a response always finds room and S4 never waits.
+   * - egress entries
+     - 2 per slice and link
+     - The loop from the slice's output register through the egress entry and back on ``rsp_credit`` is about 4 cycles, so a slice and link pair carries half a response per cycle, and a slice two over its four links, twice its lookup rate.
+   * - metadata FIFO (top)
+     - 4
+     - The partner's credit loop of about 5 cycles gives 0.8 messages per cycle against about 0.32 needed. Every message is consumed without waiting, so the FIFO never blocks.
+   * - metadata entries (slice)
+     - 2 per slice
+     - About 0.5 messages per cycle for each slice against 0.04 needed.
+   * - install slots
+     - 4 per slice
+     - They bound the metadata reads in flight (the 2-bit slot field), see below.
+   * - replay queue
+     - 8 per slice
+     - 4 entries are held back for the request entering S1 and those in S1 to S3, so 4 requests can be parked, one per install slot, before S1 stalls.
+   * - tracker
+     - 16 entries
+     - 7 are busy on average at 5% sector misses and a 400 ns fill latency. The accepted range is 10 to 16.
+   * - write buffer
+     - 4 per slice
+     - At about 0.2 writes per cycle and 0.56 free SRAM cycles per cycle the buffer is more than 4 deep in under 1% of cycles, and a full buffer costs one lookup cycle.
+
+The install slots bound the tag-miss rate that a slice can sustain. We take an HBM metadata latency of 200 ns (160 cycles) from the metadata read to its return and the same again from the fence to the fence-done. A found return holds its slot for about 160 cycles and a not-found return for about 320. With every miss not found, 4 slots sustain 4 / 320 = 0.0125 tag misses per cycle per slice, 2.9% of its 0.44 lookups per cycle, which is above the workload's 2%. With found returns the figure is twice as high.
+
+Hit latency
+-----------
+
+The requirement is at most 10 cycles from the flit at the request pins to the response at the response pins, on a tag-cache hit without contention. The plan's count is 8 to 9 cycles:
+
+=====================================  ======
+step                                   cycles
+=====================================  ======
+link input register, FIFO bypassed     1
+arbitration and trunk register         1
+S0, slice input register and queue     1
+S1, SRAM address                       1
+S2, read data and tag compare          1
+S3, decision                           1
+S4, response queue at the pins         1
+egress entry and egress register       1 to 2
+total                                  8 to 9
+=====================================  ======
+
+The link FIFO and the egress entries pass a flit straight through when they are empty, since otherwise each would add a cycle and the count would reach 10 with no margin. The ``latency`` run of the testbench measures the figure (see the README).
+
+Clocks
+------
+
+``core_clk`` enters at the southwest corner, where the mesh stop and the SoC clock spine arrive. Its own trunk runs up the west margin to the spine, along the spine to its centre, and from there as a balanced tree to one tap per slice column, placed in the spine between the facing clock pins of the column's two slices. The spine's own registers hang on leaf clusters of the same tree. Each slice builds its own tree from its clock pin, which is at the centre of its spine edge.
+
+The insertion delay must not exceed 595 ps from the corner pin, to match the neighbouring blocks, and the skew across the whole block must stay under 100 ps.
+
+=================================================  =========  ======
+segment                                            length     delay
+=================================================  =========  ======
+corner pin up the west margin to the spine centre  150 um
+along the spine to its centre                      297 um
+centre to the middle of each half                  146 um
+middle of a half to a column tap                   73 um
+trunk, LVT buffers on M5 and M6                    666 um     330 ps
+slice tree, clock pin to the flip-flops                       180 ps
+total                                                         510 ps
+limit                                                         595 ps
+=================================================  =========  ======
+
+The remaining 85 ps are margin for the stage from a tap to its slice pins and for the spread between corners. The top balances each slice's clock pin early by the slice's own insertion (180 ps until the slice layout gives its figure), so that the slices' registers and the spine's registers see the clock at about the same time. The measured insertion and skew are in the README.
+
+``apb_clk`` drives only the APB slave at the west end of the spine. Control, status and the event counters live in the core domain, and the APB slave reaches them by a request and acknowledge handshake. The address, write data and read data are held stable from before the request is raised until after the acknowledge is seen, so only the request and acknowledge pass through two-stage synchronizers. The held data are bounded by a maximum delay of one ``core_clk`` period with no hold check. A third crossing, the core-ready flag, tells the APB side that the core domain is out of reset. The raw ``core_rst_n`` clears it at once, and it returns through a synchronizer on ``apb_clk`` once the core domain has left reset. After a core reset the core end waits until it has seen the request low once before it accepts one, because a request still high from before the reset belongs to an access that has already ended with an error. Top design gives the detail.
+
+Slice port budgets
+------------------
+
+Every slice input is registered at the pin and every output comes from a register, so the slice's side of a boundary path is one register and its pin buffer. The top's side holds the long wires: a request lane runs from the trunk register at the west end of the spine through up to 520 um of trunk and the lane multiplexer to the pins of a slice in column 3, and responses and commands travel back the same way. We therefore give the top most of the period.
+
+==============================  ======  =======================================================================
+budget                          ps      derivation
+==============================  ======  =======================================================================
+clock period                    1250    800 MHz
+setup uncertainty               40
+slice input arrives             750     after the mean clock, for the top's clock-to-output, trunk and lane multiplexer (about 490 ps at 0.5 ps/um)
+slice input register            460     1250 - 750 - 40, for the pin buffer and setup (about 100 ps)
+slice output required           750     before the next edge
+slice output register to pin    500     1250 - 750, for clock-to-output and the pin buffer (about 120 ps)
+top, slice pin to register      710     750 - 40, for the route to the egress, a merge stage or a credit counter
+==============================  ======  =======================================================================
+
+Both sides keep more than 250 ps of margin, and the split is the same for every pin, so one timing model of the slice serves all eight places. Budgets count from the mean clock arrival at the registers, which the top's balancing keeps within the skew limit.
+
+Floorplan
+---------
+
+The sizes below start from the kit's macro LEFs and an estimate of the standard-cell area. The first synthesis replaces the estimate, and the outline is then checked against 54% utilization again.
+
+=========================  ====================  =============  =========  =========
+SRAM                       kit macro             size, um       area, um2  per slice
+=========================  ====================  =============  =========  =========
+tag, 256x32 1RW            fakeram7_256x32       8.36 x 42      351.1      4
+map, 256x64 1RW            fakeram_256x64        16.72 x 42     702.2      4
+footprint, 128x64 1R1W     fakeregfile_128x64    8.36 x 33.6    280.9      1
+all macros of a slice                                           4,494      9
+=========================  ====================  =============  =========  =========
+
+The slice is estimated at 25,000 cells. We assume an average ASAP7 cell area of 0.13 um2 (about 9 placement sites of 0.054 x 0.27 um), with 23% of the cells scan flip-flops of 0.36 um2 (SDFHx1, about 5,700 from the widths of the tracker, queues and pipeline registers) and the rest gates of about 0.065 um2. This estimate gives 3,250 um2 of standard cells. Macros and cells together are 7,744 um2, which needs 14,340 um2 of core at 54% utilization. The slice outline is 136.08 x 110.16 um on the site and row grid, and its core, inside margins of 1.08 um at the sides and 2.16 um (eight rows) at the pin and back edges, is 133.92 x 105.84 um (14,174 um2, 55% at the estimate). The outline is near square, as the requirements ask.
+
+The slice's pins are all on its spine edge, the north edge in its own frame, grouped by interface in the same order as the top's trunks. There are 634 pins, an average pitch of 0.21 um, with the clock pin at the centre of the edge. The SRAMs stand in two rows along the back (south) edge, all in R0. The four map RAMs fill the back row and the four tag RAMs and the footprint RAM the row in front of it, because the tag read data feed the critical compare while the map data only pass a way select. Every macro has its pins on its west edge on M4, so each has a channel of at least 5 um at its west edge under a soft blockage, which leaves room for the pin buffers and the hold buffers that the fakeram pins need. The back row is then 4 x (16.72 + 5) = 87 um wide and the front row 5 x (8.36 + 5) = 67 um. The two rows take 84 um of the 110 um height. The lookup and decision logic fills the band between the front row and the pin edge and the area east of the rows, with the tracker next to the pins.
+
+The top is about 594 x 300 um, close to 2:1. The slices stand in two rows of four, with the upper row mirrored (MX) so that every slice faces the spine with the same pin order. Column k (0 to 3, west to east) holds ``u_slice<2k>`` in the lower row and ``u_slice<2k+1>`` in the upper row, so HBM link 0 serves the two western columns and link 1 the two eastern ones.
+
+===============================  ==========================================================
+dimension                        derivation
+===============================  ==========================================================
+width, 594 um                    10 + 4 x 136.08 + 3 x 10 + 10: channels of 10 um between slices, and margins of 10 um for the port buffers and, on the west, the clock trunk
+height, 300.24 um                10 + 110.16 + 60 + 110.16 + 10: two slice rows and the spine, with the same margins
+spine, 60 um                     from its trunk count, below
+===============================  ==========================================================
+
+The spine's height is set by routing, not by its cells. The top can cross a slice only on M7, which is vertical, so all horizontal trunks stay in the spine: about 400 wires for the request trunks, 300 for responses, 280 for HBM commands, 130 for metadata, 100 for the far-memory chain, and the APB, event and control wires, some 1,300 in all. The technology LEF gives the horizontal pitches as 0.036 um on M2, 0.048 um on M4 and 0.064 um on M6, and the platform's track pattern places 7 M2 tracks in each 0.27 um cell row. The spine thus has about 26 + 21 + 16 = 62 horizontal tracks per um of height. We give the trunks 35% of them, because the spine's 15,000 cells route on the same layers and every trunk drops to the pins of eight slices through vertical wires and vias. That needs 1,300 / (0.35 x 62) = 60 um. The vertical layers have pitches of 0.036 um (M1 and M3), 0.048 um (M5) and 0.064 um (M7), and M8 and M9 0.080 um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 60 10
+
+   * - interface
+     - edge
+     - placement
+     - pins
+   * - request links 0 to 3
+     - south
+     - under the two western columns, near the mesh stop, on M7 and rising over the lower row
+     - 392
+   * - response links 0 to 3
+     - south
+     - beside the request pins
+     - 200
+   * - HBM command link 0
+     - north
+     - above the west half, on M7 and rising over the upper row
+     - 130
+   * - HBM command link 1
+     - north
+     - above the east half
+     - 130
+   * - metadata return
+     - north
+     - at the centre, on M7
+     - 130
+   * - far-memory commands
+     - east
+     - at the height of the spine, on M6
+     - 98
+   * - APB3
+     - west
+     - upper half of the spine's height, on M6
+     - 81
+   * - ``core_clk``, ``core_rst_n``
+     - south
+     - at the southwest corner, 3 to 7 um from the west edge, on M7
+     - 2
+   * - ``apb_clk``, ``apb_rst_n``
+     - west
+     - with the APB pins
+     - 2
+   * - test
+     - west
+     - lower half of the spine's height, on M6
+     - 18
+
+The slices route on M1 to M6 and carry their supply on M6 straps. The top routes signals on M1 to M7, and M8 and M9 carry a power mesh. The mesh is fed from bumps at a 50 um pitch for each rail, about 70 per rail over the top, and it reaches each slice's M6 straps through M7 stripes laid over the slices between the signal wires that cross them.
+
+Power and IR drop
+-----------------
+
+The static drop of the two levels adds, so the 2% limit for each rail is shared: 0.5% inside a slice, from its M6 straps to its cells, and 1.5% in the top's grid, from the bumps to the slice straps and the spine's cells. At the typical corner's 0.7 V that is 3.5 mV and 10.5 mV. For the IR analysis each SRAM is charged with 2.0 mW for a 256x64 and 1.2 mW for a 256x32 or the 128x64 at 800 MHz, 14.0 mW per slice and 112 mW for the block. The standard cells' share comes from the activity of the ``workload`` run, and the figures are in the README. The SRAM models are typical only, so the SRAM part of every power and IR figure is an estimate.
+
+Resets
+------
+
+A reset of ``core_rst_n`` alone clears every core-domain state, drops the requests in flight, holds every link output idle and returns no credits. The SoC resets the link partners together with it. The SRAMs are not reset, so after reset each slice writes invalid entries with the initial ranks to all 256 tag sets and clears the footprint table, which takes 256 cycles, and only then returns its credits. Without the clear a lookup after power-up or after a core reset alone could hit a random or old entry, and an install could write a random entry over real HBM metadata. The SRAM models power up unknown, so that a missing clear shows in simulation. Every clock gate has the synchronous reset ORed into its enable. Otherwise a tracker entry behind a closed gate would keep its page through a reset, and later misses to that page would wait for a fill that never comes.
+
+From the start of a core reset until the core domain has left it, every APB access ends with ``apb_pslverr``. A reset of ``apb_rst_n`` alone clears only the APB slave and its end of the handshake, and traffic goes on. Both resets together clear both domains, in either order.
+
+We require each domain to leave reset with every register holding a defined value, the synchronizer stages included, so that the first cycle after a reset never depends on the state before it. The synchronizers carry no reset of their own and become defined only when a defined value has passed through them. Both resets assert asynchronously at their reset synchronizers, and each synchronizer holds its domain in reset for two more edges after the pin rises. The worst case is both resets together from an unknown start.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 68 18
+
+   * - reset
+     - what it must clear
+     - minimum
+   * - ``core_rst_n``
+     - The top's column and unit reset registers take one edge, the slice's pin register a second and the slice's registers, gated ones included, a third. The core end of the APB handshake leaves reset three edges after the pin rises (two in the synchronizer, one in its unit register), and by then its request synchronizer must hold a defined value. The APB request is defined from the first ``apb_clk`` edge of the APB reset, up to 10 ns or 8 ``core_clk`` cycles after the pins fall, and two ``core_clk`` edges later it has passed the synchronizer. The pin must therefore be low for 8 + 2 - 3 = 7 cycles.
+     - 8 ``core_clk`` cycles
+   * - ``apb_rst_n``
+     - The slave's registers take one edge. The acknowledge synchronizer and the core-ready flag's synchronizer take two more once their inputs are defined, which the core domain's own reset provides within three ``core_clk`` cycles, and the slave's registered outputs a fourth. The slave leaves reset two edges after the pin rises, so the pin must be low for 4 - 2 = 2 cycles.
+     - 4 ``apb_clk`` cycles
+
+The specification's lengths keep one ``core_clk`` cycle and two ``apb_clk`` cycles over these counts, for a slice whose reset distribution adds a register (see Slice design). A shorter core reset is harmless to the handshake itself, because the core end ignores a request that was already high when it left reset, but the first cycles after it would start from unknown synchronizer values. The SRAM clear starts when the core reset is released, so the first credit appears about 260 cycles after ``core_rst_n`` rises.
+
+Scan
+----
+
+The design is full scan with clock gating throughout. Every flip-flop outside the reset synchronizers is a scan flip-flop, which is why the RTL uses synchronous resets. The clock gates take ``scan_en`` as their test enable, so every gated register shifts, and the synchronous reset is ORed into every enable as described above. ``test_mode`` makes the reset synchronizers pass their asynchronous input straight through, so the tester drives the internal resets from the pins.
+
+Each slice has four chains (``scan_in[3:0]``, ``scan_out[3:0]``). The top concatenates them with its own flip-flops into eight chains, chain n running through a share of the top's flip-flops and then the four chains of ``u_slice<n>``. At about 5,700 flip-flops per slice and 3,700 in the top, a chain holds about 6,200, or 62 us of shift at 100 MHz. These counts are estimates from the tracker, queue and pipeline widths, and the scan netlist will replace them.
+
+The APB slave's flip-flops on ``apb_clk`` sit at the start of one chain, with a lockup latch where the chain passes to ``core_clk``, and no chain mixes the two clocks elsewhere. A synchronizer's first stage may sit inside a chain but never at its end. In capture it samples a signal from the other clock and can go metastable, and at the end of a chain that value would go straight to the tester, while inside a chain the next scan flip-flop gives it a shift cycle to settle.
+
+Verification and sign-off
+-------------------------
+
+The self-checking testbench drives the top's ports and checks the responses and commands against a reference model written from the interface specification. The slice is tested where it stands in the top's bench, and its power is taken from ``dut.u_slice0``. The runs are:
+
+=================  ======================================================================================================
+run                what it covers
+=================  ======================================================================================================
+``workload``       the sustained workload: lookup rate, tag-miss and sector-miss rates, and the activity for power
+``latency``        uncontended tag-cache hits: the hit latency
+``r1_tracker``     P, Q, P and P, idle, P in consecutive cycles, and a fill-done two cycles ahead of a miss to its page
+``r2_install``     more tag misses to one held set than there are install slots, with fill-dones behind the returns
+``r3_victim``      a write hit to V, then a miss whose return offers V's frame; the fence, the registration write and the training
+``r4_parked``      a write to a pending line, then reads of that line from the same link and from another link
+``r5_one_slice``   read hits from four links into one slice at one lookup per cycle
+``r6_rsp_credit``  one response link held without credits while the other three keep their full rate
+``r8_replay``      long fill latency that fills the tracker and the replay queue while traffic keeps coming
+``reset_core``     core reset alone in mid-traffic and with busy tracker entries, an access in the first cycle after it, and the minimum length
+``reset_apb``      APB reset alone and both resets together, in each cycle of a transfer between the clocks, at the minimum lengths
+``regs``           every register, the error response to other offsets, and accesses around a core reset
+=================  ======================================================================================================
+
+The protocol models (see Protocol models) check the message protocol between a slice and its HBM and far-memory partners, and the slice pipeline's tracker and replay rules cycle by cycle, for ownership, data, order and deadlock. Each counterexample that they found is also a bench case. The project's own scripts cover a scan shift simulation through every chain, a short four-state simulation in which no control output is unknown after reset, flat timing across the hierarchy for the block-wide skew and insertion, and the count of SLVT cells at each level, which must be zero.
+
+The design is signed off by the ``signoff`` command on ``signoff/dct_slice.toml`` and ``signoff/dct_top.toml``, slice first. The findings of the design review and the changes that followed are listed in the design review.
