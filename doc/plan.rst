@@ -304,10 +304,10 @@ We require each domain to leave reset with every register holding a defined valu
      - The top's column and unit reset registers take one edge, the slice's pin register a second and the slice's registers, gated ones included, a third. The core end of the APB handshake leaves reset three edges after the pin rises (two in the synchronizer, one in its unit register), and by then its request synchronizer must hold a defined value. The APB request is defined from the first ``apb_clk`` edge of the APB reset, up to 10 ns or 8 ``core_clk`` cycles after the pins fall, and two ``core_clk`` edges later it has passed the synchronizer. The pin must therefore be low for 8 + 2 - 3 = 7 cycles.
      - 8 ``core_clk`` cycles
    * - ``apb_rst_n``
-     - The slave's registers take one edge. The acknowledge synchronizer and the core-ready flag's synchronizer take two more once their inputs are defined, which the core domain's own reset provides within three ``core_clk`` cycles, and the slave's registered outputs a fourth. The slave leaves reset two edges after the pin rises, so the pin must be low for 4 - 2 = 2 cycles.
+     - The slave's registers take one edge. The acknowledge synchronizer and the core-ready flag's synchronizer are defined two edges after their inputs, which the core domain's registers provide within three ``core_clk`` cycles even when both resets start together, so by the third ``apb_clk`` edge. The slave leaves reset two edges after the pin rises, so the pin must be low for 3 - 2 = 1 cycle.
      - 4 ``apb_clk`` cycles
 
-The specification's lengths keep one ``core_clk`` cycle and two ``apb_clk`` cycles over these counts, for a slice whose reset distribution adds a register (see Slice design). A shorter core reset is harmless to the handshake itself, because the core end ignores a request that was already high when it left reset, but the first cycles after it would start from unknown synchronizer values. The SRAM clear starts when the core reset is released, so the first credit appears about 260 cycles after ``core_rst_n`` rises.
+The specification's lengths keep one ``core_clk`` cycle and three ``apb_clk`` cycles over these counts as margin. A shorter core reset is harmless to the handshake itself, because the core end ignores a request that was already high when it left reset, but the first cycles after it would start from unknown synchronizer values. The SRAM clear starts when the core reset is released, so the first credit appears about 260 cycles after ``core_rst_n`` rises.
 
 Scan
 ----
