@@ -32,7 +32,6 @@ module slice_tracker #(
   output logic [3:0]          s3_free_index,
   input  logic [3:0]          s3_fill_entry,
   output logic [1:0]          s3_fill_way,
-  output logic [31:0]         s3_fill_pending,
 
   // S3 updates
   input  logic                alloc_valid,
@@ -53,6 +52,7 @@ module slice_tracker #(
   logic [23:0]         entry_tag [ENTRIES];
   logic [1:0]          entry_way [ENTRIES];
   logic [31:0]         entry_pending [ENTRIES];
+  logic [31:0]         s3_fill_pending;
 
   // S2 compares
   logic [ENTRIES-1:0]  s2_set_match;
