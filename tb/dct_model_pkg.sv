@@ -22,18 +22,18 @@ package dct_model_pkg;
     int slice;
     longint accepted;
     outcome_t outcome = OUTCOME_NONE;
-    longint decided_at;
-    logic [23:0] frame;
-    bit response_seen;
-    logic [1:0] response_status;
-    longint responded;
-    bit access_seen;
-    bit demand_seen;
+    longint decided_at = 0;
+    logic [23:0] frame = '0;
+    bit response_seen = 1'b0;
+    logic [1:0] response_status = '0;
+    longint responded = 0;
+    bit access_seen = 1'b0;
+    bit demand_seen = 1'b0;
     fill_need_t fill_need = FILL_NONE;
-    bit fill_seen;
-    logic [31:0] fill_must;
-    logic [31:0] fill_may;
-    bit retired;
+    bit fill_seen = 1'b0;
+    logic [31:0] fill_must = '0;
+    logic [31:0] fill_may = '0;
+    bit retired = 1'b0;
   endclass
 
   typedef struct {
@@ -178,9 +178,9 @@ package dct_model_pkg;
     longint footprint_trained_at [SLICES][128];
     int found_queue [SLICES][$];
 
-    bit predict;
-    bit predict_before;
-    longint predict_changed_at;
+    bit predict = 1'b1;
+    bit predict_before = 1'b1;
+    longint predict_changed_at = -100000;
 
     request_record requests [logic [29:0]];
     int page_count [page_t];
@@ -190,7 +190,7 @@ package dct_model_pkg;
     bit fenced [logic [23:0]];
 
     // Cross-link order is checked only where the test keeps the links apart in time
-    bit strict_cross_link;
+    bit strict_cross_link = 1'b0;
     longint cross_link_gap = 40;
 
     // Counters since the last reset or CLEAR, as the registers should count them
@@ -201,15 +201,15 @@ package dct_model_pkg;
     longint count_evictions;
 
     // Totals for the figures of a run
-    longint total_responses;
-    longint total_tag_misses;
-    longint total_read_misses;
-    longint total_fills;
-    longint fetched_lines;
+    longint total_responses = 0;
+    longint total_tag_misses = 0;
+    longint total_read_misses = 0;
+    longint total_fills = 0;
+    longint fetched_lines = 0;
 
-    int errors;
+    int errors = 0;
     int error_limit = 30;
-    longint now;
+    longint now = 0;
 
     function new();
       hbm = new();
@@ -1021,7 +1021,6 @@ package dct_model_pkg;
             if (slots[s][k].victim_present) begin
               fenced.delete(page_frame(slots[s][k].victim_page, slots[s][k].hbm_way));
             end
-            install(s, set, slots[s][k].way, page, slots[s][k].hbm_way, 32'h0, 32'h0);
             slots[s][k].state = SLOT_FREE;
             count_evictions++;
             held.present = 1'b1;
@@ -1123,7 +1122,12 @@ package dct_model_pkg;
           end
         end
         META_FENCE_DONE: begin
+          // Step 4 can show on the far link before the registration reaches the HBM pins
           slots[s][k].state = SLOT_FENCE_DONE;
+          if (slots[s][k].way >= 0) begin
+            install(s, int'(page_set(slots[s][k].page)), slots[s][k].way, slots[s][k].page, slots[s][k].hbm_way,
+                    32'h0, 32'h0);
+          end
           if (slots[s][k].victim_present) begin
             logic [6:0] fp = slots[s][k].victim_fp;
             footprint_before[s][fp] = footprint[s][fp];

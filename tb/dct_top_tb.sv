@@ -100,10 +100,9 @@ module dct_top_tb;
 
   dct_model model;
   string test_name;
-  int seed;
-  longint cycle;
+  int seed = 0;
+  longint cycle = 0;
   longint watchdog_cycles = 20000;
-  int bench_errors;
 
   initial begin
     for (int n = 0; n < 4; n++) begin
@@ -160,47 +159,47 @@ module dct_top_tb;
   } request_t;
 
   request_t request_queue [4][$];
-  bit random_traffic [4];
+  bit random_traffic [4] = '{default: 1'b0};
   int read_percent = 70;
   int fresh_per_mille = 6;
   int reserved_per_mille = 0;
   int offer_percent = 100;
   page_t working_set [$];
-  logic [27:0] next_id;
+  logic [27:0] next_id = '0;
 
   int rsp_depth [4] = '{8, 8, 8, 8};
   int rsp_stall_percent [4] = '{0, 0, 0, 0};
-  bit rsp_hold [4];
+  bit rsp_hold [4] = '{default: 1'b0};
   int hbm_depth [2] = '{16, 16};
   int hbm_stall_percent [2] = '{0, 0};
-  bit hbm_hold [2];
+  bit hbm_hold [2] = '{default: 1'b0};
   int hbm_latency = 24;
   bit prefer_empty_victim = 1'b1;
   int far_depth = 8;
   int far_stall_percent = 0;
-  bit far_hold;
+  bit far_hold = 1'b0;
   int fill_latency_min = 30;
   int fill_latency_max = 80;
-  bit fill_hold;
+  bit fill_hold = 1'b0;
   int meta_gap = 12;
 
   int forced_victim [page_t];
 
   // Partner state
-  int req_credits [4];
-  int meta_credits;
-  int rsp_owed [4];
-  int rsp_to_return [4];
-  int hbm_owed [2];
-  int hbm_to_return [2];
-  int far_owed;
-  int far_to_return;
-  bit credits_seen;
-  bit returns_started;
-  longint reset_asserted_at;
-  longint reset_released_at;
-  longint first_credit_at;
-  bit in_reset;
+  int req_credits [4] = '{default: 0};
+  int meta_credits = 0;
+  int rsp_owed [4] = '{default: 0};
+  int rsp_to_return [4] = '{default: 0};
+  int hbm_owed [2] = '{default: 0};
+  int hbm_to_return [2] = '{default: 0};
+  int far_owed = 0;
+  int far_to_return = 0;
+  bit credits_seen = 1'b0;
+  bit returns_started = 1'b0;
+  longint reset_asserted_at = 0;
+  longint reset_released_at = 0;
+  longint first_credit_at = 0;
+  bit in_reset = 1'b0;
 
   typedef struct {
     longint ready;
@@ -221,19 +220,19 @@ module dct_top_tb;
   bit awaiting_registration [page_t];
 
   // Figures
-  longint window_start;
-  longint window_end;
-  bit window_open;
-  longint window_responses;
-  longint window_tag_misses;
-  longint window_read_misses;
-  longint link_responses [4];
-  int max_hit_latency;
-  bit measure_latency;
+  longint window_start = 0;
+  longint window_end = 1;
+  bit window_open = 1'b0;
+  longint window_responses = 0;
+  longint window_tag_misses = 0;
+  longint window_read_misses = 0;
+  longint link_responses [4] = '{default: 0};
+  int max_hit_latency = 0;
+  bit measure_latency = 1'b0;
   logic [1:0] status_of_id [logic [29:0]];
   longint response_cycle [logic [29:0]];
-  longint fills_seen;
-  longint fill_lines_seen;
+  longint fills_seen = 0;
+  longint fill_lines_seen = 0;
 
   // ------------------------------------------------------------------
   // Request generation
@@ -407,7 +406,7 @@ module dct_top_tb;
         id = rsp_flit[n][29:0];
         if (model.requests.exists(id)) begin
           latency = int'(cycle - 1 - model.requests[id].accepted);
-          if (measure_latency && latency > max_hit_latency) begin
+          if (measure_latency && rsp_flit[n][31:30] == STATUS_HIT && latency > max_hit_latency) begin
             max_hit_latency = latency;
           end
         end
@@ -789,7 +788,7 @@ module dct_top_tb;
   // ------------------------------------------------------------------
   // APB master
 
-  longint apb_cycle;
+  longint apb_cycle = 0;
   always @(posedge apb_clk) begin
     apb_cycle++;
     if (apb_rst_n === 1'b1 && ($isunknown(apb_pready) || $isunknown(apb_pslverr))) begin
@@ -822,10 +821,10 @@ module dct_top_tb;
       read_data = apb_prdata;
       error = apb_pslverr;
       @(posedge apb_clk);
+      ended = $realtime;
       #2.5;
       waited++;
     end while (!ready && waited < 400 && apb_rst_n === 1'b1);
-    ended = $realtime;
     if (!ready) begin
       error = 1'b1;
       if (apb_rst_n === 1'b1) begin
@@ -1323,9 +1322,9 @@ module dct_top_tb;
       @(posedge core_clk);
     end
     hbm_hold[0] = 1'b1;
-    send_request(0, other, 5'd1, 4'd0, 16'h0);
-    send_request(0, other, 5'd2, 4'd0, 16'h0);
-    send_request(0, other, 5'd4, 4'd0, 16'h0);
+    for (int i = 1; i <= 6; i++) begin
+      send_request(0, other, 5'(i), 4'd0, 16'h0);
+    end
     repeat (20) @(posedge core_clk);
     send(2, v, 5'd7, 4'd0, 16'h0, 0, late_read);
     send_request(3, v, 5'd9, 4'd1, 16'h0);
@@ -1448,9 +1447,11 @@ module dct_top_tb;
     int most_busy = 0;
     longint responses_before;
     watchdog_cycles = 9000;
+    build_working_set(64, -1, 0, 1);
+    pages = working_set;
     build_working_set(64, 0, 1, 1);
-    foreach (working_set[i]) begin
-      model.hbm.preload(working_set[i], 4'($urandom_range(HBM_WAYS - 1)), 7'($urandom()), 32'h0, 32'h0);
+    foreach (pages[i]) begin
+      working_set.push_back(pages[i]);
     end
     pages = working_set;
     foreach (pages[i]) begin
@@ -1569,8 +1570,10 @@ module dct_top_tb;
           released = $realtime;
         end
       join
+      // An access that ends after the reset starts and begins before it ends must fail; one that
+      // begins shortly after the release may still see the core in reset
       expect_error = ended >= asserted && started <= released;
-      allow_either = started > released && started <= released + 60.0;
+      allow_either = started > asserted && ended > released && started <= released + 60.0;
       if (!allow_either) begin
         check($sformatf("reset_apb access %0d (%s, %0.1f..%0.1f ns, reset %0.1f..%0.1f ns)", k,
                         write ? "write" : "read", started, ended, asserted, released),
