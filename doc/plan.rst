@@ -134,6 +134,8 @@ Every size below is set by a credit round trip or by the rate that the queue mus
 
 The install slots bound the tag-miss rate that a slice can sustain. We take an HBM metadata latency of 200 ns (160 cycles) from the metadata read to its return and the same again from the fence to the fence-done. A found return holds its slot for about 160 cycles and a not-found return for about 320. With every miss not found, 4 slots sustain 4 / 320 = 0.0125 tag misses per cycle per slice, 2.9% of its 0.44 lookups per cycle, which is above the workload's 2%. With found returns the figure is twice as high.
 
+The testbench's link partners answer sooner (HBM after 24 cycles, fills after 30 to 80) to keep its runs short, so its workload loads the install slots and the tracker less than the latencies above would. The slice's HBM and far-memory output queues and the command merge's buffers are sized in Slice design and Top design.
+
 Hit latency
 -----------
 
@@ -182,7 +184,7 @@ The remaining 85 ps are margin for the stage from a tap to its slice pins and fo
 Slice port budgets
 ------------------
 
-Every slice input is registered at the pin and every output comes from a register, so the slice's side of a boundary path is one register and its pin buffer. The top's side holds the long wires: a request lane runs from the trunk register at the west end of the spine through up to 520 um of trunk and the lane multiplexer to the pins of a slice in column 3, and responses and commands travel back the same way. We therefore give the top most of the period.
+Every slice input is registered at the pin and every output comes from a register, so the slice's side of a boundary path is one register and its pin buffer. The exception is ``core_rst_n``, which comes from its column's reset register in the spine and fans out inside the slice to about 5,700 registers and the clock-gate enables. Its tree of about six buffer levels fits the same budget. The top's side holds the long wires: a request lane runs from the trunk register at the west end of the spine through up to 520 um of trunk and the lane multiplexer to the pins of a slice in column 3, and responses and commands travel back the same way. We therefore give the top most of the period.
 
 ==============================  ======  =======================================================================
 budget                          ps      derivation
@@ -301,7 +303,7 @@ We require each domain to leave reset with every register holding a defined valu
      - what it must clear
      - minimum
    * - ``core_rst_n``
-     - The top's column and unit reset registers take one edge, the slice's pin register a second and the slice's registers, gated ones included, a third. The core end of the APB handshake leaves reset three edges after the pin rises (two in the synchronizer, one in its unit register), and by then its request synchronizer must hold a defined value. The APB request is defined from the first ``apb_clk`` edge of the APB reset, up to 10 ns or 8 ``core_clk`` cycles after the pins fall, and two ``core_clk`` edges later it has passed the synchronizer. The pin must therefore be low for 8 + 2 - 3 = 7 cycles.
+     - The top's column and unit reset registers take one edge and the slice's registers, gated ones included, a second. The core end of the APB handshake leaves reset three edges after the pin rises (two in the synchronizer, one in its unit register), and by then its request synchronizer must hold a defined value. The APB request is defined from the first ``apb_clk`` edge of the APB reset, up to 10 ns or 8 ``core_clk`` cycles after the pins fall, and two ``core_clk`` edges later it has passed the synchronizer. The pin must therefore be low for 8 + 2 - 3 = 7 cycles.
      - 8 ``core_clk`` cycles
    * - ``apb_rst_n``
      - The slave's registers take one edge. The acknowledge synchronizer and the core-ready flag's synchronizer are defined two edges after their inputs, which the core domain's registers provide within three ``core_clk`` cycles even when both resets start together, so by the third ``apb_clk`` edge. The slave leaves reset two edges after the pin rises, so the pin must be low for 3 - 2 = 1 cycle.
