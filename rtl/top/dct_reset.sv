@@ -17,6 +17,7 @@ module dct_reset (
   output logic       metadata_rst_n,
   output logic       register_rst_n,
   output logic       apb_sync_rst_n,
+  output logic       port_enable,
 
   input  logic [7:0] slice_ready,
   output logic [7:0] ready,
@@ -42,6 +43,11 @@ module dct_reset (
     .test_mode (test_mode),
     .rst_n     (apb_sync_rst_n)
   );
+
+  // The synchronizer clears at once when core_rst_n falls, while the reset registers act only
+  // two edges later. Its output gates every valid and credit output, so the ports go idle in
+  // the cycle that the reset starts.
+  assign port_enable = core_sync_rst_n;
 
   // Reset registers
   always_ff @(posedge core_clk) begin

@@ -75,6 +75,7 @@ module dct_top (
   logic             metadata_rst_n;
   logic             register_rst_n;
   logic             apb_sync_rst_n;
+  logic             port_enable;
   logic [7:0]       ready;
   logic             link_enable;
   logic             link_open;
@@ -126,6 +127,8 @@ module dct_top (
   logic [3:0][47:0]  rsp_flit;
   logic [1:0]        hbm_valid;
   logic [1:0][127:0] hbm_flit;
+  logic              far_out_valid;
+  logic              meta_out_credit;
 
   // Scan
   // The chains are stitched by the scan insertion flow, so the scan ports stay open here.
@@ -145,6 +148,7 @@ module dct_top (
     .metadata_rst_n (metadata_rst_n),
     .register_rst_n (register_rst_n),
     .apb_sync_rst_n (apb_sync_rst_n),
+    .port_enable    (port_enable),
     .slice_ready    (slice_ready),
     .ready          (ready),
     .link_enable    (link_enable),
@@ -154,7 +158,7 @@ module dct_top (
   // Request links
   assign link_valid = {req3_valid, req2_valid, req1_valid, req0_valid};
   assign link_flit = {req3_flit, req2_flit, req1_flit, req0_flit};
-  assign {req3_credit, req2_credit, req1_credit, req0_credit} = link_credit;
+  assign {req3_credit, req2_credit, req1_credit, req0_credit} = link_credit & {4{port_enable}};
 
   for (genvar n = 0; n < 4; n++) begin : gen_link
     dct_link_in u_link_in (
@@ -207,7 +211,7 @@ module dct_top (
     .rsp_credit     ({rsp3_credit, rsp2_credit, rsp1_credit, rsp0_credit})
   );
 
-  assign {rsp3_valid, rsp2_valid, rsp1_valid, rsp0_valid} = rsp_valid;
+  assign {rsp3_valid, rsp2_valid, rsp1_valid, rsp0_valid} = rsp_valid & {4{port_enable}};
   assign {rsp3_flit, rsp2_flit, rsp1_flit, rsp0_flit} = rsp_flit;
 
   // HBM and far-memory commands
@@ -227,12 +231,13 @@ module dct_top (
     .hbm_valid        (hbm_valid),
     .hbm_flit         (hbm_flit),
     .hbm_credit       ({hbm1_credit, hbm0_credit}),
-    .far_valid        (far_valid),
+    .far_valid        (far_out_valid),
     .far_flit         (far_flit),
     .far_credit       (far_credit)
   );
 
-  assign {hbm1_valid, hbm0_valid} = hbm_valid;
+  assign far_valid = far_out_valid && port_enable;
+  assign {hbm1_valid, hbm0_valid} = hbm_valid & {2{port_enable}};
   assign {hbm1_flit, hbm0_flit} = hbm_flit;
 
   // Metadata return
@@ -244,11 +249,13 @@ module dct_top (
     .link_open         (link_open),
     .meta_valid        (meta_valid),
     .meta_flit         (meta_flit),
-    .meta_credit       (meta_credit),
+    .meta_credit       (meta_out_credit),
     .slice_meta_valid  (slice_meta_valid),
     .slice_meta_flit   (slice_meta_flit),
     .slice_meta_credit (slice_meta_credit)
   );
+
+  assign meta_credit = meta_out_credit && port_enable;
 
   // Registers
   dct_apb_regs u_apb_regs (
