@@ -9,16 +9,15 @@ BENCH_BINARY := $(BENCH_DIR)/obj/Vdct_top_tb
 
 .PHONY: bench bench-build
 
-bench-build: $(BENCH_BINARY)
-
-$(BENCH_BINARY): $(BENCH_RTL) $(BENCH_TB)
+# Verilator is always run, since the list of RTL files can change without touching any of them
+bench-build:
 	mkdir -p $(BENCH_DIR)
 	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module dct_top_tb \
 	  -Mdir $(BENCH_DIR)/obj $(BENCH_RTL) $(BENCH_TB) > $(BENCH_DIR)/build.log 2>&1 \
 	  || { tail -40 $(BENCH_DIR)/build.log; exit 1; }
 
 # Every run must end with BENCH PASS; the target fails if any run does not
-bench: $(BENCH_BINARY)
+bench: bench-build
 	mkdir -p $(BENCH_DIR)/logs
 	@failed=0; total_start=$$(date +%s.%N); \
 	for run in $(BENCH_RUNS); do \
@@ -31,7 +30,7 @@ bench: $(BENCH_BINARY)
 	  else \
 	    result=FAIL; failed=1; \
 	  fi; \
-	  printf '%-14s %s %6.2f s  %s\n' $$run $$result $$seconds "$$(grep -h '^FIGURE' $(BENCH_DIR)/logs/$$run.log | grep -v cycles | tr '\n' ' ')"; \
+	  printf '%-14s %s %6.2f s  %s\n' $$run $$result $$seconds "$$(grep -h '^FIGURE' $(BENCH_DIR)/logs/$$run.log | grep -v '^FIGURE cycles ' | tr '\n' ' ')"; \
 	done; \
 	echo "total $$(echo "$$(date +%s.%N) - $$total_start" | bc) s"; \
 	exit $$failed

@@ -208,7 +208,7 @@ package dct_model_pkg;
     longint fetched_lines = 0;
 
     int errors = 0;
-    int error_limit = 30;
+    int error_limit = 60;
     longint now = 0;
 
     function new();
@@ -599,7 +599,7 @@ package dct_model_pkg;
     function automatic void retire_check(request_record record);
       request_record queue [$];
       bit complete;
-      complete = record.response_seen;
+      complete = record.response_seen && record.outcome != OUTCOME_NONE;
       if (record.outcome == OUTCOME_HIT) begin
         complete &= record.access_seen;
       end else if (record.outcome == OUTCOME_MISS) begin

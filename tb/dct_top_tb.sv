@@ -227,6 +227,8 @@ module dct_top_tb;
   longint window_tag_misses = 0;
   longint window_read_misses = 0;
   longint link_responses [4] = '{default: 0};
+  longint window_no_credit [4] = '{default: 0};
+  longint window_no_page [4] = '{default: 0};
   int max_hit_latency = 0;
   bit measure_latency = 1'b0;
   logic [1:0] status_of_id [logic [29:0]];
@@ -319,42 +321,54 @@ module dct_top_tb;
   // ------------------------------------------------------------------
   // Output checks
 
+  bit idle_flit_reported [7] = '{default: 1'b0};
+
+  function automatic void idle_flit(int port, string name, bit valid, logic [127:0] flit);
+    if (!valid && flit !== '0 && !idle_flit_reported[port]) begin
+      idle_flit_reported[port] = 1'b1;
+      fail($sformatf("%s flit is %h while idle, not 0 (reported once)", name, flit));
+    end
+  endfunction
+
+  // Valid outputs stay 0 in reset and until the first credit, and credit outputs stay 0 in reset
   function automatic void check_outputs();
-    bit idle_required;
+    bit quiet_valid;
+    bit quiet_credit;
     if (in_reset && cycle - reset_asserted_at <= 4) begin
       return;
     end
-    idle_required = in_reset ? (cycle - reset_asserted_at > 4) : !credits_seen;
+    quiet_credit = in_reset;
+    quiet_valid = in_reset || !credits_seen;
     for (int n = 0; n < 4; n++) begin
       if ($isunknown(req_credit[n]) || $isunknown(rsp_valid[n])) begin
         fail($sformatf("link %0d request credit or response valid is X", n));
       end
-      if (!rsp_valid[n] && rsp_flit[n] !== '0) begin
-        fail($sformatf("response link %0d idle flit is %h, not 0", n, rsp_flit[n]));
+      idle_flit(n, $sformatf("response link %0d", n), rsp_valid[n], 128'(rsp_flit[n]));
+      if (quiet_credit && req_credit[n]) begin
+        fail($sformatf("request link %0d credit during reset", n));
       end
-      if (idle_required && (req_credit[n] || rsp_valid[n])) begin
-        fail($sformatf("link %0d credit or valid high during reset or before the first credit", n));
+      if (quiet_valid && rsp_valid[n]) begin
+        fail($sformatf("response link %0d valid during reset or before the first credit", n));
       end
     end
     for (int n = 0; n < 2; n++) begin
       if ($isunknown(hbm_valid[n])) begin
         fail($sformatf("HBM link %0d valid is X", n));
       end
-      if (!hbm_valid[n] && hbm_flit[n] !== '0) begin
-        fail($sformatf("HBM link %0d idle flit is %h, not 0", n, hbm_flit[n]));
-      end
-      if (idle_required && hbm_valid[n]) begin
+      idle_flit(4 + n, $sformatf("HBM link %0d", n), hbm_valid[n], hbm_flit[n]);
+      if (quiet_valid && hbm_valid[n]) begin
         fail($sformatf("HBM link %0d valid during reset or before the first credit", n));
       end
     end
     if ($isunknown(meta_credit) || $isunknown(far_valid)) begin
       fail("metadata credit or far valid is X");
     end
-    if (!far_valid && far_flit !== '0) begin
-      fail($sformatf("far idle flit is %h, not 0", far_flit));
+    idle_flit(6, "far link", far_valid, 128'(far_flit));
+    if (quiet_credit && meta_credit) begin
+      fail("metadata credit during reset");
     end
-    if (idle_required && (meta_credit || far_valid)) begin
-      fail("metadata credit or far valid high during reset or before the first credit");
+    if (quiet_valid && far_valid) begin
+      fail("far valid during reset or before the first credit");
     end
   endfunction
 
@@ -665,6 +679,9 @@ module dct_top_tb;
       req_valid[n] <= 1'b0;
       req_flit[n] <= '0;
       if (req_credits[n] == 0) begin
+        if (window_open) begin
+          window_no_credit[n]++;
+        end
         continue;
       end
       have = 1'b0;
@@ -675,6 +692,9 @@ module dct_top_tb;
         end
       end else if (random_traffic[n]) begin
         have = random_request(n, request);
+        if (!have && window_open) begin
+          window_no_page[n]++;
+        end
       end
       if (!have) begin
         continue;
@@ -1072,12 +1092,18 @@ module dct_top_tb;
     window_read_misses = 0;
     for (int n = 0; n < 4; n++) begin
       link_responses[n] = 0;
+      window_no_credit[n] = 0;
+      window_no_page[n] = 0;
     end
     window_start = cycle;
     window_open = 1'b1;
     repeat (cycles) @(posedge core_clk);
     window_open = 1'b0;
     window_end = cycle;
+    for (int n = 0; n < 4; n++) begin
+      $display("link %0d in the window: %0d responses, %0d cycles without a request credit, %0d without a free page",
+               n, link_responses[n], window_no_credit[n], window_no_page[n]);
+    end
   endtask
 
   function automatic longint per_kcycle(longint count);
