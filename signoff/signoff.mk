@@ -1,0 +1,28 @@
+# Sign-off runs. Each partial run gets its own output folder, since a run empties it.
+
+SIGNOFF_JOBS ?= 8
+
+.PHONY: ci ci-function ci-early ci-slice-flow signoff signoff-slice signoff-top
+
+# Landing checks
+ci: ci-function ci-slice-flow ci-early
+	@echo "ci: all landing checks passed"
+
+ci-function:
+	$(SIGNOFF) run signoff/dct_top.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_top_function
+	$(SIGNOFF) run signoff/dct_slice.toml --only lock,design -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_slice_function
+
+ci-slice-flow: slice-global-place slice-targets
+
+ci-early: slice-global-place top-synth
+	$(SIGNOFF) run signoff/dct_slice.toml --early $(SLICE_RESULTS)/3_3_place_gp.odb -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_slice_early
+	$(SIGNOFF) run signoff/dct_top.toml --early $(TOP_RESULTS)/1_2_yosys.v -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_top_early
+
+# Full sign-off, slice first, since the top needs the slice's pass
+signoff: signoff-slice signoff-top
+
+signoff-slice: slice-final
+	$(SIGNOFF) run signoff/dct_slice.toml -j $(SIGNOFF_JOBS)
+
+signoff-top: top-final signoff-slice
+	$(SIGNOFF) run signoff/dct_top.toml -j $(SIGNOFF_JOBS)
