@@ -179,8 +179,8 @@ module dct_cmd_merge (
       end else begin
         credits <= credits + 5'(hbm_credit[h] && link_open) - 5'(send);
         hbm_valid[h] <= send;
+        hbm_flit[h] <= send ? flit : '0;
         if (send) begin
-          hbm_flit[h] <= flit;
           pointer <= ((!first_wide && second_found) ? second : first) + 2'd1;
         end
       end
@@ -371,8 +371,8 @@ module dct_cmd_merge (
         stage_flit[c] <= '0;
       end else begin
         stage_valid[c] <= stage_send[c];
+        stage_flit[c] <= stage_send[c] ? pick_flit : '0;
         if (stage_send[c]) begin
-          stage_flit[c] <= pick_flit;
           position <= (position == 3'(Slots - 1)) ? 3'd0 : position + 3'd1;
         end
       end

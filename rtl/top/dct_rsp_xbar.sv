@@ -115,8 +115,8 @@ module dct_rsp_xbar (
         pointer[l] <= 3'd0;
       end else begin
         rsp_valid[l] <= send[l];
+        rsp_flit[l] <= send[l] ? pick_flit[l] : '0;
         if (send[l]) begin
-          rsp_flit[l] <= pick_flit[l];
           pointer[l] <= pick[l] + 3'd1;
         end
         mesh_credits[l] <= mesh_credits[l] + 5'(rsp_credit[l] && link_open) - 5'(send[l]);
