@@ -1,0 +1,35 @@
+# ORFS configuration of the slice
+export DESIGN_NAME = dct_slice
+export DESIGN_NICKNAME = dct_slice
+include $(dir $(lastword $(MAKEFILE_LIST)))../common/common.mk
+SLICE_FLOW = $(FLOW_ROOT)/flow/dct_slice
+
+# Synthesis
+export VERILOG_FILES ?= $(filter-out %/dct_clock_gate.sv,$(wildcard $(FLOW_ROOT)/rtl/common/*.sv)) \
+                        $(wildcard $(FLOW_ROOT)/rtl/slice/*.sv) \
+                        $(RTL_CLOCK_GATE)
+export SDC_FILE = $(SLICE_FLOW)/dct_slice.sdc
+export ABC_CLOCK_PERIOD_IN_PS = 1250
+
+# Floorplan
+# The outline comes from 54% utilization of cells and SRAMs at the first
+# floorplan, on a near-square slice. The core keeps 1.08 um
+# on the east and west edges and 2.16 um (eight rows) on the north and south.
+export DIE_AREA = 0 0 136.08 110.16
+export CORE_AREA = 1.08 2.16 135.0 108.0
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+export FOOTPRINT_TCL = $(SLICE_FLOW)/pins.tcl
+export SLICE_PIN_ORDER = $(SLICE_FLOW)/pin_order.txt
+export MACRO_PLACEMENT_TCL = $(SLICE_FLOW)/macros.tcl
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 1.08
+export POST_FLOORPLAN_TCL = $(FLOW_ROOT)/flow/common/scan_swap.tcl
+export PDN_TCL = $(SLICE_FLOW)/pdn.tcl
+
+# Placement
+export PLACE_DENSITY = 0.62
+export POST_GLOBAL_PLACE_TCL = $(SLICE_FLOW)/global_place.tcl
+export HOLD_SLACK_MARGIN = 20
+export SETUP_SLACK_MARGIN = 0
+export TNS_END_PERCENT = 100
