@@ -32,7 +32,7 @@ The HBM set index includes the slice and the tag-set bits. This removes the stal
 Tag cache and lookup
 --------------------
 
-Each lookup reads the four tag RAMs and the four map RAMs of its set together, with the footprint RAM at the request's footprint index, so one lookup per cycle is the limit of a slice. The tag word of a way holds the valid bit, the 24-bit tag, the 4-bit HBM way, the 2-bit rank and the "changed" bit, 32 bits in all, and the map word holds the 32-bit valid and dirty bitmaps. The four-way tag compare on the SRAM read data is the slice's critical path, which is why the tag RAMs sit in the row nearest the logic.
+Each lookup reads the four tag RAMs and the four map RAMs of its set together, with the footprint RAM at the request's footprint index, so one lookup per cycle is the limit of a slice. The tag word of a way holds the valid bit, the 24-bit tag, the 4-bit HBM way, the 2-bit rank and the "changed" bit, 32 bits in all, and the map word holds the 32-bit valid and dirty bitmaps. The four-way tag compare on the SRAM read data is the slice's critical path, together with the tracker's match and merge in S3.
 
 Each SRAM write takes a cycle in which no lookup runs. Writes wait in a 4-entry write buffer, which merges writes to one set and forwards its data to the lookup of that set. To keep writes rare, the rank (replacement age) changes only at an install, so a hit writes an SRAM only when it sets the dirty bit of a clean line. For example, a stream of read hits writes nothing, a write hit to a clean line writes its dirty bit once, and further writes to that line write nothing. With the age updated on every hit, a slice needed about one write per lookup and the block fell to about 3.15 lookups per cycle.
 
@@ -216,7 +216,7 @@ all macros of a slice                                           4,494      9
 
 The slice is estimated at 25,000 cells. We assume an average ASAP7 cell area of 0.13 um2 (about 9 placement sites of 0.054 x 0.27 um), with 23% of the cells scan flip-flops of 0.36 um2 (SDFHx1, about 5,700 from the widths of the tracker, queues and pipeline registers) and the rest gates of about 0.065 um2. This estimate gives 3,250 um2 of standard cells. Macros and cells together are 7,744 um2, which needs 14,340 um2 of core at 54% utilization. The slice outline is 136.08 x 110.16 um on the site and row grid, and its core, inside margins of 1.08 um at the sides and 2.16 um (eight rows) at the pin and back edges, is 133.92 x 105.84 um (14,174 um2, 55% at the estimate). The outline is near square, as the requirements ask.
 
-The slice's pins are all on its spine edge, the north edge in its own frame, grouped by interface in the same order as the top's trunks. There are 634 pins, an average pitch of 0.21 um, with the clock pin at the centre of the edge. The SRAMs stand in two rows along the back (south) edge, all in R0. The four map RAMs fill the back row and the four tag RAMs and the footprint RAM the row in front of it, because the tag read data feed the critical compare while the map data only pass a way select. Every macro has its pins on its west edge on M4, so each has a channel of at least 5 um at its west edge under a soft blockage, which leaves room for the pin buffers and the hold buffers that the fakeram pins need. The back row is then 4 x (16.72 + 5) = 87 um wide and the front row 5 x (8.36 + 5) = 67 um. The two rows take 84 um of the 110 um height. The lookup and decision logic fills the band between the front row and the pin edge and the area east of the rows, with the tracker next to the pins.
+The slice's pins are all on its spine edge, the north edge in its own frame, grouped by interface in the same order as the top's trunks (requests, responses, HBM commands, clock, metadata, far-memory commands, control, test). The 634 pins stand on M5, three tracks (0.144 um) apart with two more tracks between groups, which takes about 92 um of the 136 um edge, and the sequence is shifted so that ``core_clk`` falls at the centre. The SRAMs stand in two rows along the back (south) edge, all in R0. Each way keeps its tag RAM and its map RAM side by side, because the way that the tag compare selects picks that way's map word. Ways 0 and 1 fill the back row, and ways 2 and 3 the row in front of it, with the footprint RAM at its east end nearest the tracker and the decision logic. Every macro has its pins on its west edge on M4, so a channel of 6 um under a soft blockage opens west of each one, with room for the pin buffers and the hold buffers that the fakeram pins need. The back row is then 2 x (8.36 + 6) + 2 x (16.72 + 6) = 74 um wide and the front row 89 um, and the two rows, 42 um each on a 2.16 um grid, take 85 um of the height. The lookup and decision logic fills the band of about 20 um between the front row and the pin edge and the area east of the rows, 61 um and 47 um wide.
 
 The top is about 594 x 300 um, close to 2:1. The slices stand in two rows of four, with the upper row mirrored (MX) so that every slice faces the spine with the same pin order. Column k (0 to 3, west to east) holds ``u_slice<2k>`` in the lower row and ``u_slice<2k+1>`` in the upper row, so HBM link 0 serves the two western columns and link 1 the two eastern ones.
 
