@@ -22,12 +22,13 @@ module dct_link_in (
   localparam int Depth = 8;
 
   logic        input_valid;
-  logic [95:0] input_flit;
+  logic [95:6] input_flit;
+  logic        unused_offset;
   logic [34:0] page;
   logic [2:0]  fold;
   logic [2:0]  input_slice;
 
-  logic [Depth-1:0][98:0] entry;
+  logic [Depth-1:0][92:0] entry;
   logic [Depth-1:0]       entry_write;
   logic [Depth-1:0]       entry_clk;
   logic [2:0]             write_pointer;
@@ -42,6 +43,9 @@ module dct_link_in (
   logic       credit_send;
 
   // Pin register
+  // The line offset in address bits [5:0] is never used, so it is neither stored nor passed on.
+  assign unused_offset = &{1'b0, req_flit[5:0]};
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       input_valid <= 1'b0;
@@ -49,7 +53,7 @@ module dct_link_in (
     end else begin
       input_valid <= req_valid && link_open;
       if (req_valid) begin
-        input_flit <= req_flit;
+        input_flit <= req_flit[95:6];
       end
     end
   end
@@ -80,7 +84,7 @@ module dct_link_in (
 
   // FIFO entries
   for (genvar i = 0; i < Depth; i++) begin : gen_entry
-    logic [98:0] data;
+    logic [92:0] data;
 
     assign entry_write[i] = push && (write_pointer == 3'(i));
 
@@ -104,8 +108,8 @@ module dct_link_in (
 
   // Head to the crossbar
   assign head_valid = !empty || input_valid;
-  assign head_flit = empty ? input_flit : entry[read_pointer][95:0];
-  assign head_slice = empty ? input_slice : entry[read_pointer][98:96];
+  assign head_flit = {empty ? input_flit : entry[read_pointer][89:0], 6'd0};
+  assign head_slice = empty ? input_slice : entry[read_pointer][92:90];
 
   // Credit return
   assign credit_send = link_enable && (pending_credits != 4'd0);
