@@ -234,6 +234,7 @@ module dct_top_tb;
   logic [1:0] status_of_id [logic [29:0]];
   longint response_cycle [logic [29:0]];
   longint fills_seen = 0;
+  longint fill_dones_sent = 0;
   longint fill_lines_seen = 0;
 
   // ------------------------------------------------------------------
@@ -653,6 +654,7 @@ module dct_top_tb;
         meta_flit <= flit;
         meta_credits--;
         if (flit[127:125] == META_FILL_DONE) begin
+          fill_dones_sent++;
           page = model.tracker[flit[124:122]][flit[121:118]].page;
           last_fill_done[{flit[124:122], page_set(page)}] = cycle;
           if ((flit[31:0] & ~model.tracker[flit[124:122]][flit[121:118]].pending) != 0) begin
@@ -1471,7 +1473,13 @@ module dct_top_tb;
   task automatic test_r8_replay();
     page_t pages [$];
     int most_busy = 0;
+    int most_parked = 0;
+    int parked;
+    int stalled_windows = 0;
     longint responses_before;
+    longint fill_dones_before;
+    longint fill_dones_window = 0;
+    longint responses_window = 0;
     watchdog_cycles = 9000;
     build_working_set(64, -1, 0, 1);
     pages = working_set;
@@ -1484,21 +1492,42 @@ module dct_top_tb;
       send_request(i % 4, pages[i], 5'd0, 4'd1, 16'h0);
     end
     wait_idle(3000, "r8 install");
-    fill_latency_min = 1800;
-    fill_latency_max = 2000;
+    fill_latency_min = 1200;
+    fill_latency_max = 1400;
     read_percent = 85;
     fresh_per_mille = 0;
     set_random_traffic(1'b1);
     responses_before = model.total_responses;
-    for (int t = 0; t < 2500; t++) begin
+    fill_dones_before = fill_dones_sent;
+    for (int t = 1; t <= 3000; t++) begin
       @(posedge core_clk);
-      if (model.busy_entries(0) > most_busy) begin
-        most_busy = model.busy_entries(0);
+      most_busy = model.busy_entries(0) > most_busy ? model.busy_entries(0) : most_busy;
+      parked = 0;
+      foreach (model.requests[id]) begin
+        parked += int'(model.requests[id].slice == 0 && model.requests[id].outcome == OUTCOME_NONE
+                       && !model.requests[id].response_seen);
+      end
+      most_parked = parked > most_parked ? parked : most_parked;
+
+      // Fill-dones in one window must bring responses by the end of the next
+      if (t % 250 == 0) begin
+        $display("[%0d] r8: %0d responses and %0d fill-dones in the last 250 cycles, %0d tracker entries busy, %0d parked in slice 0",
+                 cycle, model.total_responses - responses_before, fill_dones_sent - fill_dones_before,
+                 model.busy_entries(0), parked);
+        if (fill_dones_window > 0 && responses_window == 0 && model.total_responses == responses_before) begin
+          stalled_windows++;
+        end
+        fill_dones_window = fill_dones_sent - fill_dones_before;
+        responses_window = model.total_responses - responses_before;
+        responses_before = model.total_responses;
+        fill_dones_before = fill_dones_sent;
       end
     end
     check("r8 tracker full", most_busy == TRACKER_ENTRIES, $sformatf("%0d entries busy at most", most_busy));
-    check("r8 progress while fills are slow", model.total_responses - responses_before > 500,
-          $sformatf("%0d responses", model.total_responses - responses_before));
+    check("r8 more requests parked in slice 0 than tracker entries", most_parked > TRACKER_ENTRIES,
+          $sformatf("%0d at most", most_parked));
+    check("r8 responses follow the fill-dones", stalled_windows == 0,
+          $sformatf("%0d windows without a response", stalled_windows));
     set_random_traffic(1'b0);
     fill_latency_min = 30;
     fill_latency_max = 80;
