@@ -5,7 +5,7 @@ package dct_model_pkg;
   // Longest time that a message on the metadata link or a training write may take to reach a
   // decision inside a slice. Outcomes that depend on such an event inside this window are
   // accepted either way, as the ordering rules of the specification allow.
-  localparam longint RACE_CYCLES = 32;
+  localparam longint RACE_CYCLES = 16;
 
   typedef enum int {OUTCOME_NONE, OUTCOME_HIT, OUTCOME_MISS, OUTCOME_ERROR} outcome_t;
   typedef enum int {FILL_NONE, FILL_OPTIONAL, FILL_EXPECTED} fill_need_t;

@@ -182,6 +182,7 @@ module dct_top_tb;
   int fill_latency_max = 80;
   bit fill_hold = 1'b0;
   int meta_gap = 12;
+  bit reset_noise = 1'b0;
 
   int forced_victim [page_t];
 
@@ -638,11 +639,24 @@ module dct_top_tb;
     return 1'b1;
   endfunction
 
+  // Fields that a message leaves out carry random bits, which the block must ignore
+  function automatic logic [127:0] with_noise(logic [127:0] flit);
+    logic [127:0] noise = {$urandom(), $urandom(), $urandom(), $urandom()};
+    case (flit[127:125])
+      META_FOUND: flit[115:64] = noise[115:64];
+      META_NOT_FOUND: flit[83:64] = noise[83:64];
+      META_FILL_DONE: flit[117:32] = noise[117:32];
+      META_FENCE_DONE: flit[119:0] = noise[119:0];
+      default: ;
+    endcase
+    return flit;
+  endfunction
+
   function automatic void send_meta();
     logic [127:0] flit;
     page_t page;
     meta_valid <= 1'b0;
-    meta_flit <= '0;
+    meta_flit <= {$urandom(), $urandom(), $urandom(), $urandom()};
     if (meta_credits == 0) begin
       return;
     end
@@ -651,7 +665,7 @@ module dct_top_tb;
         flit = meta_queue[i].flit;
         meta_queue.delete(i);
         meta_valid <= 1'b1;
-        meta_flit <= flit;
+        meta_flit <= with_noise(flit);
         meta_credits--;
         if (flit[127:125] == META_FILL_DONE) begin
           fill_dones_sent++;
@@ -679,7 +693,7 @@ module dct_top_tb;
     bit have;
     for (int n = 0; n < 4; n++) begin
       req_valid[n] <= 1'b0;
-      req_flit[n] <= '0;
+      req_flit[n] <= {$urandom(), $urandom(), $urandom()};
       if (req_credits[n] == 0) begin
         if (window_open) begin
           window_no_credit[n]++;
@@ -762,6 +776,21 @@ module dct_top_tb;
     end
   endfunction
 
+  // Random flits and credit pulses on every input, which the block ignores in reset and until
+  // its first credit
+  function automatic void drive_noise(bit on);
+    for (int n = 0; n < 4; n++) begin
+      req_valid[n] <= on && $urandom_range(1);
+      req_flit[n] <= {$urandom(), $urandom(), $urandom()};
+      rsp_credit[n] <= on && $urandom_range(1);
+    end
+    hbm_credit[0] <= on && $urandom_range(1);
+    hbm_credit[1] <= on && $urandom_range(1);
+    far_credit <= on && $urandom_range(1);
+    meta_valid <= on && $urandom_range(1);
+    meta_flit <= {$urandom(), $urandom(), $urandom(), $urandom()};
+  endfunction
+
   // ------------------------------------------------------------------
   // One core_clk cycle of every partner
 
@@ -776,20 +805,15 @@ module dct_top_tb;
       check_outputs();
       partners_reset();
       model.reset(cycle);
-      for (int n = 0; n < 4; n++) begin
-        req_valid[n] <= 1'b0;
-        req_flit[n] <= '0;
-        rsp_credit[n] <= 1'b0;
-      end
-      hbm_credit[0] <= 1'b0;
-      hbm_credit[1] <= 1'b0;
-      far_credit <= 1'b0;
-      meta_valid <= 1'b0;
-      meta_flit <= '0;
+      drive_noise(reset_noise);
       if (core_rst_n === 1'b1) begin
         in_reset = 1'b0;
         reset_released_at = cycle;
       end
+    end else if (reset_noise && !credits_seen && cycle - reset_released_at < 200) begin
+      check_outputs();
+      take_block_credits();
+      drive_noise(1'b1);
     end else begin
       check_outputs();
       take_block_credits();
@@ -1544,6 +1568,7 @@ module dct_top_tb;
     logic [29:0] id;
     longint reads_before;
     watchdog_cycles = 12000;
+    reset_noise = 1'b1;
     build_working_set(128, -1, 4, 1);
     for (int round = 0; round < 3; round++) begin
       warm_up(3000);
@@ -1603,6 +1628,7 @@ module dct_top_tb;
     logic [31:0] control;
     int length;
     watchdog_cycles = 14000;
+    reset_noise = 1'b1;
 
     // Accesses started in each APB cycle around the start and the end of a core reset
     for (int k = 0; k < 12; k++) begin
