@@ -1,0 +1,45 @@
+# dct_top: eight dct_slice copies and the spine logic between their rows
+
+export DESIGN_NAME = dct_top
+export DESIGN_NICKNAME = dct_top
+
+# The top holds no SRAM of its own
+export SRAM_NAMES =
+include $(dir $(lastword $(MAKEFILE_LIST)))../common/common.mk
+
+TOP_DIR = $(FLOW_ROOT)/flow/dct_top
+export NUM_CORES ?= 4
+
+# Sources: the slice is a macro here, read from its abstract
+export VERILOG_FILES ?= $(sort $(wildcard $(FLOW_ROOT)/rtl/top/*.sv)) \
+                        $(filter-out %/dct_clock_gate.sv,$(wildcard $(FLOW_ROOT)/rtl/common/*.sv)) \
+                        $(RTL_CLOCK_GATE)
+export SDC_FILE = $(TOP_DIR)/func.sdc
+export ABC_CLOCK_PERIOD_IN_PS = 1250
+export TOP_SDC_FILE = $(TOP_DIR)/func.sdc
+
+# Slice abstract from abstract.tcl, one Liberty view a corner
+export SLICE_VIEWS ?= $(FLOW_ROOT)/build/dct_top/abstract
+export ADDITIONAL_LEFS += $(SLICE_VIEWS)/dct_slice.lef
+export ADDITIONAL_LIBS += $(SLICE_VIEWS)/dct_slice_slow.lib
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SLICE_VIEWS)/dct_slice_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SLICE_VIEWS)/dct_slice_fast.lib
+
+# Floorplan: two rows of four slices, 10 um channels and a 60 um spine
+export DIE_AREA = 0 0 594.000 300.240
+export CORE_AREA = 1.080 1.080 592.920 299.160
+export FOOTPRINT_TCL = $(TOP_DIR)/pins.tcl
+export TOP_PIN_ORDER ?= $(TOP_DIR)/pin_order.txt
+export MACRO_PLACEMENT_TCL = $(TOP_DIR)/slices.tcl
+export MACRO_PLACE_HALO = 1.08 1.08
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 1.08
+export POST_FLOORPLAN_TCL = $(FLOW_ROOT)/flow/common/scan_swap.tcl
+
+# Power grid up to the bump mesh on M8 and M9
+export PDN_TCL = $(TOP_DIR)/pdn.tcl
+
+# Placement and routing layers
+export PLACE_DENSITY = 0.45
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7

@@ -1,0 +1,85 @@
+# dct_top functional mode, in ps and fF
+
+source /opt/signoff/sdc.tcl
+
+# Clocks
+create_clock -name core_clk -period 1250 [get_ports core_clk]
+create_clock -name apb_clk -period 10000 [get_ports apb_clk]
+set_clock_uncertainty -setup 40 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -late 1.05 -net_delay
+
+# Scan controls
+# Sign-off holds them at their functional values. The flow leaves them free so that
+# hold repair also sees the shift paths through the scan multiplexers.
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
+}
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# Mesh request and response links, south edge
+set core_outside [at_mean_arrival core_clk]
+set link_inputs [get_ports {req*_valid req*_flit[*] rsp*_credit}]
+set link_outputs [get_ports {req*_credit rsp*_valid rsp*_flit[*]}]
+set_input_delay {*}$core_outside -max 500 $link_inputs
+set_input_delay {*}$core_outside -min 0 $link_inputs
+set_output_delay {*}$core_outside -max 500 $link_outputs
+set_output_delay {*}$core_outside -min 0 $link_outputs
+
+# HBM command links, north edge
+set_input_delay {*}$core_outside -max 625 [get_ports hbm*_credit]
+set_input_delay {*}$core_outside -min 0 [get_ports hbm*_credit]
+set_output_delay {*}$core_outside -max 625 [get_ports {hbm*_valid hbm*_flit[*]}]
+set_output_delay {*}$core_outside -min 0 [get_ports {hbm*_valid hbm*_flit[*]}]
+
+# Metadata return link, north centre
+set_input_delay {*}$core_outside -max 560 [get_ports {meta_valid meta_flit[*]}]
+set_input_delay {*}$core_outside -min 0 [get_ports {meta_valid meta_flit[*]}]
+set_output_delay {*}$core_outside -max 560 [get_ports meta_credit]
+set_output_delay {*}$core_outside -min 0 [get_ports meta_credit]
+
+# Far-memory command link, east edge
+set_input_delay {*}$core_outside -max 440 [get_ports far_credit]
+set_input_delay {*}$core_outside -min 0 [get_ports far_credit]
+set_output_delay {*}$core_outside -max 440 [get_ports {far_valid far_flit[*]}]
+set_output_delay {*}$core_outside -min 0 [get_ports {far_valid far_flit[*]}]
+
+# Scan ports, at the shift budget of 30% of the period
+set_input_delay {*}$core_outside -max 375 [get_ports {scan_en test_mode scan_in[*]}]
+set_input_delay {*}$core_outside -min 0 [get_ports {scan_en test_mode scan_in[*]}]
+set_output_delay {*}$core_outside -max 375 [get_ports {scan_out[*]}]
+set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[*]}]
+
+# APB3, west edge
+set apb_outside [at_mean_arrival apb_clk]
+set apb_inputs [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
+set apb_outputs [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
+set_input_delay {*}$apb_outside -max 3500 $apb_inputs
+set_input_delay {*}$apb_outside -min 0 $apb_inputs
+set_output_delay {*}$apb_outside -max 3500 $apb_outputs
+set_output_delay {*}$apb_outside -min 0 $apb_outputs
+
+# Asynchronous resets
+# Both resets assert asynchronously into their synchronizers, so they get a bound of one
+# period of their own clock instead of an input delay, and no hold check.
+set_max_delay 1250 -ignore_clock_latency -from [get_ports core_rst_n]
+set_false_path -hold -from [get_ports core_rst_n]
+set_max_delay 10000 -ignore_clock_latency -from [get_ports apb_rst_n]
+set_false_path -hold -from [get_ports apb_rst_n]
+
+# Crossings between core_clk and apb_clk
+# The APB handshake holds its address and data stable while the request or acknowledge
+# passes two synchronizer stages, so the held bits only need to arrive within one
+# core_clk period. Hold between the asynchronous clocks is meaningless.
+set_max_delay 1250 -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks core_clk]
+set_max_delay 1250 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks apb_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks apb_clk]
