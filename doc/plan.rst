@@ -139,23 +139,7 @@ The testbench's link partners answer sooner (HBM after 24 cycles, fills after 30
 Hit latency
 -----------
 
-The requirement is at most 10 cycles from the flit at the request pins to the response at the response pins, on a tag-cache hit without contention. The plan's count is 8 to 9 cycles:
-
-=====================================  ======
-step                                   cycles
-=====================================  ======
-link input register, FIFO bypassed     1
-arbitration and trunk register         1
-S0, slice input register and queue     1
-S1, SRAM address                       1
-S2, read data and tag compare          1
-S3, decision                           1
-S4, response queue at the pins         1
-egress entry and egress register       1 to 2
-total                                  8 to 9
-=====================================  ======
-
-The link FIFO and the egress entries pass a flit straight through when they are empty, since otherwise each would add a cycle and the count would reach 10 with no margin. The ``latency`` run of the testbench measures the figure (see the README).
+The requirement is at most 10 cycles from the flit at the request pins to the response at the response pins, on a tag-cache hit without contention. The first count of the plan was 8 to 9 cycles. Counted from Top design, section Hit latency, and Slice design, the path has 8 registers: the link pin register and the trunk register in the top, the slice's lane register and its stages S1 to S4, and the top's egress register. The link FIFO and the egress queue pass a flit straight through when they are empty, since each would otherwise add a cycle. That leaves 2 cycles of margin, one of which a register on the longest trunk or at the egress would take if the layout needs one. The ``latency`` run of the testbench measures the figure (see the README).
 
 Clocks
 ------
@@ -228,7 +212,7 @@ height, 300.24 um                10 + 110.16 + 60 + 110.16 + 10: two slice rows 
 spine, 60 um                     from its trunk count, below
 ===============================  ==========================================================
 
-The spine's height is set by routing, not by its cells. The top can cross a slice only on M7, which is vertical, so all horizontal trunks stay in the spine: about 400 wires for the request trunks, 300 for responses, 280 for HBM commands, 130 for metadata, 100 for the far-memory chain, and the APB, event and control wires, some 1,300 in all. The technology LEF gives the horizontal pitches as 0.036 um on M2, 0.048 um on M4 and 0.064 um on M6, and the platform's track pattern places 7 M2 tracks in each 0.27 um cell row. The spine thus has about 26 + 21 + 16 = 62 horizontal tracks per um of height. We give the trunks 35% of them, because the spine's 15,000 cells route on the same layers and every trunk drops to the pins of eight slices through vertical wires and vias. That needs 1,300 / (0.35 x 62) = 60 um. The vertical layers have pitches of 0.036 um (M1 and M3), 0.048 um (M5) and 0.064 um (M7), and M8 and M9 0.080 um.
+The spine's height is set by routing, not by its cells. The top can cross a slice only on M7, which is vertical, so all horizontal trunks stay in the spine: about 400 wires for the request trunks, 300 for responses, 280 for HBM commands, 130 for metadata, 100 for the far-memory chain, and the APB, event and control wires, some 1,300 in all. The technology LEF gives the horizontal pitches as 0.036 um on M2, 0.048 um on M4 and 0.064 um on M6, and the platform's track pattern places 7 M2 tracks in each 0.27 um cell row. The spine thus has about 26 + 21 + 16 = 62 horizontal tracks per um of height. We give the trunks 35% of them, because the spine's own cells route on the same layers and every trunk drops to the pins of eight slices through vertical wires and vias. That needs 1,300 / (0.35 x 62) = 60 um. The spine's area of 574 x 60 um between the margins is 34,440 um2, so even the top's synthesized size (Top design, section Size), about 49,000 cells at 0.13 um2, fills less than a fifth of it. The vertical layers have pitches of 0.036 um (M1 and M3), 0.048 um (M5) and 0.064 um (M7), and M8 and M9 0.080 um.
 
 .. list-table::
    :header-rows: 1
@@ -316,7 +300,7 @@ Scan
 
 The design is full scan with clock gating throughout. Every flip-flop outside the reset synchronizers is a scan flip-flop, which is why the RTL uses synchronous resets. The clock gates take ``scan_en`` as their test enable, so every gated register shifts, and the synchronous reset is ORed into every enable as described above. ``test_mode`` makes the reset synchronizers pass their asynchronous input straight through, so the tester drives the internal resets from the pins.
 
-Each slice has four chains (``scan_in[3:0]``, ``scan_out[3:0]``). The top concatenates them with its own flip-flops into eight chains, chain n running through a share of the top's flip-flops and then the four chains of ``u_slice<n>``. At about 5,700 flip-flops per slice and 3,700 in the top, a chain holds about 6,200, or 62 us of shift at 100 MHz. These counts are estimates from the tracker, queue and pipeline widths, and the scan netlist will replace them.
+Each slice has four chains (``scan_in[3:0]``, ``scan_out[3:0]``). The top concatenates them with its own flip-flops into eight chains, chain n running through a share of the top's flip-flops and then the four chains of ``u_slice<n>``. At about 5,700 flip-flops per slice and 14,800 in the top (Top design, section Size), a chain holds about 7,500, or 75 us of shift at 100 MHz. The slice's count is an estimate from the widths of its tracker, queues and pipeline registers, and the scan netlist will replace both.
 
 The APB slave's flip-flops on ``apb_clk`` sit at the start of one chain, with a lockup latch where the chain passes to ``core_clk``, and no chain mixes the two clocks elsewhere. A synchronizer's first stage may sit inside a chain but never at its end. In capture it samples a signal from the other clock and can go metastable, and at the end of a chain that value would go straight to the tester, while inside a chain the next scan flip-flop gives it a shift cycle to settle.
 
