@@ -333,7 +333,9 @@ module dct_cmd_merge (
         end
       end
 
-      assign stage_room[c-1] = credits != 2'd0;
+      // The returned credit is spent in the cycle that it arrives, so 2 entries carry one flit
+      // per cycle.
+      assign stage_room[c-1] = (credits != 2'd0) || credit_return;
     end
 
     // Weighted round robin
