@@ -141,4 +141,4 @@ The interface specification made four further changes while fixing the formats.
 State
 -----
 
-The RTL is being written and the testbench does not exist yet, so none of the runs above has been run. Their results will be recorded in the README.
+Every run named above exists in the testbench and runs on the RTL, and the README gives their latest results. The gate-level runs from random starts that R9 also needs, and the sign-off of either level, have not been run yet. The protocol models are run by ``make model`` outside CI (see Protocol models).

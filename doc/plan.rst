@@ -212,7 +212,7 @@ height, 300.24 um                10 + 110.16 + 60 + 110.16 + 10: two slice rows 
 spine, 60 um                     from its trunk count, below
 ===============================  ==========================================================
 
-The spine's height is set by routing, not by its cells. The top can cross a slice only on M7, which is vertical, so all horizontal trunks stay in the spine: about 400 wires for the request trunks, 300 for responses, 280 for HBM commands, 130 for metadata, 100 for the far-memory chain, and the APB, event and control wires, some 1,300 in all. The technology LEF gives the horizontal pitches as 0.036 um on M2, 0.048 um on M4 and 0.064 um on M6, and the platform's track pattern places 7 M2 tracks in each 0.27 um cell row. The spine thus has about 26 + 21 + 16 = 62 horizontal tracks per um of height. We give the trunks 35% of them, because the spine's own cells route on the same layers and every trunk drops to the pins of eight slices through vertical wires and vias. That needs 1,300 / (0.35 x 62) = 60 um. The spine's area of 574 x 60 um between the margins is 34,440 um2, so even the top's synthesized size (Top design, section Size), about 49,000 cells at 0.13 um2, fills less than a fifth of it. The vertical layers have pitches of 0.036 um (M1 and M3), 0.048 um (M5) and 0.064 um (M7), and M8 and M9 0.080 um.
+The spine's height is set by routing, not by its cells. The top can cross a slice only on M7, which is vertical, so all horizontal trunks stay in the spine: about 400 wires for the request trunks, 300 for responses, 280 for HBM commands, 130 for metadata, 100 for the far-memory chain, and the APB, event and control wires, some 1,300 in all. The technology LEF gives the horizontal pitches as 0.036 um on M2, 0.048 um on M4 and 0.064 um on M6, and the platform's track pattern places 7 M2 tracks in each 0.27 um cell row. The spine thus has about 26 + 21 + 16 = 62 horizontal tracks per um of height. We give the trunks 35% of them, because the spine's own cells route on the same layers and every trunk drops to the pins of eight slices through vertical wires and vias. That needs 1,300 / (0.35 x 62) = 60 um. The spine's area of 574 x 60 um between the margins is 34,440 um2, and the top's synthesized size (Top design, section Size), about 49,000 cells or some 6,400 um2 at 0.13 um2 a cell, fills less than a fifth of it. The vertical layers have pitches of 0.036 um (M1 and M3), 0.048 um (M5) and 0.064 um (M7), and M8 and M9 0.080 um.
 
 .. list-table::
    :header-rows: 1
