@@ -1,0 +1,188 @@
+Top design
+==========
+
+The top ``dct_top`` connects the eight slices to the block's links. It holds four link inputs, the request crossbar that grants link heads to the slices, the response crossbar that returns the slices' answers to the links, the command merge that packs the slices' commands onto the two HBM links and chains them onto the far-memory link, the metadata steering, the APB registers and the reset distribution. All of it runs on ``core_clk`` except the APB side of the registers. The logic sits in the spine between the two slice rows, with the link inputs, the arbiter and the egress registers at the west end near the mesh stop.
+
+Column k (0 to 3, west to east) holds ``u_slice<2k>`` in the lower row and ``u_slice<2k+1>`` in the upper row. HBM link 0 serves columns 0 and 1 (slices 0 to 3) and link 1 columns 2 and 3 (slices 4 to 7).
+
+=====================  =========  ===================================================================================
+unit                   instances  work
+=====================  =========  ===================================================================================
+``dct_link_in``        4          pin register, slice hash, 8-entry FIFO with bypass, credit return to the mesh
+``dct_req_xbar``       1          arbiter with queue and response credits, four trunk registers, lane multiplexers
+``dct_rsp_xbar``       1          2-entry egress queues per slice and link, arbiter per link, egress registers
+``dct_cmd_merge``      1          per-slice command buffers, HBM flit packing, far-memory chain of four stages
+``dct_meta_steer``     1          pin register, 4-entry FIFO, steering to the slices, credit return to the partner
+``dct_apb_regs``       1          APB3 slave, request and acknowledge handshake, registers and event counters
+``dct_reset``          1          reset synchronizers, column and unit reset registers, link bring-up
+=====================  =========  ===================================================================================
+
+Request path
+------------
+
+Each request link ends in a ``dct_link_in``. The flit is registered at the pins, and the slice hash of the interface specification (section Address mapping) is computed from the register and stored with the flit. Address bits [5:0] are never used, so they are not stored, and the slices receive them as zero. The FIFO holds 8 flits, the mesh's credit depth. When it is empty the registered flit is offered to the crossbar in the same cycle, and it is written into the FIFO only if it is not granted. The head (FIFO entry or registered flit) goes to the crossbar with its slice number.
+
+The request crossbar arbitrates for each slice separately. A link head takes part for slice s when it targets s and the crossbar holds a response credit for s and the head's link. The slice then grants the first and second such heads in round-robin order, starting from the link after its last grant. The first grant needs one credit of the slice's input queue and the second needs two. The first grant goes out on lane 0 and the second on lane 1, which the slice takes in that order. A link targets one slice at a time, so no link is ever granted twice.
+
+Every granted head is registered onto its link's trunk, a 96-bit register that runs along the spine and drops to every slice. A trunk loads its link head in every cycle, because only a granted head is ever selected, and this keeps the grant off the enables of 384 flip-flops. The grants themselves are registered at each slice's pins as lane selects (valid and link for each lane), and a 4:1 multiplexer on each lane picks the trunk that its select names. The slice registers the lane at its pins.
+
+The trunk register sits next to the arbiter at the west end, and the trunk to a slice in column 3 is about 520 um long. At about 0.5 ps/um for a buffered wire on M4 to M6 the trunk, the clock-to-output and the lane multiplexer take about 490 ps, inside the 750 ps that the slice's input budget leaves to the top. We therefore do not give the trunk its own register stage. If the layout shows otherwise, a trunk register adds one cycle to the hit latency (9 of 10) and one cycle to the input queue's credit loop, which its 6 entries still cover.
+
+Response path
+-------------
+
+Each slice has one response port with a link number. For each slice and link the response crossbar keeps a 2-entry egress queue, credited to the slice on ``rsp_credit[link]``. An arriving response passes straight through an empty queue. Only flit bits [34:0] (ID, status and slice) are stored, and the egress sends bits [47:35] as zero.
+
+Each link has its own arbiter, which picks one queue head per cycle in round-robin order over the slices, starting after the last slice that it served, while the link holds a mesh credit. The picked response is registered in the link's egress register, which drives the pins. Each mesh credit counter is 5 bits wide, as the interface specification requires. A taken response frees a queue entry, so it returns one ``rsp_credit`` pulse to its slice, and it is reported through a register to the request crossbar, which then returns that pair's response credit.
+
+A link without mesh credits stops only its own arbiter. Its queues fill, its response credits run out and the request crossbar stops granting that link's heads, while the other links go on.
+
+Hit latency
+-----------
+
+A tag-cache hit without contention takes 8 cycles from the request pins to the response pins. Each row is one clock edge.
+
+=====  ==========================================  ========
+edge   register                                    unit
+=====  ==========================================  ========
+1      link pin register                           top
+2      trunk register and lane selects             top
+3      lane register                               slice
+4      S1                                          slice
+5      S2                                          slice
+6      S3                                          slice
+7      S4, response output register                slice
+8      egress register                             top
+=====  ==========================================  ========
+
+The link FIFO and the egress queue add nothing when they are empty, because both pass their input straight through. The hash and the arbitration share the cycle after edge 1, and the egress queue and the link arbiter share the cycle after edge 7. The limit is 10 cycles, so the count leaves 2 cycles of margin, one of which a trunk register would use.
+
+Command merge
+-------------
+
+Each slice writes its HBM commands into its own 4-entry buffer in the merge, and every entry holds a 128-bit flit and the wide flag. The buffers of slices 0 to 3 feed HBM link 0 and those of slices 4 to 7 link 1. Each link builds at most one flit per cycle, while it holds an HBM credit:
+
+1. The first slice with a command, in round-robin order from the link's pointer, is served first.
+2. If its head is a metadata write (``cmd_wide``), the flit is that write alone.
+3. Otherwise its 64-bit command goes into slot 0. Slot 1 takes the 64-bit head of the next slice in round-robin order. If no later slice has one, slot 1 takes the first slice's next command if that is a 64-bit command, and else it stays empty (kind 0).
+4. The pointer moves to the slice after the last one served.
+
+A slice's older command therefore always takes slot 0 or an earlier flit, so every slice's commands reach the HBM side in their order. For example, with the pointer at slice 1, slice 1 holding a metadata write and slices 0 and 2 each holding a read access, the first flit is slice 1's write alone. The pointer moves to slice 2, and the next flit carries slice 2's access in slot 0 and slice 0's in slot 1.
+
+Far-memory commands pass through a chain of four stages, one in each column, from west to east. Stage k takes the commands of its two slices from 2-entry buffers, credited to the slices on ``far_credit``, and the flits of stage k - 1 from a 2-entry upstream buffer that passes a flit straight through when it is empty. Stage k registers the flit that it picks, and stage 3's register drives the far-memory pins. A stage sends only while it holds a credit for the next stage's upstream buffer, and stage 3 only while it holds a far credit (5 bits).
+
+A stage weights its inputs by the slices behind them. It steps through 2k + 2 positions, one per command sent. The first 2k prefer the upstream input and the last two prefer the two local slices. A position whose input has nothing to send goes to the next input in the order upstream, lower slice, upper slice, so no cycle is lost.
+
+=====  ===========  ==============  ==================
+stage  positions    upstream share  each local slice
+=====  ===========  ==============  ==================
+0      2            none            1/2
+1      4            1/2             1/4
+2      6            2/3             1/6
+3      8            3/4             1/8
+=====  ===========  ==============  ==================
+
+When every slice has far commands waiting, each one gets exactly one eighth of the far link.
+
+Metadata steering
+-----------------
+
+The metadata link is registered at the pins and written into a 4-entry FIFO. The FIFO head goes to the slice named in its bits [124:122] once the top holds a credit for that slice's 2-entry metadata input. One registered 128-bit bus carries the flit to all slices, with a registered valid for each. Each flit that leaves the FIFO returns one ``meta_credit`` pulse. The slices never hold their metadata input for long, because their install slots are reserved before a metadata read goes out, so the FIFO is never blocked for long by one slice.
+
+Credit loops
+------------
+
+Every counter that the top keeps for a receiver is reset to zero, except the response credits and the stage credits of the far chain, which count storage inside the block and start at their depth. A loop is counted from the cycle in which a credit is spent to the first cycle in which the returned credit can be spent again.
+
+=================================  ==========  ==================  =======  ====================================================
+storage                            depth       sender's counter    loop     rate per sender
+=================================  ==========  ==================  =======  ====================================================
+request link FIFO                  8           mesh                mesh     1 flit per cycle
+slice input queue                  6           top, 3 bits         4        1 grant per cycle, 2 in a cycle from stored credits
+response credits, slice and link   4           top, 3 bits         8        0.5 per cycle for one pair
+egress queue, slice and link       2           slice               4        0.5 per cycle for one pair
+response link                      up to 31    top, 5 bits         mesh
+command buffer, per slice          4           slice               5        0.8 commands per cycle
+HBM link                           up to 31    top, 5 bits         HBM
+far buffer, per slice              2           slice               5        0.4 commands per cycle
+far upstream buffer, stages 1-3    2           top, 2 bits         2        1 flit per cycle
+far link                           up to 31    top, 5 bits         far
+metadata FIFO                      4           partner             partner
+slice metadata input               2           top, 2 bits         slice
+=================================  ==========  ==================  =======  ====================================================
+
+The input queue loop runs from the grant through the lane select register and the slice's lane register, where an empty queue passes the request to S1, to the slice's ``in_credit`` register and the crossbar's counter. The response credit is held from the grant until the response crossbar takes the response, which for a hit is the cycle after edge 7 of the latency count, plus the register that reports it. The loops with the slice count the slice's credit input register. Between far stages the returned credit is spent in the cycle that it arrives, which keeps that loop at 2 cycles, so 2 entries carry one flit per cycle.
+
+A slice's share of an HBM link is half a command slot per cycle when all four slices are busy, and a slice's far share is one eighth of a flit, so both buffers are deeper than the links need. The slices keep their own output queues for bursts.
+
+Bring-up
+--------
+
+After a core reset the top registers the slices' ``ready`` flags. Once all eight are set, ``link_enable`` rises and every credit return starts from its reset count, one pulse per cycle on each credit output: 8 on each ``req<n>_credit``, 4 on ``meta_credit``, 2 on each ``rsp_credit`` bit, 4 on each ``cmd_credit`` and 2 on each ``far_credit`` of the slices. The first credit leaves one cycle after ``link_enable``, and ``link_open`` rises in that same cycle. Before ``link_open`` the link inputs ignore ``*_valid`` and the credit counters ignore ``*_credit``, as the interface specification requires.
+
+The top's own credits to the slices wait for ``link_enable`` too, so a slice never sees a credit before its SRAM clear is done. Waiting costs nothing, because no request reaches a slice before the links open.
+
+Reset
+-----
+
+``dct_reset`` has one ``dct_reset_sync`` for each clock domain. The core synchronizer drives one reset register for each slice column and one for each group of the top's units. Every core-domain flip-flop outside the synchronizers resets synchronously from one of these registers.
+
+========================  ==================================================================
+reset register            drives
+========================  ==================================================================
+``column_rst_n[k]``       ``core_rst_n`` of ``u_slice<2k>`` and ``u_slice<2k+1>``
+``request_rst_n``         the four link inputs and the request crossbar
+``response_rst_n``        the response crossbar
+``command_rst_n``         the command merge
+``metadata_rst_n``        the metadata steering
+``register_rst_n``        the core side of the APB registers, the ready flags and the bring-up
+========================  ==================================================================
+
+The registers act one edge after the synchronizer, so a core reset reaches the flip-flops two edges after ``core_rst_n`` falls. To keep the ports idle from the first cycle, the synchronizer's output, which clears at once, also forces every ``*_valid`` and ``*_credit`` output low. A flit or credit pulse that arrives in those two edges is cleared with the rest of the state. ``test_mode`` makes both synchronizers pass their reset input straight through, so the tester controls the resets from the pins.
+
+The APB side of the registers resets synchronously from the APB synchronizer. Its end of the handshake is described below.
+
+APB handshake
+-------------
+
+The APB slave runs on ``apb_clk``, and every register lives in the core domain. An access crosses in a four-phase handshake:
+
+1. In the setup phase the slave captures the word offset (``paddr[11:2]``), the direction and ``pwdata[0]``, and raises ``request``. It does so only while the acknowledge, as it sees it, is low.
+2. The core side sees ``request`` through a ``dct_sync``. It carries out the access in one cycle, holds the read data and the error flag, and raises ``acknowledge``.
+3. The slave sees ``acknowledge`` through a ``dct_sync``. It drops ``request`` and completes the access with ``pready`` for one cycle, taking the held read data and error.
+4. The core side sees ``request`` low and drops ``acknowledge``.
+
+The held fields are stable from before ``request`` rises until after ``acknowledge`` is seen, so only the request and the acknowledge pass through synchronizers. An access takes about four ``apb_clk`` cycles.
+
+A third crossing tells the slave whether the core domain is up. A core-ready flag is set in the core domain in the first cycle after its reset and crosses through a ``dct_reset_sync`` on ``apb_clk`` whose asynchronous reset is the raw ``core_rst_n``. The flag therefore clears at once when a core reset starts, and rises two ``apb_clk`` edges after the core domain has left reset. While it is low, every access ends at once with ``pslverr`` and reads as 0, and an access that was waiting for its acknowledge ends the same way. The slave checks the flag before it takes an acknowledge, so an access whose acknowledge was seen just as a core reset began also ends with an error.
+
+After its reset the core side accepts a request only once it has seen ``request`` low, because a request that is still high belongs to an access that has already ended with an error. A write that ended with an error is therefore never carried out later. An APB reset alone drops ``request``, so the core side drops ``acknowledge``, and the slave starts its next access only once it has seen that.
+
+The core side decodes the registers of the interface specification (section APB registers). The event pulses of the eight slices are registered, summed for each counter and added to the 32-bit counters in the next cycle. A write of 1 to ``CLEAR`` bit 0 clears the five counters in the cycle of the write, and any events counted in that cycle are lost with them.
+
+Clock gating and scan
+---------------------
+
+Every entry of the link FIFOs, the egress queues, the command buffers, the far buffers and the metadata FIFO sits behind its own ``dct_clock_gate``. The enable is the entry's write ORed with the unit's reset, so the synchronous reset clears a gated entry like any other flip-flop, and the test enable is ``scan_en``. There are 154 clock gates.
+
+``scan_en`` goes to the slices and to every clock gate. The scan chains are stitched by the scan insertion flow, so the RTL ties ``scan_out`` to 0, leaves ``scan_in`` unread, ties the slices' ``scan_in`` to 0 and leaves their ``scan_out`` open.
+
+Timing
+------
+
+At SS a gate takes 20 to 40 ps, so a stage must stay under about 25 gate levels. The longest stages are counted below.
+
+=================================================  ===========  ==========================================================
+path                                               gate levels  contents
+=================================================  ===========  ==========================================================
+link pin register to trunk and lane selects        about 22     hash 4, bypass 2, slice decode 2, two round-robin picks 8, grant 2, FIFO pointers 4
+slice response pin to egress register              about 16     link decode 2, queue head 2, round-robin pick 8, flit multiplexer 4, plus about 520 um of wire
+command buffer to HBM flit register                about 14     two round-robin picks 8, slot multiplexers 4, enables 2
+=================================================  ===========  ==========================================================
+
+The response path has the least margin, because the wire from a slice in column 3 to the egress at the west end comes on top of the arbitration. If it fails, the slice's response can be registered at the egress before the queue, for a hit latency of 9 cycles.
+
+Size
+----
+
+Yosys (``read_slang`` and ``synth``, with the slice as a black box) maps the top to about 49,000 generic cells, among them about 14,800 flip-flops and 154 latches of the clock gates. About 12,000 of the flip-flops are FIFO and buffer entries: 2,980 in the link FIFOs, 2,240 in the egress queues, 4,130 in the command buffers, 2,110 in the far chain and 510 in the metadata FIFO. The read multiplexers of those arrays and the 16 lane multiplexers of 90 bits make up most of the rest. This is about three times the 15,000 cells of the first estimate, which the storage depths above fix. The figure is from generic cells before technology mapping, so the count in ASAP7 cells will differ.
