@@ -7,7 +7,7 @@ const
   ENTRIES: 2;
   SLOTS: 1;
   REPLAY_DEPTH: 3;
-  REQUESTS: 3;
+  REQUESTS: 4;
   FILLS: 2;
 
   -- Pipeline rules under test. 1 is the rule as this model expects it, and

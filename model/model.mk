@@ -1,7 +1,7 @@
 # Protocol models, checked with rumur outside CI
 
 MODEL_SOURCE := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
-MODEL_BUILD := $(MODEL_SOURCE)/../build/model
+MODEL_BUILD := $(or $(BUILD),$(MODEL_SOURCE)/../build)/model
 MODEL_NAMES := dct_messages dct_pipeline
 MODEL_THREADS := 2
 MODEL_TIME_LIMIT := 300
@@ -14,13 +14,14 @@ MODEL_FINDINGS := \
   dct_messages/FENCE_BEFORE_WRITEBACK/write-back_copied_data_of_another_page \
   dct_messages/WRITEBACK_DONE/write-back_copied_data_of_another_page \
   dct_messages/FAR_ORDER_PER_PAGE/demand_read_returned_stale_data \
-  dct_messages/STALE_RETURN_REREAD/a_cached_page_owns_its_frame_in_HBM \
-  dct_messages/ONE_VICTIM_AT_A_TIME/a_page_is_in_at_most_one_way \
-  dct_pipeline/TRACKER_CORRECTION/page_gets_two_tracker_entries \
+  dct_messages/STALE_RETURN_REREAD/a_frame_is_in_at_most_one_way \
+  dct_messages/ONE_VICTIM_AT_A_TIME/a_frame_is_in_at_most_one_way \
+  dct_pipeline/TRACKER_CORRECTION/line_fetched_twice \
   dct_pipeline/FILL_DONE_BYPASS/line_neither_valid_nor_pending \
-  dct_pipeline/INSTALL_BYPASS/request_decided_on_a_way_that_no_longer_holds_its_page \
-  dct_pipeline/INSTALL_AVOIDS_S3/install_overwrites_the_way_that_S3_writes \
-  dct_pipeline/ADMISSION_RULE/replay_queue_full_with_a_request_in_S3
+  dct_pipeline/INSTALL_BYPASS/tag_miss_seen_for_a_cached_page \
+  dct_pipeline/INSTALL_AVOIDS_S3/a_tracker_entry_belongs_to_a_cached_page \
+  dct_pipeline/ADMISSION_RULE/replay_queue_full_with_a_request_in_S3 \
+  dct_pipeline/REPLAY_KEEPS_ENTRY/requests_to_one_line_decided_out_of_arrival_order
 
 .PHONY: model model-findings
 
