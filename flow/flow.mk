@@ -70,3 +70,79 @@ slice-orfs-%:
 # The committed pin order, generated again from the RTL port list
 slice-pin-order:
 	$(FLOW_ROOT)/flow/dct_slice/pin_order.py $(FLOW_ROOT)/rtl/slice/dct_slice.sv $(FLOW_ROOT)/flow/dct_slice/pin_order.txt
+
+# dct_top
+TOP_RESULTS = $(call orfs_results,dct_top)
+TOP_VIEWS = $(FLOW_ROOT)/build/dct_top/abstract
+TOP_THREADS = 4
+
+# ORFS for the top, on fewer threads while the slice flow runs: $(call top_orfs,TARGETS)
+top_orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(FLOW_ROOT)/flow/dct_top/config.mk \
+  WORK_HOME=$(FLOW_ROOT)/build/dct_top \
+  NUM_CORES=$(TOP_THREADS) \
+  'DONT_USE_CELLS=$(FLOW_DONT_USE)' \
+  $(1)
+
+# Slice abstract: the placed slice once it exists, else its floorplan
+SLICE_ABSTRACT_ODB ?= $(firstword $(wildcard $(SLICE_RESULTS)/3_place.odb) $(SLICE_RESULTS)/2_floorplan.odb)
+top_abstract_corner = $(MAKE) --no-print-directory -C $(FLOW_HOME) run \
+  DESIGN_CONFIG=$(FLOW_ROOT)/flow/dct_slice/config.mk \
+  WORK_HOME=$(FLOW_ROOT)/build/dct_top/abstract_work \
+  NUM_CORES=$(TOP_THREADS) \
+  'DONT_USE_CELLS=$(FLOW_DONT_USE)' \
+  RUN_SCRIPT=$(FLOW_ROOT)/flow/dct_top/abstract.tcl \
+  RUN_LOG_NAME_STEM=abstract_$(1) \
+  CORNERS=$(1) \
+  SLICE_ODB=$(SLICE_ABSTRACT_ODB) \
+  SLICE_SDC=$(FLOW_ROOT)/flow/dct_slice/dct_slice.sdc \
+  SLICE_VIEWS=$(TOP_VIEWS)
+
+.PHONY: top-abstract top-pin-order top-synth top-floorplan top-pdn top-global-place top-place
+.PHONY: top-place-check top-bumps top-report top-vt top-clean
+
+top-abstract: platform
+	test -f $(SLICE_ABSTRACT_ODB)
+	$(call top_abstract_corner,slow)
+	$(call top_abstract_corner,fast)
+
+top-pin-order:
+	cd $(FLOW_ROOT) && flow/dct_top/pin_order.py rtl/top/dct_top.sv flow/dct_top/pin_order.txt
+
+top-synth: platform
+	test -f $(TOP_VIEWS)/dct_slice.lef || $(MAKE) --no-print-directory -f $(FLOW_ROOT)/flow/flow.mk top-abstract
+	$(call top_orfs,synth)
+
+top-floorplan: top-synth
+	$(call top_orfs,2_3_floorplan_tapcell)
+
+top-pdn: top-floorplan
+	$(call top_orfs,floorplan)
+
+top-global-place: top-pdn
+	$(call top_orfs,3_3_place_gp)
+	$(MAKE) --no-print-directory -f $(FLOW_ROOT)/flow/flow.mk top-place-check
+
+top-place: top-global-place
+	$(call top_orfs,place)
+
+top-place-check:
+	$(FLOW_ROOT)/flow/common/place_check.sh dct_top $(TOP_RESULTS)/3_3_place_gp.odb
+
+top-bumps:
+	$(call top_orfs,run RUN_SCRIPT=$(FLOW_ROOT)/flow/dct_top/bumps.tcl RUN_LOG_NAME_STEM=bumps \
+	  BUMPS_ODB=$(TOP_RESULTS)/2_floorplan.odb BUMPS_FILE=$(FLOW_ROOT)/flow/dct_top/bumps.toml)
+
+top-report:
+	$(call top_orfs,run RUN_SCRIPT=$(FLOW_ROOT)/flow/dct_top/report.tcl RUN_LOG_NAME_STEM=report \
+	  REPORT_ODB=$(TOP_RESULTS)/3_place.odb)
+
+top-vt:
+	$(FLOW_ROOT)/flow/common/vt_mix.sh $(TOP_RESULTS)/3_place.odb
+
+top-clean:
+	rm -rf $(FLOW_ROOT)/build/dct_top
+
+# Any ORFS target of the top: make top-orfs-do-3_3_place_gp
+top-orfs-%:
+	$(call top_orfs,$*)

@@ -12,11 +12,13 @@ export SDC_FILE = $(SLICE_FLOW)/dct_slice.sdc
 export ABC_CLOCK_PERIOD_IN_PS = 1250
 
 # Floorplan
-# The outline comes from 54% utilization of cells and SRAMs at the first
-# floorplan, on a near-square slice. The core keeps 1.08 um
-# on the east and west edges and 2.16 um (eight rows) on the north and south.
-export DIE_AREA = 0 0 136.08 110.16
-export CORE_AREA = 1.08 2.16 135.0 108.0
+# The first synthesis of the slice, with scan flops, placed 10,779 um2 of cells
+# and SRAMs (4,494 um2 of them SRAMs). At 54% that needs a core of 19,960 um2,
+# which at the plan's aspect ratio of 1.24 is 157.09 x 127.17 um (2,909 sites
+# by 471 rows). The die adds 1.08 um at the east and west edges and 2.16 um
+# at the north and south, where the SRAM rows start on the 2.16 um grid.
+export DIE_AREA = 0 0 159.246 131.49
+export CORE_AREA = 1.08 2.16 158.166 129.33
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 export FOOTPRINT_TCL = $(SLICE_FLOW)/pins.tcl
