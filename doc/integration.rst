@@ -1,12 +1,12 @@
 Integration notes
 =================
 
-``dct_top`` is placed once per HBM stack, four times on the die. It is a hard macro of about 594 x 300 um with every signal pin on its edges, and it needs from the SoC a clock at its southwest corner, two resets, the power bumps above it and link partners that keep the rules below. Ports, flit formats and registers are given in the interface specification. The reasons for the sizes and budgets are in the design plan.
+``dct_top`` is placed once per HBM stack, four times on the die. It is a hard macro of about 687 x 343 um with every signal pin on its edges, and it needs from the SoC a clock at its southwest corner, two resets, the power bumps above it and link partners that keep the rules below. Ports, flit formats and registers are given in the interface specification. The reasons for the sizes and budgets are in the design plan.
 
 Outline and pins
 ----------------
 
-The die is 594.00 x 300.24 um. Signals use M1 to M7, and M8 and M9 carry the block's power mesh, so no SoC signal crosses the block. The mesh expects bumps at a 50 um pitch for each rail above it, about 70 per rail, and its M9 straps are the supply pins.
+The outline follows from the slice's (the design plan, section Floorplan). With the slice of the first synthesis it is about 687 x 343 um, and the LEF of the built block gives the final size. Signals use M1 to M7, and M8 and M9 carry the block's power mesh, so no SoC signal crosses the block. The mesh expects bumps at a 50 um pitch for each rail above it, the VDD and VSS arrays offset by half a pitch, about 90 VDD and 70 VSS bumps, and its M9 straps are the supply pins.
 
 .. list-table::
    :header-rows: 1

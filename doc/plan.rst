@@ -141,53 +141,10 @@ Hit latency
 
 The requirement is at most 10 cycles from the flit at the request pins to the response at the response pins, on a tag-cache hit without contention. The first count of the plan was 8 to 9 cycles. Counted from Top design, section Hit latency, and Slice design, the path has 8 registers: the link pin register and the trunk register in the top, the slice's lane register and its stages S1 to S4, and the top's egress register. The link FIFO and the egress queue pass a flit straight through when they are empty, since each would otherwise add a cycle. That leaves 2 cycles of margin, one of which a register on the longest trunk or at the egress would take if the layout needs one. The ``latency`` run of the testbench measures the figure (see the README).
 
-Clocks
-------
-
-``core_clk`` enters at the southwest corner, where the mesh stop and the SoC clock spine arrive. Its own trunk runs up the west margin to the spine, along the spine to its centre, and from there as a balanced tree to one tap per slice column, placed in the spine between the facing clock pins of the column's two slices. The spine's own registers hang on leaf clusters of the same tree. Each slice builds its own tree from its clock pin, which is at the centre of its spine edge.
-
-The insertion delay must not exceed 595 ps from the corner pin, to match the neighbouring blocks, and the skew across the whole block must stay under 100 ps.
-
-=================================================  =========  ======
-segment                                            length     delay
-=================================================  =========  ======
-corner pin up the west margin to the spine centre  150 um
-along the spine to its centre                      297 um
-centre to the middle of each half                  146 um
-middle of a half to a column tap                   73 um
-trunk, LVT buffers on M5 and M6                    666 um     330 ps
-slice tree, clock pin to the flip-flops                       180 ps
-total                                                         510 ps
-limit                                                         595 ps
-=================================================  =========  ======
-
-The remaining 85 ps are margin for the stage from a tap to its slice pins and for the spread between corners. The top balances each slice's clock pin early by the slice's own insertion (180 ps until the slice layout gives its figure), so that the slices' registers and the spine's registers see the clock at about the same time. The measured insertion and skew are in the README.
-
-``apb_clk`` drives only the APB slave at the west end of the spine. Control, status and the event counters live in the core domain, and the APB slave reaches them by a request and acknowledge handshake. The address, write data and read data are held stable from before the request is raised until after the acknowledge is seen, so only the request and acknowledge pass through two-stage synchronizers. The held data are bounded by a maximum delay of one ``core_clk`` period with no hold check. A third crossing, the core-ready flag, tells the APB side that the core domain is out of reset. The raw ``core_rst_n`` clears it at once, and it returns through a synchronizer on ``apb_clk`` once the core domain has left reset. After a core reset the core end waits until it has seen the request low once before it accepts one, because a request still high from before the reset belongs to an access that has already ended with an error. Top design gives the detail.
-
-Slice port budgets
-------------------
-
-Every slice input is registered at the pin and every output comes from a register, so the slice's side of a boundary path is one register and its pin buffer. The exception is ``core_rst_n``, which comes from its column's reset register in the spine and fans out inside the slice to about 5,700 registers and the clock-gate enables. Its tree of about six buffer levels fits the same budget. The top's side holds the long wires: a request lane runs from the trunk register at the west end of the spine through up to 520 um of trunk and the lane multiplexer to the pins of a slice in column 3, and responses and commands travel back the same way. We therefore give the top most of the period.
-
-==============================  ======  =======================================================================
-budget                          ps      derivation
-==============================  ======  =======================================================================
-clock period                    1250    800 MHz
-setup uncertainty               40
-slice input arrives             750     after the mean clock, for the top's clock-to-output, trunk and lane multiplexer (about 490 ps at 0.5 ps/um)
-slice input register            460     1250 - 750 - 40, for the pin buffer and setup (about 100 ps)
-slice output required           750     before the next edge
-slice output register to pin    500     1250 - 750, for clock-to-output and the pin buffer (about 120 ps)
-top, slice pin to register      710     750 - 40, for the route to the egress, a merge stage or a credit counter
-==============================  ======  =======================================================================
-
-Both sides keep more than 250 ps of margin, and the split is the same for every pin, so one timing model of the slice serves all eight places. Budgets count from the mean clock arrival at the registers, which the top's balancing keeps within the skew limit.
-
 Floorplan
 ---------
 
-The sizes below start from the kit's macro LEFs and an estimate of the standard-cell area. The first synthesis replaces the estimate, and the outline is then checked against 54% utilization again.
+The sizes start from the kit's macro LEFs and an estimate of the standard-cell area, which the first synthesis has since replaced.
 
 =========================  ====================  =============  =========  =========
 SRAM                       kit macro             size, um       area, um2  per slice
@@ -198,21 +155,22 @@ footprint, 128x64 1R1W     fakeregfile_128x64    8.36 x 33.6    280.9      1
 all macros of a slice                                           4,494      9
 =========================  ====================  =============  =========  =========
 
-The slice is estimated at 25,000 cells. We assume an average ASAP7 cell area of 0.13 um2 (about 9 placement sites of 0.054 x 0.27 um), with 23% of the cells scan flip-flops of 0.36 um2 (SDFHx1, about 5,700 from the widths of the tracker, queues and pipeline registers) and the rest gates of about 0.065 um2. This estimate gives 3,250 um2 of standard cells. Macros and cells together are 7,744 um2, which needs 14,340 um2 of core at 54% utilization. The slice outline is 136.08 x 110.16 um on the site and row grid, and its core, inside margins of 1.08 um at the sides and 2.16 um (eight rows) at the pin and back edges, is 133.92 x 105.84 um (14,174 um2, 55% at the estimate). The outline is near square, as the requirements ask.
+The plan estimated the slice at 25,000 cells. At an average ASAP7 cell area of 0.13 um2 (about 9 placement sites of 0.054 x 0.27 um), with 23% of the cells scan flip-flops of 0.36 um2 (SDFHx1, about 5,700 from the widths of the tracker, queues and pipeline registers) and the rest gates of about 0.065 um2, that is 3,250 um2 of standard cells. With the macros it came to 7,744 um2, which needs 14,340 um2 of core at 54% utilization and gave the planned outline of about 136 x 110 um. The first synthesis with scan flip-flops placed 10,779 um2 of cells and macros, 6,285 um2 of them standard cells, almost twice the estimate. At 54% that needs 19,960 um2 of core, and at the planned aspect ratio of 1.24 the slice is now 159.25 x 131.49 um on the site and row grid. Its core, inside margins of 1.08 um at the sides and 2.16 um (eight rows) at the pin and back edges, is 157.09 x 127.17 um.
 
-The slice's pins are all on its spine edge, the north edge in its own frame, grouped by interface in the same order as the top's trunks (requests, responses, HBM commands, clock, metadata, far-memory commands, control, test). The 634 pins stand on M5, three tracks (0.144 um) apart with two more tracks between groups, which takes about 92 um of the 136 um edge, and the sequence is shifted so that ``core_clk`` falls at the centre. The SRAMs stand in two rows along the back (south) edge, all in R0. Each way keeps its tag RAM and its map RAM side by side, because the way that the tag compare selects picks that way's map word. Ways 0 and 1 fill the back row, and ways 2 and 3 the row in front of it, with the footprint RAM at its east end nearest the tracker and the decision logic. Every macro has its pins on its west edge on M4, so a channel of 6 um under a soft blockage opens west of each one, with room for the pin buffers and the hold buffers that the fakeram pins need. The back row is then 2 x (8.36 + 6) + 2 x (16.72 + 6) = 74 um wide and the front row 89 um, and the two rows, 42 um each on a 2.16 um grid, take 85 um of the height. The lookup and decision logic fills the band of about 20 um between the front row and the pin edge and the area east of the rows, 61 um and 47 um wide.
+The slice's pins are all on its spine edge, the north edge in its own frame, grouped by interface in the same order as the top's trunks (requests, responses, HBM commands, clock, metadata, far-memory commands, control, test). The 634 pins stand on M5, three tracks (0.144 um) apart with two more tracks between groups, which takes about 92 um of the edge, and the sequence is shifted so that ``core_clk`` falls at the centre. The SRAMs stand in two rows along the back (south) edge, all in R0. Each way keeps its tag RAM and its map RAM side by side, because the way that the tag compare selects picks that way's map word. Ways 0 and 1 fill the back row, and ways 2 and 3 the row in front of it, with the footprint RAM at its east end nearest the tracker and the decision logic. Every macro has its pins on its west edge on M4, so a channel of 6 um under a soft blockage opens west of each one, with room for the pin buffers and the hold buffers that the fakeram pins need. The back row is then 2 x (8.36 + 6) + 2 x (16.72 + 6) = 74 um wide and the front row 89 um, and the two rows, 42 um each on a 2.16 um grid, take 85 um of the height. The lookup and decision logic fills the band of about 42 um between the front row and the pin edge and the area east of the rows, 83 um and 68 um wide.
 
-The top is about 594 x 300 um, close to 2:1. The slices stand in two rows of four, with the upper row mirrored (MX) so that every slice faces the spine with the same pin order. Column k (0 to 3, west to east) holds ``u_slice<2k>`` in the lower row and ``u_slice<2k+1>`` in the upper row, so HBM link 0 serves the two western columns and link 1 the two eastern ones.
+The top is close to 2:1. The slices stand in two rows of four, with the upper row mirrored (MX) so that every slice faces the spine with the same pin order. Column k (0 to 3, west to east) holds ``u_slice<2k>`` in the lower row and ``u_slice<2k+1>`` in the upper row, so HBM link 0 serves the two western columns and link 1 the two eastern ones. The top's outline follows from the slice's, and the synthesized slice makes it larger than planned.
 
-===============================  ==========================================================
-dimension                        derivation
-===============================  ==========================================================
-width, 594 um                    10 + 4 x 136.08 + 3 x 10 + 10: channels of 10 um between slices, and margins of 10 um for the port buffers and, on the west, the clock trunk
-height, 300.24 um                10 + 110.16 + 60 + 110.16 + 10: two slice rows and the spine, with the same margins
-spine, 60 um                     from its trunk count, below
-===============================  ==========================================================
+===========  ===============  ===============  =====================================================================
+dimension    planned          synthesized      derivation
+===========  ===============  ===============  =====================================================================
+slice        136.08 x 110.16  159.25 x 131.49  54% utilization, above
+width        594              687              10 + 4 slices + 3 x 10 + 10: channels of 10 um, and margins of 10 um for the port buffers and, on the west, the clock trunk
+height       300.24           343              10 + 2 slices + 60 + 10: two slice rows and the spine, with the same margins
+spine        60               60               from its trunk count, below
+===========  ===============  ===============  =====================================================================
 
-The spine's height is set by routing, not by its cells. The top can cross a slice only on M7, which is vertical, so all horizontal trunks stay in the spine: about 400 wires for the request trunks, 300 for responses, 280 for HBM commands, 130 for metadata, 100 for the far-memory chain, and the APB, event and control wires, some 1,300 in all. The technology LEF gives the horizontal pitches as 0.036 um on M2, 0.048 um on M4 and 0.064 um on M6, and the platform's track pattern places 7 M2 tracks in each 0.27 um cell row. The spine thus has about 26 + 21 + 16 = 62 horizontal tracks per um of height. We give the trunks 35% of them, because the spine's own cells route on the same layers and every trunk drops to the pins of eight slices through vertical wires and vias. That needs 1,300 / (0.35 x 62) = 60 um. The spine's area of 574 x 60 um between the margins is 34,440 um2, and the top's synthesized size (Top design, section Size), about 49,000 cells or some 6,400 um2 at 0.13 um2 a cell, fills less than a fifth of it. The vertical layers have pitches of 0.036 um (M1 and M3), 0.048 um (M5) and 0.064 um (M7), and M8 and M9 0.080 um.
+All dimensions are in um. The spine's height is set by routing, not by its cells. The top can cross a slice only on M7, which is vertical, so all horizontal trunks stay in the spine: about 400 wires for the request trunks, 300 for responses, 280 for HBM commands, 130 for metadata, 100 for the far-memory chain, and the APB, event and control wires, some 1,300 in all. The technology LEF gives the horizontal pitches as 0.036 um on M2, 0.048 um on M4 and 0.064 um on M6, and the platform's track pattern places 7 M2 tracks in each 0.27 um cell row. The spine thus has about 26 + 21 + 16 = 62 horizontal tracks per um of height. We give the trunks 35% of them, because the spine's own cells route on the same layers and every trunk drops to the pins of eight slices through vertical wires and vias. That needs 1,300 / (0.35 x 62) = 60 um. The vertical layers have pitches of 0.036 um (M1 and M3), 0.048 um (M5) and 0.064 um (M7), and M8 and M9 0.080 um. Between the margins the spine is 667 x 60 um, 40,000 um2, and the top's synthesized size (Top design, section Size), about 49,000 cells or some 6,400 um2 at 0.13 um2 a cell, fills a sixth of it.
 
 .. list-table::
    :header-rows: 1
@@ -228,47 +186,87 @@ The spine's height is set by routing, not by its cells. The top can cross a slic
      - 392
    * - response links 0 to 3
      - south
-     - beside the request pins
+     - interleaved by link with the request pins
      - 200
    * - HBM command link 0
      - north
      - above the west half, on M7 and rising over the upper row
      - 130
-   * - HBM command link 1
-     - north
-     - above the east half
-     - 130
    * - metadata return
      - north
      - at the centre, on M7
+     - 130
+   * - HBM command link 1
+     - north
+     - above the east half, on M7
      - 130
    * - far-memory commands
      - east
      - at the height of the spine, on M6
      - 98
-   * - APB3
+   * - APB3, ``apb_clk``, ``apb_rst_n``
      - west
      - upper half of the spine's height, on M6
-     - 81
-   * - ``core_clk``, ``core_rst_n``
-     - south
-     - at the southwest corner, 3 to 7 um from the west edge, on M7
-     - 2
-   * - ``apb_clk``, ``apb_rst_n``
-     - west
-     - with the APB pins
-     - 2
+     - 83
    * - test
      - west
      - lower half of the spine's height, on M6
      - 18
+   * - ``core_clk``, ``core_rst_n``
+     - south
+     - at the southwest corner, 3 to 7 um from the west edge, on M7
+     - 2
 
-The slices route on M1 to M6 and carry their supply on M6 straps. The top routes signals on M1 to M7, and M8 and M9 carry a power mesh. The mesh is fed from bumps at a 50 um pitch for each rail, about 70 per rail over the top, and it reaches each slice's M6 straps through M7 stripes laid over the slices between the signal wires that cross them.
+The slices route on M1 to M6 and carry their supply on M6 straps. The top routes signals on M1 to M7, and M8 and M9 carry a power mesh. The mesh is fed from bumps at a 50 um pitch for each rail, the two arrays offset by half a pitch in both directions, which gives 91 VDD and 72 VSS bumps over the synthesized outline. It reaches each slice's M6 straps through M7 stripes laid over the slices between the signal wires that cross them.
 
 Power and IR drop
 -----------------
 
 The static drop of the two levels adds, so the 2% limit for each rail is shared: 0.5% inside a slice, from its M6 straps to its cells, and 1.5% in the top's grid, from the bumps to the slice straps and the spine's cells. At the typical corner's 0.7 V that is 3.5 mV and 10.5 mV. For the IR analysis each SRAM is charged with 2.0 mW for a 256x64 and 1.2 mW for a 256x32 or the 128x64 at 800 MHz, 14.0 mW per slice and 112 mW for the block. The standard cells' share comes from the activity of the ``workload`` run, and the figures are in the README. The SRAM models are typical only, so the SRAM part of every power and IR figure is an estimate.
+
+Clocks
+------
+
+``core_clk`` enters at the southwest corner, where the mesh stop and the SoC clock spine arrive. Its own trunk runs up the west margin to the spine, along the spine to its centre, and from there as a balanced tree to one tap per slice column, placed in the spine between the facing clock pins of the column's two slices. The spine's own registers hang on leaf clusters of the same tree. Each slice builds its own tree from its clock pin, which is at the centre of its spine edge.
+
+The insertion delay must not exceed 595 ps from the corner pin, to match the neighbouring blocks, and the skew across the whole block must stay under 100 ps. The trunk's delay is taken at the plan's 0.5 ps/um for LVT buffers on M5 and M6.
+
+=================================================  =======  ===========
+segment                                            planned  synthesized
+=================================================  =======  ===========
+corner pin up the west margin to the spine centre  150 um   171 um
+along the spine to its centre                      297 um   343 um
+centre to the middle of each half                  146 um   169 um
+middle of a half to a column tap                   73 um    85 um
+trunk                                              666 um   769 um
+trunk delay                                        330 ps   381 ps
+slice tree, clock pin to the flip-flops            180 ps   180 ps
+total                                              510 ps   561 ps
+limit                                              595 ps   595 ps
+=================================================  =======  ===========
+
+With the synthesized outline 34 ps are left, against 85 ps in the plan, for the stage from a tap to its slice pins and the spread between corners, and the slice's tree must not grow past its 180 ps in the larger slice. The top balances each slice's clock pin early by the slice's own insertion (180 ps until the slice layout gives its figure), so that the slices' registers and the spine's registers see the clock at about the same time. The measured insertion and skew are in the README.
+
+``apb_clk`` drives only the APB slave at the west end of the spine. Control, status and the event counters live in the core domain, and the APB slave reaches them by a request and acknowledge handshake. The address, write data and read data are held stable from before the request is raised until after the acknowledge is seen, so only the request and acknowledge pass through two-stage synchronizers. The held data are bounded by a maximum delay of one ``core_clk`` period with no hold check. A third crossing, the core-ready flag, tells the APB side that the core domain is out of reset. The raw ``core_rst_n`` clears it at once, and it returns through a synchronizer on ``apb_clk`` once the core domain has left reset. After a core reset the core end waits until it has seen the request low once before it accepts one, because a request still high from before the reset belongs to an access that has already ended with an error. Top design gives the detail.
+
+Slice port budgets
+------------------
+
+Every slice input is registered at the pin and every output comes from a register, so the slice's side of a boundary path is one register and its pin buffer. The exception is ``core_rst_n``, which comes from its column's reset register in the spine and fans out inside the slice to its registers and the clock-gate enables. Its tree of about six buffer levels fits the same budget. The top's side holds the long wires: a request lane runs from the trunk register at the west end of the spine through the trunk and the lane multiplexer to the pins of a slice in column 3, about 520 um in the planned outline and 600 um in the synthesized one, and responses and commands travel back the same way. We therefore give the top most of the period.
+
+==============================  ======  =======================================================================
+budget                          ps      derivation
+==============================  ======  =======================================================================
+clock period                    1250    800 MHz
+setup uncertainty               40
+slice input arrives             750     after the mean clock, for the top's clock-to-output, trunk and lane multiplexer (about 490 ps planned, 530 ps synthesized, at 0.5 ps/um)
+slice input register            460     1250 - 750 - 40, for the pin buffer and setup (about 100 ps)
+slice output required           750     before the next edge
+slice output register to pin    500     1250 - 750, for clock-to-output and the pin buffer (about 120 ps)
+top, slice pin to register      710     750 - 40, for the route to the egress, a merge stage or a credit counter
+==============================  ======  =======================================================================
+
+Both sides keep more than 200 ps of margin, and the split is the same for every pin, so one timing model of the slice serves all eight places. Budgets count from the mean clock arrival at the registers, which the top's balancing keeps within the skew limit.
 
 Resets
 ------
