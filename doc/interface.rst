@@ -106,7 +106,7 @@ write, L pending                       parked until the fill is done, then repla
 read, L not valid                      miss; far demand read of P, line L; and a fill of the fetch set below, if it is not empty
 =====================================  ==============================================================================
 
-The fetch set of a read miss is the demanded line and the predicted lines, less the lines that are valid or pending. The predicted lines are those whose footprint counter is 2 or more, read from the footprint table at the request's footprint index, and they are added only while ``CONTROL.PREDICT`` is 1. A non-empty fetch set is merged into the pending bitmap of the page's tracker entry, or takes a new entry if the page has none. If the fetch set is not empty and all tracker entries are busy, the read is parked until an entry retires. A read of a pending line therefore gets a miss with a demand read and, at most, a fill of predicted lines.
+Each slice has 10 fill tracker entries, numbered 0 to 9 in fill commands and fill-done messages. The fetch set of a read miss is the demanded line and the predicted lines, less the lines that are valid or pending. The predicted lines are those whose footprint counter is 2 or more, read from the footprint table at the request's footprint index, and they are added only while ``CONTROL.PREDICT`` is 1. A non-empty fetch set is merged into the pending bitmap of the page's tracker entry, or takes a new entry if the page has none. If the fetch set is not empty and all tracker entries are busy, the read is parked until an entry retires. A read of a pending line therefore gets a miss with a demand read and, at most, a fill of predicted lines.
 
 The footprint index of a request is ``fp = pc[6:0] ^ pc[13:7] ^ {pc[15:14], line}``. The footprint table has 128 entries of 32 two-bit counters (line i in bits [2i+1:2i]), all zero after reset.
 

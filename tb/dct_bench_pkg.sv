@@ -4,7 +4,7 @@ package dct_bench_pkg;
   localparam int SLICES = 8;
   localparam int SETS = 256;
   localparam int WAYS = 4;
-  localparam int TRACKER_ENTRIES = 16;
+  localparam int TRACKER_ENTRIES = 10;
   localparam int INSTALL_SLOTS = 4;
   localparam int HBM_WAYS = 16;
   localparam int REQ_DEPTH = 8;

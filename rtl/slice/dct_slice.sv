@@ -3,7 +3,7 @@
 // access, S2 compare, S3 decision, S4 output queues). Every input is registered
 // at the pin and every output comes from a register.
 module dct_slice #(
-  parameter int TRACKER_ENTRIES = 16
+  parameter int TRACKER_ENTRIES = 10
 ) (
   input  logic         core_clk,
   input  logic         core_rst_n,
@@ -196,6 +196,8 @@ module dct_slice #(
 
   logic        fp_read;
   logic [6:0]  fp_read_index;
+  logic        train;
+  logic [31:0] train_lines;
 
   logic        s2_valid;
   logic [7:0]  s2_set;
@@ -518,8 +520,6 @@ module dct_slice #(
   );
 
   // S3
-  logic         train;
-  logic [31:0]  train_lines;
   logic         rsp_push;
   logic [1:0]   rsp_status;
   logic         cmd_push;
