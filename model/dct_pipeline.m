@@ -438,6 +438,9 @@ begin
         entry := last_update.allocated_entry;
       endif;
     endif;
+    if matched & !entries[entry].valid then
+      error "tracker match on a retired entry";
+    endif;
 
     -- line order: a replay waits only for older entries of its line
     if s3.replay & REPLAY_KEEPS_ENTRY = 1 then

@@ -49,7 +49,8 @@ model: $(addprefix $(MODEL_BUILD)/,$(MODEL_NAMES))
 	  echo "$$name: passed in $$seconds s,$$states"; \
 	done
 
-# Each rule set back to 0 must give its counterexample.
+# Each rule set back to 0 must give its counterexample. One thread keeps the
+# search breadth first, so the shortest trace and its error come first.
 model-findings:
 	@mkdir -p $(MODEL_BUILD)/findings
 	@for finding in $(MODEL_FINDINGS); do \
@@ -60,7 +61,7 @@ model-findings:
 	  variant=$(MODEL_BUILD)/findings/$$name.$$rule; \
 	  grep -q "^  $$rule: 1;" $(MODEL_SOURCE)/$$name.m || { echo "$$name has no rule $$rule"; exit 1; }; \
 	  sed "s/^  $$rule: 1;/  $$rule: 0;/" $(MODEL_SOURCE)/$$name.m > $$variant.m; \
-	  $(RUMUR) --threads $(MODEL_THREADS) --deadlock-detection stuck --output $$variant.c $$variant.m || exit 1; \
+	  $(RUMUR) --threads 1 --deadlock-detection stuck --output $$variant.c $$variant.m || exit 1; \
 	  $(MODEL_CC) -o $$variant $$variant.c -lpthread || exit 1; \
 	  timeout $(MODEL_TIME_LIMIT) $$variant > $$variant.log 2>&1; \
 	  status=$$?; \
