@@ -1,5 +1,6 @@
 // Merge of the slices' commands onto the two HBM links and the far-memory link.
-// Every slice writes its HBM commands into its own 4-entry buffer. Each HBM link takes the
+// Every slice writes its HBM commands into its own 4-entry buffer, which an arriving command
+// passes straight through when it is taken at once. Each HBM link takes the
 // buffers of four slices in round-robin order and packs two 64-bit commands into one flit, or
 // sends a metadata write alone, keeping each slice's commands in order. Far commands pass
 // through a chain of four stages, one per slice column, from west to east. A stage weights its
@@ -43,11 +44,22 @@ module dct_cmd_merge (
   logic [7:0][1:0]   command_pop;
   logic [7:0][128:0] command_head;
   logic [7:0][128:0] command_next;
+  logic [7:0]        command_available;
+  logic [7:0]        command_has_two;
   logic [7:0][2:0]   command_pending;
   logic [7:0]        command_credit_send;
 
+  // The arriving command queues behind the stored ones and can be taken in the cycle that it
+  // arrives. A pop beyond the stored commands takes it, and it is then not written.
   for (genvar s = 0; s < 8; s++) begin : gen_command
     logic [CommandDepth-1:0][128:0] entry;
+    logic [128:0]                   incoming;
+    logic [1:0]                     stored_pop;
+    logic                           write;
+
+    assign incoming = {slice_cmd_wide[s], slice_cmd_flit[s]};
+    assign stored_pop = (3'(command_pop[s]) > command_count[s]) ? command_count[s][1:0] : command_pop[s];
+    assign write = slice_cmd_valid[s] && (3'(command_pop[s]) <= command_count[s]);
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -55,9 +67,9 @@ module dct_cmd_merge (
         command_read_pointer[s] <= 2'd0;
         command_count[s] <= 3'd0;
       end else begin
-        command_write_pointer[s] <= command_write_pointer[s] + 2'(slice_cmd_valid[s]);
-        command_read_pointer[s] <= command_read_pointer[s] + command_pop[s];
-        command_count[s] <= command_count[s] + 3'(slice_cmd_valid[s]) - 3'(command_pop[s]);
+        command_write_pointer[s] <= command_write_pointer[s] + 2'(write);
+        command_read_pointer[s] <= command_read_pointer[s] + stored_pop;
+        command_count[s] <= command_count[s] + 3'(write) - 3'(stored_pop);
       end
     end
 
@@ -67,7 +79,7 @@ module dct_cmd_merge (
 
       dct_clock_gate u_gate (
         .clk         (clk),
-        .enable      ((slice_cmd_valid[s] && (command_write_pointer[s] == 2'(i))) || !rst_n),
+        .enable      ((write && (command_write_pointer[s] == 2'(i))) || !rst_n),
         .test_enable (scan_en),
         .gated_clk   (entry_clk)
       );
@@ -76,18 +88,20 @@ module dct_cmd_merge (
         if (!rst_n) begin
           data <= '0;
         end else begin
-          data <= {slice_cmd_wide[s], slice_cmd_flit[s]};
+          data <= incoming;
         end
       end
 
       assign entry[i] = data;
     end
 
-    assign command_head[s] = entry[command_read_pointer[s]];
-    assign command_next[s] = entry[command_read_pointer[s] + 2'd1];
+    assign command_available[s] = (command_count[s] != 3'd0) || slice_cmd_valid[s];
+    assign command_has_two[s] = (command_count[s] > 3'd1) || ((command_count[s] == 3'd1) && slice_cmd_valid[s]);
+    assign command_head[s] = (command_count[s] == 3'd0) ? incoming : entry[command_read_pointer[s]];
+    assign command_next[s] = (command_count[s] == 3'd1) ? incoming : entry[command_read_pointer[s] + 2'd1];
 
     // Credit return
-    assign command_credit_send[s] = link_enable && (command_pending[s] != 3'd0);
+    assign command_credit_send[s] = link_enable && ((command_pending[s] != 3'd0) || (command_pop[s] != 2'd0));
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -119,8 +133,8 @@ module dct_cmd_merge (
     logic [3:0][128:0] next;
 
     for (genvar k = 0; k < 4; k++) begin : gen_view
-      assign available[k] = command_count[4*h+k] != 3'd0;
-      assign has_two[k] = command_count[4*h+k] > 3'd1;
+      assign available[k] = command_available[4*h+k];
+      assign has_two[k] = command_has_two[4*h+k];
       assign head[k] = command_head[4*h+k];
       assign next[k] = command_next[4*h+k];
       assign narrow[k] = !command_head[4*h+k][128];
@@ -243,7 +257,7 @@ module dct_cmd_merge (
     assign local_head[s] = entry[read_pointer];
 
     // Credit return
-    assign credit_send = link_enable && (pending != 2'd0);
+    assign credit_send = link_enable && ((pending != 2'd0) || local_pop[s]);
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin

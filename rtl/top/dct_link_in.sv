@@ -112,7 +112,9 @@ module dct_link_in (
   assign head_slice = empty ? input_slice : entry[read_pointer][92:90];
 
   // Credit return
-  assign credit_send = link_enable && (pending_credits != 4'd0);
+  // A credit freed in this cycle goes straight to the credit register, so the count of credits
+  // still owed adds no cycle to the loop.
+  assign credit_send = link_enable && ((pending_credits != 4'd0) || grant);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -113,7 +113,7 @@ module dct_meta_steer (
   end
 
   // Credit return
-  assign credit_send = link_enable && (pending_credits != 3'd0);
+  assign credit_send = link_enable && ((pending_credits != 3'd0) || send);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

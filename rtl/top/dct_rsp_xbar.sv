@@ -135,7 +135,7 @@ module dct_rsp_xbar (
   always_comb begin
     for (int s = 0; s < 8; s++) begin
       for (int l = 0; l < 4; l++) begin
-        credit_send[s][l] = link_enable && (pending_credits[s][l] != 2'd0);
+        credit_send[s][l] = link_enable && ((pending_credits[s][l] != 2'd0) || taken[s][l]);
       end
     end
   end
