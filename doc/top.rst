@@ -60,7 +60,7 @@ The link FIFO and the egress queue add nothing when they are empty, because both
 Command merge
 -------------
 
-Each slice writes its HBM commands into its own 4-entry buffer in the merge, and every entry holds a 128-bit flit and the wide flag. The buffers of slices 0 to 3 feed HBM link 0 and those of slices 4 to 7 link 1. Each link builds at most one flit per cycle, while it holds an HBM credit:
+Each slice writes its HBM commands into its own 4-entry buffer in the merge, and every entry holds a 128-bit flit and the wide flag. An arriving command queues behind the stored ones and can be sent in the cycle that it arrives, in which case it is not written. The buffers of slices 0 to 3 feed HBM link 0 and those of slices 4 to 7 link 1. Each link builds at most one flit per cycle, while it holds an HBM credit:
 
 1. The first slice with a command, in round-robin order from the link's pointer, is served first.
 2. If its head is a metadata write (``cmd_wide``), the flit is that write alone.
@@ -102,7 +102,7 @@ slice input queue                  6           top, 3 bits         4        1 gr
 response credits, slice and link   4           top, 3 bits         8        0.5 per cycle for one pair
 egress queue, slice and link       2           slice               4        0.5 per cycle for one pair
 response link                      up to 31    top, 5 bits         mesh
-command buffer, per slice          4           slice               5        0.8 commands per cycle
+command buffer, per slice          4           slice               4        1 command per cycle
 HBM link                           up to 31    top, 5 bits         HBM
 far buffer, per slice              2           slice               5        0.4 commands per cycle
 far upstream buffer, stages 1-3    2           top, 2 bits         2        1 flit per cycle
@@ -111,9 +111,9 @@ metadata FIFO                      4           partner             partner
 slice metadata input               2           top, 2 bits         slice
 =================================  ==========  ==================  =======  ====================================================
 
-The input queue loop runs from the grant through the lane select register and the slice's lane register, where an empty queue passes the request to S1, to the slice's ``in_credit`` register and the crossbar's counter. The response credit is held from the grant until the response crossbar takes the response, which for a hit is the cycle after edge 7 of the latency count, plus the register that reports it. The loops with the slice count the slice's credit input register. Between far stages the returned credit is spent in the cycle that it arrives, which keeps that loop at 2 cycles, so 2 entries carry one flit per cycle.
+The input queue loop runs from the grant through the lane select register and the slice's lane register, where an empty queue passes the request to S1, to the slice's ``in_credit`` register and the crossbar's counter. The response credit is held from the grant until the response crossbar takes the response, which for a hit is the cycle after edge 7 of the latency count, plus the register that reports it. Every freed entry sends its credit pulse from the next register at once, and a count of owed credits holds only those that could not go out because another pulse was already leaving, so the count adds no cycle to a loop. The loops with the slice count the slice's credit input register. Between far stages the returned credit is spent in the cycle that it arrives, which keeps that loop at 2 cycles, so 2 entries carry one flit per cycle.
 
-A slice's share of an HBM link is half a command slot per cycle when all four slices are busy, and a slice's far share is one eighth of a flit, so both buffers are deeper than the links need. The slices keep their own output queues for bursts.
+A slice that is alone on its HBM link can send one command per cycle, as many as it makes lookups, and the pass-through keeps that loop at 4 cycles for the 4 entries. When all four slices of a link are busy each gets half a command slot per cycle. A slice's far share is one eighth of a flit when all slices are busy, and one slice alone gets 0.4 flits per cycle. The slices keep their own output queues for bursts.
 
 Bring-up
 --------
@@ -177,7 +177,7 @@ path                                               gate levels  contents
 =================================================  ===========  ==========================================================
 link pin register to trunk and lane selects        about 22     hash 4, bypass 2, slice decode 2, two round-robin picks 8, grant 2, FIFO pointers 4
 slice response pin to egress register              about 16     link decode 2, queue head 2, round-robin pick 8, flit multiplexer 4, plus about 520 um of wire
-command buffer to HBM flit register                about 14     two round-robin picks 8, slot multiplexers 4, enables 2
+slice command pin to HBM flit register            about 16     pass-through 2, two round-robin picks 8, slot multiplexers 4, enables 2, plus up to 300 um of wire
 =================================================  ===========  ==========================================================
 
 The response path has the least margin, because the wire from a slice in column 3 to the egress at the west end comes on top of the arbitration. If it fails, the slice's response can be registered at the egress before the queue, for a hit latency of 9 cycles.
