@@ -177,7 +177,7 @@ path                                               gate levels  contents
 =================================================  ===========  ==========================================================
 link pin register to trunk and lane selects        about 22     hash 4, bypass 2, slice decode 2, two round-robin picks 8, grant 2, FIFO pointers 4
 slice response pin to egress register              about 16     link decode 2, queue head 2, round-robin pick 8, flit multiplexer 4, plus about 520 um of wire
-slice command pin to HBM flit register            about 16     pass-through 2, two round-robin picks 8, slot multiplexers 4, enables 2, plus up to 300 um of wire
+slice command pin to HBM flit register             about 16     pass-through 2, two round-robin picks 8, slot multiplexers 4, enables 2, plus up to 300 um of wire
 =================================================  ===========  ==========================================================
 
 The response path has the least margin, because the wire from a slice in column 3 to the egress at the west end comes on top of the arbitration. If it fails, the slice's response can be registered at the egress before the queue, for a hit latency of 9 cycles.
