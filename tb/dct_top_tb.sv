@@ -183,6 +183,7 @@ module dct_top_tb;
   bit fill_hold = 1'b0;
   int meta_gap = 12;
   bit reset_noise = 1'b0;
+  bit trace = 1'b0;
 
   int forced_victim [page_t];
 
@@ -426,6 +427,9 @@ module dct_top_tb;
             max_hit_latency = latency;
           end
         end
+        if (trace) begin
+          $display("[%0d] trace rsp%0d %h", cycle, n, rsp_flit[n]);
+        end
         status_of_id[id] = rsp_flit[n][31:30];
         response_cycle[id] = cycle;
         model.response(n, rsp_flit[n]);
@@ -496,6 +500,9 @@ module dct_top_tb;
           hbm_owed[n]--;
         end
         hbm_to_return[n]++;
+        if (trace) begin
+          $display("[%0d] trace hbm%0d %h", cycle, n, flit);
+        end
         if (flit[127:125] == HBM_META_WRITE) begin
           model.meta_write(n, flit);
           page = frame_page(flit[123:100], flit[99:76]);
@@ -582,6 +589,9 @@ module dct_top_tb;
         far_owed--;
       end
       far_to_return++;
+      if (trace) begin
+        $display("[%0d] trace far %h", cycle, far_flit);
+      end
       case (far_flit[95:93])
         FAR_DEMAND: begin
           if (far_flit[52:30] != 0) begin
@@ -678,6 +688,9 @@ module dct_top_tb;
           page = model.slots[flit[124:122]][flit[121:120]].page;
           last_return[{flit[124:122], page_set(page)}] = cycle;
         end
+        if (trace) begin
+          $display("[%0d] trace meta %h", cycle, flit);
+        end
         model.meta_sent(flit);
         return;
       end
@@ -718,6 +731,10 @@ module dct_top_tb;
       req_valid[n] <= 1'b1;
       req_flit[n] <= request_flit(request.page, request.line, request.op, request.pc, request.id);
       req_credits[n]--;
+      if (trace) begin
+        $display("[%0d] trace req%0d page %h line %0d op %0d pc %h id %h", cycle, n, request.page, request.line,
+                 request.op, request.pc, request.id);
+      end
       record = new();
       record.link = n;
       record.id = request.id;
@@ -1014,7 +1031,7 @@ module dct_top_tb;
   // Installs pages through tag misses and waits until all are done
   task automatic install_pages(input page_t pages [$], input int link);
     foreach (pages[i]) begin
-      send_request(link, pages[i], 5'd0, 4'd1, 16'h0);
+      send_request(link, pages[i], 5'd31, 4'd1, 16'h0);
     end
     wait_idle(4000, "install");
   endtask
@@ -1215,6 +1232,7 @@ module dct_top_tb;
     page_t q;
     page_t pages [$];
     logic [29:0] id;
+    logic [29:0] racing;
     longint fills_before;
     longint start;
     watchdog_cycles = 9000;
@@ -1267,7 +1285,7 @@ module dct_top_tb;
 
     // A fill-done at the pins d cycles before a miss to its page: the predicted lines that the
     // fill-done reports are valid or pending for the miss, never fetched again
-    for (int d = -2; d <= 5; d++) begin
+    for (int d = -3; d <= 4; d++) begin
       p = hbm_page(0, 8'($urandom()), 32'h8000_0000, 32'h0);
       pages = '{p};
       install_pages(pages, 0);
@@ -1283,9 +1301,13 @@ module dct_top_tb;
       end
       held_fill_done.delete();
       send(1, p, 5'd5, 4'd0, pc_for(PREDICT_FP, 5'd5), start + d, id);
-      send(2, p, 5'd1, 4'd0, 16'h0, start + d, id);
+      send(2, p, 5'd1, 4'd0, 16'h0, start + d, racing);
+      fills_before = fills_seen;
       wait_idle(1000, $sformatf("r1 fill-done race %0d", d));
-      $display("[%0d] CHECK r1 fill-done %0d cycles ahead of a miss: done", cycle, d);
+      check($sformatf("r1 fill-done %0d cycles ahead of a miss: one fill of the new line only", d),
+            fills_seen == fills_before + 1);
+      $display("r1 fill-done %0d cycles ahead: read of a line in the fill-done got %s", d,
+               status_of_id[racing] == STATUS_HIT ? "a hit" : "a miss");
     end
   endtask
 
@@ -1446,6 +1468,19 @@ module dct_top_tb;
       check($sformatf("r4 round %0d: replays after the fill are hits", round), all_hit);
     end
     model.strict_cross_link = 1'b0;
+
+    // A write and a read of one line from two links in the same cycle: either order
+    for (int round = 0; round < 4; round++) begin
+      p = hbm_page(round % 2 == 0 ? 0 : 5, 8'($urandom()), 32'h0, 32'h0);
+      pages = '{p};
+      install_pages(pages, 0);
+      send(round, p, 5'd9, 4'd1, 16'h0, cycle + 4, id);
+      send((round + 1) % 4, p, 5'd9, 4'd0, 16'h0, cycle + 4, id);
+      send((round + 2) % 4, p, 5'd9, 4'd0, 16'h0, cycle + 4, id);
+      wait_idle(1000, "r4 same-cycle collision");
+      $display("r4 same-cycle write and reads of one line: the first read got %s",
+               status_of_id[id] == STATUS_HIT ? "a hit" : "a miss");
+    end
   endtask
 
   // ------------------------------------------------------------------
@@ -1569,6 +1604,9 @@ module dct_top_tb;
     longint reads_before;
     watchdog_cycles = 12000;
     reset_noise = 1'b1;
+    rsp_depth = '{1, 31, 4, 8};
+    hbm_depth = '{31, 3};
+    far_depth = 2;
     build_working_set(128, -1, 4, 1);
     for (int round = 0; round < 3; round++) begin
       warm_up(3000);
@@ -1674,11 +1712,14 @@ module dct_top_tb;
       write_control(32'h1);
     end
 
-    // CONTROL after a core reset alone
+    // CONTROL after a core reset alone, and STATUS while the slices clear their SRAMs
     write_control(32'h0);
     expect_read(12'h004, 32'h0, "CONTROL written 0");
     core_reset(8);
+    repeat (100) @(posedge core_clk);
+    expect_read(12'h008, 32'h0, "STATUS while the SRAMs clear");
     wait_ready();
+    expect_read(12'h008, 32'h0000_FF01, "STATUS once the credits are back");
     expect_read(12'h004, 32'h1, "CONTROL reset value after a core reset alone");
 
     // APB reset alone in mid-traffic
@@ -1843,6 +1884,7 @@ module dct_top_tb;
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "workload";
     end
+    trace = $test$plusargs("trace");
     if ($value$plusargs("seed=%d", seed)) begin
       void'($urandom(seed));
     end
