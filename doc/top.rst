@@ -185,4 +185,4 @@ The response path has the least margin, because the wire from a slice in column 
 Size
 ----
 
-Yosys (``read_slang`` and ``synth``, with the slice as a black box) maps the top to about 49,000 generic cells, among them about 14,800 flip-flops and 154 latches of the clock gates. About 12,000 of the flip-flops are FIFO and buffer entries: 2,980 in the link FIFOs, 2,240 in the egress queues, 4,130 in the command buffers, 2,110 in the far chain and 510 in the metadata FIFO. The read multiplexers of those arrays and the 16 lane multiplexers of 90 bits make up most of the rest. This is about three times the 15,000 cells of the first estimate, which the storage depths above fix. The figure is from generic cells before technology mapping, so the count in ASAP7 cells will differ.
+Yosys (``read_slang`` and ``synth``, with the slice as a black box) maps the top to about 52,000 generic cells, among them about 14,800 flip-flops and 154 latches of the clock gates. About 12,000 of the flip-flops are FIFO and buffer entries: 2,980 in the link FIFOs, 2,240 in the egress queues, 4,130 in the command buffers, 2,110 in the far chain and 510 in the metadata FIFO. The read multiplexers of those arrays and the 16 lane multiplexers of 90 bits make up most of the rest. This is about three and a half times the 15,000 cells of the first estimate, which the storage depths above fix. The figure is from generic cells before technology mapping, so the count in ASAP7 cells will differ.
