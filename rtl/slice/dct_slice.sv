@@ -427,6 +427,7 @@ module dct_slice #(
   logic [1:0]  s3_slot_way;
   logic [6:0]  s3_slot_fp;
   logic [3:0]  s3_slot_reserved_ways;
+  logic        s3_victim_installing;
   logic        park;
   logic        replay_done;
   logic        reserve;
@@ -505,6 +506,7 @@ module dct_slice #(
     .s3_slot_way            (s3_slot_way),
     .s3_slot_fp             (s3_slot_fp),
     .s3_slot_reserved_ways  (s3_slot_reserved_ways),
+    .s3_victim_installing   (s3_victim_installing),
     .park                   (park),
     .replay_done            (replay_done),
     .reserve                (reserve),
@@ -580,6 +582,7 @@ module dct_slice #(
     .slot_way            (s3_slot_way),
     .slot_fp             (s3_slot_fp),
     .slot_reserved_ways  (s3_slot_reserved_ways),
+    .victim_installing   (s3_victim_installing),
     .park                (park),
     .replay_done         (replay_done),
     .reserve             (reserve),

@@ -55,6 +55,7 @@ module slice_decide (
   input  logic [1:0]          slot_way,
   input  logic [6:0]          slot_fp,
   input  logic [3:0]          slot_reserved_ways,
+  input  logic                victim_installing,
   output logic                park,
   output logic                replay_done,
   output logic                reserve,
@@ -230,7 +231,11 @@ module slice_decide (
       end
     end
     victim_cached = |victim_ways;
-    if (s3_pick && victim_cached) begin
+    // A victim whose own found return is still being installed by another slot waits for that install.
+    if (s3_pick && slot_victim_present && victim_installing) begin
+      chosen_way = oldest_way;
+      chosen_any = 1'b0;
+    end else if (s3_pick && victim_cached) begin
       chosen_way = victim_way;
       chosen_any = !tracker_held_ways[victim_way];
     end else begin
