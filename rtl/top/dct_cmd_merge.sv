@@ -1,10 +1,10 @@
 // Merge of the slices' commands onto the two HBM links and the far-memory link.
-// Every slice writes its HBM commands into its own 4-entry buffer, which an arriving command
-// passes straight through when it is taken at once. Each HBM link takes the
-// buffers of four slices in round-robin order and packs two 64-bit commands into one flit, or
-// sends a metadata write alone, keeping each slice's commands in order. Far commands pass
-// through a chain of four stages, one per slice column, from west to east. A stage weights its
-// upstream input by the number of slices behind it, so every slice gets one eighth of the link.
+// Every slice writes its HBM commands into its own 4-entry buffer, which passes an arriving
+// command straight through when it is taken at once. Each HBM link serves four slices in
+// round-robin order and packs two 64-bit commands into one flit, or sends a metadata write
+// alone, keeping each slice's commands in order. Far commands pass through a chain of four
+// stages, one per slice column, from west to east. A stage weights its upstream input by the
+// number of slices behind it, so every slice gets one eighth of the link.
 module dct_cmd_merge (
   input  logic              clk,
   input  logic              rst_n,
