@@ -32,6 +32,7 @@ export PDN_TCL = $(SLICE_FLOW)/pdn.tcl
 # Placement
 export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_TCL = $(SLICE_FLOW)/global_place.tcl
+export POST_DETAIL_PLACE_TCL = $(SLICE_FLOW)/detail_place.tcl
 export HOLD_SLACK_MARGIN = 20
 export SETUP_SLACK_MARGIN = 0
 export TNS_END_PERCENT = 100

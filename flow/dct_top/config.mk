@@ -25,9 +25,13 @@ export ADDITIONAL_LIBS += $(SLICE_VIEWS)/dct_slice_slow.lib
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SLICE_VIEWS)/dct_slice_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SLICE_VIEWS)/dct_slice_fast.lib
 
-# Floorplan: two rows of four slices, 10 um channels and a 60 um spine
-export DIE_AREA = 0 0 594.000 300.240
-export CORE_AREA = 1.080 1.080 592.920 299.160
+# Floorplan from the slice outline: four columns with 10 um channels between them and at the
+# edges, and two rows with the 60 um spine between them and 10 um margins, on the site and row grid
+SLICE_SIZE := $(shell awk '/^ *SIZE / {print $$2, $$4; exit}' $(SLICE_VIEWS)/dct_slice.lef 2>/dev/null)
+TOP_SIZE := $(shell echo $(SLICE_SIZE) | awk 'NF == 2 {printf "%.3f %.3f", int((4 * $$1 + 50) / 0.054 + 0.999) * 0.054, int((2 * $$2 + 80) / 0.27 + 0.999) * 0.27}')
+CORE_END := $(shell echo $(TOP_SIZE) | awk 'NF == 2 {printf "%.3f %.3f", $$1 - 1.08, $$2 - 1.08}')
+export DIE_AREA = 0 0 $(TOP_SIZE)
+export CORE_AREA = 1.080 1.080 $(CORE_END)
 export FOOTPRINT_TCL = $(TOP_DIR)/pins.tcl
 export TOP_PIN_ORDER ?= $(TOP_DIR)/pin_order.txt
 export MACRO_PLACEMENT_TCL = $(TOP_DIR)/slices.tcl
