@@ -124,9 +124,14 @@ A not-found return offers a victim frame F of P's HBM set, with the frame's page
 1. Compares V with the four ways of P's set. If V is cached, its own bitmaps are used (the HBM copy is stale), the install waits until no tracker entry holds V, and P takes V's way. Otherwise P takes the oldest free way as above, with E's write-back if needed.
 2. Invalidates the way that P will take, so that no later request can access V or E in it.
 3. Sends a fence on its HBM link and waits for the fence-done on the metadata link. Every HBM access to V sent before step 2 is then complete.
-4. Sends a far write-back of V's dirty lines (if V is a page and has any), trains the footprint table at V's footprint index with V's valid bitmap, sends a registration metadata write for P (frame F, P's tag and footprint index, empty bitmaps), and installs P with empty bitmaps.
+4. Sends a far write-back of V's dirty lines, if V is a page and has any, and waits for its write-back-done on the metadata link. The far side has then read those lines out of F, so no write to P in F can overtake them.
+5. Trains the footprint table at V's footprint index with V's valid bitmap, sends a registration metadata write for P (frame F, P's tag and footprint index, empty bitmaps), and installs P with empty bitmaps.
 
-Requests parked on P replay after the install. Requests to V that arrive between the return and step 4 are parked and replay after it, and then miss the tag cache. Training adds one to each counter whose line was valid and takes one from each other counter, saturating at 3 and 0.
+Training adds one to each counter whose line was valid and takes one from each other counter, saturating at 3 and 0.
+
+Requests parked on P replay after the install. Requests to V that arrive between the return and step 5 are parked and replay after it, and then miss the tag cache.
+
+A slice works on one not-found return at a time, from step 1 to step 5, so two installs can never take one frame. A return is stale if the slice sent a registration or a bitmap write-back for the same tag set after the metadata read that it answers, because HBM may have answered before that write arrived. A stale return is dropped, and the read is sent again from the same slot.
 
 The footprint index of P is that of the request whose tag miss sent the metadata read.
 
@@ -178,9 +183,10 @@ kind  message          fields
 2     not found        [121:120] ``slot``, [119:116] victim ``hbm_way``, [115:109] victim ``fp``, [108:85] victim ``tag``, [84] victim present, [63:32] victim ``dirty``, [31:0] victim ``valid``
 3     fill-done        [121:118] tracker ``entry``, [31:0] ``lines``
 4     fence-done       [121:120] ``slot``
+5     write-back-done  [121:120] ``slot``
 ====  ===============  ===============================================================================================================
 
-A found or not-found message answers the metadata read of the same slice and slot, and a fence-done the fence of that slice and slot. A fill-done reports the lines of one fill command as written into HBM. Any other message, such as a fill-done for lines that are not pending, is a protocol error of the partner and its effect is not defined.
+A found or not-found message answers the metadata read of the same slice and slot, a fence-done the fence of that slice and slot, and a write-back-done the far write-back of that slice and slot. A fill-done reports the lines of one fill command as written into HBM. Any other message, such as a fill-done for lines that are not pending, is a protocol error of the partner and its effect is not defined.
 
 Far-memory command link
 -----------------------
@@ -192,10 +198,10 @@ kind  command          fields
 ====  ===============  ================================================================================================
 1     demand read      [92:58] ``page``, [57:53] ``line``, [29:0] ``id``
 2     fill             [92:58] ``page``, [57:54] ``hbm_way``, [53:50] tracker ``entry``, [49:47] ``slice``, [31:0] ``lines``
-3     write-back       [92:58] ``page``, [57:54] ``hbm_way``, [31:0] dirty ``lines``
+3     write-back       [92:58] ``page``, [57:54] ``hbm_way``, [49:47] ``slice``, [46:45] ``slot``, [31:0] dirty ``lines``
 ====  ===============  ================================================================================================
 
-The far side reads far memory for a demand read and sends the data to the requester. A fill copies its lines from far memory into the frame and then sends a fill-done. A write-back copies its lines from the frame to far memory. The far side executes the commands for one frame in the order of the link.
+The far side reads far memory for a demand read and sends the data to the requester. A fill copies its lines from far memory into the frame and then sends a fill-done. A write-back copies its lines from the frame to far memory and, once it has read them out of the frame, sends a write-back-done. The far side executes the commands for one frame, and those for one page, in the order of the link.
 
 APB registers
 -------------
