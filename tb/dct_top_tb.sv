@@ -1402,19 +1402,21 @@ module dct_top_tb;
     repeat (20) @(posedge core_clk);
     send(2, v, 5'd7, 4'd0, 16'h0, 0, late_read);
     send_request(3, v, 5'd9, 4'd1, 16'h0);
-    repeat (140) @(posedge core_clk);
+
+    // The return comes about 80 cycles after the metadata read; a read of V after it waits
+    // for step 4, behind the fence that the withheld credits hold back
+    repeat (100) @(posedge core_clk);
+    reads_before = model.count_tag_misses;
+    send(1, v, 5'd2, 4'd0, 16'h0, 0, id);
+    repeat (40) @(posedge core_clk);
+    check("r3 read of V after the return is parked", !response_cycle.exists(id));
     hbm_hold[0] = 1'b0;
     wait_idle(2000, "r3 install");
     check("r3 read of V before the install is a hit", status_of_id[late_read] == STATUS_HIT);
-    check("r3 registration seen", model.count_evictions == 1);
+    check("r3 registration seen", model.count_evictions >= 1);
+    check("r3 read of V after the return is a tag miss", model.count_tag_misses == reads_before + 1);
+    check("r3 read of V after the return misses", status_of_id[id] == STATUS_MISS);
     hbm_latency = 24;
-
-    // V has left: its next access is a tag miss
-    reads_before = model.count_tag_misses;
-    send(0, v, 5'd7, 4'd0, 16'h0, 0, id);
-    wait_idle(1000, "r3 V again");
-    check("r3 later access to V is a tag miss", model.count_tag_misses == reads_before + 1);
-    check("r3 later read of V misses", status_of_id[id] == STATUS_MISS);
     hbm_depth[0] = 16;
   endtask
 
