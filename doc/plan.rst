@@ -18,7 +18,7 @@ The return path has the same trap. With one response queue per slice, a response
 
 HBM link 0 carries the commands of slices 0 to 3 and link 1 those of slices 4 to 7. At 3.5 lookups per cycle each link carries up to 1.75 access commands per cycle, counting every lookup as a hit, against its 2 slots (two 64-bit commands per flit). That leaves 0.25 slots per cycle for tag misses. In the worst case a tag miss costs 6 slots: the metadata read, the write-back of the displaced entry (2 slots), the fence and the registration write (2 slots). The highest tag-miss rate that a link can then carry is 0.25 / (1.75 x 6) = 2.4% of lookups, which is why the workload holds it under 2%. A found return with a changed entry costs 3 slots and would allow 4.8%.
 
-The other links have more room. The far-memory link needs at most 0.18 demand reads, 0.18 fills and 0.07 write-backs per cycle at the workload's rates, 0.42 of its one flit per cycle, and the metadata return link about 0.32 messages per cycle.
+The other links have more room. The far-memory link needs at most 0.18 demand reads, 0.18 fills and 0.07 write-backs per cycle at the workload's rates, 0.42 of its one flit per cycle, and the metadata return link about 0.39 messages per cycle (returns, fence-dones, write-back-dones and fill-dones).
 
 Address mapping
 ---------------
@@ -39,18 +39,20 @@ Each SRAM write takes a cycle in which no lookup runs. Writes wait in a 4-entry 
 Fill tracker
 ------------
 
-The tracker has ``TRACKER_ENTRIES`` entries in flops, 16 by default. An entry holds one page's pending bitmap, and a page has at most one entry. A read miss fetches the demanded line and the predicted lines less those that are valid or pending, so a partial fill carries only lines that are neither present nor in flight. The merge of one request must be visible to the next request to the same page in the next cycle.
+The tracker has ``TRACKER_ENTRIES`` entries in flops, 10 by default. An entry holds one page's pending bitmap, and a page has at most one entry. A read miss fetches the demanded line and the predicted lines less those that are valid or pending, so a partial fill carries only lines that are neither present nor in flight. The merge of one request must be visible to the next request to the same page in the next cycle.
 
-The page compares are registered in S2 against the entries as they stand, and S3 corrects the match for every allocation, merge and retirement made while the request was in S1 and S2. Without the correction, sector misses to pages P, Q and P in consecutive cycles gave P two entries: the second P was compared before the first P's allocation, and S3 corrected only for Q. A fill-done clears its pending bits in the same cycle that its valid bits enter the write buffer, which forwards them to S2, so a request never finds a line neither valid nor pending. Slice design gives the cycle-by-cycle detail.
+The page compares are registered in S2 against the entries as they stand, and S3 corrects the match for every allocation, merge and retirement made while the request was in S1 and S2. Without the correction, sector misses to pages P, Q and P in consecutive cycles gave P two entries: the second P was compared before the first P's allocation, and S3 corrected only for Q. A fill-done clears its pending bits in the same cycle that its valid bits enter the write buffer, which forwards them to S2, and S2 also takes the valid bits of a fill-done of the same cycle from the write buffer's input. Forwarding only what the buffer already held was not enough: a fill-done in the cycle that a read of its page was in S2 cleared the pending bits at the end of that cycle while S2 registered the old valid bits, so in S3 the line was neither valid nor pending and would have been fetched again. Slice design gives the cycle-by-cycle detail.
 
-The entry count sets how many fills a slice can have outstanding, not its lookup rate. At 3.5 lookups per cycle a slice sees 0.44 lookups per cycle, and at a 5% sector-miss rate 0.022 fills per cycle. With a far fill latency of 400 ns (320 cycles, a CXL read and the HBM write behind it) that is 7 entries busy on average. 16 entries hold bursts of more than twice the mean, and 10, the smallest accepted size, still leave 40% over it. When every entry is busy a read whose fetch set is not empty is parked, and hits go on.
+The entry count sets how many fills a slice can have outstanding, not its lookup rate. At 3.5 lookups per cycle a slice sees 0.44 lookups per cycle, and at a 5% sector-miss rate 0.022 fills per cycle. With a far fill latency of 400 ns (320 cycles, a CXL read and the HBM write behind it) that is 7 entries busy on average. The plan's 16 entries held bursts of more than twice the mean. The first synthesis with 16 came out far above the 25,000-cell estimate, with the tracker as the largest unit, so the specification takes 10, the smallest accepted size, which still leaves 40% over the mean. When every entry is busy a read whose fetch set is not empty is parked, and hits go on.
 
 Parked requests
 ---------------
 
 A request that cannot be decided yet waits in the replay queue and goes through S1 again later. A write to a line with a fill pending is parked until the fill is done, because the fill would otherwise overwrite the written line in HBM with the older data from far memory. Every later request to a line with a parked request is parked behind it, reads included, and a line's parked requests replay in arrival order. Without that rule a write to a pending line was parked and a read of the same line granted after it was answered from before the write. For example, a write W and then a read R to line 5 of page P, while line 5 is pending: W parks, R parks behind W, the fill-done arrives, W replays as a hit, and R then hits and sees W's data. Requests to other lines are not held up.
 
-S1 takes a new request only while the replay queue has room for it and for every request already in S1 to S3, and replays go ahead of new requests. Otherwise, with every tracker entry busy and the queue full, a request reaching S3 that had to be parked could neither be parked nor passed on, parked requests could not re-enter S1 behind it, and first the slice and then every link would stop.
+A replay keeps its queue entry until it is decided and parks again in place, a new request parks behind any entry of its line, waiting or replaying, and a replay waits only for older entries of its line. If a replay left the queue as it went to S1, a new request to the same line could find no parked request and be decided first, and a replay that parked again would fall behind a younger request of its line.
+
+S1 takes a new request only while the replay queue has room for it and for every request in S1 to S3 that holds no entry, and replays go ahead of new requests. Otherwise, with every tracker entry busy and the queue full, a request reaching S3 that had to be parked could neither be parked nor passed on, parked requests could not re-enter S1 behind it, and first the slice and then every link would stop.
 
 Footprint prediction and training
 ---------------------------------
@@ -66,6 +68,8 @@ Replacement is first in, first out among the ways of the set that no tracker ent
 
 Each way's rank is kept in its own tag RAM, so an install rewrites the rank in all four ways, in one SRAM cycle because the four tag RAMs are written together. After the clear the ranks of ways 0 to 3 are 3, 2, 1 and 0. For example, the first install in a set takes way 0 and leaves the ranks 0, 3, 2, 1, and the next one takes way 1 and leaves 1, 0, 3, 2.
 
+An install writes its tag word through the write buffer, and S2 takes an install of the same cycle as it takes a fill-done. Otherwise a request to the installed page in S2 saw a tag miss for a page that was cached one cycle later, and a request to the evicted page hit a way that now held another page. An install also never takes the way that the request in S3 hits in the same cycle, and waits a cycle if that is the only free way, because S3's own update of that way (a tracker allocation or a dirty bit) would be lost.
+
 Tag miss and install
 --------------------
 
@@ -76,15 +80,17 @@ A found return installs the page over the oldest free way. If the displaced entr
 Eviction and the fence
 ----------------------
 
-A not-found return offers a victim frame F with its page V and HBM's copy of V's entry, and the slice replaces V by the missing page P in four steps (the interface specification, section Tag miss, install and eviction). Each step removes a hazard.
+A not-found return offers a victim frame F with its page V and HBM's copy of V's entry, and the slice replaces V by the missing page P in five steps (the interface specification, section Tag miss, install and eviction). Each step removes a hazard.
 
 The victim is compared with the four ways first, because HBM's copy of V's entry is stale while V is cached. A cached V gives its own bitmaps and its way, and the install waits until no tracker entry holds V.
 
-The way that P will take is then invalidated, and a fence goes out on the HBM link. The write-back, the training, the registration and the install wait for the fence-done on the metadata link. An eviction's far write-back travels on the far-memory link and could otherwise overtake HBM accesses to F that were still queued on the HBM link. For example, a write hit to V line 3 is sent to HBM, and the far side then copies line 3 of F to far memory before that write lands, so far memory keeps the old data. After the fence-done every access to V that was sent before the invalidation is complete. Requests to V that arrive in the meantime are parked, and they replay after the install and miss the tag cache.
+The way that P will take is then invalidated, and a fence goes out on the HBM link. Everything after it waits for the fence-done on the metadata link. An eviction's far write-back travels on the far-memory link and could otherwise overtake HBM accesses to F that were still queued on the HBM link. For example, a write hit to V line 3 is sent to HBM, and the far side then copies line 3 of F to far memory before that write lands, so far memory keeps the old data. After the fence-done every access to V that was sent before the invalidation is complete. Requests to V that arrive in the meantime are parked, and they replay after the install and miss the tag cache.
 
-The registration write (``register`` = 1, with P's tag and footprint index and empty bitmaps) makes HBM's metadata name P as the owner of F. Without it F stayed registered to V, and a later metadata read for V was answered as found at F, whose lines now belong to P. The HBM side executes one slice's commands in link order, so the registration is in place before any later metadata read from that slice.
+The far write-back of V's dirty lines then goes out, and the slice waits for its write-back-done, which the far side sends once it has read the lines out of F. The fence does not cover the write-back itself. Once P is installed, a write to a line of P that is neither valid nor pending is a hit and goes to F on the HBM link at once, and without the write-back-done it could land in F before the far side had copied V's line of the same offset, so V's far memory would receive P's data.
 
-Finally the slice sends the far write-back of V's dirty lines, trains the footprint table with V's valid bitmap, and installs P with empty bitmaps. The far side executes the commands of one frame in link order, so the write-back of V's lines leaves F before any fill of P's lines arrives in it. The requests parked on P replay.
+Last, the slice trains the footprint table with V's valid bitmap, sends the registration write (``register`` = 1, with P's tag and footprint index and empty bitmaps) and installs P with empty bitmaps. The registration makes HBM's metadata name P as the owner of F. Without it F stayed registered to V, and a later metadata read for V was answered as found at F, whose lines now belong to P. The requests parked on P then replay.
+
+Two more rules close the gap between a metadata read and the writes that change HBM's metadata. A slice works on one not-found return at a time, from the victim compare to the install, because two returns computed before either registration reached HBM can offer the same frame, and both installs would then take it. And a return is stale if the slice sent a registration or a bitmap write-back for the same tag set after the read that it answers. The slot then drops the return and sends the read again. For example, tag misses of P1 and P0 in one set both get not-found returns offering the empty frame F1. The first install registers F1 for P1, the second return is found stale when its install would start, and its second read is answered after the registration.
 
 Queue sizes
 -----------
@@ -115,7 +121,7 @@ Every size below is set by a credit round trip or by the rate that the queue mus
      - The loop from the slice's output register through the egress entry and back on ``rsp_credit`` is about 4 cycles, so a slice and link pair carries half a response per cycle, and a slice two over its four links, twice its lookup rate.
    * - metadata FIFO (top)
      - 4
-     - The partner's credit loop of about 5 cycles gives 0.8 messages per cycle against about 0.32 needed. Every message is consumed without waiting, so the FIFO never blocks.
+     - The partner's credit loop of about 5 cycles gives 0.8 messages per cycle against about 0.39 needed. Every message is consumed without waiting, so the FIFO never blocks.
    * - metadata entries (slice)
      - 2 per slice
      - About 0.5 messages per cycle for each slice against 0.04 needed.
@@ -126,13 +132,13 @@ Every size below is set by a credit round trip or by the rate that the queue mus
      - 8 per slice
      - 4 entries are held back for the request entering S1 and those in S1 to S3, so 4 requests can be parked, one per install slot, before S1 stalls.
    * - tracker
-     - 16 entries
-     - 7 are busy on average at 5% sector misses and a 400 ns fill latency. The accepted range is 10 to 16.
+     - 10 entries
+     - 7 are busy on average at 5% sector misses and a 400 ns fill latency. The accepted range is 10 to 16, and the plan's 16 gave way to the cell count (see Fill tracker).
    * - write buffer
      - 4 per slice
      - At about 0.2 writes per cycle and 0.56 free SRAM cycles per cycle the buffer is more than 4 deep in under 1% of cycles, and a full buffer costs one lookup cycle.
 
-The install slots bound the tag-miss rate that a slice can sustain. We take an HBM metadata latency of 200 ns (160 cycles) from the metadata read to its return and the same again from the fence to the fence-done. A found return holds its slot for about 160 cycles and a not-found return for about 320. With every miss not found, 4 slots sustain 4 / 320 = 0.0125 tag misses per cycle per slice, 2.9% of its 0.44 lookups per cycle, which is above the workload's 2%. With found returns the figure is twice as high.
+The install slots bound the tag-miss rate that a slice can sustain. We take an HBM metadata latency of 200 ns (160 cycles) from a metadata read to its return, the same from a fence to its fence-done, and the same from a far write-back to its write-back-done, since the far side has only to read the lines out of HBM. A found return holds its slot for about 160 cycles, so 4 slots sustain 4 / 160 = 0.025 tag misses per cycle per slice, 5.7% of its 0.44 lookups per cycle. A not-found return holds its slot for the read, the fence and, if the victim has dirty lines, the write-back, about 480 cycles, and a slice works on one at a time. A slice therefore sustains about one not-found return per 480 cycles, 0.5% of its lookups (0.7% with clean victims). The workload's tag-miss budget holds only while fewer than about 0.5% of lookups bring in a page that HBM does not hold.
 
 The testbench's link partners answer sooner (HBM after 24 cycles, fills after 30 to 80) to keep its runs short, so its workload loads the install slots and the tracker less than the latencies above would. The slice's HBM and far-memory output queues and the command merge's buffers are sized in Slice design and Top design.
 
@@ -155,7 +161,7 @@ footprint, 128x64 1R1W     fakeregfile_128x64    8.36 x 33.6    280.9      1
 all macros of a slice                                           4,494      9
 =========================  ====================  =============  =========  =========
 
-The plan estimated the slice at 25,000 cells. At an average ASAP7 cell area of 0.13 um2 (about 9 placement sites of 0.054 x 0.27 um), with 23% of the cells scan flip-flops of 0.36 um2 (SDFHx1, about 5,700 from the widths of the tracker, queues and pipeline registers) and the rest gates of about 0.065 um2, that is 3,250 um2 of standard cells. With the macros it came to 7,744 um2, which needs 14,340 um2 of core at 54% utilization and gave the planned outline of about 136 x 110 um. The first synthesis with scan flip-flops placed 10,779 um2 of cells and macros, 6,285 um2 of them standard cells, almost twice the estimate. At 54% that needs 19,960 um2 of core, and at the planned aspect ratio of 1.24 the slice is now 159.25 x 131.49 um on the site and row grid. Its core, inside margins of 1.08 um at the sides and 2.16 um (eight rows) at the pin and back edges, is 157.09 x 127.17 um.
+The plan estimated the slice at 25,000 cells. At an average ASAP7 cell area of 0.13 um2 (about 9 placement sites of 0.054 x 0.27 um), with 23% of the cells scan flip-flops of 0.36 um2 (SDFHx1, about 5,700 from the widths of the tracker, queues and pipeline registers) and the rest gates of about 0.065 um2, that is 3,250 um2 of standard cells. With the macros it came to 7,744 um2, which needs 14,340 um2 of core at 54% utilization and gave the planned outline of about 136 x 110 um. The first synthesis with scan flip-flops, still with 16 tracker entries, placed 10,779 um2 of cells and macros, 6,285 um2 of them standard cells, almost twice the estimate. At 54% that needs 19,960 um2 of core, and at the planned aspect ratio of 1.24 the slice is now 159.25 x 131.49 um on the site and row grid. The 10-entry tracker leaves it below 54% until the outline is taken again from a synthesis with 10 entries. Its core, inside margins of 1.08 um at the sides and 2.16 um (eight rows) at the pin and back edges, is 157.09 x 127.17 um.
 
 The slice's pins are all on its spine edge, the north edge in its own frame, grouped by interface in the same order as the top's trunks (requests, responses, HBM commands, clock, metadata, far-memory commands, control, test). The 634 pins stand on M5, three tracks (0.144 um) apart with two more tracks between groups, which takes about 92 um of the edge, and the sequence is shifted so that ``core_clk`` falls at the centre. The SRAMs stand in two rows along the back (south) edge, all in R0. Each way keeps its tag RAM and its map RAM side by side, because the way that the tag compare selects picks that way's map word. Ways 0 and 1 fill the back row, and ways 2 and 3 the row in front of it, with the footprint RAM at its east end nearest the tracker and the decision logic. Every macro has its pins on its west edge on M4, so a channel of 6 um under a soft blockage opens west of each one, with room for the pin buffers and the hold buffers that the fakeram pins need. The back row is then 2 x (8.36 + 6) + 2 x (16.72 + 6) = 74 um wide and the front row 89 um, and the two rows, 42 um each on a 2.16 um grid, take 85 um of the height. The lookup and decision logic fills the band of about 42 um between the front row and the pin edge and the area east of the rows, 83 um and 68 um wide.
 
