@@ -69,8 +69,8 @@ Every link is credit based. After reset the block's counters for its outgoing li
 
 * It returns credits on each link whatever happens on the others. A partner that holds a response link's credits until some other link moves can deadlock the block.
 * The HBM side executes the commands of one slice in the order of its link, and answers each fence once every earlier command of that slice is done in HBM.
-* The far side executes the commands for one frame in the order of the link.
-* The far side sends a fill-done only after the filled lines are written into HBM, because a hit can follow the fill-done at once.
+* The far side executes the commands for one frame, and those for one page, in the order of the link. A demand read carries no frame, so only the page order keeps it behind an earlier write-back of its page.
+* The far side sends a fill-done only after the filled lines are written into HBM, because a hit can follow the fill-done at once, and a write-back-done only after the written-back lines have been read out of the frame, because the frame's next page can be written at once.
 * A message on the metadata return link names a slice and a slot or tracker entry that has a request outstanding. Any other message is a protocol error whose effect is not defined.
 
 The mesh side must keep the IDs of its outstanding requests unique per link, and it must match responses by ID, since responses to different lines can leave in another order than their requests arrived.
