@@ -106,7 +106,7 @@ A second review of the plan found two more cases in the eviction.
 Changes beyond the plan
 -----------------------
 
-The interface specification made four further changes while fixing the formats.
+The interface specification made C1 to C4 while fixing the formats. The protocol models found C5 to C12 (see Protocol models), and the specification took them over. C13 followed the first synthesis.
 
 .. list-table::
    :header-rows: 1
@@ -137,6 +137,52 @@ The interface specification made four further changes while fixing the formats.
      - Each way keeps its rank in its own tag RAM. An install that wrote only its own way left the other ranks stale, so two ways could claim to be oldest.
      - An install rewrites the ranks in all four ways in the same SRAM cycle.
      - ``r2_install``, ``workload``
+
+   * - C5
+     - high
+     - After P was installed in V's frame F, a write to a line of P went to F on the HBM link while V's far write-back of that line still waited on the far link. The write-back then copied P's data into V's far memory.
+     - The far side answers every write-back with a write-back-done naming the slice and slot, and the registration and install wait for it.
+     - ``r3_victim``, and the message model
+   * - C6
+     - high
+     - A demand read of V waited on the far link while V was filled, written and evicted. V's write-back overtook it, and the read returned the data of a write that was answered after it.
+     - The far side keeps link order per page as well as per frame.
+     - ``latency``, and the message model
+   * - C7
+     - high
+     - Two tag misses in one set got not-found returns offering the same empty frame before either registration reached HBM. Both registered it, and two ways pointed at one frame.
+     - A slot whose tag set had a registration or bitmap write-back sent after its read drops the return and reads again.
+     - ``r2_install``, ``r3_victim``, and the message model
+   * - C8
+     - high
+     - Two not-found installs offered one frame both passed the victim compare before either registration was sent.
+     - A slice works on one not-found install at a time, and no found install starts during it. This bounds the not-found returns of a slice (the design plan, section Queue sizes).
+     - ``r2_install``, and the message model
+   * - C9
+     - high
+     - A fill-done in the cycle that a read of its page was in S2 left the line neither valid nor pending in S3, and the line was fetched again.
+     - S2 also takes the valid bits of a fill-done of the same cycle.
+     - ``r1_tracker``, and the pipeline model
+   * - C10
+     - high
+     - A request to the installed page in S2 in the install cycle saw a tag miss for a cached page, and a request to the evicted page hit a way that held another page.
+     - S2 takes an install of the same cycle.
+     - ``r2_install``, and the pipeline model
+   * - C11
+     - high
+     - An install took the way that the request in S3 hit in the same cycle, and S3's update was lost: a tracker entry for a page no longer cached, or a dirty bit.
+     - An install never takes the way hit in S3, and waits a cycle if it is the only free way.
+     - ``r2_install``, and the pipeline model
+   * - C12
+     - medium
+     - A replay that left the replay queue when it went to S1 let a new request to its line be decided first, and a replay that parked again fell behind a younger request of its line.
+     - A replay keeps its entry until it is decided, and a new request parks behind any entry of its line.
+     - ``r4_parked``, and the pipeline model
+   * - C13
+     - low
+     - The first synthesis with 16 tracker entries came out far above the cell estimate, the tracker being the largest unit.
+     - 10 entries, the smallest accepted size. Fewer fills are outstanding, and the lookup rate is not changed.
+     - ``workload``, ``r8_replay``
 
 State
 -----
