@@ -27,7 +27,7 @@ The page number is split into a slice, a tag set and a 24-bit tag, and every fra
 
 The slice hash is an XOR fold that does not use the three page bits that it is XORed into, so it can be inverted. A slice rebuilds the whole page number from its set, its tag and its own slice number, and the tag word needs to hold only the 24 bits above the set. For example, page 0x4A5F3 has set 0xBE, tag 0x94, low bits 3 and fold 1, so it lives in slice 3 ^ 1 = 2, and slice 2 recovers the low bits as 2 ^ 1 = 3. Its HBM set is 0x4A2BE.
 
-The HBM set index includes the slice and the tag-set bits. This removes the stale-victim hazard: a not-found return offers a victim frame from the same HBM set as the missing page, so the victim's page can only be cached in the tag set that the install is already reading. The install compares the victim with its four ways at no extra cost. Without this property a write hit to a cached page V would set a dirty bit in the map RAM only, a later miss could be offered V's frame with HBM's clean copy of V's entry, and V's dirty line would never be written back.
+The HBM set index includes the slice and the tag-set bits. This removes the stale-victim hazard. A not-found return offers a victim frame from the same HBM set as the missing page, so the victim's page can only be cached in the tag set that the install is already reading. The install compares the victim with its four ways at no extra cost. Without this property a write hit to a cached page V would set a dirty bit in the map RAM only, a later miss could be offered V's frame with HBM's clean copy of V's entry, and V's dirty line would never be written back.
 
 Tag cache and lookup
 --------------------
@@ -41,14 +41,14 @@ Fill tracker
 
 The tracker has ``TRACKER_ENTRIES`` entries in flops, 10 by default. An entry holds one page's pending bitmap, and a page has at most one entry. A read miss fetches the demanded line and the predicted lines less those that are valid or pending, so a partial fill carries only lines that are neither present nor in flight. The merge of one request must be visible to the next request to the same page in the next cycle.
 
-The page compares are registered in S2 against the entries as they stand, and S3 corrects the match for every allocation, merge and retirement made while the request was in S1 and S2. Without the correction, sector misses to pages P, Q and P in consecutive cycles gave P two entries: the second P was compared before the first P's allocation, and S3 corrected only for Q. A fill-done clears its pending bits in the same cycle that its valid bits enter the write buffer, which forwards them to S2, and S2 also takes the valid bits of a fill-done of the same cycle from the write buffer's input. Forwarding only what the buffer already held was not enough: a fill-done in the cycle that a read of its page was in S2 cleared the pending bits at the end of that cycle while S2 registered the old valid bits, so in S3 the line was neither valid nor pending and would have been fetched again. Slice design gives the cycle-by-cycle detail.
+The page compares are registered in S2 against the entries as they stand, and S3 corrects the match for every allocation, merge and retirement made while the request was in S1 and S2. Without the correction, sector misses to pages P, Q and P in consecutive cycles gave P two entries. The second P was compared before the first P's allocation, and S3 corrected only for Q. A fill-done clears its pending bits in the same cycle that its valid bits enter the write buffer, which forwards them to S2, and S2 also takes the valid bits of a fill-done of the same cycle from the write buffer's input. Forwarding only what the buffer already held was not enough, because a fill-done in the cycle that a read of its page was in S2 cleared the pending bits at the end of that cycle while S2 registered the old valid bits, so in S3 the line was neither valid nor pending and would have been fetched again. Slice design gives the cycle-by-cycle detail.
 
-The entry count sets how many fills a slice can have outstanding, not its lookup rate. At 3.5 lookups per cycle a slice sees 0.44 lookups per cycle, and at a 5% sector-miss rate 0.022 fills per cycle. With a far fill latency of 400 ns (320 cycles, a CXL read and the HBM write behind it) that is 7 entries busy on average. The plan's 16 entries held bursts of more than twice the mean. The first synthesis with 16 came out far above the 25,000-cell estimate, with the tracker as the largest unit, so the specification takes 10, the smallest accepted size, which still leaves 40% over the mean. When every entry is busy a read whose fetch set is not empty is parked, and hits go on.
+The entry count sets how many fills a slice can have outstanding, not its lookup rate. At 3.5 lookups per cycle a slice sees 0.44 lookups per cycle, and at a 5% sector-miss rate 0.022 fills per cycle. With a far fill latency of 400 ns (320 cycles, a CXL read and the HBM write behind it) that is 7 entries busy on average. The 16 entries first planned held bursts of more than twice the mean. The first synthesis with 16 came out far above the 25,000-cell estimate, with the tracker as the largest unit, so the specification takes 10, the smallest accepted size, which leaves 40% over the mean. When every entry is busy a read whose fetch set is not empty is parked, and hits go on. With fills arriving at random and a fixed latency, the number of busy entries is close to a Poisson count, so 10 entries at a mean of 7 are all busy about 17% of the time, against 0.2% for 16. Reads then park, and after four of them the replay queue stops S1 and the slice's lookups with it. Ten entries therefore keep the lookup rate only while the fill latency stays under about 250 ns, where the mean is 4.5 and the tracker is full 2% of the time. The testbench's fills take 30 to 80 cycles, a mean of about 1.2 busy entries, so its workload does not show this.
 
 Parked requests
 ---------------
 
-A request that cannot be decided yet waits in the replay queue and goes through S1 again later. A write to a line with a fill pending is parked until the fill is done, because the fill would otherwise overwrite the written line in HBM with the older data from far memory. Every later request to a line with a parked request is parked behind it, reads included, and a line's parked requests replay in arrival order. Without that rule a write to a pending line was parked and a read of the same line granted after it was answered from before the write. For example, a write W and then a read R to line 5 of page P, while line 5 is pending: W parks, R parks behind W, the fill-done arrives, W replays as a hit, and R then hits and sees W's data. Requests to other lines are not held up.
+A request that cannot be decided yet waits in the replay queue and goes through S1 again later. A write to a line with a fill pending is parked until the fill is done, because the fill would otherwise overwrite the written line in HBM with the older data from far memory. Every later request to a line with a parked request is parked behind it, reads included, and a line's parked requests replay in arrival order. Without that rule a write to a pending line was parked and a read of the same line granted after it was answered from before the write. For example, take a write W and then a read R to line 5 of page P while line 5 is pending. W parks, R parks behind W, the fill-done arrives, W replays as a hit, and R then hits and sees W's data. Requests to other lines are not held up.
 
 A replay keeps its queue entry until it is decided and parks again in place, a new request parks behind any entry of its line, waiting or replaying, and a replay waits only for older entries of its line. If a replay left the queue as it went to S1, a new request to the same line could find no parked request and be decided first, and a replay that parked again would fall behind a younger request of its line.
 
@@ -124,16 +124,16 @@ Every size below is set by a credit round trip or by the rate that the queue mus
      - The partner's credit loop of about 5 cycles gives 0.8 messages per cycle against about 0.39 needed. Every message is consumed without waiting, so the FIFO never blocks.
    * - metadata entries (slice)
      - 2 per slice
-     - About 0.5 messages per cycle for each slice against 0.04 needed.
+     - About 0.5 messages per cycle for each slice against 0.05 needed.
    * - install slots
      - 4 per slice
      - They bound the metadata reads in flight (the 2-bit slot field), see below.
    * - replay queue
      - 8 per slice
-     - 4 entries are held back for the request entering S1 and those in S1 to S3, so 4 requests can be parked, one per install slot, before S1 stalls.
+     - Up to 4 entries are held back for the request entering S1 and those in S1 to S3 that hold no entry, so 4 requests can be parked, one per install slot, before S1 stalls.
    * - tracker
      - 10 entries
-     - 7 are busy on average at 5% sector misses and a 400 ns fill latency. The accepted range is 10 to 16, and the plan's 16 gave way to the cell count (see Fill tracker).
+     - 7 are busy on average at 5% sector misses and a 400 ns fill latency. The accepted range is 10 to 16, and the 16 first planned gave way to the cell count (see Fill tracker).
    * - write buffer
      - 4 per slice
      - At about 0.2 writes per cycle and 0.56 free SRAM cycles per cycle the buffer is more than 4 deep in under 1% of cycles, and a full buffer costs one lookup cycle.
@@ -145,7 +145,7 @@ The testbench's link partners answer sooner (HBM after 24 cycles, fills after 30
 Hit latency
 -----------
 
-The requirement is at most 10 cycles from the flit at the request pins to the response at the response pins, on a tag-cache hit without contention. The first count of the plan was 8 to 9 cycles. Counted from Top design, section Hit latency, and Slice design, the path has 8 registers: the link pin register and the trunk register in the top, the slice's lane register and its stages S1 to S4, and the top's egress register. The link FIFO and the egress queue pass a flit straight through when they are empty, since each would otherwise add a cycle. That leaves 2 cycles of margin, one of which a register on the longest trunk or at the egress would take if the layout needs one. The ``latency`` run of the testbench measures the figure (see the README).
+The requirement is at most 10 cycles from the flit at the request pins to the response at the response pins, on a tag-cache hit without contention. The first count was 8 to 9 cycles. Counted from Top design, section Hit latency, and Slice design, the path has 8 registers: the link pin register and the trunk register in the top, the slice's lane register and its stages S1 to S4, and the top's egress register. The link FIFO and the egress queue pass a flit straight through when they are empty, since each would otherwise add a cycle. That leaves 2 cycles of margin, one of which a register on the longest trunk or at the egress would take if the layout needs one. The ``latency`` run of the testbench measures the figure (see the README).
 
 Floorplan
 ---------
@@ -161,7 +161,7 @@ footprint, 128x64 1R1W     fakeregfile_128x64    8.36 x 33.6    280.9      1
 all macros of a slice                                           4,494      9
 =========================  ====================  =============  =========  =========
 
-The plan estimated the slice at 25,000 cells. At an average ASAP7 cell area of 0.13 um2 (about 9 placement sites of 0.054 x 0.27 um), with 23% of the cells scan flip-flops of 0.36 um2 (SDFHx1, about 5,700 from the widths of the tracker, queues and pipeline registers) and the rest gates of about 0.065 um2, that is 3,250 um2 of standard cells. With the macros it came to 7,744 um2, which needs 14,340 um2 of core at 54% utilization and gave the planned outline of about 136 x 110 um. The first synthesis with scan flip-flops, still with 16 tracker entries, placed 10,779 um2 of cells and macros, 6,285 um2 of them standard cells, almost twice the estimate. At 54% that needs 19,960 um2 of core, and at the planned aspect ratio of 1.24 the slice is now 159.25 x 131.49 um on the site and row grid. The 10-entry tracker leaves it below 54% until the outline is taken again from a synthesis with 10 entries. Its core, inside margins of 1.08 um at the sides and 2.16 um (eight rows) at the pin and back edges, is 157.09 x 127.17 um.
+The slice was first estimated at 25,000 cells. At an average ASAP7 cell area of 0.13 um2 (about 9 placement sites of 0.054 x 0.27 um), with 23% of the cells scan flip-flops of 0.36 um2 (SDFHx1, about 5,700 from the widths of the tracker, queues and pipeline registers) and the rest gates of about 0.065 um2, that is 3,250 um2 of standard cells. With the macros it came to 7,744 um2, which needs 14,340 um2 of core at 54% utilization and gave the planned outline of about 136 x 110 um. The first synthesis with scan flip-flops, still with 16 tracker entries, placed 10,779 um2 of cells and macros, 6,285 um2 of them standard cells, almost twice the estimate. At 54% that needs 19,960 um2 of core, and at the planned aspect ratio of 1.24 the slice is now 159.25 x 131.49 um on the site and row grid. The 10-entry tracker leaves it below 54% until the outline is taken again from a synthesis with 10 entries. Its core, inside margins of 1.08 um at the sides and 2.16 um (eight rows) at the pin and back edges, is 157.09 x 127.17 um.
 
 The slice's pins are all on its spine edge, the north edge in its own frame, grouped by interface in the same order as the top's trunks (requests, responses, HBM commands, clock, metadata, far-memory commands, control, test). The 634 pins stand on M5, three tracks (0.144 um) apart with two more tracks between groups, which takes about 92 um of the edge, and the sequence is shifted so that ``core_clk`` falls at the centre. The SRAMs stand in two rows along the back (south) edge, all in R0. Each way keeps its tag RAM and its map RAM side by side, because the way that the tag compare selects picks that way's map word. Ways 0 and 1 fill the back row, and ways 2 and 3 the row in front of it, with the footprint RAM at its east end nearest the tracker and the decision logic. Every macro has its pins on its west edge on M4, so a channel of 6 um under a soft blockage opens west of each one, with room for the pin buffers and the hold buffers that the fakeram pins need. The back row is then 2 x (8.36 + 6) + 2 x (16.72 + 6) = 74 um wide and the front row 89 um, and the two rows, 42 um each on a 2.16 um grid, take 85 um of the height. The lookup and decision logic fills the band of about 42 um between the front row and the pin edge and the area east of the rows, 83 um and 68 um wide.
 
@@ -258,7 +258,7 @@ With the synthesized outline 34 ps are left, against 85 ps in the plan, for the 
 Slice port budgets
 ------------------
 
-Every slice input is registered at the pin and every output comes from a register, so the slice's side of a boundary path is one register and its pin buffer. The exception is ``core_rst_n``, which comes from its column's reset register in the spine and fans out inside the slice to its registers and the clock-gate enables. Its tree of about six buffer levels fits the same budget. The top's side holds the long wires: a request lane runs from the trunk register at the west end of the spine through the trunk and the lane multiplexer to the pins of a slice in column 3, about 520 um in the planned outline and 600 um in the synthesized one, and responses and commands travel back the same way. We therefore give the top most of the period.
+Every slice input is registered at the pin and every output comes from a register, so the slice's side of a boundary path is one register and its pin buffer. The exception is ``core_rst_n``, which comes from its column's reset register in the spine and fans out inside the slice to its registers and the clock-gate enables. Its tree of about six buffer levels fits the same budget. The top's side holds the long wires. A request lane runs from the trunk register at the west end of the spine through the trunk and the lane multiplexer to the pins of a slice in column 3, about 520 um in the planned outline and 600 um in the synthesized one, and responses and commands travel back the same way. We therefore give the top most of the period.
 
 ==============================  ======  =======================================================================
 budget                          ps      derivation
