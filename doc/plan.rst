@@ -43,7 +43,7 @@ The tracker has ``TRACKER_ENTRIES`` entries in flops, 10 by default. An entry ho
 
 The page compares are registered in S2 against the entries as they stand, and S3 corrects the match for every allocation, merge and retirement made while the request was in S1 and S2. Without the correction, sector misses to pages P, Q and P in consecutive cycles gave P two entries. The second P was compared before the first P's allocation, and S3 corrected only for Q. A fill-done clears its pending bits in the same cycle that its valid bits enter the write buffer, which forwards them to S2, and S2 also takes the valid bits of a fill-done of the same cycle from the write buffer's input. Forwarding only what the buffer already held was not enough, because a fill-done in the cycle that a read of its page was in S2 cleared the pending bits at the end of that cycle while S2 registered the old valid bits, so in S3 the line was neither valid nor pending and would have been fetched again. Slice design gives the cycle-by-cycle detail.
 
-The entry count sets how many fills a slice can have outstanding, not its lookup rate. At 3.5 lookups per cycle a slice sees 0.44 lookups per cycle, and at a 5% sector-miss rate 0.022 fills per cycle. With a far fill latency of 400 ns (320 cycles, a CXL read and the HBM write behind it) that is 7 entries busy on average. The 16 entries first planned held bursts of more than twice the mean. The first synthesis with 16 came out far above the 25,000-cell estimate, with the tracker as the largest unit, so the specification takes 10, the smallest accepted size, which leaves 40% over the mean. When every entry is busy a read whose fetch set is not empty is parked, and hits go on. With fills arriving at random and a fixed latency, the number of busy entries is close to a Poisson count, so 10 entries at a mean of 7 are all busy about 17% of the time, against 0.2% for 16. Reads then park, and after four of them the replay queue stops S1 and the slice's lookups with it. Ten entries therefore keep the lookup rate only while the fill latency stays under about 250 ns, where the mean is 4.5 and the tracker is full 2% of the time. The testbench's fills take 30 to 80 cycles, a mean of about 1.2 busy entries, so its workload does not show this.
+The entry count sets how many fills a slice can have outstanding, not its lookup rate. At 3.5 lookups per cycle a slice sees 0.44 lookups per cycle, and at a 5% sector-miss rate 0.022 fills per cycle. With a far fill latency of 400 ns (320 cycles, a CXL read and the HBM write behind it) that is 7 entries busy on average. The 16 entries first planned held bursts of more than twice the mean. The first synthesis with 16 came out far above the 25,000-cell estimate, with the tracker as the largest unit, so the specification takes 10, the smallest accepted size, which leaves 40% over the mean. When every entry is busy a read whose fetch set is not empty is parked, and hits go on. With fills arriving at random and a fixed latency, the number of busy entries is close to a Poisson count, so 10 entries at a mean of 7 are all busy about 17% of the time, against 0.2% for 16. Reads then park, and after four of them the replay queue stops S1 and the slice's lookups with it. Ten entries therefore keep the lookup rate only while the fill latency stays under about 250 ns, where the mean is 4.5 and the tracker is full 2% of the time. The testbench's faster partners (see Queue sizes) keep about 1.2 entries busy, so its workload does not show this.
 
 Parked requests
 ---------------
@@ -228,14 +228,14 @@ The slices route on M1 to M6 and carry their supply on M6 straps. The top routes
 Power and IR drop
 -----------------
 
-The static drop of the two levels adds, so the 2% limit for each rail is shared: 0.5% inside a slice, from its M6 straps to its cells, and 1.5% in the top's grid, from the bumps to the slice straps and the spine's cells. At the typical corner's 0.7 V that is 3.5 mV and 10.5 mV. For the IR analysis each SRAM is charged with 2.0 mW for a 256x64 and 1.2 mW for a 256x32 or the 128x64 at 800 MHz, 14.0 mW per slice and 112 mW for the block. The standard cells' share comes from the activity of the ``workload`` run, and the figures are in the README. The SRAM models are typical only, so the SRAM part of every power and IR figure is an estimate.
+The static drop of the two levels adds, so the 2% limit for each rail is shared, with 0.5% inside a slice, from its M6 straps to its cells, and 1.5% in the top's grid, from the bumps to the slice straps and the spine's cells. At the typical corner's 0.7 V that is 3.5 mV and 10.5 mV. For the IR analysis each SRAM is charged with 2.0 mW for a 256x64 and 1.2 mW for a 256x32 or the 128x64 at 800 MHz, 14.0 mW per slice and 112 mW for the block. The standard cells' share comes from the activity of the ``workload`` run, and the figures are in the README. The SRAM models are typical only, so the SRAM part of every power and IR figure is an estimate.
 
 Clocks
 ------
 
 ``core_clk`` enters at the southwest corner, where the mesh stop and the SoC clock spine arrive. Its own trunk runs up the west margin to the spine, along the spine to its centre, and from there as a balanced tree to one tap per slice column, placed in the spine between the facing clock pins of the column's two slices. The spine's own registers hang on leaf clusters of the same tree. Each slice builds its own tree from its clock pin, which is at the centre of its spine edge.
 
-The insertion delay must not exceed 595 ps from the corner pin, to match the neighbouring blocks, and the skew across the whole block must stay under 100 ps. The trunk's delay is taken at the plan's 0.5 ps/um for LVT buffers on M5 and M6.
+The insertion delay must not exceed 595 ps from the corner pin, to match the neighbouring blocks, and the skew across the whole block must stay under 100 ps. The trunk's delay is taken at 0.5 ps/um for LVT buffers on M5 and M6.
 
 =================================================  =======  ===========
 segment                                            planned  synthesized
@@ -251,7 +251,7 @@ total                                              510 ps   561 ps
 limit                                              595 ps   595 ps
 =================================================  =======  ===========
 
-With the synthesized outline 34 ps are left, against 85 ps in the plan, for the stage from a tap to its slice pins and the spread between corners, and the slice's tree must not grow past its 180 ps in the larger slice. The top balances each slice's clock pin early by the slice's own insertion (180 ps until the slice layout gives its figure), so that the slices' registers and the spine's registers see the clock at about the same time. The measured insertion and skew are in the README.
+With the synthesized outline 34 ps are left, against 85 ps in the planned one, for the stage from a tap to its slice pins and the spread between corners, and the slice's tree must not grow past its 180 ps in the larger slice. The top balances each slice's clock pin early by the slice's own insertion (180 ps until the slice layout gives its figure), so that the slices' registers and the spine's registers see the clock at about the same time. The measured insertion and skew are in the README.
 
 ``apb_clk`` drives only the APB slave at the west end of the spine. Control, status and the event counters live in the core domain, and the APB slave reaches them by a request and acknowledge handshake. The address, write data and read data are held stable from before the request is raised until after the acknowledge is seen, so only the request and acknowledge pass through two-stage synchronizers. The held data are bounded by a maximum delay of one ``core_clk`` period with no hold check. A third crossing, the core-ready flag, tells the APB side that the core domain is out of reset. The raw ``core_rst_n`` clears it at once, and it returns through a synchronizer on ``apb_clk`` once the core domain has left reset. After a core reset the core end waits until it has seen the request low once before it accepts one, because a request still high from before the reset belongs to an access that has already ended with an error. Top design gives the detail.
 
