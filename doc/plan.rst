@@ -317,10 +317,10 @@ The self-checking testbench drives the top's ports and checks the responses and 
 run                what it covers
 =================  ======================================================================================================
 ``workload``       the sustained workload: lookup rate, tag-miss and sector-miss rates, and the activity for power
-``latency``        uncontended tag-cache hits: the hit latency
+``latency``        uncontended tag-cache hits for the hit latency, and a demand read held on the far link behind its page's eviction
 ``r1_tracker``     P, Q, P and P, idle, P in consecutive cycles, and a fill-done two cycles ahead of a miss to its page
-``r2_install``     more tag misses to one held set than there are install slots, with fill-dones behind the returns
-``r3_victim``      a write hit to V, then a miss whose return offers V's frame; the fence, the registration write and the training
+``r2_install``     more tag misses to one held set than there are install slots, with fill-dones behind the returns, stale returns and requests around an install
+``r3_victim``      a write hit to V, then a miss whose return offers V's frame, with the fence, the write-back-done, the training and the registration
 ``r4_parked``      a write to a pending line, then reads of that line from the same link and from another link
 ``r5_one_slice``   read hits from four links into one slice at one lookup per cycle
 ``r6_rsp_credit``  one response link held without credits while the other three keep their full rate
