@@ -103,10 +103,10 @@ The flows run through placement so far, so the views below come from placed data
      - written by
      - state
    * - LEF and Liberty (slow, fast) of ``dct_slice``
-     - ``make -f flow/flow.mk top-abstract``, into ``build/dct_top/abstract/``
+     - ``make top-abstract``, into ``build/dct_top/abstract/``
      - from the placed slice, for the top's floorplan
    * - Vt mix report of each level
-     - ``make -f flow/flow.mk slice-vt`` and ``top-vt``
+     - ``make slice-vt`` and ``make top-vt``
      - from the placed databases
    * - SDC for each mode (``func``, ``shift``)
      - committed, ``flow/dct_slice/dct_slice.sdc`` and ``flow/dct_top/func.sdc``, ``shift.sdc``
