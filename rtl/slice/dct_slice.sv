@@ -358,7 +358,6 @@ module dct_slice #(
     .clear_address (clear_address),
     .s1_read       (fp_read),
     .s1_index      (fp_read_index),
-    .s2_valid      (s2_valid),
     .s3_index      (s3_fp),
     .s3_predicted  (s3_predicted),
     .train         (train),

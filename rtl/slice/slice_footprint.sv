@@ -9,7 +9,6 @@ module slice_footprint (
 
   input  logic        s1_read,
   input  logic [6:0]  s1_index,
-  input  logic        s2_valid,
 
   input  logic [6:0]  s3_index,
   output logic [31:0] s3_predicted,
@@ -20,11 +19,9 @@ module slice_footprint (
   logic [63:0] read_data;
   logic [63:0] s3_word;
 
-  // Read data is kept only for a valid operation
+  // Read data is captured every cycle and used only for a valid operation
   always_ff @(posedge clk) begin
-    if (s2_valid) begin
-      s3_word <= read_data;
-    end
+    s3_word <= read_data;
   end
 
   always_comb begin

@@ -95,11 +95,7 @@ module slice_in_queue (
 
     // Entry data is read only after it is written
     always_ff @(posedge entry_clk[e]) begin
-      if (entry_write0[e]) begin
-        data_q <= lane0_data;
-      end else if (entry_write1[e]) begin
-        data_q <= lane1_data;
-      end
+      data_q <= entry_write0[e] ? lane0_data : lane1_data;
     end
 
     assign entry_data[e] = data_q;

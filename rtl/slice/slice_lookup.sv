@@ -391,20 +391,19 @@ module slice_lookup (
     end
   end
 
+  // Operation data follows its valid bit without an enable
   always_ff @(posedge clk) begin
-    if (s1_valid) begin
-      s2_replay_index <= s1_replay_index;
-      s2_link <= s1_link;
-      s2_id <= s1_id;
-      s2_write <= s1_write;
-      s2_error <= s1_error;
-      s2_page <= s1_page;
-      s2_line_q <= s1_line;
-      s2_fp <= s1_fp;
-      s2_entry <= s1_entry;
-      s2_lines <= s1_lines;
-      s2_slot <= s1_slot;
-    end
+    s2_replay_index <= s1_replay_index;
+    s2_link <= s1_link;
+    s2_id <= s1_id;
+    s2_write <= s1_write;
+    s2_error <= s1_error;
+    s2_page <= s1_page;
+    s2_line_q <= s1_line;
+    s2_fp <= s1_fp;
+    s2_entry <= s1_entry;
+    s2_lines <= s1_lines;
+    s2_slot <= s1_slot;
   end
 
   assign s2_valid = s2_valid_q;
@@ -499,23 +498,21 @@ module slice_lookup (
   end
 
   always_ff @(posedge clk) begin
-    if (s2_valid_q) begin
-      s3_replay_index <= s2_replay_index;
-      s3_link <= s2_link;
-      s3_id <= s2_id;
-      s3_write <= s2_write;
-      s3_error <= s2_error;
-      s3_page <= s2_page;
-      s3_line <= s2_line_q;
-      s3_fp <= s2_fp;
-      s3_entry <= s2_entry;
-      s3_lines <= s2_lines;
-      s3_slot <= s2_slot;
-      s3_tag_words <= tag_corrected;
-      s3_map_words <= map_corrected;
-      s3_hit <= hit;
-      s3_hit_way <= hit_way;
-    end
+    s3_replay_index <= s2_replay_index;
+    s3_link <= s2_link;
+    s3_id <= s2_id;
+    s3_write <= s2_write;
+    s3_error <= s2_error;
+    s3_page <= s2_page;
+    s3_line <= s2_line_q;
+    s3_fp <= s2_fp;
+    s3_entry <= s2_entry;
+    s3_lines <= s2_lines;
+    s3_slot <= s2_slot;
+    s3_tag_words <= tag_corrected;
+    s3_map_words <= map_corrected;
+    s3_hit <= hit;
+    s3_hit_way <= hit_way;
   end
 
 endmodule

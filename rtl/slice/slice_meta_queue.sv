@@ -48,9 +48,7 @@ module slice_meta_queue (
 
     // Entry data is read only after it is written
     always_ff @(posedge entry_clk[e]) begin
-      if (entry_write[e]) begin
-        message_q <= push_message;
-      end
+      message_q <= push_message;
     end
 
     assign entry_message[e] = message_q;

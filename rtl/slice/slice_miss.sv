@@ -316,25 +316,62 @@ module slice_miss (
     end
 
     // Slot contents are read only in the states that follow their writes
-    always_ff @(posedge slot_clk[s]) begin
-      if (slot_reserve[s]) begin
-        page_q <= s3_page;
-        fp_q <= s3_fp;
-      end
-      if (slot_found[s] | slot_not_found[s]) begin
-        hbm_way_q <= meta_message[99:96];
-        valid_q <= meta_message[31:0];
-        dirty_q <= meta_message[63:32];
-        present_q <= slot_not_found[s] && meta_message[64];
-        victim_tag_q <= meta_message[88:65];
-        victim_fp_q <= meta_message[95:89];
-      end else if (slot_picked[s]) begin
-        way_q <= pick_way;
-        if (pick_cached) begin
-          valid_q <= pick_valid_lines;
-          dirty_q <= pick_dirty_lines;
-        end
-      end
+    logic page_clk;
+    logic return_clk;
+    logic lines_clk;
+    logic way_clk;
+    logic lines_write;
+
+    assign lines_write = slot_found[s] | slot_not_found[s] | (slot_picked[s] & pick_cached);
+
+    dct_clock_gate u_page_gate (
+      .clk         (clk),
+      .enable      (slot_reserve[s] | ~rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (page_clk)
+    );
+
+    dct_clock_gate u_return_gate (
+      .clk         (clk),
+      .enable      (slot_found[s] | slot_not_found[s] | ~rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (return_clk)
+    );
+
+    dct_clock_gate u_lines_gate (
+      .clk         (clk),
+      .enable      (lines_write | ~rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (lines_clk)
+    );
+
+    dct_clock_gate u_way_gate (
+      .clk         (clk),
+      .enable      (slot_picked[s] | ~rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (way_clk)
+    );
+
+    always_ff @(posedge page_clk) begin
+      page_q <= s3_page;
+      fp_q <= s3_fp;
+    end
+
+    always_ff @(posedge return_clk) begin
+      hbm_way_q <= meta_message[99:96];
+      present_q <= slot_not_found[s] && meta_message[64];
+      victim_tag_q <= meta_message[88:65];
+      victim_fp_q <= meta_message[95:89];
+    end
+
+    // A cached victim replaces the copy from HBM with its own bitmaps
+    always_ff @(posedge lines_clk) begin
+      valid_q <= slot_picked[s] ? pick_valid_lines : meta_message[31:0];
+      dirty_q <= slot_picked[s] ? pick_dirty_lines : meta_message[63:32];
+    end
+
+    always_ff @(posedge way_clk) begin
+      way_q <= pick_way;
     end
 
     assign state[s] = state_q;
@@ -562,15 +599,23 @@ module slice_miss (
       end
     end
 
-    always_ff @(posedge rq_clk[q]) begin
-      if (rq_alloc[q]) begin
-        link_q <= s3_link;
-        id_q <= s3_id;
-        write_q <= s3_write;
-        page_q <= s3_page;
-        line_q <= s3_line;
-        fp_q <= s3_fp;
-      end
+    logic data_clk;
+
+    dct_clock_gate u_data_gate (
+      .clk         (clk),
+      .enable      (rq_alloc[q] | ~rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (data_clk)
+    );
+
+    // Request fields are read only while the entry is valid
+    always_ff @(posedge data_clk) begin
+      link_q <= s3_link;
+      id_q <= s3_id;
+      write_q <= s3_write;
+      page_q <= s3_page;
+      line_q <= s3_line;
+      fp_q <= s3_fp;
     end
 
     assign rq_valid[q] = valid_q;

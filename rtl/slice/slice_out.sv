@@ -141,9 +141,7 @@ module slice_out (
 
       // Entry data is read only after it is written
       always_ff @(posedge entry_clk[e]) begin
-        if (entry_write[e]) begin
-          data_q <= {rsp_status, rsp_id};
-        end
+        data_q <= {rsp_status, rsp_id};
       end
 
       assign rsp_entry[k][e] = data_q;
@@ -212,11 +210,7 @@ module slice_out (
 
     // Entry data is read only after it is written
     always_ff @(posedge cmd_clk[e]) begin
-      if (cmd_write0[e]) begin
-        data_q <= {cmd_push_wide, cmd_push_flit};
-      end else if (cmd_write1[e]) begin
-        data_q <= {1'b0, 64'd0, slot_command};
-      end
+      data_q <= cmd_write0[e] ? {cmd_push_wide, cmd_push_flit} : {1'b0, 64'd0, slot_command};
     end
 
     assign cmd_entry[e] = data_q;
@@ -316,10 +310,8 @@ module slice_out (
 
     // Entry data is read only after it is written
     always_ff @(posedge far_clk[e]) begin
-      if (far_write[e]) begin
-        data_q <= {far_push_demand, far_push_fill, far_push_writeback, far_push_page, far_push_line, far_push_id,
-                   far_push_hbm_way, far_push_entry, far_push_lines};
-      end
+      data_q <= {far_push_demand, far_push_fill, far_push_writeback, far_push_page, far_push_line, far_push_id,
+                 far_push_hbm_way, far_push_entry, far_push_lines};
     end
 
     assign far_entry[e] = data_q;

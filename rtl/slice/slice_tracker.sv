@@ -142,6 +142,7 @@ module slice_tracker #(
   logic [ENTRIES-1:0]  entry_fill;
   logic [ENTRIES-1:0]  entry_write;
   logic [ENTRIES-1:0]  entry_clk;
+  logic [ENTRIES-1:0]  page_clk;
 
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
@@ -184,13 +185,18 @@ module slice_tracker #(
       end
     end
 
-    // Page and way are written only at allocation and read only while busy
-    always_ff @(posedge entry_clk[e]) begin
-      if (entry_alloc[e]) begin
-        set_q <= alloc_set;
-        tag_q <= alloc_tag;
-        way_q <= alloc_way;
-      end
+    dct_clock_gate u_page_gate (
+      .clk         (clk),
+      .enable      (entry_alloc[e] | ~rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (page_clk[e])
+    );
+
+    // Page and way are read only while the entry is busy
+    always_ff @(posedge page_clk[e]) begin
+      set_q <= alloc_set;
+      tag_q <= alloc_tag;
+      way_q <= alloc_way;
     end
 
     assign busy[e] = busy_q;

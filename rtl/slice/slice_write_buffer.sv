@@ -91,25 +91,46 @@ module slice_write_buffer (
       end
     end
 
-    // Set, mask and words are read only while the entry is valid
-    always_ff @(posedge entry_clk[e]) begin
-      if (entry_alloc[e]) begin
-        set_q <= write_set;
-        mask_q <= write_mask;
-      end else if (entry_merge[e]) begin
-        mask_q <= mask_q | write_mask;
-      end
+    // Set, mask and words are read only while the entry is valid, and each word
+    // has its own gate because the SRAMs take no bit or word masks.
+    logic       header_clk;
+    logic [7:0] word_clk;
+
+    dct_clock_gate u_header_gate (
+      .clk         (clk),
+      .enable      (entry_alloc[e] | entry_merge[e] | ~rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (header_clk)
+    );
+
+    always_ff @(posedge header_clk) begin
+      set_q <= write_set;
+      mask_q <= entry_alloc[e] ? write_mask : (mask_q | write_mask);
     end
 
-    for (genvar w = 0; w < 4; w++) begin : g_word
-      always_ff @(posedge entry_clk[e]) begin
-        if ((entry_alloc[e] | entry_merge[e]) && write_mask[w]) begin
-          tag_q[w] <= write_tag_words[w];
-        end
-        if ((entry_alloc[e] | entry_merge[e]) && write_mask[4 + w]) begin
-          map_q[w] <= write_map_words[w];
-        end
+    for (genvar w = 0; w < 8; w++) begin : g_word
+      dct_clock_gate u_word_gate (
+        .clk         (clk),
+        .enable      (((entry_alloc[e] | entry_merge[e]) & write_mask[w]) | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (word_clk[w])
+      );
+    end
+
+    for (genvar w = 0; w < 4; w++) begin : g_way
+      logic [31:0] tag_word_q;
+      logic [63:0] map_word_q;
+
+      always_ff @(posedge word_clk[w]) begin
+        tag_word_q <= write_tag_words[w];
       end
+
+      always_ff @(posedge word_clk[4 + w]) begin
+        map_word_q <= write_map_words[w];
+      end
+
+      assign tag_q[w] = tag_word_q;
+      assign map_q[w] = map_word_q;
     end
 
     assign valid[e] = valid_q;
