@@ -25,6 +25,7 @@ package dct_bench_pkg;
   localparam logic [2:0] META_NOT_FOUND = 3'd2;
   localparam logic [2:0] META_FILL_DONE = 3'd3;
   localparam logic [2:0] META_FENCE_DONE = 3'd4;
+  localparam logic [2:0] META_WRITE_BACK_DONE = 3'd5;
 
   localparam logic [2:0] FAR_DEMAND = 3'd1;
   localparam logic [2:0] FAR_FILL = 3'd2;
@@ -136,6 +137,15 @@ package dct_bench_pkg;
     logic [127:0] flit;
     flit = '0;
     flit[127:125] = META_FENCE_DONE;
+    flit[124:122] = slice;
+    flit[121:120] = slot;
+    return flit;
+  endfunction
+
+  function automatic logic [127:0] meta_write_back_done(logic [2:0] slice, logic [1:0] slot);
+    logic [127:0] flit;
+    flit = '0;
+    flit[127:125] = META_WRITE_BACK_DONE;
     flit[124:122] = slice;
     flit[121:120] = slot;
     return flit;

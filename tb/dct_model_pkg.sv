@@ -9,7 +9,13 @@ package dct_model_pkg;
 
   typedef enum int {OUTCOME_NONE, OUTCOME_HIT, OUTCOME_MISS, OUTCOME_ERROR} outcome_t;
   typedef enum int {FILL_NONE, FILL_OPTIONAL, FILL_EXPECTED} fill_need_t;
-  typedef enum int {SLOT_FREE, SLOT_READ, SLOT_FOUND_WAIT, SLOT_NOT_FOUND, SLOT_FENCE, SLOT_FENCE_DONE} slot_state_t;
+  typedef enum int {SLOT_FREE, SLOT_READ, SLOT_FOUND_PENDING, SLOT_FOUND_WAIT, SLOT_NOT_FOUND, SLOT_FENCE,
+                    SLOT_WRITE_BACK, SLOT_INSTALL} slot_state_t;
+
+  // A found return is taken into the tag cache this many cycles after it is sent, or earlier
+  // when the pins show the install, so that a return that the slice drops as stale is not
+  // installed
+  localparam longint FOUND_DELAY = 12;
 
   class request_record;
     int link;
@@ -69,6 +75,14 @@ package dct_model_pkg;
     logic [31:0] victim_valid;
     logic [31:0] victim_dirty;
     int way;
+    longint read_sequence;
+    bit write_back_seen;
+    bit applied;
+    page_t applied_page;
+    longint applied_sequence;
+    int applied_way;
+    way_t saved_way;
+    int saved_ranks [WAYS];
   } slot_t;
 
   typedef struct {
@@ -85,6 +99,8 @@ package dct_model_pkg;
     page_t page;
     logic [3:0] hbm_way;
     logic [31:0] lines;
+    int slice;
+    int slot;
   } far_write_back_t;
 
   // HBM metadata of every frame that the bench uses
@@ -177,6 +193,8 @@ package dct_model_pkg;
     logic [63:0] footprint_before [SLICES][128];
     longint footprint_trained_at [SLICES][128];
     int found_queue [SLICES][$];
+    longint hbm_sequence = 0;
+    longint set_write_sequence [SLICES][SETS];
 
     bit predict = 1'b1;
     bit predict_before = 1'b1;
@@ -241,6 +259,11 @@ package dct_model_pkg;
         for (int k = 0; k < INSTALL_SLOTS; k++) begin
           slots[s][k].state = SLOT_FREE;
           slots[s][k].fps.delete();
+          slots[s][k].applied = 1'b0;
+          slots[s][k].read_sequence = 0;
+        end
+        for (int set = 0; set < SETS; set++) begin
+          set_write_sequence[s][set] = -1;
         end
         for (int i = 0; i < 128; i++) begin
           footprint[s][i] = '0;
@@ -392,6 +415,14 @@ package dct_model_pkg;
         if (w < 0) begin
           remaining.push_back(k);
         end else begin
+          slots[s][k].applied = 1'b1;
+          slots[s][k].applied_page = slots[s][k].page;
+          slots[s][k].applied_sequence = slots[s][k].read_sequence;
+          slots[s][k].applied_way = w;
+          slots[s][k].saved_way = tags[s][set][w];
+          for (int j = 0; j < WAYS; j++) begin
+            slots[s][k].saved_ranks[j] = tags[s][set][j].rank;
+          end
           evict_way(s, set, w, 1'b1);
           install(s, set, w, slots[s][k].page, slots[s][k].hbm_way, slots[s][k].found_valid,
                   slots[s][k].found_dirty & slots[s][k].found_valid);
@@ -399,6 +430,63 @@ package dct_model_pkg;
         end
       end
       found_queue[s] = remaining;
+    endfunction
+
+    // A registration or bitmap write-back of the tag set was sent after the slot's read
+    function automatic bit stale_possible(int s, int k);
+      return set_write_sequence[s][int'(page_set(slots[s][k].page))] > slots[s][k].read_sequence;
+    endfunction
+
+    function automatic void apply_found(int s, int k);
+      slots[s][k].state = SLOT_FOUND_WAIT;
+      found_queue[s].push_back(k);
+      try_found_installs(s);
+    endfunction
+
+    // The pins show an install in this tag set: take in its pending found returns
+    function automatic void settle_set(int s, int set);
+      for (int k = 0; k < INSTALL_SLOTS; k++) begin
+        if (slots[s][k].state == SLOT_FOUND_PENDING && int'(page_set(slots[s][k].page)) == set) begin
+          apply_found(s, k);
+        end
+      end
+    endfunction
+
+    function automatic void settle_page(page_t page);
+      if (lookup(page) < 0) begin
+        settle_set(int'(page_slice(page)), int'(page_set(page)));
+      end
+    endfunction
+
+    // Found returns that are old enough and cannot be stale
+    function automatic void tick();
+      for (int s = 0; s < SLICES; s++) begin
+        for (int k = 0; k < INSTALL_SLOTS; k++) begin
+          if (slots[s][k].state == SLOT_FOUND_PENDING && now >= slots[s][k].returned_at + FOUND_DELAY
+              && !stale_possible(s, k)) begin
+            apply_found(s, k);
+          end
+        end
+      end
+    endfunction
+
+    // A found install that the slice dropped as stale after the model took it in
+    function automatic void undo_found(int s, int k);
+      int set = int'(page_set(slots[s][k].applied_page));
+      int w = slots[s][k].applied_way;
+      if (tags[s][set][w].valid && tags[s][set][w].page == slots[s][k].applied_page) begin
+        tags[s][set][w] = slots[s][k].saved_way;
+        for (int j = 0; j < WAYS; j++) begin
+          tags[s][set][j].rank = slots[s][k].saved_ranks[j];
+        end
+        foreach (evicted[i]) begin
+          if (slots[s][k].saved_way.valid && evicted[i].page == slots[s][k].saved_way.page) begin
+            evicted.delete(i);
+            break;
+          end
+        end
+      end
+      slots[s][k].applied = 1'b0;
     endfunction
 
     // Request side
@@ -512,6 +600,7 @@ package dct_model_pkg;
 
       s = record.slice;
       set = int'(page_set(record.page));
+      settle_page(record.page);
       w = lookup(record.page);
       if (w < 0) begin
         // Decided just before its page left the tag cache
@@ -698,6 +787,7 @@ package dct_model_pkg;
         return;
       end
       record.access_seen = 1'b1;
+      hbm_sequence++;
       if ((record.slice >= 4) != (link == 1)) begin
         fail($sformatf("HBM access for ID %h of slice %0d on HBM link %0d", id, record.slice, link));
       end
@@ -748,15 +838,22 @@ package dct_model_pkg;
                                      logic [31:0] lines);
       int s = int'(page_slice(page));
       int set = int'(page_set(page));
-      int w = lookup(page);
+      int w;
       int e;
       logic [31:0] pending;
       logic [31:0] must;
       request_record chosen;
       request_record fallback;
 
+      settle_page(page);
+      w = lookup(page);
       total_fills++;
       fetched_lines += popcount32(lines);
+      if (int'(entry) >= TRACKER_ENTRIES) begin
+        fail($sformatf("fill of page %h uses tracker entry %0d, beyond the %0d entries", page, entry,
+                       TRACKER_ENTRIES));
+        return;
+      end
       if (int'(slice) != s) begin
         fail($sformatf("fill of page %h names slice %0d, page belongs to slice %0d", page, slice, s));
       end
@@ -850,13 +947,17 @@ package dct_model_pkg;
     endfunction
 
     // Pins: far write-back, only of a victim after its fence-done
-    function automatic void far_write_back(page_t page, logic [3:0] hbm_way, logic [31:0] lines);
+    function automatic void far_write_back(page_t page, logic [3:0] hbm_way, logic [2:0] slice, logic [1:0] slot,
+                                           logic [31:0] lines);
       foreach (far_write_backs[i]) begin
         if (far_write_backs[i].page == page) begin
-          if (far_write_backs[i].hbm_way != hbm_way || far_write_backs[i].lines != lines) begin
-            fail($sformatf("far write-back of page %h way %0d lines %h, expected way %0d lines %h", page,
-                           hbm_way, lines, far_write_backs[i].hbm_way, far_write_backs[i].lines));
+          if (far_write_backs[i].hbm_way != hbm_way || far_write_backs[i].lines != lines
+              || far_write_backs[i].slice != int'(slice) || far_write_backs[i].slot != int'(slot)) begin
+            fail($sformatf("far write-back of page %h way %0d slice %0d slot %0d lines %h, expected way %0d slice %0d slot %0d lines %h",
+                           page, hbm_way, slice, slot, lines, far_write_backs[i].hbm_way, far_write_backs[i].slice,
+                           far_write_backs[i].slot, far_write_backs[i].lines));
           end
+          slots[far_write_backs[i].slice][far_write_backs[i].slot].write_back_seen = 1'b1;
           far_write_backs.delete(i);
           return;
         end
@@ -878,6 +979,32 @@ package dct_model_pkg;
       end
       count_tag_misses++;
       total_tag_misses++;
+      hbm_sequence++;
+
+      // A read sent again from its slot after the slice dropped a stale return
+      if (slots[s][slot].page == page && slots[s][slot].state inside {SLOT_FOUND_PENDING, SLOT_FOUND_WAIT, SLOT_NOT_FOUND}) begin
+        if (!stale_possible(s, int'(slot))) begin
+          fail($sformatf("metadata read of page %h sent again from slot %0d of slice %0d, but its return was not stale",
+                         page, slot, s));
+        end
+        foreach (found_queue[s][i]) begin
+          if (found_queue[s][i] == int'(slot)) begin
+            found_queue[s].delete(i);
+            break;
+          end
+        end
+        slots[s][slot].state = SLOT_READ;
+        slots[s][slot].read_sequence = hbm_sequence;
+        return;
+      end
+      if (slots[s][slot].state == SLOT_FREE && slots[s][slot].applied && slots[s][slot].applied_page == page
+          && set_write_sequence[s][int'(page_set(page))] > slots[s][slot].applied_sequence) begin
+        undo_found(s, int'(slot));
+        slots[s][slot].state = SLOT_READ;
+        slots[s][slot].read_sequence = hbm_sequence;
+        return;
+      end
+
       if (slots[s][slot].state != SLOT_FREE) begin
         fail($sformatf("metadata read of page %h in slot %0d of slice %0d, slot still busy with page %h",
                        page, slot, s, slots[s][slot].page));
@@ -888,12 +1015,18 @@ package dct_model_pkg;
         end
       end
       if (lookup(page) >= 0) begin
+        settle_set(s, int'(page_set(page)));
+      end
+      if (lookup(page) >= 0) begin
         fail($sformatf("metadata read of page %h, which is in the tag cache of slice %0d", page, s));
       end
       slots[s][slot].state = SLOT_READ;
       slots[s][slot].page = page;
       slots[s][slot].fps.delete();
       slots[s][slot].way = -1;
+      slots[s][slot].read_sequence = hbm_sequence;
+      slots[s][slot].applied = 1'b0;
+      slots[s][slot].write_back_seen = 1'b0;
       foreach (requests[id]) begin
         if (requests[id].page == page && requests[id].outcome == OUTCOME_NONE) begin
           requested = 1'b1;
@@ -960,9 +1093,16 @@ package dct_model_pkg;
       if ((s >= 4) != (link == 1)) begin
         fail($sformatf("fence of slice %0d on HBM link %0d", s, link));
       end
+      hbm_sequence++;
       if (slots[s][slot].state != SLOT_NOT_FOUND) begin
         fail($sformatf("fence for slot %0d of slice %0d in state %s", slot, s, slots[s][slot].state.name()));
         return;
+      end
+      for (int k = 0; k < INSTALL_SLOTS; k++) begin
+        if (slots[s][k].state inside {SLOT_FENCE, SLOT_WRITE_BACK, SLOT_INSTALL}) begin
+          fail($sformatf("fence for slot %0d of slice %0d while the not-found install of slot %0d is not done", slot,
+                         s, k));
+        end
       end
       if (slots[s][slot].way < 0) begin
         choose_victim_way(s, int'(slot));
@@ -998,11 +1138,19 @@ package dct_model_pkg;
         fail($sformatf("metadata write of frame %h with tag %h outside its HBM set", frame, tag));
       end
       held = hbm.get(frame);
+      hbm_sequence++;
+      set_write_sequence[s][set] = hbm_sequence;
 
       if (flit[124]) begin
         // Registration of an install
         for (int k = 0; k < INSTALL_SLOTS; k++) begin
-          if (slots[s][k].state == SLOT_FENCE_DONE && page_frame(slots[s][k].page, slots[s][k].hbm_way) == frame) begin
+          if (slots[s][k].state inside {SLOT_FENCE, SLOT_WRITE_BACK, SLOT_INSTALL}
+              && page_frame(slots[s][k].page, slots[s][k].hbm_way) == frame) begin
+            if (slots[s][k].state != SLOT_INSTALL) begin
+              fail($sformatf("registration of page %h in frame %h before the %s", page, frame,
+                             slots[s][k].state == SLOT_FENCE ? "fence-done" : "write-back-done"));
+              step_five(s, k);
+            end
             if (slots[s][k].page != page) begin
               fail($sformatf("registration of frame %h for page %h, install was for page %h", frame, page,
                              slots[s][k].page));
@@ -1044,6 +1192,10 @@ package dct_model_pkg;
       end
       w = lookup(page);
       if (w >= 0 && tags[s][set][w].hbm_way == frame[3:0]) begin
+        settle_set(s, set);
+        w = lookup(page);
+      end
+      if (w >= 0 && tags[s][set][w].hbm_way == frame[3:0]) begin
         // The eviction is not in the model yet: take it from the pins
         for (int k = 0; k < INSTALL_SLOTS; k++) begin
           if (slots[s][k].state == SLOT_NOT_FOUND && slots[s][k].way < 0 && page_set(slots[s][k].page) == set) begin
@@ -1082,13 +1234,11 @@ package dct_model_pkg;
       int w;
       case (flit[127:125])
         META_FOUND: begin
-          slots[s][k].state = SLOT_FOUND_WAIT;
+          slots[s][k].state = SLOT_FOUND_PENDING;
           slots[s][k].returned_at = now;
           slots[s][k].hbm_way = flit[119:116];
           slots[s][k].found_valid = flit[31:0];
           slots[s][k].found_dirty = flit[63:32];
-          found_queue[s].push_back(k);
-          try_found_installs(s);
         end
         META_NOT_FOUND: begin
           slots[s][k].state = SLOT_NOT_FOUND;
@@ -1122,33 +1272,59 @@ package dct_model_pkg;
           end
         end
         META_FENCE_DONE: begin
-          // Step 4 can show on the far link before the registration reaches the HBM pins
-          slots[s][k].state = SLOT_FENCE_DONE;
-          if (slots[s][k].way >= 0) begin
-            install(s, int'(page_set(slots[s][k].page)), slots[s][k].way, slots[s][k].page, slots[s][k].hbm_way,
-                    32'h0, 32'h0);
+          if (slots[s][k].state != SLOT_FENCE) begin
+            fail($sformatf("bench sent a fence-done for slot %0d of slice %0d in state %s", k, s, slots[s][k].state.name()));
+          end else if (slots[s][k].victim_present && (slots[s][k].victim_dirty & slots[s][k].victim_valid) != 0) begin
+            far_write_back_t write_back;
+            write_back.page = slots[s][k].victim_page;
+            write_back.hbm_way = slots[s][k].hbm_way;
+            write_back.lines = slots[s][k].victim_dirty & slots[s][k].victim_valid;
+            write_back.slice = s;
+            write_back.slot = k;
+            far_write_backs.push_back(write_back);
+            slots[s][k].state = SLOT_WRITE_BACK;
+          end else begin
+            step_five(s, k);
           end
-          if (slots[s][k].victim_present) begin
-            logic [6:0] fp = slots[s][k].victim_fp;
-            footprint_before[s][fp] = footprint[s][fp];
-            footprint[s][fp] = train_counters(footprint[s][fp], slots[s][k].victim_valid);
-            footprint_trained_at[s][fp] = now;
-            if ((slots[s][k].victim_dirty & slots[s][k].victim_valid) != 0) begin
-              far_write_back_t write_back;
-              write_back.page = slots[s][k].victim_page;
-              write_back.hbm_way = slots[s][k].hbm_way;
-              write_back.lines = slots[s][k].victim_dirty & slots[s][k].victim_valid;
-              far_write_backs.push_back(write_back);
-            end
+        end
+        META_WRITE_BACK_DONE: begin
+          if (slots[s][k].state != SLOT_WRITE_BACK || !slots[s][k].write_back_seen) begin
+            fail($sformatf("bench sent a write-back-done for slot %0d of slice %0d in state %s", k, s,
+                           slots[s][k].state.name()));
+          end else begin
+            step_five(s, k);
           end
         end
         default: ;
       endcase
     endfunction
 
+    // Step 5 of a not-found install: training and the install of P; the registration follows
+    function automatic void step_five(int s, int k);
+      logic [6:0] fp;
+      if (slots[s][k].victim_present) begin
+        fp = slots[s][k].victim_fp;
+        footprint_before[s][fp] = footprint[s][fp];
+        footprint[s][fp] = train_counters(footprint[s][fp], slots[s][k].victim_valid);
+        footprint_trained_at[s][fp] = now;
+      end
+      if (slots[s][k].way >= 0) begin
+        install(s, int'(page_set(slots[s][k].page)), slots[s][k].way, slots[s][k].page, slots[s][k].hbm_way,
+                32'h0, 32'h0);
+      end
+      slots[s][k].state = SLOT_INSTALL;
+    endfunction
+
     // Everything that was started has finished
     function automatic void drain_check(string where);
       request_record optional [$];
+      for (int s = 0; s < SLICES; s++) begin
+        for (int k = 0; k < INSTALL_SLOTS; k++) begin
+          if (slots[s][k].state == SLOT_FOUND_PENDING) begin
+            apply_found(s, k);
+          end
+        end
+      end
       foreach (requests[id]) begin
         if (requests[id].fill_need == FILL_OPTIONAL && !requests[id].fill_seen && requests[id].response_seen
             && requests[id].demand_seen) begin

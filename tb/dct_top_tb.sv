@@ -181,7 +181,7 @@ module dct_top_tb;
   int fill_latency_min = 30;
   int fill_latency_max = 80;
   bit fill_hold = 1'b0;
-  int meta_gap = 12;
+  int meta_gap = 24;
   bit reset_noise = 1'b0;
   bit trace = 1'b0;
 
@@ -219,7 +219,7 @@ module dct_top_tb;
   hbm_command_t hbm_queue [SLICES][$];
   longint last_fill_done [logic [10:0]];
   longint last_return [logic [10:0]];
-  bit awaiting_registration [page_t];
+  int offered_frame [page_t];
 
   // Figures
   longint window_start = 0;
@@ -316,7 +316,7 @@ module dct_top_tb;
     far_to_return = 0;
     meta_queue.delete();
     held_fill_done.delete();
-    awaiting_registration.delete();
+    offered_frame.delete();
     credits_seen = 1'b0;
     returns_started = 1'b0;
   endfunction
@@ -507,7 +507,7 @@ module dct_top_tb;
           model.meta_write(n, flit);
           page = frame_page(flit[123:100], flit[99:76]);
           if (flit[124]) begin
-            awaiting_registration.delete(page);
+            offered_frame.delete(page);
           end
           entry.arrived = cycle;
           entry.kind = int'(HBM_META_WRITE);
@@ -544,16 +544,16 @@ module dct_top_tb;
         message.ready = cycle;
         if (entry.kind == int'(HBM_META_READ)) begin
           page = entry.command[55:21];
-          if (awaiting_registration.exists(page)) begin
-            fail($sformatf("metadata read of page %h before its registration", page));
-          end
           way = model.hbm.find(page);
           if (way >= 0) begin
             victim = model.hbm.get(page_frame(page, 4'(way)));
             model.hbm.frames[page_frame(page, 4'(way))].found_at = cycle;
             message.flit = meta_found(slice, slot, 4'(way), victim.dirty_lines, victim.valid_lines);
           end else begin
-            if (forced_victim.exists(page)) begin
+            // A read sent again after a stale return gets the frame that it was offered
+            if (offered_frame.exists(page)) begin
+              way = offered_frame[page];
+            end else if (forced_victim.exists(page)) begin
               way = forced_victim[page];
             end else begin
               way = model.hbm.choose_victim(page, prefer_empty_victim, cycle);
@@ -564,7 +564,7 @@ module dct_top_tb;
             victim = model.hbm.get(page_frame(page, 4'(way)));
             model.hbm.frames[page_frame(page, 4'(way))] = victim;
             model.hbm.frames[page_frame(page, 4'(way))].offered = 1'b1;
-            awaiting_registration[page] = 1'b1;
+            offered_frame[page] = way;
             message.flit = meta_not_found(slice, slot, 4'(way), victim.fp, victim.tag, victim.present,
                                           victim.dirty_lines, victim.valid_lines);
           end
@@ -615,10 +615,13 @@ module dct_top_tb;
           end
         end
         FAR_WRITE_BACK: begin
-          if (far_flit[53:32] != 0) begin
+          if (far_flit[53:50] != 0 || far_flit[44:32] != 0) begin
             fail($sformatf("far write-back with nonzero unused bits %h", far_flit));
           end
-          model.far_write_back(far_flit[92:58], far_flit[57:54], far_flit[31:0]);
+          model.far_write_back(far_flit[92:58], far_flit[57:54], far_flit[49:47], far_flit[46:45], far_flit[31:0]);
+          message.ready = cycle + $urandom_range(40, 10);
+          message.flit = meta_write_back_done(far_flit[49:47], far_flit[46:45]);
+          meta_queue.push_back(message);
         end
         default: fail($sformatf("far command of kind %0d", far_flit[95:93]));
       endcase
@@ -656,7 +659,7 @@ module dct_top_tb;
       META_FOUND: flit[115:64] = noise[115:64];
       META_NOT_FOUND: flit[83:64] = noise[83:64];
       META_FILL_DONE: flit[117:32] = noise[117:32];
-      META_FENCE_DONE: flit[119:0] = noise[119:0];
+      META_FENCE_DONE, META_WRITE_BACK_DONE: flit[119:0] = noise[119:0];
       default: ;
     endcase
     return flit;
@@ -832,6 +835,7 @@ module dct_top_tb;
       take_block_credits();
       drive_noise(1'b1);
     end else begin
+      model.tick();
       check_outputs();
       take_block_credits();
       watch_responses();
