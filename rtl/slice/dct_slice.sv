@@ -427,6 +427,11 @@ module dct_slice #(
   logic [6:0]  s3_slot_fp;
   logic [3:0]  s3_slot_reserved_ways;
   logic        s3_victim_installing;
+  logic        s3_slot_writeback;
+  logic        writeback_sent;
+  logic        restart;
+  logic        s3_slot_stale;
+  logic        meta_write;
   logic        park;
   logic        replay_done;
   logic        reserve;
@@ -506,6 +511,8 @@ module dct_slice #(
     .s3_slot_fp             (s3_slot_fp),
     .s3_slot_reserved_ways  (s3_slot_reserved_ways),
     .s3_victim_installing   (s3_victim_installing),
+    .s3_slot_writeback      (s3_slot_writeback),
+    .s3_slot_stale          (s3_slot_stale),
     .park                   (park),
     .replay_done            (replay_done),
     .reserve                (reserve),
@@ -517,6 +524,10 @@ module dct_slice #(
     .pick_valid_lines       (pick_valid_lines),
     .pick_dirty_lines       (pick_dirty_lines),
     .complete_done          (complete_done),
+    .writeback_sent         (writeback_sent),
+    .restart                (restart),
+    .s3_slot_op             (s3_valid && (s3_install || s3_pick || s3_complete)),
+    .meta_write             (meta_write),
     .retire                 (retire)
   );
 
@@ -551,6 +562,7 @@ module dct_slice #(
     .s3_page             (s3_page),
     .s3_line             (s3_line),
     .s3_lines            (s3_lines),
+    .s3_slot             (s3_slot),
     .s3_tag_words        (s3_tag_words),
     .s3_map_words        (s3_map_words),
     .s3_hit              (s3_hit),
@@ -582,6 +594,8 @@ module dct_slice #(
     .slot_fp             (s3_slot_fp),
     .slot_reserved_ways  (s3_slot_reserved_ways),
     .victim_installing   (s3_victim_installing),
+    .slot_writeback      (s3_slot_writeback),
+    .slot_stale          (s3_slot_stale),
     .park                (park),
     .replay_done         (replay_done),
     .reserve             (reserve),
@@ -593,6 +607,9 @@ module dct_slice #(
     .pick_valid_lines    (pick_valid_lines),
     .pick_dirty_lines    (pick_dirty_lines),
     .complete_done       (complete_done),
+    .writeback_sent      (writeback_sent),
+    .restart             (restart),
+    .meta_write          (meta_write),
     .wb_write            (wb_write),
     .wb_mask             (wb_mask),
     .wb_tag_words        (wb_tag_words),

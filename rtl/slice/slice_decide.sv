@@ -21,6 +21,7 @@ module slice_decide (
   input  logic [34:0]         s3_page,
   input  logic [4:0]          s3_line,
   input  logic [31:0]         s3_lines,
+  input  logic [1:0]          s3_slot,
   input  logic [3:0][31:0]    s3_tag_words,
   input  logic [3:0][63:0]    s3_map_words,
   input  logic                s3_hit,
@@ -56,6 +57,8 @@ module slice_decide (
   input  logic [6:0]          slot_fp,
   input  logic [3:0]          slot_reserved_ways,
   input  logic                victim_installing,
+  input  logic                slot_writeback,
+  input  logic                slot_stale,
   output logic                park,
   output logic                replay_done,
   output logic                reserve,
@@ -67,6 +70,9 @@ module slice_decide (
   output logic [31:0]         pick_valid_lines,
   output logic [31:0]         pick_dirty_lines,
   output logic                complete_done,
+  output logic                writeback_sent,
+  output logic                restart,
+  output logic                meta_write,
 
   // write buffer
   output logic                wb_write,
@@ -252,12 +258,15 @@ module slice_decide (
   logic [63:0] evicted_map_word;
   logic        evicted_writeback;
 
-  assign slot_op = s3_valid && (s3_install || s3_pick);
+  // A return that a later metadata write to this set may have outdated is dropped and read again
+  assign restart = s3_valid && (s3_install || s3_pick) && slot_stale;
+  assign slot_op = s3_valid && (s3_install || s3_pick) && !slot_stale;
   assign install_way_ok = slot_op && chosen_any;
-  assign install_done = s3_valid && s3_install && chosen_any;
-  assign pick_done = s3_valid && s3_pick && chosen_any;
+  assign install_done = slot_op && s3_install && chosen_any;
+  assign pick_done = slot_op && s3_pick && chosen_any;
   assign slot_blocked = slot_op && !chosen_any;
-  assign complete_done = s3_valid && s3_complete;
+  assign complete_done = s3_valid && s3_complete && !slot_writeback;
+  assign writeback_sent = s3_valid && s3_complete && slot_writeback;
   assign pick_way = chosen_way;
   assign pick_cached = victim_cached;
   assign pick_valid_lines = s3_map_words[chosen_way][31:0];
@@ -305,7 +314,7 @@ module slice_decide (
       wb_tag_words[tracker_fill_way][30] = 1'b1;
       wb_map_words[tracker_fill_way][31:0] = s3_map_words[tracker_fill_way][31:0] | s3_lines;
     end
-    if (install_done || (s3_valid && s3_complete)) begin
+    if (install_done || complete_done) begin
       wb_write = 1'b1;
       wb_mask = 8'h0f;
       wb_mask[{1'b1, install_way}] = 1'b1;
@@ -328,7 +337,7 @@ module slice_decide (
   assign tracker_fill = s3_valid && s3_fill;
 
   // Footprint training
-  assign train = s3_valid && s3_complete && slot_victim_present;
+  assign train = complete_done && slot_victim_present;
   assign train_lines = slot_valid_lines;
 
   // Response
@@ -360,7 +369,7 @@ module slice_decide (
       cmd_flit[99:76] = evicted_tag_word[29:6];
       cmd_flit[63:0] = evicted_map_word;
     end
-    if (s3_valid && s3_complete) begin
+    if (complete_done) begin
       cmd_push = 1'b1;
       cmd_wide = 1'b1;
       cmd_flit[127:125] = CMD_META_WRITE;
@@ -370,6 +379,8 @@ module slice_decide (
       cmd_flit[75:69] = slot_fp;
     end
   end
+
+  assign meta_write = cmd_push && cmd_wide;
 
   // Far commands: demand read with an optional fill, or the victim's write-back
   always_comb begin
@@ -386,11 +397,12 @@ module slice_decide (
       far_demand = 1'b1;
       far_fill = req_alloc | req_merge;
     end
-    if (s3_valid && s3_complete && slot_victim_present && (slot_dirty_lines != 32'd0)) begin
+    if (writeback_sent) begin
       far_push = 1'b1;
       far_writeback = 1'b1;
       far_page = victim_page;
       far_hbm_way = slot_hbm_way;
+      far_entry = {2'd0, s3_slot};
       far_lines = slot_dirty_lines;
     end
   end

@@ -89,6 +89,8 @@ module slice_miss (
   output logic [6:0]          s3_slot_fp,
   output logic [3:0]          s3_slot_reserved_ways,
   output logic                s3_victim_installing,
+  output logic                s3_slot_writeback,
+  output logic                s3_slot_stale,
 
   // S3 decisions
   input  logic                park,
@@ -102,22 +104,29 @@ module slice_miss (
   input  logic [31:0]         pick_valid_lines,
   input  logic [31:0]         pick_dirty_lines,
   input  logic                complete_done,
+  input  logic                writeback_sent,
+  input  logic                restart,
+  input  logic                s3_slot_op,
+  input  logic                meta_write,
   input  logic                retire
 );
 
-  localparam logic [2:0] FREE       = 3'd0;
-  localparam logic [2:0] READ       = 3'd1;
-  localparam logic [2:0] WAIT       = 3'd2;
-  localparam logic [2:0] INSTALL    = 3'd3;
-  localparam logic [2:0] PICK       = 3'd4;
-  localparam logic [2:0] FENCE      = 3'd5;
-  localparam logic [2:0] FENCE_WAIT = 3'd6;
-  localparam logic [2:0] COMPLETE   = 3'd7;
+  localparam logic [3:0] FREE       = 4'd0;
+  localparam logic [3:0] READ       = 4'd1;
+  localparam logic [3:0] WAIT       = 4'd2;
+  localparam logic [3:0] INSTALL    = 4'd3;
+  localparam logic [3:0] PICK       = 4'd4;
+  localparam logic [3:0] FENCE      = 4'd5;
+  localparam logic [3:0] FENCE_WAIT = 4'd6;
+  localparam logic [3:0] WRITEBACK  = 4'd7;
+  localparam logic [3:0] WB_WAIT    = 4'd8;
+  localparam logic [3:0] COMPLETE   = 4'd9;
 
   localparam logic [2:0] MSG_FOUND      = 3'd1;
   localparam logic [2:0] MSG_NOT_FOUND  = 3'd2;
   localparam logic [2:0] MSG_FILL_DONE  = 3'd3;
   localparam logic [2:0] MSG_FENCE_DONE = 3'd4;
+  localparam logic [2:0] MSG_WB_DONE    = 3'd5;
 
   localparam logic [2:0] CMD_META_READ = 3'd3;
   localparam logic [2:0] CMD_FENCE     = 3'd4;
@@ -133,20 +142,23 @@ module slice_miss (
   logic        meta_found;
   logic        meta_not_found;
   logic        meta_fence_done;
+  logic        meta_wb_done;
 
   assign meta_kind = meta_message[104:102];
   assign meta_slot = meta_message[101:100];
   assign meta_found = meta_valid && (meta_kind == MSG_FOUND);
   assign meta_not_found = meta_valid && (meta_kind == MSG_NOT_FOUND);
   assign meta_fence_done = meta_valid && (meta_kind == MSG_FENCE_DONE);
+  assign meta_wb_done = meta_valid && (meta_kind == MSG_WB_DONE);
   assign fill_request = meta_valid && (meta_kind == MSG_FILL_DONE);
   assign fill_entry = meta_message[101:98];
   assign fill_lines = meta_message[31:0];
   assign meta_pop = meta_valid && (!fill_request || fill_grant);
 
   // Slot state
-  logic [2:0]  state [4];
+  logic [3:0]  state [4];
   logic [3:0]  blocked;
+  logic [3:0]  stale;
   logic [3:0]  inflight;
   logic [34:0] page [4];
   logic [6:0]  fp [4];
@@ -163,13 +175,19 @@ module slice_miss (
   logic [3:0]  slot_holds_way;
   logic [3:0]  slot_wants_op;
   logic [3:0]  slot_wants_push;
+  logic [3:0]  slot_evicting;
 
+  // One not-found return at a time, from its pick to its install
   always_comb begin
     for (int s = 0; s < 4; s++) begin
       slot_busy[s] = (state[s] != FREE);
       slot_has_victim[s] = (state[s] >= PICK);
       slot_holds_way[s] = (state[s] >= FENCE);
-      slot_wants_op[s] = ((state[s] == INSTALL) || (state[s] == PICK) || (state[s] == COMPLETE)) && !blocked[s] && !inflight[s];
+      slot_evicting[s] = slot_holds_way[s] || ((state[s] == PICK) && inflight[s]);
+    end
+    for (int s = 0; s < 4; s++) begin
+      slot_wants_op[s] = ((state[s] == INSTALL) || (state[s] == WRITEBACK) || (state[s] == COMPLETE)
+                          || ((state[s] == PICK) && !(|slot_evicting))) && !blocked[s] && !inflight[s];
       slot_wants_push[s] = (state[s] == READ) || (state[s] == FENCE);
     end
   end
@@ -198,7 +216,7 @@ module slice_miss (
     end
     slot_install = (state[slot_index] == INSTALL);
     slot_pick = (state[slot_index] == PICK);
-    slot_complete = (state[slot_index] == COMPLETE);
+    slot_complete = (state[slot_index] == WRITEBACK) || (state[slot_index] == COMPLETE);
     slot_page = page[slot_index];
     slot_read_fp = victim_fp[slot_index];
   end
@@ -235,6 +253,11 @@ module slice_miss (
   logic [3:0]  slot_found;
   logic [3:0]  slot_not_found;
   logic [3:0]  slot_fenced;
+  logic [3:0]  slot_written_back;
+  logic [3:0]  slot_wb_sent;
+  logic [3:0]  slot_stale_mark;
+  logic [3:0]  slot_dropped;
+  logic [3:0]  slot_restart;
   logic [3:0]  slot_done;
   logic [3:0]  slot_picked;
   logic [3:0]  slot_block;
@@ -246,14 +269,21 @@ module slice_miss (
     for (int s = 0; s < 4; s++) begin
       slot_reserve[s] = reserve && (free_slot == 2'(s));
       slot_pushed[s] = slot_push && (push_slot == 2'(s));
-      slot_found[s] = meta_found && (meta_slot == 2'(s)) && (state[s] == WAIT);
-      slot_not_found[s] = meta_not_found && (meta_slot == 2'(s)) && (state[s] == WAIT);
+      slot_stale_mark[s] = meta_write && ((state[s] == WAIT) || (state[s] == INSTALL) || (state[s] == PICK))
+                         && (page[s][10:3] == s3_page[10:3]) && !(s3_slot_op && (s3_slot == 2'(s)));
+      slot_dropped[s] = (meta_found || meta_not_found) && (meta_slot == 2'(s)) && (state[s] == WAIT) && (stale[s] || slot_stale_mark[s]);
+      slot_found[s] = meta_found && (meta_slot == 2'(s)) && (state[s] == WAIT) && !stale[s] && !slot_stale_mark[s];
+      slot_not_found[s] = meta_not_found && (meta_slot == 2'(s)) && (state[s] == WAIT) && !stale[s] && !slot_stale_mark[s];
       slot_fenced[s] = meta_fence_done && (meta_slot == 2'(s)) && (state[s] == FENCE_WAIT);
+      slot_written_back[s] = meta_wb_done && (meta_slot == 2'(s)) && (state[s] == WB_WAIT);
+      slot_wb_sent[s] = writeback_sent && (s3_slot == 2'(s));
       slot_done[s] = (install_done || complete_done) && (s3_slot == 2'(s));
+      slot_restart[s] = restart && (s3_slot == 2'(s));
       slot_picked[s] = pick_done && (s3_slot == 2'(s));
       slot_block[s] = slot_blocked && (s3_slot == 2'(s));
       slot_granted[s] = slot_grant && (slot_index == 2'(s));
       slot_write[s] = slot_reserve[s] | slot_pushed[s] | slot_found[s] | slot_not_found[s] | slot_fenced[s]
+                    | slot_written_back[s] | slot_wb_sent[s] | slot_stale_mark[s] | slot_dropped[s] | slot_restart[s]
                     | slot_done[s] | slot_picked[s] | slot_block[s] | slot_granted[s] | (wake_event && blocked[s]);
     end
   end
@@ -266,8 +296,9 @@ module slice_miss (
       .gated_clk   (slot_clk[s])
     );
 
-    logic [2:0]  state_q;
+    logic [3:0]  state_q;
     logic        blocked_q;
+    logic        stale_q;
     logic        inflight_q;
     logic [34:0] page_q;
     logic [6:0]  fp_q;
@@ -283,6 +314,7 @@ module slice_miss (
       if (!rst_n) begin
         state_q <= FREE;
         blocked_q <= 1'b0;
+        stale_q <= 1'b0;
         inflight_q <= 1'b0;
       end else begin
         if (slot_reserve[s]) begin
@@ -293,7 +325,13 @@ module slice_miss (
           state_q <= INSTALL;
         end else if (slot_not_found[s]) begin
           state_q <= PICK;
+        end else if (slot_dropped[s] | slot_restart[s]) begin
+          state_q <= READ;
         end else if (slot_fenced[s]) begin
+          state_q <= (present_q && (dirty_q != 32'd0)) ? WRITEBACK : COMPLETE;
+        end else if (slot_wb_sent[s]) begin
+          state_q <= WB_WAIT;
+        end else if (slot_written_back[s]) begin
           state_q <= COMPLETE;
         end else if (slot_picked[s]) begin
           state_q <= FENCE;
@@ -303,11 +341,20 @@ module slice_miss (
 
         if (slot_granted[s]) begin
           inflight_q <= 1'b1;
-        end else if (slot_done[s] | slot_picked[s] | slot_block[s]) begin
+        end else if (slot_done[s] | slot_picked[s] | slot_block[s] | slot_wb_sent[s] | slot_restart[s]) begin
           inflight_q <= 1'b0;
         end
 
-        if (slot_block[s]) begin
+        // A metadata write to the set after this slot's read may have missed the return
+        if (slot_dropped[s] | slot_restart[s] | slot_pushed[s]) begin
+          stale_q <= 1'b0;
+        end else if (slot_stale_mark[s]) begin
+          stale_q <= 1'b1;
+        end
+
+        if (slot_restart[s]) begin
+          blocked_q <= 1'b0;
+        end else if (slot_block[s]) begin
           blocked_q <= 1'b1;
         end else if (wake_event) begin
           blocked_q <= 1'b0;
@@ -376,6 +423,7 @@ module slice_miss (
 
     assign state[s] = state_q;
     assign blocked[s] = blocked_q;
+    assign stale[s] = stale_q;
     assign inflight[s] = inflight_q;
     assign page[s] = page_q;
     assign fp[s] = fp_q;
@@ -421,6 +469,8 @@ module slice_miss (
     s3_slot_victim_tag = victim_tag[s3_slot];
     s3_slot_way = way[s3_slot];
     s3_slot_fp = fp[s3_slot];
+    s3_slot_writeback = (state[s3_slot] == WRITEBACK);
+    s3_slot_stale = stale[s3_slot];
     s3_slot_reserved_ways = '0;
     s3_victim_installing = 1'b0;
     for (int s = 0; s < 4; s++) begin

@@ -3,7 +3,7 @@
 // empty queue passes the response of S3 straight to the output register. HBM
 // commands and far commands have one queue each behind their own credit counter.
 // A far entry holds a demand read with its fill, or a write-back, and sends them
-// as separate flits.
+// as separate flits. A write-back keeps its slot number in the entry field.
 module slice_out (
   input  logic         clk,
   input  logic         rst_n,
@@ -272,6 +272,8 @@ module slice_out (
     end else begin
       far_next_flit[95:93] = head_writeback ? FAR_WRITEBACK : 3'd0;
       far_next_flit[57:54] = head_hbm_way;
+      far_next_flit[49:47] = slice_id;
+      far_next_flit[46:45] = head_entry[1:0];
       far_next_flit[31:0] = head_lines;
     end
   end

@@ -4,7 +4,7 @@
 // corrected for the allocation and retirements of the cycle before, which leaves
 // only the pending bitmap select, mask and merge in the S3 loop.
 module slice_tracker #(
-  parameter int ENTRIES = 16
+  parameter int ENTRIES = 10
 ) (
   input  logic                clk,
   input  logic                rst_n,
