@@ -5,6 +5,8 @@
 // alone, keeping each slice's commands in order. Far commands pass through a chain of four
 // stages, one per slice column, from west to east. A stage weights its upstream input by the
 // number of slices behind it, so every slice gets one eighth of the link.
+// Every buffer entry is cleared through its write data, which is zero in reset, while its clock
+// runs in reset, so the entries need no reset gates of their own. Reads use one-hot selects.
 module dct_cmd_merge (
   input  logic              clk,
   input  logic              rst_n,
@@ -31,44 +33,56 @@ module dct_cmd_merge (
 );
 
   localparam int CommandDepth = 4;
-  localparam int FarDepth = 2;
 
   localparam logic [1:0] Upstream = 2'd0;
   localparam logic [1:0] LocalA = 2'd1;
   localparam logic [1:0] LocalB = 2'd2;
 
   // Command buffers
-  logic [7:0][1:0]   command_write_pointer;
-  logic [7:0][1:0]   command_read_pointer;
   logic [7:0][2:0]   command_count;
   logic [7:0][1:0]   command_pop;
   logic [7:0][128:0] command_head;
-  logic [7:0][128:0] command_next;
+  logic [7:0][64:0]  command_next;
   logic [7:0]        command_available;
   logic [7:0]        command_has_two;
   logic [7:0][2:0]   command_pending;
   logic [7:0]        command_credit_send;
 
   // The arriving command queues behind the stored ones and can be taken in the cycle that it
-  // arrives. A pop beyond the stored commands takes it, and it is then not written.
+  // arrives. A pop beyond the stored commands takes it, and it is then not written. The next
+  // command is only ever paired into slot 1, so only its kind and low half are read.
   for (genvar s = 0; s < 8; s++) begin : gen_command
     logic [CommandDepth-1:0][128:0] entry;
     logic [128:0]                   incoming;
+    logic [128:0]                   write_data;
+    logic [CommandDepth-1:0]        write_select;
+    logic [CommandDepth-1:0]        read_select;
+    logic [CommandDepth-1:0]        head_select;
+    logic [CommandDepth-1:0]        next_select;
+    logic [128:0]                   stored_head;
+    logic [64:0]                    stored_next;
     logic [1:0]                     stored_pop;
     logic                           write;
 
     assign incoming = {slice_cmd_wide[s], slice_cmd_flit[s]};
+    assign write_data = rst_n ? incoming : '0;
     assign stored_pop = (3'(command_pop[s]) > command_count[s]) ? command_count[s][1:0] : command_pop[s];
     assign write = slice_cmd_valid[s] && (3'(command_pop[s]) <= command_count[s]);
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        command_write_pointer[s] <= 2'd0;
-        command_read_pointer[s] <= 2'd0;
+        write_select <= CommandDepth'(1);
+        read_select <= CommandDepth'(1);
         command_count[s] <= 3'd0;
       end else begin
-        command_write_pointer[s] <= command_write_pointer[s] + 2'(write);
-        command_read_pointer[s] <= command_read_pointer[s] + stored_pop;
+        if (write) begin
+          write_select <= {write_select[CommandDepth-2:0], write_select[CommandDepth-1]};
+        end
+        if (stored_pop == 2'd1) begin
+          read_select <= {read_select[CommandDepth-2:0], read_select[CommandDepth-1]};
+        end else if (stored_pop == 2'd2) begin
+          read_select <= {read_select[CommandDepth-3:0], read_select[CommandDepth-1:CommandDepth-2]};
+        end
         command_count[s] <= command_count[s] + 3'(write) - 3'(stored_pop);
       end
     end
@@ -79,26 +93,34 @@ module dct_cmd_merge (
 
       dct_clock_gate u_gate (
         .clk         (clk),
-        .enable      ((write && (command_write_pointer[s] == 2'(i))) || !rst_n),
+        .enable      ((write && write_select[i]) || !rst_n),
         .test_enable (scan_en),
         .gated_clk   (entry_clk)
       );
 
       always_ff @(posedge entry_clk) begin
-        if (!rst_n) begin
-          data <= '0;
-        end else begin
-          data <= incoming;
-        end
+        data <= write_data;
       end
 
       assign entry[i] = data;
     end
 
+    assign head_select = (command_count[s] != 3'd0) ? read_select : '0;
+    assign next_select = (command_count[s] > 3'd1) ? {read_select[CommandDepth-2:0], read_select[CommandDepth-1]} : '0;
+
+    always_comb begin
+      stored_head = '0;
+      stored_next = '0;
+      for (int i = 0; i < CommandDepth; i++) begin
+        stored_head = stored_head | (entry[i] & {129{head_select[i]}});
+        stored_next = stored_next | ({entry[i][128], entry[i][63:0]} & {65{next_select[i]}});
+      end
+    end
+
     assign command_available[s] = (command_count[s] != 3'd0) || slice_cmd_valid[s];
     assign command_has_two[s] = (command_count[s] > 3'd1) || ((command_count[s] == 3'd1) && slice_cmd_valid[s]);
-    assign command_head[s] = (command_count[s] == 3'd0) ? incoming : entry[command_read_pointer[s]];
-    assign command_next[s] = (command_count[s] == 3'd1) ? incoming : entry[command_read_pointer[s] + 2'd1];
+    assign command_head[s] = stored_head | (incoming & {129{command_count[s] == 3'd0}});
+    assign command_next[s] = stored_next | ({incoming[128], incoming[63:0]} & {65{command_count[s] == 3'd1}});
 
     // Credit return
     assign command_credit_send[s] = link_enable && ((command_pending[s] != 3'd0) || (command_pop[s] != 2'd0));
@@ -123,14 +145,17 @@ module dct_cmd_merge (
     logic [1:0]   first;
     logic [1:0]   second;
     logic         first_wide;
+    logic         pair_other;
     logic         pair_own;
     logic         send;
+    logic [3:0]   first_select;
+    logic [3:0]   second_select;
     logic [127:0] flit;
     logic [3:0]   available;
     logic [3:0]   narrow;
     logic [3:0]   has_two;
     logic [3:0][128:0] head;
-    logic [3:0][128:0] next;
+    logic [3:0][64:0]  next;
 
     for (genvar k = 0; k < 4; k++) begin : gen_view
       assign available[k] = command_available[4*h+k];
@@ -160,25 +185,27 @@ module dct_cmd_merge (
         end
       end
       first_wide = !narrow[first];
-      pair_own = !second_found && has_two[first] && !next[first][128];
+      pair_other = !first_wide && second_found;
+      pair_own = !first_wide && !second_found && has_two[first] && !next[first][64];
       send = first_found && (credits != 5'd0);
+      first_select = first_found ? (4'd1 << first) : 4'd0;
+      second_select = pair_other ? (4'd1 << second) : 4'd0;
 
-      if (first_wide) begin
-        flit = head[first][127:0];
-      end else if (second_found) begin
-        flit = {head[second][63:0], head[first][63:0]};
-      end else if (pair_own) begin
-        flit = {next[first][63:0], head[first][63:0]};
-      end else begin
-        flit = {64'd0, head[first][63:0]};
+      flit = '0;
+      for (int k = 0; k < 4; k++) begin
+        flit[63:0] = flit[63:0] | (head[k][63:0] & {64{first_select[k]}});
+        flit[127:64] = flit[127:64]
+                     | (head[k][127:64] & {64{first_select[k] && first_wide}})
+                     | (next[k][63:0] & {64{first_select[k] && pair_own}})
+                     | (head[k][63:0] & {64{second_select[k]}});
       end
 
       for (int k = 0; k < 4; k++) begin
         command_pop[4*h+k] = 2'd0;
-        if (send && (first == 2'(k))) begin
-          command_pop[4*h+k] = (!first_wide && pair_own) ? 2'd2 : 2'd1;
+        if (send && first_select[k]) begin
+          command_pop[4*h+k] = pair_own ? 2'd2 : 2'd1;
         end
-        if (send && !first_wide && second_found && (second == 2'(k))) begin
+        if (send && second_select[k]) begin
           command_pop[4*h+k] = 2'd1;
         end
       end
@@ -195,7 +222,7 @@ module dct_cmd_merge (
         hbm_valid[h] <= send;
         hbm_flit[h] <= send ? flit : '0;
         if (send) begin
-          pointer <= ((!first_wide && second_found) ? second : first) + 2'd1;
+          pointer <= (pair_other ? second : first) + 2'd1;
         end
       end
     end
@@ -211,60 +238,44 @@ module dct_cmd_merge (
   logic [3:0]       stage_room;
   logic [4:0]       far_credits;
 
+  // One entry per slice is enough, because a slice's share of the far link is one eighth of a
+  // flit per cycle and the slice keeps its own far queue.
   for (genvar s = 0; s < 8; s++) begin : gen_far_local
-    logic [1:0]                count;
-    logic                      write_pointer;
-    logic                      read_pointer;
-    logic [1:0]                pending;
-    logic                      credit_send;
-    logic [FarDepth-1:0][95:0] entry;
+    logic        entry_clk;
+    logic [95:0] data;
+    logic        pending;
+    logic        credit_send;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        count <= 2'd0;
-        write_pointer <= 1'b0;
-        read_pointer <= 1'b0;
+        local_valid[s] <= 1'b0;
       end else begin
-        count <= count + 2'(slice_far_valid[s]) - 2'(local_pop[s]);
-        write_pointer <= write_pointer ^ slice_far_valid[s];
-        read_pointer <= read_pointer ^ local_pop[s];
+        local_valid[s] <= (local_valid[s] && !local_pop[s]) || slice_far_valid[s];
       end
     end
 
-    for (genvar i = 0; i < FarDepth; i++) begin : gen_entry
-      logic        entry_clk;
-      logic [95:0] data;
+    dct_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (slice_far_valid[s] || !rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
 
-      dct_clock_gate u_gate (
-        .clk         (clk),
-        .enable      ((slice_far_valid[s] && (write_pointer == 1'(i))) || !rst_n),
-        .test_enable (scan_en),
-        .gated_clk   (entry_clk)
-      );
-
-      always_ff @(posedge entry_clk) begin
-        if (!rst_n) begin
-          data <= '0;
-        end else begin
-          data <= slice_far_flit[s];
-        end
-      end
-
-      assign entry[i] = data;
+    always_ff @(posedge entry_clk) begin
+      data <= rst_n ? slice_far_flit[s] : '0;
     end
 
-    assign local_valid[s] = count != 2'd0;
-    assign local_head[s] = entry[read_pointer];
+    assign local_head[s] = data;
 
     // Credit return
-    assign credit_send = link_enable && ((pending != 2'd0) || local_pop[s]);
+    assign credit_send = link_enable && (pending || local_pop[s]);
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        pending <= 2'(FarDepth);
+        pending <= 1'b1;
         slice_far_credit[s] <= 1'b0;
       end else begin
-        pending <= pending + 2'(local_pop[s]) - 2'(credit_send);
+        pending <= (pending || local_pop[s]) && !credit_send;
         slice_far_credit[s] <= credit_send;
       end
     end
@@ -292,15 +303,18 @@ module dct_cmd_merge (
       logic             push;
       logic             pop;
       logic [1:0][95:0] entry;
+      logic [95:0]      write_data;
       logic             credit_return;
       logic [1:0]       credits;
 
       assign upstream_taken = stage_send[c] && (pick == Upstream);
-
       assign push = stage_valid[c-1] && !((count == 2'd0) && upstream_taken);
       assign pop = upstream_taken && (count != 2'd0);
       assign upstream_valid = (count != 2'd0) || stage_valid[c-1];
-      assign upstream_flit = (count == 2'd0) ? stage_flit[c-1] : entry[read_pointer];
+      assign upstream_flit = (stage_flit[c-1] & {96{count == 2'd0}})
+                           | (entry[0] & {96{(count != 2'd0) && !read_pointer}})
+                           | (entry[1] & {96{(count != 2'd0) && read_pointer}});
+      assign write_data = rst_n ? stage_flit[c-1] : '0;
 
       always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -326,11 +340,7 @@ module dct_cmd_merge (
         );
 
         always_ff @(posedge entry_clk) begin
-          if (!rst_n) begin
-            data <= '0;
-          end else begin
-            data <= stage_flit[c-1];
-          end
+          data <= write_data;
         end
 
         assign entry[i] = data;
@@ -369,11 +379,9 @@ module dct_cmd_merge (
         default:  pick = local_valid[2*c+1] ? LocalB : (upstream_valid ? Upstream : LocalA);
       endcase
 
-      case (pick)
-        Upstream: pick_flit = upstream_flit;
-        LocalA:   pick_flit = local_head[2*c];
-        default:  pick_flit = local_head[2*c+1];
-      endcase
+      pick_flit = (upstream_flit & {96{pick == Upstream}})
+                | (local_head[2*c] & {96{pick == LocalA}})
+                | (local_head[2*c+1] & {96{pick == LocalB}});
     end
 
     assign stage_send[c] = (upstream_valid || local_valid[2*c] || local_valid[2*c+1]) && stage_room[c];

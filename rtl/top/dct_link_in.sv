@@ -29,10 +29,11 @@ module dct_link_in (
   logic [2:0]  input_slice;
 
   logic [Depth-1:0][92:0] entry;
-  logic [Depth-1:0]       entry_write;
-  logic [Depth-1:0]       entry_clk;
-  logic [2:0]             write_pointer;
-  logic [2:0]             read_pointer;
+  logic [92:0]            write_data;
+  logic [Depth-1:0]       write_select;
+  logic [Depth-1:0]       read_select;
+  logic [Depth-1:0]       head_select;
+  logic [92:0]            stored_head;
   logic [3:0]             count;
   logic                   empty;
   logic                   bypass;
@@ -65,6 +66,7 @@ module dct_link_in (
   assign input_slice = page[2:0] ^ fold;
 
   // FIFO control
+  // The pointers are one-hot, so an entry's write enable and its read select are single bits.
   assign empty = (count == 4'd0);
   assign bypass = empty && input_valid && grant;
   assign push = input_valid && !bypass;
@@ -72,44 +74,56 @@ module dct_link_in (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      write_pointer <= 3'd0;
-      read_pointer <= 3'd0;
+      write_select <= Depth'(1);
+      read_select <= Depth'(1);
       count <= 4'd0;
     end else begin
-      write_pointer <= write_pointer + 3'(push);
-      read_pointer <= read_pointer + 3'(pop);
+      if (push) begin
+        write_select <= {write_select[Depth-2:0], write_select[Depth-1]};
+      end
+      if (pop) begin
+        read_select <= {read_select[Depth-2:0], read_select[Depth-1]};
+      end
       count <= count + 4'(push) - 4'(pop);
     end
   end
 
   // FIFO entries
-  for (genvar i = 0; i < Depth; i++) begin : gen_entry
-    logic [92:0] data;
+  // An entry is cleared through its write data, which is zero in reset, and its clock runs in
+  // reset, so the entries need no reset gate of their own.
+  assign write_data = rst_n ? {input_slice, input_flit} : '0;
 
-    assign entry_write[i] = push && (write_pointer == 3'(i));
+  for (genvar i = 0; i < Depth; i++) begin : gen_entry
+    logic        entry_clk;
+    logic [92:0] data;
 
     dct_clock_gate u_gate (
       .clk         (clk),
-      .enable      (entry_write[i] || !rst_n),
+      .enable      ((push && write_select[i]) || !rst_n),
       .test_enable (scan_en),
-      .gated_clk   (entry_clk[i])
+      .gated_clk   (entry_clk)
     );
 
-    always_ff @(posedge entry_clk[i]) begin
-      if (!rst_n) begin
-        data <= '0;
-      end else begin
-        data <= {input_slice, input_flit};
-      end
+    always_ff @(posedge entry_clk) begin
+      data <= write_data;
     end
 
     assign entry[i] = data;
   end
 
   // Head to the crossbar
+  assign head_select = empty ? '0 : read_select;
+
+  always_comb begin
+    stored_head = '0;
+    for (int i = 0; i < Depth; i++) begin
+      stored_head = stored_head | (entry[i] & {93{head_select[i]}});
+    end
+  end
+
   assign head_valid = !empty || input_valid;
-  assign head_flit = {empty ? input_flit : entry[read_pointer][89:0], 6'd0};
-  assign head_slice = empty ? input_slice : entry[read_pointer][92:90];
+  assign head_flit = {stored_head[89:0] | (input_flit & {90{empty}}), 6'd0};
+  assign head_slice = stored_head[92:90] | (input_slice & {3{empty}});
 
   // Credit return
   // A credit freed in this cycle goes straight to the credit register, so the count of credits

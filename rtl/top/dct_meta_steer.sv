@@ -24,8 +24,9 @@ module dct_meta_steer (
   logic [127:0] input_flit;
 
   logic [Depth-1:0][127:0] entry;
-  logic [1:0]              write_pointer;
-  logic [1:0]              read_pointer;
+  logic [127:0]            write_data;
+  logic [Depth-1:0]        write_select;
+  logic [Depth-1:0]        read_select;
   logic [2:0]              count;
   logic [127:0]            head;
   logic [2:0]              target;
@@ -49,40 +50,50 @@ module dct_meta_steer (
   end
 
   // FIFO
+  // An entry is cleared through its write data, which is zero in reset, and its clock runs in
+  // reset, so the entries need no reset gate of their own.
+  assign write_data = rst_n ? input_flit : '0;
+
   for (genvar i = 0; i < Depth; i++) begin : gen_entry
     logic         entry_clk;
     logic [127:0] data;
 
     dct_clock_gate u_gate (
       .clk         (clk),
-      .enable      ((input_valid && (write_pointer == 2'(i))) || !rst_n),
+      .enable      ((input_valid && write_select[i]) || !rst_n),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );
 
     always_ff @(posedge entry_clk) begin
-      if (!rst_n) begin
-        data <= '0;
-      end else begin
-        data <= input_flit;
-      end
+      data <= write_data;
     end
 
     assign entry[i] = data;
   end
 
-  assign head = entry[read_pointer];
+  always_comb begin
+    head = '0;
+    for (int i = 0; i < Depth; i++) begin
+      head = head | (entry[i] & {128{read_select[i]}});
+    end
+  end
+
   assign target = head[124:122];
   assign send = (count != 3'd0) && (slice_credits[target] != 2'd0);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      write_pointer <= 2'd0;
-      read_pointer <= 2'd0;
+      write_select <= Depth'(1);
+      read_select <= Depth'(1);
       count <= 3'd0;
     end else begin
-      write_pointer <= write_pointer + 2'(input_valid);
-      read_pointer <= read_pointer + 2'(send);
+      if (input_valid) begin
+        write_select <= {write_select[Depth-2:0], write_select[Depth-1]};
+      end
+      if (send) begin
+        read_select <= {read_select[Depth-2:0], read_select[Depth-1]};
+      end
       count <= count + 3'(input_valid) - 3'(send);
     end
   end

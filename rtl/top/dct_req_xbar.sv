@@ -39,8 +39,10 @@ module dct_req_xbar (
   logic [3:0][95:0]     trunk;
   logic [7:0]           lane0_valid_q;
   logic [7:0][1:0]      lane0_link_q;
+  logic [7:0][3:0]      lane0_select;
   logic [7:0]           lane1_valid_q;
   logic [7:0][1:0]      lane1_link_q;
+  logic [7:0][3:0]      lane1_select;
 
   // Requests per slice
   always_comb begin
@@ -122,17 +124,24 @@ module dct_req_xbar (
   end
 
   // Lane selects at the slice pins
+  // Each lane also keeps its select one-hot, so its multiplexer is a plain AND-OR of the trunks.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       lane0_valid_q <= 8'd0;
       lane0_link_q <= '0;
+      lane0_select <= '0;
       lane1_valid_q <= 8'd0;
       lane1_link_q <= '0;
+      lane1_select <= '0;
     end else begin
       lane0_valid_q <= first_grant;
       lane0_link_q <= first_link;
       lane1_valid_q <= second_grant;
       lane1_link_q <= second_link;
+      for (int s = 0; s < 8; s++) begin
+        lane0_select[s] <= first_grant[s] ? (4'd1 << first_link[s]) : 4'd0;
+        lane1_select[s] <= second_grant[s] ? (4'd1 << second_link[s]) : 4'd0;
+      end
     end
   end
 
@@ -141,10 +150,14 @@ module dct_req_xbar (
     for (int s = 0; s < 8; s++) begin
       lane0_valid[s] = lane0_valid_q[s];
       lane0_link[s] = lane0_link_q[s];
-      lane0_flit[s] = trunk[lane0_link_q[s]];
       lane1_valid[s] = lane1_valid_q[s];
       lane1_link[s] = lane1_link_q[s];
-      lane1_flit[s] = trunk[lane1_link_q[s]];
+      lane0_flit[s] = '0;
+      lane1_flit[s] = '0;
+      for (int l = 0; l < 4; l++) begin
+        lane0_flit[s] = lane0_flit[s] | (trunk[l] & {96{lane0_select[s][l]}});
+        lane1_flit[s] = lane1_flit[s] | (trunk[l] & {96{lane1_select[s][l]}});
+      end
     end
   end
 

@@ -29,33 +29,36 @@ module dct_rsp_xbar (
   logic [7:0][3:0]       write_pointer;
   logic [7:0][3:0]       read_pointer;
   logic [7:0][3:0]       head_valid;
-  logic [7:0][3:0][34:0] head_flit;
-  logic [7:0][3:0][1:0][34:0] entry;
+  logic [7:0][3:0][1:0][31:0] entry;
+  logic [7:0][31:0]      write_data;
   logic                  unused_fields;
 
   logic [3:0][4:0]       mesh_credits;
   logic [3:0][2:0]       pointer;
   logic [3:0]            send;
   logic [3:0][2:0]       pick;
-  logic [3:0][34:0]      pick_flit;
+  logic [3:0][31:0]      pick_flit;
 
   logic [7:0][3:0][1:0]  pending_credits;
   logic [7:0][3:0]       credit_send;
 
   // Egress queues
-  // A response uses flit bits [34:0] only, so the queues keep those and the egress sends the
-  // rest as zero.
-  assign unused_fields = &{1'b0, slice_flit[0][47:35], slice_flit[1][47:35], slice_flit[2][47:35],
-                           slice_flit[3][47:35], slice_flit[4][47:35], slice_flit[5][47:35],
-                           slice_flit[6][47:35], slice_flit[7][47:35]};
+  // A response uses flit bits [34:0] only, and bits [34:32] name the slice, which the egress
+  // knows from the queue. The queues keep bits [31:0], and the egress sends the rest itself.
+  // An entry is cleared through its write data, which is zero in reset, and its clock runs in
+  // reset, so the entries need no reset gate of their own.
+  assign unused_fields = &{1'b0, slice_flit[0][47:32], slice_flit[1][47:32], slice_flit[2][47:32],
+                           slice_flit[3][47:32], slice_flit[4][47:32], slice_flit[5][47:32],
+                           slice_flit[6][47:32], slice_flit[7][47:32]};
 
   for (genvar s = 0; s < 8; s++) begin : gen_slice
+    assign write_data[s] = rst_n ? slice_flit[s][31:0] : '0;
+
     for (genvar l = 0; l < 4; l++) begin : gen_link
       assign arrive[s][l] = slice_valid[s] && (slice_link[s] == 2'(l));
       assign push[s][l] = arrive[s][l] && !((count[s][l] == 2'd0) && taken[s][l]);
       assign pop[s][l] = taken[s][l] && (count[s][l] != 2'd0);
       assign head_valid[s][l] = (count[s][l] != 2'd0) || arrive[s][l];
-      assign head_flit[s][l] = (count[s][l] == 2'd0) ? slice_flit[s][34:0] : entry[s][l][read_pointer[s][l]];
 
       always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -71,7 +74,7 @@ module dct_rsp_xbar (
 
       for (genvar i = 0; i < 2; i++) begin : gen_entry
         logic        entry_clk;
-        logic [34:0] data;
+        logic [31:0] data;
 
         dct_clock_gate u_gate (
           .clk         (clk),
@@ -81,11 +84,7 @@ module dct_rsp_xbar (
         );
 
         always_ff @(posedge entry_clk) begin
-          if (!rst_n) begin
-            data <= '0;
-          end else begin
-            data <= slice_flit[s][34:0];
-          end
+          data <= write_data[s];
         end
 
         assign entry[s][l][i] = data;
@@ -94,6 +93,8 @@ module dct_rsp_xbar (
   end
 
   // Link arbiters
+  // The picked head is one of 24 sources per link (each slice's arriving response and its two
+  // entries), selected by one-hot terms in a single AND-OR.
   always_comb begin
     for (int l = 0; l < 4; l++) begin
       send[l] = 1'b0;
@@ -105,9 +106,13 @@ module dct_rsp_xbar (
         end
       end
       send[l] = send[l] && (mesh_credits[l] != 5'd0);
-      pick_flit[l] = head_flit[pick[l]][l];
+      pick_flit[l] = '0;
       for (int s = 0; s < 8; s++) begin
         taken[s][l] = send[l] && (pick[l] == 3'(s));
+        pick_flit[l] = pick_flit[l]
+                     | (slice_flit[s][31:0] & {32{taken[s][l] && (count[s][l] == 2'd0)}})
+                     | (entry[s][l][0] & {32{taken[s][l] && (count[s][l] != 2'd0) && !read_pointer[s][l]}})
+                     | (entry[s][l][1] & {32{taken[s][l] && (count[s][l] != 2'd0) && read_pointer[s][l]}});
       end
     end
   end
@@ -122,7 +127,7 @@ module dct_rsp_xbar (
         pointer[l] <= 3'd0;
       end else begin
         rsp_valid[l] <= send[l];
-        rsp_flit[l] <= send[l] ? {13'd0, pick_flit[l]} : '0;
+        rsp_flit[l] <= send[l] ? {13'd0, pick[l], pick_flit[l]} : '0;
         if (send[l]) begin
           pointer[l] <= pick[l] + 3'd1;
         end
