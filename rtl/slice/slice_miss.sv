@@ -177,17 +177,17 @@ module slice_miss (
   logic [3:0]  slot_wants_push;
   logic [3:0]  slot_evicting;
 
-  // One not-found return at a time, from its pick to its install
+  // One not-found return at a time, from its pick to its install, and no found install meanwhile
   always_comb begin
     for (int s = 0; s < 4; s++) begin
       slot_busy[s] = (state[s] != FREE);
       slot_has_victim[s] = (state[s] >= PICK);
       slot_holds_way[s] = (state[s] >= FENCE);
-      slot_evicting[s] = slot_holds_way[s] || ((state[s] == PICK) && inflight[s]);
+      slot_evicting[s] = slot_holds_way[s] || (((state[s] == PICK) || (state[s] == INSTALL)) && inflight[s]);
     end
     for (int s = 0; s < 4; s++) begin
-      slot_wants_op[s] = ((state[s] == INSTALL) || (state[s] == WRITEBACK) || (state[s] == COMPLETE)
-                          || ((state[s] == PICK) && !(|slot_evicting))) && !blocked[s] && !inflight[s];
+      slot_wants_op[s] = ((state[s] == WRITEBACK) || (state[s] == COMPLETE)
+                          || (((state[s] == INSTALL) || (state[s] == PICK)) && !(|slot_evicting))) && !blocked[s] && !inflight[s];
       slot_wants_push[s] = (state[s] == READ) || (state[s] == FENCE);
     end
   end
