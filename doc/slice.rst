@@ -1,0 +1,152 @@
+Slice design
+============
+
+A slice is one pipeline that does one operation per cycle on its nine SRAMs. Requests come in from the top on two lanes into the input queue (S0). S1 picks an operation and addresses all nine SRAMs from its register, S2 takes the read data, merges the write buffer into it and compares the four tags, S3 decides the outcome and makes every update of the operation in the same cycle, and S4 holds the responses and commands until their links have credits. Nothing after S1 ever stalls: S1 takes an operation only when every queue that S1 to S3 may still write has room for it.
+
+Besides requests, three kinds of operation from the miss logic use the pipeline, because every SRAM write is a read-modify-write of whole words: a fill-done, which sets valid bits, and the install steps of a tag miss. A cycle in which S1 has no operation drains one write-buffer entry into the SRAMs.
+
+The slice's ports and everything seen at them are in the interface specification. This chapter explains how the RTL in ``rtl/slice`` meets it.
+
+Units
+-----
+
+=========================  ======================================================================================
+module                     work
+=========================  ======================================================================================
+``dct_slice``              pin registers, unit instances, credit and event output registers
+``slice_clear``            SRAM clear after reset, ``ready``, the first credits
+``slice_in_queue``         S0: 6 request entries, two lane writes and one read per cycle, bypass when empty
+``slice_meta_queue``       2 metadata entries behind the pin register
+``slice_lookup``           S1 arbitration and admission, the eight tag and map SRAMs, S2, the S2 and S3 registers
+``slice_write_buffer``     4 entries of one set each, merge, forwarding to S2, drain
+``slice_footprint``        footprint register file, prediction and training
+``slice_tracker``          fill tracker, 10 entries (``TRACKER_ENTRIES``)
+``slice_miss``             4 install slots, 8-entry replay queue, metadata message handling
+``slice_decide``           S3 outcome and all its updates
+``slice_out``              S4: response queues per link, HBM command queue, far command queue, credit counters
+=========================  ======================================================================================
+
+Words
+-----
+
+Each way has a 32-bit tag word and a 64-bit map word at the set's address.
+
+========  ==============  ====================================================================
+bits      field           meaning
+========  ==============  ====================================================================
+[31]      valid           the way holds a page
+[30]      changed         a fill-done or a first write to a clean line changed the bitmaps
+[29:6]    tag             page bits [34:11]
+[5:2]     hbm_way         the page's frame in its HBM set
+[1:0]     rank            install order, 0 newest and 3 oldest
+========  ==============  ====================================================================
+
+The map word holds the valid bitmap in [31:0] and the dirty bitmap in [63:32]. The SRAMs have no bit or word masks, so a write always writes whole words, built in S3 from the words that S2 read and corrected.
+
+Pipeline
+--------
+
+============  ======================================================================================
+stage         work
+============  ======================================================================================
+pins          every input is registered; lane and metadata valids are ignored until ``ready``
+S0            the head of the input queue, or lane 0 and then lane 1 straight from the pin registers when the queue is empty
+S1            arbitration, admission, the S1 register, SRAM and footprint addresses
+S2            read data, write-buffer forwarding, S3 write correction, tag compare, registered compares against the tracker, the slots and the replay queue
+S3            decision, tracker merge, allocation or fill, write-buffer write, park, slot step, footprint training, pushes into S4
+S4            response, HBM command and far command queues and their output registers
+============  ======================================================================================
+
+S1 chooses, in this order, a fill-done from the metadata queue, an install-slot operation, a replay and a new request, and takes the first that fits. Each operation carries three flags for what it may write: a write-buffer entry (writes, fill-dones, installs), an HBM command (every request but an error, every slot operation) and a far-queue entry (reads and the last install steps). An operation fits when each queue's free entries exceed what the operations in S1 to S3 have already claimed, and a new request also needs a free replay entry beyond the new requests in S1 to S3. A replay needs no new replay entry, because it keeps its own. The HBM command queue also keeps one entry for the slot's own metadata read or fence of the same cycle. Responses need no such check. The top grants a request of a link only with a response credit of that slice and link, and there are as many credits as entries in the link's response queue.
+
+A cycle in which nothing fits or nothing waits drains the lowest write-buffer entry. The buffer therefore never has to refuse a write, and when it runs full S1 waits a single cycle.
+
+===============  ============================================================================================
+operation        S3 work
+===============  ============================================================================================
+request          the outcome table of the interface specification, or a park
+fill-done        valid bits and the changed bit of the entry's way, pending bits cleared, retirement
+install          found return: oldest free way, write-back of a changed entry, new tag word and bitmaps, ranks
+pick             not-found return: victim compare, way choice, write-back of a changed entry, invalidation
+complete         first the far write-back of the victim's dirty lines, and after its write-back-done, training, registration and the install with empty bitmaps
+===============  ============================================================================================
+
+Hazards
+-------
+
+Every hazard below comes from an operation that reads in S1 and S2 and writes in S3. The rule for each is kept in one place, so it can be checked on its own.
+
+**Writes in the write buffer.** S2 takes each word that the buffer holds for its set instead of the SRAM word. The set compare runs on registers and is ready before the SRAM data.
+
+**The S3 write of the same cycle.** An operation in S2 reads the buffer as it was at the start of the cycle, so it misses the write that S3 makes in that cycle. S2 therefore also compares its set with the S3 operation's set and takes the words that S3 writes. This covers a fill-done in S3 while a read of its page is in S2 (the line is then valid in S3 and its pending bit is already clear, never neither), a dirty bit, and the S3 install of the same cycle. For example, a write hit to line 3 of page P in S3 and a write hit to line 4 of P in S2 leave both dirty bits set, where the second word would otherwise have lost the first bit.
+
+**Tag changes.** The tag compare in S2 sees the buffer but not the S3 write, because taking it would put the whole S3 decision in front of the compare. Only install, pick and complete change a tag, valid bit or rank, so S1 leaves the cycle after a slot operation empty. The next operation reads in S2 when the slot operation's write is already in the buffer. A request to the installed page then hits, and a request to the evicted page misses. Slot operations are rare, and the empty cycle drains the buffer.
+
+**Tracker compares.** S2 compares the operation's page with every busy entry and registers the result. In S3 the match is ANDed with the entries still busy, which removes a retirement of the cycle before, and the entry that the previous S3 operation allocated is added when S2 found the two pages equal. Merges need no correction, because S3 reads the pending bitmap from the entry itself. Requests to P, P and to P, Q, P in consecutive cycles therefore find the one entry of P.
+
+**Install against the request in S3.** S3 holds one operation, so an install and a request are never decided together. The request decided one cycle before the install reaches it through both corrections above: its tracker allocation marks its way as held, and its dirty bit is in the words that the install reads. The install therefore never takes a way with an update in flight, and it writes back a changed entry with its latest bitmaps.
+
+**Footprint training.** A complete step trains the footprint word that it read in S1. S1 does not issue a slot operation while another one is in S2, so two trainings never read the same word before the first has been written. Training and prediction at one index are in free order.
+
+**Parked requests.** The replay queue holds 8 entries in place. Each records the entries of its line that were parked before it (its wait mask), and it replays only once they have all been decided and something it may wait for has changed: a fill-done, a retirement, an install or a completed step, or a decided replay. A replay keeps its entry while it is in S1 to S3 and parks again in place if it is still blocked. A new request in S3 parks behind every entry of its line, waiting or replaying, from a line compare registered in S2 and corrected for a park in the previous cycle. For example, a write W to pending line 5 parks, a read R of line 5 parks behind W, the fill-done wakes both, W replays and hits, and R then replays and hits. A new request that arrives while W replays parks behind W as well.
+
+**Slots and victims.** S2 also registers whether the page matches a slot's page or a slot's victim. In S3 the page match is ANDed with the slots still busy and corrected for a slot reserved by the previous S3 operation, so a page never gets two metadata reads. A request to a slot's victim parks from the moment the return is absorbed to the install, and the compare made before the return is allowed to be late because the invalidation comes only after the following pick operation. A request decided before the invalidation accesses V, and its HBM access leaves ahead of the fence.
+
+**Write-buffer drain.** A drain writes the entry that S1 registered, and the entry is freed at the end of that cycle unless S3 merges into it in the same cycle, in which case it stays and drains again. The drain choice never takes the entry that drains in the current cycle.
+
+Tag miss and install
+--------------------
+
+A tag miss reserves the lowest free slot and parks. The slot sends the metadata read when the HBM command queue has room, and it absorbs the return at once, whatever it holds, so the metadata input is never blocked. A return is dropped and read again when the slice has sent a registration or a bitmap write-back of the same set since the read, whether the return is still due or already absorbed. The check is made when the return arrives and again when its install or pick reaches S3.
+
+===============  ============================================================================================
+slot state       waits for
+===============  ============================================================================================
+read             room in the HBM command queue for the metadata read
+wait             the found or not-found return
+install          an install operation, no not-found install in progress, a free way
+pick             a pick operation, no not-found install in progress, no tracker entry on a cached victim, no other slot still installing the victim page
+fence            room for the fence
+fence wait       the fence-done
+write-back       the operation that sends the far write-back (only when the victim is a page with dirty lines)
+write-back wait  the write-back-done
+complete         the operation that trains, registers and installs
+===============  ============================================================================================
+
+A slot whose install or pick finds no way is marked blocked and asks again after a wake event. A pick is also held while another slot still has the victim's page in its read, wait or install state, because the victim then becomes cached with its own bitmaps only after that install. One not-found install runs at a time, from its pick to its install, and no found install starts while it runs. The pick invalidates the way it takes and keeps the rank, and the install computes the new ranks from the ranks it reads then.
+
+Queue sizes
+-----------
+
+===================  ==========  ======================================================================================
+queue                entries     reason
+===================  ==========  ======================================================================================
+input queue          6           the plan's credit loop with the top's crossbar
+response queues      4 per link  equal to the response credits, so a response never waits for room
+HBM command queue    6           S1 to S3 may hold 3 claims and a slot may add one, so 6 keep one access per cycle flowing with two in the queue
+far command queue    6           one entry holds a demand read with its fill, or a write-back, so a read miss claims one entry
+metadata entries     2           the credits of ``meta_credit``
+write buffer         4           the plan's estimate of SRAM write cycles
+replay queue         8           4 parked requests, one per install slot, before admission stops S1
+install slots        4           the 2-bit slot field
+tracker              10          ``TRACKER_ENTRIES``, the specification's size
+===================  ==========  ======================================================================================
+
+Every counter for an outgoing credit is 5 bits and counts from the first pulse after reset, whether or not the slice is ready yet, so that a credit returned during the clear is not lost. The response output picks, round robin, a link whose queue is not empty or whose response is in S3, and which holds a credit. An empty queue passes the response of S3 straight to the output register. The choice is made before S3's outcome is known, which keeps the decision off the arbitration path, so a park in S3 leaves the output idle for that cycle. Far entries send the demand read first and its fill in the next flit.
+
+Clear, reset and clock gating
+-----------------------------
+
+After reset ``slice_clear`` writes all 256 sets, with tag words of rank 3 - way and every other field 0 and with map words 0, and writes the 128 footprint words to 0 during the first 128 of those cycles. ``ready`` then rises, and 6 ``in_credit`` and 2 ``meta_credit`` pulses follow, one per cycle on each output. Nothing is accepted before ``ready``.
+
+The entry arrays (input queue, metadata entries, tracker, write buffer, slots, replay queue, output queues) sit behind ``dct_clock_gate`` with ``test_enable`` = ``scan_en`` and an enable of the entry's write ORed with reset, so the synchronous reset reaches them. The valid, busy and state bits of each entry have a synchronous reset. Their data fields, and the operation fields of the S1 to S3 registers, have none. They are pure data registers, written before they are read, and each is read only while its valid, busy or state bit says so. The data fields of an entry are loaded on every edge of their gated clock without an enable, with separate gates where one entry has fields written at different times (the tracker's page, each write-buffer word, the slot's return fields). The pin registers of the flits are plain data registers too. All control state resets.
+
+Hit latency
+-----------
+
+A hit passes five registers in the slice: the lane pin register, S1, S2, S3 and the response output register. The lane register loads at edge 0, and the response is at the pins after edge 4. The input queue passes the lane straight to S1 when it is empty, and the response queue passes S3's response straight to the output register.
+
+Size
+----
+
+Yosys (``read_slang``, ``synth -flatten`` with the three macros as black boxes, then the kit's RVT cells at the slow corner) maps the slice with 10 tracker entries to about 27,900 cells, 7,760 of them flip-flops. The plan's estimate was 25,000. The flip-flops are mostly entry data: the write buffer (1,600), the input queue (550), the replay queue (700), the output queues (2,000) and the tracker (720).
