@@ -224,6 +224,12 @@ package dct_model_pkg;
     longint total_read_misses = 0;
     longint total_fills = 0;
     longint fetched_lines = 0;
+    longint total_stale_reads = 0;
+    longint total_undone = 0;
+    longint total_registrations = 0;
+    longint total_bitmap_write_backs = 0;
+    longint total_far_write_backs = 0;
+    longint total_fences = 0;
 
     int errors = 0;
     int error_limit = 60;
@@ -958,6 +964,7 @@ package dct_model_pkg;
                            far_write_backs[i].slot, far_write_backs[i].lines));
           end
           slots[far_write_backs[i].slice][far_write_backs[i].slot].write_back_seen = 1'b1;
+          total_far_write_backs++;
           far_write_backs.delete(i);
           return;
         end
@@ -995,11 +1002,15 @@ package dct_model_pkg;
         end
         slots[s][slot].state = SLOT_READ;
         slots[s][slot].read_sequence = hbm_sequence;
+        total_stale_reads++;
         return;
       end
       if (slots[s][slot].state == SLOT_FREE && slots[s][slot].applied && slots[s][slot].applied_page == page
+          && lookup(page) == slots[s][slot].applied_way
           && set_write_sequence[s][int'(page_set(page))] > slots[s][slot].applied_sequence) begin
         undo_found(s, int'(slot));
+        total_stale_reads++;
+        total_undone++;
         slots[s][slot].state = SLOT_READ;
         slots[s][slot].read_sequence = hbm_sequence;
         return;
@@ -1107,6 +1118,7 @@ package dct_model_pkg;
       if (slots[s][slot].way < 0) begin
         choose_victim_way(s, int'(slot));
       end
+      total_fences++;
       fenced[page_frame(slots[s][slot].page, slots[s][slot].hbm_way)] = 1'b1;
       if (slots[s][slot].victim_present) begin
         fenced[page_frame(slots[s][slot].victim_page, slots[s][slot].hbm_way)] = 1'b1;
@@ -1171,6 +1183,7 @@ package dct_model_pkg;
             end
             slots[s][k].state = SLOT_FREE;
             count_evictions++;
+            total_registrations++;
             held.present = 1'b1;
             held.tag = tag;
             held.fp = fp;
@@ -1212,6 +1225,7 @@ package dct_model_pkg;
                            evicted[i].valid_lines));
           end
           evicted[i].write_back_seen = 1'b1;
+          total_bitmap_write_backs++;
           held.valid_lines = valid;
           held.dirty_lines = dirty;
           hbm.frames[frame] = held;

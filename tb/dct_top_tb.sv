@@ -175,6 +175,7 @@ module dct_top_tb;
   bit hbm_hold [2] = '{default: 1'b0};
   int hbm_latency = 24;
   bit prefer_empty_victim = 1'b1;
+  int victim_page_percent = 0;
   int far_depth = 8;
   int far_stall_percent = 0;
   bit far_hold = 1'b0;
@@ -562,6 +563,17 @@ module dct_top_tb;
               way = $urandom_range(HBM_WAYS - 1);
             end
             victim = model.hbm.get(page_frame(page, 4'(way)));
+
+            // An empty frame is sometimes given an older page of the same HBM set, so that the
+            // victim needs a far write-back and trains the footprint table
+            if (!victim.present && !offered_frame.exists(page) && $urandom_range(99) < victim_page_percent) begin
+              page_t older;
+              older = make_page({15'($urandom()), page_tag(page)[8:0]}, page_set(page), page_slice(page));
+              if (model.lookup(older) < 0 && model.hbm.find(older) < 0 && older != page) begin
+                model.hbm.preload(older, 4'(way), 7'($urandom()), $urandom(), $urandom());
+                victim = model.hbm.get(page_frame(page, 4'(way)));
+              end
+            end
             model.hbm.frames[page_frame(page, 4'(way))] = victim;
             model.hbm.frames[page_frame(page, 4'(way))].offered = 1'b1;
             offered_frame[page] = way;
@@ -1061,6 +1073,10 @@ module dct_top_tb;
   endtask
 
   task automatic finish_run();
+    $display("checked: %0d responses, %0d metadata reads (%0d sent again after a stale return, %0d of them taken back), %0d fences, %0d registrations, %0d bitmap write-backs, %0d far write-backs, %0d fills of %0d lines",
+             model.total_responses, model.total_tag_misses, model.total_stale_reads, model.total_undone,
+             model.total_fences, model.total_registrations, model.total_bitmap_write_backs,
+             model.total_far_write_backs, model.total_fills, model.fetched_lines);
     if (model.errors == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -1173,6 +1189,7 @@ module dct_top_tb;
     read_percent = 70;
     fresh_per_mille = 5;
     prefer_empty_victim = 1'b0;
+    victim_page_percent = 50;
     set_random_traffic(1'b1);
     repeat (200) @(posedge core_clk);
     measure(10000);
@@ -1620,6 +1637,7 @@ module dct_top_tb;
       fill_latency_max = 500;
       read_percent = 70;
       fresh_per_mille = 10;
+      victim_page_percent = 40;
       set_random_traffic(1'b1);
       repeat ($urandom_range(600, 200)) @(posedge core_clk);
 
@@ -1832,6 +1850,7 @@ module dct_top_tb;
     reserved_per_mille = 30;
     fresh_per_mille = 20;
     prefer_empty_victim = 1'b0;
+    victim_page_percent = 50;
     set_random_traffic(1'b1);
     repeat (1200) @(posedge core_clk);
     stop_traffic(3000, "regs traffic");
