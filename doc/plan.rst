@@ -41,7 +41,7 @@ Fill tracker
 
 The tracker has ``TRACKER_ENTRIES`` entries in flops, 10 by default. An entry holds one page's pending bitmap, and a page has at most one entry. A read miss fetches the demanded line and the predicted lines less those that are valid or pending, so a partial fill carries only lines that are neither present nor in flight. The merge of one request must be visible to the next request to the same page in the next cycle.
 
-The page compares are registered in S2 against the entries as they stand, and S3 corrects the match for every allocation, merge and retirement made while the request was in S1 and S2. Without the correction, sector misses to pages P, Q and P in consecutive cycles gave P two entries. The second P was compared before the first P's allocation, and S3 corrected only for Q. A fill-done clears its pending bits in the same cycle that its valid bits enter the write buffer, which forwards them to S2, and S2 also takes the valid bits of a fill-done of the same cycle from the write buffer's input. Forwarding only what the buffer already held was not enough, because a fill-done in the cycle that a read of its page was in S2 cleared the pending bits at the end of that cycle while S2 registered the old valid bits, so in S3 the line was neither valid nor pending and would have been fetched again. Slice design gives the cycle-by-cycle detail.
+The page compares are registered in S2 against the entries as they stand, and S3 corrects the match for every allocation, merge and retirement made while the request was in S1 and S2. Without the correction, sector misses to pages P, Q and P in consecutive cycles gave P two entries. The second P was compared before the first P's allocation, and S3 corrected only for Q. A fill-done clears its pending bits in the same cycle that its valid bits enter the write buffer, which forwards them to S2, and S2 also takes the words that S3 writes in the same cycle. Forwarding only what the buffer already held was not enough, because a fill-done in S3 while a read of its page was in S2 cleared the pending bits at the end of that cycle while S2 registered the old valid bits, so in S3 the line was neither valid nor pending and would have been fetched again. Slice design gives the cycle-by-cycle detail.
 
 The entry count sets how many fills a slice can have outstanding, not its lookup rate. At 3.5 lookups per cycle a slice sees 0.44 lookups per cycle, and at a 5% sector-miss rate 0.022 fills per cycle. With a far fill latency of 400 ns (320 cycles, a CXL read and the HBM write behind it) that is 7 entries busy on average. The 16 entries first planned held bursts of more than twice the mean. The first synthesis with 16 came out far above the 25,000-cell estimate, with the tracker as the largest unit, so the specification takes 10, the smallest accepted size, which leaves 40% over the mean. When every entry is busy a read whose fetch set is not empty is parked, and hits go on. With fills arriving at random and a fixed latency, the number of busy entries is close to a Poisson count, so 10 entries at a mean of 7 are all busy about 17% of the time, against 0.2% for 16. Reads then park, and after four of them the replay queue stops S1 and the slice's lookups with it. Ten entries therefore keep the lookup rate only while the fill latency stays under about 250 ns, where the mean is 4.5 and the tracker is full 2% of the time. The testbench's faster partners (see Queue sizes) keep about 1.2 entries busy, so its workload does not show this.
 
@@ -68,7 +68,7 @@ Replacement is first in, first out among the ways of the set that no tracker ent
 
 Each way's rank is kept in its own tag RAM, so an install rewrites the rank in all four ways, in one SRAM cycle because the four tag RAMs are written together. After the clear the ranks of ways 0 to 3 are 3, 2, 1 and 0. For example, the first install in a set takes way 0 and leaves the ranks 0, 3, 2, 1, and the next one takes way 1 and leaves 1, 0, 3, 2.
 
-An install writes its tag word through the write buffer, and S2 takes an install of the same cycle as it takes a fill-done. Otherwise a request to the installed page in S2 saw a tag miss for a page that was cached one cycle later, and a request to the evicted page hit a way that now held another page. An install also never takes the way that the request in S3 hits in the same cycle, and waits a cycle if that is the only free way, because S3's own update of that way (a tracker allocation or a dirty bit) would be lost.
+An install changes a tag, a valid bit and the ranks, and the requests behind it must see the change. S1 leaves the cycle after an install step empty, so that the next request reads in S2 with the install's words already in the write buffer and the tag compare never has to wait for S3's write. Without that, a request to the installed page in S2 saw a tag miss for a page that was cached one cycle later, and a request to the evicted page hit a way that now held another page. S3 holds one operation at a time, so an install is never decided together with a request, and a request decided one cycle before reaches the install through the same forwarding: its tracker allocation marks its way as held, and its dirty bit is in the words that the install reads. Otherwise the install could take a way whose update was in flight and lose it. Slice design, section Hazards, gives both mechanisms.
 
 Tag miss and install
 --------------------
@@ -176,7 +176,7 @@ height       300.24           343              10 + 2 slices + 60 + 10: two slic
 spine        60               60               from its trunk count, below
 ===========  ===============  ===============  =====================================================================
 
-All dimensions are in um. The spine's height is set by routing, not by its cells. The top can cross a slice only on M7, which is vertical, so all horizontal trunks stay in the spine: about 400 wires for the request trunks, 300 for responses, 280 for HBM commands, 130 for metadata, 100 for the far-memory chain, and the APB, event and control wires, some 1,300 in all. The technology LEF gives the horizontal pitches as 0.036 um on M2, 0.048 um on M4 and 0.064 um on M6, and the platform's track pattern places 7 M2 tracks in each 0.27 um cell row. The spine thus has about 26 + 21 + 16 = 62 horizontal tracks per um of height. We give the trunks 35% of them, because the spine's own cells route on the same layers and every trunk drops to the pins of eight slices through vertical wires and vias. That needs 1,300 / (0.35 x 62) = 60 um. The vertical layers have pitches of 0.036 um (M1 and M3), 0.048 um (M5) and 0.064 um (M7), and M8 and M9 0.080 um. Between the margins the spine is 667 x 60 um, 40,000 um2, and the top's synthesized size (Top design, section Size), about 49,000 cells or some 6,400 um2 at 0.13 um2 a cell, fills a sixth of it.
+All dimensions are in um. The spine's height is set by routing, not by its cells. The top can cross a slice only on M7, which is vertical, so all horizontal trunks stay in the spine: about 400 wires for the request trunks, 300 for responses, 280 for HBM commands, 130 for metadata, 100 for the far-memory chain, and the APB, event and control wires, some 1,300 in all. The technology LEF gives the horizontal pitches as 0.036 um on M2, 0.048 um on M4 and 0.064 um on M6, and the platform's track pattern places 7 M2 tracks in each 0.27 um cell row. The spine thus has about 26 + 21 + 16 = 62 horizontal tracks per um of height. We give the trunks 35% of them, because the spine's own cells route on the same layers and every trunk drops to the pins of eight slices through vertical wires and vias. That needs 1,300 / (0.35 x 62) = 60 um. The vertical layers have pitches of 0.036 um (M1 and M3), 0.048 um (M5) and 0.064 um (M7), and M8 and M9 0.080 um. Between the margins the spine is 667 x 60 um, 40,000 um2, and the top's synthesized size (Top design, section Size), some 50,000 cells or about 6,500 um2 at 0.13 um2 a cell, fills a sixth of it.
 
 .. list-table::
    :header-rows: 1
@@ -304,7 +304,7 @@ Scan
 
 The design is full scan with clock gating throughout. Every flip-flop outside the reset synchronizers is a scan flip-flop, which is why the RTL uses synchronous resets. The clock gates take ``scan_en`` as their test enable, so every gated register shifts, and the synchronous reset is ORed into every enable as described above. ``test_mode`` makes the reset synchronizers pass their asynchronous input straight through, so the tester drives the internal resets from the pins.
 
-Each slice has four chains (``scan_in[3:0]``, ``scan_out[3:0]``). The top concatenates them with its own flip-flops into eight chains, chain n running through a share of the top's flip-flops and then the four chains of ``u_slice<n>``. At about 5,700 flip-flops per slice and 14,800 in the top (Top design, section Size), a chain holds about 7,500, or 75 us of shift at 100 MHz. The slice's count is an estimate from the widths of its tracker, queues and pipeline registers, and the scan netlist will replace both.
+Each slice has four chains (``scan_in[3:0]``, ``scan_out[3:0]``). The top concatenates them with its own flip-flops into eight chains, chain n running through a share of the top's flip-flops and then the four chains of ``u_slice<n>``. At about 7,800 flip-flops per slice (Slice design, section Size) and 14,800 in the top (Top design, section Size), a chain holds about 9,600, or 96 us of shift at 100 MHz. Both counts come from synthesis before scan insertion, and the scan netlist will replace them.
 
 The APB slave's flip-flops on ``apb_clk`` sit at the start of one chain, with a lockup latch where the chain passes to ``core_clk``, and no chain mixes the two clocks elsewhere. A synchronizer's first stage may sit inside a chain but never at its end. In capture it samples a signal from the other clock and can go metastable, and at the end of a chain that value would go straight to the tester, while inside a chain the next scan flip-flop gives it a shift cycle to settle.
 
