@@ -166,12 +166,12 @@ The interface specification made C1 to C4 while fixing the formats. The protocol
    * - C10
      - high
      - A request to the installed page in S2 in the install cycle saw a tag miss for a cached page, and a request to the evicted page hit a way that held another page.
-     - S2 takes an install of the same cycle.
+     - The next request sees the install's words. The slice leaves the cycle after an install step empty, so that they are in the write buffer when it reaches S2 (Slice design, section Hazards).
      - ``r2_install``, and the pipeline model
    * - C11
      - high
      - An install took the way that the request in S3 hit in the same cycle, and S3's update was lost: a tracker entry for a page no longer cached, or a dirty bit.
-     - An install never takes the way hit in S3, and waits a cycle if it is the only free way.
+     - An install never meets a pending update of its way. The slice decides one operation at a time in S3, and the request decided one cycle before the install reaches it through the forwarding of S3's writes (Slice design, section Hazards).
      - ``r2_install``, and the pipeline model
    * - C12
      - medium

@@ -68,7 +68,7 @@ Replacement is first in, first out among the ways of the set that no tracker ent
 
 Each way's rank is kept in its own tag RAM, so an install rewrites the rank in all four ways, in one SRAM cycle because the four tag RAMs are written together. After the clear the ranks of ways 0 to 3 are 3, 2, 1 and 0. For example, the first install in a set takes way 0 and leaves the ranks 0, 3, 2, 1, and the next one takes way 1 and leaves 1, 0, 3, 2.
 
-An install changes a tag, a valid bit and the ranks, and the requests behind it must see the change. S1 leaves the cycle after an install step empty, so that the next request reads in S2 with the install's words already in the write buffer and the tag compare never has to wait for S3's write. Without that, a request to the installed page in S2 saw a tag miss for a page that was cached one cycle later, and a request to the evicted page hit a way that now held another page. S3 holds one operation at a time, so an install is never decided together with a request, and a request decided one cycle before reaches the install through the same forwarding: its tracker allocation marks its way as held, and its dirty bit is in the words that the install reads. Otherwise the install could take a way whose update was in flight and lose it. Slice design, section Hazards, gives both mechanisms.
+An install changes a tag, a valid bit and the ranks, and the requests behind it must see the change. S1 leaves the cycle after an install step empty, so that the next request reads in S2 with the install's words already in the write buffer and the tag compare never has to wait for S3's write. Without that, a request to the installed page in S2 saw a tag miss for a page that was cached one cycle later, and a request to the evicted page hit a way that now held another page. S3 holds one operation at a time, so an install is never decided together with a request, and a request decided one cycle before reaches the install through the same forwarding, since its tracker allocation marks its way as held and its dirty bit is in the words that the install reads. Otherwise the install could take a way whose update was in flight and lose it. Slice design, section Hazards, gives both mechanisms.
 
 Tag miss and install
 --------------------
