@@ -161,7 +161,7 @@ The interface specification made C1 to C4 while fixing the formats. The protocol
    * - C9
      - high
      - A fill-done in the cycle that a read of its page was in S2 left the line neither valid nor pending in S3, and the line was fetched again.
-     - S2 also takes the valid bits of a fill-done of the same cycle.
+     - S2 also takes the words that S3 writes in the same cycle, a fill-done's valid bits among them.
      - ``r1_tracker``, and the pipeline model
    * - C10
      - high

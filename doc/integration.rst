@@ -60,7 +60,7 @@ Clocks and resets
 
 ``core_clk`` runs at 800 MHz in functional mode and 100 MHz in scan shift. The block's insertion delay from the corner pin is at most 595 ps, to match the neighbouring blocks, and its skew at most 100 ps. ``apb_clk`` runs at 100 MHz and has no phase relation to ``core_clk``. Both clocks must be treated as asynchronous in the SoC's constraints, since every crossing between them is synchronized inside the block.
 
-Both resets are active low and asynchronous at assertion. ``core_rst_n`` must be held low for at least 8 ``core_clk`` cycles and ``apb_rst_n`` for at least 4 ``apb_clk`` cycles, with the clocks running. Either may be asserted alone, in any cycle, or both together in either order. After ``core_rst_n`` rises, the block clears its SRAMs for 256 cycles and then returns its link credits, so the first credit appears about 260 cycles later. Until then every link output is idle and every link input is ignored, and every APB access ends with ``apb_pslverr``. The SoC must reset the link partners together with ``core_rst_n``, because the block's credit counters restart from zero. A reset of ``apb_rst_n`` alone does not disturb traffic.
+Both resets are active low and asynchronous at assertion. ``core_rst_n`` must be held low for at least 8 ``core_clk`` cycles and ``apb_rst_n`` for at least 4 ``apb_clk`` cycles, with the clocks running. Either may be asserted alone, in any cycle, or both together in either order. After ``core_rst_n`` rises, the block clears its SRAMs for 256 cycles and then returns its link credits, so the first credit appears about 260 cycles later. Until then every link output is idle and every link input is ignored. APB accesses end with ``apb_pslverr`` only while ``core_rst_n`` is low and for the few cycles until the core domain has left reset, and ``STATUS`` then shows when the slices are ready. The SoC must reset the link partners together with ``core_rst_n``, because the block's credit counters restart from zero. A reset of ``apb_rst_n`` alone does not disturb traffic.
 
 Link partners
 -------------
