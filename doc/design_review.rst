@@ -181,7 +181,7 @@ The interface specification made C1 to C4 while fixing the formats. The protocol
    * - C13
      - low
      - The first synthesis with 16 tracker entries came out far above the cell estimate, the tracker being the largest unit.
-     - 10 entries, the smallest accepted size. Fewer fills are outstanding, and the lookup rate is not changed.
+     - 10 entries, the smallest accepted size. Fewer fills are outstanding, and the lookup rate is unchanged at the testbench's fill latencies. The design plan, section Fill tracker, gives the limit at longer ones.
      - ``workload``, ``r8_replay``
 
 State
