@@ -5,14 +5,14 @@ Gerygone-DCT is the tag controller of one HBM stack that the server SoC uses as 
 
 The block is built in two levels on ASAP7 with RVT and LVT cells only, at 800 MHz at the slow corner (SS, 0.63 V, 100 C). The tag slice ``dct_slice`` is hardened once and placed eight times (``u_slice0`` to ``u_slice7``). Each slice owns a tag cache of 256 sets of 4 ways in nine SRAMs, a fill tracker and the miss logic, and does one lookup per cycle. The top ``dct_top`` holds the four link inputs, the request and response crossbars, the command merge onto two HBM links and one far-memory link, the metadata steering and the APB registers. Everything runs on ``core_clk`` except the APB slave, which runs on ``apb_clk`` (100 MHz, asynchronous).
 
-Ports, flit formats, registers and the outcome of every request are in the interface specification. The slice's pipeline is described in Slice design, the top's units in Top design, and the checked protocol models in Protocol models. This document gives the reasons for the rules, the sizes and budgets, the floorplan and the clocking.
+Ports, flit formats, registers and the outcome of each request are in the interface specification. The slice's pipeline is described in Slice design, the top's units in Top design, and the checked protocol models in Protocol models. This document gives the reasons for the rules, the sizes and budgets, the floorplan and the clocking.
 
 Throughput
 ----------
 
-The target is 3.5 lookups per cycle on the sustained workload, which the testbench's ``workload`` run measures. In that workload each of the four links is offered a request in every cycle that its credits allow, addresses are hashed, 70% of the requests are reads and 30% writes, the tag-miss rate (metadata reads per lookup) stays under 2% and the sector-miss rate (miss responses per lookup) under 5%. The run prints the rates that it measured next to the lookup rate, so a result is only valid together with them.
+The target is 3.5 lookups per cycle on the sustained workload, which the testbench's ``workload`` run measures. In that workload each of the four links is offered a request in every cycle that its credits allow, addresses are hashed, 70% of the requests are reads and 30% writes, the tag-miss rate (metadata reads per lookup) stays under 2% and the sector-miss rate (miss responses per lookup) under 5%. The run prints the rates that it measured next to the lookup rate, and a result is only valid together with them.
 
-3.5 of 4 is 87.5%, which leaves little room for conflicts between links. With hashed addresses two of the four link heads often target one slice in the same cycle. If a slice took one grant per cycle, the loser would block its whole link behind it, and an idealized simulation of the arbitration alone gives about 3.27 lookups per cycle. The request crossbar therefore grants up to two requests per slice per cycle into a 6-entry input queue, which gives about 3.9 before the slice's own stalls (write-buffer cycles and replays). The slice still does one lookup per cycle, and the queue absorbs the burst.
+3.5 of 4 is 87.5%, which leaves little room for conflicts between links. With hashed addresses two of the four link heads often target one slice in the same cycle. If a slice took one grant per cycle, the loser would block its whole link behind it, and an idealized simulation of the arbitration alone gives about 3.27 lookups per cycle. The request crossbar therefore grants up to two requests per slice per cycle into a 6-entry input queue, which gives about 3.9 before the slice's stalls (write-buffer cycles and replays). The slice still does one lookup per cycle, and the queue absorbs the burst.
 
 The return path has the same trap. With one response queue per slice, a response waiting for a busy link holds up the responses behind it for the other links, and eight such queues carry only about 3.4 responses per cycle. Each slice therefore keeps one response queue per link and sends from any queue whose link has an egress credit.
 
@@ -25,14 +25,14 @@ Address mapping
 
 The page number is split into a slice, a tag set and a 24-bit tag, and every frame of one HBM set belongs to one tag set of one slice (the interface specification, section Address mapping).
 
-The slice hash is an XOR fold that does not use the three page bits that it is XORed into, so it can be inverted. A slice rebuilds the whole page number from its set, its tag and its own slice number, and the tag word needs to hold only the 24 bits above the set. For example, page 0x4A5F3 has set 0xBE, tag 0x94, low bits 3 and fold 1, so it lives in slice 3 ^ 1 = 2, and slice 2 recovers the low bits as 2 ^ 1 = 3. Its HBM set is 0x4A2BE.
+The slice hash is an XOR fold that does not use the three page bits that it is XORed into, which makes it invertible. A slice rebuilds the whole page number from its set, its tag and its slice number, and the tag word needs to hold only the 24 bits above the set. For example, page 0x4A5F3 has set 0xBE, tag 0x94, low bits 3 and fold 1, so it lives in slice 3 ^ 1 = 2, and slice 2 recovers the low bits as 2 ^ 1 = 3. Its HBM set is 0x4A2BE.
 
 The HBM set index includes the slice and the tag-set bits. This removes the stale-victim hazard. A not-found return offers a victim frame from the same HBM set as the missing page, so the victim's page can only be cached in the tag set that the install is already reading. The install compares the victim with its four ways at no extra cost. Without this property a write hit to a cached page V would set a dirty bit in the map RAM only, a later miss could be offered V's frame with HBM's clean copy of V's entry, and V's dirty line would never be written back.
 
 Tag cache and lookup
 --------------------
 
-Each lookup reads the four tag RAMs and the four map RAMs of its set together, with the footprint RAM at the request's footprint index, so one lookup per cycle is the limit of a slice. The tag word of a way holds the valid bit, the 24-bit tag, the 4-bit HBM way, the 2-bit rank and the "changed" bit, 32 bits in all, and the map word holds the 32-bit valid and dirty bitmaps. The four-way tag compare on the SRAM read data is the slice's critical path, together with the tracker's match and merge in S3.
+Each lookup reads the four tag RAMs and the four map RAMs of its set together, with the footprint RAM at the request's footprint index. One lookup per cycle is therefore the limit of a slice. The tag word of a way holds the valid bit, the 24-bit tag, the 4-bit HBM way, the 2-bit rank and the "changed" bit, 32 bits in all, and the map word holds the 32-bit valid and dirty bitmaps. The four-way tag compare on the SRAM read data is the slice's critical path, together with the tracker's match and merge in S3.
 
 Each SRAM write takes a cycle in which no lookup runs. Writes wait in a 4-entry write buffer, which merges writes to one set and forwards its data to the lookup of that set. To keep writes rare, the rank (replacement age) changes only at an install, so a hit writes an SRAM only when it sets the dirty bit of a clean line. For example, a stream of read hits writes nothing, a write hit to a clean line writes its dirty bit once, and further writes to that line write nothing. With the age updated on every hit, a slice needed about one write per lookup and the block fell to about 3.15 lookups per cycle.
 
@@ -41,9 +41,9 @@ Fill tracker
 
 The tracker has ``TRACKER_ENTRIES`` entries in flops, 10 by default. An entry holds one page's pending bitmap, and a page has at most one entry. A read miss fetches the demanded line and the predicted lines less those that are valid or pending, so a partial fill carries only lines that are neither present nor in flight. The merge of one request must be visible to the next request to the same page in the next cycle.
 
-The page compares are registered in S2 against the entries as they stand, and S3 corrects the match for every allocation, merge and retirement made while the request was in S1 and S2. Without the correction, sector misses to pages P, Q and P in consecutive cycles gave P two entries. The second P was compared before the first P's allocation, and S3 corrected only for Q. A fill-done clears its pending bits in the same cycle that its valid bits enter the write buffer, which forwards them to S2, and S2 also takes the words that S3 writes in the same cycle. Forwarding only what the buffer already held was not enough, because a fill-done in S3 while a read of its page was in S2 cleared the pending bits at the end of that cycle while S2 registered the old valid bits, so in S3 the line was neither valid nor pending and would have been fetched again. Slice design gives the cycle-by-cycle detail.
+The page compares are registered in S2 against the entries as they stand, and S3 corrects the match for each allocation, merge and retirement made while the request was in S1 and S2. Without the correction, sector misses to pages P, Q and P in consecutive cycles gave P two entries. The second P was compared before the first P's allocation, and S3 corrected only for Q. A fill-done clears its pending bits in the same cycle that its valid bits enter the write buffer, which forwards them to S2, and S2 also takes the words that S3 writes in the same cycle. Forwarding only what the buffer already held was not enough, because a fill-done in S3 while a read of its page was in S2 cleared the pending bits at the end of that cycle while S2 registered the old valid bits, so in S3 the line was neither valid nor pending and would have been fetched again. Slice design gives the cycle-by-cycle detail.
 
-The entry count sets how many fills a slice can have outstanding, not its lookup rate. At 3.5 lookups per cycle a slice sees 0.44 lookups per cycle, and at a 5% sector-miss rate 0.022 fills per cycle. With a far fill latency of 400 ns (320 cycles, a CXL read and the HBM write behind it) that is 7 entries busy on average. The 16 entries first planned held bursts of more than twice the mean. The first synthesis with 16 came out far above the 25,000-cell estimate, with the tracker as the largest unit, so the specification takes 10, the smallest accepted size, which leaves 40% over the mean. When every entry is busy a read whose fetch set is not empty is parked, and hits go on. With fills arriving at random and a fixed latency, the number of busy entries is close to a Poisson count, so 10 entries at a mean of 7 are all busy about 17% of the time, against 0.2% for 16. Reads then park, and after four of them the replay queue stops S1 and the slice's lookups with it. Ten entries therefore keep the lookup rate only while the fill latency stays under about 250 ns, where the mean is 4.5 and the tracker is full 2% of the time. The testbench's faster partners (see Queue sizes) keep about 1.2 entries busy, so its workload does not show this.
+The entry count sets how many fills a slice can have outstanding, not its lookup rate. At 3.5 lookups per cycle a slice sees 0.44 lookups per cycle, and at a 5% sector-miss rate 0.022 fills per cycle. With a far fill latency of 400 ns (320 cycles, a CXL read and the HBM write behind it) that is 7 entries busy on average. The 16 entries first planned held bursts of more than twice the mean. The first synthesis with 16 came out far above the 25,000-cell estimate, with the tracker as the largest unit, so the specification takes 10, the smallest accepted size, which leaves 40% over the mean. When all entries are busy a read whose fetch set is not empty is parked, and hits go on. With fills arriving at random and a fixed latency, the number of busy entries is close to a Poisson count, so 10 entries at a mean of 7 are all busy about 17% of the time, against 0.2% for 16. Reads then park, and after four of them the replay queue stops S1 and the slice's lookups with it. Ten entries therefore keep the lookup rate only while the fill latency stays under about 250 ns, where the mean is 4.5 and the tracker is full 2% of the time. The testbench's faster partners (see Queue sizes) keep about 1.2 entries busy, so its workload does not show this.
 
 Parked requests
 ---------------
@@ -52,28 +52,28 @@ A request that cannot be decided yet waits in the replay queue and goes through 
 
 A replay keeps its queue entry until it is decided and parks again in place, a new request parks behind any entry of its line, waiting or replaying, and a replay waits only for older entries of its line. If a replay left the queue as it went to S1, a new request to the same line could find no parked request and be decided first, and a replay that parked again would fall behind a younger request of its line.
 
-S1 takes a new request only while the replay queue has room for it and for every request in S1 to S3 that holds no entry, and replays go ahead of new requests. Otherwise, with every tracker entry busy and the queue full, a request reaching S3 that had to be parked could neither be parked nor passed on, parked requests could not re-enter S1 behind it, and first the slice and then every link would stop.
+S1 takes a new request only while the replay queue has room for it and for all requests in S1 to S3 that hold no entry, and replays go ahead of new requests. Otherwise, with all tracker entries busy and the queue full, a request reaching S3 that had to be parked could neither be parked nor passed on, parked requests could not re-enter S1 behind it, and first the slice and then all links would stop.
 
 Footprint prediction and training
 ---------------------------------
 
 The footprint table has 128 entries of 32 two-bit counters, indexed by a hash of the PC and the line offset of a request (the interface specification, section Outcome of a request). A line whose counter is 2 or more is predicted and added to the fill while ``CONTROL.PREDICT`` is 1.
 
-A page's footprint is only known when the page leaves, so the table is trained at eviction, with the victim's valid bitmap, at the footprint index of the request that brought the page in. That index has to survive for as long as the page stays in HBM, which is far longer than its tag-cache entry. The tag word has no room for its 7 bits, so the index is stored in HBM metadata by the registration write and returns with the victim in a not-found message. Note that a predicted line becomes valid whether or not it is used, so training strengthens a prediction that has been made. Counters of lines that were not fetched decay.
+The table is trained at eviction, because a page's footprint is only known when the page leaves, with the victim's valid bitmap, at the footprint index of the request that brought the page in. That index has to survive for as long as the page stays in HBM, which is far longer than its tag-cache entry. The tag word has no room for its 7 bits, and the index is stored in HBM metadata instead, by the registration write and returns with the victim in a not-found message. Note that a predicted line becomes valid whether or not it is used, so training strengthens a prediction that has been made. Counters of lines that were not fetched decay.
 
 Replacement
 -----------
 
-Replacement is first in, first out among the ways of the set that no tracker entry holds and no other install has reserved. A way held by a tracker entry has a fill in flight whose fill-done must find the entry, and a reserved way is the target of an install already under way. First-in-first-out order needs a write only at an install, and it can be followed exactly from the ports, so the testbench's reference model predicts every eviction.
+Replacement is first in, first out among the ways of the set that no tracker entry holds and no other install has reserved. A way held by a tracker entry has a fill in flight whose fill-done must find the entry, and a reserved way is the target of an install already under way. First-in-first-out order needs a write only at an install, and it can be followed exactly from the ports, so the testbench's reference model predicts each eviction.
 
-Each way's rank is kept in its own tag RAM, so an install rewrites the rank in all four ways, in one SRAM cycle because the four tag RAMs are written together. After the clear the ranks of ways 0 to 3 are 3, 2, 1 and 0. For example, the first install in a set takes way 0 and leaves the ranks 0, 3, 2, 1, and the next one takes way 1 and leaves 1, 0, 3, 2.
+Each way's rank is kept in its own tag RAM, and an install rewrites the rank in all four ways, in one SRAM cycle because the four tag RAMs are written together. After the clear the ranks of ways 0 to 3 are 3, 2, 1 and 0. For example, the first install in a set takes way 0 and leaves the ranks 0, 3, 2, 1, and the next one takes way 1 and leaves 1, 0, 3, 2.
 
-An install changes a tag, a valid bit and the ranks, and the requests behind it must see the change. S1 leaves the cycle after an install step empty, so that the next request reads in S2 with the install's words already in the write buffer and the tag compare never has to wait for S3's write. Without that, a request to the installed page in S2 saw a tag miss for a page that was cached one cycle later, and a request to the evicted page hit a way that now held another page. S3 holds one operation at a time, so an install is never decided together with a request, and a request decided one cycle before reaches the install through the same forwarding, since its tracker allocation marks its way as held and its dirty bit is in the words that the install reads. Otherwise the install could take a way whose update was in flight and lose it. Slice design, section Hazards, gives both mechanisms.
+An install changes a tag, a valid bit and the ranks, and the requests behind it must see the change. S1 leaves the cycle after an install step empty, so that the next request reads in S2 with the install's words already in the write buffer and the tag compare does not have to wait for S3's write. Without that, a request to the installed page in S2 saw a tag miss for a page that was cached one cycle later, and a request to the evicted page hit a way that now held another page. S3 holds one operation at a time, which keeps an install from being decided together with a request, and a request decided one cycle before reaches the install through the same forwarding, since its tracker allocation marks its way as held and its dirty bit is in the words that the install reads. Otherwise the install could take a way whose update was in flight and lose it. Slice design, section Hazards, gives both mechanisms.
 
 Tag miss and install
 --------------------
 
-A request whose page is not in the tag cache is parked in the replay queue, and the slice sends one metadata read for the page on its HBM link. It sends the read only once it has reserved one of its 4 install slots for the return. The hazard is a deadlock across the whole block. Without reserved slots, two tag misses to a set whose four ways are held by tracker entries sent two reads, the first return waited for a free way in the single install register, and the second return blocked the shared metadata FIFO. The fill-dones that would have freed the ways were queued behind it, and every slice's metadata path stopped. With a slot reserved per read, a return always has somewhere to wait, and the fill-dones behind it are consumed.
+A request whose page is not in the tag cache is parked in the replay queue, and the slice sends one metadata read for the page on its HBM link. It sends the read only once it has reserved one of its 4 install slots for the return. The hazard is a deadlock across the whole block. Without reserved slots, two tag misses to a set whose four ways are held by tracker entries sent two reads, the first return waited for a free way in the single install register, and the second return blocked the shared metadata FIFO. The fill-dones that would have freed the ways were queued behind it, and the metadata path of all slices stopped. With a slot reserved per read, a return always has somewhere to wait, and the fill-dones behind it are consumed.
 
 A found return installs the page over the oldest free way. If the displaced entry has its changed bit set, its bitmaps are written back to HBM metadata (a write-back with ``register`` = 0). A clean entry costs no write, which keeps tag misses inside the HBM slot budget above.
 
@@ -84,7 +84,7 @@ A not-found return offers a victim frame F with its page V and HBM's copy of V's
 
 The victim is compared with the four ways first, because HBM's copy of V's entry is stale while V is cached. A cached V gives its own bitmaps and its way, and the install waits until no tracker entry holds V.
 
-The way that P will take is then invalidated, and a fence goes out on the HBM link. Everything after it waits for the fence-done on the metadata link. An eviction's far write-back travels on the far-memory link and could otherwise overtake HBM accesses to F that were still queued on the HBM link. For example, a write hit to V line 3 is sent to HBM, and the far side then copies line 3 of F to far memory before that write lands, so far memory keeps the old data. After the fence-done every access to V that was sent before the invalidation is complete. Requests to V that arrive in the meantime are parked, and they replay after the install and miss the tag cache.
+The way that P will take is then invalidated, and a fence goes out on the HBM link. Everything after it waits for the fence-done on the metadata link. An eviction's far write-back travels on the far-memory link and could otherwise overtake HBM accesses to F that were still queued on the HBM link. For example, a write hit to V line 3 is sent to HBM, and the far side then copies line 3 of F to far memory before that write lands, so far memory keeps the old data. After the fence-done all accesses to V that were sent before the invalidation is complete. Requests to V that arrive in the meantime are parked, and they replay after the install and miss the tag cache.
 
 The far write-back of V's dirty lines then goes out, and the slice waits for its write-back-done, which the far side sends once it has read the lines out of F. The fence does not cover the write-back itself. Once P is installed, a write to a line of P that is neither valid nor pending is a hit and goes to F on the HBM link at once, and without the write-back-done it could land in F before the far side had copied V's line of the same offset, so V's far memory would receive P's data.
 
@@ -95,7 +95,7 @@ Two more rules close the gap between a metadata read and the writes that change 
 Queue sizes
 -----------
 
-Every size below is set by a credit round trip or by the rate that the queue must carry. The loop delays count one cycle for each register on the way, with the link partners taken to register their pins as the block does.
+Each size below is set by a credit round trip or by the rate that the queue must carry. The loop delays count one cycle for each register on the way, with the link partners taken to register their pins as the block does.
 
 .. list-table::
    :header-rows: 1
@@ -121,7 +121,7 @@ Every size below is set by a credit round trip or by the rate that the queue mus
      - The loop from the slice's output register through the egress entry and back on ``rsp_credit`` is about 4 cycles, so a slice and link pair carries half a response per cycle, and a slice two over its four links, twice its lookup rate.
    * - metadata FIFO (top)
      - 4
-     - The partner's credit loop of about 5 cycles gives 0.8 messages per cycle against about 0.39 needed. Every message is consumed without waiting, so the FIFO never blocks.
+     - The partner's credit loop of about 5 cycles gives 0.8 messages per cycle against about 0.39 needed. Each message is consumed at once, and the FIFO does not block.
    * - metadata entries (slice)
      - 2 per slice
      - About 0.5 messages per cycle for each slice against 0.05 needed.
@@ -138,7 +138,7 @@ Every size below is set by a credit round trip or by the rate that the queue mus
      - 4 per slice
      - At about 0.2 writes per cycle and 0.56 free SRAM cycles per cycle the buffer is more than 4 deep in under 1% of cycles, and a full buffer costs one lookup cycle.
 
-The install slots bound the tag-miss rate that a slice can sustain. We take an HBM metadata latency of 200 ns (160 cycles) from a metadata read to its return, the same from a fence to its fence-done, and the same from a far write-back to its write-back-done, since the far side has only to read the lines out of HBM. A found return holds its slot for about 160 cycles, so 4 slots sustain 4 / 160 = 0.025 tag misses per cycle per slice, 5.7% of its 0.44 lookups per cycle. A not-found return holds its slot for the read, the fence and, if the victim has dirty lines, the write-back, about 480 cycles, and a slice works on one at a time. A slice therefore sustains about one not-found return per 480 cycles, 0.5% of its lookups (0.7% with clean victims). The workload's tag-miss budget holds only while fewer than about 0.5% of lookups bring in a page that HBM does not hold.
+The install slots bound the tag-miss rate that a slice can sustain. We take an HBM metadata latency of 200 ns (160 cycles) from a metadata read to its return, the same from a fence to its fence-done, and the same from a far write-back to its write-back-done, since the far side has only to read the lines out of HBM. A found return holds its slot for about 160 cycles, and 4 slots then sustain 4 / 160 = 0.025 tag misses per cycle per slice, 5.7% of its 0.44 lookups per cycle. A not-found return holds its slot for the read, the fence and, if the victim has dirty lines, the write-back, about 480 cycles, and a slice works on one at a time. A slice therefore sustains about one not-found return per 480 cycles, 0.5% of its lookups (0.7% with clean victims). The workload's tag-miss budget holds only while fewer than about 0.5% of lookups bring in a page that HBM does not hold.
 
 The testbench's link partners answer sooner (HBM after 24 cycles, fills after 30 to 80) to keep its runs short, so its workload loads the install slots and the tracker less than the latencies above would. The slice's HBM and far-memory output queues and the command merge's buffers are sized in Slice design and Top design.
 
@@ -163,7 +163,7 @@ all macros of a slice                                           4,494      9
 
 The slice was first estimated at 25,000 cells. At an average ASAP7 cell area of 0.13 um2 (about 9 placement sites of 0.054 x 0.27 um), with 23% of the cells scan flip-flops of 0.36 um2 (SDFHx1, about 5,700 from the widths of the tracker, queues and pipeline registers) and the rest gates of about 0.065 um2, that is 3,250 um2 of standard cells. With the macros it came to 7,744 um2, which needs 14,340 um2 of core at 54% utilization and gave the planned outline of about 136 x 110 um. The first synthesis with scan flip-flops, still with 16 tracker entries, placed 10,779 um2 of cells and macros, 6,285 um2 of them standard cells, almost twice the estimate. At 54% that needs 19,960 um2 of core, and at the planned aspect ratio of 1.24 the slice is now 159.25 x 131.49 um on the site and row grid. The 10-entry tracker leaves it below 54% until the outline is taken again from a synthesis with 10 entries. Its core, inside margins of 1.08 um at the sides and 2.16 um (eight rows) at the pin and back edges, is 157.09 x 127.17 um.
 
-The slice's pins are all on its spine edge, the north edge in its own frame, grouped by interface in the same order as the top's trunks (requests, responses, HBM commands, clock, metadata, far-memory commands, control, test). The 634 pins stand on M5, three tracks (0.144 um) apart with two more tracks between groups, which takes about 92 um of the edge, and the sequence is shifted so that ``core_clk`` falls at the centre. The SRAMs stand in two rows along the back (south) edge, all in R0. Each way keeps its tag RAM and its map RAM side by side, because the way that the tag compare selects picks that way's map word. Ways 0 and 1 fill the back row, and ways 2 and 3 the row in front of it, with the footprint RAM at its east end nearest the tracker and the decision logic. Every macro has its pins on its west edge on M4, so a channel of 6 um under a soft blockage opens west of each one, with room for the pin buffers and the hold buffers that the fakeram pins need. The back row is then 2 x (8.36 + 6) + 2 x (16.72 + 6) = 74 um wide and the front row 89 um, and the two rows, 42 um each on a 2.16 um grid, take 85 um of the height. The lookup and decision logic fills the band of about 42 um between the front row and the pin edge and the area east of the rows, 83 um and 68 um wide.
+The slice's pins are all on its spine edge, the north edge as the slice is drawn, grouped by interface in the same order as the top's trunks (requests, responses, HBM commands, clock, metadata, far-memory commands, control, test). The 634 pins stand on M5, three tracks (0.144 um) apart with two more tracks between groups, which takes about 92 um of the edge, and the sequence is shifted so that ``core_clk`` falls at the centre. The SRAMs stand in two rows along the back (south) edge, all in R0. Each way keeps its tag RAM and its map RAM side by side, because the way that the tag compare selects picks that way's map word. Ways 0 and 1 fill the back row, and ways 2 and 3 the row in front of it, with the footprint RAM at its east end nearest the tracker and the decision logic. Each macro has its pins on its west edge on M4, so a channel of 6 um under a soft blockage opens west of each one, with room for the pin buffers and the hold buffers that the fakeram pins need. The back row is then 2 x (8.36 + 6) + 2 x (16.72 + 6) = 74 um wide and the front row 89 um, and the two rows, 42 um each on a 2.16 um grid, take 85 um of the height. The lookup and decision logic fills the band of about 42 um between the front row and the pin edge and the area east of the rows, 83 um and 68 um wide.
 
 The top is close to 2:1. The slices stand in two rows of four, with the upper row mirrored (MX) so that every slice faces the spine with the same pin order. Column k (0 to 3, west to east) holds ``u_slice<2k>`` in the lower row and ``u_slice<2k+1>`` in the upper row, so HBM link 0 serves the two western columns and link 1 the two eastern ones. The top's outline follows from the slice's, and the synthesized slice makes it larger than planned.
 
@@ -176,7 +176,7 @@ height       300.24           343              10 + 2 slices + 60 + 10: two slic
 spine        60               60               from its trunk count, below
 ===========  ===============  ===============  =====================================================================
 
-All dimensions are in um. The spine's height is set by routing, not by its cells. The top can cross a slice only on M7, which is vertical, so all horizontal trunks stay in the spine: about 400 wires for the request trunks, 300 for responses, 280 for HBM commands, 130 for metadata, 100 for the far-memory chain, and the APB, event and control wires, some 1,300 in all. The technology LEF gives the horizontal pitches as 0.036 um on M2, 0.048 um on M4 and 0.064 um on M6, and the platform's track pattern places 7 M2 tracks in each 0.27 um cell row. The spine thus has about 26 + 21 + 16 = 62 horizontal tracks per um of height. We give the trunks 35% of them, because the spine's own cells route on the same layers and every trunk drops to the pins of eight slices through vertical wires and vias. That needs 1,300 / (0.35 x 62) = 60 um. The vertical layers have pitches of 0.036 um (M1 and M3), 0.048 um (M5) and 0.064 um (M7), and M8 and M9 0.080 um. Between the margins the spine is 667 x 60 um, 40,000 um2, and the top's synthesized size (Top design, section Size), some 50,000 cells or about 6,500 um2 at 0.13 um2 a cell, fills a sixth of it.
+All dimensions are in um. The spine's height is set by routing, not by its cells. The top can cross a slice only on M7, which is vertical, and all horizontal trunks therefore stay in the spine: about 400 wires for the request trunks, 300 for responses, 280 for HBM commands, 130 for metadata, 100 for the far-memory chain, and the APB, event and control wires, some 1,300 in all. The technology LEF gives the horizontal pitches as 0.036 um on M2, 0.048 um on M4 and 0.064 um on M6, and the platform's track pattern places 7 M2 tracks in each 0.27 um cell row. The spine thus has about 26 + 21 + 16 = 62 horizontal tracks per um of height. We give the trunks 35% of them, because the spine's cells route on the same layers and each trunk drops to the pins of eight slices through vertical wires and vias. That needs 1,300 / (0.35 x 62) = 60 um. The vertical layers have pitches of 0.036 um (M1 and M3), 0.048 um (M5) and 0.064 um (M7), and M8 and M9 0.080 um. Between the margins the spine is 667 x 60 um, 40,000 um2, and the top's synthesized size (Top design, section Size), some 50,000 cells or about 6,500 um2 at 0.13 um2 a cell, fills a sixth of it.
 
 .. list-table::
    :header-rows: 1
@@ -228,12 +228,12 @@ The slices route on M1 to M6 and carry their supply on M6 straps. The top routes
 Power and IR drop
 -----------------
 
-The static drop of the two levels adds, so the 2% limit for each rail is shared, with 0.5% inside a slice, from its M6 straps to its cells, and 1.5% in the top's grid, from the bumps to the slice straps and the spine's cells. At the typical corner's 0.7 V that is 3.5 mV and 10.5 mV. For the IR analysis each SRAM is charged with 2.0 mW for a 256x64 and 1.2 mW for a 256x32 or the 128x64 at 800 MHz, 14.0 mW per slice and 112 mW for the block. The standard cells' share comes from the activity of the ``workload`` run, and the figures are in the README. The SRAM models are typical only, so the SRAM part of every power and IR figure is an estimate.
+The static drops of the two levels add, and the 2% limit for each rail is shared, with 0.5% inside a slice, from its M6 straps to its cells, and 1.5% in the top's grid, from the bumps to the slice straps and the spine's cells. At the typical corner's 0.7 V that is 3.5 mV and 10.5 mV. For the IR analysis each SRAM is charged with 2.0 mW for a 256x64 and 1.2 mW for a 256x32 or the 128x64 at 800 MHz, 14.0 mW per slice and 112 mW for the block. The standard cells' share comes from the activity of the ``workload`` run, and the figures are in the README. The SRAM models are typical only, which makes the SRAM part of each power and IR figure an estimate.
 
 Clocks
 ------
 
-``core_clk`` enters at the southwest corner, where the mesh stop and the SoC clock spine arrive. Its own trunk runs up the west margin to the spine, along the spine to its centre, and from there as a balanced tree to one tap per slice column, placed in the spine between the facing clock pins of the column's two slices. The spine's own registers hang on leaf clusters of the same tree. Each slice builds its own tree from its clock pin, which is at the centre of its spine edge.
+``core_clk`` enters at the southwest corner, where the mesh stop and the SoC clock spine arrive. A dedicated trunk runs up the west margin to the spine, along the spine to its centre, and from there as a balanced tree to one tap per slice column, placed in the spine between the facing clock pins of the column's two slices. The spine's registers hang on leaf clusters of the same tree. Each slice builds its own tree from its clock pin, which is at the centre of its spine edge.
 
 The insertion delay must not exceed 595 ps from the corner pin, to match the neighbouring blocks, and the skew across the whole block must stay under 100 ps. The trunk's delay is taken at 0.5 ps/um for LVT buffers on M5 and M6.
 
@@ -272,16 +272,16 @@ slice output register to pin    500     1250 - 750, for clock-to-output and the 
 top, slice pin to register      710     750 - 40, for the route to the egress, a merge stage or a credit counter
 ==============================  ======  =======================================================================
 
-Both sides keep more than 200 ps of margin, and the split is the same for every pin, so one timing model of the slice serves all eight places. Budgets count from the mean clock arrival at the registers, which the top's balancing keeps within the skew limit.
+Both sides keep more than 200 ps of margin, and the split is the same for all pins, so one timing model of the slice serves all eight places. Budgets count from the mean clock arrival at the registers, which the top's balancing keeps within the skew limit.
 
 Resets
 ------
 
-A reset of ``core_rst_n`` alone clears every core-domain state, drops the requests in flight, holds every link output idle and returns no credits. The SoC resets the link partners together with it. The SRAMs are not reset, so after reset each slice writes invalid entries with the initial ranks to all 256 tag sets and clears the footprint table, which takes 256 cycles, and only then returns its credits. Without the clear a lookup after power-up or after a core reset alone could hit a random or old entry, and an install could write a random entry over real HBM metadata. The SRAM models power up unknown, so that a missing clear shows in simulation. Every clock gate has the synchronous reset ORed into its enable. Otherwise a tracker entry behind a closed gate would keep its page through a reset, and later misses to that page would wait for a fill that never comes.
+A reset of ``core_rst_n`` alone clears all core-domain state, drops the requests in flight, holds all link outputs idle and returns no credits. The SoC resets the link partners together with it. The SRAMs are not reset, so after reset each slice writes invalid entries with the initial ranks to all 256 tag sets and clears the footprint table, which takes 256 cycles, and only then returns its credits. Without the clear a lookup after power-up or after a core reset alone could hit a random or old entry, and an install could write a random entry over real HBM metadata. The SRAM models power up unknown, so that a missing clear shows in simulation. Every clock gate has the synchronous reset ORed into its enable. Otherwise a tracker entry behind a closed gate would keep its page through a reset, and later misses to that page would wait for a fill that never comes.
 
 From the start of a core reset until the core domain has left it, every APB access ends with ``apb_pslverr``. A reset of ``apb_rst_n`` alone clears only the APB slave and its end of the handshake, and traffic goes on. Both resets together clear both domains, in either order.
 
-We require each domain to leave reset with every register holding a defined value, the synchronizer stages included, so that the first cycle after a reset never depends on the state before it. The synchronizers carry no reset of their own and become defined only when a defined value has passed through them. Both resets assert asynchronously at their reset synchronizers, and each synchronizer holds its domain in reset for two more edges after the pin rises. The worst case is both resets together from an unknown start.
+We require each domain to leave reset with every register holding a defined value, the synchronizer stages included, so that the first cycle after a reset does not depend on the state before it. The synchronizers carry no reset of their own and become defined only when a defined value has passed through them. Both resets assert asynchronously at their reset synchronizers, and each synchronizer holds its domain in reset for two more edges after the pin rises. The worst case is both resets together from an unknown start.
 
 .. list-table::
    :header-rows: 1
@@ -297,12 +297,12 @@ We require each domain to leave reset with every register holding a defined valu
      - The slave's registers take one edge. The acknowledge synchronizer and the core-ready flag's synchronizer are defined two edges after their inputs, which the core domain's registers provide within three ``core_clk`` cycles even when both resets start together, so by the third ``apb_clk`` edge. The slave leaves reset two edges after the pin rises, so the pin must be low for 3 - 2 = 1 cycle.
      - 4 ``apb_clk`` cycles
 
-The specification's lengths keep one ``core_clk`` cycle and three ``apb_clk`` cycles over these counts as margin. A shorter core reset is harmless to the handshake itself, because the core end ignores a request that was already high when it left reset, but the first cycles after it would start from unknown synchronizer values. The SRAM clear starts when the core reset is released, so the first credit appears about 260 cycles after ``core_rst_n`` rises.
+The specification's lengths keep one ``core_clk`` cycle and three ``apb_clk`` cycles over these counts as margin. A shorter core reset is harmless to the handshake itself, because the core end ignores a request that was already high when it left reset, but the first cycles after it would start from unknown synchronizer values. The SRAM clear starts when the core reset is released, and the first credit appears about 260 cycles after ``core_rst_n`` rises.
 
 Scan
 ----
 
-The design is full scan with clock gating throughout. Every flip-flop outside the reset synchronizers is a scan flip-flop, which is why the RTL uses synchronous resets. The clock gates take ``scan_en`` as their test enable, so every gated register shifts, and the synchronous reset is ORed into every enable as described above. ``test_mode`` makes the reset synchronizers pass their asynchronous input straight through, so the tester drives the internal resets from the pins.
+The design is full scan with clock gating throughout. Every flip-flop outside the reset synchronizers is a scan flip-flop, which is why the RTL uses synchronous resets. The clock gates take ``scan_en`` as their test enable, which lets all gated registers shift, and the synchronous reset is ORed into every enable as described above. ``test_mode`` makes the reset synchronizers pass their asynchronous input straight through, so the tester drives the internal resets from the pins.
 
 Each slice has four chains (``scan_in[3:0]``, ``scan_out[3:0]``). The top concatenates them with its own flip-flops into eight chains, chain n running through a share of the top's flip-flops and then the four chains of ``u_slice<n>``. At about 7,800 flip-flops per slice (Slice design, section Size) and 14,800 in the top (Top design, section Size), a chain holds about 9,600, or 96 us of shift at 100 MHz. Both counts come from synthesis before scan insertion, and the scan netlist will replace them.
 
