@@ -59,7 +59,7 @@ Footprint prediction and training
 
 The footprint table has 128 entries of 32 two-bit counters, indexed by a hash of the PC and the line offset of a request (the interface specification, section Outcome of a request). A line whose counter is 2 or more is predicted and added to the fill while ``CONTROL.PREDICT`` is 1.
 
-The table is trained at eviction, because a page's footprint is only known when the page leaves, with the victim's valid bitmap, at the footprint index of the request that brought the page in. That index has to survive for as long as the page stays in HBM, which is far longer than its tag-cache entry. The tag word has no room for its 7 bits, and the index is stored in HBM metadata instead, by the registration write and returns with the victim in a not-found message. Note that a predicted line becomes valid whether or not it is used, so training strengthens a prediction that has been made. Counters of lines that were not fetched decay.
+The table is trained at eviction, because a page's footprint is only known when the page leaves, with the victim's valid bitmap, at the footprint index of the request that brought the page in. That index has to survive for as long as the page stays in HBM, which is far longer than its tag-cache entry. The tag word has no room for its 7 bits. The registration write therefore stores the index in HBM metadata, and it comes back with the victim in a not-found message. Note that a predicted line becomes valid whether or not it is used, so training strengthens a prediction that has been made. Counters of lines that were not fetched decay.
 
 Replacement
 -----------
