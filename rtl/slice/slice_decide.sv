@@ -132,6 +132,19 @@ module slice_decide (
   assign tag = s3_page[34:11];
   assign demand = 32'd1 << s3_line;
 
+  // Words as unpacked arrays, so that a way can be selected and then sliced
+  logic [31:0] tag_word [4];
+  logic [63:0] map_word [4];
+  logic [31:0] wb_tag [4];
+  logic [63:0] wb_map [4];
+
+  for (genvar g = 0; g < 4; g++) begin : g_word
+    assign tag_word[g] = s3_tag_words[g];
+    assign map_word[g] = s3_map_words[g];
+    assign wb_tag_words[g] = wb_tag[g];
+    assign wb_map_words[g] = wb_map[g];
+  end
+
   // Hit way of a request
   logic [3:0]  hit_hbm_way;
   logic [63:0] hit_map_word;
@@ -142,8 +155,8 @@ module slice_decide (
   logic        line_pending;
   logic [23:0] frame;
 
-  assign hit_hbm_way = s3_tag_words[s3_hit_way][5:2];
-  assign hit_map_word = s3_map_words[s3_hit_way];
+  assign hit_hbm_way = tag_word[s3_hit_way][5:2];
+  assign hit_map_word = map_word[s3_hit_way];
   assign valid_lines = hit_map_word[31:0];
   assign dirty_lines = hit_map_word[63:32];
   assign line_valid = valid_lines[s3_line];
@@ -225,13 +238,13 @@ module slice_decide (
     oldest_any = |free_ways;
     oldest_way = '0;
     for (int w = 0; w < 4; w++) begin
-      if (free_ways[w] && (s3_tag_words[w][1:0] >= s3_tag_words[oldest_way][1:0] || !free_ways[oldest_way])) begin
+      if (free_ways[w] && (tag_word[w][1:0] >= tag_word[oldest_way][1:0] || !free_ways[oldest_way])) begin
         oldest_way = 2'(w);
       end
     end
     victim_way = '0;
     for (int w = 0; w < 4; w++) begin
-      victim_ways[w] = slot_victim_present && s3_tag_words[w][31] && (s3_tag_words[w][29:6] == slot_victim_tag);
+      victim_ways[w] = slot_victim_present && tag_word[w][31] && (tag_word[w][29:6] == slot_victim_tag);
       if (victim_ways[w]) begin
         victim_way = 2'(w);
       end
@@ -269,25 +282,25 @@ module slice_decide (
   assign writeback_sent = s3_valid && s3_complete && slot_writeback;
   assign pick_way = chosen_way;
   assign pick_cached = victim_cached;
-  assign pick_valid_lines = s3_map_words[chosen_way][31:0];
-  assign pick_dirty_lines = s3_map_words[chosen_way][63:32];
-  assign evicted_tag_word = s3_tag_words[chosen_way][29:2];
-  assign evicted_valid = s3_tag_words[chosen_way][31];
-  assign evicted_changed = s3_tag_words[chosen_way][30];
-  assign evicted_map_word = s3_map_words[chosen_way];
+  assign pick_valid_lines = map_word[chosen_way][31:0];
+  assign pick_dirty_lines = map_word[chosen_way][63:32];
+  assign evicted_tag_word = tag_word[chosen_way][29:2];
+  assign evicted_valid = tag_word[chosen_way][31];
+  assign evicted_changed = tag_word[chosen_way][30];
+  assign evicted_map_word = map_word[chosen_way];
   assign evicted_writeback = install_way_ok && !(s3_pick && victim_cached) && evicted_valid && evicted_changed;
 
   // Rank update of an install into way install_way
   logic [1:0]       install_way;
-  logic [3:0][31:0] installed_tags;
+  logic [31:0]      installed_tags [4];
 
   assign install_way = s3_complete ? slot_way : chosen_way;
 
   always_comb begin
     for (int w = 0; w < 4; w++) begin
-      installed_tags[w] = s3_tag_words[w];
-      if (s3_tag_words[w][1:0] < s3_tag_words[install_way][1:0]) begin
-        installed_tags[w][1:0] = s3_tag_words[w][1:0] + 2'd1;
+      installed_tags[w] = tag_word[w];
+      if (tag_word[w][1:0] < tag_word[install_way][1:0]) begin
+        installed_tags[w][1:0] = tag_word[w][1:0] + 2'd1;
       end
     end
     installed_tags[install_way] = {1'b1, 1'b0, tag, slot_hbm_way, 2'd0};
@@ -297,34 +310,38 @@ module slice_decide (
   always_comb begin
     wb_write = 1'b0;
     wb_mask = '0;
-    wb_tag_words = s3_tag_words;
-    wb_map_words = s3_map_words;
+    for (int w = 0; w < 4; w++) begin
+      wb_tag[w] = tag_word[w];
+      wb_map[w] = map_word[w];
+    end
     if (req_dirty_write || req_fill_write) begin
       wb_write = 1'b1;
       wb_mask[{1'b0, s3_hit_way}] = 1'b1;
       wb_mask[{1'b1, s3_hit_way}] = 1'b1;
-      wb_tag_words[s3_hit_way][30] = 1'b1;
-      wb_map_words[s3_hit_way][{1'b1, s3_line}] = 1'b1;
-      wb_map_words[s3_hit_way][{1'b0, s3_line}] = 1'b1;
+      wb_tag[s3_hit_way][30] = 1'b1;
+      wb_map[s3_hit_way][{1'b1, s3_line}] = 1'b1;
+      wb_map[s3_hit_way][{1'b0, s3_line}] = 1'b1;
     end
     if (s3_valid && s3_fill) begin
       wb_write = 1'b1;
       wb_mask[{1'b0, tracker_fill_way}] = 1'b1;
       wb_mask[{1'b1, tracker_fill_way}] = 1'b1;
-      wb_tag_words[tracker_fill_way][30] = 1'b1;
-      wb_map_words[tracker_fill_way][31:0] = s3_map_words[tracker_fill_way][31:0] | s3_lines;
+      wb_tag[tracker_fill_way][30] = 1'b1;
+      wb_map[tracker_fill_way][31:0] = map_word[tracker_fill_way][31:0] | s3_lines;
     end
     if (install_done || complete_done) begin
       wb_write = 1'b1;
       wb_mask = 8'h0f;
       wb_mask[{1'b1, install_way}] = 1'b1;
-      wb_tag_words = installed_tags;
-      wb_map_words[install_way] = s3_complete ? 64'd0 : {slot_dirty_lines, slot_valid_lines};
+      for (int w = 0; w < 4; w++) begin
+        wb_tag[w] = installed_tags[w];
+      end
+      wb_map[install_way] = s3_complete ? 64'd0 : {slot_dirty_lines, slot_valid_lines};
     end
     if (pick_done) begin
       wb_write = 1'b1;
       wb_mask[{1'b0, chosen_way}] = 1'b1;
-      wb_tag_words[chosen_way][31] = 1'b0;
+      wb_tag[chosen_way][31] = 1'b0;
     end
   end
 

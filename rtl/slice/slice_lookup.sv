@@ -413,8 +413,8 @@ module slice_lookup (
   assign s2_line = s2_line_q;
 
   // Write buffer forwarding
-  logic [3:0][31:0] tag_merged;
-  logic [3:0][63:0] map_merged;
+  logic [31:0] tag_merged [4];
+  logic [63:0] map_merged [4];
 
   always_comb begin
     for (int w = 0; w < 4; w++) begin
@@ -441,8 +441,8 @@ module slice_lookup (
 
   // The write that S3 makes in this cycle is not yet in the write buffer
   logic        s3_same_set;
-  logic [3:0][31:0] tag_corrected;
-  logic [3:0][63:0] map_corrected;
+  logic [31:0] tag_corrected [4];
+  logic [63:0] map_corrected [4];
 
   assign s3_same_set = s3_write_valid && (s3_page[10:3] == s2_set);
 
@@ -509,8 +509,10 @@ module slice_lookup (
     s3_entry <= s2_entry;
     s3_lines <= s2_lines;
     s3_slot <= s2_slot;
-    s3_tag_words <= tag_corrected;
-    s3_map_words <= map_corrected;
+    for (int w = 0; w < 4; w++) begin
+      s3_tag_words[w] <= tag_corrected[w];
+      s3_map_words[w] <= map_corrected[w];
+    end
     s3_hit <= hit;
     s3_hit_way <= hit_way;
   end
