@@ -5,8 +5,10 @@
 // alone, keeping each slice's commands in order. Far commands pass through a chain of four
 // stages, one per slice column, from west to east. A stage weights its upstream input by the
 // number of slices behind it, so every slice gets one eighth of the link.
-// Every buffer entry is cleared through its write data, which is zero in reset, while its clock
-// runs in reset, so the entries need no reset gates of their own. Reads use one-hot selects.
+// A buffer entry loads its write data in every reset cycle, because reset opens its clock gate,
+// and that data comes from a register that is zero in reset (a slice output or a stage
+// register). The entries are therefore clear from the second reset edge on and need no reset
+// gates of their own. Reads use one-hot selects.
 module dct_cmd_merge (
   input  logic              clk,
   input  logic              rst_n,
@@ -40,34 +42,27 @@ module dct_cmd_merge (
 
   // Command buffers
   logic [7:0][2:0]   command_count;
-  logic [7:0][1:0]   command_pop;
+  logic [7:0]        command_pop;
   logic [7:0][128:0] command_head;
-  logic [7:0][64:0]  command_next;
   logic [7:0]        command_available;
-  logic [7:0]        command_has_two;
   logic [7:0][2:0]   command_pending;
   logic [7:0]        command_credit_send;
 
-  // The arriving command queues behind the stored ones and can be taken in the cycle that it
-  // arrives. A pop beyond the stored commands takes it, and it is then not written. The next
-  // command is only ever paired into slot 1, so only its kind and low half are read.
+  // The arriving command queues behind the stored ones and is taken in the cycle that it
+  // arrives when the buffer is empty, and then not written.
   for (genvar s = 0; s < 8; s++) begin : gen_command
     logic [CommandDepth-1:0][128:0] entry;
     logic [128:0]                   incoming;
-    logic [128:0]                   write_data;
     logic [CommandDepth-1:0]        write_select;
     logic [CommandDepth-1:0]        read_select;
     logic [CommandDepth-1:0]        head_select;
-    logic [CommandDepth-1:0]        next_select;
     logic [128:0]                   stored_head;
-    logic [64:0]                    stored_next;
-    logic [1:0]                     stored_pop;
+    logic                           stored_pop;
     logic                           write;
 
     assign incoming = {slice_cmd_wide[s], slice_cmd_flit[s]};
-    assign write_data = rst_n ? incoming : '0;
-    assign stored_pop = (3'(command_pop[s]) > command_count[s]) ? command_count[s][1:0] : command_pop[s];
-    assign write = slice_cmd_valid[s] && (3'(command_pop[s]) <= command_count[s]);
+    assign stored_pop = command_pop[s] && (command_count[s] != 3'd0);
+    assign write = slice_cmd_valid[s] && !(command_pop[s] && (command_count[s] == 3'd0));
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -78,10 +73,8 @@ module dct_cmd_merge (
         if (write) begin
           write_select <= {write_select[CommandDepth-2:0], write_select[CommandDepth-1]};
         end
-        if (stored_pop == 2'd1) begin
+        if (stored_pop) begin
           read_select <= {read_select[CommandDepth-2:0], read_select[CommandDepth-1]};
-        end else if (stored_pop == 2'd2) begin
-          read_select <= {read_select[CommandDepth-3:0], read_select[CommandDepth-1:CommandDepth-2]};
         end
         command_count[s] <= command_count[s] + 3'(write) - 3'(stored_pop);
       end
@@ -99,31 +92,26 @@ module dct_cmd_merge (
       );
 
       always_ff @(posedge entry_clk) begin
-        data <= write_data;
+        data <= incoming;
       end
 
       assign entry[i] = data;
     end
 
     assign head_select = (command_count[s] != 3'd0) ? read_select : '0;
-    assign next_select = (command_count[s] > 3'd1) ? {read_select[CommandDepth-2:0], read_select[CommandDepth-1]} : '0;
 
     always_comb begin
       stored_head = '0;
-      stored_next = '0;
       for (int i = 0; i < CommandDepth; i++) begin
         stored_head = stored_head | (entry[i] & {129{head_select[i]}});
-        stored_next = stored_next | ({entry[i][128], entry[i][63:0]} & {65{next_select[i]}});
       end
     end
 
     assign command_available[s] = (command_count[s] != 3'd0) || slice_cmd_valid[s];
-    assign command_has_two[s] = (command_count[s] > 3'd1) || ((command_count[s] == 3'd1) && slice_cmd_valid[s]);
     assign command_head[s] = stored_head | (incoming & {129{command_count[s] == 3'd0}});
-    assign command_next[s] = stored_next | ({incoming[128], incoming[63:0]} & {65{command_count[s] == 3'd1}});
 
     // Credit return
-    assign command_credit_send[s] = link_enable && ((command_pending[s] != 3'd0) || (command_pop[s] != 2'd0));
+    assign command_credit_send[s] = link_enable && ((command_pending[s] != 3'd0) || command_pop[s]);
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -146,28 +134,24 @@ module dct_cmd_merge (
     logic [1:0]   second;
     logic         first_wide;
     logic         pair_other;
-    logic         pair_own;
     logic         send;
     logic [3:0]   first_select;
+    logic [3:0]   wide_select;
     logic [3:0]   second_select;
     logic [127:0] flit;
     logic [3:0]   available;
     logic [3:0]   narrow;
-    logic [3:0]   has_two;
     logic [3:0][128:0] head;
-    logic [3:0][64:0]  next;
 
     for (genvar k = 0; k < 4; k++) begin : gen_view
       assign available[k] = command_available[4*h+k];
-      assign has_two[k] = command_has_two[4*h+k];
       assign head[k] = command_head[4*h+k];
-      assign next[k] = command_next[4*h+k];
       assign narrow[k] = !command_head[4*h+k][128];
     end
 
     // The first pick is the next slice in round-robin order with a command. A 64-bit command
-    // pairs with the head of a later slice in that order, else with the first slice's next
-    // command, so a slice's older command always takes slot 0.
+    // pairs with the 64-bit head of a later slice in that order. A slice sends at most one
+    // command per flit, so its commands leave in their order.
     always_comb begin
       first_found = 1'b0;
       second_found = 1'b0;
@@ -186,28 +170,21 @@ module dct_cmd_merge (
       end
       first_wide = !narrow[first];
       pair_other = !first_wide && second_found;
-      pair_own = !first_wide && !second_found && has_two[first] && !next[first][64];
       send = first_found && (credits != 5'd0);
       first_select = first_found ? (4'd1 << first) : 4'd0;
+      wide_select = first_wide ? first_select : 4'd0;
       second_select = pair_other ? (4'd1 << second) : 4'd0;
 
       flit = '0;
       for (int k = 0; k < 4; k++) begin
         flit[63:0] = flit[63:0] | (head[k][63:0] & {64{first_select[k]}});
         flit[127:64] = flit[127:64]
-                     | (head[k][127:64] & {64{first_select[k] && first_wide}})
-                     | (next[k][63:0] & {64{first_select[k] && pair_own}})
+                     | (head[k][127:64] & {64{wide_select[k]}})
                      | (head[k][63:0] & {64{second_select[k]}});
       end
 
       for (int k = 0; k < 4; k++) begin
-        command_pop[4*h+k] = 2'd0;
-        if (send && first_select[k]) begin
-          command_pop[4*h+k] = pair_own ? 2'd2 : 2'd1;
-        end
-        if (send && second_select[k]) begin
-          command_pop[4*h+k] = 2'd1;
-        end
+        command_pop[4*h+k] = send && (first_select[k] || second_select[k]);
       end
     end
 
@@ -262,7 +239,7 @@ module dct_cmd_merge (
     );
 
     always_ff @(posedge entry_clk) begin
-      data <= rst_n ? slice_far_flit[s] : '0;
+      data <= slice_far_flit[s];
     end
 
     assign local_head[s] = data;
@@ -303,7 +280,6 @@ module dct_cmd_merge (
       logic             push;
       logic             pop;
       logic [1:0][95:0] entry;
-      logic [95:0]      write_data;
       logic             credit_return;
       logic [1:0]       credits;
 
@@ -314,7 +290,6 @@ module dct_cmd_merge (
       assign upstream_flit = (stage_flit[c-1] & {96{count == 2'd0}})
                            | (entry[0] & {96{(count != 2'd0) && !read_pointer}})
                            | (entry[1] & {96{(count != 2'd0) && read_pointer}});
-      assign write_data = rst_n ? stage_flit[c-1] : '0;
 
       always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -340,7 +315,7 @@ module dct_cmd_merge (
         );
 
         always_ff @(posedge entry_clk) begin
-          data <= write_data;
+          data <= stage_flit[c-1];
         end
 
         assign entry[i] = data;

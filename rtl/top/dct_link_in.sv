@@ -29,7 +29,6 @@ module dct_link_in (
   logic [2:0]  input_slice;
 
   logic [Depth-1:0][92:0] entry;
-  logic [92:0]            write_data;
   logic [Depth-1:0]       write_select;
   logic [Depth-1:0]       read_select;
   logic [Depth-1:0]       head_select;
@@ -89,9 +88,9 @@ module dct_link_in (
   end
 
   // FIFO entries
-  // An entry is cleared through its write data, which is zero in reset, and its clock runs in
-  // reset, so the entries need no reset gate of their own.
-  assign write_data = rst_n ? {input_slice, input_flit} : '0;
+  // An entry loads the pin register in every reset cycle, because reset opens its clock gate,
+  // and the pin register is zero in reset. The entries are therefore clear from the second reset
+  // edge on and need no reset gates of their own.
 
   for (genvar i = 0; i < Depth; i++) begin : gen_entry
     logic        entry_clk;
@@ -105,7 +104,7 @@ module dct_link_in (
     );
 
     always_ff @(posedge entry_clk) begin
-      data <= write_data;
+      data <= {input_slice, input_flit};
     end
 
     assign entry[i] = data;

@@ -24,7 +24,6 @@ module dct_meta_steer (
   logic [127:0] input_flit;
 
   logic [Depth-1:0][127:0] entry;
-  logic [127:0]            write_data;
   logic [Depth-1:0]        write_select;
   logic [Depth-1:0]        read_select;
   logic [2:0]              count;
@@ -50,9 +49,9 @@ module dct_meta_steer (
   end
 
   // FIFO
-  // An entry is cleared through its write data, which is zero in reset, and its clock runs in
-  // reset, so the entries need no reset gate of their own.
-  assign write_data = rst_n ? input_flit : '0;
+  // An entry loads the pin register in every reset cycle, because reset opens its clock gate,
+  // and the pin register is zero in reset. The entries are therefore clear from the second reset
+  // edge on and need no reset gates of their own.
 
   for (genvar i = 0; i < Depth; i++) begin : gen_entry
     logic         entry_clk;
@@ -66,7 +65,7 @@ module dct_meta_steer (
     );
 
     always_ff @(posedge entry_clk) begin
-      data <= write_data;
+      data <= input_flit;
     end
 
     assign entry[i] = data;

@@ -30,7 +30,6 @@ module dct_rsp_xbar (
   logic [7:0][3:0]       read_pointer;
   logic [7:0][3:0]       head_valid;
   logic [7:0][3:0][1:0][31:0] entry;
-  logic [7:0][31:0]      write_data;
   logic                  unused_fields;
 
   logic [3:0][4:0]       mesh_credits;
@@ -45,15 +44,14 @@ module dct_rsp_xbar (
   // Egress queues
   // A response uses flit bits [34:0] only, and bits [34:32] name the slice, which the egress
   // knows from the queue. The queues keep bits [31:0], and the egress sends the rest itself.
-  // An entry is cleared through its write data, which is zero in reset, and its clock runs in
-  // reset, so the entries need no reset gate of their own.
+  // An entry loads its slice's response register in every reset cycle, because reset opens its
+  // clock gate, and that register is zero in reset. The entries are therefore clear from the
+  // second reset edge on and need no reset gates of their own.
   assign unused_fields = &{1'b0, slice_flit[0][47:32], slice_flit[1][47:32], slice_flit[2][47:32],
                            slice_flit[3][47:32], slice_flit[4][47:32], slice_flit[5][47:32],
                            slice_flit[6][47:32], slice_flit[7][47:32]};
 
   for (genvar s = 0; s < 8; s++) begin : gen_slice
-    assign write_data[s] = rst_n ? slice_flit[s][31:0] : '0;
-
     for (genvar l = 0; l < 4; l++) begin : gen_link
       assign arrive[s][l] = slice_valid[s] && (slice_link[s] == 2'(l));
       assign push[s][l] = arrive[s][l] && !((count[s][l] == 2'd0) && taken[s][l]);
@@ -84,7 +82,7 @@ module dct_rsp_xbar (
         );
 
         always_ff @(posedge entry_clk) begin
-          data <= write_data[s];
+          data <= slice_flit[s][31:0];
         end
 
         assign entry[s][l][i] = data;
