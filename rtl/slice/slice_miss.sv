@@ -1,7 +1,8 @@
 // Tag-miss handling. Four install slots each follow one metadata read from its
-// reservation to the install, through the fence and fence-done when HBM offers a
-// victim. Returns and fence-dones are absorbed by their slot at once, so the
-// metadata input never waits behind an install; fill-dones wait there for S1.
+// reservation to the install, through the fence and the victim's far write-back
+// when HBM offers a victim. Returns and done messages are absorbed by their slot
+// at once, so the metadata input never waits behind an install; fill-dones wait
+// there for S1.
 // Parked requests stay in place in an eight-entry replay queue. An entry replays
 // when something it may wait for has changed and no older entry of its line is
 // left, so the requests to one line are decided in arrival order. A metadata
