@@ -45,5 +45,13 @@ export PDN_TCL = $(TOP_DIR)/pdn.tcl
 
 # Placement and routing layers
 export PLACE_DENSITY = 0.45
+# Timing-driven global placement stops in its rebuffering (RSZ-2008, "wire step options
+# empty") on a port buffer whose net crosses a slice, where no buffer can stand.
+export GPL_TIMING_DRIVEN = 0
+# The routability loop took 15 minutes on a stub of the top without settling, because the
+# slices block M1 to M6 under most of its bins. The spine's routing is judged at global route.
+export GPL_ROUTABILITY_DRIVEN = 0
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export POST_DETAIL_PLACE_TCL = $(TOP_DIR)/detail_place.tcl
+export TNS_END_PERCENT = 100

@@ -15,15 +15,22 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -late 1.05 -net_delay
 
 # Scan controls
-# Sign-off holds them at their functional values. The flow leaves them free so that
-# hold repair also sees the shift paths through the scan multiplexers.
+# Sign-off holds them at their functional values. The flow leaves them free so that hold
+# repair also sees the shift paths through the scan multiplexers, and times them over the
+# eight core_clk cycles of one shift period, since they change only at the shift rate.
 if {[info exists ::env(SIGNOFF_MODE)]} {
   set_case_analysis 0 [get_ports {scan_en test_mode}]
+} else {
+  set_multicycle_path 8 -setup -from [get_ports {scan_en test_mode}]
+  set_multicycle_path 7 -hold -from [get_ports {scan_en test_mode}]
 }
 
 # Drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
+
+# Fanout limit, so that repair builds trees for the wide enables and resets
+set_max_fanout 32 [current_design]
 
 # Mesh request and response links, south edge
 set core_outside [at_mean_arrival core_clk]
