@@ -12,7 +12,7 @@ Throughput
 
 The target is 3.5 lookups per cycle on the sustained workload, which the testbench's ``workload`` run measures. In that workload each of the four links is offered a request in every cycle that its credits allow, addresses are hashed, 70% of the requests are reads and 30% writes, the tag-miss rate (metadata reads per lookup) stays under 2% and the sector-miss rate (miss responses per lookup) under 5%. The run prints the rates that it measured next to the lookup rate, and a result is only valid together with them.
 
-3.5 of 4 is 87.5%, which leaves little room for conflicts between links. With hashed addresses two of the four link heads often target one slice in the same cycle. If a slice took one grant per cycle, the loser would block its whole link behind it, and an idealized simulation of the arbitration alone gives about 3.27 lookups per cycle. The request crossbar therefore grants up to two requests per slice per cycle into a 6-entry input queue, which gives about 3.9 before the slice's stalls (write-buffer cycles and replays). The slice still does one lookup per cycle, and the queue absorbs the burst.
+3.5 of 4 is 87.5%, which leaves little room for conflicts between links. With hashed addresses two of the four link heads often target one slice in the same cycle. If a slice took one grant per cycle, the loser would block its whole link behind it, and an idealized simulation of the arbitration alone gives about 3.27 lookups per cycle. The request crossbar therefore grants up to two requests per slice per cycle into the slice's input queue. The same simulation with two grants into a 4-entry queue gives about 3.9, before the slice's stalls (write-buffer cycles, empty cycles after installs and replays), and the queue has 6 entries to absorb those too. The slice still does one lookup per cycle, and the queue takes the burst.
 
 The return path has the same trap. With one response queue per slice, a response waiting for a busy link holds up the responses behind it for the other links, and eight such queues carry only about 3.4 responses per cycle. Each slice therefore keeps one response queue per link and sends from any queue whose link has an egress credit.
 
