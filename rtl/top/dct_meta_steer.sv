@@ -98,17 +98,13 @@ module dct_meta_steer (
   end
 
   // Slice outputs and their credits
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      slice_meta_valid <= 8'd0;
-      slice_meta_flit <= '0;
-    end else begin
-      for (int s = 0; s < 8; s++) begin
-        slice_meta_valid[s] <= send && (target == 3'(s));
-      end
-      if (send) begin
-        slice_meta_flit <= head;
-      end
+  // The FIFO entries are registers and the slices register their metadata input at the pins,
+  // so the head drives the shared bus to the slices directly.
+  assign slice_meta_flit = head;
+
+  always_comb begin
+    for (int s = 0; s < 8; s++) begin
+      slice_meta_valid[s] = send && (target == 3'(s));
     end
   end
 

@@ -2,7 +2,9 @@
 // Every cycle each slice grants up to two link heads that target it, in round-robin order
 // over the links, while it has room in its input queue and a response credit for each link.
 // The granted heads are registered onto four trunks along the spine, one per link, and lane
-// multiplexers at each slice's pins pick the trunks named by the registered grants.
+// multiplexers at each slice's pins pick the trunks named by the registered grants. Two grants
+// of one cycle go out in link order, the lower link on lane 0, so lane 0 only ever carries
+// links 0 to 2 and lane 1 links 1 to 3.
 module dct_req_xbar (
   input  logic             clk,
   input  logic             rst_n,
@@ -37,12 +39,10 @@ module dct_req_xbar (
   logic [7:0][3:0]      slice_grant;
 
   logic [3:0][95:0]     trunk;
-  logic [7:0]           lane0_valid_q;
-  logic [7:0][1:0]      lane0_link_q;
-  logic [7:0][3:0]      lane0_select;
-  logic [7:0]           lane1_valid_q;
-  logic [7:0][1:0]      lane1_link_q;
-  logic [7:0][3:0]      lane1_select;
+  logic [7:0][2:0]      lane0_select;
+  logic [7:0][3:1]      lane1_select;
+  logic [7:0][2:0]      lane0_next;
+  logic [7:0][3:1]      lane1_next;
 
   // Requests per slice
   always_comb begin
@@ -124,40 +124,42 @@ module dct_req_xbar (
   end
 
   // Lane selects at the slice pins
-  // Each lane also keeps its select one-hot, so its multiplexer is a plain AND-OR of the trunks.
+  // A single grant of link 3 goes out on lane 1, and any other single grant on lane 0.
+  always_comb begin
+    for (int s = 0; s < 8; s++) begin
+      lane0_next[s] = 3'd0;
+      for (int l = 2; l >= 0; l--) begin
+        if (slice_grant[s][l]) begin
+          lane0_next[s] = 3'd1 << l;
+        end
+      end
+      lane1_next[s] = slice_grant[s][3:1] & ~{1'b0, lane0_next[s][2:1]};
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      lane0_valid_q <= 8'd0;
-      lane0_link_q <= '0;
       lane0_select <= '0;
-      lane1_valid_q <= 8'd0;
-      lane1_link_q <= '0;
       lane1_select <= '0;
     end else begin
-      lane0_valid_q <= first_grant;
-      lane0_link_q <= first_link;
-      lane1_valid_q <= second_grant;
-      lane1_link_q <= second_link;
-      for (int s = 0; s < 8; s++) begin
-        lane0_select[s] <= first_grant[s] ? (4'd1 << first_link[s]) : 4'd0;
-        lane1_select[s] <= second_grant[s] ? (4'd1 << second_link[s]) : 4'd0;
-      end
+      lane0_select <= lane0_next;
+      lane1_select <= lane1_next;
     end
   end
 
   // Lane multiplexers
   always_comb begin
     for (int s = 0; s < 8; s++) begin
-      lane0_valid[s] = lane0_valid_q[s];
-      lane0_link[s] = lane0_link_q[s];
-      lane1_valid[s] = lane1_valid_q[s];
-      lane1_link[s] = lane1_link_q[s];
-      lane0_flit[s] = '0;
-      lane1_flit[s] = '0;
-      for (int l = 0; l < 4; l++) begin
-        lane0_flit[s] = lane0_flit[s] | (trunk[l] & {96{lane0_select[s][l]}});
-        lane1_flit[s] = lane1_flit[s] | (trunk[l] & {96{lane1_select[s][l]}});
-      end
+      lane0_valid[s] = |lane0_select[s];
+      lane0_link[s] = {lane0_select[s][2], lane0_select[s][1]};
+      lane1_valid[s] = |lane1_select[s];
+      lane1_link[s] = {lane1_select[s][2] || lane1_select[s][3], lane1_select[s][1] || lane1_select[s][3]};
+      lane0_flit[s] = (trunk[0] & {96{lane0_select[s][0]}})
+                    | (trunk[1] & {96{lane0_select[s][1]}})
+                    | (trunk[2] & {96{lane0_select[s][2]}});
+      lane1_flit[s] = (trunk[1] & {96{lane1_select[s][1]}})
+                    | (trunk[2] & {96{lane1_select[s][2]}})
+                    | (trunk[3] & {96{lane1_select[s][3]}});
     end
   end
 
