@@ -22,9 +22,11 @@ Request path
 
 Each request link ends in a ``dct_link_in``. The flit is registered at the pins, and the slice hash of the interface specification (section Address mapping) is computed from the register and stored with the flit. Address bits [5:0] are never used, so they are not stored, and the slices receive them as zero. The FIFO holds 8 flits, the mesh's credit depth. When it is empty the registered flit is offered to the crossbar in the same cycle, and it is written into the FIFO only if it is not granted. The head (FIFO entry or registered flit) goes to the crossbar with its slice number.
 
-The request crossbar arbitrates for each slice separately. A link head takes part for slice s when it targets s and the crossbar holds a response credit for s and the head's link. The slice then grants the first and second such heads in round-robin order, starting from the link after its last grant. The first grant needs one credit of the slice's input queue and the second needs two. The first grant goes out on lane 0 and the second on lane 1, which the slice takes in that order. A link targets one slice at a time, so no link is ever granted twice.
+The request crossbar arbitrates for each slice separately. A link head takes part for slice s when it targets s and the crossbar holds a response credit for s and the head's link. The slice then grants the first and second such heads in round-robin order, starting from the link after its last grant. The first grant needs one credit of the slice's input queue and the second needs two. A link targets one slice at a time, so no link is ever granted twice.
 
-Every granted head is registered onto its link's trunk, a 96-bit register that runs along the spine and drops to every slice. A trunk loads its link head in every cycle, because only a granted head is ever selected, and this keeps the grant off the enables of 384 flip-flops. The grants themselves are registered at each slice's pins as lane selects (valid and link for each lane), and a 4:1 multiplexer on each lane picks the trunk that its select names. The slice registers the lane at its pins.
+Two grants of one cycle go out in link order, the lower link on lane 0 and the higher on lane 1, and the slice takes lane 0 first. A single grant goes out on lane 0, except one of link 3, which goes out on lane 1. Lane 0 then only ever carries links 0 to 2 and lane 1 links 1 to 3, so each lane multiplexer has three inputs instead of four. The interface specification leaves the order of two links in one cycle free, and the round robin still decides which links are served.
+
+Every granted head is registered onto its link's trunk, a 96-bit register that runs along the spine and drops to every slice. A trunk loads its link head in every cycle, because only a granted head is ever selected, and this keeps the grant off the enables of 384 flip-flops. The grants themselves are registered at each slice's pins as one-hot lane selects, and an AND-OR multiplexer on each lane picks the trunk that its select names. The slice registers the lane at its pins.
 
 The trunk register sits next to the arbiter at the west end, and the trunk to a slice in column 3 is about 520 um long. At about 0.5 ps/um for a buffered wire on M4 to M6 the trunk, the clock-to-output and the lane multiplexer take about 490 ps, inside the 750 ps that the slice's input budget leaves to the top. We therefore do not give the trunk its own register stage. If the layout shows otherwise, a trunk register adds one cycle to the hit latency (9 of 10) and one cycle to the input queue's credit loop, which its 6 entries still cover.
 
@@ -64,12 +66,12 @@ Each slice writes its HBM commands into its own 4-entry buffer in the merge, and
 
 1. The first slice with a command, in round-robin order from the link's pointer, is served first.
 2. If its head is a metadata write (``cmd_wide``), the flit is that write alone.
-3. Otherwise its 64-bit command goes into slot 0. Slot 1 takes the 64-bit head of the next slice in round-robin order. If no later slice has one, slot 1 takes the first slice's next command if that is a 64-bit command, and else it stays empty (kind 0).
+3. Otherwise its 64-bit command goes into slot 0. Slot 1 takes the 64-bit head of the next slice in round-robin order, and stays empty (kind 0) if no later slice has one.
 4. The pointer moves to the slice after the last one served.
 
-A slice's older command therefore always takes slot 0 or an earlier flit, so every slice's commands reach the HBM side in their order. For example, with the pointer at slice 1, slice 1 holding a metadata write and slices 0 and 2 each holding a read access, the first flit is slice 1's write alone. The pointer moves to slice 2, and the next flit carries slice 2's access in slot 0 and slice 0's in slot 1.
+A slice sends at most one command per flit, so its commands reach the HBM side in their order. Two commands of one slice are not paired, because a slice that is alone on its link makes at most one command per cycle, which one flit per cycle carries, and pairing them would need a second read port on every buffer. The ``workload`` run gives the same lookup rate either way. For example, with the pointer at slice 1, slice 1 holding a metadata write and slices 0 and 2 each holding a read access, the first flit is slice 1's write alone. The pointer moves to slice 2, and the next flit carries slice 2's access in slot 0 and slice 0's in slot 1.
 
-Far-memory commands pass through a chain of four stages, one in each column, from west to east. Stage k takes the commands of its two slices from 2-entry buffers, credited to the slices on ``far_credit``, and the flits of stage k - 1 from a 2-entry upstream buffer that passes a flit straight through when it is empty. Stage k registers the flit that it picks, and stage 3's register drives the far-memory pins. A stage sends only while it holds a credit for the next stage's upstream buffer, and stage 3 only while it holds a far credit (5 bits).
+Far-memory commands pass through a chain of four stages, one in each column, from west to east. Stage k takes the commands of its two slices from one-entry buffers, credited to the slices on ``far_credit``, and the flits of stage k - 1 from a 2-entry upstream buffer that passes a flit straight through when it is empty. Stage k registers the flit that it picks, and stage 3's register drives the far-memory pins. A stage sends only while it holds a credit for the next stage's upstream buffer, and stage 3 only while it holds a far credit (5 bits).
 
 A stage weights its inputs by the slices behind them. It steps through 2k + 2 positions, one per command sent. The first 2k prefer the upstream input and the last two prefer the two local slices. A position whose input has nothing to send goes to the next input in the order upstream, lower slice, upper slice, so no cycle is lost.
 
@@ -87,7 +89,7 @@ When every slice has far commands waiting, each one gets exactly one eighth of t
 Metadata steering
 -----------------
 
-The metadata link is registered at the pins and written into a 4-entry FIFO. The FIFO head goes to the slice named in its bits [124:122] once the top holds a credit for that slice's 2-entry metadata input. One registered 128-bit bus carries the flit to all slices, with a registered valid for each. Each flit that leaves the FIFO returns one ``meta_credit`` pulse. The slices never hold their metadata input for long, because their install slots are reserved before a metadata read goes out, so the FIFO is never blocked for long by one slice.
+The metadata link is registered at the pins and written into a 4-entry FIFO. The FIFO head goes to the slice named in its bits [124:122] once the top holds a credit for that slice's 2-entry metadata input. The FIFO head drives one 128-bit bus to all slices, with a valid for each. The entries are registers and the slices register their metadata input at the pins, so the bus needs no register of its own. Each flit that leaves the FIFO returns one ``meta_credit`` pulse. The slices never hold their metadata input for long, because their install slots are reserved before a metadata read goes out, so the FIFO is never blocked for long by one slice.
 
 Credit loops
 ------------
@@ -104,7 +106,7 @@ egress queue, slice and link       2           slice               4        0.5 
 response link                      up to 31    top, 5 bits         mesh
 command buffer, per slice          4           slice               4        1 command per cycle
 HBM link                           up to 31    top, 5 bits         HBM
-far buffer, per slice              2           slice               5        0.4 commands per cycle
+far buffer, per slice              1           slice               5        0.2 commands per cycle
 far upstream buffer, stages 1-3    2           top, 2 bits         2        1 flit per cycle
 far link                           up to 31    top, 5 bits         far
 metadata FIFO                      4           partner             partner
@@ -113,7 +115,7 @@ slice metadata input               2           top, 2 bits         slice
 
 The input queue loop runs from the grant through the lane select register and the slice's lane register, where an empty queue passes the request to S1, to the slice's ``in_credit`` register and the crossbar's counter. The response credit is held from the grant until the response crossbar takes the response, which for a hit is the cycle after edge 7 of the latency count, plus the register that reports it. Every freed entry sends its credit pulse from the next register at once, and a count of owed credits holds only those that could not go out because another pulse was already leaving, so the count adds no cycle to a loop. The loops with the slice count the slice's credit input register. Between far stages the returned credit is spent in the cycle that it arrives, which keeps that loop at 2 cycles, so 2 entries carry one flit per cycle.
 
-A slice that is alone on its HBM link can send one command per cycle, as many as it makes lookups, and the pass-through keeps that loop at 4 cycles for the 4 entries. When all four slices of a link are busy each gets half a command slot per cycle. A slice's far share is one eighth of a flit when all slices are busy, and one slice alone gets 0.4 flits per cycle. The slices keep their own output queues for bursts.
+A slice that is alone on its HBM link can send one command per cycle, as many as it makes lookups, and the pass-through keeps that loop at 4 cycles for the 4 entries. When all four slices of a link are busy each gets half a command slot per cycle. A slice's far share is one eighth of a flit when all slices are busy, and one slice alone gets 0.2 flits per cycle, against the 0.05 that the workload needs of each slice. The slices keep their own output queues for bursts.
 
 Bring-up
 --------
@@ -163,7 +165,9 @@ The core side decodes the registers of the interface specification (section APB 
 Clock gating and scan
 ---------------------
 
-Every entry of the link FIFOs, the egress queues, the command buffers, the far buffers and the metadata FIFO sits behind its own ``dct_clock_gate``. The enable is the entry's write ORed with the unit's reset, so the synchronous reset clears a gated entry like any other flip-flop, and the test enable is ``scan_en``. There are 154 clock gates.
+Every entry of the link FIFOs, the egress queues, the command buffers, the far buffers and the metadata FIFO sits behind its own ``dct_clock_gate``. The enable is the entry's write ORed with the unit's reset, and the test enable is ``scan_en``. There are 146 clock gates.
+
+An entry has no reset gate of its own. Because reset opens its clock gate, it loads its write data in every reset cycle, and that data comes from a register that is zero in reset: a link or metadata pin register, a far stage register, or a slice output register, which the slice zeroes in reset and whenever it is idle. Every entry is therefore zero from the second edge of the unit's reset on, well inside the specification's minimum reset length. This saves one gate per stored bit, about 12,000 in all.
 
 ``scan_en`` goes to the slices and to every clock gate. The scan chains are stitched by the scan insertion flow, so the RTL ties ``scan_out`` to 0, leaves ``scan_in`` unread, ties the slices' ``scan_in`` to 0 and leaves their ``scan_out`` open.
 
@@ -185,4 +189,17 @@ The response path has the least margin, because the wire from a slice in column 
 Size
 ----
 
-Yosys (``read_slang`` and ``synth``, with the slice as a black box) maps the top to about 52,000 generic cells, among them about 14,800 flip-flops and 154 latches of the clock gates. About 12,000 of the flip-flops are FIFO and buffer entries: 2,980 in the link FIFOs, 2,240 in the egress queues, 4,130 in the command buffers, 2,110 in the far chain and 510 in the metadata FIFO. The read multiplexers of those arrays and the 16 lane multiplexers of 90 bits make up most of the rest. This is about three and a half times the 15,000 cells of the first estimate, which the storage depths above fix. The figure is from generic cells before technology mapping, so the count in ASAP7 cells will differ.
+The flow's synthesis (Yosys with ``read_slang``, ABC mapped to the kit's LVT and RVT cells at 1250 ps, the slice as a black box) gives 46,470 cells for the top, of which 4,440 are buffers.
+
+==================  ======  ===========  ===========================================================
+unit                cells   flip-flops   main contents
+==================  ======  ===========  ===========================================================
+``dct_cmd_merge``   17,380  6,310        command buffers (4,130 bits), far chain (1,730), HBM flit registers
+``dct_rsp_xbar``    9,830   2,480        egress queues (2,050 bits), 24-input AND-OR per link
+``dct_link_in``     8,750   3,440        four links: FIFO entries (2,980 bits), pin registers
+``dct_req_xbar``    6,500   570          trunk registers, 16 lane multiplexers of 90 bits
+``dct_meta_steer``  2,150   670          FIFO entries (510 bits), pin register
+``dct_apb_regs``    1,610   290          five 32-bit counters, handshake
+==================  ======  ===========  ===========================================================
+
+The storage set by the interface specification and by the depths above holds about 11,700 bits, and with the flow's mapping each stored bit costs about 2.5 cells (the flip-flop, its share of the read multiplexer and the inverter that the kit's QN-only flip-flops need). The largest part that the top chooses itself is the 4,130 bits of command buffers, which r5 needs at a 4-cycle loop. A 3-cycle loop, with the slice spending a credit in the cycle that it arrives at its pin register, would let 3 entries carry one command per cycle and save about 2,300 cells. Counting the command credit in 64-bit slots, so that a metadata write takes two, would halve the buffers for the same rate and save about 4,500 cells. Both need a change of the slice's credit counter and are not made.
