@@ -33,7 +33,7 @@ The trunk register sits next to the arbiter at the west end, and the trunk to a 
 Response path
 -------------
 
-Each slice has one response port with a link number. For each slice and link the response crossbar keeps a 2-entry egress queue, credited to the slice on ``rsp_credit[link]``. An arriving response passes straight through an empty queue. Only flit bits [34:0] (ID, status and slice) are stored, and the egress sends bits [47:35] as zero.
+Each slice has one response port with a link number. For each slice and link the response crossbar keeps a 2-entry egress queue, credited to the slice on ``rsp_credit[link]``. An arriving response passes straight through an empty queue. Only flit bits [31:0] (ID and status) are stored. The egress fills in the slice field (bits [34:32]) from the queue that the response came from and sends bits [47:35] as zero.
 
 Each link has its own arbiter, which picks one queue head per cycle in round-robin order over the slices, starting after the last slice that it served, while the link holds a mesh credit. The picked response is registered in the link's egress register, which drives the pins. Each mesh credit counter is 5 bits wide, as the interface specification requires. A taken response frees a queue entry, so it returns one ``rsp_credit`` pulse to its slice, and it is reported through a register to the request crossbar, which then returns that pair's response credit.
 
@@ -120,7 +120,7 @@ A slice that is alone on its HBM link can send one command per cycle, as many as
 Bring-up
 --------
 
-After a core reset the top registers the slices' ``ready`` flags. Once all eight are set, ``link_enable`` rises and every credit return starts from its reset count, one pulse per cycle on each credit output: 8 on each ``req<n>_credit``, 4 on ``meta_credit``, 2 on each ``rsp_credit`` bit, 4 on each ``cmd_credit`` and 2 on each ``far_credit`` of the slices. The first credit leaves one cycle after ``link_enable``, and ``link_open`` rises in that same cycle. Before ``link_open`` the link inputs ignore ``*_valid`` and the credit counters ignore ``*_credit``, as the interface specification requires.
+After a core reset the top registers the slices' ``ready`` flags. Once all eight are set, ``link_enable`` rises and every credit return starts from its reset count, one pulse per cycle on each credit output: 8 on each ``req<n>_credit``, 4 on ``meta_credit``, 2 on each ``rsp_credit`` bit, 4 on each ``cmd_credit`` and 1 on each ``far_credit`` of the slices. The first credit leaves one cycle after ``link_enable``, and ``link_open`` rises in that same cycle. Before ``link_open`` the link inputs ignore ``*_valid`` and the credit counters ignore ``*_credit``, as the interface specification requires.
 
 The top's own credits to the slices wait for ``link_enable`` too, so a slice never sees a credit before its SRAM clear is done. Waiting costs nothing, because no request reaches a slice before the links open.
 
