@@ -175,6 +175,10 @@ module dct_top_tb;
   bit hbm_hold [2] = '{default: 1'b0};
   int hbm_latency = 24;
   bit prefer_empty_victim = 1'b1;
+  localparam logic [6:0] TRAINED_FP [4] = '{7'h11, 7'h2C, 7'h47, 7'h6A};
+  localparam logic [31:0] TRAINED_LINES [4] = '{32'h00FF_00FF, 32'h0F0F_0F0F, 32'hFFFF_0000, 32'h3333_3333};
+  int trained_pc_percent = 0;
+  localparam int R2_SLICES [2] = '{0, 5};
   int victim_page_percent = 0;
   int far_depth = 8;
   int far_stall_percent = 0;
@@ -243,9 +247,10 @@ module dct_top_tb;
   // ------------------------------------------------------------------
   // Request generation
 
+  // An odd multiplier keeps IDs unique while every bit of the field toggles
   function automatic logic [29:0] new_id(int link);
     next_id++;
-    return {2'(link), next_id};
+    return {2'(link), 28'(next_id * 28'h9E3_779B)};
   endfunction
 
   function automatic void send(int link, page_t page, logic [4:0] line, logic [3:0] op, logic [15:0] pc,
@@ -287,6 +292,9 @@ module dct_top_tb;
           request.op = 4'($urandom_range(15, 2));
         end
         request.pc = 16'($urandom());
+        if ($urandom_range(99) < trained_pc_percent) begin
+          request.pc = {9'h0, TRAINED_FP[$urandom_range(3)] ^ {2'b00, request.line}};
+        end
         request.id = new_id(link);
         request.not_before = 0;
         return 1'b1;
@@ -570,7 +578,9 @@ module dct_top_tb;
               page_t older;
               older = make_page({15'($urandom()), page_tag(page)[8:0]}, page_set(page), page_slice(page));
               if (model.lookup(older) < 0 && model.hbm.find(older) < 0 && older != page) begin
-                model.hbm.preload(older, 4'(way), 7'($urandom()), $urandom(), $urandom());
+                int pick = $urandom_range(3);
+                model.hbm.preload(older, 4'(way), TRAINED_FP[pick], TRAINED_LINES[pick] | ($urandom() & $urandom()),
+                                  $urandom());
                 victim = model.hbm.get(page_frame(page, 4'(way)));
               end
             end
@@ -1190,6 +1200,7 @@ module dct_top_tb;
     fresh_per_mille = 5;
     prefer_empty_victim = 1'b0;
     victim_page_percent = 50;
+    trained_pc_percent = 10;
     set_random_traffic(1'b1);
     repeat (200) @(posedge core_clk);
     measure(10000);
@@ -1198,6 +1209,8 @@ module dct_top_tb;
     $display("FIGURE sector_miss_pct_x100 %0d", window_read_misses * 10000 / window_responses);
     $display("workload: %0d responses in %0d cycles, %0d metadata reads, %0d read misses", window_responses,
              window_end - window_start, window_tag_misses, window_read_misses);
+    check("workload holds at least 3.5 lookups per cycle", per_kcycle(window_responses) >= 3500,
+          $sformatf("%0d per kcycle", per_kcycle(window_responses)));
     check("workload tag-miss rate under 2%", window_tag_misses * 10000 / window_responses < 200);
     check("workload sector-miss rate under 5%", window_read_misses * 10000 / window_responses < 500);
 
@@ -1241,6 +1254,7 @@ module dct_top_tb;
     end
     measure_latency = 1'b0;
     $display("FIGURE hit_latency_cycles %0d", max_hit_latency);
+    check("uncontended hit latency at most 10 cycles", max_hit_latency <= 10, $sformatf("%0d cycles", max_hit_latency));
     wait_idle(1000, "latency");
   endtask
 
@@ -1337,54 +1351,59 @@ module dct_top_tb;
   task automatic test_r2_install();
     logic [7:0] set;
     page_t held [$];
-    page_t fresh [$];
     page_t page;
-    logic [29:0] id;
     longint reads_before;
-    longint sent_before;
+    longint evictions_before;
     watchdog_cycles = 9000;
     meta_gap = 0;
-    set = 8'h5A;
-    for (int w = 0; w < WAYS; w++) begin
-      held.push_back(hbm_page(0, set, 32'h0, 32'h0));
-    end
-    foreach (held[i]) begin
-      send_request(0, held[i], 5'd31, 4'd1, 16'h0);
-      wait_idle(1000, "r2 install");
-    end
-    fill_hold = 1'b1;
-    foreach (held[i]) begin
-      send_request(1, held[i], 5'd3, 4'd0, 16'h0);
-    end
-    repeat (60) @(posedge core_clk);
-    check("r2 four fills held", held_fill_done.size() == WAYS, $sformatf("%0d", held_fill_done.size()));
+    foreach (R2_SLICES[r]) begin
+      set = 8'h5A + 8'(r);
+      held.delete();
+      for (int w = 0; w < WAYS; w++) begin
+        held.push_back(hbm_page(R2_SLICES[r], set, 32'h0, 32'h0));
+      end
+      foreach (held[i]) begin
+        send_request(0, held[i], 5'd31, 4'd1, 16'h0);
+        wait_idle(1000, "r2 install");
+      end
+      fill_hold = 1'b1;
+      foreach (held[i]) begin
+        send_request(1, held[i], 5'd3, 4'd0, 16'h0);
+      end
+      repeat (60) @(posedge core_clk);
+      check($sformatf("r2 slice %0d: four fills held", R2_SLICES[r]), held_fill_done.size() == WAYS,
+            $sformatf("%0d", held_fill_done.size()));
 
-    reads_before = model.count_tag_misses;
-    for (int k = 0; k < 6; k++) begin
-      do begin
-        page = make_page({16'($urandom()), 8'($urandom())}, set, 3'd0);
-      end while (model.hbm.find(page) >= 0);
-      fresh.push_back(page);
-      send_request(k % 4, page, 5'(k), 4'd1, 16'h0);
-    end
-    repeat (hbm_latency + 120) @(posedge core_clk);
-    check("r2 metadata reads limited by the install slots", model.count_tag_misses - reads_before == INSTALL_SLOTS,
-          $sformatf("%0d reads", model.count_tag_misses - reads_before));
-    check("r2 no install with every way held", model.count_evictions == 0);
+      reads_before = model.count_tag_misses;
+      evictions_before = model.count_evictions;
+      for (int k = 0; k < 6; k++) begin
+        do begin
+          page = make_page({16'($urandom()), 8'($urandom())}, set, 3'(R2_SLICES[r]));
+        end while (model.hbm.find(page) >= 0);
+        send_request(k % 4, page, 5'(k), 4'd1, 16'h0);
+      end
+      repeat (hbm_latency + 120) @(posedge core_clk);
+      check($sformatf("r2 slice %0d: metadata reads limited by the install slots", R2_SLICES[r]),
+            model.count_tag_misses - reads_before == INSTALL_SLOTS,
+            $sformatf("%0d reads", model.count_tag_misses - reads_before));
+      check($sformatf("r2 slice %0d: no install with every way held", R2_SLICES[r]),
+            model.count_evictions == evictions_before);
 
-    // Fill-dones behind the waiting returns must get through
-    sent_before = meta_queue.size();
-    fill_hold = 1'b0;
-    release_fill_dones();
-    repeat (40) @(posedge core_clk);
-    check("r2 fill-dones pass the waiting installs", meta_queue.size() == 0,
-          $sformatf("%0d messages still queued", meta_queue.size()));
-    wait_idle(6000, "r2 progress");
-    check("r2 every tag miss installed", model.count_evictions == 6, $sformatf("%0d", model.count_evictions));
+      // Fill-dones behind the waiting returns must get through
+      fill_hold = 1'b0;
+      release_fill_dones();
+      repeat (40) @(posedge core_clk);
+      check($sformatf("r2 slice %0d: fill-dones pass the waiting installs", R2_SLICES[r]), meta_queue.size() == 0,
+            $sformatf("%0d messages still queued", meta_queue.size()));
+      wait_idle(6000, "r2 progress");
+      check($sformatf("r2 slice %0d: every tag miss installed", R2_SLICES[r]),
+            model.count_evictions - evictions_before == 6, $sformatf("%0d", model.count_evictions - evictions_before));
+    end
   endtask
 
   // ------------------------------------------------------------------
-  // Victim frame of a cached dirty page, with the fence behind withheld HBM credits
+  // Victim frame of a cached dirty page, with the fence behind withheld HBM credits, in a slice
+  // of each HBM link
   task automatic test_r3_victim();
     page_t v;
     page_t p;
@@ -1393,52 +1412,60 @@ module dct_top_tb;
     logic [29:0] id;
     logic [29:0] late_read;
     longint reads_before;
-    longint fill_lines_before;
-    watchdog_cycles = 8000;
-    hbm_depth[0] = 2;
+    int slice;
+    int link;
+    watchdog_cycles = 9000;
+    hbm_depth = '{2, 2};
     core_reset(8);
     wait_ready();
 
-    v = hbm_page(0, 8'h33, 32'hFFFF_FFFF, 32'h0);
-    other = hbm_page(1, 8'h12, 32'hFFFF_FFFF, 32'h0);
-    pages = '{v, other};
-    install_pages(pages, 0);
-    send(0, v, 5'd7, 4'd1, 16'h0, 0, id);
-    wait_idle(500, "r3 write hit");
-    check("r3 write to V is a hit", status_of_id[id] == STATUS_HIT);
+    for (int round = 0; round < 2; round++) begin
+      slice = round == 0 ? 0 : 6;
+      link = slice / 4;
+      v = hbm_page(slice, 8'h33, 32'hFFFF_FFFF, 32'h0);
+      other = hbm_page(slice == 0 ? 1 : 5, 8'h12, 32'hFFFF_FFFF, 32'h0);
+      pages = '{v, other};
+      install_pages(pages, 0);
+      send(0, v, 5'd7, 4'd1, 16'h0, 0, id);
+      wait_idle(500, "r3 write hit");
+      check($sformatf("r3 slice %0d: write to V is a hit", slice), status_of_id[id] == STATUS_HIT);
 
-    // P shares V's HBM set; HBM offers V's frame
-    p = make_page({page_tag(v)[23:9] + 15'd1, page_tag(v)[8:0]}, page_set(v), 3'd0);
-    forced_victim[p] = model.hbm.find(v);
-    hbm_latency = 80;
-    reads_before = model.count_tag_misses;
-    send(1, p, 5'd3, 4'd0, 16'h0, 0, id);
-    while (model.count_tag_misses == reads_before) begin
-      @(posedge core_clk);
-    end
-    hbm_hold[0] = 1'b1;
-    for (int i = 1; i <= 6; i++) begin
-      send_request(0, other, 5'(i), 4'd0, 16'h0);
-    end
-    repeat (20) @(posedge core_clk);
-    send(2, v, 5'd7, 4'd0, 16'h0, 0, late_read);
-    send_request(3, v, 5'd9, 4'd1, 16'h0);
+      // P shares V's HBM set; HBM offers V's frame
+      p = make_page({page_tag(v)[23:9] + 15'd1, page_tag(v)[8:0]}, page_set(v), 3'(slice));
+      forced_victim[p] = model.hbm.find(v);
+      hbm_latency = 80;
+      reads_before = model.count_tag_misses;
+      send(1, p, 5'd3, 4'd0, 16'h0, 0, id);
+      while (model.count_tag_misses == reads_before) begin
+        @(posedge core_clk);
+      end
+      hbm_hold[link] = 1'b1;
+      for (int i = 1; i <= 6; i++) begin
+        send_request(0, other, 5'(i), 4'd0, 16'h0);
+      end
+      repeat (20) @(posedge core_clk);
+      send(2, v, 5'd7, 4'd0, 16'h0, 0, late_read);
+      send_request(3, v, 5'd9, 4'd1, 16'h0);
 
-    // The return comes about 80 cycles after the metadata read; a read of V after it waits
-    // for step 4, behind the fence that the withheld credits hold back
-    repeat (100) @(posedge core_clk);
-    reads_before = model.count_tag_misses;
-    send(1, v, 5'd2, 4'd0, 16'h0, 0, id);
-    repeat (40) @(posedge core_clk);
-    check("r3 read of V after the return is parked", !response_cycle.exists(id));
-    hbm_hold[0] = 1'b0;
-    wait_idle(2000, "r3 install");
-    check("r3 read of V before the install is a hit", status_of_id[late_read] == STATUS_HIT);
-    check("r3 registration seen", model.count_evictions >= 1);
-    check("r3 read of V after the return is a tag miss", model.count_tag_misses == reads_before + 1);
-    check("r3 read of V after the return misses", status_of_id[id] == STATUS_MISS);
-    hbm_latency = 24;
-    hbm_depth[0] = 16;
+      // The return comes about 80 cycles after the metadata read; a read of V after it waits
+      // for step 5, behind the fence that the withheld credits hold back
+      repeat (100) @(posedge core_clk);
+      reads_before = model.count_tag_misses;
+      send(1, v, 5'd2, 4'd0, 16'h0, 0, id);
+      repeat (40) @(posedge core_clk);
+      check($sformatf("r3 slice %0d: read of V after the return is parked", slice), !response_cycle.exists(id));
+      hbm_hold[link] = 1'b0;
+      wait_idle(2000, "r3 install");
+      check($sformatf("r3 slice %0d: read of V before the install is a hit", slice),
+            status_of_id[late_read] == STATUS_HIT);
+      check($sformatf("r3 slice %0d: read of V after the return is a tag miss", slice),
+            model.count_tag_misses == reads_before + 1);
+      check($sformatf("r3 slice %0d: read of V after the return misses", slice), status_of_id[id] == STATUS_MISS);
+      hbm_latency = 24;
+    end
+    check("r3 far write-backs of both victims seen", model.total_far_write_backs == 2,
+          $sformatf("%0d", model.total_far_write_backs));
+    hbm_depth = '{16, 16};
   endtask
 
   // ------------------------------------------------------------------
@@ -1453,7 +1480,7 @@ module dct_top_tb;
     watchdog_cycles = 5000;
     model.strict_cross_link = 1'b1;
     for (int round = 0; round < 3; round++) begin
-      p = hbm_page(0, 8'($urandom()), 32'h0, 32'h0);
+      p = hbm_page(3 * round, 8'($urandom()), 32'h0, 32'h0);
       pages = '{p};
       install_pages(pages, 0);
       fill_hold = 1'b1;
@@ -1525,36 +1552,41 @@ module dct_top_tb;
   endtask
 
   // ------------------------------------------------------------------
-  // One response link without credits
+  // One response link without credits, each link in turn
   task automatic test_r6_rsp_credit();
     longint rate;
-    watchdog_cycles = 6000;
+    watchdog_cycles = 7000;
     build_working_set(256, -1, 0, 1);
     warm_up(3000);
     read_percent = 70;
     fresh_per_mille = 0;
     set_random_traffic(1'b1);
-    repeat (100) @(posedge core_clk);
-    rsp_hold[2] = 1'b1;
-    repeat (100) @(posedge core_clk);
-    measure(2000);
-    for (int n = 0; n < 4; n++) begin
-      rate = per_kcycle(link_responses[n]);
-      if (n == 2) begin
-        check("r6 held link sends nothing", link_responses[n] == 0, $sformatf("%0d responses", link_responses[n]));
-      end else begin
-        check($sformatf("r6 link %0d keeps its rate", n), rate >= 850, $sformatf("%0d per kcycle", rate));
+    for (int held = 0; held < 4; held++) begin
+      rsp_hold[held] = 1'b1;
+      repeat (150) @(posedge core_clk);
+      measure(600);
+      for (int n = 0; n < 4; n++) begin
+        rate = per_kcycle(link_responses[n]);
+        if (n == held) begin
+          check($sformatf("r6 held link %0d sends nothing", n), link_responses[n] == 0,
+                $sformatf("%0d responses", link_responses[n]));
+        end else begin
+          check($sformatf("r6 link %0d keeps its rate while link %0d is held", n, held), rate >= 850,
+                $sformatf("%0d per kcycle", rate));
+        end
       end
+      rsp_hold[held] = 1'b0;
     end
-    rsp_hold[2] = 1'b0;
     stop_traffic(2000, "r6 drain");
   endtask
 
   // ------------------------------------------------------------------
-  // Long fills: the tracker and the replay queue fill while requests keep coming
+  // ------------------------------------------------------------------
+  // Long fills: the trackers and replay queues of every slice fill while requests keep coming
   task automatic test_r8_replay();
     page_t pages [$];
-    int most_busy = 0;
+    int most_busy [SLICES];
+    int full_slices;
     int most_parked = 0;
     int parked;
     int stalled_windows = 0;
@@ -1562,14 +1594,17 @@ module dct_top_tb;
     longint fill_dones_before;
     longint fill_dones_window = 0;
     longint responses_window = 0;
-    watchdog_cycles = 9000;
+    watchdog_cycles = 10000;
     build_working_set(64, -1, 0, 1);
     pages = working_set;
-    build_working_set(64, 0, 1, 1);
-    foreach (pages[i]) begin
-      working_set.push_back(pages[i]);
+    for (int slice = 0; slice < SLICES; slice++) begin
+      build_working_set(slice == 0 ? 32 : 24, slice, 1, 1);
+      foreach (working_set[i]) begin
+        pages.push_back(working_set[i]);
+      end
+      most_busy[slice] = 0;
     end
-    pages = working_set;
+    working_set = pages;
     foreach (pages[i]) begin
       send_request(i % 4, pages[i], 5'd0, 4'd1, 16'h0);
     end
@@ -1583,7 +1618,9 @@ module dct_top_tb;
     fill_dones_before = fill_dones_sent;
     for (int t = 1; t <= 3000; t++) begin
       @(posedge core_clk);
-      most_busy = model.busy_entries(0) > most_busy ? model.busy_entries(0) : most_busy;
+      for (int slice = 0; slice < SLICES; slice++) begin
+        most_busy[slice] = model.busy_entries(slice) > most_busy[slice] ? model.busy_entries(slice) : most_busy[slice];
+      end
       parked = 0;
       foreach (model.requests[id]) begin
         parked += int'(model.requests[id].slice == 0 && model.requests[id].outcome == OUTCOME_NONE
@@ -1605,7 +1642,13 @@ module dct_top_tb;
         fill_dones_before = fill_dones_sent;
       end
     end
-    check("r8 tracker full", most_busy == TRACKER_ENTRIES, $sformatf("%0d entries busy at most", most_busy));
+    full_slices = 0;
+    for (int slice = 0; slice < SLICES; slice++) begin
+      full_slices += int'(most_busy[slice] == TRACKER_ENTRIES);
+    end
+    check("r8 tracker of every slice full", full_slices == SLICES,
+          $sformatf("most entries busy by slice: %0d %0d %0d %0d %0d %0d %0d %0d", most_busy[0], most_busy[1],
+                    most_busy[2], most_busy[3], most_busy[4], most_busy[5], most_busy[6], most_busy[7]));
     check("r8 more requests parked in slice 0 than tracker entries", most_parked > TRACKER_ENTRIES,
           $sformatf("%0d at most", most_parked));
     check("r8 responses follow the fill-dones", stalled_windows == 0,
@@ -1901,6 +1944,11 @@ module dct_top_tb;
       default: fail($sformatf("unknown test %s", name));
     endcase
     wait_idle(4000, "end of run");
+    check("every request and metadata credit back at the end",
+          req_credits[0] == REQ_DEPTH && req_credits[1] == REQ_DEPTH && req_credits[2] == REQ_DEPTH
+          && req_credits[3] == REQ_DEPTH && meta_credits == META_DEPTH,
+          $sformatf("request %0d %0d %0d %0d, metadata %0d", req_credits[0], req_credits[1], req_credits[2],
+                    req_credits[3], meta_credits));
     $display("FIGURE cycles %0d", cycle);
   endtask
 
