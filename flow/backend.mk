@@ -1,0 +1,91 @@
+# Slice flow after placement, included by the top Makefile after flow.mk
+
+BACKEND_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+ifndef FLOW_DONT_USE
+include $(BACKEND_ROOT)/flow/flow.mk
+endif
+
+# The back end works in a copy of the placed slice, so that placement runs
+# and back-end runs never share a directory. Thread count is pinned so that
+# runs repeat.
+SLICE_BE_HOME = $(BACKEND_ROOT)/build/dct_slice_be
+SLICE_BE_RESULTS = $(SLICE_BE_HOME)/results/asap7/dct_slice/base
+SLICE_BE_REPORTS = $(SLICE_BE_HOME)/reports/asap7/dct_slice/base
+SLICE_BE_THREADS = 4
+SLICE_BE_CONFIG = $(BACKEND_ROOT)/flow/dct_slice/backend.mk
+SLICE_BE_HOOKS = $(SLICE_BE_CONFIG) $(BACKEND_ROOT)/flow/dct_slice/cts.tcl \
+  $(BACKEND_ROOT)/flow/dct_slice/post_cts.tcl $(BACKEND_ROOT)/flow/dct_slice/dct_slice.sdc
+SIGNOFF_CHECKS = $(BACKEND_ROOT)/flow/signoff_checks
+
+# ORFS on the back-end copy: $(call slice_be,TARGETS)
+slice_be = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(SLICE_BE_CONFIG) \
+  WORK_HOME=$(SLICE_BE_HOME) \
+  NUM_CORES=$(SLICE_BE_THREADS) \
+  'DONT_USE_CELLS=$(FLOW_DONT_USE)' \
+  $(1)
+
+.PHONY: slice-be-seed slice-cts slice-grt slice-route slice-final slice-views
+.PHONY: slice-scan-shift slice-be-vt slice-picture slice-be-clean
+
+# Seed: results, logs, reports and objects through 3_place
+$(SLICE_BE_RESULTS)/3_place.odb: $(SLICE_RESULTS)/3_place.odb
+	rm -rf $(SLICE_BE_HOME)/results $(SLICE_BE_HOME)/logs $(SLICE_BE_HOME)/reports $(SLICE_BE_HOME)/objects
+	for area in results logs reports objects; do \
+	  mkdir -p $(SLICE_BE_HOME)/$$area/asap7/dct_slice/base && \
+	  cp -a $(FLOW_ROOT)/build/dct_slice/$$area/asap7/dct_slice/base/. $(SLICE_BE_HOME)/$$area/asap7/dct_slice/base/ && \
+	  rm -f $(SLICE_BE_HOME)/$$area/asap7/dct_slice/base/[456]_* || exit 1; \
+	done
+
+slice-be-seed: $(SLICE_BE_RESULTS)/3_place.odb
+
+# Clock tree, with timing repair in the post-tree hook
+$(SLICE_BE_RESULTS)/4_cts.odb: $(SLICE_BE_RESULTS)/3_place.odb $(SLICE_BE_HOOKS)
+	$(call slice_be,do-cts)
+
+slice-cts: $(SLICE_BE_RESULTS)/4_cts.odb
+
+# Global route, judged on its own before detailed routing starts
+$(SLICE_BE_RESULTS)/5_1_grt.odb: $(SLICE_BE_RESULTS)/4_cts.odb $(BACKEND_ROOT)/flow/dct_slice/global_route.tcl
+	$(call slice_be,do-5_1_grt)
+
+slice-grt: $(SLICE_BE_RESULTS)/5_1_grt.odb
+
+# Detailed route and filler cells
+$(SLICE_BE_RESULTS)/5_route.odb: $(SLICE_BE_RESULTS)/5_1_grt.odb
+	$(call slice_be,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+
+slice-route: $(SLICE_BE_RESULTS)/5_route.odb
+
+# Final report, database and GDS
+$(SLICE_BE_RESULTS)/6_final.odb: $(SLICE_BE_RESULTS)/5_route.odb
+	$(call slice_be,do-finish)
+
+$(SLICE_BE_RESULTS)/6_final.gds: $(SLICE_BE_RESULTS)/6_final.odb
+	$(call slice_be,do-gds)
+
+slice-final: $(SLICE_BE_RESULTS)/6_final.gds slice-scan-shift slice-be-vt slice-picture
+
+# Project checks of the final slice
+slice-scan-shift: $(SLICE_BE_RESULTS)/6_final.odb
+	$(SIGNOFF_CHECKS)/scan_shift.sh $(SLICE_BE_RESULTS)/6_final.v $(SLICE_BE_REPORTS)/scan_shift
+
+slice-be-vt: $(SLICE_BE_RESULTS)/6_final.odb
+	$(FLOW_ROOT)/flow/common/vt_mix.sh $(SLICE_BE_RESULTS)/6_final.odb | tee $(SLICE_BE_REPORTS)/vt_mix.txt
+
+slice-picture: $(SLICE_BE_RESULTS)/6_final.gds
+	$(SIGNOFF_CHECKS)/layout_picture.sh $(SLICE_BE_RESULTS)/6_final.gds $(SLICE_BE_REPORTS)/dct_slice.png
+
+# Hand-off views: LEF, Liberty at each corner, netlist, SPEF and SDC
+slice-views: $(SLICE_BE_RESULTS)/6_final.odb
+	$(call slice_be,run RUN_SCRIPT=$(BACKEND_ROOT)/flow/dct_slice/views.tcl RUN_LOG_NAME_STEM=views_slow CORNERS=slow \
+	  SLICE_VIEWS=$(SLICE_BE_HOME)/views)
+	$(call slice_be,run RUN_SCRIPT=$(BACKEND_ROOT)/flow/dct_slice/views.tcl RUN_LOG_NAME_STEM=views_fast CORNERS=fast \
+	  SLICE_VIEWS=$(SLICE_BE_HOME)/views)
+
+slice-be-clean:
+	rm -rf $(SLICE_BE_HOME)
+
+# Any ORFS target on the back-end copy: make slice-be-orfs-do-5_1_grt
+slice-be-orfs-%:
+	$(call slice_be,$*)

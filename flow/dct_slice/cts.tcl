@@ -1,0 +1,34 @@
+# Clock-tree hook of the slice, before clock_tree_synthesis
+
+# Clock wire estimate
+# The tree is routed on M5 and M6 only, so it is estimated with their mean
+# resistance in place of the platform's 51 ohm/um.
+set_wire_rc -clock -layers {M5 M6}
+
+# Buffers
+# LVT is the fastest flavour in the kit. The root and trunk take the strong
+# BUFx12f, and leaves choose among the smaller ones.
+set_cts_config \
+  -root_buf BUFx12f_ASAP7_75t_L \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+  -sink_clustering_size 20 \
+  -sink_clustering_max_diameter 40 \
+  -distance_between_buffers 60
+
+# SRAM clock pins
+# The tree builder gives macros a tree of their own, which clocked the SRAMs
+# well ahead of their address and data registers. Their clock pins are taken
+# off the net here and hung on the register tree after it is built
+# (post_cts.tcl), so the record goes into a global.
+set ::slice_sram_clocks {}
+set clock_net [[ord::get_db_block] findNet [get_full_name [get_nets -of_objects [get_ports core_clk]]]]
+foreach iterm [$clock_net getITerms] {
+  set inst [$iterm getInst]
+  if {![[$inst getMaster] isBlock]} continue
+  lappend ::slice_sram_clocks [list [$inst getName] [[$iterm getMTerm] getName] [$clock_net getName]]
+  $iterm disconnect
+}
+if {[llength $::slice_sram_clocks] != 10} {
+  utl::error FLW 952 "expected 10 SRAM clock pins, found [llength $::slice_sram_clocks]"
+}
+utl::info FLW 953 "[llength $::slice_sram_clocks] SRAM clock pins taken off the tree"
