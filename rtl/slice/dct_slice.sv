@@ -176,14 +176,15 @@ module dct_slice #(
   logic [4:0]  replay_line;
   logic [6:0]  replay_fp;
   logic        replay_grant;
-  logic [3:0]  replay_free;
-  logic [2:0]  wb_free;
-  logic [3:0]  cmd_free;
-  logic [3:0]  far_free;
+  logic        wb_allocate;
+  logic        wb_freed;
+  logic        cmd_sent;
+  logic        far_sent;
+  logic        park_new;
+  logic        cmd_room;
   logic        slot_push;
   logic [63:0] slot_command;
   logic        tag_miss_sent;
-  logic [1:0]  cmd_reserved;
 
   logic        wb_drain_valid;
   logic [1:0]  wb_drain_index;
@@ -240,6 +241,65 @@ module dct_slice #(
   logic        s3_same_line_prev;
   logic [31:0] s3_predicted;
 
+  logic        tracker_match_any;
+  logic [3:0]  tracker_match_index;
+  logic [31:0] tracker_pending;
+  logic [3:0]  tracker_held_ways;
+  logic        tracker_free_any;
+  logic [3:0]  tracker_free_index;
+  logic [1:0]  tracker_fill_way;
+  logic        tracker_alloc;
+  logic [1:0]  tracker_alloc_way;
+  logic [31:0] tracker_alloc_lines;
+  logic        tracker_merge;
+  logic [31:0] tracker_merge_lines;
+  logic        tracker_fill;
+  logic        retire;
+
+  logic        line_blocked;
+  logic        slot_match;
+  logic        victim_match;
+  logic        slot_free_any;
+  logic [3:0]  s3_slot_hbm_way;
+  logic [31:0] s3_slot_valid_lines;
+  logic [31:0] s3_slot_dirty_lines;
+  logic        s3_slot_victim_present;
+  logic [23:0] s3_slot_victim_tag;
+  logic [1:0]  s3_slot_way;
+  logic [6:0]  s3_slot_fp;
+  logic [3:0]  s3_slot_reserved_ways;
+  logic        s3_victim_installing;
+  logic        s3_slot_writeback;
+  logic        writeback_sent;
+  logic        restart;
+  logic        s3_slot_stale;
+  logic        meta_write;
+  logic        park;
+  logic        replay_done;
+  logic        reserve;
+  logic        install_done;
+  logic        pick_done;
+  logic        slot_blocked;
+  logic [1:0]  pick_way;
+  logic        pick_cached;
+  logic [31:0] pick_valid_lines;
+  logic [31:0] pick_dirty_lines;
+  logic        complete_done;
+
+  logic         rsp_push;
+  logic [1:0]   rsp_status;
+  logic         cmd_push;
+  logic         cmd_push_wide;
+  logic [127:0] cmd_push_flit;
+  logic         far_push;
+  logic         far_demand;
+  logic         far_fill;
+  logic         far_writeback;
+  logic [34:0]  far_page;
+  logic [3:0]   far_hbm_way;
+  logic [3:0]   far_entry;
+  logic [31:0]  far_lines;
+
   // S1 and S2
   slice_lookup u_lookup (
     .clk                (clk),
@@ -273,12 +333,16 @@ module dct_slice #(
     .replay_line        (replay_line),
     .replay_fp          (replay_fp),
     .replay_grant       (replay_grant),
-    .wb_free            (wb_free),
-    .cmd_free           (cmd_free),
-    .far_free           (far_free),
-    .replay_free        (replay_free),
+    .wb_allocate        (wb_allocate),
+    .wb_freed           (wb_freed),
+    .cmd_push           (cmd_push),
+    .cmd_sent           (cmd_sent),
+    .far_push           (far_push),
+    .far_sent           (far_sent),
+    .park_new           (park_new),
+    .replay_done        (replay_done),
     .slot_push          (slot_push),
-    .cmd_reserved       (cmd_reserved),
+    .cmd_room           (cmd_room),
     .wb_drain_valid     (wb_drain_valid),
     .wb_drain_index     (wb_drain_index),
     .wb_drain_set       (wb_drain_set),
@@ -349,7 +413,8 @@ module dct_slice #(
     .drain_mask      (drain_mask),
     .drain_tag_words (drain_tag_words),
     .drain_map_words (drain_map_words),
-    .free_count      (wb_free)
+    .allocate        (wb_allocate),
+    .freed           (wb_freed)
   );
 
   slice_footprint u_footprint (
@@ -365,20 +430,6 @@ module dct_slice #(
   );
 
   // Tracker
-  logic        tracker_match_any;
-  logic [3:0]  tracker_match_index;
-  logic [31:0] tracker_pending;
-  logic [3:0]  tracker_held_ways;
-  logic        tracker_free_any;
-  logic [3:0]  tracker_free_index;
-  logic [1:0]  tracker_fill_way;
-  logic        tracker_alloc;
-  logic [1:0]  tracker_alloc_way;
-  logic [31:0] tracker_alloc_lines;
-  logic        tracker_merge;
-  logic [31:0] tracker_merge_lines;
-  logic        tracker_fill;
-  logic        retire;
 
   slice_tracker #(
     .ENTRIES (TRACKER_ENTRIES)
@@ -414,35 +465,6 @@ module dct_slice #(
   );
 
   // Install slots and replay queue
-  logic        line_blocked;
-  logic        slot_match;
-  logic        victim_match;
-  logic        slot_free_any;
-  logic [3:0]  s3_slot_hbm_way;
-  logic [31:0] s3_slot_valid_lines;
-  logic [31:0] s3_slot_dirty_lines;
-  logic        s3_slot_victim_present;
-  logic [23:0] s3_slot_victim_tag;
-  logic [1:0]  s3_slot_way;
-  logic [6:0]  s3_slot_fp;
-  logic [3:0]  s3_slot_reserved_ways;
-  logic        s3_victim_installing;
-  logic        s3_slot_writeback;
-  logic        writeback_sent;
-  logic        restart;
-  logic        s3_slot_stale;
-  logic        meta_write;
-  logic        park;
-  logic        replay_done;
-  logic        reserve;
-  logic        install_done;
-  logic        pick_done;
-  logic        slot_blocked;
-  logic [1:0]  pick_way;
-  logic        pick_cached;
-  logic [31:0] pick_valid_lines;
-  logic [31:0] pick_dirty_lines;
-  logic        complete_done;
 
   slice_miss u_miss (
     .clk                    (clk),
@@ -473,9 +495,7 @@ module dct_slice #(
     .replay_line            (replay_line),
     .replay_fp              (replay_fp),
     .replay_grant           (replay_grant),
-    .replay_free            (replay_free),
-    .cmd_free               (cmd_free),
-    .cmd_reserved           (cmd_reserved),
+    .cmd_room               (cmd_room),
     .slot_push              (slot_push),
     .slot_command           (slot_command),
     .tag_miss_sent          (tag_miss_sent),
@@ -514,6 +534,7 @@ module dct_slice #(
     .s3_slot_writeback      (s3_slot_writeback),
     .s3_slot_stale          (s3_slot_stale),
     .park                   (park),
+    .park_new               (park_new),
     .replay_done            (replay_done),
     .reserve                (reserve),
     .install_done           (install_done),
@@ -532,19 +553,6 @@ module dct_slice #(
   );
 
   // S3
-  logic         rsp_push;
-  logic [1:0]   rsp_status;
-  logic         cmd_push;
-  logic         cmd_push_wide;
-  logic [127:0] cmd_push_flit;
-  logic         far_push;
-  logic         far_demand;
-  logic         far_fill;
-  logic         far_writeback;
-  logic [34:0]  far_page;
-  logic [3:0]   far_hbm_way;
-  logic [3:0]   far_entry;
-  logic [31:0]  far_lines;
 
   slice_decide u_decide (
     .slice_id            (slice_id_q),
@@ -655,7 +663,7 @@ module dct_slice #(
     .cmd_valid          (cmd_valid),
     .cmd_flit           (cmd_flit),
     .cmd_wide           (cmd_wide),
-    .cmd_free           (cmd_free),
+    .cmd_sent           (cmd_sent),
     .far_push           (far_push),
     .far_push_demand    (far_demand),
     .far_push_fill      (far_fill),
@@ -669,7 +677,7 @@ module dct_slice #(
     .far_credit         (far_credit_q),
     .far_valid          (far_valid),
     .far_flit           (far_flit),
-    .far_free           (far_free)
+    .far_sent           (far_sent)
   );
 
   // Credit and event outputs

@@ -1,6 +1,6 @@
 // Request input queue (S0): six entries, two lane writes per cycle with lane 0
 // first, one read. When the queue is empty the first valid lane passes straight
-// to S1, and each entry read, passed or stored, returns one credit.
+// to S1, and each entry read returns one credit.
 module slice_in_queue (
   input  logic        clk,
   input  logic        rst_n,
@@ -44,30 +44,26 @@ module slice_in_queue (
     end
   end
 
-  // Writes
-  logic        pass0;
-  logic        pass1;
-  logic        write0;
-  logic        write1;
-  logic        read_stored;
+  // Writes. Every valid lane is written, at the tail, also when it passes
+  // straight to S1; the read then takes that entry back in the same cycle. This
+  // keeps the read off the write-enable path.
   logic [2:0]  tail0;
   logic [2:0]  tail1;
+  logic        write0;
+  logic        write1;
 
-  assign pass0 = pop && !stored && lane0_valid;
-  assign pass1 = pop && !stored && !lane0_valid && lane1_valid;
-  assign write0 = lane0_valid && !pass0;
-  assign write1 = lane1_valid && !pass1;
-  assign read_stored = pop && stored;
+  assign write0 = lane0_valid;
+  assign write1 = lane1_valid;
   assign tail0 = advance(head, count);
-  assign tail1 = advance(head, count + 3'(write0));
+  assign tail1 = advance(head, count + 3'(lane0_valid));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       head <= '0;
       count <= '0;
     end else begin
-      head <= advance(head, 3'(read_stored));
-      count <= count + 3'(write0) + 3'(write1) - 3'(read_stored);
+      head <= advance(head, 3'(pop));
+      count <= count + 3'(write0) + 3'(write1) - 3'(pop);
     end
   end
 

@@ -48,13 +48,17 @@ module slice_lookup (
   input  logic [6:0]          replay_fp,
   output logic                replay_grant,
 
-  // room
-  input  logic [2:0]          wb_free,
-  input  logic [3:0]          cmd_free,
-  input  logic [3:0]          far_free,
-  input  logic [3:0]          replay_free,
+  // room: entries taken and freed in each queue
+  input  logic                wb_allocate,
+  input  logic                wb_freed,
+  input  logic                cmd_push,
+  input  logic                cmd_sent,
+  input  logic                far_push,
+  input  logic                far_sent,
+  input  logic                park_new,
+  input  logic                replay_done,
   input  logic                slot_push,
-  output logic [1:0]          cmd_reserved,
+  output logic                cmd_room,
 
   // write buffer drain
   input  logic                wb_drain_valid,
@@ -181,29 +185,51 @@ module slice_lookup (
   logic        s3_far_need;
   logic        s3_new;
 
-  // Room
-  logic [1:0]  wb_reserved;
-  logic [1:0]  far_reserved;
-  logic [1:0]  new_reserved;
   logic        s1_slot_op;
   logic        s2_slot_op;
 
-  assign wb_reserved = 2'(s1_wb_need) + 2'(s2_wb_need) + 2'(s3_wb_need);
-  assign cmd_reserved = 2'(s1_cmd_need) + 2'(s2_cmd_need) + 2'(s3_cmd_need);
-  assign far_reserved = 2'(s1_far_need) + 2'(s2_far_need) + 2'(s3_far_need);
-  assign new_reserved = 2'(s1_new) + 2'(s2_new) + 2'(s3_new);
   assign s1_slot_op = s1_install | s1_pick | s1_complete;
   assign s2_slot_op = s2_install | s2_pick | s2_complete;
+
+  // Room. Each counter holds the free entries of its queue less those that the
+  // operations in S1 to S3 may still take, so admission reads a register. An
+  // operation takes its claim at issue and gives it back in S3 if it writes nothing.
+  localparam logic [3:0] WB_DEPTH = 4'd4;
+  localparam logic [3:0] CMD_DEPTH = 4'd6;
+  localparam logic [3:0] FAR_DEPTH = 4'd6;
+  localparam logic [3:0] REPLAY_DEPTH = 4'd8;
 
   logic [3:0]  wb_left;
   logic [3:0]  cmd_left;
   logic [3:0]  far_left;
   logic [3:0]  replay_left;
+  logic        wb_room;
+  logic        cmd_op_room;
+  logic        far_room;
+  logic        replay_room;
+  logic        issue_wb;
+  logic        issue_cmd;
+  logic        issue_far;
 
-  assign wb_left = 4'(wb_free) - 4'(wb_reserved);
-  assign cmd_left = cmd_free - 4'(cmd_reserved) - 4'(slot_push);
-  assign far_left = far_free - 4'(far_reserved);
-  assign replay_left = replay_free - 4'(new_reserved);
+  assign wb_room = (wb_left != 4'd0);
+  assign cmd_room = (cmd_left != 4'd0);
+  assign cmd_op_room = (cmd_left > 4'(slot_push));
+  assign far_room = (far_left != 4'd0);
+  assign replay_room = (replay_left != 4'd0);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      wb_left <= WB_DEPTH;
+      cmd_left <= CMD_DEPTH;
+      far_left <= FAR_DEPTH;
+      replay_left <= REPLAY_DEPTH;
+    end else begin
+      wb_left <= wb_left - 4'(issue_wb) + 4'(s3_wb_need && !wb_allocate) + 4'(wb_freed);
+      cmd_left <= cmd_left - 4'(issue_cmd) - 4'(slot_push) + 4'(s3_cmd_need && !cmd_push) + 4'(cmd_sent);
+      far_left <= far_left - 4'(issue_far) + 4'(s3_far_need && !far_push) + 4'(far_sent);
+      replay_left <= replay_left - 4'(s0_pop) + 4'(s3_new && !park_new) + 4'(replay_done);
+    end
+  end
 
   // Candidate needs
   logic        fill_fits;
@@ -225,13 +251,10 @@ module slice_lookup (
   assign new_cmd_need = ~s0_error;
   assign new_far_need = ~s0_write & ~s0_error;
 
-  // The wb_left, cmd_left and far_left differences never wrap: room is never below what is reserved.
-  assign fill_fits = (wb_left != 4'd0);
-  assign slot_fits = (wb_left != 4'd0) && (cmd_left != 4'd0) && (!slot_complete || (far_left != 4'd0)) && !s2_slot_op;
-  assign replay_fits = (!replay_wb_need || (wb_left != 4'd0)) && (!replay_cmd_need || (cmd_left != 4'd0))
-                    && (!replay_far_need || (far_left != 4'd0));
-  assign new_fits = (!new_wb_need || (wb_left != 4'd0)) && (!new_cmd_need || (cmd_left != 4'd0))
-                 && (!new_far_need || (far_left != 4'd0)) && (replay_left != 4'd0);
+  assign fill_fits = wb_room;
+  assign slot_fits = wb_room && cmd_op_room && (!slot_complete || far_room) && !s2_slot_op;
+  assign replay_fits = (!replay_wb_need || wb_room) && (!replay_cmd_need || cmd_op_room) && (!replay_far_need || far_room);
+  assign new_fits = (!new_wb_need || wb_room) && (!new_cmd_need || cmd_op_room) && (!new_far_need || far_room) && replay_room;
 
   // Arbitration
   logic        issue_allowed;
@@ -243,6 +266,9 @@ module slice_lookup (
   assign slot_grant = issue_allowed && !fill_grant && slot_request && slot_fits;
   assign replay_grant = issue_allowed && !fill_grant && !slot_grant && replay_request && replay_fits;
   assign s0_pop = issue_allowed && !fill_grant && !slot_grant && !replay_grant && s0_valid && new_fits;
+  assign issue_wb = fill_grant | slot_grant | (replay_grant & replay_wb_need) | (s0_pop & new_wb_need);
+  assign issue_cmd = slot_grant | (replay_grant & replay_cmd_need) | (s0_pop & new_cmd_need);
+  assign issue_far = (slot_grant & slot_complete) | (replay_grant & replay_far_need) | (s0_pop & new_far_need);
   assign take_drain = !clear_active && !fill_grant && !slot_grant && !replay_grant && !s0_pop && wb_drain_valid;
 
   // S1 register
@@ -269,9 +295,9 @@ module slice_lookup (
       s1_complete <= slot_grant & slot_complete;
       s1_replay <= replay_grant;
       s1_drain <= take_drain;
-      s1_wb_need <= fill_grant | slot_grant | (replay_grant & replay_wb_need) | (s0_pop & new_wb_need);
-      s1_cmd_need <= slot_grant | (replay_grant & replay_cmd_need) | (s0_pop & new_cmd_need);
-      s1_far_need <= (slot_grant & slot_complete) | (replay_grant & replay_far_need) | (s0_pop & new_far_need);
+      s1_wb_need <= issue_wb;
+      s1_cmd_need <= issue_cmd;
+      s1_far_need <= issue_far;
       s1_new <= s0_pop;
     end
   end

@@ -44,11 +44,9 @@ module slice_miss (
   output logic [4:0]          replay_line,
   output logic [6:0]          replay_fp,
   input  logic                replay_grant,
-  output logic [3:0]          replay_free,
 
   // metadata reads and fences
-  input  logic [3:0]          cmd_free,
-  input  logic [1:0]          cmd_reserved,
+  input  logic                cmd_room,
   output logic                slot_push,
   output logic [63:0]         slot_command,
   output logic                tag_miss_sent,
@@ -95,6 +93,7 @@ module slice_miss (
 
   // S3 decisions
   input  logic                park,
+  output logic                park_new,
   input  logic                replay_done,
   input  logic                reserve,
   input  logic                install_done,
@@ -234,7 +233,7 @@ module slice_miss (
         push_slot = 2'(s);
       end
     end
-    slot_push = push_any && (cmd_free > 4'(cmd_reserved));
+    slot_push = push_any && cmd_room;
     slot_command = '0;
     slot_command[60:58] = slice_id;
     slot_command[57:56] = push_slot;
@@ -511,7 +510,6 @@ module slice_miss (
   end
 
   // Park of the previous cycle, which the S2 compare could not see
-  logic        park_new;
   logic [2:0]  park_index;
   logic        park_new_prev;
   logic [2:0]  park_index_prev;
@@ -569,12 +567,6 @@ module slice_miss (
     replay_fp = rq_fp[replay_index];
   end
 
-  always_comb begin
-    replay_free = '0;
-    for (int q = 0; q < 8; q++) begin
-      replay_free = replay_free + 4'(!rq_valid[q]);
-    end
-  end
 
   // Entry updates
   logic        s3_replay_op;

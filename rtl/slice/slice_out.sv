@@ -31,7 +31,7 @@ module slice_out (
   output logic         cmd_valid,
   output logic [127:0] cmd_flit,
   output logic         cmd_wide,
-  output logic [3:0]   cmd_free,
+  output logic         cmd_sent,
 
   // far commands
   input  logic         far_push,
@@ -47,7 +47,7 @@ module slice_out (
   input  logic         far_credit,
   output logic         far_valid,
   output logic [95:0]  far_flit,
-  output logic [3:0]   far_free
+  output logic         far_sent
 );
 
   // Response credits and queue heads
@@ -175,7 +175,7 @@ module slice_out (
   assign cmd_send = (cmd_count != 3'd0) && (cmd_credits != 5'd0);
   assign cmd_tail0 = advance(cmd_head, cmd_count);
   assign cmd_tail1 = advance(cmd_head, cmd_count + 3'(cmd_push));
-  assign cmd_free = 4'(CMD_DEPTH) - 4'(cmd_count);
+  assign cmd_sent = cmd_send;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -254,7 +254,7 @@ module slice_out (
   assign far_send_demand = head_demand && !far_demand_sent;
   assign far_pop = far_send && !(far_send_demand && head_fill);
   assign far_tail = advance(far_head, far_count);
-  assign far_free = 4'(FAR_DEPTH) - 4'(far_count);
+  assign far_sent = far_pop;
 
   always_comb begin
     far_next_flit = '0;

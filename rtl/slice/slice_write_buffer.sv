@@ -30,7 +30,8 @@ module slice_write_buffer (
   output logic [3:0][31:0]    drain_tag_words,
   output logic [3:0][63:0]    drain_map_words,
 
-  output logic [2:0]          free_count
+  output logic                allocate,
+  output logic                freed
 );
 
   logic [3:0]               valid;
@@ -173,11 +174,7 @@ module slice_write_buffer (
   assign drain_tag_words = entry_tag_words[s1_drain_index];
   assign drain_map_words = entry_map_words[s1_drain_index];
 
-  always_comb begin
-    free_count = '0;
-    for (int e = 0; e < 4; e++) begin
-      free_count = free_count + 3'(!valid[e]);
-    end
-  end
+  assign allocate = write_valid && !write_merge;
+  assign freed = s1_drain && !entry_merge[s1_drain_index];
 
 endmodule
