@@ -176,7 +176,7 @@ height       300.24           343              10 + 2 slices + 60 + 10: two slic
 spine        60               60               from its trunk count, below
 ===========  ===============  ===============  =====================================================================
 
-All dimensions are in um. The spine's height is set by routing, not by its cells. The top can cross a slice only on M7, which is vertical, and all horizontal trunks therefore stay in the spine: about 400 wires for the request trunks, 300 for responses, 280 for HBM commands, 130 for metadata, 100 for the far-memory chain, and the APB, event and control wires, some 1,300 in all. The technology LEF gives the horizontal pitches as 0.036 um on M2, 0.048 um on M4 and 0.064 um on M6, and the platform's track pattern places 7 M2 tracks in each 0.27 um cell row. The spine thus has about 26 + 21 + 16 = 62 horizontal tracks per um of height. We give the trunks 35% of them, because the spine's cells route on the same layers and each trunk drops to the pins of eight slices through vertical wires and vias. That needs 1,300 / (0.35 x 62) = 60 um. The vertical layers have pitches of 0.036 um (M1 and M3), 0.048 um (M5) and 0.064 um (M7), and M8 and M9 0.080 um. Between the margins the spine is 667 x 60 um, 40,000 um2, and the top's synthesized size (Top design, section Size), some 50,000 cells or about 6,500 um2 at 0.13 um2 a cell, fills a sixth of it.
+All dimensions are in um. The spine's height is set by routing, not by its cells. The top can cross a slice only on M7, which is vertical, and all horizontal trunks therefore stay in the spine: about 400 wires for the request trunks, 300 for responses, 280 for HBM commands, 130 for metadata, 100 for the far-memory chain, and the APB, event and control wires, some 1,300 in all. The technology LEF gives the horizontal pitches as 0.036 um on M2, 0.048 um on M4 and 0.064 um on M6, and the platform's track pattern places 7 M2 tracks in each 0.27 um cell row. The spine thus has about 26 + 21 + 16 = 62 horizontal tracks per um of height. We give the trunks 35% of them, because the spine's cells route on the same layers and each trunk drops to the pins of eight slices through vertical wires and vias. That needs 1,300 / (0.35 x 62) = 60 um. The vertical layers have pitches of 0.036 um (M1 and M3), 0.048 um (M5) and 0.064 um (M7), and M8 and M9 0.080 um. Between the margins the spine is 667 x 60 um, 40,000 um2, and the top's synthesized size (Top design, section Size), about 46,500 cells or some 6,000 um2 at 0.13 um2 a cell, fills less than a sixth of it.
 
 .. list-table::
    :header-rows: 1
@@ -291,7 +291,7 @@ We require each domain to leave reset with every register holding a defined valu
      - what it must clear
      - minimum
    * - ``core_rst_n``
-     - The top's column and unit reset registers take one edge and the slice's registers, gated ones included, a second. The core end of the APB handshake leaves reset three edges after the pin rises (two in the synchronizer, one in its unit register), and by then its request synchronizer must hold a defined value. The APB request is defined from the first ``apb_clk`` edge of the APB reset, up to 10 ns or 8 ``core_clk`` cycles after the pins fall, and two ``core_clk`` edges later it has passed the synchronizer. The pin must therefore be low for 8 + 2 - 3 = 7 cycles.
+     - The top's column and unit reset registers take one edge and the slice's registers, gated ones included, a second. The top's buffer entries, which load zeros from their cleared sources while their clock gates are open in reset, are zero after the third. The core end of the APB handshake leaves reset three edges after the pin rises (two in the synchronizer, one in its unit register), and by then its request synchronizer must hold a defined value. The APB request is defined from the first ``apb_clk`` edge of the APB reset, up to 10 ns or 8 ``core_clk`` cycles after the pins fall, and two ``core_clk`` edges later it has passed the synchronizer. The pin must therefore be low for 8 + 2 - 3 = 7 cycles.
      - 8 ``core_clk`` cycles
    * - ``apb_rst_n``
      - The slave's registers take one edge. The acknowledge synchronizer and the core-ready flag's synchronizer are defined two edges after their inputs, which the core domain's registers provide within three ``core_clk`` cycles even when both resets start together, so by the third ``apb_clk`` edge. The slave leaves reset two edges after the pin rises, so the pin must be low for 3 - 2 = 1 cycle.
@@ -304,7 +304,7 @@ Scan
 
 The design is full scan with clock gating throughout. Every flip-flop outside the reset synchronizers is a scan flip-flop, which is why the RTL uses synchronous resets. The clock gates take ``scan_en`` as their test enable, which lets all gated registers shift, and the synchronous reset is ORed into every enable as described above. ``test_mode`` makes the reset synchronizers pass their asynchronous input straight through, so the tester drives the internal resets from the pins.
 
-Each slice has four chains (``scan_in[3:0]``, ``scan_out[3:0]``). The top concatenates them with its own flip-flops into eight chains, chain n running through a share of the top's flip-flops and then the four chains of ``u_slice<n>``. At about 7,800 flip-flops per slice (Slice design, section Size) and 14,800 in the top (Top design, section Size), a chain holds about 9,600, or 96 us of shift at 100 MHz. Both counts come from synthesis before scan insertion, and the scan netlist will replace them.
+Each slice has four chains (``scan_in[3:0]``, ``scan_out[3:0]``). The top concatenates them with its own flip-flops into eight chains, chain n running through a share of the top's flip-flops and then the four chains of ``u_slice<n>``. At about 7,800 flip-flops per slice (Slice design, section Size) and 13,800 in the top (Top design, section Size), a chain holds about 9,500, or 95 us of shift at 100 MHz. Both counts come from synthesis before scan insertion, and the scan netlist will replace them.
 
 The APB slave's flip-flops on ``apb_clk`` sit at the start of one chain, with a lockup latch where the chain passes to ``core_clk``, and no chain mixes the two clocks elsewhere. A synchronizer's first stage may sit inside a chain but never at its end. In capture it samples a signal from the other clock and can go metastable, and at the end of a chain that value would go straight to the tester, while inside a chain the next scan flip-flop gives it a shift cycle to settle.
 
