@@ -94,6 +94,7 @@ top_abstract_corner = $(MAKE) --no-print-directory -C $(FLOW_HOME) run \
   RUN_SCRIPT=$(FLOW_ROOT)/flow/dct_top/abstract.tcl \
   RUN_LOG_NAME_STEM=abstract_$(1) \
   CORNERS=$(1) \
+  'TYPICAL_LIB_FILES=$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' \
   SLICE_ODB=$(SLICE_ABSTRACT_ODB) \
   SLICE_SDC=$(FLOW_ROOT)/flow/dct_slice/dct_slice.sdc \
   SLICE_VIEWS=$(TOP_VIEWS)
@@ -105,6 +106,7 @@ top-abstract: platform
 	test -f $(SLICE_ABSTRACT_ODB)
 	$(call top_abstract_corner,slow)
 	$(call top_abstract_corner,fast)
+	$(call top_abstract_corner,typical)
 
 top-pin-order:
 	cd $(FLOW_ROOT) && flow/dct_top/pin_order.py rtl/top/dct_top.sv flow/dct_top/pin_order.txt

@@ -19,6 +19,13 @@ model = ["rtl/macros/fakeram_256x64.sv"]
 name = "fakeregfile_128x64"
 model = ["rtl/macros/fakeregfile_128x64.sv"]
 
+# The slice, hardened once and placed eight times; its RTL stays in the top's design
+[[macro]]
+name = "dct_slice"
+lef = "build/dct_top/abstract/dct_slice.lef"
+gds = "build/dct_slice/results/asap7/dct_slice/base/6_final.gds"
+lib = { slow = "build/dct_top/abstract/dct_slice_slow.lib", typical = "build/dct_top/abstract/dct_slice_typical.lib", fast = "build/dct_top/abstract/dct_slice_fast.lib" }
+
 [[mode]]
 name = "func"
 sdc = ["flow/dct_top/func.sdc"]
