@@ -451,11 +451,19 @@ package dct_model_pkg;
 
     // The pins show an install in this tag set: take in its pending found returns
     function automatic void settle_set(int s, int set);
-      for (int k = 0; k < INSTALL_SLOTS; k++) begin
-        if (slots[s][k].state == SLOT_FOUND_PENDING && int'(page_set(slots[s][k].page)) == set) begin
-          apply_found(s, k);
+      int first;
+      do begin
+        first = -1;
+        for (int k = 0; k < INSTALL_SLOTS; k++) begin
+          if (slots[s][k].state == SLOT_FOUND_PENDING && int'(page_set(slots[s][k].page)) == set
+              && (first < 0 || slots[s][k].returned_at < slots[s][first].returned_at)) begin
+            first = k;
+          end
         end
-      end
+        if (first >= 0) begin
+          apply_found(s, first);
+        end
+      end while (first >= 0);
     endfunction
 
     function automatic void settle_page(page_t page);
@@ -485,7 +493,7 @@ package dct_model_pkg;
         for (int j = 0; j < WAYS; j++) begin
           tags[s][set][j].rank = slots[s][k].saved_ranks[j];
         end
-        foreach (evicted[i]) begin
+        for (int i = evicted.size() - 1; i >= 0; i--) begin
           if (slots[s][k].saved_way.valid && evicted[i].page == slots[s][k].saved_way.page) begin
             evicted.delete(i);
             break;
@@ -1016,6 +1024,10 @@ package dct_model_pkg;
         return;
       end
 
+      // A slot sent again for another page shows that its found return was installed
+      if (slots[s][slot].state == SLOT_FOUND_PENDING) begin
+        apply_found(s, int'(slot));
+      end
       if (slots[s][slot].state != SLOT_FREE) begin
         fail($sformatf("metadata read of page %h in slot %0d of slice %0d, slot still busy with page %h",
                        page, slot, s, slots[s][slot].page));
@@ -1137,6 +1149,7 @@ package dct_model_pkg;
       int s = int'(frame[14:12]);
       int set = int'(frame[11:4]);
       int w;
+      int matched;
       bit fp_ok;
       hbm_memory::frame_t held;
 
@@ -1217,7 +1230,18 @@ package dct_model_pkg;
           end
         end
       end
+      // The oldest open eviction of the page whose bitmaps match, else the oldest
+      matched = -1;
       foreach (evicted[i]) begin
+        if (matched < 0 && evicted[i].page == page && evicted[i].expect_write_back && !evicted[i].write_back_seen
+            && evicted[i].valid_lines == valid && evicted[i].dirty_lines == dirty) begin
+          matched = i;
+        end
+      end
+      foreach (evicted[i]) begin
+        if (matched >= 0 && i != matched) begin
+          continue;
+        end
         if (evicted[i].page == page && evicted[i].expect_write_back && !evicted[i].write_back_seen) begin
           if (evicted[i].frame != frame || evicted[i].valid_lines != valid || evicted[i].dirty_lines != dirty) begin
             fail($sformatf("metadata write-back of page %h frame %h bitmaps %h %h, expected frame %h bitmaps %h %h",

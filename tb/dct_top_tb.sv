@@ -178,6 +178,7 @@ module dct_top_tb;
   localparam logic [6:0] TRAINED_FP [4] = '{7'h11, 7'h2C, 7'h47, 7'h6A};
   localparam logic [31:0] TRAINED_LINES [4] = '{32'h00FF_00FF, 32'h0F0F_0F0F, 32'hFFFF_0000, 32'h3333_3333};
   int trained_pc_percent = 0;
+  bit set_lock = 1'b0;
   localparam int R2_SLICES [2] = '{0, 5};
   int victim_page_percent = 0;
   int far_depth = 8;
@@ -275,6 +276,15 @@ module dct_top_tb;
     return make_page(24'($urandom()), 8'($urandom()), 3'(slice));
   endfunction
 
+  function automatic bit set_busy(page_t page);
+    foreach (model.requests[id]) begin
+      if (model.requests[id].slice == int'(page_slice(page)) && page_set(model.requests[id].page) == page_set(page)) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
   function automatic bit random_request(int link, output request_t request);
     page_t page;
     int pick;
@@ -284,7 +294,7 @@ module dct_top_tb;
       end else begin
         page = working_set[$urandom_range(working_set.size() - 1)];
       end
-      if (!model.page_busy(page)) begin
+      if (!model.page_busy(page) && !(set_lock && set_busy(page))) begin
         request.page = page;
         request.line = 5'($urandom());
         request.op = $urandom_range(99) < read_percent ? 4'd0 : 4'd1;
@@ -1230,6 +1240,29 @@ module dct_top_tb;
     end
     hbm_stall_percent = '{0, 0};
     far_stall_percent = 0;
+    reserved_per_mille = 0;
+
+    // Six pages in each of three tag sets of every slice, half of the requests writes: installs
+    // evict changed pages, so their bitmap write-backs show the bitmaps that the slice keeps.
+    // Every line is valid, so that no tracker entry holds a way while an install picks one, and
+    // one request per tag set is in flight, so that no return goes stale.
+    working_set.delete();
+    for (int slice = 0; slice < SLICES; slice++) begin
+      for (int k = 0; k < 3; k++) begin
+        for (int i = 0; i < 6; i++) begin
+          working_set.push_back(hbm_page(slice, 8'(8'hC0 + 8'(k)), 32'hFFFF_FFFF, $urandom()));
+        end
+      end
+    end
+    read_percent = 50;
+    fresh_per_mille = 0;
+    set_lock = 1'b1;
+    set_random_traffic(1'b1);
+    repeat (1000) @(posedge core_clk);
+    stop_traffic(4000, "eviction phase");
+    set_lock = 1'b0;
+    check("workload eviction phase writes bitmaps back", model.total_bitmap_write_backs > 20,
+          $sformatf("%0d bitmap write-backs", model.total_bitmap_write_backs));
     read_counters("workload");
   endtask
 
@@ -1519,12 +1552,33 @@ module dct_top_tb;
     end
     model.strict_cross_link = 1'b0;
 
+    // Back-to-back requests to one pending line in every slice at once, from one link and from
+    // another link in the same cycle
+    pages.delete();
+    for (int slice = 0; slice < SLICES; slice++) begin
+      pages.push_back(hbm_page(slice, 8'($urandom()), 32'h0, 32'h0));
+    end
+    install_pages(pages, 1);
+    foreach (pages[i]) begin
+      logic [3:0] burst [6] = '{4'd0, 4'd1, 4'd0, 4'd1, 4'd0, 4'd0};
+      longint start = cycle + 4 + 8 * i;
+      foreach (burst[j]) begin
+        send(0, pages[i], 5'd12, burst[j], 16'h0, start + j, id);
+      end
+      send(1, pages[i], 5'd12, 4'd0, 16'h0, start + 1, id);
+      send(2, pages[i], 5'd12, 4'd1, 16'h0, start + 1, id);
+      send(3, pages[i], 5'd13, 4'd1, 16'h0, start + 2, id);
+      send(3, pages[i], 5'd13, 4'd0, 16'h0, start + 3, id);
+    end
+    wait_idle(2000, "r4 bursts");
+    $display("[%0d] CHECK r4 back-to-back bursts to one line in every slice: done", cycle);
+
     // A write and a read of one line from two links in the same cycle: either order
-    for (int round = 0; round < 4; round++) begin
-      p = hbm_page(round % 2 == 0 ? 0 : 5, 8'($urandom()), 32'h0, 32'h0);
+    for (int round = 0; round < 8; round++) begin
+      p = hbm_page(round, 8'($urandom()), 32'h0, 32'h0);
       pages = '{p};
       install_pages(pages, 0);
-      send(round, p, 5'd9, 4'd1, 16'h0, cycle + 4, id);
+      send(round % 4, p, 5'd9, 4'd1, 16'h0, cycle + 4, id);
       send((round + 1) % 4, p, 5'd9, 4'd0, 16'h0, cycle + 4, id);
       send((round + 2) % 4, p, 5'd9, 4'd0, 16'h0, cycle + 4, id);
       wait_idle(1000, "r4 same-cycle collision");
