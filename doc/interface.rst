@@ -106,7 +106,7 @@ write, L pending                       parked until the fill is done, then repla
 read, L not valid                      miss; far demand read of P, line L; and a fill of the fetch set below, if it is not empty
 =====================================  ==============================================================================
 
-Each slice has 10 fill tracker entries, numbered 0 to 9 in fill commands and fill-done messages. The fetch set of a read miss is the demanded line and the predicted lines, less the lines that are valid or pending. The predicted lines are those whose footprint counter is 2 or more, read from the footprint table at the request's footprint index, and they are added only while ``CONTROL.PREDICT`` is 1. A non-empty fetch set is merged into the pending bitmap of the page's tracker entry, or takes a new entry if the page has none. If the fetch set is not empty and all tracker entries are busy, the read is parked until an entry retires. A read of a pending line therefore gets a miss with a demand read and, at most, a fill of predicted lines.
+Each slice has 10 fill tracker entries, numbered 0 to 9 in fill commands and fill-done messages. A page that needs a new entry takes the lowest-numbered free one, and an entry is free again once its last pending line is filled. The fetch set of a read miss is the demanded line and the predicted lines, less the lines that are valid or pending. The predicted lines are those whose footprint counter is 2 or more, read from the footprint table at the request's footprint index, and they are added only while ``CONTROL.PREDICT`` is 1. A non-empty fetch set is merged into the pending bitmap of the page's tracker entry, or takes a new entry if the page has none. If the fetch set is not empty and all tracker entries are busy, the read is parked until an entry retires. A read of a pending line therefore gets a miss with a demand read and, at most, a fill of predicted lines.
 
 The footprint index of a request is ``fp = pc[6:0] ^ pc[13:7] ^ {pc[15:14], line}``. The footprint table has 128 entries of 32 two-bit counters (line i in bits [2i+1:2i]), all zero after reset.
 
@@ -125,7 +125,7 @@ A not-found return offers a victim frame F of P's HBM set, with the frame's page
 2. Invalidates the way that P will take, so that no later request can access V or E in it.
 3. Sends a fence on its HBM link and waits for the fence-done on the metadata link. Every HBM access to V sent before step 2 is then complete.
 4. Sends a far write-back of V's dirty lines, if V is a page and has any, and waits for its write-back-done on the metadata link. The far side has then read those lines out of F, so no write to P in F can overtake them.
-5. Trains the footprint table at V's footprint index with V's valid bitmap, sends a registration metadata write for P (frame F, P's tag and footprint index, empty bitmaps), and installs P with empty bitmaps.
+5. Trains the footprint table at V's footprint index with V's valid bitmap (only if V is a page), sends a registration metadata write for P (frame F, P's tag and footprint index, empty bitmaps), and installs P with empty bitmaps.
 
 Training adds one to each counter whose line was valid and takes one from each other counter, saturating at 3 and 0.
 
@@ -201,7 +201,7 @@ kind  command          fields
 3     write-back       [92:58] ``page``, [57:54] ``hbm_way``, [49:47] ``slice``, [46:45] ``slot``, [31:0] dirty ``lines``
 ====  ===============  ================================================================================================
 
-The far side reads far memory for a demand read and sends the data to the requester. A fill copies its lines from far memory into the frame and then sends a fill-done. A write-back copies its lines from the frame to far memory and, once it has read them out of the frame, sends a write-back-done. The far side executes the commands for one frame, and those for one page, in the order of the link.
+Each slice sends its far commands in the order in which it decides them, and the far chain keeps that order. The far side reads far memory for a demand read and sends the data to the requester. A fill copies its lines from far memory into the frame and then sends a fill-done. A write-back copies its lines from the frame to far memory and, once it has read them out of the frame, sends a write-back-done. The far side executes the commands for one frame, and those for one page, in the order of the link.
 
 APB registers
 -------------
@@ -219,7 +219,7 @@ offset   register           access  reset        description
 0x018    ``MISSES``         RO      0            miss responses
 0x01C    ``TAG_MISSES``     RO      0            metadata reads sent
 0x020    ``EVICTIONS``      RO      0            registration metadata writes sent
-0x040    ``CLEAR``          WO                   writing 1 to bit 0 clears the five counters
+0x040    ``CLEAR``          WO                   writing 1 to bit 0 clears the five counters; reads as 0
 =======  =================  ======  ===========  ================================================================
 
 A slice is ready once its SRAM clear after reset is done. Counters are 32 bits and wrap. A counter counts an event in the cycle that the slice makes its decision, so a read may run a few cycles behind the link. Writes to read-only registers are ignored. An access to any other offset ends with ``apb_pslverr`` = 1 and reads as 0.
