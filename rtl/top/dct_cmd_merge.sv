@@ -210,8 +210,6 @@ module dct_cmd_merge (
   logic [7:0][95:0] local_head;
   logic [7:0]       local_pop;
   logic [3:0]       stage_send;
-  logic [3:0]       stage_valid;
-  logic [3:0][95:0] stage_flit;
   logic [3:0]       stage_room;
   logic [4:0]       far_credits;
 
@@ -258,84 +256,24 @@ module dct_cmd_merge (
     end
   end
 
+  // Stages 0 to 2 end in a 2-entry output queue, which the next stage reads and pops in the
+  // same cycle. A stage writes its queue only while it holds at most one flit, so the pop never
+  // has to reach back into the stage's own decision, and one flit per cycle still passes.
+  // Stage 3 ends in the far link's output register.
+  logic [3:0]       upstream_valid;
+  logic [3:0][95:0] upstream_flit;
+  logic [3:0]       upstream_taken;
+
+  assign upstream_valid[0] = 1'b0;
+  assign upstream_flit[0] = '0;
+
   for (genvar c = 0; c < 4; c++) begin : gen_far_stage
     localparam int Slots = 2 * c + 2;
 
     logic [2:0]  position;
     logic [1:0]  preferred;
     logic [1:0]  pick;
-    logic        upstream_valid;
-    logic [95:0] upstream_flit;
     logic [95:0] pick_flit;
-
-    // Upstream buffer with bypass when empty
-    if (c == 0) begin : gen_edge
-      assign upstream_valid = 1'b0;
-      assign upstream_flit = '0;
-    end else begin : gen_upstream
-      logic [1:0]       count;
-      logic             write_pointer;
-      logic             read_pointer;
-      logic             upstream_taken;
-      logic             push;
-      logic             pop;
-      logic [1:0][95:0] entry;
-      logic             credit_return;
-      logic [1:0]       credits;
-
-      assign upstream_taken = stage_send[c] && (pick == Upstream);
-      assign push = stage_valid[c-1] && !((count == 2'd0) && upstream_taken);
-      assign pop = upstream_taken && (count != 2'd0);
-      assign upstream_valid = (count != 2'd0) || stage_valid[c-1];
-      assign upstream_flit = (stage_flit[c-1] & {96{count == 2'd0}})
-                           | (entry[0] & {96{(count != 2'd0) && !read_pointer}})
-                           | (entry[1] & {96{(count != 2'd0) && read_pointer}});
-
-      always_ff @(posedge clk) begin
-        if (!rst_n) begin
-          count <= 2'd0;
-          write_pointer <= 1'b0;
-          read_pointer <= 1'b0;
-        end else begin
-          count <= count + 2'(push) - 2'(pop);
-          write_pointer <= write_pointer ^ push;
-          read_pointer <= read_pointer ^ pop;
-        end
-      end
-
-      for (genvar i = 0; i < 2; i++) begin : gen_entry
-        logic        entry_clk;
-        logic [95:0] data;
-
-        dct_clock_gate u_gate (
-          .clk         (clk),
-          .enable      ((push && (write_pointer == 1'(i))) || !rst_n),
-          .test_enable (scan_en),
-          .gated_clk   (entry_clk)
-        );
-
-        always_ff @(posedge entry_clk) begin
-          data <= stage_flit[c-1];
-        end
-
-        assign entry[i] = data;
-      end
-
-      // Credits for this buffer, kept at the stage upstream
-      always_ff @(posedge clk) begin
-        if (!rst_n) begin
-          credit_return <= 1'b0;
-          credits <= 2'd2;
-        end else begin
-          credit_return <= upstream_taken;
-          credits <= credits + 2'(credit_return) - 2'(stage_send[c-1]);
-        end
-      end
-
-      // The returned credit is spent in the cycle that it arrives, so 2 entries carry one flit
-      // per cycle.
-      assign stage_room[c-1] = (credits != 2'd0) || credit_return;
-    end
 
     // Weighted round robin
     // Positions 0 to 2c-1 prefer the upstream input, then one each for the two local slices.
@@ -349,30 +287,77 @@ module dct_cmd_merge (
       end
 
       case (preferred)
-        Upstream: pick = upstream_valid ? Upstream : (local_valid[2*c] ? LocalA : LocalB);
+        Upstream: pick = upstream_valid[c] ? Upstream : (local_valid[2*c] ? LocalA : LocalB);
         LocalA:   pick = local_valid[2*c] ? LocalA : (local_valid[2*c+1] ? LocalB : Upstream);
-        default:  pick = local_valid[2*c+1] ? LocalB : (upstream_valid ? Upstream : LocalA);
+        default:  pick = local_valid[2*c+1] ? LocalB : (upstream_valid[c] ? Upstream : LocalA);
       endcase
-
-      pick_flit = (upstream_flit & {96{pick == Upstream}})
-                | (local_head[2*c] & {96{pick == LocalA}})
-                | (local_head[2*c+1] & {96{pick == LocalB}});
     end
 
-    assign stage_send[c] = (upstream_valid || local_valid[2*c] || local_valid[2*c+1]) && stage_room[c];
+    assign stage_send[c] = (upstream_valid[c] || local_valid[2*c] || local_valid[2*c+1]) && stage_room[c];
+    assign upstream_taken[c] = stage_send[c] && (pick == Upstream);
     assign local_pop[2*c] = stage_send[c] && (pick == LocalA);
     assign local_pop[2*c+1] = stage_send[c] && (pick == LocalB);
+
+    // The picked flit is zero when the stage sends nothing.
+    assign pick_flit = (upstream_flit[c] & {96{upstream_taken[c]}})
+                     | (local_head[2*c] & {96{local_pop[2*c]}})
+                     | (local_head[2*c+1] & {96{local_pop[2*c+1]}});
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         position <= 3'd0;
-        stage_valid[c] <= 1'b0;
-        stage_flit[c] <= '0;
-      end else begin
-        stage_valid[c] <= stage_send[c];
-        stage_flit[c] <= stage_send[c] ? pick_flit : '0;
-        if (stage_send[c]) begin
-          position <= (position == 3'(Slots - 1)) ? 3'd0 : position + 3'd1;
+      end else if (stage_send[c]) begin
+        position <= (position == 3'(Slots - 1)) ? 3'd0 : position + 3'd1;
+      end
+    end
+
+    if (c < 3) begin : gen_queue
+      logic [1:0]       count;
+      logic             write_pointer;
+      logic             read_pointer;
+      logic [1:0][95:0] entry;
+
+      assign stage_room[c] = count != 2'd2;
+      assign upstream_valid[c+1] = count != 2'd0;
+      assign upstream_flit[c+1] = read_pointer ? entry[1] : entry[0];
+
+      always_ff @(posedge clk) begin
+        if (!rst_n) begin
+          count <= 2'd0;
+          write_pointer <= 1'b0;
+          read_pointer <= 1'b0;
+        end else begin
+          count <= count + 2'(stage_send[c]) - 2'(upstream_taken[c+1]);
+          write_pointer <= write_pointer ^ stage_send[c];
+          read_pointer <= read_pointer ^ upstream_taken[c+1];
+        end
+      end
+
+      for (genvar i = 0; i < 2; i++) begin : gen_entry
+        logic        entry_clk;
+        logic [95:0] data;
+
+        dct_clock_gate u_gate (
+          .clk         (clk),
+          .enable      ((stage_send[c] && (write_pointer == 1'(i))) || !rst_n),
+          .test_enable (scan_en),
+          .gated_clk   (entry_clk)
+        );
+
+        always_ff @(posedge entry_clk) begin
+          data <= pick_flit;
+        end
+
+        assign entry[i] = data;
+      end
+    end else begin : gen_output
+      always_ff @(posedge clk) begin
+        if (!rst_n) begin
+          far_valid <= 1'b0;
+          far_flit <= '0;
+        end else begin
+          far_valid <= stage_send[c];
+          far_flit <= pick_flit;
         end
       end
     end
@@ -388,8 +373,5 @@ module dct_cmd_merge (
       far_credits <= far_credits + 5'(far_credit && link_open) - 5'(stage_send[3]);
     end
   end
-
-  assign far_valid = stage_valid[3];
-  assign far_flit = stage_flit[3];
 
 endmodule
