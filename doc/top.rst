@@ -71,7 +71,7 @@ Each slice writes its HBM commands into its own 4-entry buffer in the merge, and
 
 A slice sends at most one command per flit, so its commands reach the HBM side in their order. Two commands of one slice are not paired, because a slice that is alone on its link makes at most one command per cycle, which one flit per cycle carries, and pairing them would need a second read port on every buffer. The ``workload`` run gives the same lookup rate either way. For example, with the pointer at slice 1, slice 1 holding a metadata write and slices 0 and 2 each holding a read access, the first flit is slice 1's write alone. The pointer moves to slice 2, and the next flit carries slice 2's access in slot 0 and slice 0's in slot 1.
 
-Far-memory commands pass through a chain of four stages, one in each column, from west to east. Stage k takes the commands of its two slices from one-entry buffers, credited to the slices on ``far_credit``, and the flits of stage k - 1 from a 2-entry upstream buffer that passes a flit straight through when it is empty. Stage k registers the flit that it picks, and stage 3's register drives the far-memory pins. A stage sends only while it holds a credit for the next stage's upstream buffer, and stage 3 only while it holds a far credit (5 bits).
+Far-memory commands pass through a chain of four stages, one in each column, from west to east. Stage k takes the commands of its two slices from one-entry buffers, credited to the slices on ``far_credit``, and the flits of stage k - 1 from the head of that stage's output queue. Stages 0 to 2 write the flit that they pick into a 2-entry output queue, and stage 3 into the far link's output register. The next stage reads a queue head and pops it in the same cycle. A stage writes its queue only while the queue holds at most one flit, so the pop never reaches back into the stage's own decision, and one flit per cycle still passes. Stage 3 sends only while it holds a far credit (5 bits).
 
 A stage weights its inputs by the slices behind them. It steps through 2k + 2 positions, one per command sent. The first 2k prefer the upstream input and the last two prefer the two local slices. A position whose input has nothing to send goes to the next input in the order upstream, lower slice, upper slice, so no cycle is lost.
 
@@ -94,7 +94,7 @@ The metadata link is registered at the pins and written into a 4-entry FIFO. The
 Credit loops
 ------------
 
-Every counter that the top keeps for a receiver is reset to zero, except the response credits and the stage credits of the far chain, which count storage inside the block and start at their depth. A loop is counted from the cycle in which a credit is spent to the first cycle in which the returned credit can be spent again.
+Every counter that the top keeps for a receiver is reset to zero, except the response credits, which count storage inside the slice and start at their depth. A loop is counted from the cycle in which a credit is spent to the first cycle in which the returned credit can be spent again.
 
 =================================  ==========  ==================  =======  ====================================================
 storage                            depth       sender's counter    loop     rate per sender
@@ -107,13 +107,13 @@ response link                      up to 31    top, 5 bits         mesh
 command buffer, per slice          4           slice               4        1 command per cycle
 HBM link                           up to 31    top, 5 bits         HBM
 far buffer, per slice              1           slice               5        0.2 commands per cycle
-far upstream buffer, stages 1-3    2           top, 2 bits         2        1 flit per cycle
+far stage queue, stages 0-2        2           top, count          1        1 flit per cycle
 far link                           up to 31    top, 5 bits         far
 metadata FIFO                      4           partner             partner
 slice metadata input               2           top, 2 bits         slice
 =================================  ==========  ==================  =======  ====================================================
 
-The input queue loop runs from the grant through the lane select register and the slice's lane register, where an empty queue passes the request to S1, to the slice's ``in_credit`` register and the crossbar's counter. The response credit is held from the grant until the response crossbar takes the response, which for a hit is the cycle after edge 7 of the latency count, plus the register that reports it. Every freed entry sends its credit pulse from the next register at once, and a count of owed credits holds only those that could not go out because another pulse was already leaving, so the count adds no cycle to a loop. The loops with the slice count the slice's credit input register. Between far stages the returned credit is spent in the cycle that it arrives, which keeps that loop at 2 cycles, so 2 entries carry one flit per cycle.
+The input queue loop runs from the grant through the lane select register and the slice's lane register, where an empty queue passes the request to S1, to the slice's ``in_credit`` register and the crossbar's counter. The response credit is held from the grant until the response crossbar takes the response, which for a hit is the cycle after edge 7 of the latency count, plus the register that reports it. Every freed entry sends its credit pulse from the next register at once, and a count of owed credits holds only those that could not go out because another pulse was already leaving, so the count adds no cycle to a loop. The loops with the slice count the slice's credit input register.
 
 A slice that is alone on its HBM link can send one command per cycle, as many as it makes lookups, and the pass-through keeps that loop at 4 cycles for the 4 entries. When all four slices of a link are busy each gets half a command slot per cycle. A slice's far share is one eighth of a flit when all slices are busy, and one slice alone gets 0.2 flits per cycle, against the 0.05 that the workload needs of each slice. The slices keep their own output queues for bursts.
 
@@ -189,12 +189,12 @@ The response path has the least margin, because the wire from a slice in column 
 Size
 ----
 
-The flow's synthesis (Yosys with ``read_slang``, ABC mapped to the kit's LVT and RVT cells at 1250 ps, the slice as a black box) gives 46,470 cells for the top, of which 4,440 are buffers.
+The flow's synthesis (Yosys with ``read_slang``, ABC mapped to the kit's LVT and RVT cells at 1250 ps, the slice as a black box) gives 45,650 cells for the top, of which 4,510 are buffers.
 
 ==================  ======  ===========  ===========================================================
 unit                cells   flip-flops   main contents
 ==================  ======  ===========  ===========================================================
-``dct_cmd_merge``   17,380  6,310        command buffers (4,130 bits), far chain (1,730), HBM flit registers
+``dct_cmd_merge``   16,500  6,010        command buffers (4,130 bits), far chain (1,440), HBM flit registers
 ``dct_rsp_xbar``    9,830   2,480        egress queues (2,050 bits), 24-input AND-OR per link
 ``dct_link_in``     8,750   3,440        four links: FIFO entries (2,980 bits), pin registers
 ``dct_req_xbar``    6,500   570          trunk registers, 16 lane multiplexers of 90 bits
@@ -202,4 +202,4 @@ unit                cells   flip-flops   main contents
 ``dct_apb_regs``    1,610   290          five 32-bit counters, handshake
 ==================  ======  ===========  ===========================================================
 
-The storage set by the interface specification and by the depths above holds about 11,700 bits, and with the flow's mapping each stored bit costs about 2.5 cells (the flip-flop, its share of the read multiplexer and the inverter that the kit's QN-only flip-flops need). The largest part that the top chooses itself is the 4,130 bits of command buffers, which r5 needs at a 4-cycle loop. A 3-cycle loop, with the slice spending a credit in the cycle that it arrives at its pin register, would let 3 entries carry one command per cycle and save about 2,300 cells. Counting the command credit in 64-bit slots, so that a metadata write takes two, would halve the buffers for the same rate and save about 4,500 cells. Both need a change of the slice's credit counter and are not made.
+The storage set by the interface specification and by the depths above holds about 11,400 bits, and with the flow's mapping each stored bit costs about 2.5 cells (the flip-flop, its share of the read multiplexer and the inverter that the kit's QN-only flip-flops need). The largest part that the top chooses itself is the 4,130 bits of command buffers, which r5 needs at a 4-cycle loop. A 3-cycle loop, with the slice spending a credit in the cycle that it arrives at its pin register, would let 3 entries carry one command per cycle and save about 2,300 cells. Counting the command credit in 64-bit slots, so that a metadata write takes two, would halve the buffers for the same rate and save about 4,500 cells. Both need a change of the slice's credit counter and are not made.
