@@ -26,7 +26,7 @@ The request crossbar arbitrates for each slice separately. A link head takes par
 
 Two grants of one cycle go out in link order, the lower link on lane 0 and the higher on lane 1, and the slice takes lane 0 first. A single grant goes out on lane 0, except one of link 3, which goes out on lane 1. Lane 0 then only ever carries links 0 to 2 and lane 1 links 1 to 3, so each lane multiplexer has three inputs instead of four. The interface specification leaves the order of two links in one cycle free, and the round robin still decides which links are served.
 
-Every granted head is registered onto its link's trunk, a 96-bit register that runs along the spine and drops to every slice. A trunk loads its link head in every cycle, because only a granted head is ever selected, and this keeps the grant off the enables of 384 flip-flops. The grants themselves are registered at each slice's pins as one-hot lane selects, and an AND-OR multiplexer on each lane picks the trunk that its select names. The slice registers the lane at its pins.
+Every granted head is registered onto its link's trunk, a register of the 90 used flit bits that runs along the spine and drops to every slice. A trunk loads its link head in every cycle, because only a granted head is ever selected, and this keeps the grant off the enables of 360 flip-flops. The grants themselves are registered at each slice's pins as one-hot lane selects, and an AND-OR multiplexer on each lane picks the trunk that its select names. The slice registers the lane at its pins.
 
 The trunk register sits next to the arbiter at the west end, and the trunk to a slice in column 3 is about 520 um long. At about 0.5 ps/um for a buffered wire on M4 to M6 the trunk, the clock-to-output and the lane multiplexer take about 490 ps, inside the 750 ps that the slice's input budget leaves to the top. We therefore do not give the trunk its own register stage. If the layout shows otherwise, a trunk register adds one cycle to the hit latency (9 of 10) and one cycle to the input queue's credit loop, which its 6 entries still cover.
 
@@ -69,7 +69,9 @@ Each slice writes its HBM commands into its own 4-entry buffer in the merge, and
 3. Otherwise its 64-bit command goes into slot 0. Slot 1 takes the 64-bit head of the next slice in round-robin order, and stays empty (kind 0) if no later slice has one.
 4. The pointer moves to the slice after the last one served.
 
-A slice sends at most one command per flit, so its commands reach the HBM side in their order. Two commands of one slice are not paired, because a slice that is alone on its link makes at most one command per cycle, which one flit per cycle carries, and pairing them would need a second read port on every buffer. The ``workload`` run gives the same lookup rate either way. For example, with the pointer at slice 1, slice 1 holding a metadata write and slices 0 and 2 each holding a read access, the first flit is slice 1's write alone. The pointer moves to slice 2, and the next flit carries slice 2's access in slot 0 and slice 0's in slot 1.
+For example, with the pointer at slice 1, slice 1 holding a metadata write and slices 0 and 2 each holding a read access, the first flit is slice 1's write alone. The pointer moves to slice 2, and the next flit carries slice 2's access in slot 0 and slice 0's in slot 1.
+
+A slice sends at most one command per flit, so its commands reach the HBM side in their order. Two commands of one slice are not paired, because a slice that is alone on its link makes at most one command per cycle, which one flit per cycle carries, and pairing them would need a second read port on every buffer. The ``workload`` run gives the same lookup rate either way.
 
 Far-memory commands pass through a chain of four stages, one in each column, from west to east. Stage k takes the commands of its two slices from one-entry buffers, credited to the slices on ``far_credit``, and the flits of stage k - 1 from the head of that stage's output queue. Stages 0 to 2 write the flit that they pick into a 2-entry output queue, and stage 3 into the far link's output register. The next stage reads a queue head and pops it in the same cycle. A stage writes its queue only while the queue holds at most one flit, so the pop never reaches back into the stage's own decision, and one flit per cycle still passes. Stage 3 sends only while it holds a far credit (5 bits).
 
@@ -107,7 +109,7 @@ response link                      up to 31    top, 5 bits         mesh
 command buffer, per slice          4           slice               4        1 command per cycle
 HBM link                           up to 31    top, 5 bits         HBM
 far buffer, per slice              1           slice               5        0.2 commands per cycle
-far stage queue, stages 0-2        2           top, count          1        1 flit per cycle
+far stage queue, stages 0-2        2           top, queue count    1        1 flit per cycle
 far link                           up to 31    top, 5 bits         far
 metadata FIFO                      4           partner             partner
 slice metadata input               2           top, 2 bits         slice
@@ -127,7 +129,7 @@ The top's own credits to the slices wait for ``link_enable`` too, so a slice nev
 Reset
 -----
 
-``dct_reset`` has one ``dct_reset_sync`` for each clock domain. The core synchronizer drives one reset register for each slice column and one for each group of the top's units. Every core-domain flip-flop outside the synchronizers resets synchronously from one of these registers.
+``dct_reset`` has one ``dct_reset_sync`` for each clock domain. The core synchronizer drives one reset register for each slice column and one for each group of the top's units. Every core-domain flip-flop outside the synchronizers is cleared synchronously under one of these registers, the buffer entries through their write data (see Clock gating and scan).
 
 ========================  ==================================================================
 reset register            drives
@@ -167,7 +169,7 @@ Clock gating and scan
 
 Every entry of the link FIFOs, the egress queues, the command buffers, the far buffers and the metadata FIFO sits behind its own ``dct_clock_gate``. The enable is the entry's write ORed with the unit's reset, and the test enable is ``scan_en``. There are 146 clock gates.
 
-An entry has no reset gate of its own. Because reset opens its clock gate, it loads its write data in every reset cycle, and that data comes from a register that is zero in reset: a link or metadata pin register, a far stage register, or a slice output register, which the slice zeroes in reset and whenever it is idle. Every entry is therefore zero from the second edge of the unit's reset on, well inside the specification's minimum reset length. This saves one gate per stored bit, about 12,000 in all.
+An entry has no reset gate of its own. Because reset opens its clock gate, it loads its write data in every reset cycle, and that data comes from a register that is zero in reset: a link or metadata pin register, the flit that a far stage picks, which is zero while the stage sends nothing, or a slice output register, which the slice zeroes in reset and whenever it is idle. Every entry is therefore zero from the second edge of the unit's reset on, well inside the specification's minimum reset length. This saves one gate per stored bit, about 11,000 in all.
 
 ``scan_en`` goes to the slices and to every clock gate. The scan chains are stitched by the scan insertion flow, so the RTL ties ``scan_out`` to 0, leaves ``scan_in`` unread, ties the slices' ``scan_in`` to 0 and leaves their ``scan_out`` open.
 
