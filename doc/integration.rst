@@ -78,7 +78,7 @@ The mesh side must keep the IDs of its outstanding requests unique per link, and
 Scan
 ----
 
-The block is full scan, with eight chains on ``scan_in[7:0]`` and ``scan_out[7:0]``. Each chain holds about 9,500 flip-flops (an estimate until the scan netlist exists), so a load takes about 95 us at the 100 MHz shift clock.
+The block is full scan, with eight chains on ``scan_in[7:0]`` and ``scan_out[7:0]``. Each chain holds about 9,400 flip-flops (an estimate until the scan netlist exists), so a load takes about 94 us at the 100 MHz shift clock.
 
 ============  ===============  ===========  ===================================================
 mode          ``test_mode``    ``scan_en``  clocks
