@@ -102,7 +102,7 @@ The flows run through placement so far, so the views below come from placed data
    * - view
      - written by
      - state
-   * - LEF and Liberty (slow, fast) of ``dct_slice``
+   * - LEF and Liberty (slow, fast, typical) of ``dct_slice``
      - ``make top-abstract``, into ``build/dct_top/abstract/``
      - from the placed slice, for the top's floorplan
    * - Vt mix report of each level
