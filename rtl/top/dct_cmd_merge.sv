@@ -48,6 +48,17 @@ module dct_cmd_merge (
   logic [7:0][2:0]   command_pending;
   logic [7:0]        command_credit_send;
 
+  // No command uses bits [68:64] (a metadata write leaves them out, and a 64-bit command uses
+  // [63:0] only), and no far command uses bits [44:32], so the buffers do not keep them.
+  logic unused_fields;
+
+  assign unused_fields = &{1'b0, slice_cmd_flit[0][68:64], slice_cmd_flit[1][68:64], slice_cmd_flit[2][68:64],
+                           slice_cmd_flit[3][68:64], slice_cmd_flit[4][68:64], slice_cmd_flit[5][68:64],
+                           slice_cmd_flit[6][68:64], slice_cmd_flit[7][68:64],
+                           slice_far_flit[0][44:32], slice_far_flit[1][44:32], slice_far_flit[2][44:32],
+                           slice_far_flit[3][44:32], slice_far_flit[4][44:32], slice_far_flit[5][44:32],
+                           slice_far_flit[6][44:32], slice_far_flit[7][44:32]};
+
   // The arriving command queues behind the stored ones and is taken in the cycle that it
   // arrives when the buffer is empty, and then not written.
   for (genvar s = 0; s < 8; s++) begin : gen_command
@@ -60,7 +71,7 @@ module dct_cmd_merge (
     logic                           stored_pop;
     logic                           write;
 
-    assign incoming = {slice_cmd_wide[s], slice_cmd_flit[s]};
+    assign incoming = {slice_cmd_wide[s], slice_cmd_flit[s][127:69], 5'd0, slice_cmd_flit[s][63:0]};
     assign stored_pop = command_pop[s] && (command_count[s] != 3'd0);
     assign write = slice_cmd_valid[s] && !(command_pop[s] && (command_count[s] == 3'd0));
 
@@ -237,7 +248,7 @@ module dct_cmd_merge (
     );
 
     always_ff @(posedge entry_clk) begin
-      data <= slice_far_flit[s];
+      data <= {slice_far_flit[s][95:45], 13'd0, slice_far_flit[s][31:0]};
     end
 
     assign local_head[s] = data;

@@ -22,6 +22,7 @@ module dct_meta_steer (
 
   logic         input_valid;
   logic [127:0] input_flit;
+  logic         unused_fields;
 
   logic [Depth-1:0][127:0] entry;
   logic [Depth-1:0]        write_select;
@@ -36,6 +37,9 @@ module dct_meta_steer (
   logic            credit_send;
 
   // Pin register
+  // No message uses bits [83:64], so they are not kept.
+  assign unused_fields = &{1'b0, meta_flit[83:64]};
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       input_valid <= 1'b0;
@@ -43,7 +47,7 @@ module dct_meta_steer (
     end else begin
       input_valid <= meta_valid && link_open;
       if (meta_valid) begin
-        input_flit <= meta_flit;
+        input_flit <= {meta_flit[127:84], 20'd0, meta_flit[63:0]};
       end
     end
   end
