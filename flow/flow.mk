@@ -135,9 +135,10 @@ top-bumps:
 	$(call top_orfs,run RUN_SCRIPT=$(FLOW_ROOT)/flow/dct_top/bumps.tcl RUN_LOG_NAME_STEM=bumps \
 	  BUMPS_ODB=$(TOP_RESULTS)/2_floorplan.odb BUMPS_FILE=$(FLOW_ROOT)/flow/dct_top/bumps.toml)
 
+TOP_REPORT_ODB ?= $(TOP_RESULTS)/3_place.odb
 top-report:
 	$(call top_orfs,run RUN_SCRIPT=$(FLOW_ROOT)/flow/dct_top/report.tcl RUN_LOG_NAME_STEM=report \
-	  REPORT_ODB=$(TOP_RESULTS)/3_place.odb)
+	  REPORT_ODB=$(TOP_REPORT_ODB))
 
 top-vt:
 	$(FLOW_ROOT)/flow/common/vt_mix.sh $(TOP_RESULTS)/3_place.odb

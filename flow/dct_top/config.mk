@@ -3,8 +3,9 @@
 export DESIGN_NAME = dct_top
 export DESIGN_NICKNAME = dct_top
 
-# The top holds no SRAM of its own
+# The top holds no SRAM of its own, and concatenates its flops into eight chains
 export SRAM_NAMES =
+export SCAN_CHAINS = 8
 include $(dir $(lastword $(MAKEFILE_LIST)))../common/common.mk
 
 TOP_DIR = $(FLOW_ROOT)/flow/dct_top
@@ -53,5 +54,6 @@ export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 0
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export POST_GLOBAL_PLACE_TCL = $(TOP_DIR)/global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(TOP_DIR)/detail_place.tcl
 export TNS_END_PERCENT = 100
