@@ -68,20 +68,26 @@ slice-final: $(SLICE_BE_RESULTS)/6_final.gds slice-scan-shift slice-be-vt slice-
 
 # Project checks of the final slice
 slice-scan-shift: $(SLICE_BE_RESULTS)/6_final.odb
-	$(SIGNOFF_CHECKS)/scan_shift.sh $(SLICE_BE_RESULTS)/6_final.v $(SLICE_BE_REPORTS)/scan_shift
+	$(SIGNOFF_CHECKS)/scan_shift.sh $(SLICE_BE_RESULTS)/6_final.v $(SLICE_BE_REPORTS)/scan_chains.txt \
+	  $(SLICE_BE_HOME)/scan_shift
 
 slice-be-vt: $(SLICE_BE_RESULTS)/6_final.odb
-	$(FLOW_ROOT)/flow/common/vt_mix.sh $(SLICE_BE_RESULTS)/6_final.odb | tee $(SLICE_BE_REPORTS)/vt_mix.txt
+	$(SIGNOFF_CHECKS)/vt_mix.sh $(SLICE_BE_RESULTS)/6_final.odb $(SLICE_BE_REPORTS)/vt_mix.txt
 
-slice-picture: $(SLICE_BE_RESULTS)/6_final.gds
-	$(SIGNOFF_CHECKS)/layout_picture.sh $(SLICE_BE_RESULTS)/6_final.gds $(SLICE_BE_REPORTS)/dct_slice.png
+slice-picture: $(SLICE_BE_RESULTS)/6_final.odb
+	$(SIGNOFF_CHECKS)/layout_picture.sh $(SLICE_BE_RESULTS)/6_final.odb $(SLICE_BE_HOME)/dct_slice.png
 
-# Hand-off views: LEF, Liberty at each corner, netlist, SPEF and SDC
-slice-views: $(SLICE_BE_RESULTS)/6_final.odb
-	$(call slice_be,run RUN_SCRIPT=$(BACKEND_ROOT)/flow/dct_slice/views.tcl RUN_LOG_NAME_STEM=views_slow CORNERS=slow \
-	  SLICE_VIEWS=$(SLICE_BE_HOME)/views)
-	$(call slice_be,run RUN_SCRIPT=$(BACKEND_ROOT)/flow/dct_slice/views.tcl RUN_LOG_NAME_STEM=views_fast CORNERS=fast \
-	  SLICE_VIEWS=$(SLICE_BE_HOME)/views)
+# Hand-off views: LEF, Liberty at each corner, netlist, SPEF, SDC and GDS
+SLICE_VIEWS = $(SLICE_BE_HOME)/views
+slice-views: $(SLICE_BE_RESULTS)/6_final.gds
+	$(call slice_be,run RUN_SCRIPT=$(BACKEND_ROOT)/flow/dct_slice/views.tcl RUN_LOG_NAME_STEM=views_slow \
+	  CORNERS=slow SLICE_VIEWS=$(SLICE_VIEWS))
+	$(call slice_be,run RUN_SCRIPT=$(BACKEND_ROOT)/flow/dct_slice/views.tcl RUN_LOG_NAME_STEM=views_fast \
+	  CORNERS=fast SLICE_VIEWS=$(SLICE_VIEWS))
+	cp $(SLICE_BE_RESULTS)/6_final.v $(SLICE_VIEWS)/dct_slice.v
+	cp $(SLICE_BE_RESULTS)/6_final.spef $(SLICE_VIEWS)/dct_slice.spef
+	cp $(SLICE_BE_RESULTS)/6_final.sdc $(SLICE_VIEWS)/dct_slice.sdc
+	cp $(SLICE_BE_RESULTS)/6_final.gds $(SLICE_VIEWS)/dct_slice.gds
 
 slice-be-clean:
 	rm -rf $(SLICE_BE_HOME)

@@ -107,6 +107,7 @@ top-abstract: platform
 	$(call top_abstract_corner,slow)
 	$(call top_abstract_corner,fast)
 	$(call top_abstract_corner,typical)
+	$(call top_abstract_corner,typical)
 
 top-pin-order:
 	cd $(FLOW_ROOT) && flow/dct_top/pin_order.py rtl/top/dct_top.sv flow/dct_top/pin_order.txt

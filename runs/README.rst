@@ -12,8 +12,9 @@ run     level      stage reached            WNS (ps)   TNS (ps)     hold  overfl
 r01     dct_slice  floorplan                n/a        n/a          n/a   n/a       n/a    10,779 at 76%
 r02     dct_slice  detailed placement       -167.5     -157,629     n/a   n/a       n/a    10,967 at 55%
 r03     dct_slice  detailed placement       -0.1       -0.4         n/a   n/a       n/a    10,967 at 55%
+r04     dct_slice  detailed placement       -4.7       -14.6        -8.9  n/a       n/a    10,591 at 53%
 ======  =========  =======================  =========  ===========  ====  ========  =====  =============
 
-Hold, global-route overflow and DRC come with the later stages. The records are
-``r01_slice_outline.rst``, ``r02_slice_first_placement.rst`` and
-``r03_slice_placed_repair.rst``.
+Hold is the worst of both corners before any hold repair. Global-route
+overflow and DRC come with the later stages. Each run has its record, named
+after it (``r04_slice_landed_rtl.rst`` for r04).

@@ -7,17 +7,18 @@ ifndef FLOW_ROOT
 FLOW_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 endif
 export FLOW_ROOT
-# PLATFORM_DIR: the run-time copy without SLVT (make_platform.sh); the stock kit is never read
+# PLATFORM, PLATFORM_DIR: the run-time copy without SLVT (make_platform.sh); the stock kit is never read
 export PLATFORM = asap7
 export PLATFORM_DIR ?= $(FLOW_ROOT)/build/platform/asap7
 # ASAP7_USE_VT: LVT first, so that flops and clock buffers are LVT; RVT for repair
 export ASAP7_USE_VT = LVT RVT
 
 # SRAM views
-# SRAM_NAMES: the kit macros that a level instantiates, read as blackboxes
+# SRAM_NAMES: the kit macros that a level instantiates, read as blackboxes (ADDITIONAL_LEFS, ADDITIONAL_LIBS)
 export SRAM_NAMES ?= fakeram7_256x32 fakeram_256x64 fakeregfile_128x64
 export ADDITIONAL_LEFS += $(foreach sram,$(SRAM_NAMES),$(PLATFORM_DIR)/lef/$(sram).lef)
 export ADDITIONAL_LIBS += $(foreach sram,$(SRAM_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(sram).lib)
+# GDS_ALLOW_EMPTY: the kit's SRAMs have no layout, and the fakeregfile would stop the merge
 export GDS_ALLOW_EMPTY = fake.*
 
 # Synthesis

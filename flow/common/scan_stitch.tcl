@@ -62,11 +62,15 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set down [lsort -real -decreasing -index 2 [lrange $strip 0 [expr {$half - 1}]]]
   set up [lsort -real -increasing -index 2 [lrange $strip $half end]]
   set order [lmap item [concat $down $up] {lindex $item 0}]
-  for {set end [expr {[llength $order] - 1}]} {$end > 0 && [scan_first_stage [lindex $order $end]]} {incr end -1} {
-    set order [lreplace $order $end-1 $end [lindex $order $end] [lindex $order $end-1]]
-  }
   if {[scan_first_stage [lindex $order end]]} {
-    utl::error FLW 932 "chain $chain can only end on a synchronizer's first stage"
+    set other [llength $order]
+    while {[incr other -1] >= 0 && [scan_first_stage [lindex $order $other]]} {}
+    if {$other < 0} {
+      utl::error FLW 932 "chain $chain holds only synchronizer first stages"
+    }
+    set last [lindex $order end]
+    lset order end [lindex $order $other]
+    lset order $other $last
   }
   lappend chains $order
 }
@@ -94,12 +98,7 @@ proc scan_output_net {block name chain} {
   set old_net [$bterm getNet]
   if {$old_net ne "NULL"} {
     $bterm disconnect
-    foreach iterm [$old_net getITerms] {
-      if {[llength [$old_net getBTerms]] == 0 && [$iterm isOutputSignal]} {
-        scan_drop_idle_tie $old_net
-        break
-      }
-    }
+    scan_drop_idle_tie $old_net
   }
   set net [odb::dbNet_create $block scan_out_net_$chain]
   $bterm connect $net

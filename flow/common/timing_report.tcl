@@ -12,8 +12,9 @@ set report [open $::env(TIMING_REPORT) w]
 
 # Summary by corner
 foreach corner {slow fast} {
-  puts $report [format "%-5s setup WNS %8.1f ps  TNS %10.1f ps" $corner \
-    [sta::worst_slack -corner $corner -max] [sta::total_negative_slack -corner $corner -max]]
+  puts $report [format "%-5s setup WNS %8.1f ps  TNS %10.1f ps  hold WNS %8.1f ps  TNS %10.1f ps" $corner \
+    [sta::worst_slack -corner $corner -max] [sta::total_negative_slack -corner $corner -max] \
+    [sta::worst_slack -corner $corner -min] [sta::total_negative_slack -corner $corner -min]]
 }
 puts $report ""
 

@@ -21,7 +21,7 @@ set_cts_config \
 # off the net here and hung on the register tree after it is built
 # (post_cts.tcl), so the record goes into a global.
 set ::slice_sram_clocks {}
-set clock_net [[ord::get_db_block] findNet [get_full_name [get_nets -of_objects [get_ports core_clk]]]]
+set clock_net [[[ord::get_db_block] findBTerm core_clk] getNet]
 foreach iterm [$clock_net getITerms] {
   set inst [$iterm getInst]
   if {![[$inst getMaster] isBlock]} continue

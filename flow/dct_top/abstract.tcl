@@ -1,13 +1,19 @@
 # Slice abstract for the top: its LEF, and the Liberty view of the one corner that CORNERS names
 # SLICE_ODB: the slice database; SLICE_SDC: the slice's SDC; SLICE_VIEWS: where the views go
 
-source $::env(SCRIPTS_DIR)/util.tcl
-source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(SLICE_ODB)
+# With several corners loaded, every view would get the slow corner's clock-to-output
 set corner $::env(CORNERS)
-if {[llength $corner] != 1} {
-  error "abstract: write one corner a session, not $corner"
+dict set kit_libs slow WC_NLDM_LIB_FILES
+dict set kit_libs fast BC_NLDM_LIB_FILES
+dict set kit_libs typical TC_NLDM_LIB_FILES
+if {![dict exists $kit_libs $corner]} {
+  error "abstract: write one corner a session, slow, fast or typical, not $corner"
 }
+define_corners $corner
+foreach lib [concat $::env([dict get $kit_libs $corner]) $::env(ADDITIONAL_LIBS)] {
+  read_liberty -corner $corner $lib
+}
+read_db $::env(SLICE_ODB)
 
 # The slice's SDC without drivers, loads and derates. A driver at the clock port would count
 # into every arc of the model, and the top applies its own loads and derates.
