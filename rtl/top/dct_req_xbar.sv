@@ -38,7 +38,7 @@ module dct_req_xbar (
   logic [7:0]           second_grant;
   logic [7:0][3:0]      slice_grant;
 
-  logic [3:0][95:0]     trunk;
+  logic [3:0][95:0]     trunk_inverted;
   logic [7:0][2:0]      lane0_select;
   logic [7:0][3:1]      lane1_select;
   logic [7:0][2:0]      lane0_next;
@@ -115,11 +115,13 @@ module dct_req_xbar (
   // Trunk registers
   // A trunk loads its link head every cycle. Only a granted head is ever selected by a lane,
   // so the grant does not need to fan out to the 96 trunk flops.
+  // The trunks hold the inverted flit. The kit's flip-flops have only an inverted output, and
+  // every trunk bit feeds up to 16 lane multiplexers, so this saves an inverter at each of them.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      trunk <= '0;
+      trunk_inverted <= '1;
     end else begin
-      trunk <= head_flit;
+      trunk_inverted <= ~head_flit;
     end
   end
 
@@ -154,12 +156,12 @@ module dct_req_xbar (
       lane0_link[s] = {lane0_select[s][2], lane0_select[s][1]};
       lane1_valid[s] = |lane1_select[s];
       lane1_link[s] = {lane1_select[s][2] || lane1_select[s][3], lane1_select[s][1] || lane1_select[s][3]};
-      lane0_flit[s] = (trunk[0] & {96{lane0_select[s][0]}})
-                    | (trunk[1] & {96{lane0_select[s][1]}})
-                    | (trunk[2] & {96{lane0_select[s][2]}});
-      lane1_flit[s] = (trunk[1] & {96{lane1_select[s][1]}})
-                    | (trunk[2] & {96{lane1_select[s][2]}})
-                    | (trunk[3] & {96{lane1_select[s][3]}});
+      lane0_flit[s] = (~trunk_inverted[0] & {96{lane0_select[s][0]}})
+                    | (~trunk_inverted[1] & {96{lane0_select[s][1]}})
+                    | (~trunk_inverted[2] & {96{lane0_select[s][2]}});
+      lane1_flit[s] = (~trunk_inverted[1] & {96{lane1_select[s][1]}})
+                    | (~trunk_inverted[2] & {96{lane1_select[s][2]}})
+                    | (~trunk_inverted[3] & {96{lane1_select[s][3]}});
     end
   end
 
