@@ -176,7 +176,7 @@ height       300.24           343              10 + 2 slices + 60 + 10: two slic
 spine        60               60               from its trunk count, below
 ===========  ===============  ===============  =====================================================================
 
-All dimensions are in um. The spine's height is set by routing, not by its cells. The top can cross a slice only on M7, which is vertical, and all horizontal trunks therefore stay in the spine: about 400 wires for the request trunks, 300 for responses, 280 for HBM commands, 130 for metadata, 100 for the far-memory chain, and the APB, event and control wires, some 1,300 in all. The technology LEF gives the horizontal pitches as 0.036 um on M2, 0.048 um on M4 and 0.064 um on M6, and the platform's track pattern places 7 M2 tracks in each 0.27 um cell row. The spine thus has about 26 + 21 + 16 = 62 horizontal tracks per um of height. We give the trunks 35% of them, because the spine's cells route on the same layers and each trunk drops to the pins of eight slices through vertical wires and vias. That needs 1,300 / (0.35 x 62) = 60 um. The vertical layers have pitches of 0.036 um (M1 and M3), 0.048 um (M5) and 0.064 um (M7), and M8 and M9 0.080 um. Between the margins the spine is 667 x 60 um, 40,000 um2, and the top's synthesized size (Top design, section Size), about 46,000 cells or some 6,000 um2 at 0.13 um2 a cell, fills less than a sixth of it.
+All dimensions are in um. The spine's height is set by routing, not by its cells. The top can cross a slice only on M7, which is vertical, and all horizontal trunks therefore stay in the spine: about 400 wires for the request trunks, 300 for responses, 280 for HBM commands, 130 for metadata, 100 for the far-memory chain, and the APB, event and control wires, some 1,300 in all. The technology LEF gives the horizontal pitches as 0.036 um on M2, 0.048 um on M4 and 0.064 um on M6, and the platform's track pattern places 7 M2 tracks in each 0.27 um cell row. The spine thus has about 26 + 21 + 16 = 62 horizontal tracks per um of height. We give the trunks 35% of them, because the spine's cells route on the same layers and each trunk drops to the pins of eight slices through vertical wires and vias. That needs 1,300 / (0.35 x 62) = 60 um. The vertical layers have pitches of 0.036 um (M1 and M3), 0.048 um (M5) and 0.064 um (M7), and M8 and M9 0.080 um. Between the margins the spine is 667 x 60 um, 40,000 um2, and the top's synthesized size (Top design, section Size), about 43,000 cells or some 5,600 um2 at 0.13 um2 a cell, fills a seventh of it.
 
 .. list-table::
    :header-rows: 1
@@ -304,9 +304,9 @@ Scan
 
 The design is full scan with clock gating throughout. Every flip-flop outside the reset synchronizers is a scan flip-flop, which is why the RTL uses synchronous resets. The clock gates take ``scan_en`` as their test enable, which lets all gated registers shift, and the synchronous reset is ORed into every enable as described above. ``test_mode`` makes the reset synchronizers pass their asynchronous input straight through, so the tester drives the internal resets from the pins.
 
-Each slice has four chains (``scan_in[3:0]``, ``scan_out[3:0]``). The top concatenates them with its own flip-flops into eight chains, chain n running through a share of the top's flip-flops and then the four chains of ``u_slice<n>``. At about 7,800 flip-flops per slice (Slice design, section Size) and 13,500 in the top (Top design, section Size), a chain holds about 9,400, or 94 us of shift at 100 MHz. Both counts come from synthesis before scan insertion, and the scan netlist will replace them.
+Each slice has four chains (``scan_in[3:0]``, ``scan_out[3:0]``). The top concatenates them with its own flip-flops into eight chains, chain n running from ``scan_in[n]`` through the spine flip-flops nearest ``u_slice<n>`` and then the slice's four chains to ``scan_out[n]``. At about 7,800 flip-flops per slice (Slice design, section Size) and 13,000 in the top (Top design, section Size), a chain holds about 9,400, or 94 us of shift at 100 MHz. Both counts come from synthesis before scan insertion, and the scan netlist will replace them.
 
-The APB slave's flip-flops on ``apb_clk`` sit at the start of one chain, with a lockup latch where the chain passes to ``core_clk``, and no chain mixes the two clocks elsewhere. A synchronizer's first stage may sit inside a chain but never at its end. In capture it samples a signal from the other clock and can go metastable, and at the end of a chain that value would go straight to the tester, while inside a chain the next scan flip-flop gives it a shift cycle to settle.
+The APB slave's flip-flops on ``apb_clk`` sit at the start of chain 0, with a lockup latch where the chain passes to ``core_clk``, and no chain mixes the two clocks elsewhere. A synchronizer's first stage may sit inside a chain but never at its end. In capture it samples a signal from the other clock and can go metastable, and at the end of a chain that value would go straight to the tester, while inside a chain the next scan flip-flop gives it a shift cycle to settle.
 
 Verification and sign-off
 -------------------------
