@@ -233,12 +233,26 @@ module slice_decide (
   logic [1:0]  chosen_way;
   logic        chosen_any;
 
+  // The ranks are a permutation of 0 to 3, so the oldest free way is the free way that
+  // no other free way outranks. The rank compares come straight from the S3 register.
+  logic [3:0]  oldest_ways;
+  logic [3:0]  older [4];
+
+  always_comb begin
+    for (int w = 0; w < 4; w++) begin
+      for (int v = 0; v < 4; v++) begin
+        older[w][v] = (tag_word[v][1:0] > tag_word[w][1:0]);
+      end
+    end
+  end
+
   always_comb begin
     free_ways = ~tracker_held_ways & ~slot_reserved_ways;
     oldest_any = |free_ways;
     oldest_way = '0;
     for (int w = 0; w < 4; w++) begin
-      if (free_ways[w] && (tag_word[w][1:0] >= tag_word[oldest_way][1:0] || !free_ways[oldest_way])) begin
+      oldest_ways[w] = free_ways[w] && ((older[w] & free_ways) == 4'd0);
+      if (oldest_ways[w]) begin
         oldest_way = 2'(w);
       end
     end

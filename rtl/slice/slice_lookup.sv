@@ -217,6 +217,34 @@ module slice_lookup (
   assign far_room = (far_left != 4'd0);
   assign replay_room = (replay_left != 4'd0);
 
+  // The early terms are summed first. The late terms (a claim given back by S3 and
+  // the issue of this cycle) then only select among the base and its neighbours.
+  logic [3:0]  wb_base;
+  logic [3:0]  cmd_base;
+  logic [3:0]  far_base;
+  logic [3:0]  replay_base;
+  logic        wb_release;
+  logic        cmd_release;
+  logic        far_release;
+  logic        replay_release;
+
+  assign wb_base = wb_left + 4'(wb_freed);
+  assign cmd_base = cmd_left - 4'(slot_push) + 4'(cmd_sent);
+  assign far_base = far_left + 4'(far_sent);
+  assign replay_base = replay_left + 4'(replay_done);
+  assign wb_release = s3_wb_need && !wb_allocate;
+  assign cmd_release = s3_cmd_need && !cmd_push;
+  assign far_release = s3_far_need && !far_push;
+  assign replay_release = s3_new && !park_new;
+
+  function automatic logic [3:0] room_next(input logic [3:0] base, input logic give_back, input logic issue);
+    case ({give_back, issue})
+      2'b10: room_next = base + 4'd1;
+      2'b01: room_next = base - 4'd1;
+      default: room_next = base;
+    endcase
+  endfunction
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       wb_left <= WB_DEPTH;
@@ -224,10 +252,10 @@ module slice_lookup (
       far_left <= FAR_DEPTH;
       replay_left <= REPLAY_DEPTH;
     end else begin
-      wb_left <= wb_left - 4'(issue_wb) + 4'(s3_wb_need && !wb_allocate) + 4'(wb_freed);
-      cmd_left <= cmd_left - 4'(issue_cmd) - 4'(slot_push) + 4'(s3_cmd_need && !cmd_push) + 4'(cmd_sent);
-      far_left <= far_left - 4'(issue_far) + 4'(s3_far_need && !far_push) + 4'(far_sent);
-      replay_left <= replay_left - 4'(s0_pop) + 4'(s3_new && !park_new) + 4'(replay_done);
+      wb_left <= room_next(wb_base, wb_release, issue_wb);
+      cmd_left <= room_next(cmd_base, cmd_release, issue_cmd);
+      far_left <= room_next(far_base, far_release, issue_far);
+      replay_left <= room_next(replay_base, replay_release, s0_pop);
     end
   end
 
@@ -253,7 +281,8 @@ module slice_lookup (
 
   assign fill_fits = wb_room;
   assign slot_fits = wb_room && cmd_op_room && (!slot_complete || far_room) && !s2_slot_op;
-  assign replay_fits = (!replay_wb_need || wb_room) && (!replay_cmd_need || cmd_op_room) && (!replay_far_need || far_room);
+  // A replay waits for room in all three queues, which keeps the replay queue's choice off this path
+  assign replay_fits = wb_room && cmd_op_room && far_room;
   assign new_fits = (!new_wb_need || wb_room) && (!new_cmd_need || cmd_op_room) && (!new_far_need || far_room) && replay_room;
 
   // Arbitration

@@ -115,6 +115,10 @@ module slice_out (
     assign write = rsp_push && (s3_link == 2'(k)) && !(rsp_bypass && (rsp_choice == 2'(k)));
     assign tail = head_q + count_q[1:0];
 
+    logic [2:0]  count_base;
+
+    assign count_base = count_q - 3'(rsp_from_queue && sent);
+
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         credits_q <= '0;
@@ -122,7 +126,7 @@ module slice_out (
         head_q <= '0;
       end else begin
         credits_q <= credits_q + 5'(rsp_credit[k]) - 5'(sent);
-        count_q <= count_q + 3'(write) - 3'(rsp_from_queue && sent);
+        count_q <= write ? (count_base + 3'd1) : count_base;
         head_q <= head_q + 2'(rsp_from_queue && sent);
       end
     end
@@ -173,8 +177,14 @@ module slice_out (
   logic [CMD_DEPTH-1:0] cmd_clk;
 
   assign cmd_send = (cmd_count != 3'd0) && (cmd_credits != 5'd0);
+
+  // The late S3 push only selects the new count
+  logic [2:0]   cmd_count_base;
+
+  assign cmd_count_base = cmd_count + 3'(slot_push) - 3'(cmd_send);
   assign cmd_tail0 = advance(cmd_head, cmd_count);
-  assign cmd_tail1 = advance(cmd_head, cmd_count + 3'(cmd_push));
+  // Both tails come from registers, so the late S3 push only selects between them
+  assign cmd_tail1 = cmd_push ? advance(cmd_head, cmd_count + 3'd1) : cmd_tail0;
   assign cmd_sent = cmd_send;
 
   always_ff @(posedge clk) begin
@@ -188,7 +198,7 @@ module slice_out (
     end else begin
       cmd_credits <= cmd_credits + 5'(cmd_credit) - 5'(cmd_send);
       cmd_head <= advance(cmd_head, 3'(cmd_send));
-      cmd_count <= cmd_count + 3'(cmd_push) + 3'(slot_push) - 3'(cmd_send);
+      cmd_count <= cmd_push ? (cmd_count_base + 3'd1) : cmd_count_base;
       cmd_valid <= cmd_send;
       cmd_flit <= cmd_send ? cmd_entry[cmd_head][127:0] : 128'd0;
       cmd_wide <= cmd_send && cmd_entry[cmd_head][128];
@@ -256,6 +266,10 @@ module slice_out (
   assign far_tail = advance(far_head, far_count);
   assign far_sent = far_pop;
 
+  logic [2:0]   far_count_base;
+
+  assign far_count_base = far_count - 3'(far_pop);
+
   always_comb begin
     far_next_flit = '0;
     far_next_flit[92:58] = head_page;
@@ -289,7 +303,7 @@ module slice_out (
     end else begin
       far_credits <= far_credits + 5'(far_credit) - 5'(far_send);
       far_head <= advance(far_head, 3'(far_pop));
-      far_count <= far_count + 3'(far_push) - 3'(far_pop);
+      far_count <= far_push ? (far_count_base + 3'd1) : far_count_base;
       if (far_send) begin
         far_demand_sent <= !far_pop;
       end
