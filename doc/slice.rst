@@ -57,7 +57,7 @@ S3            decision, tracker merge, allocation or fill, write-buffer write, p
 S4            response, HBM command and far command queues and their output registers
 ============  ======================================================================================
 
-S1 chooses, in this order, a fill-done from the metadata queue, an install-slot operation, a replay and a new request, and takes the first that fits. Each operation carries three flags for what it may write: a write-buffer entry (writes, fill-dones, installs), an HBM command (every request but an error, every slot operation) and a far-queue entry (reads and the last install steps). An operation fits when each queue's free entries exceed what the operations in S1 to S3 have already claimed, and a new request also needs a free replay entry beyond the new requests in S1 to S3. Each of these differences is kept in a register of its own, which an issue lowers and an S3 operation that writes nothing, or an entry that leaves its queue, raises again, so admission reads a register and not a count of entries. A replay needs no new replay entry, because it keeps its own. The HBM command queue also keeps one entry for the slot's own metadata read or fence of the same cycle. Responses need no such check. The top grants a request of a link only with a response credit of that slice and link, and there are as many credits as entries in the link's response queue.
+S1 chooses, in this order, a fill-done from the metadata queue, an install-slot operation, a replay and a new request, and takes the first that fits. Each operation carries three flags for what it may write: a write-buffer entry (writes, fill-dones, installs), an HBM command (every request but an error, every slot operation) and a far-queue entry (reads and the last install steps). An operation fits when each queue's free entries exceed what the operations in S1 to S3 have already claimed, and a new request also needs a free replay entry beyond the new requests in S1 to S3. Each of these differences is kept in a register of its own, which an issue lowers and an S3 operation that writes nothing, or an entry that leaves its queue, raises again, so admission reads a register and not a count of entries. A replay needs no new replay entry, because it keeps its own, and it is taken only when all three queues have room, which keeps the replay queue's choice of entry off the admission path. The HBM command queue also keeps one entry for the slot's own metadata read or fence of the same cycle. Responses need no such check. The top grants a request of a link only with a response credit of that slice and link, and there are as many credits as entries in the link's response queue.
 
 A cycle in which nothing fits or nothing waits drains the lowest write-buffer entry. The buffer therefore never has to refuse a write, and when it runs full S1 waits a single cycle.
 
