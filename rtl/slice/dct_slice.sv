@@ -294,7 +294,6 @@ module dct_slice #(
   logic         far_push;
   logic         far_demand;
   logic         far_fill;
-  logic         far_writeback;
   logic [34:0]  far_page;
   logic [3:0]   far_hbm_way;
   logic [3:0]   far_entry;
@@ -632,7 +631,6 @@ module dct_slice #(
     .far_push            (far_push),
     .far_demand          (far_demand),
     .far_fill            (far_fill),
-    .far_writeback       (far_writeback),
     .far_page            (far_page),
     .far_hbm_way         (far_hbm_way),
     .far_entry           (far_entry),
@@ -667,7 +665,6 @@ module dct_slice #(
     .far_push           (far_push),
     .far_push_demand    (far_demand),
     .far_push_fill      (far_fill),
-    .far_push_writeback (far_writeback),
     .far_push_page      (far_page),
     .far_push_line      (s3_line),
     .far_push_id        (s3_id),

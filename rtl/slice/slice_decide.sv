@@ -97,7 +97,6 @@ module slice_decide (
   output logic                far_push,
   output logic                far_demand,
   output logic                far_fill,
-  output logic                far_writeback,
   output logic [34:0]         far_page,
   output logic [3:0]          far_hbm_way,
   output logic [3:0]          far_entry,
@@ -418,7 +417,6 @@ module slice_decide (
     far_push = 1'b0;
     far_demand = 1'b0;
     far_fill = 1'b0;
-    far_writeback = 1'b0;
     far_page = s3_page;
     far_hbm_way = hit_hbm_way;
     far_entry = req_alloc ? tracker_free_index : tracker_match_index;
@@ -430,7 +428,6 @@ module slice_decide (
     end
     if (writeback_sent) begin
       far_push = 1'b1;
-      far_writeback = 1'b1;
       far_page = victim_page;
       far_hbm_way = slot_hbm_way;
       far_entry = {2'd0, s3_slot};

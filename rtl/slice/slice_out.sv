@@ -2,8 +2,8 @@
 // from any queue whose link has an egress credit, round robin over the links; an
 // empty queue passes the response of S3 straight to the output register. HBM
 // commands and far commands have one queue each behind their own credit counter.
-// A far entry holds a demand read with its fill, or a write-back, and sends them
-// as separate flits. A write-back keeps its slot number in the entry field.
+// A far entry holds a demand read with its fill, or else a write-back, and sends
+// them as separate flits. A write-back keeps its slot number in the entry field.
 module slice_out (
   input  logic         clk,
   input  logic         rst_n,
@@ -37,7 +37,6 @@ module slice_out (
   input  logic         far_push,
   input  logic         far_push_demand,
   input  logic         far_push_fill,
-  input  logic         far_push_writeback,
   input  logic [34:0]  far_push_page,
   input  logic [4:0]   far_push_line,
   input  logic [29:0]  far_push_id,
@@ -236,7 +235,7 @@ module slice_out (
   logic [2:0]   far_head;
   logic [2:0]   far_count;
   logic         far_demand_sent;
-  logic [112:0] far_entry [FAR_DEPTH];
+  logic [111:0] far_entry [FAR_DEPTH];
   logic [FAR_DEPTH-1:0] far_write;
   logic [FAR_DEPTH-1:0] far_clk;
   logic [2:0]   far_tail;
@@ -244,7 +243,6 @@ module slice_out (
   // Head fields
   logic         head_demand;
   logic         head_fill;
-  logic         head_writeback;
   logic [34:0]  head_page;
   logic [4:0]   head_line;
   logic [29:0]  head_id;
@@ -252,7 +250,7 @@ module slice_out (
   logic [3:0]   head_entry;
   logic [31:0]  head_lines;
 
-  assign {head_demand, head_fill, head_writeback, head_page, head_line, head_id, head_hbm_way, head_entry, head_lines}
+  assign {head_demand, head_fill, head_page, head_line, head_id, head_hbm_way, head_entry, head_lines}
          = far_entry[far_head];
 
   logic         far_send;
@@ -284,7 +282,7 @@ module slice_out (
       far_next_flit[49:47] = slice_id;
       far_next_flit[31:0] = head_lines;
     end else begin
-      far_next_flit[95:93] = head_writeback ? FAR_WRITEBACK : 3'd0;
+      far_next_flit[95:93] = FAR_WRITEBACK;
       far_next_flit[57:54] = head_hbm_way;
       far_next_flit[49:47] = slice_id;
       far_next_flit[46:45] = head_entry[1:0];
@@ -313,7 +311,7 @@ module slice_out (
   end
 
   for (genvar e = 0; e < FAR_DEPTH; e++) begin : g_far
-    logic [112:0] data_q;
+    logic [111:0] data_q;
 
     assign far_write[e] = far_push && (far_tail == 3'(e));
 
@@ -326,7 +324,7 @@ module slice_out (
 
     // Entry data is read only after it is written
     always_ff @(posedge far_clk[e]) begin
-      data_q <= {far_push_demand, far_push_fill, far_push_writeback, far_push_page, far_push_line, far_push_id,
+      data_q <= {far_push_demand, far_push_fill, far_push_page, far_push_line, far_push_id,
                  far_push_hbm_way, far_push_entry, far_push_lines};
     end
 
