@@ -7,11 +7,19 @@ include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 export PRE_CTS_TCL = $(SLICE_FLOW)/cts.tcl
 export POST_CTS_TCL = $(SLICE_FLOW)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
+# CTS_ARGS: no latency balancing between gated and free branches. On this
+# slice it chained 15 delay buffers ahead of every free register (447 ps of
+# insertion, 280 ps of skew, -337 ps WNS); without it the tree gave 85 to
+# 312 ps of insertion and -122 ps WNS before repair. Buffers and clusters are
+# set in cts.tcl.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -no_insertion_delay
 # SLICE_SDC: SDC_FILE is unset after floorplan, and the hooks source it again
 export SLICE_SDC = $(SLICE_FLOW)/dct_slice.sdc
 
 # Global route
 export PRE_GLOBAL_ROUTE_TCL = $(SLICE_FLOW)/global_route.tcl
 
-# Finishing
-# SKIP_REPORT_METRICS is left at 0, since the run records quote its reports
+# Reports
+# SKIP_REPORT_METRICS: the stock report after each stage took five minutes at
+# the tree, so the hooks print their own slack, skew and latency instead
+export SKIP_REPORT_METRICS = 1

@@ -5,21 +5,23 @@
 # resistance in place of the platform's 51 ohm/um.
 set_wire_rc -clock -layers {M5 M6}
 
-# Buffers
+# Buffers and clusters
 # LVT is the fastest flavour in the kit. The root and trunk take the strong
-# BUFx12f, and leaves choose among the smaller ones.
+# BUFx12f, and leaves choose among the smaller ones. Clusters of up to 30
+# flops keep the subtree below each clock gate to one or two levels, since
+# most registers sit behind one or two gates.
 set_cts_config \
   -root_buf BUFx12f_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
-  -sink_clustering_size 20 \
-  -sink_clustering_max_diameter 40 \
+  -sink_clustering_size 30 \
+  -sink_clustering_max_diameter 60 \
   -distance_between_buffers 60
 
 # SRAM clock pins
-# The tree builder gives macros a tree of their own, which clocked the SRAMs
-# well ahead of their address and data registers. Their clock pins are taken
-# off the net here and hung on the register tree after it is built
-# (post_cts.tcl), so the record goes into a global.
+# The tree builder would give the SRAMs a macro tree of their own, balanced
+# apart from their address and data registers. Their clock pins are taken off
+# the net here and hung on the register tree once it is built (post_cts.tcl),
+# so the record goes into a global.
 set ::slice_sram_clocks {}
 set clock_net [[[ord::get_db_block] findBTerm core_clk] getNet]
 foreach iterm [$clock_net getITerms] {
