@@ -21,7 +21,7 @@ help:
 	@echo "make top-place   top flow through detailed placement"
 	@echo "make signoff     every level from a clean checkout to GDS, then sign-off"
 
--include tb/bench.mk
--include model/model.mk
--include flow/flow.mk
--include signoff/signoff.mk
+include tb/bench.mk
+include model/model.mk
+include flow/flow.mk
+include signoff/signoff.mk
