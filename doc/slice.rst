@@ -113,7 +113,7 @@ write-back wait  the write-back-done
 complete         the operation that trains, registers and installs
 ===============  ============================================================================================
 
-A slot whose install or pick finds no way is marked blocked and asks again after a wake event. A pick is also held while another slot still has the victim's page in its read, wait or install state, because the victim then becomes cached with its own bitmaps only after that install. One not-found install runs at a time, from its pick to its install, and no found install starts while it runs. The pick invalidates the way it takes and keeps the rank, and the install computes the new ranks from the ranks it reads then.
+A slot whose install or pick finds no way is marked blocked and asks again after a wake event. A pick is also held while another slot still has the victim's page in its read, wait or install state, because the victim then becomes cached with its own bitmaps only after that install. One not-found install runs at a time, from its pick to its install, and no found install starts while it runs. An install therefore never meets a way that another install has reserved, and it chooses among the ways that no tracker entry holds. The pick invalidates the way it takes and keeps the rank, and the install computes the new ranks from the ranks it reads then.
 
 Queue sizes
 -----------

@@ -267,7 +267,6 @@ module dct_slice #(
   logic [23:0] s3_slot_victim_tag;
   logic [1:0]  s3_slot_way;
   logic [6:0]  s3_slot_fp;
-  logic [3:0]  s3_slot_reserved_ways;
   logic        s3_victim_installing;
   logic        s3_slot_writeback;
   logic        writeback_sent;
@@ -528,7 +527,6 @@ module dct_slice #(
     .s3_slot_victim_tag     (s3_slot_victim_tag),
     .s3_slot_way            (s3_slot_way),
     .s3_slot_fp             (s3_slot_fp),
-    .s3_slot_reserved_ways  (s3_slot_reserved_ways),
     .s3_victim_installing   (s3_victim_installing),
     .s3_slot_writeback      (s3_slot_writeback),
     .s3_slot_stale          (s3_slot_stale),
@@ -599,7 +597,6 @@ module dct_slice #(
     .slot_victim_tag     (s3_slot_victim_tag),
     .slot_way            (s3_slot_way),
     .slot_fp             (s3_slot_fp),
-    .slot_reserved_ways  (s3_slot_reserved_ways),
     .victim_installing   (s3_victim_installing),
     .slot_writeback      (s3_slot_writeback),
     .slot_stale          (s3_slot_stale),

@@ -55,7 +55,6 @@ module slice_decide (
   input  logic [23:0]         slot_victim_tag,
   input  logic [1:0]          slot_way,
   input  logic [6:0]          slot_fp,
-  input  logic [3:0]          slot_reserved_ways,
   input  logic                victim_installing,
   input  logic                slot_writeback,
   input  logic                slot_stale,
@@ -246,7 +245,7 @@ module slice_decide (
   end
 
   always_comb begin
-    free_ways = ~tracker_held_ways & ~slot_reserved_ways;
+    free_ways = ~tracker_held_ways;
     oldest_any = |free_ways;
     oldest_way = '0;
     for (int w = 0; w < 4; w++) begin

@@ -86,7 +86,6 @@ module slice_miss (
   output logic [23:0]         s3_slot_victim_tag,
   output logic [1:0]          s3_slot_way,
   output logic [6:0]          s3_slot_fp,
-  output logic [3:0]          s3_slot_reserved_ways,
   output logic                s3_victim_installing,
   output logic                s3_slot_writeback,
   output logic                s3_slot_stale,
@@ -471,15 +470,11 @@ module slice_miss (
     s3_slot_fp = fp[s3_slot];
     s3_slot_writeback = (state[s3_slot] == WRITEBACK);
     s3_slot_stale = stale[s3_slot];
-    s3_slot_reserved_ways = '0;
     s3_victim_installing = 1'b0;
     for (int s = 0; s < 4; s++) begin
       if ((state[s] == READ || state[s] == WAIT || state[s] == INSTALL) && (s3_slot != 2'(s))
           && (page[s][34:3] == {victim_tag[s3_slot], s3_page[10:3]})) begin
         s3_victim_installing = 1'b1;
-      end
-      if (slot_holds_way[s] && (s3_slot != 2'(s)) && (page[s][10:3] == s3_page[10:3])) begin
-        s3_slot_reserved_ways[way[s]] = 1'b1;
       end
     end
   end
