@@ -93,7 +93,7 @@ In scan modes ``test_mode`` passes ``core_rst_n`` and ``apb_rst_n`` straight thr
 Hand-off views
 --------------
 
-The flows run through placement so far, so the views below come from placed databases at best. Every result is written under ``build/``.
+The top's flow runs through placement and the slice's back end is being brought up, so the views below come from placed databases at best. Every result is written under ``build/``.
 
 .. list-table::
    :header-rows: 1
@@ -114,7 +114,10 @@ The flows run through placement so far, so the views below come from placed data
    * - pin orders
      - ``flow/dct_slice/pin_order.txt`` and ``flow/dct_top/pin_order.txt``, from each level's ``pin_order.py``
      - written
-   * - GDS, netlists and SPEF of both levels, LEF and Liberty of ``dct_top``
+   * - GDS, LEF, Liberty (slow, fast), netlist, SPEF and SDC of the routed ``dct_slice``
+     - target ``slice-views`` of ``flow/backend.mk``, into ``build/dct_slice_be/views/``
+     - target written, not yet built
+   * - GDS, LEF, Liberty, netlist and SPEF of ``dct_top``
      - no make target yet
      - not yet built
 
