@@ -46,7 +46,8 @@ $(SLICE_BE_RESULTS)/4_cts.odb: $(SLICE_BE_RESULTS)/3_place.odb $(SLICE_BE_HOOKS)
 slice-cts: $(SLICE_BE_RESULTS)/4_cts.odb
 
 # Global route, judged on its own before detailed routing starts
-$(SLICE_BE_RESULTS)/5_1_grt.odb: $(SLICE_BE_RESULTS)/4_cts.odb $(BACKEND_ROOT)/flow/dct_slice/global_route.tcl
+$(SLICE_BE_RESULTS)/5_1_grt.odb: $(SLICE_BE_RESULTS)/4_cts.odb $(BACKEND_ROOT)/flow/dct_slice/global_route.tcl \
+  $(BACKEND_ROOT)/flow/dct_slice/post_global_route.tcl
 	$(call slice_be,do-5_1_grt)
 
 slice-grt: $(SLICE_BE_RESULTS)/5_1_grt.odb

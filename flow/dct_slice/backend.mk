@@ -18,6 +18,7 @@ export SLICE_SDC = $(SLICE_FLOW)/dct_slice.sdc
 
 # Global route
 export PRE_GLOBAL_ROUTE_TCL = $(SLICE_FLOW)/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(SLICE_FLOW)/post_global_route.tcl
 
 # Reports
 # SKIP_REPORT_METRICS: the stock report after each stage took five minutes at

@@ -49,8 +49,14 @@ proc slice_driver_xy {net} {
 }
 
 # SRAM clock pins onto the register tree
-# Each SRAM clock pin joins the leaf net whose driver is nearest to it, so the
-# SRAM sees the same insertion delay as the registers around its pins.
+# Each SRAM clock pin gets a buffer of its own beside it, fed from the input
+# of the nearest leaf buffer of the free tree, so the SRAM is clocked at the
+# same level as the registers of that leaf. Hung on a leaf net directly, the
+# far SRAMs loaded one leaf buffer with up to 80 um of wire and were clocked
+# 230 ps after the registers.
+set dbu [$block getDbUnitsPerMicron]
+set sram_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set index 0
 foreach record $::slice_sram_clocks {
   lassign $record inst_name pin_name net_name
   set root [$block findNet $net_name]
@@ -72,9 +78,28 @@ foreach record $::slice_sram_clocks {
       set best_distance $distance
     }
   }
-  $iterm connect $best
-  utl::info FLW 956 "$inst_name/$pin_name on [$best getName], driver [format %.1f [expr {$best_distance / double([$block getDbUnitsPerMicron])}]] um away"
+  set leaf_buffer ""
+  foreach driver [$best getITerms] {
+    if {[$driver isOutputSignal]} {
+      set leaf_buffer [$driver getInst]
+    }
+  }
+  if {$leaf_buffer eq "" || ![regexp {^BUF} [[$leaf_buffer getMaster] getName]]} {
+    utl::error FLW 957 "leaf net [$best getName] is not driven by a buffer"
+  }
+  set feed [[$leaf_buffer findITerm A] getNet]
+  set buffer [odb::dbInst_create $block $sram_buffer clkbuf_sram_$index]
+  set net [odb::dbNet_create $block clknet_sram_$index]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  $buffer setLocation [expr {[$box xMin] - round(3.0 * $dbu)}] [expr {$pin_y - round(0.5 * $dbu)}]
+  $buffer setPlacementStatus PLACED
+  utl::info FLW 956 "$inst_name/$pin_name by clkbuf_sram_$index on [$feed getName], the input of [$leaf_buffer getName] [format %.1f [expr {$best_distance / double($dbu)}]] um away"
+  incr index
 }
+global_connect
 
 # Constraints with the built tree
 # SDC_FILE is unset in this stage, so the path comes in SLICE_SDC. The SDC
