@@ -3,7 +3,7 @@ Slice design
 
 A slice is one pipeline that does one operation per cycle on its nine SRAMs. Requests come in from the top on two lanes into the input queue (S0). S1 picks an operation and addresses all nine SRAMs from its register, S2 takes the read data, merges the write buffer into it and compares the four tags, S3 decides the outcome and makes every update of the operation in the same cycle, and S4 holds the responses and commands until their links have credits. Nothing after S1 ever stalls: S1 takes an operation only when every queue that S1 to S3 may still write has room for it.
 
-Besides requests, three kinds of operation from the miss logic use the pipeline, because every SRAM write is a read-modify-write of whole words: a fill-done, which sets valid bits, and the install steps of a tag miss. A cycle in which S1 has no operation drains one write-buffer entry into the SRAMs.
+Besides requests, the operations of the miss logic use the pipeline, because every SRAM write is a read-modify-write of whole words: a fill-done, which sets valid bits, and the install steps of a tag miss. A cycle in which S1 has no operation drains one write-buffer entry into the SRAMs.
 
 The slice's ports and everything seen at them are in the interface specification. This chapter explains how the RTL in ``rtl/slice`` meets it.
 
@@ -49,7 +49,7 @@ Pipeline
 ============  ======================================================================================
 stage         work
 ============  ======================================================================================
-pins          every input is registered; lane and metadata valids are ignored until ``ready``
+pins          every input is registered, and lane and metadata valids are ignored until ``ready``
 S0            the head of the input queue, or lane 0 and then lane 1 straight from the pin registers when the queue is empty
 S1            arbitration, admission, the S1 register, SRAM and footprint addresses
 S2            read data, write-buffer forwarding, S3 write correction, tag compare, registered compares against the tracker, the slots and the replay queue
