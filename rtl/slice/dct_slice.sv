@@ -58,7 +58,12 @@ module dct_slice #(
   logic rst_n;
 
   assign clk = core_clk;
-  assign rst_n = core_rst_n;
+
+  // The reset is registered at the pin like every other input, which gives its
+  // fan-out a whole cycle. The register itself needs no reset.
+  always_ff @(posedge clk) begin
+    rst_n <= core_rst_n;
+  end
 
   // The flow stitches the scan chains
   assign scan_out = 4'd0;
@@ -182,6 +187,8 @@ module dct_slice #(
   logic        far_sent;
   logic        park_new;
   logic        cmd_room;
+  logic        s3_cmd_claim;
+  logic        s3_far_claim;
   logic        slot_push;
   logic [63:0] slot_command;
   logic        tag_miss_sent;
@@ -341,6 +348,8 @@ module dct_slice #(
     .replay_done        (replay_done),
     .slot_push          (slot_push),
     .cmd_room           (cmd_room),
+    .s3_cmd_claim       (s3_cmd_claim),
+    .s3_far_claim       (s3_far_claim),
     .wb_drain_valid     (wb_drain_valid),
     .wb_drain_index     (wb_drain_index),
     .wb_drain_set       (wb_drain_set),
@@ -649,6 +658,7 @@ module dct_slice #(
     .rsp_valid          (rsp_valid),
     .rsp_flit           (rsp_flit),
     .rsp_link           (rsp_link),
+    .cmd_claim          (s3_cmd_claim),
     .cmd_push           (cmd_push),
     .cmd_push_wide      (cmd_push_wide),
     .cmd_push_flit      (cmd_push_flit),
@@ -659,6 +669,7 @@ module dct_slice #(
     .cmd_flit           (cmd_flit),
     .cmd_wide           (cmd_wide),
     .cmd_sent           (cmd_sent),
+    .far_claim          (s3_far_claim),
     .far_push           (far_push),
     .far_push_demand    (far_demand),
     .far_push_fill      (far_fill),

@@ -59,6 +59,8 @@ module slice_lookup (
   input  logic                replay_done,
   input  logic                slot_push,
   output logic                cmd_room,
+  output logic                s3_cmd_claim,
+  output logic                s3_far_claim,
 
   // write buffer drain
   input  logic                wb_drain_valid,
@@ -211,6 +213,8 @@ module slice_lookup (
   logic        issue_cmd;
   logic        issue_far;
 
+  assign s3_cmd_claim = s3_cmd_need;
+  assign s3_far_claim = s3_far_need;
   assign wb_room = (wb_left != 4'd0);
   assign cmd_room = (cmd_left != 4'd0);
   assign cmd_op_room = (cmd_left > 4'(slot_push));

@@ -22,6 +22,7 @@ module slice_out (
   output logic [1:0]   rsp_link,
 
   // HBM commands
+  input  logic         cmd_claim,
   input  logic         cmd_push,
   input  logic         cmd_push_wide,
   input  logic [127:0] cmd_push_flit,
@@ -34,6 +35,7 @@ module slice_out (
   output logic         cmd_sent,
 
   // far commands
+  input  logic         far_claim,
   input  logic         far_push,
   input  logic         far_push_demand,
   input  logic         far_push_fill,
@@ -112,6 +114,13 @@ module slice_out (
 
     assign sent = rsp_send && (rsp_choice == 2'(k));
     assign write = rsp_push && (s3_link == 2'(k)) && !(rsp_bypass && (rsp_choice == 2'(k)));
+
+    // An entry is loaded whenever S3 holds a request of this link, before its outcome
+    // is known, and the count then takes it only if the response is queued. The top's
+    // response credits keep a free entry at the tail for every request in S3.
+    logic        load;
+
+    assign load = s3_response_slot && (s3_link == 2'(k));
     assign tail = head_q + count_q[1:0];
 
     logic [2:0]  count_base;
@@ -133,7 +142,7 @@ module slice_out (
     for (genvar e = 0; e < 4; e++) begin : g_entry
       logic [31:0] data_q;
 
-      assign entry_write[e] = write && (tail == 2'(e));
+      assign entry_write[e] = load && (tail == 2'(e));
 
       dct_clock_gate u_gate (
         .clk         (clk),
@@ -171,8 +180,8 @@ module slice_out (
   logic         cmd_send;
   logic [2:0]   cmd_tail0;
   logic [2:0]   cmd_tail1;
-  logic [CMD_DEPTH-1:0] cmd_write0;
-  logic [CMD_DEPTH-1:0] cmd_write1;
+  logic [CMD_DEPTH-1:0] cmd_load0;
+  logic [CMD_DEPTH-1:0] cmd_load1;
   logic [CMD_DEPTH-1:0] cmd_clk;
 
   assign cmd_send = (cmd_count != 3'd0) && (cmd_credits != 5'd0);
@@ -182,8 +191,7 @@ module slice_out (
 
   assign cmd_count_base = cmd_count + 3'(slot_push) - 3'(cmd_send);
   assign cmd_tail0 = advance(cmd_head, cmd_count);
-  // Both tails come from registers, so the late S3 push only selects between them
-  assign cmd_tail1 = cmd_push ? advance(cmd_head, cmd_count + 3'd1) : cmd_tail0;
+  assign cmd_tail1 = advance(cmd_head, cmd_count + 3'd1);
   assign cmd_sent = cmd_send;
 
   always_ff @(posedge clk) begin
@@ -207,19 +215,22 @@ module slice_out (
   for (genvar e = 0; e < CMD_DEPTH; e++) begin : g_cmd
     logic [128:0] data_q;
 
-    assign cmd_write0[e] = cmd_push && (cmd_tail0 == 3'(e));
-    assign cmd_write1[e] = slot_push && (cmd_tail1 == 3'(e));
+    // The tail is loaded whenever S3 may push or a slot pushes, and the entry after it
+    // when both may. The late push only picks the data and the count, so the clock
+    // gates see early enables. Room for both is reserved, so no valid entry is hit.
+    assign cmd_load0[e] = (cmd_claim | slot_push) && (cmd_tail0 == 3'(e));
+    assign cmd_load1[e] = cmd_claim && slot_push && (cmd_tail1 == 3'(e));
 
     dct_clock_gate u_gate (
       .clk         (clk),
-      .enable      (cmd_write0[e] | cmd_write1[e] | ~rst_n),
+      .enable      (cmd_load0[e] | cmd_load1[e] | ~rst_n),
       .test_enable (scan_en),
       .gated_clk   (cmd_clk[e])
     );
 
     // Entry data is read only after it is written
     always_ff @(posedge cmd_clk[e]) begin
-      data_q <= cmd_write0[e] ? {cmd_push_wide, cmd_push_flit} : {1'b0, 64'd0, slot_command};
+      data_q <= (cmd_load0[e] && cmd_push) ? {cmd_push_wide, cmd_push_flit} : {1'b0, 64'd0, slot_command};
     end
 
     assign cmd_entry[e] = data_q;
@@ -313,7 +324,8 @@ module slice_out (
   for (genvar e = 0; e < FAR_DEPTH; e++) begin : g_far
     logic [111:0] data_q;
 
-    assign far_write[e] = far_push && (far_tail == 3'(e));
+    // Loaded whenever S3 may push, as for the HBM commands
+    assign far_write[e] = far_claim && (far_tail == 3'(e));
 
     dct_clock_gate u_gate (
       .clk         (clk),
