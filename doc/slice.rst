@@ -132,14 +132,14 @@ install slots        4           the 2-bit slot field
 tracker              10          ``TRACKER_ENTRIES``, the specification's size
 ===================  ==========  ======================================================================================
 
-Every counter for an outgoing credit is 5 bits and counts from the first pulse after reset, whether or not the slice is ready yet, so that a credit returned during the clear is not lost. The response output picks, round robin, a link whose queue is not empty or whose response is in S3, and which holds a credit. An empty queue passes the response of S3 straight to the output register. The choice is made before S3's outcome is known, which keeps the decision off the arbitration path, so a park in S3 leaves the output idle for that cycle. Far entries send the demand read first and its fill in the next flit.
+An entry of the response, HBM command and far queues is loaded whenever S3 holds an operation that may push into that queue, and the count takes the entry only when the push comes, so the clock-gate enables of the entries do not wait for the S3 decision. The room rules above keep such a tail entry free. Every counter for an outgoing credit is 5 bits and counts from the first pulse after reset, whether or not the slice is ready yet, so that a credit returned during the clear is not lost. The response output picks, round robin, a link whose queue is not empty or whose response is in S3, and which holds a credit. An empty queue passes the response of S3 straight to the output register. The choice is made before S3's outcome is known, which keeps the decision off the arbitration path, so a park in S3 leaves the output idle for that cycle. Far entries send the demand read first and its fill in the next flit.
 
 Clear, reset and clock gating
 -----------------------------
 
 After reset ``slice_clear`` writes all 256 sets, with tag words of rank 3 - way and every other field 0 and with map words 0, and writes the 128 footprint words to 0 during the first 128 of those cycles. ``ready`` then rises, and 6 ``in_credit`` and 2 ``meta_credit`` pulses follow, one per cycle on each output. Nothing is accepted before ``ready``.
 
-The entry arrays (input queue, metadata entries, tracker, write buffer, slots, replay queue, output queues) sit behind ``dct_clock_gate`` with ``test_enable`` = ``scan_en`` and an enable of the entry's write ORed with reset, so the synchronous reset reaches them. The valid, busy and state bits of each entry have a synchronous reset. Their data fields, and the operation fields of the S1 to S3 registers, have none. They are pure data registers, written before they are read, and each is read only while its valid, busy or state bit says so. The data fields of an entry are loaded on every edge of their gated clock without an enable, with separate gates where one entry has fields written at different times (the tracker's page, each write-buffer word, the slot's return fields). The pin registers of the flits are plain data registers too. All control state resets.
+The entry arrays (input queue, metadata entries, tracker, write buffer, slots, replay queue, output queues) sit behind ``dct_clock_gate`` with ``test_enable`` = ``scan_en`` and an enable of the entry's write ORed with reset, so the synchronous reset reaches them. The valid, busy and state bits of each entry have a synchronous reset. Their data fields, and the operation fields of the S1 to S3 registers, have none. They are pure data registers, written before they are read, and each is read only while its valid, busy or state bit says so. The data fields of an entry are loaded on every edge of their gated clock without an enable, with separate gates where one entry has fields written at different times (the tracker's page, each write-buffer word, the slot's return fields). The pin registers of the flits are plain data registers too. All control state resets. The slice registers ``core_rst_n`` at its pin like every other input, so its reset takes effect, and ends, one cycle after the pin.
 
 Hit latency
 -----------
