@@ -215,6 +215,9 @@ module dct_slice #(
   logic [7:0]  fwd_mask;
   logic [3:0][31:0] fwd_tag_words;
   logic [3:0][63:0] fwd_map_words;
+  logic [7:0]  s3_fwd_mask;
+  logic [3:0][31:0] s3_fwd_tag_words;
+  logic [3:0][63:0] s3_fwd_map_words;
 
   logic        wb_write;
   logic [7:0]  wb_mask;
@@ -368,10 +371,6 @@ module dct_slice #(
     .fwd_mask           (fwd_mask),
     .fwd_tag_words      (fwd_tag_words),
     .fwd_map_words      (fwd_map_words),
-    .s3_write_valid     (wb_write),
-    .s3_write_mask      (wb_mask),
-    .s3_write_tag_words (wb_tag_words),
-    .s3_write_map_words (wb_map_words),
     .s3_valid           (s3_valid),
     .s3_request         (s3_request),
     .s3_fill            (s3_fill),
@@ -412,6 +411,9 @@ module dct_slice #(
     .fwd_mask        (fwd_mask),
     .fwd_tag_words   (fwd_tag_words),
     .fwd_map_words   (fwd_map_words),
+    .s3_fwd_mask      (s3_fwd_mask),
+    .s3_fwd_tag_words (s3_fwd_tag_words),
+    .s3_fwd_map_words (s3_fwd_map_words),
     .drain_valid     (wb_drain_valid),
     .drain_index     (wb_drain_index),
     .drain_set       (wb_drain_set),
@@ -579,6 +581,9 @@ module dct_slice #(
     .s3_slot             (s3_slot),
     .s3_tag_words        (s3_tag_words),
     .s3_map_words        (s3_map_words),
+    .s3_fwd_mask         (s3_fwd_mask),
+    .s3_fwd_tag_words    (s3_fwd_tag_words),
+    .s3_fwd_map_words    (s3_fwd_map_words),
     .s3_hit              (s3_hit),
     .s3_hit_way          (s3_hit_way),
     .s3_predicted        (s3_predicted),

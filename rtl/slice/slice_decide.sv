@@ -24,6 +24,9 @@ module slice_decide (
   input  logic [1:0]          s3_slot,
   input  logic [3:0][31:0]    s3_tag_words,
   input  logic [3:0][63:0]    s3_map_words,
+  input  logic [7:0]          s3_fwd_mask,
+  input  logic [3:0][31:0]    s3_fwd_tag_words,
+  input  logic [3:0][63:0]    s3_fwd_map_words,
   input  logic                s3_hit,
   input  logic [1:0]          s3_hit_way,
   input  logic [31:0]         s3_predicted,
@@ -130,15 +133,16 @@ module slice_decide (
   assign tag = s3_page[34:11];
   assign demand = 32'd1 << s3_line;
 
-  // Words as unpacked arrays, so that a way can be selected and then sliced
+  // Words as unpacked arrays, so that a way can be selected and then sliced. The write
+  // buffer's words for the set replace those of S2, which missed the last S3 write.
   logic [31:0] tag_word [4];
   logic [63:0] map_word [4];
   logic [31:0] wb_tag [4];
   logic [63:0] wb_map [4];
 
   for (genvar g = 0; g < 4; g++) begin : g_word
-    assign tag_word[g] = s3_tag_words[g];
-    assign map_word[g] = s3_map_words[g];
+    assign tag_word[g] = s3_fwd_mask[g] ? s3_fwd_tag_words[g] : s3_tag_words[g];
+    assign map_word[g] = s3_fwd_mask[4 + g] ? s3_fwd_map_words[g] : s3_map_words[g];
     assign wb_tag_words[g] = wb_tag[g];
     assign wb_map_words[g] = wb_map[g];
   end

@@ -3,8 +3,7 @@
 // SRAMs from its register; a cycle without an operation drains one write-buffer
 // entry. An operation is taken only if the write buffer and the output queues
 // have room for everything that S1 to S3 may still produce, so S3 never stalls.
-// S2 merges the write buffer into the read data, compares the four tags and
-// applies the write that S3 makes in the same cycle to a word of the same set.
+// S2 merges the write buffer into the read data and compares the four tags.
 module slice_lookup (
   input  logic                clk,
   input  logic                rst_n,
@@ -85,12 +84,6 @@ module slice_lookup (
   input  logic [7:0]          fwd_mask,
   input  logic [3:0][31:0]    fwd_tag_words,
   input  logic [3:0][63:0]    fwd_map_words,
-
-  // S3 write, applied to an S2 operation of the same set
-  input  logic                s3_write_valid,
-  input  logic [7:0]          s3_write_mask,
-  input  logic [3:0][31:0]    s3_write_tag_words,
-  input  logic [3:0][63:0]    s3_write_map_words,
 
   // S3 register
   output logic                s3_valid,
@@ -498,20 +491,6 @@ module slice_lookup (
     hit = |way_hit;
   end
 
-  // The write that S3 makes in this cycle is not yet in the write buffer
-  logic        s3_same_set;
-  logic [31:0] tag_corrected [4];
-  logic [63:0] map_corrected [4];
-
-  assign s3_same_set = s3_write_valid && (s3_page[10:3] == s2_set);
-
-  always_comb begin
-    for (int w = 0; w < 4; w++) begin
-      tag_corrected[w] = (s3_same_set && s3_write_mask[w]) ? s3_write_tag_words[w] : tag_merged[w];
-      map_corrected[w] = (s3_same_set && s3_write_mask[4 + w]) ? s3_write_map_words[w] : map_merged[w];
-    end
-  end
-
   // Compares against the operation now in S3, which is the previous one when this one reaches S3
   logic        same_set_now;
   logic        same_page_now;
@@ -569,8 +548,8 @@ module slice_lookup (
     s3_lines <= s2_lines;
     s3_slot <= s2_slot;
     for (int w = 0; w < 4; w++) begin
-      s3_tag_words[w] <= tag_corrected[w];
-      s3_map_words[w] <= map_corrected[w];
+      s3_tag_words[w] <= tag_merged[w];
+      s3_map_words[w] <= map_merged[w];
     end
     s3_hit <= hit;
     s3_hit_way <= hit_way;

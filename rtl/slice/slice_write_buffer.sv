@@ -20,6 +20,11 @@ module slice_write_buffer (
   output logic [3:0][31:0]    fwd_tag_words,
   output logic [3:0][63:0]    fwd_map_words,
 
+  // forwarding to S3, for the write that S3 made while the operation was in S2
+  output logic [7:0]          s3_fwd_mask,
+  output logic [3:0][31:0]    s3_fwd_tag_words,
+  output logic [3:0][63:0]    s3_fwd_map_words,
+
   // drain
   output logic                drain_valid,
   output logic [1:0]          drain_index,
@@ -151,6 +156,52 @@ module slice_write_buffer (
         fwd_mask = entry_mask[e];
         fwd_tag_words = entry_tag_words[e];
         fwd_map_words = entry_map_words[e];
+      end
+    end
+  end
+
+  // Forwarding to S3. The entries of the set as S2 saw them, less those freed since,
+  // plus the one that the S3 write of that cycle allocated, hold every word written
+  // to the set, so S3 never has to see the write that S3 makes.
+  logic [3:0]  s2_match;
+  logic [3:0]  s2_match_q;
+  logic        s3_same_set_q;
+  logic        allocate_q;
+  logic [1:0]  free_index_q;
+  logic [3:0]  s3_match;
+
+  always_comb begin
+    for (int e = 0; e < 4; e++) begin
+      s2_match[e] = valid[e] && (entry_set[e] == s2_set);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s2_match_q <= '0;
+      s3_same_set_q <= 1'b0;
+      allocate_q <= 1'b0;
+      free_index_q <= '0;
+    end else begin
+      s2_match_q <= s2_match;
+      s3_same_set_q <= (write_set == s2_set);
+      allocate_q <= write_valid && !write_merge;
+      free_index_q <= free_index;
+    end
+  end
+
+  always_comb begin
+    for (int e = 0; e < 4; e++) begin
+      s3_match[e] = (s2_match_q[e] && valid[e]) || (s3_same_set_q && allocate_q && (free_index_q == 2'(e)));
+    end
+    s3_fwd_mask = '0;
+    s3_fwd_tag_words = '0;
+    s3_fwd_map_words = '0;
+    for (int e = 0; e < 4; e++) begin
+      if (s3_match[e]) begin
+        s3_fwd_mask = entry_mask[e];
+        s3_fwd_tag_words = entry_tag_words[e];
+        s3_fwd_map_words = entry_map_words[e];
       end
     end
   end
