@@ -52,8 +52,8 @@ stage         work
 pins          every input is registered, and lane and metadata valids are ignored until ``ready``
 S0            the head of the input queue, or lane 0 and then lane 1 straight from the pin registers when the queue is empty
 S1            arbitration, admission, the S1 register, SRAM and footprint addresses
-S2            read data, write-buffer forwarding, S3 write correction, tag compare, registered compares against the tracker, the slots and the replay queue
-S3            decision, tracker merge, allocation or fill, write-buffer write, park, slot step, footprint training, pushes into S4
+S2            read data, write-buffer forwarding, tag compare, registered compares against the tracker, the slots and the replay queue
+S3            write-buffer words for the set once more, decision, tracker merge, allocation or fill, write-buffer write, park, slot step, footprint training, pushes into S4
 S4            response, HBM command and far command queues and their output registers
 ============  ======================================================================================
 
@@ -78,9 +78,9 @@ Every hazard below comes from an operation that reads in S1 and S2 and writes in
 
 **Writes in the write buffer.** S2 takes each word that the buffer holds for its set instead of the SRAM word. The set compare runs on registers and is ready before the SRAM data.
 
-**The S3 write of the same cycle.** An operation in S2 reads the buffer as it was at the start of the cycle, so it misses the write that S3 makes in that cycle. S2 therefore also compares its set with the S3 operation's set and takes the words that S3 writes. This covers a fill-done in S3 while a read of its page is in S2 (the line is then valid in S3 and its pending bit is already clear, never neither), a dirty bit, and the S3 install of the same cycle. For example, a write hit to line 3 of page P in S3 and a write hit to line 4 of P in S2 leave both dirty bits set, where the second word would otherwise have lost the first bit.
+**The S3 write of the same cycle.** An operation in S2 reads the buffer as it was at the start of the cycle, so it misses the write that S3 makes in that cycle. When it reaches S3 it therefore takes its set's words from the buffer once more, and these replace the words that S2 registered. The buffer entries that S3 reads are those that held the set in S2 and are still valid, and the entry that the S3 write of that cycle allocated, so S3 sees every word written to the set and the S3 decision never feeds S2. An entry drained in the S2 cycle is no longer there, and its words came into S2 already. This covers a fill-done in S3 while a read of its page is in S2 (the line is then valid in S3 and its pending bit is already clear, never neither), a dirty bit, and an install. For example, a write hit to line 3 of page P in S3 and a write hit to line 4 of P in S2 leave both dirty bits set, where the second word would otherwise have lost the first bit.
 
-**Tag changes.** The tag compare in S2 sees the buffer but not the S3 write, because taking it would put the whole S3 decision in front of the compare. Only install, pick and complete change a tag, valid bit or rank, so S1 leaves the cycle after a slot operation empty. The next operation reads in S2 when the slot operation's write is already in the buffer. A request to the installed page then hits, and a request to the evicted page misses. Slot operations are rare, and the empty cycle drains the buffer.
+**Tag changes.** The tag compare in S2 sees the buffer but not the S3 write of the same cycle. Only install, pick and complete change a tag, valid bit or rank, so S1 leaves the cycle after a slot operation empty. The next operation reads in S2 when the slot operation's write is already in the buffer. A request to the installed page then hits, and a request to the evicted page misses. Slot operations are rare, and the empty cycle drains the buffer.
 
 **Tracker compares.** S2 compares the operation's page with every busy entry and registers the result. In S3 the match is ANDed with the entries still busy, which removes a retirement of the cycle before, and the entry that the previous S3 operation allocated is added when S2 found the two pages equal. Merges need no correction, because S3 reads the pending bitmap from the entry itself. Requests to P, P and to P, Q, P in consecutive cycles therefore find the one entry of P.
 
