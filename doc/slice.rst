@@ -139,7 +139,7 @@ Clear, reset and clock gating
 
 After reset ``slice_clear`` writes all 256 sets, with tag words of rank 3 - way and every other field 0 and with map words 0, and writes the 128 footprint words to 0 during the first 128 of those cycles. ``ready`` then rises, and 6 ``in_credit`` and 2 ``meta_credit`` pulses follow, one per cycle on each output. Nothing is accepted before ``ready``.
 
-The entry arrays (input queue, metadata entries, tracker, write buffer, slots, replay queue, output queues) sit behind ``dct_clock_gate`` with ``test_enable`` = ``scan_en`` and an enable of the entry's write ORed with reset, so the synchronous reset reaches them. The valid, busy and state bits of each entry have a synchronous reset. Their data fields, and the operation fields of the S1 to S3 registers, have none. They are pure data registers, written before they are read, and each is read only while its valid, busy or state bit says so. The data fields of an entry are loaded on every edge of their gated clock without an enable, with separate gates where one entry has fields written at different times (the tracker's page, each write-buffer word, the slot's return fields). The pin registers of the flits are plain data registers too. All control state resets. The slice registers ``core_rst_n`` at its pin like every other input, so its reset takes effect, and ends, one cycle after the pin.
+The entry arrays (input queue, metadata entries, tracker, write buffer, slots, replay queue, output queues) sit behind ``dct_clock_gate`` with ``test_enable`` = ``scan_en`` and an enable of the entry's write ORed with reset, so the synchronous reset reaches them. The valid, busy and state bits of each entry have a synchronous reset. The replay queue's state bits are plain flip-flops, and only its request fields sit behind a gate, which is enabled whenever S3 holds a new request, before the park is decided. Their data fields, and the operation fields of the S1 to S3 registers, have none. They are pure data registers, written before they are read, and each is read only while its valid, busy or state bit says so. The data fields of an entry are loaded on every edge of their gated clock without an enable, with separate gates where one entry has fields written at different times (the tracker's page, each write-buffer word, the slot's return fields). The pin registers of the flits are plain data registers too. All control state resets. The slice registers ``core_rst_n`` at its pin like every other input, so its reset takes effect, and ends, one cycle after the pin.
 
 Hit latency
 -----------

@@ -569,8 +569,8 @@ module slice_miss (
   logic [7:0]  rq_repark;
   logic [7:0]  rq_remove;
   logic [7:0]  rq_granted;
-  logic [7:0]  rq_write_enable;
-  logic [7:0]  rq_clk;
+  logic [7:0]  rq_load;
+  logic        s3_new_request;
   logic [7:0]  removed_mask;
 
   assign s3_replay_op = s3_valid && s3_request && s3_replay;
@@ -583,20 +583,21 @@ module slice_miss (
       rq_granted[q] = replay_grant && (replay_index == 3'(q));
     end
     removed_mask = rq_remove;
+  end
+
+  // The request fields of the free entry are loaded whenever S3 holds a new request,
+  // before it is known to park, so their clock gate sees an early enable. Admission
+  // keeps a free entry for every new request in S3. The entry's state is a handful
+  // of plain flops that take the late decisions.
+  assign s3_new_request = s3_valid && s3_request && !s3_replay;
+
+  always_comb begin
     for (int q = 0; q < 8; q++) begin
-      rq_write_enable[q] = rq_alloc[q] | rq_repark[q] | rq_remove[q] | rq_granted[q]
-                         | (wake_event && rq_valid[q]) | (|(rq_wait[q] & removed_mask));
+      rq_load[q] = s3_new_request && (park_index == 3'(q));
     end
   end
 
   for (genvar q = 0; q < 8; q++) begin : g_replay
-    dct_clock_gate u_gate (
-      .clk         (clk),
-      .enable      (rq_write_enable[q] | ~rst_n),
-      .test_enable (scan_en),
-      .gated_clk   (rq_clk[q])
-    );
-
     logic        valid_q;
     logic        inflight_q;
     logic        wake_q;
@@ -608,7 +609,7 @@ module slice_miss (
     logic [4:0]  line_q;
     logic [6:0]  fp_q;
 
-    always_ff @(posedge rq_clk[q]) begin
+    always_ff @(posedge clk) begin
       if (!rst_n) begin
         valid_q <= 1'b0;
         inflight_q <= 1'b0;
@@ -641,7 +642,7 @@ module slice_miss (
 
     dct_clock_gate u_data_gate (
       .clk         (clk),
-      .enable      (rq_alloc[q] | ~rst_n),
+      .enable      (rq_load[q] | ~rst_n),
       .test_enable (scan_en),
       .gated_clk   (data_clk)
     );
