@@ -149,4 +149,4 @@ A hit passes five registers in the slice: the lane pin register, S1, S2, S3 and 
 Size
 ----
 
-Yosys (``read_slang``, ``synth -flatten`` with the three macros as black boxes, then the kit's RVT cells at the slow corner) maps the slice with 10 tracker entries to about 28,500 cells and 4,480 um2, 7,780 of them flip-flops and 132 the latches of the clock-gate model, which the flow replaces by the kit's gate cells. The plan's estimate was 25,000. The flip-flops are mostly entry data: the write buffer (1,600), the input queue (550), the replay queue (700), the output queues (2,000) and the tracker (720).
+Yosys (``read_slang``, ``synth -flatten`` with the three macros as black boxes, then the kit's RVT cells at the slow corner) maps the slice with 10 tracker entries to about 30,500 cells and 4,630 um2, 7,790 of them flip-flops and 132 the latches of the clock-gate model, which the flow replaces by the kit's gate cells. The plan's estimate was 25,000. The second forwarding port of the write buffer, the parallel rank compares and the precomputed counter values, which shorten the S3 paths, cost about 2,000 of them. The flip-flops are mostly entry data: the write buffer (1,600), the input queue (550), the replay queue (700), the output queues (2,000) and the tracker (720).
