@@ -28,8 +28,10 @@ slice_be = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 .PHONY: slice-be-seed slice-cts slice-grt slice-route slice-final slice-views
 .PHONY: slice-scan-shift slice-be-vt slice-picture slice-be-clean
 
-# Seed: results, logs, reports and objects through 3_place
-$(SLICE_BE_RESULTS)/3_place.odb: $(SLICE_RESULTS)/3_place.odb
+# Seed: results, logs, reports and objects through 3_place. While the
+# placement runs again, its results are missing and the copy stands.
+$(SLICE_BE_RESULTS)/3_place.odb: $(wildcard $(SLICE_RESULTS)/3_place.odb)
+	test -f $(SLICE_RESULTS)/3_place.odb
 	rm -rf $(SLICE_BE_HOME)/results $(SLICE_BE_HOME)/logs $(SLICE_BE_HOME)/reports $(SLICE_BE_HOME)/objects
 	for area in results logs reports objects; do \
 	  mkdir -p $(SLICE_BE_HOME)/$$area/asap7/dct_slice/base && \

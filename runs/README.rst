@@ -15,6 +15,7 @@ r03     dct_slice  detailed placement       -0.1       -0.4         n/a   n/a   
 r04     dct_slice  detailed placement       -4.7       -14.6        -8.9  n/a       n/a    10,591 at 53%
 r05     dct_slice  detailed placement       +28.1      0            -8.9  0 (trial) n/a    10,591 at 53%
 r06     dct_slice  detailed placement       +21.7      0            -7.8  0 (trial) n/a    10,584 at 53%
+r07     dct_slice  detailed placement       +51.5      0            -7.8  0 (trial) n/a    10,584 at 53%
 ======  =========  =======================  =========  ===========  ====  ========  =====  =============
 
 Hold is the worst of both corners before any hold repair. Global-route

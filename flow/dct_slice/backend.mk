@@ -13,12 +13,21 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # 312 ps of insertion and -122 ps WNS before repair. Buffers and clusters are
 # set in cts.tcl.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -no_insertion_delay
+# TNS_END_PERCENT: setup repair works on the worst tenth of the failing
+# endpoints. At 100 it took six seconds an endpoint at the tree, about 40
+# minutes for the 398 endpoints that failed there.
+export TNS_END_PERCENT = 10
+# SLICE_SETUP_MOVES: cap on the setup repair moves of the post-tree hook
+export SLICE_SETUP_MOVES = 60
 # SLICE_SDC: SDC_FILE is unset after floorplan, and the hooks source it again
 export SLICE_SDC = $(SLICE_FLOW)/dct_slice.sdc
 
 # Global route
 export PRE_GLOBAL_ROUTE_TCL = $(SLICE_FLOW)/global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(SLICE_FLOW)/post_global_route.tcl
+# SKIP_INCREMENTAL_REPAIR: the tree's hook carries this pass's repair, since
+# setup repair on global-route parasitics runs as slowly as at the tree
+export SKIP_INCREMENTAL_REPAIR = 1
 
 # Reports
 # SKIP_REPORT_METRICS: the stock report after each stage took five minutes at

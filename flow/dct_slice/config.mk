@@ -33,8 +33,8 @@ export PDN_TCL = $(SLICE_FLOW)/pdn.tcl
 export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_TCL = $(SLICE_FLOW)/global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(SLICE_FLOW)/detail_place.tcl
-# PLACE_SETUP_MARGIN (ps): global routing read 40 ps worse than placement (r05)
-export PLACE_SETUP_MARGIN = 40
+# PLACE_SETUP_MARGIN (ps): global routing reads 40 to 45 ps worse than placement (r05 to r07)
+export PLACE_SETUP_MARGIN = 70
 export HOLD_SLACK_MARGIN = 20
 export SETUP_SLACK_MARGIN = 0
 export TNS_END_PERCENT = 100

@@ -107,14 +107,25 @@ global_connect
 set ::clock_tree_built 1
 source $::env(SLICE_SDC)
 set_propagated_clock [all_clocks]
+
+# Scan enable at the functional clock
+# Sign-off holds scan_en by case analysis in each mode, and shift runs at
+# 100 MHz, so its setup paths at 800 MHz exist in no mode. They are taken out
+# of setup repair here, in the flow's copy of the constraints only, and keep
+# their hold checks, which shift needs.
+set_false_path -setup -from [get_ports scan_en]
+
 estimate_parasitics -placement
-report_clock_min_period
-report_clock_skew
+report_clock_latency -digits 1
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 # Setup and hold repair at both corners
-repair_timing_helper
+# Setup repair took about five seconds an endpoint at the tree and stalled
+# near -49 ps after 100 moves, so it is capped, and hold repair follows.
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT) \
+  -max_iterations $::env(SLICE_SETUP_MOVES) -verbose
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -29,8 +29,11 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
-# Fanout limit, so that repair builds trees for the wide enables and resets
+# Fanout and slew limits, so that repair builds trees for the wide enables and resets.
+# The slew limit is the kit's own, set here so that it also holds at the slices' pins,
+# which have none in their timing model.
 set_max_fanout 32 [current_design]
+set_max_transition 320 [current_design]
 
 # Mesh request and response links, south edge
 set core_outside [at_mean_arrival core_clk]

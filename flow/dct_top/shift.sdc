@@ -22,6 +22,10 @@ set_case_analysis 1 [get_ports {scan_en test_mode}]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
+# Fanout and slew limits, as in functional mode
+set_max_fanout 32 [current_design]
+set_max_transition 320 [current_design]
+
 # Core ports, every one at 30% of the shift period
 set core_outside [at_mean_arrival core_clk]
 set core_inputs [get_ports {core_rst_n req*_valid req*_flit[*] rsp*_credit hbm*_credit meta_valid meta_flit[*] far_credit scan_in[*]}]
