@@ -18,7 +18,11 @@ foreach corner {slow fast} {
 }
 puts $report ""
 
-# Worst paths, one per endpoint, with their stages and logic depth
+# Worst paths, one per endpoint, with their stages and logic depth. The flow
+# leaves the scan enable free, but sign-off holds it in each mode, so the
+# paths are listed as func sees them.
+set_case_analysis 0 [get_ports $::env(SCAN_ENABLE_PORT)]
+puts $report "worst paths with $::env(SCAN_ENABLE_PORT) at 0 (func):"
 set path_ends [find_timing_paths -path_delay max -corner slow -group_path_count 40 -endpoint_path_count 1 -sort_by_slack]
 puts $report [format "%8s %6s %-60s %-60s" slack depth startpoint endpoint]
 foreach path_end $path_ends {
@@ -47,6 +51,9 @@ foreach path_end [find_timing_paths -path_delay max -corner slow -group_path_cou
 puts $report "violating endpoints by module:"
 dict for {module count} $modules {
   puts $report [format "  %-30s %6d" $module $count]
+}
+if {![dict size $modules]} {
+  puts $report "  none"
 }
 puts $report ""
 close $report
