@@ -49,7 +49,9 @@ module dct_cmd_merge (
   logic [7:0]        command_credit_send;
 
   // No command uses bits [68:64] (a metadata write leaves them out, and a 64-bit command uses
-  // [63:0] only), and no far command uses bits [44:32], so the buffers do not keep them.
+  // [63:0] only), and no far command uses bits [44:32] or bit 95 (far kinds are 1 to 3), so the
+  // buffers do not keep them. The slices tie these outputs, and a register that kept one would
+  // have no constrained path.
   logic unused_fields;
 
   assign unused_fields = &{1'b0, slice_cmd_flit[0][68:64], slice_cmd_flit[1][68:64], slice_cmd_flit[2][68:64],
@@ -57,7 +59,10 @@ module dct_cmd_merge (
                            slice_cmd_flit[6][68:64], slice_cmd_flit[7][68:64],
                            slice_far_flit[0][44:32], slice_far_flit[1][44:32], slice_far_flit[2][44:32],
                            slice_far_flit[3][44:32], slice_far_flit[4][44:32], slice_far_flit[5][44:32],
-                           slice_far_flit[6][44:32], slice_far_flit[7][44:32]};
+                           slice_far_flit[6][44:32], slice_far_flit[7][44:32],
+                           slice_far_flit[0][95], slice_far_flit[1][95], slice_far_flit[2][95],
+                           slice_far_flit[3][95], slice_far_flit[4][95], slice_far_flit[5][95],
+                           slice_far_flit[6][95], slice_far_flit[7][95]};
 
   // The arriving command queues behind the stored ones and is taken in the cycle that it
   // arrives when the buffer is empty, and then not written.
@@ -248,7 +253,7 @@ module dct_cmd_merge (
     );
 
     always_ff @(posedge entry_clk) begin
-      data <= {slice_far_flit[s][95:45], 13'd0, slice_far_flit[s][31:0]};
+      data <= {1'b0, slice_far_flit[s][94:45], 13'd0, slice_far_flit[s][31:0]};
     end
 
     assign local_head[s] = data;
