@@ -191,12 +191,12 @@ The response path has the least margin, because the wire from a slice in column 
 Size
 ----
 
-The flow's synthesis (Yosys with ``read_slang``, ABC mapped to the kit's LVT and RVT cells at 1250 ps, the slice as a black box) gives 43,010 cells for the top, of which 4,400 are buffers and ties. The counts of one unit move by a few percent between runs of the same RTL, because ABC's timing-driven mapping is not fully repeatable.
+The flow's synthesis (Yosys with ``read_slang``, ABC mapped to the kit's LVT and RVT cells at 1250 ps, the slice as a black box) gives 42,740 cells for the top, of which 4,270 are buffers and ties. The counts of one unit move by a few percent between runs of the same RTL, because ABC's timing-driven mapping is not fully repeatable.
 
 ==================  ======  ===========  ===========================================================
 unit                cells   flip-flops   main contents
 ==================  ======  ===========  ===========================================================
-``dct_cmd_merge``   15,780  5,660        command buffers (3,970 bits), far chain (1,240), HBM flit registers
+``dct_cmd_merge``   15,510  5,640        command buffers (3,970 bits), far chain (1,230), HBM flit registers
 ``dct_rsp_xbar``    9,730   2,480        egress queues (2,050 bits), 24-input AND-OR per link
 ``dct_link_in``     8,750   3,440        four links: FIFO entries (2,980 bits), pin registers
 ``dct_req_xbar``    5,000   570          trunk registers, 16 lane multiplexers of 90 bits
@@ -204,6 +204,6 @@ unit                cells   flip-flops   main contents
 ``dct_apb_regs``    1,620   290          five 32-bit counters, handshake
 ==================  ======  ===========  ===========================================================
 
-Bits that no message or command uses are not stored: address bits [5:0] of a request, response bits [47:32] (the slice field is added at the egress), command bits [68:64], far command bits [44:32] and metadata bits [83:64]. The trunks hold the inverted flit, because the kit's flip-flops have only an inverted output and each trunk bit feeds up to 16 lane multiplexers.
+Bits that no message or command uses are not stored: address bits [5:0] of a request, response bits [47:32] (the slice field is added at the egress), command bits [68:64], far command bits [95] and [44:32], and metadata bits [83:64]. The slices tie the bits of their outputs that no command uses, and a register that kept one would have no constrained path. The trunks hold the inverted flit, because the kit's flip-flops have only an inverted output and each trunk bit feeds up to 16 lane multiplexers.
 
 The storage set by the interface specification and by the depths above holds about 11,100 bits, and with the flow's mapping each stored bit costs about 2.5 cells (the flip-flop, its share of the read multiplexer and the inverter that the kit's QN-only flip-flops need). The largest part that the top chooses itself is the 3,970 bits of command buffers, which r5 needs at a 4-cycle loop. A 3-cycle loop, with the slice spending a credit in the cycle that it arrives at its pin register, would let 3 entries carry one command per cycle and save about 2,300 cells. Counting the command credit in 64-bit slots, so that a metadata write takes two, would halve the buffers for the same rate and save about 4,500 cells. Both need a change of the slice's credit counter and are not made.
