@@ -17,8 +17,8 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -no_insertion_delay
 # endpoints. At 100 it took six seconds an endpoint at the tree, about 40
 # minutes for the 398 endpoints that failed there.
 export TNS_END_PERCENT = 10
-# SLICE_SETUP_MOVES: cap on the setup repair moves of the post-tree hook
-export SLICE_SETUP_MOVES = 60
+# SLICE_POST_CTS_REPAIR: 0 leaves out the post-tree repair (a quick pass)
+export SLICE_POST_CTS_REPAIR ?= 1
 # SLICE_SDC: SDC_FILE is unset after floorplan, and the hooks source it again
 export SLICE_SDC = $(SLICE_FLOW)/dct_slice.sdc
 

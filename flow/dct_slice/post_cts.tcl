@@ -121,11 +121,13 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 # Setup and hold repair at both corners
-# Setup repair took about five seconds an endpoint at the tree and stalled
-# near -49 ps after 100 moves, so it is capped, and hold repair follows.
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT) \
-  -max_iterations $::env(SLICE_SETUP_MOVES) -verbose
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+# SLICE_POST_CTS_REPAIR = 0 skips both, for a quick pass to GDS: setup repair
+# took eight minutes here, and hold repair on 8,556 endpoints about one
+# endpoint a second.
+if {$::env(SLICE_POST_CTS_REPAIR)} {
+  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT) -verbose
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+}
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
