@@ -858,6 +858,7 @@ package dct_model_pkg;
       logic [31:0] must;
       request_record chosen;
       request_record fallback;
+      longint reference;
 
       settle_page(page);
       w = lookup(page);
@@ -951,6 +952,20 @@ package dct_model_pkg;
       end else if (tracker[s][entry].busy) begin
         fail($sformatf("fill of page %h uses tracker entry %0d, busy with page %h", page, entry,
                        tracker[s][entry].page));
+      end else begin
+        // A new entry is the lowest free one. An entry whose last fill-done was sent shortly
+        // before the request arrived may still have been busy in the slice, and the fill may
+        // then have merged into the page's own entry.
+        reference = chosen != null ? chosen.accepted : now;
+        for (int j = 0; j < int'(entry); j++) begin
+          if (tracker[s][entry].page == page && tracker[s][entry].retired_at + RACE_CYCLES >= reference) begin
+            break;
+          end
+          if (!tracker[s][j].busy && tracker[s][j].retired_at + RACE_CYCLES < reference) begin
+            fail($sformatf("fill of page %h takes tracker entry %0d, but entry %0d was free", page, entry, j));
+            break;
+          end
+        end
       end
       tracker[s][entry].busy = 1'b1;
       tracker[s][entry].page = page;

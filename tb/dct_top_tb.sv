@@ -1050,8 +1050,47 @@ module dct_top_tb;
     held_fill_done.delete();
   endtask
 
+  task automatic wait_fills(input longint count, input int limit);
+    longint started = cycle;
+    while (fills_seen < count) begin
+      @(posedge core_clk);
+      if (cycle - started > limit) begin
+        fail($sformatf("%0d fills seen, %0d expected within %0d cycles", fills_seen, count, limit));
+        return;
+      end
+    end
+  endtask
+
+  // Held fill-dones of one page only, or of some of its lines; the others stay held
+  task automatic release_fill_dones_of(input page_t page, input logic [31:0] lines = '1);
+    message_t kept [$];
+    foreach (held_fill_done[i]) begin
+      if (model.tracker[held_fill_done[i].flit[124:122]][held_fill_done[i].flit[121:118]].page == page
+          && (held_fill_done[i].flit[31:0] & lines) != 0) begin
+        held_fill_done[i].ready = cycle;
+        meta_queue.push_back(held_fill_done[i]);
+      end else begin
+        kept.push_back(held_fill_done[i]);
+      end
+    end
+    held_fill_done = kept;
+  endtask
+
   function automatic logic [15:0] pc_for(logic [6:0] fp, logic [4:0] line);
     return {9'h0, fp ^ {2'b00, line}};
+  endfunction
+
+  // An HBM way of the page's set whose frame holds no page, so that a preload never takes the
+  // frame of a page that the slice may still cache
+  function automatic logic [3:0] empty_hbm_way(page_t page);
+    logic [3:0] way;
+    for (int attempt = 0; attempt < 64; attempt++) begin
+      way = 4'($urandom_range(HBM_WAYS - 1));
+      if (!model.hbm.get(page_frame(page, way)).present) begin
+        break;
+      end
+    end
+    return way;
   endfunction
 
   // A page that HBM holds, for directed tests
@@ -1060,7 +1099,7 @@ module dct_top_tb;
     do begin
       page = make_page(24'($urandom()), set, 3'(slice));
     end while (model.hbm.find(page) >= 0);
-    model.hbm.preload(page, 4'($urandom_range(HBM_WAYS - 1)), 7'($urandom()), valid_lines, dirty_lines);
+    model.hbm.preload(page, empty_hbm_way(page), 7'($urandom()), valid_lines, dirty_lines);
     return page;
   endfunction
 
@@ -1128,6 +1167,26 @@ module dct_top_tb;
     end
   endtask
 
+  // The same training in every slice at once
+  task automatic train_footprint_all(input logic [6:0] fp, input logic [31:0] lines);
+    page_t page;
+    page_t victim;
+    int way;
+    for (int k = 0; k < 2; k++) begin
+      for (int slice = 0; slice < SLICES; slice++) begin
+        do begin
+          page = random_page(slice);
+        end while (model.hbm.find(page) >= 0 || model.lookup(page) >= 0);
+        way = $urandom_range(HBM_WAYS - 1);
+        victim = make_page({page_tag(page)[23:9] + 15'd1 + 15'(k), page_tag(page)[8:0]}, page_set(page), 3'(slice));
+        model.hbm.preload(victim, 4'(way), fp, lines, 32'h0);
+        forced_victim[page] = way;
+        send_request(slice % 4, page, 5'd0, 4'd1, 16'h0);
+      end
+      wait_idle(3000, "training");
+    end
+  endtask
+
   function automatic void build_working_set(int count, int slice, logic [31:0] invalid_odds, int per_set);
     int per_set_count [logic [10:0]];
     page_t page;
@@ -1150,7 +1209,7 @@ module dct_top_tb;
           valid_lines[i] = 1'b0;
         end
       end
-      model.hbm.preload(page, 4'($urandom_range(HBM_WAYS - 1)), 7'($urandom()), valid_lines, 32'($urandom()));
+      model.hbm.preload(page, empty_hbm_way(page), 7'($urandom()), valid_lines, 32'($urandom()));
       working_set.push_back(page);
     end
   endfunction
@@ -1300,10 +1359,11 @@ module dct_top_tb;
     page_t q;
     page_t pages [$];
     logic [29:0] id;
+    logic [29:0] ids [$];
     logic [29:0] racing;
     longint fills_before;
     longint start;
-    watchdog_cycles = 9000;
+    watchdog_cycles = 20000;
     meta_gap = 0;
     train_footprint(0, PREDICT_FP, PREDICT_LINES);
 
@@ -1350,6 +1410,93 @@ module dct_top_tb;
     fill_hold = 1'b0;
     release_fill_dones();
     wait_idle(2000, "r1 P idle P");
+
+    // Two misses of one page in consecutive cycles with every entry free, in every slice: the
+    // second merges into the entry that the first took, entry 0
+    for (int slice = 0; slice < SLICES; slice++) begin
+      p = hbm_page(slice, 8'($urandom()), 32'h0, 32'h0);
+      pages = '{p};
+      install_pages(pages, slice % 4);
+      fill_hold = 1'b1;
+      fills_before = fills_seen;
+      start = cycle + 4;
+      send(slice % 4, p, 5'd1, 4'd0, 16'h0, start, id);
+      send(slice % 4, p, 5'd2, 4'd0, 16'h0, start + 1, id);
+      wait_fills(fills_before + 2, 1000);
+      check($sformatf("r1 slice %0d: two misses of one page in entry 0", slice), model.entry_of(slice, p) == 0);
+      fill_hold = 1'b0;
+      release_fill_dones();
+      wait_idle(1000, "r1 miss then miss");
+    end
+
+    // A hit and then two misses of one page in consecutive cycles, in every slice and with a
+    // different number of busy entries: the first miss has no entry to merge with and takes the
+    // lowest free one, into which the second merges
+    for (int slice = 0; slice < SLICES; slice++) begin
+      pages.delete();
+      for (int e = 0; e < (slice + 3) % TRACKER_ENTRIES; e++) begin
+        pages.push_back(hbm_page(slice, 8'($urandom()), 32'h0, 32'h0));
+      end
+      p = hbm_page(slice, 8'($urandom()), 32'h0000_0001, 32'h0);
+      pages.push_back(p);
+      install_pages(pages, slice % 4);
+      fill_hold = 1'b1;
+      fills_before = fills_seen;
+      for (int e = 0; e < pages.size() - 1; e++) begin
+        send(e % 4, pages[e], 5'd4, 4'd0, 16'h0, 0, id);
+      end
+      repeat (60) @(posedge core_clk);
+      start = cycle + 4;
+      send(slice % 4, p, 5'd0, 4'd0, 16'h0, start, id);
+      send(slice % 4, p, 5'd1, 4'd0, 16'h0, start + 1, id);
+      send(slice % 4, p, 5'd2, 4'd0, 16'h0, start + 2, racing);
+      wait_fills(fills_before + pages.size() + 1, 1000);
+      check($sformatf("r1 slice %0d: hit, then two misses of one page in one entry", slice),
+            status_of_id[id] == STATUS_MISS && status_of_id[racing] == STATUS_MISS
+            && model.entry_of(slice, p) == pages.size() - 1);
+      fill_hold = 1'b0;
+      release_fill_dones();
+      wait_idle(1000, "r1 hit then miss");
+    end
+
+    // Every tracker entry of each slice pending on lines 5 and 6 of its page, in two fills. A
+    // fill-done of one entry must leave the lines of the others pending, so reads of them miss
+    // with no new fill.
+    for (int slice = 0; slice < SLICES; slice++) begin
+      pages.delete();
+      for (int e = 0; e < TRACKER_ENTRIES; e++) begin
+        pages.push_back(hbm_page(slice, 8'($urandom()), 32'h0, 32'h0));
+      end
+      install_pages(pages, slice % 4);
+      fill_hold = 1'b1;
+      fills_before = fills_seen;
+      foreach (pages[e]) begin
+        send(e % 4, pages[e], 5'd5, 4'd0, 16'h0, 0, id);
+        send(e % 4, pages[e], 5'd6, 4'd0, 16'h0, 0, id);
+      end
+      wait_fills(fills_before + 2 * TRACKER_ENTRIES, 1000);
+      release_fill_dones_of(pages[0], 32'h0000_0020);
+      repeat (30) @(posedge core_clk);
+      release_fill_dones_of(pages[1], 32'h0000_0040);
+      repeat (30) @(posedge core_clk);
+      fills_before = fills_seen;
+      ids.delete();
+      send(0, pages[0], 5'd6, 4'd0, 16'h0, 0, id);
+      ids.push_back(id);
+      for (int e = 1; e < TRACKER_ENTRIES; e++) begin
+        send(e % 4, pages[e], 5'd5, 4'd0, 16'h0, 0, id);
+        ids.push_back(id);
+      end
+      foreach (ids[i]) begin
+        wait_done(ids[i], 1000);
+      end
+      repeat (100) @(posedge core_clk);
+      check($sformatf("r1 slice %0d: fill-dones leave the other entries' lines pending", slice),
+            fills_seen == fills_before, $sformatf("%0d fills", fills_seen - fills_before));
+      fill_hold = 1'b0;
+      release_fill_dones();
+      wait_idle(1000, "r1 partial fill-dones");
+    end
 
     // A fill-done at the pins d cycles before a miss to its page: the predicted lines that the
     // fill-done reports are valid or pending for the miss, never fetched again
@@ -1444,7 +1591,9 @@ module dct_top_tb;
     page_t pages [$];
     logic [29:0] id;
     logic [29:0] late_read;
+    logic [29:0] early;
     longint reads_before;
+    longint start;
     int slice;
     int link;
     watchdog_cycles = 9000;
@@ -1468,8 +1617,14 @@ module dct_top_tb;
       forced_victim[p] = model.hbm.find(v);
       hbm_latency = 80;
       reads_before = model.count_tag_misses;
-      send(1, p, 5'd3, 4'd0, 16'h0, 0, id);
-      while (model.count_tag_misses == reads_before) begin
+
+      // Two found pages of other sets take install slots 0 and 1, so that P's not-found return
+      // is handled from slot 2
+      start = cycle + 4;
+      send(2, hbm_page(slice, 8'h40, 32'hFFFF_FFFF, 32'h0), 5'd1, 4'd0, 16'h0, start, early);
+      send(3, hbm_page(slice, 8'h41, 32'hFFFF_FFFF, 32'h0), 5'd1, 4'd0, 16'h0, start, early);
+      send(1, p, 5'd3, 4'd0, 16'h0, start + 6, id);
+      while (model.count_tag_misses < reads_before + 3) begin
         @(posedge core_clk);
       end
       hbm_hold[link] = 1'b1;
@@ -1510,10 +1665,10 @@ module dct_top_tb;
     logic [29:0] id;
     bit parked;
     bit all_hit;
-    watchdog_cycles = 5000;
+    watchdog_cycles = 14000;
     model.strict_cross_link = 1'b1;
-    for (int round = 0; round < 3; round++) begin
-      p = hbm_page(3 * round, 8'($urandom()), 32'h0, 32'h0);
+    for (int round = 0; round < SLICES; round++) begin
+      p = hbm_page(round, 8'($urandom()), 32'h0, 32'h0);
       pages = '{p};
       install_pages(pages, 0);
       fill_hold = 1'b1;
@@ -1559,9 +1714,11 @@ module dct_top_tb;
       pages.push_back(hbm_page(slice, 8'($urandom()), 32'h0, 32'h0));
     end
     install_pages(pages, 1);
+
+    // One slice at a time, so that every burst reaches its slice back to back with full credits
     foreach (pages[i]) begin
       logic [3:0] burst [6] = '{4'd0, 4'd1, 4'd0, 4'd1, 4'd0, 4'd0};
-      longint start = cycle + 4 + 8 * i;
+      longint start = cycle + 4;
       foreach (burst[j]) begin
         send(0, pages[i], 5'd12, burst[j], 16'h0, start + j, id);
       end
@@ -1569,8 +1726,8 @@ module dct_top_tb;
       send(2, pages[i], 5'd12, 4'd1, 16'h0, start + 1, id);
       send(3, pages[i], 5'd13, 4'd1, 16'h0, start + 2, id);
       send(3, pages[i], 5'd13, 4'd0, 16'h0, start + 3, id);
+      wait_idle(2000, "r4 bursts");
     end
-    wait_idle(2000, "r4 bursts");
     $display("[%0d] CHECK r4 back-to-back bursts to one line in every slice: done", cycle);
 
     // A write and a read of one line from two links in the same cycle: either order
@@ -1591,7 +1748,12 @@ module dct_top_tb;
   // Read hits from four links into slice 0
   task automatic test_r5_one_slice();
     longint rate;
-    watchdog_cycles = 6000;
+    page_t parked_page;
+    page_t waking_page;
+    page_t pages [$];
+    logic [29:0] id;
+    bit used_set [logic [7:0]];
+    watchdog_cycles = 80000;
     build_working_set(128, 0, 0, 1);
     warm_up(3000);
     read_percent = 100;
@@ -1603,6 +1765,76 @@ module dct_top_tb;
     $display("r5: %0d lookups per 1000 cycles into slice 0", rate);
     check("r5 slice 0 does one lookup per cycle", rate >= 950, $sformatf("%0d per kcycle", rate));
     stop_traffic(2000, "r5 drain");
+
+    for (int slice = 0; slice < SLICES; slice++) begin
+      // Three writes parked on three pending lines, woken once by another page's fill-done,
+      // must not take lookup cycles from the read hits of the other pages
+      build_working_set(64, slice, 0, 1);
+      warm_up(3000);
+      parked_page = hbm_page(slice, 8'($urandom()), 32'h0, 32'h0);
+      waking_page = hbm_page(slice, 8'($urandom()), 32'h0, 32'h0);
+      pages = '{parked_page, waking_page};
+      install_pages(pages, 0);
+      fill_hold = 1'b1;
+      for (int i = 1; i <= 3; i++) begin
+        send(0, parked_page, 5'(i), 4'd0, 16'h0, 0, id);
+      end
+      send(1, waking_page, 5'd0, 4'd0, 16'h0, 0, id);
+      wait_done(id, 300);
+      repeat (20) @(posedge core_clk);
+      for (int i = 1; i <= 3; i++) begin
+        send(i, parked_page, 5'(i), 4'd1, 16'h0, 0, id);
+      end
+      repeat (40) @(posedge core_clk);
+      release_fill_dones_of(waking_page);
+      repeat (40) @(posedge core_clk);
+      read_percent = 100;
+      set_random_traffic(1'b1);
+      repeat (100) @(posedge core_clk);
+      measure(1000);
+      rate = per_kcycle(window_responses);
+      check($sformatf("r5 slice %0d does one lookup per cycle with three writes parked", slice), rate >= 950,
+            $sformatf("%0d per kcycle", rate));
+      set_random_traffic(1'b0);
+      fill_hold = 1'b0;
+      release_fill_dones();
+      wait_idle(2000, "r5 parked drain");
+
+      // Reads and writes to four pages in each of 16 tag sets, a quarter of their lines not
+      // valid, at four requests per cycle: the write buffer stays full and merges writes to the
+      // sets that it holds. The pages are installed by writes, one per set at a time, so that
+      // no fill holds a way and no return goes stale while an install picks its way.
+      working_set.delete();
+      used_set.delete();
+      while (used_set.size() < 16) begin
+        used_set[8'($urandom())] = 1'b1;
+      end
+      for (int w = 0; w < WAYS; w++) begin
+        int link = 0;
+        foreach (used_set[key]) begin
+          working_set.push_back(hbm_page(slice, key, $urandom() | $urandom(), $urandom()));
+          send_request(link, working_set[working_set.size() - 1], 5'd31, 4'd1, 16'h0);
+          link = (link + 1) % 4;
+        end
+        wait_idle(3000, "r5 write buffer install");
+      end
+      read_percent = 50;
+      set_random_traffic(1'b1);
+      measure(3000);
+      $display("r5 slice %0d: %0d lookups per 1000 cycles of reads and writes", slice, per_kcycle(window_responses));
+      stop_traffic(3000, "r5 write buffer");
+
+      // Four new pages in each of the sets evict the 64 pages, and their bitmap write-backs
+      // show every write that the slice kept
+      for (int w = 0; w < WAYS; w++) begin
+        int link = 0;
+        foreach (used_set[key]) begin
+          send_request(link, hbm_page(slice, key, '1, 32'h0), 5'd0, 4'd0, 16'h0);
+          link = (link + 1) % 4;
+        end
+        wait_idle(3000, "r5 eviction");
+      end
+    end
   endtask
 
   // ------------------------------------------------------------------
@@ -1913,7 +2145,7 @@ module dct_top_tb;
     longint lines_before;
     longint fills_before;
     logic [11:0] unmapped [$];
-    watchdog_cycles = 10000;
+    watchdog_cycles = 14000;
 
     expect_read(12'h000, 32'h4443_5401, "ID reset value");
     expect_read(12'h003, 32'h4443_5401, "ID with paddr[1:0] set");
@@ -1962,20 +2194,24 @@ module dct_top_tb;
     reserved_per_mille = 0;
     fresh_per_mille = 0;
 
-    // PREDICT on and off
-    train_footprint(0, PREDICT_FP, PREDICT_LINES);
+    // PREDICT on and off, in every slice
+    train_footprint_all(PREDICT_FP, PREDICT_LINES);
     for (int on = 1; on >= 0; on--) begin
       write_control(32'(on));
-      p = hbm_page(0, 8'($urandom()), 32'h8000_0000, 32'h0);
-      pages = '{p};
+      pages.delete();
+      for (int slice = 0; slice < SLICES; slice++) begin
+        pages.push_back(hbm_page(slice, 8'($urandom()), 32'h8000_0000, 32'h0));
+      end
       install_pages(pages, 0);
-      lines_before = fill_lines_seen;
-      fills_before = fills_seen;
-      send(0, p, 5'd1, 4'd0, pc_for(PREDICT_FP, 5'd1), 0, id);
-      wait_idle(1000, "regs predict");
-      check($sformatf("PREDICT %0d fetch set", on), fills_seen == fills_before + 1
-            && fill_lines_seen - lines_before == (on ? 1 + popcount32(PREDICT_LINES) : 1),
-            $sformatf("%0d lines", fill_lines_seen - lines_before));
+      foreach (pages[slice]) begin
+        lines_before = fill_lines_seen;
+        fills_before = fills_seen;
+        send(slice % 4, pages[slice], 5'd1, 4'd0, pc_for(PREDICT_FP, 5'd1), 0, id);
+        wait_idle(1000, "regs predict");
+        check($sformatf("PREDICT %0d fetch set in slice %0d", on, slice), fills_seen == fills_before + 1
+              && fill_lines_seen - lines_before == (on ? 1 + popcount32(PREDICT_LINES) : 1),
+              $sformatf("%0d lines", fill_lines_seen - lines_before));
+      end
     end
     write_control(32'h1);
     read_counters("at the end");
