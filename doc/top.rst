@@ -196,7 +196,7 @@ The flow's synthesis (Yosys with ``read_slang``, ABC mapped to the kit's LVT and
 ==================  ======  ===========  ===========================================================
 unit                cells   flip-flops   main contents
 ==================  ======  ===========  ===========================================================
-``dct_cmd_merge``   15,510  5,650        command buffers (3,970 bits), far chain (1,230), HBM flit registers
+``dct_cmd_merge``   15,510  5,640        command buffers (3,970 bits), far chain (1,230), HBM flit registers
 ``dct_rsp_xbar``    9,730   2,480        egress queues (2,050 bits), 24-input AND-OR per link
 ``dct_link_in``     8,750   3,440        four links: FIFO entries (2,980 bits), pin registers
 ``dct_req_xbar``    5,000   570          trunk registers, 16 lane multiplexers of 90 bits
