@@ -33,3 +33,20 @@ sdc = ["flow/dct_top/func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["flow/dct_top/shift.sdc"]
+
+# Scan is stitched by the flow after synthesis, through the slices' own chains
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains stitched at global placement"
+
+# Scan chain ends in functional mode: the flow's SDC times them at 30% of the period,
+# as the shift mode does, since they carry data only while shifting
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.375]
+output_ns = [0.0, 0.375]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5

@@ -14,9 +14,9 @@ ci-function:
 
 ci-slice-flow: slice-global-place slice-targets
 
-ci-early: slice-global-place top-synth
+ci-early: slice-global-place top-global-place
 	$(SIGNOFF) run signoff/dct_slice.toml --early $(SLICE_RESULTS)/3_3_place_gp.odb -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_slice_early
-	$(SIGNOFF) run signoff/dct_top.toml --early $(TOP_RESULTS)/1_2_yosys.v -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_top_early
+	$(SIGNOFF) run signoff/dct_top.toml --early $(TOP_RESULTS)/3_3_place_gp.odb -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_top_early
 
 # Full sign-off, slice first, since the top needs the slice's pass
 signoff: signoff-slice signoff-top
