@@ -41,7 +41,7 @@ Fill tracker
 
 The tracker has ``TRACKER_ENTRIES`` entries in flops, 10 by default. An entry holds one page's pending bitmap, and a page has at most one entry. A read miss fetches the demanded line and the predicted lines less those that are valid or pending, so a partial fill carries only lines that are neither present nor in flight. The merge of one request must be visible to the next request to the same page in the next cycle.
 
-The page compares are registered in S2 against the entries as they stand, and S3 corrects the match for each allocation, merge and retirement made while the request was in S1 and S2. Without the correction, sector misses to pages P, Q and P in consecutive cycles gave P two entries. The second P was compared before the first P's allocation, and S3 corrected only for Q. A fill-done clears its pending bits in the same cycle that its valid bits enter the write buffer, which forwards them to S2, and S2 also takes the words that S3 writes in the same cycle. Forwarding only what the buffer already held was not enough, because a fill-done in S3 while a read of its page was in S2 cleared the pending bits at the end of that cycle while S2 registered the old valid bits, so in S3 the line was neither valid nor pending and would have been fetched again. Slice design gives the cycle-by-cycle detail.
+The page compares are registered in S2 against the entries as they stand, and S3 corrects the match for each allocation, merge and retirement made while the request was in S1 and S2. Without the correction, sector misses to pages P, Q and P in consecutive cycles gave P two entries. The second P was compared before the first P's allocation, and S3 corrected only for Q. A fill-done clears its pending bits in the same cycle that its valid bits enter the write buffer, which forwards them to S2, and S3 reads the write buffer again for its own set. Forwarding only what the buffer held during S2 was not enough, because a fill-done in S3 while a read of its page was in S2 cleared the pending bits at the end of that cycle while S2 registered the old valid bits, so in S3 the line was neither valid nor pending and would have been fetched again. The second read in S3 sees the fill-done's words, which entered the buffer at the end of that cycle. Slice design gives the cycle-by-cycle detail.
 
 The entry count sets how many fills a slice can have outstanding, not its lookup rate. At 3.5 lookups per cycle a slice sees 0.44 lookups per cycle, and at a 5% sector-miss rate 0.022 fills per cycle. With a far fill latency of 400 ns (320 cycles, a CXL read and the HBM write behind it) that is 7 entries busy on average. The 16 entries first planned held bursts of more than twice the mean. The first synthesis with 16 came out far above the 25,000-cell estimate, with the tracker as the largest unit, so the specification takes 10, the smallest accepted size, which leaves 40% over the mean. When all entries are busy a read whose fetch set is not empty is parked, and hits go on. With fills arriving at random and a fixed latency, the number of busy entries is close to a Poisson count, so 10 entries at a mean of 7 are all busy about 17% of the time, against 0.2% for 16. Reads then park, and after four of them the replay queue stops S1 and the slice's lookups with it. Ten entries therefore keep the lookup rate only while the fill latency stays under about 250 ns, where the mean is 4.5 and the tracker is full 2% of the time. The testbench's faster partners (see Queue sizes) keep about 1.2 entries busy, so its workload does not show this.
 
