@@ -67,12 +67,10 @@ set_input_delay {*}$core_outside -max 375 [get_ports {scan_en test_mode scan_in[
 set_input_delay {*}$core_outside -min 0 [get_ports {scan_en test_mode scan_in[*]}]
 set_output_delay {*}$core_outside -max 375 [get_ports {scan_out[*]}]
 set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[*]}]
-# The chain ends carry data only in shift, so the paths from scan_in and to scan_out get
-# the eight core_clk cycles of one shift period.
-set_multicycle_path 8 -setup -from [get_ports {scan_in[*]}]
-set_multicycle_path 7 -hold -from [get_ports {scan_in[*]}]
-set_multicycle_path 8 -setup -to [get_ports {scan_out[*]}]
-set_multicycle_path 7 -hold -to [get_ports {scan_out[*]}]
+# The chain ends carry data only in shift, so in functional mode they are bounded by one
+# shift period instead of a port budget.
+set_max_delay 10000 -from [get_ports {scan_in[*]}]
+set_max_delay 10000 -to [get_ports {scan_out[*]}]
 
 # APB3, west edge
 set apb_outside [at_mean_arrival apb_clk]
@@ -84,15 +82,11 @@ set_output_delay {*}$apb_outside -max 3500 $apb_outputs
 set_output_delay {*}$apb_outside -min 0 $apb_outputs
 
 # Asynchronous resets
-# Both resets assert asynchronously into their synchronizers, so the delay only gives each
-# port its clock, and a bound of one period of that clock replaces the check, with no hold.
+# Both resets assert asynchronously into their synchronizers. The delay only gives each port
+# its clock, and a bound of one period of that clock replaces the check, with no hold.
 set_input_delay -clock core_clk 0 [get_ports core_rst_n]
 set_input_delay -clock apb_clk 0 [get_ports apb_rst_n]
 set_max_delay 1250 -ignore_clock_latency -from [get_ports core_rst_n]
-# core_rst_n also forces every valid and credit output low through gates, without a register.
-# A partner sees the reset a period late in any case, so these paths get one and a half
-# periods, each output's delay included.
-set_max_delay 1875 -ignore_clock_latency -from [get_ports core_rst_n] -to [all_outputs]
 set_false_path -hold -from [get_ports core_rst_n]
 set_max_delay 10000 -ignore_clock_latency -from [get_ports apb_rst_n]
 set_false_path -hold -from [get_ports apb_rst_n]
