@@ -82,7 +82,8 @@
   "macros": [
     "fakeram7_256x32",
     "fakeram_256x64",
-    "fakeregfile_128x64"
+    "fakeregfile_128x64",
+    "dct_slice"
   ],
   "platform": "asap7",
   "flow": {
