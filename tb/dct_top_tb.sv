@@ -1899,6 +1899,18 @@ module dct_top_tb;
     fill_latency_max = 1400;
     read_percent = 85;
     fresh_per_mille = 0;
+
+    // One read miss to each of ten pages of every slice first, so that every tracker fills
+    // whatever share of the random traffic a slice gets while slice 0 backs up
+    for (int slice = 0; slice < SLICES; slice++) begin
+      int sent = 0;
+      foreach (pages[i]) begin
+        if (sent < TRACKER_ENTRIES && int'(page_slice(pages[i])) == slice) begin
+          send_request(sent % 4, pages[i], 5'd1, 4'd0, 16'h0);
+          sent++;
+        end
+      end
+    end
     set_random_traffic(1'b1);
     responses_before = model.total_responses;
     fill_dones_before = fill_dones_sent;
