@@ -46,15 +46,42 @@ way 0 was clocked at 385 ps, 230 ps after the registers that read it. Each
 SRAM clock pin now has a BUFx12f of its own beside it, fed from the input of
 that leaf buffer, so it is clocked at the level of the registers of that leaf.
 
+The placement was run again while this went on (setup WNS +21.7 ps with
+ideal clocks), and the copy was seeded from it. On that placement the same
+tree gave 85 to 335 ps of insertion, -133.1 ps of setup WNS and -100.3 ps of
+hold WNS before repair.
+
+Repair time
+-----------
+
+Repair after the tree was far too slow for this pass. Setup repair over the
+worst tenth of the 666 failing endpoints took eight minutes to go from -133.1
+to -40.8 ps (82 endpoints left). Hold repair then found 8,556 endpoints short
+of the 20 ps margin, most of them scan inputs (``SI``) where a chain steps
+between registers whose clocks are up to 250 ps apart, and it fixed about two
+endpoints a second::
+
+    [WARNING RSZ-0062] Unable to repair all setup violations.
+    [INFO RSZ-0046] Found 8556 endpoints with hold violations.
+          470 |       0 |     580 |            0 |    +0.4% | -72.358 | -36222.129 | u_meta_queue/g_entry[0].message_q[25]$_DFF_P_/SI
+
+To reach a first GDS in the time given, the pass that follows (be02) ran the
+tree with ``SLICE_POST_CTS_REPAIR=0`` and global routing without incremental
+repair, so its timing is the unrepaired tree's. The committed default repairs.
+
 What is left
 ------------
 
 The deep sinks are the write buffer's words, behind two levels of clock gates
-(the entry gate and the word gate). They reach 344 ps while the free registers
-sit near 150 ps, so the forwarding paths from the write buffer into S3 lose
-about 190 ps, and the plan's 180 ps of insertion is met only by the free
+(the entry gate and the word gate). They reach 335 ps while the free registers
+sit near 90 to 150 ps, so the forwarding paths from the write buffer into S3
+lose about 190 ps, and the plan's 180 ps of insertion is met only by the free
 registers. The clock-gate enables of ``u_out`` and ``u_miss`` lose the
-insertion between the gate and its registers, as r03 expected.
+insertion between the gate and its registers, as r03 expected. The skew also
+makes the scan chains, which are stitched by location, a hold problem of
+thousands of endpoints. Both point at the same fix: a tree balanced by hand
+(delay at the root of the free branches toward the gated median) or chains
+ordered by clock branch, before the next pass.
 
 The scan enable reached 1,115 of the 1,513 failing endpoints at 800 MHz. It
 is held by case analysis in every sign-off mode and shifts at 100 MHz, so the
