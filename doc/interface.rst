@@ -131,7 +131,7 @@ Training adds one to each counter whose line was valid and takes one from each o
 
 Requests parked on P replay after the install. Requests to V that arrive between the return and step 5 are parked and replay after it, and then miss the tag cache.
 
-A slice works on one not-found return at a time, from step 1 to step 5, so two installs can never take one frame. A return is stale if the slice sent a registration or a bitmap write-back for the same tag set after the metadata read that it answers, because HBM may have answered before that write arrived. A stale return is dropped, and the read is sent again from the same slot.
+A slice works on one not-found return at a time, from step 1 to step 5, so two installs can never take one frame. If a metadata read for V itself is outstanding when the not-found return arrives, step 1 waits until V's return has been installed or dropped. A return is stale if the slice sent a registration or a bitmap write-back for the same tag set after the metadata read that it answers, because HBM may have answered before that write arrived. A stale return is dropped, and the read is sent again from the same slot.
 
 The footprint index of P is that of the request whose tag miss sent the metadata read.
 
@@ -201,7 +201,7 @@ kind  command          fields
 3     write-back       [92:58] ``page``, [57:54] ``hbm_way``, [49:47] ``slice``, [46:45] ``slot``, [31:0] dirty ``lines``
 ====  ===============  ================================================================================================
 
-Each slice sends its far commands in the order in which it decides them, and the far chain keeps that order. The far side reads far memory for a demand read and sends the data to the requester. A fill copies its lines from far memory into the frame and then sends a fill-done. A write-back copies its lines from the frame to far memory and, once it has read them out of the frame, sends a write-back-done. The far side executes the commands for one frame, and those for one page, in the order of the link.
+Each slice sends its far commands in the order in which it decides them, and the far chain keeps that order. While several slices have far commands waiting, the chain serves them in equal shares, one flit in eight each while all eight are waiting. The far side reads far memory for a demand read and sends the data to the requester. A fill copies its lines from far memory into the frame and then sends a fill-done. A write-back copies its lines from the frame to far memory and, once it has read them out of the frame, sends a write-back-done. The far side executes the commands for one frame, and those for one page, in the order of the link.
 
 APB registers
 -------------
