@@ -17,6 +17,9 @@ SLICE_BE_HOOKS = $(SLICE_BE_CONFIG) $(BACKEND_ROOT)/flow/dct_slice/cts.tcl \
   $(BACKEND_ROOT)/flow/dct_slice/post_cts.tcl $(BACKEND_ROOT)/flow/dct_slice/dct_slice.sdc
 SIGNOFF_CHECKS = $(BACKEND_ROOT)/flow/signoff_checks
 
+# A quick pass to GDS, with no repair after the tree or at global route:
+#   make slice-final SLICE_POST_CTS_REPAIR=0 SKIP_INCREMENTAL_REPAIR=1
+
 # ORFS on the back-end copy: $(call slice_be,TARGETS)
 slice_be = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(SLICE_BE_CONFIG) \

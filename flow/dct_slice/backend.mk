@@ -25,9 +25,10 @@ export SLICE_SDC = $(SLICE_FLOW)/dct_slice.sdc
 # Global route
 export PRE_GLOBAL_ROUTE_TCL = $(SLICE_FLOW)/global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(SLICE_FLOW)/post_global_route.tcl
-# SKIP_INCREMENTAL_REPAIR: the tree's hook carries this pass's repair, since
-# setup repair on global-route parasitics runs as slowly as at the tree
-export SKIP_INCREMENTAL_REPAIR = 1
+# SKIP_INCREMENTAL_REPAIR: 1 only in a quick pass, with SLICE_POST_CTS_REPAIR
+# = 0. It skips repair_design as well, which left slews up to 703 ps against
+# the 320 ps limit.
+export SKIP_INCREMENTAL_REPAIR ?= 0
 
 # Reports
 # SKIP_REPORT_METRICS: the stock report after each stage took five minutes at
