@@ -16,6 +16,11 @@ r04     dct_slice  detailed placement       -4.7       -14.6        -8.9  n/a   
 r05     dct_slice  detailed placement       +28.1      0            -8.9  0 (trial) n/a    10,591 at 53%
 r06     dct_slice  detailed placement       +21.7      0            -7.8  0 (trial) n/a    10,584 at 53%
 r07     dct_slice  detailed placement       +51.5      0            -7.8  0 (trial) n/a    10,584 at 53%
+be01    dct_slice  clock tree               -133.1     n/a          -100  n/a       n/a    57% util.
+be02    dct_slice  global route             -174.1     -56,499      -109  0         n/a    n/a
+t01     dct_top    detailed placement       -4,810     -22,692,284  n/a   n/a       n/a    130,756 at 74%
+t02     dct_top    resized placement        -733.3     -94,750      n/a   n/a       n/a    175,169 at 75%
+t03     dct_top    detailed placement       -153.6     -585         -1.9  n/a       n/a    177,424 at 76%
 ======  =========  =======================  =========  ===========  ====  ========  =====  =============
 
 Hold is the worst of both corners before any hold repair. Global-route
