@@ -14,7 +14,7 @@ RTL_MACROS := $(sort $(wildcard rtl/macros/*.sv))
 
 .PHONY: help
 help:
-	@echo "make ci          checks that CI runs (about 50 minutes)"
+	@echo "make ci          checks that CI runs (about 40 minutes)"
 	@echo "make bench       every testbench run under Verilator"
 	@echo "make model       protocol models (outside CI)"
 	@echo "make slice-place slice flow through detailed placement"
