@@ -1,7 +1,8 @@
-// Request link input: pin register, 8-entry FIFO and slice hash.
-// A flit is registered at the pins, hashed onto its slice and queued, and an empty FIFO passes
-// the registered flit straight to the crossbar. Each flit that leaves returns one credit to the
-// mesh, and the link's whole depth is returned once the slices are ready.
+// Request link input: slice hash, pin register and 8-entry FIFO.
+// A flit is hashed onto its slice at the pins, registered with its slice number and queued,
+// and an empty FIFO passes the registered flit straight to the crossbar. Each flit that leaves
+// returns one credit to the mesh, and the link's whole depth is returned once the slices are
+// ready.
 module dct_link_in (
   input  logic        clk,
   input  logic        rst_n,
@@ -23,10 +24,11 @@ module dct_link_in (
 
   logic        input_valid;
   logic [95:6] input_flit;
+  logic [2:0]  input_slice;
   logic        unused_offset;
   logic [34:0] page;
   logic [2:0]  fold;
-  logic [2:0]  input_slice;
+  logic [2:0]  arriving_slice;
 
   logic [Depth-1:0][92:0] entry;
   logic [Depth-1:0]       write_select;
@@ -42,6 +44,14 @@ module dct_link_in (
   logic [3:0] pending_credits;
   logic       credit_send;
 
+  // Slice hash
+  // The hash is taken at the pins and registered with the flit, to keep it off the one-cycle
+  // path from the registered head through the arbiter back to the FIFO pointers and the credit.
+  assign page = req_flit[45:11];
+  assign fold = page[5:3] ^ page[8:6] ^ page[11:9] ^ page[14:12] ^ page[17:15] ^ page[20:18]
+              ^ page[23:21] ^ page[26:24] ^ page[29:27] ^ page[32:30] ^ {1'b0, page[34:33]};
+  assign arriving_slice = page[2:0] ^ fold;
+
   // Pin register
   // The line offset in address bits [5:0] is never used, so it is neither stored nor passed on.
   assign unused_offset = &{1'b0, req_flit[5:0]};
@@ -50,19 +60,15 @@ module dct_link_in (
     if (!rst_n) begin
       input_valid <= 1'b0;
       input_flit <= '0;
+      input_slice <= '0;
     end else begin
       input_valid <= req_valid && link_open;
       if (req_valid) begin
         input_flit <= req_flit[95:6];
+        input_slice <= arriving_slice;
       end
     end
   end
-
-  // Slice hash
-  assign page = input_flit[45:11];
-  assign fold = page[5:3] ^ page[8:6] ^ page[11:9] ^ page[14:12] ^ page[17:15] ^ page[20:18]
-              ^ page[23:21] ^ page[26:24] ^ page[29:27] ^ page[32:30] ^ {1'b0, page[34:33]};
-  assign input_slice = page[2:0] ^ fold;
 
   // FIFO control
   // The pointers are one-hot, so an entry's write enable and its read select are single bits.

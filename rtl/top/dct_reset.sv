@@ -1,8 +1,10 @@
 // Reset distribution and link bring-up.
 // Each clock domain has its own reset synchronizer. The core reset then passes through one
 // register per slice column and one per top unit, so the synchronous resets that spread over
-// the block all start from a local flop. The slices' ready flags are registered here, and the
-// links are enabled once all eight slices have cleared their SRAMs.
+// the block all start from a local flop. Every output pin group has its own copy of the core
+// synchronizer, which holds its valid and credit outputs low from the moment core_rst_n falls.
+// The slices' ready flags are registered here, and the links are enabled once all eight slices
+// have cleared their SRAMs.
 module dct_reset (
   input  logic       core_clk,
   input  logic       core_rst_n,
@@ -17,7 +19,11 @@ module dct_reset (
   output logic       metadata_rst_n,
   output logic       register_rst_n,
   output logic       apb_sync_rst_n,
-  output logic       port_enable,
+
+  output logic [3:0] mesh_port_enable,
+  output logic [1:0] hbm_port_enable,
+  output logic       meta_port_enable,
+  output logic       far_port_enable,
 
   input  logic [7:0] slice_ready,
   output logic [7:0] ready,
@@ -44,10 +50,47 @@ module dct_reset (
     .rst_n     (apb_sync_rst_n)
   );
 
-  // The synchronizer clears at once when core_rst_n falls, while the reset registers act only
-  // two edges later. Its output gates every valid and credit output, so the ports go idle in
-  // the cycle that the reset starts.
-  assign port_enable = core_sync_rst_n;
+  // Port enables
+  // These copies clear at once when core_rst_n falls, while the reset registers act only two
+  // edges later, so the ports go idle in the cycle that the reset starts. Each copy is placed
+  // at its own pins, because one net from here to every edge did not fit in the period. A copy
+  // may leave reset one cycle apart from the others, which no pin shows, since every valid and
+  // credit output stays low until the links open about 260 cycles later.
+  for (genvar n = 0; n < 4; n++) begin : gen_mesh_sync
+    dct_reset_sync u_sync (
+      .clk       (core_clk),
+      .arst_n    (core_rst_n),
+      .d         (1'b1),
+      .test_mode (test_mode),
+      .rst_n     (mesh_port_enable[n])
+    );
+  end
+
+  for (genvar n = 0; n < 2; n++) begin : gen_hbm_sync
+    dct_reset_sync u_sync (
+      .clk       (core_clk),
+      .arst_n    (core_rst_n),
+      .d         (1'b1),
+      .test_mode (test_mode),
+      .rst_n     (hbm_port_enable[n])
+    );
+  end
+
+  dct_reset_sync u_meta_sync (
+    .clk       (core_clk),
+    .arst_n    (core_rst_n),
+    .d         (1'b1),
+    .test_mode (test_mode),
+    .rst_n     (meta_port_enable)
+  );
+
+  dct_reset_sync u_far_sync (
+    .clk       (core_clk),
+    .arst_n    (core_rst_n),
+    .d         (1'b1),
+    .test_mode (test_mode),
+    .rst_n     (far_port_enable)
+  );
 
   // Reset registers
   always_ff @(posedge core_clk) begin

@@ -75,7 +75,10 @@ module dct_top (
   logic             metadata_rst_n;
   logic             register_rst_n;
   logic             apb_sync_rst_n;
-  logic             port_enable;
+  logic [3:0]       mesh_port_enable;
+  logic [1:0]       hbm_port_enable;
+  logic             meta_port_enable;
+  logic             far_port_enable;
   logic [7:0]       ready;
   logic             link_enable;
   logic             link_open;
@@ -136,29 +139,32 @@ module dct_top (
   assign unused_scan_in = &{1'b0, scan_in, unused_slice_scan_out};
 
   dct_reset u_reset (
-    .core_clk       (core_clk),
-    .core_rst_n     (core_rst_n),
-    .apb_clk        (apb_clk),
-    .apb_rst_n      (apb_rst_n),
-    .test_mode      (test_mode),
-    .column_rst_n   (column_rst_n),
-    .request_rst_n  (request_rst_n),
-    .response_rst_n (response_rst_n),
-    .command_rst_n  (command_rst_n),
-    .metadata_rst_n (metadata_rst_n),
-    .register_rst_n (register_rst_n),
-    .apb_sync_rst_n (apb_sync_rst_n),
-    .port_enable    (port_enable),
-    .slice_ready    (slice_ready),
-    .ready          (ready),
-    .link_enable    (link_enable),
-    .link_open      (link_open)
+    .core_clk         (core_clk),
+    .core_rst_n       (core_rst_n),
+    .apb_clk          (apb_clk),
+    .apb_rst_n        (apb_rst_n),
+    .test_mode        (test_mode),
+    .column_rst_n     (column_rst_n),
+    .request_rst_n    (request_rst_n),
+    .response_rst_n   (response_rst_n),
+    .command_rst_n    (command_rst_n),
+    .metadata_rst_n   (metadata_rst_n),
+    .register_rst_n   (register_rst_n),
+    .apb_sync_rst_n   (apb_sync_rst_n),
+    .mesh_port_enable (mesh_port_enable),
+    .hbm_port_enable  (hbm_port_enable),
+    .meta_port_enable (meta_port_enable),
+    .far_port_enable  (far_port_enable),
+    .slice_ready      (slice_ready),
+    .ready            (ready),
+    .link_enable      (link_enable),
+    .link_open        (link_open)
   );
 
   // Request links
   assign link_valid = {req3_valid, req2_valid, req1_valid, req0_valid};
   assign link_flit = {req3_flit, req2_flit, req1_flit, req0_flit};
-  assign {req3_credit, req2_credit, req1_credit, req0_credit} = link_credit & {4{port_enable}};
+  assign {req3_credit, req2_credit, req1_credit, req0_credit} = link_credit & mesh_port_enable;
 
   for (genvar n = 0; n < 4; n++) begin : gen_link
     dct_link_in u_link_in (
@@ -211,7 +217,7 @@ module dct_top (
     .rsp_credit     ({rsp3_credit, rsp2_credit, rsp1_credit, rsp0_credit})
   );
 
-  assign {rsp3_valid, rsp2_valid, rsp1_valid, rsp0_valid} = rsp_valid & {4{port_enable}};
+  assign {rsp3_valid, rsp2_valid, rsp1_valid, rsp0_valid} = rsp_valid & mesh_port_enable;
   assign {rsp3_flit, rsp2_flit, rsp1_flit, rsp0_flit} = rsp_flit;
 
   // HBM and far-memory commands
@@ -236,8 +242,8 @@ module dct_top (
     .far_credit       (far_credit)
   );
 
-  assign far_valid = far_out_valid && port_enable;
-  assign {hbm1_valid, hbm0_valid} = hbm_valid & {2{port_enable}};
+  assign far_valid = far_out_valid && far_port_enable;
+  assign {hbm1_valid, hbm0_valid} = hbm_valid & hbm_port_enable;
   assign {hbm1_flit, hbm0_flit} = hbm_flit;
 
   // Metadata return
@@ -255,7 +261,7 @@ module dct_top (
     .slice_meta_credit (slice_meta_credit)
   );
 
-  assign meta_credit = meta_out_credit && port_enable;
+  assign meta_credit = meta_out_credit && meta_port_enable;
 
   // Registers
   dct_apb_regs u_apb_regs (
