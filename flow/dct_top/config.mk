@@ -54,6 +54,7 @@ export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 0
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export PRE_GLOBAL_PLACE_TCL = $(TOP_DIR)/port_resets.tcl
 export POST_GLOBAL_PLACE_TCL = $(TOP_DIR)/global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(TOP_DIR)/detail_place.tcl
 export TNS_END_PERCENT = 100
