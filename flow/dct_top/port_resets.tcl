@@ -18,12 +18,14 @@ set port_resets {
   u_reset/u_far_sync/              {far_valid}
 }
 
-# Cells of each copy, by instance name
+# Cells of each copy, by instance name with the brackets unescaped. Tie cells are left free,
+# because the flow names them after a load that need not be their own copy's.
 dict for {prefix pins} $port_resets {
   dict set members $prefix {}
 }
 foreach inst [$block getInsts] {
-  set name [$inst getName]
+  if {[string match TIE* [[$inst getMaster] getName]]} continue
+  set name [string map {\\ {}} [$inst getName]]
   dict for {prefix pins} $port_resets {
     if {[string first $prefix $name] == 0} {
       dict lappend members $prefix $inst
