@@ -11,7 +11,7 @@ endif
 SLICE_BE_HOME = $(BACKEND_ROOT)/build/dct_slice_be
 SLICE_BE_RESULTS = $(SLICE_BE_HOME)/results/asap7/dct_slice/base
 SLICE_BE_REPORTS = $(SLICE_BE_HOME)/reports/asap7/dct_slice/base
-SLICE_BE_THREADS = 4
+SLICE_BE_THREADS = 8
 SLICE_BE_CONFIG = $(BACKEND_ROOT)/flow/dct_slice/backend.mk
 SLICE_BE_HOOKS = $(SLICE_BE_CONFIG) $(BACKEND_ROOT)/flow/dct_slice/cts.tcl \
   $(BACKEND_ROOT)/flow/dct_slice/post_cts.tcl $(BACKEND_ROOT)/flow/dct_slice/dct_slice.sdc
@@ -90,6 +90,8 @@ slice-views: $(SLICE_BE_RESULTS)/6_final.gds
 	  CORNERS=slow SLICE_VIEWS=$(SLICE_VIEWS))
 	$(call slice_be,run RUN_SCRIPT=$(BACKEND_ROOT)/flow/dct_slice/views.tcl RUN_LOG_NAME_STEM=views_fast \
 	  CORNERS=fast SLICE_VIEWS=$(SLICE_VIEWS))
+	$(call slice_be,run RUN_SCRIPT=$(BACKEND_ROOT)/flow/dct_slice/views.tcl RUN_LOG_NAME_STEM=views_typical \
+	  CORNERS=typical 'TYPICAL_LIB_FILES=$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' SLICE_VIEWS=$(SLICE_VIEWS))
 	cp $(SLICE_BE_RESULTS)/6_final.v $(SLICE_VIEWS)/dct_slice.v
 	cp $(SLICE_BE_RESULTS)/6_final.spef $(SLICE_VIEWS)/dct_slice.spef
 	cp $(SLICE_BE_RESULTS)/6_final.sdc $(SLICE_VIEWS)/dct_slice.sdc

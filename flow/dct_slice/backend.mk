@@ -7,16 +7,29 @@ include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 export PRE_CTS_TCL = $(SLICE_FLOW)/cts.tcl
 export POST_CTS_TCL = $(SLICE_FLOW)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-# CTS_ARGS: no latency balancing between gated and free branches. On this
-# slice it chained 15 delay buffers ahead of every free register (447 ps of
-# insertion, 280 ps of skew, -337 ps WNS); without it the tree gave 85 to
-# 312 ps of insertion and -122 ps WNS before repair. Buffers and clusters are
+# CTS_ARGS: the tree builder balances the clock gates, as macros with the
+# insertion of their own subtrees, against a register tree of its own, and
+# -balance_levels keeps the number of levels alike across gated and free
+# branches. Most registers sit behind a gate, so this puts 97% of the sinks
+# between 240 and 300 ps at the slow corner (be03). The stock balancing
+# without -balance_levels chained 15 delay buffers ahead of every free
+# register (447 ps, be01), and no balancing at all left the free registers at
+# 176 to 225 ps and the gated ones at 250 to 335 ps. Buffers and clusters are
 # set in cts.tcl.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -no_insertion_delay
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels
 # TNS_END_PERCENT: setup repair works on the worst tenth of the failing
 # endpoints. At 100 it took six seconds an endpoint at the tree, about 40
 # minutes for the 398 endpoints that failed there.
 export TNS_END_PERCENT = 10
+# HOLD_SLACK_MARGIN (ps): flat timing reads hold inside a block 4 to 6 ps worse
+# than the block alone, and the fakeram inputs want their hold met at every
+# corner. The 20 ps of placement put 3,700 scan inputs without a fault into
+# repair (be03).
+export HOLD_SLACK_MARGIN = 10
+# SLICE_SETUP_ITERATIONS: setup repair after the tree reached -43 ps in its
+# first 500 iterations and then moved around that figure for 400 more
+# (be03), so it stops at 500
+export SLICE_SETUP_ITERATIONS = 500
 # SLICE_POST_CTS_REPAIR: 0 leaves out the post-tree repair (a quick pass)
 export SLICE_POST_CTS_REPAIR ?= 1
 # SLICE_SDC: SDC_FILE is unset after floorplan, and the hooks source it again

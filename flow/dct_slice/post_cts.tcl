@@ -116,6 +116,10 @@ set_propagated_clock [all_clocks]
 set_false_path -setup -from [get_ports scan_en]
 
 estimate_parasitics -placement
+
+# Scan chains in clock order
+source $::env(FLOW_ROOT)/flow/common/scan_order.tcl
+estimate_parasitics -placement
 report_clock_latency -digits 1
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
@@ -125,7 +129,8 @@ report_worst_slack -min -digits 1
 # took eight minutes here, and hold repair on 8,556 endpoints about one
 # endpoint a second.
 if {$::env(SLICE_POST_CTS_REPAIR)} {
-  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT) -verbose
+  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT) \
+    -max_iterations $::env(SLICE_SETUP_ITERATIONS) -verbose
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 }
 detailed_placement
