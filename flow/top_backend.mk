@@ -1,0 +1,101 @@
+# Top flow after placement, included by the top Makefile after flow.mk
+
+TOP_BE_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+ifndef FLOW_DONT_USE
+include $(TOP_BE_ROOT)/flow/flow.mk
+endif
+
+# The back end works in a copy of the placed top, with the slice abstract that
+# it was placed with, so that a placement run beside it never changes its
+# inputs. Thread count is pinned so that runs repeat.
+TOP_BE_HOME = $(TOP_BE_ROOT)/build/dct_top_be
+TOP_BE_RESULTS = $(TOP_BE_HOME)/results/asap7/dct_top/base
+TOP_BE_REPORTS = $(TOP_BE_HOME)/reports/asap7/dct_top/base
+TOP_BE_THREADS = 4
+TOP_BE_CONFIG = $(TOP_BE_ROOT)/flow/dct_top/backend.mk
+TOP_BE_HOOKS = $(TOP_BE_CONFIG) $(TOP_BE_ROOT)/flow/dct_top/cts.tcl \
+  $(TOP_BE_ROOT)/flow/dct_top/post_cts.tcl $(TOP_BE_ROOT)/flow/dct_top/func.sdc
+
+# Seed: a placement work area in the ORFS layout, build/dct_top by default.
+# The abstract of a placed slice gives its clock pin the whole unbuffered
+# clock net (1,218 fF), which the slice's own tree will hide behind one root
+# buffer. The copy's Liberty views take SLICE_CLOCK_PIN_FF instead, a BUFx12f
+# input and some 15 um of wire, so that the trunk is sized for the built slice.
+SLICE_CLOCK_PIN_FF = 5.0
+TOP_BE_SEED ?= $(TOP_BE_ROOT)/build/dct_top
+TOP_BE_SEED_VIEWS ?= $(patsubst %/,%,$(dir $(firstword $(wildcard \
+  $(TOP_BE_SEED)/abstract/dct_slice.lef $(TOP_BE_SEED)/abstract_placed/dct_slice.lef))))
+TOP_BE_SEED_RESULTS = $(TOP_BE_SEED)/results/asap7/dct_top/base
+
+# ORFS on the back-end copy: $(call top_be,TARGETS)
+top_be = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(TOP_BE_CONFIG) \
+  WORK_HOME=$(TOP_BE_HOME) \
+  NUM_CORES=$(TOP_BE_THREADS) \
+  'DONT_USE_CELLS=$(FLOW_DONT_USE)' \
+  $(1)
+
+.PHONY: top-be-seed top-cts top-grt top-route top-final top-picture top-be-vt top-be-clean
+
+# Results, logs, reports and objects through 3_place, and the abstract. While
+# the placement runs again its results are missing, and the copy stands.
+$(TOP_BE_RESULTS)/3_place.odb: $(wildcard $(TOP_BE_SEED_RESULTS)/3_place.odb)
+	test -f $(TOP_BE_SEED_RESULTS)/3_place.odb
+	test -f $(TOP_BE_SEED_VIEWS)/dct_slice.lef
+	rm -rf $(TOP_BE_HOME)/results $(TOP_BE_HOME)/logs $(TOP_BE_HOME)/reports $(TOP_BE_HOME)/objects \
+	  $(TOP_BE_HOME)/abstract
+	for area in results logs reports objects; do \
+	  mkdir -p $(TOP_BE_HOME)/$$area/asap7/dct_top/base && \
+	  cp -a $(TOP_BE_SEED)/$$area/asap7/dct_top/base/. $(TOP_BE_HOME)/$$area/asap7/dct_top/base/ && \
+	  rm -f $(TOP_BE_HOME)/$$area/asap7/dct_top/base/[456]_* || exit 1; \
+	done
+	mkdir -p $(TOP_BE_HOME)/abstract
+	cp -a $(TOP_BE_SEED_VIEWS)/. $(TOP_BE_HOME)/abstract/
+	for view in $(TOP_BE_HOME)/abstract/dct_slice_*.lib; do \
+	  sed -i '/pin("core_clk")/,/capacitance/ s/capacitance : [0-9.]*;/capacitance : $(SLICE_CLOCK_PIN_FF);/' $$view && \
+	  grep -A3 'pin("core_clk")' $$view | grep -q 'capacitance : $(SLICE_CLOCK_PIN_FF);' || exit 1; \
+	done
+	echo "$(TOP_BE_SEED)" > $(TOP_BE_HOME)/seed.txt
+
+top-be-seed: $(TOP_BE_RESULTS)/3_place.odb
+
+# Clock trunk and tree, with timing repair in the post-tree hook
+$(TOP_BE_RESULTS)/4_cts.odb: $(TOP_BE_RESULTS)/3_place.odb $(TOP_BE_HOOKS)
+	$(call top_be,do-cts)
+
+top-cts: $(TOP_BE_RESULTS)/4_cts.odb
+
+# Global route, judged on its own before detailed routing starts
+$(TOP_BE_RESULTS)/5_1_grt.odb: $(TOP_BE_RESULTS)/4_cts.odb $(TOP_BE_ROOT)/flow/dct_top/global_route.tcl \
+  $(TOP_BE_ROOT)/flow/dct_top/post_global_route.tcl
+	$(call top_be,do-5_1_grt)
+
+top-grt: $(TOP_BE_RESULTS)/5_1_grt.odb
+
+# Detailed route and filler cells
+$(TOP_BE_RESULTS)/5_route.odb: $(TOP_BE_RESULTS)/5_1_grt.odb
+	$(call top_be,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+
+top-route: $(TOP_BE_RESULTS)/5_route.odb
+
+# Final report, database and GDS
+$(TOP_BE_RESULTS)/6_final.odb: $(TOP_BE_RESULTS)/5_route.odb $(TOP_BE_ROOT)/flow/dct_top/final_report.tcl
+	$(call top_be,do-finish)
+
+$(TOP_BE_RESULTS)/6_final.gds: $(TOP_BE_RESULTS)/6_final.odb
+	$(call top_be,do-gds)
+
+top-final: $(TOP_BE_RESULTS)/6_final.gds
+
+top-picture: $(TOP_BE_RESULTS)/6_final.odb
+	$(TOP_BE_ROOT)/flow/signoff_checks/layout_picture.sh $(TOP_BE_RESULTS)/6_final.odb $(TOP_BE_HOME)/dct_top.png
+
+top-be-vt: $(TOP_BE_RESULTS)/6_final.odb
+	$(TOP_BE_ROOT)/flow/signoff_checks/vt_mix.sh $(TOP_BE_RESULTS)/6_final.odb $(TOP_BE_REPORTS)/vt_mix.txt
+
+top-be-clean:
+	rm -rf $(TOP_BE_HOME)
+
+# Any ORFS target on the back-end copy: make top-be-orfs-do-5_1_grt
+top-be-orfs-%:
+	$(call top_be,$*)
