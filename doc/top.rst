@@ -8,19 +8,21 @@ Column k (0 to 3, west to east) holds ``u_slice<2k>`` in the lower row and ``u_s
 =====================  =========  ===================================================================================
 unit                   instances  work
 =====================  =========  ===================================================================================
-``dct_link_in``        4          pin register, slice hash, 8-entry FIFO with bypass, credit return to the mesh
+``dct_link_in``        4          slice hash, pin register, 8-entry FIFO with bypass, credit return to the mesh
 ``dct_req_xbar``       1          arbiter with queue and response credits, four trunk registers, lane multiplexers
 ``dct_rsp_xbar``       1          2-entry egress queues per slice and link, arbiter per link, egress registers
 ``dct_cmd_merge``      1          per-slice command buffers, HBM flit packing, far-memory chain of four stages
 ``dct_meta_steer``     1          pin register, 4-entry FIFO, steering to the slices, credit return to the partner
 ``dct_apb_regs``       1          APB3 slave, request and acknowledge handshake, registers and event counters
-``dct_reset``          1          reset synchronizers, column and unit reset registers, link bring-up
+``dct_reset``          1          reset synchronizers, port enables, column and unit reset registers, link bring-up
 =====================  =========  ===================================================================================
 
 Request path
 ------------
 
-Each request link ends in a ``dct_link_in``. The flit is registered at the pins, and the slice hash of the interface specification (section Address mapping) is computed from the register and stored with the flit. Address bits [5:0] are never used, so they are not stored, and the slices receive them as zero. The FIFO holds 8 flits, the mesh's credit depth. When it is empty the registered flit is offered to the crossbar in the same cycle, and it is written into the FIFO only if it is not granted. The head (FIFO entry or registered flit) goes to the crossbar with its slice number.
+Each request link ends in a ``dct_link_in``. The slice hash of the interface specification (section Address mapping) is computed from the flit at the pins, and the flit is registered there together with its slice number. Address bits [5:0] are never used, so they are not stored, and the slices receive them as zero. The FIFO holds 8 flits, the mesh's credit depth. When it is empty the registered flit is offered to the crossbar in the same cycle, and it is written into the FIFO only if it is not granted. The head (FIFO entry or registered flit) goes to the crossbar with its slice number.
+
+The hash sits in front of the pin register because the cycle after it is a loop. From the registered flit, the head's slice number goes through the crossbar's request decode and both round-robin picks, and the grant comes back to the same link's FIFO pointers, its clock-gate enables and its credit register. With the hash in that cycle as well, the loop was 25 ps too long after placement. In front of the register the hash shares the input budget instead: the flit arrives 500 ps after the clock, and the four XOR levels (about 200 ps) and the wire from the south pins across the lower slice row fit in the 710 ps that are left.
 
 The request crossbar arbitrates for each slice separately. A link head takes part for slice s when it targets s and the crossbar holds a response credit for s and the head's link. The slice then grants the first and second such heads in round-robin order, starting from the link after its last grant. The first grant needs one credit of the slice's input queue and the second needs two. A link targets one slice at a time, so no link is ever granted twice.
 
@@ -57,7 +59,7 @@ edge   register                                    unit
 8      egress register                             top
 =====  ==========================================  ========
 
-The link FIFO and the egress queue add nothing when they are empty, because both pass their input straight through. The hash and the arbitration share the cycle after edge 1, and the egress queue and the link arbiter share the cycle after edge 7. The limit is 10 cycles, so the count leaves 2 cycles of margin, one of which a trunk register would use.
+The link FIFO and the egress queue add nothing when they are empty, because both pass their input straight through. The hash is computed before edge 1, in the cycle in which the flit reaches the pins, so the arbitration has the cycle after edge 1 to itself. The egress queue and the link arbiter share the cycle after edge 7. The limit is 10 cycles, so the count leaves 2 cycles of margin, one of which a trunk register would use.
 
 Command merge
 -------------
@@ -129,7 +131,7 @@ The top's own credits to the slices wait for ``link_enable`` too, so a slice nev
 Reset
 -----
 
-``dct_reset`` has one ``dct_reset_sync`` for each clock domain. The core synchronizer drives one reset register for each slice column and one for each group of the top's units. Every core-domain flip-flop outside the synchronizers is cleared synchronously under one of these registers, the buffer entries through their write data (see Clock gating and scan).
+``dct_reset`` has one ``dct_reset_sync`` for each clock domain, and eight more copies of the core synchronizer that hold the output pins idle (see below). The core synchronizer drives one reset register for each slice column and one for each group of the top's units. Every core-domain flip-flop outside the synchronizers is cleared synchronously under one of these registers, the buffer entries through their write data (see Clock gating and scan).
 
 ========================  ==================================================================
 reset register            drives
@@ -142,7 +144,22 @@ reset register            drives
 ``register_rst_n``        the core side of the APB registers, the ready flags and the bring-up
 ========================  ==================================================================
 
-The registers act one edge after the synchronizer, so a core reset reaches the flip-flops two edges after ``core_rst_n`` falls. To keep the ports idle from the first cycle, the synchronizer's output, which clears at once, also forces every ``*_valid`` and ``*_credit`` output low. A flit or credit pulse that arrives in those two edges is cleared with the rest of the state. ``test_mode`` makes both synchronizers pass their reset input straight through, so the tester controls the resets from the pins.
+The registers act one edge after the synchronizer, so a core reset reaches the flip-flops two edges after ``core_rst_n`` falls. The interface specification requires every ``*_valid`` and ``*_credit`` output to be 0 while ``core_rst_n`` is low, from the moment it falls. Each output pin group therefore has its own copy of the core synchronizer, which clears at once with ``core_rst_n`` and forces the group's outputs low through an AND gate at the pins. A flit or credit pulse that arrives in those two edges is cleared with the rest of the state.
+
+=====================  ==========================================  ========================
+copy                   outputs                                     pins
+=====================  ==========================================  ========================
+``gen_mesh_sync[n]``   ``req<n>_credit``, ``rsp<n>_valid``         south, under the west half
+``gen_hbm_sync[n]``    ``hbm<n>_valid``                            north, above its half
+``u_meta_sync``        ``meta_credit``                             north, at the centre
+``u_far_sync``         ``far_valid``                               east
+=====================  ==========================================  ========================
+
+A single gate signal from ``u_core_sync`` at the west end of the spine reached ``hbm0_valid`` on the north edge only after 739 ps at placement, against the 585 ps that the HBM links' output delay leaves. The flow fixes every copy in the spine next to its pins for global placement (``flow/dct_top/port_resets.tcl``), so only ``core_rst_n`` itself, which has a whole period to arrive, crosses the block.
+
+The copies and ``u_core_sync`` sample the rising ``core_rst_n`` on their own, so one of them may leave reset one cycle after the others. No pin can show this. The outputs that they gate come from registers that the unit reset registers hold at 0, and after the reset those registers stay at 0 until the links open, about 260 cycles later: every credit return waits for ``link_enable``, and every valid output needs a credit from the partner, which the counters take only once ``link_open`` is high. A gate that opens one cycle early or late therefore passes a 0 in every case.
+
+``test_mode`` makes every synchronizer pass its reset input straight through, so the tester controls the resets from the pins.
 
 The APB side of the registers resets synchronously from the APB synchronizer. Its end of the handshake is described below.
 
@@ -181,7 +198,8 @@ At SS a gate takes 20 to 40 ps, so a stage must stay under about 25 gate levels.
 =================================================  ===========  ==========================================================
 path                                               gate levels  contents
 =================================================  ===========  ==========================================================
-link pin register to trunk and lane selects        about 22     hash 4, bypass 2, slice decode 2, two round-robin picks 8, grant 2, FIFO pointers 4
+request pins to link pin register                  about 5      hash 4, enable 1, plus about 150 um of wire from the south edge
+link pin register to trunk and lane selects        about 18     bypass 2, slice decode 2, two round-robin picks 8, grant 2, FIFO pointers 4
 slice response pin to egress register              about 16     link decode 2, queue head 2, round-robin pick 8, flit multiplexer 4, plus about 520 um of wire
 slice command pin to HBM flit register             about 16     pass-through 2, two round-robin picks 8, slot multiplexers 4, enables 2, plus up to 300 um of wire
 =================================================  ===========  ==========================================================

@@ -21,6 +21,7 @@ be02    dct_slice  global route             -174.1     -56,499      -109  0     
 t01     dct_top    detailed placement       -4,810     -22,692,284  n/a   n/a       n/a    130,756 at 74%
 t02     dct_top    resized placement        -733.3     -94,750      n/a   n/a       n/a    175,169 at 75%
 t03     dct_top    detailed placement       -153.6     -585         -1.9  n/a       n/a    177,424 at 76%
+t04     dct_top    detailed placement       -0.0       -0.0         0.0   n/a       n/a    177,353 at 76%
 ======  =========  =======================  =========  ===========  ====  ========  =====  =============
 
 Hold is the worst of both corners before any hold repair. Global-route
