@@ -2,9 +2,9 @@ include = "signoff/dct_slice.limits.toml"
 design = "designs/dct_slice.json"
 
 [files]
-synth = "build/dct_slice/results/asap7/dct_slice/base/1_2_yosys.v"
-odb = "build/dct_slice/results/asap7/dct_slice/base/6_final.odb"
-gds = "build/dct_slice/results/asap7/dct_slice/base/6_final.gds"
+synth = "build/dct_slice_be/results/asap7/dct_slice/base/1_2_yosys.v"
+odb = "build/dct_slice_be/results/asap7/dct_slice/base/6_final.odb"
+gds = "build/dct_slice_be/results/asap7/dct_slice/base/6_final.gds"
 
 [[macro]]
 name = "fakeram7_256x32"

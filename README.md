@@ -15,13 +15,13 @@ This is the trial netlist: the specification, the protocol models, the whole RTL
 Closed:
 - Both levels synthesize, floorplan, get their own power grid, scan flops (swapped after the floorplan, chains stitched at global placement: four per slice, eight at the top through the slices' chains) and place, with SLVT removed from the kit copy that every step reads (Vt mix: no SLVT instance).
 - The slice meets setup after detailed placement at the slow corner with scan, clock gates, 5% OCV and 40 ps uncertainty (run r07, +51.5 ps, ideal clocks).
+- The top meets setup after detailed placement at the slow corner within the 5% target (run t04, -0.0 ps, TNS -0.0 ps, one endpoint at zero), once each output pin group got its own core reset synchronizer and the slice hash moved to the request pins (commit 1bcab9a).
 - All twelve bench runs pass, including the directed runs for every review finding and the model findings.
 - The protocol models pass and each of their eleven rules gives its counterexample when it is switched off (`make model`, `make model-findings`).
 - `signoff run --early` passes on both placed levels, and the floorplan and scan target check passes on the slice.
 
 Open (each is in `signoff/pending` where sign-off judges it):
 - Mutant survivors: four mutants survive (two per draw, above both bars). Two change nothing that any output shows, and two changed behaviour that the specification has since stated (the interface specification, sections Tag miss, install and eviction, and Far-memory command link) without a bench check yet.
-- Top placement misses the 5% target: -153.6 ps at the slow corner (run t03). Seven of the nine failing endpoints are valid and credit outputs that the core reset synchronizer gates without a register, across the spine; a copy of the synchronized reset registered at each pin group would make them local. The other two are a one-cycle loop from the link input register through the slice hash and the central arbiter back to the FIFO pop, which registering the hash in the link input would cut. Both are RTL changes that were not made in time to be placed again.
 - Clock trees, routing, GDS, hand-off views and a full sign-off run at either level (the next work); the slice back end has a first clock-tree run (runs/be01).
 - Own scripts that need a routed design: flat timing across the hierarchy, the insertion and skew measurement from the corner pin, IR drop, and the scan shift simulation of the final netlists (a first version exists in `flow/signoff_checks/`, not yet in `make signoff`).
 - Size: the slice synthesizes to about 39,700 cells and the top to 42,738 against the plan's 25,000 and 15,000, so the slice outline is 159.25 x 131.49 um and the top 686.99 x 343.17 um (the design plan, section Floorplan). The tracker was cut to its smallest accepted size, 10 entries, which holds the lookup rate only while far fills take under about 250 ns (the design plan, section Fill tracker).
@@ -36,7 +36,7 @@ Open (each is in `signoff/pending` where sign-off judges it):
 | tag-miss and sector-miss rates of the workload | under 2% and 5% | 0.57% and 1.50% | CI dry run at 08c4c73 |
 | mutants caught, all modules / control | 85% / 70% | 93% (28 of 30) / 90% (18 of 20) | CI dry run at 08c4c73 |
 | slice slow-corner setup WNS after detailed placement | no worse than about -62 ps | +51.5 ps (TNS 0) | r07 |
-| top slow-corner setup WNS after detailed placement | no worse than about -62 ps | -153.6 ps (TNS -585 ps, 9 endpoints) | t03 |
+| top slow-corner setup WNS after detailed placement | no worse than about -62 ps | -0.0 ps (TNS -0.0 ps, 1 endpoint) | t04 (commit 5c56193) |
 | SLVT instances | 0 | 0 at both levels | r07, t03 (Vt mix report) |
 | slice starting utilization | 54% | 52.6% | r07 |
 | slice cells at synthesis | 25,000 planned (locked bound 75,000) | 39,654 | r07 |
