@@ -22,6 +22,16 @@ TOP_BE_HOOKS = $(TOP_BE_CONFIG) $(TOP_BE_ROOT)/flow/dct_top/cts.tcl \
 # buffer. The copy's Liberty views take SLICE_CLOCK_PIN_FF instead, a BUFx12f
 # input and some 15 um of wire, so that the trunk is sized for the built slice.
 SLICE_CLOCK_PIN_FF = 5.0
+# It also times the slice's registers from an ideal clock at its pin. The copy's
+# arcs are moved by SLICE_INSERTION_PS, the slice's clock pin to flip-flops at
+# the slow corner, until the slice's routed views give the figure. The spine's
+# registers are delayed by the same amount (post_cts.tcl). A new value needs a
+# new seed.
+# At the fast corner the LVT clock buffers take 0.58 of their slow delay (the
+# trunk reached the slice pins at 226 ps against 392 ps), and the typical view
+# takes the mean of both.
+export SLICE_INSERTION_PS ?= 300
+SLICE_INSERTION_FAST_PS ?= 175
 TOP_BE_SEED ?= $(TOP_BE_ROOT)/build/dct_top
 TOP_BE_SEED_VIEWS ?= $(patsubst %/,%,$(dir $(firstword $(wildcard \
   $(TOP_BE_SEED)/abstract/dct_slice.lef $(TOP_BE_SEED)/abstract_placed/dct_slice.lef))))
@@ -36,6 +46,7 @@ top_be = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   $(1)
 
 .PHONY: top-be-seed top-cts top-grt top-route top-final top-picture top-be-vt top-be-clean
+.PHONY: top-clock-report
 
 # Results, logs, reports and objects through 3_place, and the abstract. While
 # the placement runs again its results are missing, and the copy stands.
@@ -51,10 +62,15 @@ $(TOP_BE_RESULTS)/3_place.odb: $(wildcard $(TOP_BE_SEED_RESULTS)/3_place.odb)
 	done
 	mkdir -p $(TOP_BE_HOME)/abstract
 	cp -a $(TOP_BE_SEED_VIEWS)/. $(TOP_BE_HOME)/abstract/
-	for view in $(TOP_BE_HOME)/abstract/dct_slice_*.lib; do \
+	for corner in slow fast typical; do \
+	  view=$(TOP_BE_HOME)/abstract/dct_slice_$$corner.lib && \
 	  sed -i '/pin("core_clk")/,/capacitance/ s/capacitance : [0-9.]*;/capacitance : $(SLICE_CLOCK_PIN_FF);/' $$view && \
 	  grep -A3 'pin("core_clk")' $$view | grep -q 'capacitance : $(SLICE_CLOCK_PIN_FF);' || exit 1; \
 	done
+	$(TOP_BE_ROOT)/flow/dct_top/slice_latency.py $(TOP_BE_HOME)/abstract/dct_slice_slow.lib $(SLICE_INSERTION_PS)
+	$(TOP_BE_ROOT)/flow/dct_top/slice_latency.py $(TOP_BE_HOME)/abstract/dct_slice_fast.lib $(SLICE_INSERTION_FAST_PS)
+	$(TOP_BE_ROOT)/flow/dct_top/slice_latency.py $(TOP_BE_HOME)/abstract/dct_slice_typical.lib \
+	  $$(( ($(SLICE_INSERTION_PS) + $(SLICE_INSERTION_FAST_PS)) / 2 ))
 	echo "$(TOP_BE_SEED)" > $(TOP_BE_HOME)/seed.txt
 
 top-be-seed: $(TOP_BE_RESULTS)/3_place.odb
@@ -86,6 +102,16 @@ $(TOP_BE_RESULTS)/6_final.gds: $(TOP_BE_RESULTS)/6_final.odb
 	$(call top_be,do-gds)
 
 top-final: $(TOP_BE_RESULTS)/6_final.gds
+
+# Clock arrivals of one stage, a corner a session: make top-clock-report TOP_CLOCK_STAGE=4_cts
+TOP_CLOCK_STAGE ?= 4_cts
+top-clock-report:
+	for corner in slow fast; do \
+	  $(call top_be,run RUN_SCRIPT=$(TOP_BE_ROOT)/flow/dct_top/clock_report.tcl \
+	    RUN_LOG_NAME_STEM=clock_$(TOP_CLOCK_STAGE)_$$corner CORNERS=$$corner \
+	    CLOCK_REPORT_ODB=$(TOP_BE_RESULTS)/$(TOP_CLOCK_STAGE).odb \
+	    CLOCK_REPORT_SPEF=$(wildcard $(TOP_BE_RESULTS)/$(TOP_CLOCK_STAGE).spef)) || exit 1; \
+	done
 
 top-picture: $(TOP_BE_RESULTS)/6_final.odb
 	$(TOP_BE_ROOT)/flow/signoff_checks/layout_picture.sh $(TOP_BE_RESULTS)/6_final.odb $(TOP_BE_HOME)/dct_top.png

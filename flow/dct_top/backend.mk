@@ -14,10 +14,7 @@ export POST_CTS_TCL = $(TOP_BE_FLOW)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 # cts.tcl appends -clk_nets with the leaf and gated nets that it finds.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets
-# SLICE_INSERTION_PS: clock pin to flip-flops inside a slice at the slow corner,
-# until the slice's routed views give the figure. The spine's registers are
-# delayed by it, so that they see the clock with the slices' registers.
-export SLICE_INSERTION_PS ?= 300
+# SLICE_INSERTION_PS comes from top_backend.mk, with the seed's slice views
 # TOP_POST_CTS_REPAIR: 0 leaves out the setup and hold repair after the tree
 export TOP_POST_CTS_REPAIR ?= 1
 # TOP_SDC_FILE is exported by config.mk, since SDC_FILE is unset after floorplan
