@@ -26,3 +26,76 @@ own-four-state-reset-case:
 	! $(CHECKS_DIR)/four_state_reset.sh $(FOUR_STATE_CASE)/rtl $(FOUR_STATE_CASE)/work
 	grep -q '^four_state_reset: apb_pready unknown' $(FOUR_STATE_CASE)/work/run.log
 	@echo "four_state_reset: the case without a pready reset fails, as it must"
+
+# Final views of both levels; the lead or a stand-in run can point these elsewhere
+OWN_SLICE_RESULTS ?= $(CHECKS_ROOT)/build/dct_slice_be/results/asap7/dct_slice/base
+OWN_SLICE_REPORTS ?= $(CHECKS_ROOT)/build/dct_slice_be/reports/asap7/dct_slice/base
+OWN_TOP_RESULTS ?= $(CHECKS_ROOT)/build/dct_top_be/results/asap7/dct_top/base
+OWN_TOP_REPORTS ?= $(CHECKS_ROOT)/build/dct_top_be/reports/asap7/dct_top/base
+OWN_SLICE_NETLIST ?= $(OWN_SLICE_RESULTS)/6_final.v
+OWN_SLICE_SPEF ?= $(OWN_SLICE_RESULTS)/6_final.spef
+OWN_SLICE_CHAINS ?= $(OWN_SLICE_REPORTS)/scan_chains.txt
+OWN_TOP_NETLIST ?= $(OWN_TOP_RESULTS)/6_final.v
+OWN_TOP_SPEF ?= $(OWN_TOP_RESULTS)/6_final.spef
+OWN_TOP_CHAINS ?= $(OWN_TOP_REPORTS)/scan_chains.txt
+
+.PHONY: own-flat-timing own-flat-timing-case own-clock-insertion-skew own-clock-insertion-skew-case
+.PHONY: own-scan-shift-top own-scan-shift-top-case own-scan-shift-slice-case
+
+own-checks: own-flat-timing own-clock-insertion-skew own-scan-shift-top
+
+own-checks-cases: own-flat-timing-case own-clock-insertion-skew-case own-scan-shift-top-case own-scan-shift-slice-case
+
+# Setup and hold of the flat block in both modes at both corners
+own-flat-timing:
+	$(CHECKS_DIR)/flat_check.sh flat_timing $(CHECKS_BUILD)/flat_timing \
+	  $(OWN_TOP_NETLIST) $(OWN_TOP_SPEF) $(OWN_SLICE_NETLIST) $(OWN_SLICE_SPEF)
+
+# The same with the slice SPEF cut off halfway, which must fail
+FLAT_TIMING_CASE = $(CHECKS_BUILD)/flat_timing_case
+own-flat-timing-case:
+	rm -rf $(FLAT_TIMING_CASE) && mkdir -p $(FLAT_TIMING_CASE)
+	$(CHECKS_CASES)/flat_timing/spef_truncated.sh $(OWN_SLICE_SPEF) $(FLAT_TIMING_CASE)/dct_slice.spef
+	! FLAT_JOBS=1 $(CHECKS_DIR)/flat_check.sh flat_timing $(FLAT_TIMING_CASE) \
+	  $(OWN_TOP_NETLIST) $(OWN_TOP_SPEF) $(OWN_SLICE_NETLIST) $(FLAT_TIMING_CASE)/dct_slice.spef
+	@echo "flat_timing: the case with a truncated slice SPEF fails, as it must"
+
+# core_clk insertion from the corner pin and skew over every sink of the block
+own-clock-insertion-skew:
+	$(CHECKS_DIR)/flat_check.sh clock_insertion $(CHECKS_BUILD)/clock_insertion_skew \
+	  $(OWN_TOP_NETLIST) $(OWN_TOP_SPEF) $(OWN_SLICE_NETLIST) $(OWN_SLICE_SPEF)
+
+# The same with the clock pin of u_slice3 open, which must fail on its unclocked registers
+CLOCK_CASE = $(CHECKS_BUILD)/clock_insertion_skew_case
+own-clock-insertion-skew-case:
+	rm -rf $(CLOCK_CASE) && mkdir -p $(CLOCK_CASE)
+	sed -f $(CHECKS_CASES)/clock_insertion_skew/slice_clock_open.sed $(OWN_TOP_NETLIST) > $(CLOCK_CASE)/dct_top.v
+	! cmp -s $(OWN_TOP_NETLIST) $(CLOCK_CASE)/dct_top.v
+	! $(CHECKS_DIR)/flat_check.sh clock_insertion $(CLOCK_CASE) \
+	  $(CLOCK_CASE)/dct_top.v $(OWN_TOP_SPEF) $(OWN_SLICE_NETLIST) $(OWN_SLICE_SPEF)
+	grep -q 'register clock pins get no clock' $(CLOCK_CASE)/clock_insertion_func_slow.log
+	@echo "clock_insertion_skew: the case with an open slice clock pin fails, as it must"
+
+# Scan shift through the top's eight chains and every slice chain
+own-scan-shift-top:
+	$(CHECKS_DIR)/scan_shift.sh $(OWN_TOP_NETLIST) $(OWN_TOP_CHAINS) $(CHECKS_BUILD)/scan_shift_top \
+	  $(OWN_SLICE_NETLIST) $(OWN_SLICE_CHAINS)
+
+# Cut chains, at the top and in a slice alone, which must fail
+SCAN_CASE = $(CHECKS_BUILD)/scan_shift_case
+own-scan-shift-top-case:
+	rm -rf $(SCAN_CASE)/top && mkdir -p $(SCAN_CASE)/top
+	sed -f $(CHECKS_CASES)/scan_shift/top_chain_cut.sed $(OWN_TOP_NETLIST) > $(SCAN_CASE)/top/dct_top.v
+	! cmp -s $(OWN_TOP_NETLIST) $(SCAN_CASE)/top/dct_top.v
+	! $(CHECKS_DIR)/scan_shift.sh $(SCAN_CASE)/top/dct_top.v $(OWN_TOP_CHAINS) $(SCAN_CASE)/top/work \
+	  $(OWN_SLICE_NETLIST) $(OWN_SLICE_CHAINS)
+	grep -q '^scan_shift: chain 3 .* [1-9][0-9]* errors$$' $(SCAN_CASE)/top/work/run.log
+	@echo "scan_shift: the top with chain 3 cut fails, as it must"
+
+own-scan-shift-slice-case:
+	rm -rf $(SCAN_CASE)/slice && mkdir -p $(SCAN_CASE)/slice
+	sed -f $(CHECKS_CASES)/scan_shift/slice_chain_cut.sed $(OWN_SLICE_NETLIST) > $(SCAN_CASE)/slice/dct_slice.v
+	! cmp -s $(OWN_SLICE_NETLIST) $(SCAN_CASE)/slice/dct_slice.v
+	! $(CHECKS_DIR)/scan_shift.sh $(SCAN_CASE)/slice/dct_slice.v $(OWN_SLICE_CHAINS) $(SCAN_CASE)/slice/work
+	grep -q '^scan_shift: chain 1 .* [1-9][0-9]* errors$$' $(SCAN_CASE)/slice/work/run.log
+	@echo "scan_shift: the slice with chain 1 cut fails, as it must"

@@ -1,0 +1,95 @@
+#!/usr/bin/env bash
+# One flat sta check of dct_top over both modes and both corners
+# Usage: flat_check.sh flat_timing|clock_insertion WORK_DIR TOP_NETLIST TOP_SPEF SLICE_NETLIST SLICE_SPEF
+set -euo pipefail
+
+check=${1:-}
+fail() {
+  echo "${check:-flat_check}: FAIL $*" >&2
+  exit 1
+}
+
+[[ "$check" =~ ^(flat_timing|clock_insertion)$ ]] || fail "unknown check '$check'"
+[ $# -eq 6 ] || fail "expected 6 arguments, got $#"
+work=$2
+shift 2
+for file in "$@"; do
+  [ -s "$file" ] || fail "missing input '$file'"
+done
+top_netlist=$(realpath "$1")
+top_spef=$(realpath "$2")
+slice_netlist=$(realpath "$3")
+slice_spef=$(realpath "$4")
+command -v sta >/dev/null || fail "sta not found"
+root=$(cd "$(dirname "$0")/../.." && pwd)
+here=$(cd "$(dirname "$0")" && pwd)
+platform=${PLATFORM_DIR:-$root/build/platform/asap7}
+jobs=${FLAT_JOBS:-2}
+threads=${FLAT_THREADS:-2}
+mkdir -p "$work"
+work=$(realpath "$work")
+
+# Liberty of each corner: both flavours of the flow's cell lists, and the SRAMs' only views
+srams="$platform/lib/NLDM/fakeram7_256x32.lib $platform/lib/NLDM/fakeram_256x64.lib $platform/lib/NLDM/fakeregfile_128x64.lib"
+libraries() {
+  local corner=$1 files
+  files=$(ls "$platform"/lib/NLDM/asap7sc7p5t_{AO,OA,SIMPLE}_{L,R}VT_${corner}_nldm_211120.lib.gz \
+    "$platform"/lib/NLDM/asap7sc7p5t_INVBUF_{L,R}VT_${corner}_nldm_220122.lib.gz \
+    "$platform"/lib/NLDM/asap7sc7p5t_SEQ_{L,R}VT_${corner}_nldm_220123.lib 2>/dev/null | tr '\n' ' ') || true
+  [ "$(echo $files | wc -w)" -eq 10 ] || fail "expected 10 $corner Liberty views under $platform/lib/NLDM"
+  for sram in $srams; do
+    [ -s "$sram" ] || fail "missing $sram"
+  done
+  echo "$files $srams"
+}
+slow=$(libraries SS)
+fast=$(libraries FF)
+
+# One session for each mode and corner, a few at a time
+sessions=()
+for mode in func shift; do
+  [ -s "$root/flow/dct_top/$mode.sdc" ] || fail "missing flow/dct_top/$mode.sdc"
+  for corner in slow fast; do
+    sessions+=("$mode $corner")
+  done
+done
+run_session() {
+  local mode=$1 corner=$2 libs
+  [ "$corner" = slow ] && libs=$slow || libs=$fast
+  FLAT_LIBS="$libs" FLAT_MODE=$mode FLAT_CORNER=$corner FLAT_SDC="$root/flow/dct_top/$mode.sdc" \
+    FLAT_TOP_NETLIST="$top_netlist" FLAT_TOP_SPEF="$top_spef" \
+    FLAT_SLICE_NETLIST="$slice_netlist" FLAT_SLICE_SPEF="$slice_spef" \
+    FLAT_REPORT="$work/${check}_${mode}_${corner}.rpt" \
+    timeout 3600 sta -no_init -no_splash -exit -threads "$threads" "$here/$check.tcl" \
+    > "$work/${check}_${mode}_${corner}.log" 2>&1
+}
+running=0
+for session in "${sessions[@]}"; do
+  run_session $session &
+  running=$((running + 1))
+  if [ $running -ge "$jobs" ]; then
+    wait -n || true
+    running=$((running - 1))
+  fi
+done
+wait || true
+
+# Verdict: every session must end with its own PASS or FAIL line
+result=0
+for session in "${sessions[@]}"; do
+  set -- $session
+  log="$work/${check}_$1_$2.log"
+  name=$check
+  [ $check = clock_insertion ] && name=clock_insertion_skew
+  grep "^$name: " "$log" | grep -v "^$name: $1 $2, " || true
+  if grep -q "^$name: $1 $2 PASS$" "$log"; then
+    continue
+  elif grep -q "^$name: $1 $2 FAIL$" "$log"; then
+    result=1
+  else
+    grep -E "^(Error|$name: FAIL)" "$log" | head -5 >&2 || true
+    echo "$name: FAIL $1 $2 did not finish (see $log)" >&2
+    result=1
+  fi
+done
+[ $result -eq 0 ] && echo "$name: PASS" || fail "see $work"

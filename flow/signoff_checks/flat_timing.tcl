@@ -1,0 +1,23 @@
+# Setup and hold of the flat dct_top at one corner and mode
+set ::flat_check flat_timing
+set ::flat_port_budgets 1
+source [file join [file dirname [info script]] flat_load.tcl]
+
+# Worst and total negative slack of each check
+set verdict PASS
+foreach {check side} {setup max hold min} {
+  set worst [sta::worst_slack_cmd $side]
+  if {$worst > 1e10 || $worst < -1e10} { flat_fail "$mode $corner: no constrained $check path" }
+  set worst [sta::time_sta_ui $worst]
+  set total [sta::time_sta_ui [sta::total_negative_slack_cmd $side]]
+  puts [format "flat_timing: %-5s %-4s %-5s WNS %8.1f ps  TNS %10.1f ps" $mode $corner $check $worst $total]
+  if {$worst < 0} { set verdict FAIL }
+}
+
+# Worst paths and endpoints, into the report
+set report $::env(FLAT_REPORT)
+report_checks -path_delay max -digits 1 -fields {slew cap fanout} > $report
+report_checks -path_delay max -digits 1 -format end -group_path_count 20 >> $report
+report_checks -path_delay min -digits 1 -fields {slew cap fanout} >> $report
+report_checks -path_delay min -digits 1 -format end -group_path_count 20 >> $report
+puts "flat_timing: $mode $corner $verdict"
