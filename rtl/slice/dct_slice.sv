@@ -212,6 +212,7 @@ module dct_slice #(
   logic [23:0] s2_tag;
   logic [4:0]  s2_line;
   logic        s2_request;
+  logic [1:0]  s2_slot;
   logic [7:0]  fwd_mask;
   logic [3:0][31:0] fwd_tag_words;
   logic [3:0][63:0] fwd_map_words;
@@ -219,6 +220,8 @@ module dct_slice #(
   logic [3:0][31:0] s3_fwd_tag_words;
   logic [3:0][63:0] s3_fwd_map_words;
 
+  logic        wb_claim;
+  logic [7:0]  wb_claim_mask;
   logic        wb_write;
   logic [7:0]  wb_mask;
   logic [3:0][31:0] wb_tag_words;
@@ -368,6 +371,7 @@ module dct_slice #(
     .s2_tag             (s2_tag),
     .s2_line            (s2_line),
     .s2_request         (s2_request),
+    .s2_slot_index      (s2_slot),
     .fwd_mask           (fwd_mask),
     .fwd_tag_words      (fwd_tag_words),
     .fwd_map_words      (fwd_map_words),
@@ -402,6 +406,8 @@ module dct_slice #(
     .clk             (clk),
     .rst_n           (rst_n),
     .scan_en         (scan_en),
+    .write_claim      (wb_claim),
+    .write_claim_mask (wb_claim_mask),
     .write_valid     (wb_write),
     .write_set       (s3_page[10:3]),
     .write_mask      (wb_mask),
@@ -461,6 +467,7 @@ module dct_slice #(
     .s3_free_index     (tracker_free_index),
     .s3_fill_entry     (s3_entry),
     .s3_fill_way       (tracker_fill_way),
+    .read_claim        (s3_valid && s3_request && !s3_write && !s3_error),
     .alloc_valid       (tracker_alloc),
     .alloc_set         (s3_page[10:3]),
     .alloc_tag         (s3_page[34:11]),
@@ -513,11 +520,13 @@ module dct_slice #(
     .s2_set                 (s2_set),
     .s2_tag                 (s2_tag),
     .s2_line                (s2_line),
+    .s2_slot                (s2_slot),
     .s3_valid               (s3_valid),
     .s3_request             (s3_request),
     .s3_replay              (s3_replay),
     .s3_replay_index        (s3_replay_index),
     .s3_fill                (s3_fill),
+    .s3_pick                (s3_pick),
     .s3_slot                (s3_slot),
     .s3_link                (s3_link),
     .s3_id                  (s3_id),
@@ -628,6 +637,8 @@ module dct_slice #(
     .writeback_sent      (writeback_sent),
     .restart             (restart),
     .meta_write          (meta_write),
+    .wb_claim            (wb_claim),
+    .wb_claim_mask       (wb_claim_mask),
     .wb_write            (wb_write),
     .wb_mask             (wb_mask),
     .wb_tag_words        (wb_tag_words),

@@ -77,6 +77,8 @@ module slice_decide (
   output logic                meta_write,
 
   // write buffer
+  output logic                wb_claim,
+  output logic [7:0]          wb_claim_mask,
   output logic                wb_write,
   output logic [7:0]          wb_mask,
   output logic [3:0][31:0]    wb_tag_words,
@@ -320,6 +322,21 @@ module slice_decide (
       end
     end
     installed_tags[install_way] = {1'b1, 1'b0, tag, slot_hbm_way, 2'd0};
+  end
+
+  // Words that the operation in S3 may write, from its type alone, for the write buffer's clock gates
+  always_comb begin
+    wb_claim = s3_valid && (s3_fill || s3_install || s3_pick || s3_complete || (s3_request && s3_write));
+    wb_claim_mask = 8'hff;
+    if (s3_fill) begin
+      wb_claim_mask = '0;
+      wb_claim_mask[{1'b0, tracker_fill_way}] = 1'b1;
+      wb_claim_mask[{1'b1, tracker_fill_way}] = 1'b1;
+    end else if (s3_request) begin
+      wb_claim_mask = '0;
+      wb_claim_mask[{1'b0, s3_hit_way}] = 1'b1;
+      wb_claim_mask[{1'b1, s3_hit_way}] = 1'b1;
+    end
   end
 
   // Write-buffer write

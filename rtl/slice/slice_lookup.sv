@@ -81,6 +81,7 @@ module slice_lookup (
   output logic [23:0]         s2_tag,
   output logic [4:0]          s2_line,
   output logic                s2_request,
+  output logic [1:0]          s2_slot_index,
   input  logic [7:0]          fwd_mask,
   input  logic [3:0][31:0]    fwd_tag_words,
   input  logic [3:0][63:0]    fwd_map_words,
@@ -463,6 +464,7 @@ module slice_lookup (
   assign s2_set = s2_page[10:3];
   assign s2_tag = s2_page[34:11];
   assign s2_line = s2_line_q;
+  assign s2_slot_index = s2_slot;
 
   // Write buffer forwarding
   logic [31:0] tag_merged [4];

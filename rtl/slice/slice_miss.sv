@@ -57,6 +57,7 @@ module slice_miss (
   input  logic [7:0]          s2_set,
   input  logic [23:0]         s2_tag,
   input  logic [4:0]          s2_line,
+  input  logic [1:0]          s2_slot,
 
   // S3 operation
   input  logic                s3_valid,
@@ -64,6 +65,7 @@ module slice_miss (
   input  logic                s3_replay,
   input  logic [2:0]          s3_replay_index,
   input  logic                s3_fill,
+  input  logic                s3_pick,
   input  logic [1:0]          s3_slot,
   input  logic [1:0]          s3_link,
   input  logic [29:0]         s3_id,
@@ -261,8 +263,6 @@ module slice_miss (
   logic [3:0]  slot_picked;
   logic [3:0]  slot_block;
   logic [3:0]  slot_granted;
-  logic [3:0]  slot_write;
-  logic [3:0]  slot_clk;
 
   always_comb begin
     for (int s = 0; s < 4; s++) begin
@@ -281,20 +281,28 @@ module slice_miss (
       slot_picked[s] = pick_done && (s3_slot == 2'(s));
       slot_block[s] = slot_blocked && (s3_slot == 2'(s));
       slot_granted[s] = slot_grant && (slot_index == 2'(s));
-      slot_write[s] = slot_reserve[s] | slot_pushed[s] | slot_found[s] | slot_not_found[s] | slot_fenced[s]
-                    | slot_written_back[s] | slot_wb_sent[s] | slot_stale_mark[s] | slot_dropped[s] | slot_restart[s]
-                    | slot_done[s] | slot_picked[s] | slot_block[s] | slot_granted[s] | (wake_event && blocked[s]);
+    end
+  end
+
+  // Early loads of the slot fields, which the exact conditions above only refine. A slot
+  // in reservation is free, a return is taken by its slot in the wait state, and a pick
+  // is the S3 operation of its slot, so none of these waits for the S3 decision.
+  logic        s3_new_slot_request;
+  logic [3:0]  slot_reserve_open;
+  logic [3:0]  slot_return_open;
+  logic [3:0]  slot_pick_open;
+
+  assign s3_new_slot_request = s3_valid && s3_request;
+
+  always_comb begin
+    for (int s = 0; s < 4; s++) begin
+      slot_reserve_open[s] = s3_new_slot_request && !slot_busy[s] && (free_slot == 2'(s));
+      slot_return_open[s] = (meta_found || meta_not_found) && (meta_slot == 2'(s)) && (state[s] == WAIT);
+      slot_pick_open[s] = s3_valid && s3_pick && (s3_slot == 2'(s));
     end
   end
 
   for (genvar s = 0; s < 4; s++) begin : g_slot
-    dct_clock_gate u_gate (
-      .clk         (clk),
-      .enable      (slot_write[s] | ~rst_n),
-      .test_enable (scan_en),
-      .gated_clk   (slot_clk[s])
-    );
-
     logic [3:0]  state_q;
     logic        blocked_q;
     logic        stale_q;
@@ -309,7 +317,8 @@ module slice_miss (
     logic [6:0]  victim_fp_q;
     logic [1:0]  way_q;
 
-    always_ff @(posedge slot_clk[s]) begin
+    // State bits are plain flip-flops, which take the late S3 decisions directly
+    always_ff @(posedge clk) begin
       if (!rst_n) begin
         state_q <= FREE;
         blocked_q <= 1'b0;
@@ -366,34 +375,31 @@ module slice_miss (
     logic return_clk;
     logic lines_clk;
     logic way_clk;
-    logic lines_write;
-
-    assign lines_write = slot_found[s] | slot_not_found[s] | (slot_picked[s] & pick_cached);
 
     dct_clock_gate u_page_gate (
       .clk         (clk),
-      .enable      (slot_reserve[s] | ~rst_n),
+      .enable      (slot_reserve_open[s] | ~rst_n),
       .test_enable (scan_en),
       .gated_clk   (page_clk)
     );
 
     dct_clock_gate u_return_gate (
       .clk         (clk),
-      .enable      (slot_found[s] | slot_not_found[s] | ~rst_n),
+      .enable      (slot_return_open[s] | ~rst_n),
       .test_enable (scan_en),
       .gated_clk   (return_clk)
     );
 
     dct_clock_gate u_lines_gate (
       .clk         (clk),
-      .enable      (lines_write | ~rst_n),
+      .enable      (slot_return_open[s] | slot_pick_open[s] | ~rst_n),
       .test_enable (scan_en),
       .gated_clk   (lines_clk)
     );
 
     dct_clock_gate u_way_gate (
       .clk         (clk),
-      .enable      (slot_picked[s] | ~rst_n),
+      .enable      (slot_pick_open[s] | ~rst_n),
       .test_enable (scan_en),
       .gated_clk   (way_clk)
     );
@@ -403,19 +409,32 @@ module slice_miss (
       fp_q <= s3_fp;
     end
 
+    // A dropped return loads these fields too. The slot then reads again, and its next
+    // return loads them before any state that reads them.
     always_ff @(posedge return_clk) begin
       hbm_way_q <= meta_message[99:96];
-      present_q <= slot_not_found[s] && meta_message[64];
+      present_q <= (meta_kind == MSG_NOT_FOUND) && meta_message[64];
       victim_tag_q <= meta_message[88:65];
       victim_fp_q <= meta_message[95:89];
     end
 
-    // A cached victim replaces the copy from HBM with its own bitmaps
+    // A cached victim replaces the copy from HBM with its own bitmaps. A pick that finds
+    // no way leaves the bitmaps as they were.
+    logic pick_load;
+
+    assign pick_load = slot_picked[s] & pick_cached;
+
     always_ff @(posedge lines_clk) begin
-      valid_q <= slot_picked[s] ? pick_valid_lines : meta_message[31:0];
-      dirty_q <= slot_picked[s] ? pick_dirty_lines : meta_message[63:32];
+      if (slot_pick_open[s]) begin
+        valid_q <= pick_load ? pick_valid_lines : valid_q;
+        dirty_q <= pick_load ? pick_dirty_lines : dirty_q;
+      end else begin
+        valid_q <= meta_message[31:0];
+        dirty_q <= meta_message[63:32];
+      end
     end
 
+    // A blocked pick loads a way that the slot's next pick replaces
     always_ff @(posedge way_clk) begin
       way_q <= pick_way;
     end
@@ -459,21 +478,42 @@ module slice_miss (
   assign slot_match = |(page_match_q & slot_busy) | (s3_same_page_prev && reserve_prev);
   assign victim_match = |(victim_match_q & slot_has_victim);
 
-  // S3 slot operation
+  // S3 slot operation. The slot's fields are taken in S2 and registered, since nothing
+  // changes them between S2 and S3: they are written only at the reservation, at a return
+  // in the wait state and at the slot's own pick, and a slot operation in S2 has neither
+  // a slot operation in S3 nor its slot free or waiting.
+  logic [3:0]  slot_hbm_way_q;
+  logic [31:0] slot_valid_q;
+  logic [31:0] slot_dirty_q;
+  logic        slot_present_q;
+  logic [23:0] slot_victim_tag_q;
+  logic [1:0]  slot_way_q;
+  logic [6:0]  slot_fp_q;
+
+  always_ff @(posedge clk) begin
+    slot_hbm_way_q <= hbm_way[s2_slot];
+    slot_valid_q <= valid_lines[s2_slot];
+    slot_dirty_q <= dirty_lines[s2_slot];
+    slot_present_q <= victim_present[s2_slot];
+    slot_victim_tag_q <= victim_tag[s2_slot];
+    slot_way_q <= way[s2_slot];
+    slot_fp_q <= fp[s2_slot];
+  end
+
   always_comb begin
-    s3_slot_hbm_way = hbm_way[s3_slot];
-    s3_slot_valid_lines = valid_lines[s3_slot];
-    s3_slot_dirty_lines = dirty_lines[s3_slot];
-    s3_slot_victim_present = victim_present[s3_slot];
-    s3_slot_victim_tag = victim_tag[s3_slot];
-    s3_slot_way = way[s3_slot];
-    s3_slot_fp = fp[s3_slot];
+    s3_slot_hbm_way = slot_hbm_way_q;
+    s3_slot_valid_lines = slot_valid_q;
+    s3_slot_dirty_lines = slot_dirty_q;
+    s3_slot_victim_present = slot_present_q;
+    s3_slot_victim_tag = slot_victim_tag_q;
+    s3_slot_way = slot_way_q;
+    s3_slot_fp = slot_fp_q;
     s3_slot_writeback = (state[s3_slot] == WRITEBACK);
     s3_slot_stale = stale[s3_slot];
     s3_victim_installing = 1'b0;
     for (int s = 0; s < 4; s++) begin
       if ((state[s] == READ || state[s] == WAIT || state[s] == INSTALL) && (s3_slot != 2'(s))
-          && (page[s][34:3] == {victim_tag[s3_slot], s3_page[10:3]})) begin
+          && (page[s][34:3] == {slot_victim_tag_q, s3_page[10:3]})) begin
         s3_victim_installing = 1'b1;
       end
     end

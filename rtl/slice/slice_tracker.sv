@@ -33,7 +33,8 @@ module slice_tracker #(
   input  logic [3:0]          s3_fill_entry,
   output logic [1:0]          s3_fill_way,
 
-  // S3 updates
+  // S3 updates, and an early claim for a read request in S3 that may allocate or merge
+  input  logic                read_claim,
   input  logic                alloc_valid,
   input  logic [7:0]          alloc_set,
   input  logic [23:0]         alloc_tag,
@@ -121,6 +122,8 @@ module slice_tracker #(
   end
 
   // Lowest free entry
+  logic [ENTRIES-1:0]  free_onehot;
+
   always_comb begin
     s3_free_any = ~&busy;
     s3_free_index = '0;
@@ -128,6 +131,9 @@ module slice_tracker #(
       if (!busy[e]) begin
         s3_free_index = 4'(e);
       end
+    end
+    for (int e = 0; e < ENTRIES; e++) begin
+      free_onehot[e] = !busy[e] && (s3_free_index == 4'(e));
     end
   end
 
@@ -141,15 +147,22 @@ module slice_tracker #(
   logic [ENTRIES-1:0]  entry_merge;
   logic [ENTRIES-1:0]  entry_fill;
   logic [ENTRIES-1:0]  entry_write;
+  logic [ENTRIES-1:0]  entry_open;
+  logic [ENTRIES-1:0]  page_open;
   logic [ENTRIES-1:0]  entry_clk;
   logic [ENTRIES-1:0]  page_clk;
 
+  // The gates open for the free entry and the matching one whenever S3 holds a read
+  // request, before its outcome is known. The busy and pending bits then keep their
+  // value unless the entry is written, and the page fields load only into a free entry.
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
       entry_alloc[e] = alloc_valid && (s3_free_index == 4'(e));
       entry_merge[e] = merge_valid && page_match[e];
       entry_fill[e] = fill_valid && busy[e] && (s3_fill_entry == 4'(e));
       entry_write[e] = entry_alloc[e] | entry_merge[e] | entry_fill[e];
+      page_open[e] = read_claim && free_onehot[e];
+      entry_open[e] = page_open[e] | (read_claim && page_match[e]) | entry_fill[e];
     end
   end
 
@@ -158,7 +171,7 @@ module slice_tracker #(
   for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
     dct_clock_gate u_gate (
       .clk         (clk),
-      .enable      (entry_write[e] | ~rst_n),
+      .enable      (entry_open[e] | ~rst_n),
       .test_enable (scan_en),
       .gated_clk   (entry_clk[e])
     );
@@ -187,7 +200,7 @@ module slice_tracker #(
 
     dct_clock_gate u_page_gate (
       .clk         (clk),
-      .enable      (entry_alloc[e] | ~rst_n),
+      .enable      (page_open[e] | ~rst_n),
       .test_enable (scan_en),
       .gated_clk   (page_clk[e])
     );

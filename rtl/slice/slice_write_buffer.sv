@@ -7,7 +7,9 @@ module slice_write_buffer (
   input  logic                rst_n,
   input  logic                scan_en,
 
-  // S3 write
+  // S3 write, with an early claim of the words it may write
+  input  logic                write_claim,
+  input  logic [7:0]          write_claim_mask,
   input  logic                write_valid,
   input  logic [7:0]          write_set,
   input  logic [7:0]          write_mask,
@@ -49,11 +51,10 @@ module slice_write_buffer (
   logic [3:0]  set_hit;
   logic        write_merge;
   logic [1:0]  free_index;
+  logic [3:0]  entry_target;
   logic [3:0]  entry_alloc;
   logic [3:0]  entry_merge;
   logic [3:0]  entry_drained;
-  logic [3:0]  entry_write;
-  logic [3:0]  entry_clk;
 
   always_comb begin
     for (int e = 0; e < 4; e++) begin
@@ -67,21 +68,14 @@ module slice_write_buffer (
       end
     end
     for (int e = 0; e < 4; e++) begin
+      entry_target[e] = set_hit[e] || (!write_merge && !valid[e] && (free_index == 2'(e)));
       entry_merge[e] = write_valid && set_hit[e];
-      entry_alloc[e] = write_valid && !write_merge && (free_index == 2'(e));
+      entry_alloc[e] = write_valid && !write_merge && !valid[e] && (free_index == 2'(e));
       entry_drained[e] = s1_drain && (s1_drain_index == 2'(e));
-      entry_write[e] = entry_merge[e] | entry_alloc[e] | entry_drained[e];
     end
   end
 
   for (genvar e = 0; e < 4; e++) begin : g_entry
-    dct_clock_gate u_gate (
-      .clk         (clk),
-      .enable      (entry_write[e] | ~rst_n),
-      .test_enable (scan_en),
-      .gated_clk   (entry_clk[e])
-    );
-
     logic             valid_q;
     logic [7:0]       set_q;
     logic [7:0]       mask_q;
@@ -89,22 +83,24 @@ module slice_write_buffer (
     logic [3:0][63:0] map_q;
 
     // A merge in the cycle of the entry's drain keeps the entry, which then drains again.
-    always_ff @(posedge entry_clk[e]) begin
+    always_ff @(posedge clk) begin
       if (!rst_n) begin
         valid_q <= 1'b0;
       end else begin
-        valid_q <= entry_alloc[e] | entry_merge[e];
+        valid_q <= entry_alloc[e] | entry_merge[e] | (valid_q & ~entry_drained[e]);
       end
     end
 
-    // Set, mask and words are read only while the entry is valid, and each word
-    // has its own gate because the SRAMs take no bit or word masks.
+    // The gates open for the entry that holds the set, or else the free one, whenever S3
+    // may write, so their enables do not wait for the decision. A word that opens without
+    // a write takes S3's copy of itself, which is the entry's own word wherever the
+    // entry's mask has it. Set, mask and words are read only while the entry is valid.
     logic       header_clk;
     logic [7:0] word_clk;
 
     dct_clock_gate u_header_gate (
       .clk         (clk),
-      .enable      (entry_alloc[e] | entry_merge[e] | ~rst_n),
+      .enable      ((write_claim & entry_target[e]) | ~rst_n),
       .test_enable (scan_en),
       .gated_clk   (header_clk)
     );
@@ -117,7 +113,7 @@ module slice_write_buffer (
     for (genvar w = 0; w < 8; w++) begin : g_word
       dct_clock_gate u_word_gate (
         .clk         (clk),
-        .enable      (((entry_alloc[e] | entry_merge[e]) & write_mask[w]) | ~rst_n),
+        .enable      ((write_claim & write_claim_mask[w] & entry_target[e]) | ~rst_n),
         .test_enable (scan_en),
         .gated_clk   (word_clk[w])
       );
@@ -160,48 +156,46 @@ module slice_write_buffer (
     end
   end
 
-  // Forwarding to S3. The entries of the set as S2 saw them, less those freed since,
-  // plus the one that the S3 write of that cycle allocated, hold every word written
-  // to the set, so S3 never has to see the write that S3 makes.
+  // Forwarding to S3. At the end of S2 we register, for each entry and word, whether the
+  // entry will hold that word of the set when the operation is in S3: an entry of the set
+  // that is not freed, with its mask and the S3 write of this cycle merged in, or the entry
+  // that this write allocates. S3 then sees every word written to the set, and its word
+  // select starts from a register instead of waiting for the entry compare.
   logic [3:0]  s2_match;
-  logic [3:0]  s2_match_q;
-  logic        s3_same_set_q;
-  logic        allocate_q;
-  logic [1:0]  free_index_q;
-  logic [3:0]  s3_match;
+  logic [3:0]  s3_select [8];
+  logic        s2_same_set;
+
+  assign s2_same_set = (write_set == s2_set);
 
   always_comb begin
     for (int e = 0; e < 4; e++) begin
-      s2_match[e] = valid[e] && (entry_set[e] == s2_set);
+      s2_match[e] = valid[e] && (entry_set[e] == s2_set) && !(entry_drained[e] && !entry_merge[e]);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      s2_match_q <= '0;
-      s3_same_set_q <= 1'b0;
-      allocate_q <= 1'b0;
-      free_index_q <= '0;
-    end else begin
-      s2_match_q <= s2_match;
-      s3_same_set_q <= (write_set == s2_set);
-      allocate_q <= write_valid && !write_merge;
-      free_index_q <= free_index;
+    for (int w = 0; w < 8; w++) begin
+      for (int e = 0; e < 4; e++) begin
+        if (!rst_n) begin
+          s3_select[w][e] <= 1'b0;
+        end else begin
+          s3_select[w][e] <= (s2_match[e] && (entry_mask[e][w] || (entry_merge[e] && write_mask[w])))
+                          || (entry_alloc[e] && s2_same_set && write_mask[w]);
+        end
+      end
     end
   end
 
   always_comb begin
-    for (int e = 0; e < 4; e++) begin
-      s3_match[e] = (s2_match_q[e] && valid[e]) || (s3_same_set_q && allocate_q && (free_index_q == 2'(e)));
+    for (int w = 0; w < 8; w++) begin
+      s3_fwd_mask[w] = |s3_select[w];
     end
-    s3_fwd_mask = '0;
     s3_fwd_tag_words = '0;
     s3_fwd_map_words = '0;
     for (int e = 0; e < 4; e++) begin
-      if (s3_match[e]) begin
-        s3_fwd_mask = entry_mask[e];
-        s3_fwd_tag_words = entry_tag_words[e];
-        s3_fwd_map_words = entry_map_words[e];
+      for (int w = 0; w < 4; w++) begin
+        s3_fwd_tag_words[w] = s3_fwd_tag_words[w] | (s3_select[w][e] ? entry_tag_words[e][w] : 32'd0);
+        s3_fwd_map_words[w] = s3_fwd_map_words[w] | (s3_select[4 + w][e] ? entry_map_words[e][w] : 64'd0);
       end
     end
   end
