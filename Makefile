@@ -26,3 +26,4 @@ include model/model.mk
 include flow/flow.mk
 include flow/backend.mk
 include signoff/signoff.mk
+include flow/signoff_checks/checks.mk
