@@ -78,11 +78,11 @@ Every hazard below comes from an operation that reads in S1 and S2 and writes in
 
 **Writes in the write buffer.** S2 takes each word that the buffer holds for its set instead of the SRAM word. The set compare runs on registers and is ready before the SRAM data.
 
-**The S3 write of the same cycle.** An operation in S2 reads the buffer as it was at the start of the cycle, so it misses the write that S3 makes in that cycle. When it reaches S3 it therefore takes its set's words from the buffer once more, and these replace the words that S2 registered. The buffer entries that S3 reads are those that held the set in S2 and are still valid, and the entry that the S3 write of that cycle allocated, so S3 sees every word written to the set and the S3 decision never feeds S2. An entry drained in the S2 cycle is no longer there, and its words came into S2 already. This covers a fill-done in S3 while a read of its page is in S2 (the line is then valid in S3 and its pending bit is already clear, never neither), a dirty bit, and an install. For example, a write hit to line 3 of page P in S3 and a write hit to line 4 of P in S2 leave both dirty bits set, where the second word would otherwise have lost the first bit.
+**The S3 write of the same cycle.** An operation in S2 reads the buffer as it was at the start of the cycle, so it misses the write that S3 makes in that cycle. When it reaches S3 it therefore takes its set's words from the buffer once more, and these replace the words that S2 registered. At the end of S2 the buffer registers, for each entry and word, whether the entry will then hold that word of the set: an entry of the set that is not freed in that cycle, with its mask and the S3 write of that cycle merged in, or the entry that this write allocates. S3 therefore sees every word written to the set, and its word select starts from these 32 registers. The S3 decision reaches only the select registers, never the words that S2 registers. An entry drained in the S2 cycle is no longer selected, and its words came into S2 already. This covers a fill-done in S3 while a read of its page is in S2 (the line is then valid in S3 and its pending bit is already clear, never neither), a dirty bit, and an install. For example, a write hit to line 3 of page P in S3 and a write hit to line 4 of P in S2 leave both dirty bits set, where the second word would otherwise have lost the first bit.
 
 **Tag changes.** The tag compare in S2 sees the buffer but not the S3 write of the same cycle. Only install, pick and complete change a tag, valid bit or rank, so S1 leaves the cycle after a slot operation empty. The next operation reads in S2 when the slot operation's write is already in the buffer. A request to the installed page then hits, and a request to the evicted page misses. Slot operations are rare, and the empty cycle drains the buffer.
 
-**Tracker compares.** S2 compares the operation's page with every busy entry and registers the result. In S3 the match is ANDed with the entries still busy, which removes a retirement of the cycle before, and the entry that the previous S3 operation allocated is added when S2 found the two pages equal. Merges need no correction, because S3 reads the pending bitmap from the entry itself. Requests to P, P and to P, Q, P in consecutive cycles therefore find the one entry of P.
+**Tracker compares.** S2 compares the operation's page with every busy entry and registers the result, corrected for the operation that S3 decides in the same cycle. An entry that this operation retires is removed, and the entry that it allocates is added when the two pages are equal. The correction therefore follows the decision of one cycle instead of waiting ahead of the next, and S3 reads the match from a register. Merges need no correction, because S3 reads the pending bitmap from the entry itself. Requests to P, P and to P, Q, P in consecutive cycles therefore find the one entry of P.
 
 **Install against the request in S3.** S3 holds one operation, so an install and a request are never decided together. The request decided one cycle before the install reaches it through both corrections above: its tracker allocation marks its way as held, and its dirty bit is in the words that the install reads. The install therefore never takes a way with an update in flight, and it writes back a changed entry with its latest bitmaps.
 
@@ -91,6 +91,8 @@ Every hazard below comes from an operation that reads in S1 and S2 and writes in
 **Parked requests.** The replay queue holds 8 entries in place. Each records the entries of its line that were parked before it (its wait mask), and it replays only once they have all been decided and something it may wait for has changed: a fill-done, a retirement, an install or a completed step, or a decided replay. A replay keeps its entry while it is in S1 to S3 and parks again in place if it is still blocked. A new request in S3 parks behind every entry of its line, waiting or replaying, from a line compare registered in S2 and corrected for a park in the previous cycle. For example, a write W to pending line 5 parks, a read R of line 5 parks behind W, the fill-done wakes both, W replays and hits, and R then replays and hits. A new request that arrives while W replays parks behind W as well.
 
 **Slots and victims.** S2 also registers whether the page matches a slot's page or a slot's victim. In S3 the page match is ANDed with the slots still busy and corrected for a slot reserved by the previous S3 operation, so a page never gets two metadata reads. A request to a slot's victim parks from the moment the return is absorbed to the install, and the compare made before the return is allowed to be late because the invalidation comes only after the following pick operation. A request decided before the invalidation accesses V, and its HBM access leaves ahead of the fence.
+
+**Slot fields in S3.** A slot operation takes its slot's return fields, bitmaps and footprint index in S2 and registers them, so S3 does not select them by slot number. Nothing can change them in between. They are written only at the reservation, at a return to a slot in the wait state and at a pick, and while a slot operation is in S2 its slot is neither free nor waiting and no other slot operation is in S3.
 
 **Write-buffer drain.** A drain writes the entry that S1 registered, and the entry is freed at the end of that cycle unless S3 merges into it in the same cycle, in which case it stays and drains again. The drain choice never takes the entry that drains in the current cycle.
 
@@ -132,14 +134,39 @@ install slots        4           the 2-bit slot field
 tracker              10          ``TRACKER_ENTRIES``, the specification's size
 ===================  ==========  ======================================================================================
 
-An entry of the response, HBM command and far queues is loaded whenever S3 holds an operation that may push into that queue, and the count takes the entry only when the push comes, so the clock-gate enables of the entries do not wait for the S3 decision. The room rules above keep such a tail entry free. Every counter for an outgoing credit is 5 bits and counts from the first pulse after reset, whether or not the slice is ready yet, so that a credit returned during the clear is not lost. The response output picks, round robin, a link whose queue is not empty or whose response is in S3, and which holds a credit. An empty queue passes the response of S3 straight to the output register. The choice is made before S3's outcome is known, which keeps the decision off the arbitration path, so a park in S3 leaves the output idle for that cycle. Far entries send the demand read first and its fill in the next flit.
+An entry of the response, HBM command and far queues is loaded whenever S3 holds an operation that may push into that queue, and the count takes the entry only when the push comes, so the clock-gate enables of the entries do not wait for the S3 decision. The room rules above keep such a tail entry free. The fields of an HBM or far command follow the type of the S3 operation (an access for a request, a registration for a complete step, a write-back for an install or pick), so only the push and, for the HBM queue, the choice between S3's command and a slot's wait for the decision. Every counter for an outgoing credit is 5 bits and counts from the first pulse after reset, whether or not the slice is ready yet, so that a credit returned during the clear is not lost. The response output picks, round robin, a link whose queue is not empty or whose response is in S3, and which holds a credit. An empty queue passes the response of S3 straight to the output register. The choice is made before S3's outcome is known, which keeps the decision off the arbitration path, so a park in S3 leaves the output idle for that cycle. Far entries send the demand read first and its fill in the next flit.
 
 Clear, reset and clock gating
 -----------------------------
 
 After reset ``slice_clear`` writes all 256 sets, with tag words of rank 3 - way and every other field 0 and with map words 0, and writes the 128 footprint words to 0 during the first 128 of those cycles. ``ready`` then rises, and 6 ``in_credit`` and 2 ``meta_credit`` pulses follow, one per cycle on each output. Nothing is accepted before ``ready``.
 
-The entry arrays (input queue, metadata entries, tracker, write buffer, slots, replay queue, output queues) sit behind ``dct_clock_gate`` with ``test_enable`` = ``scan_en`` and an enable of the entry's write ORed with reset, so the synchronous reset reaches them. The valid, busy and state bits of each entry have a synchronous reset. The replay queue's state bits are plain flip-flops, and only its request fields sit behind a gate, which is enabled whenever S3 holds a new request, before the park is decided. Their data fields, and the operation fields of the S1 to S3 registers, have none. They are pure data registers, written before they are read, and each is read only while its valid, busy or state bit says so. The data fields of an entry are loaded on every edge of their gated clock without an enable, with separate gates where one entry has fields written at different times (the tracker's page, each write-buffer word, the slot's return fields). The pin registers of the flits are plain data registers too. All control state resets. The slice registers ``core_rst_n`` at its pin like every other input, so its reset takes effect, and ends, one cycle after the pin.
+The entry arrays sit behind ``dct_clock_gate`` with ``test_enable`` = ``scan_en`` and an enable ORed with reset, so the synchronous reset reaches them. No enable waits for the S3 decision, because after the clock tree each gate is clocked well ahead of the registers that drive its enable. A gate opens whenever its registers may be written, from registers and S2 compares, and the registers behind it keep their value unless the write comes, or load a value that is never read.
+
+====================================  ====================================================================  ===========================================================
+registers                             gate opens when                                                       without a write
+====================================  ====================================================================  ===========================================================
+input queue entry                     a lane is valid and the entry is its tail                             n/a, every lane is written
+metadata entry                        the pin register is valid and the entry is the tail                   n/a
+tracker busy and pending bits         S3 holds a read request and the entry is the lowest free one or       both keep their value
+                                      matches its page, or S3 holds a fill-done for the entry
+tracker page and way                  S3 holds a read request and the entry is the lowest free one          loaded, read only once the entry is busy
+write-buffer set and mask             S3 holds an operation that may write the buffer (a write request,     the mask takes the write's mask, which is 0
+                                      a fill-done, a slot operation), and the entry holds the set or no
+                                      entry does and it is the lowest free one
+write-buffer word                     as for set and mask, and the operation's type may write the word      the word takes S3's copy of itself, which is the entry's own
+                                      (the hit way for a request, the entry's way for a fill-done, any      word where the mask holds it
+                                      word for a slot operation)
+slot page and footprint index         S3 holds a request and the slot is the lowest free one                loaded, read only after a reservation
+slot return fields and bitmaps        a found or not-found return for the slot in the wait state            loaded, then read again from HBM if the return was stale
+picked way and bitmaps (one set)      S3 holds a pick                                                       loaded, used only by the slot whose pick took a way
+replay request fields                 S3 holds a new request and the entry is the lowest free one           loaded, read only once the request parks
+response entry                        S3 holds a request of the link and the entry is its tail              the count does not take it
+HBM command entry                     S3 may push or a slot pushes, at the tail and the entry after it      the count does not take it
+far command entry                     S3 may push, at the tail                                              the count does not take it
+====================================  ====================================================================  ===========================================================
+
+The picked way and bitmaps are one register for all slots, because one not-found install runs at a time and no pick is issued from its pick to its install. A flag in each slot says whether its pick took a cached victim, whose bitmaps then replace the copy from HBM. The state bits of the slots and the replay queue, the valid bits of the write buffer and the S1 to S3 valid bits are plain flip-flops with a synchronous reset, which take the late decisions directly. The data fields, and the operation fields of the S1 to S3 registers, have no reset. They are pure data registers, written before they are read, and each is read only while its valid, busy or state bit says so. The pin registers of the flits are plain data registers too. All control state resets. The slice registers ``core_rst_n`` at its pin like every other input, so its reset takes effect, and ends, one cycle after the pin.
 
 Hit latency
 -----------
@@ -149,4 +176,4 @@ A hit passes five registers in the slice: the lane pin register, S1, S2, S3 and 
 Size
 ----
 
-Yosys (``read_slang``, ``synth -flatten`` with the three macros as black boxes, then the kit's RVT cells at the slow corner) maps the slice with 10 tracker entries to about 30,500 cells and 4,630 um2, 7,790 of them flip-flops and 132 the latches of the clock-gate model, which the flow replaces by the kit's gate cells. The plan's estimate was 25,000. The second forwarding port of the write buffer, the parallel rank compares and the precomputed counter values, which shorten the S3 paths, cost about 2,000 of them. The flip-flops are mostly entry data: the write buffer (1,600), the input queue (550), the replay queue (700), the output queues (2,000) and the tracker (720).
+Yosys (``read_slang``, ``synth -flatten`` with the three macros as black boxes, then the kit's RVT cells at the slow corner) maps the slice with 10 tracker entries to about 30,200 cells and 4,660 um2, 7,970 of them flip-flops and 93 the latches of the clock-gate model, which the flow replaces by the kit's gate cells. The plan's estimate was 25,000. The second forwarding port of the write buffer, the parallel rank compares and the precomputed counter values, which shorten the S3 paths, cost about 2,000 of them. The registers that take S3's word selects, tracker matches and slot fields at the end of S2 add about 180 flip-flops. The flip-flops are mostly entry data: the write buffer (1,600), the input queue (550), the replay queue (700), the output queues (2,000) and the tracker (720).

@@ -249,8 +249,9 @@ module dct_slice #(
   logic [3:0][63:0] s3_map_words;
   logic        s3_hit;
   logic [1:0]  s3_hit_way;
+  logic        s2_same_page_s3;
+  logic        s2_same_set_s3;
   logic        s3_same_page_prev;
-  logic        s3_same_set_prev;
   logic        s3_same_line_prev;
   logic [31:0] s3_predicted;
 
@@ -397,8 +398,9 @@ module dct_slice #(
     .s3_map_words       (s3_map_words),
     .s3_hit             (s3_hit),
     .s3_hit_way         (s3_hit_way),
+    .s2_same_page_s3    (s2_same_page_s3),
+    .s2_same_set_s3     (s2_same_set_s3),
     .s3_same_page_prev  (s3_same_page_prev),
-    .s3_same_set_prev   (s3_same_set_prev),
     .s3_same_line_prev  (s3_same_line_prev)
   );
 
@@ -457,8 +459,8 @@ module dct_slice #(
     .s2_valid          (s2_valid),
     .s2_set            (s2_set),
     .s2_tag            (s2_tag),
-    .s3_same_page_prev (s3_same_page_prev),
-    .s3_same_set_prev  (s3_same_set_prev),
+    .s2_same_page_s3   (s2_same_page_s3),
+    .s2_same_set_s3    (s2_same_set_s3),
     .s3_match_any      (tracker_match_any),
     .s3_match_index    (tracker_match_index),
     .s3_pending        (tracker_pending),

@@ -394,60 +394,54 @@ module slice_decide (
   assign rsp_push = s3_valid && s3_request && (s3_error || !req_park);
   assign rsp_status = s3_error ? STATUS_ERROR : (req_miss ? STATUS_MISS : STATUS_HIT);
 
-  // HBM command: an access, or a metadata write of an evicted or registered entry
+  // HBM command: an access, or a metadata write of an evicted or registered entry. The
+  // queue reads the flit only when the command is pushed, so the flit follows the type of
+  // the operation and only cmd_push waits for the decision.
   logic [34:0] victim_page;
 
   assign victim_page = {slot_victim_tag, set, page_low(slot_victim_tag, set, slice_id)};
+  assign cmd_push = req_hit || evicted_writeback || complete_done;
+  assign cmd_wide = !s3_request;
 
   always_comb begin
-    cmd_push = 1'b0;
-    cmd_wide = 1'b0;
     cmd_flit = '0;
-    if (req_hit) begin
-      cmd_push = 1'b1;
+    if (s3_request) begin
       cmd_flit[63:61] = s3_write ? CMD_WRITE : CMD_READ;
       cmd_flit[60:37] = frame;
       cmd_flit[36:32] = s3_line;
       cmd_flit[29:0] = s3_id;
-    end
-    if (evicted_writeback) begin
-      cmd_push = 1'b1;
-      cmd_wide = 1'b1;
+    end else if (s3_complete) begin
+      cmd_flit[127:125] = CMD_META_WRITE;
+      cmd_flit[124] = 1'b1;
+      cmd_flit[123:100] = {tag[8:0], slice_id, set, slot_hbm_way};
+      cmd_flit[99:76] = tag;
+      cmd_flit[75:69] = slot_fp;
+    end else begin
       cmd_flit[127:125] = CMD_META_WRITE;
       cmd_flit[124] = 1'b0;
       cmd_flit[123:100] = {evicted_tag_word[14:6], slice_id, set, evicted_tag_word[5:2]};
       cmd_flit[99:76] = evicted_tag_word[29:6];
       cmd_flit[63:0] = evicted_map_word;
     end
-    if (complete_done) begin
-      cmd_push = 1'b1;
-      cmd_wide = 1'b1;
-      cmd_flit[127:125] = CMD_META_WRITE;
-      cmd_flit[124] = 1'b1;
-      cmd_flit[123:100] = {tag[8:0], slice_id, set, slot_hbm_way};
-      cmd_flit[99:76] = tag;
-      cmd_flit[75:69] = slot_fp;
-    end
   end
 
   assign meta_write = cmd_push && cmd_wide;
 
-  // Far commands: demand read with an optional fill, or the victim's write-back
+  // Far commands: demand read with an optional fill, or the victim's write-back. As for
+  // the HBM command, the fields follow the type of the operation. A read miss with lines
+  // to fetch merges into the matching entry or else allocates the free one.
+  assign far_push = req_miss || writeback_sent;
+
   always_comb begin
-    far_push = 1'b0;
-    far_demand = 1'b0;
-    far_fill = 1'b0;
+    far_demand = 1'b1;
+    far_fill = (fetch != 32'd0);
     far_page = s3_page;
     far_hbm_way = hit_hbm_way;
-    far_entry = req_alloc ? tracker_free_index : tracker_match_index;
+    far_entry = tracker_match_any ? tracker_match_index : tracker_free_index;
     far_lines = fetch;
-    if (req_miss) begin
-      far_push = 1'b1;
-      far_demand = 1'b1;
-      far_fill = req_alloc | req_merge;
-    end
-    if (writeback_sent) begin
-      far_push = 1'b1;
+    if (s3_complete) begin
+      far_demand = 1'b0;
+      far_fill = 1'b0;
       far_page = victim_page;
       far_hbm_way = slot_hbm_way;
       far_entry = {2'd0, s3_slot};

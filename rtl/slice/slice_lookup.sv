@@ -109,8 +109,9 @@ module slice_lookup (
   output logic [3:0][63:0]    s3_map_words,
   output logic                s3_hit,
   output logic [1:0]          s3_hit_way,
+  output logic                s2_same_page_s3,
+  output logic                s2_same_set_s3,
   output logic                s3_same_page_prev,
-  output logic                s3_same_set_prev,
   output logic                s3_same_line_prev
 );
 
@@ -329,41 +330,41 @@ module slice_lookup (
     end
   end
 
-  // Operation fields are only read while the operation is valid
+  // Operation fields are only read while the operation is valid, so each takes a value
+  // in every cycle and none needs an enable
   always_ff @(posedge clk) begin
+    s1_replay_index <= replay_index;
+    s1_slot <= slot_index;
+    s1_entry <= fill_entry;
+    s1_lines <= fill_lines;
     if (replay_grant) begin
-      s1_replay_index <= replay_index;
       s1_link <= replay_link;
       s1_id <= replay_id;
       s1_write <= replay_write;
       s1_error <= 1'b0;
-      s1_page <= replay_page;
       s1_line <= replay_line;
-      s1_fp <= replay_fp;
-    end else if (slot_grant) begin
-      s1_page <= slot_page;
-      s1_fp <= slot_fp;
-      s1_slot <= slot_index;
-    end else if (fill_grant) begin
-      s1_page <= {24'd0, fill_set, 3'd0};
-      s1_entry <= fill_entry;
-      s1_lines <= fill_lines;
     end else begin
       s1_link <= s0_link;
       s1_id <= s0_flit[95:66];
       s1_write <= s0_write;
       s1_error <= s0_error;
-      s1_page <= s0_page;
       s1_line <= s0_line;
+    end
+    if (replay_grant) begin
+      s1_page <= replay_page;
+      s1_fp <= replay_fp;
+    end else if (slot_grant) begin
+      s1_page <= slot_page;
+      s1_fp <= slot_fp;
+    end else if (fill_grant) begin
+      s1_page <= {24'd0, fill_set, 3'd0};
+      s1_fp <= s0_fp;
+    end else begin
+      s1_page <= s0_page;
       s1_fp <= s0_fp;
     end
-  end
-
-  always_ff @(posedge clk) begin
-    if (take_drain) begin
-      s1_drain_index <= wb_drain_index;
-      s1_drain_set <= wb_drain_set;
-    end
+    s1_drain_index <= wb_drain_index;
+    s1_drain_set <= wb_drain_set;
   end
 
   // SRAM port
@@ -501,6 +502,8 @@ module slice_lookup (
   assign same_set_now = s3_valid && (s3_page[10:3] == s2_set);
   assign same_page_now = same_set_now && (s3_page[34:11] == s2_tag);
   assign same_line_now = same_page_now && s3_request && (s3_line == s2_line_q);
+  assign s2_same_page_s3 = same_page_now;
+  assign s2_same_set_s3 = same_set_now;
 
   // S3 register
   always_ff @(posedge clk) begin
@@ -517,7 +520,6 @@ module slice_lookup (
       s3_far_need <= 1'b0;
       s3_new <= 1'b0;
       s3_same_page_prev <= 1'b0;
-      s3_same_set_prev <= 1'b0;
       s3_same_line_prev <= 1'b0;
     end else begin
       s3_valid <= s2_valid_q;
@@ -532,7 +534,6 @@ module slice_lookup (
       s3_far_need <= s2_far_need;
       s3_new <= s2_new;
       s3_same_page_prev <= same_page_now;
-      s3_same_set_prev <= same_set_now;
       s3_same_line_prev <= same_line_now;
     end
   end

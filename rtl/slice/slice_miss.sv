@@ -169,7 +169,6 @@ module slice_miss (
   logic        victim_present [4];
   logic [23:0] victim_tag [4];
   logic [6:0]  victim_fp [4];
-  logic [1:0]  way [4];
 
   logic [3:0]  slot_busy;
   logic [3:0]  slot_has_victim;
@@ -284,13 +283,12 @@ module slice_miss (
     end
   end
 
-  // Early loads of the slot fields, which the exact conditions above only refine. A slot
-  // in reservation is free, a return is taken by its slot in the wait state, and a pick
-  // is the S3 operation of its slot, so none of these waits for the S3 decision.
+  // Early loads of the slot fields, which the exact conditions above only refine. The
+  // page loads into the free slot whenever S3 holds a request, and the return fields at
+  // any return to a slot in the wait state, so neither waits for the S3 decision.
   logic        s3_new_slot_request;
   logic [3:0]  slot_reserve_open;
   logic [3:0]  slot_return_open;
-  logic [3:0]  slot_pick_open;
 
   assign s3_new_slot_request = s3_valid && s3_request;
 
@@ -298,12 +296,34 @@ module slice_miss (
     for (int s = 0; s < 4; s++) begin
       slot_reserve_open[s] = s3_new_slot_request && !slot_busy[s] && (free_slot == 2'(s));
       slot_return_open[s] = (meta_found || meta_not_found) && (meta_slot == 2'(s)) && (state[s] == WAIT);
-      slot_pick_open[s] = s3_valid && s3_pick && (s3_slot == 2'(s));
     end
+  end
+
+  // Picked way and bitmaps. One register serves all slots, because one not-found install
+  // runs at a time and no pick is issued from its pick to its install. Every pick in S3
+  // loads it, so its gate does not wait for the decision. A pick that finds no way leaves
+  // its slot without a way and with its HBM bitmaps, and the next pick loads it again.
+  logic        pick_clk;
+  logic [1:0]  pick_way_q;
+  logic [31:0] pick_valid_q;
+  logic [31:0] pick_dirty_q;
+
+  dct_clock_gate u_pick_gate (
+    .clk         (clk),
+    .enable      ((s3_valid && s3_pick) | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (pick_clk)
+  );
+
+  always_ff @(posedge pick_clk) begin
+    pick_way_q <= pick_way;
+    pick_valid_q <= pick_valid_lines;
+    pick_dirty_q <= pick_dirty_lines;
   end
 
   for (genvar s = 0; s < 4; s++) begin : g_slot
     logic [3:0]  state_q;
+    logic        cached_q;
     logic        blocked_q;
     logic        stale_q;
     logic        inflight_q;
@@ -315,12 +335,12 @@ module slice_miss (
     logic        present_q;
     logic [23:0] victim_tag_q;
     logic [6:0]  victim_fp_q;
-    logic [1:0]  way_q;
 
     // State bits are plain flip-flops, which take the late S3 decisions directly
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         state_q <= FREE;
+        cached_q <= 1'b0;
         blocked_q <= 1'b0;
         stale_q <= 1'b0;
         inflight_q <= 1'b0;
@@ -336,7 +356,7 @@ module slice_miss (
         end else if (slot_dropped[s] | slot_restart[s]) begin
           state_q <= READ;
         end else if (slot_fenced[s]) begin
-          state_q <= (present_q && (dirty_q != 32'd0)) ? WRITEBACK : COMPLETE;
+          state_q <= (present_q && (dirty_lines[s] != 32'd0)) ? WRITEBACK : COMPLETE;
         end else if (slot_wb_sent[s]) begin
           state_q <= WB_WAIT;
         end else if (slot_written_back[s]) begin
@@ -367,14 +387,18 @@ module slice_miss (
         end else if (wake_event) begin
           blocked_q <= 1'b0;
         end
+
+        if (slot_picked[s] & pick_cached) begin
+          cached_q <= 1'b1;
+        end else if (slot_done[s]) begin
+          cached_q <= 1'b0;
+        end
       end
     end
 
     // Slot contents are read only in the states that follow their writes
     logic page_clk;
     logic return_clk;
-    logic lines_clk;
-    logic way_clk;
 
     dct_clock_gate u_page_gate (
       .clk         (clk),
@@ -390,20 +414,6 @@ module slice_miss (
       .gated_clk   (return_clk)
     );
 
-    dct_clock_gate u_lines_gate (
-      .clk         (clk),
-      .enable      (slot_return_open[s] | slot_pick_open[s] | ~rst_n),
-      .test_enable (scan_en),
-      .gated_clk   (lines_clk)
-    );
-
-    dct_clock_gate u_way_gate (
-      .clk         (clk),
-      .enable      (slot_pick_open[s] | ~rst_n),
-      .test_enable (scan_en),
-      .gated_clk   (way_clk)
-    );
-
     always_ff @(posedge page_clk) begin
       page_q <= s3_page;
       fp_q <= s3_fp;
@@ -416,27 +426,8 @@ module slice_miss (
       present_q <= (meta_kind == MSG_NOT_FOUND) && meta_message[64];
       victim_tag_q <= meta_message[88:65];
       victim_fp_q <= meta_message[95:89];
-    end
-
-    // A cached victim replaces the copy from HBM with its own bitmaps. A pick that finds
-    // no way leaves the bitmaps as they were.
-    logic pick_load;
-
-    assign pick_load = slot_picked[s] & pick_cached;
-
-    always_ff @(posedge lines_clk) begin
-      if (slot_pick_open[s]) begin
-        valid_q <= pick_load ? pick_valid_lines : valid_q;
-        dirty_q <= pick_load ? pick_dirty_lines : dirty_q;
-      end else begin
-        valid_q <= meta_message[31:0];
-        dirty_q <= meta_message[63:32];
-      end
-    end
-
-    // A blocked pick loads a way that the slot's next pick replaces
-    always_ff @(posedge way_clk) begin
-      way_q <= pick_way;
+      valid_q <= meta_message[31:0];
+      dirty_q <= meta_message[63:32];
     end
 
     assign state[s] = state_q;
@@ -446,12 +437,12 @@ module slice_miss (
     assign page[s] = page_q;
     assign fp[s] = fp_q;
     assign hbm_way[s] = hbm_way_q;
-    assign valid_lines[s] = valid_q;
-    assign dirty_lines[s] = dirty_q;
+    // A cached victim's own bitmaps replace the copy from HBM
+    assign valid_lines[s] = cached_q ? pick_valid_q : valid_q;
+    assign dirty_lines[s] = cached_q ? pick_dirty_q : dirty_q;
     assign victim_present[s] = present_q;
     assign victim_tag[s] = victim_tag_q;
     assign victim_fp[s] = victim_fp_q;
-    assign way[s] = way_q;
   end
 
   // Slot compares in S2
@@ -487,7 +478,6 @@ module slice_miss (
   logic [31:0] slot_dirty_q;
   logic        slot_present_q;
   logic [23:0] slot_victim_tag_q;
-  logic [1:0]  slot_way_q;
   logic [6:0]  slot_fp_q;
 
   always_ff @(posedge clk) begin
@@ -496,7 +486,6 @@ module slice_miss (
     slot_dirty_q <= dirty_lines[s2_slot];
     slot_present_q <= victim_present[s2_slot];
     slot_victim_tag_q <= victim_tag[s2_slot];
-    slot_way_q <= way[s2_slot];
     slot_fp_q <= fp[s2_slot];
   end
 
@@ -506,7 +495,7 @@ module slice_miss (
     s3_slot_dirty_lines = slot_dirty_q;
     s3_slot_victim_present = slot_present_q;
     s3_slot_victim_tag = slot_victim_tag_q;
-    s3_slot_way = slot_way_q;
+    s3_slot_way = pick_way_q;
     s3_slot_fp = slot_fp_q;
     s3_slot_writeback = (state[s3_slot] == WRITEBACK);
     s3_slot_stale = stale[s3_slot];

@@ -1,8 +1,8 @@
 // Fill tracker. Each entry follows one page with fills in flight and holds the
 // tag-cache way of that page, so an install never replaces it. Page compares are
-// made in S2 against the entries as they stand and registered; in S3 they are
-// corrected for the allocation and retirements of the cycle before, which leaves
-// only the pending bitmap select, mask and merge in the S3 loop.
+// made in S2 against the entries as they stand, corrected for the allocation and
+// retirement that S3 makes in the same cycle, and registered, which leaves only the
+// pending bitmap select, mask and merge in the S3 loop.
 module slice_tracker #(
   parameter int ENTRIES = 10
 ) (
@@ -19,9 +19,9 @@ module slice_tracker #(
   input  logic [7:0]          s2_set,
   input  logic [23:0]         s2_tag,
 
-  // S3 corrections, from registered compares against the previous S3 operation
-  input  logic                s3_same_page_prev,
-  input  logic                s3_same_set_prev,
+  // compares of the operation in S2 against the one in S3, for the correction
+  input  logic                s2_same_page_s3,
+  input  logic                s2_same_set_s3,
 
   // S3 results
   output logic                s3_match_any,
@@ -55,11 +55,15 @@ module slice_tracker #(
   logic [31:0]         entry_pending [ENTRIES];
   logic [31:0]         s3_fill_pending;
 
-  // S2 compares
+  // S2 compares with the correction for the S3 operation of the same cycle. A retirement
+  // removes its entry, and an allocation for the same page or set adds its own, so the
+  // correction follows the decision instead of waiting ahead of the next one.
   logic [ENTRIES-1:0]  s2_set_match;
   logic [ENTRIES-1:0]  s2_page_match;
-  logic [ENTRIES-1:0]  set_match_q;
-  logic [ENTRIES-1:0]  page_match_q;
+  logic [ENTRIES-1:0]  entry_alloc;
+  logic [ENTRIES-1:0]  entry_retire;
+  logic [ENTRIES-1:0]  set_match;
+  logic [ENTRIES-1:0]  page_match;
 
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
@@ -70,40 +74,13 @@ module slice_tracker #(
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      set_match_q <= '0;
-      page_match_q <= '0;
+      set_match <= '0;
+      page_match <= '0;
     end else begin
-      set_match_q <= s2_set_match;
-      page_match_q <= s2_page_match;
+      set_match <= (s2_set_match & ~entry_retire) | (s2_same_set_s3 ? entry_alloc : '0);
+      page_match <= (s2_page_match & ~entry_retire) | (s2_same_page_s3 ? entry_alloc : '0);
     end
   end
-
-  // Previous allocation
-  logic                alloc_prev;
-  logic [3:0]          alloc_prev_index;
-  logic [ENTRIES-1:0]  alloc_prev_onehot;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      alloc_prev <= 1'b0;
-      alloc_prev_index <= '0;
-    end else begin
-      alloc_prev <= alloc_valid;
-      alloc_prev_index <= s3_free_index;
-    end
-  end
-
-  always_comb begin
-    alloc_prev_onehot = '0;
-    alloc_prev_onehot[alloc_prev_index] = alloc_prev;
-  end
-
-  // Corrected matches
-  logic [ENTRIES-1:0]  set_match;
-  logic [ENTRIES-1:0]  page_match;
-
-  assign set_match = (set_match_q & busy) | (s3_same_set_prev ? alloc_prev_onehot : '0);
-  assign page_match = (page_match_q & busy) | (s3_same_page_prev ? alloc_prev_onehot : '0);
 
   always_comb begin
     s3_match_any = |page_match;
@@ -143,7 +120,6 @@ module slice_tracker #(
   assign s3_fill_pending = entry_pending[s3_fill_entry];
 
   // Entry updates
-  logic [ENTRIES-1:0]  entry_alloc;
   logic [ENTRIES-1:0]  entry_merge;
   logic [ENTRIES-1:0]  entry_fill;
   logic [ENTRIES-1:0]  entry_write;
@@ -184,6 +160,7 @@ module slice_tracker #(
     logic [31:0] pending_next;
 
     assign pending_next = entry_fill[e] ? (pending_q & ~fill_lines) : (pending_q | merge_lines);
+    assign entry_retire[e] = entry_fill[e] && ((pending_q & ~fill_lines) == '0);
 
     always_ff @(posedge entry_clk[e]) begin
       if (!rst_n) begin
