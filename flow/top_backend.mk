@@ -16,22 +16,24 @@ TOP_BE_CONFIG = $(TOP_BE_ROOT)/flow/dct_top/backend.mk
 TOP_BE_HOOKS = $(TOP_BE_CONFIG) $(TOP_BE_ROOT)/flow/dct_top/cts.tcl \
   $(TOP_BE_ROOT)/flow/dct_top/post_cts.tcl $(TOP_BE_ROOT)/flow/dct_top/func.sdc
 
-# Seed: a placement work area in the ORFS layout, build/dct_top by default.
+# Slice views
 # The abstract of a placed slice gives its clock pin the whole unbuffered
 # clock net (1,218 fF), which the slice's own tree will hide behind one root
-# buffer. The copy's Liberty views take SLICE_CLOCK_PIN_FF instead, a BUFx12f
-# input and some 15 um of wire, so that the trunk is sized for the built slice.
+# buffer. The seed's copy of the Liberty views takes SLICE_CLOCK_PIN_FF
+# instead, a BUFx12f input and some 15 um of wire, so that the trunk is sized
+# for the built slice.
 SLICE_CLOCK_PIN_FF = 5.0
-# It also times the slice's registers from an ideal clock at its pin. The copy's
-# arcs are moved by SLICE_INSERTION_PS, the slice's clock pin to flip-flops at
-# the slow corner, until the slice's routed views give the figure. The spine's
-# registers are delayed by the same amount (post_cts.tcl). A new value needs a
-# new seed.
-# At the fast corner the LVT clock buffers take 0.58 of their slow delay (the
-# trunk reached the slice pins at 226 ps against 392 ps), and the typical view
-# takes the mean of both.
+# The views also time the slice's registers from an ideal clock at its pin.
+# The copy's arcs are moved by SLICE_INSERTION_PS, the slice's clock pin to
+# flip-flops at the slow corner, until the slice's routed views give the
+# figure, and the spine's registers are delayed by as much (post_cts.tcl).
+# The fast view is moved by SLICE_INSERTION_FAST_PS, what the spine's delay
+# chains give at the fast corner for 300 ps at the slow one (173 ps, tb01),
+# and the typical view by the mean of both. A new value needs a new seed.
 export SLICE_INSERTION_PS ?= 300
-SLICE_INSERTION_FAST_PS ?= 175
+export SLICE_INSERTION_FAST_PS ?= 175
+
+# Seed: a placement work area in the ORFS layout, build/dct_top by default
 TOP_BE_SEED ?= $(TOP_BE_ROOT)/build/dct_top
 TOP_BE_SEED_VIEWS ?= $(patsubst %/,%,$(dir $(firstword $(wildcard \
   $(TOP_BE_SEED)/abstract/dct_slice.lef $(TOP_BE_SEED)/abstract_placed/dct_slice.lef))))
@@ -50,6 +52,7 @@ top_be = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 # Results, logs, reports and objects through 3_place, and the abstract. While
 # the placement runs again its results are missing, and the copy stands.
+# make top-be-seed takes a newer placement; TOP_BE_SEED names another area.
 $(TOP_BE_RESULTS)/3_place.odb: $(wildcard $(TOP_BE_SEED_RESULTS)/3_place.odb)
 	test -f $(TOP_BE_SEED_RESULTS)/3_place.odb
 	test -f $(TOP_BE_SEED_VIEWS)/dct_slice.lef
@@ -75,8 +78,10 @@ $(TOP_BE_RESULTS)/3_place.odb: $(wildcard $(TOP_BE_SEED_RESULTS)/3_place.odb)
 
 top-be-seed: $(TOP_BE_RESULTS)/3_place.odb
 
-# Clock trunk and tree, with timing repair in the post-tree hook
-$(TOP_BE_RESULTS)/4_cts.odb: $(TOP_BE_RESULTS)/3_place.odb $(TOP_BE_HOOKS)
+# Clock trunk and tree, with timing repair in the post-tree hook. A seed
+# removes every later stage, so a newer placement is taken up only by
+# top-be-seed, never in the middle of a run to GDS.
+$(TOP_BE_RESULTS)/4_cts.odb: $(TOP_BE_HOOKS) | $(TOP_BE_RESULTS)/3_place.odb
 	$(call top_be,do-cts)
 
 top-cts: $(TOP_BE_RESULTS)/4_cts.odb

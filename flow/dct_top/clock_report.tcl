@@ -14,7 +14,7 @@ if {[info exists ::env(CLOCK_REPORT_SPEF)] && $::env(CLOCK_REPORT_SPEF) ne ""} {
   estimate_parasitics -placement
 }
 set corner $::env(CORNERS)
-set insertion $::env(SLICE_INSERTION_PS)
+set insertion [expr {$corner eq "fast" ? $::env(SLICE_INSERTION_FAST_PS) : $::env(SLICE_INSERTION_PS)}]
 
 # Clock pins of core_clk registers, the slices apart
 set slice_arrivals {}

@@ -3,3 +3,14 @@
 # Clock nets on M5 to M7, the trunk's upper layers, as estimated at the tree
 set_routing_layers -clock M5-M7
 set_wire_rc -clock -layers {M5 M6 M7}
+
+# Repair at global route, capped as after the tree
+# The flow's helper repairs setup and hold together without a limit, and hold
+# repair after the tree stopped gaining after 2,000 iterations while it kept
+# adding buffers, and -max_iterations does not bound it. The global-route
+# step calls this in its place.
+proc ::repair_timing_helper {args} {
+  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT) \
+    -max_iterations 200 -verbose
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 1 -verbose
+}

@@ -183,10 +183,15 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 # Setup and hold repair at both corners
-# TOP_POST_CTS_REPAIR = 0 skips both, for a quick pass to the router
+# Both are capped. Setup repair on 735 failing endpoints went from -696 to
+# -145 ps in its first 420 iterations and then gained about 1 ps a minute.
+# Hold repair on 9,716 endpoints took TNS from -21.3 to -9.0 ns in 2,000
+# iterations, and the next 2,900 added as many buffers for 0.1 ns (tb02).
+# TOP_POST_CTS_REPAIR = 0 skips both, for a quick pass to the router.
 if {$::env(TOP_POST_CTS_REPAIR)} {
-  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT) -verbose
-  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT) \
+    -max_iterations 400 -verbose
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_iterations 2000 -verbose
 }
 detailed_placement
 check_placement -verbose
