@@ -76,7 +76,7 @@ Hazards
 
 Every hazard below comes from an operation that reads in S1 and S2 and writes in S3. The rule for each is kept in one place, so it can be checked on its own.
 
-**Writes in the write buffer.** S2 takes each word that the buffer holds for its set instead of the SRAM word. The set compare runs on registers and is ready before the SRAM data.
+**Writes in the write buffer.** S2 takes each word that the buffer holds for its set instead of the SRAM word. Which entry and which words it takes is registered at the end of S1, from the entries as they will stand after the S3 write of that cycle, so the select is ready long before the SRAM data.
 
 **The S3 write of the same cycle.** An operation in S2 reads the buffer as it was at the start of the cycle, so it misses the write that S3 makes in that cycle. When it reaches S3 it therefore takes its set's words from the buffer once more, and these replace the words that S2 registered. At the end of S2 the buffer registers, for each entry and word, whether the entry will then hold that word of the set: an entry of the set that is not freed in that cycle, with its mask and the S3 write of that cycle merged in, or the entry that this write allocates. S3 therefore sees every word written to the set, and its word select starts from these 32 registers. The S3 decision reaches only the select registers, never the words that S2 registers. An entry drained in the S2 cycle is no longer selected, and its words came into S2 already. This covers a fill-done in S3 while a read of its page is in S2 (the line is then valid in S3 and its pending bit is already clear, never neither), a dirty bit, and an install. For example, a write hit to line 3 of page P in S3 and a write hit to line 4 of P in S2 leave both dirty bits set, where the second word would otherwise have lost the first bit.
 
@@ -92,7 +92,7 @@ Every hazard below comes from an operation that reads in S1 and S2 and writes in
 
 **Slots and victims.** S2 also registers whether the page matches a slot's page or a slot's victim. In S3 the page match is ANDed with the slots still busy and corrected for a slot reserved by the previous S3 operation, so a page never gets two metadata reads. A request to a slot's victim parks from the moment the return is absorbed to the install, and the compare made before the return is allowed to be late because the invalidation comes only after the following pick operation. A request decided before the invalidation accesses V, and its HBM access leaves ahead of the fence.
 
-**Slot fields in S3.** A slot operation takes its slot's return fields, bitmaps and footprint index in S2 and registers them, so S3 does not select them by slot number. Nothing can change them in between. They are written only at the reservation, at a return to a slot in the wait state and at a pick, and while a slot operation is in S2 its slot is neither free nor waiting and no other slot operation is in S3.
+**Slot fields in S3.** A slot operation takes its slot's return fields, bitmaps and footprint index in S2 and registers them, so S3 does not select them by slot number. Nothing can change them in between. They are written only at the reservation, at a return to a slot in the wait state and at a pick, and while a slot operation is in S2 its slot is neither free nor waiting and no other slot operation is in S3. For the same reason a pick compares its victim with the four ways in S2, beside the tag compare. Only slot operations change a tag or valid bit, so the words that S3 would see give the same result.
 
 **Write-buffer drain.** A drain writes the entry that S1 registered, and the entry is freed at the end of that cycle unless S3 merges into it in the same cycle, in which case it stays and drains again. The drain choice never takes the entry that drains in the current cycle.
 
@@ -176,4 +176,4 @@ A hit passes five registers in the slice: the lane pin register, S1, S2, S3 and 
 Size
 ----
 
-Yosys (``read_slang``, ``synth -flatten`` with the three macros as black boxes, then the kit's RVT cells at the slow corner) maps the slice with 10 tracker entries to about 30,200 cells and 4,660 um2, 7,970 of them flip-flops and 93 the latches of the clock-gate model, which the flow replaces by the kit's gate cells. The plan's estimate was 25,000. The second forwarding port of the write buffer, the parallel rank compares and the precomputed counter values, which shorten the S3 paths, cost about 2,000 of them. The registers that take S3's word selects, tracker matches and slot fields at the end of S2 add about 180 flip-flops. The flip-flops are mostly entry data: the write buffer (1,600), the input queue (550), the replay queue (700), the output queues (2,000) and the tracker (720).
+Yosys (``read_slang``, ``synth -flatten`` with the three macros as black boxes, then the kit's RVT cells at the slow corner) maps the slice with 10 tracker entries to about 28,100 cells and 4,530 um2, 8,010 of them flip-flops and 93 the latches of the clock-gate model, which the flow replaces by the kit's gate cells. The plan's estimate was 25,000. The second forwarding port of the write buffer, the parallel rank compares and the precomputed counter values, which shorten the S3 paths, cost about 2,000 of them. The registers that take the word selects of S2 and S3, the tracker matches, the victim compare and the slot fields one stage early add about 220 flip-flops. The flip-flops are mostly entry data: the write buffer (1,600), the input queue (550), the replay queue (700), the output queues (2,000) and the tracker (720).

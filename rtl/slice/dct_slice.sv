@@ -207,12 +207,16 @@ module dct_slice #(
   logic        train;
   logic [31:0] train_lines;
 
+  logic [7:0]  s1_set;
   logic        s2_valid;
   logic [7:0]  s2_set;
   logic [23:0] s2_tag;
   logic [4:0]  s2_line;
   logic        s2_request;
   logic [1:0]  s2_slot;
+  logic        s2_victim_present;
+  logic [23:0] s2_victim_tag;
+  logic [3:0]  s3_victim_ways;
   logic [7:0]  fwd_mask;
   logic [3:0][31:0] fwd_tag_words;
   logic [3:0][63:0] fwd_map_words;
@@ -367,12 +371,15 @@ module dct_slice #(
     .drain_map_words    (drain_map_words),
     .fp_read            (fp_read),
     .fp_read_index      (fp_read_index),
+    .s1_set             (s1_set),
     .s2_valid           (s2_valid),
     .s2_set             (s2_set),
     .s2_tag             (s2_tag),
     .s2_line            (s2_line),
     .s2_request         (s2_request),
     .s2_slot_index      (s2_slot),
+    .s2_victim_present  (s2_victim_present),
+    .s2_victim_tag      (s2_victim_tag),
     .fwd_mask           (fwd_mask),
     .fwd_tag_words      (fwd_tag_words),
     .fwd_map_words      (fwd_map_words),
@@ -398,6 +405,7 @@ module dct_slice #(
     .s3_map_words       (s3_map_words),
     .s3_hit             (s3_hit),
     .s3_hit_way         (s3_hit_way),
+    .s3_victim_ways     (s3_victim_ways),
     .s2_same_page_s3    (s2_same_page_s3),
     .s2_same_set_s3     (s2_same_set_s3),
     .s3_same_page_prev  (s3_same_page_prev),
@@ -415,6 +423,7 @@ module dct_slice #(
     .write_mask      (wb_mask),
     .write_tag_words (wb_tag_words),
     .write_map_words (wb_map_words),
+    .s1_set          (s1_set),
     .s2_set          (s2_set),
     .fwd_mask        (fwd_mask),
     .fwd_tag_words   (fwd_tag_words),
@@ -552,6 +561,8 @@ module dct_slice #(
     .s3_victim_installing   (s3_victim_installing),
     .s3_slot_writeback      (s3_slot_writeback),
     .s3_slot_stale          (s3_slot_stale),
+    .s2_slot_victim_present (s2_victim_present),
+    .s2_slot_victim_tag     (s2_victim_tag),
     .park                   (park),
     .park_new               (park_new),
     .replay_done            (replay_done),
@@ -597,6 +608,7 @@ module dct_slice #(
     .s3_fwd_map_words    (s3_fwd_map_words),
     .s3_hit              (s3_hit),
     .s3_hit_way          (s3_hit_way),
+    .s3_victim_ways      (s3_victim_ways),
     .s3_predicted        (s3_predicted),
     .tracker_match_any   (tracker_match_any),
     .tracker_match_index (tracker_match_index),

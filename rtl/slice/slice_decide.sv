@@ -29,6 +29,7 @@ module slice_decide (
   input  logic [3:0][63:0]    s3_fwd_map_words,
   input  logic                s3_hit,
   input  logic [1:0]          s3_hit_way,
+  input  logic [3:0]          s3_victim_ways,
   input  logic [31:0]         s3_predicted,
 
   // tracker
@@ -262,7 +263,7 @@ module slice_decide (
     end
     victim_way = '0;
     for (int w = 0; w < 4; w++) begin
-      victim_ways[w] = slot_victim_present && tag_word[w][31] && (tag_word[w][29:6] == slot_victim_tag);
+      victim_ways[w] = s3_victim_ways[w];
       if (victim_ways[w]) begin
         victim_way = 2'(w);
       end

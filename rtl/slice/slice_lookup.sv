@@ -76,12 +76,15 @@ module slice_lookup (
   output logic [6:0]          fp_read_index,
 
   // write buffer forwarding to S2
+  output logic [7:0]          s1_set,
   output logic                s2_valid,
   output logic [7:0]          s2_set,
   output logic [23:0]         s2_tag,
   output logic [4:0]          s2_line,
   output logic                s2_request,
   output logic [1:0]          s2_slot_index,
+  input  logic                s2_victim_present,
+  input  logic [23:0]         s2_victim_tag,
   input  logic [7:0]          fwd_mask,
   input  logic [3:0][31:0]    fwd_tag_words,
   input  logic [3:0][63:0]    fwd_map_words,
@@ -109,6 +112,7 @@ module slice_lookup (
   output logic [3:0][63:0]    s3_map_words,
   output logic                s3_hit,
   output logic [1:0]          s3_hit_way,
+  output logic [3:0]          s3_victim_ways,
   output logic                s2_same_page_s3,
   output logic                s2_same_set_s3,
   output logic                s3_same_page_prev,
@@ -409,6 +413,7 @@ module slice_lookup (
     );
   end
 
+  assign s1_set = s1_page[10:3];
   assign fp_read = s1_valid & ~s1_fill;
   assign fp_read_index = s1_fp;
 
@@ -494,6 +499,17 @@ module slice_lookup (
     hit = |way_hit;
   end
 
+  // Victim compare of a pick, made here like the tag compare. Only slot operations change
+  // a tag or valid bit, and none is in S3 while a pick is in S2, so the words in S3 would
+  // give the same result.
+  logic [3:0]  victim_hit;
+
+  always_comb begin
+    for (int w = 0; w < 4; w++) begin
+      victim_hit[w] = s2_victim_present && tag_merged[w][31] && (tag_merged[w][29:6] == s2_victim_tag);
+    end
+  end
+
   // Compares against the operation now in S3, which is the previous one when this one reaches S3
   logic        same_set_now;
   logic        same_page_now;
@@ -556,6 +572,7 @@ module slice_lookup (
     end
     s3_hit <= hit;
     s3_hit_way <= hit_way;
+    s3_victim_ways <= victim_hit;
   end
 
 endmodule

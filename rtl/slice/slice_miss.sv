@@ -91,6 +91,8 @@ module slice_miss (
   output logic                s3_victim_installing,
   output logic                s3_slot_writeback,
   output logic                s3_slot_stale,
+  output logic                s2_slot_victim_present,
+  output logic [23:0]         s2_slot_victim_tag,
 
   // S3 decisions
   input  logic                park,
@@ -480,12 +482,15 @@ module slice_miss (
   logic [23:0] slot_victim_tag_q;
   logic [6:0]  slot_fp_q;
 
+  assign s2_slot_victim_present = victim_present[s2_slot];
+  assign s2_slot_victim_tag = victim_tag[s2_slot];
+
   always_ff @(posedge clk) begin
     slot_hbm_way_q <= hbm_way[s2_slot];
     slot_valid_q <= valid_lines[s2_slot];
     slot_dirty_q <= dirty_lines[s2_slot];
-    slot_present_q <= victim_present[s2_slot];
-    slot_victim_tag_q <= victim_tag[s2_slot];
+    slot_present_q <= s2_slot_victim_present;
+    slot_victim_tag_q <= s2_slot_victim_tag;
     slot_fp_q <= fp[s2_slot];
   end
 

@@ -122,7 +122,6 @@ module slice_tracker #(
   // Entry updates
   logic [ENTRIES-1:0]  entry_merge;
   logic [ENTRIES-1:0]  entry_fill;
-  logic [ENTRIES-1:0]  entry_write;
   logic [ENTRIES-1:0]  entry_open;
   logic [ENTRIES-1:0]  page_open;
   logic [ENTRIES-1:0]  entry_clk;
@@ -136,7 +135,6 @@ module slice_tracker #(
       entry_alloc[e] = alloc_valid && (s3_free_index == 4'(e));
       entry_merge[e] = merge_valid && page_match[e];
       entry_fill[e] = fill_valid && busy[e] && (s3_fill_entry == 4'(e));
-      entry_write[e] = entry_alloc[e] | entry_merge[e] | entry_fill[e];
       page_open[e] = read_claim && free_onehot[e];
       entry_open[e] = page_open[e] | (read_claim && page_match[e]) | entry_fill[e];
     end
@@ -157,9 +155,13 @@ module slice_tracker #(
     logic [7:0]  set_q;
     logic [23:0] tag_q;
     logic [1:0]  way_q;
-    logic [31:0] pending_next;
+    logic [31:0] fill_clear;
+    logic [31:0] merge_set;
 
-    assign pending_next = entry_fill[e] ? (pending_q & ~fill_lines) : (pending_q | merge_lines);
+    // The fill and merge masks are 0 without a write, so the update needs no late hold
+    // select. A busy entry always has a pending line, so only a fill can retire it.
+    assign fill_clear = entry_fill[e] ? fill_lines : '0;
+    assign merge_set = entry_merge[e] ? merge_lines : '0;
     assign entry_retire[e] = entry_fill[e] && ((pending_q & ~fill_lines) == '0);
 
     always_ff @(posedge entry_clk[e]) begin
@@ -169,9 +171,9 @@ module slice_tracker #(
       end else if (entry_alloc[e]) begin
         busy_q <= 1'b1;
         pending_q <= alloc_lines;
-      end else if (entry_write[e]) begin
-        busy_q <= |pending_next;
-        pending_q <= pending_next;
+      end else begin
+        busy_q <= busy_q & ~entry_retire[e];
+        pending_q <= (pending_q & ~fill_clear) | merge_set;
       end
     end
 

@@ -16,7 +16,8 @@ module slice_write_buffer (
   input  logic [3:0][31:0]    write_tag_words,
   input  logic [3:0][63:0]    write_map_words,
 
-  // forwarding to S2
+  // forwarding to S2, selected at the end of S1
+  input  logic [7:0]          s1_set,
   input  logic [7:0]          s2_set,
   output logic [7:0]          fwd_mask,
   output logic [3:0][31:0]    fwd_tag_words,
@@ -142,16 +143,44 @@ module slice_write_buffer (
     assign entry_map_words[e] = map_q;
   end
 
-  // Forwarding
+  // Forwarding to S2. The entry and word select is registered at the end of S1, from the
+  // entries as they will stand after the S3 write of that cycle, as for S3 below. The wide
+  // word select then starts from a register and not from the set compare.
+  logic [3:0]  s1_match;
+  logic [3:0]  s2_select [8];
+  logic        s1_same_set;
+
+  assign s1_same_set = (write_set == s1_set);
+
   always_comb begin
-    fwd_mask = '0;
+    for (int e = 0; e < 4; e++) begin
+      s1_match[e] = valid[e] && (entry_set[e] == s1_set) && !(entry_drained[e] && !entry_merge[e]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int w = 0; w < 8; w++) begin
+      for (int e = 0; e < 4; e++) begin
+        if (!rst_n) begin
+          s2_select[w][e] <= 1'b0;
+        end else begin
+          s2_select[w][e] <= (s1_match[e] && (entry_mask[e][w] || (entry_merge[e] && write_mask[w])))
+                          || (entry_alloc[e] && s1_same_set && write_mask[w]);
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    for (int w = 0; w < 8; w++) begin
+      fwd_mask[w] = |s2_select[w];
+    end
     fwd_tag_words = '0;
     fwd_map_words = '0;
     for (int e = 0; e < 4; e++) begin
-      if (valid[e] && (entry_set[e] == s2_set)) begin
-        fwd_mask = entry_mask[e];
-        fwd_tag_words = entry_tag_words[e];
-        fwd_map_words = entry_map_words[e];
+      for (int w = 0; w < 4; w++) begin
+        fwd_tag_words[w] = fwd_tag_words[w] | (s2_select[w][e] ? entry_tag_words[e][w] : 32'd0);
+        fwd_map_words[w] = fwd_map_words[w] | (s2_select[4 + w][e] ? entry_map_words[e][w] : 64'd0);
       end
     end
   end
