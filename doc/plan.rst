@@ -41,7 +41,7 @@ Fill tracker
 
 The tracker has ``TRACKER_ENTRIES`` entries in flops, 10 by default. An entry holds one page's pending bitmap, and a page has at most one entry. A read miss fetches the demanded line and the predicted lines less those that are valid or pending, so a partial fill carries only lines that are neither present nor in flight. The merge of one request must be visible to the next request to the same page in the next cycle.
 
-The page compares are registered in S2 against the entries as they stand, and S3 corrects the match for each allocation, merge and retirement made while the request was in S1 and S2. Without the correction, sector misses to pages P, Q and P in consecutive cycles gave P two entries. The second P was compared before the first P's allocation, and S3 corrected only for Q. A fill-done clears its pending bits in the same cycle that its valid bits enter the write buffer, which forwards them to S2, and S3 reads the write buffer again for its own set. Forwarding only what the buffer held during S2 was not enough, because a fill-done in S3 while a read of its page was in S2 cleared the pending bits at the end of that cycle while S2 registered the old valid bits, so in S3 the line was neither valid nor pending and would have been fetched again. The second read in S3 sees the fill-done's words, which entered the buffer at the end of that cycle. Slice design gives the cycle-by-cycle detail.
+The page compares are made in S2 against the entries as they stand, corrected at the end of S2 for the operation in S3, and registered, so that S3 holds a match that counts every allocation, merge and retirement made while the request was in S1 and S2. Without the correction, sector misses to pages P, Q and P in consecutive cycles gave P two entries, because the second P was compared before the first P's allocation. A fill-done clears its pending bits in the same cycle that its valid bits enter the write buffer, which forwards them to S2, and S3 reads the write buffer again for its own set. Forwarding only what the buffer held during S2 was not enough, because a fill-done in S3 while a read of its page was in S2 cleared the pending bits at the end of that cycle while S2 registered the old valid bits, so in S3 the line was neither valid nor pending and would have been fetched again. The second read in S3 sees the fill-done's words, which entered the buffer at the end of that cycle. Slice design gives the cycle-by-cycle detail.
 
 The entry count sets how many fills a slice can have outstanding, not its lookup rate. At 3.5 lookups per cycle a slice sees 0.44 lookups per cycle, and at a 5% sector-miss rate 0.022 fills per cycle. With a far fill latency of 400 ns (320 cycles, a CXL read and the HBM write behind it) that is 7 entries busy on average. The 16 entries first planned held bursts of more than twice the mean. The first synthesis with 16 came out far above the 25,000-cell estimate, with the tracker as the largest unit, so the specification takes 10, the smallest accepted size, which leaves 40% over the mean. When all entries are busy a read whose fetch set is not empty is parked, and hits go on. With fills arriving at random and a fixed latency, the number of busy entries is close to a Poisson count, so 10 entries at a mean of 7 are all busy about 17% of the time, against 0.2% for 16. Reads then park, and after four of them the replay queue stops S1 and the slice's lookups with it. Ten entries therefore keep the lookup rate only while the fill latency stays under about 250 ns, where the mean is 4.5 and the tracker is full 2% of the time. The testbench's faster partners (see Queue sizes) keep about 1.2 entries busy, so its workload does not show this.
 
@@ -176,6 +176,17 @@ height       300.24           343              10 + 2 slices + 60 + 10: two slic
 spine        60               60               from its trunk count, below
 ===========  ===============  ===============  =====================================================================
 
+The RTL is frozen from commit 27882c4 on, and a change to it after that needs a reason from a report, a review or a failing test. The frozen slice's floorplan netlist, with scan flip-flops, holds 9,916 um2 of cells and macros, which fills 50% of the current core. The final outline below is taken from it at 54% starting utilization and is the goal for the layout of the frozen RTL. The slice core is then 18,363 um2, or 150.93 x 121.77 um at the aspect ratio of 1.24 on the site and row grid, and the slice 153.09 x 126.09 um with its margins. The top adds the same channels, margins and spine as above.
+
+===========  ==================  =====================================================================
+dimension    final (frozen RTL)  derivation
+===========  ==================  =====================================================================
+slice        153.09 x 126.09     9,916 um2 at 54%, aspect 1.24, margins of 1.08 and 2.16 um
+width        662.36              10 + 4 x 153.09 + 3 x 10 + 10, on the 0.054 um site grid
+height       332.37              10 + 2 x 126.09 + 60 + 10, on the 0.27 um row grid
+area         0.2202 mm2          662.36 x 332.37 um
+===========  ==================  =====================================================================
+
 All dimensions are in um. The spine's height is set by routing, not by its cells. The top can cross a slice only on M7, which is vertical, and all horizontal trunks therefore stay in the spine: about 400 wires for the request trunks, 300 for responses, 280 for HBM commands, 130 for metadata, 100 for the far-memory chain, and the APB, event and control wires, some 1,300 in all. The technology LEF gives the horizontal pitches as 0.036 um on M2, 0.048 um on M4 and 0.064 um on M6, and the platform's track pattern places 7 M2 tracks in each 0.27 um cell row. The spine thus has about 26 + 21 + 16 = 62 horizontal tracks per um of height. We give the trunks 35% of them, because the spine's cells route on the same layers and each trunk drops to the pins of eight slices through vertical wires and vias. That needs 1,300 / (0.35 x 62) = 60 um. The vertical layers have pitches of 0.036 um (M1 and M3), 0.048 um (M5) and 0.064 um (M7), and M8 and M9 0.080 um. Between the margins the spine is 667 x 60 um, 40,000 um2, and the top's synthesized size (Top design, section Size), about 43,000 cells or some 5,600 um2 at 0.13 um2 a cell, fills a seventh of it.
 
 .. list-table::
@@ -304,7 +315,7 @@ Scan
 
 The design is full scan with clock gating throughout. Every flip-flop outside the reset synchronizers is a scan flip-flop, which is why the RTL uses synchronous resets. The clock gates take ``scan_en`` as their test enable, which lets all gated registers shift, and the synchronous reset is ORed into every enable as described above. ``test_mode`` makes the reset synchronizers pass their asynchronous input straight through, so the tester drives the internal resets from the pins.
 
-Each slice has four chains (``scan_in[3:0]``, ``scan_out[3:0]``). The top concatenates them with its own flip-flops into eight chains, chain n running from ``scan_in[n]`` through the spine flip-flops nearest ``u_slice<n>`` and then the slice's four chains to ``scan_out[n]``. At about 7,800 flip-flops per slice (Slice design, section Size) and 13,000 in the top (Top design, section Size), a chain holds about 9,400, or 94 us of shift at 100 MHz. Both counts come from synthesis before scan insertion, and the scan netlist will replace them.
+Each slice has four chains (``scan_in[3:0]``, ``scan_out[3:0]``). The top concatenates them with its own flip-flops into eight chains, chain n running from ``scan_in[n]`` through the spine flip-flops nearest ``u_slice<n>`` and then the slice's four chains to ``scan_out[n]``. The stitched chains of the placed layout hold 8,500 to 11,700 flip-flops each (about 8,000 per slice and 13,000 in the top), or up to 117 us of shift at 100 MHz.
 
 The APB slave's flip-flops on ``apb_clk`` sit at the start of chain 0, with a lockup latch where the chain passes to ``core_clk``, and no chain mixes the two clocks elsewhere. A synchronizer's first stage may sit inside a chain but never at its end. In capture it samples a signal from the other clock and can go metastable, and at the end of a chain that value would go straight to the tester, while inside a chain the next scan flip-flop gives it a shift cycle to settle.
 
