@@ -9,7 +9,7 @@ ci: ci-function ci-slice-flow ci-early
 	@echo "ci: all landing checks passed"
 
 ci-function:
-	$(SIGNOFF) run signoff/dct_top.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_top_function
+	$(SIGNOFF) run signoff/dct_top.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_top_function
 	$(SIGNOFF) run signoff/dct_slice.toml --only lock,design -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_slice_function
 
 ci-slice-flow: slice-global-place slice-targets
