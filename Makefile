@@ -25,5 +25,6 @@ include tb/bench.mk
 include model/model.mk
 include flow/flow.mk
 include flow/backend.mk
+include flow/top_backend.mk
 include signoff/signoff.mk
 include flow/signoff_checks/checks.mk
