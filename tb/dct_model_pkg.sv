@@ -76,6 +76,8 @@ package dct_model_pkg;
     logic [31:0] victim_dirty;
     int way;
     longint read_sequence;
+    longint read_at;
+    bit sent_again;
     bit write_back_seen;
     bit applied;
     page_t applied_page;
@@ -1025,6 +1027,7 @@ package dct_model_pkg;
         end
         slots[s][slot].state = SLOT_READ;
         slots[s][slot].read_sequence = hbm_sequence;
+        slots[s][slot].sent_again = 1'b1;
         total_stale_reads++;
         return;
       end
@@ -1036,6 +1039,7 @@ package dct_model_pkg;
         total_undone++;
         slots[s][slot].state = SLOT_READ;
         slots[s][slot].read_sequence = hbm_sequence;
+        slots[s][slot].sent_again = 1'b1;
         return;
       end
 
@@ -1063,6 +1067,8 @@ package dct_model_pkg;
       slots[s][slot].fps.delete();
       slots[s][slot].way = -1;
       slots[s][slot].read_sequence = hbm_sequence;
+      slots[s][slot].read_at = now;
+      slots[s][slot].sent_again = 1'b0;
       slots[s][slot].applied = 1'b0;
       slots[s][slot].write_back_seen = 1'b0;
       foreach (requests[id]) begin
@@ -1140,6 +1146,23 @@ package dct_model_pkg;
         if (slots[s][k].state inside {SLOT_FENCE, SLOT_WRITE_BACK, SLOT_INSTALL}) begin
           fail($sformatf("fence for slot %0d of slice %0d while the not-found install of slot %0d is not done", slot,
                          s, k));
+        end
+      end
+
+      // Step 1 waits for a return of the victim page itself that was outstanding when this
+      // not-found return arrived, so a found one is installed by now
+      if (slots[s][slot].victim_present) begin
+        for (int k = 0; k < INSTALL_SLOTS; k++) begin
+          if (k == int'(slot) || slots[s][k].page != slots[s][slot].victim_page) begin
+            continue;
+          end
+          if (slots[s][k].state == SLOT_READ && !slots[s][k].sent_again
+              && slots[s][k].read_at < slots[s][slot].returned_at) begin
+            fail($sformatf("fence for page %h of slice %0d while the metadata read of its victim %h is unanswered",
+                           slots[s][slot].page, s, slots[s][slot].victim_page));
+          end else if (slots[s][k].state == SLOT_FOUND_PENDING && !stale_possible(s, k)) begin
+            apply_found(s, k);
+          end
         end
       end
       if (slots[s][slot].way < 0) begin

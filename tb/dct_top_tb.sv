@@ -192,6 +192,8 @@ module dct_top_tb;
   bit trace = 1'b0;
 
   int forced_victim [page_t];
+  page_t late_return_page = '0;
+  int late_return_cycles = 0;
 
   // Partner state
   int req_credits [4] = '{default: 0};
@@ -599,6 +601,9 @@ module dct_top_tb;
             offered_frame[page] = way;
             message.flit = meta_not_found(slice, slot, 4'(way), victim.fp, victim.tag, victim.present,
                                           victim.dirty_lines, victim.valid_lines);
+          end
+          if (late_return_cycles > 0 && page == late_return_page) begin
+            message.ready = cycle + late_return_cycles;
           end
           meta_queue.push_back(message);
         end else if (entry.kind == int'(HBM_FENCE)) begin
@@ -1653,6 +1658,33 @@ module dct_top_tb;
     end
     check("r3 far write-backs of both victims seen", model.total_far_write_backs == 2,
           $sformatf("%0d", model.total_far_write_backs));
+
+    // The not-found return of P offers the frame of page V while V's own metadata read is still
+    // out. The install of P must wait for V's found return, install V and then take V's way,
+    // with V's dirty lines written back. The model fails a fence sent before V's return.
+    for (int round = 0; round < 4; round++) begin
+      longint write_backs_before;
+      logic [29:0] v_id;
+      slice = round % 2 == 0 ? 0 : 4;
+      v = hbm_page(slice, 8'h66 + 8'(round), 32'h0000_FFFF, 32'h0000_00FF);
+      do begin
+        p = make_page({15'($urandom()), page_tag(v)[8:0]}, page_set(v), 3'(slice));
+      end while (model.hbm.find(p) >= 0 || p == v);
+      forced_victim[p] = model.hbm.find(v);
+      late_return_page = v;
+      late_return_cycles = round < 2 ? 60 : 4;
+      write_backs_before = model.total_far_write_backs;
+      start = cycle + 4;
+      send(1, p, 5'd3, 4'd0, 16'h0, start, id);
+      send(2, v, 5'd2, 4'd0, 16'h0, start + 2, v_id);
+      wait_idle(2000, "r3 victim with its own return outstanding");
+      late_return_cycles = 0;
+      check($sformatf("r3 slice %0d: P installed over its victim V after V's own return", slice),
+            status_of_id[id] == STATUS_MISS && model.lookup(p) >= 0);
+      check($sformatf("r3 slice %0d: V's dirty lines written back once", slice),
+            model.total_far_write_backs == write_backs_before + 1);
+      $display("r3 slice %0d: the read of V got %s", slice, status_of_id[v_id] == STATUS_HIT ? "a hit" : "a miss");
+    end
     hbm_depth = '{16, 16};
   endtask
 
@@ -1742,6 +1774,7 @@ module dct_top_tb;
       $display("r4 same-cycle write and reads of one line: the first read got %s",
                status_of_id[id] == STATUS_HIT ? "a hit" : "a miss");
     end
+
   endtask
 
   // ------------------------------------------------------------------
@@ -1864,6 +1897,7 @@ module dct_top_tb;
       rsp_hold[held] = 1'b0;
     end
     stop_traffic(2000, "r6 drain");
+
   endtask
 
   // ------------------------------------------------------------------
