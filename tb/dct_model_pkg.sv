@@ -52,6 +52,8 @@ package dct_model_pkg;
     int rank;
     int reserved_slot;
     longint line_valid_time [32];
+    longint line_write_time [32];
+    int line_write_link [32];
   } way_t;
 
   typedef struct {
@@ -406,6 +408,8 @@ package dct_model_pkg;
       tags[s][set][w].reserved_slot = -1;
       for (int i = 0; i < 32; i++) begin
         tags[s][set][w].line_valid_time[i] = -100000;
+        tags[s][set][w].line_write_time[i] = -100000;
+        tags[s][set][w].line_write_link[i] = -1;
       end
       give_rank(s, set, w);
     endfunction
@@ -668,14 +672,21 @@ package dct_model_pkg;
         if (!tags[s][set][w].valid_lines[record.line] || !tags[s][set][w].dirty_lines[record.line]) begin
           tags[s][set][w].changed = 1'b1;
         end
+        if (!tags[s][set][w].valid_lines[record.line]) begin
+          tags[s][set][w].line_write_time[record.line] = now;
+          tags[s][set][w].line_write_link[record.line] = record.link;
+        end
         tags[s][set][w].valid_lines[record.line] = 1'b1;
         tags[s][set][w].dirty_lines[record.line] = 1'b1;
-        tags[s][set][w].line_valid_time[record.line] = now;
         return;
       end
 
-      // Read
-      race_valid = tags[s][set][w].line_valid_time[record.line] >= record.accepted - RACE_CYCLES;
+      // Read. A line made valid by a fill-done may still be seen as not valid for a while. One
+      // made valid by a write is seen by every read that arrived after the write's access left,
+      // and by every later read of the write's own link.
+      race_valid = tags[s][set][w].line_valid_time[record.line] >= record.accepted - RACE_CYCLES
+                   || (tags[s][set][w].line_write_time[record.line] >= record.accepted
+                       && tags[s][set][w].line_write_link[record.line] != record.link);
       if (tags[s][set][w].valid_lines[record.line]) begin
         if (outcome == OUTCOME_MISS && !race_valid) begin
           fail($sformatf("ID %h: read miss on page %h line %0d, which was valid", record.id,

@@ -1697,7 +1697,7 @@ module dct_top_tb;
     logic [29:0] id;
     bit parked;
     bit all_hit;
-    watchdog_cycles = 14000;
+    watchdog_cycles = 26000;
     model.strict_cross_link = 1'b1;
     for (int round = 0; round < SLICES; round++) begin
       p = hbm_page(round, 8'($urandom()), 32'h0, 32'h0);
@@ -1773,6 +1773,33 @@ module dct_top_tb;
       wait_idle(1000, "r4 same-cycle collision");
       $display("r4 same-cycle write and reads of one line: the first read got %s",
                status_of_id[id] == STATUS_HIT ? "a hit" : "a miss");
+    end
+
+    // Back to back from one link in every slice: a read right behind a write to a line that was
+    // not valid hits, and a write right behind another to the same page keeps the first's line
+    for (int slice = 0; slice < SLICES; slice++) begin
+      logic [29:0] reads [$];
+      longint start;
+      p = hbm_page(slice, 8'($urandom()), 32'h0, 32'h0);
+      pages = '{p};
+      install_pages(pages, 0);
+      reads.delete();
+      start = cycle + 4;
+      send(1, p, 5'd3, 4'd1, 16'h0, start, id);
+      send(1, p, 5'd3, 4'd0, 16'h0, start + 1, id);
+      reads.push_back(id);
+      send(1, p, 5'd4, 4'd1, 16'h0, start + 2, id);
+      send(1, p, 5'd5, 4'd1, 16'h0, start + 3, id);
+      send(1, p, 5'd4, 4'd0, 16'h0, start + 40, id);
+      reads.push_back(id);
+      send(1, p, 5'd5, 4'd0, 16'h0, start + 40, id);
+      reads.push_back(id);
+      wait_idle(1000, "r4 back-to-back writes");
+      all_hit = 1'b1;
+      foreach (reads[i]) begin
+        all_hit &= status_of_id[reads[i]] == STATUS_HIT;
+      end
+      check($sformatf("r4 slice %0d: reads right behind writes and after back-to-back writes hit", slice), all_hit);
     end
 
   endtask
