@@ -1802,6 +1802,53 @@ module dct_top_tb;
       check($sformatf("r4 slice %0d: reads right behind writes and after back-to-back writes hit", slice), all_hit);
     end
 
+    // Writes to clean lines of four tag sets, followed by two read hits, fill the write buffer.
+    // After one to five idle cycles, which drain some of it, a write to a new line of the last
+    // set and one or two read hits follow, so that in one of the trials the write reaches the
+    // buffer in the cycle that the last set's entry drains. Every written line must stay valid.
+    // The requests come from four links, because a link may have only four requests in a slice.
+    for (int slice = 0; slice < SLICES; slice++) begin
+      logic [7:0] base = 8'($urandom());
+      logic [29:0] reads [$];
+      int trial = 0;
+      pages.delete();
+      for (int i = 0; i < 4; i++) begin
+        pages.push_back(hbm_page(slice, base + 8'(i), 32'h0, 32'h0));
+      end
+      install_pages(pages, 0);
+      for (int gap = 1; gap <= 5; gap++) begin
+        for (int after = 1; after <= 2; after++) begin
+          longint start = cycle + 4;
+          for (int i = 0; i < 4; i++) begin
+            send(2, pages[i], 5'(trial), 4'd1, 16'h0, start + i, id);
+          end
+          send(3, pages[0], 5'd31, 4'd0, 16'h0, start + 4, id);
+          send(3, pages[1], 5'd31, 4'd0, 16'h0, start + 5, id);
+          send(0, pages[3], 5'(16 + trial), 4'd1, 16'h0, start + 6 + gap, id);
+          for (int k = 0; k < after; k++) begin
+            send(1, pages[2], 5'd31, 4'd0, 16'h0, start + 7 + gap + k, id);
+          end
+          repeat (30) @(posedge core_clk);
+          trial++;
+        end
+      end
+      wait_idle(1000, "r4 write buffer drain");
+      reads.delete();
+      for (int j = 0; j < trial; j++) begin
+        foreach (pages[i]) begin
+          send(3, pages[i], 5'(j), 4'd0, 16'h0, 0, id);
+          reads.push_back(id);
+        end
+        send(3, pages[3], 5'(16 + j), 4'd0, 16'h0, 0, id);
+        reads.push_back(id);
+      end
+      wait_idle(1000, "r4 write buffer reads");
+      all_hit = 1'b1;
+      foreach (reads[i]) begin
+        all_hit &= status_of_id[reads[i]] == STATUS_HIT;
+      end
+      check($sformatf("r4 slice %0d: writes merged as their entry drains are kept", slice), all_hit);
+    end
   endtask
 
   // ------------------------------------------------------------------
