@@ -194,6 +194,8 @@ module dct_top_tb;
   int forced_victim [page_t];
   page_t late_return_page = '0;
   int late_return_cycles = 0;
+  bit far_share_on = 1'b0;
+  int far_share_slices [$];
 
   // Partner state
   int req_credits [4] = '{default: 0};
@@ -628,6 +630,9 @@ module dct_top_tb;
       far_to_return++;
       if (trace) begin
         $display("[%0d] trace far %h", cycle, far_flit);
+      end
+      if (far_share_on) begin
+        far_share_slices.push_back(far_flit[95:93] == FAR_DEMAND ? int'(page_slice(far_flit[92:58])) : int'(far_flit[49:47]));
       end
       case (far_flit[95:93])
         FAR_DEMAND: begin
@@ -1948,7 +1953,7 @@ module dct_top_tb;
   // One response link without credits, each link in turn
   task automatic test_r6_rsp_credit();
     longint rate;
-    watchdog_cycles = 7000;
+    watchdog_cycles = 10000;
     build_working_set(256, -1, 0, 1);
     warm_up(3000);
     read_percent = 70;
@@ -1972,6 +1977,49 @@ module dct_top_tb;
     end
     stop_traffic(2000, "r6 drain");
 
+    // Far link without credits while every slice queues read misses, then released at about one
+    // credit in three cycles: while all eight slices wait, each gets one far flit in eight. At the
+    // full rate a slice's own credit loop spaces its flits too, which would hide an unequal order.
+    begin
+      page_t pages [$];
+      int share [SLICES];
+      int fewest;
+      int most;
+      for (int slice = 0; slice < SLICES; slice++) begin
+        for (int k = 0; k < 2; k++) begin
+          pages.push_back(hbm_page(slice, 8'($urandom()), 32'h0, 32'h0));
+        end
+      end
+      install_pages(pages, 0);
+      far_hold = 1'b1;
+      for (int line = 0; line < 5; line++) begin
+        foreach (pages[i]) begin
+          send_request((i + line) % 4, pages[i], 5'(line), 4'd0, 16'h0);
+        end
+      end
+      repeat (400) @(posedge core_clk);
+      far_share_slices.delete();
+      far_share_on = 1'b1;
+      far_stall_percent = 67;
+      far_hold = 1'b0;
+      repeat (300) @(posedge core_clk);
+      far_share_on = 1'b0;
+      far_stall_percent = 0;
+      share = '{default: 0};
+      for (int i = 0; i < 48 && i < far_share_slices.size(); i++) begin
+        share[far_share_slices[i]]++;
+      end
+      fewest = share[0];
+      most = share[0];
+      foreach (share[s]) begin
+        fewest = share[s] < fewest ? share[s] : fewest;
+        most = share[s] > most ? share[s] : most;
+      end
+      check("r6 far flits shared equally while every slice waits", far_share_slices.size() >= 48 && fewest >= 5 && most <= 7,
+            $sformatf("first 48 of %0d flits by slice: %0d %0d %0d %0d %0d %0d %0d %0d", far_share_slices.size(),
+                      share[0], share[1], share[2], share[3], share[4], share[5], share[6], share[7]));
+      wait_idle(3000, "r6 far shares");
+    end
   endtask
 
   // ------------------------------------------------------------------
