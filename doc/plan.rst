@@ -176,15 +176,15 @@ height       300.24           343              10 + 2 slices + 60 + 10: two slic
 spine        60               60               from its trunk count, below
 ===========  ===============  ===============  =====================================================================
 
-The RTL is frozen from commit 27882c4 on, and a change to it after that needs a reason from a report, a review or a failing test. The frozen slice's floorplan netlist, with scan flip-flops, holds 9,916 um2 of cells and macros, which fills 50% of the current core. The final outline below is taken from it at 54% starting utilization and is the goal for the layout of the frozen RTL. The slice core is then 18,363 um2, or 150.93 x 121.77 um at the aspect ratio of 1.24 on the site and row grid, and the slice 153.09 x 126.09 um with its margins. The top adds the same channels, margins and spine as above.
+The RTL is frozen from commit 27882c4 on, and a change to it after that needs a reason from a report, a review or a failing test. At the floorplan the frozen slice's cells, taps and macros fill 53.3% of the current core (the floorplan target check). At exactly 54% the core would be 19,718 um2, or 156.38 x 126.36 um at the aspect ratio of 1.24, and the slice 158.46 x 130.68 um with its margins. That is 0.8 um narrower and 0.8 um lower than the current slice, less than one step of the SRAM rows' 2.16 um grid, so the current outline is kept as the final one, together with its floorplan, pin order and the top's placement. The final die outline of ``dct_top`` follows from it with the channels, margins and spine above, and is the goal for the layout of the frozen RTL.
 
 ===========  ==================  =====================================================================
 dimension    final (frozen RTL)  derivation
 ===========  ==================  =====================================================================
-slice        153.09 x 126.09     9,916 um2 at 54%, aspect 1.24, margins of 1.08 and 2.16 um
-width        662.36              10 + 4 x 153.09 + 3 x 10 + 10, on the 0.054 um site grid
-height       332.37              10 + 2 x 126.09 + 60 + 10, on the 0.27 um row grid
-area         0.2202 mm2          662.36 x 332.37 um
+slice        159.25 x 131.49     53.3% at the floorplan, within a grid step of 54%
+width        686.99              10 + 4 x 159.25 + 3 x 10 + 10, on the 0.054 um site grid
+height       343.17              10 + 2 x 131.49 + 60 + 10, on the 0.27 um row grid
+area         0.2358 mm2          686.99 x 343.17 um
 ===========  ==================  =====================================================================
 
 All dimensions are in um. The spine's height is set by routing, not by its cells. The top can cross a slice only on M7, which is vertical, and all horizontal trunks therefore stay in the spine: about 400 wires for the request trunks, 300 for responses, 280 for HBM commands, 130 for metadata, 100 for the far-memory chain, and the APB, event and control wires, some 1,300 in all. The technology LEF gives the horizontal pitches as 0.036 um on M2, 0.048 um on M4 and 0.064 um on M6, and the platform's track pattern places 7 M2 tracks in each 0.27 um cell row. The spine thus has about 26 + 21 + 16 = 62 horizontal tracks per um of height. We give the trunks 35% of them, because the spine's cells route on the same layers and each trunk drops to the pins of eight slices through vertical wires and vias. That needs 1,300 / (0.35 x 62) = 60 um. The vertical layers have pitches of 0.036 um (M1 and M3), 0.048 um (M5) and 0.064 um (M7), and M8 and M9 0.080 um. Between the margins the spine is 667 x 60 um, 40,000 um2, and the top's synthesized size (Top design, section Size), about 43,000 cells or some 5,600 um2 at 0.13 um2 a cell, fills a seventh of it.
