@@ -22,6 +22,8 @@ t01     dct_top    detailed placement       -4,810     -22,692,284  n/a   n/a   
 t02     dct_top    resized placement        -733.3     -94,750      n/a   n/a       n/a    175,169 at 75%
 t03     dct_top    detailed placement       -153.6     -585         -1.9  n/a       n/a    177,424 at 76%
 t04     dct_top    detailed placement       -0.0       -0.0         0.0   n/a       n/a    177,353 at 76%
+tb01    dct_top    clock tree, repaired     -148.4     -39,027      -126  n/a       n/a    n/a
+tb02    dct_top    global route (stopped)   -166.4     n/a          -126  0         n/a    n/a
 ======  =========  =======================  =========  ===========  ====  ========  =====  =============
 
 Hold is the worst of both corners before any hold repair. Global-route

@@ -126,4 +126,5 @@ What failed or was not checked
   lost on paths into the slices. Chains of larger cells with some wire would
   track the slice's tree better.
 - The slice's figures are the brief's assumption, not a measurement, and the
-  trunk's are placement estimates. Global route and extraction come in tb02.
+  trunk's are placement estimates, which do not see the trunk's double-width
+  wires. Global route is in tb02, and nothing was extracted.

@@ -12,5 +12,16 @@ set_wire_rc -clock -layers {M5 M6 M7}
 proc ::repair_timing_helper {args} {
   repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT) \
     -max_iterations 200 -verbose
-  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 1 -verbose
+  top_capped_hold_repair 1
+}
+
+# Hold repair up to a share of the instances in buffers. Reaching the cap is
+# an error of the resizer (RSZ-0060), which here only ends the repair.
+proc ::top_capped_hold_repair {percent} {
+  if {[catch {repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent $percent -verbose} message]} {
+    if {![string match *RSZ-0060* $message]} {
+      error $message
+    }
+    utl::warn FLW 976 "hold repair stopped at its cap of $percent% of the instances in buffers"
+  }
 }

@@ -185,13 +185,21 @@ report_worst_slack -min -digits 1
 # Setup and hold repair at both corners
 # Both are capped. Setup repair on 735 failing endpoints went from -696 to
 # -145 ps in its first 420 iterations and then gained about 1 ps a minute.
-# Hold repair on 9,716 endpoints took TNS from -21.3 to -9.0 ns in 2,000
-# iterations, and the next 2,900 added as many buffers for 0.1 ns (tb02).
+# Hold repair on 9,716 endpoints took TNS from -21.3 to -9.0 ns with its
+# first 2,350 buffers, and the next 7,600 gained 0.1 ns (tb02). Its
+# -max_iterations does not bound it, so the cap is on buffers, 4% of the
+# instances.
 # TOP_POST_CTS_REPAIR = 0 skips both, for a quick pass to the router.
 if {$::env(TOP_POST_CTS_REPAIR)} {
   repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT) \
     -max_iterations 400 -verbose
-  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_iterations 2000 -verbose
+  if {[catch {repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 4 -verbose} message]} {
+    # Reaching the cap is an error of the resizer (RSZ-0060), which here only ends the repair
+    if {![string match *RSZ-0060* $message]} {
+      error $message
+    }
+    utl::warn FLW 977 "hold repair stopped at its cap of 4% of the instances in buffers"
+  }
 }
 detailed_placement
 check_placement -verbose
