@@ -38,10 +38,14 @@ export SLICE_SDC = $(SLICE_FLOW)/dct_slice.sdc
 # Global route
 export PRE_GLOBAL_ROUTE_TCL = $(SLICE_FLOW)/global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(SLICE_FLOW)/post_global_route.tcl
-# SKIP_INCREMENTAL_REPAIR: 1 only in a quick pass, with SLICE_POST_CTS_REPAIR
-# = 0. It skips repair_design as well, which left slews up to 703 ps against
-# the 320 ps limit.
-export SKIP_INCREMENTAL_REPAIR ?= 0
+# SKIP_INCREMENTAL_REPAIR, SLICE_GRT_REPAIR: the flow's repair at global route
+# is replaced by a bounded one in the post-global-route hook. A quick pass sets
+# SLICE_GRT_REPAIR = 0 as well.
+export SKIP_INCREMENTAL_REPAIR = 1
+export SLICE_GRT_REPAIR ?= 1
+# SLICE_GRT_SETUP_ITERATIONS: none while the gate enables fail by 100 ps, which
+# repair cannot mend (be03)
+export SLICE_GRT_SETUP_ITERATIONS ?= 0
 
 # Reports
 # SKIP_REPORT_METRICS: the stock report after each stage took five minutes at
