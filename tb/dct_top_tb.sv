@@ -1666,29 +1666,46 @@ module dct_top_tb;
 
     // The not-found return of P offers the frame of page V while V's own metadata read is still
     // out. The install of P must wait for V's found return, install V and then take V's way,
-    // with V's dirty lines written back. The model fails a fence sent before V's return.
-    for (int round = 0; round < 4; round++) begin
+    // with V's dirty lines written back. The model fails a fence sent before V's return. The
+    // order of the tag misses puts V's read in each install slot in turn, behind fillers.
+    for (int round = 0; round < 2 * INSTALL_SLOTS; round++) begin
       longint write_backs_before;
-      logic [29:0] v_id;
-      slice = round % 2 == 0 ? 0 : 4;
+      logic [29:0] sent;
+      int v_slot = round % INSTALL_SLOTS;
+      page_t order [$];
+      slice = round < INSTALL_SLOTS ? 0 : 4;
       v = hbm_page(slice, 8'h66 + 8'(round), 32'h0000_FFFF, 32'h0000_00FF);
       do begin
         p = make_page({15'($urandom()), page_tag(v)[8:0]}, page_set(v), 3'(slice));
       end while (model.hbm.find(p) >= 0 || p == v);
       forced_victim[p] = model.hbm.find(v);
+      order.delete();
+      for (int k = 0; k < v_slot - 1; k++) begin
+        order.push_back(hbm_page(slice, 8'h70 + 8'(k), 32'h0000_FFFF, 32'h0));
+      end
+      if (v_slot == 0) begin
+        order.push_back(v);
+        order.push_back(p);
+      end else begin
+        order.push_back(p);
+        order.push_back(v);
+      end
       late_return_page = v;
-      late_return_cycles = round < 2 ? 60 : 4;
+      late_return_cycles = round % 2 == 0 ? 60 : 12;
       write_backs_before = model.total_far_write_backs;
       start = cycle + 4;
-      send(1, p, 5'd3, 4'd0, 16'h0, start, id);
-      send(2, v, 5'd2, 4'd0, 16'h0, start + 2, v_id);
+      foreach (order[i]) begin
+        send(i, order[i], 5'd2, 4'd0, 16'h0, start + 2 * i, sent);
+        if (order[i] == p) begin
+          id = sent;
+        end
+      end
       wait_idle(2000, "r3 victim with its own return outstanding");
       late_return_cycles = 0;
-      check($sformatf("r3 slice %0d: P installed over its victim V after V's own return", slice),
+      check($sformatf("r3 slice %0d: P installed over its victim V after V's own return from slot %0d", slice, v_slot),
             status_of_id[id] == STATUS_MISS && model.lookup(p) >= 0);
       check($sformatf("r3 slice %0d: V's dirty lines written back once", slice),
             model.total_far_write_backs == write_backs_before + 1);
-      $display("r3 slice %0d: the read of V got %s", slice, status_of_id[v_id] == STATUS_HIT ? "a hit" : "a miss");
     end
     hbm_depth = '{16, 16};
   endtask
