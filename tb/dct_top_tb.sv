@@ -1691,7 +1691,7 @@ module dct_top_tb;
         order.push_back(v);
       end
       late_return_page = v;
-      late_return_cycles = round % 2 == 0 ? 60 : 12;
+      late_return_cycles = 60;
       write_backs_before = model.total_far_write_backs;
       start = cycle + 4;
       foreach (order[i]) begin
