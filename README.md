@@ -4,48 +4,51 @@ Gerygone-DCT is the DRAM-cache tag controller of one HBM stack in the server SoC
 
 ![dct_top after detailed placement: eight slices in two rows, the upper row mirrored, with the top logic in the spine between them](runs/top_placed.png)
 
-`dct_top` after detailed placement (run t03, rendered by `runs/render_placement.py`). The slices are abstracts here; the slice itself is in `runs/slice_placed.png`.
+`dct_top` after detailed placement (run t04, rendered by `runs/render_placement.py`). The slices are abstracts here; the frozen slice's placement (be04) is in `runs/slice_placed.png`.
 
 The specification is in `doc/` (reStructuredText): the design plan, the interface specification, the slice and top designs, the protocol models, the review table and the integration notes.
 
 ## Status
 
-This is the trial netlist: the specification, the protocol models, the whole RTL at full size, the testbench, the constraints by mode, and both levels taken through detailed placement on designed floorplans at the real clock. Nothing is routed yet, so the design is **not signed off**, and `make signoff` stops after placement. The figures below come from commit 08c4c73 (the RTL and bench have not changed since) unless a row names another run.
+This is the first full pass toward GDS, with the RTL frozen. It is **not signed off**: neither level is routed to GDS yet, so no whole `signoff run` exists at either level, and every layout check is listed in `signoff/pending`. Figures name the run or commit that made them.
 
 Closed:
+- RTL freeze from commit 27882c4 (the design plan, section Floorplan, which also states the final die outline: `dct_top` 686.99 x 343.17 um, 0.2358 mm2). After that commit an RTL change needs a reason from a report, a review or a failing test.
 - Both levels synthesize, floorplan, get their own power grid, scan flops (swapped after the floorplan, chains stitched at global placement: four per slice, eight at the top through the slices' chains) and place, with SLVT removed from the kit copy that every step reads (Vt mix: no SLVT instance).
-- The slice meets setup after detailed placement at the slow corner with scan, clock gates, 5% OCV and 40 ps uncertainty (run r07, +51.5 ps, ideal clocks).
-- The top meets setup after detailed placement at the slow corner within the 5% target (run t04, -0.0 ps, TNS -0.0 ps, one endpoint at zero), once each output pin group got its own core reset synchronizer and the slice hash moved to the request pins (commit 1bcab9a).
-- All twelve bench runs pass, including the directed runs for every review finding and the model findings.
+- Both levels meet setup after detailed placement at the slow corner within the 5% target, with scan, clock gates, 5% OCV and 40 ps uncertainty: the frozen slice at +46.2 ps (run be04's placement) and the top at -0.0 ps (run t04).
+- The frozen slice has a balanced clock tree, scan chains reordered by clock net after the tree, and meets setup (+2.0 ps) and hold (+9.8 ps) after the tree's repair on placement parasitics; global routing ends without overflow (run be04).
+- All twelve bench runs pass, the mutant bars are met, and line and branch coverage (99.6% and 99.0% on the frozen RTL) now run in CI.
 - The protocol models pass and each of their eleven rules gives its counterexample when it is switched off (`make model`, `make model-findings`).
-- `signoff run --early` passes on both placed levels, and the floorplan and scan target check passes on the slice.
+- Own checks beside sign-off (`make own-checks`, `flow/signoff_checks/`): the four-state reset simulation passes on the RTL and fails on its broken case; scan shift through every chain passes on the placed netlists of both levels and fails on a cut chain.
 
 Open (each is in `signoff/pending` where sign-off judges it):
-- Mutant survivors: four mutants survive (two per draw, above both bars). Two change nothing that any output shows, and two changed behaviour that the specification has since stated (the interface specification, sections Tag miss, install and eviction, and Far-memory command link) without a bench check yet.
-- Clock trees, routing, GDS, hand-off views and a full sign-off run at either level (the next work); the slice back end has a first clock-tree run (runs/be01).
-- Own scripts that need a routed design: flat timing across the hierarchy, the insertion and skew measurement from the corner pin, IR drop, and the scan shift simulation of the final netlists (a first version exists in `flow/signoff_checks/`, not yet in `make signoff`).
-- Size: the slice synthesizes to about 39,700 cells and the top to 42,738 against the plan's 25,000 and 15,000, so the slice outline is 159.25 x 131.49 um and the top 686.99 x 343.17 um (the design plan, section Floorplan). The tracker was cut to its smallest accepted size, 10 entries, which holds the lookup rate only while far fills take under about 250 ns (the design plan, section Fill tracker).
-- Weaknesses found and not yet answered: one not-found install at a time per slice caps pages new to HBM at about 0.5% of a slice's lookups; stale-return re-reads under heavy same-set load are exercised only in r2_install; the bench's preload can give a page a frame that a cached page still owns (seen at workload seed 51 only, not the sign-off seed).
+- Slice routing: detailed routing of the frozen slice (be04) was running when these figures were taken. Its setup is -74.2 ps at global route (TNS -24.6 ns), which the ECO stage after routing must close. The first pass on the RTL before the freeze (be03) was stopped in detailed routing since its netlist no longer matched the RTL.
+- Top back end: an own trunk from the corner pin to one tap per slice column exists and the top routes globally without overflow (runs tb01, tb02), but setup is -166 ps and hold -98 ps at global route, and 9,948 hold buffers went into scan inputs, because the top's chains are not yet put in clock order after the tree as the slice's are. No detailed route, GDS or hand-off views of the top exist.
+- Clock insertion and skew: from the corner pin the trunk reaches the slice pins at about 392 ps and the slice's own tree adds up to 318 ps, so insertion is about 729 ps at the slow corner against 595 ps, and the skew 113.5 ps against 100 ps (tb01, placement estimates). The slice tree must come down toward the plan's 180 ps, and the port registers of the top need a clock group of their own.
+- Flat timing across the hierarchy is written (`make own-flat-timing`) but has not finished a session: reading the top's SDC with its port budgets on the flat design took more than 17 minutes on placed stand-ins. IR drop and the whole sign-off wait for GDS.
+- Size: the locked cell figures (50,000 slice, 30,000 top) are twice the requirements' estimates, listed in `signoff/pending`. The frozen slice synthesizes to about 28,100 cells and the top to about 42,900.
+- Weaknesses: the 10-entry tracker holds the lookup rate only while far fills take under about 250 ns (the design plan, section Fill tracker); one not-found install at a time per slice caps pages new to HBM at about 0.5% of a slice's lookups; Yosys merges the top's four column reset registers into one flip-flop, which Top design still describes as four.
 
 ## Targets and results
 
 | target | limit | measured | run |
 |---|---|---|---|
-| sustained lookups per 1000 cycles (workload) | at least 3500 | 3710 | CI dry run at 08c4c73 |
-| hit latency, request to response pins | at most 10 cycles | 8 | CI dry run at 08c4c73 |
-| tag-miss and sector-miss rates of the workload | under 2% and 5% | 0.57% and 1.50% | CI dry run at 08c4c73 |
-| mutants caught, all modules / control | 85% / 70% | 93% (28 of 30) / 90% (18 of 20) | CI dry run at 08c4c73 |
-| slice slow-corner setup WNS after detailed placement | no worse than about -62 ps | +51.5 ps (TNS 0) | r07 |
-| top slow-corner setup WNS after detailed placement | no worse than about -62 ps | -0.0 ps (TNS -0.0 ps, 1 endpoint) | t04 (commit 5c56193) |
-| SLVT instances | 0 | 0 at both levels | r07, t03 (Vt mix report) |
-| slice starting utilization | 54% | 52.6% | r07 |
-| slice cells at synthesis | 25,000 planned (locked bound 75,000) | 39,654 | r07 |
-| top cells at synthesis, without slices | 15,000 planned (locked bound 45,000 without buffers) | 42,738 (about 38,500 without buffers) | CI dry run at 08c4c73 |
-| core_clk insertion from the corner pin / skew | 595 ps / 100 ps | not built yet | |
+| sustained lookups per 1000 cycles (workload) | at least 3500 | 3726 | bench at 27882c4 |
+| hit latency, request to response pins | at most 10 cycles | 8 | bench at 27882c4 |
+| mutants caught, all modules / control | 85% / 70% | 90% (27 of 30) / 80% (16 of 20) before the bench's last additions | signoff at 27882c4 |
+| line / branch coverage | 90% / 90% | 99.6% / 99.0% | signoff coverage at 27882c4 |
+| slice slow-corner setup WNS after detailed placement | no worse than about -62 ps | +46.2 ps (TNS 0) | be04 placement (27882c4) |
+| top slow-corner setup WNS after detailed placement | no worse than about -62 ps | -0.0 ps (TNS -0.0 ps) | t04 (5c56193) |
+| slice setup / hold after the tree and its repair | 0 / 0 | +2.0 ps / +9.8 ps | be04 |
+| slice setup WNS at global route | 0 | -74.2 ps (TNS -24,610 ps), no overflow | be04 |
+| top setup / hold at global route | 0 / 0 | -166.4 ps / -97.6 ps, no overflow | tb02 |
+| SLVT instances | 0 | 0 at both levels | Vt mix report, be04 and t04 |
+| slice starting utilization | 54% | 53.3% | floorplan target check at 27882c4 |
+| core_clk insertion from the corner pin / skew | 595 ps / 100 ps | about 729 ps / 113.5 ps (slow) | tb01, placement estimates |
 | static IR drop, slice / top | 0.5% / 1.5% | not run yet | |
 | signoff at both levels | SIGNOFF PASS | not run yet | |
 
-Slack figures before the clock tree rest on the kit's typical-only SRAM views and ideal clocks, so they are estimates.
+Slack figures before detailed routing rest on the kit's typical-only SRAM views and estimated parasitics.
 
 ## Building and testing
 
@@ -53,7 +56,7 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs `signoff run --only lock,design,bench,mutants` on the top and `--only lock,design` on the slice (the slice is tested where it stands in the top's bench), the slice flow through global placement with its floorplan and scan target check, and `signoff run --early` on both levels. A dry run of `.ci/run` in a clean clone at 1d22430 passed in 35 minutes on 15 cores. Other targets: `make bench` (every bench run under Verilator), `make model` (the Murphi protocol models, which need the Debian package `rumur`), `make slice-place` and `make top-place` (each level through detailed placement), and `make signoff`, which is meant to rebuild every level to GDS and sign it off, and does not get that far yet.
+It runs `signoff run --only lock,design,bench,mutants,coverage` on the top and `--only lock,design` on the slice (the slice is tested where it stands in the top's bench), the slice flow through global placement with its floorplan and scan target check, and `signoff run --early` on both levels. A dry run of `.ci/run` in a clean clone at 1d22430 passed in 35 minutes on 15 cores. Other targets: `make bench` (every bench run under Verilator), `make model` (the Murphi protocol models, which need the Debian package `rumur`), `make slice-place` and `make top-place` (each level through detailed placement), `make slice-final` and `make top-final` (each level's back end to GDS), `make own-checks` (the project's own checks on the final netlists), and `make signoff`, which is meant to rebuild every level to GDS and sign it off, and does not get that far yet.
 
 Tools: the project needs the installed `signoff` command, which is its sign-off (only `SIGNOFF PASS` from it is signed off), OpenROAD-flow-scripts with OpenROAD and Yosys (with `read_slang`), Verilator, and the ASAP7 kit as ORFS installs it. The flow makes a run-time copy of the kit without any SLVT library, LEF, GDS or cell under `build/`, and uses only that copy. `build/` may be a link to a folder elsewhere.
 
