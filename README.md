@@ -27,6 +27,7 @@ Open (each is in `signoff/pending` where sign-off judges it):
 - Clock insertion and skew: from the corner pin the trunk reaches the slice pins at about 392 ps and the slice's own tree adds up to 318 ps, so insertion is about 729 ps at the slow corner against 595 ps, and the skew 113.5 ps against 100 ps (tb01, placement estimates). The slice tree must come down toward the plan's 180 ps, and the port registers of the top need a clock group of their own.
 - Flat timing across the hierarchy is written (`make own-flat-timing`) but has not finished a session: reading the top's SDC with its port budgets on the flat design took more than 17 minutes on placed stand-ins. IR drop and the whole sign-off wait for GDS.
 - Size: the locked cell figures (50,000 slice, 30,000 top) are twice the requirements' estimates, listed in `signoff/pending`. The frozen slice synthesizes to about 28,100 cells and the top to about 42,900.
+- Mutant survivors: four mutants of the last draw change nothing at the pins (3: a blocked pick's way; 23: extra footprint reads; 99: the reset of one drain flag during the SRAM clear; 100: the reset of one S3 select bit, recomputed before use), so no bench check can catch them. The commit messages of f06a9d4 and 3cf4c45 say that they catch mutants 3 and 100; their tests catch only a wider hand-made form of each, not the drawn mutants.
 - Weaknesses: the 10-entry tracker holds the lookup rate only while far fills take under about 250 ns (the design plan, section Fill tracker); one not-found install at a time per slice caps pages new to HBM at about 0.5% of a slice's lookups; Yosys merges the top's four column reset registers into one flip-flop, which Top design still describes as four.
 
 ## Targets and results
@@ -35,7 +36,7 @@ Open (each is in `signoff/pending` where sign-off judges it):
 |---|---|---|---|
 | sustained lookups per 1000 cycles (workload) | at least 3500 | 3726 | bench at 27882c4 |
 | hit latency, request to response pins | at most 10 cycles | 8 | bench at 27882c4 |
-| mutants caught, all modules / control | 85% / 70% | 90% (27 of 30) / 80% (16 of 20) before the bench's last additions | signoff at 27882c4 |
+| mutants caught, all modules / control | 85% / 70% | 93% (28 of 30) / 90% (18 of 20) | signoff at c246a09 |
 | line / branch coverage | 90% / 90% | 99.6% / 99.0% | signoff coverage at 27882c4 |
 | slice slow-corner setup WNS after detailed placement | no worse than about -62 ps | +46.2 ps (TNS 0) | be04 placement (27882c4) |
 | top slow-corner setup WNS after detailed placement | no worse than about -62 ps | -0.0 ps (TNS -0.0 ps) | t04 (5c56193) |
