@@ -57,7 +57,7 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs `signoff run --only lock,design,bench,mutants,coverage` on the top and `--only lock,design` on the slice (the slice is tested where it stands in the top's bench), the slice flow through global placement with its floorplan and scan target check, and `signoff run --early` on both levels. A dry run of `.ci/run` in a clean clone at 1d22430 passed in 35 minutes on 15 cores. Other targets: `make bench` (every bench run under Verilator), `make model` (the Murphi protocol models, which need the Debian package `rumur`), `make slice-place` and `make top-place` (each level through detailed placement), `make slice-final` and `make top-final` (each level's back end to GDS), `make own-checks` (the project's own checks on the final netlists), and `make signoff`, which is meant to rebuild every level to GDS and sign it off, and does not get that far yet.
+It runs `signoff run --only lock,design,bench,mutants,coverage` on the top and `--only lock,design` on the slice (the slice is tested where it stands in the top's bench), the slice flow through global placement with its floorplan and scan target check, and `signoff run --early` on both levels. A dry run of `.ci/run` in a clean clone at fc67575 passed in 39 minutes on 15 cores, beside routing runs. Other targets: `make bench` (every bench run under Verilator), `make model` (the Murphi protocol models, which need the Debian package `rumur`), `make slice-place` and `make top-place` (each level through detailed placement), `make slice-final` and `make top-final` (each level's back end to GDS), `make own-checks` (the project's own checks on the final netlists), and `make signoff`, which is meant to rebuild every level to GDS and sign it off, and does not get that far yet.
 
 Tools: the project needs the installed `signoff` command, which is its sign-off (only `SIGNOFF PASS` from it is signed off), OpenROAD-flow-scripts with OpenROAD and Yosys (with `read_slang`), Verilator, and the ASAP7 kit as ORFS installs it. The flow makes a run-time copy of the kit without any SLVT library, LEF, GDS or cell under `build/`, and uses only that copy. `build/` may be a link to a folder elsewhere.
 
