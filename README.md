@@ -10,7 +10,7 @@ The specification is in `doc/` (reStructuredText): the design plan, the interfac
 
 ## Status
 
-This is the first full pass toward GDS, with the RTL frozen. It is **not signed off**: neither level is routed to GDS yet, so no whole `signoff run` exists at either level, and every layout check is listed in `signoff/pending`. Figures name the run or commit that made them.
+This is the first full pass toward GDS, with the RTL frozen. It is **not signed off**: the slice is routed to GDS and has had its first whole `signoff run` (SIGNOFF FAIL, four checks open), and the top is globally routed only. Figures name the run or commit that made them.
 
 Closed:
 - RTL freeze from commit 27882c4 (the design plan, section Floorplan, which also states the final die outline: `dct_top` 686.99 x 343.17 um, 0.2358 mm2). After that commit an RTL change needs a reason from a report, a review or a failing test.
@@ -22,7 +22,7 @@ Closed:
 - Own checks beside sign-off (`make own-checks`, `flow/signoff_checks/`): the four-state reset simulation passes on the RTL and fails on its broken case; scan shift through every chain passes on the placed netlists of both levels and fails on a cut chain.
 
 Open (each is in `signoff/pending` where sign-off judges it):
-- Slice routing: detailed routing of the frozen slice (be04) was running when these figures were taken. Its setup is -74.2 ps at global route (TNS -24.6 ns), which the ECO stage after routing must close. The first pass on the RTL before the freeze (be03) was stopped in detailed routing since its netlist no longer matched the RTL.
+- Slice sign-off: the frozen slice is routed to GDS (be04: detailed routing in 2 h 43 min on 8 threads, 0 violations, no antenna violation; scan shift through all four chains of the final netlist passes; no SLVT). Its first whole `signoff run` passes DRC, LVS, IR, equivalence, gate-level simulation, crossings, clocks and every other layout check, and leaves open setup at SS (-78.6 ps, 1,249 endpoints, no ECO stage yet), 21 pins over the 320 ps slew limit (worst 347.7 ps), 62 spare pins not yet listed under `[[allow]]`, and the record (`signoff/pending`). The slice's hand-off views (LEF, Liberty at three corners, netlist, SPEF) are written under `build/dct_slice_be/views`. Picture: `runs/slice_routed.png`.
 - Top back end: an own trunk from the corner pin to one tap per slice column exists and the top routes globally without overflow (runs tb01, tb02), but setup is -166 ps and hold -98 ps at global route, and 9,948 hold buffers went into scan inputs, because the top's chains are not yet put in clock order after the tree as the slice's are. No detailed route, GDS or hand-off views of the top exist.
 - Clock insertion and skew: from the corner pin the trunk reaches the slice pins at about 392 ps and the slice's own tree adds up to 318 ps, so insertion is about 729 ps at the slow corner against 595 ps, and the skew 113.5 ps against 100 ps (tb01, placement estimates). The slice tree must come down toward the plan's 180 ps, and the port registers of the top need a clock group of their own.
 - Flat timing across the hierarchy is written (`make own-flat-timing`) but has not finished a session: reading the top's SDC with its port budgets on the flat design took more than 17 minutes on placed stand-ins. IR drop and the whole sign-off wait for GDS.
@@ -46,8 +46,8 @@ Open (each is in `signoff/pending` where sign-off judges it):
 | SLVT instances | 0 | 0 at both levels | Vt mix report, be04 and t04 |
 | slice starting utilization | 54% | 53.3% | floorplan target check at 27882c4 |
 | core_clk insertion from the corner pin / skew | 595 ps / 100 ps | about 729 ps / 113.5 ps (slow) | tb01, placement estimates |
-| static IR drop, slice / top | 0.5% / 1.5% | not run yet | |
-| signoff at both levels | SIGNOFF PASS | not run yet | |
+| static IR drop, slice / top | 0.5% / 1.5% | slice within its limit (ir check passes); top not run | slice full run on be04 |
+| signoff at both levels | SIGNOFF PASS | slice: 4 checks open (setup -78.6 ps, slew, spare pins, record); top: not run | slice full run on be04 (27882c4) |
 
 Slack figures before detailed routing rest on the kit's typical-only SRAM views and estimated parasitics.
 
