@@ -21,15 +21,16 @@ SIGNOFF_CHECKS = $(BACKEND_ROOT)/flow/signoff_checks
 #   make slice-final SLICE_POST_CTS_REPAIR=0 SKIP_INCREMENTAL_REPAIR=1
 
 # ORFS on the back-end copy: $(call slice_be,TARGETS)
-slice_be = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+slice_be = $(call slice_be_n,$(1),$(SLICE_BE_THREADS))
+slice_be_n = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(SLICE_BE_CONFIG) \
   WORK_HOME=$(SLICE_BE_HOME) \
-  NUM_CORES=$(SLICE_BE_THREADS) \
+  NUM_CORES=$(2) \
   'DONT_USE_CELLS=$(FLOW_DONT_USE)' \
   $(1)
 
 .PHONY: slice-be-seed slice-cts slice-grt slice-route slice-final slice-views
-.PHONY: slice-scan-shift slice-be-vt slice-picture slice-be-clean
+.PHONY: slice-scan-shift slice-be-vt slice-picture slice-be-clean slice-eco
 
 # Seed: results, logs, reports and objects through 3_place. While the
 # placement runs again, its results are missing and the copy stands.
@@ -70,32 +71,78 @@ $(SLICE_BE_RESULTS)/6_final.odb: $(SLICE_BE_RESULTS)/5_route.odb
 $(SLICE_BE_RESULTS)/6_final.gds: $(SLICE_BE_RESULTS)/6_final.odb
 	$(call slice_be,do-gds)
 
-slice-final: $(SLICE_BE_RESULTS)/6_final.gds slice-scan-shift slice-be-vt slice-picture
+# Timing ECO on the routed slice, in a flow variant of its own (eco.tcl):
+# repair of slew, setup and hold on the extracted database, placement of the
+# new and resized cells, routing of the nets that changed, then the flow's
+# final report and GDS. Its results are the slice's final views.
+SLICE_ECO_VARIANT = eco
+SLICE_ECO_RESULTS = $(SLICE_BE_HOME)/results/asap7/dct_slice/$(SLICE_ECO_VARIANT)
+SLICE_ECO_REPORTS = $(SLICE_BE_HOME)/reports/asap7/dct_slice/$(SLICE_ECO_VARIANT)
+SLICE_ECO_THREADS = 4
+# ECO_SLEW_MARGIN (%): sign-off read 348 ps against the 320 ps limit on 21
+# pins where the flow's own view passed them (be04)
+ECO_SLEW_MARGIN = 15
+# ECO_SETUP_MARGIN (ps): global route read 4 ps better than sign-off (be04)
+ECO_SETUP_MARGIN = 10
+ECO_TNS_END_PERCENT = 100
+ECO_SETUP_ITERATIONS = 800
+slice_eco = $(call slice_be_n,FLOW_VARIANT=$(SLICE_ECO_VARIANT) $(1),$(SLICE_ECO_THREADS))
+
+$(SLICE_ECO_RESULTS)/6_1_fill.odb: $(SLICE_BE_RESULTS)/6_final.odb $(BACKEND_ROOT)/flow/dct_slice/eco.tcl
+	rm -f $(SLICE_ECO_RESULTS)/6_*
+	$(call slice_eco,run RUN_SCRIPT=$(BACKEND_ROOT)/flow/dct_slice/eco.tcl RUN_LOG_NAME_STEM=eco \
+	  ECO_SOURCE=$(SLICE_BE_RESULTS) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
+	  ECO_TNS_END_PERCENT=$(ECO_TNS_END_PERCENT) ECO_SETUP_ITERATIONS=$(ECO_SETUP_ITERATIONS))
+	test -f $@ && test -f $(SLICE_ECO_RESULTS)/6_1_fill.sdc
+
+$(SLICE_ECO_RESULTS)/6_final.odb: $(SLICE_ECO_RESULTS)/6_1_fill.odb
+	cp $(SLICE_ECO_RESULTS)/6_1_fill.sdc $(SLICE_ECO_RESULTS)/6_final.sdc
+	$(call slice_eco,do-6_report)
+	test -f $(SLICE_ECO_RESULTS)/6_final.spef
+
+$(SLICE_ECO_RESULTS)/6_final.gds: $(SLICE_ECO_RESULTS)/6_final.odb
+	$(call slice_eco,do-gds)
+	test -f $@
+
+slice-eco: $(SLICE_ECO_RESULTS)/6_final.gds
+
+slice-final: $(SLICE_ECO_RESULTS)/6_final.gds slice-scan-shift slice-be-vt slice-picture
 
 # Project checks of the final slice
-slice-scan-shift: $(SLICE_BE_RESULTS)/6_final.odb
-	$(SIGNOFF_CHECKS)/scan_shift.sh $(SLICE_BE_RESULTS)/6_final.v $(SLICE_BE_REPORTS)/scan_chains.txt \
+slice-scan-shift: $(SLICE_ECO_RESULTS)/6_final.odb
+	$(SIGNOFF_CHECKS)/scan_shift.sh $(SLICE_ECO_RESULTS)/6_final.v $(SLICE_BE_REPORTS)/scan_chains.txt \
 	  $(SLICE_BE_HOME)/scan_shift
 
-slice-be-vt: $(SLICE_BE_RESULTS)/6_final.odb
-	$(SIGNOFF_CHECKS)/vt_mix.sh $(SLICE_BE_RESULTS)/6_final.odb $(SLICE_BE_REPORTS)/vt_mix.txt
+slice-be-vt: $(SLICE_ECO_RESULTS)/6_final.odb
+	$(SIGNOFF_CHECKS)/vt_mix.sh $(SLICE_ECO_RESULTS)/6_final.odb $(SLICE_ECO_REPORTS)/vt_mix.txt
 
-slice-picture: $(SLICE_BE_RESULTS)/6_final.odb
-	$(SIGNOFF_CHECKS)/layout_picture.sh $(SLICE_BE_RESULTS)/6_final.odb $(SLICE_BE_HOME)/dct_slice.png
+slice-picture: $(SLICE_ECO_RESULTS)/6_final.odb
+	$(SIGNOFF_CHECKS)/layout_picture.sh $(SLICE_ECO_RESULTS)/6_final.odb $(SLICE_BE_HOME)/dct_slice.png
 
-# Hand-off views: LEF, Liberty at each corner, netlist, SPEF, SDC and GDS
+# Hand-off views of the final (ECO) slice: LEF, Liberty at each corner, each
+# in a session of its own, netlist, SPEF, SDC and GDS
 SLICE_VIEWS = $(SLICE_BE_HOME)/views
-slice-views: $(SLICE_BE_RESULTS)/6_final.gds
-	$(call slice_be,run RUN_SCRIPT=$(BACKEND_ROOT)/flow/dct_slice/views.tcl RUN_LOG_NAME_STEM=views_slow \
-	  CORNERS=slow SLICE_VIEWS=$(SLICE_VIEWS))
-	$(call slice_be,run RUN_SCRIPT=$(BACKEND_ROOT)/flow/dct_slice/views.tcl RUN_LOG_NAME_STEM=views_fast \
-	  CORNERS=fast SLICE_VIEWS=$(SLICE_VIEWS))
-	$(call slice_be,run RUN_SCRIPT=$(BACKEND_ROOT)/flow/dct_slice/views.tcl RUN_LOG_NAME_STEM=views_typical \
-	  CORNERS=typical 'TYPICAL_LIB_FILES=$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' SLICE_VIEWS=$(SLICE_VIEWS))
-	cp $(SLICE_BE_RESULTS)/6_final.v $(SLICE_VIEWS)/dct_slice.v
-	cp $(SLICE_BE_RESULTS)/6_final.spef $(SLICE_VIEWS)/dct_slice.spef
-	cp $(SLICE_BE_RESULTS)/6_final.sdc $(SLICE_VIEWS)/dct_slice.sdc
-	cp $(SLICE_BE_RESULTS)/6_final.gds $(SLICE_VIEWS)/dct_slice.gds
+SLICE_VIEWS_ARGS = VIEWS_DIR=$(SLICE_VIEWS) VIEWS_SDC=$(BACKEND_ROOT)/flow/dct_slice/dct_slice.sdc
+$(SLICE_VIEWS)/dct_slice.lef: $(SLICE_ECO_RESULTS)/6_final.gds $(BACKEND_ROOT)/flow/common/views.tcl
+	$(MAKE) --no-print-directory slice-be-vt
+	$(call slice_eco,run RUN_SCRIPT=$(BACKEND_ROOT)/flow/common/views.tcl RUN_LOG_NAME_STEM=views_slow \
+	  CORNERS=slow $(SLICE_VIEWS_ARGS))
+	$(call slice_eco,run RUN_SCRIPT=$(BACKEND_ROOT)/flow/common/views.tcl RUN_LOG_NAME_STEM=views_fast \
+	  CORNERS=fast $(SLICE_VIEWS_ARGS))
+	$(call slice_eco,run RUN_SCRIPT=$(BACKEND_ROOT)/flow/common/views.tcl RUN_LOG_NAME_STEM=views_typical \
+	  CORNERS=typical 'TYPICAL_LIB_FILES=$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' $(SLICE_VIEWS_ARGS))
+	for view in dct_slice.lef dct_slice_slow.lib dct_slice_fast.lib dct_slice_typical.lib; do \
+	  test $(SLICE_VIEWS)/$$view -nt $(SLICE_ECO_RESULTS)/6_final.odb || exit 1; \
+	done
+	cp $(SLICE_ECO_RESULTS)/6_final.v $(SLICE_VIEWS)/dct_slice.v
+	cp $(SLICE_ECO_RESULTS)/6_final.spef $(SLICE_VIEWS)/dct_slice.spef
+	cp $(SLICE_ECO_RESULTS)/6_final.sdc $(SLICE_VIEWS)/dct_slice.sdc
+	cp $(SLICE_ECO_RESULTS)/6_final.gds $(SLICE_VIEWS)/dct_slice.gds
+	cp $(BACKEND_ROOT)/flow/dct_slice/pin_order.txt $(SLICE_VIEWS)/dct_slice_pin_order.txt
+	cp $(SLICE_ECO_REPORTS)/vt_mix.txt $(SLICE_VIEWS)/dct_slice_vt_mix.txt
+	touch $@
+
+slice-views: $(SLICE_VIEWS)/dct_slice.lef
 
 slice-be-clean:
 	rm -rf $(SLICE_BE_HOME)

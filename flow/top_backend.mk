@@ -12,6 +12,10 @@ TOP_BE_HOME = $(TOP_BE_ROOT)/build/dct_top_be
 TOP_BE_RESULTS = $(TOP_BE_HOME)/results/asap7/dct_top/base
 TOP_BE_REPORTS = $(TOP_BE_HOME)/reports/asap7/dct_top/base
 TOP_BE_THREADS = 4
+# Detailed routing runs alone on the machine's cores, pinned as well
+TOP_BE_ROUTE_THREADS = 10
+# Final views of the slice that the top is routed and merged with
+TOP_SLICE_FINAL_LEF = $(TOP_BE_ROOT)/build/dct_slice_be/views/dct_slice.lef
 TOP_BE_CONFIG = $(TOP_BE_ROOT)/flow/dct_top/backend.mk
 TOP_BE_HOOKS = $(TOP_BE_CONFIG) $(TOP_BE_ROOT)/flow/dct_top/cts.tcl \
   $(TOP_BE_ROOT)/flow/dct_top/post_cts.tcl $(TOP_BE_ROOT)/flow/dct_top/func.sdc
@@ -40,15 +44,16 @@ TOP_BE_SEED_VIEWS ?= $(patsubst %/,%,$(dir $(firstword $(wildcard \
 TOP_BE_SEED_RESULTS = $(TOP_BE_SEED)/results/asap7/dct_top/base
 
 # ORFS on the back-end copy: $(call top_be,TARGETS)
-top_be = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+top_be = $(call top_be_n,$(1),$(TOP_BE_THREADS))
+top_be_n = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(TOP_BE_CONFIG) \
   WORK_HOME=$(TOP_BE_HOME) \
-  NUM_CORES=$(TOP_BE_THREADS) \
+  NUM_CORES=$(2) \
   'DONT_USE_CELLS=$(FLOW_DONT_USE)' \
   $(1)
 
 .PHONY: top-be-seed top-cts top-grt top-route top-final top-picture top-be-vt top-be-clean
-.PHONY: top-clock-report
+.PHONY: top-clock-report top-views
 
 # Results, logs, reports and objects through 3_place, and the abstract. While
 # the placement runs again its results are missing, and the copy stands.
@@ -86,16 +91,19 @@ $(TOP_BE_RESULTS)/4_cts.odb: $(TOP_BE_HOOKS) | $(TOP_BE_RESULTS)/3_place.odb
 
 top-cts: $(TOP_BE_RESULTS)/4_cts.odb
 
-# Global route, judged on its own before detailed routing starts
+# Global route, judged on its own before detailed routing starts. The hook
+# gives the slice master the obstructions of the final slice LEF
+# (macro_obs.tcl), which reach lower than those of the abstract that the top
+# was placed with.
 $(TOP_BE_RESULTS)/5_1_grt.odb: $(TOP_BE_RESULTS)/4_cts.odb $(TOP_BE_ROOT)/flow/dct_top/global_route.tcl \
-  $(TOP_BE_ROOT)/flow/dct_top/post_global_route.tcl
+  $(TOP_BE_ROOT)/flow/dct_top/post_global_route.tcl $(TOP_SLICE_FINAL_LEF) $(TOP_BE_ROOT)/flow/dct_top/macro_obs.tcl
 	$(call top_be,do-5_1_grt)
 
 top-grt: $(TOP_BE_RESULTS)/5_1_grt.odb
 
 # Detailed route and filler cells
 $(TOP_BE_RESULTS)/5_route.odb: $(TOP_BE_RESULTS)/5_1_grt.odb
-	$(call top_be,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+	$(call top_be_n,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,$(TOP_BE_ROUTE_THREADS))
 
 top-route: $(TOP_BE_RESULTS)/5_route.odb
 
@@ -103,7 +111,7 @@ top-route: $(TOP_BE_RESULTS)/5_route.odb
 $(TOP_BE_RESULTS)/6_final.odb: $(TOP_BE_RESULTS)/5_route.odb $(TOP_BE_ROOT)/flow/dct_top/final_report.tcl
 	$(call top_be,do-finish)
 
-$(TOP_BE_RESULTS)/6_final.gds: $(TOP_BE_RESULTS)/6_final.odb
+$(TOP_BE_RESULTS)/6_final.gds: $(TOP_BE_RESULTS)/6_final.odb $(TOP_SLICE_FINAL_LEF)
 	$(call top_be,do-gds)
 
 top-final: $(TOP_BE_RESULTS)/6_final.gds
@@ -123,6 +131,29 @@ top-picture: $(TOP_BE_RESULTS)/6_final.odb
 
 top-be-vt: $(TOP_BE_RESULTS)/6_final.odb
 	$(TOP_BE_ROOT)/flow/signoff_checks/vt_mix.sh $(TOP_BE_RESULTS)/6_final.odb $(TOP_BE_REPORTS)/vt_mix.txt
+
+# Hand-off views of the routed top: LEF, Liberty at each corner, each in a
+# session of its own and timed with the final slice views, netlist, SPEF,
+# SDC, GDS, pin order and Vt mix
+TOP_VIEWS = $(TOP_BE_HOME)/views
+TOP_SLICE_VIEWS = $(TOP_BE_ROOT)/build/dct_slice_be/views
+TOP_VIEWS_ARGS = VIEWS_DIR=$(TOP_VIEWS) VIEWS_SDC=$(TOP_BE_ROOT)/flow/dct_top/func.sdc SLICE_VIEWS=$(TOP_SLICE_VIEWS)
+top-views: $(TOP_BE_RESULTS)/6_final.gds top-be-vt
+	$(call top_be,run RUN_SCRIPT=$(TOP_BE_ROOT)/flow/common/views.tcl RUN_LOG_NAME_STEM=views_slow \
+	  CORNERS=slow $(TOP_VIEWS_ARGS))
+	$(call top_be,run RUN_SCRIPT=$(TOP_BE_ROOT)/flow/common/views.tcl RUN_LOG_NAME_STEM=views_fast \
+	  CORNERS=fast $(TOP_VIEWS_ARGS))
+	$(call top_be,run RUN_SCRIPT=$(TOP_BE_ROOT)/flow/common/views.tcl RUN_LOG_NAME_STEM=views_typical \
+	  CORNERS=typical 'TYPICAL_LIB_FILES=$$(TC_NLDM_LIB_FILES) $(TOP_SLICE_VIEWS)/dct_slice_typical.lib' $(TOP_VIEWS_ARGS))
+	for view in dct_top.lef dct_top_slow.lib dct_top_fast.lib dct_top_typical.lib; do \
+	  test $(TOP_VIEWS)/$$view -nt $(TOP_BE_RESULTS)/6_final.odb || exit 1; \
+	done
+	cp $(TOP_BE_RESULTS)/6_final.v $(TOP_VIEWS)/dct_top.v
+	cp $(TOP_BE_RESULTS)/6_final.spef $(TOP_VIEWS)/dct_top.spef
+	cp $(TOP_BE_RESULTS)/6_final.sdc $(TOP_VIEWS)/dct_top.sdc
+	cp $(TOP_BE_RESULTS)/6_final.gds $(TOP_VIEWS)/dct_top.gds
+	cp $(TOP_BE_ROOT)/flow/dct_top/pin_order.txt $(TOP_VIEWS)/dct_top_pin_order.txt
+	cp $(TOP_BE_REPORTS)/vt_mix.txt $(TOP_VIEWS)/dct_top_vt_mix.txt
 
 top-be-clean:
 	rm -rf $(TOP_BE_HOME)

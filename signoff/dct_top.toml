@@ -3,9 +3,9 @@ design = "designs/dct_top.json"
 patience = 4
 
 [files]
-synth = "build/dct_top/results/asap7/dct_top/base/1_2_yosys.v"
-odb = "build/dct_top/results/asap7/dct_top/base/6_final.odb"
-gds = "build/dct_top/results/asap7/dct_top/base/6_final.gds"
+synth = "build/dct_top_be/results/asap7/dct_top/base/1_2_yosys.v"
+odb = "build/dct_top_be/results/asap7/dct_top/base/6_final.odb"
+gds = "build/dct_top_be/results/asap7/dct_top/base/6_final.gds"
 
 [[macro]]
 name = "fakeram7_256x32"
@@ -22,9 +22,9 @@ model = ["rtl/macros/fakeregfile_128x64.sv"]
 # The slice, hardened once and placed eight times; its RTL stays in the top's design
 [[macro]]
 name = "dct_slice"
-lef = "build/dct_top/abstract/dct_slice.lef"
-gds = "build/dct_slice/results/asap7/dct_slice/base/6_final.gds"
-lib = { slow = "build/dct_top/abstract/dct_slice_slow.lib", typical = "build/dct_top/abstract/dct_slice_typical.lib", fast = "build/dct_top/abstract/dct_slice_fast.lib" }
+lef = "build/dct_slice_be/views/dct_slice.lef"
+gds = "build/dct_slice_be/views/dct_slice.gds"
+lib = { slow = "build/dct_slice_be/views/dct_slice_slow.lib", typical = "build/dct_slice_be/views/dct_slice_typical.lib", fast = "build/dct_slice_be/views/dct_slice_fast.lib" }
 
 [[mode]]
 name = "func"

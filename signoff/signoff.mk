@@ -18,11 +18,12 @@ ci-early: slice-global-place top-global-place
 	$(SIGNOFF) run signoff/dct_slice.toml --early $(SLICE_RESULTS)/3_3_place_gp.odb -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_slice_early
 	$(SIGNOFF) run signoff/dct_top.toml --early $(TOP_RESULTS)/3_3_place_gp.odb -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_top_early
 
-# Full sign-off, slice first, since the top needs the slice's pass
-signoff: signoff-slice signoff-top
+# Full sign-off, slice first, since the top needs the slice's pass, then the
+# project's own checks on both levels' final views
+signoff: signoff-slice signoff-top own-checks own-checks-cases
 
-signoff-slice: slice-final
+signoff-slice: slice-final slice-views
 	$(SIGNOFF) run signoff/dct_slice.toml -j $(SIGNOFF_JOBS)
 
-signoff-top: top-final signoff-slice
+signoff-top: top-final top-views top-picture signoff-slice
 	$(SIGNOFF) run signoff/dct_top.toml -j $(SIGNOFF_JOBS)

@@ -22,6 +22,10 @@ export TNS_END_PERCENT = 10
 export HOLD_SLACK_MARGIN = 10
 
 # Global route
+# The hook gives the slice master the obstructions of the routed slice's LEF
+export TOP_FLOW_DIR = $(TOP_BE_FLOW)
+export MACRO_OBS_LEF = $(abspath $(TOP_BE_FLOW)/../../build/dct_slice_be/views/dct_slice.lef)
+export MACRO_OBS_MASTER = dct_slice
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_BE_FLOW)/global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(TOP_BE_FLOW)/post_global_route.tcl
 export SKIP_INCREMENTAL_REPAIR ?= 0
@@ -38,8 +42,9 @@ export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export DETAILED_ROUTE_END_ITERATION = 30
 
 # Finishing
-# The slices have no layout of their own yet, so the merge takes them as empty cells
-export GDS_ALLOW_EMPTY = fake.*|dct_slice
+# The merge takes each slice from the final slice GDS among its views (make slice-views)
+export ADDITIONAL_GDS = $(abspath $(TOP_BE_FLOW)/../../build/dct_slice_be/views/dct_slice.gds)
+export GDS_ALLOW_EMPTY = fake.*
 export PRE_FINAL_REPORT_TCL = $(TOP_BE_FLOW)/final_report.tcl
 
 # Reports

@@ -1,5 +1,8 @@
 # Global-route hook of the top
 
+# Slice obstructions of the routed slice
+source $::env(TOP_FLOW_DIR)/macro_obs.tcl
+
 # Clock nets on M5 to M7, the trunk's upper layers, as estimated at the tree
 set_routing_layers -clock M5-M7
 set_wire_rc -clock -layers {M5 M6 M7}
