@@ -27,9 +27,11 @@ own-four-state-reset-case:
 	grep -q '^four_state_reset: apb_pready unknown' $(FOUR_STATE_CASE)/work/run.log
 	@echo "four_state_reset: the case without a pready reset fails, as it must"
 
-# Final views of both levels; the lead or a stand-in run can point these elsewhere
-OWN_SLICE_RESULTS ?= $(CHECKS_ROOT)/build/dct_slice_be/results/asap7/dct_slice/base
+# Final views of both levels, the slice's from its ECO. The ECO keeps the chains that
+# were stitched before it, so their report stays with the slice's base run.
+OWN_SLICE_RESULTS ?= $(CHECKS_ROOT)/build/dct_slice_be/results/asap7/dct_slice/eco
 OWN_SLICE_REPORTS ?= $(CHECKS_ROOT)/build/dct_slice_be/reports/asap7/dct_slice/base
+OWN_SLICE_VIEWS ?= $(CHECKS_ROOT)/build/dct_slice_be/views
 OWN_TOP_RESULTS ?= $(CHECKS_ROOT)/build/dct_top_be/results/asap7/dct_top/base
 OWN_TOP_REPORTS ?= $(CHECKS_ROOT)/build/dct_top_be/reports/asap7/dct_top/base
 OWN_SLICE_NETLIST ?= $(OWN_SLICE_RESULTS)/6_final.v
@@ -49,21 +51,22 @@ own-checks-cases: own-flat-timing-case own-clock-insertion-skew-case own-scan-sh
 # Setup and hold of the flat block in both modes at both corners
 own-flat-timing:
 	$(CHECKS_DIR)/flat_check.sh flat_timing $(CHECKS_BUILD)/flat_timing \
-	  $(OWN_TOP_NETLIST) $(OWN_TOP_SPEF) $(OWN_SLICE_NETLIST) $(OWN_SLICE_SPEF)
+	  $(OWN_TOP_NETLIST) $(OWN_TOP_SPEF) $(OWN_SLICE_NETLIST) $(OWN_SLICE_SPEF) $(OWN_SLICE_VIEWS)
 
 # The same with the slice SPEF cut off halfway, which must fail
 FLAT_TIMING_CASE = $(CHECKS_BUILD)/flat_timing_case
 own-flat-timing-case:
 	rm -rf $(FLAT_TIMING_CASE) && mkdir -p $(FLAT_TIMING_CASE)
 	$(CHECKS_CASES)/flat_timing/spef_truncated.sh $(OWN_SLICE_SPEF) $(FLAT_TIMING_CASE)/dct_slice.spef
-	! FLAT_JOBS=1 $(CHECKS_DIR)/flat_check.sh flat_timing $(FLAT_TIMING_CASE) \
-	  $(OWN_TOP_NETLIST) $(OWN_TOP_SPEF) $(OWN_SLICE_NETLIST) $(FLAT_TIMING_CASE)/dct_slice.spef
+	! $(CHECKS_DIR)/flat_check.sh flat_timing $(FLAT_TIMING_CASE) \
+	  $(OWN_TOP_NETLIST) $(OWN_TOP_SPEF) $(OWN_SLICE_NETLIST) $(FLAT_TIMING_CASE)/dct_slice.spef $(OWN_SLICE_VIEWS)
+	grep -q '^flat_timing: FAIL read_spef -path u_slice0 ' $(FLAT_TIMING_CASE)/flat_timing_func_slow.log
 	@echo "flat_timing: the case with a truncated slice SPEF fails, as it must"
 
 # core_clk insertion from the corner pin and skew over every sink of the block
 own-clock-insertion-skew:
 	$(CHECKS_DIR)/flat_check.sh clock_insertion $(CHECKS_BUILD)/clock_insertion_skew \
-	  $(OWN_TOP_NETLIST) $(OWN_TOP_SPEF) $(OWN_SLICE_NETLIST) $(OWN_SLICE_SPEF)
+	  $(OWN_TOP_NETLIST) $(OWN_TOP_SPEF) $(OWN_SLICE_NETLIST) $(OWN_SLICE_SPEF) $(OWN_SLICE_VIEWS)
 
 # The same with the clock pin of u_slice3 open, which must fail on its unclocked registers
 CLOCK_CASE = $(CHECKS_BUILD)/clock_insertion_skew_case
@@ -72,7 +75,7 @@ own-clock-insertion-skew-case:
 	sed -f $(CHECKS_CASES)/clock_insertion_skew/slice_clock_open.sed $(OWN_TOP_NETLIST) > $(CLOCK_CASE)/dct_top.v
 	! cmp -s $(OWN_TOP_NETLIST) $(CLOCK_CASE)/dct_top.v
 	! $(CHECKS_DIR)/flat_check.sh clock_insertion $(CLOCK_CASE) \
-	  $(CLOCK_CASE)/dct_top.v $(OWN_TOP_SPEF) $(OWN_SLICE_NETLIST) $(OWN_SLICE_SPEF)
+	  $(CLOCK_CASE)/dct_top.v $(OWN_TOP_SPEF) $(OWN_SLICE_NETLIST) $(OWN_SLICE_SPEF) $(OWN_SLICE_VIEWS)
 	grep -q 'register clock pins get no clock' $(CLOCK_CASE)/clock_insertion_func_slow.log
 	@echo "clock_insertion_skew: the case with an open slice clock pin fails, as it must"
 

@@ -1,6 +1,5 @@
 # core_clk insertion delay and skew of the flat dct_top at one corner and mode
 set ::flat_check clock_insertion_skew
-set ::flat_port_budgets 0
 source [file join [file dirname [info script]] flat_load.tcl]
 set insertion_limit 595.0
 set skew_limit 100.0

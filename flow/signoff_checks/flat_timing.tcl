@@ -1,6 +1,5 @@
 # Setup and hold of the flat dct_top at one corner and mode
 set ::flat_check flat_timing
-set ::flat_port_budgets 1
 source [file join [file dirname [info script]] flat_load.tcl]
 
 # Worst and total negative slack of each check
@@ -12,6 +11,12 @@ foreach {check side} {setup max hold min} {
   set total [sta::time_sta_ui [sta::total_negative_slack_cmd $side]]
   puts [format "flat_timing: %-5s %-4s %-5s WNS %8.1f ps  TNS %10.1f ps" $mode $corner $check $worst $total]
   if {$worst < 0} { set verdict FAIL }
+}
+
+# Clock arrival at each reference pin of the port budgets
+foreach pin [lsort -unique [regexp -all -inline {\-reference_pin \[get_pins \{[^\}]+\}\]} [read [open $::env(FLAT_SDC)]]]] {
+  regexp {\{([^\}]+)\}} $pin -> name
+  puts [format "flat_timing: %s %s reference %s arrival %.2f ps" $mode $corner $name [get_property [get_pins $name] arrival_max_rise]]
 }
 
 # Worst paths and endpoints, into the report
