@@ -1,4 +1,4 @@
-# Scan chains reordered by clock net, for the post-tree hook
+# Scan chains reordered by clock net, for the post-tree hook of either level
 #
 # Chains stitched by location at global placement step from one leaf net of
 # the tree to another every few flops, and each such step is a hold path
@@ -7,19 +7,45 @@
 # and its ends. Inside it the flops now follow one another net by net, the
 # latest-clocked net first, so that a step between nets goes from a later
 # clock to an earlier one, and a step inside a net has no skew.
+#
+# The top's report also lists its apb_clk flops, the lockup latch and the
+# slice segments of a chain. These stay where they are, and only each run of
+# core_clk flops between two of them is reordered.
 
 set block [ord::get_db_block]
 set report_path $::env(SCAN_CHAIN_REPORT)
 
+# Both hooks source this file in their own scope, so its arrays have names
+# that neither hook uses
+unset -nocomplain chain_header chain_footer chain_length chain_entries
+
 # Chains as stitched
+# An entry is {kind name pin tag}: kind "move" for a flop that may be
+# reordered, or "flop", "lockup" or "slice" for a fixed point, whose pin is
+# the one that the flop before it drives.
 set chains {}
+set index ""
 set source [open $report_path]
 while {[gets $source line] >= 0} {
-  if {[regexp {^chain (\d+) (\S+) (\S+) (\d+)$} $line -> index scan_in scan_out count]} {
-    lappend chains [list $index $scan_in $scan_out $count]
-    set members($index) {}
-  } elseif {[regexp {^  (\S+) (true|inverted)$} $line -> name polarity]} {
-    lappend members($index) $name
+  if {[regexp {^chain (\d+) (\S+) (\S+)(?: (\d+))?$} $line -> index scan_in scan_out count]} {
+    lappend chains $index
+    set chain_header($index) $line
+    set chain_footer($index) ""
+    set chain_length($index) $count
+    set chain_entries($index) {}
+  } elseif {$index eq ""} {
+    utl::error FLW 940 "scan order: line before the first chain in $report_path: $line"
+  } elseif {[regexp {^  (\S+) (true|inverted|core_clk)$} $line -> name tag]} {
+    lappend chain_entries($index) [list move $name SI $tag]
+  } elseif {[regexp {^  (\S+) apb_clk$} $line -> name]} {
+    lappend chain_entries($index) [list flop $name SI apb_clk]
+  } elseif {[regexp {^  (\S+) lockup$} $line -> name]} {
+    lappend chain_entries($index) [list lockup $name D lockup]
+  } elseif {[regexp {^  (\S+) (scan_in\[\d+\]) to scan_out\[\d+\]$} $line -> name pin]} {
+    lappend chain_entries($index) [list slice $name $pin $line]
+  } elseif {[regexp {^  (\d+) spine flops$} $line -> count] && $chain_footer($index) eq ""} {
+    set chain_footer($index) $line
+    set chain_length($index) $count
   } elseif {[string trim $line] ne ""} {
     utl::error FLW 940 "scan order: unparsed line in $report_path: $line"
   }
@@ -54,119 +80,189 @@ proc scan_order_sweep {net} {
 }
 
 set ::scan_order_swept 0
+set run_count 0
 set steps_between_nets 0
-set output [open $report_path w]
-foreach chain $chains {
-  lassign $chain index scan_in scan_out count
-  set names $members($index)
-  if {[llength $names] != $count} {
-    utl::error FLW 942 "scan order: chain $index lists [llength $names] flops, not $count"
+set steps_as_stitched 0
+set lines {}
+foreach index $chains {
+  set flops [llength [lsearch -all -regexp -index 0 $chain_entries($index) {^(move|flop)$}]]
+  if {$chain_length($index) eq ""} {
+    utl::error FLW 942 "scan order: chain $index has no flop count"
+  }
+  if {$flops != $chain_length($index)} {
+    utl::error FLW 942 "scan order: chain $index lists $flops flops, not $chain_length($index)"
   }
 
-  # Flops by clock net, with the net's latest arrival
-  array unset group
-  array unset arrival
-  foreach name $names {
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} {
-      utl::error FLW 943 "scan order: no instance $name"
-    }
-    set clock_net [[$inst findITerm CLK] getNet]
-    if {$clock_net eq "NULL"} {
-      utl::error FLW 944 "scan order: $name has no clock"
-    }
-    set key [$clock_net getName]
-    set time [get_property [sta::find_pin [$inst getName]/CLK] arrival_max_rise]
-    lappend group($key) $inst
-    if {![info exists arrival($key)] || $time > $arrival($key)} {
-      set arrival($key) $time
-    }
-  }
-  set keys [lsort -command {apply {{a b} {
-    upvar 1 arrival arrival
-    expr {$arrival($a) < $arrival($b) ? 1 : ($arrival($a) > $arrival($b) ? -1 : [string compare $a $b])}
-  }}} [array names group]]
-
-  # Nearest neighbour inside each net, from where the last net ended
-  set first [$block findInst [lindex $names 0]]
-  lassign [$first getLocation] x y
-  set order {}
-  foreach key $keys {
-    set left $group($key)
-    while {[llength $left]} {
-      set best 0
-      set best_distance -1
-      set position 0
-      foreach inst $left {
-        lassign [$inst getLocation] inst_x inst_y
-        set distance [expr {abs($inst_x - $x) + abs($inst_y - $y)}]
-        if {$best_distance < 0 || $distance < $best_distance} {
-          set best $position
-          set best_distance $distance
-        }
-        incr position
+  # Runs of movable flops, each with the index of its first and last entry
+  set runs {}
+  set start -1
+  set position 0
+  foreach entry [concat $chain_entries($index) {{end}}] {
+    if {[lindex $entry 0] eq "move"} {
+      if {$start < 0} {
+        set start $position
       }
-      set inst [lindex $left $best]
-      set left [lreplace $left $best $best]
-      lappend order $inst
-      lassign [$inst getLocation] x y
+    } elseif {$start >= 0} {
+      lappend runs [list $start [expr {$position - 1}]]
+      set start -1
     }
-  }
-  incr steps_between_nets [expr {[llength $keys] - 1}]
-
-  # A synchronizer's first stage never ends a chain
-  if {[scan_order_first_stage [[lindex $order end] getName]]} {
-    set other [llength $order]
-    while {[incr other -1] >= 0 && [scan_order_first_stage [[lindex $order $other] getName]]} {}
-    if {$other < 0} {
-      utl::error FLW 945 "scan order: chain $index holds only synchronizer first stages"
-    }
-    set last [lindex $order end]
-    lset order end [lindex $order $other]
-    lset order $other $last
+    incr position
   }
 
-  # Stitch again between the chain's own ends
-  set head [[$first findITerm SI] getNet]
-  set driver [$block findInst scan_out_driver_$index]
-  if {$head eq "NULL" || $driver eq "NULL"} {
-    utl::error FLW 946 "scan order: chain $index has lost its scan input or its scan_out driver"
-  }
   set old_nets {}
-  set previous $head
-  puts $output "chain $index $scan_in $scan_out $count"
-  set inverted 0
-  foreach inst $order {
-    set scan_input [$inst findITerm SI]
-    set old_net [$scan_input getNet]
+  foreach run $runs {
+    lassign $run start end
+    set names [lmap entry [lrange $chain_entries($index) $start $end] {lindex $entry 1}]
+
+    # Flops by clock net, with the net's latest arrival
+    unset -nocomplain net_flops net_arrival
+    set last_key ""
+    foreach name $names {
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} {
+        utl::error FLW 943 "scan order: no instance $name"
+      }
+      set clock_net [[$inst findITerm CLK] getNet]
+      if {$clock_net eq "NULL"} {
+        utl::error FLW 944 "scan order: $name has no clock"
+      }
+      set key [$clock_net getName]
+      set time [get_property [sta::find_pin [$inst getName]/CLK] arrival_max_rise]
+      lappend net_flops($key) $inst
+      if {![info exists net_arrival($key)] || $time > $net_arrival($key)} {
+        set net_arrival($key) $time
+      }
+      if {$last_key ne "" && $key ne $last_key} {
+        incr steps_as_stitched
+      }
+      set last_key $key
+    }
+    set keys [lsort -command {apply {{a b} {
+      upvar 1 net_arrival arrival
+      expr {$arrival($a) < $arrival($b) ? 1 : ($arrival($a) > $arrival($b) ? -1 : [string compare $a $b])}
+    }}} [array names net_flops]]
+
+    # Nearest neighbour inside each net, from where the last net ended
+    set first [$block findInst [lindex $names 0]]
+    lassign [$first getLocation] x y
+    set order {}
+    foreach key $keys {
+      set left $net_flops($key)
+      while {[llength $left]} {
+        set best 0
+        set best_distance -1
+        set position 0
+        foreach inst $left {
+          lassign [$inst getLocation] inst_x inst_y
+          set distance [expr {abs($inst_x - $x) + abs($inst_y - $y)}]
+          if {$best_distance < 0 || $distance < $best_distance} {
+            set best $position
+            set best_distance $distance
+          }
+          incr position
+        }
+        set inst [lindex $left $best]
+        set left [lreplace $left $best $best]
+        lappend order $inst
+        lassign [$inst getLocation] x y
+      }
+    }
+    incr steps_between_nets [expr {[llength $keys] - 1}]
+    incr run_count
+
+    # A synchronizer's first stage never ends a run, so never a chain
+    if {[scan_order_first_stage [[lindex $order end] getName]]} {
+      set other [llength $order]
+      while {[incr other -1] >= 0 && [scan_order_first_stage [[lindex $order $other] getName]]} {}
+      if {$other < 0} {
+        utl::error FLW 945 "scan order: a run of chain $index holds only synchronizer first stages"
+      }
+      set last [lindex $order end]
+      lset order end [lindex $order $other]
+      lset order $other $last
+    }
+
+    # The input that the run drives: the chain's scan_out driver, the next
+    # fixed point, or the inverter that an odd chain has ahead of its slice
+    set next [lindex $chain_entries($index) [expr {$end + 1}]]
+    if {![llength $next]} {
+      set tail [$block findInst scan_out_driver_$index]
+      set pin A
+    } else {
+      lassign $next kind name pin
+      set tail [$block findInst $name]
+      if {$kind eq "slice" && [$block findInst scan_invert_$index] ne "NULL"} {
+        set tail [$block findInst scan_invert_$index]
+        set pin A
+      }
+    }
+    set head [[$first findITerm SI] getNet]
+    if {$head eq "NULL" || $tail eq "NULL"} {
+      utl::error FLW 946 "scan order: chain $index has lost its scan input or the input after a run"
+    }
+
+    # Stitch again between the run's own ends
+    set previous $head
+    foreach inst $order {
+      set scan_input [$inst findITerm SI]
+      set old_net [$scan_input getNet]
+      if {$old_net ne $previous} {
+        $scan_input disconnect
+        $scan_input connect $previous
+        lappend old_nets $old_net
+      }
+      set scan_output [$inst findITerm QN]
+      set previous [$scan_output getNet]
+      if {$previous eq "NULL"} {
+        set previous [odb::dbNet_create $block [$inst getName]_scan]
+        $scan_output connect $previous
+      }
+    }
+    set tail_input [$tail findITerm $pin]
+    set old_net [$tail_input getNet]
     if {$old_net ne $previous} {
-      $scan_input disconnect
-      $scan_input connect $previous
+      $tail_input disconnect
+      $tail_input connect $previous
       lappend old_nets $old_net
+      if {[regexp {^scan_(out_driver|invert)_} [$tail getName]]} {
+        $tail setLocation {*}[[lindex $order end] getLocation]
+        $tail setPlacementStatus PLACED
+      }
     }
-    set scan_output [$inst findITerm QN]
-    set previous [$scan_output getNet]
-    if {$previous eq "NULL"} {
-      set previous [odb::dbNet_create $block [$inst getName]_scan]
-      $scan_output connect $previous
+    set position $start
+    foreach inst $order {
+      lset chain_entries($index) $position 1 [$inst getName]
+      incr position
     }
-    puts $output "  [$inst getName] [expr {$inverted ? "inverted" : "true"}]"
-    set inverted [expr {!$inverted}]
-  }
-  set driver_input [$driver findITerm A]
-  set old_net [$driver_input getNet]
-  if {$old_net ne $previous} {
-    $driver_input disconnect
-    $driver_input connect $previous
-    lappend old_nets $old_net
-    $driver setLocation {*}[[lindex $order end] getLocation]
-    $driver setPlacementStatus PLACED
   }
   foreach name [lsort -unique [lmap net $old_nets {expr {$net eq "NULL" ? "" : [$net getName]}}]] {
     if {$name ne ""} {
       scan_order_sweep [$block findNet $name]
     }
   }
+
+  # Report in the format read
+  lappend lines $chain_header($index)
+  set inverted 0
+  foreach entry $chain_entries($index) {
+    lassign $entry kind name pin tag
+    if {$kind eq "slice"} {
+      lappend lines $tag
+      continue
+    }
+    if {$tag in {true inverted}} {
+      set tag [expr {$inverted ? "inverted" : "true"}]
+    }
+    lappend lines "  $name $tag"
+    set inverted [expr {!$inverted}]
+  }
+  if {$chain_footer($index) ne ""} {
+    lappend lines $chain_footer($index)
+  }
 }
+
+# The stitched report is overwritten only once every chain is done
+set output [open $report_path w]
+puts $output [join $lines \n]
 close $output
-utl::info FLW 947 "scan order: [llength $chains] chains by clock net, $steps_between_nets steps between nets, $::scan_order_swept idle buffers removed"
+utl::info FLW 947 "scan order: [llength $chains] chains in $run_count runs by clock net, $steps_between_nets steps between nets ($steps_as_stitched as stitched), $::scan_order_swept idle buffers removed"

@@ -1,4 +1,4 @@
-# Post-clock-tree hook of the top: spine delay chains, constraints with the built tree, repair
+# Post-clock-tree hook of the top: spine delay chains, constraints with the built tree, scan order, repair
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -182,13 +182,20 @@ report_clock_latency -digits 1
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
+# Scan chains in clock order
+# The order follows the registers' final arrivals, so it comes after the
+# padding and the delay chains, and ahead of hold repair.
+source $::env(FLOW_ROOT)/flow/common/scan_order.tcl
+estimate_parasitics -placement
+report_worst_slack -min -digits 1
+
 # Setup and hold repair at both corners
 # Both are capped. Setup repair on 735 failing endpoints went from -696 to
 # -145 ps in its first 420 iterations and then gained about 1 ps a minute.
-# Hold repair on 9,716 endpoints took TNS from -21.3 to -9.0 ns with its
-# first 2,350 buffers, and the next 7,600 gained 0.1 ns (tb02). Its
-# -max_iterations does not bound it, so the cap is on buffers, 4% of the
-# instances.
+# Hold repair on 9,716 endpoints, with the chains still in their order by
+# location, took TNS from -21.3 to -9.0 ns with its first 2,350 buffers, and
+# the next 7,600 gained 0.1 ns (tb02). Its -max_iterations does not bound it,
+# so the cap is on buffers, 4% of the instances.
 # TOP_POST_CTS_REPAIR = 0 skips both, for a quick pass to the router.
 if {$::env(TOP_POST_CTS_REPAIR)} {
   repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT) \
