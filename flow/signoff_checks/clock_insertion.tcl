@@ -4,6 +4,14 @@ source [file join [file dirname [info script]] flat_load.tcl]
 set insertion_limit 595.0
 set skew_limit 100.0
 
+# Clock gates in shift
+# With scan_en held at 1, OpenSTA disables the rising CLK to GCLK arcs of the kit's
+# clock gates, so no rising edge reaches a gated register. The enable does not change
+# the tree's delay, so this check lifts the case on scan_en and keeps test_mode's.
+if {$mode eq "shift"} {
+  unset_case_analysis [get_ports scan_en]
+}
+
 # Sinks: every register clock pin and every SRAM clock pin, at both levels. Clock gates
 # are nodes of the tree, and apb_clk registers are left out.
 set clock [get_clocks core_clk]
@@ -25,6 +33,7 @@ if {$srams != 72} { flat_fail "found $srams SRAMs, expected 72" }
 # corner pin, with the SDC's derates. Skew is the spread of those arrivals.
 set arrivals {}
 set unclocked 0
+set unreached 0
 dict for {name pin} $sinks {
   set domains [lmap domain [get_property $pin clocks] {get_name $domain}]
   if {"core_clk" ni $domains} {
@@ -33,9 +42,15 @@ dict for {name pin} $sinks {
   }
   set arrival [get_property $pin arrival_max_rise]
   if {![string is double -strict $arrival]} { flat_fail "no arrival at $name" }
+  if {abs($arrival) > 1e9} {
+    if {!$unreached} { puts "clock_insertion_skew: $mode $corner no rising core_clk edge at $name" }
+    incr unreached
+    continue
+  }
   lappend arrivals [list $name $arrival]
 }
 if {$unclocked} { flat_fail "$unclocked register clock pins get no clock" }
+if {$unreached} { flat_fail "$unreached core_clk sinks get no rising edge" }
 if {[llength $arrivals] < 8 * 7000} { flat_fail "only [llength $arrivals] core_clk sinks found" }
 flat_step "arrivals read"
 set arrivals [lsort -real -index 1 $arrivals]
