@@ -53,14 +53,15 @@ own-flat-timing:
 	$(CHECKS_DIR)/flat_check.sh flat_timing $(CHECKS_BUILD)/flat_timing \
 	  $(OWN_TOP_NETLIST) $(OWN_TOP_SPEF) $(OWN_SLICE_NETLIST) $(OWN_SLICE_SPEF) $(OWN_SLICE_VIEWS)
 
-# The same with the slice SPEF cut off halfway, which must fail
+# The same with the slice SPEF cut off halfway, which must fail on reading it or on
+# its annotation, depending on where the cut falls
 FLAT_TIMING_CASE = $(CHECKS_BUILD)/flat_timing_case
 own-flat-timing-case:
 	rm -rf $(FLAT_TIMING_CASE) && mkdir -p $(FLAT_TIMING_CASE)
 	$(CHECKS_CASES)/flat_timing/spef_truncated.sh $(OWN_SLICE_SPEF) $(FLAT_TIMING_CASE)/dct_slice.spef
 	! $(CHECKS_DIR)/flat_check.sh flat_timing $(FLAT_TIMING_CASE) \
 	  $(OWN_TOP_NETLIST) $(OWN_TOP_SPEF) $(OWN_SLICE_NETLIST) $(FLAT_TIMING_CASE)/dct_slice.spef $(OWN_SLICE_VIEWS)
-	grep -q '^flat_timing: FAIL read_spef -path u_slice0 ' $(FLAT_TIMING_CASE)/flat_timing_func_slow.log
+	grep -Eq '^flat_timing: FAIL (read_spef -path u_slice0 |[0-9]+ drivers without parasitics)' $(FLAT_TIMING_CASE)/flat_timing_func_slow.log
 	@echo "flat_timing: the case with a truncated slice SPEF fails, as it must"
 
 # core_clk insertion from the corner pin and skew over every sink of the block
