@@ -43,11 +43,11 @@ foreach slice $slices {
 flat_step "parasitics read"
 
 # Constraints of the mode. Setup and hold read the SDC that top_budgets.tcl resolved on
-# the top alone, whose port budgets count from the same top registers as sign-off's.
-# A mean arrival in this session would walk every slice register too, and each one
-# takes minutes here. The clock check needs no budgets and reads the mode's own SDC
-# as before the tree. The SDC's output loads come after the SPEF, so the top's SPEF
-# is read again to time them.
+# the top alone, whose port budgets count from the same top registers as sign-off's,
+# where the slice is a macro. A mean arrival in this session would take in every slice
+# register as well, which moves the budgets, and each one took minutes here. The clock
+# check needs no budgets and reads the mode's own SDC as before the tree. The SDC's
+# output loads come after the SPEF, so the top's SPEF is read again to time them.
 set ::env(SIGNOFF_MODE) $mode
 set ::clock_tree_built 0
 if {[catch {read_sdc $::env(FLAT_SDC)} message]} { flat_fail "read_sdc $::env(FLAT_SDC): $message" }
