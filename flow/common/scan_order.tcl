@@ -20,9 +20,10 @@ set report_path $::env(SCAN_CHAIN_REPORT)
 unset -nocomplain chain_header chain_footer chain_length chain_entries
 
 # Chains as stitched
-# An entry is {kind name pin tag}: kind "move" for a flop that may be
-# reordered, or "flop", "lockup" or "slice" for a fixed point, whose pin is
-# the one that the flop before it drives.
+# An entry is {kind name pin text}: kind "move" for a flop that may be
+# reordered, or "flop", "lockup" or "slice" for a fixed point. The pin is the
+# input that the element before it drives, and the text is a flop's tag or a
+# slice segment's whole line.
 set chains {}
 set index ""
 set source [open $report_path]
