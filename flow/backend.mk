@@ -72,28 +72,35 @@ $(SLICE_BE_RESULTS)/6_final.gds: $(SLICE_BE_RESULTS)/6_final.odb
 	$(call slice_be,do-gds)
 
 # Timing ECO on the routed slice, in a flow variant of its own (eco.tcl):
-# repair of slew, setup and hold on the extracted database, placement of the
-# new and resized cells, routing of the nets that changed, then the flow's
-# final report and GDS. Its results are the slice's final views.
+# setup repair by Vt swaps only and LVT drivers for nets over the slew
+# target, on the extracted database, so that placement and routing stay as
+# they are; then the flow's final report and GDS. Its results are the slice's
+# final views.
 SLICE_ECO_VARIANT = eco
 SLICE_ECO_RESULTS = $(SLICE_BE_HOME)/results/asap7/dct_slice/$(SLICE_ECO_VARIANT)
 SLICE_ECO_REPORTS = $(SLICE_BE_HOME)/reports/asap7/dct_slice/$(SLICE_ECO_VARIANT)
 SLICE_ECO_THREADS = 4
-# ECO_SLEW_MARGIN (%): sign-off read 348 ps against the 320 ps limit on 21
-# pins where the flow's own view passed them (be04)
-ECO_SLEW_MARGIN = 15
-# ECO_SETUP_MARGIN (ps): global route read 4 ps better than sign-off (be04)
-ECO_SETUP_MARGIN = 10
-ECO_TNS_END_PERCENT = 100
-ECO_SETUP_ITERATIONS = 800
+# ECO_SETUP_MARGIN (ps): nets that a swap touches are estimated from the
+# global route. At 10 ps the ECO's worst path (+10.8 ps) read -0.02 ps at
+# sign-off (be05)
+ECO_SETUP_MARGIN = 20
+ECO_SETUP_ITERATIONS = 2000
+# ECO_SLEW_TARGET_PS: 20 ps under the 320 ps limit
+ECO_SLEW_TARGET_PS = 300
 slice_eco = $(call slice_be_n,FLOW_VARIANT=$(SLICE_ECO_VARIANT) $(1),$(SLICE_ECO_THREADS))
 
-$(SLICE_ECO_RESULTS)/6_1_fill.odb: $(SLICE_BE_RESULTS)/6_final.odb $(BACKEND_ROOT)/flow/dct_slice/eco.tcl
-	rm -f $(SLICE_ECO_RESULTS)/6_*
+SLICE_ECO_SWAPS = $(SLICE_ECO_REPORTS)/eco_swaps.txt
+$(SLICE_ECO_RESULTS)/6_1_fill.odb: $(SLICE_BE_RESULTS)/6_final.odb $(BACKEND_ROOT)/flow/dct_slice/eco.tcl \
+  $(BACKEND_ROOT)/flow/dct_slice/eco_apply.tcl
+	rm -f $(SLICE_ECO_RESULTS)/6_* $(SLICE_ECO_SWAPS)
 	$(call slice_eco,run RUN_SCRIPT=$(BACKEND_ROOT)/flow/dct_slice/eco.tcl RUN_LOG_NAME_STEM=eco \
-	  ECO_SOURCE=$(SLICE_BE_RESULTS) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
-	  ECO_TNS_END_PERCENT=$(ECO_TNS_END_PERCENT) ECO_SETUP_ITERATIONS=$(ECO_SETUP_ITERATIONS))
-	test -f $@ && test -f $(SLICE_ECO_RESULTS)/6_1_fill.sdc
+	  ECO_SOURCE=$(SLICE_BE_RESULTS) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_SWAPS=$(SLICE_ECO_SWAPS) \
+	  ECO_SETUP_ITERATIONS=$(ECO_SETUP_ITERATIONS) ECO_SLEW_TARGET_PS=$(ECO_SLEW_TARGET_PS))
+	test -s $(SLICE_ECO_SWAPS)
+	$(call slice_eco,run RUN_SCRIPT=$(BACKEND_ROOT)/flow/dct_slice/eco_apply.tcl RUN_LOG_NAME_STEM=eco_apply \
+	  ECO_SOURCE=$(SLICE_BE_RESULTS) ECO_SWAPS=$(SLICE_ECO_SWAPS))
+	test -f $@
+	cp $(SLICE_BE_RESULTS)/6_final.sdc $(SLICE_ECO_RESULTS)/6_1_fill.sdc
 
 $(SLICE_ECO_RESULTS)/6_final.odb: $(SLICE_ECO_RESULTS)/6_1_fill.odb
 	cp $(SLICE_ECO_RESULTS)/6_1_fill.sdc $(SLICE_ECO_RESULTS)/6_final.sdc

@@ -1,0 +1,47 @@
+# Timing ECO on the routed slice by threshold-voltage swaps, second session:
+# make the swaps that eco.tcl chose on a fresh copy of the routed database
+# (ORFS run step) and write 6_1_fill.odb of the ECO's flow variant, from
+# which the flow's do-6_report and do-gds finish it
+
+source $::env(SCRIPTS_DIR)/util.tcl
+foreach var {ECO_SOURCE ECO_SWAPS} {
+  if {![info exists ::env($var)]} { error "eco_apply: $var is not set" }
+}
+read_db $::env(ECO_SOURCE)/6_final.odb
+set block [ord::get_db_block]
+
+proc eco_routed_nets {block} {
+  set routed {}
+  foreach net [$block getNets] {
+    if {[$net getWire] ne "NULL"} { lappend routed [$net getName] }
+  }
+  return $routed
+}
+set routed [eco_routed_nets $block]
+
+# Swaps, each checked against the master it replaces
+set source [open $::env(ECO_SWAPS)]
+set count 0
+while {[gets $source line] >= 0} {
+  if {[llength $line] != 3} { error "eco_apply: unparsed line: $line" }
+  lassign $line name old new
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} { error "eco_apply: no instance $name" }
+  if {[[$inst getMaster] getName] ne $old} { error "eco_apply: $name is [[$inst getMaster] getName], not $old" }
+  set master [[ord::get_db] findMaster $new]
+  if {$master eq "NULL"} { error "eco_apply: no master $new" }
+  if {[$master getWidth] != [[$inst getMaster] getWidth]} { error "eco_apply: $new and $old differ in width" }
+  if {![$inst swapMaster $master]} { error "eco_apply: $name could not take $new" }
+  incr count
+}
+close $source
+if {$count == 0} { error "eco_apply: no swap in $::env(ECO_SWAPS)" }
+
+# Every wire must still be there
+set after [eco_routed_nets $block]
+if {$after ne $routed} {
+  error "eco_apply: [expr {[llength $routed] - [llength $after]}] nets lost their wires"
+}
+puts "eco_apply: $count swaps made, [llength $after] routed nets kept"
+
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
