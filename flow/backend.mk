@@ -90,8 +90,19 @@ ECO_SLEW_TARGET_PS = 300
 slice_eco = $(call slice_be_n,FLOW_VARIANT=$(SLICE_ECO_VARIANT) $(1),$(SLICE_ECO_THREADS))
 
 SLICE_ECO_SWAPS = $(SLICE_ECO_REPORTS)/eco_swaps.txt
+
+# The settings, kept in a file that changes only with them, so that a new
+# margin runs the ECO again
+SLICE_ECO_SETTINGS = $(SLICE_ECO_REPORTS)/eco_settings.txt
+SLICE_ECO_VALUES = margin $(ECO_SETUP_MARGIN) iterations $(ECO_SETUP_ITERATIONS) slew $(ECO_SLEW_TARGET_PS)
+.PHONY: slice-eco-settings
+slice-eco-settings:
+	mkdir -p $(SLICE_ECO_REPORTS)
+	echo '$(SLICE_ECO_VALUES)' | cmp -s - $(SLICE_ECO_SETTINGS) || echo '$(SLICE_ECO_VALUES)' > $(SLICE_ECO_SETTINGS)
+$(SLICE_ECO_SETTINGS): slice-eco-settings
+
 $(SLICE_ECO_RESULTS)/6_1_fill.odb: $(SLICE_BE_RESULTS)/6_final.odb $(BACKEND_ROOT)/flow/dct_slice/eco.tcl \
-  $(BACKEND_ROOT)/flow/dct_slice/eco_apply.tcl
+  $(BACKEND_ROOT)/flow/dct_slice/eco_apply.tcl $(SLICE_ECO_SETTINGS)
 	rm -f $(SLICE_ECO_RESULTS)/6_* $(SLICE_ECO_SWAPS)
 	$(call slice_eco,run RUN_SCRIPT=$(BACKEND_ROOT)/flow/dct_slice/eco.tcl RUN_LOG_NAME_STEM=eco \
 	  ECO_SOURCE=$(SLICE_BE_RESULTS) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_SWAPS=$(SLICE_ECO_SWAPS) \

@@ -18,14 +18,20 @@ r06     dct_slice  detailed placement       +21.7      0            -7.8  0 (tri
 r07     dct_slice  detailed placement       +51.5      0            -7.8  0 (trial) n/a    10,584 at 53%
 be01    dct_slice  clock tree               -133.1     n/a          -100  n/a       n/a    57% util.
 be02    dct_slice  global route             -174.1     -56,499      -109  0         n/a    n/a
+be03    dct_slice  detailed route (stopped) -128.7     -202,620     -62   0         n/a    n/a
+be04    dct_slice  GDS, whole sign-off      -78.6      -33,061      -73   0         0      n/a
+be05    dct_slice  Vt-swap ECO, sign-off    +10.2      0            -73   0         0      n/a
 t01     dct_top    detailed placement       -4,810     -22,692,284  n/a   n/a       n/a    130,756 at 74%
 t02     dct_top    resized placement        -733.3     -94,750      n/a   n/a       n/a    175,169 at 75%
 t03     dct_top    detailed placement       -153.6     -585         -1.9  n/a       n/a    177,424 at 76%
 t04     dct_top    detailed placement       -0.0       -0.0         0.0   n/a       n/a    177,353 at 76%
 tb01    dct_top    clock tree, repaired     -148.4     -39,027      -126  n/a       n/a    n/a
 tb02    dct_top    global route (stopped)   -166.4     n/a          -126  0         n/a    n/a
+tb03    dct_top    detailed route           -257.5     -90,263      -126  0         n/a    n/a
 ======  =========  =======================  =========  ===========  ====  ========  =====  =============
 
-Hold is the worst of both corners before any hold repair. Global-route
-overflow and DRC come with the later stages. Each run has its record, named
+Hold is the worst of both corners before any hold repair. WNS and TNS are at
+the last stage reached, from the flow's own timing (be04, be05: sign-off's, on
+the extracted layout; tb03: global route, before detailed routing). DRC is the
+detailed router's count at its end. Each run has its record, named
 after it (``r04_slice_landed_rtl.rst`` for r04).

@@ -52,3 +52,35 @@ setup WNS, global route    -128.7 ps         -74.2 ps
 setup TNS, global route    -202,620 ps       -24,610 ps
 overflow                   0                 0
 =========================  ================  ================
+
+Detailed route, GDS and the first whole sign-off run
+----------------------------------------------------
+
+Detailed routing of the global-route database took 2 h 43 min on 8 threads
+(peak 18.9 GB) and ended clean after its fourth pass, with no antenna
+violation::
+
+    [INFO DRT-0199]   Number of violations = 15463.
+    [INFO DRT-0199]   Number of violations = 2227.
+    [INFO DRT-0199]   Number of violations = 1735.
+    [INFO DRT-0199]   Number of violations = 36.
+    [INFO DRT-0199]   Number of violations = 0.
+
+The final report, GDS and the views at three corners followed. Scan shift through
+the four chains of the final netlist passes, and the Vt mix has no SLVT
+instance (RVT 55.5%, LVT 44.5%).
+
+The first whole ``signoff run`` of this database (30 minutes with ``-j 6``)
+passed DRC, LVS, IR, equivalence, gate-level simulation, crossings, clocks and
+the other layout checks, and left four checks open::
+
+    setup/func/SS  -0.078605 ns (at least 0), u_lookup/s3_page[8]$_DFF_P_/QN to u_out/g_cmd[0].data_q[51]$_DFF_P_/D; 1249 of 16865 endpoints miss, by 33.06 ns in all
+    slew/func/SS   21 pins over; worst u_lookup/_4792_/B 0.3477 ns (at most 0.32)
+    constant_output: 27 constant outputs not listed under [[allow]]
+    unread_input: 35 unread inputs not listed under [[allow]]
+
+The spare pins are now listed with their reasons in the slice's sign-off
+configuration. The worst setup path starts at the register tree's leaf (273 ps)
+and ends on a gated clock that arrives at 217 ps, and it carries a
+fanout-46 buffer with 167 ps of slew. Setup and slew go to an ECO on the routed
+database (be05).

@@ -10,25 +10,27 @@ The specification is in `doc/` (reStructuredText): the design plan, the interfac
 
 ## Status
 
-This is the first full pass toward GDS, with the RTL frozen. It is **not signed off**: the slice is routed to GDS and has had its first whole `signoff run` (SIGNOFF FAIL, four checks open), and the top is globally routed only. Figures name the run or commit that made them.
+This is the first full pass toward GDS, with the RTL frozen. It is **not signed off**. The slice is routed, has had a timing ECO and a whole `signoff run` on its final database, and leaves one check open (slew, 13 pins by at most 4.2 ps); the top is in detailed routing and has no GDS yet. Figures name the run or commit that made them; the slice's back-end figures come from the flow at f478b7a (ECO margin 20 ps, run be05) and the top's from tb03.
 
 Closed:
 - RTL freeze from commit 27882c4 (the design plan, section Floorplan, which also states the final die outline: `dct_top` 686.99 x 343.17 um, 0.2358 mm2). After that commit an RTL change needs a reason from a report, a review or a failing test.
 - Both levels synthesize, floorplan, get their own power grid, scan flops (swapped after the floorplan, chains stitched at global placement: four per slice, eight at the top through the slices' chains) and place, with SLVT removed from the kit copy that every step reads (Vt mix: no SLVT instance).
-- Both levels meet setup after detailed placement at the slow corner within the 5% target, with scan, clock gates, 5% OCV and 40 ps uncertainty: the frozen slice at +46.2 ps (run be04's placement) and the top at -0.0 ps (run t04).
-- The frozen slice has a balanced clock tree, scan chains reordered by clock net after the tree, and meets setup (+2.0 ps) and hold (+9.8 ps) after the tree's repair on placement parasitics; global routing ends without overflow (run be04).
-- All twelve bench runs pass, the mutant bars are met, and line and branch coverage (99.6% and 99.0% on the frozen RTL) now run in CI.
+- Both levels meet setup after detailed placement at the slow corner within the 5% target: the frozen slice at +46.2 ps (run be04's placement) and the top at -0.0 ps (run t04).
+- The slice back end runs to GDS and hand-off views (`make slice-final slice-views`): a balanced clock tree, scan chains put in clock order after the tree, global routing without overflow, detailed routing with no violation (be04), and a timing ECO on the routed database by Vt swaps only, so that placement and routing stay as they are (be05: setup at SS from -78.6 ps on 1,249 endpoints to +10.2 ps at sign-off, with 120 cells swapped to LVT). The views (LEF, Liberty at three corners each written in a session of its own, netlist, SPEF, SDC, GDS, pin order, Vt mix) are under `build/dct_slice_be/views`. Picture: `runs/slice_routed.png`.
+- Slice sign-off: the whole run on the ECO database (`signoff run signoff/dct_slice.toml`, be05) passes setup and hold at every corner (SS setup +10.2 ps, FF hold +4.2 ps), DRC, LVS, equivalence, gate-level simulation, crossings, clocks, IR drop and every other check except slew; the run is recorded in `runs/signoff.csv`, and the spare flit pins are listed under `[[allow]]` with their reasons.
+- All twelve bench runs pass, the mutant bars are met, and line and branch coverage (99.6% and 99.0% on the frozen RTL) run in CI.
 - The protocol models pass and each of their eleven rules gives its counterexample when it is switched off (`make model`, `make model-findings`).
-- Own checks beside sign-off (`make own-checks`, `flow/signoff_checks/`): the four-state reset simulation passes on the RTL and fails on its broken case; scan shift through every chain passes on the placed netlists of both levels and fails on a cut chain.
+- Own checks beside sign-off (`make own-checks`, `make own-checks-cases`, run by `make signoff`): the four-state reset simulation passes on the RTL; scan shift through every chain passes on the slice's final netlist and on the top with the routed slice; flat timing and clock insertion and skew now finish (about 18 and 12 minutes); each fails on its broken case.
 
 Open (each is in `signoff/pending` where sign-off judges it):
-- Slice sign-off: the frozen slice is routed to GDS (be04: detailed routing in 2 h 43 min on 8 threads, 0 violations, no antenna violation; scan shift through all four chains of the final netlist passes; no SLVT). Its first whole `signoff run` passes DRC, LVS, IR, equivalence, gate-level simulation, crossings, clocks and every other layout check, and leaves open setup at SS (-78.6 ps, 1,249 endpoints, no ECO stage yet), 21 pins over the 320 ps slew limit (worst 347.7 ps), 62 spare pins not yet listed under `[[allow]]`, and the record (`signoff/pending`). The slice's hand-off views (LEF, Liberty at three corners, netlist, SPEF) are written under `build/dct_slice_be/views`. Picture: `runs/slice_routed.png`.
-- Top back end: an own trunk from the corner pin to one tap per slice column exists and the top routes globally without overflow (runs tb01, tb02), but setup is -166 ps and hold -98 ps at global route, and 9,948 hold buffers went into scan inputs, because the top's chains are not yet put in clock order after the tree as the slice's are. No detailed route, GDS or hand-off views of the top exist.
-- Clock insertion and skew: from the corner pin the trunk reaches the slice pins at about 392 ps and the slice's own tree adds up to 318 ps, so insertion is about 729 ps at the slow corner against 595 ps, and the skew 113.5 ps against 100 ps (tb01, placement estimates). The slice tree must come down toward the plan's 180 ps, and the port registers of the top need a clock group of their own.
-- Flat timing across the hierarchy is written (`make own-flat-timing`) but has not finished a session: reading the top's SDC with its port budgets on the flat design took more than 17 minutes on placed stand-ins. IR drop and the whole sign-off wait for GDS.
+- Slice: 13 pins stay over the 320 ps slew limit by 1.2 to 4.2 ps; their drivers are already LVT scan flip-flops and a buffer, so they need a larger driver or a buffer, which is an ECO with routing. An ECO that sizes or buffers costs a whole new detailed route of the slice here (be05).
+- Top back end: the top is globally routed again with the routed slice's obstructions, which the placed slice's abstract lacked (tb03: the detailed router met 100,000 violations in the 2 um strip that the earlier global route used), and is in detailed routing on 10 threads (about 33,000 violations after its first pass). Setup is -257.5 ps and hold -131.1 ps at global route, without repair there. No top GDS, views or whole sign-off run exist yet.
+- Top tree: the committed post-tree hook now puts the top's chains in clock order (on a copy of tb01's tree, 10,278 steps between leaf nets fell to 1,551 and fast-corner hold misses on scan inputs from 1,822 to 36) and caps hold repair; tb03 still routes tb01's tree with 9,948 hold buffers in scan inputs, so `make top-final` now builds a different tree.
+- Clock insertion and skew: the flow's reports of the top's tree put the spine registers at 615 to 729 ps (tb01) and up to 884.5 ps at global route (tb03) against 595 ps, and the skew at 113.5 ps against 100 ps (tb01). The trunk takes 392 ps to the slice pins and the slice tree up to 318 ps. The own check has run only on a stand-in top, whose figures (337.6 to 449.1 ps) disagree with those reports, so it waits for both levels' final files.
+- Flat timing has run only on stand-ins (a top from tb02's global route, the slice before its ECO), where it fails (func slow setup -80.9 ps, hold -38.6 ps). In shift mode OpenSTA leaves the registers behind the kit's clock gates untimed while `scan_en` is held, so the own flat timing does not time them in that mode.
 - Size: the locked cell figures (50,000 slice, 30,000 top) are twice the requirements' estimates, listed in `signoff/pending`. The frozen slice synthesizes to about 28,100 cells and the top to about 42,900.
 - Mutant survivors: four mutants of the last draw change nothing at the pins (3: a blocked pick's way; 23: extra footprint reads; 99: the reset of one drain flag during the SRAM clear; 100: the reset of one S3 select bit, recomputed before use), so no bench check can catch them. The commit messages of f06a9d4 and 3cf4c45 say that they catch mutants 3 and 100; their tests catch only a wider hand-made form of each, not the drawn mutants.
-- Weaknesses: the 10-entry tracker holds the lookup rate only while far fills take under about 250 ns (the design plan, section Fill tracker); one not-found install at a time per slice caps pages new to HBM at about 0.5% of a slice's lookups; Yosys merges the top's four column reset registers into one flip-flop, which Top design still describes as four.
+- Weaknesses: the 10-entry tracker holds the lookup rate only while far fills take under about 250 ns (the design plan, section Fill tracker); one not-found install at a time per slice caps pages new to HBM at about 0.5% of a slice's lookups; Yosys merges the top's four column reset registers into one flip-flop, which Top design still describes as four; the south margin of the top is crowded with the mesh links' port registers.
 
 ## Targets and results
 
@@ -42,12 +44,16 @@ Open (each is in `signoff/pending` where sign-off judges it):
 | top slow-corner setup WNS after detailed placement | no worse than about -62 ps | -0.0 ps (TNS -0.0 ps) | t04 (5c56193) |
 | slice setup / hold after the tree and its repair | 0 / 0 | +2.0 ps / +9.8 ps | be04 |
 | slice setup WNS at global route | 0 | -74.2 ps (TNS -24,610 ps), no overflow | be04 |
-| top setup / hold at global route | 0 / 0 | -166.4 ps / -97.6 ps, no overflow | tb02 |
-| SLVT instances | 0 | 0 at both levels | Vt mix report, be04 and t04 |
+| slice setup WNS at SS, sign-off on the routed slice | 0 | -78.6 ps (be04), +10.2 ps after the Vt-swap ECO | slice whole runs on be04 and be05 |
+| slice hold WNS at FF / SS, sign-off | 0 / 0 | +4.2 ps / +20.4 ps | slice whole run on be05 |
+| slice pins over the 320 ps slew limit | 0 | 21 (be04), 13 after the ECO, by at most 4.2 ps | slice whole runs on be04 and be05 |
+| slice detailed-route violations | 0 | 0 | be04 |
+| top setup / hold at global route | 0 / 0 | -166.4 ps / -97.6 ps with repair (tb02), -257.5 ps / -131.1 ps without (tb03), no overflow | tb02, tb03 |
+| SLVT instances | 0 | 0 at both levels | Vt mix report, be05 and t04 |
 | slice starting utilization | 54% | 53.3% | floorplan target check at 27882c4 |
-| core_clk insertion from the corner pin / skew | 595 ps / 100 ps | about 729 ps / 113.5 ps (slow) | tb01, placement estimates |
-| static IR drop, slice / top | 0.5% / 1.5% | slice within its limit (ir check passes); top not run | slice full run on be04 |
-| signoff at both levels | SIGNOFF PASS | slice: 4 checks open (setup -78.6 ps, slew, spare pins, record); top: not run | slice full run on be04 (27882c4) |
+| core_clk insertion from the corner pin / skew | 595 ps / 100 ps | about 729 ps / 113.5 ps (slow); up to 884.5 ps at global route | tb01 (placement estimates), tb03 |
+| static IR drop, slice / top | 0.5% / 1.5% | slice within its limit (ir check passes); top not run | slice whole run on be05 |
+| signoff at both levels | SIGNOFF PASS | slice: SIGNOFF OPEN, slew (13 pins) only; top: not run | slice whole run on be05 |
 
 Slack figures before detailed routing rest on the kit's typical-only SRAM views and estimated parasitics.
 
@@ -57,7 +63,7 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs `signoff run --only lock,design,bench,mutants,coverage` on the top and `--only lock,design` on the slice (the slice is tested where it stands in the top's bench), the slice flow through global placement with its floorplan and scan target check, and `signoff run --early` on both levels. A dry run of `.ci/run` in a clean clone at fc67575 passed in 39 minutes on 15 cores, beside routing runs. Other targets: `make bench` (every bench run under Verilator), `make model` (the Murphi protocol models, which need the Debian package `rumur`), `make slice-place` and `make top-place` (each level through detailed placement), `make slice-final` and `make top-final` (each level's back end to GDS), `make own-checks` (the project's own checks on the final netlists), and `make signoff`, which is meant to rebuild every level to GDS and sign it off, and does not get that far yet.
+It runs `signoff run --only lock,design,bench,mutants,coverage` on the top and `--only lock,design` on the slice (the slice is tested where it stands in the top's bench), the slice flow through global placement with its floorplan and scan target check, and `signoff run --early` on both levels. A dry run of `.ci/run` in a clean clone at fc67575 passed in 39 minutes on 15 cores, beside routing runs. Other targets: `make bench` (every bench run under Verilator), `make model` (the Murphi protocol models, which need the Debian package `rumur`), `make slice-place` and `make top-place` (each level through detailed placement), `make slice-final` and `make top-final` (each level's back end to GDS, the slice through its ECO), `make slice-views` and `make top-views` (the hand-off views), `make own-checks` and `make own-checks-cases` (the project's own checks on the final files, and their broken cases), and `make signoff`, which rebuilds every level to GDS, runs `signoff` on the slice and then the top, and then the own checks. It has not yet run through in one go: the top's back end takes most of a day on this machine.
 
 Tools: the project needs the installed `signoff` command, which is its sign-off (only `SIGNOFF PASS` from it is signed off), OpenROAD-flow-scripts with OpenROAD and Yosys (with `read_slang`), Verilator, and the ASAP7 kit as ORFS installs it. The flow makes a run-time copy of the kit without any SLVT library, LEF, GDS or cell under `build/`, and uses only that copy. `build/` may be a link to a folder elsewhere.
 
