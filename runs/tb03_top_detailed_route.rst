@@ -51,16 +51,26 @@ corner, against the specification's 595 ps of insertion.
 Detailed route
 --------------
 
-Detailed routing runs on 10 threads. Its first pass took 80 minutes, and
-ended at about the count of the session before::
+Detailed routing runs on 10 threads (peak 22 GB). Its passes took 77, 96,
+63, 38 and 14 minutes, and the violations fell as in the slice's route, to 3
+after its sixth pass, two hours and a half before its last allowed pass
+(``DETAILED_ROUTE_END_ITERATION = 30``)::
 
     [INFO DRT-0199]   Number of violations = 33449.
+    [INFO DRT-0199]   Number of violations = 7220.
+    [INFO DRT-0199]   Number of violations = 5802.
+    [INFO DRT-0199]   Number of violations = 331.
+    [INFO DRT-0199]   Number of violations = 63.
+    [INFO DRT-0199]   Number of violations = 3.
 
 What failed or was not checked
 ------------------------------
 
-The detailed route had not finished when this record was written, so the top
-has no routed database, GDS, views or whole sign-off run yet. Setup, hold and
+The detailed route had not finished when this record was written: the router
+writes nothing until its last pass, and at 3 violations each further pass
+takes minutes, so the top has no routed database, GDS, views or whole sign-off
+run yet. A lower ``DETAILED_ROUTE_END_ITERATION`` would have given a database
+with its few violations hours earlier. Setup, hold and
 the clock insertion are far from their limits, and the south margin between
 the die edge and the lower slices is crowded with the mesh links' port
 registers.
