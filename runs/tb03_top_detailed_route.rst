@@ -53,8 +53,7 @@ Detailed route
 
 Detailed routing runs on 10 threads (peak 22 GB). Its passes took 77, 96,
 63, 38 and 14 minutes, and the violations fell as in the slice's route, to 3
-after its sixth pass, two hours and a half before its last allowed pass
-(``DETAILED_ROUTE_END_ITERATION = 30``)::
+after its sixth pass::
 
     [INFO DRT-0199]   Number of violations = 33449.
     [INFO DRT-0199]   Number of violations = 7220.
@@ -63,14 +62,51 @@ after its sixth pass, two hours and a half before its last allowed pass
     [INFO DRT-0199]   Number of violations = 63.
     [INFO DRT-0199]   Number of violations = 3.
 
+The router reached 0 violations in its ninth pass, after 5 h 20 min (peak
+22.6 GB), and the final report and GDS (with the ECO slice's GDS merged)
+followed in 22 minutes. Picture: ``runs/top_routed.png``.
+
+The flow's own IR analysis in the final report puts one row of cells along
+the lower slices' north edge, over the west three quarters of the die, at up
+to 283 mV (VDD) and 331 mV (VSS) of drop, against an average of 1.7 mV. The
+rails of that row appear not to be joined to the grid.
+
+Partial sign-off run
+--------------------
+
+There was no time left for a whole run, so ``signoff run --only
+structure,placement,grid,routing,lvs,slack,electrical,clocks`` ran on the
+routed top (12 jobs). Placement, grid and LVS pass (they fail only on their
+pending rows, which the run found stale)::
+
+    FAIL  lvs          7 of 8 items passed, 1021 s
+            fail pending/*: nothing fails under the pending row dct_top:lvs: remove the row
+    OPEN  structure    2 of 6 items passed, 93 s
+            fail latch: 1 latches not listed under [[allow]] what = "latch": scan_lockup_0
+            fail constant_output: 66 constant outputs not listed under [[allow]]
+            fail unread_input: 78 unread inputs not listed under [[allow]]
+            fail drivers: 8 nets with drivers that can fight not listed under [[allow]] what = "drivers": scan_out[0], scan_out[1], ...
+    OPEN  slack        26 of 39 items passed, 604 s
+            fail setup/func/SS: -0.31796 ns (at least 0), gen_link[2].u_link_in/input_slice[2]$_SDFFE_PN0P_/QN to gen_link[3].u_link_in/gen_entry[4].u_gate/u_icg/ENA; 699 of 28610 endpoints miss, by 70.46 ns in all
+            fail output_setup/func/SS: -0.1788 ns (at least 0), u_cmd_merge/hbm_flit[3]$_SDFF_PN0_/QN to hbm0_flit[3]; 5 of 532 endpoints miss
+            fail hold/func/FF: -0.13525 ns (at least 0), req2_flit[9] to gen_link[2].u_link_in/input_flit[9]$_SDFFE_PN0P_/D; 1006 of 28594 endpoints miss, by 31.89 ns in all
+            fail hold/func/SS: -0.12772 ns (at least 0), scan_in[1] to u_apb_regs/response_data[30]$_SDFFE_PN0P_/SI; 402 of 28594 endpoints miss
+            fail removal/shift/SS: -0.060772 ns (at least 0), core_rst_n to u_reset/u_core_sync/first_stage$_DFF_PN0_/RESETN; 7 of 20 endpoints miss
+    OPEN  electrical   12 of 19 items passed, 599 s
+            fail slew/func/SS: 2156 pins over; worst scan_out[7] 2.505 ns (at most 0.32), scan_out[6] 2.32 ns (at most 0.32)
+            fail port_buffers: 1 ports meet logic with no buffer or pad between: scan_in[0]
+
 What failed or was not checked
 ------------------------------
 
-The detailed route had not finished when this record was written: the router
-writes nothing until its last pass, and at 3 violations each further pass
-takes minutes, so the top has no routed database, GDS, views or whole sign-off
-run yet. A lower ``DETAILED_ROUTE_END_ITERATION`` would have given a database
-with its few violations hours earlier. Setup, hold and
-the clock insertion are far from their limits, and the south margin between
-the die edge and the lower slices is crowded with the mesh links' port
-registers.
+The top has a routed database and a GDS, but no whole sign-off run: DRC, IR,
+antenna, equivalence, gate-level simulation, crossings, power and the
+function checks on the final netlist were not run on it, and its hand-off
+views were not written. Of what ran, setup misses by 318 ps at SS (gated
+enables of the link inputs), hold by 135 ps at FF (link and scan inputs),
+2,156 pins break the slew limit (the scan outputs worst, at 2.5 ns), the
+scan outputs have more than one driver, the reset removal misses in shift,
+and the spare pins, the lockup latch and the scan outputs are not yet listed
+under ``[[allow]]``. Setup, hold and the clock insertion come from a tree
+made before the committed hooks, with no repair at global route and no ECO
+after routing.
