@@ -76,8 +76,8 @@ Partial sign-off run
 
 There was no time left for a whole run, so ``signoff run --only
 structure,placement,grid,routing,lvs,slack,electrical,clocks`` ran on the
-routed top (12 jobs). Placement, grid and LVS pass (they fail only on their
-pending rows, which the run found stale)::
+routed top (12 jobs). Placement, grid, routing and LVS pass (they fail only on
+their pending rows, which the run found stale)::
 
     FAIL  lvs          7 of 8 items passed, 1021 s
             fail pending/*: nothing fails under the pending row dct_top:lvs: remove the row
@@ -95,6 +95,11 @@ pending rows, which the run found stale)::
     OPEN  electrical   12 of 19 items passed, 599 s
             fail slew/func/SS: 2156 pins over; worst scan_out[7] 2.505 ns (at most 0.32), scan_out[6] 2.32 ns (at most 0.32)
             fail port_buffers: 1 ports meet logic with no buffer or pad between: scan_in[0]
+    OPEN  clocks       11 of 16 items passed, 1558 s
+            fail port_skew/func/SS/core_clk: 0.13033 ns (at most 0.0625), gen_link[3].u_link_in/input_flit[18]$_SDFFE_PN0P_/CLK at 0.8335, mean 0.7032; 102 of 1018 port registers over
+            fail slew/func/TT: 91.712 ps (at most 60), gen_link[3].u_link_in/input_flit[18]$_SDFFE_PN0P_/CLK; 14 of 13039 pins over
+    FAIL  routing      6 of 7 items passed, 1806 s
+            fail pending/*: nothing fails under the pending row dct_top:routing: remove the row
 
 What failed or was not checked
 ------------------------------

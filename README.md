@@ -24,7 +24,7 @@ Closed:
 
 Open (each is in `signoff/pending` where sign-off judges it):
 - Slice: 13 pins stay over the 320 ps slew limit by 1.2 to 4.2 ps; their drivers are already LVT scan flip-flops and a buffer, so they need a larger driver or a buffer, which is an ECO with routing. An ECO that sizes or buffers costs a whole new detailed route of the slice here (be05).
-- Top back end: the top is globally routed again with the routed slice's obstructions, which the placed slice's abstract lacked (tb03: the detailed router met 100,000 violations in the 2 um strip that the earlier global route used), and detailed routing ended with no violation after 5 h 20 min on 10 threads; the GDS with the ECO slice merged exists (picture `runs/top_routed.png`). A partial sign-off run passes placement, grid and LVS, and shows setup -318 ps at SS (699 endpoints), hold -135 ps at FF (1,006 endpoints), 2,156 pins over the slew limit (the scan outputs at 2.5 ns), scan outputs with more than one driver, reset removal misses in shift, and spare pins and the lockup latch not yet under `[[allow]]`. DRC, IR, the function checks on the final netlist and the top's hand-off views were not run. The flow's own IR analysis shows one row along the lower slices' north edge at up to 331 mV of drop.
+- Top back end: the top is globally routed again with the routed slice's obstructions, which the placed slice's abstract lacked (tb03: the detailed router met 100,000 violations in the 2 um strip that the earlier global route used), and detailed routing ended with no violation after 5 h 20 min on 10 threads; the GDS with the ECO slice merged exists (picture `runs/top_routed.png`). A partial sign-off run passes placement, grid, routing and LVS, and shows setup -318 ps at SS (699 endpoints), hold -135 ps at FF (1,006 endpoints), 2,156 pins over the slew limit (the scan outputs at 2.5 ns), scan outputs with more than one driver, reset removal misses in shift, port-register clock skew of 130 ps against 62.5 ps, and spare pins and the lockup latch not yet under `[[allow]]`. DRC, IR, the function checks on the final netlist and the top's hand-off views were not run. The flow's own IR analysis shows one row along the lower slices' north edge at up to 331 mV of drop.
 - Top tree: the committed post-tree hook now puts the top's chains in clock order (on a copy of tb01's tree, 10,278 steps between leaf nets fell to 1,551 and fast-corner hold misses on scan inputs from 1,822 to 36) and caps hold repair; tb03 still routes tb01's tree with 9,948 hold buffers in scan inputs, so `make top-final` now builds a different tree.
 - Clock insertion and skew: the flow's reports of the top's tree put the spine registers at 615 to 729 ps (tb01) and up to 884.5 ps at global route (tb03) against 595 ps, and the skew at 113.5 ps against 100 ps (tb01). The trunk takes 392 ps to the slice pins and the slice tree up to 318 ps. The own check has run only on a stand-in top, whose figures (337.6 to 449.1 ps) disagree with those reports, so it waits for both levels' final files.
 - Flat timing has run only on stand-ins (a top from tb02's global route, the slice before its ECO), where it fails (func slow setup -80.9 ps, hold -38.6 ps). In shift mode OpenSTA leaves the registers behind the kit's clock gates untimed while `scan_en` is held, so the own flat timing does not time them in that mode.
