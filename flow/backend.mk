@@ -71,11 +71,12 @@ $(SLICE_BE_RESULTS)/6_final.odb: $(SLICE_BE_RESULTS)/5_route.odb
 $(SLICE_BE_RESULTS)/6_final.gds: $(SLICE_BE_RESULTS)/6_final.odb
 	$(call slice_be,do-gds)
 
-# Timing ECO on the routed slice, in a flow variant of its own (eco.tcl):
-# setup repair by Vt swaps only and LVT drivers for nets over the slew
-# target, on the extracted database, so that placement and routing stay as
-# they are; then the flow's final report and GDS. Its results are the slice's
-# final views.
+# Timing ECO on the routed slice, in a flow variant of its own: setup repair
+# by Vt swaps only and LVT drivers for nets over the slew target, on the
+# extracted database, so that placement and routing stay as they are (eco.tcl,
+# eco_apply.tcl); then slew repair that places and routes only what it
+# changes (eco_route.tcl); then the flow's final report and GDS. Its results
+# are the slice's final views.
 SLICE_ECO_VARIANT = eco
 SLICE_ECO_RESULTS = $(SLICE_BE_HOME)/results/asap7/dct_slice/$(SLICE_ECO_VARIANT)
 SLICE_ECO_REPORTS = $(SLICE_BE_HOME)/reports/asap7/dct_slice/$(SLICE_ECO_VARIANT)
@@ -100,8 +101,18 @@ slice-eco-settings:
 	mkdir -p $(SLICE_ECO_REPORTS)
 	echo '$(SLICE_ECO_VALUES)' | cmp -s - $(SLICE_ECO_SETTINGS) || echo '$(SLICE_ECO_VALUES)' > $(SLICE_ECO_SETTINGS)
 $(SLICE_ECO_SETTINGS): slice-eco-settings
+# ECO_SLEW_MARGIN_PCT: repair_design's slew margin, 6% or some 20 ps under
+# the 320 ps limit, which the swaps' drivers missed by up to 4.2 ps (be05)
+ECO_SLEW_MARGIN_PCT = 6
+SLICE_ECO_ROUTE_SETTINGS = $(SLICE_ECO_REPORTS)/eco_route_settings.txt
+SLICE_ECO_ROUTE_VALUES = slew_margin_pct $(ECO_SLEW_MARGIN_PCT)
+.PHONY: slice-eco-route-settings
+slice-eco-route-settings:
+	mkdir -p $(SLICE_ECO_REPORTS)
+	echo '$(SLICE_ECO_ROUTE_VALUES)' | cmp -s - $(SLICE_ECO_ROUTE_SETTINGS) || echo '$(SLICE_ECO_ROUTE_VALUES)' > $(SLICE_ECO_ROUTE_SETTINGS)
+$(SLICE_ECO_ROUTE_SETTINGS): slice-eco-route-settings
 
-$(SLICE_ECO_RESULTS)/6_1_fill.odb: $(SLICE_BE_RESULTS)/6_final.odb $(BACKEND_ROOT)/flow/dct_slice/eco.tcl \
+$(SLICE_ECO_RESULTS)/6_0_swapped.odb: $(SLICE_BE_RESULTS)/6_final.odb $(BACKEND_ROOT)/flow/dct_slice/eco.tcl \
   $(BACKEND_ROOT)/flow/dct_slice/eco_apply.tcl $(SLICE_ECO_SETTINGS)
 	rm -f $(SLICE_ECO_RESULTS)/6_* $(SLICE_ECO_SWAPS)
 	$(call slice_eco,run RUN_SCRIPT=$(BACKEND_ROOT)/flow/dct_slice/eco.tcl RUN_LOG_NAME_STEM=eco \
@@ -109,7 +120,16 @@ $(SLICE_ECO_RESULTS)/6_1_fill.odb: $(SLICE_BE_RESULTS)/6_final.odb $(BACKEND_ROO
 	  ECO_SETUP_ITERATIONS=$(ECO_SETUP_ITERATIONS) ECO_SLEW_TARGET_PS=$(ECO_SLEW_TARGET_PS))
 	test -s $(SLICE_ECO_SWAPS)
 	$(call slice_eco,run RUN_SCRIPT=$(BACKEND_ROOT)/flow/dct_slice/eco_apply.tcl RUN_LOG_NAME_STEM=eco_apply \
-	  ECO_SOURCE=$(SLICE_BE_RESULTS) ECO_SWAPS=$(SLICE_ECO_SWAPS))
+	  ECO_SOURCE=$(SLICE_BE_RESULTS) ECO_SWAPS=$(SLICE_ECO_SWAPS) ECO_OUTPUT=$@)
+	test -f $@
+
+# Slew repair with incremental placement and routing (eco_route.tcl), on the
+# parasitics of the routed base, whose wires the swaps kept
+$(SLICE_ECO_RESULTS)/6_1_fill.odb: $(SLICE_ECO_RESULTS)/6_0_swapped.odb $(BACKEND_ROOT)/flow/dct_slice/eco_route.tcl \
+  $(SLICE_ECO_ROUTE_SETTINGS)
+	rm -f $(SLICE_ECO_RESULTS)/6_1_* $(SLICE_ECO_RESULTS)/6_final.*
+	$(call slice_eco,run RUN_SCRIPT=$(BACKEND_ROOT)/flow/dct_slice/eco_route.tcl RUN_LOG_NAME_STEM=eco_route \
+	  ECO_INPUT=$< ECO_SPEF=$(SLICE_BE_RESULTS)/6_final.spef ECO_SLEW_MARGIN_PCT=$(ECO_SLEW_MARGIN_PCT))
 	test -f $@
 	cp $(SLICE_BE_RESULTS)/6_final.sdc $(SLICE_ECO_RESULTS)/6_1_fill.sdc
 

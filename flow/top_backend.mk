@@ -53,7 +53,7 @@ top_be_n = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   $(1)
 
 .PHONY: top-be-seed top-cts top-grt top-route top-final top-picture top-be-vt top-be-clean
-.PHONY: top-clock-report top-views
+.PHONY: top-clock-report top-views top-eco
 
 # Results, logs, reports and objects through 3_place, and the abstract. While
 # the placement runs again its results are missing, and the copy stands.
@@ -114,7 +114,33 @@ $(TOP_BE_RESULTS)/6_final.odb: $(TOP_BE_RESULTS)/5_route.odb $(TOP_BE_ROOT)/flow
 $(TOP_BE_RESULTS)/6_final.gds: $(TOP_BE_RESULTS)/6_final.odb $(TOP_SLICE_FINAL_LEF)
 	$(call top_be,do-gds)
 
-top-final: $(TOP_BE_RESULTS)/6_final.gds
+# ECO on the routed top, in a flow variant of its own (eco_ports.tcl): the
+# port drivers that the scan stitch left on stale nets go, and the freed
+# sites are filled. Placement and every other wire stay.
+TOP_ECO_VARIANT = eco
+TOP_ECO_RESULTS = $(TOP_BE_HOME)/results/asap7/dct_top/$(TOP_ECO_VARIANT)
+TOP_ECO_REPORTS = $(TOP_BE_HOME)/reports/asap7/dct_top/$(TOP_ECO_VARIANT)
+top_eco = $(call top_be,FLOW_VARIANT=$(TOP_ECO_VARIANT) $(1))
+
+$(TOP_ECO_RESULTS)/6_1_fill.odb: $(TOP_BE_RESULTS)/6_final.odb $(TOP_BE_ROOT)/flow/dct_top/eco_ports.tcl
+	rm -f $(TOP_ECO_RESULTS)/6_*
+	$(call top_eco,run RUN_SCRIPT=$(TOP_BE_ROOT)/flow/dct_top/eco_ports.tcl RUN_LOG_NAME_STEM=eco_ports \
+	  ECO_SOURCE=$(TOP_BE_RESULTS))
+	test -f $@
+	cp $(TOP_BE_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/6_1_fill.sdc
+
+$(TOP_ECO_RESULTS)/6_final.odb: $(TOP_ECO_RESULTS)/6_1_fill.odb $(TOP_BE_ROOT)/flow/dct_top/final_report.tcl
+	cp $(TOP_ECO_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/6_final.sdc
+	$(call top_eco,do-6_report)
+	test -f $(TOP_ECO_RESULTS)/6_final.spef
+
+$(TOP_ECO_RESULTS)/6_final.gds: $(TOP_ECO_RESULTS)/6_final.odb $(TOP_SLICE_FINAL_LEF)
+	$(call top_eco,do-gds)
+	test -f $@
+
+top-eco: $(TOP_ECO_RESULTS)/6_final.gds
+
+top-final: $(TOP_ECO_RESULTS)/6_final.gds
 
 # Clock arrivals of one stage, a corner a session: make top-clock-report TOP_CLOCK_STAGE=4_cts
 TOP_CLOCK_STAGE ?= 4_cts
@@ -126,11 +152,11 @@ top-clock-report:
 	    CLOCK_REPORT_SPEF=$(wildcard $(TOP_BE_RESULTS)/$(TOP_CLOCK_STAGE).spef)) || exit 1; \
 	done
 
-top-picture: $(TOP_BE_RESULTS)/6_final.odb
-	$(TOP_BE_ROOT)/flow/signoff_checks/layout_picture.sh $(TOP_BE_RESULTS)/6_final.odb $(TOP_BE_HOME)/dct_top.png
+top-picture: $(TOP_ECO_RESULTS)/6_final.odb
+	$(TOP_BE_ROOT)/flow/signoff_checks/layout_picture.sh $(TOP_ECO_RESULTS)/6_final.odb $(TOP_BE_HOME)/dct_top.png
 
-top-be-vt: $(TOP_BE_RESULTS)/6_final.odb
-	$(TOP_BE_ROOT)/flow/signoff_checks/vt_mix.sh $(TOP_BE_RESULTS)/6_final.odb $(TOP_BE_REPORTS)/vt_mix.txt
+top-be-vt: $(TOP_ECO_RESULTS)/6_final.odb
+	$(TOP_BE_ROOT)/flow/signoff_checks/vt_mix.sh $(TOP_ECO_RESULTS)/6_final.odb $(TOP_ECO_REPORTS)/vt_mix.txt
 
 # Hand-off views of the routed top: LEF, Liberty at each corner, each in a
 # session of its own and timed with the final slice views, netlist, SPEF,
@@ -138,22 +164,22 @@ top-be-vt: $(TOP_BE_RESULTS)/6_final.odb
 TOP_VIEWS = $(TOP_BE_HOME)/views
 TOP_SLICE_VIEWS = $(TOP_BE_ROOT)/build/dct_slice_be/views
 TOP_VIEWS_ARGS = VIEWS_DIR=$(TOP_VIEWS) VIEWS_SDC=$(TOP_BE_ROOT)/flow/dct_top/func.sdc SLICE_VIEWS=$(TOP_SLICE_VIEWS)
-top-views: $(TOP_BE_RESULTS)/6_final.gds top-be-vt
-	$(call top_be,run RUN_SCRIPT=$(TOP_BE_ROOT)/flow/common/views.tcl RUN_LOG_NAME_STEM=views_slow \
+top-views: $(TOP_ECO_RESULTS)/6_final.gds top-be-vt
+	$(call top_eco,run RUN_SCRIPT=$(TOP_BE_ROOT)/flow/common/views.tcl RUN_LOG_NAME_STEM=views_slow \
 	  CORNERS=slow $(TOP_VIEWS_ARGS))
-	$(call top_be,run RUN_SCRIPT=$(TOP_BE_ROOT)/flow/common/views.tcl RUN_LOG_NAME_STEM=views_fast \
+	$(call top_eco,run RUN_SCRIPT=$(TOP_BE_ROOT)/flow/common/views.tcl RUN_LOG_NAME_STEM=views_fast \
 	  CORNERS=fast $(TOP_VIEWS_ARGS))
-	$(call top_be,run RUN_SCRIPT=$(TOP_BE_ROOT)/flow/common/views.tcl RUN_LOG_NAME_STEM=views_typical \
+	$(call top_eco,run RUN_SCRIPT=$(TOP_BE_ROOT)/flow/common/views.tcl RUN_LOG_NAME_STEM=views_typical \
 	  CORNERS=typical 'TYPICAL_LIB_FILES=$$(TC_NLDM_LIB_FILES) $(TOP_SLICE_VIEWS)/dct_slice_typical.lib' $(TOP_VIEWS_ARGS))
 	for view in dct_top.lef dct_top_slow.lib dct_top_fast.lib dct_top_typical.lib; do \
-	  test $(TOP_VIEWS)/$$view -nt $(TOP_BE_RESULTS)/6_final.odb || exit 1; \
+	  test $(TOP_VIEWS)/$$view -nt $(TOP_ECO_RESULTS)/6_final.odb || exit 1; \
 	done
-	cp $(TOP_BE_RESULTS)/6_final.v $(TOP_VIEWS)/dct_top.v
-	cp $(TOP_BE_RESULTS)/6_final.spef $(TOP_VIEWS)/dct_top.spef
-	cp $(TOP_BE_RESULTS)/6_final.sdc $(TOP_VIEWS)/dct_top.sdc
-	cp $(TOP_BE_RESULTS)/6_final.gds $(TOP_VIEWS)/dct_top.gds
+	cp $(TOP_ECO_RESULTS)/6_final.v $(TOP_VIEWS)/dct_top.v
+	cp $(TOP_ECO_RESULTS)/6_final.spef $(TOP_VIEWS)/dct_top.spef
+	cp $(TOP_ECO_RESULTS)/6_final.sdc $(TOP_VIEWS)/dct_top.sdc
+	cp $(TOP_ECO_RESULTS)/6_final.gds $(TOP_VIEWS)/dct_top.gds
 	cp $(TOP_BE_ROOT)/flow/dct_top/pin_order.txt $(TOP_VIEWS)/dct_top_pin_order.txt
-	cp $(TOP_BE_REPORTS)/vt_mix.txt $(TOP_VIEWS)/dct_top_vt_mix.txt
+	cp $(TOP_ECO_REPORTS)/vt_mix.txt $(TOP_VIEWS)/dct_top_vt_mix.txt
 
 top-be-clean:
 	rm -rf $(TOP_BE_HOME)

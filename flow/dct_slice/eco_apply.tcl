@@ -1,10 +1,10 @@
 # Timing ECO on the routed slice by threshold-voltage swaps, second session:
 # make the swaps that eco.tcl chose on a fresh copy of the routed database
-# (ORFS run step) and write 6_1_fill.odb of the ECO's flow variant, from
-# which the flow's do-6_report and do-gds finish it
+# (ORFS run step) and write it to ECO_OUTPUT, from which eco_route.tcl
+# repairs slew
 
 source $::env(SCRIPTS_DIR)/util.tcl
-foreach var {ECO_SOURCE ECO_SWAPS} {
+foreach var {ECO_SOURCE ECO_SWAPS ECO_OUTPUT} {
   if {![info exists ::env($var)]} { error "eco_apply: $var is not set" }
 }
 read_db $::env(ECO_SOURCE)/6_final.odb
@@ -44,4 +44,4 @@ if {$after ne $routed} {
 }
 puts "eco_apply: $count swaps made, [llength $after] routed nets kept"
 
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+orfs_write_db $::env(ECO_OUTPUT)

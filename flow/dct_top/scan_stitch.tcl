@@ -106,6 +106,23 @@ proc top_scan_output {block iterm name} {
   }
   return $net
 }
+proc top_drop_stale_net {net} {
+  set drivers {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} return
+    lappend drivers [$iterm getInst]
+  }
+  if {[llength [$net getBTerms]]} return
+  foreach inst $drivers {
+    set master [[$inst getMaster] getName]
+    if {[string match BUF* $master]} {
+      odb::dbInst_destroy $inst
+    } elseif {![string match TIE* $master]} {
+      utl::error FLW 966 "scan: [$net getName] is driven by [$inst getName] ($master), not a buffer or a tie cell"
+    }
+  }
+  if {[llength [$net getITerms]] == 0} { odb::dbNet_destroy $net }
+}
 proc top_scan_drive {load net} {
   $load disconnect
   $load connect $net
@@ -177,10 +194,16 @@ for {set chain 0} {$chain < 8} {incr chain} {
     puts $report "  [$slice getName] scan_in\[$lane\] to scan_out\[$lane\]"
   }
 
-  # scan_out[k], which the RTL ties low
+  # scan_out[k], which the RTL ties low through a buffer. The port's old net
+  # and its buffer go (the tie cell goes below): left behind, the net kept the
+  # port's name, and the netlist written from the database gave the port two
+  # drivers (tb03; eco_ports.tcl removes them from that database).
   set port [$block findBTerm scan_out\[$chain\]]
   set old_net [$port getNet]
-  if {$old_net ne "NULL"} { $port disconnect }
+  if {$old_net ne "NULL"} {
+    $port disconnect
+    top_drop_stale_net $old_net
+  }
   set out_net [odb::dbNet_create $block scan_out_net_$chain]
   $port connect $out_net
   set driver [odb::dbInst_create $block [$db findMaster $::env(SCAN_OUT_BUFFER)] scan_out_driver_$chain]
