@@ -123,13 +123,16 @@ $(SLICE_ECO_RESULTS)/6_0_swapped.odb: $(SLICE_BE_RESULTS)/6_final.odb $(BACKEND_
 	  ECO_SOURCE=$(SLICE_BE_RESULTS) ECO_SWAPS=$(SLICE_ECO_SWAPS) ECO_OUTPUT=$@)
 	test -f $@
 
-# Slew repair with incremental placement and routing (eco_route.tcl), on the
-# parasitics of the routed base, whose wires the swaps kept
-$(SLICE_ECO_RESULTS)/6_1_fill.odb: $(SLICE_ECO_RESULTS)/6_0_swapped.odb $(BACKEND_ROOT)/flow/dct_slice/eco_route.tcl \
+# Slew repair with incremental placement and routing (flow/common/eco_route.tcl),
+# on the parasitics of the routed base, whose wires the swaps kept, with the
+# routing layers of the slice's global-route hook
+$(SLICE_ECO_RESULTS)/6_1_fill.odb: $(SLICE_ECO_RESULTS)/6_0_swapped.odb $(BACKEND_ROOT)/flow/common/eco_route.tcl \
   $(SLICE_ECO_ROUTE_SETTINGS)
 	rm -f $(SLICE_ECO_RESULTS)/6_1_* $(SLICE_ECO_RESULTS)/6_final.*
-	$(call slice_eco,run RUN_SCRIPT=$(BACKEND_ROOT)/flow/dct_slice/eco_route.tcl RUN_LOG_NAME_STEM=eco_route \
-	  ECO_INPUT=$< ECO_SPEF=$(SLICE_BE_RESULTS)/6_final.spef ECO_SLEW_MARGIN_PCT=$(ECO_SLEW_MARGIN_PCT))
+	$(call slice_eco,run RUN_SCRIPT=$(BACKEND_ROOT)/flow/common/eco_route.tcl RUN_LOG_NAME_STEM=eco_route \
+	  ECO_INPUT=$< ECO_SPEF=$(SLICE_BE_RESULTS)/6_final.spef ECO_SDC=$(BACKEND_ROOT)/flow/dct_slice/dct_slice.sdc \
+	  ECO_CLOCK_LAYERS=M5-M6 'ECO_LAYER_ADJUSTMENTS=M2 0.45 M3 0.35 M4 0.25 M5 0.15 M6 0.15' \
+	  ECO_SLEW_MARGIN_PCT=$(ECO_SLEW_MARGIN_PCT))
 	test -f $@
 	cp $(SLICE_BE_RESULTS)/6_final.sdc $(SLICE_ECO_RESULTS)/6_1_fill.sdc
 

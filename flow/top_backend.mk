@@ -16,6 +16,7 @@ TOP_BE_THREADS = 4
 TOP_BE_ROUTE_THREADS = 10
 # Final views of the slice that the top is routed and merged with
 TOP_SLICE_FINAL_LEF = $(TOP_BE_ROOT)/build/dct_slice_be/views/dct_slice.lef
+TOP_SLICE_VIEWS = $(TOP_BE_ROOT)/build/dct_slice_be/views
 TOP_BE_CONFIG = $(TOP_BE_ROOT)/flow/dct_top/backend.mk
 TOP_BE_HOOKS = $(TOP_BE_CONFIG) $(TOP_BE_ROOT)/flow/dct_top/cts.tcl \
   $(TOP_BE_ROOT)/flow/dct_top/post_cts.tcl $(TOP_BE_ROOT)/flow/dct_top/func.sdc
@@ -114,18 +115,47 @@ $(TOP_BE_RESULTS)/6_final.odb: $(TOP_BE_RESULTS)/5_route.odb $(TOP_BE_ROOT)/flow
 $(TOP_BE_RESULTS)/6_final.gds: $(TOP_BE_RESULTS)/6_final.odb $(TOP_SLICE_FINAL_LEF)
 	$(call top_be,do-gds)
 
-# ECO on the routed top, in a flow variant of its own (eco_ports.tcl): the
-# port drivers that the scan stitch left on stale nets go, and the freed
-# sites are filled. Placement and every other wire stay.
+# ECO on the routed top, in a flow variant of its own: the port drivers that
+# the scan stitch left on stale nets go (eco_ports.tcl), then slew, the
+# unbuffered scan input, setup by Vt swaps and hold are repaired, placing and
+# routing only what the repairs change (flow/common/eco_route.tcl), on the
+# final slice views that sign-off reads.
 TOP_ECO_VARIANT = eco
 TOP_ECO_RESULTS = $(TOP_BE_HOME)/results/asap7/dct_top/$(TOP_ECO_VARIANT)
 TOP_ECO_REPORTS = $(TOP_BE_HOME)/reports/asap7/dct_top/$(TOP_ECO_VARIANT)
 top_eco = $(call top_be,FLOW_VARIANT=$(TOP_ECO_VARIANT) $(1))
+top_eco_n = $(call top_be_n,FLOW_VARIANT=$(TOP_ECO_VARIANT) $(1),$(2))
 
-$(TOP_ECO_RESULTS)/6_1_fill.odb: $(TOP_BE_RESULTS)/6_final.odb $(TOP_BE_ROOT)/flow/dct_top/eco_ports.tcl
+$(TOP_ECO_RESULTS)/6_0_ports.odb: $(TOP_BE_RESULTS)/6_final.odb $(TOP_BE_ROOT)/flow/dct_top/eco_ports.tcl
 	rm -f $(TOP_ECO_RESULTS)/6_*
 	$(call top_eco,run RUN_SCRIPT=$(TOP_BE_ROOT)/flow/dct_top/eco_ports.tcl RUN_LOG_NAME_STEM=eco_ports \
-	  ECO_SOURCE=$(TOP_BE_RESULTS))
+	  ECO_SOURCE=$(TOP_BE_RESULTS) ECO_OUTPUT=$@)
+	test -f $@
+
+# Settings of the routed ECO, kept in a file that changes only with them
+# ECO_SLEW_MARGIN_PCT: 20 ps under the 320 ps limit
+# ECO_SETUP_MARGIN_PS: Vt swaps only, so the gated link enables (-318 ps at
+#   sign-off, tb03) gain what LVT gives and no more
+# ECO_HOLD_MARGIN_PS, ECO_HOLD_MAX_BUFFER_PCT: the flow's hold margin; the
+#   1,006 fast-corner misses (tb03) are link and scan inputs
+TOP_ECO_SETTINGS_VALUES = ECO_SLEW_MARGIN_PCT=6 'ECO_PORT_BUFFERS=scan_in[0]' \
+  ECO_PORT_BUFFER_CELL=BUFx4_ASAP7_75t_L ECO_SETUP_MARGIN_PS=0 \
+  ECO_HOLD_MARGIN_PS=10 ECO_HOLD_MAX_BUFFER_PCT=3
+TOP_ECO_SETTINGS = $(TOP_ECO_REPORTS)/eco_route_settings.txt
+.PHONY: top-eco-settings
+top-eco-settings:
+	mkdir -p $(TOP_ECO_REPORTS)
+	echo "$(TOP_ECO_SETTINGS_VALUES)" | cmp -s - $(TOP_ECO_SETTINGS) || echo "$(TOP_ECO_SETTINGS_VALUES)" > $(TOP_ECO_SETTINGS)
+$(TOP_ECO_SETTINGS): top-eco-settings
+
+$(TOP_ECO_RESULTS)/6_1_fill.odb: $(TOP_ECO_RESULTS)/6_0_ports.odb $(TOP_BE_ROOT)/flow/common/eco_route.tcl \
+  $(TOP_ECO_SETTINGS) $(TOP_SLICE_VIEWS)/dct_slice_slow.lib
+	rm -f $(TOP_ECO_RESULTS)/6_1_* $(TOP_ECO_RESULTS)/6_final.*
+	$(call top_eco_n,run RUN_SCRIPT=$(TOP_BE_ROOT)/flow/common/eco_route.tcl RUN_LOG_NAME_STEM=eco_route \
+	  SLICE_VIEWS=$(TOP_SLICE_VIEWS) ECO_INPUT=$< ECO_SPEF=$(TOP_BE_RESULTS)/6_final.spef \
+	  ECO_SDC=$(TOP_BE_ROOT)/flow/dct_top/func.sdc ECO_CLOCK_LAYERS=M5-M7 \
+	  'ECO_LAYER_ADJUSTMENTS=M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25' \
+	  $(TOP_ECO_SETTINGS_VALUES),$(TOP_BE_ROUTE_THREADS))
 	test -f $@
 	cp $(TOP_BE_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/6_1_fill.sdc
 
@@ -162,7 +192,6 @@ top-be-vt: $(TOP_ECO_RESULTS)/6_final.odb
 # session of its own and timed with the final slice views, netlist, SPEF,
 # SDC, GDS, pin order and Vt mix
 TOP_VIEWS = $(TOP_BE_HOME)/views
-TOP_SLICE_VIEWS = $(TOP_BE_ROOT)/build/dct_slice_be/views
 TOP_VIEWS_ARGS = VIEWS_DIR=$(TOP_VIEWS) VIEWS_SDC=$(TOP_BE_ROOT)/flow/dct_top/func.sdc SLICE_VIEWS=$(TOP_SLICE_VIEWS)
 top-views: $(TOP_ECO_RESULTS)/6_final.gds top-be-vt
 	$(call top_eco,run RUN_SCRIPT=$(TOP_BE_ROOT)/flow/common/views.tcl RUN_LOG_NAME_STEM=views_slow \

@@ -40,6 +40,8 @@ export MACRO_PLACE_HALO = 1.08 1.08
 export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 1.08
 export POST_FLOORPLAN_TCL = $(FLOW_ROOT)/flow/common/scan_swap.tcl
+# Every full-width rail must reach a strap over each slice column
+export POST_PDN_TCL = $(TOP_DIR)/rails_check.tcl
 
 # Power grid up to the bump mesh on M8 and M9
 export PDN_TCL = $(TOP_DIR)/pdn.tcl

@@ -1,6 +1,6 @@
 # ECO on the routed top (ORFS run step): remove the port drivers that the scan
-# stitch left behind, and write 6_1_fill.odb of the ECO's flow variant, from
-# which the flow's do-6_report and do-gds finish it.
+# stitch left behind, and write the database to ECO_OUTPUT, from which
+# eco_route.tcl (flow/common) repairs timing.
 #
 # Synthesis drives each scan_out[k], which the RTL ties low, through a tie
 # cell and a buffer. The stitch (scan_stitch.tcl) moved the port to a net of
@@ -12,7 +12,7 @@
 # that no other net lost its wires.
 
 source $::env(SCRIPTS_DIR)/util.tcl
-foreach var {ECO_SOURCE} {
+foreach var {ECO_SOURCE ECO_OUTPUT} {
   if {![info exists ::env($var)]} { error "eco_ports: $var is not set" }
 }
 read_db $::env(ECO_SOURCE)/6_final.odb
@@ -89,4 +89,4 @@ if {$routed_after ne $expected} {
 }
 puts "eco_ports: [llength $removed_insts] cells and [llength $removed_nets] nets removed, [llength $routed_after] routed nets kept"
 
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+orfs_write_db $::env(ECO_OUTPUT)

@@ -31,6 +31,10 @@ add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
-# Slices: their M6 straps meet the M7 straps above them
-define_pdn_grid -name slices -macro -cells dct_slice -voltage_domains CORE -halo {1.08 1.08 1.08 1.08}
+# Slices: their M6 straps meet the M7 straps above them. The halo cuts the spine's M5
+# straps short of the slices: at 1.08 um above and below it cut them just short of the
+# first full-width rail (VSS north of the lower slices, VDD south of the upper ones),
+# which then reached a strap only in the channels (tb03's drop map: up to 331 mV on that
+# row). At 0.27 um the straps reach every rail (rails_check.tcl, the post-PDN hook).
+define_pdn_grid -name slices -macro -cells dct_slice -voltage_domains CORE -halo {1.08 0.27 1.08 0.27}
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch 0.078

@@ -1,22 +1,33 @@
-# Timing ECO on the routed slice, third session (ORFS run step, CORNERS =
-# slow fast): slew repair with placement and routing of only what it changes.
+# Timing ECO on a routed level (ORFS run step, CORNERS = slow fast): repairs
+# that place and route only what they change.
 #
-# After the Vt swaps (eco.tcl, eco_apply.tcl) sign-off read 13 pins a few ps
-# over the 320 ps slew limit (be05), on nets whose drivers are already LVT:
-# a scan flop's QN with eleven loads and two long scan-in wires. This session
-# reads the swapped database (ECO_INPUT) with the routed parasitics, lets
-# repair_design size and buffer against ECO_SLEW_MARGIN_PCT under the limit,
-# legalizes only new and resized cells, removes the wires of every net whose
-# pins changed or moved, and routes those nets again incrementally. It fails
-# if any other net lost its wires or if a net is left unrouted, and writes
-# 6_1_fill.odb of the ECO's flow variant.
+# Reads ECO_INPUT with the routed parasitics of ECO_SPEF at both corners and
+# the level's SDC (ECO_SDC), then, each where its setting is given:
+#   ECO_SLEW_MARGIN_PCT    repair_design, with that margin under the slew
+#                          limit
+#   ECO_PORT_BUFFERS       a buffer (ECO_PORT_BUFFER_CELL) behind each input
+#                          port named, at the port
+#   ECO_SETUP_MARGIN_PS    setup repair by Vt swaps only
+#   ECO_HOLD_MARGIN_PS     hold repair, with at most ECO_HOLD_MAX_BUFFER_PCT of
+#                          the instances in buffers
+# New and resized cells are legalized with every other cell locked; the wires
+# of every net whose pins changed or whose cells moved are removed, and those
+# nets are routed again (global_route -start_incremental / -end_incremental,
+# then detailed_route). It fails if an untouched net lost its wires or if a
+# net is left unrouted, and writes 6_1_fill.odb of the ECO's flow variant.
+# Routing layers: ECO_CLOCK_LAYERS, and ECO_LAYER_ADJUSTMENTS as layer and
+# adjustment pairs, as the level's global-route hook sets them.
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-foreach var {ECO_INPUT ECO_SPEF SLICE_SDC ECO_SLEW_MARGIN_PCT} {
+foreach var {ECO_INPUT ECO_SPEF ECO_SDC ECO_CLOCK_LAYERS ECO_LAYER_ADJUSTMENTS} {
   if {![info exists ::env($var)]} { error "eco_route: $var is not set" }
 }
 if {[llength $::env(CORNERS)] != 2} { error "eco_route: CORNERS must name the slow and the fast corner" }
+proc eco_setting {name} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} { return $::env($name) }
+  return ""
+}
 
 read_db $::env(ECO_INPUT)
 set block [ord::get_db_block]
@@ -26,19 +37,26 @@ if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
 }
 set_thread_count $::env(NUM_CORES)
 
-# Constraints as the flow reads them after the tree (post_cts.tcl)
+# Constraints as the flow reads them after the tree
 set ::clock_tree_built 1
-source $::env(SLICE_SDC)
+source $::env(ECO_SDC)
 set_propagated_clock [all_clocks]
 
-# Routing set-up of the global-route stage (global_route.tcl)
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M5-M6
-set_wire_rc -clock -layers {M5 M6}
-set_global_routing_layer_adjustment M2 0.45
-set_global_routing_layer_adjustment M3 0.35
-set_global_routing_layer_adjustment M4 0.25
-set_global_routing_layer_adjustment M5 0.15
-set_global_routing_layer_adjustment M6 0.15
+# Routing set-up of the level's global-route stage
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(ECO_CLOCK_LAYERS)
+lassign [split $::env(ECO_CLOCK_LAYERS) -] clock_bottom clock_top
+set clock_layers {}
+set in_range 0
+foreach layer [[[ord::get_db] getTech] getLayers] {
+  if {[$layer getType] ne "ROUTING"} continue
+  if {[$layer getName] eq $clock_bottom} { set in_range 1 }
+  if {$in_range} { lappend clock_layers [$layer getName] }
+  if {[$layer getName] eq $clock_top} { set in_range 0 }
+}
+set_wire_rc -clock -layers $clock_layers
+foreach {layer adjustment} $::env(ECO_LAYER_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 
 proc eco_routed_nets {block} {
   set routed {}
@@ -65,6 +83,13 @@ proc eco_net_pins {block} {
   }
   return $pins
 }
+proc eco_report {stage} {
+  puts "eco_route: $stage"
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+  report_tns -digits 1
+  report_check_types -max_slew -max_capacitance -violators
+}
 
 remove_fillers
 global_route -start_incremental
@@ -72,16 +97,37 @@ estimate_parasitics -global_routing
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(ECO_SPEF)
 }
-puts "eco_route: before repair"
-report_check_types -max_slew -max_capacitance -violators
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
+eco_report "before repair"
 
 set routed_before [eco_routed_nets $block]
 set insts_before [eco_inst_state $block]
 set pins_before [eco_net_pins $block]
 
-repair_design -slew_margin $::env(ECO_SLEW_MARGIN_PCT) -verbose
+if {[eco_setting ECO_SLEW_MARGIN_PCT] ne ""} {
+  repair_design -slew_margin $::env(ECO_SLEW_MARGIN_PCT) -verbose
+}
+if {[eco_setting ECO_PORT_BUFFERS] ne ""} {
+  set dbu [$block getDbUnitsPerMicron]
+  foreach name $::env(ECO_PORT_BUFFERS) {
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL" || [$bterm getIoType] ne "INPUT"} { error "eco_route: no input port $name" }
+    set box [$bterm getBBox]
+    set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+    insert_buffer -net [get_nets -of_objects [get_ports $name]] -buffer_cell $::env(ECO_PORT_BUFFER_CELL) \
+      -location $location -buffer_name eco_port_buffer_[regsub -all {\W} $name _]
+  }
+}
+if {[eco_setting ECO_SETUP_MARGIN_PS] ne ""} {
+  repair_timing -setup -sequence vt_swap -setup_margin $::env(ECO_SETUP_MARGIN_PS) -repair_tns 100 -verbose
+}
+if {[eco_setting ECO_HOLD_MARGIN_PS] ne ""} {
+  if {[catch {repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS) \
+      -max_buffer_percent $::env(ECO_HOLD_MAX_BUFFER_PCT) -verbose} message]} {
+    if {![string match *RSZ-0060* $message]} { error $message }
+    puts "eco_route: hold repair stopped at its cap of $::env(ECO_HOLD_MAX_BUFFER_PCT)% of the instances in buffers"
+  }
+}
+eco_report "after repair, before routing"
 
 # Only new and resized cells move: the rest is locked while they are legalized
 set locked {}
@@ -130,13 +176,10 @@ foreach name [dict keys $dirty] {
 puts "eco_route: [llength $moved] cells new, resized or moved; [dict size $dirty] nets to route again, $destroyed of them had wires"
 
 # Every wire that was not removed on purpose must still be there
-set kept {}
-foreach name $routed_before {
-  if {![dict exists $dirty $name]} { lappend kept $name }
-}
 set routed_now [eco_routed_nets $block]
 set lost {}
-foreach name $kept {
+foreach name $routed_before {
+  if {[dict exists $dirty $name]} continue
   if {[lsearch -exact -sorted $routed_now $name] < 0} { lappend lost $name }
 }
 if {[llength $lost]} {
@@ -148,6 +191,7 @@ set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 
 if {[env_var_exists_and_non_empty VIA_IN_PIN_MIN_LAYER]} { lappend route_args -via_in_pin_bottom_layer $::env(VIA_IN_PIN_MIN_LAYER) }
 if {[env_var_exists_and_non_empty VIA_IN_PIN_MAX_LAYER]} { lappend route_args -via_in_pin_top_layer $::env(VIA_IN_PIN_MAX_LAYER) }
 if {[env_var_exists_and_non_empty OR_SEED]} { lappend route_args -or_seed $::env(OR_SEED) }
+if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} { lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) }
 detailed_route {*}$route_args
 
 # Every signal net with more than one pin has wires again
