@@ -116,7 +116,8 @@ $(TOP_BE_RESULTS)/6_final.gds: $(TOP_BE_RESULTS)/6_final.odb $(TOP_SLICE_FINAL_L
 	$(call top_be,do-gds)
 
 # ECO on the routed top, in a flow variant of its own: the port drivers that
-# the scan stitch left on stale nets go (eco_ports.tcl), then slew, the
+# the scan stitch left on stale nets go (eco_ports.tcl), a scan segment that
+# ends on a synchronizer's first stage is reordered (eco_scan_edit.tcl), then slew, the
 # unbuffered scan input, setup by Vt swaps and hold are repaired, placing and
 # routing only what the repairs change (flow/common/eco_route.tcl), on the
 # final slice views that sign-off reads.
@@ -149,11 +150,13 @@ top-eco-settings:
 $(TOP_ECO_SETTINGS): top-eco-settings
 
 $(TOP_ECO_RESULTS)/6_1_fill.odb: $(TOP_ECO_RESULTS)/6_0_ports.odb $(TOP_BE_ROOT)/flow/common/eco_route.tcl \
-  $(TOP_ECO_SETTINGS) $(TOP_SLICE_VIEWS)/dct_slice_slow.lib
+  $(TOP_BE_ROOT)/flow/dct_top/eco_scan_edit.tcl $(TOP_ECO_SETTINGS) $(TOP_SLICE_VIEWS)/dct_slice_slow.lib
 	rm -f $(TOP_ECO_RESULTS)/6_1_* $(TOP_ECO_RESULTS)/6_final.*
 	$(call top_eco_n,run RUN_SCRIPT=$(TOP_BE_ROOT)/flow/common/eco_route.tcl RUN_LOG_NAME_STEM=eco_route \
 	  SLICE_VIEWS=$(TOP_SLICE_VIEWS) ECO_INPUT=$< ECO_SPEF=$(TOP_BE_RESULTS)/6_final.spef \
 	  ECO_SDC=$(TOP_BE_ROOT)/flow/dct_top/func.sdc ECO_CLOCK_LAYERS=M5-M7 \
+	  ECO_EDIT_TCL=$(TOP_BE_ROOT)/flow/dct_top/eco_scan_edit.tcl \
+	  ECO_CHAIN_REPORT_IN=$(TOP_BE_REPORTS)/scan_chains.txt ECO_CHAIN_REPORT_OUT=$(TOP_ECO_REPORTS)/scan_chains.txt \
 	  'ECO_LAYER_ADJUSTMENTS=M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25' \
 	  $(TOP_ECO_SETTINGS_VALUES),$(TOP_BE_ROUTE_THREADS))
 	test -f $@

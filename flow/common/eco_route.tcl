@@ -3,6 +3,7 @@
 #
 # Reads ECO_INPUT with the routed parasitics of ECO_SPEF at both corners and
 # the level's SDC (ECO_SDC), then, each where its setting is given:
+#   ECO_EDIT_TCL           the level's own netlist edits, sourced first
 #   ECO_SLEW_MARGIN_PCT    repair_design, with that margin under the slew
 #                          limit
 #   ECO_PORT_BUFFERS       a buffer (ECO_PORT_BUFFER_CELL) behind each input
@@ -103,6 +104,9 @@ set routed_before [eco_routed_nets $block]
 set insts_before [eco_inst_state $block]
 set pins_before [eco_net_pins $block]
 
+if {[eco_setting ECO_EDIT_TCL] ne ""} {
+  source $::env(ECO_EDIT_TCL)
+}
 if {[eco_setting ECO_SLEW_MARGIN_PCT] ne ""} {
   repair_design -slew_margin $::env(ECO_SLEW_MARGIN_PCT) -verbose
 }

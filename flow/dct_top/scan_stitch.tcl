@@ -94,6 +94,17 @@ proc top_scan_order {flops} {
     set down [expr {!$down}]
     lappend order {*}[lmap flop $members {lindex $flop 0}]
   }
+  # A segment never ends on a synchronizer's first stage: its output would then
+  # reach the lockup latch, an inverter or a slice, not only its second stage
+  # (sign-off's crossings check failed on chain 0's lockup latch, tb03)
+  if {[llength $order] && [string match *first_stage* [[lindex $order end] getName]]} {
+    set other [expr {[llength $order] - 1}]
+    while {[incr other -1] >= 0 && [string match *first_stage* [[lindex $order $other] getName]]} {}
+    if {$other < 0} { utl::error FLW 967 "scan: a segment holds only synchronizer first stages" }
+    set moved [lindex $order $other]
+    set order [lreplace $order $other $other]
+    lappend order $moved
+  }
   return $order
 }
 

@@ -27,13 +27,14 @@ own-four-state-reset-case:
 	grep -q '^four_state_reset: apb_pready unknown' $(FOUR_STATE_CASE)/work/run.log
 	@echo "four_state_reset: the case without a pready reset fails, as it must"
 
-# Final views of both levels, each from its ECO. The ECOs keep the chains that were
-# stitched before them, so their reports stay with the base runs.
+# Final views of both levels, each from its ECO. The slice's ECO keeps the chains
+# that were stitched before it, so its report stays with the base run; the top's
+# ECO reorders one chain and writes its own.
 OWN_SLICE_RESULTS ?= $(CHECKS_ROOT)/build/dct_slice_be/results/asap7/dct_slice/eco
 OWN_SLICE_REPORTS ?= $(CHECKS_ROOT)/build/dct_slice_be/reports/asap7/dct_slice/base
 OWN_SLICE_VIEWS ?= $(CHECKS_ROOT)/build/dct_slice_be/views
 OWN_TOP_RESULTS ?= $(CHECKS_ROOT)/build/dct_top_be/results/asap7/dct_top/eco
-OWN_TOP_REPORTS ?= $(CHECKS_ROOT)/build/dct_top_be/reports/asap7/dct_top/base
+OWN_TOP_REPORTS ?= $(CHECKS_ROOT)/build/dct_top_be/reports/asap7/dct_top/eco
 OWN_SLICE_NETLIST ?= $(OWN_SLICE_RESULTS)/6_final.v
 OWN_SLICE_SPEF ?= $(OWN_SLICE_RESULTS)/6_final.spef
 OWN_SLICE_CHAINS ?= $(OWN_SLICE_REPORTS)/scan_chains.txt
