@@ -105,7 +105,7 @@ $(SLICE_ECO_SETTINGS): slice-eco-settings
 # the 320 ps limit, which the swaps' drivers missed by up to 4.2 ps (be05)
 ECO_SLEW_MARGIN_PCT = 6
 SLICE_ECO_ROUTE_SETTINGS = $(SLICE_ECO_REPORTS)/eco_route_settings.txt
-SLICE_ECO_ROUTE_VALUES = slew_margin_pct $(ECO_SLEW_MARGIN_PCT)
+SLICE_ECO_ROUTE_VALUES = route $(SLICE_ECO_ROUTE) slew_margin_pct $(ECO_SLEW_MARGIN_PCT)
 .PHONY: slice-eco-route-settings
 slice-eco-route-settings:
 	mkdir -p $(SLICE_ECO_REPORTS)
@@ -125,14 +125,22 @@ $(SLICE_ECO_RESULTS)/6_0_swapped.odb: $(SLICE_BE_RESULTS)/6_final.odb $(BACKEND_
 
 # Slew repair with incremental placement and routing (flow/common/eco_route.tcl),
 # on the parasitics of the routed base, whose wires the swaps kept, with the
-# routing layers of the slice's global-route hook
+# routing layers of the slice's global-route hook. SLICE_ECO_ROUTE = 0 leaves
+# it out: its first run (session 4) was killed for memory in detailed routing
+# beside the top's sign-off and ECO, so the final slice is still be05's, the
+# swaps alone.
+SLICE_ECO_ROUTE ?= 0
 $(SLICE_ECO_RESULTS)/6_1_fill.odb: $(SLICE_ECO_RESULTS)/6_0_swapped.odb $(BACKEND_ROOT)/flow/common/eco_route.tcl \
   $(SLICE_ECO_ROUTE_SETTINGS)
 	rm -f $(SLICE_ECO_RESULTS)/6_1_* $(SLICE_ECO_RESULTS)/6_final.*
+ifeq ($(SLICE_ECO_ROUTE),1)
 	$(call slice_eco,run RUN_SCRIPT=$(BACKEND_ROOT)/flow/common/eco_route.tcl RUN_LOG_NAME_STEM=eco_route \
 	  ECO_INPUT=$< ECO_SPEF=$(SLICE_BE_RESULTS)/6_final.spef ECO_SDC=$(BACKEND_ROOT)/flow/dct_slice/dct_slice.sdc \
 	  ECO_CLOCK_LAYERS=M5-M6 'ECO_LAYER_ADJUSTMENTS=M2 0.45 M3 0.35 M4 0.25 M5 0.15 M6 0.15' \
 	  ECO_SLEW_MARGIN_PCT=$(ECO_SLEW_MARGIN_PCT))
+else
+	cp $< $@
+endif
 	test -f $@
 	cp $(SLICE_BE_RESULTS)/6_final.sdc $(SLICE_ECO_RESULTS)/6_1_fill.sdc
 

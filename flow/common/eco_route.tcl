@@ -4,10 +4,10 @@
 # Reads ECO_INPUT with the routed parasitics of ECO_SPEF at both corners and
 # the level's SDC (ECO_SDC), then, each where its setting is given:
 #   ECO_EDIT_TCL           the level's own netlist edits, sourced first
-#   ECO_SLEW_MARGIN_PCT    repair_design, with that margin under the slew
-#                          limit
 #   ECO_PORT_BUFFERS       a buffer (ECO_PORT_BUFFER_CELL) behind each input
 #                          port named, at the port
+#   ECO_SLEW_MARGIN_PCT    repair_design, with that margin under the slew
+#                          limit
 #   ECO_SETUP_MARGIN_PS    setup repair by Vt swaps only
 #   ECO_HOLD_MARGIN_PS     hold repair, with at most ECO_HOLD_MAX_BUFFER_PCT of
 #                          the instances in buffers
@@ -94,22 +94,20 @@ proc eco_report {stage} {
 
 remove_fillers
 global_route -start_incremental
+set routed_before [eco_routed_nets $block]
+set insts_before [eco_inst_state $block]
+set pins_before [eco_net_pins $block]
+
+# The level's edits come before the parasitics are loaded, which they would
+# leave inconsistent (EST-0104)
+if {[eco_setting ECO_EDIT_TCL] ne ""} {
+  source $::env(ECO_EDIT_TCL)
+}
 estimate_parasitics -global_routing
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(ECO_SPEF)
 }
 eco_report "before repair"
-
-set routed_before [eco_routed_nets $block]
-set insts_before [eco_inst_state $block]
-set pins_before [eco_net_pins $block]
-
-if {[eco_setting ECO_EDIT_TCL] ne ""} {
-  source $::env(ECO_EDIT_TCL)
-}
-if {[eco_setting ECO_SLEW_MARGIN_PCT] ne ""} {
-  repair_design -slew_margin $::env(ECO_SLEW_MARGIN_PCT) -verbose
-}
 if {[eco_setting ECO_PORT_BUFFERS] ne ""} {
   set dbu [$block getDbUnitsPerMicron]
   foreach name $::env(ECO_PORT_BUFFERS) {
@@ -117,9 +115,14 @@ if {[eco_setting ECO_PORT_BUFFERS] ne ""} {
     if {$bterm eq "NULL" || [$bterm getIoType] ne "INPUT"} { error "eco_route: no input port $name" }
     set box [$bterm getBBox]
     set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
-    insert_buffer -net [get_nets -of_objects [get_ports $name]] -buffer_cell $::env(ECO_PORT_BUFFER_CELL) \
+    set net [get_nets [[$bterm getNet] getName]]
+    if {[llength $net] != 1} { error "eco_route: no timing net on port $name" }
+    insert_buffer -net $net -buffer_cell $::env(ECO_PORT_BUFFER_CELL) \
       -location $location -buffer_name eco_port_buffer_[regsub -all {\W} $name _]
   }
+}
+if {[eco_setting ECO_SLEW_MARGIN_PCT] ne ""} {
+  repair_design -slew_margin $::env(ECO_SLEW_MARGIN_PCT) -verbose
 }
 if {[eco_setting ECO_SETUP_MARGIN_PS] ne ""} {
   repair_timing -setup -sequence vt_swap -setup_margin $::env(ECO_SETUP_MARGIN_PS) -repair_tns 100 -verbose
