@@ -98,29 +98,51 @@ set routed_before [eco_routed_nets $block]
 set insts_before [eco_inst_state $block]
 set pins_before [eco_net_pins $block]
 
-# The level's edits come before the parasitics are loaded, which they would
-# leave inconsistent (EST-0104)
+# The level's edits and the port buffers come before the parasitics are
+# loaded, which they would leave inconsistent (EST-0104); they are made on the
+# database, since insert_buffer crashed in the placer here (SIGFPE in
+# pointOffMacro). A port buffer starts at the core's edge beside its port and
+# is legalized with the other new cells.
 if {[eco_setting ECO_EDIT_TCL] ne ""} {
   source $::env(ECO_EDIT_TCL)
 }
-estimate_parasitics -global_routing
+if {[eco_setting ECO_PORT_BUFFERS] ne ""} {
+  set core [$block getCoreArea]
+  set master [[ord::get_db] findMaster $::env(ECO_PORT_BUFFER_CELL)]
+  if {$master eq "NULL"} { error "eco_route: no master $::env(ECO_PORT_BUFFER_CELL)" }
+  foreach name $::env(ECO_PORT_BUFFERS) {
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL" || [$bterm getIoType] ne "INPUT"} { error "eco_route: no input port $name" }
+    set port_net [$bterm getNet]
+    set loads [$port_net getITerms]
+    if {[llength $loads] == 0} { error "eco_route: port $name drives nothing" }
+    set tag [regsub -all {\W} $name _]
+    set buffer [odb::dbInst_create $block $master eco_port_buffer_$tag]
+    set buffered [odb::dbNet_create $block eco_port_net_$tag]
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $buffered
+    }
+    [$buffer findITerm A] connect $port_net
+    foreach iterm [$buffer getITerms] {
+      if {[$iterm isOutputSignal]} { $iterm connect $buffered }
+    }
+    set box [$bterm getBBox]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    puts "eco_route: $name buffered by [$buffer getName] for [llength $loads] loads"
+  }
+}
+# Nets that the repairs make or change are estimated from placement (the
+# edits' new nets have no global route yet, EST-0005); every other net keeps
+# its extracted parasitics
+estimate_parasitics -placement
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(ECO_SPEF)
 }
 eco_report "before repair"
-if {[eco_setting ECO_PORT_BUFFERS] ne ""} {
-  set dbu [$block getDbUnitsPerMicron]
-  foreach name $::env(ECO_PORT_BUFFERS) {
-    set bterm [$block findBTerm $name]
-    if {$bterm eq "NULL" || [$bterm getIoType] ne "INPUT"} { error "eco_route: no input port $name" }
-    set box [$bterm getBBox]
-    set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
-    set net [get_nets [[$bterm getNet] getName]]
-    if {[llength $net] != 1} { error "eco_route: no timing net on port $name" }
-    insert_buffer -net $net -buffer_cell $::env(ECO_PORT_BUFFER_CELL) \
-      -location $location -buffer_name eco_port_buffer_[regsub -all {\W} $name _]
-  }
-}
 if {[eco_setting ECO_SLEW_MARGIN_PCT] ne ""} {
   repair_design -slew_margin $::env(ECO_SLEW_MARGIN_PCT) -verbose
 }
