@@ -130,14 +130,17 @@ $(SLICE_ECO_RESULTS)/6_0_swapped.odb: $(SLICE_BE_RESULTS)/6_final.odb $(BACKEND_
 # beside the top's sign-off and ECO, so the final slice is still be05's, the
 # swaps alone.
 SLICE_ECO_ROUTE ?= 0
+# Detailed routing of the ECO runs on its own, on pinned threads
+SLICE_ECO_ROUTE_THREADS = 8
 $(SLICE_ECO_RESULTS)/6_1_fill.odb: $(SLICE_ECO_RESULTS)/6_0_swapped.odb $(BACKEND_ROOT)/flow/common/eco_route.tcl \
   $(SLICE_ECO_ROUTE_SETTINGS)
 	rm -f $(SLICE_ECO_RESULTS)/6_1_* $(SLICE_ECO_RESULTS)/6_final.*
 ifeq ($(SLICE_ECO_ROUTE),1)
-	$(call slice_eco,run RUN_SCRIPT=$(BACKEND_ROOT)/flow/common/eco_route.tcl RUN_LOG_NAME_STEM=eco_route \
+	$(call slice_be_n,FLOW_VARIANT=$(SLICE_ECO_VARIANT) run RUN_SCRIPT=$(BACKEND_ROOT)/flow/common/eco_route.tcl \
+	  RUN_LOG_NAME_STEM=eco_route \
 	  ECO_INPUT=$< ECO_SPEF=$(SLICE_BE_RESULTS)/6_final.spef ECO_SDC=$(BACKEND_ROOT)/flow/dct_slice/dct_slice.sdc \
 	  ECO_CLOCK_LAYERS=M5-M6 'ECO_LAYER_ADJUSTMENTS=M2 0.45 M3 0.35 M4 0.25 M5 0.15 M6 0.15' \
-	  ECO_SLEW_MARGIN_PCT=$(ECO_SLEW_MARGIN_PCT))
+	  ECO_SLEW_MARGIN_PCT=$(ECO_SLEW_MARGIN_PCT),$(SLICE_ECO_ROUTE_THREADS))
 else
 	cp $< $@
 endif
