@@ -139,7 +139,7 @@ $(TOP_ECO_RESULTS)/6_0_ports.odb: $(TOP_BE_RESULTS)/6_final.odb $(TOP_BE_ROOT)/f
 #   sign-off, tb03) gain what LVT gives and no more
 # ECO_HOLD_MARGIN_PS, ECO_HOLD_MAX_BUFFER_PCT: the flow's hold margin; the
 #   1,006 fast-corner misses (tb03) are link and scan inputs
-TOP_ECO_SETTINGS_VALUES = ECO_SLEW_MARGIN_PCT=6 'ECO_PORT_BUFFERS=scan_in[0]' \
+TOP_ECO_SETTINGS_VALUES = TOP_ECO_ROUTE=$(TOP_ECO_ROUTE) ECO_SLEW_MARGIN_PCT=6 'ECO_PORT_BUFFERS=scan_in[0]' \
   ECO_PORT_BUFFER_CELL=BUFx4_ASAP7_75t_L ECO_SETUP_MARGIN_PS=0 \
   ECO_HOLD_MARGIN_PS=10 ECO_HOLD_MAX_BUFFER_PCT=3
 TOP_ECO_SETTINGS = $(TOP_ECO_REPORTS)/eco_route_settings.txt
@@ -149,9 +149,14 @@ top-eco-settings:
 	echo "$(TOP_ECO_SETTINGS_VALUES)" | cmp -s - $(TOP_ECO_SETTINGS) || echo "$(TOP_ECO_SETTINGS_VALUES)" > $(TOP_ECO_SETTINGS)
 $(TOP_ECO_SETTINGS): top-eco-settings
 
+# TOP_ECO_ROUTE = 0 leaves the routed repairs out: their first run (session 4)
+# was killed for memory in detailed routing beside the sign-off run, so the
+# final top is tb04, the port-driver ECO alone, and keeps the base chain report.
+TOP_ECO_ROUTE ?= 0
 $(TOP_ECO_RESULTS)/6_1_fill.odb: $(TOP_ECO_RESULTS)/6_0_ports.odb $(TOP_BE_ROOT)/flow/common/eco_route.tcl \
   $(TOP_BE_ROOT)/flow/dct_top/eco_scan_edit.tcl $(TOP_ECO_SETTINGS) $(TOP_SLICE_VIEWS)/dct_slice_slow.lib
 	rm -f $(TOP_ECO_RESULTS)/6_1_* $(TOP_ECO_RESULTS)/6_final.*
+ifeq ($(TOP_ECO_ROUTE),1)
 	$(call top_eco_n,run RUN_SCRIPT=$(TOP_BE_ROOT)/flow/common/eco_route.tcl RUN_LOG_NAME_STEM=eco_route \
 	  SLICE_VIEWS=$(TOP_SLICE_VIEWS) ECO_INPUT=$< ECO_SPEF=$(TOP_BE_RESULTS)/6_final.spef \
 	  ECO_SDC=$(TOP_BE_ROOT)/flow/dct_top/func.sdc ECO_CLOCK_LAYERS=M5-M7 \
@@ -159,6 +164,11 @@ $(TOP_ECO_RESULTS)/6_1_fill.odb: $(TOP_ECO_RESULTS)/6_0_ports.odb $(TOP_BE_ROOT)
 	  ECO_CHAIN_REPORT_IN=$(TOP_BE_REPORTS)/scan_chains.txt ECO_CHAIN_REPORT_OUT=$(TOP_ECO_REPORTS)/scan_chains.txt \
 	  'ECO_LAYER_ADJUSTMENTS=M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25' \
 	  $(TOP_ECO_SETTINGS_VALUES),$(TOP_BE_ROUTE_THREADS))
+else
+	cp $< $@
+	mkdir -p $(TOP_ECO_REPORTS)
+	cp $(TOP_BE_REPORTS)/scan_chains.txt $(TOP_ECO_REPORTS)/scan_chains.txt
+endif
 	test -f $@
 	cp $(TOP_BE_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/6_1_fill.sdc
 

@@ -28,10 +28,11 @@ t04     dct_top    detailed placement       -0.0       -0.0         0.0   n/a   
 tb01    dct_top    clock tree, repaired     -148.4     -39,027      -126  n/a       n/a    n/a
 tb02    dct_top    global route (stopped)   -166.4     n/a          -126  0         n/a    n/a
 tb03    dct_top    GDS, partial sign-off    -318.0     -70,460      -126  0         0      n/a
+tb04    dct_top    port ECO, sign-off       -318.0     -70,460      -126  0         0      n/a
 ======  =========  =======================  =========  ===========  ====  ========  =====  =============
 
 Hold is the worst of both corners before any hold repair. WNS and TNS are at
-the last stage reached, from the flow's own timing (be04, be05, tb03: sign-off's,
+the last stage reached, from the flow's own timing (be04, be05, tb03, tb04: sign-off's,
 on the extracted layout). DRC is the
 detailed router's count at its end. Each run has its record, named
 after it (``r04_slice_landed_rtl.rst`` for r04).

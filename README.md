@@ -10,7 +10,7 @@ The specification is in `doc/` (reStructuredText): the design plan, the interfac
 
 ## Status
 
-This is the first full pass toward GDS, with the RTL frozen. It is **not signed off**. The slice is routed, has had a timing ECO and a whole `signoff run` on its final database, and leaves one check open (slew, 13 pins by at most 4.2 ps); the top is routed to GDS and has had only a partial sign-off run. Figures name the run or commit that made them; the slice's back-end figures come from the flow at f478b7a (ECO margin 20 ps, run be05) and the top's from tb03 (routed with the flow at 5057590 from tb01's tree).
+This is the first full pass toward GDS, with the RTL frozen. It is **not signed off**. Both levels are routed to GDS and each has had a whole `signoff run` on its final database: the slice's (be05) is SIGNOFF OPEN with one check open (slew, 13 pins by at most 4.2 ps); the top's (tb04) is SIGNOFF FAIL with 17 checks passing and the misses listed below. Figures name the run or commit that made them; the slice's back-end figures come from the flow at f478b7a (run be05), the top's from tb04 (tb03's route, from tb01's tree, with the port-driver ECO of 36c2ad1) and its whole run in runs/signoff.csv (commit b306dcc).
 
 Closed:
 - RTL freeze from commit 27882c4 (the design plan, section Floorplan, which also states the final die outline: `dct_top` 686.99 x 343.17 um, 0.2358 mm2). After that commit an RTL change needs a reason from a report, a review or a failing test.
@@ -18,16 +18,22 @@ Closed:
 - Both levels meet setup after detailed placement at the slow corner within the 5% target: the frozen slice at +46.2 ps (run be04's placement) and the top at -0.0 ps (run t04).
 - The slice back end runs to GDS and hand-off views (`make slice-final slice-views`): a balanced clock tree, scan chains put in clock order after the tree, global routing without overflow, detailed routing with no violation (be04), and a timing ECO on the routed database by Vt swaps only, so that placement and routing stay as they are (be05: setup at SS from -78.6 ps on 1,249 endpoints to +10.2 ps at sign-off, with 120 cells swapped to LVT). The views (LEF, Liberty at three corners each written in a session of its own, netlist, SPEF, SDC, GDS, pin order, Vt mix) are under `build/dct_slice_be/views`. Picture: `runs/slice_routed.png`.
 - Slice sign-off: the whole run on the ECO database (`signoff run signoff/dct_slice.toml`, be05) passes setup and hold at every corner (SS setup +10.2 ps, FF hold +4.2 ps), DRC, LVS, equivalence, gate-level simulation, crossings, clocks, IR drop and every other check except slew; the run is recorded in `runs/signoff.csv`, and the spare flit pins are listed under `[[allow]]` with their reasons.
+- Top back end to GDS (`make top-final`): the trunk and tree, global routing without overflow, detailed routing with no violation (tb03, 5 h 20 min on 10 threads), and the port-driver ECO (tb04, `flow/dct_top/eco_ports.tcl`: the stitch had left eight buffers driving stale nets named after the `scan_out` ports). Its whole sign-off run (tb04, record `runs/tb04_top_first_signoff.rst`) passes structure, placement, grid, routing, LVS, DRC (on the 483 of 2,415 windows that the tool draws), gate-level simulation, power (387.05 mW), corners, parasitics and the constraint checks. Picture: `runs/top_routed.png` (tb03; the ECO only removed 16 cells and filled their sites). The routed repairs after it are committed but switched off (`TOP_ECO_ROUTE = 0`) until a run of them finishes.
+- Own scan shift passes on both levels' final netlists: the top's eight chains (8,723 to 11,841 flops, through the slices' chains) shift 512 bits each with no error (tb04).
 - All twelve bench runs pass, the mutant bars are met, and line and branch coverage (99.6% and 99.0% on the frozen RTL) run in CI.
 - The protocol models pass and each of their eleven rules gives its counterexample when it is switched off (`make model`, `make model-findings`).
-- Own checks beside sign-off (`make own-checks`, `make own-checks-cases`, run by `make signoff`): the four-state reset simulation passes on the RTL; scan shift through every chain passes on the slice's final netlist and on the top with the routed slice; flat timing and clock insertion and skew now finish (about 18 and 12 minutes); each fails on its broken case.
+- Own checks beside sign-off (`make own-checks`, `make own-checks-cases`, run by `make signoff`): the four-state reset simulation passes on the RTL; scan shift passes at both levels; flat timing and clock insertion and skew run on both levels' final files (about 18 and 12 minutes) and fail there (below); each check fails on its broken case.
 
 Open (each is in `signoff/pending` where sign-off judges it):
 - Slice: 13 pins stay over the 320 ps slew limit by 1.2 to 4.2 ps; their drivers are already LVT scan flip-flops and a buffer, so they need a larger driver or a buffer, which is an ECO with routing. An ECO that sizes or buffers costs a whole new detailed route of the slice here (be05).
-- Top back end: the top is globally routed again with the routed slice's obstructions, which the placed slice's abstract lacked (tb03: the detailed router met 100,000 violations in the 2 um strip that the earlier global route used), and detailed routing ended with no violation after 5 h 20 min on 10 threads; the GDS with the ECO slice merged exists (picture `runs/top_routed.png`). A partial sign-off run passes placement, grid, routing and LVS, and shows setup -318 ps at SS (699 endpoints), hold -135 ps at FF (1,006 endpoints), 2,156 pins over the slew limit (the scan outputs at 2.5 ns), scan outputs with more than one driver, reset removal misses in shift, port-register clock skew of 130 ps against 62.5 ps, and spare pins and the lockup latch not yet under `[[allow]]`. DRC, IR, the function checks on the final netlist and the top's hand-off views were not run. The flow's own IR analysis shows one row along the lower slices' north edge at up to 331 mV of drop.
-- Top tree: the committed post-tree hook now puts the top's chains in clock order (on a copy of tb01's tree, 10,278 steps between leaf nets fell to 1,551 and fast-corner hold misses on scan inputs from 1,822 to 36) and caps hold repair; tb03 still routes tb01's tree with 9,948 hold buffers in scan inputs, so `make top-final` now builds a different tree.
-- Clock insertion and skew: the flow's reports of the top's tree put the spine registers at 615 to 729 ps (tb01) and up to 884.5 ps at global route (tb03) against 595 ps, and the skew at 113.5 ps against 100 ps (tb01). The trunk takes 392 ps to the slice pins and the slice tree up to 318 ps. The own check has run only on a stand-in top, whose figures (337.6 to 449.1 ps) disagree with those reports, so it waits for both levels' final files.
-- Flat timing has run only on stand-ins (a top from tb02's global route, the slice before its ECO), where it fails (func slow setup -80.9 ps, hold -38.6 ps). In shift mode OpenSTA leaves the registers behind the kit's clock gates untimed while `scan_en` is held, so the own flat timing does not time them in that mode.
+- Top timing (tb04, sign-off): setup -318.0 ps at SS on 699 endpoints (the gated enables of the link inputs), output setup -178.8 ps, hold -135.3 ps at FF on 1,006 endpoints (link and scan inputs), reset removal -60.8 ps in shift; 2,156 pins over the 320 ps slew limit (`scan_out[7]` at 2.5 ns, driven 598 um from its port); `scan_in[0]` without a port buffer; port-register skew 130.3 ps against 62.5 ps and clock slew 91.7 ps at TT against 60 ps. The routed ECO (`flow/common/eco_route.tcl`, which also reorders chain 0's end and buffers `scan_in[0]`) repaired to -239.2 ps setup and +8.9 ps hold in its own session with 1,938 hold and 1,021 slew buffers, but its detailed route, a whole first pass over the die, was killed for memory at 22.9 GB beside the sign-off run; it needs the machine to itself.
+- Top IR (tb04): 11.96% on VDD and 27.43% on VSS against 1.5%, on two full-width rails just outside the slices' grid halo that reached a strap only in the channels. `flow/dct_top/pdn.tcl` now takes a 0.27 um halo above and below the slices, and `flow/dct_top/rails_check.tcl`, the post-PDN hook, fails on any rail span over a slice without a cut (8 on tb03's floorplan, none with the new halo); no top has been routed with it.
+- Top equivalence and RTL comparison (tb04): the 32 slice `scan_in` pins differ, since the stitch puts spine flops ahead of each slice's chains; the fix is to stitch each slice's chains first, from `scan_in[k]`, and wire them so in the RTL, an RTL change that this failure gives the reason for.
+- Top crossings: the whole run had no `[[crossing]]` entry; with the handshake and resets listed, a crossings-only run fails only on chain 0's apb_clk segment ending on `u_acknowledge_sync`'s first stage, which then feeds the lockup latch. The stitch now never ends a segment on a first stage, and the routed ECO reorders it, but neither has been in a finished top.
+- Top macros check: the slice master in the top database keeps the placed abstract's obstructions beside the routed slice's (`macro_obs.tcl` can only add boxes); every abstract box lies inside a final one. The fix is to place the top with the final slice LEF.
+- Top tree: the committed post-tree hook now puts the top's chains in clock order and caps hold repair; tb03 and tb04 route tb01's tree with 9,948 hold buffers in scan inputs, so `make top-final` now builds a different tree.
+- Clock insertion and skew, own check on both levels' final files (tb04 with be05): 629.0 to 909.0 ps at the slow corner and 453.0 to 674.2 ps at the fast one against 595 ps, skew 280.0 and 221.2 ps against 100 ps, in both modes. The trunk, the spine's tree and the slice tree all need to come down.
+- Flat timing, own check on both levels' final files: functional mode fails as sign-off does (setup -318.0 ps slow, hold -128.4 ps slow and -134.4 ps fast); 5,408 of 406,145 drivers had no parasitics, under the script's 2% allowance, not examined. The shift-mode sessions were stopped when the slice's ECO removed the files they read, and have not been run again. In shift mode OpenSTA leaves the registers behind the kit's clock gates untimed while `scan_en` is held.
 - Size: the locked cell figures (50,000 slice, 30,000 top) are twice the requirements' estimates, listed in `signoff/pending`. The frozen slice synthesizes to about 28,100 cells and the top to about 42,900.
 - Mutant survivors: four mutants of the last draw change nothing at the pins (3: a blocked pick's way; 23: extra footprint reads; 99: the reset of one drain flag during the SRAM clear; 100: the reset of one S3 select bit, recomputed before use), so no bench check can catch them. The commit messages of f06a9d4 and 3cf4c45 say that they catch mutants 3 and 100; their tests catch only a wider hand-made form of each, not the drawn mutants.
 - Weaknesses: the 10-entry tracker holds the lookup rate only while far fills take under about 250 ns (the design plan, section Fill tracker); one not-found install at a time per slice caps pages new to HBM at about 0.5% of a slice's lookups; Yosys merges the top's four column reset registers into one flip-flop, which Top design still describes as four; the south margin of the top is crowded with the mesh links' port registers.
