@@ -18,7 +18,7 @@ Closed:
 - Both levels meet setup after detailed placement at the slow corner within the 5% target: the frozen slice at +46.2 ps (run be04's placement) and the top at -0.0 ps (run t04).
 - The slice back end runs to GDS and hand-off views (`make slice-final slice-views`): a balanced clock tree, scan chains put in clock order after the tree, global routing without overflow, detailed routing with no violation (be04), and a timing ECO on the routed database by Vt swaps only, so that placement and routing stay as they are (be05: setup at SS from -78.6 ps on 1,249 endpoints to +10.2 ps at sign-off, with 120 cells swapped to LVT). The views (LEF, Liberty at three corners each written in a session of its own, netlist, SPEF, SDC, GDS, pin order, Vt mix) are under `build/dct_slice_be/views`. Picture: `runs/slice_routed.png`.
 - Slice sign-off: the whole run on the ECO database (`signoff run signoff/dct_slice.toml`, be05) passes setup and hold at every corner (SS setup +10.2 ps, FF hold +4.2 ps), DRC, LVS, equivalence, gate-level simulation, crossings, clocks, IR drop and every other check except slew; the run is recorded in `runs/signoff.csv`, and the spare flit pins are listed under `[[allow]]` with their reasons.
-- Top back end to GDS (`make top-final`): the trunk and tree, global routing without overflow, detailed routing with no violation (tb03, 5 h 20 min on 10 threads), and the port-driver ECO (tb04, `flow/dct_top/eco_ports.tcl`: the stitch had left eight buffers driving stale nets named after the `scan_out` ports). Its whole sign-off run (tb04, record `runs/tb04_top_first_signoff.rst`) passes structure, placement, grid, routing, LVS, DRC (on the 483 of 2,415 windows that the tool draws), gate-level simulation, power (387.05 mW), corners, parasitics and the constraint checks. Picture: `runs/top_routed.png` (tb03; the ECO only removed 16 cells and filled their sites). The routed repairs after it are committed but switched off (`TOP_ECO_ROUTE = 0`) until a run of them finishes.
+- Top back end to GDS (`make top-final`): the trunk and tree, global routing without overflow, detailed routing with no violation (tb03, 5 h 20 min on 10 threads), and the port-driver ECO (tb04, `flow/dct_top/eco_ports.tcl`: the stitch had left eight buffers driving stale nets named after the `scan_out` ports). Its whole sign-off run (tb04, record `runs/tb04_top_first_signoff.rst`) passes structure, placement, grid, routing, LVS, DRC (on the 483 of 2,415 windows that the tool draws), gate-level simulation, power (387.05 mW), corners, parasitics and the constraint checks. Its hand-off views (`make top-views`: LEF, Liberty at three corners each written in a session of its own with the final slice views, netlist, SPEF, SDC, GDS, pin order, Vt mix with no SLVT instance) are written from tb04 under `build/dct_top_be/views`. Picture: `runs/top_routed.png` (tb03; the ECO only removed 16 cells and filled their sites). The routed repairs after it are committed but switched off (`TOP_ECO_ROUTE = 0`) until a run of them finishes.
 - Own scan shift passes on both levels' final netlists: the top's eight chains (8,723 to 11,841 flops, through the slices' chains) shift 512 bits each with no error (tb04).
 - All twelve bench runs pass, the mutant bars are met, and line and branch coverage (99.6% and 99.0% on the frozen RTL) run in CI.
 - The protocol models pass and each of their eleven rules gives its counterexample when it is switched off (`make model`, `make model-findings`).
@@ -57,9 +57,11 @@ Open (each is in `signoff/pending` where sign-off judges it):
 | top setup / hold at global route | 0 / 0 | -166.4 ps / -97.6 ps with repair (tb02), -257.5 ps / -131.1 ps without (tb03), no overflow | tb02, tb03 |
 | SLVT instances | 0 | 0 at both levels | Vt mix report, be05 and t04 |
 | slice starting utilization | 54% | 53.3% | floorplan target check at 27882c4 |
-| core_clk insertion from the corner pin / skew | 595 ps / 100 ps | about 729 ps / 113.5 ps (slow); up to 884.5 ps at global route | tb01 (placement estimates), tb03 |
-| static IR drop, slice / top | 0.5% / 1.5% | slice within its limit (ir check passes); top not run | slice whole run on be05 |
-| signoff at both levels | SIGNOFF PASS | slice: SIGNOFF OPEN, slew (13 pins) only; top: partial run only (setup -318 ps, hold -135 ps, slew, structure open) | slice whole run on be05, top partial run on tb03 |
+| core_clk insertion from the corner pin / skew | 595 ps / 100 ps | 629.0 to 909.0 ps / 280.0 ps (slow), 453.0 to 674.2 ps / 221.2 ps (fast) | own check on tb04 with be05 |
+| static IR drop, slice / top | 0.5% / 1.5% | slice within its limit (ir check passes); top 11.96% VDD, 27.43% VSS (two unstrapped rails) | slice whole run on be05, top whole run on tb04 |
+| top setup / hold at sign-off | 0 / 0 | -318.0 ps at SS (699 endpoints) / -135.3 ps at FF (1,006 endpoints) | top whole run on tb04 |
+| top pins over the 320 ps slew limit | 0 | 2,156 (scan_out[7] at 2.5 ns) | top whole run on tb04 |
+| signoff at both levels | SIGNOFF PASS | slice: SIGNOFF OPEN, slew (13 pins) only; top: SIGNOFF FAIL, 17 checks pass (timing, slew, clocks, IR, equivalence, crossings, macros open) | slice whole run on be05, top whole run on tb04 |
 
 Slack figures before detailed routing rest on the kit's typical-only SRAM views and estimated parasitics.
 
