@@ -126,9 +126,11 @@ $(SLICE_ECO_RESULTS)/6_0_swapped.odb: $(SLICE_BE_RESULTS)/6_final.odb $(BACKEND_
 # Slew repair with incremental placement and routing (flow/common/eco_route.tcl),
 # on the parasitics of the routed base, whose wires the swaps kept, with the
 # routing layers of the slice's global-route hook. SLICE_ECO_ROUTE = 0 leaves
-# it out: its first run (session 4) was killed for memory in detailed routing
-# beside the top's sign-off and ECO, so the final slice is still be05's, the
-# swaps alone.
+# it out, so the final slice is still be05's, the swaps alone: its first run
+# was killed for memory in detailed routing beside the top's sign-off, and its
+# second (15 buffers in 9 nets) stopped in the router's third pass, after 668
+# and 457 violations, with DRT-1231 on u_lookup/s2_id[18]/SE, a pin that the
+# repair did not touch; that net's wires must go too before routing again.
 SLICE_ECO_ROUTE ?= 0
 # Detailed routing of the ECO runs on its own, on pinned threads
 SLICE_ECO_ROUTE_THREADS = 8
