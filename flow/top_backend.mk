@@ -149,7 +149,7 @@ top-eco-settings:
 	echo "$(TOP_ECO_SETTINGS_VALUES)" | cmp -s - $(TOP_ECO_SETTINGS) || echo "$(TOP_ECO_SETTINGS_VALUES)" > $(TOP_ECO_SETTINGS)
 $(TOP_ECO_SETTINGS): top-eco-settings
 
-# TOP_ECO_ROUTE = 0 leaves the routed repairs out: their first run (session 4)
+# TOP_ECO_ROUTE = 0 leaves the routed repairs out: their first run (tb04)
 # was killed for memory in detailed routing beside the sign-off run, so the
 # final top is tb04, the port-driver ECO alone, and keeps the base chain report.
 TOP_ECO_ROUTE ?= 0

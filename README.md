@@ -25,7 +25,7 @@ Closed:
 - Own checks beside sign-off (`make own-checks`, `make own-checks-cases`, run by `make signoff`): the four-state reset simulation passes on the RTL; scan shift passes at both levels; flat timing and clock insertion and skew run on both levels' final files (about 18 and 12 minutes) and fail there (below); each check fails on its broken case.
 
 Open (each is in `signoff/pending` where sign-off judges it):
-- Slice: 13 pins stay over the 320 ps slew limit by 1.2 to 4.2 ps; their drivers are already LVT scan flip-flops and a buffer, so they need a larger driver or a buffer, which is an ECO with routing. An ECO that sizes or buffers costs a whole new detailed route of the slice here (be05).
+- Slice: 13 pins stay over the 320 ps slew limit by 1.2 to 4.2 ps; their drivers are already LVT scan flip-flops and a buffer, so they need a larger driver or a buffer, which is an ECO with routing. The routed ECO (`flow/common/eco_route.tcl`, `make slice-eco SLICE_ECO_ROUTE=1`) buffers the 9 nets with 15 cells, but its detailed route is a whole pass over the slice: a first run was killed for memory beside the top's sign-off, and a second stopped after two passes (668, then 457 violations, about 70 minutes on 8 threads) with DRT-1231 on an untouched scan-enable pin (`u_lookup/s2_id[18]/SE`), which needs that net's wires removed before routing again. The step stays off, and the final slice is be05's.
 - Top timing (tb04, sign-off): setup -318.0 ps at SS on 699 endpoints (the gated enables of the link inputs), output setup -178.8 ps, hold -135.3 ps at FF on 1,006 endpoints (link and scan inputs), reset removal -60.8 ps in shift; 2,156 pins over the 320 ps slew limit (`scan_out[7]` at 2.5 ns, driven 598 um from its port); `scan_in[0]` without a port buffer; port-register skew 130.3 ps against 62.5 ps and clock slew 91.7 ps at TT against 60 ps. The routed ECO (`flow/common/eco_route.tcl`, which also reorders chain 0's end and buffers `scan_in[0]`) repaired to -239.2 ps setup and +8.9 ps hold in its own session with 1,938 hold and 1,021 slew buffers, but its detailed route, a whole first pass over the die, was killed for memory at 22.9 GB beside the sign-off run; it needs the machine to itself.
 - Top IR (tb04): 11.96% on VDD and 27.43% on VSS against 1.5%, on two full-width rails just outside the slices' grid halo that reached a strap only in the channels. `flow/dct_top/pdn.tcl` now takes a 0.27 um halo above and below the slices, and `flow/dct_top/rails_check.tcl`, the post-PDN hook, fails on any rail span over a slice without a cut (8 on tb03's floorplan, none with the new halo); no top has been routed with it.
 - Top equivalence and RTL comparison (tb04): the 32 slice `scan_in` pins differ, since the stitch puts spine flops ahead of each slice's chains; the fix is to stitch each slice's chains first, from `scan_in[k]`, and wire them so in the RTL, an RTL change that this failure gives the reason for.
