@@ -93,12 +93,13 @@ Run on tb04's netlist and SPEF with be05's slice:
   674.2 ps at the fast one against 595 ps, skew 280.0 and 221.2 ps against
   100 ps. The top's registers sit at 675.1 to 909.0 ps, the slices' at 629.0
   to 773.4 ps.
-- flat timing (``make own-flat-timing``): FAIL in functional mode, setup
+- flat timing (``make own-flat-timing``): FAIL. Functional mode: setup
   -318.0 ps at the slow corner (as sign-off) and +53.2 ps at the fast one,
-  hold -128.4 ps slow and -134.4 ps fast. 5,408 of 406,145 drivers had no
+  hold -128.4 ps slow and -134.4 ps fast. Shift mode: setup met, hold
+  -116.7 ps slow and -124.3 ps fast. 5,408 of 406,145 drivers had no
   parasitics, under the script's 2% allowance; which drivers they are was not
-  examined. The shift-mode sessions were stopped: the slice's ECO had started
-  and removed the slice files that they read.
+  examined. (A first run's shift sessions were stopped when the slice's ECO
+  removed the files that they read; this is the second, complete run.)
 
 Routed ECO, stopped
 -------------------

@@ -33,7 +33,7 @@ Open (each is in `signoff/pending` where sign-off judges it):
 - Top macros check: the slice master in the top database keeps the placed abstract's obstructions beside the routed slice's (`macro_obs.tcl` can only add boxes); every abstract box lies inside a final one. The fix is to place the top with the final slice LEF.
 - Top tree: the committed post-tree hook now puts the top's chains in clock order and caps hold repair; tb03 and tb04 route tb01's tree with 9,948 hold buffers in scan inputs, so `make top-final` now builds a different tree.
 - Clock insertion and skew, own check on both levels' final files (tb04 with be05): 629.0 to 909.0 ps at the slow corner and 453.0 to 674.2 ps at the fast one against 595 ps, skew 280.0 and 221.2 ps against 100 ps, in both modes. The trunk, the spine's tree and the slice tree all need to come down.
-- Flat timing, own check on both levels' final files: functional mode fails as sign-off does (setup -318.0 ps slow, hold -128.4 ps slow and -134.4 ps fast); 5,408 of 406,145 drivers had no parasitics, under the script's 2% allowance, not examined. The shift-mode sessions were stopped when the slice's ECO removed the files they read, and have not been run again. In shift mode OpenSTA leaves the registers behind the kit's clock gates untimed while `scan_en` is held.
+- Flat timing, own check on both levels' final files (tb04 with be05), every mode and corner: functional mode fails as sign-off does (setup -318.0 ps slow, +53.2 ps fast; hold -128.4 ps slow, -134.4 ps fast), shift mode meets setup and misses hold (-116.7 ps slow, -124.3 ps fast). 5,408 of 406,145 drivers had no parasitics, under the script's 2% allowance; which they are was not examined. In shift mode OpenSTA leaves the registers behind the kit's clock gates untimed while `scan_en` is held, so the own flat timing does not time them in that mode.
 - Size: the locked cell figures (50,000 slice, 30,000 top) are twice the requirements' estimates, listed in `signoff/pending`. The frozen slice synthesizes to about 28,100 cells and the top to about 42,900.
 - Mutant survivors: four mutants of the last draw change nothing at the pins (3: a blocked pick's way; 23: extra footprint reads; 99: the reset of one drain flag during the SRAM clear; 100: the reset of one S3 select bit, recomputed before use), so no bench check can catch them. The commit messages of f06a9d4 and 3cf4c45 say that they catch mutants 3 and 100; their tests catch only a wider hand-made form of each, not the drawn mutants.
 - Weaknesses: the 10-entry tracker holds the lookup rate only while far fills take under about 250 ns (the design plan, section Fill tracker); one not-found install at a time per slice caps pages new to HBM at about 0.5% of a slice's lookups; Yosys merges the top's four column reset registers into one flip-flop, which Top design still describes as four; the south margin of the top is crowded with the mesh links' port registers.
