@@ -28,3 +28,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.040]
+
+# Outline at RTL freeze: 159.25 x 131.49 um, the frozen slice at 54% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 20940

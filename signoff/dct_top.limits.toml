@@ -109,3 +109,8 @@ min = 3500
 [[goal]]
 figure = "bench_hit_latency_cycles"
 max = 10
+
+# Outline at RTL freeze: 686.99 x 343.17 um, from the slice outline, 10 um channels and margins, and the 60 um spine
+[[goal]]
+figure = "die_area_um2"
+max = 235760

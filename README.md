@@ -13,6 +13,7 @@ The specification is in `doc/` (reStructuredText): the design plan, the interfac
 This is the first full pass toward GDS, with the RTL frozen. It is **not signed off**. Both levels are routed to GDS and each has had a whole `signoff run` on its final database: the slice's (be05) is SIGNOFF OPEN with one check open (slew, 13 pins by at most 4.2 ps); the top's (tb04) is SIGNOFF FAIL with 17 checks passing and the misses listed below. Figures name the run or commit that made them; the slice's back-end figures come from the flow at f478b7a (run be05), the top's from tb04 (tb03's route, from tb01's tree, with the port-driver ECO of 36c2ad1) and its whole run in runs/signoff.csv (commit b306dcc).
 
 Closed:
+- Size: the locked `cells` figures (50,000 slice, 30,000 top) are ceilings on the synthesized size, and the design plan states the requirements' estimates (25,000 and 15,000) beside the measured sizes. The slice is about 28,100 cells in the early synthesis that Slice design describes (Yosys `synth -flatten`, RVT cells only) and 39,587 in the flow's synthesis (`flow/common/synth.tcl`: hierarchical, ABC mapped to LVT and RVT, clock gates, ties and buffers), which is the netlist that sign-off's `synth_cells` counts (slice whole run on be05); the top's flow synthesis gives 42,888 cells by the same count (top whole run on tb04).
 - RTL freeze from commit 27882c4 (the design plan, section Floorplan, which also states the final die outline: `dct_top` 686.99 x 343.17 um, 0.2358 mm2). After that commit an RTL change needs a reason from a report, a review or a failing test.
 - Both levels synthesize, floorplan, get their own power grid, scan flops (swapped after the floorplan, chains stitched at global placement: four per slice, eight at the top through the slices' chains) and place, with SLVT removed from the kit copy that every step reads (Vt mix: no SLVT instance).
 - Both levels meet setup after detailed placement at the slow corner within the 5% target: the frozen slice at +46.2 ps (run be04's placement) and the top at -0.0 ps (run t04).
@@ -34,7 +35,6 @@ Open (each is in `signoff/pending` where sign-off judges it):
 - Top tree: the committed post-tree hook now puts the top's chains in clock order and caps hold repair; tb03 and tb04 route tb01's tree with 9,948 hold buffers in scan inputs, so `make top-final` now builds a different tree.
 - Clock insertion and skew, own check on both levels' final files (tb04 with be05): 629.0 to 909.0 ps at the slow corner and 453.0 to 674.2 ps at the fast one against 595 ps, skew 280.0 and 221.2 ps against 100 ps, in both modes. The trunk, the spine's tree and the slice tree all need to come down.
 - Flat timing, own check on both levels' final files (tb04 with be05), every mode and corner: functional mode fails as sign-off does (setup -318.0 ps slow, +53.2 ps fast; hold -128.4 ps slow, -134.4 ps fast), shift mode meets setup and misses hold (-116.7 ps slow, -124.3 ps fast). 5,408 of 406,145 drivers had no parasitics, under the script's 2% allowance; which they are was not examined. In shift mode OpenSTA leaves the registers behind the kit's clock gates untimed while `scan_en` is held, so the own flat timing does not time them in that mode.
-- Size: the locked cell figures (50,000 slice, 30,000 top) are twice the requirements' estimates, listed in `signoff/pending`. The frozen slice synthesizes to about 28,100 cells and the top to about 42,900.
 - Mutant survivors: four mutants of the last draw change nothing at the pins (3: a blocked pick's way; 23: extra footprint reads; 99: the reset of one drain flag during the SRAM clear; 100: the reset of one S3 select bit, recomputed before use), so no bench check can catch them. The commit messages of f06a9d4 and 3cf4c45 say that they catch mutants 3 and 100; their tests catch only a wider hand-made form of each, not the drawn mutants.
 - Weaknesses: the 10-entry tracker holds the lookup rate only while far fills take under about 250 ns (the design plan, section Fill tracker); one not-found install at a time per slice caps pages new to HBM at about 0.5% of a slice's lookups; Yosys merges the top's four column reset registers into one flip-flop, which Top design still describes as four; the south margin of the top is crowded with the mesh links' port registers.
 
