@@ -7,16 +7,28 @@ include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 export PRE_CTS_TCL = $(SLICE_FLOW)/cts.tcl
 export POST_CTS_TCL = $(SLICE_FLOW)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-# CTS_ARGS: the tree builder balances the clock gates, as macros with the
-# insertion of their own subtrees, against a register tree of its own, and
-# -balance_levels keeps the number of levels alike across gated and free
-# branches. Most registers sit behind a gate, so this puts 97% of the sinks
-# between 240 and 300 ps at the slow corner (be03). The stock balancing
-# without -balance_levels chained 15 delay buffers ahead of every free
-# register (447 ps, be01), and no balancing at all left the free registers at
-# 176 to 225 ps and the gated ones at 250 to 335 ps. Buffers and clusters are
-# set in cts.tcl.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels
+# Leaf clusters (leaf_gates.tcl): every clock gate is cloned so that each
+# copy drives at most SLICE_LEAF_FLOPS registers within SLICE_LEAF_SPAN_UM of
+# half-perimeter, with no buffer below it, and each cluster of free registers
+# gets a leaf buffer. The balanced tree of be03 put the gates up to 140 ps
+# ahead of their registers and spread the registers over 117.5 to 318 ps
+# (be04).
+# SLICE_LEAF_GATES, SLICE_LEAF_BUFFERS: leaf cells by the most registers that
+# each drives
+export SLICE_LEAF_FLOPS = 16
+export SLICE_LEAF_SPAN_UM = 30
+export SLICE_LEAF_GATES = 6 ICGx3_ASAP7_75t_L 11 ICGx4_ASAP7_75t_L 16 ICGx5_ASAP7_75t_L
+export SLICE_LEAF_BUFFERS = 6 BUFx3_ASAP7_75t_L 11 BUFx4f_ASAP7_75t_L 16 BUFx6f_ASAP7_75t_L
+# CTS_ARGS: the tree builder works on the clock port's net alone (cts.tcl
+# adds -clk_nets), whose sinks are the leaf gates and leaf buffers. Of the
+# settings tried on the be04 placement at the slow corner, clusters of 12
+# leaves within 40 um gave registers at 189.5 to 250.0 ps; 8 within 30 um,
+# 202.7 to 257.6 ps, and buffers every 120 um in place of 50, 206 to 280 ps.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets
+export SLICE_TREE_BUFFERS = BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+export SLICE_TREE_CLUSTER_SIZE = 12
+export SLICE_TREE_CLUSTER_DIAMETER = 40
+export SLICE_TREE_BUFFER_DISTANCE = 50
 # TNS_END_PERCENT: setup repair works on the worst tenth of the failing
 # endpoints. At 100 it took six seconds an endpoint at the tree, about 40
 # minutes for the 398 endpoints that failed there.
@@ -43,9 +55,14 @@ export POST_GLOBAL_ROUTE_TCL = $(SLICE_FLOW)/post_global_route.tcl
 # SLICE_GRT_REPAIR = 0 as well.
 export SKIP_INCREMENTAL_REPAIR = 1
 export SLICE_GRT_REPAIR ?= 1
-# SLICE_GRT_SETUP_ITERATIONS: none while the gate enables fail by 100 ps, which
-# repair cannot mend (be03)
-export SLICE_GRT_SETUP_ITERATIONS ?= 0
+# SLICE_GRT_SETUP_ITERATIONS: none while the gate enables failed by 100 ps
+# (be03); with the gates at the leaves they see their clock some 40 ps ahead
+# of their registers, so repair at global route has paths it can mend
+export SLICE_GRT_SETUP_ITERATIONS ?= 200
+# SLICE_GRT_SLEW_MARGIN_PCT: slew grew by up to 8.7% from global to detailed
+# route (be04: 21 pins over the 320 ps limit, worst 347.7 ps, after a repair
+# with no margin), so repair at global route keeps 10% under the limit
+export SLICE_GRT_SLEW_MARGIN_PCT = 10
 
 # Reports
 # SKIP_REPORT_METRICS: the stock report after each stage took five minutes at

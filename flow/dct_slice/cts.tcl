@@ -6,16 +6,15 @@
 set_wire_rc -clock -layers {M5 M6}
 
 # Buffers and clusters
-# LVT is the fastest flavour in the kit. The root and trunk take the strong
-# BUFx12f, and leaves choose among the smaller ones. Clusters of up to 30
-# flops keep the subtree below each clock gate to one or two levels, since
-# most registers sit behind one or two gates.
+# LVT is the fastest flavour in the kit. The tree above the leaves takes the
+# strong buffers only, and its clusters are small, since each sink is a leaf
+# gate or leaf buffer with some 20 registers behind it.
 set_cts_config \
   -root_buf BUFx12f_ASAP7_75t_L \
-  -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
-  -sink_clustering_size 30 \
-  -sink_clustering_max_diameter 60 \
-  -distance_between_buffers 60
+  -buf_list $::env(SLICE_TREE_BUFFERS) \
+  -sink_clustering_size $::env(SLICE_TREE_CLUSTER_SIZE) \
+  -sink_clustering_max_diameter $::env(SLICE_TREE_CLUSTER_DIAMETER) \
+  -distance_between_buffers $::env(SLICE_TREE_BUFFER_DISTANCE)
 
 # SRAM clock pins
 # The tree builder would give the SRAMs a macro tree of their own, balanced
@@ -34,3 +33,7 @@ if {[llength $::slice_sram_clocks] != 10} {
   utl::error FLW 952 "expected 10 SRAM clock pins, found [llength $::slice_sram_clocks]"
 }
 utl::info FLW 953 "[llength $::slice_sram_clocks] SRAM clock pins taken off the tree"
+
+# Leaf gates and leaf buffers, then the tree on the clock port's net alone
+source [file join [file dirname $::env(PRE_CTS_TCL)] leaf_gates.tcl]
+set ::env(CTS_ARGS) [concat $::env(CTS_ARGS) [list -clk_nets [$clock_net getName]]]

@@ -8,7 +8,7 @@
 estimate_parasitics -global_routing
 if {$::env(SLICE_GRT_REPAIR)} {
   global_route -start_incremental
-  repair_design -verbose
+  repair_design -slew_margin $::env(SLICE_GRT_SLEW_MARGIN_PCT) -cap_margin $::env(SLICE_GRT_SLEW_MARGIN_PCT) -verbose
   if {$::env(SLICE_GRT_SETUP_ITERATIONS) > 0} {
     repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT) \
       -max_iterations $::env(SLICE_GRT_SETUP_ITERATIONS) -verbose
