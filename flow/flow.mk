@@ -18,13 +18,13 @@ platform: $(PLATFORM_COPY)/config.mk
 $(PLATFORM_COPY)/config.mk: $(FLOW_ROOT)/flow/common/make_platform.sh
 	$(FLOW_ROOT)/flow/common/make_platform.sh $(FLOW_HOME)/platforms/asap7 $(PLATFORM_COPY)
 
-# ORFS for one level: $(call orfs,LEVEL,TARGETS)
-orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+# ORFS for one level: $(call orfs,LEVEL,TARGETS). orfs_command leaves out
+# the work area and targets: $(call orfs_command,LEVEL,THREADS)
+orfs_command = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(FLOW_ROOT)/flow/$(1)/config.mk \
-  WORK_HOME=$(FLOW_ROOT)/build/$(1) \
-  NUM_CORES=$(FLOW_THREADS) \
-  'DONT_USE_CELLS=$(FLOW_DONT_USE)' \
-  $(2)
+  NUM_CORES=$(2) \
+  'DONT_USE_CELLS=$(FLOW_DONT_USE)'
+orfs = $(call orfs_command,$(1),$(FLOW_THREADS)) WORK_HOME=$(FLOW_ROOT)/build/$(1) $(2)
 
 # Results of one level
 orfs_results = $(FLOW_ROOT)/build/$(1)/results/asap7/$(1)/base
@@ -71,18 +71,36 @@ slice-orfs-%:
 slice-pin-order:
 	$(FLOW_ROOT)/flow/dct_slice/pin_order.py $(FLOW_ROOT)/rtl/slice/dct_slice.sv $(FLOW_ROOT)/flow/dct_slice/pin_order.txt
 
+# Synthesis twice in scratch areas, which must give byte-identical netlists:
+# $(call synth_repeat,LEVEL,THREADS)
+SYNTH_REPEAT_HOME = $(FLOW_ROOT)/build/synth_repeat
+synth_repeat = $(FLOW_ROOT)/flow/common/synth_repeat.sh run $(SYNTH_REPEAT_HOME)/$(1) $(call orfs_command,$(1),$(2))
+
+.PHONY: slice-synth-repeat slice-synth-repeat-case top-synth-repeat
+
+slice-synth-repeat: platform
+	$(call synth_repeat,dct_slice,$(FLOW_THREADS))
+
+# The compare step on a copy of the flow's netlist with one flip-flop resized,
+# which must fail and name both counts of that cell
+SYNTH_REPEAT_CASE = $(SYNTH_REPEAT_HOME)/dct_slice_case
+slice-synth-repeat-case: slice-synth
+	rm -rf $(SYNTH_REPEAT_CASE) && mkdir -p $(SYNTH_REPEAT_CASE)
+	sed -f $(FLOW_ROOT)/tests/cases/synth_repeat/flop_resized.sed $(SLICE_RESULTS)/1_2_yosys.v > $(SYNTH_REPEAT_CASE)/1_2_yosys.v
+	! cmp -s $(SLICE_RESULTS)/1_2_yosys.v $(SYNTH_REPEAT_CASE)/1_2_yosys.v
+	! $(FLOW_ROOT)/flow/common/synth_repeat.sh compare $(SLICE_RESULTS)/1_2_yosys.v $(SYNTH_REPEAT_CASE)/1_2_yosys.v \
+	  > $(SYNTH_REPEAT_CASE)/compare.log 2>&1
+	grep -Eq '^synth_repeat: DFFHQNx1_ASAP7_75t_L [0-9]+ against [0-9]+$$' $(SYNTH_REPEAT_CASE)/compare.log
+	grep -q '^synth_repeat: FAIL netlists differ' $(SYNTH_REPEAT_CASE)/compare.log
+	@echo "synth_repeat: the case with one flip-flop resized fails, as it must"
+
 # dct_top
 TOP_RESULTS = $(call orfs_results,dct_top)
-TOP_VIEWS = $(FLOW_ROOT)/build/dct_top/abstract
+TOP_ABSTRACT = $(FLOW_ROOT)/build/dct_top/abstract
 TOP_THREADS = 4
 
 # ORFS for the top, on fewer threads while the slice flow runs: $(call top_orfs,TARGETS)
-top_orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
-  DESIGN_CONFIG=$(FLOW_ROOT)/flow/dct_top/config.mk \
-  WORK_HOME=$(FLOW_ROOT)/build/dct_top \
-  NUM_CORES=$(TOP_THREADS) \
-  'DONT_USE_CELLS=$(FLOW_DONT_USE)' \
-  $(1)
+top_orfs = $(call orfs_command,dct_top,$(TOP_THREADS)) WORK_HOME=$(FLOW_ROOT)/build/dct_top $(1)
 
 # Slice abstract: the placed slice once it exists, else its floorplan
 SLICE_ABSTRACT_ODB ?= $(firstword $(wildcard $(SLICE_RESULTS)/3_place.odb) $(SLICE_RESULTS)/2_floorplan.odb)
@@ -97,7 +115,7 @@ top_abstract_corner = $(MAKE) --no-print-directory -C $(FLOW_HOME) run \
   'TYPICAL_LIB_FILES=$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' \
   SLICE_ODB=$(SLICE_ABSTRACT_ODB) \
   SLICE_SDC=$(FLOW_ROOT)/flow/dct_slice/dct_slice.sdc \
-  SLICE_VIEWS=$(TOP_VIEWS)
+  SLICE_VIEWS=$(TOP_ABSTRACT)
 
 .PHONY: top-abstract top-pin-order top-synth top-floorplan top-pdn top-global-place top-place
 .PHONY: top-place-check top-bumps top-report top-vt top-clean
@@ -113,8 +131,12 @@ top-pin-order:
 	cd $(FLOW_ROOT) && flow/dct_top/pin_order.py rtl/top/dct_top.sv flow/dct_top/pin_order.txt
 
 top-synth: platform
-	test -f $(TOP_VIEWS)/dct_slice.lef || $(MAKE) --no-print-directory -f $(FLOW_ROOT)/flow/flow.mk top-abstract
+	test -f $(TOP_ABSTRACT)/dct_slice.lef || $(MAKE) --no-print-directory -f $(FLOW_ROOT)/flow/flow.mk top-abstract
 	$(call top_orfs,synth)
+
+top-synth-repeat: platform
+	test -f $(TOP_ABSTRACT)/dct_slice.lef
+	$(call synth_repeat,dct_top,$(TOP_THREADS))
 
 top-floorplan: top-synth
 	$(call top_orfs,2_3_floorplan_tapcell)

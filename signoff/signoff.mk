@@ -12,7 +12,7 @@ ci-function:
 	$(SIGNOFF) run signoff/dct_top.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_top_function
 	$(SIGNOFF) run signoff/dct_slice.toml --only lock,design -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_slice_function
 
-ci-slice-flow: slice-global-place slice-targets
+ci-slice-flow: slice-global-place slice-targets slice-synth-repeat slice-synth-repeat-case
 
 ci-early: slice-global-place top-global-place
 	$(SIGNOFF) run signoff/dct_slice.toml --early $(SLICE_RESULTS)/3_3_place_gp.odb -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_slice_early
