@@ -209,18 +209,20 @@ The response path has the least margin, because the wire from a slice in column 
 Size
 ----
 
-The flow's synthesis (Yosys with ``read_slang``, ABC mapped to the kit's LVT and RVT cells at 1250 ps, the slice as a black box) gives 42,740 cells for the top, of which 4,270 are buffers and ties. The counts of one unit move by a few percent between runs of the same RTL, because ABC's timing-driven mapping is not fully repeatable.
+The flow's synthesis (Yosys with ``read_slang``, ABC mapped to the kit's LVT and RVT cells at 1250 ps, the slice as a black box) gives 42,888 cells for the top besides the eight slices, of which 4,230 are buffers and ties (commit e2017b7).
 
 ==================  ======  ===========  ===========================================================
 unit                cells   flip-flops   main contents
 ==================  ======  ===========  ===========================================================
-``dct_cmd_merge``   15,510  5,640        command buffers (3,970 bits), far chain (1,230), HBM flit registers
+``dct_cmd_merge``   15,220  5,640        command buffers (3,970 bits), far chain (1,230), HBM flit registers
 ``dct_rsp_xbar``    9,730   2,480        egress queues (2,050 bits), 24-input AND-OR per link
-``dct_link_in``     8,750   3,440        four links: FIFO entries (2,980 bits), pin registers
-``dct_req_xbar``    5,000   570          trunk registers, 16 lane multiplexers of 90 bits
+``dct_link_in``     8,830   3,450        four links: FIFO entries (2,980 bits), pin registers
+``dct_req_xbar``    5,150   570          trunk registers, 16 lane multiplexers of 90 bits
 ``dct_meta_steer``  1,880   570          FIFO entries (430 bits), pin register
-``dct_apb_regs``    1,620   290          five 32-bit counters, handshake
+``dct_apb_regs``    1,780   290          five 32-bit counters, handshake
 ==================  ======  ===========  ===========================================================
+
+The synthesis repeats exactly. Three runs of each level from an empty build at e2017b7 gave byte-identical netlists, and earlier builds of the same RTL in another checkout differ from them only in the source paths of their attributes. ``make slice-synth-repeat`` and ``make top-synth-repeat`` check this with two runs side by side, which take about 2.5 minutes for the slice, and CI runs the slice's check. What does move is a unit's count when another unit changes. Yosys keeps some state for the whole design, such as the counter that numbers the cells it creates, and the mapping of each module depends on it. ``dct_apb_regs`` and ``dct_req_xbar`` have entered synthesis unchanged since commit d98f82d, yet they mapped to 1,622 and 4,998 cells there and to 1,784 and 5,153 cells at e2017b7. A unit's count is therefore compared only within one netlist, and a change of up to about 10% in a unit whose RTL did not change is this effect, not a change of the design.
 
 Bits that no message or command uses are not stored: address bits [5:0] of a request, response bits [47:32] (the slice field is added at the egress), command bits [68:64], far command bits [95] and [44:32], and metadata bits [83:64]. The slices tie the bits of their outputs that no command uses, and a register that kept one would have no constrained path. The trunks hold the inverted flit, because the kit's flip-flops have only an inverted output and each trunk bit feeds up to 16 lane multiplexers.
 
