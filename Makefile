@@ -28,3 +28,4 @@ include flow/backend.mk
 include flow/top_backend.mk
 include signoff/signoff.mk
 include flow/signoff_checks/checks.mk
+include flow/handoff.mk
