@@ -1,66 +1,165 @@
 Integration notes
 =================
 
-``dct_top`` is placed once per HBM stack, four times on the die. It is a hard macro of about 687 x 343 um with every signal pin on its edges, and it needs from the SoC a clock at its southwest corner, two resets, the power bumps above it and link partners that keep the rules below. Ports, flit formats and registers are given in the interface specification. The reasons for the sizes and budgets are in the design plan.
+``dct_top`` is placed once per HBM stack, four times on the die. It is a hard macro of 686.988 x 343.17 um with every signal pin on its edges. From the SoC it needs ``core_clk`` at its southwest corner, ``apb_clk``, two resets, supply bumps over its whole area and link partners that keep the rules below. Ports, flit formats and registers are given in the interface specification, and the reasons for the sizes and budgets in the design plan.
+
+The block is **not signed off**. The figures below come from the routed slice of run be05 and the routed top of run tb04, which contains eight copies of it, and the last section lists every item that is still open.
 
 Outline and pins
 ----------------
 
-The outline follows from the slice's (the design plan, section Floorplan). With the slice of the first synthesis it is about 687 x 343 um, and the LEF of the built block gives the final size. Signals use M1 to M7, and M8 and M9 carry the block's power mesh, so no SoC signal crosses the block. The mesh expects bumps at a 50 um pitch for each rail above it, the VDD and VSS arrays offset by half a pitch, about 90 VDD and 70 VSS bumps, and its M9 straps are the supply pins.
+Signals use M1 to M7. M8 and M9 carry the block's power mesh over the whole outline, so no SoC wire can cross the block. Signal pins are 0.032 x 0.512 um rectangles at the die edge, on M7 on the north and south edges and on M6 on the east and west edges. Within each group the order is the one of ``flow/dct_top/pin_order.txt``, which ``flow/dct_top/pin_order.py`` writes from the port list, and the LEF gives each pin's exact place. Positions below are pin centres in the block's own frame, with the origin at the southwest corner, taken from tb04's LEF.
 
 .. list-table::
    :header-rows: 1
-   :widths: 26 10 50 14
+   :widths: 20 42 8 8 8 14
 
    * - interface
+     - ports
+     - pins
      - edge
-     - position
-     - budget
-   * - request links 0 to 3
+     - layer
+     - position (um)
+   * - core clock and reset
+     - ``core_clk``, ``core_rst_n``
+     - 2
      - south
-     - under the two western slice columns, on M7, interleaved by link with the response pins
-     - 500 ps
-   * - response links 0 to 3
+     - M7
+     - x 3.98 and 6.03
+   * - request link 0
+     - ``req0_valid``, ``req0_flit[95:0]`` in, ``req0_credit`` out
+     - 98
      - south
-     - with the request pins
-     - 500 ps
-   * - ``core_clk``, ``core_rst_n``
+     - M7
+     - x 10.26 to 64.08
+   * - response link 0
+     - ``rsp0_valid``, ``rsp0_flit[47:0]`` out, ``rsp0_credit`` in
+     - 50
      - south
-     - 3 to 7 um from the southwest corner, on M7
-     -
+     - M7
+     - x 64.66 to 91.86
+   * - request link 1
+     - as link 0
+     - 98
+     - south
+     - M7
+     - x 92.37 to 146.19
+   * - response link 1
+     - as link 0
+     - 50
+     - south
+     - M7
+     - x 146.77 to 173.97
+   * - request link 2
+     - as link 0
+     - 98
+     - south
+     - M7
+     - x 174.48 to 228.30
+   * - response link 2
+     - as link 0
+     - 50
+     - south
+     - M7
+     - x 228.88 to 256.08
+   * - request link 3
+     - as link 0
+     - 98
+     - south
+     - M7
+     - x 256.66 to 310.48
+   * - response link 3
+     - as link 0
+     - 50
+     - south
+     - M7
+     - x 310.99 to 338.19
    * - HBM command link 0
+     - ``hbm0_valid``, ``hbm0_flit[127:0]`` out, ``hbm0_credit`` in
+     - 130
      - north
-     - above the west half, on M7
-     - 625 ps
+     - M7
+     - x 11.09 to 302.35
    * - metadata return
+     - ``meta_valid``, ``meta_flit[127:0]`` in, ``meta_credit`` out
+     - 130
      - north
-     - at the centre, on M7
-     - 560 ps
+     - M7
+     - x 311.76 to 375.25
    * - HBM command link 1
+     - ``hbm1_valid``, ``hbm1_flit[127:0]`` out, ``hbm1_credit`` in
+     - 130
      - north
-     - above the east half, on M7
-     - 625 ps
+     - M7
+     - x 384.59 to 675.86
    * - far-memory commands
+     - ``far_valid``, ``far_flit[95:0]`` out, ``far_credit`` in
+     - 98
      - east
-     - at the height of the spine, on M6
-     - 440 ps
-   * - APB3, ``apb_clk``, ``apb_rst_n``
-     - west
-     - upper half of the spine's height, on M6
-     - 3.5 ns
+     - M6
+     - y 145.74 to 197.39
    * - test
+     - ``test_mode``, ``scan_en``, ``scan_in[7:0]`` in, ``scan_out[7:0]`` out
+     - 18
      - west
-     - lower half of the spine's height, on M6
-     - shift only
+     - M6
+     - y 146.13 to 168.91
+   * - APB3
+     - ``apb_rst_n``, ``apb_clk``, ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr[11:0]``, ``apb_pwdata[31:0]`` in, ``apb_prdata[31:0]``, ``apb_pready``, ``apb_pslverr`` out
+     - 83
+     - west
+     - M6
+     - y 173.71 to 197.52
 
-A budget is the input or output delay that the partner may use, counted from the mean arrival of ``core_clk`` at the block's registers (``apb_clk`` for APB). The pin order of every group is written by the top flow's pin-order script from the port list, and the LEF gives the exact places.
+The east and west groups sit at the height of the spine between the two slice rows (y = 141.48 to 201.42 um). The supply pins ``VDD`` and ``VSS`` are the M9 straps described under Power.
 
-Clocks and resets
------------------
+Clocks
+------
 
-``core_clk`` runs at 800 MHz in functional mode and 100 MHz in scan shift. The block's insertion delay from the corner pin is at most 595 ps, to match the neighbouring blocks, and its skew at most 100 ps. ``apb_clk`` runs at 100 MHz and has no phase relation to ``core_clk``. Both clocks must be treated as asynchronous in the SoC's constraints, since every crossing between them is synchronized inside the block.
+``core_clk`` enters on the south edge 3.98 um from the southwest corner, where the mesh stop and the SoC clock spine arrive. It runs at 800 MHz in functional mode and 100 MHz in scan shift. ``apb_clk`` enters on the west edge at y = 174.03 um and runs at 100 MHz in both modes. The two clocks have no phase relation, and every crossing between them is synchronized inside the block, so the SoC's constraints must treat them as asynchronous.
 
-Both resets are active low and asynchronous at assertion. ``core_rst_n`` must be held low for at least 8 ``core_clk`` cycles and ``apb_rst_n`` for at least 4 ``apb_clk`` cycles, with the clocks running. Either may be asserted alone, in any cycle, or both together in either order. After ``core_rst_n`` rises, the block clears its SRAMs for 256 cycles and then returns its link credits, so the first credit appears about 260 cycles later. Until then every link output is idle and every link input is ignored. APB accesses end with ``apb_pslverr`` only while ``core_rst_n`` is low and for the few cycles until the core domain has left reset, and ``STATUS`` then shows when the slices are ready. The SoC must reset the link partners together with ``core_rst_n``, because the block's credit counters restart from zero. A reset of ``apb_rst_n`` alone does not disturb traffic.
+The block's targets are at most 595 ps of ``core_clk`` insertion from the corner pin, to match the neighbouring blocks, and at most 100 ps of skew. The routed block misses both. Our own check on the final files (tb04 with be05, both netlists with their SPEF, 5% OCV) gives the following.
+
+======  ======================  ==========  ==========================
+corner  insertion               skew        registers
+======  ======================  ==========  ==========================
+slow    629.0 to 909.0 ps       280.0 ps    top 675.1 to 909.0 ps, slices 629.0 to 773.4 ps
+fast    453.0 to 674.2 ps       221.2 ps
+======  ======================  ==========  ==========================
+
+The port budgets below are counted from the mean arrival of ``core_clk`` at the top's registers, which sign-off measures as 703.2 ps at the slow corner, 567.5 ps at the typical one and 493.5 ps at the fast one (tb04). The mean arrival of ``apb_clk`` is 54.8 ps at the slow corner.
+
+Port budgets
+------------
+
+An input budget is the latest arrival of the partner's data at the pin. An output budget is the time that the partner needs from the pin to its capturing register. Both are counted from the clock edge at the mean arrival above, and every hold requirement is 0 ns against the same edge. Every input is timed as driven by a ``BUFx4_ASAP7_75t_R`` and every output with a 5 fF load.
+
+===============================================  ============  ================  ==========
+ports                                            clock         functional mode   scan shift
+===============================================  ============  ================  ==========
+request and response links (``req*``, ``rsp*``)  ``core_clk``  500 ps            3.0 ns
+HBM command links (``hbm*``)                     ``core_clk``  625 ps            3.0 ns
+metadata return (``meta*``)                      ``core_clk``  560 ps            3.0 ns
+far-memory commands (``far*``)                   ``core_clk``  440 ps            3.0 ns
+APB3 (``apb_p*``)                                ``apb_clk``   3.5 ns            3.0 ns
+``scan_in``, ``scan_out``                        ``core_clk``  375 ps            3.0 ns
+``core_rst_n``                                   ``core_clk``  1.25 ns, no hold  3.0 ns
+``apb_rst_n``                                    ``apb_clk``   10 ns, no hold    3.0 ns
+``scan_en``, ``test_mode``                       ``core_clk``  held at 0         held at 1
+===============================================  ============  ================  ==========
+
+Each budget holds for inputs and outputs alike. In functional mode the scan chain ends carry no data, so they are also bounded by one shift period (10 ns), and ``scan_en`` and ``test_mode`` must be static. Each reset is asserted asynchronously and released through a synchronizer inside the block, so its path from the pin is bounded by one period of its clock, without the clock's latency and without hold.
+
+The mode SDCs (``func.sdc``, ``shift.sdc``, and ``dct_slice.sdc`` for both modes of the slice) source the ``signoff`` command's ``/opt/signoff/sdc.tcl``, whose ``at_mean_arrival`` sets each budget against a register at the mean clock arrival of the loaded layout. They must be read with the block's netlist and SPEF, with a propagated clock.
+
+Resets
+------
+
+Both resets are active low and asynchronous at assertion. ``core_rst_n`` must be held low for at least 8 ``core_clk`` cycles and ``apb_rst_n`` for at least 4 ``apb_clk`` cycles, with the clocks running. Either may be asserted alone, in any cycle, or both together in either order.
+
+After ``core_rst_n`` rises, the block clears its SRAMs for 256 cycles and then returns its link credits, so the first credit appears about 260 cycles later. Until then every link output is idle and every link input is ignored. APB accesses end with ``apb_pslverr`` only while ``core_rst_n`` is low and for the few cycles until the core domain has left reset, and ``STATUS`` then shows when the slices are ready. The SoC must reset the link partners together with ``core_rst_n``, because the block's credit counters restart from zero. A reset of ``apb_rst_n`` alone does not disturb traffic.
+
+In scan modes ``test_mode`` passes ``core_rst_n`` and ``apb_rst_n`` straight through the reset synchronizers, so the tester controls the resets.
 
 Link partners
 -------------
@@ -75,10 +174,62 @@ Every link is credit based. After reset the block's counters for its outgoing li
 
 The mesh side must keep the IDs of its outstanding requests unique per link, and it must match responses by ID, since responses to different lines can leave in another order than their requests arrived.
 
+Power
+-----
+
+The block runs from one supply, nominally 0.70 V (0.63 V at the slow corner and 0.77 V at the fast one). On the testbench's sustained workload at 800 MHz the whole run of tb04 measures 387.05 mW at the typical corner.
+
+=====================================  ==========  ===========================================
+part                                   power       source
+=====================================  ==========  ===========================================
+72 SRAMs                               296.5 mW    estimate, 8 x 37.06 mW (be05)
+logic of the eight slices              65.7 mW     8 x 8.21 mW (be05)
+top logic and clock tree               24.8 mW     tb04
+block                                  387.05 mW   tb04
+=====================================  ==========  ===========================================
+
+The SRAM figure is an estimate, because the kit's SRAM models are not characterized for power. It is the models' own figure plus 2.0 mW for each 256x64 and 1.2 mW for each 256x32 and 128x64, the SRAM power that the design plan sets for IR drop.
+
+Supply bumps and grid
+~~~~~~~~~~~~~~~~~~~~~
+
+The M9 straps run north to south over the full height, 1.6 um wide, with each rail on a 5.4 um pitch (``VSS`` at x = 1.28 um plus multiples of 5.4 um, ``VDD`` 2.7 um east of each). The M8 straps run east to west with the same width, pitch and offsets. The M7 straps below them cross the slices and meet the slices' own M6 straps (``flow/dct_top/pdn.tcl``).
+
+The grid expects a bump array for each rail at a 50 um pitch, the two arrays offset by half a pitch in both directions and centred on the die, with 16 um pads on the M9 straps of their rail (``flow/dct_top/bumps.tcl``).
+
+====  =====  ===================  ===================  =================
+rail  bumps  columns (x, um)      rows (y, um)         feed points in IR
+====  =====  ===================  ===================  =================
+VDD   91     13, 43.49 to 643.49  7, 21.59 to 321.59   882
+VSS   72     12, 68.49 to 618.49  6, 46.59 to 296.59   702
+====  =====  ===================  ===================  =================
+
+Static IR drop is shared between the levels, 0.5% inside a slice and 1.5% in the top's grid, so that their sum stays within the 2% of each rail. The top misses its share.
+
+=========  =====  ===================  ===================  ===========================
+level      limit  VDD                  VSS                  run
+=========  =====  ===================  ===================  ===========================
+dct_slice  0.5%   0.43% (2.98 mV)      0.36% (2.52 mV)      be05, whole sign-off run
+dct_top    1.5%   11.96% (83.7 mV)     27.43% (192.0 mV)    tb04, whole sign-off run
+=========  =====  ===================  ===================  ===========================
+
+Both figures rest on the estimated SRAM power. The top's drop sits on two full-width rails next to the slices that reached a strap only in the channels. ``pdn.tcl`` now stops the spine's M5 straps 0.27 um from the slices instead of 1.08 um, after which the post-grid check finds a strap on every rail, but no top has been built with it yet.
+
 Scan
 ----
 
-The block is full scan, with eight chains on ``scan_in[7:0]`` and ``scan_out[7:0]``. Each chain holds about 9,400 flip-flops (an estimate until the scan netlist exists), so a load takes about 94 us at the 100 MHz shift clock.
+The block is full scan, with eight chains from ``scan_in[k]`` to ``scan_out[k]``. Chain k holds flip-flops of the top and then the four chains of ``u_slice<k>`` (2,031 flip-flops each, be05). Chain 0 starts with the 50 ``apb_clk`` flip-flops and reaches the ``core_clk`` ones through the lockup latch ``scan_lockup_0``. The lengths are those of tb04's chain report.
+
+=====  ============  =====  ============
+chain  flip-flops    chain  flip-flops
+=====  ============  =====  ============
+0      10,759        4      8,964
+1      9,476         5      9,507
+2      11,841        6      8,723
+3      9,879         7      8,859
+=====  ============  =====  ============
+
+A load of the longest chain takes 118.4 us at the 100 MHz shift clock. Our scan shift simulation of tb04's netlist shifts 512 bits through every chain without an error.
 
 ============  ===============  ===========  ===================================================
 mode          ``test_mode``    ``scan_en``  clocks
@@ -88,37 +239,112 @@ scan shift    1                1            both at 100 MHz
 scan capture  1                0            both at 100 MHz
 ============  ===============  ===========  ===================================================
 
-In scan modes ``test_mode`` passes ``core_rst_n`` and ``apb_rst_n`` straight through the reset synchronizers, so the tester controls the resets. Scan inputs and outputs are timed at 30% of the shift period.
+Timing views
+------------
 
-Hand-off views
+The Liberty views of each level are written from its routed database with its SPEF, one corner a session, with the clocks propagated through the built tree (``flow/common/views.tcl``). Their SDC is the level's own without its drivers, loads and derates, since the level above applies its own and a driver at the clock port would count into every arc.
+
+The slice views of be05 therefore carry the slice's real clock insertion. At the slow corner its registers' clocks arrive 173.2 to 269.9 ps after the slice's clock pin (108.3 to 180.5 ps at the fast one), which are the view's clock-tree bounds. For example, the view's clock-to-output delay of ``ev_eviction`` at the slow corner and 1.44 fF is 354.5 ps, and the slice's own timing gives 354.4 ps, of which 227.6 ps is the clock arrival at the register behind the pin. The setup arc of ``core_rst_n`` (-82.9 ps) is the 107.6 ps of its data path less the 204.4 ps clock arrival at its register, plus the register's 13.9 ps setup time.
+
+The views leave out the following:
+
+* Early delays. Each arc has the late delay of its corner, so hold checks at the top on paths from a slice output read optimistic. At ``ev_eviction`` the earliest rising arrival is 337.1 ps at the slow corner and 199.6 ps at the fast one, against 354.0 and 207.9 ps in the views.
+* Clock uncertainty, derates, drivers and loads. The hold arc of ``core_rst_n`` is 118.6 ps, and the slice's own timing adds its 8 ps of hold uncertainty to that.
+* Input slew. Setup and hold arcs and the clock-tree bounds are single values for an ideal edge at the pin, so a slow edge at a slice pin makes its first stage later than the view says.
+* Paths inside the level, power, and pin slew and capacitance limits. The top's SDC sets the kit's 320 ps slew limit over the whole design, which then also holds at the slice pins.
+
+Timing with the slice's netlist and SPEF, as in our flat timing check, covers the first three. The top's views are written the same way from ``func.sdc``. Their setup arc of ``scan_en`` (1,178 ps at the slow corner) is a single-cycle figure, and the port must be static in functional mode anyway. Each level has one SPEF, because the kit's extraction rules hold a single RC corner. The slow, typical and fast corners have no parasitics of their own, and the flow and sign-off time all three with that one file.
+
+Not signed off
 --------------
 
-The top's flow runs through placement and the slice's back end is being brought up, so the views below come from placed databases at best. Every result is written under ``build/``.
+The slice's whole sign-off run on be05 is SIGNOFF OPEN, with slew its only open check. The top's whole run on tb04 is SIGNOFF FAIL, with 17 checks passing. Every item below stands in ``signoff/pending``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 40 30
+   :widths: 22 58 20
 
-   * - view
-     - written by
-     - state
-   * - LEF and Liberty (slow, fast, typical) of ``dct_slice``
-     - ``make top-abstract``, into ``build/dct_top/abstract/``
-     - from the placed slice, for the top's floorplan
-   * - Vt mix report of each level
-     - ``make slice-vt`` and ``make top-vt``
-     - from the placed databases
-   * - SDC for each mode (``func``, ``shift``)
-     - committed, ``flow/dct_slice/dct_slice.sdc`` and ``flow/dct_top/func.sdc``, ``shift.sdc``
-     - written
-   * - pin orders
-     - ``flow/dct_slice/pin_order.txt`` and ``flow/dct_top/pin_order.txt``, from each level's ``pin_order.py``
-     - written
-   * - GDS, LEF, Liberty (slow, fast), netlist, SPEF and SDC of the routed ``dct_slice``
-     - target ``slice-views`` of ``flow/backend.mk``, into ``build/dct_slice_be/views/``
-     - target written, not yet built
-   * - GDS, LEF, Liberty, netlist and SPEF of ``dct_top``
-     - no make target yet
-     - not yet built
+   * - item
+     - figure
+     - run
+   * - slice slew
+     - 13 pins over the 320 ps limit at the slow corner, by 1.2 to 4.2 ps
+     - be05, whole run
+   * - top setup and hold
+     - setup -318.0 ps at the slow corner on 699 endpoints (the gated enables of the link inputs), output setup -178.8 ps at ``hbm0_flit[3]``, hold -135.3 ps at the fast corner on 1,006 endpoints (link and scan inputs) and -127.7 ps at the slow one, reset removal -60.8 ps in shift
+     - tb04, whole run
+   * - top clocks
+     - port-register skew of ``core_clk`` 130.3 ps against 62.5 ps, clock slew 91.7 ps at the typical corner against 60 ps on 14 pins
+     - tb04, whole run
+   * - top slew
+     - 2,156 pins over the 320 ps limit at the slow corner (``scan_out[7]`` at 2.5 ns), and ``scan_in[0]`` without an input buffer
+     - tb04, whole run
+   * - top IR drop
+     - 11.96% on VDD and 27.43% on VSS against 1.5%
+     - tb04, whole run
+   * - top equivalence and RTL comparison
+     - 32 of 2,768 macro inputs differ from the synthesized netlist, all of them slice ``scan_in`` pins, and 9 of 13,478 registers stay undecided
+     - tb04, whole run
+   * - top crossings
+     - 2,352 crossings unlisted in the whole run. With the APB handshake and resets listed, chain 0's ``apb_clk`` segment still ends on a synchronizer's first stage.
+     - tb04, whole run and a crossings-only run
+   * - top macros
+     - the slice master in the top's database keeps the placed abstract's obstructions beside the routed slice's
+     - tb04, whole run
+   * - levels
+     - the top needs the slice's whole run to pass
+     - be05, tb04
+   * - flat timing
+     - functional mode setup -318.0 ps at the slow corner, hold -128.4 ps slow and -134.4 ps fast, shift hold -116.7 ps slow and -124.3 ps fast
+     - own check on tb04 with be05
+   * - clock insertion and skew
+     - insertion 629.0 to 909.0 ps at the slow corner and 453.0 to 674.2 ps at the fast one against 595 ps, skew 280.0 and 221.2 ps against 100 ps
+     - own check on tb04 with be05
 
-The sign-off status of each level is in the README. Until ``make signoff`` has passed at both levels, every view is for floorplanning only.
+Hand-off files
+--------------
+
+``make handoff`` collects each level's final files into ``build/handoff/<level>/``, with a ``MANIFEST.txt`` that gives each file's size and sha256 sum, the commit and whether its checkout was clean. It fails on a missing or empty file, on a view older than its database, on a pin order or views SDC that differs from the checkout's, and on any SLVT instance. The SRAMs are the kit's ``fakeram7_256x32``, ``fakeram_256x64`` and ``fakeregfile_128x64``. Their LEF and Liberty come from the kit, which has no layout for them, so both GDS files hold them as empty cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 27 27 46
+
+   * - ``dct_slice``
+     - ``dct_top``
+     - content
+   * - ``dct_slice.odb``
+     - ``dct_top.odb``
+     - final database (be05, tb04)
+   * - ``dct_slice.gds``
+     - ``dct_top.gds``
+     - layout, the top's with the eight slices merged
+   * - ``dct_slice.lef``
+     - ``dct_top.lef``
+     - abstract
+   * - ``dct_slice_slow.lib``
+     - ``dct_top_slow.lib``
+     - timing model, SS, 0.63 V, 100 C
+   * - ``dct_slice_typical.lib``
+     - ``dct_top_typical.lib``
+     - timing model, TT, 0.70 V, 25 C
+   * - ``dct_slice_fast.lib``
+     - ``dct_top_fast.lib``
+     - timing model, FF, 0.77 V, 0 C
+   * - ``dct_slice.v``
+     - ``dct_top.v``
+     - netlist
+   * - ``dct_slice.spef``
+     - ``dct_top.spef``
+     - parasitics of the one RC corner, for all three corners
+   * - ``dct_slice.sdc``
+     - ``dct_top_func.sdc``, ``dct_top_shift.sdc``
+     - constraints, functional mode and scan shift
+   * - ``dct_slice_pin_order.txt``
+     - ``dct_top_pin_order.txt``
+     - pin order
+   * - ``dct_slice_vt_mix.txt``
+     - ``dct_top_vt_mix.txt``
+     - Vt mix, with no SLVT instance
+
+The Vt mix counts every instance in the level's own database, fill and tap cells included, and the top's report leaves the slices to the slice's. The slice has 59,781 RVT and 48,189 LVT instances and the top 124,463 RVT and 180,775 LVT, with no SLVT instance in either.
