@@ -34,7 +34,11 @@ slice_be_n = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 # Seed: results, logs, reports and objects through 3_place. While the
 # placement runs again, its results are missing and the copy stands.
-$(SLICE_BE_RESULTS)/3_place.odb: $(wildcard $(SLICE_RESULTS)/3_place.odb)
+# From an empty build/ the placement is made first.
+$(SLICE_RESULTS)/3_place.odb:
+	$(MAKE) --no-print-directory -C $(FLOW_ROOT) slice-place
+
+$(SLICE_BE_RESULTS)/3_place.odb: $(wildcard $(SLICE_RESULTS)/3_place.odb) | $(SLICE_RESULTS)/3_place.odb
 	test -f $(SLICE_RESULTS)/3_place.odb
 	rm -rf $(SLICE_BE_HOME)/results $(SLICE_BE_HOME)/logs $(SLICE_BE_HOME)/reports $(SLICE_BE_HOME)/objects
 	for area in results logs reports objects; do \

@@ -41,7 +41,8 @@ export SLICE_INSERTION_FAST_PS ?= 175
 # Seed: a placement work area in the ORFS layout, build/dct_top by default
 TOP_BE_SEED ?= $(TOP_BE_ROOT)/build/dct_top
 TOP_BE_SEED_VIEWS ?= $(patsubst %/,%,$(dir $(firstword $(wildcard \
-  $(TOP_BE_SEED)/abstract/dct_slice.lef $(TOP_BE_SEED)/abstract_placed/dct_slice.lef))))
+  $(TOP_BE_SEED)/abstract/dct_slice.lef $(TOP_BE_SEED)/abstract_placed/dct_slice.lef) \
+  $(TOP_BE_SEED)/abstract/dct_slice.lef)))
 TOP_BE_SEED_RESULTS = $(TOP_BE_SEED)/results/asap7/dct_top/base
 
 # ORFS on the back-end copy: $(call top_be,TARGETS)
@@ -59,7 +60,11 @@ top_be_n = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 # Results, logs, reports and objects through 3_place, and the abstract. While
 # the placement runs again its results are missing, and the copy stands.
 # make top-be-seed takes a newer placement; TOP_BE_SEED names another area.
-$(TOP_BE_RESULTS)/3_place.odb: $(wildcard $(TOP_BE_SEED_RESULTS)/3_place.odb)
+# From an empty build/ the placement is made first, after the slice's.
+$(TOP_BE_ROOT)/build/dct_top/results/asap7/dct_top/base/3_place.odb: | $(SLICE_BE_RESULTS)/3_place.odb
+	$(MAKE) --no-print-directory -C $(TOP_BE_ROOT) top-place
+
+$(TOP_BE_RESULTS)/3_place.odb: $(wildcard $(TOP_BE_SEED_RESULTS)/3_place.odb) | $(TOP_BE_SEED_RESULTS)/3_place.odb
 	test -f $(TOP_BE_SEED_RESULTS)/3_place.odb
 	test -f $(TOP_BE_SEED_VIEWS)/dct_slice.lef
 	rm -rf $(TOP_BE_HOME)/results $(TOP_BE_HOME)/logs $(TOP_BE_HOME)/reports $(TOP_BE_HOME)/objects \
