@@ -244,25 +244,86 @@ The static drops of the two levels add, and the 2% limit for each rail is shared
 Clocks
 ------
 
-``core_clk`` enters at the southwest corner, where the mesh stop and the SoC clock spine arrive. A dedicated trunk runs up the west margin to the spine, along the spine to its centre, and from there as a balanced tree to one tap per slice column, placed in the spine between the facing clock pins of the column's two slices. The spine's registers hang on leaf clusters of the same tree. Each slice builds its own tree from its clock pin, which is at the centre of its spine edge.
+``core_clk`` enters at the southwest corner, where the mesh stop and the SoC clock spine arrive. Every register of the block, in the slices and in the top, receives it through fifteen stages: ten inverters of a trunk that ends at one tap per slice column, and five stages of a leaf tree below the tap. The slices' trees and the top's are built of the same cells, with the same number of stages, on the same layers, so that their delays move together between corners. Functional and shift mode use the same tree. In shift ``scan_en`` only holds the clock gates open through their test enable, and the figures in this section hold in both modes.
 
-The insertion delay must not exceed 595 ps from the corner pin, to match the neighbouring blocks, and the skew across the whole block must stay under 100 ps. The trunk's delay is taken at 0.5 ps/um for LVT buffers on M5 and M6.
+The specification limits the insertion delay to 595 ps from the corner pin and the skew to 100 ps across the block. We hold all registers and SRAM clock pins of both levels in a window of 100 ps, 440 to 540 ps at SS and 300 to 400 ps at FF, which meets both limits. The window ends 55 ps below the insertion limit because the budgets below put no register later than 520 ps. A window that ends at the limit, 495 to 595 ps, would need about 40 ps of delay added ahead of all registers, since neither the trunk nor the slice tree can take more without breaking its budget. That delay would buy nothing that the specification asks for. The port budgets count from the mean clock arrival, so an earlier clock moves no port path, and the SoC can still match its neighbours by delaying the clock at the corner pin by the difference, which the block's timing view gives.
 
-=================================================  =======  ===========
-segment                                            planned  synthesized
-=================================================  =======  ===========
-corner pin up the west margin to the spine centre  150 um   171 um
-along the spine to its centre                      297 um   343 um
-centre to the middle of each half                  146 um   169 um
-middle of a half to a column tap                   73 um    85 um
-trunk                                              666 um   769 um
-trunk delay                                        330 ps   381 ps
-slice tree, clock pin to the flip-flops            180 ps   180 ps
-total                                              510 ps   561 ps
-limit                                              595 ps   595 ps
-=================================================  =======  ===========
+Trunk
+~~~~~
 
-With the synthesized outline 34 ps are left, against 85 ps in the planned one, for the stage from a tap to its slice pins and the spread between corners, and the slice's tree must not grow past its 180 ps in the larger slice. The top balances each slice's clock pin early by the slice's own insertion (180 ps until the slice layout gives its figure), so that the slices' registers and the spine's registers see the clock at about the same time. The measured insertion and skew are in the README.
+The trunk runs up the west margin on M7 to the spine's centre line, along it on M6 to the spine's centre, and from there as a balanced tree on M6 to the middle of each half and on to one tap per column, midway between the facing clock pins of the column's two slices. The middles of the halves fall on the channels between columns 0 and 1 and between columns 2 and 3.
+
+=========================================================  ===========  =====  ======
+segment                                                    length (um)  layer  stages
+=========================================================  ===========  =====  ======
+corner pin up the west margin to the spine's centre line   171.3        M7     2
+along the spine's centre line to its centre                339.6        M6     4
+centre to the middle of each half                          169.3        M6     2
+middle of a half to a column tap                           84.6         M6     1
+column tap to each of the two slice pins                   30.1         M7     1
+corner pin to any slice pin                                794.9               10
+=========================================================  ===========  =====  ======
+
+Each path from the corner pin to a slice pin has these lengths and the same ten stages, an INVx13 (the largest LVT inverter) about every 85 um, and the eight slice pins therefore see the same delay but for routing detours. All trunk wires carry a rule of double width and double spacing. At the centre and at the middle of each half one inverter drives each branch, and the last stage of each column drives two tap inverters, one for the column's two slice pins and one for the top's trees of the column, so that all branches carry the same load. The trunk's cells and nets are placed by the clock-tree hook and kept out of repair, so that each net keeps its layer and its rule. An even number of inverters keeps the clock's polarity, and the alternating edges keep its duty cycle.
+
+The trunk may take at most 300 ps at SS from the corner pin to each slice pin, late derate included. Over 795 um that is 0.377 ps/um, with the port's drive and the tap's load counted in. The first trunk was far from this. Its placement estimates gave 0.49 ps/um (390 to 395 ps with an INVx13 every 100 um on the platform's average clock wire), and the routed top of run tb04 reaches its slice pins at 452.5 to 498.3 ps at SS, 0.57 to 0.63 ps/um. There the vertical leg is one unbuffered wire on M3 (56 ps of wire delay and 170 ps of slew at the first inverter), repair after the tree replaced the trunk's inverters and their new nets lost the rule, and two spine segments run 40 to 49 um on M4. The 262 ps that the global route of run tb03 reported for the slice pins was the least latency of a session with both corners loaded, which is the fast corner's early arrival. The routed top gives 275.8 to 306.2 ps for that figure, and it says nothing about SS.
+
+Sign-off's extraction has one wire width per layer and charges a double-width wire the resistance of a minimum-width one (31.7 ohm/um on the first trunk's M3 leg against 32.3 ohm/um on ordinary M3 nets). Double spacing halves the capacitance (0.075 against 0.152 fF/um). We keep the rule for its lower capacitance and its margin against coupling, and take 14 ohm/um and 0.09 fF/um on M6 and M7, vias included. The stage delays below come from the kit's LVT tables with the cells at 0.88 of their delay into the whole load and the wires at 0.82 of their Elmore delay, the two factors that reproduce the routed first trunk's 452.5 ps. An INVx13 stage on 85 um then takes 24 to 32 ps at SS, about 17 ps of cell and 11 ps of wire, with 34 to 45 ps of slew at its end. Ten stages come to about 293 ps (0.37 ps/um), of which 13 ps are the port's drive into the first inverter and 32 ps the tap into two slice pins of 14.1 fF each. That leaves only about 7 ps. The trunk is the tightest budget of the block, and the window keeps 20 ps above the budgets for it. Larger cells do not help. With the wire's capacitance this low the next stage's input dominates, and BUFx24 or CKINVDCx20 repeaters come out slower in the same estimate. A BUFx16f at the entry and at each tap gives the same 293 ps, its lighter load on the port paying for its inner stage.
+
+Slice tree
+~~~~~~~~~~
+
+The slice's tree starts at its clock pin, at the centre of the spine edge, and must reach each register 170 to 220 ps later at SS, a spread of at most 50 ps. The slice is 159.25 x 131.49 um. Its 8,124 flip-flops stand in the band between the front SRAM row and the pin edge and in the area east of the rows, and the farthest one is 163 um from the pin, counted along x and y. Of these, 6,264 sit behind clock gates (109 gates in the netlist, with 16 to 129 registers each), and 1,860 are free.
+
+The clock gates stand at the leaves of the tree. Each gate is cloned, one clone for each cluster of 20 to 30 of its registers within about 15 um, and a clone drives its cluster directly with no buffer below it. A gate then sees its clock one gate delay and a short wire, about 40 ps, ahead of its registers, and its enable loses only that much of the cycle. In the first slice (run be05) the buffers below the gates put each gate 70 to 112 ps ahead of its registers, and a chain of delay buffers ahead of the free registers made up the difference. The clones are ICGx4 for up to 25 registers and ICGx5 for up to 30. Both need about 50 ps of enable setup at SS, like the ICGx2, while the DC variants need about 90 ps. The free registers hang in clusters of the same size on BUFx8 leaf buffers, and each SRAM clock pin has a BUFx12f beside it at the level of the leaves.
+
+That gives about 250 to 300 gate clones, 75 leaf buffers and the SRAM buffers, some 350 leaves. One balanced tree of BUFx12f, with BUFx8 where a branch is short, drives them on M5 and M6.
+
+======  =============================  =====  ==================  ==============  =======
+level   cells                          count  fanout              longest branch  SS (ps)
+======  =============================  =====  ==================  ==============  =======
+root    BUFx12f at the clock pin       1      4                   70 um           44
+first   BUFx12f                        4      4                   45 um           39
+second  BUFx12f                        16     5                   30 um           35
+third   BUFx12f or BUFx8               80     4 to 5              15 um           30
+leaf    ICGx4, ICGx5 or BUFx8          350    20 to 30 registers  15 um           42
+total   pin to the farthest register                                              191
+======  =============================  =====  ==================  ==============  =======
+
+The delays are those of the farthest path with the late derate, estimated as for the trunk with 17 ohm/um and 0.12 fF/um on M5 and M6 under the tree's double spacing. Unbalanced, the nearest cluster would see the clock about 145 ps after the pin, and the tree builder slows the nearer branches into the 170 to 220 ps of the budget. The first slice's tree, with the buffers below its gates, reaches its registers 173.2 to 269.9 ps after the pin at SS in its routed timing view.
+
+Leaf trees of the top
+~~~~~~~~~~~~~~~~~~~~~
+
+The top's 12,984 registers hang on separate trees from the column taps. They have the slice tree's five stages, cells, leaf clusters and layers, so that they track the slices across corners, and the top's 146 clock gates are cloned at the leaves in the same way. A column's tree covers the spine and the channels from the middle of one column pitch to the next, at most 115 um from its tap, while the farthest register of a slice is 193 um from the tap. The shorter wires make the top's trees about 20 ps faster before balancing, and the tree builder takes that up with wire and with its BUFx12f and BUFx8 stages. No chain of small delay cells balances them. The first top padded its spine registers with BUFx2 chains, which keep 0.58 of their SS delay at FF against 0.63 to 0.67 for a tree of buffers and wire, and so left the spine about 40 ps early at the fast corner.
+
+The port registers form groups of their own and stand at their pins, in clusters of at most 25 on the same kind of leaves. Sign-off counts 1,018 of them. The south group holds the request link pin registers and the response egress registers under the two western columns, the north groups hold the HBM command registers above each half and the metadata pin registers at the centre, and the east group holds the far-memory link at the east end of the spine. A group's tree starts at its column's tap with the same five stages. Its first stage, a BUFx16f, drives a feed straight across the slice row on M7 under the trunk's rule, 166 um to the south or north margin, and the other four spread the clock along the edge. Each group is balanced to within 30 ps of the mean clock arrival from which the port budgets count, at SS and at FF, half of sign-off's port-register skew limit of 62.5 ps. In the first top the link registers of ``gen_link[3]`` sat at the end of an unbuffered feed whose root saw 356.7 ps of slew, and they came 130.3 ps after the mean.
+
+The top is balanced to the slices' real insertion, which the slice's routed timing view of each corner gives as the least and greatest clock-tree delay of its clock pin. Each view is written in a session of its own, because with several corners loaded the fast view takes the slow corner's clock-to-output. At SS the top's registers are balanced so that their mean arrival equals the slice pins' arrival plus the mean of the view's two figures, and the same is checked at FF with the FF view.
+
+Clock slew
+~~~~~~~~~~
+
+Sign-off limits the clock slew at the register clock pins to 60 ps at TT. A leaf's slew comes mostly from its driver, which at TT gives 0.66 (ICGx4) to 0.68 (BUFx8) of its SS slew in the kit's tables. The part that wire adds is the same at all corners, because ASAP7 has one set of extraction rules. 60 ps at TT therefore allows about 90 ps at SS where the driver sets the slew, but only 60 ps where the wire does. We build all clock pins of both levels, in the trunk, the trees, the gates and the registers, to 60 ps at SS, which leaves the registers near 40 ps at TT, and both levels' constraints carry it as their clock-path transition limit. This limits an ICGx4 to 25 registers and an ICGx5 or a BUFx8 to 30 (53, 51 and 37 ps at SS), a leaf net to about 40 um of wire with no register more than 15 um from its driver, and any other clock net to about 100 um between cells (about 45 ps at the end of 100 um after an INVx13). The only longer nets are the port groups' feeds across a slice row, where no cell can stand, and they reach about 54 ps under the trunk's rule. The first top's worst register clock pin, 91.7 ps at TT, was at the end of the unbuffered feed of ``gen_link[3]``.
+
+Budget
+~~~~~~
+
+==================================================  ===========  ===========  ==============
+part                                                SS (ps)      FF (ps)      FF to SS
+==================================================  ===========  ===========  ==============
+corner pin to the slice pins (trunk)                285 to 300   214 to 225   0.75
+slice pin to the slice's registers                  170 to 220   106 to 147   0.625 to 0.669
+slice registers                                     455 to 520   320 to 372
+top registers, tap to register as in a slice        455 to 520   320 to 372   0.63 to 0.67
+port registers, within 30 ps of the mean            458 to 518   316 to 376
+window for all registers                            440 to 540   300 to 400
+margin to the window, below and above               15 and 20    16 and 24
+spread of the budgets, against the 100 ps skew      65           60
+latest register, against the 595 ps insertion       520          376
+==================================================  ===========  ===========  ==============
+
+The trunk keeps about 0.75 of its SS delay at FF. In the routed first trunk the inverters kept 0.54 of theirs and the wires 1.08, since the wires have the same resistance and capacitance at all corners and the fast corner's sharper edges read them slightly longer. That trunk, with 43% of its delay in wire, kept 0.77 in all, and the new one, with about 37% in wire, keeps about 0.74. The placement estimates had put the inverters alone at 0.72. The slice tree keeps 0.625 at its earliest register and 0.669 at its latest (108.3 against 173.2 ps and 180.5 against 269.9 ps in the first slice's routed views), and the top's trees, built the same way, keep the same. Because the trunk is common to all registers, its ratio moves the whole block and not the skew. The skew at FF comes from the trees and from the trunk's spread between columns, 52 ps in the budgets, and the port groups widen it to 60 ps at most. Both windows therefore hold at both corners with at least 15 ps to spare, and the latest register stays 75 ps under the insertion limit at SS.
 
 ``apb_clk`` drives only the APB slave at the west end of the spine. Control, status and the event counters live in the core domain, and the APB slave reaches them by a request and acknowledge handshake. The address, write data and read data are held stable from before the request is raised until after the acknowledge is seen, so only the request and acknowledge pass through two-stage synchronizers. The held data are bounded by a maximum delay of one ``core_clk`` period with no hold check. A third crossing, the core-ready flag, tells the APB side that the core domain is out of reset. The raw ``core_rst_n`` clears it at once, and it returns through a synchronizer on ``apb_clk`` once the core domain has left reset. After a core reset the core end waits until it has seen the request low once before it accepts one, because a request still high from before the reset belongs to an access that has already ended with an error. Top design gives the detail.
 
