@@ -297,7 +297,7 @@ Leaf trees of the top
 
 The top's 12,984 registers hang on separate trees from the column taps. They have the slice tree's five stages, cells, leaf clusters and layers, so that they track the slices across corners, and the top's 146 clock gates are cloned at the leaves in the same way. A column's tree covers the spine and the channels from the middle of one column pitch to the next, at most 115 um from its tap, while the farthest register of a slice is 193 um from the tap. The shorter wires make the top's trees about 20 ps faster before balancing, and the tree builder takes that up with wire and with its BUFx12f and BUFx8 stages. No chain of small delay cells balances them. The first top padded its spine registers with BUFx2 chains, which keep 0.58 of their SS delay at FF against 0.63 to 0.67 for a tree of buffers and wire, and so left the spine about 40 ps early at the fast corner.
 
-The port registers form groups of their own and stand at their pins, in clusters of at most 25 on the same kind of leaves. Sign-off counts 1,018 of them. The south group holds the request link pin registers and the response egress registers under the two western columns, the north groups hold the HBM command registers above each half and the metadata pin registers at the centre, and the east group holds the far-memory link at the east end of the spine. A group's tree starts at its column's tap with the same five stages. Its first stage, a BUFx16f, drives a feed straight across the slice row on M7 under the trunk's rule, 166 um to the south or north margin, and the other four spread the clock along the edge. Each group is balanced to within 30 ps of the mean clock arrival from which the port budgets count, at SS and at FF, half of sign-off's port-register skew limit of 62.5 ps. In the first top the link registers of ``gen_link[3]`` sat at the end of an unbuffered feed whose root saw 356.7 ps of slew, and they came 130.3 ps after the mean.
+The port registers form groups of their own and stand at their pins, in clusters of at most 25 on the same kind of leaves. Sign-off counts 1,018 of them. The south group holds the request link pin registers and the response egress registers under the two western columns, the north groups hold the HBM command registers above each half and the metadata pin registers at the centre, and the east group holds the far-memory link at the east end of the spine. A group's tree starts at its column's tap with the same five stages. For the south and north groups the first stage, a BUFx16f, drives a feed straight across the slice row on M7 under the trunk's rule, 166 um to the margin, and for the east group it drives along the spine on M6. The other four stages spread the clock along the edge. Each group is balanced to within 30 ps of the mean clock arrival from which the port budgets count, at SS and at FF, half of sign-off's port-register skew limit of 62.5 ps. In the first top the link registers of ``gen_link[3]`` sat at the end of an unbuffered feed whose root saw 356.7 ps of slew, and they came 130.3 ps after the mean.
 
 The top is balanced to the slices' real insertion, which the slice's routed timing view of each corner gives as the least and greatest clock-tree delay of its clock pin. Each view is written in a session of its own, because with several corners loaded the fast view takes the slow corner's clock-to-output. At SS the top's registers are balanced so that their mean arrival equals the slice pins' arrival plus the mean of the view's two figures, and the same is checked at FF with the FF view.
 
@@ -323,7 +323,7 @@ spread of the budgets, against the 100 ps skew      65           60
 latest register, against the 595 ps insertion       520          376
 ==================================================  ===========  ===========  ==============
 
-The trunk keeps about 0.75 of its SS delay at FF. In the routed first trunk the inverters kept 0.54 of theirs and the wires 1.08, since the wires have the same resistance and capacitance at all corners and the fast corner's sharper edges read them slightly longer. That trunk, with 43% of its delay in wire, kept 0.77 in all, and the new one, with about 37% in wire, keeps about 0.74. The placement estimates had put the inverters alone at 0.72. The slice tree keeps 0.625 at its earliest register and 0.669 at its latest (108.3 against 173.2 ps and 180.5 against 269.9 ps in the first slice's routed views), and the top's trees, built the same way, keep the same. Because the trunk is common to all registers, its ratio moves the whole block and not the skew. The skew at FF comes from the trees and from the trunk's spread between columns, 52 ps in the budgets, and the port groups widen it to 60 ps at most. Both windows therefore hold at both corners with at least 15 ps to spare, and the latest register stays 75 ps under the insertion limit at SS.
+The trunk keeps about 0.75 of its SS delay at FF. In the routed first trunk the inverters kept 0.54 of theirs and the wires 1.08, since the wires have the same resistance and capacitance at all corners and the fast corner's sharper edges read them slightly longer. That trunk, with 43% of its delay in wire, kept 0.77 in all, and the new one, with about 37% in wire, keeps about 0.74. The placement estimates had put the inverters alone at 0.72. The slice tree keeps 0.625 at its earliest register and 0.669 at its latest (108.3 against 173.2 ps and 180.5 against 269.9 ps in the first slice's routed views), and the top's trees, built the same way, keep the same. Because the trunk is common to all registers, its ratio moves the whole block and not the skew. At FF the trees and the trunk's spread between columns put the registers at 320 to 372 ps, and the port groups widen that to 316 to 376 ps at most. Both windows therefore hold at both corners with at least 15 ps to spare, and the latest register stays 75 ps under the insertion limit at SS.
 
 ``apb_clk`` drives only the APB slave at the west end of the spine. Control, status and the event counters live in the core domain, and the APB slave reaches them by a request and acknowledge handshake. The address, write data and read data are held stable from before the request is raised until after the acknowledge is seen, so only the request and acknowledge pass through two-stage synchronizers. The held data are bounded by a maximum delay of one ``core_clk`` period with no hold check. A third crossing, the core-ready flag, tells the APB side that the core domain is out of reset. The raw ``core_rst_n`` clears it at once, and it returns through a synchronizer on ``apb_clk`` once the core domain has left reset. After a core reset the core end waits until it has seen the request low once before it accepts one, because a request still high from before the reset belongs to an access that has already ended with an error. Top design gives the detail.
 
