@@ -1,5 +1,6 @@
 # Clock arrival at the slice's registers, at the one corner that CORNERS names
-# CLOCK_REPORT_ODB: the database; CLOCK_REPORT_SPEF: its parasitics, else estimates
+# CLOCK_REPORT_ODB: the database; CLOCK_REPORT_SPEF: its parasitics, else estimates from
+# placement, or from its global route with CLOCK_REPORT_GLOBAL_ROUTE set
 
 source $::env(SCRIPTS_DIR)/load.tcl
 set stage [file rootname [file tail $::env(CLOCK_REPORT_ODB)]]
@@ -10,6 +11,10 @@ source $::env(SLICE_SDC)
 set_propagated_clock [all_clocks]
 if {[info exists ::env(CLOCK_REPORT_SPEF)] && $::env(CLOCK_REPORT_SPEF) ne ""} {
   read_spef $::env(CLOCK_REPORT_SPEF)
+} elseif {[info exists ::env(CLOCK_REPORT_GLOBAL_ROUTE)]} {
+  global_route -start_incremental
+  global_route -end_incremental
+  estimate_parasitics -global_routing
 } else {
   estimate_parasitics -placement
 }
