@@ -94,6 +94,52 @@ slice-synth-repeat-case: slice-synth
 	grep -q '^synth_repeat: FAIL netlists differ' $(SYNTH_REPEAT_CASE)/compare.log
 	@echo "synth_repeat: the case with one flip-flop resized fails, as it must"
 
+# Final slice LEF, made from the floorplan alone, so that the top can be placed
+# and routed with the view that the routed slice must match. Another floorplan
+# and folder: SLICE_FLOORPLAN_ODB=... SLICE_ABSTRACT_FINAL_DIR=...
+SLICE_FLOORPLAN_ODB ?= $(SLICE_RESULTS)/2_floorplan.odb
+SLICE_ABSTRACT_FINAL_DIR ?= $(FLOW_ROOT)/build/dct_slice/abstract_final
+SLICE_ABSTRACT_FINAL = $(SLICE_ABSTRACT_FINAL_DIR)/dct_slice.lef
+SLICE_ABSTRACT_CHECK = tclsh $(FLOW_ROOT)/flow/dct_slice/abstract_check.tcl
+SLICE_ROUTED_LEF ?= $(FLOW_ROOT)/build/dct_slice_be/views/dct_slice.lef
+
+.PHONY: slice-abstract slice-abstract-check slice-abstract-check-case
+
+$(SLICE_ABSTRACT_FINAL): $(wildcard $(SLICE_FLOORPLAN_ODB)) $(FLOW_ROOT)/flow/dct_slice/abstract_lef.tcl
+	test -f $(SLICE_FLOORPLAN_ODB) || $(MAKE) --no-print-directory -f $(FLOW_ROOT)/flow/flow.mk slice-pdn
+	test -f $(SLICE_FLOORPLAN_ODB)
+	mkdir -p $(SLICE_ABSTRACT_FINAL_DIR)
+	ABSTRACT_ODB=$(SLICE_FLOORPLAN_ODB) ABSTRACT_LEF=$@ \
+	  $(OPENROAD_EXE) -exit -no_init -threads 1 -log $(SLICE_ABSTRACT_FINAL_DIR)/abstract_lef.log \
+	  $(FLOW_ROOT)/flow/dct_slice/abstract_lef.tcl
+
+slice-abstract: $(SLICE_ABSTRACT_FINAL)
+
+# The routed slice's LEF against the final one
+slice-abstract-check: $(SLICE_ABSTRACT_FINAL)
+	$(SLICE_ABSTRACT_CHECK) $(SLICE_ROUTED_LEF) $(SLICE_ABSTRACT_FINAL)
+
+# The check on a routed LEF with core_clk moved and on a final LEF with the M3
+# obstruction cut, which must both fail and name the difference. Without a
+# routed slice (CI), SLICE_ABSTRACT_CASE_LEF can be the final LEF itself.
+SLICE_ABSTRACT_CASES = $(FLOW_ROOT)/tests/cases/slice_abstract
+SLICE_ABSTRACT_CASE = $(FLOW_ROOT)/build/slice_abstract_case
+SLICE_ABSTRACT_CASE_LEF ?= $(SLICE_ROUTED_LEF)
+slice-abstract-check-case: $(SLICE_ABSTRACT_FINAL)
+	rm -rf $(SLICE_ABSTRACT_CASE) && mkdir -p $(SLICE_ABSTRACT_CASE)
+	sed -f $(SLICE_ABSTRACT_CASES)/core_clk_moved.sed $(SLICE_ABSTRACT_CASE_LEF) > $(SLICE_ABSTRACT_CASE)/routed_core_clk_moved.lef
+	! cmp -s $(SLICE_ABSTRACT_CASE_LEF) $(SLICE_ABSTRACT_CASE)/routed_core_clk_moved.lef
+	! $(SLICE_ABSTRACT_CHECK) $(SLICE_ABSTRACT_CASE)/routed_core_clk_moved.lef $(SLICE_ABSTRACT_FINAL) \
+	  > $(SLICE_ABSTRACT_CASE)/core_clk_moved.log 2>&1
+	grep -q '^abstract_check: FAIL pin core_clk: M5 79.728 131.202 79.752 131.49 in the routed LEF only' \
+	  $(SLICE_ABSTRACT_CASE)/core_clk_moved.log
+	sed -f $(SLICE_ABSTRACT_CASES)/m3_obstruction_cut.sed $(SLICE_ABSTRACT_FINAL) > $(SLICE_ABSTRACT_CASE)/final_m3_cut.lef
+	! cmp -s $(SLICE_ABSTRACT_FINAL) $(SLICE_ABSTRACT_CASE)/final_m3_cut.lef
+	! $(SLICE_ABSTRACT_CHECK) $(SLICE_ABSTRACT_CASE_LEF) $(SLICE_ABSTRACT_CASE)/final_m3_cut.lef \
+	  > $(SLICE_ABSTRACT_CASE)/m3_obstruction_cut.log 2>&1
+	grep -q '^abstract_check: FAIL obstruction on M3: ' $(SLICE_ABSTRACT_CASE)/m3_obstruction_cut.log
+	@echo "abstract_check: the cases with core_clk moved and with the M3 obstruction cut fail, as they must"
+
 # dct_top
 TOP_RESULTS = $(call orfs_results,dct_top)
 TOP_ABSTRACT = $(FLOW_ROOT)/build/dct_top/abstract
