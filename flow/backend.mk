@@ -178,10 +178,13 @@ slice-picture: $(SLICE_ECO_RESULTS)/6_final.odb
 	$(SIGNOFF_CHECKS)/layout_picture.sh $(SLICE_ECO_RESULTS)/6_final.odb $(SLICE_BE_HOME)/dct_slice.png
 
 # Hand-off views of the final (ECO) slice: LEF, Liberty at each corner, each
-# in a session of its own, netlist, SPEF, SDC and GDS
+# in a session of its own, netlist, SPEF, SDC and GDS. The LEF is the one made
+# from the floorplan, which the top is placed and routed with; the routed
+# slice's own abstract is kept beside it and must match it (abstract_check.tcl).
 SLICE_VIEWS = $(SLICE_BE_HOME)/views
 SLICE_VIEWS_ARGS = VIEWS_DIR=$(SLICE_VIEWS) VIEWS_SDC=$(BACKEND_ROOT)/flow/dct_slice/dct_slice.sdc
-$(SLICE_VIEWS)/dct_slice.lef: $(SLICE_ECO_RESULTS)/6_final.gds $(BACKEND_ROOT)/flow/common/views.tcl
+$(SLICE_VIEWS)/dct_slice.lef: $(SLICE_ECO_RESULTS)/6_final.gds $(BACKEND_ROOT)/flow/common/views.tcl \
+  $(SLICE_ABSTRACT_FINAL) $(BACKEND_ROOT)/flow/dct_slice/abstract_check.tcl
 	$(MAKE) --no-print-directory slice-be-vt
 	$(call slice_eco,run RUN_SCRIPT=$(BACKEND_ROOT)/flow/common/views.tcl RUN_LOG_NAME_STEM=views_slow \
 	  CORNERS=slow $(SLICE_VIEWS_ARGS))
@@ -198,7 +201,9 @@ $(SLICE_VIEWS)/dct_slice.lef: $(SLICE_ECO_RESULTS)/6_final.gds $(BACKEND_ROOT)/f
 	cp $(SLICE_ECO_RESULTS)/6_final.gds $(SLICE_VIEWS)/dct_slice.gds
 	cp $(BACKEND_ROOT)/flow/dct_slice/pin_order.txt $(SLICE_VIEWS)/dct_slice_pin_order.txt
 	cp $(SLICE_ECO_REPORTS)/vt_mix.txt $(SLICE_VIEWS)/dct_slice_vt_mix.txt
-	touch $@
+	mv $(SLICE_VIEWS)/dct_slice.lef $(SLICE_VIEWS)/dct_slice_routed.lef
+	$(SLICE_ABSTRACT_CHECK) $(SLICE_VIEWS)/dct_slice_routed.lef $(SLICE_ABSTRACT_FINAL)
+	cp $(SLICE_ABSTRACT_FINAL) $@
 
 slice-views: $(SLICE_VIEWS)/dct_slice.lef
 

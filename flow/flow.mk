@@ -166,8 +166,10 @@ top_abstract_corner = $(MAKE) --no-print-directory -C $(FLOW_HOME) run \
 .PHONY: top-abstract top-pin-order top-synth top-floorplan top-pdn top-global-place top-place
 .PHONY: top-place-check top-bumps top-report top-vt top-clean
 
-top-abstract: platform
+top-abstract: platform $(SLICE_ABSTRACT_FINAL)
 	test -f $(SLICE_ABSTRACT_ODB)
+	mkdir -p $(TOP_ABSTRACT)
+	cp $(SLICE_ABSTRACT_FINAL) $(TOP_ABSTRACT)/dct_slice.lef
 	$(call top_abstract_corner,slow)
 	$(call top_abstract_corner,fast)
 	$(call top_abstract_corner,typical)

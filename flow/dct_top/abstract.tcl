@@ -1,4 +1,5 @@
-# Slice abstract for the top: its LEF, and the Liberty view of the one corner that CORNERS names
+# Slice timing view for the top, of the one corner that CORNERS names (the LEF is the
+# final one, made from the slice floorplan)
 # SLICE_ODB: the slice database; SLICE_SDC: the slice's SDC; SLICE_VIEWS: where the views go
 
 # With several corners loaded, every view would get the slow corner's clock-to-output
@@ -41,7 +42,4 @@ if {$placed} {
 set_clock_latency -source 0 [all_clocks]
 
 write_timing_model -library_name dct_slice_$corner $views/dct_slice_$corner.lib
-if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $views/dct_slice.lef
-}
 puts "abstract: [file tail $::env(SLICE_ODB)] written as the $corner view in $views"
