@@ -3,6 +3,19 @@
 # Slice obstructions of the routed slice
 source $::env(TOP_FLOW_DIR)/macro_obs.tcl
 
+# Layer capacity
+# With the platform's flat 0.25 the first pass of tb03's detailed route met
+# 33,449 violations, two thirds of them on M2 (9,024 end-of-line keep-outs,
+# 3,915 rechecks, 3,149 shorts), and took 77 of its 320 minutes. The slice met
+# the same on M2 until its global route moved wires upward (be02), so the top
+# now leaves M2 and M3 more of their tracks for pin access too.
+set_global_routing_layer_adjustment M2 0.45
+set_global_routing_layer_adjustment M3 0.35
+set_global_routing_layer_adjustment M4 0.25
+set_global_routing_layer_adjustment M5 0.15
+set_global_routing_layer_adjustment M6 0.15
+set_global_routing_layer_adjustment M7 0.15
+
 # Clock nets on M5 to M7, the trunk's upper layers, as estimated at the tree
 set_routing_layers -clock M5-M7
 set_wire_rc -clock -layers {M5 M6 M7}
