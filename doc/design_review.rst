@@ -184,6 +184,58 @@ The interface specification made C1 to C4 while fixing the formats. The protocol
      - 10 entries, the smallest accepted size. Fewer fills are outstanding, and the lookup rate is unchanged at the testbench's fill latencies. The design plan, section Fill tracker, gives the limit at longer ones.
      - ``workload``, ``r8_replay``
 
+Review of the clock plan
+------------------------
+
+The design plan's section Clocks was rewritten around a trunk of INVx13 inverters and leaf trees with the clock gates at their leaves, and reviewed again by a reviewer who had no part in it and had only the requirements and the plan. The delays were recomputed from the kit's LVT tables at SS, TT and FF with the plan's own wire figures and scale factors. The plan was corrected for every finding. The last column names the check that covers each one, and says where none does yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 34 33 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - K1
+     - medium
+     - The trunk at FF, in every column. Ten INVx13 stages take 264.5 to 266.3 ps at SS and 218.1 to 219.2 ps at FF, 0.82 of the SS figure and not 0.75. The cells keep 0.61 to 0.66, but the Elmore delay of the wires grows to 1.13 because the INVx13 input rises from 7.19 to 8.68 fF at FF. The port registers then reach 336.5 to 396.5 ps at FF, 3.5 ps under the top of the 300 to 400 ps window, and at 0.84 they break it at 402 ps.
+     - The FF trunk is budgeted at 0.82 to 0.84 of SS, and the FF window is 360 to 460 ps, with at least 15 ps to spare. The ratio is to be measured again on the routed trunk.
+     - The own clock insertion and skew check at the fast corner, on the final files of both levels.
+   * - K2
+     - medium
+     - Skew at SS with the 5% derates. The budgets put the registers at 455 to 520 ps late. The earliest one's early arrival is 411.7 ps, and CRPR gives back 17.0 ps of the common path to the spine's centre, so two registers in different halves differ by 91.3 ps, 8.7 ps under the limit and not 35. Without the credit they differ by 108.3 ps. The plan did not say how skew is measured.
+     - Skew is defined as the own check measures it, the spread of the late arrivals, and the plan says that this is not the pairwise skew with CRPR credit. The budgets are held to both figures, 66 and 93 ps at SS and 67 and 86 ps at FF.
+     - The spread by the own clock insertion and skew check. The pairwise figure is not yet covered, because that check takes only late arrivals.
+   * - K3
+     - medium
+     - Insertion against the neighbours. The latest register came at 520 ps and the mean at 487.5 ps, 75 and 107.5 ps ahead of neighbours clocked at 595 ps. Unless the SoC delayed the clock, a south input with 500 ps of input delay kept 602.5 ps inside the block instead of the 710 ps that the budgets assume, and the outputs took as much from the neighbours' hold.
+     - The window ends at the limit, 495 to 595 ps at SS, with an INVx13 pair at the corner pin ahead of the trunk (44 to 45 ps at SS, common to every register). The block then needs no delay from the SoC, and the slice tree as built would not have fitted below 540 ps in any case. The plan gives the mean arrival, about 542 ps at SS and 411 ps at FF.
+     - The own clock insertion and skew check for the latest arrival against 595 ps. The window's lower end is not yet covered.
+   * - K4
+     - medium
+     - The trunk's wiring rule. The technology LEF allows widths of 0.032, 0.16, 0.288, 0.416 and 0.544 um on M6 and M7, and 0.018, 0.09 um and up on M3, so a double-width wire (0.064 um, or 0.036 um on M3) is legal on none of them. Extraction ignores the width, and the lower capacitance comes from the spacing alone.
+     - A rule of minimum width and double spacing on every trunk wire and port feed.
+     - Not yet covered. The top's clock-tree hook still doubles the width.
+   * - K5
+     - low
+     - The farthest slice register. Registers may stand beside the back SRAM row down to the core's south edge, 207.8 um from the pin at the far corner, while the tabled tree reached 175 um. The longer branches add 12.5 to 13 ps at SS and about 10 ps at FF, and the top's trees need more padding than the 20 ps stated.
+     - The tree is planned for the whole core, 208 um from the pin, and the top's trees for about 40 ps of padding. Run be06 places its farthest register 163 um from the pin.
+     - The slice's clock report and the own clock insertion and skew check, which take every register where it is placed.
+   * - K6
+     - low
+     - The slice pin load. The plan put a BUFx12f root at the slice's clock pin but charged the pin 14.1 fF. With about 2.5 fF per pin the tap stage would take 13 to 15 ps instead of about 30 ps at SS, and the lower margin of the SS window would shrink from 15 to about 1 ps.
+     - The root stands in the middle of the register area, and the pin carries the wire to it. 14.1 fF is the pin capacitance of the first slice's routed timing view, and be06 gives 12.8 fF at placement (2.26 fF of buffer input and 61 um of wire), so the trunk's estimate stands.
+     - The own clock insertion and skew check, which reads the slice's extracted pin net in the flat top.
+   * - K7
+     - low
+     - Port groups and shift mode. The metadata group at the die's centre is 84.6 um from the nearest tap, and a single 251 um feed ends in about 108 ps of slew. The ``apb_clk`` tree had no stated insertion or slew limit. In shift the core registers capture some 270 to 390 ps after the APB flip-flops launch, which works only with a lockup latch open while ``apb_clk`` is low, and the plan did not give the latch's phase.
+     - A BUFx16f at the spine's centre splits the metadata feed into nets of 84.6 and 166 um (23 and 54 ps of slew at SS), and the group keeps four stages. The ``apb_clk`` tree is held to 60 ps of slew at SS at every pin with its insertion free, and the plan gives the latch's phase and the reason for it.
+     - Sign-off's port-register check for the metadata group. Not yet covered are the slew of the ``apb_clk`` tree, since the own check walks only ``core_clk`` and neither level's constraints set a clock-path slew limit, and the latch in shift, which the shift constraints leave without a hold check.
+
+The review also checked and found sound the trunk's geometry (all eight slice pins at 794.9 um and ten stages, with even polarity), the SS trunk at about 278 ps before the derate, the slice tree at SS, the clock gates' lead and enable setup, the leaf slews at SS and TT, the port feeds of 166 um, the SRAM clock pins, the spread at FF, the arithmetic of the budget table, and the leaf and clone counts. Of the clock plan only the slice tree is built (run be06), and it misses its budget. Its registers come 195.5 to 268.0 ps after the pin at SS at global route against 199 to 249 ps, so the tree is to change. The trunk with its root pair, the top's trees and the port groups are not built yet.
+
 State
 -----
 

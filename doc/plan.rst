@@ -244,88 +244,110 @@ The static drops of the two levels add, and the 2% limit for each rail is shared
 Clocks
 ------
 
-``core_clk`` enters at the southwest corner, where the mesh stop and the SoC clock spine arrive. Every register of the block, in the slices and in the top, receives it through fifteen stages: ten inverters of a trunk that ends at one tap per slice column, and five stages of a leaf tree below the tap. The slices' trees and the top's are built of the same cells, with the same number of stages, on the same layers, so that their delays move together between corners. Functional and shift mode use the same tree. In shift ``scan_en`` only holds the clock gates open through their test enable, and the figures in this section hold in both modes.
+``core_clk`` enters at the southwest corner, where the mesh stop and the SoC clock spine arrive. Every register of the block, in the slices and in the top, receives it through sixteen stages: an inverter pair at the corner pin, ten inverters of a trunk that ends at one tap per slice column, and four stages of a leaf tree below the tap. The slices' trees and the top's are built of the same cells, with the same number of stages, on the same layers, so that their delays move together between corners. Functional and shift mode use the same tree. In shift ``scan_en`` only holds the clock gates open through their test enable, and the figures in this section hold in both modes.
 
-The specification limits the insertion delay to 595 ps from the corner pin and the skew to 100 ps across the block. We hold all registers and SRAM clock pins of both levels in a window of 100 ps, 440 to 540 ps at SS and 300 to 400 ps at FF, which meets both limits. The window ends 55 ps below the insertion limit because the budgets below put no register later than 520 ps. A window that ends at the limit, 495 to 595 ps, would need about 40 ps of delay added ahead of all registers, since neither the trunk nor the slice tree can take more without breaking its budget. That delay would buy nothing that the specification asks for. The port budgets count from the mean clock arrival, so an earlier clock moves no port path, and the SoC can still match its neighbours by delaying the clock at the corner pin by the difference, which the block's timing view gives.
+The specification limits the insertion delay to 595 ps from the corner pin, to match the neighbours, and the skew to 100 ps across the block. We hold all registers and SRAM clock pins of both levels in a window of 100 ps that ends at the limit, 495 to 595 ps at SS, and in 360 to 460 ps at FF. The port budgets count from the mean clock arrival at the block's registers, and a neighbour's budgets count from its own. A block that clocked earlier than neighbours built to the same 595 ps would lose the difference on every input from them and take it from their hold on every output, unless the SoC delayed the clock at this block's corner pin alone. The trunk and the slice trees reach the registers in 465 to 530 ps at SS, and the inverter pair at the corner pin adds the 44 to 45 ps that bring them into the window. The pair is common to every register and changes neither the skew nor the slack of any path inside the block. By the budgets below the mean arrival, from which the port budgets count, is about 542 ps at SS and 411 ps at FF. If a neighbour's mean arrival differs from these, a path across the boundary gains or loses the difference.
 
 Trunk
 ~~~~~
 
-The trunk runs up the west margin on M7 to the spine's centre line, along it on M6 to the spine's centre, and from there as a balanced tree on M6 to the middle of each half and on to one tap per column, midway between the facing clock pins of the column's two slices. The middles of the halves fall on the channels between columns 0 and 1 and between columns 2 and 3.
+The trunk runs up the west margin on M7 to the spine's centre line, along it on M6 to the spine's centre, and from there as a balanced tree on M6 to the middle of each half and on to one tap per column, midway between the facing clock pins of the column's two slices. The middles of the halves fall on the channels between columns 0 and 1 and between columns 2 and 3. The root pair stands ahead of it at the corner pin, and its wire runs up the west margin beside the trunk's first leg and back.
 
 =========================================================  ===========  =====  ======
 segment                                                    length (um)  layer  stages
 =========================================================  ===========  =====  ======
-corner pin up the west margin to the spine's centre line   171.3        M7     2
+root pair, up the west margin and back to the corner       130          M7     2
+foot of the west margin to the spine's centre line         171.3        M7     2
 along the spine's centre line to its centre                339.6        M6     4
 centre to the middle of each half                          169.3        M6     2
 middle of a half to a column tap                           84.6         M6     1
 column tap to each of the two slice pins                   30.1         M7     1
-corner pin to any slice pin                                794.9               10
+corner pin to any slice pin                                924.9               12
 =========================================================  ===========  =====  ======
 
-Each path from the corner pin to a slice pin has these lengths and the same ten stages, an INVx13 (the largest LVT inverter) about every 85 um, and the eight slice pins therefore see the same delay but for routing detours. All trunk wires carry a rule of double width and double spacing. At the centre and at the middle of each half one inverter drives each branch, and the last stage of each column drives two tap inverters, one for the column's two slice pins and one for the top's trees of the column, so that all branches carry the same load. The trunk's cells and nets are placed by the clock-tree hook and kept out of repair, so that each net keeps its layer and its rule. An even number of inverters keeps the clock's polarity, and the alternating edges keep its duty cycle.
+Each path from the corner pin to a slice pin has these lengths and the same twelve stages, all INVx13 (the largest LVT inverter), about 85 um apart in the trunk and 65 um apart in the pair. The eight slice pins therefore see the same delay but for routing detours. All trunk wires carry a rule of minimum width and double spacing. At the centre and at the middle of each half one inverter drives each branch, and the last stage of each column drives two tap inverters, one for the column's two slice pins and one for the top's trees of the column, so that all branches carry the same load. The trunk's cells and nets are placed by the clock-tree hook and kept out of repair, so that each net keeps its layer and its rule. An even number of inverters keeps the clock's polarity, and the alternating edges keep its duty cycle.
 
-The trunk may take at most 300 ps at SS from the corner pin to each slice pin, late derate included. Over 795 um that is 0.377 ps/um, with the port's drive and the tap's load counted in. The first trunk was far from this. Its placement estimates gave 0.49 ps/um (390 to 395 ps with an INVx13 every 100 um on the platform's average clock wire), and the routed top of run tb04 reaches its slice pins at 452.5 to 498.3 ps at SS, 0.57 to 0.63 ps/um. There the vertical leg is one unbuffered wire on M3 (56 ps of wire delay and 170 ps of slew at the first inverter), repair after the tree replaced the trunk's inverters and their new nets lost the rule, and two spine segments run 40 to 49 um on M4. The 262 ps that the global route of run tb03 reported for the slice pins was the least latency of a session with both corners loaded, which is the fast corner's early arrival. The routed top gives 275.8 to 306.2 ps for that figure, and it says nothing about SS.
+The ten trunk stages may take at most 300 ps at SS to each slice pin, late derate and the port's drive included. Over 795 um that is 0.377 ps/um, with the port's drive and the tap's load counted in. The first trunk was far from this. Its placement estimates gave 0.49 ps/um (390 to 395 ps with an INVx13 every 100 um on the platform's average clock wire), and the routed top of run tb04 reaches its slice pins at 452.5 to 498.3 ps at SS, 0.57 to 0.63 ps/um. There the vertical leg is one unbuffered wire on M3 (56 ps of wire delay and 170 ps of slew at the first inverter), repair after the tree replaced the trunk's inverters and their new nets lost the rule, and two spine segments run 40 to 49 um on M4. The 262 ps that the global route of run tb03 reported for the slice pins was the least latency of a session with both corners loaded, which is the fast corner's early arrival. The routed top gives 275.8 to 306.2 ps for that figure, and it says nothing about SS.
 
-Sign-off's extraction has one wire width per layer and charges a double-width wire the resistance of a minimum-width one (31.7 ohm/um on the first trunk's M3 leg against 32.3 ohm/um on ordinary M3 nets). Double spacing halves the capacitance (0.075 against 0.152 fF/um). We keep the rule for its lower capacitance and its margin against coupling, and take 14 ohm/um and 0.09 fF/um on M6 and M7, vias included. The stage delays below come from the kit's LVT tables with the cells at 0.88 of their delay into the whole load and the wires at 0.82 of their Elmore delay, the two factors that reproduce the routed first trunk's 452.5 ps. An INVx13 stage on 85 um then takes 24 to 32 ps at SS, about 17 ps of cell and 11 ps of wire, with 34 to 45 ps of slew at its end. Ten stages come to about 293 ps (0.37 ps/um), of which 13 ps are the port's drive into the first inverter and 32 ps the tap into two slice pins of 14.1 fF each. That leaves only about 7 ps. The trunk is the tightest budget of the block, and the window keeps 20 ps above the budgets for it. Larger cells do not help. With the wire's capacitance this low the next stage's input dominates, and BUFx24 or CKINVDCx20 repeaters come out slower in the same estimate. A BUFx16f at the entry and at each tap gives the same 293 ps, its lighter load on the port paying for its inner stage.
+The technology allows only widths of 0.032, 0.16, 0.288, 0.416 and 0.544 um on M6 and M7, and 0.018, 0.09 um and up on M3. A wire of double width is therefore legal on none of the trunk's layers. It would gain nothing either, because sign-off's extraction has one wire width per layer and charges a wider wire the resistance of a minimum-width one (31.7 ohm/um on the first trunk's M3 leg against 32.3 ohm/um on ordinary M3 nets). The lower capacitance comes from the spacing alone (0.075 against 0.152 fF/um), and the double spacing leaves the tracks beside each wire empty. The first top's rule doubles the width as well, and it is to become a rule of spacing only. We take 14 ohm/um and 0.09 fF/um on M6 and M7, vias included.
+
+The stage delays below come from the kit's LVT tables with the cells at 0.88 of their delay into the whole load and the wires at 0.82 of their Elmore delay, the two factors that reproduce the routed first trunk's 452.5 ps. An INVx13 stage on 85 um then takes 24 to 32 ps at SS, about 17 ps of cell and 11 ps of wire, with 34 to 45 ps of slew at its end. Ten stages come to about 293 ps (0.37 ps/um), of which 13 ps are the port's drive into the first inverter and 32 ps the tap into two slice pins of 14.1 fF each. That leaves only about 7 ps. The trunk is the tightest budget of the block, and the window keeps 20 ps above the budgets for it. Larger cells do not help. With the wire's capacitance this low the next stage's input dominates, and BUFx24 or CKINVDCx20 repeaters come out slower in the same estimate. A BUFx16f at the entry and at each tap gives the same 293 ps, its lighter load on the port paying for its inner stage.
+
+The 14.1 fF of each slice pin is the clock pin's capacitance in the first slice's routed timing view. The slice's tree builder places its root buffer in the middle of the register area, not at the pin, and the pin carries the wire to it. In run be06 the root BUFx12f stands 61 um south of the pin, and the pin's load is 12.8 fF at placement, 2.26 fF of it the buffer's input.
+
+The root pair is two more INVx13, each on 65 um of the trunk's wire, and it takes 44 to 45 ps at SS and 36 to 37 ps at FF in the same estimate, with at most 32 ps of slew. Built of the trunk's own cells and wire, it keeps the trunk's ratio between corners, which a chain of small delay cells would not. The port drives the pair's first inverter, the same load as before, and its 13 ps stay in the trunk's figure.
 
 Slice tree
 ~~~~~~~~~~
 
-The slice's tree starts at its clock pin, at the centre of the spine edge, and must reach each register 170 to 220 ps later at SS, a spread of at most 50 ps. The slice is 159.25 x 131.49 um. Its 8,124 flip-flops stand in the band between the front SRAM row and the pin edge and in the area east of the rows, and the farthest one is 163 um from the pin, counted along x and y. Of these, 6,264 sit behind clock gates (109 gates in the netlist, with 16 to 129 registers each), and 1,860 are free.
+The slice's tree starts at its clock pin, at the centre of the spine edge, and must reach each register 180 to 230 ps later at SS, a spread of at most 50 ps, from the sharp edge that the trunk's tap gives the pin. The slice is 159.25 x 131.49 um. Its 8,124 flip-flops stand in the band between the front SRAM row and the pin edge and in the area east of the rows. Of these, 6,264 sit behind clock gates (109 gates in the netlist, with 16 to 129 registers each), and 1,860 are free. The floorplan keeps no register out of the area beside the back SRAM row, whose far corner is 208 um from the pin, counted along x and y, and the tree is planned for that reach. Run be06 places 1,084 registers beside the back row and its farthest 163 um from the pin.
 
-The clock gates stand at the leaves of the tree. Each gate is cloned, one clone for each cluster of 20 to 30 of its registers within about 15 um, and a clone drives its cluster directly with no buffer below it. A gate then sees its clock one gate delay and a short wire, about 40 ps, ahead of its registers, and its enable loses only that much of the cycle. In the first slice (run be05) the buffers below the gates put each gate 70 to 112 ps ahead of its registers, and a chain of delay buffers ahead of the free registers made up the difference. The clones are ICGx4 for up to 25 registers and ICGx5 for up to 30. Both need about 50 ps of enable setup at SS, like the ICGx2, while the DC variants need about 90 ps. The free registers hang in clusters of the same size on BUFx8 leaf buffers, and each SRAM clock pin has a BUFx12f beside it at the level of the leaves.
+The clock gates stand at the leaves of the tree. Each gate is cloned, one clone for each cluster of at most 16 of its registers within 30 um of half perimeter, and a clone drives its cluster directly with no buffer below it. A clone is an ICGx3 for up to 6 registers, an ICGx4 for up to 11 and an ICGx5 for up to 16, so that a leaf's delay varies little with its load. All three need about 50 ps of enable setup at SS, like the ICGx2, while the DC variants need about 90 ps. A gate then sees its clock one gate delay and a short wire ahead of its registers, 45.3 ps on average at SS in run be06 (23.4 to 55.2 ps), and its enable loses only that much of the cycle. In the first slice (run be05) the buffers below the gates put each gate 70 to 112 ps ahead of its registers. The free registers hang in clusters of the same size on BUFx3, BUFx4f or BUFx6f leaf buffers, sized the same way, and each SRAM clock pin has a BUFx12f beside it, fed from the input of the nearest free leaf buffer so that it stands at the level of the leaves.
 
-That gives about 250 to 300 gate clones, 75 leaf buffers and the SRAM buffers, some 350 leaves. One balanced tree of BUFx12f, with BUFx8 where a branch is short, drives them on M5 and M6.
+In run be06 that makes 512 gate leaves (the 109 gates and 403 clones), 132 leaf buffers and 10 SRAM buffers. The tree builder works on the clock port's net alone, with the gate leaves and leaf buffers as its 644 sinks, in clusters of 12 within 40 um, with buffers at most 50 um apart and a choice of BUFx8, BUFx12f and BUFx16f. The tree routes on M5 and M6 with no rule. The table gives be06 at placement at SS, with a 40 ps edge at the pin as the tap gives it.
 
-======  =============================  =====  ==================  ==============  =======
-level   cells                          count  fanout              longest branch  SS (ps)
-======  =============================  =====  ==================  ==============  =======
-root    BUFx12f at the clock pin       1      4                   70 um           44
-first   BUFx12f                        4      4                   45 um           39
-second  BUFx12f                        16     5                   30 um           35
-third   BUFx12f or BUFx8               80     4 to 5              15 um           30
-leaf    ICGx4, ICGx5 or BUFx8          350    20 to 30 registers  15 um           42
-total   pin to the farthest register                                              191
-======  =============================  =====  ==================  ==============  =======
+======  =================================================  =====  ======================  ==================  ==============
+level   cells                                              count  fanout                  arrival (ps)        worst slew (ps)
+======  =================================================  =====  ======================  ==================  ==============
+root    BUFx12f, 61 um south of the pin                    1      4                       6.6                 59.9
+first   BUFx16f                                            4      about 14                49.8 to 51.6        44.0
+second  BUFx16f                                            55     12 leaves for most      101.9 to 124.5      109.0
+leaf    ICGx3, ICGx4, ICGx5, BUFx3, BUFx4f, BUFx6f, and    654    at most 16 registers    146.8 to 186.2      91.4
+        BUFx12f at the SRAMs
+sinks   flip-flops and SRAM clock pins                     8,133                          170.4 to 231.0      48.5
+======  =================================================  =====  ======================  ==================  ==============
 
-The delays are those of the farthest path with the late derate, estimated as for the trunk with 17 ohm/um and 0.12 fF/um on M5 and M6 under the tree's double spacing. Unbalanced, the nearest cluster would see the clock about 145 ps after the pin, and the tree builder slows the nearer branches into the 170 to 220 ps of the budget. The first slice's tree, with the buffers below its gates, reaches its registers 173.2 to 269.9 ps after the pin at SS in its routed timing view.
+Arrival and slew are those at the inputs of each level, with the late derate. At global route the registers come 195.5 to 268.0 ps after the pin at SS (mean 233.8, 1st to 99th percentile 206.7 to 262.9) and 114.8 to 175.7 ps at FF, with the slice's own BUFx4 driving the pin as its clock report does. That driver adds 19 ps at SS and 8 ps at FF against a sharp edge (189.5 to 250.0 ps against 170.4 to 231.0 ps at SS at placement). In the top the tree therefore takes about 176 to 249 ps at SS. It misses the budget by 19 ps at its latest registers and 4 ps at its earliest, and its spread of 72.5 ps is 22.5 ps too wide. The tree is to change, not the budget. With this tree and the root pair the latest register would come 594 ps after the corner pin, and the pairwise skew (section Budget below) would reach 116 ps. Much of the spread lies where the tree builder does not look. Its sinks are the leaves' inputs, which it holds within 32 ps, and the leaf stage adds 23 to 55 ps below them. The SRAM buffers hang up to 60 um from the leaf buffer whose input feeds them, and at placement an SRAM clock pin is the latest sink. In the slice's own clock report, with its BUFx4 at the pin, the budget reads 199 to 249 ps at SS and 116 to 163 ps at FF.
 
 Leaf trees of the top
 ~~~~~~~~~~~~~~~~~~~~~
 
-The top's 12,984 registers hang on separate trees from the column taps. They have the slice tree's five stages, cells, leaf clusters and layers, so that they track the slices across corners, and the top's 146 clock gates are cloned at the leaves in the same way. A column's tree covers the spine and the channels from the middle of one column pitch to the next, at most 115 um from its tap, while the farthest register of a slice is 193 um from the tap. The shorter wires make the top's trees about 20 ps faster before balancing, and the tree builder takes that up with wire and with its BUFx12f and BUFx8 stages. No chain of small delay cells balances them. The first top padded its spine registers with BUFx2 chains, which keep 0.58 of their SS delay at FF against 0.63 to 0.67 for a tree of buffers and wire, and so left the spine about 40 ps early at the fast corner.
+The top's 12,984 registers hang on separate trees from the column taps. They have the slice tree's four stages, cells, leaf clusters and layers, so that they track the slices across corners, and the top's 146 clock gates are cloned at the leaves in the same way. A column's tree covers the spine and the channels from the middle of one column pitch to the next, at most 115 um from its tap, while a slice register can stand 238 um from the tap, 30 um to the slice pin and 208 um beyond it. The shorter wires make the top's trees about 40 ps faster at SS before balancing: about 20 ps for a reach of 193 um, 13 ps for the far corner beyond it and 7 ps for the wire from the slice pin to its root. The tree builder takes that up with wire and with its BUFx12f and BUFx16f stages. No chain of small delay cells balances them. The first top padded its spine registers with BUFx2 chains, which keep 0.58 of their SS delay at FF against 0.63 to 0.67 for the first slice's tree, and so left the spine about 40 ps early at the fast corner.
 
-The port registers form groups of their own and stand at their pins, in clusters of at most 25 on the same kind of leaves. Sign-off counts 1,018 of them. The south group holds the request link pin registers and the response egress registers under the two western columns, the north groups hold the HBM command registers above each half and the metadata pin registers at the centre, and the east group holds the far-memory link at the east end of the spine. A group's tree starts at its column's tap with the same five stages. For the south and north groups the first stage, a BUFx16f, drives a feed straight across the slice row on M7 under the trunk's rule, 166 um to the margin, and for the east group it drives along the spine on M6. The other four stages spread the clock along the edge. Each group is balanced to within 30 ps of the mean clock arrival from which the port budgets count, at SS and at FF, half of sign-off's port-register skew limit of 62.5 ps. In the first top the link registers of ``gen_link[3]`` sat at the end of an unbuffered feed whose root saw 356.7 ps of slew, and they came 130.3 ps after the mean.
+The port registers form groups of their own and stand at their pins, in clusters of at most 16 on the same kind of leaves. Sign-off counts 1,018 of them. The south group holds the request link pin registers and the response egress registers under the two western columns, the north groups hold the HBM command registers above each half and the metadata pin registers at the centre, and the east group holds the far-memory link at the east end of the spine. A group's tree starts at its column's tap with the same four stages. For the south and north groups the first stage, a BUFx16f, drives a feed straight across the slice row on M7 under the trunk's rule, 166 um to the margin, and for the east group it drives along the spine on M6. The other three stages spread the clock along the edge.
+
+The metadata group sits at the centre of the north edge, above the channel between columns 1 and 2, and the nearest tap, that of column 1, is 84.6 um away along the spine. Its first stage, a BUFx16f at that tap, drives along the spine on M6 to a second BUFx16f at the spine's centre, which drives the feed north through the channel on M7. One net from the tap to the edge would be 251 um long and end in about 108 ps of slew at every corner, while the two nets end in 23 and 54 ps at SS. The group's 130 pin registers fill nine leaves, which one more stage of BUFx16f can drive, and the group keeps four stages like the others.
+
+Each group is balanced to within 30 ps of the mean clock arrival from which the port budgets count, at SS and at FF, half of sign-off's port-register skew limit of 62.5 ps. In the first top the link registers of ``gen_link[3]`` sat at the end of an unbuffered feed whose root saw 356.7 ps of slew, and they came 130.3 ps after the mean.
 
 The top is balanced to the slices' real insertion, which the slice's routed timing view of each corner gives as the least and greatest clock-tree delay of its clock pin. Each view is written in a session of its own, because with several corners loaded the fast view takes the slow corner's clock-to-output. At SS the top's registers are balanced so that their mean arrival equals the slice pins' arrival plus the mean of the view's two figures, and the same is checked at FF with the FF view.
 
 Clock slew
 ~~~~~~~~~~
 
-Sign-off limits the clock slew at the register clock pins to 60 ps at TT. A leaf's slew comes mostly from its driver, which at TT gives 0.66 (ICGx4) to 0.68 (BUFx8) of its SS slew in the kit's tables. The part that wire adds is the same at all corners, because ASAP7 has one set of extraction rules. 60 ps at TT therefore allows about 90 ps at SS where the driver sets the slew, but only 60 ps where the wire does. We build all clock pins of both levels, in the trunk, the trees, the gates and the registers, to 60 ps at SS, which leaves the registers near 40 ps at TT, and both levels' constraints carry it as their clock-path transition limit. This limits an ICGx4 to 25 registers and an ICGx5 or a BUFx8 to 30 (53, 51 and 37 ps at SS), a leaf net to about 40 um of wire with no register more than 15 um from its driver, and any other clock net to about 100 um between cells (about 45 ps at the end of 100 um after an INVx13). The only longer nets are the port groups' feeds across a slice row, where no cell can stand, and they reach about 54 ps under the trunk's rule. The first top's worst register clock pin, 91.7 ps at TT, was at the end of the unbuffered feed of ``gen_link[3]``.
+Sign-off limits the clock slew at the register clock pins to 60 ps at TT. A leaf's slew comes mostly from its driver, which at TT gives 0.66 (ICGx4) to 0.68 (BUFx8) of its SS slew in the kit's tables. The part that wire adds is the same at all corners, because ASAP7 has one set of extraction rules. 60 ps at TT therefore allows about 90 ps at SS where the driver sets the slew, but only 60 ps where the wire does. We build all clock pins of both levels, in the trunk, the trees, the gates and the registers, to 60 ps at SS, which leaves the registers near 40 ps at TT. Both levels' constraints are to carry it as their clock-path transition limit. Neither does yet, and until then the own clock check reports the worst slew without judging it.
+
+The leaves of at most 16 registers within 30 um keep every register clock pin of run be06 at or under 48.5 ps at SS at placement. Other clock nets are held to about 100 um between cells (about 45 ps at the end of 100 um after an INVx13). The only longer nets are the port groups' feeds across a slice row, where no cell can stand, and they reach about 54 ps under the trunk's rule. The slice tree above its leaves does not meet the rule yet. At placement its second level sees up to 109 ps at SS, fed by first-level nets that each carry 11 to 15 buffers, and its SRAM buffers see up to 91 ps. The first top's worst register clock pin, 91.7 ps at TT, was at the end of the unbuffered feed of ``gen_link[3]``.
 
 Budget
 ~~~~~~
 
+Skew is taken as the block's own clock check measures it on the final files of both levels. At each corner and mode it is the latest late arrival of the rising edge of ``core_clk`` at any register or SRAM clock pin less the earliest late arrival, with the constraints' late derate of 1.05 on every cell and net of the tree. That is the spread in the table. It is not the pairwise skew that STA reports for two registers, which takes the earlier register's early arrival (0.95 in place of 1.05, or 0.905 of its late figure) and gives back the common part of the two paths as CRPR credit. Two registers in different halves of the block share only the root pair, the port's drive and the trunk's first six stages, about 223 ps late at SS and 183 ps at FF. Their pairwise skew is the spread plus 0.095 of the earlier register's arrival beyond that common part, 66 + 0.095 x (509 - 223) = 93 ps at SS and 86 ps at FF for the budgets. We hold the budgets to both measures, and the pairwise one is the tighter.
+
 ==================================================  ===========  ===========  ==============
 part                                                SS (ps)      FF (ps)      FF to SS
 ==================================================  ===========  ===========  ==============
-corner pin to the slice pins (trunk)                285 to 300   214 to 225   0.75
-slice pin to the slice's registers                  170 to 220   106 to 147   0.625 to 0.669
-slice registers                                     455 to 520   320 to 372
-top registers, tap to register as in a slice        455 to 520   320 to 372   0.63 to 0.67
-port registers, within 30 ps of the mean            458 to 518   316 to 376
-window for all registers                            440 to 540   300 to 400
-margin to the window, below and above               15 and 20    16 and 24
-spread of the budgets, against the 100 ps skew      65           60
-latest register, against the 595 ps insertion       520          376
+root pair at the corner pin                         44 to 45     36 to 38     0.80 to 0.84
+corner pin to the slice pins (trunk)                285 to 300   234 to 252   0.82 to 0.84
+slice pin to the slice's registers                  180 to 230   108 to 155   0.60 to 0.675
+slice registers                                     509 to 575   378 to 445
+top registers, tap to register as in a slice        509 to 575   378 to 445   0.60 to 0.675
+port registers, within 30 ps of the mean            512 to 572   381 to 442
+window for all registers                            495 to 595   360 to 460
+margin to the window, below and above               14 and 20    18 and 15
+spread of late arrivals, against the 100 ps skew    66           67
+worst pair with early derate and CRPR credit        93           86
+latest register, against the 595 ps insertion       575          445
 ==================================================  ===========  ===========  ==============
 
-The trunk keeps about 0.75 of its SS delay at FF. In the routed first trunk the inverters kept 0.54 of theirs and the wires 1.08, since the wires have the same resistance and capacitance at all corners and the fast corner's sharper edges read them slightly longer. That trunk, with 43% of its delay in wire, kept 0.77 in all, and the new one, with about 37% in wire, keeps about 0.74. The placement estimates had put the inverters alone at 0.72. The slice tree keeps 0.625 at its earliest register and 0.669 at its latest (108.3 against 173.2 ps and 180.5 against 269.9 ps in the first slice's routed views), and the top's trees, built the same way, keep the same. Because the trunk is common to all registers, its ratio moves the whole block and not the skew. At FF the trees and the trunk's spread between columns put the registers at 320 to 372 ps, and the port groups widen that to 316 to 376 ps at most. Both windows therefore hold at both corners with at least 15 ps to spare, and the latest register stays 75 ps under the insertion limit at SS.
+The trunk keeps about 0.82 of its SS delay at FF, and we budget 0.82 to 0.84. An INVx13 keeps only 0.61 to 0.66 of its cell delay, but the Elmore delay of its wire grows to 1.13 of the SS figure, because the next INVx13's input rises from 7.19 fF at SS to 8.68 fF at FF while the wire's resistance and capacitance stay the same. Ten stages take 264.5 to 266.3 ps at SS and 218.1 to 219.2 ps at FF before the port's drive and the derate. The inverters of the routed first trunk kept only 0.54 because their slews were near 170 ps, and even at 160 ps the tables give about 0.60 for the cell alone. The ratio is to be measured again on the routed trunk. The root pair, built the same way, keeps about the same. The slice tree keeps 0.60 to 0.64 in run be06 at placement from a sharp edge (102.2 against 170.4 ps at its earliest register and 146.7 against 231.0 ps at its latest), 0.59 to 0.66 at global route with the slice's own driver, and 0.625 to 0.669 in the first slice's routed views. We budget 0.60 at the earliest register and 0.675 at the latest, and the top's trees, built the same way, keep the same. Because the trunk and the pair are common to all registers, their ratio moves the whole block and not the skew. Nothing limits the insertion at FF, and the FF window only has to hold every register within 100 ps. Both windows hold with at least 14 ps to spare, and the latest register stays 20 ps under the insertion limit at SS.
 
-``apb_clk`` drives only the APB slave at the west end of the spine. Control, status and the event counters live in the core domain, and the APB slave reaches them by a request and acknowledge handshake. The address, write data and read data are held stable from before the request is raised until after the acknowledge is seen, so only the request and acknowledge pass through two-stage synchronizers. The held data are bounded by a maximum delay of one ``core_clk`` period with no hold check. A third crossing, the core-ready flag, tells the APB side that the core domain is out of reset. The raw ``core_rst_n`` clears it at once, and it returns through a synchronizer on ``apb_clk`` once the core domain has left reset. After a core reset the core end waits until it has seen the request low once before it accepts one, because a request still high from before the reset belongs to an access that has already ended with an error. Top design gives the detail.
+APB clock
+~~~~~~~~~
+
+``apb_clk`` enters on the west edge and drives only the APB slave at the west end of the spine, whose 50 flip-flops hang on a small tree of their own. That tree is built to the same 60 ps of slew at every pin at SS. Its insertion has no limit, because the APB budgets count from its own mean arrival (54.8 ps at SS in the first top). Control, status and the event counters live in the core domain, and the APB slave reaches them by a request and acknowledge handshake. The address, write data and read data are held stable from before the request is raised until after the acknowledge is seen, so only the request and acknowledge pass through two-stage synchronizers. The held data are bounded by a maximum delay of one ``core_clk`` period with no hold check. A third crossing, the core-ready flag, tells the APB side that the core domain is out of reset. The raw ``core_rst_n`` clears it at once, and it returns through a synchronizer on ``apb_clk`` once the core domain has left reset. After a core reset the core end waits until it has seen the request low once before it accepts one, because a request still high from before the reset belongs to an access that has already ended with an error. Top design gives the detail.
+
+In shift the slave's flip-flops lead chain 0, and the lockup latch ``scan_lockup_0``, a DLLx1 on the clock of the last of them, passes the chain on to the first ``core_clk`` flip-flop. The latch is open while ``apb_clk`` is low. It closes at the rising edge and opens again only at the falling one, half a shift period later. The ``core_clk`` flip-flop behind it therefore samples the value from before the edge, although it clocks some 450 to 520 ps after the ``apb_clk`` flip-flops. Without the latch, or with one open while ``apb_clk`` is high, it would take the new value. This holds while the tester keeps the edges of the two shift clocks within about 4.5 ns of each other. The shift constraints treat the two clocks as asynchronous and leave this path without a hold check.
 
 Slice port budgets
 ------------------
