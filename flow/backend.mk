@@ -168,7 +168,7 @@ slice-final: $(SLICE_ECO_RESULTS)/6_final.gds slice-scan-shift slice-be-vt slice
 
 # Project checks of the final slice
 slice-scan-shift: $(SLICE_ECO_RESULTS)/6_final.odb
-	$(SIGNOFF_CHECKS)/scan_shift.sh $(SLICE_ECO_RESULTS)/6_final.v $(SLICE_BE_REPORTS)/scan_chains.txt \
+	$(SIGNOFF_CHECKS)/scan_shift.sh $(SLICE_ECO_RESULTS)/6_final.v $(SLICE_BE_REPORTS)/scan_chains_ordered.txt \
 	  $(SLICE_BE_HOME)/scan_shift
 
 slice-be-vt: $(SLICE_ECO_RESULTS)/6_final.odb

@@ -166,13 +166,13 @@ ifeq ($(TOP_ECO_ROUTE),1)
 	  SLICE_VIEWS=$(TOP_SLICE_VIEWS) ECO_INPUT=$< ECO_SPEF=$(TOP_BE_RESULTS)/6_final.spef \
 	  ECO_SDC=$(TOP_BE_ROOT)/flow/dct_top/func.sdc ECO_CLOCK_LAYERS=M5-M7 \
 	  ECO_EDIT_TCL=$(TOP_BE_ROOT)/flow/dct_top/eco_scan_edit.tcl \
-	  ECO_CHAIN_REPORT_IN=$(TOP_BE_REPORTS)/scan_chains.txt ECO_CHAIN_REPORT_OUT=$(TOP_ECO_REPORTS)/scan_chains.txt \
+	  ECO_CHAIN_REPORT_IN=$(TOP_BE_REPORTS)/scan_chains_ordered.txt ECO_CHAIN_REPORT_OUT=$(TOP_ECO_REPORTS)/scan_chains.txt \
 	  'ECO_LAYER_ADJUSTMENTS=M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25' \
 	  $(TOP_ECO_SETTINGS_VALUES),$(TOP_BE_ROUTE_THREADS))
 else
 	cp $< $@
 	mkdir -p $(TOP_ECO_REPORTS)
-	cp $(TOP_BE_REPORTS)/scan_chains.txt $(TOP_ECO_REPORTS)/scan_chains.txt
+	cp $(TOP_BE_REPORTS)/scan_chains_ordered.txt $(TOP_ECO_REPORTS)/scan_chains.txt
 endif
 	test -f $@
 	cp $(TOP_BE_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/6_1_fill.sdc

@@ -59,3 +59,5 @@ export SCAN_OUT_BUFFER = BUFx2_ASAP7_75t_L
 export SCAN_OUT_INVERTER = INVx2_ASAP7_75t_L
 # SCAN_CHAIN_REPORT: list of each chain's flops, written by the stitch step
 export SCAN_CHAIN_REPORT = $(REPORTS_DIR)/scan_chains.txt
+# SCAN_ORDER_REPORT: the chains as the post-tree hook reorders them
+export SCAN_ORDER_REPORT = $(REPORTS_DIR)/scan_chains_ordered.txt

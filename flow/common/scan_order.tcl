@@ -14,6 +14,7 @@
 
 set block [ord::get_db_block]
 set report_path $::env(SCAN_CHAIN_REPORT)
+set order_path $::env(SCAN_ORDER_REPORT)
 
 # Both hooks source this file in their own scope, so its arrays have names
 # that neither hook uses
@@ -54,6 +55,44 @@ while {[gets $source line] >= 0} {
 close $source
 if {![llength $chains]} {
   utl::error FLW 941 "scan order: no chain in $report_path"
+}
+
+# Element that drives an input, through buffers and inverters: an instance
+# name, or port:NAME
+proc scan_order_source {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] { return port:[$bterm getName] }
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} { set driver [$other getInst] }
+    }
+    if {$driver eq ""} { return "" }
+    if {![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} { return [$driver getName] }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+
+# The report must describe the netlist: every flop of a run is fed by the one
+# listed before it. A report written for another placement, or one that this
+# step has already reordered, would be stitched into rings.
+foreach index $chains {
+  set previous ""
+  foreach entry $chain_entries($index) {
+    lassign $entry kind name pin
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      utl::error FLW 943 "scan order: no instance $name"
+    }
+    if {$kind in {move flop}} {
+      set source [scan_order_source [$inst findITerm SI]]
+      if {$previous eq "" ? ![string match port:* $source] : $source ne $previous} {
+        utl::error FLW 948 "scan order: $report_path does not match the netlist: $name is fed by '$source', not by [expr {$previous eq "" ? "a port" : $previous}]"
+      }
+    }
+    set previous $name
+  }
 }
 
 proc scan_order_first_stage {name} {
@@ -262,8 +301,8 @@ foreach index $chains {
   }
 }
 
-# The stitched report is overwritten only once every chain is done
-set output [open $report_path w]
+# The stitch's own report stays as written, so that the step can run again
+set output [open $order_path w]
 puts $output [join $lines \n]
 close $output
 utl::info FLW 947 "scan order: [llength $chains] chains in $run_count runs by clock net, $steps_between_nets steps between nets ($steps_as_stitched as stitched), $::scan_order_swept idle buffers removed"
