@@ -65,7 +65,10 @@ module dct_cmd_merge (
                            slice_far_flit[6][95], slice_far_flit[7][95]};
 
   // The arriving command queues behind the stored ones and is taken in the cycle that it
-  // arrives when the buffer is empty, and then not written.
+  // arrives when the buffer is empty, and then not kept. The entry at the write pointer loads
+  // every arriving command and the pointer moves only on a write, so the HBM packing stays off
+  // the clock-gate enables. The slice sends only against the buffer's credits, so that entry
+  // is always free when a command arrives.
   for (genvar s = 0; s < 8; s++) begin : gen_command
     logic [CommandDepth-1:0][128:0] entry;
     logic [128:0]                   incoming;
@@ -96,13 +99,20 @@ module dct_cmd_merge (
       end
     end
 
+    // Credit bound
+    always_ff @(posedge clk) begin
+      if (rst_n && slice_cmd_valid[s]) begin
+        assert (command_count[s] < 3'(CommandDepth));
+      end
+    end
+
     for (genvar i = 0; i < CommandDepth; i++) begin : gen_entry
       logic         entry_clk;
       logic [128:0] data;
 
       dct_clock_gate u_gate (
         .clk         (clk),
-        .enable      ((write && write_select[i]) || !rst_n),
+        .enable      ((slice_cmd_valid[s] && write_select[i]) || !rst_n),
         .test_enable (scan_en),
         .gated_clk   (entry_clk)
       );

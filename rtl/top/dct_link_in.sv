@@ -94,9 +94,14 @@ module dct_link_in (
   end
 
   // FIFO entries
-  // An entry loads the pin register in every reset cycle, because reset opens its clock gate,
-  // and the pin register is zero in reset. The entries are therefore clear from the second reset
-  // edge on and need no reset gates of their own.
+  // The entry at the write pointer loads every arriving flit, and the pointer moves only on a
+  // push, so a bypassed flit lands in a free entry that nobody reads. The grant then stays off
+  // the clock-gate enables, which see their clock before the registers do. The mesh sends only
+  // against credits, so the pin register and the FIFO never hold more than Depth flits and the
+  // entry at the write pointer is always free when a flit arrives.
+  // An entry also loads the pin register in every reset cycle, because reset opens its clock
+  // gate, and the pin register is zero in reset. The entries are therefore clear from the second
+  // reset edge on and need no reset gates of their own.
 
   for (genvar i = 0; i < Depth; i++) begin : gen_entry
     logic        entry_clk;
@@ -104,7 +109,7 @@ module dct_link_in (
 
     dct_clock_gate u_gate (
       .clk         (clk),
-      .enable      ((push && write_select[i]) || !rst_n),
+      .enable      ((input_valid && write_select[i]) || !rst_n),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );
@@ -114,6 +119,13 @@ module dct_link_in (
     end
 
     assign entry[i] = data;
+  end
+
+  // Credit bound
+  always_ff @(posedge clk) begin
+    if (rst_n && input_valid) begin
+      assert (count < 4'(Depth));
+    end
   end
 
   // Head to the crossbar

@@ -44,6 +44,10 @@ module dct_rsp_xbar (
   // Egress queues
   // A response uses flit bits [34:0] only, and bits [34:32] name the slice, which the egress
   // knows from the queue. The queues keep bits [31:0], and the egress sends the rest itself.
+  // The entry at the write pointer loads every response that arrives for its link, and the
+  // pointer moves only on a push, so the link arbiter stays off the clock-gate enables. The
+  // slice sends only against the queue's two credits, so an arriving response always finds
+  // that entry free, also when it passes straight through.
   // An entry loads its slice's response register in every reset cycle, because reset opens its
   // clock gate, and that register is zero in reset. The entries are therefore clear from the
   // second reset edge on and need no reset gates of their own.
@@ -70,13 +74,20 @@ module dct_rsp_xbar (
         end
       end
 
+      // Credit bound
+      always_ff @(posedge clk) begin
+        if (rst_n && arrive[s][l]) begin
+          assert (count[s][l] < 2'd2);
+        end
+      end
+
       for (genvar i = 0; i < 2; i++) begin : gen_entry
         logic        entry_clk;
         logic [31:0] data;
 
         dct_clock_gate u_gate (
           .clk         (clk),
-          .enable      ((push[s][l] && (write_pointer[s][l] == 1'(i))) || !rst_n),
+          .enable      ((arrive[s][l] && (write_pointer[s][l] == 1'(i))) || !rst_n),
           .test_enable (scan_en),
           .gated_clk   (entry_clk)
         );
