@@ -1,6 +1,7 @@
-# Scan chains of the top, stitched by location in the global-placement hook. Chain k runs
-# from scan_in[k] through the spine flops nearest slice k and then through the slice's own
-# four chains to scan_out[k]. Chain 0 starts with the apb_clk flops, behind a lockup latch.
+# Scan chains of the top, stitched by location in the global-placement hook. The RTL wires
+# chain k from scan_in[k] through slice k's own four chains, and this step continues it from
+# the slice's scan_out[3] through a group of spine flops to scan_out[k]. Chain 0 takes the
+# apb_clk flops first, behind a lockup latch.
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -38,6 +39,26 @@ proc top_scan_clock {iterm} {
   return ""
 }
 
+# Source of a net, traced back through buffers: a port, an instance pin, or nothing
+proc top_scan_source {net} {
+  for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} { return [$bterm getName] }
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    if {$driver eq ""} { return "" }
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      return "[$inst getName]/[[$driver getMTerm] getName]"
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return ""
+}
+
 # Slices by number, and the middle of the spine between their rows
 set slices {}
 foreach inst [$block getInsts] {
@@ -52,9 +73,21 @@ dict for {number inst} $slices {
   set spine_middle [expr {$spine_middle + ([$box yMin] + [$box yMax]) / 16.0 / $dbu}]
 }
 
-# Scan flops by clock, the core ones grouped by the nearest slice on their side of the spine
+# The slices' chains must be wired as the RTL has them: scan_in[k] into slice k's chain 0,
+# and each of its chains into the next. The stitch never rewires these pins.
+dict for {number slice} $slices {
+  for {set lane 0} {$lane < 4} {incr lane} {
+    set expected [expr {$lane == 0 ? "scan_in\[$number\]" : "u_slice$number/scan_out\[[expr {$lane - 1}]\]"}]
+    set found [top_scan_source [[$slice findITerm scan_in\[$lane\]] getNet]]
+    if {$found ne $expected} {
+      utl::error FLW 968 "scan: u_slice$number/scan_in\[$lane\] is driven by '$found', not by $expected as in the RTL"
+    }
+  }
+}
+
+# Scan flops by clock, the core ones by side of the spine
 set apb_flops {}
-dict for {number inst} $slices { dict set regions $number {} }
+set sides {lower {} upper {}}
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} continue
   lassign [$inst getLocation] x y
@@ -64,38 +97,62 @@ foreach inst [$block getInsts] {
   if {$clock eq "apb_clk"} {
     lappend apb_flops [list $inst $x $y]
   } elseif {$clock eq "core_clk"} {
-    set best ""
-    dict for {number slice} $slices {
-      if {($number % 2 == 1) != ($y > $spine_middle)} continue
-      set box [$slice getBBox]
-      set distance [expr {abs(([$box xMin] + [$box xMax]) / 2.0 / $dbu - $x)}]
-      if {$best eq "" || $distance < $best_distance} {
-        set best $number
-        set best_distance $distance
-      }
-    }
-    dict lappend regions $best [list $inst $x $y]
+    dict lappend sides [expr {$y > $spine_middle ? "upper" : "lower"}] [list $inst $x $y]
   } else {
     utl::error FLW 963 "scan flop [$inst getName] has no clock from a port"
   }
 }
 
-# Order of a group: columns of 5 um from west to east, down one and up the next
-proc top_scan_order {flops} {
+# Spine flops for each chain. The slices are alike, so equal spine parts balance the chains.
+# Chain k takes flops on slice k's side of the spine, and the flops of each side are shared
+# out from west to east over its four slices in that order. Where one side holds more than its
+# chains need, its flops nearest the spine's middle go to the other side.
+set flop_total [expr {[llength $apb_flops] + [llength [dict get $sides lower]] + [llength [dict get $sides upper]]}]
+set quota {}
+for {set chain 0} {$chain < 8} {incr chain} {
+  set share [expr {($flop_total * ($chain + 1)) / 8 - ($flop_total * $chain) / 8}]
+  if {$chain == 0} { set share [expr {max(0, $share - [llength $apb_flops])}] }
+  dict set quota $chain $share
+}
+set lower_need [expr {[dict get $quota 0] + [dict get $quota 2] + [dict get $quota 4] + [dict get $quota 6]}]
+set lower_flops [lsort -real -index 2 [dict get $sides lower]]
+set upper_flops [lsort -real -index 2 [dict get $sides upper]]
+while {[llength $lower_flops] > $lower_need} {
+  set upper_flops [linsert $upper_flops 0 [lindex $lower_flops end]]
+  set lower_flops [lrange $lower_flops 0 end-1]
+}
+while {[llength $lower_flops] < $lower_need && [llength $upper_flops]} {
+  lappend lower_flops [lindex $upper_flops 0]
+  set upper_flops [lrange $upper_flops 1 end]
+}
+foreach {side flops first_chain} [list lower $lower_flops 0 upper $upper_flops 1] {
+  set flops [lsort -real -index 1 $flops]
+  set start 0
+  for {set chain $first_chain} {$chain < 8} {incr chain 2} {
+    set end [expr {$chain >= 6 ? [llength $flops] : $start + [dict get $quota $chain]}]
+    dict set regions $chain [lrange $flops $start [expr {$end - 1}]]
+    set start $end
+  }
+}
+
+# Order of a group: columns of 5 um, down one and up the next, from west to east or back
+proc top_scan_order {flops {direction east}} {
   set columns {}
   foreach flop $flops {
     dict lappend columns [expr {int([lindex $flop 1] / 5.0)}] $flop
   }
+  set keys [lsort -integer [dict keys $columns]]
+  if {$direction eq "west"} { set keys [lreverse $keys] }
   set order {}
   set down 1
-  foreach column [lsort -integer [dict keys $columns]] {
+  foreach column $keys {
     set members [lsort -real -index 2 [dict get $columns $column]]
     if {$down} { set members [lreverse $members] }
     set down [expr {!$down}]
     lappend order {*}[lmap flop $members {lindex $flop 0}]
   }
   # A segment never ends on a synchronizer's first stage: its output would then
-  # reach the lockup latch, an inverter or a slice, not only its second stage
+  # reach the lockup latch, an inverter or a port driver, not only its second stage
   # (sign-off's crossings check failed on chain 0's lockup latch, tb03)
   if {[llength $order] && [string match *first_stage* [[lindex $order end] getName]]} {
     set other [expr {[llength $order] - 1}]
@@ -138,33 +195,30 @@ proc top_scan_drive {load net} {
   $load disconnect
   $load connect $net
 }
-proc top_scan_cell {block master name input location} {
-  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-  [$inst findITerm A] connect $input
-  set output [odb::dbNet_create $block ${name}_net]
-  [$inst findITerm Y] connect $output
-  $inst setLocation {*}$location
-  $inst setPlacementStatus PLACED
-  return $output
-}
 
 set report [open $::env(SCAN_CHAIN_REPORT) w]
+set lengths {}
 for {set chain 0} {$chain < 8} {incr chain} {
   set slice [dict get $slices $chain]
-
-  # scan_in[k], from the port's own net
-  set port [$block findBTerm scan_in\[$chain\]]
-  set previous [$port getNet]
-  if {$previous eq "NULL"} {
-    set previous [odb::dbNet_create $block scan_in_net_$chain]
-    $port connect $previous
-  }
   set inverted 0
   set count 0
   puts $report "chain $chain scan_in\[$chain\] scan_out\[$chain\]"
+  for {set lane 0} {$lane < 4} {incr lane} {
+    puts $report "  [$slice getName] scan_in\[$lane\] to scan_out\[$lane\]"
+  }
+
+  # The segment starts from the slice's last chain, which the RTL leaves unread
+  set previous [top_scan_output $block [$slice findITerm scan_out\[3\]] [$slice getName]_scan_out_3]
+  if {[llength [$previous getITerms]] != 1 || [llength [$previous getBTerms]]} {
+    utl::error FLW 969 "scan: [$slice getName]/scan_out\[3\] already has loads on [$previous getName]"
+  }
+  set box [$slice getBBox]
+  set last_location [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {int($spine_middle * $dbu)}]]
 
   # The apb_clk flops, then a latch that is open while apb_clk is low, so that the core_clk
-  # flop behind it samples the last apb_clk flop's value from before its edge
+  # flop behind it samples the last apb_clk flop's value from before its edge. The slice's
+  # flop ahead of them needs no latch, because apb_clk reaches its flops at the west end of
+  # the spine some 500 ps before core_clk reaches the slice's.
   if {$chain == 0 && [llength $apb_flops]} {
     foreach inst [top_scan_order $apb_flops] {
       top_scan_drive [$inst findITerm SI] $previous
@@ -181,34 +235,26 @@ for {set chain 0} {$chain < 8} {incr chain} {
     [$latch findITerm Q] connect $previous
     $latch setLocation {*}[$last getLocation]
     $latch setPlacementStatus PLACED
+    set last_location [$last getLocation]
     puts $report "  scan_lockup_0 lockup"
   }
 
-  # Spine flops nearest the slice
-  foreach inst [top_scan_order [dict get $regions $chain]] {
+  # The chain's spine flops, from east to west, so that the segment ends near the west edge
+  foreach inst [top_scan_order [dict get $regions $chain] west] {
     top_scan_drive [$inst findITerm SI] $previous
     set previous [top_scan_output $block [$inst findITerm QN] [$inst getName]_scan]
     set inverted [expr {!$inverted}]
     incr count
     puts $report "  [$inst getName] core_clk"
-    set last $inst
-  }
-
-  # The slice's four chains in turn. Each repeats its input, so only the spine flops invert.
-  if {$inverted} {
-    set previous [top_scan_cell $block $::env(SCAN_OUT_INVERTER) scan_invert_$chain $previous [$last getLocation]]
-    set inverted 0
-  }
-  for {set lane 0} {$lane < 4} {incr lane} {
-    top_scan_drive [$slice findITerm scan_in\[$lane\]] $previous
-    set previous [top_scan_output $block [$slice findITerm scan_out\[$lane\]] [$slice getName]_scan_out_$lane]
-    puts $report "  [$slice getName] scan_in\[$lane\] to scan_out\[$lane\]"
+    set last_location [$inst getLocation]
   }
 
   # scan_out[k], which the RTL ties low through a buffer. The port's old net
   # and its buffer go (the tie cell goes below): left behind, the net kept the
   # port's name, and the netlist written from the database gave the port two
-  # drivers (tb03; eco_ports.tcl removes them from that database).
+  # drivers (tb03; eco_ports.tcl removes them from that database). Every spine
+  # flop inverts, and the slices' chains do not, so a chain with an odd count
+  # ends in an inverter.
   set port [$block findBTerm scan_out\[$chain\]]
   set old_net [$port getNet]
   if {$old_net ne "NULL"} {
@@ -217,13 +263,14 @@ for {set chain 0} {$chain < 8} {incr chain} {
   }
   set out_net [odb::dbNet_create $block scan_out_net_$chain]
   $port connect $out_net
-  set driver [odb::dbInst_create $block [$db findMaster $::env(SCAN_OUT_BUFFER)] scan_out_driver_$chain]
+  set master [expr {$inverted ? $::env(SCAN_OUT_INVERTER) : $::env(SCAN_OUT_BUFFER)}]
+  set driver [odb::dbInst_create $block [$db findMaster $master] scan_out_driver_$chain]
   [$driver findITerm A] connect $previous
   [$driver findITerm Y] connect $out_net
-  set box [$slice getBBox]
-  $driver setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {int($spine_middle * $dbu)}]
+  $driver setLocation {*}$last_location
   $driver setPlacementStatus PLACED
   puts $report "  $count spine flops"
+  lappend lengths $count
 }
 close $report
 
@@ -237,4 +284,4 @@ foreach inst [$block getInsts] {
     odb::dbInst_destroy $inst
   }
 }
-utl::info FLW 964 "scan: 8 chains through [dict size $slices] slices, [llength $apb_flops] apb_clk flops behind a lockup latch, $gates clock gates on $::env(SCAN_ENABLE_PORT)"
+utl::info FLW 964 "scan: 8 chains through [dict size $slices] slices, spine flops by chain [join $lengths { }], [llength $apb_flops] apb_clk flops behind a lockup latch, $gates clock gates on $::env(SCAN_ENABLE_PORT)"

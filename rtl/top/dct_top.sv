@@ -121,8 +121,8 @@ module dct_top (
   logic [7:0]        ev_miss;
   logic [7:0]        ev_tag_miss;
   logic [7:0]        ev_eviction;
-  logic [7:0][3:0]   unused_slice_scan_out;
-  logic              unused_scan_in;
+  logic [7:0][3:0]   slice_scan_out;
+  logic              unused_scan;
   logic              predict;
 
   // Response and command links
@@ -134,9 +134,13 @@ module dct_top (
   logic              meta_out_credit;
 
   // Scan
-  // The chains are stitched by the scan insertion flow, so the scan ports stay open here.
+  // Chain k enters slice k and runs through its four chains in turn. The stitch continues it
+  // from the slice's last chain through the spine flops to scan_out[k], so the top's own part of
+  // every chain, and scan_out, are left open here.
   assign scan_out = 8'd0;
-  assign unused_scan_in = &{1'b0, scan_in, unused_slice_scan_out};
+  assign unused_scan = &{1'b0, slice_scan_out[0][3], slice_scan_out[1][3], slice_scan_out[2][3],
+                         slice_scan_out[3][3], slice_scan_out[4][3], slice_scan_out[5][3],
+                         slice_scan_out[6][3], slice_scan_out[7][3]};
 
   dct_reset u_reset (
     .core_clk         (core_clk),
@@ -324,8 +328,8 @@ module dct_top (
     .ev_tag_miss (ev_tag_miss[0]),
     .ev_eviction (ev_eviction[0]),
     .scan_en     (scan_en),
-    .scan_in     (4'd0),
-    .scan_out    (unused_slice_scan_out[0])
+    .scan_in     ({slice_scan_out[0][2:0], scan_in[0]}),
+    .scan_out    (slice_scan_out[0])
   );
 
   dct_slice u_slice1 (
@@ -361,8 +365,8 @@ module dct_top (
     .ev_tag_miss (ev_tag_miss[1]),
     .ev_eviction (ev_eviction[1]),
     .scan_en     (scan_en),
-    .scan_in     (4'd0),
-    .scan_out    (unused_slice_scan_out[1])
+    .scan_in     ({slice_scan_out[1][2:0], scan_in[1]}),
+    .scan_out    (slice_scan_out[1])
   );
 
   dct_slice u_slice2 (
@@ -398,8 +402,8 @@ module dct_top (
     .ev_tag_miss (ev_tag_miss[2]),
     .ev_eviction (ev_eviction[2]),
     .scan_en     (scan_en),
-    .scan_in     (4'd0),
-    .scan_out    (unused_slice_scan_out[2])
+    .scan_in     ({slice_scan_out[2][2:0], scan_in[2]}),
+    .scan_out    (slice_scan_out[2])
   );
 
   dct_slice u_slice3 (
@@ -435,8 +439,8 @@ module dct_top (
     .ev_tag_miss (ev_tag_miss[3]),
     .ev_eviction (ev_eviction[3]),
     .scan_en     (scan_en),
-    .scan_in     (4'd0),
-    .scan_out    (unused_slice_scan_out[3])
+    .scan_in     ({slice_scan_out[3][2:0], scan_in[3]}),
+    .scan_out    (slice_scan_out[3])
   );
 
   dct_slice u_slice4 (
@@ -472,8 +476,8 @@ module dct_top (
     .ev_tag_miss (ev_tag_miss[4]),
     .ev_eviction (ev_eviction[4]),
     .scan_en     (scan_en),
-    .scan_in     (4'd0),
-    .scan_out    (unused_slice_scan_out[4])
+    .scan_in     ({slice_scan_out[4][2:0], scan_in[4]}),
+    .scan_out    (slice_scan_out[4])
   );
 
   dct_slice u_slice5 (
@@ -509,8 +513,8 @@ module dct_top (
     .ev_tag_miss (ev_tag_miss[5]),
     .ev_eviction (ev_eviction[5]),
     .scan_en     (scan_en),
-    .scan_in     (4'd0),
-    .scan_out    (unused_slice_scan_out[5])
+    .scan_in     ({slice_scan_out[5][2:0], scan_in[5]}),
+    .scan_out    (slice_scan_out[5])
   );
 
   dct_slice u_slice6 (
@@ -546,8 +550,8 @@ module dct_top (
     .ev_tag_miss (ev_tag_miss[6]),
     .ev_eviction (ev_eviction[6]),
     .scan_en     (scan_en),
-    .scan_in     (4'd0),
-    .scan_out    (unused_slice_scan_out[6])
+    .scan_in     ({slice_scan_out[6][2:0], scan_in[6]}),
+    .scan_out    (slice_scan_out[6])
   );
 
   dct_slice u_slice7 (
@@ -583,8 +587,8 @@ module dct_top (
     .ev_tag_miss (ev_tag_miss[7]),
     .ev_eviction (ev_eviction[7]),
     .scan_en     (scan_en),
-    .scan_in     (4'd0),
-    .scan_out    (unused_slice_scan_out[7])
+    .scan_in     ({slice_scan_out[7][2:0], scan_in[7]}),
+    .scan_out    (slice_scan_out[7])
   );
 
 endmodule
