@@ -12,12 +12,12 @@ module dct_reset (
   input  logic       apb_rst_n,
   input  logic       test_mode,
 
-  output logic [3:0] column_rst_n,
-  output logic       request_rst_n,
-  output logic       response_rst_n,
-  output logic       command_rst_n,
-  output logic       metadata_rst_n,
-  output logic       register_rst_n,
+  (* keep *) output logic [3:0] column_rst_n,
+  (* keep *) output logic       request_rst_n,
+  (* keep *) output logic       response_rst_n,
+  (* keep *) output logic       command_rst_n,
+  (* keep *) output logic       metadata_rst_n,
+  (* keep *) output logic       register_rst_n,
   output logic       apb_sync_rst_n,
 
   output logic [3:0] mesh_port_enable,
@@ -93,8 +93,17 @@ module dct_reset (
   );
 
   // Reset registers
+  // All of them sample the same input, and synthesis merged them into one flop that drove every
+  // column and unit across the spine (tb04). Their outputs are marked keep, for synthesis to
+  // keep the registers behind them, and each column has a process of its own, because a
+  // multi-bit register with equal inputs is also trimmed to one bit.
+  for (genvar k = 0; k < 4; k++) begin : gen_column
+    always_ff @(posedge core_clk) begin
+      column_rst_n[k] <= core_sync_rst_n;
+    end
+  end
+
   always_ff @(posedge core_clk) begin
-    column_rst_n <= {4{core_sync_rst_n}};
     request_rst_n <= core_sync_rst_n;
     response_rst_n <= core_sync_rst_n;
     command_rst_n <= core_sync_rst_n;
