@@ -183,6 +183,21 @@ The interface specification made C1 to C4 while fixing the formats. The protocol
      - The first synthesis with 16 tracker entries came out far above the cell estimate, the tracker being the largest unit.
      - 10 entries, the smallest accepted size. Fewer fills are outstanding, and the lookup rate is unchanged at the testbench's fill latencies. The design plan, section Fill tracker, gives the limit at longer ones.
      - ``workload``, ``r8_replay``
+   * - C14
+     - high
+     - The top's first whole sign-off run (tb04) missed setup at SS by 318 ps on the clock-gate enables of the link FIFO entries, which waited for the crossbar's grant in the same cycle, and by up to 116 ps on those of the egress queues and the command buffers behind their arbiters. A gate sees its clock before its registers, so the enable has less than a cycle.
+     - The entry at the write pointer loads every arrival and the pointer moves only when the arrival is kept, so an arrival that passes straight through lands in a free entry. Each enable is about two gates from registers. The credit count keeps that entry free, which each unit asserts.
+     - every testbench run (the assertions), and the slack check of the top's next whole sign-off run
+   * - C15
+     - medium
+     - In tb04, equivalence and the RTL comparison failed on the 32 slice ``scan_in`` pins. The RTL tied them to 0, while the stitch drove each chain through spine flip-flops first and then into the slice.
+     - Each chain enters its slice first. The RTL wires ``scan_in[k]`` into slice k's chain 0 and each of its chains into the next, and the stitch continues from the slice's ``scan_out[3]`` through the spine flip-flops and fails if a slice input is driven otherwise. Only the top's scan ports stay inserted.
+     - equivalence and RTL comparison of the next whole sign-off run, and the own scan shift check
+   * - C16
+     - medium
+     - In tb04's netlist the four column reset registers and the five unit reset registers were one flip-flop, which synthesis had merged because they sample the same input. It drove every slice and unit across the spine, and the command merge's gate enables missed setup by up to 116 ps behind its tree.
+     - The registers' outputs are marked ``keep`` and synthesis keeps the flip-flop behind a kept wire, so each column and unit has its own register again.
+     - the synthesized netlist (nine reset registers), ``reset_core``
 
 State
 -----

@@ -20,9 +20,9 @@ unit                   instances  work
 Request path
 ------------
 
-Each request link ends in a ``dct_link_in``. The slice hash of the interface specification (section Address mapping) is computed from the flit at the pins, and the flit is registered there together with its slice number. Address bits [5:0] are never used, so they are not stored, and the slices receive them as zero. The FIFO holds 8 flits, the mesh's credit depth. When it is empty the registered flit is offered to the crossbar in the same cycle, and it is written into the FIFO only if it is not granted. The head (FIFO entry or registered flit) goes to the crossbar with its slice number.
+Each request link ends in a ``dct_link_in``. The slice hash of the interface specification (section Address mapping) is computed from the flit at the pins, and the flit is registered there together with its slice number. Address bits [5:0] are never used, so they are not stored, and the slices receive them as zero. The FIFO holds 8 flits, the mesh's credit depth. When it is empty the registered flit is offered to the crossbar in the same cycle, and it stays in the FIFO only if it is not granted. The head (FIFO entry or registered flit) goes to the crossbar with its slice number.
 
-The hash sits in front of the pin register because the cycle after it is a loop. From the registered flit, the head's slice number goes through the crossbar's request decode and both round-robin picks, and the grant comes back to the same link's FIFO pointers, its clock-gate enables and its credit register. With the hash in that cycle as well, the loop was 25 ps too long after placement. In front of the register the hash shares the input budget instead: the flit arrives 500 ps after the clock, and the four XOR levels (about 200 ps) and the wire from the south pins across the lower slice row fit in the 710 ps that are left.
+The hash sits in front of the pin register because the cycle after it is a loop. From the registered flit, the head's slice number goes through the crossbar's request decode and both round-robin picks, and the grant comes back to the same link's FIFO pointers and its credit register. The grant no longer reaches the FIFO's clock-gate enables (see Clock gating). With the hash in that cycle as well, the loop was 25 ps too long after placement. In front of the register the hash shares the input budget instead: the flit arrives 500 ps after the clock, and the four XOR levels (about 200 ps) and the wire from the south pins across the lower slice row fit in the 710 ps that are left.
 
 The request crossbar arbitrates for each slice separately. A link head takes part for slice s when it targets s and the crossbar holds a response credit for s and the head's link. The slice then grants the first and second such heads in round-robin order, starting from the link after its last grant. The first grant needs one credit of the slice's input queue and the second needs two. A link targets one slice at a time, so no link is ever granted twice.
 
@@ -64,7 +64,7 @@ The link FIFO and the egress queue add nothing when they are empty, because both
 Command merge
 -------------
 
-Each slice writes its HBM commands into its own 4-entry buffer in the merge, and every entry holds a 128-bit flit and the wide flag. An arriving command queues behind the stored ones and can be sent in the cycle that it arrives, in which case it is not written. The buffers of slices 0 to 3 feed HBM link 0 and those of slices 4 to 7 link 1. Each link builds at most one flit per cycle, while it holds an HBM credit:
+Each slice writes its HBM commands into its own 4-entry buffer in the merge, and every entry holds a 128-bit flit and the wide flag. An arriving command queues behind the stored ones and can be sent in the cycle that it arrives, in which case it is not kept. The buffers of slices 0 to 3 feed HBM link 0 and those of slices 4 to 7 link 1. Each link builds at most one flit per cycle, while it holds an HBM credit:
 
 1. The first slice with a command, in round-robin order from the link's pointer, is served first.
 2. If its head is a metadata write (``cmd_wide``), the flit is that write alone.
@@ -131,7 +131,7 @@ The top's own credits to the slices wait for ``link_enable`` too, so a slice nev
 Reset
 -----
 
-``dct_reset`` has one ``dct_reset_sync`` for each clock domain, and eight more copies of the core synchronizer that hold the output pins idle (see below). The core synchronizer drives one reset register for each slice column and one for each group of the top's units. Every core-domain flip-flop outside the synchronizers is cleared synchronously under one of these registers, the buffer entries through their write data (see Clock gating and scan).
+``dct_reset`` has one ``dct_reset_sync`` for each clock domain, and eight more copies of the core synchronizer that hold the output pins idle (see below). The core synchronizer drives one reset register for each slice column and one for each group of the top's units. Every core-domain flip-flop outside the synchronizers is cleared synchronously under one of these registers, the buffer entries through their write data (see Clock gating).
 
 ========================  ==================================================================
 reset register            drives
@@ -143,6 +143,8 @@ reset register            drives
 ``metadata_rst_n``        the metadata steering
 ``register_rst_n``        the core side of the APB registers, the ready flags and the bring-up
 ========================  ==================================================================
+
+The nine registers all sample the synchronizer's output, and synthesis merges flip-flops of one module that have the same input. In the top's first whole sign-off run (tb04) a single flip-flop therefore drove all eight slices and every unit of the spine, and the command merge's gate enables missed setup by up to 116 ps at the end of its tree. Each register's output is now marked ``keep`` in the RTL, and synthesis keeps the flip-flop behind a kept wire, so the netlist has four column registers and five unit registers. Each column register has a process of its own, because one 4-bit register with four equal inputs would also be cut to one bit.
 
 The registers act one edge after the synchronizer, so a core reset reaches the flip-flops two edges after ``core_rst_n`` falls. The interface specification requires every ``*_valid`` and ``*_credit`` output to be 0 while ``core_rst_n`` is low, from the moment it falls. Each output pin group therefore has its own copy of the core synchronizer, which clears at once with ``core_rst_n`` and forces the group's outputs low through an AND gate at the pins. A flit or credit pulse that arrives in those two edges is cleared with the rest of the state.
 
@@ -159,7 +161,7 @@ A single gate signal from ``u_core_sync`` at the west end of the spine reached `
 
 The copies and ``u_core_sync`` sample the rising ``core_rst_n`` on their own, so one of them may leave reset one cycle after the others. No pin can show this. The outputs that they gate come from registers that the unit reset registers hold at 0, and after the reset those registers stay at 0 until the links open, about 260 cycles later: every credit return waits for ``link_enable``, and every valid output needs a credit from the partner, which the counters take only once ``link_open`` is high. A gate that opens one cycle early or late therefore passes a 0 in every case.
 
-``test_mode`` makes every synchronizer pass its reset input straight through, so the tester controls the resets from the pins.
+``test_mode`` makes every synchronizer pass its reset input straight through, so the tester controls the resets from the pins. The synchronizers' own flip-flops then hold nothing that a test reads. In shift mode the reset pins are timed as inputs at 30% of the period, and tb04 found removal at ``u_core_sync``'s asynchronous reset pins 61 ps short: the path from ``core_rst_n`` takes 139 ps, but the synchronizer's clock arrives 150 ps after the mean arrival that the input delay counts from. The cause is the clock tree, not the logic.
 
 The APB side of the registers resets synchronously from the APB synchronizer. Its end of the handshake is described below.
 
@@ -181,14 +183,51 @@ After its reset the core side accepts a request only once it has seen ``request`
 
 The core side decodes the registers of the interface specification (section APB registers). The event pulses of the eight slices are registered, summed for each counter and added to the 32-bit counters in the next cycle. A write of 1 to ``CLEAR`` bit 0 clears the five counters in the cycle of the write, and any events counted in that cycle are lost with them.
 
-Clock gating and scan
----------------------
+Clock gating
+------------
 
-Every entry of the link FIFOs, the egress queues, the command buffers, the far buffers and the metadata FIFO sits behind its own ``dct_clock_gate``. The enable is the entry's write ORed with the unit's reset, and the test enable is ``scan_en``. There are 146 clock gates.
+Every entry of the link FIFOs, the egress queues, the command buffers, the far buffers and the metadata FIFO sits behind its own ``dct_clock_gate``, with ``scan_en`` as the test enable. There are 146 clock gates, and synthesis adds none, because no group of 8 or more flip-flops with a common enable is left ungated.
+
+A clock gate sees its clock before the registers behind it do, so its enable has less than a cycle. Each enable is therefore made from registers through a few gates, and none waits for an arbiter of the same cycle. The entry at the write pointer loads every flit, response or command that arrives, and the pointer moves only when the arrival is kept. An arrival that passes straight through an empty queue is thus written into a free entry, which is never read before the next arrival overwrites it. The enable is the arrival ANDed with the entry's pointer bit and ORed with the unit's reset.
+
+=====================  ==============  ================================================  ==================================
+storage                entries         enable                                            from
+=====================  ==============  ================================================  ==================================
+link FIFO              4 x 8           pin register valid, write pointer                 registers of the link input
+egress queue           8 x 4 x 2       slice response valid and link, write pointer      slice output register, 2-bit compare
+command buffer         8 x 4           slice command valid, write pointer                slice output register
+far buffer             8               slice far valid                                   slice output register
+far stage queue        3 x 2           stage send, write pointer                         queue counts and far buffer valids
+metadata FIFO          4               pin register valid, write pointer                 registers of the steering
+=====================  ==============  ================================================  ==================================
+
+Before this, the entries of the link FIFOs, the egress queues and the command buffers were enabled only when the arrival was not taken in the same cycle. The top's first whole sign-off run (tb04) then missed setup at SS on their gates: by 318 ps on the link FIFOs, whose enables waited for the crossbar's grant, by 103 ps on the egress queues behind the link arbiters, and by up to 116 ps on the command buffers, whose worst path came from the merged reset register (see Reset). The far buffers' and far stage queues' gates missed by 101 and 76 ps from the same reset register.
+
+The entry at the write pointer is always free when something arrives, because the sender holds one credit for every free place. For a link input the mesh's credits, the credit pulse on its way, the credits still owed, the FIFO count and the pin register's flit always add up to 8. While the pin register holds a flit the FIFO therefore holds at most 7, and the write pointer, which is the read pointer advanced by the count, names an entry outside them. For example, with 7 flits stored and one in the pin register the mesh holds no credit, and the write pointer names the eighth entry, the only free one. The egress queues (2 places, credited to the slice) and the command buffers (4 places) work the same way. Each of the three units asserts that an arrival finds its queue below full, and every testbench run passes with these assertions.
 
 An entry has no reset gate of its own. Because reset opens its clock gate, it loads its write data in every reset cycle, and that data comes from a register that is zero in reset: a link or metadata pin register, the flit that a far stage picks, which is zero while the stage sends nothing, or a slice output register, which the slice zeroes in reset and whenever it is idle. Every entry is therefore zero from the second edge of the unit's reset on, well inside the specification's minimum reset length. This saves one gate per stored bit, about 11,000 in all.
 
-``scan_en`` goes to the slices and to every clock gate. The scan chains are stitched by the scan insertion flow, so the RTL ties ``scan_out`` to 0, leaves ``scan_in`` unread, ties the slices' ``scan_in`` to 0 and leaves their ``scan_out`` open.
+Scan
+----
+
+``scan_en`` goes to the slices and to every clock gate. The top has eight chains. Chain k starts at ``scan_in[k]``, runs through the four chains of ``u_slice<k>`` in turn, then through a segment of the spine's flip-flops, and ends at ``scan_out[k]``.
+
+The RTL wires the slice part. Slice k's ``scan_in[0]`` comes from ``scan_in[k]`` and its ``scan_in[c+1]`` from its own ``scan_out[c]``, while its ``scan_out[3]`` is left unread and the top's ``scan_out`` is tied to 0, because the spine's flip-flops become scan flip-flops only after the floorplan. The stitch (``flow/dct_top/scan_stitch.tcl``, in the global-placement step) starts each segment from the slice's ``scan_out[3]`` and drives ``scan_out[k]`` from the segment's end. It never rewires a slice's scan input, and it stops with an error if it finds one driven otherwise than the RTL has it. In the top's first whole sign-off run (tb04) the segment came first and the stitch drove the slices' scan inputs from it, so equivalence and the RTL comparison found all 32 of them changed. Now only the top's own scan ports differ from the RTL, and the sign-off configuration lists those as inserted.
+
+The slices are identical, so equal segments give chains of equal length. Chain k takes flip-flops from slice k's side of the spine, and each side's flip-flops are handed out from west to east to its four chains in column order, the same number to each. If one side holds more than its four chains need, its flip-flops nearest the middle of the spine go to the other side. A segment runs from east to west in columns of 5 um, down one and up the next, so that it ends near the ``scan_out`` pins on the west edge. Every spine flip-flop inverts, since the kit's flip-flops have only an inverted output, and the slices' chains do not, so a chain with an odd number of spine flip-flops ends in an inverter rather than a buffer. No segment ends on a synchronizer's first stage, whose output may reach only its second stage.
+
+Chain 0's segment starts with the 50 ``apb_clk`` flip-flops, followed by a lockup latch that is open while ``apb_clk`` is low, so that the first ``core_clk`` flip-flop behind it samples the last ``apb_clk`` flip-flop's value from before the edge. The step from slice 0 into the first ``apb_clk`` flip-flop needs no latch. Both clocks pulse together in shift, and ``apb_clk`` reaches its flip-flops at the west end about 55 ps after its pin, while ``core_clk`` reaches the slice's flip-flops 630 ps or more after its pin, so the ``apb_clk`` flip-flop has sampled well before the slice's output changes.
+
+The chains of the globally placed top, with the routed slice's four chains of 2,031 flip-flops each:
+
+=====  ============  ====================================  =======
+chain  slice chains  spine flip-flops                      total
+=====  ============  ====================================  =======
+0      8,124         1,628 (50 of them on ``apb_clk``)     9,752
+1-7    8,124         1,628                                 9,752
+=====  ============  ====================================  =======
+
+Before the chains were balanced each took the spine flip-flops nearest its slice, and the chains of tb04 held 8,723 to 11,841 flip-flops. The reordering after the clock tree (``flow/common/scan_order.tcl``) moves flip-flops only inside a segment, so the counts stay.
 
 Timing
 ------
