@@ -3,6 +3,10 @@ source $::env(SCRIPTS_DIR)/synth_preamble.tcl
 read_checkpoint $::env(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil
 hierarchy -check -top $::env(DESIGN_NAME)
 
+# Registers whose outputs the RTL marks keep (copies made for fanout or
+# placement) are neither merged nor removed
+setattr -set keep 1 w:* a:keep %i %ci1:+\$dff\[Q\] t:\$dff %i
+
 # Coarse synthesis, then keep every module that is left
 set synth_args [concat [env_var_or_empty SYNTH_ARGS] \
   -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v]
