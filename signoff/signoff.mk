@@ -4,19 +4,109 @@ SIGNOFF_JOBS ?= 8
 
 .PHONY: ci ci-function ci-early ci-slice-flow signoff signoff-slice signoff-top
 
-# Landing checks
-ci: ci-function ci-slice-flow ci-early
-	@echo "ci: all landing checks passed"
+# Landing checks. The parts run side by side as far as their inputs allow, each with its
+# output in build/ci/PART.log, so that a part's verdict or failure shows once and whole.
+# CI_CORES defaults to the machine's cores (those that this process may use). The flow
+# parts take a quarter of them for their threads and the function checks the rest.
+CI_CORES ?= $(shell nproc)
+CI_FLOW_THREADS = $(shell echo $$(( ($(CI_CORES) + 1) / 4 > 1 ? ($(CI_CORES) + 1) / 4 : 1 )))
+CI_FUNCTION_CORES = $(shell echo $$(( $(CI_CORES) - $(CI_FLOW_THREADS) > 1 ? $(CI_CORES) - $(CI_FLOW_THREADS) : 1 )))
+CI_LOGS = $(BUILD)/ci
+CI_FUNCTION_CHECKS = lock,design,bench,mutants,coverage
+CI_SLICE_CHECKS = lock,design
 
-ci-function:
-	$(SIGNOFF) run signoff/dct_top.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_top_function
-	$(SIGNOFF) run signoff/dct_slice.toml --only lock,design -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_slice_function
+# Flow steps run one at a time inside a part, as make ci ran them before. The metrics
+# reports are only read by people, and skipping them leaves every database as it was.
+ci_flow = $(MAKE) --no-print-directory -j1 -S $(1) \
+  FLOW_THREADS=$(CI_FLOW_THREADS) TOP_THREADS=$(CI_FLOW_THREADS) SKIP_REPORT_METRICS=1
 
-ci-slice-flow: slice-global-place slice-targets
+# $(call ci_part,PART,COMMAND)
+define ci_part
+@mkdir -p $(CI_LOGS); start=$$(date +%s); \
+if $(2) > $(CI_LOGS)/$(1).log 2>&1; then \
+  grep -E '^(PASS|OPEN|N/A|SIGNOFF|figures:|place_check: PASS|target_check: PASS)|^ +note:' $(CI_LOGS)/$(1).log || true; \
+  echo "ci: $(1) passed in $$(( $$(date +%s) - start )) s"; \
+else \
+  status=$$?; cat $(CI_LOGS)/$(1).log; \
+  echo "ci: $(1) FAILED (exit $$status) after $$(( $$(date +%s) - start )) s"; exit 1; \
+fi
+endef
 
-ci-early: slice-global-place top-global-place
-	$(SIGNOFF) run signoff/dct_slice.toml --early $(SLICE_RESULTS)/3_3_place_gp.odb -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_slice_early
-	$(SIGNOFF) run signoff/dct_top.toml --early $(TOP_RESULTS)/3_3_place_gp.odb -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_top_early
+CI_PARTS = ci-top-function ci-slice-function \
+  ci-slice-floorplan ci-slice-place ci-slice-place-check ci-slice-targets ci-slice-early \
+  ci-top-abstract-slow ci-top-abstract-fast ci-top-abstract-typical \
+  ci-top-synth ci-top-floorplan ci-top-place ci-top-place-check ci-top-early
+
+.PHONY: ci ci-parts ci-function ci-slice-flow ci-early $(CI_PARTS)
+
+# -k lets every part that does not need a failed one finish, so that one run shows every failure
+ci:
+	@echo "ci: CI_CORES=$(CI_CORES), function checks on $(CI_FUNCTION_CORES) cores, flow parts on $(CI_FLOW_THREADS) threads each"
+	@rm -rf $(CI_LOGS)
+	@start=$$(date +%s); \
+	if $(MAKE) --no-print-directory -k -j $(words $(CI_PARTS)) ci-parts; then \
+	  echo "ci: all landing checks passed in $$(( $$(date +%s) - start )) s"; \
+	else \
+	  echo "ci: landing checks FAILED after $$(( $$(date +%s) - start )) s"; exit 1; \
+	fi
+
+ci-parts: ci-function ci-slice-flow ci-early
+ci-function: ci-top-function ci-slice-function
+ci-slice-flow: ci-slice-place-check ci-slice-targets
+ci-early: ci-slice-early ci-top-early ci-top-abstract-typical
+
+# Function
+ci-top-function:
+	$(call ci_part,$@,$(SIGNOFF) run signoff/dct_top.toml --only $(CI_FUNCTION_CHECKS) -j $(CI_FUNCTION_CORES) --out $(BUILD)/signoff/ci_top_function)
+
+ci-slice-function:
+	$(call ci_part,$@,$(SIGNOFF) run signoff/dct_slice.toml --only $(CI_SLICE_CHECKS) -j 1 --out $(BUILD)/signoff/ci_slice_function)
+
+# Slice through global placement, then its checks side by side
+ci-slice-floorplan:
+	$(call ci_part,$@,$(call ci_flow,slice-pdn))
+
+ci-slice-place: ci-slice-floorplan
+	$(call ci_part,$@,$(call ci_flow,slice-orfs-3_3_place_gp))
+
+ci-slice-place-check: ci-slice-place
+	$(call ci_part,$@,$(call ci_flow,slice-place-check))
+
+ci-slice-targets: ci-slice-place
+	$(call ci_part,$@,$(call ci_flow,slice-targets))
+
+ci-slice-early: ci-slice-place
+	$(call ci_part,$@,$(SIGNOFF) run signoff/dct_slice.toml --early $(SLICE_RESULTS)/3_3_place_gp.odb -j $(CI_FLOW_THREADS) --out $(BUILD)/signoff/ci_slice_early)
+
+# Top. Its abstract of the slice comes from the slice floorplan, not from its placement. The
+# corners run one after another, since each writes the SDC that the others read. The top's
+# synthesis needs only the first (its LEF and slow view), its floorplan the fast view, and
+# nothing in CI the typical one.
+ci-top-abstract-slow ci-top-abstract-fast ci-top-abstract-typical: TOP_THREADS = $(CI_FLOW_THREADS)
+
+ci-top-abstract-slow: ci-slice-floorplan
+	$(call ci_part,$@,$(call top_abstract_corner,slow))
+
+ci-top-abstract-fast: ci-top-abstract-slow
+	$(call ci_part,$@,$(call top_abstract_corner,fast))
+
+ci-top-abstract-typical: ci-top-abstract-fast
+	$(call ci_part,$@,$(call top_abstract_corner,typical))
+
+ci-top-synth: ci-top-abstract-slow
+	$(call ci_part,$@,$(call ci_flow,top-synth))
+
+ci-top-floorplan: ci-top-synth ci-top-abstract-fast
+	$(call ci_part,$@,$(call ci_flow,top-pdn))
+
+ci-top-place: ci-top-floorplan
+	$(call ci_part,$@,$(call ci_flow,top-orfs-3_3_place_gp))
+
+ci-top-place-check: ci-top-place
+	$(call ci_part,$@,$(call ci_flow,top-place-check))
+
+ci-top-early: ci-top-place
+	$(call ci_part,$@,$(SIGNOFF) run signoff/dct_top.toml --early $(TOP_RESULTS)/3_3_place_gp.odb -j $(CI_FLOW_THREADS) --out $(BUILD)/signoff/ci_top_early)
 
 # Full sign-off, slice first, since the top needs the slice's pass, then the
 # project's own checks on both levels' final views
