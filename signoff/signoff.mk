@@ -2,7 +2,7 @@
 
 SIGNOFF_JOBS ?= 8
 
-.PHONY: ci ci-function ci-early ci-slice-flow signoff signoff-slice signoff-top
+.PHONY: signoff signoff-slice signoff-top
 
 # Landing checks. The parts run side by side as far as their inputs allow, each with its
 # output in build/ci/PART.log, so that a part's verdict or failure shows once and whole.
@@ -34,14 +34,13 @@ endef
 
 CI_PARTS = ci-top-function ci-slice-function \
   ci-slice-floorplan ci-slice-place ci-slice-place-check ci-slice-targets ci-slice-early \
-  ci-top-abstract-slow ci-top-abstract-fast ci-top-abstract-typical \
-  ci-top-synth ci-top-floorplan ci-top-place ci-top-place-check ci-top-early
+  ci-top-abstract ci-top-synth ci-top-floorplan ci-top-place ci-top-place-check ci-top-early
 
-.PHONY: ci ci-parts ci-function ci-slice-flow ci-early $(CI_PARTS)
+.PHONY: ci ci-parts ci-function ci-slice-flow ci-top-flow ci-early $(CI_PARTS)
 
 # -k lets every part that does not need a failed one finish, so that one run shows every failure
 ci:
-	@echo "ci: CI_CORES=$(CI_CORES), function checks on $(CI_FUNCTION_CORES) cores, flow parts on $(CI_FLOW_THREADS) threads each"
+	@echo "ci: CI_CORES=$(CI_CORES), signoff -j $(CI_FUNCTION_CORES) for the function checks, NUM_CORES=$(CI_FLOW_THREADS) for the flow"
 	@rm -rf $(CI_LOGS)
 	@start=$$(date +%s); \
 	if $(MAKE) --no-print-directory -k -j $(words $(CI_PARTS)) ci-parts; then \
@@ -50,10 +49,11 @@ ci:
 	  echo "ci: landing checks FAILED after $$(( $$(date +%s) - start )) s"; exit 1; \
 	fi
 
-ci-parts: ci-function ci-slice-flow ci-early
+ci-parts: $(CI_PARTS)
 ci-function: ci-top-function ci-slice-function
 ci-slice-flow: ci-slice-place-check ci-slice-targets
-ci-early: ci-slice-early ci-top-early ci-top-abstract-typical
+ci-top-flow: ci-top-place-check
+ci-early: ci-slice-early ci-top-early
 
 # Function
 ci-top-function:
@@ -78,26 +78,17 @@ ci-slice-targets: ci-slice-place
 ci-slice-early: ci-slice-place
 	$(call ci_part,$@,$(SIGNOFF) run signoff/dct_slice.toml --early $(SLICE_RESULTS)/3_3_place_gp.odb -j $(CI_FLOW_THREADS) --out $(BUILD)/signoff/ci_slice_early)
 
-# Top. Its abstract of the slice comes from the slice floorplan, not from its placement. The
-# corners run one after another, since each writes the SDC that the others read. The top's
-# synthesis needs only the first (its LEF and slow view), its floorplan the fast view, and
-# nothing in CI the typical one.
-ci-top-abstract-slow ci-top-abstract-fast ci-top-abstract-typical: TOP_THREADS = $(CI_FLOW_THREADS)
+# Top. Its abstract of the slice comes from the slice floorplan, not from its placement, and
+# is made as the top's synthesis makes it, by flow.mk alone. Its steps are then called by their
+# ORFS targets, since the flow's own top targets would make the abstract again.
+ci-top-abstract: ci-slice-floorplan
+	$(call ci_part,$@,$(MAKE) --no-print-directory -j1 -S -f flow/flow.mk top-abstract TOP_THREADS=$(CI_FLOW_THREADS))
 
-ci-top-abstract-slow: ci-slice-floorplan
-	$(call ci_part,$@,$(call top_abstract_corner,slow))
+ci-top-synth: ci-top-abstract
+	$(call ci_part,$@,$(call ci_flow,top-orfs-synth))
 
-ci-top-abstract-fast: ci-top-abstract-slow
-	$(call ci_part,$@,$(call top_abstract_corner,fast))
-
-ci-top-abstract-typical: ci-top-abstract-fast
-	$(call ci_part,$@,$(call top_abstract_corner,typical))
-
-ci-top-synth: ci-top-abstract-slow
-	$(call ci_part,$@,$(call ci_flow,top-synth))
-
-ci-top-floorplan: ci-top-synth ci-top-abstract-fast
-	$(call ci_part,$@,$(call ci_flow,top-pdn))
+ci-top-floorplan: ci-top-synth
+	$(call ci_part,$@,$(call ci_flow,top-orfs-floorplan))
 
 ci-top-place: ci-top-floorplan
 	$(call ci_part,$@,$(call ci_flow,top-orfs-3_3_place_gp))
@@ -105,8 +96,9 @@ ci-top-place: ci-top-floorplan
 ci-top-place-check: ci-top-place
 	$(call ci_part,$@,$(call ci_flow,top-place-check))
 
+# The top's early run comes last, when the other parts have ended, so it takes every core
 ci-top-early: ci-top-place
-	$(call ci_part,$@,$(SIGNOFF) run signoff/dct_top.toml --early $(TOP_RESULTS)/3_3_place_gp.odb -j $(CI_FLOW_THREADS) --out $(BUILD)/signoff/ci_top_early)
+	$(call ci_part,$@,$(SIGNOFF) run signoff/dct_top.toml --early $(TOP_RESULTS)/3_3_place_gp.odb -j $(CI_CORES) --out $(BUILD)/signoff/ci_top_early)
 
 # Full sign-off, slice first, since the top needs the slice's pass, then the
 # project's own checks on both levels' final views
