@@ -398,9 +398,9 @@ Scan
 
 The design is full scan with clock gating throughout. Every flip-flop outside the reset synchronizers is a scan flip-flop, which is why the RTL uses synchronous resets. The clock gates take ``scan_en`` as their test enable, which lets all gated registers shift, and the synchronous reset is ORed into every enable as described above. ``test_mode`` makes the reset synchronizers pass their asynchronous input straight through, so the tester drives the internal resets from the pins.
 
-Each slice has four chains (``scan_in[3:0]``, ``scan_out[3:0]``). The top concatenates them with its own flip-flops into eight chains, chain n running from ``scan_in[n]`` through the spine flip-flops nearest ``u_slice<n>`` and then the slice's four chains to ``scan_out[n]``. The stitched chains of the placed layout hold 8,500 to 11,700 flip-flops each (about 8,000 per slice and 13,000 in the top), or up to 117 us of shift at 100 MHz.
+Each slice has four chains (``scan_in[3:0]``, ``scan_out[3:0]``). The top concatenates them with its own flip-flops into eight chains. Chain n enters ``u_slice<n>`` first, from ``scan_in[n]`` through the slice's four chains in order, and then runs through a share of the top's flip-flops to ``scan_out[n]``. The slice part is wired in the RTL, so that the slice pins are driven as the RTL says, and the flow stitches only the top's part from the slice's last ``scan_out``. The top's flip-flops are shared out so that every chain holds the same number, about 9,750 flip-flops (4 x 2,031 in the slice and 1,628 in the top), or 98 us of shift at 100 MHz.
 
-The APB slave's flip-flops on ``apb_clk`` sit at the start of chain 0, with a lockup latch where the chain passes to ``core_clk``, and no chain mixes the two clocks elsewhere. A synchronizer's first stage may sit inside a chain but never at its end. In capture it samples a signal from the other clock and can go metastable, and at the end of a chain that value would go straight to the tester, while inside a chain the next scan flip-flop gives it a shift cycle to settle.
+The APB slave's flip-flops on ``apb_clk`` sit in chain 0 ahead of its ``core_clk`` flip-flops, with a lockup latch where the chain passes to ``core_clk``, and no chain mixes the two clocks elsewhere. The step from ``u_slice0`` into the first ``apb_clk`` flip-flop has no latch. It holds in shift because both clocks pulse together there and ``apb_clk`` reaches its flip-flops several hundred picoseconds before ``core_clk`` reaches the slice's. A synchronizer's first stage may sit inside a chain but never at its end. In capture it samples a signal from the other clock and can go metastable, and at the end of a chain that value would go straight to the tester, while inside a chain the next scan flip-flop gives it a shift cycle to settle.
 
 Verification and sign-off
 -------------------------
