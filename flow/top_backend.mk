@@ -28,15 +28,19 @@ TOP_BE_HOOKS = $(TOP_BE_CONFIG) $(TOP_BE_ROOT)/flow/dct_top/cts.tcl \
 # instead, a BUFx12f input and some 15 um of wire, so that the trunk is sized
 # for the built slice.
 SLICE_CLOCK_PIN_FF = 5.0
-# The views also time the slice's registers from an ideal clock at its pin.
-# The copy's arcs are moved by SLICE_INSERTION_PS, the slice's clock pin to
-# flip-flops at the slow corner, until the slice's routed views give the
-# figure, and the spine's registers are delayed by as much (post_cts.tcl).
-# The fast view is moved by SLICE_INSERTION_FAST_PS, what the spine's delay
-# chains give at the fast corner for 300 ps at the slow one (173 ps, tb01),
-# and the typical view by the mean of both. A new value needs a new seed.
-export SLICE_INSERTION_PS ?= 300
-export SLICE_INSERTION_FAST_PS ?= 175
+# The views also time the slice's registers from an ideal clock at its pin,
+# so the copy's arcs are moved by the slice's insertion, the mean arrival at
+# its registers from the clock pin: SLICE_INSERTION_PS at the slow corner,
+# SLICE_INSERTION_FAST_PS at the fast one, and their mean in the typical view.
+# The spine's leaf groups are balanced to the slice pins plus the same figure
+# (post_cts.tcl). The values are the placed slice's leaf tree (means of 224
+# and 134 ps, flow/dct_slice/clock_report.tcl). For a routed slice each is the
+# mean that the same report gives on the final database with its SPEF, one
+# corner a session. Views written from the routed slice already hold that
+# latency in their arcs, so they must not be moved again. A new value needs a
+# new seed.
+export SLICE_INSERTION_PS ?= 225
+export SLICE_INSERTION_FAST_PS ?= 135
 
 # Seed: a placement work area in the ORFS layout, build/dct_top by default
 TOP_BE_SEED ?= $(TOP_BE_ROOT)/build/dct_top

@@ -6,14 +6,34 @@ export SLICE_VIEWS = $(abspath $(TOP_BE_FLOW)/../../build/dct_top_be/abstract)
 include $(TOP_BE_FLOW)/config.mk
 
 # Clock tree
-# The trunk from the corner pin to the column taps and the roots of the spine's
-# leaf clusters are placed by cts.tcl. The tree builder then buffers only the
-# nets that cts.tcl lists in TOP_CLOCK_NETS, so it never rebuffers the trunk.
+# The trunk from the corner pin to the column taps and the roots of the
+# spine's groups are placed by cts.tcl. The tree builder then buffers only the
+# nets that cts.tcl lists, so it never rebuffers the trunk.
 export PRE_CTS_TCL = $(TOP_BE_FLOW)/cts.tcl
 export POST_CTS_TCL = $(TOP_BE_FLOW)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-# cts.tcl appends -clk_nets with the leaf and gated nets that it finds.
+# cts.tcl appends -clk_nets with the group roots and apb_clk.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets
+# Leaf clusters (flow/common/leaf_gates.tcl), as in the slice: each clock
+# gate copy drives at most TOP_LEAF_FLOPS registers within TOP_LEAF_SPAN_UM
+# of half-perimeter, and each cluster of free registers gets a leaf buffer.
+# TOP_LEAF_GATES, TOP_LEAF_BUFFERS: leaf cells by the most registers that
+# each drives
+export TOP_LEAF_FLOPS = 16
+export TOP_LEAF_SPAN_UM = 30
+export TOP_LEAF_GATES = 6 ICGx3_ASAP7_75t_L 11 ICGx4_ASAP7_75t_L 16 ICGx5_ASAP7_75t_L
+export TOP_LEAF_BUFFERS = 6 BUFx3_ASAP7_75t_L 11 BUFx4f_ASAP7_75t_L 16 BUFx6f_ASAP7_75t_L
+# Group trees, with the slice tree's cells and clusters, so that a group's
+# registers track the slices' across corners
+export TOP_TREE_BUFFERS = BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+export TOP_TREE_CLUSTER_SIZE = 12
+export TOP_TREE_CLUSTER_DIAMETER = 40
+export TOP_TREE_BUFFER_DISTANCE = 50
+# TOP_GROUP_LEAVES: the most leaves under one group root
+export TOP_GROUP_LEAVES = 40
+# TOP_PORT_SKIP: ports whose registers are not port registers. The scan
+# ports reach nearly every register, the resets only their synchronizers.
+export TOP_PORT_SKIP = scan_en test_mode scan_in* scan_out* core_rst_n apb_rst_n
 # SLICE_INSERTION_PS comes from top_backend.mk, with the seed's slice views
 # TOP_POST_CTS_REPAIR: 0 leaves out the setup and hold repair after the tree
 export TOP_POST_CTS_REPAIR ?= 1

@@ -1,4 +1,4 @@
-# Clock arrival of the top at the one corner that CORNERS names: slice clock pins, spine registers
+# Clock arrival of the top at the one corner that CORNERS names: slice clock pins, groups, port registers, slew
 # CLOCK_REPORT_ODB: the database; CLOCK_REPORT_SPEF: its parasitics, else placement estimates
 
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -15,42 +15,134 @@ if {[info exists ::env(CLOCK_REPORT_SPEF)] && $::env(CLOCK_REPORT_SPEF) ne ""} {
 }
 set corner $::env(CORNERS)
 set insertion [expr {$corner eq "fast" ? $::env(SLICE_INSERTION_FAST_PS) : $::env(SLICE_INSERTION_PS)}]
+set window 25.0
+set slew_limit 50.0
+set block [ord::get_db_block]
 
-# Clock pins of core_clk registers, the slices apart
+# Group of a clock net: the name of the clk_feed_ buffer above it
+# The walk goes up through buffers, inverters and clock gates; the trunk and
+# the slice pins have no group.
+set net_groups {}
+proc clock_group {net} {
+  global net_groups
+  if {[dict exists $net_groups [$net getName]]} { return [dict get $net_groups [$net getName]] }
+  set group none
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {[regexp {^clk_feed_(.*)$} [$inst getName] -> name]} {
+      set group $name
+    } elseif {[regexp {^(BUF|INV|CKINV|ICG)} [[$inst getMaster] getName]]} {
+      set pin [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]
+      set above [[$inst findITerm $pin] getNet]
+      if {$above ne "NULL"} { set group [clock_group $above] }
+    }
+  }
+  dict set net_groups [$net getName] $group
+  return $group
+}
+
+# Clock pins of core_clk registers by group, the slices apart
 set slice_arrivals {}
-set spine_arrivals {}
+set slice_slews {}
+set arrivals {}
+set register_slews {}
 foreach pin [all_registers -clock core_clk -clock_pins] {
   set arrival [get_property $pin arrival_max_rise]
   if {[get_property [get_cells -of_objects $pin] ref_name] eq "dct_slice"} {
     lappend slice_arrivals $arrival
-  } else {
-    lappend spine_arrivals $arrival
+    lappend slice_slews [get_property $pin slew_max]
+    continue
   }
+  set group [clock_group [sta::sta_to_db_net [get_nets -of_objects $pin]]]
+  dict lappend arrivals $group $arrival
+  lappend register_slews [get_property $pin slew_max]
 }
-if {[llength $slice_arrivals] != 8 || ![llength $spine_arrivals]} {
-  error "clock_report: found [llength $slice_arrivals] slice clock pins and [llength $spine_arrivals] spine registers"
+if {[llength $slice_arrivals] != 8 || ![dict size $arrivals]} {
+  error "clock_report: found [llength $slice_arrivals] slice clock pins and [dict size $arrivals] groups of registers"
+}
+
+# Slew at every other pin of the tree, from the corner pin down to the leaves
+set tree_slews {}
+set nets [list [[$block findBTerm core_clk] getNet]]
+while {[llength $nets]} {
+  set below {}
+  foreach net $nets {
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {![regexp {^(BUF|INV|CKINV|ICG)} $master]} continue
+      if {[string match ICG* $master] && [[$iterm getMTerm] getName] ne "CLK"} continue
+      lappend tree_slews [get_property [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]] slew_max]
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend below [$output getNet] }
+      }
+    }
+  }
+  set nets $below
 }
 
 proc clock_mean {values} {
   return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
 }
-set slice_least [tcl::mathfunc::min {*}$slice_arrivals]
-set slice_greatest [tcl::mathfunc::max {*}$slice_arrivals]
-set spine_least [tcl::mathfunc::min {*}$spine_arrivals]
-set spine_greatest [tcl::mathfunc::max {*}$spine_arrivals]
-set sorted [lsort -real $spine_arrivals]
+
+# Count of values further than the window from a centre
+proc clock_outside {values centre window} {
+  set count 0
+  foreach value $values {
+    if {abs($value - $centre) > $window} { incr count }
+  }
+  return $count
+}
+
+set slice_mean [clock_mean $slice_arrivals]
+set wanted [expr {$slice_mean + $insertion}]
+set top {}
+set ports {}
+dict for {group values} $arrivals {
+  lappend top {*}$values
+  if {[string match port_* $group]} { lappend ports {*}$values }
+}
+set top_mean [clock_mean $top]
+set sorted [lsort -real $top]
 set count [llength $sorted]
+
 set report $::env(REPORTS_DIR)/clock_${stage}_$corner.rpt
 set stream [open $report w]
 puts $stream "core_clk at the $corner corner, [file tail $::env(CLOCK_REPORT_ODB)], slice insertion $insertion ps"
-puts $stream [format "slice clock pins       %5d  %7.1f to %7.1f ps, mean %7.1f" 8 $slice_least $slice_greatest [clock_mean $slice_arrivals]]
-puts $stream [format "spine registers        %5d  %7.1f to %7.1f ps, mean %7.1f" $count $spine_least $spine_greatest [clock_mean $spine_arrivals]]
-puts $stream [format "spine, 1st to 99th percentile  %7.1f to %7.1f ps" \
+puts $stream [format "slice clock pins       %5d  %7.1f to %7.1f ps, mean %7.1f, slew up to %.1f ps" 8 \
+  [tcl::mathfunc::min {*}$slice_arrivals] [tcl::mathfunc::max {*}$slice_arrivals] $slice_mean \
+  [tcl::mathfunc::max {*}$slice_slews]]
+puts $stream [format "slice registers, mean of pins plus insertion: %.1f ps" $wanted]
+puts $stream [format "%-14s %9s %8s %8s %8s %8s" group registers mean least greatest outside]
+foreach group [lsort [dict keys $arrivals]] {
+  set values [dict get $arrivals $group]
+  puts $stream [format "%-14s %9d %8.1f %8.1f %8.1f %8d" $group [llength $values] [clock_mean $values] \
+    [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] [clock_outside $values $wanted $window]]
+}
+puts $stream [format "top registers  %9d %8.1f %8.1f %8.1f %8d" $count $top_mean [lindex $sorted 0] [lindex $sorted end] \
+  [clock_outside $top $wanted $window]]
+puts $stream [format "top registers, 1st to 99th percentile: %.1f to %.1f ps" \
   [lindex $sorted [expr {int(0.01 * $count)}]] [lindex $sorted [expr {int(0.99 * $count)}]]]
-set block_least [expr {min($spine_least, $slice_least + $insertion)}]
-set block_greatest [expr {max($spine_greatest, $slice_greatest + $insertion)}]
+puts $stream [format "outside: registers more than %.0f ps from the slice registers' mean" $window]
+if {[llength $ports]} {
+  set port_far 0.0
+  foreach value $ports {
+    set port_far [expr {max($port_far, abs($value - $top_mean))}]
+  }
+  puts $stream [format "port registers %9d, furthest %.1f ps from the top registers' mean" [llength $ports] $port_far]
+}
+puts $stream [format "clock pin slew of the top registers: greatest %.1f ps, %d over %.0f ps" \
+  [tcl::mathfunc::max {*}$register_slews] [clock_outside $register_slews 0.0 $slew_limit] $slew_limit]
+puts $stream [format "slew at the tree's cells: greatest %.1f ps, %d of %d pins over %.0f ps" \
+  [tcl::mathfunc::max {*}$tree_slews] [clock_outside $tree_slews 0.0 $slew_limit] [llength $tree_slews] $slew_limit]
+set slice_least [expr {[tcl::mathfunc::min {*}$slice_arrivals] + $insertion}]
+set slice_greatest [expr {[tcl::mathfunc::max {*}$slice_arrivals] + $insertion}]
+set block_least [expr {min([lindex $sorted 0], $slice_least)}]
+set block_greatest [expr {max([lindex $sorted end], $slice_greatest)}]
 puts $stream [format "insertion, slice registers at pin plus %s ps: %.1f ps" $insertion $block_greatest]
-puts $stream [format "skew across spine registers and slice registers: %.1f ps" [expr {$block_greatest - $block_least}]]
+puts $stream [format "skew across top registers and slice registers: %.1f ps" [expr {$block_greatest - $block_least}]]
 close $stream
 report_clock_latency -digits 1 >> $report
 puts [exec cat $report]

@@ -1,4 +1,4 @@
-# Clock-tree hook of the top, before clock_tree_synthesis: the core_clk trunk and the spine's leaf roots
+# Clock-tree hook of the top, before clock_tree_synthesis: the core_clk trunk and the spine's group roots
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -9,13 +9,15 @@ set dbu [$block getDbUnitsPerMicron]
 # platform's 51 ohm/um for every clock wire.
 set_wire_rc -clock -layers {M5 M6 M7}
 
-# Buffers and clusters of the leaf trees
+# Buffers and clusters of the group trees
+# The tree builder works from each group's feed down to its leaf gates and
+# leaf buffers, with the slice tree's cells and clusters.
 set_cts_config \
   -root_buf BUFx12f_ASAP7_75t_L \
-  -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
-  -sink_clustering_size 24 \
-  -sink_clustering_max_diameter 50 \
-  -distance_between_buffers 60
+  -buf_list $::env(TOP_TREE_BUFFERS) \
+  -sink_clustering_size $::env(TOP_TREE_CLUSTER_SIZE) \
+  -sink_clustering_max_diameter $::env(TOP_TREE_CLUSTER_DIAMETER) \
+  -distance_between_buffers $::env(TOP_TREE_BUFFER_DISTANCE)
 
 # Slices by column, and the spine between the rows
 set slices {}
@@ -28,6 +30,8 @@ if {[dict size $slices] != 8} {
   utl::error FLW 970 "found [dict size $slices] slices, expected 8"
 }
 set column_x {}
+set column_left {}
+set column_right {}
 set spine_bottom 0
 set spine_top 0
 for {set column 0} {$column < 4} {incr column} {
@@ -36,12 +40,129 @@ for {set column 0} {$column < 4} {incr column} {
   set lower_pin [[$lower findITerm core_clk] getBBox]
   set upper_pin [[$upper findITerm core_clk] getBBox]
   lappend column_x [expr {([$lower_pin xMin] + [$lower_pin xMax] + [$upper_pin xMin] + [$upper_pin xMax]) / 4}]
+  lappend column_left [[$lower getBBox] xMin]
+  lappend column_right [[$lower getBBox] xMax]
   set spine_bottom [expr {max($spine_bottom, [[$lower getBBox] yMax])}]
   set spine_top [expr {$column == 0 ? [[$upper getBBox] yMin] : min($spine_top, [[$upper getBBox] yMin])}]
 }
 set spine_y [expr {($spine_bottom + $spine_top) / 2}]
 set rows_bottom [[[dict get $slices 0] getBBox] yMin]
 set rows_top [[[dict get $slices 1] getBBox] yMax]
+
+# Port registers
+# Registers on paths from or to the core_clk ports, as sign-off's port
+# register skew counts them, leaving out the clocks and the ports in
+# TOP_PORT_SKIP.
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    dict set clock_ports [get_full_name $source] 1
+  }
+}
+proc top_port_kept {port} {
+  upvar clock_ports clock_ports
+  set name [get_full_name $port]
+  if {[dict exists $clock_ports $name]} { return 0 }
+  foreach pattern $::env(TOP_PORT_SKIP) {
+    if {[string match $pattern $name]} { return 0 }
+  }
+  return 1
+}
+set inputs {}
+foreach port [all_inputs] {
+  if {[top_port_kept $port]} { lappend inputs $port }
+}
+set outputs {}
+foreach port [all_outputs] {
+  if {[top_port_kept $port]} { lappend outputs $port }
+}
+set port_registers {}
+foreach pin [concat [get_fanout -from $inputs -endpoints_only -flat] [get_fanin -to $outputs -startpoints_only -flat]] {
+  set cell [get_cells -quiet -of_objects $pin]
+  if {[llength $cell]} { dict set port_registers [[sta::sta_to_db_inst $cell] getName] 1 }
+}
+
+# Groups of the spine's registers
+# A register joins a group by place: the west or east half of a column's
+# spine, the south or north margin under a column, where the link registers
+# stand by their pins, or a channel beside the lower or the upper slices.
+# Port registers form groups of their own. Each group gets a tree of its own
+# and a delay from the trunk (post_cts.tcl). With the channels in the spine's
+# groups, registers 100 um down a channel came 40 ps after the rest of their
+# tree.
+set half_width [expr {([lindex $column_x 1] - [lindex $column_x 0]) / 2}]
+set registers {}
+foreach iterm [[[$block findBTerm core_clk] getNet] getITerms] {
+  set inst [$iterm getInst]
+  if {[[$inst getMaster] isBlock] || ![$iterm isInputSignal]} continue
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    lappend registers $inst
+    continue
+  }
+  foreach load [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$load isInputSignal]} { lappend registers [$load getInst] }
+  }
+}
+set ::leaf_classes {}
+set ::top_group_columns {}
+foreach inst $registers {
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set column 0
+  for {set candidate 1} {$candidate < 4} {incr candidate} {
+    if {$x > [lindex $column_x $candidate] - $half_width} { set column $candidate }
+  }
+  if {$y < $rows_bottom} {
+    set group south_$column
+  } elseif {$y > $rows_top} {
+    set group north_$column
+  } elseif {$y >= $spine_bottom && $y <= $spine_top} {
+    set group spine_[expr {$x < [lindex $column_x $column] ? "west" : "east"}]_$column
+  } else {
+    # Channel 0 is west of the slices and channel 4 east of them
+    set channel 0
+    foreach right $column_right {
+      if {$x > $right} { incr channel }
+    }
+    set group channel${channel}_[expr {$y < $spine_bottom ? "lower" : "upper"}]
+  }
+  if {[dict exists $port_registers [$inst getName]]} { set group port_$group }
+  dict set ::leaf_classes [$inst getName] $group
+  dict set ::top_group_columns $group $column
+}
+utl::info FLW 978 "[llength $registers] registers of core_clk, [dict size $port_registers] on port paths"
+
+# Leaf gates and leaf buffers
+# Every clock gate is cloned to the leaves and every free register gets a
+# leaf buffer, as in the slice, with no leaf across two groups.
+source $::env(FLOW_ROOT)/flow/common/leaf_gates.tcl
+
+# Groups of at most TOP_GROUP_LEAVES leaves
+# A larger group is cut into parts by the cluster cuts of leaf_gates.tcl.
+# Groups of up to 190 leaves had trees so deep that their registers came up
+# to 25 ps after the slices' with no delay above them.
+set groups {}
+dict for {group leaves} $::leaf_cells {
+  set sinks {}
+  foreach name $leaves {
+    set box [[$block findInst $name] getBBox]
+    lappend sinks [list $name [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  set parts [leaf_clusters $sinks $::env(TOP_GROUP_LEAVES) [expr {1 << 30}]]
+  set index 0
+  foreach part $parts {
+    set name [expr {[llength $parts] > 1 ? "${group}_part$index" : $group}]
+    set names {}
+    foreach sink $part {
+      lappend names [lindex $sink 0]
+    }
+    dict set groups $name $names
+    dict set ::top_group_columns $name [dict get $::top_group_columns $group]
+    incr index
+  }
+}
+set ::leaf_cells $groups
 
 # Trunk cells
 # LVT is the fastest flavour left. An INVx13 every 100 um reached the slice pins
@@ -107,19 +228,19 @@ proc top_trunk_path {input points name} {
 
 # Sinks of core_clk
 # Every sink is taken off the port's net before the trunk is built: the slice
-# clock pins go to the column taps, and the spine's flip-flops and clock gates
-# to leaf roots by column, the free flops apart from the gates.
+# clock pins go to the column taps, and the leaf gates and leaf buffers to
+# the roots of their groups.
 set port [$block findBTerm core_clk]
 set clock_net [$port getNet]
 set port_box [$port getBBox]
 set slice_pins {}
-set spine_sinks {}
+set leaf_pins {}
 foreach iterm [$clock_net getITerms] {
   set inst [$iterm getInst]
   if {[[$inst getMaster] getName] eq "dct_slice"} {
     dict set slice_pins [$inst getName] $iterm
   } else {
-    lappend spine_sinks $iterm
+    dict set leaf_pins [$inst getName] $iterm
   }
   $iterm disconnect
 }
@@ -155,86 +276,123 @@ foreach name $::top_trunk_nets {
   assign_ndr -ndr clock_trunk -net $name
 }
 
-# Leaf roots
-# The spine's sinks are grouped by column, by band (the spine and the channels,
-# or the south and north margins, where link registers stand by their pins) and by kind,
-# free flops apart from clock gates. Each group has a feed buffer at its tap
-# and a root at the middle of its sinks. post_cts.tcl puts a delay chain
-# between tap and feed, so that the group's registers see the clock a slice
-# insertion after the slice pins.
-set half_width [expr {([lindex $column_x 1] - [lindex $column_x 0]) / 2}]
-set groups {}
-foreach iterm $spine_sinks {
-  set inst [$iterm getInst]
-  lassign [$inst getLocation] x y
-  set column 0
-  for {set candidate 1} {$candidate < 4} {incr candidate} {
-    if {$x > [lindex $column_x $candidate] - $half_width} { set column $candidate }
-  }
-  if {$y < $rows_bottom} {
-    set band south
-  } elseif {$y > $rows_top} {
-    set band north
-  } else {
-    set band spine
-  }
-  set kind [expr {[string match ICG* [[$inst getMaster] getName]] ? "gated" : "free"}]
-  dict lappend groups ${band}_${kind}_$column $iterm
+# Sources of the groups
+# A group in the spine hangs on its column's tap. Any other group reaches its
+# root down the channel nearest to it and hangs on the trunk's branch point
+# at the top of that channel, which the clock reaches 55 to 135 ps before the
+# taps. The channels at the edges take the outer taps. From the taps, groups
+# down the channels and in the south margin came up to 60 ps after the
+# slices' registers with no delay stage. Each source is one buffer, so that
+# the trunk's load, and with it the slice pins' arrival, does not change with
+# the number of groups. With every group on its tap the slice pins came 17 ps
+# later and spread over 16 ps.
+set core [$block getCoreArea]
+set channels [list [expr {([$core xMin] + [lindex $column_left 0]) / 2}]]
+for {set column 1} {$column < 4} {incr column} {
+  lappend channels [expr {([lindex $column_right [expr {$column - 1}]] + [lindex $column_left $column]) / 2}]
 }
-set ::top_leaf_nets {}
+lappend channels [expr {([lindex $column_right 3] + [$core xMax]) / 2}]
+set source_points {}
+for {set column 0} {$column < 4} {incr column} {
+  dict set source_points column$column [list [dict get $::top_taps $column] [lindex $column_x $column] $spine_y]
+}
+dict set source_points channel1 [list [[lindex $halves 0] getName] $west_x $spine_y]
+dict set source_points channel2 [list [$centre getName] $centre_x $spine_y]
+dict set source_points channel3 [list [[lindex $halves 1] getName] $east_x $spine_y]
+set channel_sources {column0 channel1 channel2 channel3 column3}
+set source_master [$db findMaster BUFx16f_ASAP7_75t_L]
+set ::top_sources {}
+
+# Group roots
+# Each group has a start buffer at its source and a feed at the middle of its
+# leaves, which is the root of the group's tree. post_cts.tcl puts delay
+# stages between them, so that the group's registers see the clock a slice
+# insertion after the slice pins. A group of no more leaves than a cluster
+# of the tree builder is driven by its feed alone.
+set start_master [$db findMaster BUFx12f_ASAP7_75t_L]
+set feed_master [$db findMaster BUFx16f_ASAP7_75t_L]
+set ::top_group_paths {}
+set ::top_group_sources {}
 set ::top_leaf_feeds {}
+set ::top_group_starts {}
 set ::top_group_flops {}
-set ::top_group_gates {}
-set ::top_gate_flops {}
-dict for {group iterms} $groups {
-  regexp {_([0-9])$} $group -> column
+set ::top_root_nets {}
+dict for {group leaves} $::leaf_cells {
+  if {![dict exists $::top_group_columns $group]} {
+    utl::error FLW 979 "leaf group $group has no column"
+  }
   set sum_x 0
   set sum_y 0
-  foreach iterm $iterms {
-    lassign [[$iterm getInst] getLocation] x y
+  set flops {}
+  foreach name $leaves {
+    set inst [$block findInst $name]
+    lassign [$inst getLocation] x y
     incr sum_x $x
     incr sum_y $y
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      foreach load [[$iterm getNet] getITerms] {
+        if {[$load isInputSignal]} { lappend flops [[$load getInst] getName] }
+      }
+    }
   }
-  set root_x [expr {$sum_x / [llength $iterms]}]
-  set root_y [expr {$sum_y / [llength $iterms]}]
-  set tap [$block findNet [dict get $::top_taps $column]]
-  set feed [top_clock_buffer $block $root_master clk_feed_$group $tap [lindex $column_x $column] $spine_y]
-  set leaf [top_clock_buffer $block $root_master clk_root_$group $feed $root_x $root_y]
-  foreach iterm $iterms {
-    $iterm connect $leaf
+  set root_x [expr {$sum_x / [llength $leaves]}]
+  set root_y [expr {$sum_y / [llength $leaves]}]
+
+  # Source and path of the group's delay, along the spine and down a channel,
+  # since no buffer can stand over a slice. The delay stages stand along it
+  # (post_cts.tcl).
+  if {$root_y >= $spine_bottom && $root_y <= $spine_top} {
+    set source column[dict get $::top_group_columns $group]
+    lassign [dict get $source_points $source] source_net x y
+    set path [list [list $x $y] [list $root_x $spine_y] [list $root_x $root_y]]
+  } else {
+    set channel 0
+    for {set candidate 1} {$candidate < 5} {incr candidate} {
+      if {abs([lindex $channels $candidate] - $root_x) < abs([lindex $channels $channel] - $root_x)} {
+        set channel $candidate
+      }
+    }
+    set channel_x [lindex $channels $channel]
+    set source [lindex $channel_sources $channel]
+    lassign [dict get $source_points $source] source_net x y
+    set path [list [list $x $y] [list $channel_x $spine_y] [list $channel_x $root_y] [list $root_x $root_y]]
   }
-  lappend ::top_leaf_nets [$leaf getName]
+  if {![dict exists $::top_sources $source]} {
+    set driver [top_clock_buffer $block $source_master clk_source_$source [$block findNet $source_net] $x $y]
+    dict set ::top_sources $source [$driver getName]
+  }
+  set start [top_clock_buffer $block $start_master clk_start_$group \
+    [$block findNet [dict get $::top_sources $source]] $x $y]
+  set feed [top_clock_buffer $block $feed_master clk_feed_$group $start $root_x $root_y]
+  foreach name $leaves {
+    [dict get $leaf_pins $name] connect $feed
+  }
+  if {[llength $leaves] > $::env(TOP_TREE_CLUSTER_SIZE)} {
+    lappend ::top_root_nets [$feed getName]
+  }
+  dict set ::top_group_paths $group $path
+  dict set ::top_group_sources $group $source
   dict set ::top_leaf_feeds $group clk_feed_$group
-
-  # Registers and clock gates of the group, for the balancing after the tree
-  set flops {}
-  set gates {}
-  foreach iterm $iterms {
-    set inst [$iterm getInst]
-    if {![string match ICG* [[$inst getMaster] getName]]} {
-      lappend flops [$inst getName]
-      continue
-    }
-    lappend gates [$inst getName]
-    set gated {}
-    foreach load [[[$inst findITerm GCLK] getNet] getITerms] {
-      if {[$load isInputSignal]} { lappend gated [[$load getInst] getName] }
-    }
-    dict set ::top_gate_flops [$inst getName] $gated
-    lappend flops {*}$gated
-  }
+  dict set ::top_group_starts $group clk_start_$group
   dict set ::top_group_flops $group $flops
-  dict set ::top_group_gates $group $gates
-  utl::info FLW 971 "$group: [llength $iterms] sinks and [llength $flops] registers on [$leaf getName]"
+  utl::info FLW 971 "$group: [llength $leaves] leaves and [llength $flops] registers on [$feed getName] from $source"
+}
+if {[dict size $leaf_pins] != [llength [concat {*}[dict values $::leaf_cells]]]} {
+  utl::error FLW 980 "[dict size $leaf_pins] sinks on core_clk besides the slices, but [llength [concat {*}[dict values $::leaf_cells]]] leaves"
 }
 
-# Nets for the tree builder: the leaf nets, the clock gates' outputs and apb_clk
-set ::top_clock_nets $::top_leaf_nets
-foreach inst [$block getInsts] {
-  if {![string match ICG* [[$inst getMaster] getName]]} continue
-  set gated [[$inst findITerm GCLK] getNet]
-  if {$gated ne "NULL"} { lappend ::top_clock_nets [$gated getName] }
+# Nets for the tree builder: the group roots, apb_clk and any gate on it
+# The leaf gates of core_clk drive their registers directly, so their outputs
+# are not listed.
+set ::top_clock_nets $::top_root_nets
+set apb_net [[$block findBTerm apb_clk] getNet]
+lappend ::top_clock_nets [$apb_net getName]
+foreach iterm [$apb_net getITerms] {
+  set inst [$iterm getInst]
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend ::top_clock_nets [[[$inst findITerm GCLK] getNet] getName]
+  }
 }
-lappend ::top_clock_nets [[[$block findBTerm apb_clk] getNet] getName]
 set ::env(CTS_ARGS) [concat $::env(CTS_ARGS) [list -clk_nets [join $::top_clock_nets " "]]]
-utl::info FLW 972 "trunk of $::top_trunk_count buffers, [dict size $::top_taps] taps, [llength $::top_leaf_nets] leaf groups, [llength $::top_clock_nets] nets for the tree builder"
+utl::info FLW 972 "trunk of $::top_trunk_count buffers, [dict size $::top_taps] taps, [dict size $::top_sources] sources, [dict size $::top_leaf_feeds] groups, [llength $::top_clock_nets] nets for the tree builder"

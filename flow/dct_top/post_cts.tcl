@@ -1,4 +1,4 @@
-# Post-clock-tree hook of the top: spine delay chains, constraints with the built tree, scan order, repair
+# Post-clock-tree hook of the top: group delays, constraints with the built tree, scan order, repair
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -13,7 +13,8 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_worst_slack -max -digits 1
 
-# Mean, least and greatest late arrival of the clock at a list of pins
+# Mean, least and greatest late arrival of the clock at a list of pins, at
+# the slow corner, the later of the two loaded
 proc top_arrivals {pins} {
   set sum 0.0
   set least 1e9
@@ -44,11 +45,51 @@ set target [expr {$slice_mean + $::env(SLICE_INSERTION_PS)}]
 utl::info FLW 973 [format "slice clock pins at %.1f to %.1f ps, spine registers wanted at %.1f ps" \
   $slice_least $slice_greatest $target]
 
-# Delay stages
-set chain_master [$db findMaster BUFx2_ASAP7_75t_L]
+# Starts straight to their feeds
+# The tree builder's wire repair buffers the long net from a group's start to
+# its feed. Delay stages go there below, so such a buffer would only add to
+# them, and it is taken out.
+set detours 0
+dict for {group feed} $::top_leaf_feeds {
+  set feed_input [[$block findInst $feed] findITerm A]
+  set start [dict get $::top_group_starts $group]
+  while {1} {
+    set net [$feed_input getNet]
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "" || [$driver getName] eq $start} break
+    if {[llength [$net getITerms]] != 2 || ![string match BUF* [[$driver getMaster] getName]]} {
+      utl::error FLW 982 "[$driver getName] between $start and $feed is not a repair buffer"
+    }
+    set input [[$driver findITerm A] getNet]
+    $feed_input disconnect
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    $feed_input connect $input
+    incr detours
+  }
+}
+utl::info FLW 976 "$detours repair buffers taken off the groups' paths"
+
+# Delay of each group
+# From its start at the source, a group's chain has delay stages, BUFx12f
+# side by side, and then reach stages, BUFx16f at equal steps along the
+# group's path (cts.tcl), no step longer than stage_reach, up to the feed.
+# The delay stages, the start among them, set the balance by their number,
+# and their delay is mostly the cells', which scales across corners as the
+# slice's tree of strong buffers does. Chains from one source stand in lanes
+# half a micron apart.
+set delay_master [$db findMaster BUFx12f_ASAP7_75t_L]
+set reach_master [$db findMaster BUFx16f_ASAP7_75t_L]
+set stage_reach [expr {round(80.0 * $dbu)}]
+set delay_pitch [expr {round(2.0 * $dbu)}]
+set lane_step [expr {round(0.54 * $dbu)}]
 set ::top_delay_count 0
-proc top_delay_stage {input x y} {
-  upvar block block chain_master master dbu dbu
+
+proc top_delay_stage {master input} {
+  upvar block block
   set name clk_delay_$::top_delay_count
   incr ::top_delay_count
   set inst [odb::dbInst_create $block $master $name]
@@ -56,98 +97,120 @@ proc top_delay_stage {input x y} {
   $net setSigType CLOCK
   [$inst findITerm A] connect $input
   [$inst findITerm Y] connect $net
-  $inst setLocation $x $y
   $inst setPlacementStatus PLACED
-  return $net
+  return $inst
 }
 
-# Clock gates padded to the late ones of their group
-# The tree builder balances no gated branch against another, and their
-# registers spread by up to 75 ps within a group. Each gate whose registers
-# are early by a stage or more gets stages ahead of its clock pin, up to the
-# gate at the ninth decile of its group.
-set stage_estimate 20.0
-set padded 0
-dict for {group gates} $::top_group_gates {
-  if {![llength $gates]} continue
-  set means {}
-  foreach gate $gates {
-    set pins {}
-    foreach name [dict get $::top_gate_flops $gate] {
-      lappend pins [sta::find_pin $name/CLK]
-    }
-    if {[llength $pins]} {
-      lappend means [list $gate [lindex [top_arrivals $pins] 0]]
-    }
+proc top_path_length {path} {
+  set total 0
+  foreach from [lrange $path 0 end-1] to [lrange $path 1 end] {
+    incr total [expr {abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}]
   }
-  set sorted [lsort -real -index 1 $means]
-  set reference [lindex $sorted [expr {int(0.9 * ([llength $sorted] - 1))}] 1]
-  foreach entry $means {
-    lassign $entry gate mean
-    set stages [expr {int(floor(($reference - $mean) / $stage_estimate + 0.3))}]
-    if {$stages <= 0} continue
-    set clock_pin [[$block findInst $gate] findITerm CLK]
-    lassign [[$block findInst $gate] getLocation] x y
-    set net [$clock_pin getNet]
-    $clock_pin disconnect
-    for {set stage 0} {$stage < $stages} {incr stage} {
-      set net [top_delay_stage $net [expr {$x - round((1.0 + 0.6 * $stage) * $dbu)}] $y]
-    }
-    $clock_pin connect $net
-    incr padded $stages
-  }
+  return $total
 }
-utl::info FLW 975 "clock gates padded with $padded stages"
-estimate_parasitics -placement
 
-# Delay chains between each tap and feed
-# Each round sets the chain length from the missing delay over the last
-# measured delay of one stage, adding stages next to the feed or taking the
-# last ones out, and then measures again.
+# Centres an instance on the point at a distance along a path, in a lane
+proc top_place_on_path {inst path distance lane} {
+  upvar lane_step step
+  foreach from [lrange $path 0 end-1] to [lrange $path 1 end] {
+    lassign $from x y
+    lassign $to next_x next_y
+    set length [expr {abs($next_x - $x) + abs($next_y - $y)}]
+    if {$distance <= $length} break
+    set distance [expr {$distance - $length}]
+  }
+  set share [expr {$length ? min(1.0, double($distance) / $length) : 0.0}]
+  set master [$inst getMaster]
+  $inst setLocation \
+    [expr {round($x + ($next_x - $x) * $share) + $lane * $step - [$master getWidth] / 2}] \
+    [expr {round($y + ($next_y - $y) * $share) + $lane * $step - [$master getHeight] / 2}]
+}
+
+# Sets the number of delay stages of a group, adding or taking out the last
+# one ahead of the reach stages, and places the chain up to the feed, which
+# stays where the tree was built from it. The start is never taken out.
+proc top_set_delay {group count} {
+  upvar block block delays delays reaches reaches lanes lanes delay_master master delay_pitch pitch
+  set path [dict get $::top_group_paths $group]
+  set lane [dict get $lanes $group]
+  set feed [$block findInst [dict get $::top_leaf_feeds $group]]
+  set tail [concat [dict get $reaches $group] [list $feed]]
+  set head_input [[lindex $tail 0] findITerm A]
+  set chain [dict get $delays $group]
+  while {[llength $chain] < $count} {
+    set net [$head_input getNet]
+    $head_input disconnect
+    set inst [uplevel 1 [list top_delay_stage $master $net]]
+    $head_input connect [[$inst findITerm Y] getNet]
+    lappend chain $inst
+  }
+  while {[llength $chain] > $count} {
+    set last [lindex $chain end]
+    set input [[$last findITerm A] getNet]
+    set output [[$last findITerm Y] getNet]
+    $head_input disconnect
+    $head_input connect $input
+    odb::dbInst_destroy $last
+    odb::dbNet_destroy $output
+    set chain [lrange $chain 0 end-1]
+  }
+  set index 0
+  foreach inst $chain {
+    uplevel 1 [list top_place_on_path $inst $path [expr {$index * $pitch}] $lane]
+    incr index
+  }
+  set total [top_path_length $path]
+  set index 1
+  foreach inst [lrange $tail 0 end-1] {
+    uplevel 1 [list top_place_on_path $inst $path [expr {$total * $index / [llength $tail]}] $lane]
+    incr index
+  }
+  dict set delays $group $chain
+}
+
+# Delay chains between each start and feed
+# Every chain starts with its reach stages and no delay stage but the start.
+# Each round then sets the number of delay stages from the missing delay over
+# the last measured delay of one stage, and measures again.
+set stage_estimate 12.0
+set source_lanes {}
+set delays {}
+set reaches {}
 dict for {group feed} $::top_leaf_feeds {
+  set source [dict get $::top_group_sources $group]
+  set lane [expr {[dict exists $source_lanes $source] ? [dict get $source_lanes $source] : 0}]
+  dict set source_lanes $source [expr {$lane + 1}]
+  dict set lanes $group [expr {$lane % 2 ? -($lane + 1) / 2 : $lane / 2}]
+  set count [expr {int(ceil(double([top_path_length [dict get $::top_group_paths $group]]) / $stage_reach)) - 1}]
+  set feed_input [[$block findInst $feed] findITerm A]
+  set chain {}
+  for {set stage 0} {$stage < $count} {incr stage} {
+    set net [$feed_input getNet]
+    $feed_input disconnect
+    set inst [top_delay_stage $reach_master $net]
+    $feed_input connect [[$inst findITerm Y] getNet]
+    lappend chain $inst
+  }
+  dict set reaches $group $chain
+  dict set delays $group [list [$block findInst [dict get $::top_group_starts $group]]]
+  top_set_delay $group 1
   dict set stage_delay $group $stage_estimate
-  dict set chains $group {}
+}
+estimate_parasitics -placement
+dict for {group feed} $::top_leaf_feeds {
   dict set last_mean $group [lindex [top_arrivals [top_group_pins $group]] 0]
 }
-for {set round 0} {$round < 4} {incr round} {
+for {set round 0} {$round < 6} {incr round} {
   set changed {}
   dict for {group feed} $::top_leaf_feeds {
     set missing [expr {$target - [dict get $last_mean $group]}]
-    set step [dict get $stage_delay $group]
     # The first round stops short, since the stage delay is only estimated
     set scale [expr {$round == 0 ? 0.8 : 1.0}]
-    set stages [expr {int(round($scale * $missing / $step))}]
-    set chain [dict get $chains $group]
-    if {$stages < 0} {
-      set stages [expr {max($stages, -[llength $chain])}]
-    }
-    if {$stages == 0} continue
-    set feed_input [[$block findInst $feed] findITerm A]
-    lassign [[$block findInst $feed] getLocation] x y
-    if {$stages > 0} {
-      for {set stage 0} {$stage < $stages} {incr stage} {
-        set index [llength $chain]
-        set net [$feed_input getNet]
-        $feed_input disconnect
-        set net [top_delay_stage $net [expr {$x - round((2.0 + 0.6 * ($index % 10)) * $dbu)}] \
-          [expr {$y + round(0.27 * (1 + $index / 10) * $dbu)}]]
-        $feed_input connect $net
-        lappend chain [$block findInst clk_delay_[expr {$::top_delay_count - 1}]]
-      }
-    } else {
-      for {set stage 0} {$stage < -$stages} {incr stage} {
-        set last [lindex $chain end]
-        set input [[$last findITerm A] getNet]
-        set output [[$last findITerm Y] getNet]
-        $feed_input disconnect
-        $feed_input connect $input
-        odb::dbInst_destroy $last
-        odb::dbNet_destroy $output
-        set chain [lrange $chain 0 end-1]
-      }
-    }
-    dict set chains $group $chain
-    dict set changed $group $stages
+    set length [llength [dict get $delays $group]]
+    set wanted [expr {max(1, $length + int(round($scale * $missing / [dict get $stage_delay $group])))}]
+    if {$wanted == $length} continue
+    top_set_delay $group $wanted
+    dict set changed $group [expr {$wanted - $length}]
   }
   if {![dict size $changed]} break
   estimate_parasitics -placement
@@ -164,17 +227,18 @@ for {set round 0} {$round < 4} {incr round} {
 
 # Balance report
 set report [open $::env(REPORTS_DIR)/4_clock_balance.rpt w]
-puts $report [format "%-16s %8s %8s %8s %8s %6s" group registers mean least greatest chain]
-puts $report [format "%-16s %8d %8.1f %8.1f %8.1f" slice_pins [llength $slice_pins] $slice_mean $slice_least $slice_greatest]
+puts $report [format "%-22s %8s %8s %8s %8s %6s %6s" group registers mean least greatest delay reach]
+puts $report [format "%-22s %8d %8.1f %8.1f %8.1f" slice_pins [llength $slice_pins] $slice_mean $slice_least $slice_greatest]
 set all_pins {}
 dict for {group feed} $::top_leaf_feeds {
   set pins [top_group_pins $group]
   lappend all_pins {*}$pins
   lassign [top_arrivals $pins] mean least greatest
-  puts $report [format "%-16s %8d %8.1f %8.1f %8.1f %6d" $group [llength $pins] $mean $least $greatest [llength [dict get $chains $group]]]
+  puts $report [format "%-22s %8d %8.1f %8.1f %8.1f %6d %6d" $group [llength $pins] $mean $least $greatest \
+    [llength [dict get $delays $group]] [llength [dict get $reaches $group]]]
 }
 lassign [top_arrivals $all_pins] mean least greatest
-puts $report [format "%-16s %8d %8.1f %8.1f %8.1f" spine [llength $all_pins] $mean $least $greatest]
+puts $report [format "%-22s %8d %8.1f %8.1f %8.1f" spine [llength $all_pins] $mean $least $greatest]
 puts $report [format "target %.1f ps (slice pins plus %s ps of slice insertion)" $target $::env(SLICE_INSERTION_PS)]
 close $report
 puts [exec cat $::env(REPORTS_DIR)/4_clock_balance.rpt]
@@ -184,7 +248,7 @@ report_worst_slack -min -digits 1
 
 # Scan chains in clock order
 # The order follows the registers' final arrivals, so it comes after the
-# padding and the delay chains, and ahead of hold repair.
+# delay chains and ahead of hold repair.
 source $::env(FLOW_ROOT)/flow/common/scan_order.tcl
 estimate_parasitics -placement
 report_worst_slack -min -digits 1
