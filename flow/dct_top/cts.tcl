@@ -308,7 +308,8 @@ set ::top_sources {}
 # leaves, which is the root of the group's tree. post_cts.tcl puts delay
 # stages between them, so that the group's registers see the clock a slice
 # insertion after the slice pins. A group of no more leaves than a cluster
-# of the tree builder is driven by its feed alone.
+# of the tree builder is driven by its feed alone, since the tree builder put
+# two levels of buffers even above seven leaves.
 set start_master [$db findMaster BUFx12f_ASAP7_75t_L]
 set feed_master [$db findMaster BUFx16f_ASAP7_75t_L]
 set ::top_group_paths {}
