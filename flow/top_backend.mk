@@ -19,7 +19,8 @@ TOP_SLICE_FINAL_LEF = $(TOP_BE_ROOT)/build/dct_slice_be/views/dct_slice.lef
 TOP_SLICE_VIEWS = $(TOP_BE_ROOT)/build/dct_slice_be/views
 TOP_BE_CONFIG = $(TOP_BE_ROOT)/flow/dct_top/backend.mk
 TOP_BE_HOOKS = $(TOP_BE_CONFIG) $(TOP_BE_ROOT)/flow/dct_top/cts.tcl \
-  $(TOP_BE_ROOT)/flow/dct_top/post_cts.tcl $(TOP_BE_ROOT)/flow/dct_top/func.sdc
+  $(TOP_BE_ROOT)/flow/dct_top/post_cts.tcl $(TOP_BE_ROOT)/flow/common/leaf_gates.tcl \
+  $(TOP_BE_ROOT)/flow/dct_top/func.sdc
 
 # Slice views
 # The abstract of a placed slice gives its clock pin the whole unbuffered
