@@ -35,5 +35,5 @@ if {[llength $::slice_sram_clocks] != 10} {
 utl::info FLW 953 "[llength $::slice_sram_clocks] SRAM clock pins taken off the tree"
 
 # Leaf gates and leaf buffers, then the tree on the clock port's net alone
-source [file join [file dirname $::env(PRE_CTS_TCL)] leaf_gates.tcl]
+source $::env(FLOW_ROOT)/flow/common/leaf_gates.tcl
 set ::env(CTS_ARGS) [concat $::env(CTS_ARGS) [list -clk_nets [$clock_net getName]]]

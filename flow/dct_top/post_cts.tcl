@@ -248,16 +248,7 @@ report_worst_slack -min -digits 1
 
 # Scan chains in clock order
 # The order follows the registers' final arrivals, so it comes after the
-# delay chains and ahead of hold repair. The order step rewrites the stitch
-# report in place, and a second tree step on the same placement then read a
-# report that no longer matched the chains and cut seven of the eight (scan
-# inputs left without a load). The report as stitched is kept beside it on
-# the first run and read on every run.
-set stitched [file join [file dirname $::env(SCAN_CHAIN_REPORT)] scan_chains_stitched.txt]
-if {![file exists $stitched]} {
-  file copy $::env(SCAN_CHAIN_REPORT) $stitched
-}
-file copy -force $stitched $::env(SCAN_CHAIN_REPORT)
+# delay chains and ahead of hold repair.
 source $::env(FLOW_ROOT)/flow/common/scan_order.tcl
 estimate_parasitics -placement
 report_worst_slack -min -digits 1
