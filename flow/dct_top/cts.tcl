@@ -270,8 +270,11 @@ for {set column 0} {$column < 4} {incr column} {
   dict set ::top_taps $column [$tap getName]
 }
 
-# Trunk wires at double width and spacing, for half the resistance
-create_ndr -name clock_trunk -spacing {*2} -width {*2}
+# Trunk wires at double spacing
+# A double width (0.064 um on M6 and M7) is not among the widths that the
+# technology LEF allows there, and sign-off's extraction reads every wire at
+# the layer's one width, so only the spacing lowers the trunk's capacitance.
+create_ndr -name clock_trunk -spacing {*2}
 foreach name $::top_trunk_nets {
   assign_ndr -ndr clock_trunk -net $name
 }
