@@ -14,9 +14,15 @@ TOP_BE_REPORTS = $(TOP_BE_HOME)/reports/asap7/dct_top/base
 TOP_BE_THREADS = 4
 # Detailed routing runs alone on the machine's cores, pinned as well
 TOP_BE_ROUTE_THREADS = 10
-# Final views of the slice that the top is routed and merged with
-TOP_SLICE_FINAL_LEF = $(TOP_BE_ROOT)/build/dct_slice_be/views/dct_slice.lef
+# Final views of the slice. The top is placed and routed with the LEF made
+# from the slice floorplan, so its back end does not wait for the slice's;
+# only the GDS merge and the routed slice's timing views need the slice's end.
+TOP_SLICE_FINAL_LEF = $(SLICE_ABSTRACT_FINAL)
 TOP_SLICE_VIEWS = $(TOP_BE_ROOT)/build/dct_slice_be/views
+TOP_SLICE_GDS = $(TOP_SLICE_VIEWS)/dct_slice.gds
+
+$(TOP_SLICE_GDS): $(TOP_SLICE_VIEWS)/dct_slice.lef
+	test -f $@
 TOP_BE_CONFIG = $(TOP_BE_ROOT)/flow/dct_top/backend.mk
 TOP_BE_HOOKS = $(TOP_BE_CONFIG) $(TOP_BE_ROOT)/flow/dct_top/cts.tcl \
   $(TOP_BE_ROOT)/flow/dct_top/post_cts.tcl $(TOP_BE_ROOT)/flow/common/leaf_gates.tcl \
@@ -122,7 +128,7 @@ top-route: $(TOP_BE_RESULTS)/5_route.odb
 $(TOP_BE_RESULTS)/6_final.odb: $(TOP_BE_RESULTS)/5_route.odb $(TOP_BE_ROOT)/flow/dct_top/final_report.tcl
 	$(call top_be,do-finish)
 
-$(TOP_BE_RESULTS)/6_final.gds: $(TOP_BE_RESULTS)/6_final.odb $(TOP_SLICE_FINAL_LEF)
+$(TOP_BE_RESULTS)/6_final.gds: $(TOP_BE_RESULTS)/6_final.odb $(TOP_SLICE_GDS)
 	$(call top_be,do-gds)
 
 # ECO on the routed top, in a flow variant of its own: the port drivers that
@@ -187,7 +193,7 @@ $(TOP_ECO_RESULTS)/6_final.odb: $(TOP_ECO_RESULTS)/6_1_fill.odb $(TOP_BE_ROOT)/f
 	$(call top_eco,do-6_report)
 	test -f $(TOP_ECO_RESULTS)/6_final.spef
 
-$(TOP_ECO_RESULTS)/6_final.gds: $(TOP_ECO_RESULTS)/6_final.odb $(TOP_SLICE_FINAL_LEF)
+$(TOP_ECO_RESULTS)/6_final.gds: $(TOP_ECO_RESULTS)/6_final.odb $(TOP_SLICE_GDS)
 	$(call top_eco,do-gds)
 	test -f $@
 

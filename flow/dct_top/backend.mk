@@ -42,9 +42,10 @@ export TNS_END_PERCENT = 10
 export HOLD_SLACK_MARGIN = 10
 
 # Global route
-# The hook gives the slice master the obstructions of the routed slice's LEF
+# The hook gives the slice master any obstruction of the final slice LEF that
+# it lacks; a top placed with that LEF (t05 on) lacks none
 export TOP_FLOW_DIR = $(TOP_BE_FLOW)
-export MACRO_OBS_LEF = $(abspath $(TOP_BE_FLOW)/../../build/dct_slice_be/views/dct_slice.lef)
+export MACRO_OBS_LEF = $(abspath $(TOP_BE_FLOW)/../../build/dct_slice/abstract_final/dct_slice.lef)
 export MACRO_OBS_MASTER = dct_slice
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_BE_FLOW)/global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(TOP_BE_FLOW)/post_global_route.tcl
