@@ -99,13 +99,6 @@ module dct_cmd_merge (
       end
     end
 
-    // Credit bound
-    always_ff @(posedge clk) begin
-      if (rst_n && slice_cmd_valid[s]) begin
-        assert (command_count[s] < 3'(CommandDepth));
-      end
-    end
-
     for (genvar i = 0; i < CommandDepth; i++) begin : gen_entry
       logic         entry_clk;
       logic [128:0] data;

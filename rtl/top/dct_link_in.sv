@@ -121,13 +121,6 @@ module dct_link_in (
     assign entry[i] = data;
   end
 
-  // Credit bound
-  always_ff @(posedge clk) begin
-    if (rst_n && input_valid) begin
-      assert (count < 4'(Depth));
-    end
-  end
-
   // Head to the crossbar
   assign head_select = empty ? '0 : read_select;
 

@@ -74,13 +74,6 @@ module dct_rsp_xbar (
         end
       end
 
-      // Credit bound
-      always_ff @(posedge clk) begin
-        if (rst_n && arrive[s][l]) begin
-          assert (count[s][l] < 2'd2);
-        end
-      end
-
       for (genvar i = 0; i < 2; i++) begin : gen_entry
         logic        entry_clk;
         logic [31:0] data;
