@@ -29,6 +29,9 @@ tb01    dct_top    clock tree, repaired     -148.4     -39,027      -126  n/a   
 tb02    dct_top    global route (stopped)   -166.4     n/a          -126  0         n/a    n/a
 tb03    dct_top    GDS, partial sign-off    -318.0     -70,460      -126  0         0      n/a
 tb04    dct_top    port ECO, sign-off       -318.0     -70,460      -126  0         0      n/a
+be06    dct_slice  GDS, whole sign-off      +6.5       0            -70   0         0      n/a
+t05     dct_top    detailed placement       +1.1       0            n/a   n/a       n/a    n/a
+tb05    dct_top    clock tree, repaired     -140.4     -36,046      -56   n/a       n/a    n/a
 ======  =========  =======================  =========  ===========  ====  ========  =====  =============
 
 Hold is the worst of both corners before any hold repair. WNS and TNS are at

@@ -79,3 +79,99 @@ overflow                       0                   0
 
 The figures at global route are from the router's estimates; at the fast
 corner the registers lie at 114.8 to 175.7 ps.
+
+A first run that stitched rings
+-------------------------------
+
+The first run of this tree went through detailed routing, but the own scan
+shift on its final netlist failed in every chain (about 250 of 512 bits
+wrong). The post-tree hook reorders the chains by clock net from the stitch's
+report, and it used to write its result over that report. This back end had
+been seeded for be04 and only its later stages removed, so the reorder read
+be04's reordered report, which no longer matched the placed netlist, and
+stitched every chain into a ring with its ``scan_in`` left unloaded. The
+reorder now reads the stitch's report, writes its own
+(``scan_chains_ordered.txt``) and stops unless the report describes the
+netlist::
+
+    [ERROR FLW-0948] scan order: .../scan_chains.txt does not match the netlist: u_lookup/s3_tag_words\[85\]$_DFF_P_ is fed by 'u_write_buffer/g_entry\[3\].g_way\[2\].tag_word_q\[16\]$_DFF_P_', not by a port
+
+A fresh placement from a clean clone of main gave a database byte-identical
+to be04's placement (sha1 aab0bc6a), and be06 was run again from it with the
+stitch's own report. Everything below is from that second run. Its tree step
+was run a second time, from the same inputs, by a top-level make that then
+reached into the slice's back end; the top's back end now takes the final
+slice LEF and no longer depends on the slice's stages.
+
+Detailed route, ECO and sign-off
+--------------------------------
+
+Detailed routing took 57.7 minutes on 8 threads (peak 17.7 GB), against
+2 h 43 min for be04, and ended without violations::
+
+    [INFO DRT-0199]   Number of violations = 13639.
+    [INFO DRT-0199]   Number of violations = 1753.
+    ...
+    [INFO DRT-0199]   Number of violations = 0.
+
+The first pass took about 16 minutes, against 39 for be04, with a similar
+count (be04: 15,463), and the wire length fell from 390,331 to 356,410 um.
+Whether be04 shared the machine with another route was not recorded, so
+the share of the gain that the new tree and the lighter hold repair make is
+not known.
+
+On the extracted database the slice met setup within 0.2 ps before any ECO
+(be04: -78.6 ps), and the Vt-swap ECO swapped 8 cells::
+
+    eco: before repair
+    worst slack max -0.2
+    worst slack min 1.8
+    eco: 8 cells swapped to another Vt
+    worst slack max 20.2
+
+The own scan shift passes on the final netlist (four chains of 2,031, 512
+bits each, no error), and the routed slice's own abstract matches the LEF
+made from the floorplan (``abstract_check.tcl``).
+
+The whole sign-off run (``signoff run signoff/dct_slice.toml --record``) ended
+SIGNOFF FAIL with 25 checks passing, among them slack (setup +6.5 ps at SS,
+hold +5.4 ps), DRC, LVS, equivalence, the RTL comparison, crossings, clocks,
+mutants and routing::
+
+    OPEN  electrical   11 of 13 items passed
+            fail slew/func/SS: 1 pins over; worst u_out/g_cmd[5].data_q[14]$_DFF_P_/SI 0.334 ns (at most 0.32)
+    FAIL  gatesim      0 of 24 items passed
+            fail synth/test=workload: fails from seed1, seed2, ones: %Error: dct_link_in.sv:127: Assertion failed
+    FAIL  ir           1 of 2 items passed
+            fail drop/VSS: 0.66429 % (at most 0.5), 4.65 mV at clkbuf_leaf_51_core_clk (91.476, 50.22)
+
+- Gate-level simulation runs the top's bench with the top's RTL, whose new
+  credit-bound assertions fired in the first cycles of runs that start from
+  random states, before the reset had acted. They were taken out of the RTL
+  (Top design says what covers the bound).
+- The VSS drop sits on a short row segment at the edge of an SRAM channel,
+  where a BUFx16f of the tree's last level was placed (the next points are
+  fill and row-end cells of the same segment). The tree's large buffers need
+  to stay out of those segments, or the segments need a strap.
+- The one slew pin is a scan step driven by an SDFHx1, already LVT, after
+  repair at global route with a 10% margin; slew grew 16% on it.
+
+=============================  ==================  ==================
+figure (slow corner)           be05 (be04 + ECO)   be06
+=============================  ==================  ==================
+setup WNS, sign-off            +10.2 ps            +6.5 ps
+hold WNS, sign-off             +4.2 ps             +5.4 ps
+cells swapped by the ECO       120                 8
+pins over 320 ps slew          13                  1
+detailed-route time, 8 thr.    2 h 43 min          57.7 min
+wire length                    390,331 um          356,410 um
+cell area                      6,493 um2           6,243 um2
+power (workload)               45.28 mW            45.79 mW
+=============================  ==================  ==================
+
+With the extracted SPEF the registers lie at 181.3 to 245.2 ps from the
+slice pin at the slow corner (mean 217.9, 1st to 99th percentile 194.9 to
+241.4) and 107.7 to 161.7 ps at the fast one, with a BUFx4 driving the pin,
+against the plan's 199 to 249 ps at SS in those terms: the latest register
+is inside, the earliest 18 ps early, and the spread of 64 ps is over the
+plan's 50.
