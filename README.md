@@ -17,7 +17,7 @@ Closed:
 - RTL freeze from commit 27882c4 (the design plan, section Floorplan, which also states the final die outline: `dct_top` 686.99 x 343.17 um, 0.2358 mm2). After that commit an RTL change needs a reason from a report, a review or a failing test. The three changes since (Top design; rows C14 to C16 of the design review) come from tb04's whole run: the queue entry gates no longer wait for arbitration, each scan chain enters its slice first and is wired so in the RTL, and the column and unit reset registers are kept through synthesis. All twelve bench runs pass on the changed RTL, and a run of equivalence and the RTL comparison alone on a placed top with the scan fix passed every item.
 - Synthesis repeats exactly: three runs of each level from an empty build gave byte-identical netlists, and `make slice-synth-repeat` (in CI) fails on a netlist with one flip-flop resized.
 - The clock plan was rewritten (the design plan, section Clocks: gates at the leaves, leaf trees of one kind at both levels, port groups, a 300 ps trunk) and reviewed by a reviewer who had only the requirements and the plan; its seven findings (K1 to K7 in the design review) were fixed in the plan.
-- The slice's clock gates sit at the leaves of its tree (`flow/common/leaf_gates.tcl`): every gate is cloned to drive at most 16 registers with no buffer below it (be06: a gate sees its clock 43.9 ps ahead of its registers on average, up to 140 ps in be04). Setup at global route went from -74.2 ps (be04) to 0.0 ps, detailed routing from 2 h 43 min to 57.7 minutes, and the routed slice met setup within 0.2 ps before its Vt-swap ECO, which swapped 8 cells (be04: 120).
+- The slice's clock gates sit at the leaves of its tree (`flow/common/leaf_gates.tcl`): every gate is cloned to drive at most 16 registers with no buffer below it (be06: a gate sees its clock 43.9 ps ahead of its registers on average, up to 140 ps in be04). Setup at global route went from -74.2 ps (be04) to 0.0 ps, detailed routing from 2 h 43 min to 57.7 minutes, and the routed slice met setup within 0.2 ps before its Vt-swap ECO, which swapped 8 cells (be04: 120). Picture: `runs/slice_routed.png` (be06).
 - Slice sign-off on be06 passes slack at every corner (setup +6.5 ps at SS, hold +5.4 ps), DRC, LVS, equivalence, the RTL comparison, crossings, clocks, mutants, coverage, routing, placement, grid, macros and power (45.79 mW).
 - The slice LEF is final by construction: `make slice-abstract` writes it from the slice floorplan (obstructions over the whole slice on M1 to M6), the top is placed and routed with it, and the slice's views hand it off after `flow/dct_slice/abstract_check.tcl` has held the routed slice's own abstract to it (be06 passes; the check fails on the placed abstract that tb04 used and on two broken cases in CI). The top's back end therefore no longer waits for the slice's.
 - The scan reorder after the tree reads the stitch's report and stops (FLW-948) unless it describes the netlist; it used to overwrite that report, which stitched be06's first run into rings. Own scan shift passes on be06's final netlist (four chains of 2,031 flops, 512 bits each).
