@@ -66,8 +66,9 @@ ci-slice-function:
 ci-slice-floorplan:
 	$(call ci_part,$@,$(call ci_flow,slice-pdn))
 
-# Synthesis twice, which must give the same netlist, and the compare's broken case
-ci-slice-synth-repeat:
+# Synthesis twice, which must give the same netlist, and the compare's broken case.
+# It waits for the floorplan part, which makes the run-time kit that both need.
+ci-slice-synth-repeat: ci-slice-floorplan
 	$(call ci_part,$@,$(call ci_flow,slice-synth-repeat slice-synth-repeat-case))
 
 # The final slice LEF from the floorplan, and its check's broken cases
