@@ -10,7 +10,7 @@ The specification is in `doc/` (reStructuredText): the design plan, the interfac
 
 ## Status
 
-The RTL is frozen, with three fixes to the top that sign-off's tb04 run gave the reasons for. It is **not signed off**. The slice has been through a second back-end pass with a new clock tree (be06) and its whole `signoff run` ends SIGNOFF FAIL with 25 checks passing and three open (below). The top has been synthesized and placed again from the fixed RTL with the final slice LEF and the new power-grid halo (t05), and its new tree is built (tb05); its global route was still running when these figures were written, and it has no detailed route. The top's last routed database is tb04's, whose whole run (SIGNOFF FAIL, 17 checks passing) is in `runs/tb04_top_first_signoff.rst`. Figures name their run: the slice's come from be06 (flow at bc70316, record `runs/be06_slice_leaf_tree.rst`, whole run in `runs/signoff.csv`), the top's from t05 and tb05 (flow at b81b214, record `runs/tb05_top_leaf_trees.rst`) or, where marked, from tb04.
+The RTL is frozen, with three fixes to the top that sign-off's tb04 run gave the reasons for. It is **not signed off**. The slice has been through a second back-end pass with a new clock tree (be06) and its whole `signoff run` ends SIGNOFF FAIL with 25 checks passing: IR and gate-level simulation fail and slew is open (below); gate-level simulation passes alone since the RTL fix. The top has been synthesized and placed again from the fixed RTL with the final slice LEF and the new power-grid halo (t05), and its new tree is built (tb05); its global route was still running when these figures were written, and it has no detailed route. The top's last routed database is tb04's, whose whole run (SIGNOFF FAIL, 17 checks passing) is in `runs/tb04_top_first_signoff.rst`. Figures name their run: the slice's come from be06 (flow at bc70316, record `runs/be06_slice_leaf_tree.rst`, whole run in `runs/signoff.csv`), the top's from t05 and tb05 (flow at b81b214, record `runs/tb05_top_leaf_trees.rst`) or, where marked, from tb04.
 
 Closed:
 - Size: the locked `cells` figures (50,000 slice, 30,000 top) are ceilings on the synthesized size, and the design plan states the requirements' estimates (25,000 and 15,000) beside the measured sizes. The slice is about 28,100 cells in the early synthesis that Slice design describes (Yosys `synth -flatten`, RVT cells only) and 39,587 in the flow's synthesis (`flow/common/synth.tcl`: hierarchical, ABC mapped to LVT and RVT, clock gates, ties and buffers), which is the netlist that sign-off's `synth_cells` counts (slice whole run on be06); the top's flow synthesis gave 42,888 cells by the same count (top whole run on tb04). The die outlines meet the specification's `die_area_um2` goals (slice 20,939.3 um2 of 20,940; top 235,754 um2 of 235,760).
@@ -29,7 +29,7 @@ Closed:
 
 Open (each is in `signoff/pending` where sign-off judges it):
 - Slice IR (be06): 0.66% on VSS against 0.5%, at a BUFx16f of the tree's last level on a short row segment at the edge of an SRAM channel; the tree's large buffers must stay out of those segments, or the segments need a strap. be05's slice passed.
-- Slice gate-level simulation (be06): every run failed on the top's new credit-bound assertions, which fired before the reset had acted in runs from random states. They were taken out of the RTL; a gate-level run alone on be06 with the fixed RTL was started but its result is not in this commit. The bound now has no running check of its own (Top design).
+- Slice gate-level simulation (be06): in the whole run every gate-level run failed on the top's new credit-bound assertions, which fired before the reset had acted in runs from random states. They were taken out of the RTL, and a gate-level run alone on be06 then passed all 24 items (`signoff run --only gatesim`); the slice's whole run has not been repeated. The bound now has no running check of its own (Top design).
 - Slice slew (be06): 1 pin over 320 ps (`u_out/g_cmd[5].data_q[14]/SI`, 334 ps), a scan step whose driver is already the LVT flop; it needs a buffer or a stronger flop, which is an ECO with routing. The routed ECO step (`SLICE_ECO_ROUTE=1`) has not run on be06.
 - Slice tree against the plan: with the routed parasitics its registers lie at 181.3 to 245.2 ps (SS, BUFx4 at the pin), so the spread of 64 ps is over the plan's 50 ps and the earliest register 18 ps early; the SRAM clock buffers hang up to 60 um from their leaf.
 - Top trunk: at placement estimates it reaches the slice pins at 416.7 to 423.1 ps (tb05) against the plan's 300 ps, so every register lies some 60 ps past the 595 ps insertion. The plan's trunk (ten INVx13 at about 85 um on M7 and M6, kept out of repair, a corner-pin pair) is not built; the rule is now minimum width at double spacing.
