@@ -87,11 +87,14 @@ ci-slice-targets: ci-slice-place
 ci-slice-early: ci-slice-place
 	$(call ci_part,$@,$(SIGNOFF) run signoff/dct_slice.toml --early $(SLICE_RESULTS)/3_3_place_gp.odb -j $(CI_FLOW_THREADS) --out $(BUILD)/signoff/ci_slice_early)
 
-# Top. Its abstract of the slice comes from the slice floorplan, not from its placement, and
-# is made as the top's synthesis makes it, by flow.mk alone. Its steps are then called by their
-# ORFS targets, since the flow's own top targets would make the abstract again.
-ci-top-abstract: ci-slice-floorplan
-	$(call ci_part,$@,$(MAKE) --no-print-directory -j1 -S -f flow/flow.mk top-abstract TOP_THREADS=$(CI_FLOW_THREADS))
+# Top. Its abstract of the slice comes from the slice's global placement, where the slice's
+# chains are stitched: each top chain continues from a slice's scan_out, which has no timing
+# arc in a floorplan's model, and the top's place check fails on the unconstrained scan inputs
+# behind it. The abstract is made as the top's synthesis makes it, by flow.mk alone. Its steps
+# are then called by their ORFS targets, since the flow's own top targets would make it again.
+ci-top-abstract: ci-slice-place
+	$(call ci_part,$@,$(MAKE) --no-print-directory -j1 -S -f flow/flow.mk top-abstract TOP_THREADS=$(CI_FLOW_THREADS) \
+	  SLICE_ABSTRACT_ODB=$(SLICE_RESULTS)/3_3_place_gp.odb)
 
 ci-top-synth: ci-top-abstract
 	$(call ci_part,$@,$(call ci_flow,top-orfs-synth))
