@@ -31,7 +31,7 @@ tb03    dct_top    GDS, partial sign-off    -318.0     -70,460      -126  0     
 tb04    dct_top    port ECO, sign-off       -318.0     -70,460      -126  0         0      n/a
 be06    dct_slice  GDS, whole sign-off      +6.5       0            -70   0         0      n/a
 t05     dct_top    detailed placement       +1.1       0            n/a   n/a       n/a    n/a
-tb05    dct_top    clock tree, repaired     -140.4     -36,046      -56   n/a       n/a    n/a
+tb05    dct_top    global route (overflow)  -140.4     -36,046      -56   166       n/a    n/a
 ======  =========  =======================  =========  ===========  ====  ========  =====  =============
 
 Hold is the worst of both corners before any hold repair. WNS and TNS are at

@@ -73,8 +73,42 @@ enables now start at the command merge's own reset register, and repair
 ended at -140.4 ps on 690 endpoints (``u_rsp_xbar/rsp_flit``). Hold repair
 added 1,503 buffers, against 9,948 in tb01.
 
+Global route
+------------
+
+Global routing now takes the slice's layer adjustments (M2 0.45, M3 0.35,
+M4 0.25, M5 to M7 0.15) in place of the platform's flat 0.25, since two
+thirds of tb03's first-pass detailed-route violations were on M2, and the
+slice master carries the final LEF's obstructions over the whole slice. The
+router spent 71 minutes in two rounds of 20 extra iterations, dropped the
+rule of one clock net, and ended with overflow::
+
+    M2             1313854        400546           30.49%             1 /  0 / 14
+    M3             1952413        541593           27.74%             0 /  2 / 14
+    M4             1801924        620107           34.41%             1 /  0 / 19
+    M5             1933660        398969           20.63%             0 /  2 / 23
+    M6             1349606        398254           29.51%             2 /  0 / 88
+    M7             1259260         67938            5.40%             0 /  1 /  8
+    Total          9610717       2427407           25.26%             4 /  5 / 166
+    [WARNING GRT-0115] Global routing finished with congestion.
+
+Of the 89 congested boxes, 37 lie in the spine at x 200 to 300 um and
+y 150 to 200 um, among the response and request crossbars' nets
+(``u_rsp_xbar``, ``u_req_xbar``) and the slice command and response flits, and
+42 in the lower row's west half (x 100 to 200 um, y 50 to 150 um), the
+channel between the first two columns. Overall use is 25.3% (tb03: 21.7%,
+with more resources), and the overflow sits in those two places, not across
+the die. tb03, with the flat 0.25 and
+the routed slice's obstructions, ended without overflow after 13 extra
+rounds. The database is not ready for detailed routing.
+
 What failed or was not checked
 ------------------------------
+
+- Global routing ended with 166 overflows (88 on M6) in the spine's
+  crossbar area and the first channel; the layer adjustments and the spine's
+  cell density there are the two candidates, and neither has been tried
+  apart.
 
 - The trunk misses its 300 ps budget at placement estimates by 120 ps. It is
   tb01's trunk with the wiring rule now at minimum width and double spacing,

@@ -10,7 +10,7 @@ The specification is in `doc/` (reStructuredText): the design plan, the interfac
 
 ## Status
 
-The RTL is frozen, with three fixes to the top that sign-off's tb04 run gave the reasons for. It is **not signed off**. The slice has been through a second back-end pass with a new clock tree (be06) and its whole `signoff run` ends SIGNOFF FAIL with 25 checks passing: IR and gate-level simulation fail and slew is open (below); gate-level simulation passes alone since the RTL fix. The top has been synthesized and placed again from the fixed RTL with the final slice LEF and the new power-grid halo (t05), and its new tree is built (tb05); its global route was still running when these figures were written, and it has no detailed route. The top's last routed database is tb04's, whose whole run (SIGNOFF FAIL, 17 checks passing) is in `runs/tb04_top_first_signoff.rst`. Figures name their run: the slice's come from be06 (flow at bc70316, record `runs/be06_slice_leaf_tree.rst`, whole run in `runs/signoff.csv`), the top's from t05 and tb05 (flow at b81b214, record `runs/tb05_top_leaf_trees.rst`) or, where marked, from tb04.
+The RTL is frozen, with three fixes to the top that sign-off's tb04 run gave the reasons for. It is **not signed off**. The slice has been through a second back-end pass with a new clock tree (be06) and its whole `signoff run` ends SIGNOFF FAIL with 25 checks passing: IR and gate-level simulation fail and slew is open (below); gate-level simulation passes alone since the RTL fix. The top has been synthesized and placed again from the fixed RTL with the final slice LEF and the new power-grid halo (t05), and its new tree is built (tb05); its global route ends with overflow (below), and it has no detailed route. The top's last routed database is tb04's, whose whole run (SIGNOFF FAIL, 17 checks passing) is in `runs/tb04_top_first_signoff.rst`. Figures name their run: the slice's come from be06 (flow at bc70316, record `runs/be06_slice_leaf_tree.rst`, whole run in `runs/signoff.csv`), the top's from t05 and tb05 (flow at b81b214, record `runs/tb05_top_leaf_trees.rst`) or, where marked, from tb04.
 
 Closed:
 - Size: the locked `cells` figures (50,000 slice, 30,000 top) are ceilings on the synthesized size, and the design plan states the requirements' estimates (25,000 and 15,000) beside the measured sizes. The slice is about 28,100 cells in the early synthesis that Slice design describes (Yosys `synth -flatten`, RVT cells only) and 39,587 in the flow's synthesis (`flow/common/synth.tcl`: hierarchical, ABC mapped to LVT and RVT, clock gates, ties and buffers), which is the netlist that sign-off's `synth_cells` counts (slice whole run on be06); the top's flow synthesis gave 42,888 cells by the same count (top whole run on tb04). The die outlines meet the specification's `die_area_um2` goals (slice 20,939.3 um2 of 20,940; top 235,754 um2 of 235,760).
@@ -34,7 +34,7 @@ Open (each is in `signoff/pending` where sign-off judges it):
 - Slice tree against the plan: with the routed parasitics its registers lie at 181.3 to 245.2 ps (SS, BUFx4 at the pin), so the spread of 64 ps is over the plan's 50 ps and the earliest register 18 ps early; the SRAM clock buffers hang up to 60 um from their leaf.
 - Top trunk: at placement estimates it reaches the slice pins at 416.7 to 423.1 ps (tb05) against the plan's 300 ps, so every register lies some 60 ps past the 595 ps insertion. The plan's trunk (ten INVx13 at about 85 um on M7 and M6, kept out of repair, a corner-pin pair) is not built; the rule is now minimum width at double spacing.
 - Top setup after the tree: -140.4 ps after repair on 690 endpoints (tb05; `u_rsp_xbar/rsp_flit`, and the cloned command-buffer gates whose enables start at the command merge's own reset register); the top has no placement margin yet.
-- Top global route (tb05): with the slice's layer adjustments (M2 0.45 and up, against the platform's flat 0.25, since two thirds of tb03's first-pass detailed-route violations were on M2) and the final slice LEF's obstructions, the router needed more than 20 rounds to remove overflow; its result was not in when these figures were written.
+- Top global route (tb05): with the slice's layer adjustments (M2 0.45 and up, against the platform's flat 0.25, since two thirds of tb03's first-pass detailed-route violations were on M2) and the final slice LEF's obstructions, it ended after 71 minutes with 166 overflows (88 on M6), in the spine's crossbar area (x 200 to 300 um) and the first channel of the lower row, so it is not ready for detailed routing.
 - Top, from tb04 and not yet redone on a routed top: setup -318.0 ps, hold -135.3 ps, 2,156 slew pins, port-register skew 130.3 ps, clock slew 91.7 ps at TT, reset removal -60.8 ps in shift, IR 11.96% VDD and 27.43% VSS, and the equivalence, RTL comparison, crossings and macros rows, each with its fix landed as `signoff/pending` says.
 - Clock insertion and skew and flat timing, own checks on both levels' final files, fail on tb04 with be05 (629.0 to 909.0 ps at SS, skew 280.0 ps; setup -318.0 ps), and have not run on be06, whose top is not routed.
 - `make signoff` has not run through in one go. From an empty `build/` it now makes each level's placement first (it used to stop at the back end's seed); the slice's back end takes about 1 h 40 min and the top's detailed route took 5 h 20 min in tb03, so it does not yet fit in six hours.
