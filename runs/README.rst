@@ -18,7 +18,7 @@ r06     dct_slice  detailed placement       +21.7      0            -7.8  0 (tri
 r07     dct_slice  detailed placement       +51.5      0            -7.8  0 (trial) n/a    10,584 at 53%
 be01    dct_slice  clock tree               -133.1     n/a          -100  n/a       n/a    57% util.
 be02    dct_slice  global route             -174.1     -56,499      -109  0         n/a    n/a
-be03    dct_slice  detailed route (stopped) -128.7     -202,620     -62   0         n/a    n/a
+be03    dct_slice  detailed route, stopped  -128.7     -202,620     -62   0         n/a    n/a
 be04    dct_slice  GDS, whole sign-off      -78.6      -33,061      -73   0         0      n/a
 be05    dct_slice  Vt-swap ECO, sign-off    +10.2      0            -73   0         0      n/a
 t01     dct_top    detailed placement       -4,810     -22,692,284  n/a   n/a       n/a    130,756 at 74%
@@ -35,7 +35,7 @@ tb05    dct_top    global route (overflow)  -140.4     -36,046      -56   166   
 ======  =========  =======================  =========  ===========  ====  ========  =====  =============
 
 Hold is the worst of both corners before any hold repair. WNS and TNS are at
-the last stage reached, from the flow's own timing (be04, be05, tb03, tb04: sign-off's,
-on the extracted layout). DRC is the
+the last stage reached, from the flow's own timing (be04, be05, be06, tb03, tb04: sign-off's,
+on the extracted layout); tb05's overflow column is the global router's count. DRC is the
 detailed router's count at its end. Each run has its record, named
 after it (``r04_slice_landed_rtl.rst`` for r04).
