@@ -13,9 +13,9 @@ r01     dct_slice  floorplan                n/a        n/a          n/a   n/a   
 r02     dct_slice  detailed placement       -167.5     -157,629     n/a   n/a       n/a    10,967 at 55%
 r03     dct_slice  detailed placement       -0.1       -0.4         n/a   n/a       n/a    10,967 at 55%
 r04     dct_slice  detailed placement       -4.7       -14.6        -8.9  n/a       n/a    10,591 at 53%
-r05     dct_slice  detailed placement       +28.1      0            -8.9  0 (trial) n/a    10,591 at 53%
-r06     dct_slice  detailed placement       +21.7      0            -7.8  0 (trial) n/a    10,584 at 53%
-r07     dct_slice  detailed placement       +51.5      0            -7.8  0 (trial) n/a    10,584 at 53%
+r05     dct_slice  detailed placement       +28.1      0            -8.9  0, trial  n/a    10,591 at 53%
+r06     dct_slice  detailed placement       +21.7      0            -7.8  0, trial  n/a    10,584 at 53%
+r07     dct_slice  detailed placement       +51.5      0            -7.8  0, trial  n/a    10,584 at 53%
 be01    dct_slice  clock tree               -133.1     n/a          -100  n/a       n/a    57% util.
 be02    dct_slice  global route             -174.1     -56,499      -109  0         n/a    n/a
 be03    dct_slice  detailed route, stopped  -128.7     -202,620     -62   0         n/a    n/a
