@@ -100,8 +100,14 @@ A fresh placement from a clean clone of main gave a database byte-identical
 to be04's placement (sha1 aab0bc6a), and be06 was run again from it with the
 stitch's own report. Everything below is from that second run. Its tree step
 was run a second time, from the same inputs, by a top-level make that then
-reached into the slice's back end; the top's back end now takes the final
-slice LEF and no longer depends on the slice's stages.
+reached into the slice's back end while the slice was being routed; the
+top's back end now takes the final slice LEF and no longer depends on the
+slice's stages. The second tree database replaced the first, from which the
+global route and everything after it were made, and it was not compared with
+it. Its files, and the two tree scripts edited since (the leaf-gate script
+moved to ``flow/common``, with the same result on this placement), were given
+back dates before the global route's, so that make does not run the back end
+again.
 
 Detailed route, ECO and sign-off
 --------------------------------
