@@ -26,6 +26,7 @@ $(TOP_SLICE_GDS): $(TOP_SLICE_VIEWS)/dct_slice.lef
 TOP_BE_CONFIG = $(TOP_BE_ROOT)/flow/dct_top/backend.mk
 TOP_BE_HOOKS = $(TOP_BE_CONFIG) $(TOP_BE_ROOT)/flow/dct_top/cts.tcl \
   $(TOP_BE_ROOT)/flow/dct_top/post_cts.tcl $(TOP_BE_ROOT)/flow/common/leaf_gates.tcl \
+  $(TOP_BE_ROOT)/flow/common/scan_order.tcl \
   $(TOP_BE_ROOT)/flow/dct_top/func.sdc
 
 # Slice views

@@ -61,3 +61,12 @@ export SCAN_OUT_INVERTER = INVx2_ASAP7_75t_L
 export SCAN_CHAIN_REPORT = $(REPORTS_DIR)/scan_chains.txt
 # SCAN_ORDER_REPORT: the chains as the post-tree hook reorders them
 export SCAN_ORDER_REPORT = $(REPORTS_DIR)/scan_chains_ordered.txt
+# SCAN_ORDER_FREE_LATENESS_PS, SCAN_ORDER_UM_PER_PS: the reorder's walk from
+# net to net (scan_order.tcl). A step into a net clocked up to 20 ps later
+# than the last keeps its hold at SS without a buffer, since an SDFHx1 takes
+# 59 ps or more from clock to QN there (be06's sign-off paths) against the
+# 10 ps hold margin and a short SI hold time. Beyond that each ps of
+# lateness counts as 2 um of distance, a weight chosen so that a step 10 ps
+# later than that is taken only where it saves 20 um of wire.
+export SCAN_ORDER_FREE_LATENESS_PS ?= 20
+export SCAN_ORDER_UM_PER_PS ?= 2

@@ -4,15 +4,36 @@
 # the tree to another every few flops, and each such step is a hold path
 # across the skew between two branches (6,352 of 7,891 scan inputs short of
 # the hold margin on the first tree of the slice). Each chain keeps its flops
-# and its ends. Inside it the flops now follow one another net by net, the
-# latest-clocked net first, so that a step between nets goes from a later
-# clock to an earlier one, and a step inside a net has no skew.
+# and its ends. Inside it the flops now follow one another net by net, so that
+# a step inside a net has no skew.
 #
+# The nets follow one another by a walk that weighs distance against clock
+# lateness: from where the last net ended, the next net is the one whose
+# nearest flop lies closest, where a net clocked later than the last one
+# counts SCAN_ORDER_UM_PER_PS um more for each ps of lateness beyond
+# SCAN_ORDER_FREE_LATENESS_PS. A step to a later clock is a hold path across
+# that lateness; a step to an earlier one has only setup, which shift at
+# 100 MHz has in plenty. Nets taken latest first with no regard to place
+# (be06) left 103 steps over 50 um, up to 125 um, each a long wire on a weak
+# scan flop's output, and one of them broke the slew limit after detailed
+# routing (334 ps at SS against 320).
 # The top's report also lists its apb_clk flops, the lockup latch and the
 # slice segments of a chain. These stay where they are, and only each run of
 # core_clk flops between two of them is reordered.
 
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+# Arrivals come in the user time unit, which the walk takes as ps
+if {abs([sta::unit_scale time] / 1e-12 - 1.0) > 1e-3} {
+  utl::error FLW 949 "scan order: the time unit is [sta::unit_scale time] s, not 1 ps"
+}
+foreach name {SCAN_ORDER_UM_PER_PS SCAN_ORDER_FREE_LATENESS_PS} {
+  if {![info exists ::env($name)] || ![string is double -strict $::env($name)]} {
+    utl::error FLW 949 "scan order: $name is not set to a number"
+  }
+}
+set scan_order_length 0
+set scan_order_long_steps 0
 set report_path $::env(SCAN_CHAIN_REPORT)
 set order_path $::env(SCAN_ORDER_REPORT)
 
@@ -177,17 +198,45 @@ foreach index $chains {
       }
       set last_key $key
     }
-    set keys [lsort -command {apply {{a b} {
-      upvar 1 net_arrival arrival
-      expr {$arrival($a) < $arrival($b) ? 1 : ($arrival($a) > $arrival($b) ? -1 : [string compare $a $b])}
-    }}} [array names net_flops]]
-
-    # Nearest neighbour inside each net, from where the last net ended
+    # Walk over the nets from the run's first flop
+    set per_ps $::env(SCAN_ORDER_UM_PER_PS)
+    set free_ps $::env(SCAN_ORDER_FREE_LATENESS_PS)
     set first [$block findInst [lindex $names 0]]
     lassign [$first getLocation] x y
+    set current_arrival ""
+    set pending [lsort [array names net_flops]]
+    set keys {}
     set order {}
-    foreach key $keys {
-      set left $net_flops($key)
+    while {[llength $pending]} {
+      set best_key ""
+      set best_cost 0
+      foreach key $pending {
+        set nearest -1
+        foreach inst $net_flops($key) {
+          lassign [$inst getLocation] inst_x inst_y
+          set distance [expr {abs($inst_x - $x) + abs($inst_y - $y)}]
+          if {$nearest < 0 || $distance < $nearest} {
+            set nearest $distance
+          }
+        }
+        set cost [expr {$nearest / double($dbu)}]
+        if {$current_arrival ne ""} {
+          set lateness [expr {$net_arrival($key) - $current_arrival - $free_ps}]
+          if {$lateness > 0} {
+            set cost [expr {$cost + $per_ps * $lateness}]
+          }
+        }
+        if {$best_key eq "" || $cost < $best_cost} {
+          set best_key $key
+          set best_cost $cost
+        }
+      }
+      set pending [lsearch -all -inline -exact -not $pending $best_key]
+      lappend keys $best_key
+      set current_arrival $net_arrival($best_key)
+
+      # Nearest neighbour inside the net, from where the last net ended
+      set left $net_flops($best_key)
       while {[llength $left]} {
         set best 0
         set best_distance -1
@@ -205,6 +254,10 @@ foreach index $chains {
         set left [lreplace $left $best $best]
         lappend order $inst
         lassign [$inst getLocation] x y
+        incr scan_order_length $best_distance
+        if {$best_distance > 50 * $dbu} {
+          incr scan_order_long_steps
+        }
       }
     }
     incr steps_between_nets [expr {[llength $keys] - 1}]
@@ -305,4 +358,4 @@ foreach index $chains {
 set output [open $order_path w]
 puts $output [join $lines \n]
 close $output
-utl::info FLW 947 "scan order: [llength $chains] chains in $run_count runs by clock net, $steps_between_nets steps between nets ($steps_as_stitched as stitched), $::scan_order_swept idle buffers removed"
+utl::info FLW 947 "scan order: [llength $chains] chains in $run_count runs by clock net, $steps_between_nets steps between nets ($steps_as_stitched as stitched), $::scan_order_swept idle buffers removed, [format %.0f [expr {$scan_order_length / double($dbu)}]] um from flop to flop, $scan_order_long_steps steps over 50 um"
