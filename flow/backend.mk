@@ -110,7 +110,7 @@ $(SLICE_ECO_SETTINGS): slice-eco-settings
 # the 320 ps limit, which the swaps' drivers missed by up to 4.2 ps (be05)
 ECO_SLEW_MARGIN_PCT = 6
 SLICE_ECO_ROUTE_SETTINGS = $(SLICE_ECO_REPORTS)/eco_route_settings.txt
-SLICE_ECO_ROUTE_VALUES = route $(SLICE_ECO_ROUTE) slew_margin_pct $(ECO_SLEW_MARGIN_PCT)
+SLICE_ECO_ROUTE_VALUES = route $(SLICE_ECO_ROUTE) slew_margin_pct $(ECO_SLEW_MARGIN_PCT) access_halo_um $(ECO_ACCESS_HALO_UM)
 .PHONY: slice-eco-route-settings
 slice-eco-route-settings:
 	mkdir -p $(SLICE_ECO_REPORTS)
@@ -130,13 +130,16 @@ $(SLICE_ECO_RESULTS)/6_0_swapped.odb: $(SLICE_BE_RESULTS)/6_final.odb $(BACKEND_
 
 # Slew repair with incremental placement and routing (flow/common/eco_route.tcl),
 # on the parasitics of the routed base, whose wires the swaps kept, with the
-# routing layers of the slice's global-route hook. SLICE_ECO_ROUTE = 0 leaves
-# it out, so the final slice is still be05's, the swaps alone: its first run
-# was killed for memory in detailed routing beside the top's sign-off, and its
-# second (15 buffers in 9 nets) stopped in the router's third pass, after 668
-# and 457 violations, with DRT-1231 on u_lookup/s2_id[18]/SE, a pin that the
-# repair did not touch; that net's wires must go too before routing again.
-SLICE_ECO_ROUTE ?= 0
+# routing layers of the slice's global-route hook. be07's routed slice had 30
+# clock-gate SE pins at up to 367 ps on two scan-enable nets of 180 um, which
+# global route had estimated within the limit. The step's second run on be05
+# (15 buffers in 9 nets) stopped in the router's third pass with DRT-1231 on
+# u_lookup/s2_id[18]/SE, a pin beside a new cell that the repair did not
+# touch, so the nets of every cell within ECO_ACCESS_HALO_UM of a new or
+# moved cell are routed again as well. SLICE_ECO_ROUTE = 0 leaves the step
+# out and keeps the swaps alone.
+SLICE_ECO_ROUTE ?= 1
+ECO_ACCESS_HALO_UM = 1.0
 # Detailed routing of the ECO runs on its own, on pinned threads
 SLICE_ECO_ROUTE_THREADS = 8
 $(SLICE_ECO_RESULTS)/6_1_fill.odb: $(SLICE_ECO_RESULTS)/6_0_swapped.odb $(BACKEND_ROOT)/flow/common/eco_route.tcl \
@@ -147,7 +150,7 @@ ifeq ($(SLICE_ECO_ROUTE),1)
 	  RUN_LOG_NAME_STEM=eco_route \
 	  ECO_INPUT=$< ECO_SPEF=$(SLICE_BE_RESULTS)/6_final.spef ECO_SDC=$(BACKEND_ROOT)/flow/dct_slice/dct_slice.sdc \
 	  ECO_CLOCK_LAYERS=M5-M6 'ECO_LAYER_ADJUSTMENTS=M2 0.45 M3 0.35 M4 0.25 M5 0.15 M6 0.15' \
-	  ECO_SLEW_MARGIN_PCT=$(ECO_SLEW_MARGIN_PCT),$(SLICE_ECO_ROUTE_THREADS))
+	  ECO_SLEW_MARGIN_PCT=$(ECO_SLEW_MARGIN_PCT) ECO_ACCESS_HALO_UM=$(ECO_ACCESS_HALO_UM),$(SLICE_ECO_ROUTE_THREADS))
 else
 	cp $< $@
 endif

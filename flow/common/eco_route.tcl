@@ -17,7 +17,9 @@
 # then detailed_route). It fails if an untouched net lost its wires or if a
 # net is left unrouted, and writes 6_1_fill.odb of the ECO's flow variant.
 # Routing layers: ECO_CLOCK_LAYERS, and ECO_LAYER_ADJUSTMENTS as layer and
-# adjustment pairs, as the level's global-route hook sets them.
+# adjustment pairs, as the level's global-route hook sets them. With
+# ECO_ACCESS_HALO_UM, the nets of every cell within that distance of a moved
+# cell are routed again as well.
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -193,6 +195,34 @@ dict for {name pins} [eco_net_pins $block] {
     dict set dirty $name 1
   }
 }
+# Nets beside the moved cells are routed again too. A new cell can take the
+# access point of a neighbour's pin, and the router then stopped on that
+# untouched pin (DRT-1231, u_lookup/s2_id[18]/SE, be05's routed ECO).
+set halo [expr {round([eco_setting ECO_ACCESS_HALO_UM] eq "" ? 0 : $::env(ECO_ACCESS_HALO_UM) * [$block getDbUnitsPerMicron])}]
+set neighbours 0
+if {$halo > 0 && [llength $moved]} {
+  set boxes {}
+  foreach name $moved {
+    set box [[$block findInst $name] getBBox]
+    lappend boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+      [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+  }
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    foreach area $boxes {
+      lassign $area x1 y1 x2 y2
+      if {[$box xMax] < $x1 || [$box xMin] > $x2 || [$box yMax] < $y1 || [$box yMin] > $y2} continue
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && ![dict exists $dirty [$net getName]]} {
+          dict set dirty [$net getName] 1
+          incr neighbours
+        }
+      }
+      break
+    }
+  }
+}
 set destroyed 0
 foreach name [dict keys $dirty] {
   set net [$block findNet $name]
@@ -202,7 +232,7 @@ foreach name [dict keys $dirty] {
     incr destroyed
   }
 }
-puts "eco_route: [llength $moved] cells new, resized or moved; [dict size $dirty] nets to route again, $destroyed of them had wires"
+puts "eco_route: [llength $moved] cells new, resized or moved; [dict size $dirty] nets to route again ($neighbours beside them), $destroyed of them had wires"
 
 # Every wire that was not removed on purpose must still be there
 set routed_now [eco_routed_nets $block]
