@@ -110,7 +110,8 @@ $(SLICE_ECO_SETTINGS): slice-eco-settings
 # the 320 ps limit, which the swaps' drivers missed by up to 4.2 ps (be05)
 ECO_SLEW_MARGIN_PCT = 6
 SLICE_ECO_ROUTE_SETTINGS = $(SLICE_ECO_REPORTS)/eco_route_settings.txt
-SLICE_ECO_ROUTE_VALUES = route $(SLICE_ECO_ROUTE) slew_margin_pct $(ECO_SLEW_MARGIN_PCT) access_halo_um $(ECO_ACCESS_HALO_UM)
+SLICE_ECO_ROUTE_VALUES = route $(SLICE_ECO_ROUTE) slew_margin_pct $(ECO_SLEW_MARGIN_PCT) access_halo_um $(ECO_ACCESS_HALO_UM) retries $(ECO_ACCESS_RETRIES) \
+  split $(ECO_SPLIT_SLEW_PS) $(ECO_SPLIT_LOADS) $(ECO_SPLIT_BUFFER_CELL)
 .PHONY: slice-eco-route-settings
 slice-eco-route-settings:
 	mkdir -p $(SLICE_ECO_REPORTS)
@@ -136,10 +137,17 @@ $(SLICE_ECO_RESULTS)/6_0_swapped.odb: $(SLICE_BE_RESULTS)/6_final.odb $(BACKEND_
 # (15 buffers in 9 nets) stopped in the router's third pass with DRT-1231 on
 # u_lookup/s2_id[18]/SE, a pin beside a new cell that the repair did not
 # touch, so the nets of every cell within ECO_ACCESS_HALO_UM of a new or
-# moved cell are routed again as well. SLICE_ECO_ROUTE = 0 leaves the step
-# out and keeps the swaps alone.
+# moved cell are routed again as well. repair_design found the two nets but
+# left them alone, since its own wire estimate gave 109 ps, so nets with a
+# pin over ECO_SPLIT_SLEW_PS on the extracted wires are split into groups of
+# ECO_SPLIT_LOADS behind new buffers. SLICE_ECO_ROUTE = 0 leaves the step out
+# and keeps the swaps alone.
 SLICE_ECO_ROUTE ?= 1
 ECO_ACCESS_HALO_UM = 1.0
+ECO_ACCESS_RETRIES = 6
+ECO_SPLIT_SLEW_PS = 300
+ECO_SPLIT_LOADS = 16
+ECO_SPLIT_BUFFER_CELL = BUFx6f_ASAP7_75t_L
 # Detailed routing of the ECO runs on its own, on pinned threads
 SLICE_ECO_ROUTE_THREADS = 8
 $(SLICE_ECO_RESULTS)/6_1_fill.odb: $(SLICE_ECO_RESULTS)/6_0_swapped.odb $(BACKEND_ROOT)/flow/common/eco_route.tcl \
@@ -150,7 +158,9 @@ ifeq ($(SLICE_ECO_ROUTE),1)
 	  RUN_LOG_NAME_STEM=eco_route \
 	  ECO_INPUT=$< ECO_SPEF=$(SLICE_BE_RESULTS)/6_final.spef ECO_SDC=$(BACKEND_ROOT)/flow/dct_slice/dct_slice.sdc \
 	  ECO_CLOCK_LAYERS=M5-M6 'ECO_LAYER_ADJUSTMENTS=M2 0.45 M3 0.35 M4 0.25 M5 0.15 M6 0.15' \
-	  ECO_SLEW_MARGIN_PCT=$(ECO_SLEW_MARGIN_PCT) ECO_ACCESS_HALO_UM=$(ECO_ACCESS_HALO_UM),$(SLICE_ECO_ROUTE_THREADS))
+	  ECO_SLEW_MARGIN_PCT=$(ECO_SLEW_MARGIN_PCT) ECO_ACCESS_HALO_UM=$(ECO_ACCESS_HALO_UM) ECO_ACCESS_RETRIES=$(ECO_ACCESS_RETRIES) \
+	  ECO_SPLIT_SLEW_PS=$(ECO_SPLIT_SLEW_PS) ECO_SPLIT_LOADS=$(ECO_SPLIT_LOADS) \
+	  ECO_SPLIT_BUFFER_CELL=$(ECO_SPLIT_BUFFER_CELL),$(SLICE_ECO_ROUTE_THREADS))
 else
 	cp $< $@
 endif

@@ -19,7 +19,9 @@
 # Routing layers: ECO_CLOCK_LAYERS, and ECO_LAYER_ADJUSTMENTS as layer and
 # adjustment pairs, as the level's global-route hook sets them. With
 # ECO_ACCESS_HALO_UM, the nets of every cell within that distance of a moved
-# cell are routed again as well.
+# cell are routed again as well. ECO_SPLIT_SLEW_PS, ECO_SPLIT_LOADS and
+# ECO_SPLIT_BUFFER_CELL split the nets that repair_design leaves over the
+# slew target.
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -148,6 +150,67 @@ eco_report "before repair"
 if {[eco_setting ECO_SLEW_MARGIN_PCT] ne ""} {
   repair_design -slew_margin $::env(ECO_SLEW_MARGIN_PCT) -verbose
 }
+
+# Nets whose wire sets the slew
+# repair_design estimates the wire of a net that it works on, and on be07's
+# scan-enable nets of 180 um it read 109 ps where the extracted wires give
+# 366 ps, so it left them alone. The loads of each net with a pin over
+# ECO_SPLIT_SLEW_PS on the extracted wires are split by place into groups of
+# at most ECO_SPLIT_LOADS, each behind a new ECO_SPLIT_BUFFER_CELL at its centre.
+if {[eco_setting ECO_SPLIT_SLEW_PS] ne ""} {
+  set split_master [[ord::get_db] findMaster $::env(ECO_SPLIT_BUFFER_CELL)]
+  if {$split_master eq "NULL"} { error "eco_route: no master $::env(ECO_SPLIT_BUFFER_CELL)" }
+  set split_nets [dict create]
+  foreach pin [get_pins -hierarchical *] {
+    if {[get_property $pin direction] ne "input"} continue
+    set slew [get_property $pin slew_max]
+    if {$slew eq "" || $slew <= $::env(ECO_SPLIT_SLEW_PS)} continue
+    set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+    dict set split_nets [$net getName] $net
+  }
+  set split_count 0
+  dict for {name net} $split_nets {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} { lappend loads $iterm }
+    }
+    set xs {}
+    set ys {}
+    foreach iterm $loads {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+      [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+    set ordered [lsort -integer -index 1 [lmap iterm $loads {
+      list $iterm [lindex [[$iterm getInst] getLocation] $axis]
+    }]]
+    set groups [expr {max(2, ($::env(ECO_SPLIT_LOADS) + [llength $loads] - 1) / $::env(ECO_SPLIT_LOADS))}]
+    set size [expr {([llength $ordered] + $groups - 1) / $groups}]
+    for {set first 0} {$first < [llength $ordered]} {incr first $size} {
+      set group [lmap item [lrange $ordered $first [expr {$first + $size - 1}]] {lindex $item 0}]
+      set buffer [odb::dbInst_create $block $split_master eco_split_$split_count]
+      set output [odb::dbNet_create $block eco_split_net_$split_count]
+      set sum_x 0
+      set sum_y 0
+      foreach iterm $group {
+        lassign [[$iterm getInst] getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+        $iterm disconnect
+        $iterm connect $output
+      }
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $output
+      $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+      $buffer setPlacementStatus PLACED
+      incr split_count
+    }
+    puts "eco_route: $name split into $groups groups of [llength $loads] loads"
+  }
+  puts "eco_route: [dict size $split_nets] nets split by $split_count buffers"
+}
 if {[eco_setting ECO_SETUP_MARGIN_PS] ne ""} {
   repair_timing -setup -sequence vt_swap -setup_margin $::env(ECO_SETUP_MARGIN_PS) -repair_tns 100 -verbose
 }
@@ -251,7 +314,55 @@ if {[env_var_exists_and_non_empty VIA_IN_PIN_MIN_LAYER]} { lappend route_args -v
 if {[env_var_exists_and_non_empty VIA_IN_PIN_MAX_LAYER]} { lappend route_args -via_in_pin_top_layer $::env(VIA_IN_PIN_MAX_LAYER) }
 if {[env_var_exists_and_non_empty OR_SEED]} { lappend route_args -or_seed $::env(OR_SEED) }
 if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} { lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) }
-detailed_route {*}$route_args
+
+# The router can stop on a pin far from every change that has no access point
+# among the wires kept (DRT-1231: u_in_queue/g_entry[4].data_q[63]/SE on be07,
+# 60 um from the nearest new cell). The nets of that cell and of its
+# neighbours lose their wires too, and the route runs again, up to
+# ECO_ACCESS_RETRIES times. The pin is read from the step's own log, since
+# the error carries only its code.
+proc eco_access_pin {} {
+  set path $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log
+  if {![file readable $path]} { error "eco_route: cannot read $path for the pin of DRT-1231" }
+  set source [open $path]
+  set pin ""
+  while {[gets $source line] >= 0} {
+    regexp {\[ERROR DRT-1231\] Pin (\S+) does not have access point} $line -> pin
+  }
+  close $source
+  if {$pin eq ""} { error "eco_route: DRT-1231 without a pin in $path" }
+  return $pin
+}
+set retries [expr {[eco_setting ECO_ACCESS_RETRIES] eq "" ? 0 : $::env(ECO_ACCESS_RETRIES)}]
+set failed_pins {}
+while {[catch {detailed_route {*}$route_args} message]} {
+  if {![string match *DRT-1231* $message] || [llength $failed_pins] >= $retries} {
+    error $message
+  }
+  set pin [eco_access_pin]
+  if {$pin in $failed_pins} { error "eco_route: DRT-1231 again on $pin" }
+  lappend failed_pins $pin
+  set inst [$block findInst [regsub {/[^/]+$} $pin {}]]
+  if {$inst eq "NULL"} { error "eco_route: no instance for $pin" }
+  set box [$inst getBBox]
+  set x1 [expr {[$box xMin] - $halo}]
+  set y1 [expr {[$box yMin] - $halo}]
+  set x2 [expr {[$box xMax] + $halo}]
+  set y2 [expr {[$box yMax] + $halo}]
+  set cleared 0
+  foreach other [$block getInsts] {
+    set other_box [$other getBBox]
+    if {[$other_box xMax] < $x1 || [$other_box xMin] > $x2 || [$other_box yMax] < $y1 || [$other_box yMin] > $y2} continue
+    foreach iterm [$other getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr cleared
+      }
+    }
+  }
+  puts "eco_route: DRT-1231 on $pin; $cleared nets around it lose their wires, route again"
+}
 
 # Every signal net with more than one pin has wires again
 set open {}
