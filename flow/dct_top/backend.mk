@@ -29,6 +29,13 @@ export TOP_TREE_BUFFERS = BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75
 export TOP_TREE_CLUSTER_SIZE = 12
 export TOP_TREE_CLUSTER_DIAMETER = 40
 export TOP_TREE_BUFFER_DISTANCE = 50
+# TOP_TRUNK_WIRE_RC: horizontal and vertical resistance (kohm/um) and
+# capacitance (fF/um) of the trunk's wires, M6 and M7 at double spacing, in
+# the estimates after the tree. The resistance is the layers' own. The
+# capacitance is what tb04's extraction gave the tree builder's double-spaced
+# nets on M6 in the spine (0.108 to 0.150 fF/um), where minimum spacing gave
+# 0.16 to 0.18. Empty leaves the platform's clock wire on the trunk too.
+export TOP_TRUNK_WIRE_RC ?= 0.0119 0.13 0.0125 0.13
 # TOP_GROUP_LEAVES: the most leaves under one group root
 export TOP_GROUP_LEAVES = 40
 # TOP_PORT_SKIP: ports whose registers are not port registers. The scan

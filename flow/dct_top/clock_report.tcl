@@ -8,10 +8,83 @@ set_wire_rc -clock -layers {M5 M6 M7}
 set ::clock_tree_built 1
 source $::env(TOP_SDC_FILE)
 set_propagated_clock [all_clocks]
+
+# Placement estimate with the trunk at its rule's RC
+# The estimate gives every clock wire the RC of M5 to M7 at minimum spacing,
+# while the trunk keeps double spacing on M6 and M7. Its nets are therefore
+# taken from a second estimate at TOP_TRUNK_WIRE_RC, and the two are read
+# back as one SPEF for each corner. An empty TOP_TRUNK_WIRE_RC leaves the
+# plain estimate.
+proc top_estimate_parasitics {} {
+  if {![info exists ::env(TOP_TRUNK_WIRE_RC)] || [llength $::env(TOP_TRUNK_WIRE_RC)] == 0} {
+    estimate_parasitics -placement
+    return
+  }
+  lassign $::env(TOP_TRUNK_WIRE_RC) h_res h_cap v_res v_cap
+  set trunk {}
+  foreach net [[ord::get_db_block] getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL" && [$rule getName] eq "clock_trunk"} { dict set trunk [$net getName] 1 }
+  }
+  set stem $::env(OBJECTS_DIR)/top_estimate
+  set_wire_rc -clock -h_resistance $h_res -h_capacitance $h_cap -v_resistance $v_res -v_capacitance $v_cap
+  estimate_parasitics -placement -spef_file ${stem}_trunk.spef
+  set_wire_rc -clock -layers {M5 M6 M7}
+  estimate_parasitics -placement -spef_file ${stem}_all.spef
+  set corners $::env(CORNERS)
+  foreach corner $corners {
+    set suffix [expr {[llength $corners] > 1 ? "_$corner" : ""}]
+
+    # Sections of the trunk's nets
+    set sections {}
+    set name ""
+    set stream [open ${stem}_trunk$suffix.spef]
+    while {[gets $stream line] >= 0} {
+      if {[regexp {^\*D_NET (\S+)} $line -> net]} {
+        set name [expr {[dict exists $trunk $net] ? $net : ""}]
+      }
+      if {$name ne ""} { dict append sections $name $line\n }
+      if {[string match {[*]END*} $line]} { set name "" }
+    }
+    close $stream
+    if {[dict size $sections] != [dict size $trunk]} {
+      utl::error FLW 984 "trunk estimate: [dict size $sections] of [dict size $trunk] trunk nets in ${stem}_trunk$suffix.spef"
+    }
+
+    # Every other net from the plain estimate
+    set stream [open ${stem}_all$suffix.spef]
+    set merged [open ${stem}$suffix.spef w]
+    set skip 0
+    while {[gets $stream line] >= 0} {
+      if {[regexp {^\*D_NET (\S+)} $line -> net] && [dict exists $sections $net]} {
+        puts -nonewline $merged [dict get $sections $net]
+        set skip 1
+      } elseif {!$skip} {
+        puts $merged $line
+      } elseif {[string match {[*]END*} $line]} {
+        set skip 0
+      }
+    }
+    close $stream
+    close $merged
+    if {[llength $corners] > 1} {
+      read_spef -corner $corner ${stem}$suffix.spef
+    } else {
+      read_spef ${stem}$suffix.spef
+    }
+    file delete ${stem}_trunk$suffix.spef ${stem}_all$suffix.spef ${stem}$suffix.spef
+  }
+}
+
 if {[info exists ::env(CLOCK_REPORT_SPEF)] && $::env(CLOCK_REPORT_SPEF) ne ""} {
   read_spef $::env(CLOCK_REPORT_SPEF)
+  set parasitics [file tail $::env(CLOCK_REPORT_SPEF)]
 } else {
-  estimate_parasitics -placement
+  top_estimate_parasitics
+  set parasitics "placement estimates"
+  if {[info exists ::env(TOP_TRUNK_WIRE_RC)] && [llength $::env(TOP_TRUNK_WIRE_RC)]} {
+    append parasitics ", trunk wires at " [join $::env(TOP_TRUNK_WIRE_RC) /] " (h and v kohm/um and fF/um)"
+  }
 }
 set corner $::env(CORNERS)
 set insertion [expr {$corner eq "fast" ? $::env(SLICE_INSERTION_FAST_PS) : $::env(SLICE_INSERTION_PS)}]
@@ -83,6 +156,18 @@ while {[llength $nets]} {
   set nets $below
 }
 
+# Slew at the trunk's loads: its inverters, the slice clock pins and the group sources
+set trunk_slews {}
+foreach net [$block getNets] {
+  set rule [$net getNonDefaultRule]
+  if {$rule eq "NULL" || [$rule getName] ne "clock_trunk"} continue
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend trunk_slews [get_property [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slew_max]
+    }
+  }
+}
+
 proc clock_mean {values} {
   return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
 }
@@ -111,9 +196,18 @@ set count [llength $sorted]
 set report $::env(REPORTS_DIR)/clock_${stage}_$corner.rpt
 set stream [open $report w]
 puts $stream "core_clk at the $corner corner, [file tail $::env(CLOCK_REPORT_ODB)], slice insertion $insertion ps"
+puts $stream "parasitics: $parasitics"
 puts $stream [format "slice clock pins       %5d  %7.1f to %7.1f ps, mean %7.1f, slew up to %.1f ps" 8 \
   [tcl::mathfunc::min {*}$slice_arrivals] [tcl::mathfunc::max {*}$slice_arrivals] $slice_mean \
   [tcl::mathfunc::max {*}$slice_slews]]
+if {[sta::find_pin clk_trunk_0/A] ne "NULL"} {
+  set pair [get_property [sta::find_pin clk_trunk_0/A] arrival_max_rise]
+  puts $stream [format "root pair and port, corner pin to clk_trunk_0: %.1f ps; trunk to the slice pins: %.1f to %.1f ps" \
+    $pair [expr {[tcl::mathfunc::min {*}$slice_arrivals] - $pair}] [expr {[tcl::mathfunc::max {*}$slice_arrivals] - $pair}]]
+}
+if {[llength $trunk_slews]} {
+  puts $stream [format "slew at the trunk's %d loads: greatest %.1f ps" [llength $trunk_slews] [tcl::mathfunc::max {*}$trunk_slews]]
+}
 puts $stream [format "slice registers, mean of pins plus insertion: %.1f ps" $wanted]
 puts $stream [format "%-14s %9s %8s %8s %8s %8s" group registers mean least greatest outside]
 foreach group [lsort [dict keys $arrivals]] {

@@ -165,16 +165,11 @@ dict for {group leaves} $::leaf_cells {
 set ::leaf_cells $groups
 
 # Trunk cells
-# LVT is the fastest flavour left. An INVx13 every 100 um reached the slice pins
-# at about 400 ps at the slow corner, against 416 ps for CKINVDCx20 every 120 um
-# and 425 ps for BUFx16f every 150 um (tb01). A BUFx16f at the corner pin keeps
-# the trunk's load off the port.
-set entry_master [$db findMaster BUFx16f_ASAP7_75t_L]
+# Every stage is an INVx13, the largest LVT inverter. BUFx24 and CKINVDCx20
+# repeaters came out slower, since the next stage's input dominates the load.
 set trunk_master [$db findMaster INVx13_ASAP7_75t_L]
-set root_master [$db findMaster BUFx12f_ASAP7_75t_L]
-set trunk_step [expr {round(100.0 * $dbu)}]
 set ::top_trunk_nets {}
-set ::top_trunk_count 0
+set ::top_trunk_cells {}
 
 # One clock buffer at a point, centred on it, with a new net on its output
 proc top_clock_buffer {block master name input x y} {
@@ -192,37 +187,11 @@ proc top_clock_buffer {block master name input x y} {
   return $net
 }
 
-# Stages along a path of points from the driver at its first point, at most
-# trunk_step apart and one at the last point; returns the last output net. An
-# inverting trunk gets an even number of stages on every path.
-proc top_trunk_path {input points name} {
-  upvar block block trunk_master master trunk_step step
-  set legs {}
-  set total 0
-  lassign [lindex $points 0] x y
-  foreach point [lrange $points 1 end] {
-    lassign $point next_x next_y
-    set length [expr {abs($next_x - $x) + abs($next_y - $y)}]
-    set count [expr {max(1, int(ceil(double($length) / $step)))}]
-    lappend legs [list $x $y $next_x $next_y $count]
-    incr total $count
-    set x $next_x
-    set y $next_y
-  }
-  if {[string match INV* [$master getName]] && $total % 2} {
-    lset legs end 4 [expr {[lindex $legs end 4] + 1}]
-  }
-  set net $input
-  foreach leg $legs {
-    lassign $leg x y next_x next_y count
-    for {set index 1} {$index <= $count} {incr index} {
-      set stage_x [expr {$x + ($next_x - $x) * $index / $count}]
-      set stage_y [expr {$y + ($next_y - $y) * $index / $count}]
-      set net [top_clock_buffer $block $master ${name}_$::top_trunk_count $net $stage_x $stage_y]
-      lappend ::top_trunk_nets [$net getName]
-      incr ::top_trunk_count
-    }
-  }
+proc top_trunk_stage {name input x y} {
+  upvar block block trunk_master master
+  set net [top_clock_buffer $block $master $name $input $x $y]
+  lappend ::top_trunk_nets [$net getName]
+  lappend ::top_trunk_cells $name
   return $net
 }
 
@@ -244,30 +213,54 @@ foreach iterm [$clock_net getITerms] {
   }
   $iterm disconnect
 }
+lappend ::top_trunk_nets [$clock_net getName]
 
-# Trunk: up the west margin to the spine, along it to the centre, then a
-# balanced tree through the middle of each half to one tap per column
+# Root pair at the corner pin
+# Its wire runs 65 um up the west margin and back to the foot, so that it
+# adds two stages of the trunk's own kind ahead of every register.
 set margin_x [expr {([$port_box xMin] + [$port_box xMax]) / 2 + round(1.0 * $dbu)}]
+set foot_y [expr {[$port_box yMax] + round(1.0 * $dbu)}]
+set pair_step [expr {round(65.0 * $dbu)}]
+set net [top_trunk_stage clk_pair_0 $clock_net $margin_x $foot_y]
+set net [top_trunk_stage clk_pair_1 $net $margin_x [expr {$foot_y + $pair_step}]]
+
+# Up the west margin to the spine's centre line, and along it to the centre
 set centre_x [expr {([lindex $column_x 0] + [lindex $column_x 1] + [lindex $column_x 2] + [lindex $column_x 3]) / 4}]
-set west_x [expr {([lindex $column_x 0] + [lindex $column_x 1]) / 2}]
-set east_x [expr {([lindex $column_x 2] + [lindex $column_x 3]) / 2}]
-set start [list $margin_x [expr {[$port_box yMax] + round(1.0 * $dbu)}]]
-set entry [top_clock_buffer $block $entry_master clk_entry $clock_net {*}$start]
-lappend ::top_trunk_nets [$entry getName]
-set centre [top_trunk_path $entry [list $start [list $margin_x $spine_y] [list $centre_x $spine_y]] clk_trunk]
-set halves [list \
-  [top_trunk_path $centre [list [list $centre_x $spine_y] [list $west_x $spine_y]] clk_west] \
-  [top_trunk_path $centre [list [list $centre_x $spine_y] [list $east_x $spine_y]] clk_east]]
-set half_x [list $west_x $east_x]
+set net [top_trunk_stage clk_trunk_0 $net $margin_x $foot_y]
+set net [top_trunk_stage clk_trunk_1 $net $margin_x [expr {($foot_y + $spine_y) / 2}]]
+for {set step 0} {$step < 4} {incr step} {
+  set net [top_trunk_stage clk_trunk_[expr {$step + 2}] $net \
+    [expr {$margin_x + ($centre_x - $margin_x) * $step / 4}] $spine_y]
+}
+set centre $net
+
+# Branches to the middle of each half, on the channels between columns 0 and 1
+# and between columns 2 and 3
+set half_x [list [expr {([lindex $column_x 0] + [lindex $column_x 1]) / 2}] \
+  [expr {([lindex $column_x 2] + [lindex $column_x 3]) / 2}]]
+set halves {}
+foreach side {west east} x $half_x {
+  set net [top_trunk_stage clk_${side}_0 $centre $centre_x $spine_y]
+  lappend halves [top_trunk_stage clk_${side}_1 $net [expr {($centre_x + $x) / 2}] $spine_y]
+}
+
+# Column taps
+# The last stage of each column drives two tap inverters, one for the
+# column's two slice pins and one for the top's trees, so that every branch
+# carries the same load.
 set ::top_taps {}
 for {set column 0} {$column < 4} {incr column} {
   set half [expr {$column / 2}]
-  set tap [top_trunk_path [lindex $halves $half] \
-    [list [list [lindex $half_x $half] $spine_y] [list [lindex $column_x $column] $spine_y]] clk_column$column]
+  set x [lindex $column_x $column]
+  set net [top_trunk_stage clk_column${column}_0 [lindex $halves $half] [lindex $half_x $half] $spine_y]
+  set slice_tap [top_trunk_stage clk_column${column}_slices $net $x $spine_y]
   foreach number [list [expr {2 * $column}] [expr {2 * $column + 1}]] {
-    [dict get $slice_pins u_slice$number] connect $tap
+    [dict get $slice_pins u_slice$number] connect $slice_tap
   }
-  dict set ::top_taps $column [$tap getName]
+  dict set ::top_taps $column [[top_trunk_stage clk_column${column}_top $net $x $spine_y] getName]
+}
+if {[llength $::top_trunk_cells] != 2 + 6 + 2 * 2 + 4 * 3} {
+  utl::error FLW 983 "trunk of [llength $::top_trunk_cells] inverters, expected 24"
 }
 
 # Trunk wires at double spacing
@@ -299,9 +292,9 @@ set source_points {}
 for {set column 0} {$column < 4} {incr column} {
   dict set source_points column$column [list [dict get $::top_taps $column] [lindex $column_x $column] $spine_y]
 }
-dict set source_points channel1 [list [[lindex $halves 0] getName] $west_x $spine_y]
+dict set source_points channel1 [list [[lindex $halves 0] getName] [lindex $half_x 0] $spine_y]
 dict set source_points channel2 [list [$centre getName] $centre_x $spine_y]
-dict set source_points channel3 [list [[lindex $halves 1] getName] $east_x $spine_y]
+dict set source_points channel3 [list [[lindex $halves 1] getName] [lindex $half_x 1] $spine_y]
 set channel_sources {column0 channel1 channel2 channel3 column3}
 set source_master [$db findMaster BUFx16f_ASAP7_75t_L]
 set ::top_sources {}
@@ -386,6 +379,16 @@ if {[dict size $leaf_pins] != [llength [concat {*}[dict values $::leaf_cells]]]}
   utl::error FLW 980 "[dict size $leaf_pins] sinks on core_clk besides the slices, but [llength [concat {*}[dict values $::leaf_cells]]] leaves"
 }
 
+# Trunk out of repair
+# The flow clones every clock inverter next to each of its loads right after
+# this hook (repair_clock_inverters), and repair after the tree resizes and
+# rebuffers. Either gives the trunk new nets without the rule, and the clones
+# moved each stage to the next one's place, which left the corner pin's
+# 171 um leg without a repeater in tb05. The group sources are on the
+# trunk's nets by now, and nothing may connect to them later.
+set_dont_touch [get_cells $::top_trunk_cells]
+set_dont_touch [get_nets $::top_trunk_nets]
+
 # Nets for the tree builder: the group roots, apb_clk and any gate on it
 # The leaf gates of core_clk drive their registers directly, so their outputs
 # are not listed.
@@ -399,4 +402,4 @@ foreach iterm [$apb_net getITerms] {
   }
 }
 set ::env(CTS_ARGS) [concat $::env(CTS_ARGS) [list -clk_nets [join $::top_clock_nets " "]]]
-utl::info FLW 972 "trunk of $::top_trunk_count buffers, [dict size $::top_taps] taps, [dict size $::top_sources] sources, [dict size $::top_leaf_feeds] groups, [llength $::top_clock_nets] nets for the tree builder"
+utl::info FLW 972 "trunk of [llength $::top_trunk_cells] inverters, [dict size $::top_taps] taps, [dict size $::top_sources] sources, [dict size $::top_leaf_feeds] groups, [llength $::top_clock_nets] nets for the tree builder"

@@ -10,7 +10,80 @@ set dbu [$block getDbUnitsPerMicron]
 set ::clock_tree_built 1
 source $::env(TOP_SDC_FILE)
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+
+# Trunk cells stay where the tree step legalized them
+foreach name $::top_trunk_cells {
+  [$block findInst $name] setPlacementStatus FIRM
+}
+
+# Placement estimate with the trunk at its rule's RC
+# The estimate gives every clock wire the RC of M5 to M7 at minimum spacing,
+# while the trunk keeps double spacing on M6 and M7. Its nets are therefore
+# taken from a second estimate at TOP_TRUNK_WIRE_RC, and the two are read
+# back as one SPEF for each corner. An empty TOP_TRUNK_WIRE_RC leaves the
+# plain estimate.
+proc top_estimate_parasitics {} {
+  if {![info exists ::env(TOP_TRUNK_WIRE_RC)] || [llength $::env(TOP_TRUNK_WIRE_RC)] == 0} {
+    estimate_parasitics -placement
+    return
+  }
+  lassign $::env(TOP_TRUNK_WIRE_RC) h_res h_cap v_res v_cap
+  set trunk {}
+  foreach net [[ord::get_db_block] getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL" && [$rule getName] eq "clock_trunk"} { dict set trunk [$net getName] 1 }
+  }
+  set stem $::env(OBJECTS_DIR)/top_estimate
+  set_wire_rc -clock -h_resistance $h_res -h_capacitance $h_cap -v_resistance $v_res -v_capacitance $v_cap
+  estimate_parasitics -placement -spef_file ${stem}_trunk.spef
+  set_wire_rc -clock -layers {M5 M6 M7}
+  estimate_parasitics -placement -spef_file ${stem}_all.spef
+  set corners $::env(CORNERS)
+  foreach corner $corners {
+    set suffix [expr {[llength $corners] > 1 ? "_$corner" : ""}]
+
+    # Sections of the trunk's nets
+    set sections {}
+    set name ""
+    set stream [open ${stem}_trunk$suffix.spef]
+    while {[gets $stream line] >= 0} {
+      if {[regexp {^\*D_NET (\S+)} $line -> net]} {
+        set name [expr {[dict exists $trunk $net] ? $net : ""}]
+      }
+      if {$name ne ""} { dict append sections $name $line\n }
+      if {[string match {[*]END*} $line]} { set name "" }
+    }
+    close $stream
+    if {[dict size $sections] != [dict size $trunk]} {
+      utl::error FLW 984 "trunk estimate: [dict size $sections] of [dict size $trunk] trunk nets in ${stem}_trunk$suffix.spef"
+    }
+
+    # Every other net from the plain estimate
+    set stream [open ${stem}_all$suffix.spef]
+    set merged [open ${stem}$suffix.spef w]
+    set skip 0
+    while {[gets $stream line] >= 0} {
+      if {[regexp {^\*D_NET (\S+)} $line -> net] && [dict exists $sections $net]} {
+        puts -nonewline $merged [dict get $sections $net]
+        set skip 1
+      } elseif {!$skip} {
+        puts $merged $line
+      } elseif {[string match {[*]END*} $line]} {
+        set skip 0
+      }
+    }
+    close $stream
+    close $merged
+    if {[llength $corners] > 1} {
+      read_spef -corner $corner ${stem}$suffix.spef
+    } else {
+      read_spef ${stem}$suffix.spef
+    }
+    file delete ${stem}_trunk$suffix.spef ${stem}_all$suffix.spef ${stem}$suffix.spef
+  }
+}
+
+top_estimate_parasitics
 report_worst_slack -max -digits 1
 
 # Mean, least and greatest late arrival of the clock at a list of pins, at
@@ -196,7 +269,7 @@ dict for {group feed} $::top_leaf_feeds {
   top_set_delay $group 1
   dict set stage_delay $group $stage_estimate
 }
-estimate_parasitics -placement
+top_estimate_parasitics
 dict for {group feed} $::top_leaf_feeds {
   dict set last_mean $group [lindex [top_arrivals [top_group_pins $group]] 0]
 }
@@ -213,7 +286,7 @@ for {set round 0} {$round < 6} {incr round} {
     dict set changed $group [expr {$wanted - $length}]
   }
   if {![dict size $changed]} break
-  estimate_parasitics -placement
+  top_estimate_parasitics
   dict for {group stages} $changed {
     set mean [lindex [top_arrivals [top_group_pins $group]] 0]
     set gained [expr {($mean - [dict get $last_mean $group]) / $stages}]
@@ -250,6 +323,10 @@ report_worst_slack -min -digits 1
 # The order follows the registers' final arrivals, so it comes after the
 # delay chains and ahead of hold repair.
 source $::env(FLOW_ROOT)/flow/common/scan_order.tcl
+
+# Repair works on the plain estimate, which the resizer updates itself as it
+# edits nets. The trunk lies on both sides of nearly every path, so its RC
+# moves little of the slack.
 estimate_parasitics -placement
 report_worst_slack -min -digits 1
 
