@@ -273,15 +273,16 @@ foreach name $::top_trunk_nets {
 }
 
 # Sources of the groups
-# A group in the spine hangs on its column's tap. Any other group reaches its
-# root down the channel nearest to it and hangs on the trunk's branch point
-# at the top of that channel, which the clock reaches 55 to 135 ps before the
-# taps. The channels at the edges take the outer taps. From the taps, groups
-# down the channels and in the south margin came up to 60 ps after the
-# slices' registers with no delay stage. Each source is one buffer, so that
-# the trunk's load, and with it the slice pins' arrival, does not change with
-# the number of groups. With every group on its tap the slice pins came 17 ps
-# later and spread over 16 ps.
+# A group in the spine hangs on its column's top tap. Any other group reaches
+# its root down the channel nearest to it and hangs on the trunk's branch
+# point at the top of that channel, the middle of a half or the centre, two
+# and four stages ahead of the taps. The channels at the edges take the outer
+# taps. From the taps, groups down the channels and in the south margin came
+# up to 60 ps after the slices' registers with no delay stage. Each source is
+# one buffer, so that the trunk's load, and with it the slice pins' arrival,
+# does not change with the number of groups. The source on the west half's
+# branch has no twin in the east half, which puts the west slice pins about
+# 4 ps after the east ones.
 set core [$block getCoreArea]
 set channels [list [expr {([$core xMin] + [lindex $column_left 0]) / 2}]]
 for {set column 1} {$column < 4} {incr column} {

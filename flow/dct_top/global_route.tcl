@@ -16,8 +16,13 @@ set_global_routing_layer_adjustment M5 0.15
 set_global_routing_layer_adjustment M6 0.15
 set_global_routing_layer_adjustment M7 0.15
 
-# Clock nets on M5 to M7, the trunk's upper layers, as estimated at the tree
-set_routing_layers -clock M5-M7
+# Clock nets on M6 and M7
+# The router has no layer range for one net, only one for every clock net
+# that drives no register, so the trunk runs up the margin on M7 and along the
+# spine on M6, and the group trees above their leaves go with it. The taps'
+# nets to the slice pins drive register clock pins in the router's eyes and
+# take the signal layers.
+set_routing_layers -clock M6-M7
 set_wire_rc -clock -layers {M5 M6 M7}
 
 # Repair at global route, capped as after the tree
