@@ -280,9 +280,9 @@ foreach name $::top_trunk_nets {
 # taps. From the taps, groups down the channels and in the south margin came
 # up to 60 ps after the slices' registers with no delay stage. Each source is
 # one buffer, so that the trunk's load, and with it the slice pins' arrival,
-# does not change with the number of groups. The source on the west half's
-# branch has no twin in the east half, which puts the west slice pins about
-# 4 ps after the east ones.
+# does not change with the number of groups. No group of t05 takes channel 3,
+# so the source on the west half's branch has no twin in the east half, and
+# the west slice pins come about 5 ps after the east ones.
 set core [$block getCoreArea]
 set channels [list [expr {([$core xMin] + [lindex $column_left 0]) / 2}]]
 for {set column 1} {$column < 4} {incr column} {
