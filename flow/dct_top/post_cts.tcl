@@ -4,11 +4,7 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 
-# Constraints with the built tree
-# SDC_FILE is unset in this stage, so the path comes in TOP_SDC_FILE. The SDC
-# reads ::clock_tree_built to take the port budgets from the mean arrival.
-set ::clock_tree_built 1
-source $::env(TOP_SDC_FILE)
+# Clocks through the built tree, on the placement's constraints
 set_propagated_clock [all_clocks]
 
 # Trunk cells stay where the tree step legalized them
@@ -315,6 +311,18 @@ puts $report [format "%-22s %8d %8.1f %8.1f %8.1f" spine [llength $all_pins] $me
 puts $report [format "target %.1f ps (slice pins plus %s ps of slice insertion)" $target $::env(SLICE_INSERTION_PS)]
 close $report
 puts [exec cat $::env(REPORTS_DIR)/4_clock_balance.rpt]
+
+# Constraints with the built tree
+# SDC_FILE is unset in this stage, so the path comes in TOP_SDC_FILE. The SDC
+# reads ::clock_tree_built to take the port budgets from the mean arrival, by
+# way of a reference register that it picks near the mean when it is read.
+# It is read once the delay chains are set. Read before them, it picked a
+# register that ended 8 ps ahead of the final mean at SS and 4.5 ps at FF,
+# and every port budget took that over, here and in the constraints that the
+# stage writes for global route.
+set ::clock_tree_built 1
+source $::env(TOP_SDC_FILE)
+set_propagated_clock [all_clocks]
 report_clock_latency -digits 1
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
