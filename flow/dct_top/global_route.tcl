@@ -9,11 +9,16 @@ source $::env(TOP_FLOW_DIR)/macro_obs.tcl
 # 3,915 rechecks, 3,149 shorts), and took 77 of its 320 minutes. The slice met
 # the same on M2 until its global route moved wires upward (be02), so the top
 # now leaves M2 and M3 more of their tracks for pin access too.
+# M4 and M6 hold no cell pins, and with M2 they are the spine's only
+# horizontal layers. Every trunk crosses the spine's M5 strap columns, whose
+# rail vias put an M4 pad in each row, and at the response crossbar tb05's
+# global route overflowed in those columns (40 of its 42 boxes in the spine,
+# 88 overflows on M6, where the clock tree runs). They keep less in reserve.
 set_global_routing_layer_adjustment M2 0.45
 set_global_routing_layer_adjustment M3 0.35
-set_global_routing_layer_adjustment M4 0.25
+set_global_routing_layer_adjustment M4 0.15
 set_global_routing_layer_adjustment M5 0.15
-set_global_routing_layer_adjustment M6 0.15
+set_global_routing_layer_adjustment M6 0.05
 set_global_routing_layer_adjustment M7 0.15
 
 # Clock nets on M5 to M7, the trunk's upper layers, as estimated at the tree
