@@ -36,6 +36,14 @@ export TOP_TREE_BUFFER_DISTANCE = 50
 # nets on M6 in the spine (0.108 to 0.150 fF/um), where minimum spacing gave
 # 0.16 to 0.18. Empty leaves the platform's clock wire on the trunk too.
 export TOP_TRUNK_WIRE_RC ?= 0.0119 0.13 0.0125 0.13
+# TOP_ROOT_PAIR: 1 puts two more INVx13 at the corner pin. The design plan
+# set them to lift the registers into the insertion window from below, with
+# a trunk of about 300 ps. The trunk as built reaches the slice pins at 399.4
+# to 405.5 ps at SS with the pair (its first build on t05, placement
+# estimates), of which the pair and the port's drive take 65.7 ps, and puts
+# the latest register at 642.5 ps against the specification's 595 ps, so
+# the pair is left out.
+export TOP_ROOT_PAIR ?= 0
 # TOP_GROUP_LEAVES: the most leaves under one group root
 export TOP_GROUP_LEAVES = 40
 # TOP_PORT_SKIP: ports whose registers are not port registers. The scan

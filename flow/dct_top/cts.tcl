@@ -217,12 +217,16 @@ lappend ::top_trunk_nets [$clock_net getName]
 
 # Root pair at the corner pin
 # Its wire runs 65 um up the west margin and back to the foot, so that it
-# adds two stages of the trunk's own kind ahead of every register.
+# adds two stages of the trunk's own kind ahead of every register. With
+# TOP_ROOT_PAIR = 0 the port drives the trunk's first stage.
 set margin_x [expr {([$port_box xMin] + [$port_box xMax]) / 2 + round(1.0 * $dbu)}]
 set foot_y [expr {[$port_box yMax] + round(1.0 * $dbu)}]
 set pair_step [expr {round(65.0 * $dbu)}]
-set net [top_trunk_stage clk_pair_0 $clock_net $margin_x $foot_y]
-set net [top_trunk_stage clk_pair_1 $net $margin_x [expr {$foot_y + $pair_step}]]
+set net $clock_net
+if {$::env(TOP_ROOT_PAIR)} {
+  set net [top_trunk_stage clk_pair_0 $net $margin_x $foot_y]
+  set net [top_trunk_stage clk_pair_1 $net $margin_x [expr {$foot_y + $pair_step}]]
+}
 
 # Up the west margin to the spine's centre line, and along it to the centre
 set centre_x [expr {([lindex $column_x 0] + [lindex $column_x 1] + [lindex $column_x 2] + [lindex $column_x 3]) / 4}]
