@@ -277,6 +277,8 @@ The 14.1 fF of each slice pin is the clock pin's capacitance in the first slice'
 
 The root pair is two more INVx13, each on 65 um of the trunk's wire, and it takes 44 to 45 ps at SS and 36 to 37 ps at FF in the same estimate, with at most 32 ps of slew. Built of the trunk's own cells and wire, it keeps the trunk's ratio between corners, which a chain of small delay cells would not. The port drives the pair's first inverter, the same load as before, and its 13 ps stay in the trunk's figure.
 
+The first build of this trunk on the placed top (t05, placement estimates, one corner a session) reaches the slice pins 399.4 to 405.5 ps after the corner pin at SS, 65.7 ps of it in the pair and the port's drive, which is about 100 ps over the figures above. The stage model is optimistic. The timer gives 26 to 33 ps for a plain stage of 85 um and 40 to 43 ps for a stage that drives a branch, and the 0.09 fF/um is not reached on M6, where the kit's extraction rules give about 0.13 fF/um even with no neighbour (the estimate uses that figure, from the first top's double-spaced clock nets on M6). The registers then lie at 599.6 to 642.5 ps at SS, so the build leaves the pair out (``TOP_ROOT_PAIR`` in the top's back-end settings), which should move every register some 50 ps earlier and into the window. The trunk's FF to SS ratio came out at 0.767 to 0.769 in the same estimate. The table above and the budget below still give the trunk as first planned, and the routed top is to give the figures that replace them.
+
 Slice tree
 ~~~~~~~~~~
 

@@ -140,9 +140,12 @@ $(SLICE_ECO_RESULTS)/6_0_swapped.odb: $(SLICE_BE_RESULTS)/6_final.odb $(BACKEND_
 # moved cell are routed again as well. repair_design found the two nets but
 # left them alone, since its own wire estimate gave 109 ps, so nets with a
 # pin over ECO_SPLIT_SLEW_PS on the extracted wires are split into groups of
-# ECO_SPLIT_LOADS behind new buffers. SLICE_ECO_ROUTE = 0 leaves the step out
-# and keeps the swaps alone.
-SLICE_ECO_ROUTE ?= 1
+# ECO_SPLIT_LOADS behind new buffers. On be07 the split made 4 buffers and
+# the router got past DRT-1231 on its second attempt, but it ended with 615
+# violations (273 shorts, 233 end-of-line keep-outs) between the 260 nets
+# routed again and the wires kept around them, so the step is left out
+# (SLICE_ECO_ROUTE = 0) and the final slice is the swaps alone.
+SLICE_ECO_ROUTE ?= 0
 ECO_ACCESS_HALO_UM = 1.0
 ECO_ACCESS_RETRIES = 6
 ECO_SPLIT_SLEW_PS = 300
