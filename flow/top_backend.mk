@@ -33,22 +33,22 @@ TOP_BE_HOOKS = $(TOP_BE_CONFIG) $(TOP_BE_ROOT)/flow/dct_top/cts.tcl \
 # The abstract of a placed slice gives its clock pin the whole unbuffered
 # clock net (1,218 fF), which the slice's own tree will hide behind one root
 # buffer. The seed's copy of the Liberty views takes SLICE_CLOCK_PIN_FF
-# instead, a BUFx12f input and some 15 um of wire, so that the trunk is sized
-# for the built slice.
-SLICE_CLOCK_PIN_FF = 5.0
+# instead, the pin capacitance of the routed slice's slow view (be07: 9.73 fF,
+# 10.19 at the fast corner), so that the trunk is sized for the built slice.
+SLICE_CLOCK_PIN_FF = 9.7
 # The views also time the slice's registers from an ideal clock at its pin,
 # so the copy's arcs are moved by the slice's insertion, the mean arrival at
 # its registers from the clock pin: SLICE_INSERTION_PS at the slow corner,
 # SLICE_INSERTION_FAST_PS at the fast one, and their mean in the typical view.
 # The spine's leaf groups are balanced to the slice pins plus the same figure
-# (post_cts.tcl). The values are the placed slice's leaf tree (means of 224
-# and 134 ps, flow/dct_slice/clock_report.tcl). For a routed slice each is the
-# mean that the same report gives on the final database with its SPEF, one
-# corner a session. Views written from the routed slice already hold that
-# latency in their arcs, so they must not be moved again. A new value needs a
-# new seed.
-export SLICE_INSERTION_PS ?= 225
-export SLICE_INSERTION_FAST_PS ?= 135
+# (post_cts.tcl). The values are the means that flow/dct_slice/clock_report.tcl
+# gives on the routed slice's final database with its SPEF, one corner a
+# session (be07: 214.4 ps at SS, 131.3 ps at FF, registers at 178.7 to
+# 238.3 ps and 104.9 to 150.1 ps). Views written from the routed slice already
+# hold that latency in their arcs, so they must not be moved again. A new
+# value needs a new seed.
+export SLICE_INSERTION_PS ?= 214
+export SLICE_INSERTION_FAST_PS ?= 131
 
 # Seed: a placement work area in the ORFS layout, build/dct_top by default
 TOP_BE_SEED ?= $(TOP_BE_ROOT)/build/dct_top
