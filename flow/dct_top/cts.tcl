@@ -263,8 +263,9 @@ for {set column 0} {$column < 4} {incr column} {
   }
   dict set ::top_taps $column [[top_trunk_stage clk_column${column}_top $net $x $spine_y] getName]
 }
-if {[llength $::top_trunk_cells] != 2 + 6 + 2 * 2 + 4 * 3} {
-  utl::error FLW 983 "trunk of [llength $::top_trunk_cells] inverters, expected 24"
+set expected [expr {($::env(TOP_ROOT_PAIR) ? 2 : 0) + 6 + 2 * 2 + 4 * 3}]
+if {[llength $::top_trunk_cells] != $expected} {
+  utl::error FLW 983 "trunk of [llength $::top_trunk_cells] inverters, expected $expected"
 }
 
 # Trunk wires at double spacing
