@@ -32,10 +32,11 @@ tb04    dct_top    port ECO, sign-off       -318.0     -70,460      -126  0     
 be06    dct_slice  GDS, whole sign-off      +6.5       0            -70   0         0      n/a
 t05     dct_top    detailed placement       +1.1       0            n/a   n/a       n/a    n/a
 tb05    dct_top    global route (overflow)  -140.4     -36,046      -56   166       n/a    n/a
+be07    dct_slice  GDS, whole sign-off      +20.5      0            -46   0         0      n/a
 ======  =========  =======================  =========  ===========  ====  ========  =====  =============
 
 Hold is the worst of both corners before any hold repair. WNS and TNS are at
-the last stage reached, from the flow's own timing (be04, be05, be06, tb03, tb04: sign-off's,
+the last stage reached, from the flow's own timing (be04, be05, be06, be07, tb03, tb04: sign-off's,
 on the extracted layout); tb05's overflow column is the global router's count. DRC is the
 detailed router's count at its end. Each run has its record, named
 after it (``r04_slice_landed_rtl.rst`` for r04).
