@@ -10,17 +10,22 @@ The specification is in `doc/` (reStructuredText): the design plan, the interfac
 
 ## Status
 
-The RTL is frozen, with three fixes to the top that sign-off's tb04 run gave the reasons for. It is **not signed off**. The slice has been through a second back-end pass with a new clock tree (be06) and its whole `signoff run` ends SIGNOFF FAIL with 25 checks passing: IR and gate-level simulation fail and slew is open (below); gate-level simulation passes alone since the RTL fix. The top has been synthesized and placed again from the fixed RTL with the final slice LEF and the new power-grid halo (t05), and its new tree is built (tb05); its global route ends with overflow (below), and it has no detailed route. The top's last routed database is tb04's, whose whole run (SIGNOFF FAIL, 17 checks passing) is in `runs/tb04_top_first_signoff.rst`. Figures name their run: the slice's come from be06 (flow at bc70316, record `runs/be06_slice_leaf_tree.rst`, whole run in `runs/signoff.csv`), the top's from t05 and tb05 (flow at b81b214, record `runs/tb05_top_leaf_trees.rst`) or, where marked, from tb04.
+The RTL is frozen, with three fixes to the top that sign-off's tb04 run gave the reasons for. It is **not signed off**. The slice has been through a third back-end pass (be07: a denser M5 grid, a shorter scan order, the same tree as be06), and its whole `signoff run` ends SIGNOFF OPEN with 27 checks passing; slew is its only open check (26 to 30 clock-gate SE pins on one scan-enable net, below). The top has the design plan's trunk and the fixes for its global-route congestion, and has been placed again with them (t06); its tree and global route (tb06) were running when these figures were written, and it has no detailed route. The top's last routed database is tb04's, whose whole run (SIGNOFF FAIL, 17 checks passing) is in `runs/tb04_top_first_signoff.rst`. Figures name their run: the slice's come from be07 (flow at f958e33, record `runs/be07_slice_grid_and_scan_order.rst`, whole run in `runs/signoff.csv`), the top's from t05 and tb05 (flow at b81b214, record `runs/tb05_top_leaf_trees.rst`), from the trunk's first build and the congestion trials on t05 (section Trunk of the design plan, and the settings' comments in `flow/dct_top/`), or, where marked, from tb04.
 
 Closed:
 - Size: the locked `cells` figures (50,000 slice, 30,000 top) are ceilings on the synthesized size, and the design plan states the requirements' estimates (25,000 and 15,000) beside the measured sizes. The slice is about 28,100 cells in the early synthesis that Slice design describes (Yosys `synth -flatten`, RVT cells only) and 39,587 in the flow's synthesis (`flow/common/synth.tcl`: hierarchical, ABC mapped to LVT and RVT, clock gates, ties and buffers), which is the netlist that sign-off's `synth_cells` counts (slice whole run on be06); the top's flow synthesis gave 42,888 cells by the same count (top whole run on tb04). The die outlines meet the specification's `die_area_um2` goals (slice 20,939.3 um2 of 20,940; top 235,754 um2 of 235,760).
 - RTL freeze from commit 27882c4 (the design plan, section Floorplan, which also states the final die outline: `dct_top` 686.99 x 343.17 um, 0.2358 mm2). After that commit an RTL change needs a reason from a report, a review or a failing test. The three changes since (Top design; rows C14 to C16 of the design review) come from tb04's whole run: the queue entry gates no longer wait for arbitration, each scan chain enters its slice first and is wired so in the RTL, and the column and unit reset registers are kept through synthesis. All twelve bench runs pass on the changed RTL, and a run of equivalence and the RTL comparison alone on a placed top with the scan fix passed every item.
 - Synthesis repeats exactly: three runs of each level from an empty build gave byte-identical netlists, and `make slice-synth-repeat` (in CI) fails on a netlist with one flip-flop resized.
 - The clock plan was rewritten (the design plan, section Clocks: gates at the leaves, leaf trees of one kind at both levels, port groups, a 300 ps trunk) and reviewed by a reviewer who had only the requirements and the plan; its seven findings (K1 to K7 in the design review) were fixed in the plan.
-- The slice's clock gates sit at the leaves of its tree (`flow/common/leaf_gates.tcl`): every gate is cloned to drive at most 16 registers with no buffer below it (be06: a gate sees its clock 43.9 ps ahead of its registers on average, up to 140 ps in be04). Setup at global route went from -74.2 ps (be04) to 0.0 ps, detailed routing from 2 h 43 min to 57.7 minutes, and the routed slice met setup within 0.2 ps before its Vt-swap ECO, which swapped 8 cells (be04: 120). Picture: `runs/slice_routed.png` (be06).
-- Slice sign-off on be06 passes slack at every corner (setup +6.5 ps at SS, hold +5.4 ps), DRC, LVS, equivalence, the RTL comparison, crossings, clocks, mutants, coverage, routing, placement, grid, macros and power (45.79 mW).
+- Slice IR (be07): every VSS cell over the limit in be06 sat on one rail east of the footprint RAM, whose halo cut the M5 straps so that the rail ran 3.3 um to its first feed, with a tree buffer at its end. The core's M5 straps now run at 2.7 um in place of 5.4 um, and the drop is 0.30% on VDD and 0.34% on VSS against 0.5% (be06: 0.32% and 0.66%). The slice LEF is unchanged byte for byte.
+- Slice gate-level simulation passes all 24 runs in the whole run on be07.
+- The scan reorder after the tree walks from clock net to clock net by distance, with a weight for stepping into a later clock (`flow/common/scan_order.tcl`): be07's chains run 23,596 um from flop to flop with 3 steps over 50 um, where be06 had 103 such steps up to 125 um and one of them broke the slew limit. Own scan shift passes on be07's final netlist. Hold repair at the tree added 1,504 buffers (be06: 1,064).
+- The top's trunk is built as the design plan sets it (`flow/dct_top/cts.tcl`): INVx13 stages about 85 um apart up the west margin and along the spine to two tap inverters per column, every trunk net under a spacing-only rule, the trunk's cells and nets kept out of repair and of the flow's clock-inverter cloning (which had moved tb05's stages and left a 171 um leg unbuffered), and its wires estimated at 0.13 fF/um. Its first build reaches the slice pins within 6.1 ps of each other.
+- The top's global-route hotspots have causes and fixes: 2,275 cells in the first channel of the lower row (soft blockages now keep logic out of the six channels, 317 cells remain) and the spine's crossbar cut in the columns of the M5 straps (M4 and M6 adjustments now 0.15 and 0.05). On the congestion trials' placement, global route ended without overflow in 13 minutes (tb05: 71 minutes and 166 overflows).
+- The slice's clock gates sit at the leaves of its tree (`flow/common/leaf_gates.tcl`): every gate is cloned to drive at most 16 registers with no buffer below it (be06: a gate sees its clock 43.9 ps ahead of its registers on average, up to 140 ps in be04). Setup at global route went from -74.2 ps (be04) to 0.0 ps, detailed routing from 2 h 43 min to 57.7 minutes, and the routed slice met setup within 0.2 ps before its Vt-swap ECO, which swapped 8 cells (be04: 120). Picture: `runs/slice_routed.png` (be07).
+- Slice sign-off on be07 passes slack at every corner (setup +20.5 ps, hold +5.3 ps), IR, gate-level simulation, DRC, LVS, equivalence, the RTL comparison, crossings, clocks, mutants, coverage, routing, placement, grid, macros and power (45.73 mW).
 - The slice LEF is final by construction: `make slice-abstract` writes it from the slice floorplan (obstructions over the whole slice on M1 to M6), the top is placed and routed with it, and the slice's views hand it off after `flow/dct_slice/abstract_check.tcl` has held the routed slice's own abstract to it (be06 passes; the check fails on the placed abstract that tb04 used and on two broken cases in CI). The top's back end therefore no longer waits for the slice's.
-- The scan reorder after the tree reads the stitch's report and stops (FLW-948) unless it describes the netlist; it used to overwrite that report, which stitched be06's first run into rings. Own scan shift passes on be06's final netlist (four chains of 2,031 flops, 512 bits each).
+- The scan reorder after the tree reads the stitch's report and stops (FLW-948) unless it describes the netlist; it used to overwrite that report, which stitched be06's first run into rings. Own scan shift passes on be07's final netlist (four chains of 2,031 flops, 512 bits each).
 - The top's floorplan with the new grid halo passes the rails check (t05: 138 rails a supply, every span over a slice cut), and its stitch builds eight chains of 9,752 flops through the slices (1,628 top flops each, against 8,723 to 11,841 in tb04). t05 meets setup after detailed placement with ideal clocks (+1.1 ps, TNS 0).
 - The top's registers hang on leaf trees of the slice's kind, in 45 groups by place and by port interface, balanced by BUFx12f stages to the slices' registers (tb05, placement estimates: top registers 618.7 to 658.3 ps against the slices' mean of 644.8 ps at SS, port registers within 18.2 ps of the mean, 1,503 hold buffers against tb01's 9,948).
 - Hand-off: `make handoff` collects each level's final database, GDS, LEF, Liberty at three corners, netlist, SPEF, SDC by mode, pin order and Vt mix into `build/handoff/` with a manifest of sizes, checksums and the commit, and fails on a missing, empty or stale file and on any SLVT instance (`make handoff-cases`). Each level has one SPEF, because the kit's extraction rules hold one RC corner. `doc/integration.rst` gives chip integration the outline, pins, budgets, clock, power, bumps, scan, the timing views' contents and every open item; its figures are still tb04's and be05's.
@@ -28,17 +33,17 @@ Closed:
 - Own checks beside sign-off (`make own-checks`, `make own-checks-cases`): the four-state reset simulation passes on the RTL; scan shift, flat timing and clock insertion and skew run on both levels' final files and fail on their broken cases.
 
 Open (each is in `signoff/pending` where sign-off judges it):
-- Slice IR (be06): 0.66% on VSS against 0.5%, at a BUFx16f of the tree's last level on a short row segment at the edge of an SRAM channel; the tree's large buffers must stay out of those segments, or the segments need a strap. be05's slice passed.
-- Slice gate-level simulation (be06): in the whole run every gate-level run failed on the top's new credit-bound assertions, which fired before the reset had acted in runs from random states. They were taken out of the RTL, and a gate-level run alone on be06 then passed all 24 items (`signoff run --only gatesim`); the slice's whole run has not been repeated. The bound now has no running check of its own (Top design).
-- Slice slew (be06): 1 pin over 320 ps (`u_out/g_cmd[5].data_q[14]/SI`, 334 ps), a scan step whose driver is already the LVT flop; it needs a buffer or a stronger flop, which is an ECO with routing. The routed ECO step (`SLICE_ECO_ROUTE=1`) has not run on be06.
-- Slice tree against the plan: with the routed parasitics its registers lie at 181.3 to 245.2 ps (SS, BUFx4 at the pin), so the spread of 64 ps is over the plan's 50 ps and the earliest register 18 ps early; the SRAM clock buffers hang up to 60 um from their leaf.
-- Top trunk: at placement estimates it reaches the slice pins at 416.7 to 423.1 ps (tb05) against the plan's 300 ps, so every register lies some 60 ps past the 595 ps insertion. The plan's trunk (ten INVx13 at about 85 um on M7 and M6, kept out of repair, a corner-pin pair) is not built; the rule is now minimum width at double spacing.
-- Top setup after the tree: -140.4 ps after repair on 690 endpoints (tb05; `u_rsp_xbar/rsp_flit`, and the cloned command-buffer gates whose enables start at the command merge's own reset register); the top has no placement margin yet.
-- Top global route (tb05): with the slice's layer adjustments (M2 0.45 and up, against the platform's flat 0.25, since two thirds of tb03's first-pass detailed-route violations were on M2) and the final slice LEF's obstructions, it ended after 71 minutes with 166 overflows (88 on M6), in the spine's crossbar area (x 200 to 300 um) and the first channel of the lower row, so it is not ready for detailed routing.
+- Slice slew (be07): 26 pins over 320 ps at SS and TT and 30 at FF, all clock-gate SE pins in `u_write_buffer` (346 ps at SS, 366 ps at FF) on one scan-enable net of about 180 um with 64 loads behind a BUFx24, which global route had estimated within the limit. The routed ECO now splits such a net behind new buffers and clears the nets around a pin that the router cannot reach (DRT-1231), but its detailed route on be07 ended with 615 violations against the kept wires, so the step is off and the final slice has the Vt swaps alone. The cloned clock gates' scan-enable nets need to be built before routing.
+- Slice tree against the plan: with the routed parasitics its registers lie at 178.7 to 238.3 ps (SS, BUFx4 at the pin; be07), a spread of 59.6 ps against the plan's 50 ps; the SRAM clock buffers hang up to 60 um from their leaf.
+- Slice gate-level simulation has no running check of the top's credit bound since the assertions were taken out (Top design); the bound rests on the proof made when the change was written and on the bench's end-to-end checks.
+- Top trunk: its first build reaches the slice pins 399.4 to 405.5 ps after the corner pin at SS at placement estimates, about 100 ps over the plan's figure, because the plan's stage model and its 0.09 fF/um on M6 were optimistic. With the root pair the latest register came at 642.5 ps against 595 ps, so the pair is left out (`TOP_ROOT_PAIR`); no run has measured the trunk without it or after routing. Its FF to SS ratio is 0.77 against the plan's 0.82, and the slew at its branch ends 71 to 80 ps at SS against the plan's 60 ps.
+- Top setup: -140.4 ps after the tree's repair on 690 endpoints (tb05; `u_rsp_xbar/rsp_flit`, and the cloned command-buffer gates whose enables start at the command merge's own reset register), -148.0 ps with the new trunk on t05. The placement with the channel blockages met +0.1 ps in the congestion trials, but t06, made by `make top-place` from the same files on another thread count, met only -46.3 ps (TNS -332.6 ps) with ideal clocks.
+- Top global route: tb05 ended after 71 minutes with 166 overflows, in the spine's crossbar cut and the first channel of the lower row. The fixes route the congestion trials' placement without overflow, with an allowance for the tree, but on tb05's own tree database the new settings still leave 62 overflows (32 on M6) in the channel. tb06 (t06 with the new trunk and settings) is the first global route with the real tree.
 - Top, from tb04 and not yet redone on a routed top: setup -318.0 ps, hold -135.3 ps, 2,156 slew pins, port-register skew 130.3 ps, clock slew 91.7 ps at TT, reset removal -60.8 ps in shift, IR 11.96% VDD and 27.43% VSS, and the equivalence, RTL comparison, crossings and macros rows, each with its fix landed as `signoff/pending` says.
-- Clock insertion and skew and flat timing, own checks on both levels' final files, fail on tb04 with be05 (629.0 to 909.0 ps at SS, skew 280.0 ps; setup -318.0 ps), and have not run on be06, whose top is not routed.
+- Clock insertion and skew and flat timing, own checks on both levels' final files, fail on tb04 with be05 (629.0 to 909.0 ps at SS, skew 280.0 ps; setup -318.0 ps), and have not run on be06 or be07, whose top is not routed.
 - `make signoff` has not run through in one go. From an empty `build/` it now makes each level's placement first (it used to stop at the back end's seed); the slice's back end takes about 1 h 40 min and the top's detailed route took 5 h 20 min in tb03, so it does not yet fit in six hours.
-- Mutant survivors: four mutants of the last draw change nothing at the pins (3: a blocked pick's way; 23: extra footprint reads; 99: the reset of one drain flag during the SRAM clear; 100: the reset of one S3 select bit, recomputed before use), so no bench check can catch them. The commit messages of f06a9d4 and 3cf4c45 say that they catch mutants 3 and 100; their tests catch only a wider hand-made form of each, not the drawn mutants.
+- Slice mutant survivors: the slice's whole runs on be06 and be07 pass the mutant bars with five survivors that no test catches yet (0: an error term of `u_lookup.new_far_need`; 4: one bit of `u_decide.wb_claim_mask`; 6: the operation select of `u_miss.s3_slot_op`; 27: a load term of `u_out.g_link[2].entry_write`; 96: the reset of `u_write_buffer.s2_select`). No record listed them before.
+- Top mutant survivors: four mutants of the last draw change nothing at the pins (3: a blocked pick's way; 23: extra footprint reads; 99: the reset of one drain flag during the SRAM clear; 100: the reset of one S3 select bit, recomputed before use), so no bench check can catch them. The commit messages of f06a9d4 and 3cf4c45 say that they catch mutants 3 and 100; their tests catch only a wider hand-made form of each, not the drawn mutants.
 - Weaknesses: the 10-entry tracker holds the lookup rate only while far fills take under about 250 ns (the design plan, section Fill tracker); one not-found install at a time per slice caps pages new to HBM at about 0.5% of a slice's lookups; the south margin of the top is crowded with the mesh links' port registers; the step from slice 0 into chain 0's `apb_clk` flops has no lockup latch and holds only because `apb_clk` reaches its flops long before `core_clk` reaches the slice's.
 
 ## Targets and results
@@ -49,23 +54,23 @@ Open (each is in `signoff/pending` where sign-off judges it):
 | hit latency, request to response pins | at most 10 cycles | 8 | bench at 27882c4 |
 | mutants caught, all modules / control | 85% / 70% | 93% (28 of 30) / 90% (18 of 20) | signoff at c246a09 |
 | line / branch coverage | 90% / 90% | 99.6% / 99.0% | signoff coverage at 27882c4 |
-| slice slow-corner setup WNS after detailed placement | no worse than about -62 ps | +46.2 ps (TNS 0) | be04 placement (27882c4), which be06 reuses (a clean clone gives it byte for byte) |
+| slice slow-corner setup WNS after detailed placement | no worse than about -62 ps | +63.1 ps (TNS 0) | be07 placement (d92d644) |
 | top slow-corner setup WNS after detailed placement | no worse than about -62 ps | +1.1 ps (TNS 0) | t05 (b81b214) |
-| slice setup / hold after the tree and its repair | 0 / 0 | +3.3 ps / +9.8 ps | be06 |
-| slice setup WNS at global route | 0 | 0.0 ps (TNS 0), no overflow; be04 -74.2 ps | be06 |
-| slice setup WNS at SS, sign-off on the routed slice | 0 | +6.5 ps after a Vt-swap ECO of 8 cells (be05: +10.2 ps after 120) | slice whole run on be06 |
-| slice hold WNS, sign-off, worst corner | 0 | +5.4 ps | slice whole run on be06 |
-| slice pins over the 320 ps slew limit | 0 | 1 (334 ps); be05 13 | slice whole run on be06 |
-| slice detailed-route violations | 0 | 0, in 57.7 min on 8 threads (be04: 2 h 43 min) | be06 |
+| slice setup / hold after the tree and its repair | 0 / 0 | +18.7 ps / +9.8 ps | be07 |
+| slice setup WNS at global route | 0 | +10.9 ps (TNS 0), no overflow; be04 -74.2 ps | be07 |
+| slice setup WNS at SS, sign-off on the routed slice | 0 | +20.5 ps after a Vt-swap ECO of 3 cells (be05: +10.2 ps after 120) | slice whole run on be07 |
+| slice hold WNS, sign-off, worst corner | 0 | +5.3 ps | slice whole run on be07 |
+| slice pins over the 320 ps slew limit | 0 | 26 at SS, 30 at FF (366 ps, clock-gate SE pins); be06 1 | slice whole run on be07 |
+| slice detailed-route violations | 0 | 0, in 58.8 min on 8 threads (be04: 2 h 43 min) | be07 |
 | top setup / hold at global route | 0 / 0 | -166.4 ps / -97.6 ps with repair (tb02), -257.5 ps / -131.1 ps without (tb03), no overflow | tb02, tb03 |
-| SLVT instances | 0 | 0 at both levels | Vt mix report, be06 and t04 |
+| SLVT instances | 0 | 0 at both levels | Vt mix report, be07 and t04 |
 | slice starting utilization | 54% | 53.3% | floorplan target check at 27882c4 |
 | core_clk insertion from the corner pin / skew | 595 ps / 100 ps | 629.0 to 909.0 ps / 280.0 ps (slow), 453.0 to 674.2 ps / 221.2 ps (fast) | own check on tb04 with be05 |
 | top registers against the slices' registers, placement estimates | within about 25 ps | 618.7 to 658.3 ps against a mean of 644.8 ps (SS); trunk 416.7 to 423.1 ps against 300 | tb05 clock report |
-| static IR drop, slice / top | 0.5% / 1.5% | slice 0.66% VSS at a tree buffer by an SRAM channel (be05 passed); top 11.96% VDD, 27.43% VSS (two unstrapped rails, fixed in the grid, not yet routed) | slice whole run on be06, top whole run on tb04 |
+| static IR drop, slice / top | 0.5% / 1.5% | slice 0.30% VDD, 0.34% VSS (be06: 0.66% VSS); top 11.96% VDD, 27.43% VSS (two unstrapped rails, fixed in the grid, not yet routed) | slice whole run on be07, top whole run on tb04 |
 | top setup / hold at sign-off | 0 / 0 | -318.0 ps at SS (699 endpoints) / -135.3 ps at FF (1,006 endpoints) | top whole run on tb04 |
 | top pins over the 320 ps slew limit | 0 | 2,156 (scan_out[7] at 2.5 ns) | top whole run on tb04 |
-| signoff at both levels | SIGNOFF PASS | slice: SIGNOFF FAIL, 25 checks pass (gatesim and IR fail, slew open); top: SIGNOFF FAIL, 17 checks pass | slice whole run on be06, top whole run on tb04 |
+| signoff at both levels | SIGNOFF PASS | slice: SIGNOFF OPEN, 27 checks pass (slew open); top: SIGNOFF FAIL, 17 checks pass | slice whole run on be07, top whole run on tb04 |
 
 Slack figures before detailed routing rest on the kit's typical-only SRAM views and estimated parasitics.
 
