@@ -2037,6 +2037,38 @@ module dct_top_tb;
                       share[0], share[1], share[2], share[3], share[4], share[5], share[6], share[7]));
       wait_idle(3000, "r6 far shares");
     end
+
+    // Far queue full. With the far link held, read misses of slice 0 fill its far queue one at a
+    // time, and after every miss that is still answered a request with a reserved opcode must be
+    // answered too, because it sends nothing to the far side.
+    begin
+      page_t pages [$];
+      logic [29:0] id;
+      int answered;
+      bit blocked;
+      pages.push_back(hbm_page(0, 8'($urandom()), 32'h0, 32'h0));
+      install_pages(pages, 1);
+      far_hold = 1'b1;
+      answered = 0;
+      blocked = 1'b0;
+      for (int line = 0; line < 31 && !blocked; line++) begin
+        send(1, pages[0], 5'(line), 4'd0, 16'h0, 0, id);
+        repeat (60) @(posedge core_clk);
+        if (!response_cycle.exists(id)) begin
+          blocked = 1'b1;
+        end else begin
+          answered++;
+          send(1, pages[0], 5'd31, 4'(2 + line % 14), 16'h0, 0, id);
+          repeat (60) @(posedge core_clk);
+          check($sformatf("r6 slice 0: reserved opcode answered after %0d misses with the far link held", answered),
+                response_cycle.exists(id) && status_of_id[id] == STATUS_ERROR);
+        end
+      end
+      check("r6 slice 0: read misses stop once the far queue is full", blocked && answered >= 6,
+            $sformatf("%0d misses answered", answered));
+      far_hold = 1'b0;
+      wait_idle(3000, "r6 far queue full");
+    end
   endtask
 
   // ------------------------------------------------------------------
