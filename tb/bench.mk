@@ -7,6 +7,11 @@ BENCH_RUNS ?= workload latency r1_tracker r2_install r3_victim r4_parked r5_one_
 BENCH_PERIOD_NS ?= 1.25
 BENCH_BINARY := $(BENCH_DIR)/obj/Vdct_top_tb
 
+# Slice bench, for what only the slice's own pins can show
+SLICE_BENCH_RTL ?= $(wildcard rtl/common/*.sv) $(wildcard rtl/macros/*.sv) $(wildcard rtl/slice/*.sv)
+SLICE_BENCH_RUNS ?= full_link_queue
+SLICE_BENCH_BINARY := $(BENCH_DIR)/slice_obj/Vdct_slice_tb
+
 .PHONY: bench bench-build
 
 # Verilator is always run, since the list of RTL files can change without touching any of them
@@ -15,14 +20,20 @@ bench-build:
 	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module dct_top_tb \
 	  -Mdir $(BENCH_DIR)/obj $(BENCH_RTL) $(BENCH_TB) > $(BENCH_DIR)/build.log 2>&1 \
 	  || { tail -40 $(BENCH_DIR)/build.log; exit 1; }
+	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module dct_slice_tb \
+	  -Mdir $(BENCH_DIR)/slice_obj $(SLICE_BENCH_RTL) tb/dct_slice_tb.sv > $(BENCH_DIR)/slice_build.log 2>&1 \
+	  || { tail -40 $(BENCH_DIR)/slice_build.log; exit 1; }
 
 # Every run must end with BENCH PASS; the target fails if any run does not
 bench: bench-build
 	mkdir -p $(BENCH_DIR)/logs
 	@failed=0; total_start=$$(date +%s.%N); \
-	for run in $(BENCH_RUNS); do \
+	for run in $(BENCH_RUNS) $(addprefix slice_,$(SLICE_BENCH_RUNS)); do \
 	  start=$$(date +%s.%N); \
-	  timeout 120 $(BENCH_BINARY) +test=$$run +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_DIR)/logs/$$run.log 2>&1; \
+	  case $$run in \
+	    slice_*) timeout 120 $(SLICE_BENCH_BINARY) +test=$${run#slice_} +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_DIR)/logs/$$run.log 2>&1 ;; \
+	    *) timeout 120 $(BENCH_BINARY) +test=$$run +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_DIR)/logs/$$run.log 2>&1 ;; \
+	  esac; \
 	  seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
 	  if [ "$$(grep -v -e '^- ' -e '^FIGURE ' $(BENCH_DIR)/logs/$$run.log | tail -n 1)" = "BENCH PASS" ] \
 	     && ! grep -q -e 'BENCH FAIL' -e '%Error' $(BENCH_DIR)/logs/$$run.log; then \
