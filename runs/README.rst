@@ -33,6 +33,8 @@ be06    dct_slice  GDS, whole sign-off      +6.5       0            -70   0     
 t05     dct_top    detailed placement       +1.1       0            n/a   n/a       n/a    n/a
 tb05    dct_top    global route (overflow)  -140.4     -36,046      -56   166       n/a    n/a
 be07    dct_slice  GDS, whole sign-off      +20.5      0            -46   0         0      n/a
+t06     dct_top    detailed placement       -46.3      -333         n/a   n/a       n/a    n/a
+tb06    dct_top    clock tree, repaired     -117.0     -27,865      -97   n/a       n/a    n/a
 ======  =========  =======================  =========  ===========  ====  ========  =====  =============
 
 Hold is the worst of both corners before any hold repair. WNS and TNS are at
