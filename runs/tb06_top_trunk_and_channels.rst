@@ -86,12 +86,11 @@ hold buffers                           1,503                2,415
 Global route (tb06)
 -------------------
 
-Global route did not route tb06 without overflow in its first round: after
-pin access and the first pass it ran all 20 extra iterations of its first
-round and started a second, as tb05 had, and it was still in that second
-round when this record was written, 30 minutes into the step. The router
-prints no overflow figure until it ends, so neither the count nor the map
-is known yet. The trials had routed without overflow on a placement made
+Global route did not route tb06 without overflow: after pin access and the
+first pass it ran two rounds of 20 extra iterations without clearing the
+overflow, as tb05 had, and it was stopped in its third round, 54 minutes
+into the step, as not converging. The router prints no overflow figure until
+it ends, so neither the count nor the map is known. The trials had routed without overflow on a placement made
 from the same files, with an allowance for the tree; t06 is not that
 placement, and the allowance did not model the tree's own layer limits.
 

@@ -10,7 +10,7 @@ The specification is in `doc/` (reStructuredText): the design plan, the interfac
 
 ## Status
 
-The RTL is frozen, with three fixes to the top that sign-off's tb04 run gave the reasons for. It is **not signed off**. The slice has been through a third back-end pass (be07: a denser M5 grid, a shorter scan order, the same tree as be06), and its whole `signoff run` ends SIGNOFF OPEN with 27 checks passing; slew is its only open check (26 to 30 clock-gate SE pins on one scan-enable net, below). The top has the design plan's trunk and the fixes for its global-route congestion, and has been placed again with them (t06); its tree (tb06) reaches the slice pins at 353.6 to 359.6 ps at placement estimates and misses setup by 117.0 ps after repair, its global route had not ended without overflow when these figures were written (`runs/tb06_top_trunk_and_channels.rst`), and it has no detailed route. The top's last routed database is tb04's, whose whole run (SIGNOFF FAIL, 17 checks passing) is in `runs/tb04_top_first_signoff.rst`. Figures name their run: the slice's come from be07 (flow at f958e33, record `runs/be07_slice_grid_and_scan_order.rst`, whole run in `runs/signoff.csv`), the top's from t05 and tb05 (flow at b81b214, record `runs/tb05_top_leaf_trees.rst`), from the trunk's first build and the congestion trials on t05 (section Trunk of the design plan, and the settings' comments in `flow/dct_top/`), or, where marked, from tb04.
+The RTL is frozen, with three fixes to the top that sign-off's tb04 run gave the reasons for. It is **not signed off**. The slice has been through a third back-end pass (be07: a denser M5 grid, a shorter scan order, the same tree as be06), and its whole `signoff run` ends SIGNOFF OPEN with 27 checks passing; slew is its only open check (26 to 30 clock-gate SE pins on one scan-enable net, below). The top has the design plan's trunk and the fixes for its global-route congestion, and has been placed again with them (t06); its tree (tb06) reaches the slice pins at 353.6 to 359.6 ps at placement estimates and misses setup by 117.0 ps after repair, its global route did not converge and was stopped (`runs/tb06_top_trunk_and_channels.rst`), and it has no detailed route. The top's last routed database is tb04's, whose whole run (SIGNOFF FAIL, 17 checks passing) is in `runs/tb04_top_first_signoff.rst`. Figures name their run: the slice's come from be07 (flow at f958e33, record `runs/be07_slice_grid_and_scan_order.rst`, whole run in `runs/signoff.csv`), the top's from t05 and tb05 (flow at b81b214, record `runs/tb05_top_leaf_trees.rst`), from the trunk's first build and the congestion trials on t05 (section Trunk of the design plan, and the settings' comments in `flow/dct_top/`), or, where marked, from tb04.
 
 Closed:
 - Size: the locked `cells` figures (50,000 slice, 30,000 top) are ceilings on the synthesized size, and the design plan states the requirements' estimates (25,000 and 15,000) beside the measured sizes. The slice is about 28,100 cells in the early synthesis that Slice design describes (Yosys `synth -flatten`, RVT cells only) and 39,587 in the flow's synthesis (`flow/common/synth.tcl`: hierarchical, ABC mapped to LVT and RVT, clock gates, ties and buffers), which is the netlist that sign-off's `synth_cells` counts (slice whole run on be06); the top's flow synthesis gave 42,888 cells by the same count (top whole run on tb04). The die outlines meet the specification's `die_area_um2` goals (slice 20,939.3 um2 of 20,940; top 235,754 um2 of 235,760).
@@ -38,7 +38,7 @@ Open (each is in `signoff/pending` where sign-off judges it):
 - Slice gate-level simulation has no running check of the top's credit bound since the assertions were taken out (Top design); the bound rests on the proof made when the change was written and on the bench's end-to-end checks.
 - Top trunk: its first build reaches the slice pins 399.4 to 405.5 ps after the corner pin at SS at placement estimates, about 100 ps over the plan's figure, because the plan's stage model and its 0.09 fF/um on M6 were optimistic. With the root pair the latest register came at 642.5 ps against 595 ps, so the pair is left out (`TOP_ROOT_PAIR`); no run has measured the trunk without it or after routing. Its FF to SS ratio is 0.77 against the plan's 0.82, and the slew at its branch ends 71 to 80 ps at SS against the plan's 60 ps.
 - Top setup: -140.4 ps after the tree's repair on 690 endpoints (tb05; `u_rsp_xbar/rsp_flit`, and the cloned command-buffer gates whose enables start at the command merge's own reset register), -148.0 ps with the new trunk on t05, -117.0 ps on t06 (tb06). The placement with the channel blockages met +0.1 ps in the congestion trials, but t06, made by `make top-place` from the same files on another thread count, met only -46.3 ps (TNS -332.6 ps) with ideal clocks.
-- Top global route: tb05 ended after 71 minutes with 166 overflows, in the spine's crossbar cut and the first channel of the lower row. The fixes route the congestion trials' placement without overflow, with an allowance for the tree, but on tb05's own tree database the new settings still leave 62 overflows (32 on M6) in the channel. tb06, the first global route with the real tree on t06, ran its first round of 20 extra iterations without clearing its overflow and was in a second round when these figures were written.
+- Top global route: tb05 ended after 71 minutes with 166 overflows, in the spine's crossbar cut and the first channel of the lower row. The fixes route the congestion trials' placement without overflow, with an allowance for the tree, but on tb05's own tree database the new settings still leave 62 overflows (32 on M6) in the channel. tb06, the first global route with the real tree on t06, ran two rounds of 20 extra iterations without clearing its overflow and was stopped in its third, 54 minutes in, as not converging; its count and map are not known.
 - Top, from tb04 and not yet redone on a routed top: setup -318.0 ps, hold -135.3 ps, 2,156 slew pins, port-register skew 130.3 ps, clock slew 91.7 ps at TT, reset removal -60.8 ps in shift, IR 11.96% VDD and 27.43% VSS, and the equivalence, RTL comparison, crossings and macros rows, each with its fix landed as `signoff/pending` says.
 - Clock insertion and skew and flat timing, own checks on both levels' final files, fail on tb04 with be05 (629.0 to 909.0 ps at SS, skew 280.0 ps; setup -318.0 ps), and have not run on be06 or be07, whose top is not routed.
 - `make signoff` has not run through in one go. From an empty `build/` it now makes each level's placement first (it used to stop at the back end's seed); the slice's back end takes about 1 h 40 min and the top's detailed route took 5 h 20 min in tb03, so it does not yet fit in six hours.
