@@ -14,7 +14,8 @@ SLICE_BE_REPORTS = $(SLICE_BE_HOME)/reports/asap7/dct_slice/base
 SLICE_BE_THREADS = 8
 SLICE_BE_CONFIG = $(BACKEND_ROOT)/flow/dct_slice/backend.mk
 SLICE_BE_HOOKS = $(SLICE_BE_CONFIG) $(BACKEND_ROOT)/flow/dct_slice/cts.tcl $(BACKEND_ROOT)/flow/common/leaf_gates.tcl \
-  $(BACKEND_ROOT)/flow/dct_slice/post_cts.tcl $(BACKEND_ROOT)/flow/common/scan_order.tcl \
+  $(BACKEND_ROOT)/flow/dct_slice/post_cts.tcl $(BACKEND_ROOT)/flow/common/gate_se_tree.tcl \
+  $(BACKEND_ROOT)/flow/common/scan_order.tcl \
   $(BACKEND_ROOT)/flow/dct_slice/dct_slice.sdc
 SIGNOFF_CHECKS = $(BACKEND_ROOT)/flow/signoff_checks
 

@@ -81,3 +81,11 @@ names = [
   "meta_flit[82]", "meta_flit[83]", "meta_flit[122]", "meta_flit[123]", "meta_flit[124]",
 ]
 reason = "metadata bits [83:64], which no message uses, and the slice number [124:122], which the top's steering has already used to pick this slice"
+
+# The slice's own bench, at its pins: the top bench cannot hold a slice's
+# link queue full while its response credits stay out (mutant 27 of the
+# slice's draw). It counts for coverage and mutants, not at a release.
+[[extra_bench]]
+top = "dct_slice_tb"
+files = ["tb/dct_slice_tb.sv"]
+plusargs = ["+test=full_link_queue"]

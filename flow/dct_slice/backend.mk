@@ -19,6 +19,15 @@ export SLICE_LEAF_FLOPS = 16
 export SLICE_LEAF_SPAN_UM = 30
 export SLICE_LEAF_GATES = 6 ICGx3_ASAP7_75t_L 11 ICGx4_ASAP7_75t_L 16 ICGx5_ASAP7_75t_L
 export SLICE_LEAF_BUFFERS = 6 BUFx3_ASAP7_75t_L 11 BUFx4f_ASAP7_75t_L 16 BUFx6f_ASAP7_75t_L
+# Scan-enable trees of the clock gates (gate_se_tree.tcl, in the post-tree
+# hook): the clones join their gate's SE net, which left up to 136 gate SE
+# pins on one net, and on be07 a 64-pin part of one routed at 346 ps against
+# the 320 ps slew limit. A buffer goes beside each cluster of at most
+# SLICE_GATE_SE_FANOUT gates within SLICE_GATE_SE_SPAN_UM; scan_en is held in
+# every sign-off mode, so the tree's delay is free, and RVT serves.
+export SLICE_GATE_SE_FANOUT = 12
+export SLICE_GATE_SE_SPAN_UM = 30
+export SLICE_GATE_SE_BUFFER = BUFx4f_ASAP7_75t_R
 # CTS_ARGS: the tree builder works on the clock port's net alone (cts.tcl
 # adds -clk_nets), whose sinks are the leaf gates and leaf buffers. Of the
 # settings tried on the be04 placement at the slow corner, clusters of 12

@@ -101,6 +101,9 @@ foreach record $::slice_sram_clocks {
 }
 global_connect
 
+# Scan-enable nets of the clock gates and their clones, as trees before routing
+source $::env(FLOW_ROOT)/flow/common/gate_se_tree.tcl
+
 # Constraints with the built tree
 # SDC_FILE is unset in this stage, so the path comes in SLICE_SDC. The SDC
 # reads ::clock_tree_built to take the port budgets from the mean arrival.
