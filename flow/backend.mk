@@ -94,6 +94,13 @@ ECO_SETUP_MARGIN = 20
 ECO_SETUP_ITERATIONS = 2000
 # ECO_SLEW_TARGET_PS: 20 ps under the 320 ps limit
 ECO_SLEW_TARGET_PS = 300
+# ECO_HOLD_MARGIN (ps): hold by swaps to RVT up to this slack. The ECO session
+# read be08's one hold miss at -1.5 ps, as sign-off did (-1.49 ps).
+# ECO_HOLD_SETUP_ROOM (ps): the setup slack that a swapped cell's output must
+# keep beforehand; ECO_HOLD_ROUNDS: rounds of one swap per failing endpoint
+ECO_HOLD_MARGIN = 3
+ECO_HOLD_SETUP_ROOM = 30
+ECO_HOLD_ROUNDS = 20
 slice_eco = $(call slice_be_n,FLOW_VARIANT=$(SLICE_ECO_VARIANT) $(1),$(SLICE_ECO_THREADS))
 
 SLICE_ECO_SWAPS = $(SLICE_ECO_REPORTS)/eco_swaps.txt
@@ -101,7 +108,8 @@ SLICE_ECO_SWAPS = $(SLICE_ECO_REPORTS)/eco_swaps.txt
 # The settings, kept in a file that changes only with them, so that a new
 # margin runs the ECO again
 SLICE_ECO_SETTINGS = $(SLICE_ECO_REPORTS)/eco_settings.txt
-SLICE_ECO_VALUES = margin $(ECO_SETUP_MARGIN) iterations $(ECO_SETUP_ITERATIONS) slew $(ECO_SLEW_TARGET_PS)
+SLICE_ECO_VALUES = margin $(ECO_SETUP_MARGIN) iterations $(ECO_SETUP_ITERATIONS) slew $(ECO_SLEW_TARGET_PS) \
+  hold $(ECO_HOLD_MARGIN) $(ECO_HOLD_SETUP_ROOM) $(ECO_HOLD_ROUNDS)
 .PHONY: slice-eco-settings
 slice-eco-settings:
 	mkdir -p $(SLICE_ECO_REPORTS)
@@ -124,7 +132,8 @@ $(SLICE_ECO_RESULTS)/6_0_swapped.odb: $(SLICE_BE_RESULTS)/6_final.odb $(BACKEND_
 	rm -f $(SLICE_ECO_RESULTS)/6_* $(SLICE_ECO_SWAPS)
 	$(call slice_eco,run RUN_SCRIPT=$(BACKEND_ROOT)/flow/dct_slice/eco.tcl RUN_LOG_NAME_STEM=eco \
 	  ECO_SOURCE=$(SLICE_BE_RESULTS) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_SWAPS=$(SLICE_ECO_SWAPS) \
-	  ECO_SETUP_ITERATIONS=$(ECO_SETUP_ITERATIONS) ECO_SLEW_TARGET_PS=$(ECO_SLEW_TARGET_PS))
+	  ECO_SETUP_ITERATIONS=$(ECO_SETUP_ITERATIONS) ECO_SLEW_TARGET_PS=$(ECO_SLEW_TARGET_PS) \
+	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_HOLD_SETUP_ROOM=$(ECO_HOLD_SETUP_ROOM) ECO_HOLD_ROUNDS=$(ECO_HOLD_ROUNDS))
 	test -s $(SLICE_ECO_SWAPS)
 	$(call slice_eco,run RUN_SCRIPT=$(BACKEND_ROOT)/flow/dct_slice/eco_apply.tcl RUN_LOG_NAME_STEM=eco_apply \
 	  ECO_SOURCE=$(SLICE_BE_RESULTS) ECO_SWAPS=$(SLICE_ECO_SWAPS) ECO_OUTPUT=$@)

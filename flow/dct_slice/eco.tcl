@@ -13,7 +13,7 @@
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-foreach var {ECO_SOURCE SLICE_SDC ECO_SETUP_MARGIN ECO_SETUP_ITERATIONS ECO_SLEW_TARGET_PS ECO_SWAPS} {
+foreach var {ECO_SOURCE SLICE_SDC ECO_SETUP_MARGIN ECO_SETUP_ITERATIONS ECO_SLEW_TARGET_PS ECO_HOLD_MARGIN ECO_HOLD_SETUP_ROOM ECO_HOLD_ROUNDS ECO_SWAPS} {
   if {![info exists ::env($var)]} { error "eco: $var is not set" }
 }
 if {[llength $::env(CORNERS)] != 2} { error "eco: CORNERS must name the slow and the fast corner" }
@@ -75,10 +75,13 @@ report_check_types -max_slew -max_capacitance -violators
 repair_timing -setup -sequence vt_swap -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 \
   -max_iterations $::env(ECO_SETUP_ITERATIONS) -verbose
 
-# The LVT twin of a cell, or nothing
+# The twin of a cell in the other flavour (from R to L or from L to R), or nothing
 proc eco_lvt_twin {master} {
+  return [eco_vt_twin $master R L]
+}
+proc eco_vt_twin {master from to} {
   set name [$master getName]
-  if {![regsub {_R$} $name {_L} twin_name]} { return "" }
+  if {![regsub "_${from}\$" $name "_$to" twin_name]} { return "" }
   set twin [[ord::get_db] findMaster $twin_name]
   if {$twin eq "NULL"} { return "" }
   if {[$twin getWidth] != [$master getWidth] || [$twin getHeight] != [$master getHeight]} {
@@ -121,6 +124,49 @@ foreach round {1 2} {
 }
 puts "eco: $slew_swaps slew drivers swapped to LVT"
 
+# Hold by Vt swaps to RVT
+# be08's routed slice met setup by 21 ps with no swap but missed hold by
+# 1.5 ps on one SRAM address input at FF, which the flow's hold margin had
+# covered at global route. An LVT cell on the worst hold path goes to its RVT
+# twin when its output has ECO_HOLD_SETUP_ROOM ps of setup slack to give,
+# until no endpoint lies within ECO_HOLD_MARGIN ps or no cell is left to swap.
+# Clock-tree cells and clock gates stay as they are. The launching flip-flop
+# counts among the path's cells: be08's failing path had RVT cells only
+# between its LVT flip-flop and the SRAM, so the flip-flop's twin was the one
+# swap to make.
+set hold_swaps 0
+for {set round 0} {$round < $::env(ECO_HOLD_ROUNDS)} {incr round} {
+  set ends [find_timing_paths -path_delay min -group_path_count 100 -endpoint_path_count 1 \
+    -slack_max $::env(ECO_HOLD_MARGIN)]
+  if {![llength $ends]} break
+  set swapped 0
+  foreach path_end $ends {
+    foreach pin [[$path_end path] pins] {
+      if {[$pin is_top_level_port]} continue
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      set master [$inst getMaster]
+      if {[$master isBlock] || [string match ICG* [$master getName]]} continue
+      set twin [eco_vt_twin $master L R]
+      if {$twin eq ""} continue
+      set clock 0
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} { set clock 1 }
+      }
+      if {$clock} continue
+      set output [lindex [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"] 0]
+      if {[get_property $output slack_max] < $::env(ECO_HOLD_SETUP_ROOM)} continue
+      replace_cell [get_cells [$inst getName]] [$twin getName]
+      incr hold_swaps
+      incr swapped
+      break
+    }
+  }
+  if {!$swapped} break
+}
+puts "eco: $hold_swaps cells swapped to RVT for hold"
+
 # Only masters may have changed, each to a twin of the same outline
 lassign [eco_snapshot $block] after_insts after_nets
 if {$before_insts ne $after_insts} { error "eco: an instance was added, removed, moved or resized" }
@@ -142,7 +188,10 @@ report_worst_slack -min -digits 1
 report_tns -digits 1
 report_check_types -max_slew -max_capacitance -violators
 
+# The first line gives the count, so that a slice that needs no swap (be08)
+# leaves a file that says so, apart from a run that wrote nothing
 set output [open $::env(ECO_SWAPS) w]
+puts $output "# swaps [llength $swaps]"
 foreach swap $swaps {
   puts $output [join $swap]
 }

@@ -21,6 +21,9 @@ set routed [eco_routed_nets $block]
 
 # Swaps, each checked against the master it replaces
 set source [open $::env(ECO_SWAPS)]
+if {[gets $source header] < 0 || ![regexp {^# swaps (\d+)$} $header -> expected]} {
+  error "eco_apply: $::env(ECO_SWAPS) does not start with its count"
+}
 set count 0
 while {[gets $source line] >= 0} {
   if {[llength $line] != 3} { error "eco_apply: unparsed line: $line" }
@@ -35,7 +38,7 @@ while {[gets $source line] >= 0} {
   incr count
 }
 close $source
-if {$count == 0} { error "eco_apply: no swap in $::env(ECO_SWAPS)" }
+if {$count != $expected} { error "eco_apply: $count swaps in $::env(ECO_SWAPS), its first line gives $expected" }
 
 # Every wire must still be there
 set after [eco_routed_nets $block]
