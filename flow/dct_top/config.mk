@@ -60,3 +60,9 @@ export PRE_GLOBAL_PLACE_TCL = $(TOP_DIR)/pre_global_place.tcl
 export POST_GLOBAL_PLACE_TCL = $(TOP_DIR)/global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(TOP_DIR)/detail_place.tcl
 export TNS_END_PERCENT = 100
+# TOP_PLACE_SETUP_MARGIN (ps): setup margin of the repair after detailed placement, which
+# works with ideal clocks. The tree costs cross-group paths their groups' spread (the spine's
+# registers at 545 to 624 ps at SS) and the derates on some 350 ps of clock path below the
+# trunk's last common stage, less the reconvergence credit: on tb06 the paths read 70 to
+# 75 ps worse after the tree than at placement (rsp_xbar from u_slice6, link_in and req_xbar).
+export TOP_PLACE_SETUP_MARGIN = 80

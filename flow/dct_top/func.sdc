@@ -23,6 +23,12 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
 } else {
   set_multicycle_path 8 -setup -from [get_ports {scan_en test_mode}]
   set_multicycle_path 7 -hold -from [get_ports {scan_en test_mode}]
+  # Into apb_clk the crossing bound below (set_max_delay 1250 from core_clk) takes precedence
+  # over the multicycle, and the ports' input budget counts from core_clk's mean arrival
+  # (about 570 ps), so the paths from test_mode into the APB registers read 45 to 75 ps short
+  # after the tree (tb06) and took 44 of the repair's worst endpoints. No sign-off mode has
+  # them (both ports are held there), so the flow leaves their setup out.
+  set_false_path -setup -from [get_ports {scan_en test_mode}] -to [get_clocks apb_clk]
 }
 
 # Drivers and loads
