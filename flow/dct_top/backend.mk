@@ -13,7 +13,11 @@ export PRE_CTS_TCL = $(TOP_BE_FLOW)/cts.tcl
 export POST_CTS_TCL = $(TOP_BE_FLOW)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 # cts.tcl appends -clk_nets with the group roots and apb_clk.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets
+# -apply_ndr none: the tree builder's own rule on its upper nets (66 nets in
+# tb06) made global route drop rules round after round (GRT-0273); a trial on
+# tb06 with no rule on any clock net ended its first round with 91 overflows,
+# none over 1 a gcell, where the one with the rules had not settled.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none
 # Leaf clusters (flow/common/leaf_gates.tcl), as in the slice: each clock
 # gate copy drives at most TOP_LEAF_FLOPS registers within TOP_LEAF_SPAN_UM
 # of half-perimeter, and each cluster of free registers gets a leaf buffer.

@@ -272,8 +272,14 @@ if {[llength $::top_trunk_cells] != $expected} {
 # A double width (0.064 um on M6 and M7) is not among the widths that the
 # technology LEF allows there, and sign-off's extraction reads every wire at
 # the layer's one width, so only the spacing lowers the trunk's capacitance.
+# The taps' nets to the slice pins keep the default rule: each ends on a pin
+# at a slice's edge, whose gcell has no free track on any layer, and the
+# global route of tb06 spent each of its rounds of extra iterations on one of
+# them and then dropped its rule (GRT-0273), without converging. They run a
+# few microns across the spine, so their spacing matters little.
 create_ndr -name clock_trunk -spacing {*2}
 foreach name $::top_trunk_nets {
+  if {[string match clk_column*_slices_net $name]} continue
   assign_ndr -ndr clock_trunk -net $name
 }
 
