@@ -198,6 +198,11 @@ The interface specification made C1 to C4 while fixing the formats. The protocol
      - In tb04's netlist the four column reset registers and the five unit reset registers were one flip-flop, which synthesis had merged because they sample the same input. It drove every slice and unit across the spine, and the command merge's gate enables missed setup by up to 116 ps behind its tree.
      - The registers' outputs are marked ``keep`` and synthesis keeps the flip-flop behind a kept wire, so each column and unit has its own register again.
      - the synthesized netlist (nine reset registers), ``reset_core``
+   * - C17
+     - medium
+     - After the clock trees of tb06 and tb07 the paths from the slices of column 3 (``u_slice6``, ``u_slice7``) through the response crossbar's arbitration into the egress registers and the slice credits missed setup at SS by up to 147 ps, on 293 endpoints in tb07. About 350 ps of each path was the wire from the east end of the spine to the egress at its west end.
+     - The response crossbar registers each slice's response as it arrives, as Top design, section Timing, had provided for this case. The hit latency is 9 cycles of 10, and each pair's credit loop is one cycle longer, which its two credits and the request crossbar's four response credits still cover.
+     - ``latency``, ``workload``, every testbench run, and the slack check of the top's next whole sign-off run
 
 Review of the clock plan
 ------------------------

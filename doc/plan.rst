@@ -112,7 +112,7 @@ Each size below is set by a credit round trip or by the rate that the queue must
      - The credit loop between the crossbar's counter and the queue is 4 cycles at one read per cycle. 2 more entries take a double grant in a cycle in which the slice cannot read.
    * - response credits
      - 4 per slice and link
-     - A credit is held from the grant until the response crossbar takes the response, about 8 cycles for a hit, while a hashed link needs about 0.11 grants per cycle in each slice. The rest cover requests parked on tag misses.
+     - A credit is held from the grant until the response crossbar takes the response, about 9 cycles for a hit, while a hashed link needs about 0.11 grants per cycle in each slice. The rest cover requests parked on tag misses.
    * - slice response queue
      - 4 per link
      - Equal to the response credits, so a response always finds room and S4 never waits.
@@ -145,7 +145,7 @@ The testbench's link partners answer sooner (HBM after 24 cycles, fills after 30
 Hit latency
 -----------
 
-The requirement is at most 10 cycles from the flit at the request pins to the response at the response pins, on a tag-cache hit without contention. The first count was 8 to 9 cycles. Counted from Top design, section Hit latency, and Slice design, the path has 8 registers: the link pin register and the trunk register in the top, the slice's lane register and its stages S1 to S4, and the top's egress register. The link FIFO and the egress queue pass a flit straight through when they are empty, since each would otherwise add a cycle. That leaves 2 cycles of margin, one of which a register on the longest trunk or at the egress would take if the layout needs one. The ``latency`` run of the testbench measures the figure (see the README).
+The requirement is at most 10 cycles from the flit at the request pins to the response at the response pins, on a tag-cache hit without contention. The first count was 8 to 9 cycles. Counted from Top design, section Hit latency, and Slice design, the path has 8 registers: the link pin register and the trunk register in the top, the slice's lane register and its stages S1 to S4, and the top's egress register. The link FIFO and the egress queue pass a flit straight through when they are empty, since each would otherwise add a cycle. That leaves 2 cycles of margin, one of which a register on the longest trunk or at the egress would take if the layout needs one. The layout needed the one at the egress: after the clock trees of runs tb06 and tb07 the response paths from the slices of column 3 missed setup by up to 147 ps, so the top registers each slice's response on its way in (Top design, section Timing), and the count is 9 cycles with 1 of margin. The ``latency`` run of the testbench measures the figure (see the README).
 
 Floorplan
 ---------

@@ -30,12 +30,12 @@ Two grants of one cycle go out in link order, the lower link on lane 0 and the h
 
 Every granted head is registered onto its link's trunk, a register of the 90 used flit bits that runs along the spine and drops to every slice. A trunk loads its link head in every cycle, because only a granted head is ever selected, and this keeps the grant off the enables of 360 flip-flops. The grants themselves are registered at each slice's pins as one-hot lane selects, and an AND-OR multiplexer on each lane picks the trunk that its select names. The slice registers the lane at its pins.
 
-The trunk register sits next to the arbiter at the west end, and the trunk to a slice in column 3 is about 520 um long. At about 0.5 ps/um for a buffered wire on M4 to M6 the trunk, the clock-to-output and the lane multiplexer take about 490 ps, inside the 750 ps that the slice's input budget leaves to the top. We therefore do not give the trunk its own register stage. If the layout shows otherwise, a trunk register adds one cycle to the hit latency (9 of 10) and one cycle to the input queue's credit loop, which its 6 entries still cover.
+The trunk register sits next to the arbiter at the west end, and the trunk to a slice in column 3 is about 520 um long. At about 0.5 ps/um for a buffered wire on M4 to M6 the trunk, the clock-to-output and the lane multiplexer take about 490 ps, inside the 750 ps that the slice's input budget leaves to the top. We therefore do not give the trunk its own register stage. If the layout shows otherwise, a trunk register adds one cycle to the hit latency (10 of 10, with the response register below) and one cycle to the input queue's credit loop, which its 6 entries still cover.
 
 Response path
 -------------
 
-Each slice has one response port with a link number. For each slice and link the response crossbar keeps a 2-entry egress queue, credited to the slice on ``rsp_credit[link]``. An arriving response passes straight through an empty queue. Only flit bits [31:0] (ID and status) are stored. The egress fills in the slice field (bits [34:32]) from the queue that the response came from and sends bits [47:35] as zero.
+Each slice has one response port with a link number. The response crossbar registers each slice's response as it arrives (the response register, see Timing). For each slice and link it keeps a 2-entry egress queue, credited to the slice on ``rsp_credit[link]``. A registered response passes straight through an empty queue. Only flit bits [31:0] (ID and status) are stored. The egress fills in the slice field (bits [34:32]) from the queue that the response came from and sends bits [47:35] as zero.
 
 Each link has its own arbiter, which picks one queue head per cycle in round-robin order over the slices, starting after the last slice that it served, while the link holds a mesh credit. The picked response is registered in the link's egress register, which drives the pins. Each mesh credit counter is 5 bits wide, as the interface specification requires. A taken response frees a queue entry, so it returns one ``rsp_credit`` pulse to its slice, and it is reported through a register to the request crossbar, which then returns that pair's response credit.
 
@@ -44,7 +44,7 @@ A link without mesh credits stops only its own arbiter. Its queues fill, its res
 Hit latency
 -----------
 
-A tag-cache hit without contention takes 8 cycles from the request pins to the response pins. Each row is one clock edge.
+A tag-cache hit without contention takes 9 cycles from the request pins to the response pins. Each row is one clock edge.
 
 =====  ==========================================  ========
 edge   register                                    unit
@@ -56,10 +56,11 @@ edge   register                                    unit
 5      S2                                          slice
 6      S3                                          slice
 7      S4, response output register                slice
-8      egress register                             top
+8      response register                           top
+9      egress register                             top
 =====  ==========================================  ========
 
-The link FIFO and the egress queue add nothing when they are empty, because both pass their input straight through. The hash is computed before edge 1, in the cycle in which the flit reaches the pins, so the arbitration has the cycle after edge 1 to itself. The egress queue and the link arbiter share the cycle after edge 7. The limit is 10 cycles, so the count leaves 2 cycles of margin, one of which a trunk register would use.
+The link FIFO and the egress queue add nothing when they are empty, because both pass their input straight through. The hash is computed before edge 1, in the cycle in which the flit reaches the pins, so the arbitration has the cycle after edge 1 to itself. The cycle after edge 7 carries the slice's response over the wire to the response register, and the egress queue and the link arbiter share the cycle after edge 8. The response register was added after the clock trees of runs tb06 and tb07, in which the paths from the slices of column 3 through the arbitration missed setup by up to 147 ps (see Timing). The limit is 10 cycles, so the count leaves 1 cycle of margin, which a trunk register would use.
 
 Command merge
 -------------
@@ -205,7 +206,7 @@ Before this, the entries of the link FIFOs, the egress queues and the command bu
 
 The entry at the write pointer is always free when something arrives, because the sender holds one credit for every free place. For a link input the mesh's credits, the credit pulse on its way, the credits still owed, the FIFO count and the pin register's flit always add up to 8. While the pin register holds a flit the FIFO therefore holds at most 7, and the write pointer, which is the read pointer advanced by the count, names an entry outside them. For example, with 7 flits stored and one in the pin register the mesh holds no credit, and the write pointer names the eighth entry, the only free one. The egress queues (2 places, credited to the slice) and the command buffers (4 places) work the same way. When the change was made, each of the three units asserted that an arrival finds its queue below full, and every testbench run passed with these assertions, which a k-induction proof of each unit with a sender that keeps to its credits confirmed. The assertions were taken out again, because gate-level simulation starts from random states and they fired in the first cycles, before the reset had acted (the slice's whole run on be06). The bench's end-to-end checks would see an overwritten entry as a wrong response.
 
-An entry has no reset gate of its own. Because reset opens its clock gate, it loads its write data in every reset cycle, and that data comes from a register that is zero in reset: a link or metadata pin register, the flit that a far stage picks, which is zero while the stage sends nothing, or a slice output register, which the slice zeroes in reset and whenever it is idle. Every entry is therefore zero from the second edge of the unit's reset on, well inside the specification's minimum reset length. This saves one gate per stored bit, about 11,000 in all.
+An entry has no reset gate of its own. Because reset opens its clock gate, it loads its write data in every reset cycle, and that data comes from a register that is zero in reset: a link or metadata pin register, the flit that a far stage picks, which is zero while the stage sends nothing, or the response crossbar's response register, which loads a slice output register in every cycle, and the slice zeroes that register in reset and whenever it is idle. Every entry is therefore zero from the second edge of the unit's reset on, and an egress entry from the third, well inside the specification's minimum reset length. This saves one gate per stored bit, about 11,000 in all.
 
 Scan
 ----
@@ -239,11 +240,12 @@ path                                               gate levels  contents
 =================================================  ===========  ==========================================================
 request pins to link pin register                  about 5      hash 4, enable 1, plus about 150 um of wire from the south edge
 link pin register to trunk and lane selects        about 18     bypass 2, slice decode 2, two round-robin picks 8, grant 2, FIFO pointers 4
-slice response pin to egress register              about 16     link decode 2, queue head 2, round-robin pick 8, flit multiplexer 4, plus about 520 um of wire
+slice response pin to response register           about 1      plus about 520 um of wire
+response register to egress register               about 16     link decode 2, queue head 2, round-robin pick 8, flit multiplexer 4
 slice command pin to HBM flit register             about 16     pass-through 2, two round-robin picks 8, slot multiplexers 4, enables 2, plus up to 300 um of wire
 =================================================  ===========  ==========================================================
 
-The response path has the least margin, because the wire from a slice in column 3 to the egress at the west end comes on top of the arbitration. If it fails, the slice's response can be registered at the egress before the queue, for a hit latency of 9 cycles.
+The response path had the least margin, because the wire from a slice in column 3 to the egress at the west end came on top of the arbitration. After the clock trees of runs tb06 and tb07 the paths from ``u_slice6`` and ``u_slice7`` into the egress registers and the slice credits missed setup by up to 147 ps at SS, about 350 ps of which was wire. The slice's response is therefore registered on its way in (the response register), for a hit latency of 9 cycles; the flit and link registers load in every cycle, so that no clock-gate enable waits for the wire.
 
 Size
 ----

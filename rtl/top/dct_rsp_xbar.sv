@@ -1,6 +1,7 @@
 // Response crossbar from the eight slices to the four response links.
-// Each slice and link pair has a 2-entry egress queue, credited to the slice, which an arriving
-// response passes straight through when it is empty. Each link picks one queue head per cycle in
+// Each slice's response is registered as it arrives. Each slice and link pair has a 2-entry
+// egress queue, credited to the slice, which a registered response passes straight through when
+// it is empty. Each link picks one queue head per cycle in
 // round-robin order over the slices while it holds a mesh credit, and registers it at the pins.
 // A taken response is reported to the request crossbar, which returns that pair's credit.
 module dct_rsp_xbar (
@@ -41,23 +42,53 @@ module dct_rsp_xbar (
   logic [7:0][3:0][1:0]  pending_credits;
   logic [7:0][3:0]       credit_send;
 
+  logic [7:0]            in_valid;
+  logic [7:0][31:0]      in_flit;
+  logic [7:0][1:0]       in_link;
+
+  // Response registers
+  // A slice in column 3 lies about 520 um from the egress at the west end, and that wire came on
+  // top of the arbitration: after the clock tree the paths from u_slice6 and u_slice7 to the
+  // egress registers and the slice credits missed setup by up to 147 ps at SS (runs tb06 and
+  // tb07). Each slice's response is therefore registered on its way in, as Top design, section
+  // Timing, provides, which adds one cycle to the hit latency and to each pair's credit loop.
+  // The flit and link registers load in every cycle, so that no clock-gate enable waits for
+  // that wire. The slice's response register is zero in reset, so they are clear from the
+  // second reset edge on, as the entries behind them are.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      in_valid <= '0;
+    end else begin
+      in_valid <= slice_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < 8; s++) begin
+      in_flit[s] <= slice_flit[s][31:0];
+      in_link[s] <= slice_link[s];
+    end
+  end
+
   // Egress queues
   // A response uses flit bits [34:0] only, and bits [34:32] name the slice, which the egress
   // knows from the queue. The queues keep bits [31:0], and the egress sends the rest itself.
   // The entry at the write pointer loads every response that arrives for its link, and the
   // pointer moves only on a push, so the link arbiter stays off the clock-gate enables. The
-  // slice sends only against the queue's two credits, so an arriving response always finds
-  // that entry free, also when it passes straight through.
-  // An entry loads its slice's response register in every reset cycle, because reset opens its
-  // clock gate, and that register is zero in reset. The entries are therefore clear from the
-  // second reset edge on and need no reset gates of their own.
+  // slice sends only against the queue's two credits, which it gets back only once a response
+  // is taken, so the response register and the queue together hold at most two responses of a
+  // pair, and an arriving response always finds that entry free, also when it passes straight
+  // through.
+  // An entry loads the response register in every reset cycle, because reset opens its clock
+  // gate, and that register is clear from the second reset edge. The entries are therefore
+  // clear from the third reset edge on and need no reset gates of their own.
   assign unused_fields = &{1'b0, slice_flit[0][47:32], slice_flit[1][47:32], slice_flit[2][47:32],
                            slice_flit[3][47:32], slice_flit[4][47:32], slice_flit[5][47:32],
                            slice_flit[6][47:32], slice_flit[7][47:32]};
 
   for (genvar s = 0; s < 8; s++) begin : gen_slice
     for (genvar l = 0; l < 4; l++) begin : gen_link
-      assign arrive[s][l] = slice_valid[s] && (slice_link[s] == 2'(l));
+      assign arrive[s][l] = in_valid[s] && (in_link[s] == 2'(l));
       assign push[s][l] = arrive[s][l] && !((count[s][l] == 2'd0) && taken[s][l]);
       assign pop[s][l] = taken[s][l] && (count[s][l] != 2'd0);
       assign head_valid[s][l] = (count[s][l] != 2'd0) || arrive[s][l];
@@ -86,7 +117,7 @@ module dct_rsp_xbar (
         );
 
         always_ff @(posedge entry_clk) begin
-          data <= slice_flit[s][31:0];
+          data <= in_flit[s];
         end
 
         assign entry[s][l][i] = data;
@@ -95,7 +126,7 @@ module dct_rsp_xbar (
   end
 
   // Link arbiters
-  // The picked head is one of 24 sources per link (each slice's arriving response and its two
+  // The picked head is one of 24 sources per link (each slice's registered response and its two
   // entries), selected by one-hot terms in a single AND-OR.
   always_comb begin
     for (int l = 0; l < 4; l++) begin
@@ -112,7 +143,7 @@ module dct_rsp_xbar (
       for (int s = 0; s < 8; s++) begin
         taken[s][l] = send[l] && (pick[l] == 3'(s));
         pick_flit[l] = pick_flit[l]
-                     | (slice_flit[s][31:0] & {32{taken[s][l] && (count[s][l] == 2'd0)}})
+                     | (in_flit[s] & {32{taken[s][l] && (count[s][l] == 2'd0)}})
                      | (entry[s][l][0] & {32{taken[s][l] && (count[s][l] != 2'd0) && !read_pointer[s][l]}})
                      | (entry[s][l][1] & {32{taken[s][l] && (count[s][l] != 2'd0) && read_pointer[s][l]}});
       end
