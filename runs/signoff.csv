@@ -1,21 +1,21 @@
 name,figure,value
-dct_slice,bench_cycles,14352
-dct_slice,bench_hit_latency_cycles,8
-dct_slice,bench_lookups_per_kcycle,3710
-dct_slice,bench_sector_miss_pct_x100,150
-dct_slice,bench_tag_miss_pct_x100,57
-dct_slice,cell_area_um2,6268.04
+dct_slice,bench_cycles,14232
+dct_slice,bench_hit_latency_cycles,9
+dct_slice,bench_lookups_per_kcycle,3678
+dct_slice,bench_sector_miss_pct_x100,146
+dct_slice,bench_tag_miss_pct_x100,49
+dct_slice,cell_area_um2,6274.72
 dct_slice,core_area_um2,19976.6
 dct_slice,die_area_um2,20939.3
 dct_slice,excepted_endpoints,0
 dct_slice,exceptions,1
-dct_slice,hold_slack_ns,0.005262
+dct_slice,hold_slack_ns,0.003008
 dct_slice,period_ns,1.25
-dct_slice,power_mw,45.7314
-dct_slice,setup_slack_ns,0.020521
+dct_slice,power_mw,45.745
+dct_slice,setup_slack_ns,0.021128
 dct_slice,synth_cells,39587
 dct_slice,timed_endpoints,35038
-dct_slice,wire_length_um,341171
+dct_slice,wire_length_um,342555
 dct_top,bench_cycles,14352
 dct_top,bench_hit_latency_cycles,8
 dct_top,bench_lookups_per_kcycle,3710

@@ -139,11 +139,21 @@ for {set round 0} {$round < $::env(ECO_HOLD_ROUNDS)} {incr round} {
   set ends [find_timing_paths -path_delay min -group_path_count 100 -endpoint_path_count 1 \
     -slack_max $::env(ECO_HOLD_MARGIN)]
   if {![llength $ends]} break
-  set swapped 0
+  # Each path's cells are read first, since any later query of the timer
+  # (a pin's slack, or a swap) drops the paths that it found; then a cell is
+  # chosen on each path, and the choices are swapped together
+  set path_cells {}
   foreach path_end $ends {
+    set cells {}
     foreach pin [[$path_end path] pins] {
-      if {[$pin is_top_level_port]} continue
-      set inst [sta::sta_to_db_inst [$pin instance]]
+      if {![$pin is_top_level_port]} { lappend cells [$pin instance] }
+    }
+    lappend path_cells $cells
+  }
+  set chosen {}
+  foreach cells $path_cells {
+    foreach cell $cells {
+      set inst [sta::sta_to_db_inst $cell]
       set master [$inst getMaster]
       if {[$master isBlock] || [string match ICG* [$master getName]]} continue
       set twin [eco_vt_twin $master L R]
@@ -155,15 +165,20 @@ for {set round 0} {$round < $::env(ECO_HOLD_ROUNDS)} {incr round} {
         if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} { set clock 1 }
       }
       if {$clock} continue
-      set output [lindex [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"] 0]
-      if {[get_property $output slack_max] < $::env(ECO_HOLD_SETUP_ROOM)} continue
-      replace_cell [get_cells [$inst getName]] [$twin getName]
-      incr hold_swaps
-      incr swapped
+      set output [lindex [get_pins -of_objects $cell -filter "direction == output"] 0]
+      set room [get_property $output slack_max]
+      if {$room < $::env(ECO_HOLD_SETUP_ROOM)} continue
+      dict set chosen [get_full_name $cell] [list $cell [$master getName] [$twin getName] $room]
       break
     }
   }
-  if {!$swapped} break
+  if {![dict size $chosen]} break
+  dict for {name choice} $chosen {
+    lassign $choice cell from to room
+    puts "eco: hold: $name from $from to $to, setup slack [format %.1f $room] ps at its output"
+    replace_cell $cell $to
+    incr hold_swaps
+  }
 }
 puts "eco: $hold_swaps cells swapped to RVT for hold"
 
@@ -192,8 +207,10 @@ report_check_types -max_slew -max_capacitance -violators
 # leaves a file that says so, apart from a run that wrote nothing
 set output [open $::env(ECO_SWAPS) w]
 puts $output "# swaps [llength $swaps]"
+# Each line is a Tcl list, so that a name with escaped brackets reads back as
+# the database holds it
 foreach swap $swaps {
-  puts $output [join $swap]
+  puts $output $swap
 }
 close $output
 puts "eco: [llength $swaps] swaps written to $::env(ECO_SWAPS)"
