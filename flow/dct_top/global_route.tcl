@@ -51,3 +51,21 @@ proc ::top_capped_hold_repair {percent} {
     utl::warn FLW 976 "hold repair stopped at its cap of $percent% of the instances in buffers"
   }
 }
+
+# Incremental routes with the overflow that the first route leaves
+# The first route may end with overflow (GLOBAL_ROUTE_ARGS has
+# -allow_congestion), but the flow's incremental routes after each repair
+# take no such flag, and on tb07 the first of them stopped the step on the
+# 94 overflows that the first route had left (GRT-0116), after an hour of
+# repair. Each -end_incremental call gets -allow_congestion here; the
+# overflow that stands is reported with the step, and detailed routing is
+# judged on it.
+if {[info commands ::top_global_route_stock] eq ""} {
+  rename ::global_route ::top_global_route_stock
+  proc ::global_route {args} {
+    if {"-end_incremental" in $args && "-allow_congestion" ni $args} {
+      lappend args -allow_congestion
+    }
+    uplevel 1 [list ::top_global_route_stock {*}$args]
+  }
+}
