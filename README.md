@@ -10,7 +10,7 @@ The specification is in `doc/` (reStructuredText): the design plan, the interfac
 
 ## Status
 
-The RTL is frozen, with three fixes to the top that sign-off's tb04 run gave the reasons for. It is **not signed off**. The slice has been through a third back-end pass (be07: a denser M5 grid, a shorter scan order, the same tree as be06), and its whole `signoff run` ends SIGNOFF OPEN with 27 checks passing; slew is its only open check (26 to 30 clock-gate SE pins on one scan-enable net, below). The top has the design plan's trunk and the fixes for its global-route congestion, and has been placed again with them (t06); its tree (tb06) reaches the slice pins at 353.6 to 359.6 ps at placement estimates and misses setup by 117.0 ps after repair, its global route did not converge and was stopped (`runs/tb06_top_trunk_and_channels.rst`), and it has no detailed route. The top's last routed database is tb04's, whose whole run (SIGNOFF FAIL, 17 checks passing) is in `runs/tb04_top_first_signoff.rst`. Figures name their run: the slice's come from be07 (flow at f958e33, record `runs/be07_slice_grid_and_scan_order.rst`, whole run in `runs/signoff.csv`), the top's from t05 and tb05 (flow at b81b214, record `runs/tb05_top_leaf_trees.rst`), from the trunk's first build and the congestion trials on t05 (section Trunk of the design plan, and the settings' comments in `flow/dct_top/`), or, where marked, from tb04.
+The RTL is frozen, with four fixes to the top that run reports gave the reasons for. The block is **not signed off**: the slice is, the top is not. The slice's whole `signoff run` on be08 (a fourth back-end pass, with scan-enable trees for its clock gates before routing and a hold ECO by Vt swaps) ends **SIGNOFF PASS** with 28 checks passing (`runs/be08_slice_scan_enable_trees.rst`, recorded in `runs/signoff.csv`). The top's response crossbar now registers each slice's response on its way in (design review, row C17), for a hit latency of 9 cycles of 10. Placed again with it (t08) the top meets +25.8 ps with ideal clocks, its tree (tb08) leaves -9.2 ps of setup and +9.7 ps of hold after repair at placement estimates, and its global route was running when these figures were written (`runs/tb08_top_response_register.rst`); it has no detailed route. The top's last routed database is tb04's, whose whole run (SIGNOFF FAIL, 17 checks passing) is in `runs/tb04_top_first_signoff.rst`. Figures name their run: the slice's come from be08 (flow at 4a222e9), the top's from t08 and tb08 (flow and RTL at 6f44a1c, record `runs/tb08_top_response_register.rst`), from t07 and tb07 (`runs/tb07_top_margin_and_rules.rst`), or, where marked, from tb04.
 
 Closed:
 - Size: the locked `cells` figures (50,000 slice, 30,000 top) are ceilings on the synthesized size, and the design plan states the requirements' estimates (25,000 and 15,000) beside the measured sizes. The slice is about 28,100 cells in the early synthesis that Slice design describes (Yosys `synth -flatten`, RVT cells only) and 39,587 in the flow's synthesis (`flow/common/synth.tcl`: hierarchical, ABC mapped to LVT and RVT, clock gates, ties and buffers), which is the netlist that sign-off's `synth_cells` counts (slice whole run on be06); the top's flow synthesis gave 42,888 cells by the same count (top whole run on tb04). The die outlines meet the specification's `die_area_um2` goals (slice 20,939.3 um2 of 20,940; top 235,754 um2 of 235,760).
@@ -18,12 +18,15 @@ Closed:
 - Synthesis repeats exactly: three runs of each level from an empty build gave byte-identical netlists, and `make slice-synth-repeat` (in CI) fails on a netlist with one flip-flop resized.
 - The clock plan was rewritten (the design plan, section Clocks: gates at the leaves, leaf trees of one kind at both levels, port groups, a 300 ps trunk) and reviewed by a reviewer who had only the requirements and the plan; its seven findings (K1 to K7 in the design review) were fixed in the plan.
 - Slice IR (be07): every VSS cell over the limit in be06 sat on one rail east of the footprint RAM, whose halo cut the M5 straps so that the rail ran 3.3 um to its first feed, with a tree buffer at its end. The core's M5 straps now run at 2.7 um in place of 5.4 um, and the drop is 0.30% on VDD and 0.34% on VSS against 0.5% (be06: 0.32% and 0.66%). The slice LEF is unchanged byte for byte.
-- Slice gate-level simulation passes all 24 runs in the whole run on be07.
+- Slice sign-off: the whole run on be08 is SIGNOFF PASS with 28 checks passing: setup +21.1 ps and hold +3.0 ps at the worst corner, no pin over the slew limit, IR 0.30% on VDD and 0.34% on VSS, gate-level simulation 24 of 24, DRC, LVS, equivalence, the RTL comparison, crossings, clocks, mutants (27 of 30 and 19 of 20) and power (45.75 mW).
+- Slice scan-enable trees (be08): the clock gates' clones had left up to 135 gate SE pins on one scan-enable net, and be07 routed one part of it at 346 to 366 ps. `flow/common/gate_se_tree.tcl` now builds those nets as trees in the tree hook, one buffer beside each cluster of at most 12 gate SE pins within 30 um (90 buffers); be08 has no pin over the slew limit.
+- Slice hold ECO (be08): the routed slice missed hold by 1.5 ps at FF on one SRAM address input, behind RVT cells only; the ECO now swaps LVT cells on the worst hold paths to RVT where they keep 30 ps of setup slack, the launching flip-flop included, and swapped 10 flip-flops. It also passes a slice that needs no swap, and reads back names with escaped brackets.
 - The scan reorder after the tree walks from clock net to clock net by distance, with a weight for stepping into a later clock (`flow/common/scan_order.tcl`): be07's chains run 23,596 um from flop to flop with 3 steps over 50 um, where be06 had 103 such steps up to 125 um and one of them broke the slew limit. Own scan shift passes on be07's final netlist. Hold repair at the tree added 1,504 buffers (be06: 1,064).
 - The top's trunk is built as the design plan sets it (`flow/dct_top/cts.tcl`): INVx13 stages about 85 um apart up the west margin and along the spine to two tap inverters per column, every trunk net under a spacing-only rule, the trunk's cells and nets kept out of repair and of the flow's clock-inverter cloning (which had moved tb05's stages and left a 171 um leg unbuffered), and its wires estimated at 0.13 fF/um. Its first build reaches the slice pins within 6.1 ps of each other.
+- Top response register (RTL at e79f0f0, design review row C17): after the trees of tb06 and tb07 the paths from the slices of column 3 through the response crossbar missed setup by up to 147 ps, about 350 ps of each the wire from the east end of the spine. The crossbar now registers each slice's response on its way in, as Top design, section Timing, had provided; all 13 bench runs pass, the hit latency is 9 cycles (limit 10), and the top's function checks pass with the same four mutant survivors (run of lock, design, bench, mutants and coverage at e79f0f0). After the tree (tb08) setup misses by 9.2 ps at placement estimates, against 147.0 ps in tb07 and 117.0 ps in tb06.
+- Top global route converges: tb06's route dropped the spacing rule of one clock net per round of 20 extra iterations, about 20 minutes each, without ending. The taps' nets to the slice pins, whose pins lie in gcells with no free track, and the tree builder's upper nets no longer carry a rule; tb07's route ended its first round with 94 overflows, none over 1 a gcell, all on M6 and M7. Its first incremental route after repair then stopped the step on them (GRT-0116), so every incremental route now allows the overflow that the first one left.
 - The top's global-route hotspots have causes and fixes: 2,275 cells in the first channel of the lower row (soft blockages now keep logic out of the six channels, 317 cells remain) and the spine's crossbar cut in the columns of the M5 straps (M4 and M6 adjustments now 0.15 and 0.05). On the congestion trials' placement, global route ended without overflow in 13 minutes (tb05: 71 minutes and 166 overflows).
 - The slice's clock gates sit at the leaves of its tree (`flow/common/leaf_gates.tcl`): every gate is cloned to drive at most 16 registers with no buffer below it (be06: a gate sees its clock 43.9 ps ahead of its registers on average, up to 140 ps in be04). Setup at global route went from -74.2 ps (be04) to 0.0 ps, detailed routing from 2 h 43 min to 57.7 minutes, and the routed slice met setup within 0.2 ps before its Vt-swap ECO, which swapped 8 cells (be04: 120). Picture: `runs/slice_routed.png` (be07).
-- Slice sign-off on be07 passes slack at every corner (setup +20.5 ps, hold +5.3 ps), IR, gate-level simulation, DRC, LVS, equivalence, the RTL comparison, crossings, clocks, mutants, coverage, routing, placement, grid, macros and power (45.73 mW).
 - The slice LEF is final by construction: `make slice-abstract` writes it from the slice floorplan (obstructions over the whole slice on M1 to M6), the top is placed and routed with it, and the slice's views hand it off after `flow/dct_slice/abstract_check.tcl` has held the routed slice's own abstract to it (be06 passes; the check fails on the placed abstract that tb04 used and on two broken cases in CI). The top's back end therefore no longer waits for the slice's.
 - The scan reorder after the tree reads the stitch's report and stops (FLW-948) unless it describes the netlist; it used to overwrite that report, which stitched be06's first run into rings. Own scan shift passes on be07's final netlist (four chains of 2,031 flops, 512 bits each).
 - The top's floorplan with the new grid halo passes the rails check (t05: 138 rails a supply, every span over a slice cut), and its stitch builds eight chains of 9,752 flops through the slices (1,628 top flops each, against 8,723 to 11,841 in tb04). t05 meets setup after detailed placement with ideal clocks (+1.1 ps, TNS 0).
@@ -33,16 +36,15 @@ Closed:
 - Own checks beside sign-off (`make own-checks`, `make own-checks-cases`): the four-state reset simulation passes on the RTL; scan shift, flat timing and clock insertion and skew run on both levels' final files and fail on their broken cases.
 
 Open (each is in `signoff/pending` where sign-off judges it):
-- Slice slew (be07): 26 pins over 320 ps at SS and TT and 30 at FF, all clock-gate SE pins in `u_write_buffer` (346 ps at SS, 366 ps at FF) on one scan-enable net of about 180 um with 64 loads behind a BUFx24, which global route had estimated within the limit. The routed ECO now splits such a net behind new buffers and clears the nets around a pin that the router cannot reach (DRT-1231), but its detailed route on be07 ended with 615 violations against the kept wires, so the step is off and the final slice has the Vt swaps alone. The cloned clock gates' scan-enable nets need to be built before routing.
 - Slice tree against the plan: with the routed parasitics its registers lie at 178.7 to 238.3 ps (SS, BUFx4 at the pin; be07), a spread of 59.6 ps against the plan's 50 ps; the SRAM clock buffers hang up to 60 um from their leaf.
 - Slice gate-level simulation has no running check of the top's credit bound since the assertions were taken out (Top design); the bound rests on the proof made when the change was written and on the bench's end-to-end checks.
 - Top trunk: its first build reaches the slice pins 399.4 to 405.5 ps after the corner pin at SS at placement estimates, about 100 ps over the plan's figure, because the plan's stage model and its 0.09 fF/um on M6 were optimistic. With the root pair the latest register came at 642.5 ps against 595 ps, so the pair is left out (`TOP_ROOT_PAIR`); no run has measured the trunk without it or after routing. Its FF to SS ratio is 0.77 against the plan's 0.82, and the slew at its branch ends 71 to 80 ps at SS against the plan's 60 ps.
-- Top setup: -140.4 ps after the tree's repair on 690 endpoints (tb05; `u_rsp_xbar/rsp_flit`, and the cloned command-buffer gates whose enables start at the command merge's own reset register), -148.0 ps with the new trunk on t05, -117.0 ps on t06 (tb06). The placement with the channel blockages met +0.1 ps in the congestion trials, but t06, made by `make top-place` from the same files on another thread count, met only -46.3 ps (TNS -332.6 ps) with ideal clocks.
-- Top global route: tb05 ended after 71 minutes with 166 overflows, in the spine's crossbar cut and the first channel of the lower row. The fixes route the congestion trials' placement without overflow, with an allowance for the tree, but on tb05's own tree database the new settings still leave 62 overflows (32 on M6) in the channel. tb06, the first global route with the real tree on t06, ran two rounds of 20 extra iterations without clearing its overflow and was stopped in its third, 54 minutes in, as not converging; its count and map are not known.
+- Top setup: after the tree's repair, at placement estimates, -117.0 ps (tb06), -147.0 ps (tb07, 293 endpoints from the slices of column 3 into the response crossbar) and, with the response register, -9.2 ps (tb08, worst endpoint a metadata link input behind its port). tb08's global route and repair were running when these figures were written; no top with the register is routed in detail. Before that, -140.4 ps after the tree's repair on 690 endpoints (tb05). The spine's registers spread from 546.6 to 586.7 ps at SS in tb08 (545.5 to 624.2 ps in tb06 and tb07). The link FIFO's loop through the request crossbar is 29 gate levels and meets +56.5 ps with ideal clocks (t08).
+- Top global route: tb07's first round ended with 94 overflows on M6 and M7, none over 1 a gcell; where they lie was not read, since the router's report lists only the 2D view. Whether the detailed router clears them is not known. Before the clock nets lost their rules, tb05 ended after 71 minutes with 166 overflows and tb06 did not end.
 - Top, from tb04 and not yet redone on a routed top: setup -318.0 ps, hold -135.3 ps, 2,156 slew pins, port-register skew 130.3 ps, clock slew 91.7 ps at TT, reset removal -60.8 ps in shift, IR 11.96% VDD and 27.43% VSS, and the equivalence, RTL comparison, crossings and macros rows, each with its fix landed as `signoff/pending` says.
-- Clock insertion and skew and flat timing, own checks on both levels' final files, fail on tb04 with be05 (629.0 to 909.0 ps at SS, skew 280.0 ps; setup -318.0 ps), and have not run on be06 or be07, whose top is not routed.
+- Clock insertion and skew and flat timing, own checks on both levels' final files, fail on tb04 with be05 (629.0 to 909.0 ps at SS, skew 280.0 ps; setup -318.0 ps), and have not run on be06 to be08, whose top is not routed.
 - `make signoff` has not run through in one go. From an empty `build/` it now makes each level's placement first (it used to stop at the back end's seed); the slice's back end takes about 1 h 40 min and the top's detailed route took 5 h 20 min in tb03, so it does not yet fit in six hours.
-- Slice mutant survivors: the slice's whole runs on be06 and be07 pass the mutant bars with five survivors. Two now have tests that pass on the RTL and fail on the mutant, tried by hand on copies of the RTL: 0 (`u_lookup.new_far_need` ignores the error term) by a case of the top bench's `r6_rsp_credit`, and 27 (`u_out.g_link[2].entry_write` loads every cycle) by a new slice-level bench, `tb/dct_slice_tb.sv` in `make bench`, since the top never lets a slice's link queue hold more than two responses. Sign-off does not run that bench yet, because `signoff/dct_slice.toml` does not list it, so its mutant count has not changed. The other three (4, 6, 96) were judged equivalent by reading the RTL and by hashing every slice output in every cycle of all twelve bench runs against the RTL's; no formal proof was run. The interface specification does not bound how late the top may return a slice's response credits, which mutant 27's test relies on.
+- Slice mutant survivors: the whole run on be08 passes the mutant bars (27 of 30, 19 of 20) with four survivors, 4, 6, 27 and 96. Mutant 0 is now caught by a case of the top bench's `r6_rsp_credit`. Mutant 27 (`u_out.g_link[2].load` stuck at 1) survives the slice-level bench `tb/dct_slice_tb.sv` (`full_link_queue`), which sign-off now runs as an extra bench: the test was written against a hand-made form of the mutant, and the drawn one leaves the four held responses of link 2 unchanged in that run, for a reason not found. 4, 6 and 96 were judged equivalent by reading the RTL and by hashing every slice output in every cycle of all twelve bench runs against the RTL's; no formal proof was run. The interface specification does not bound how late the top may return a slice's response credits, which mutant 27's test relies on.
 - Top mutant survivors: four mutants of the last draw change nothing at the pins (3: a blocked pick's way; 23: extra footprint reads; 99: the reset of one drain flag during the SRAM clear; 100: the reset of one S3 select bit, recomputed before use), so no bench check can catch them. The commit messages of f06a9d4 and 3cf4c45 say that they catch mutants 3 and 100; their tests catch only a wider hand-made form of each, not the drawn mutants.
 - Weaknesses: the 10-entry tracker holds the lookup rate only while far fills take under about 250 ns (the design plan, section Fill tracker); one not-found install at a time per slice caps pages new to HBM at about 0.5% of a slice's lookups; the south margin of the top is crowded with the mesh links' port registers; the step from slice 0 into chain 0's `apb_clk` flops has no lockup latch and holds only because `apb_clk` reaches its flops long before `core_clk` reaches the slice's.
 
@@ -50,27 +52,28 @@ Open (each is in `signoff/pending` where sign-off judges it):
 
 | target | limit | measured | run |
 |---|---|---|---|
-| sustained lookups per 1000 cycles (workload) | at least 3500 | 3726 | bench at 27882c4 |
-| hit latency, request to response pins | at most 10 cycles | 8 | bench at 27882c4 |
-| mutants caught, all modules / control | 85% / 70% | 93% (28 of 30) / 90% (18 of 20) | signoff at c246a09 |
-| line / branch coverage | 90% / 90% | 99.6% / 99.0% | signoff coverage at 27882c4 |
+| sustained lookups per 1000 cycles (workload) | at least 3500 | 3680 | bench at e79f0f0 |
+| hit latency, request to response pins | at most 10 cycles | 9 (8 before the response register) | bench at e79f0f0 |
+| mutants caught, all modules / control | 85% / 70% | top 93% (28 of 30) / 90% (18 of 20); slice 90% (27 of 30) / 95% (19 of 20) | top function checks at e79f0f0, slice whole run on be08 |
+| line / branch coverage | 90% / 90% | 100% / 99.5% (top) | top function checks at e79f0f0 |
 | slice slow-corner setup WNS after detailed placement | no worse than about -62 ps | +63.1 ps (TNS 0) | be07 placement (d92d644) |
-| top slow-corner setup WNS after detailed placement | no worse than about -62 ps | +1.1 ps (TNS 0) | t05 (b81b214) |
-| slice setup / hold after the tree and its repair | 0 / 0 | +18.7 ps / +9.8 ps | be07 |
-| slice setup WNS at global route | 0 | +10.9 ps (TNS 0), no overflow; be04 -74.2 ps | be07 |
-| slice setup WNS at SS, sign-off on the routed slice | 0 | +20.5 ps after a Vt-swap ECO of 3 cells (be05: +10.2 ps after 120) | slice whole run on be07 |
-| slice hold WNS, sign-off, worst corner | 0 | +5.3 ps | slice whole run on be07 |
-| slice pins over the 320 ps slew limit | 0 | 26 at SS, 30 at FF (366 ps, clock-gate SE pins); be06 1 | slice whole run on be07 |
-| slice detailed-route violations | 0 | 0, in 58.8 min on 8 threads (be04: 2 h 43 min) | be07 |
+| top slow-corner setup WNS after detailed placement | no worse than about -62 ps | +25.8 ps (TNS 0), repaired to an 80 ps margin | t08 (6f44a1c) |
+| slice setup / hold after the tree and its repair | 0 / 0 | +18.7 ps / +9.8 ps | be08 |
+| top setup / hold after the tree and its repair, placement estimates | 0 / 0 | -9.2 ps / +9.7 ps (tb07: -147.0 ps before the response register) | tb08 |
+| slice setup WNS at global route | 0 | +18.2 ps (TNS 0), no overflow; be04 -74.2 ps | be08 |
+| slice setup WNS at SS, sign-off on the routed slice | 0 | +21.1 ps, no setup swap needed (be05: +10.2 ps after 120) | slice whole run on be08 |
+| slice hold WNS, sign-off, worst corner | 0 | +3.0 ps after 10 hold swaps to RVT (-1.5 ps before) | slice whole run on be08 |
+| slice pins over the 320 ps slew limit | 0 | 0 (be07: 26 at SS, 30 at FF, clock-gate SE pins) | slice whole run on be08 |
+| slice detailed-route violations | 0 | 0, in 62.0 min on 8 threads (be04: 2 h 43 min) | be08 |
 | top setup / hold at global route | 0 / 0 | -166.4 ps / -97.6 ps with repair (tb02), -257.5 ps / -131.1 ps without (tb03), no overflow | tb02, tb03 |
-| SLVT instances | 0 | 0 at both levels | Vt mix report, be07 and t04 |
+| SLVT instances | 0 | 0 at both levels | Vt mix report, be08 and t04 |
 | slice starting utilization | 54% | 53.3% | floorplan target check at 27882c4 |
 | core_clk insertion from the corner pin / skew | 595 ps / 100 ps | 629.0 to 909.0 ps / 280.0 ps (slow), 453.0 to 674.2 ps / 221.2 ps (fast) | own check on tb04 with be05 |
 | top registers against the slices' registers, placement estimates | within about 25 ps | 618.7 to 658.3 ps against a mean of 644.8 ps (SS); trunk 416.7 to 423.1 ps against 300 | tb05 clock report |
-| static IR drop, slice / top | 0.5% / 1.5% | slice 0.30% VDD, 0.34% VSS (be06: 0.66% VSS); top 11.96% VDD, 27.43% VSS (two unstrapped rails, fixed in the grid, not yet routed) | slice whole run on be07, top whole run on tb04 |
+| static IR drop, slice / top | 0.5% / 1.5% | slice 0.30% VDD, 0.34% VSS (be06: 0.66% VSS); top 11.96% VDD, 27.43% VSS (two unstrapped rails, fixed in the grid, not yet routed) | slice whole run on be08, top whole run on tb04 |
 | top setup / hold at sign-off | 0 / 0 | -318.0 ps at SS (699 endpoints) / -135.3 ps at FF (1,006 endpoints) | top whole run on tb04 |
 | top pins over the 320 ps slew limit | 0 | 2,156 (scan_out[7] at 2.5 ns) | top whole run on tb04 |
-| signoff at both levels | SIGNOFF PASS | slice: SIGNOFF OPEN, 27 checks pass (slew open); top: SIGNOFF FAIL, 17 checks pass | slice whole run on be07, top whole run on tb04 |
+| signoff at both levels | SIGNOFF PASS | slice: SIGNOFF PASS, 28 checks; top: SIGNOFF FAIL, 17 checks pass | slice whole run on be08, top whole run on tb04 |
 
 Slack figures before detailed routing rest on the kit's typical-only SRAM views and estimated parasitics.
 
