@@ -117,11 +117,22 @@ failed under any more (``dct_slice:electrical``), which is removed.
 
 Mutants: the survivors are 4, 6, 27 and 96. Mutant 0 is now caught
 (``test=r6_rsp_credit``). Mutant 27 (``u_out.g_link[2].load`` stuck at 1 in
-``load && (tail == 2'(e))``) survives the slice bench's ``full_link_queue``
-run, which sign-off now runs as an extra bench for it: the run's log shows
-all four held responses of link 2 leaving unchanged. The test was written
-against a mutant made by hand on a copy of the RTL, not against the drawn
-one, and why the drawn one leaves the held entries intact was not found.
+``load && (tail == 2'(e))``) survived the slice bench's ``full_link_queue``
+run, which sign-off ran as an extra bench for it: the run's log shows all
+four held responses of link 2 leaving unchanged. The test had been written
+against a mutant made by hand on every entry of the link, while the drawn
+one changes the write of a single entry, which a full queue overwrites only
+when its head stands at that entry; the test held the queue full with its
+head at one entry only. ``full_link_queue`` now holds link 2's queue full
+with its head at each of the four entries in turn (a single response queued
+and released between two full rounds moves the head on by one). It passes on
+the RTL, fails on hand-made copies with the change on each one entry and on
+all four, and a run of mutants alone
+(``signoff run signoff/dct_slice.toml --only mutants``) catches 27 with it::
+
+    27,all,caught,dct_slice_tb.test=full_link_queue,"rtl/slice/slice_out.sv:145: u_out.g_link[2].load stuck at 1 in 'load && (tail == 2'(e))', in the logic of u_out.g_link[2].entry_write"
+
+The whole run above was made before that test, so its count stays 27 of 30.
 
 What failed or was not checked
 ------------------------------
@@ -129,8 +140,9 @@ What failed or was not checked
 - The tree was not changed, and its spread stays over the plan's 50 ps.
 - The hold swaps are chosen on the ECO session's timing, with both corners
   loaded, which read the failing path as sign-off did (-1.5 ps).
-- Mutant 27 has no test that catches it (above); 4, 6 and 96 stand judged
-  equivalent from the RTL and hashed outputs, with no formal proof.
+- Mutant 27 is caught only by a run of mutants alone after the whole run;
+  4, 6 and 96 stand judged equivalent from the RTL and hashed outputs, with
+  no formal proof.
 - The clock report of the routed slice (``flow/dct_slice/clock_report.tcl``)
   was not run on be08, so the top's ``SLICE_INSERTION_PS`` (214) and
   ``SLICE_CLOCK_PIN_FF`` (9.7) stay be07's.

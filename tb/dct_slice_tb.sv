@@ -143,38 +143,54 @@ module dct_slice_tb;
 
   // The slice holds four responses of one link when the top has taken that link's credits back
   // late. Link 2 gets no credit until four of its responses wait, while requests of link 0 pass
-  // through S3, and the four must then leave in order and unchanged.
-  task automatic test_full_link_queue();
+  // through S3, and the four must then leave in order and unchanged. The queue is held full
+  // with its head at each of its four entries in turn: between two full rounds a single
+  // response of link 2 is queued and released, which moves the head on by one.
+  task automatic hold_link_2(input int count, input int round);
     logic [29:0] held [$];
     logic [29:0] passing [$];
-    for (int link = 0; link < 4; link++) begin
-      if (link != 2) begin
-        pulse_rsp_credit(link);
-        pulse_rsp_credit(link);
-      end
-    end
-    for (int k = 0; k < 4; k++) begin
-      held.push_back(30'h2A00_0000 | 30'(k * 30'h0111_1111));
+    int start_2;
+    int start_0;
+    start_2 = received[2].size();
+    start_0 = received[0].size();
+    for (int k = 0; k < count; k++) begin
+      held.push_back(30'h2A00_0000 | 30'(round << 20) | 30'(k * 30'h0001_1111));
       send_reserved(2'd2, held[k]);
     end
     repeat (20) @(posedge core_clk);
     for (int k = 0; k < 2; k++) begin
-      passing.push_back(30'h1500_0000 | 30'(k * 30'h0222_2221));
+      passing.push_back(30'h1500_0000 | 30'(round << 20) | 30'(k * 30'h0002_2221));
       send_reserved(2'd0, passing[k]);
+      pulse_rsp_credit(0);
     end
     repeat (20) @(posedge core_clk);
-    check("link 2 sends nothing without a credit", received[2].size() == 0);
-    check("link 0 answered meanwhile", received[0].size() == 2 && received[0][0] == passing[0]
-          && received[0][1] == passing[1]);
-    for (int k = 0; k < 4; k++) begin
+    check($sformatf("round %0d: link 2 sends nothing without a credit", round), received[2].size() == start_2);
+    check($sformatf("round %0d: link 0 answered meanwhile", round), received[0].size() == start_0 + 2
+          && received[0][start_0] == passing[0] && received[0][start_0 + 1] == passing[1]);
+    for (int k = 0; k < count; k++) begin
       pulse_rsp_credit(2);
       repeat (8) @(posedge core_clk);
     end
-    check("link 2 sends its four held responses", received[2].size() == 4,
-          $sformatf("%0d responses", received[2].size()));
-    foreach (received[2][k]) begin
-      check($sformatf("link 2 held response %0d", k), k < 4 && received[2][k] == held[k],
-            $sformatf("ID %h, sent %h", received[2][k], k < 4 ? held[k] : 30'h0));
+    check($sformatf("round %0d: link 2 sends its %0d held responses", round, count),
+          received[2].size() == start_2 + count, $sformatf("%0d responses", received[2].size() - start_2));
+    for (int k = 0; k < count && start_2 + k < received[2].size(); k++) begin
+      check($sformatf("round %0d: link 2 held response %0d", round, k), received[2][start_2 + k] == held[k],
+            $sformatf("ID %h, sent %h", received[2][start_2 + k], held[k]));
+    end
+  endtask
+
+  task automatic test_full_link_queue();
+    for (int link = 0; link < 4; link++) begin
+      if (link != 0 && link != 2) begin
+        pulse_rsp_credit(link);
+        pulse_rsp_credit(link);
+      end
+    end
+    for (int round = 0; round < 4; round++) begin
+      hold_link_2(4, 2 * round);
+      if (round < 3) begin
+        hold_link_2(1, 2 * round + 1);
+      end
     end
   endtask
 

@@ -44,7 +44,7 @@ Open (each is in `signoff/pending` where sign-off judges it):
 - Top, from tb04 and not yet redone on a routed top: setup -318.0 ps, hold -135.3 ps, 2,156 slew pins, port-register skew 130.3 ps, clock slew 91.7 ps at TT, reset removal -60.8 ps in shift, IR 11.96% VDD and 27.43% VSS, and the equivalence, RTL comparison, crossings and macros rows, each with its fix landed as `signoff/pending` says.
 - Clock insertion and skew and flat timing, own checks on both levels' final files, fail on tb04 with be05 (629.0 to 909.0 ps at SS, skew 280.0 ps; setup -318.0 ps), and have not run on be06 to be08, whose top is not routed.
 - `make signoff` has not run through in one go. From an empty `build/` it now makes each level's placement first (it used to stop at the back end's seed); the slice's back end takes about 1 h 40 min and the top's detailed route took 5 h 20 min in tb03, so it does not yet fit in six hours.
-- Slice mutant survivors: the whole run on be08 passes the mutant bars (27 of 30, 19 of 20) with four survivors, 4, 6, 27 and 96. Mutant 0 is now caught by a case of the top bench's `r6_rsp_credit`. Mutant 27 (`u_out.g_link[2].load` stuck at 1) survives the slice-level bench `tb/dct_slice_tb.sv` (`full_link_queue`), which sign-off now runs as an extra bench: the test was written against a hand-made form of the mutant, and the drawn one leaves the four held responses of link 2 unchanged in that run, for a reason not found. 4, 6 and 96 were judged equivalent by reading the RTL and by hashing every slice output in every cycle of all twelve bench runs against the RTL's; no formal proof was run. The interface specification does not bound how late the top may return a slice's response credits, which mutant 27's test relies on.
+- Slice mutant survivors: the whole run on be08 passes the mutant bars (27 of 30, 19 of 20) with four survivors, 4, 6, 27 and 96. Mutant 0 is now caught by a case of the top bench's `r6_rsp_credit`. Mutant 27 (`u_out.g_link[2].load` stuck at 1) survived the slice-level bench `tb/dct_slice_tb.sv`, which sign-off runs as an extra bench, since the drawn mutant changes one entry's write and the test held the queue full with its head at one entry; `full_link_queue` now holds it full at each of the four, and a run of mutants alone on the slice catches 27 with it (record be08). 4, 6 and 96 were judged equivalent by reading the RTL and by hashing every slice output in every cycle of all twelve bench runs against the RTL's; no formal proof was run. The interface specification does not bound how late the top may return a slice's response credits, which mutant 27's test relies on.
 - Top mutant survivors: four mutants of the last draw change nothing at the pins (3: a blocked pick's way; 23: extra footprint reads; 99: the reset of one drain flag during the SRAM clear; 100: the reset of one S3 select bit, recomputed before use), so no bench check can catch them. The commit messages of f06a9d4 and 3cf4c45 say that they catch mutants 3 and 100; their tests catch only a wider hand-made form of each, not the drawn mutants.
 - Weaknesses: the 10-entry tracker holds the lookup rate only while far fills take under about 250 ns (the design plan, section Fill tracker); one not-found install at a time per slice caps pages new to HBM at about 0.5% of a slice's lookups; the south margin of the top is crowded with the mesh links' port registers; the step from slice 0 into chain 0's `apb_clk` flops has no lockup latch and holds only because `apb_clk` reaches its flops long before `core_clk` reaches the slice's.
 
