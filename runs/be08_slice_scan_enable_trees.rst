@@ -123,7 +123,8 @@ four held responses of link 2 leaving unchanged. The test had been written
 against a mutant made by hand on every entry of the link, while the drawn
 one changes the write of a single entry, which a full queue overwrites only
 when its head stands at that entry; the test held the queue full with its
-head at one entry only. ``full_link_queue`` now holds link 2's queue full
+head at one entry only. On hand-made copies with the change on one entry
+each, the old test failed on entry 0 and passed on entries 1 to 3. ``full_link_queue`` now holds link 2's queue full
 with its head at each of the four entries in turn (a single response queued
 and released between two full rounds moves the head on by one). It passes on
 the RTL, fails on hand-made copies with the change on each one entry and on
