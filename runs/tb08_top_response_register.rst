@@ -1,0 +1,136 @@
+t08 and tb08: the top with the response register
+=================================================
+
+t08 is the top placed again from the RTL of e79f0f0, in which the response
+crossbar registers each slice's response on its way in (design review, row
+C17; record ``tb07_top_margin_and_rules.rst`` gives the paths that led to
+it), with the flow of tb07: the placement's 80 ps setup margin, no setup
+for the scan ports into apb_clk, and no routing rules on the taps' nets or
+from the tree builder. tb08 is its tree and global route.
+
+RTL checks
+----------
+
+All 13 bench runs pass (``make bench``), the ``latency`` run gives 9 cycles
+(limit 10) and the ``workload`` run 3,680 lookups per 1000 cycles (limit
+3,500). A run of the top's function checks
+(``signoff run signoff/dct_top.toml --only lock,design,bench,mutants,coverage``)
+passes: 28 of 30 mutants caught over all modules and 18 of 20 in control
+logic, the same four survivors as before (3, 23, 99, 100), and coverage at
+100% of lines and 99.5% of branches.
+
+Placement (t08)
+---------------
+
+``make top-place`` on 4 threads, 304 endpoints inside the 80 ps margin before
+the repair after detailed placement::
+
+    [INFO FLW-0951] placement violations after setup repair:
+    worst slack max 25.8
+
+The worst endpoint is the reset-to-output bound on ``hbm1_valid``; the worst
+register-to-register path is the link FIFO's loop through the request
+crossbar, at +56.5 ps. The response crossbar's worst path now starts at its
+own response register (``u_rsp_xbar/in_link[8]`` to ``rsp_flit[19]``,
++78.2 ps).
+
+Tree (tb08)
+-----------
+
+The tree step took 11.7 minutes (tb07: 27.1, whose setup repair worked on
+505 endpoints)::
+
+    [INFO FLW-0973] slice clock pins at 353.1 to 359.2 ps, spine registers wanted at 570.2 ps
+    worst slack max -128.4
+    [INFO RSZ-0094] Found 54 endpoints with setup violations.
+    [INFO RSZ-0032] Inserted 2323 hold buffers.
+    worst slack max -9.2
+    worst slack min 9.7
+
+=====================================  ===================  ===================  ===================
+figure (slow corner, estimates)        tb06                 tb07                 tb08
+=====================================  ===================  ===================  ===================
+placement setup, ideal clocks          -46.3 ps             +11.8 ps             +25.8 ps
+slice clock pins                       353.6 to 359.6 ps    353.6 to 359.6 ps    353.1 to 359.2 ps
+spine registers                        545.5 to 624.2 ps    545.5 to 624.2 ps    546.6 to 586.7 ps
+setup endpoints failing after chains   712                  505                  54
+setup after the tree's repair          -117.0 ps            -147.0 ps            -9.2 ps
+hold after repair                      +9.9 ps              +9.9 ps              +9.7 ps
+hold buffers                           2,415                2,413                2,323
+=====================================  ===================  ===================  ===================
+
+The worst endpoint after repair is ``u_meta_steer/input_flit[125]``, a
+metadata link input behind its port.
+
+Global route (tb08)
+-------------------
+
+Clock arrivals after the tree (``make top-clock-report`` on tb08's 4_cts.odb,
+placement estimates with the trunk's wires at 0.13 fF/um, one corner a
+session)::
+
+    core_clk at the slow corner, 4_cts.odb, slice insertion 214 ps
+    slice clock pins           8    353.1 to   359.2 ps, mean   356.2, slew up to 66.1 ps
+    slice registers, mean of pins plus insertion: 570.2 ps
+    top registers      13272    570.0    546.6    586.8        0
+    core_clk at the fast corner, 4_cts.odb, slice insertion 131 ps
+    slice registers, mean of pins plus insertion: 403.8 ps
+    top registers      13272    400.2    385.0    410.2        0
+
+With be07's slice registers (178.7 to 238.3 ps after the pin at SS, 104.9 to
+150.1 ps at FF) every register of the block lies between about 532 and
+597 ps at SS (the target is 495 to 595 ps) and within about 65 ps of the
+others at SS and 50 ps at FF (at most 100 ps). These are placement
+estimates; only the routed top can say more.
+
+Global route (tb08)
+-------------------
+
+The first route ended its first round of 20 extra iterations in 22.7
+minutes with 112 overflows, none over 1 a gcell, all on the clock layers,
+and dropped no rule::
+
+    M6             1535406        389844           25.39%             1 /  1 / 13
+    M7             1259260         41563            3.30%             0 /  1 / 99
+    Total         10001656       2244790           22.44%             1 /  2 / 112
+
+The flow's repair at global route then ran (``SKIP_INCREMENTAL_REPAIR = 0``,
+with the hook's capped setup and hold repair), each incremental route taking
+the first route's overflow (commit 6f44a1c):
+
+=====================================  ===================
+step at global route                   result
+=====================================  ===================
+repair_design                          490 slew nets, 815 buffers, 74 resized
+setup before its repair                -106.7 ps, 143 endpoints
+setup repair (200 iterations)          -5.0 ps, 1 endpoint (the link FIFO's loop)
+hold repair                            70 endpoints, 67 buffers, +10.0 ps
+=====================================  ===================
+
+The step then failed at its end, 77 minutes in, after the incremental route
+of the power recovery (no change) and the antenna repair (0 violations; the
+kit has no diode cell)::
+
+    global_route -end_incremental -congestion_report_file .../congestion_post_recover_power.rpt
+    [WARNING GRT-0115] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+    Repair antennas...
+    [WARNING GRT-0246] No diode with LEF class CORE ANTENNACELL found.
+    estimate_parasitics -global_routing
+    [ERROR EST-0005] Run global_route before estimating parasitics for global routing.
+
+The stage writes no database when it fails after its first route, so the
+repair is lost and tb08 has no ``5_1_grt.odb``. The same estimate after the
+first incremental route (after repair_design) had worked. Whether the empty
+incremental route with overflow or the antenna repair leaves the router
+without routes was not settled here; a trial of the two steps on tb08's tree
+database was started to find out (see below).
+
+What failed or was not checked
+------------------------------
+
+- Nothing of tb08 is routed in detail; the top's detailed route took
+  5 h 20 min in tb03.
+- The overflows on M6 and M7 were not located (the router's report lists
+  the 2D view only).
+- The slice views in the seed carry be07's insertion (214 and 131 ps); be08
+  has the same placement and tree, and its clock report was not run.
