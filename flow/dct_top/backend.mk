@@ -69,6 +69,12 @@ export MACRO_OBS_MASTER = dct_slice
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_BE_FLOW)/global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(TOP_BE_FLOW)/post_global_route.tcl
 export SKIP_INCREMENTAL_REPAIR ?= 0
+# SKIP_ANTENNA_REPAIR: the kit has no antenna rules (sign-off's antenna check
+# does not apply) and no diode cell (GRT-0246). tb08's step failed right
+# after the antenna repair, when estimate_parasitics -global_routing found no
+# routes (EST-0005), with the first route's overflow standing; the repair
+# had found 0 violations.
+export SKIP_ANTENNA_REPAIR = 1
 # GLOBAL_ROUTE_ARGS: a trial on the placement spent 40 minutes in 50 rounds
 # against 22 overflows at the lower slices' pin edges. Fewer rounds are
 # allowed, and what is left goes to the detailed router, which reaches the
