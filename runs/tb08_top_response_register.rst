@@ -120,10 +120,24 @@ kit has no diode cell)::
 
 The stage writes no database when it fails after its first route, so the
 repair is lost and tb08 has no ``5_1_grt.odb``. The same estimate after the
-first incremental route (after repair_design) had worked. Whether the empty
-incremental route with overflow or the antenna repair leaves the router
-without routes was not settled here; a trial of the two steps on tb08's tree
-database was started to find out (see below).
+first incremental route (after repair_design) had worked.
+
+A trial on tb08's tree database settled which step leaves the router without
+routes: the first route with the flow's hook and 20 extra iterations, then
+an estimate, an empty incremental route (with the hook's
+``-allow_congestion``), an estimate, ``repair_antennas -iterations 5`` and an
+estimate. Only the last estimate failed::
+
+    trial: estimate after first route ok
+    trial: estimate after empty incremental ok
+    [WARNING GRT-0246] No diode with LEF class CORE ANTENNACELL found.
+    [ERROR EST-0005] Run global_route before estimating parasitics for global routing.
+    trial: estimate after repair_antennas failed: EST-0005
+
+The kit has no antenna rules (sign-off's antenna check does not apply) and
+no diode cell, so the top's global route now skips the antenna repair
+(``SKIP_ANTENNA_REPAIR = 1``, commit a9f3597). The step was started again on
+tb08's tree database with it.
 
 What failed or was not checked
 ------------------------------

@@ -40,7 +40,7 @@ Open (each is in `signoff/pending` where sign-off judges it):
 - Slice gate-level simulation has no running check of the top's credit bound since the assertions were taken out (Top design); the bound rests on the proof made when the change was written and on the bench's end-to-end checks.
 - Top trunk: its first build reaches the slice pins 399.4 to 405.5 ps after the corner pin at SS at placement estimates, about 100 ps over the plan's figure, because the plan's stage model and its 0.09 fF/um on M6 were optimistic. With the root pair the latest register came at 642.5 ps against 595 ps, so the pair is left out (`TOP_ROOT_PAIR`); no run has measured the trunk without it or after routing. Its FF to SS ratio is 0.77 against the plan's 0.82, and the slew at its branch ends 71 to 80 ps at SS against the plan's 60 ps.
 - Top setup: after the tree's repair, at placement estimates, -117.0 ps (tb06), -147.0 ps (tb07, 293 endpoints from the slices of column 3 into the response crossbar) and, with the response register, -9.2 ps (tb08, worst endpoint a metadata link input behind its port). At global route tb08's repair reached -5.0 ps (one endpoint, the link FIFO's loop through the request crossbar) and +10.0 ps of hold, by its log, before the step failed at its end (below); no top with the register is routed in detail. Before that, -140.4 ps after the tree's repair on 690 endpoints (tb05). The spine's registers spread from 546.6 to 586.7 ps at SS in tb08 (545.5 to 624.2 ps in tb06 and tb07). The link FIFO's loop through the request crossbar is 29 gate levels and meets +56.5 ps with ideal clocks (t08).
-- Top global route: tb07's and tb08's first rounds ended with 94 and 112 overflows on M6 and M7, none over 1 a gcell; where they lie was not read, since the router's report lists only the 2D view, and whether the detailed router clears them is not known. The global-route step with the flow's repair did not end in tb02, tb07 or tb08 (tb03 skipped the repair): tb02 stopped on the hold buffers' cap, tb07 in its first incremental route (GRT-0116), and tb08, with every incremental route allowed its overflow, failed at its last step (`estimate_parasitics -global_routing` found no routes, EST-0005) after the power recovery's empty incremental route and the antenna repair. The stage writes no database then, so 77 minutes of repair were lost. Before the clock nets lost their rules, tb05 ended after 71 minutes with 166 overflows and tb06 did not end.
+- Top global route: tb07's and tb08's first rounds ended with 94 and 112 overflows on M6 and M7, none over 1 a gcell; where they lie was not read, since the router's report lists only the 2D view, and whether the detailed router clears them is not known. The global-route step with the flow's repair did not end in tb02, tb07 or tb08 (tb03 skipped the repair): tb02 stopped on the hold buffers' cap, tb07 in its first incremental route (GRT-0116), and tb08, with every incremental route allowed its overflow, failed at its last step (`estimate_parasitics -global_routing` found no routes, EST-0005) after the power recovery's empty incremental route and the antenna repair. The stage writes no database then, so 77 minutes of repair were lost. A trial on tb08's tree database showed that the antenna repair, which finds no diode cell in the kit, leaves the router without routes; the top now skips it (the kit has no antenna rules), and the step was started again with that. Before the clock nets lost their rules, tb05 ended after 71 minutes with 166 overflows and tb06 did not end.
 - Top, from tb04 and not yet redone on a routed top: setup -318.0 ps, hold -135.3 ps, 2,156 slew pins, port-register skew 130.3 ps, clock slew 91.7 ps at TT, reset removal -60.8 ps in shift, IR 11.96% VDD and 27.43% VSS, and the equivalence, RTL comparison, crossings and macros rows, each with its fix landed as `signoff/pending` says.
 - Clock insertion and skew and flat timing, own checks on both levels' final files, fail on tb04 with be05 (629.0 to 909.0 ps at SS, skew 280.0 ps; setup -318.0 ps), and have not run on be06 to be08, whose top is not routed.
 - `make signoff` has not run through in one go. From an empty `build/` it now makes each level's placement first (it used to stop at the back end's seed); the slice's back end takes about 1 h 40 min and the top's detailed route took 5 h 20 min in tb03, so it does not yet fit in six hours.
