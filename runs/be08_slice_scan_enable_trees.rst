@@ -138,12 +138,24 @@ The whole run above was made before that test, so its count stays 27 of 30.
 What failed or was not checked
 ------------------------------
 
-- The tree was not changed, and its spread stays over the plan's 50 ps.
+- The tree was not changed, and its spread stays over the plan's 50 ps
+  (below).
 - The hold swaps are chosen on the ECO session's timing, with both corners
   loaded, which read the failing path as sign-off did (-1.5 ps).
 - Mutant 27 is caught only by a run of mutants alone after the whole run;
   4, 6 and 96 stand judged equivalent from the RTL and hashed outputs, with
   no formal proof.
-- The clock report of the routed slice (``flow/dct_slice/clock_report.tcl``)
-  was not run on be08, so the top's ``SLICE_INSERTION_PS`` (214) and
-  ``SLICE_CLOCK_PIN_FF`` (9.7) stay be07's.
+- The tree's spread grew: the clock report of the routed slice
+  (``flow/dct_slice/clock_report.tcl`` on the final database with its SPEF,
+  one corner a session, after the whole run) gives::
+
+      core_clk at the slow corner, 6_final
+      all        8133    215.0    183.8    194.1    233.3    246.8
+      core_clk at the fast corner, 6_final
+      all        8133    131.7    108.2    113.4    149.2    157.6
+
+  63.0 ps at SS (be07: 59.6 ps, plan 50 ps). The means are within 1 ps of
+  be07's, so the top's ``SLICE_INSERTION_PS`` (214) and
+  ``SLICE_INSERTION_FAST_PS`` (131) stay; with tb08's slice pins (up to
+  359.2 ps) the latest slice register would come at about 606 ps at SS,
+  over the 595 ps limit.

@@ -36,7 +36,7 @@ Closed:
 - Own checks beside sign-off (`make own-checks`, `make own-checks-cases`): the four-state reset simulation passes on the RTL; scan shift, flat timing and clock insertion and skew run on both levels' final files and fail on their broken cases.
 
 Open (each is in `signoff/pending` where sign-off judges it):
-- Slice tree against the plan: with the routed parasitics its registers lie at 178.7 to 238.3 ps (SS, BUFx4 at the pin; be07), a spread of 59.6 ps against the plan's 50 ps; the SRAM clock buffers hang up to 60 um from their leaf.
+- Slice tree against the plan: with the routed parasitics its registers lie at 183.8 to 246.8 ps (SS, BUFx4 at the pin; be08; be07 178.7 to 238.3 ps), a spread of 63.0 ps against the plan's 50 ps, which with tb08's slice pins would put the latest slice register at about 606 ps against 595 ps; the SRAM clock buffers hang up to 60 um from their leaf.
 - Slice gate-level simulation has no running check of the top's credit bound since the assertions were taken out (Top design); the bound rests on the proof made when the change was written and on the bench's end-to-end checks.
 - Top trunk: its first build reaches the slice pins 399.4 to 405.5 ps after the corner pin at SS at placement estimates, about 100 ps over the plan's figure, because the plan's stage model and its 0.09 fF/um on M6 were optimistic. With the root pair the latest register came at 642.5 ps against 595 ps, so the pair is left out (`TOP_ROOT_PAIR`); no run has measured the trunk without it or after routing. Its FF to SS ratio is 0.77 against the plan's 0.82, and the slew at its branch ends 71 to 80 ps at SS against the plan's 60 ps.
 - Top setup: after the tree's repair, at placement estimates, -117.0 ps (tb06), -147.0 ps (tb07, 293 endpoints from the slices of column 3 into the response crossbar) and, with the response register, -9.2 ps (tb08, worst endpoint a metadata link input behind its port). At global route tb08's repair reached -5.0 ps (one endpoint, the link FIFO's loop through the request crossbar) and +10.0 ps of hold, by its log, before the step failed at its end (below); no top with the register is routed in detail. Before that, -140.4 ps after the tree's repair on 690 endpoints (tb05). The spine's registers spread from 546.6 to 586.7 ps at SS in tb08 (545.5 to 624.2 ps in tb06 and tb07). The link FIFO's loop through the request crossbar is 29 gate levels and meets +56.5 ps with ideal clocks (t08).
