@@ -77,11 +77,12 @@ session)::
     slice registers, mean of pins plus insertion: 403.8 ps
     top registers      13272    400.2    385.0    410.2        0
 
-With be07's slice registers (178.7 to 238.3 ps after the pin at SS, 104.9 to
-150.1 ps at FF) every register of the block lies between about 532 and
-597 ps at SS (the target is 495 to 595 ps) and within about 65 ps of the
-others at SS and 50 ps at FF (at most 100 ps). These are placement
-estimates; only the routed top can say more.
+With be08's slice registers (183.8 to 246.8 ps after the pin at SS, 108.2 to
+157.6 ps at FF) every register of the block lies between about 537 and
+606 ps at SS (the target is 495 to 595 ps, so the latest slice registers
+miss it by about 11 ps) and within about 69 ps of the others at SS and
+55 ps at FF (at most 100 ps). These are placement estimates for the top;
+only the routed top can say more.
 
 Global route (tb08)
 -------------------
