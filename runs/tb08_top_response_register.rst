@@ -137,14 +137,29 @@ estimate. Only the last estimate failed::
 
 The kit has no antenna rules (sign-off's antenna check does not apply) and
 no diode cell, so the top's global route now skips the antenna repair
-(``SKIP_ANTENNA_REPAIR = 1``, commit a9f3597). The step was started again on
-tb08's tree database with it.
+(``SKIP_ANTENNA_REPAIR = 1``, commit a9f3597). The step was run again on
+tb08's tree database with it, and ended in 79 minutes with
+``5_1_grt.odb`` (build/dct_top_be08): the same 112 overflows, and the same
+repair as the failed run, to setup -5.0 ps (TNS -5.0 ps) and hold +10.0 ps::
+
+    worst slack max -5.0
+    worst slack min 10.0
+    tns max -5.0
+
+Its check after repair lists 217 pins over the 320 ps slew limit: the
+slices' unread ``meta_flit`` pins (up to 1.36 ns, as in tb04), the scan
+outputs and their drivers (up to 628 ps on ``scan_out[5]``), one wire in the
+command merge (466 ps), and some 25 clock-gate SE pins of the command merge
+at 320 to 324 ps, which the slice's scan-enable trees
+(``flow/common/gate_se_tree.tcl``) would build; the top's tree hook does
+not source it yet.
 
 What failed or was not checked
 ------------------------------
 
 - Nothing of tb08 is routed in detail; the top's detailed route took
   5 h 20 min in tb03.
+- The 217 slew pins at global route (above) have no fix in this run.
 - The overflows on M6 and M7 were not located (the router's report lists
   the 2D view only).
 - The slice views in the seed carry be07's insertion (214 and 131 ps); be08

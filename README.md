@@ -10,7 +10,7 @@ The specification is in `doc/` (reStructuredText): the design plan, the interfac
 
 ## Status
 
-The RTL is frozen, with four fixes to the top that run reports gave the reasons for. The block is **not signed off**: the slice is, the top is not. The slice's whole `signoff run` on be08 (a fourth back-end pass, with scan-enable trees for its clock gates before routing and a hold ECO by Vt swaps) ends **SIGNOFF PASS** with 28 checks passing (`runs/be08_slice_scan_enable_trees.rst`, recorded in `runs/signoff.csv`). The top's response crossbar now registers each slice's response on its way in (design review, row C17), for a hit latency of 9 cycles of 10. Placed again with it (t08) the top meets +25.8 ps with ideal clocks, its tree (tb08) leaves -9.2 ps of setup and +9.7 ps of hold after repair at placement estimates, and its global route ended with 112 overflows on the clock layers and reached -5.0 ps after its repair, but the step then failed at its end (EST-0005) without writing a database (`runs/tb08_top_response_register.rst`); it has no detailed route. The top's last routed database is tb04's, whose whole run (SIGNOFF FAIL, 17 checks passing) is in `runs/tb04_top_first_signoff.rst`. Figures name their run: the slice's come from be08 (flow at 4a222e9), the top's from t08 and tb08 (flow and RTL at 6f44a1c, record `runs/tb08_top_response_register.rst`), from t07 and tb07 (`runs/tb07_top_margin_and_rules.rst`), or, where marked, from tb04.
+The RTL is frozen, with four fixes to the top that run reports gave the reasons for. The block is **not signed off**: the slice is, the top is not. The slice's whole `signoff run` on be08 (a fourth back-end pass, with scan-enable trees for its clock gates before routing and a hold ECO by Vt swaps) ends **SIGNOFF PASS** with 28 checks passing (`runs/be08_slice_scan_enable_trees.rst`, recorded in `runs/signoff.csv`). The top's response crossbar now registers each slice's response on its way in (design review, row C17), for a hit latency of 9 cycles of 10. Placed again with it (t08) the top meets +25.8 ps with ideal clocks, its tree (tb08) leaves -9.2 ps of setup and +9.7 ps of hold after repair at placement estimates, and its global route ends with 112 overflows on the clock layers (none over 1 a gcell), setup -5.0 ps and hold +10.0 ps after repair, and 217 pins over the slew limit (`runs/tb08_top_response_register.rst`; a first run of the step failed at its end, EST-0005, on an antenna repair that the kit cannot use); it has no detailed route. The top's last routed database is tb04's, whose whole run (SIGNOFF FAIL, 17 checks passing) is in `runs/tb04_top_first_signoff.rst`. Figures name their run: the slice's come from be08 (flow at 4a222e9), the top's from t08 and tb08 (flow and RTL at 6f44a1c, record `runs/tb08_top_response_register.rst`), from t07 and tb07 (`runs/tb07_top_margin_and_rules.rst`), or, where marked, from tb04.
 
 Closed:
 - Size: the locked `cells` figures (50,000 slice, 30,000 top) are ceilings on the synthesized size, and the design plan states the requirements' estimates (25,000 and 15,000) beside the measured sizes. The slice is about 28,100 cells in the early synthesis that Slice design describes (Yosys `synth -flatten`, RVT cells only) and 39,587 in the flow's synthesis (`flow/common/synth.tcl`: hierarchical, ABC mapped to LVT and RVT, clock gates, ties and buffers), which is the netlist that sign-off's `synth_cells` counts (slice whole run on be06); the top's flow synthesis gave 42,888 cells by the same count (top whole run on tb04). The die outlines meet the specification's `die_area_um2` goals (slice 20,939.3 um2 of 20,940; top 235,754 um2 of 235,760).
@@ -40,7 +40,7 @@ Open (each is in `signoff/pending` where sign-off judges it):
 - Slice gate-level simulation has no running check of the top's credit bound since the assertions were taken out (Top design); the bound rests on the proof made when the change was written and on the bench's end-to-end checks.
 - Top trunk: its first build reaches the slice pins 399.4 to 405.5 ps after the corner pin at SS at placement estimates, about 100 ps over the plan's figure, because the plan's stage model and its 0.09 fF/um on M6 were optimistic. With the root pair the latest register came at 642.5 ps against 595 ps, so the pair is left out (`TOP_ROOT_PAIR`); no run has measured the trunk without it or after routing. Its FF to SS ratio is 0.77 against the plan's 0.82, and the slew at its branch ends 71 to 80 ps at SS against the plan's 60 ps.
 - Top setup: after the tree's repair, at placement estimates, -117.0 ps (tb06), -147.0 ps (tb07, 293 endpoints from the slices of column 3 into the response crossbar) and, with the response register, -9.2 ps (tb08, worst endpoint a metadata link input behind its port). At global route tb08's repair reached -5.0 ps (one endpoint, the link FIFO's loop through the request crossbar) and +10.0 ps of hold, by its log, before the step failed at its end (below); no top with the register is routed in detail. Before that, -140.4 ps after the tree's repair on 690 endpoints (tb05). The spine's registers spread from 546.6 to 586.7 ps at SS in tb08 (545.5 to 624.2 ps in tb06 and tb07). The link FIFO's loop through the request crossbar is 29 gate levels and meets +56.5 ps with ideal clocks (t08).
-- Top global route: tb07's and tb08's first rounds ended with 94 and 112 overflows on M6 and M7, none over 1 a gcell; where they lie was not read, since the router's report lists only the 2D view, and whether the detailed router clears them is not known. The global-route step with the flow's repair did not end in tb02, tb07 or tb08 (tb03 skipped the repair): tb02 stopped on the hold buffers' cap, tb07 in its first incremental route (GRT-0116), and tb08, with every incremental route allowed its overflow, failed at its last step (`estimate_parasitics -global_routing` found no routes, EST-0005) after the power recovery's empty incremental route and the antenna repair. The stage writes no database then, so 77 minutes of repair were lost. A trial on tb08's tree database showed that the antenna repair, which finds no diode cell in the kit, leaves the router without routes; the top now skips it (the kit has no antenna rules), and the step was started again with that. Before the clock nets lost their rules, tb05 ended after 71 minutes with 166 overflows and tb06 did not end.
+- Top global route: tb07's and tb08's first rounds ended with 94 and 112 overflows on M6 and M7, none over 1 a gcell; where they lie was not read, since the router's report lists only the 2D view, and whether the detailed router clears them is not known. The global-route step with the flow's repair did not end in tb02, tb07 or tb08 (tb03 skipped the repair): tb02 stopped on the hold buffers' cap, tb07 in its first incremental route (GRT-0116), and tb08, with every incremental route allowed its overflow, failed at its last step (`estimate_parasitics -global_routing` found no routes, EST-0005) after the power recovery's empty incremental route and the antenna repair. The stage writes no database then, so 77 minutes of repair were lost. A trial on tb08's tree database showed that the antenna repair, which finds no diode cell in the kit, leaves the router without routes; the top now skips it (the kit has no antenna rules), and the step then ended with its database (tb08, 79 minutes). Its 217 slew pins are the slices' unread `meta_flit` pins, the scan outputs, one command-merge wire and about 25 clock-gate SE pins of the command merge, which the slice's scan-enable trees would build but the top's tree hook does not yet use. Before the clock nets lost their rules, tb05 ended after 71 minutes with 166 overflows and tb06 did not end.
 - Top, from tb04 and not yet redone on a routed top: setup -318.0 ps, hold -135.3 ps, 2,156 slew pins, port-register skew 130.3 ps, clock slew 91.7 ps at TT, reset removal -60.8 ps in shift, IR 11.96% VDD and 27.43% VSS, and the equivalence, RTL comparison, crossings and macros rows, each with its fix landed as `signoff/pending` says.
 - Clock insertion and skew and flat timing, own checks on both levels' final files, fail on tb04 with be05 (629.0 to 909.0 ps at SS, skew 280.0 ps; setup -318.0 ps), and have not run on be06 to be08, whose top is not routed.
 - `make signoff` has not run through in one go. From an empty `build/` it now makes each level's placement first (it used to stop at the back end's seed); the slice's back end takes about 1 h 40 min and the top's detailed route took 5 h 20 min in tb03, so it does not yet fit in six hours.
