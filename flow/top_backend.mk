@@ -26,8 +26,8 @@ $(TOP_SLICE_GDS): $(TOP_SLICE_VIEWS)/dct_slice.lef
 TOP_BE_CONFIG = $(TOP_BE_ROOT)/flow/dct_top/backend.mk
 TOP_BE_HOOKS = $(TOP_BE_CONFIG) $(TOP_BE_ROOT)/flow/dct_top/cts.tcl \
   $(TOP_BE_ROOT)/flow/dct_top/post_cts.tcl $(TOP_BE_ROOT)/flow/common/leaf_gates.tcl \
-  $(TOP_BE_ROOT)/flow/common/scan_order.tcl \
-  $(TOP_BE_ROOT)/flow/dct_top/func.sdc
+  $(TOP_BE_ROOT)/flow/common/scan_order.tcl $(TOP_BE_ROOT)/flow/common/gate_se_tree.tcl \
+  $(TOP_BE_ROOT)/flow/dct_top/port_buffers.tcl $(TOP_BE_ROOT)/flow/dct_top/func.sdc
 
 # Slice views
 # The abstract of a placed slice gives its clock pin the whole unbuffered

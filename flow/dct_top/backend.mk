@@ -48,6 +48,18 @@ export TOP_TRUNK_WIRE_RC ?= 0.0119 0.13 0.0125 0.13
 # the latest register at 642.5 ps against the specification's 595 ps, so
 # the pair is left out.
 export TOP_ROOT_PAIR ?= 0
+# Scan-enable trees of the clock gates (flow/common/gate_se_tree.tcl, in the
+# post-tree hook), as in the slice: on tb08's global route, 23 SE pins of the
+# command merge's gate clones read 320.1 to 323.9 ps against the 320 ps slew
+# limit, on nets that the clones had joined after the placement's repair.
+export TOP_GATE_SE_FANOUT = 12
+export TOP_GATE_SE_SPAN_UM = 30
+export TOP_GATE_SE_BUFFER = BUFx4f_ASAP7_75t_R
+# Output-port buffers (port_buffers.tcl, in the post-tree hook): the resizer
+# does not repair slew at output ports, and on tb08's placement scan_out[7]
+# stood 543 um from its inverter at 1,580.6 ps after a repair_design run
+export TOP_PORT_BUFFER_UM = 60
+export TOP_PORT_BUFFER = BUFx4f_ASAP7_75t_R
 # TOP_GROUP_LEAVES: the most leaves under one group root
 export TOP_GROUP_LEAVES = 40
 # TOP_PORT_SKIP: ports whose registers are not port registers. The scan
@@ -69,6 +81,12 @@ export MACRO_OBS_MASTER = dct_slice
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_BE_FLOW)/global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(TOP_BE_FLOW)/post_global_route.tcl
 export SKIP_INCREMENTAL_REPAIR ?= 0
+# SLEW_MARGIN, CAP_MARGIN (percent): the flow's repair at global route worked
+# to the limit itself, and its own buffers' nets, routed only afterwards,
+# left 2 pins of the command merge at 324.3 and 465.6 ps on tb08's estimate;
+# the slice's slew grew by up to 8.7% from global to detailed route (be04)
+export SLEW_MARGIN = 10
+export CAP_MARGIN = 10
 # SKIP_ANTENNA_REPAIR: the kit has no antenna rules (sign-off's antenna check
 # does not apply) and no diode cell (GRT-0246). tb08's step failed right
 # after the antenna repair, when estimate_parasitics -global_routing found no

@@ -312,6 +312,12 @@ puts $report [format "target %.1f ps (slice pins plus %s ps of slice insertion)"
 close $report
 puts [exec cat $::env(REPORTS_DIR)/4_clock_balance.rpt]
 
+# Buffers beside output ports driven from afar, such as the scan outputs
+source $::env(TOP_FLOW_DIR)/port_buffers.tcl
+
+# Scan-enable nets of the clock gates and their clones, as trees before routing
+source $::env(FLOW_ROOT)/flow/common/gate_se_tree.tcl
+
 # Constraints with the built tree
 # SDC_FILE is unset in this stage, so the path comes in TOP_SDC_FILE. The SDC
 # reads ::clock_tree_built to take the port budgets from the mean arrival, by

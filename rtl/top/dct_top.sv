@@ -114,6 +114,8 @@ module dct_top (
   logic [7:0]        slice_far_credit;
   logic [7:0]        slice_meta_valid;
   logic [127:0]      slice_meta_flit;
+  logic [127:0]      slice_meta_bus;
+  logic              unused_meta;
   logic [7:0]        slice_meta_credit;
   logic [7:0]        slice_ready;
   logic [7:0]        ev_lookup;
@@ -267,6 +269,13 @@ module dct_top (
 
   assign meta_credit = meta_out_credit && meta_port_enable;
 
+  // No message uses metadata bits [83:64], and the steering FIFO holds them at zero. The slices
+  // take the zero from here, as constants of the top, so that each slice pin gets a tie cell of
+  // its own beside it. Taken from the steering block's output, one buffer in that block drove
+  // each bit to all eight slices (1.4 ns of slew at the far pins, placement of t08).
+  assign slice_meta_bus = {slice_meta_flit[127:84], 20'd0, slice_meta_flit[63:0]};
+  assign unused_meta = &{1'b0, slice_meta_flit[83:64]};
+
   // Registers
   dct_apb_regs u_apb_regs (
     .apb_clk     (apb_clk),
@@ -319,7 +328,7 @@ module dct_top (
     .far_flit    (slice_far_flit[0]),
     .far_credit  (slice_far_credit[0]),
     .meta_valid  (slice_meta_valid[0]),
-    .meta_flit   (slice_meta_flit),
+    .meta_flit   (slice_meta_bus),
     .meta_credit (slice_meta_credit[0]),
     .ready       (slice_ready[0]),
     .ev_lookup   (ev_lookup[0]),
@@ -356,7 +365,7 @@ module dct_top (
     .far_flit    (slice_far_flit[1]),
     .far_credit  (slice_far_credit[1]),
     .meta_valid  (slice_meta_valid[1]),
-    .meta_flit   (slice_meta_flit),
+    .meta_flit   (slice_meta_bus),
     .meta_credit (slice_meta_credit[1]),
     .ready       (slice_ready[1]),
     .ev_lookup   (ev_lookup[1]),
@@ -393,7 +402,7 @@ module dct_top (
     .far_flit    (slice_far_flit[2]),
     .far_credit  (slice_far_credit[2]),
     .meta_valid  (slice_meta_valid[2]),
-    .meta_flit   (slice_meta_flit),
+    .meta_flit   (slice_meta_bus),
     .meta_credit (slice_meta_credit[2]),
     .ready       (slice_ready[2]),
     .ev_lookup   (ev_lookup[2]),
@@ -430,7 +439,7 @@ module dct_top (
     .far_flit    (slice_far_flit[3]),
     .far_credit  (slice_far_credit[3]),
     .meta_valid  (slice_meta_valid[3]),
-    .meta_flit   (slice_meta_flit),
+    .meta_flit   (slice_meta_bus),
     .meta_credit (slice_meta_credit[3]),
     .ready       (slice_ready[3]),
     .ev_lookup   (ev_lookup[3]),
@@ -467,7 +476,7 @@ module dct_top (
     .far_flit    (slice_far_flit[4]),
     .far_credit  (slice_far_credit[4]),
     .meta_valid  (slice_meta_valid[4]),
-    .meta_flit   (slice_meta_flit),
+    .meta_flit   (slice_meta_bus),
     .meta_credit (slice_meta_credit[4]),
     .ready       (slice_ready[4]),
     .ev_lookup   (ev_lookup[4]),
@@ -504,7 +513,7 @@ module dct_top (
     .far_flit    (slice_far_flit[5]),
     .far_credit  (slice_far_credit[5]),
     .meta_valid  (slice_meta_valid[5]),
-    .meta_flit   (slice_meta_flit),
+    .meta_flit   (slice_meta_bus),
     .meta_credit (slice_meta_credit[5]),
     .ready       (slice_ready[5]),
     .ev_lookup   (ev_lookup[5]),
@@ -541,7 +550,7 @@ module dct_top (
     .far_flit    (slice_far_flit[6]),
     .far_credit  (slice_far_credit[6]),
     .meta_valid  (slice_meta_valid[6]),
-    .meta_flit   (slice_meta_flit),
+    .meta_flit   (slice_meta_bus),
     .meta_credit (slice_meta_credit[6]),
     .ready       (slice_ready[6]),
     .ev_lookup   (ev_lookup[6]),
@@ -578,7 +587,7 @@ module dct_top (
     .far_flit    (slice_far_flit[7]),
     .far_credit  (slice_far_credit[7]),
     .meta_valid  (slice_meta_valid[7]),
-    .meta_flit   (slice_meta_flit),
+    .meta_flit   (slice_meta_bus),
     .meta_credit (slice_meta_credit[7]),
     .ready       (slice_ready[7]),
     .ev_lookup   (ev_lookup[7]),
