@@ -355,7 +355,31 @@ dict for {group leaves} $::leaf_cells {
     set source column[dict get $::top_group_columns $group]
     lassign [dict get $source_points $source] source_net x y
     set path [list [list $x $y] [list $root_x $spine_y] [list $root_x $root_y]]
+  } elseif {$root_y < $rows_bottom || $root_y > $rows_top} {
+    # A group in the south or north margin may go down any channel, since
+    # its last leg runs along the margin, past no slice: it takes the channel
+    # of the shortest path from its source, the earlier source on a tie. By
+    # the nearest channel, tb09's port_south_0 (root 84.1 um from the west
+    # edge) took the edge channel from column 0's tap, a path of 329 um from
+    # a source two stages behind channel 1's, whose path is 257 um, and its
+    # registers came 82 ps after the target with one delay stage.
+    set channel -1
+    set best_length 0
+    foreach candidate {2 1 3 0 4} {
+      set candidate_x [lindex $channels $candidate]
+      lassign [dict get $source_points [lindex $channel_sources $candidate]] candidate_net x y
+      set length [expr {abs($x - $candidate_x) + abs($spine_y - $root_y) + abs($candidate_x - $root_x)}]
+      if {$channel < 0 || $length < $best_length} {
+        set channel $candidate
+        set best_length $length
+      }
+    }
+    set channel_x [lindex $channels $channel]
+    set source [lindex $channel_sources $channel]
+    lassign [dict get $source_points $source] source_net x y
+    set path [list [list $x $y] [list $channel_x $spine_y] [list $channel_x $root_y] [list $root_x $root_y]]
   } else {
+    # A group in a channel between slices goes down its own channel
     set channel 0
     for {set candidate 1} {$candidate < 5} {incr candidate} {
       if {abs([lindex $channels $candidate] - $root_x) < abs([lindex $channels $channel] - $root_x)} {
