@@ -154,12 +154,37 @@ at 320 to 324 ps, which the slice's scan-enable trees
 (``flow/common/gate_se_tree.tcl``) would build; the top's tree hook does
 not source it yet.
 
+The list in the step's log reads ``scan_out[7]`` at 1,134.2 ps, over the
+628 ps named above; the classes are taken apart in
+``tb09_top_slew_causes.rst``.
+
+Detailed route
+--------------
+
+``make top-route`` on tb08's global-route database, 10 threads pinned to
+10 cores, beside other runs on the remaining five: 2 h 9 min for the
+router (tb03: 5 h 20 min), peak 21.3 GB, and no violation left::
+
+    iteration   violations   elapsed
+    0           24,356       40 min 12 s
+    1           4,416        48 min 21 s
+    2           3,037        21 min 33 s
+    3           94           9 min 56 s
+    4           1            2 min 31 s
+    5           1            9 s
+    6           0            37 s
+
+After iteration 0, 21,922 of the violations were on the M2 to M4 wires, most of them
+end-of-line keep-outs (8,714) and rechecks (6,525); tb03's iteration 0 had
+33,449. The database is ``5_route.odb`` in ``build/dct_top_be`` (the area
+of tb08, renamed from ``build/dct_top_be08``).
+
 What failed or was not checked
 ------------------------------
 
-- Nothing of tb08 is routed in detail; the top's detailed route took
-  5 h 20 min in tb03.
-- The 217 slew pins at global route (above) have no fix in this run.
+- The 217 slew pins at global route (above) have no fix in this run; tb08
+  is routed as it stood, to read what sign-off finds on a routed top with
+  be08.
 - The overflows on M6 and M7 were not located (the router's report lists
   the 2D view only).
 - The slice views in the seed carry be07's insertion (214 and 131 ps); be08

@@ -1,8 +1,10 @@
 # ORFS configuration of the top after placement: clock trunk and tree, routing and finishing
 
-# The slice abstract that the copied placement was made with
+# The slice abstract that the copied placement was made with, in the back
+# end's own area (top_backend.mk gives WORK_HOME), so that a back end in
+# another area reads its own seed's views
 TOP_BE_FLOW := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
-export SLICE_VIEWS = $(abspath $(TOP_BE_FLOW)/../../build/dct_top_be/abstract)
+export SLICE_VIEWS = $(abspath $(WORK_HOME)/abstract)
 include $(TOP_BE_FLOW)/config.mk
 
 # Clock tree
@@ -66,6 +68,19 @@ export TOP_GROUP_LEAVES = 40
 # ports reach nearly every register, the resets only their synchronizers.
 export TOP_PORT_SKIP = scan_en test_mode scan_in* scan_out* core_rst_n apb_rst_n
 # SLICE_INSERTION_PS comes from top_backend.mk, with the seed's slice views
+# TOP_SPINE_TARGET_OFFSET_PS: the spine's registers are balanced to the
+# slice pins plus SLICE_INSERTION_PS plus this. On tb08, balanced with no
+# offset (spine registers 546.6 to 586.8 ps against 570.2 at the tree's
+# estimates), the routed block read the slices' registers at 497.7 to
+# 583.1 ps and the top's at 554.3 to 624.5 ps (own clock check, SS, 5% OCV;
+# 358.5 to 424.3 and 395.5 to 442.1 ps at FF): the top's came about 48 ps
+# late against the slices', and the latest 29.5 ps over 595 ps. Sign-off's
+# paths put the routed slice pins at about 300 to 315 ps without the derate,
+# where the tree step estimated 353.1 to 359.2, while the spine's registers
+# came near their estimate; the trunk's wires are slower in the estimate and
+# the groups' faster than routed. The offset takes the two together as
+# measured.
+export TOP_SPINE_TARGET_OFFSET_PS ?= -45
 # TOP_POST_CTS_REPAIR: 0 leaves out the setup and hold repair after the tree
 export TOP_POST_CTS_REPAIR ?= 1
 # TOP_SDC_FILE is exported by config.mk, since SDC_FILE is unset after floorplan

@@ -421,7 +421,11 @@ if {[dict size $leaf_pins] != [llength [concat {*}[dict values $::leaf_cells]]]}
 # rebuffers. Either gives the trunk new nets without the rule, and the clones
 # moved each stage to the next one's place, which left the corner pin's
 # 171 um leg without a repeater in tb05. The group sources are on the
-# trunk's nets by now, and nothing may connect to them later.
+# trunk's nets by now, and nothing may connect to them later. The supplies
+# are connected first: global_connect skips a cell marked do-not-touch
+# (ODB-0383), and tb08's trunk reached sign-off with its 44 supply pins on
+# no net.
+global_connect
 set_dont_touch [get_cells $::top_trunk_cells]
 set_dont_touch [get_nets $::top_trunk_nets]
 

@@ -78,6 +78,27 @@ puts "eco_ports: [expr {[llength [$block getInsts]] - $insts_before}] filler cel
 check_placement -verbose
 global_connect
 
+# Supply pins that the global connection skipped
+# global_connect passes over cells marked do-not-touch (ODB-0383), which the
+# trunk's are from the tree on, and in tree steps before that rule came into
+# cts.tcl (tb08, tb09) the trunk's 22 inverters kept their supply pins on no
+# net, which sign-off's grid check fails. Each such pin joins the net of its
+# kind here, with the cell's mark lifted for the connection (ODB-0369).
+set supply_nets [dict create POWER [$block findNet VDD] GROUND [$block findNet VSS]]
+set supply_joined 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set kind [[$iterm getMTerm] getSigType]
+    if {![dict exists $supply_nets $kind] || [$iterm getNet] ne "NULL"} continue
+    set kept [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    $iterm connect [dict get $supply_nets $kind]
+    $inst setDoNotTouch $kept
+    incr supply_joined
+  }
+}
+puts "eco_ports: $supply_joined supply pins joined to their nets"
+
 # Every other wire must still be there
 set expected {}
 foreach name $routed_before {

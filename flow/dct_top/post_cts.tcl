@@ -107,10 +107,12 @@ proc top_group_pins {group} {
 
 # Target arrival of the spine's registers
 # The slices' registers see the clock SLICE_INSERTION_PS after their pins, and
-# the spine's registers are delayed to the same time.
+# the spine's registers are delayed to the same time, moved by
+# TOP_SPINE_TARGET_OFFSET_PS, the difference that the routed block showed
+# between the two (backend.mk).
 set slice_pins [get_pins u_slice*/core_clk]
 lassign [top_arrivals $slice_pins] slice_mean slice_least slice_greatest
-set target [expr {$slice_mean + $::env(SLICE_INSERTION_PS)}]
+set target [expr {$slice_mean + $::env(SLICE_INSERTION_PS) + $::env(TOP_SPINE_TARGET_OFFSET_PS)}]
 utl::info FLW 973 [format "slice clock pins at %.1f to %.1f ps, spine registers wanted at %.1f ps" \
   $slice_least $slice_greatest $target]
 
@@ -308,7 +310,8 @@ dict for {group feed} $::top_leaf_feeds {
 }
 lassign [top_arrivals $all_pins] mean least greatest
 puts $report [format "%-22s %8d %8.1f %8.1f %8.1f" spine [llength $all_pins] $mean $least $greatest]
-puts $report [format "target %.1f ps (slice pins plus %s ps of slice insertion)" $target $::env(SLICE_INSERTION_PS)]
+puts $report [format "target %.1f ps (slice pins plus %s ps of slice insertion, moved by %s ps)" $target \
+  $::env(SLICE_INSERTION_PS) $::env(TOP_SPINE_TARGET_OFFSET_PS)]
 close $report
 puts [exec cat $::env(REPORTS_DIR)/4_clock_balance.rpt]
 
