@@ -156,8 +156,14 @@ $(TOP_ECO_RESULTS)/6_0_ports.odb: $(TOP_BE_RESULTS)/6_final.odb $(TOP_BE_ROOT)/f
 #   sign-off, tb03) gain what LVT gives and no more
 # ECO_HOLD_MARGIN_PS, ECO_HOLD_MAX_BUFFER_PCT: the flow's hold margin; the
 #   1,006 fast-corner misses (tb03) are link and scan inputs
-TOP_ECO_SETTINGS_VALUES = TOP_ECO_ROUTE=$(TOP_ECO_ROUTE) ECO_SLEW_MARGIN_PCT=6 'ECO_PORT_BUFFERS=scan_in[0]' \
-  ECO_PORT_BUFFER_CELL=BUFx4_ASAP7_75t_L ECO_SETUP_MARGIN_PS=0 \
+# ECO_PORT_DELAYS: the reset synchronizers missed removal in shift mode by up
+#   to 28.5 ps at FF on core_rst_n and 15.8 ps at SS on apb_rst_n (tb08), a
+#   check that the functional constraints, which the flow repairs with, leave
+#   out; six RVT BUFx2 stages behind each reset port
+# No port buffer: on tb08 scan_in[0] drives a buffer, and sign-off's check that
+#   every port has one passes (tb04's scan_in[0] met logic directly)
+TOP_ECO_SETTINGS_VALUES = TOP_ECO_ROUTE=$(TOP_ECO_ROUTE) ECO_SLEW_MARGIN_PCT=6 ECO_SETUP_MARGIN_PS=0 \
+  'ECO_PORT_DELAYS=core_rst_n 6 apb_rst_n 6' ECO_PORT_DELAY_CELL=BUFx2_ASAP7_75t_R \
   ECO_HOLD_MARGIN_PS=10 ECO_HOLD_MAX_BUFFER_PCT=3
 TOP_ECO_SETTINGS = $(TOP_ECO_REPORTS)/eco_route_settings.txt
 .PHONY: top-eco-settings
@@ -166,10 +172,12 @@ top-eco-settings:
 	echo "$(TOP_ECO_SETTINGS_VALUES)" | cmp -s - $(TOP_ECO_SETTINGS) || echo "$(TOP_ECO_SETTINGS_VALUES)" > $(TOP_ECO_SETTINGS)
 $(TOP_ECO_SETTINGS): top-eco-settings
 
-# TOP_ECO_ROUTE = 0 leaves the routed repairs out: their first run (tb04)
-# was killed for memory in detailed routing beside the sign-off run, so the
-# final top is tb04, the port-driver ECO alone, and keeps the base chain report.
-TOP_ECO_ROUTE ?= 0
+# TOP_ECO_ROUTE = 0 leaves the routed repairs out, and the final top is the
+# port-driver ECO alone with the base chain report. Their first run (tb04)
+# was killed for memory in detailed routing beside a sign-off run; they run
+# alone now, since tb08's sign-off found slew, hold and removal misses that
+# only they mend.
+TOP_ECO_ROUTE ?= 1
 $(TOP_ECO_RESULTS)/6_1_fill.odb: $(TOP_ECO_RESULTS)/6_0_ports.odb $(TOP_BE_ROOT)/flow/common/eco_route.tcl \
   $(TOP_BE_ROOT)/flow/dct_top/eco_scan_edit.tcl $(TOP_ECO_SETTINGS) $(TOP_SLICE_VIEWS)/dct_slice_slow.lib
 	rm -f $(TOP_ECO_RESULTS)/6_1_* $(TOP_ECO_RESULTS)/6_final.*

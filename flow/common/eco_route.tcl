@@ -6,6 +6,9 @@
 #   ECO_EDIT_TCL           the level's own netlist edits, sourced first
 #   ECO_PORT_BUFFERS       a buffer (ECO_PORT_BUFFER_CELL) behind each input
 #                          port named, at the port
+#   ECO_PORT_DELAYS        port and count pairs: a chain of that many
+#                          ECO_PORT_DELAY_CELL behind each input port named,
+#                          at the port
 #   ECO_SLEW_MARGIN_PCT    repair_design, with that margin under the slew
 #                          limit
 #   ECO_SETUP_MARGIN_PS    setup repair by Vt swaps only
@@ -137,6 +140,44 @@ if {[eco_setting ECO_PORT_BUFFERS] ne ""} {
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     puts "eco_route: $name buffered by [$buffer getName] for [llength $loads] loads"
+  }
+}
+# Delay chains behind input ports, for checks that the flow's repair does not
+# see, such as the removal of the reset synchronizers in shift mode, whose
+# hold the functional constraints leave out
+if {[eco_setting ECO_PORT_DELAYS] ne ""} {
+  set core [$block getCoreArea]
+  set master [[ord::get_db] findMaster $::env(ECO_PORT_DELAY_CELL)]
+  if {$master eq "NULL"} { error "eco_route: no master $::env(ECO_PORT_DELAY_CELL)" }
+  foreach {name count} $::env(ECO_PORT_DELAYS) {
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL" || [$bterm getIoType] ne "INPUT"} { error "eco_route: no input port $name" }
+    if {![string is integer -strict $count] || $count < 1} { error "eco_route: delay count $count for $name" }
+    set port_net [$bterm getNet]
+    set loads [$port_net getITerms]
+    if {[llength $loads] == 0} { error "eco_route: port $name drives nothing" }
+    set tag [regsub -all {\W} $name _]
+    set box [$bterm getBBox]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+    set delayed [odb::dbNet_create $block eco_delay_net_${tag}_$count]
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $delayed
+    }
+    set input $port_net
+    for {set stage 1} {$stage <= $count} {incr stage} {
+      set cell [odb::dbInst_create $block $master eco_delay_${tag}_$stage]
+      [$cell findITerm A] connect $input
+      set output [expr {$stage == $count ? $delayed : [odb::dbNet_create $block eco_delay_net_${tag}_$stage]}]
+      foreach iterm [$cell getITerms] {
+        if {[$iterm isOutputSignal]} { $iterm connect $output }
+      }
+      $cell setLocation $x $y
+      $cell setPlacementStatus PLACED
+      set input $output
+    }
+    puts "eco_route: $name delayed by $count [$master getName] for [llength $loads] loads"
   }
 }
 # Nets that the repairs make or change are estimated from placement (the
