@@ -39,13 +39,16 @@ be08    dct_slice  GDS, whole sign-off      +21.1      0            -46   0     
 t07     dct_top    detailed placement       +11.8      0            n/a   n/a       n/a    n/a
 tb07    dct_top    global route (failed)    -147.0     -22,261      -97   94        n/a    n/a
 t08     dct_top    detailed placement       +25.8      0            n/a   n/a       n/a    n/a
-tb08    dct_top    global route             -5.0       -5.0         -54   112       n/a    n/a
+tb08    dct_top    routed, sign-off groups  -60.1      -689.4       -54   112       0      n/a
+t09     dct_top    detailed placement       +21.5      0            n/a   n/a       n/a    n/a
+tb09    dct_top    global route             -14.3      -51.4        -56   37        n/a    n/a
 ======  =========  =======================  =========  ===========  ====  ========  =====  =============
 
 Hold is the worst of both corners before any hold repair. WNS and TNS are at
 the last stage reached, from the flow's own timing (be04 to be08, tb03, tb04: sign-off's,
-on the extracted layout); the overflow column of tb05, tb07 and tb08 is the global router's count,
+on the extracted layout); the overflow column of tb05, tb07, tb08 and tb09 is the global router's count,
 tb07's slack is the tree's, since its global route stopped in the flow's first incremental route,
-and tb08's is from its second global-route step (the first failed at its end without a database). DRC is the
+and tb08's is sign-off's on the routed top before any routed ECO (its global route read -5.0 ps, after its
+second global-route step; the first failed at its end without a database). DRC is the
 detailed router's count at its end. Each run has its record, named
 after it (``r04_slice_landed_rtl.rst`` for r04).

@@ -64,7 +64,7 @@ after its sixth pass::
 
 The router reached 0 violations in its ninth pass, after 5 h 20 min (peak
 22.6 GB), and the final report and GDS (with the ECO slice's GDS merged)
-followed in 22 minutes. Picture: ``runs/top_routed.png``.
+followed in 22 minutes. Its picture stood in ``runs/top_routed.png`` until tb08's routed top replaced it.
 
 The flow's own IR analysis in the final report puts one row of cells along
 the lower slices' north edge, over the west three quarters of the die, at up

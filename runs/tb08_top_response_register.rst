@@ -179,6 +179,58 @@ end-of-line keep-outs (8,714) and rechecks (6,525); tb03's iteration 0 had
 33,449. The database is ``5_route.odb`` in ``build/dct_top_be`` (the area
 of tb08, renamed from ``build/dct_top_be08``).
 
+Final database and sign-off groups
+----------------------------------
+
+The final report, GDS and the port-driver ECO (``TOP_ECO_ROUTE = 0``, as the
+flow stood) took 24 minutes on 4 threads; the flow's own drop report read
+1.96% on VDD and 1.80% on VSS. ``signoff run signoff/dct_top.toml --only
+logic,layout,timing,levels`` (5 cores, 32 minutes; the function and deck
+groups were not run) ended::
+
+    SIGNOFF FAIL dct_top (not signed off): 10 passed; failed: equiv, rtl, macros, grid, clocks;
+      open: crossings, ir, slack, electrical, levels; not applicable: frozen, antenna; not run: lock,
+      design, bench, coverage, mutants, gatesim, drc, lvs, rebuilt, goals, faults, record
+
+- equiv, rtl, macros and clocks fail only because nothing fails under their
+  pending rows any more, which are removed: the final netlist is proved
+  equal to the synthesised one and matches the RTL, the slice master
+  carries the final LEF, and the clock check passes.
+- structure, placement, parasitics, corners, power (394.56 mW), constrained,
+  exceptions, sdc and routing pass.
+- grid: the trunk's 22 inverters have their 44 supply pins on no net, since
+  ``global_connect`` skips cells marked do-not-touch (ODB-0383); ir could
+  not count their current and did not run.
+- crossings: ``scan_in[k]`` into ``u_slice<k>.scan_in[0]``, asynchronous
+  under the functional SDC's ``set_max_delay``, with no entry.
+- slack: setup -60.1 ps at SS on 40 endpoints (``u_rsp_xbar/in_link[0]`` to
+  ``u_rsp_xbar/slice_credit[23]``, whose last stage, a NOR2x1, drives
+  29.6 fF at 372 ps of slew), output setup -11.5 ps (``hbm0_flit[10]``),
+  hold -11.5 ps at FF on 11 link inputs (``req0_valid``), and reset removal
+  in shift from -15.8 ps (SS, ``apb_rst_n``) to -28.5 ps (FF,
+  ``core_rst_n``).
+- electrical: 1,117 pins over the slew limit at SS: the 161 ``meta_flit``
+  pins and their drivers up to 1.152 ns, ``scan_out[7]`` at 1.069 ns, and
+  otherwise mostly response-crossbar pins, median 349 ps; 3 pins over the
+  capacitance limit (25.5 fF against 23.04).
+- levels: the slice's whole run (be08) counts as changed since, because the
+  slice's bench is the top's and ``rtl/top/dct_top.sv`` has changed.
+
+Own clock check
+---------------
+
+``make own-clock-insertion-skew`` on tb08 with be08 (5% OCV)::
+
+    clock_insertion_skew: func  slow 78344 sinks, insertion 497.7 to 624.5 ps (limit 595), skew 126.8 ps (limit 100)
+    clock_insertion_skew: func  fast 78344 sinks, insertion 358.5 to 442.1 ps (limit 595), skew 83.7 ps (limit 100)
+
+At SS the slices' registers lie at 497.7 to 583.1 ps and the top's at
+554.3 to 624.5 ps; shift fails at SS alike. Sign-off's paths put the slice
+pins at about 300 to 315 ps without the derate, where the tree step had
+estimated 353.1 to 359.2 ps, while the spine's registers came near their
+estimate. The make target stopped there, so flat timing and scan shift did
+not run on tb08.
+
 What failed or was not checked
 ------------------------------
 
