@@ -2,17 +2,18 @@
 
 Gerygone-DCT is the DRAM-cache tag controller of one HBM stack in the server SoC. The stack is used as a page-granular cache in front of DDR5 and CXL memory, and the block takes four lookups per cycle from the mesh, keeps the page entries of the cache in eight identical tag slices, and answers each lookup with a hit or miss response and the HBM, metadata and far-memory commands that follow. Data never passes through it. It is built on ASAP7 with RVT and LVT cells only (no SLVT) at 800 MHz at the slow corner, as two levels: the slice `dct_slice` (nine SRAMs), hardened once and placed eight times, and the top `dct_top`.
 
-![dct_top after detailed placement: eight slices in two rows, the upper row mirrored, with the top logic in the spine between them](runs/top_placed.png)
+![dct_top routed: eight slices in two rows, the upper row mirrored, with the top logic in the spine between them](runs/top_routed.png)
 
-`dct_top` after detailed placement (run t04, rendered by `runs/render_placement.py`). The slices are abstracts here; the frozen slice's placement (be04) is in `runs/slice_placed.png`.
+`dct_top` after detailed routing (run tb08, rendered by `flow/signoff_checks/layout_picture.sh`; not signed off). The placement of t04 is in `runs/top_placed.png`, the routed slice (be08) in `runs/slice_routed.png`.
 
 The specification is in `doc/` (reStructuredText): the design plan, the interface specification, the slice and top designs, the protocol models, the review table and the integration notes.
 
 ## Status
 
-The RTL is frozen, with four fixes to the top that run reports gave the reasons for. The block is **not signed off**: the slice is, the top is not. The slice's whole `signoff run` on be08 (a fourth back-end pass, with scan-enable trees for its clock gates before routing and a hold ECO by Vt swaps) ends **SIGNOFF PASS** with 28 checks passing (`runs/be08_slice_scan_enable_trees.rst`, recorded in `runs/signoff.csv`). The top's response crossbar now registers each slice's response on its way in (design review, row C17), for a hit latency of 9 cycles of 10. Placed again with it (t08) the top meets +25.8 ps with ideal clocks, its tree (tb08) leaves -9.2 ps of setup and +9.7 ps of hold after repair at placement estimates, and its global route ends with 112 overflows on the clock layers (none over 1 a gcell), setup -5.0 ps and hold +10.0 ps after repair, and 217 pins over the slew limit (`runs/tb08_top_response_register.rst`; a first run of the step failed at its end, EST-0005, on an antenna repair that the kit cannot use); it has no detailed route. The top's last routed database is tb04's, whose whole run (SIGNOFF FAIL, 17 checks passing) is in `runs/tb04_top_first_signoff.rst`. Figures name their run: the slice's come from be08 (flow at 4a222e9), the top's from t08 and tb08 (flow and RTL at 6f44a1c, record `runs/tb08_top_response_register.rst`), from t07 and tb07 (`runs/tb07_top_margin_and_rules.rst`), or, where marked, from tb04.
+The RTL is frozen, with five fixes to the top that run reports gave the reasons for. The block is **not signed off**: the slice is, the top is not. The slice's whole `signoff run` on be08 ends **SIGNOFF PASS** with 28 checks passing (`runs/be08_slice_scan_enable_trees.rst`, recorded in `runs/signoff.csv`); since the top's RTL changed after it, and the slice's bench is the top's, sign-off's level check counts that run as stale until it is repeated on the unchanged be08. The top was routed again for the first time since tb04: tb08 (t08's placement, response register, no slew fixes) routed in 2 h 9 min on 10 threads with no violation left (tb03: 5 h 20 min). A run of sign-off's logic, layout and timing groups on it passes equivalence, the RTL comparison, macros, clocks, structure, placement, routing, power, sdc, constrained and exceptions, and leaves setup -60.1 ps, hold -11.5 ps, shift-mode reset removal -28.5 ps, 1,117 slew pins at SS, 44 trunk supply pins on no net (so ir did not run) and one unlisted scan-input crossing (`runs/tb08_top_response_register.rst`). The fixes for those classes are in the flow and the top's ECO stage; tb09 (t09: the metadata bits tied in the top, port buffers, scan-enable trees, a 10% slew margin) reaches global route with 37 overflows, setup -14.3 ps, hold +10.1 ps and one slew pin (`runs/tb09_top_slew_causes.rst`), and its detailed route was running when these figures were written. Figures name their run: the slice's come from be08 (flow at 4a222e9); the top's from tb08 (tree and global route with the flow of a9f3597, detailed route, finishing and the sign-off groups at 97924a7), from t09 (RTL and flow at b93b517) and tb09 (tree and global route at 97924a7), or, where marked, from earlier runs.
 
 Closed:
+- The top routes: tb08's detailed route ended with no violation in 2 h 9 min on 10 threads (24,356 after its first pass, against 33,449 and 5 h 20 min in tb03), and sign-off's equivalence, RTL comparison, macros, clocks, structure, placement, routing, power, sdc, constrained and exceptions checks pass on it; their pending rows are removed (`runs/tb08_top_response_register.rst`).
 - Size: the locked `cells` figures (50,000 slice, 30,000 top) are ceilings on the synthesized size, and the design plan states the requirements' estimates (25,000 and 15,000) beside the measured sizes. The slice is about 28,100 cells in the early synthesis that Slice design describes (Yosys `synth -flatten`, RVT cells only) and 39,587 in the flow's synthesis (`flow/common/synth.tcl`: hierarchical, ABC mapped to LVT and RVT, clock gates, ties and buffers), which is the netlist that sign-off's `synth_cells` counts (slice whole run on be06); the top's flow synthesis gave 42,888 cells by the same count (top whole run on tb04). The die outlines meet the specification's `die_area_um2` goals (slice 20,939.3 um2 of 20,940; top 235,754 um2 of 235,760).
 - RTL freeze from commit 27882c4 (the design plan, section Floorplan, which also states the final die outline: `dct_top` 686.99 x 343.17 um, 0.2358 mm2). After that commit an RTL change needs a reason from a report, a review or a failing test. The three changes since (Top design; rows C14 to C16 of the design review) come from tb04's whole run: the queue entry gates no longer wait for arbitration, each scan chain enters its slice first and is wired so in the RTL, and the column and unit reset registers are kept through synthesis. All twelve bench runs pass on the changed RTL, and a run of equivalence and the RTL comparison alone on a placed top with the scan fix passed every item.
 - Synthesis repeats exactly: three runs of each level from an empty build gave byte-identical netlists, and `make slice-synth-repeat` (in CI) fails on a netlist with one flip-flop resized.
@@ -36,14 +37,14 @@ Closed:
 - Own checks beside sign-off (`make own-checks`, `make own-checks-cases`): the four-state reset simulation passes on the RTL; scan shift, flat timing and clock insertion and skew run on both levels' final files and fail on their broken cases.
 
 Open (each is in `signoff/pending` where sign-off judges it):
-- Slice tree against the plan: with the routed parasitics its registers lie at 183.8 to 246.8 ps (SS, BUFx4 at the pin; be08; be07 178.7 to 238.3 ps), a spread of 63.0 ps against the plan's 50 ps, which with tb08's slice pins would put the latest slice register at about 606 ps against 595 ps; the SRAM clock buffers hang up to 60 um from their leaf.
+- Slice tree against the plan: with the routed parasitics its registers lie at 183.8 to 246.8 ps from its pin (SS, BUFx4 at the pin; be08), a spread of 63.0 ps against the plan's 50 ps. In the routed block (tb08, own clock check, 5% OCV) the slices' registers lie at 497.7 to 583.1 ps from the corner pin at SS, within 595 ps; the SRAM clock buffers hang up to 60 um from their leaf.
 - Slice gate-level simulation has no running check of the top's credit bound since the assertions were taken out (Top design); the bound rests on the proof made when the change was written and on the bench's end-to-end checks.
-- Top trunk: its first build reaches the slice pins 399.4 to 405.5 ps after the corner pin at SS at placement estimates, about 100 ps over the plan's figure, because the plan's stage model and its 0.09 fF/um on M6 were optimistic. With the root pair the latest register came at 642.5 ps against 595 ps, so the pair is left out (`TOP_ROOT_PAIR`); no run has measured the trunk without it or after routing. Its FF to SS ratio is 0.77 against the plan's 0.82, and the slew at its branch ends 71 to 80 ps at SS against the plan's 60 ps.
-- Top setup: after the tree's repair, at placement estimates, -117.0 ps (tb06), -147.0 ps (tb07, 293 endpoints from the slices of column 3 into the response crossbar) and, with the response register, -9.2 ps (tb08, worst endpoint a metadata link input behind its port). At global route tb08's repair reached -5.0 ps (one endpoint, the link FIFO's loop through the request crossbar) and +10.0 ps of hold, by its log, before the step failed at its end (below); no top with the register is routed in detail. Before that, -140.4 ps after the tree's repair on 690 endpoints (tb05). The spine's registers spread from 546.6 to 586.7 ps at SS in tb08 (545.5 to 624.2 ps in tb06 and tb07). The link FIFO's loop through the request crossbar is 29 gate levels and meets +56.5 ps with ideal clocks (t08).
-- Top global route: tb07's and tb08's first rounds ended with 94 and 112 overflows on M6 and M7, none over 1 a gcell; where they lie was not read, since the router's report lists only the 2D view, and whether the detailed router clears them is not known. The global-route step with the flow's repair did not end in tb02, tb07 or tb08 (tb03 skipped the repair): tb02 stopped on the hold buffers' cap, tb07 in its first incremental route (GRT-0116), and tb08, with every incremental route allowed its overflow, failed at its last step (`estimate_parasitics -global_routing` found no routes, EST-0005) after the power recovery's empty incremental route and the antenna repair. The stage writes no database then, so 77 minutes of repair were lost. A trial on tb08's tree database showed that the antenna repair, which finds no diode cell in the kit, leaves the router without routes; the top now skips it (the kit has no antenna rules), and the step then ended with its database (tb08, 79 minutes). Its 217 slew pins are the slices' unread `meta_flit` pins, the scan outputs, one command-merge wire and about 25 clock-gate SE pins of the command merge, which the slice's scan-enable trees would build but the top's tree hook does not yet use. Before the clock nets lost their rules, tb05 ended after 71 minutes with 166 overflows and tb06 did not end.
-- Top, from tb04 and not yet redone on a routed top: setup -318.0 ps, hold -135.3 ps, 2,156 slew pins, port-register skew 130.3 ps, clock slew 91.7 ps at TT, reset removal -60.8 ps in shift, IR 11.96% VDD and 27.43% VSS, and the equivalence, RTL comparison, crossings and macros rows, each with its fix landed as `signoff/pending` says.
-- Clock insertion and skew and flat timing, own checks on both levels' final files, fail on tb04 with be05 (629.0 to 909.0 ps at SS, skew 280.0 ps; setup -318.0 ps), and have not run on be06 to be08, whose top is not routed.
-- `make signoff` has not run through in one go. From an empty `build/` it now makes each level's placement first (it used to stop at the back end's seed); the slice's back end takes about 1 h 40 min and the top's detailed route took 5 h 20 min in tb03, so it does not yet fit in six hours.
+- Top trunk: the tree step estimates the slice pins at 353.1 to 359.2 ps after the corner pin at SS (tb08), where sign-off's paths on the routed tb08 put them at about 300 to 315 ps without the derate; the estimate's trunk wire (0.13 fF/um) is slower than routed, and the spine's registers came near their estimate. The root pair is left out (`TOP_ROOT_PAIR`). The slew at the trunk's branch ends reads 71 to 80 ps at SS in the estimate, against the plan's 60 ps.
+- Top setup: sign-off on the routed tb08, before any routed ECO, reads -60.1 ps at SS on 40 endpoints (the response crossbar's `in_link` into `slice_credit`, whose last stage drives 29.6 fF at 372 ps of slew; global route had read -5.0 ps), output setup -11.5 ps, hold -11.5 ps at FF on 11 link inputs, and shift-mode reset removal down to -28.5 ps. The top's routed ECO now delays the reset ports and repairs slew and hold (`TOP_ECO_ROUTE = 1`), and global route repairs slew to a 10% margin; tb09, built with these, reads -14.3 ps and +10.1 ps at global route and is not yet routed to sign-off. The link FIFO's loop through the request crossbar is 29 gate levels and meets +56.5 ps with ideal clocks (t08).
+- Top global route: the step with the flow's repair now ends: tb08 (112 overflows on M6 and M7, none over 1 a gcell, 79 minutes) and tb09 (37, 91 minutes); the detailed router cleared tb08's in 2 h 9 min with no violation left. Where the overflows lie was not read, since the router's report lists only the 2D view. The top skips the antenna repair, which without a diode cell in the kit left the router without routes (tb08's first attempt, EST-0005).
+- Top slew: 1,117 pins over the limit at SS on tb08 (161 `meta_flit` pins up to 1.152 ns, `scan_out[7]` at 1.069 ns, then mostly response-crossbar pins with a median of 349 ps) and 3 over the capacitance limit. Each class has its fix at the cause (`runs/tb09_top_slew_causes.rst`): the RTL ties metadata bits [83:64] in the top, output ports driven from afar get a buffer beside them, the top's clock-gate SE nets are trees, and global route repairs to a 10% margin; tb09 has one slew pin at global route. Grid and IR: tb08's trunk inverters have their supply pins on no net, since `global_connect` skips do-not-touch cells, so IR did not run (the flow's own report: 1.96% VDD, 1.80% VSS against 1.5%); the tree and the ECO now connect them. Crossings: the scan inputs into the slices are now listed as a static crossing of functional mode. None of these fixes has a routed sign-off run yet.
+- Clock insertion and skew, own check on tb08 with be08: fails at SS (497.7 to 624.5 ps against 595 ps, skew 126.8 ps against 100 ps; the top's registers at 554.3 to 624.5 ps, about 48 ps behind the slices'), passes at FF (358.5 to 442.1 ps, skew 83.7 ps). The spine's target now moves by -45 ps (`TOP_SPINE_TARGET_OFFSET_PS`); its tree, tb10, was being built when these figures were written. Flat timing and scan shift did not run on tb08.
+- `make signoff` has not run through in one go. From an empty `build/` it makes each level's placement first; the slice's back end takes about 1 h 40 min beside the top's placement, and the top's back end about 5 h 20 min to GDS by its parts (tree and global route 1 h 50 min on 4 threads, detailed route 2 h 9 min on 10 threads in tb08, where tb03 took 5 h 20 min, final database and ECO about an hour), before sign-off's runs (the top's took 1 h 45 min in tb04). It does not yet fit in six hours.
 - Slice mutant survivors: the whole run on be08 passes the mutant bars (27 of 30, 19 of 20) with four survivors, 4, 6, 27 and 96. Mutant 0 is now caught by a case of the top bench's `r6_rsp_credit`. Mutant 27 (`u_out.g_link[2].load` stuck at 1) survived the slice-level bench `tb/dct_slice_tb.sv`, which sign-off runs as an extra bench, since the drawn mutant changes one entry's write and the test held the queue full with its head at one entry; `full_link_queue` now holds it full at each of the four, and a run of mutants alone on the slice catches 27 with it (record be08). 4, 6 and 96 were judged equivalent by reading the RTL and by hashing every slice output in every cycle of all twelve bench runs against the RTL's; no formal proof was run. The interface specification does not bound how late the top may return a slice's response credits, which mutant 27's test relies on.
 - Top mutant survivors: four mutants of the last draw change nothing at the pins (3: a blocked pick's way; 23: extra footprint reads; 99: the reset of one drain flag during the SRAM clear; 100: the reset of one S3 select bit, recomputed before use), so no bench check can catch them. The commit messages of f06a9d4 and 3cf4c45 say that they catch mutants 3 and 100; their tests catch only a wider hand-made form of each, not the drawn mutants.
 - Weaknesses: the 10-entry tracker holds the lookup rate only while far fills take under about 250 ns (the design plan, section Fill tracker); one not-found install at a time per slice caps pages new to HBM at about 0.5% of a slice's lookups; the south margin of the top is crowded with the mesh links' port registers; the step from slice 0 into chain 0's `apb_clk` flops has no lockup latch and holds only because `apb_clk` reaches its flops long before `core_clk` reaches the slice's.
@@ -65,15 +66,16 @@ Open (each is in `signoff/pending` where sign-off judges it):
 | slice hold WNS, sign-off, worst corner | 0 | +3.0 ps after 10 hold swaps to RVT (-1.5 ps before) | slice whole run on be08 |
 | slice pins over the 320 ps slew limit | 0 | 0 (be07: 26 at SS, 30 at FF, clock-gate SE pins) | slice whole run on be08 |
 | slice detailed-route violations | 0 | 0, in 62.0 min on 8 threads (be04: 2 h 43 min) | be08 |
-| top setup / hold at global route | 0 / 0 | -166.4 ps / -97.6 ps with repair (tb02), -257.5 ps / -131.1 ps without (tb03), no overflow | tb02, tb03 |
+| top setup / hold at global route | 0 / 0 | -14.3 ps / +10.1 ps with repair, 37 overflows (tb09); -5.0 ps / +10.0 ps, 112 overflows (tb08) | tb09, tb08 |
+| top detailed-route violations | 0 | 0, in 2 h 9 min on 10 threads (tb03: 5 h 20 min) | tb08 |
 | SLVT instances | 0 | 0 at both levels | Vt mix report, be08 and t04 |
 | slice starting utilization | 54% | 53.3% | floorplan target check at 27882c4 |
-| core_clk insertion from the corner pin / skew | 595 ps / 100 ps | 629.0 to 909.0 ps / 280.0 ps (slow), 453.0 to 674.2 ps / 221.2 ps (fast) | own check on tb04 with be05 |
-| top registers against the slices' registers, placement estimates | within about 25 ps | 618.7 to 658.3 ps against a mean of 644.8 ps (SS); trunk 416.7 to 423.1 ps against 300 | tb05 clock report |
-| static IR drop, slice / top | 0.5% / 1.5% | slice 0.30% VDD, 0.34% VSS (be06: 0.66% VSS); top 11.96% VDD, 27.43% VSS (two unstrapped rails, fixed in the grid, not yet routed) | slice whole run on be08, top whole run on tb04 |
-| top setup / hold at sign-off | 0 / 0 | -318.0 ps at SS (699 endpoints) / -135.3 ps at FF (1,006 endpoints) | top whole run on tb04 |
-| top pins over the 320 ps slew limit | 0 | 2,156 (scan_out[7] at 2.5 ns) | top whole run on tb04 |
-| signoff at both levels | SIGNOFF PASS | slice: SIGNOFF PASS, 28 checks; top: SIGNOFF FAIL, 17 checks pass | slice whole run on be08, top whole run on tb04 |
+| core_clk insertion from the corner pin / skew | 595 ps / 100 ps | 497.7 to 624.5 ps / 126.8 ps (slow), 358.5 to 442.1 ps / 83.7 ps (fast), 5% OCV | own check on tb08 with be08 |
+| top registers against the slices' registers | within about 25 ps | routed: top 554.3 to 624.5 ps, slices 497.7 to 583.1 ps (SS, 5% OCV); estimates: spine 546.6 to 586.8 ps against 570.2 | own check on tb08, tb08 tree |
+| static IR drop, slice / top | 0.5% / 1.5% | slice 0.30% VDD, 0.34% VSS; top not judged on tb08 (trunk supply pins on no net), flow's own report 1.96% VDD, 1.80% VSS; tb04 11.96% and 27.43% | slice whole run on be08, tb08 final report |
+| top setup / hold at sign-off | 0 / 0 | -60.1 ps at SS (40 endpoints) / -11.5 ps at FF (11 endpoints), before any routed ECO | sign-off groups on tb08 |
+| top pins over the 320 ps slew limit | 0 | 1,117 at SS (meta_flit at 1.152 ns, scan_out[7] 1.069 ns, median 349 ps) | sign-off groups on tb08 |
+| signoff at both levels | SIGNOFF PASS | slice: SIGNOFF PASS, 28 checks (counted stale at the top since the top RTL changed); top: logic, layout and timing groups on tb08 fail, 10 pass | slice whole run on be08, sign-off groups on tb08 |
 
 Slack figures before detailed routing rest on the kit's typical-only SRAM views and estimated parasitics.
 
