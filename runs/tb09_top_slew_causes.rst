@@ -111,3 +111,19 @@ hold repair inserted 61 buffers::
 
 The step's check after repair lists one pin over the 320 ps slew limit,
 ``u_rsp_xbar/wire9443/A`` at 383.3 ps (tb08: 217).
+
+Detailed route (tb09)
+---------------------
+
+``make top-route`` on tb09's global-route database (10 threads pinned to 10
+cores, beside tb10's tree and global route on four others): 1 h 58 min for
+the router, peak 24.0 GB, and no violation left::
+
+    iteration   violations   elapsed
+    0           23,767       35 min 39 s
+    1           4,098        42 min 33 s
+    2           3,113        17 min 21 s
+    3           96           10 min 17 s
+    4           4            3 min 54 s
+    5           1
+    6           0            36 s
