@@ -42,11 +42,12 @@ t08     dct_top    detailed placement       +25.8      0            n/a   n/a   
 tb08    dct_top    routed, sign-off groups  -60.1      -689.4       -54   112       0      n/a
 t09     dct_top    detailed placement       +21.5      0            n/a   n/a       n/a    n/a
 tb09    dct_top    global route             -14.3      -51.4        -56   37        n/a    n/a
+tb10    dct_top    global route             -34.5      -529.6       -66   58        n/a    n/a
 ======  =========  =======================  =========  ===========  ====  ========  =====  =============
 
 Hold is the worst of both corners before any hold repair. WNS and TNS are at
 the last stage reached, from the flow's own timing (be04 to be08, tb03, tb04: sign-off's,
-on the extracted layout); the overflow column of tb05, tb07, tb08 and tb09 is the global router's count,
+on the extracted layout); the overflow column of tb05 and tb07 to tb10 is the global router's count,
 tb07's slack is the tree's, since its global route stopped in the flow's first incremental route,
 and tb08's is sign-off's on the routed top before any routed ECO (its global route read -5.0 ps, after its
 second global-route step; the first failed at its end without a database). DRC is the

@@ -40,4 +40,28 @@ farther). If tb08's relation between the estimate and the routed block
 holds, the top's registers come at about 530 to 595 ps at SS, and
 ``port_south_0`` sets the latest.
 
-Global route was running when this record was written.
+Global route
+------------
+
+93 minutes on 4 threads; the first route ended with 58 overflows (tb09:
+37)::
+
+    worst slack max -34.5
+    worst slack min 10.0
+    tns max -529.6
+
+Two pins are over the slew limit in the step's check: ``u_cmd_merge/wire8809/A``
+at 344.3 ps and ``scan_out[1]`` at 339.9 ps. The port's inverter stands
+within the 60 um at which ``port_buffers.tcl`` adds a buffer (tb09's stood
+55 um away), so that port has none, and the resizer leaves a port's slew
+alone.
+
+The setup figure is the flow's, on slice views moved by 214 ps: with the
+spine 45 ps earlier, every path from a slice into the spine has 45 ps less
+in the flow's eyes, which on tb08's routed block the slices did not need.
+How much of tb10's -34.5 ps is that was not read. In tb08's SPEF a trunk
+stage's net (``clk_trunk_1_net``, about 85 um) carries 10.0 fF and 1,250
+ohm, against the 0.13 fF/um and 0.0125 kohm/um of ``TOP_TRUNK_WIRE_RC``,
+so the trunk's estimate is not the cause of the early slice registers; the
+slice's own clock report and its place in the block differ, which was not
+taken apart.

@@ -74,12 +74,13 @@ export TOP_PORT_SKIP = scan_en test_mode scan_in* scan_out* core_rst_n apb_rst_n
 # estimates), the routed block read the slices' registers at 497.7 to
 # 583.1 ps and the top's at 554.3 to 624.5 ps (own clock check, SS, 5% OCV;
 # 358.5 to 424.3 and 395.5 to 442.1 ps at FF): the top's came about 48 ps
-# late against the slices', and the latest 29.5 ps over 595 ps. Sign-off's
-# paths put the routed slice pins at about 300 to 315 ps without the derate,
-# where the tree step estimated 353.1 to 359.2, while the spine's registers
-# came near their estimate; the trunk's wires are slower in the estimate and
-# the groups' faster than routed. The offset takes the two together as
-# measured.
+# late against the slices', and the latest 29.5 ps over 595 ps, while the
+# spine's registers came near their estimate. The trunk's routed RC is near
+# its estimate (clk_trunk_1_net: 10.0 fF and 1,250 ohm over about 85 um), so
+# the slices' registers come earlier in the block than the slice's own clock
+# report (SLICE_INSERTION_PS) puts them; which part of that is the pin's
+# drive and which the report was not taken apart. The offset takes it as
+# measured, and the flow's top-to-slice timing keeps the views' 214 ps.
 export TOP_SPINE_TARGET_OFFSET_PS ?= -45
 # TOP_POST_CTS_REPAIR: 0 leaves out the setup and hold repair after the tree
 export TOP_POST_CTS_REPAIR ?= 1
