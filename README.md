@@ -39,11 +39,11 @@ Closed:
 Open (each is in `signoff/pending` where sign-off judges it):
 - Slice tree against the plan: with the routed parasitics its registers lie at 183.8 to 246.8 ps from its pin (SS, BUFx4 at the pin; be08), a spread of 63.0 ps against the plan's 50 ps. In the routed block (tb08, own clock check, 5% OCV) the slices' registers lie at 497.7 to 583.1 ps from the corner pin at SS, within 595 ps; the SRAM clock buffers hang up to 60 um from their leaf.
 - Slice gate-level simulation has no running check of the top's credit bound since the assertions were taken out (Top design); the bound rests on the proof made when the change was written and on the bench's end-to-end checks.
-- Top trunk: the tree step estimates the slice pins at 353.1 to 359.2 ps after the corner pin at SS (tb08), where sign-off's paths on the routed tb08 put them at about 300 to 315 ps without the derate; the estimate's trunk wire (0.13 fF/um) is slower than routed, and the spine's registers came near their estimate. The root pair is left out (`TOP_ROOT_PAIR`). The slew at the trunk's branch ends reads 71 to 80 ps at SS in the estimate, against the plan's 60 ps.
+- Top trunk: the tree step estimates the slice pins at 353.1 to 359.2 ps after the corner pin at SS (tb08). tb08's routed trunk carries about the RC of its estimate (`clk_trunk_1_net`: 10.0 fF and 1,250 ohm over about 85 um, against 0.13 fF/um and 0.0125 kohm/um), yet the slices' registers came about 48 ps ahead of the top's in the routed block, so the slice's insertion in the block is shorter than its own clock report gives; which part is the pin's drive was not taken apart. The root pair is left out (`TOP_ROOT_PAIR`). The slew at the trunk's branch ends reads 71 to 80 ps at SS in the estimate, against the plan's 60 ps.
 - Top setup: sign-off on the routed tb08, before any routed ECO, reads -60.1 ps at SS on 40 endpoints (the response crossbar's `in_link` into `slice_credit`, whose last stage drives 29.6 fF at 372 ps of slew; global route had read -5.0 ps), output setup -11.5 ps, hold -11.5 ps at FF on 11 link inputs, and shift-mode reset removal down to -28.5 ps. The top's routed ECO now delays the reset ports and repairs slew and hold (`TOP_ECO_ROUTE = 1`), and global route repairs slew to a 10% margin; tb09, built with these, reads -14.3 ps and +10.1 ps at global route and is not yet routed to sign-off. The link FIFO's loop through the request crossbar is 29 gate levels and meets +56.5 ps with ideal clocks (t08).
 - Top global route: the step with the flow's repair now ends: tb08 (112 overflows on M6 and M7, none over 1 a gcell, 79 minutes) and tb09 (37, 91 minutes); the detailed router cleared tb08's in 2 h 9 min with no violation left. Where the overflows lie was not read, since the router's report lists only the 2D view. The top skips the antenna repair, which without a diode cell in the kit left the router without routes (tb08's first attempt, EST-0005).
 - Top slew: 1,117 pins over the limit at SS on tb08 (161 `meta_flit` pins up to 1.152 ns, `scan_out[7]` at 1.069 ns, then mostly response-crossbar pins with a median of 349 ps) and 3 over the capacitance limit. Each class has its fix at the cause (`runs/tb09_top_slew_causes.rst`): the RTL ties metadata bits [83:64] in the top, output ports driven from afar get a buffer beside them, the top's clock-gate SE nets are trees, and global route repairs to a 10% margin; tb09 has one slew pin at global route. Grid and IR: tb08's trunk inverters have their supply pins on no net, since `global_connect` skips do-not-touch cells, so IR did not run (the flow's own report: 1.96% VDD, 1.80% VSS against 1.5%); the tree and the ECO now connect them. Crossings: the scan inputs into the slices are now listed as a static crossing of functional mode. None of these fixes has a routed sign-off run yet.
-- Clock insertion and skew, own check on tb08 with be08: fails at SS (497.7 to 624.5 ps against 595 ps, skew 126.8 ps against 100 ps; the top's registers at 554.3 to 624.5 ps, about 48 ps behind the slices'), passes at FF (358.5 to 442.1 ps, skew 83.7 ps). The spine's target now moves by -45 ps (`TOP_SPINE_TARGET_OFFSET_PS`); its tree, tb10, was being built when these figures were written. Flat timing and scan shift did not run on tb08.
+- Clock insertion and skew, own check on tb08 with be08: fails at SS (497.7 to 624.5 ps against 595 ps, skew 126.8 ps against 100 ps; the top's registers at 554.3 to 624.5 ps, about 48 ps behind the slices'), passes at FF (358.5 to 442.1 ps, skew 83.7 ps). The spine's target now moves by -45 ps (`TOP_SPINE_TARGET_OFFSET_PS`); its tree, tb10, reaches global route with the spine at 503.5 to 564.6 ps against 527.0 ps (`port_south_0` 34 ps late at its least delay), setup -34.5 ps by the flow's views, which keep the slices at 214 ps, and hold +10.0 ps (`runs/tb10_top_spine_target.rst`); it is not routed. Flat timing and scan shift did not run on tb08.
 - `make signoff` has not run through in one go. From an empty `build/` it makes each level's placement first; the slice's back end takes about 1 h 40 min beside the top's placement, and the top's back end about 5 h 20 min to GDS by its parts (tree and global route 1 h 50 min on 4 threads, detailed route 2 h 9 min on 10 threads in tb08, where tb03 took 5 h 20 min, final database and ECO about an hour), before sign-off's runs (the top's took 1 h 45 min in tb04). It does not yet fit in six hours.
 - Slice mutant survivors: the whole run on be08 passes the mutant bars (27 of 30, 19 of 20) with four survivors, 4, 6, 27 and 96. Mutant 0 is now caught by a case of the top bench's `r6_rsp_credit`. Mutant 27 (`u_out.g_link[2].load` stuck at 1) survived the slice-level bench `tb/dct_slice_tb.sv`, which sign-off runs as an extra bench, since the drawn mutant changes one entry's write and the test held the queue full with its head at one entry; `full_link_queue` now holds it full at each of the four, and a run of mutants alone on the slice catches 27 with it (record be08). 4, 6 and 96 were judged equivalent by reading the RTL and by hashing every slice output in every cycle of all twelve bench runs against the RTL's; no formal proof was run. The interface specification does not bound how late the top may return a slice's response credits, which mutant 27's test relies on.
 - Top mutant survivors: four mutants of the last draw change nothing at the pins (3: a blocked pick's way; 23: extra footprint reads; 99: the reset of one drain flag during the SRAM clear; 100: the reset of one S3 select bit, recomputed before use), so no bench check can catch them. The commit messages of f06a9d4 and 3cf4c45 say that they catch mutants 3 and 100; their tests catch only a wider hand-made form of each, not the drawn mutants.
