@@ -10,7 +10,7 @@ The specification is in `doc/` (reStructuredText): the design plan, the interfac
 
 ## Status
 
-The RTL is frozen, with five fixes to the top that run reports gave the reasons for. The block is **not signed off**: the slice is, the top is not. The slice's whole `signoff run` on be08 ends **SIGNOFF PASS** with 28 checks passing (`runs/be08_slice_scan_enable_trees.rst`, recorded in `runs/signoff.csv`); since the top's RTL changed after it, and the slice's bench is the top's, sign-off's level check counts that run as stale until it is repeated on the unchanged be08. The top was routed again for the first time since tb04: tb08 (t08's placement, response register, no slew fixes) routed in 2 h 9 min on 10 threads with no violation left (tb03: 5 h 20 min). A run of sign-off's logic, layout and timing groups on it passes equivalence, the RTL comparison, macros, clocks, structure, placement, routing, power, sdc, constrained and exceptions, and leaves setup -60.1 ps, hold -11.5 ps, shift-mode reset removal -28.5 ps, 1,117 slew pins at SS, 44 trunk supply pins on no net (so ir did not run) and one unlisted scan-input crossing (`runs/tb08_top_response_register.rst`). The fixes for those classes are in the flow and the top's ECO stage; tb09 (t09: the metadata bits tied in the top, port buffers, scan-enable trees, a 10% slew margin) reaches global route with 37 overflows, setup -14.3 ps, hold +10.1 ps and one slew pin (`runs/tb09_top_slew_causes.rst`), and its detailed route was running when these figures were written. Figures name their run: the slice's come from be08 (flow at 4a222e9); the top's from tb08 (tree and global route with the flow of a9f3597, detailed route, finishing and the sign-off groups at 97924a7), from t09 (RTL and flow at b93b517) and tb09 (tree and global route at 97924a7), or, where marked, from earlier runs.
+The RTL is frozen, with five fixes to the top that run reports gave the reasons for. The block is **not signed off**: the slice is, the top is not. The slice's whole `signoff run` on be08 ends **SIGNOFF PASS** with 28 checks passing (`runs/be08_slice_scan_enable_trees.rst`, recorded in `runs/signoff.csv`); since the top's RTL changed after it, and the slice's bench is the top's, sign-off's level check on tb08 counted that run as stale; repeated on the unchanged be08 at b3d5464, it is SIGNOFF PASS again with the same figures (mutant 27 now caught). The top was routed again for the first time since tb04: tb08 (t08's placement, response register, no slew fixes) routed in 2 h 9 min on 10 threads with no violation left (tb03: 5 h 20 min). A run of sign-off's logic, layout and timing groups on it passes equivalence, the RTL comparison, macros, clocks, structure, placement, routing, power, sdc, constrained and exceptions, and leaves setup -60.1 ps, hold -11.5 ps, shift-mode reset removal -28.5 ps, 1,117 slew pins at SS, 44 trunk supply pins on no net (so ir did not run) and one unlisted scan-input crossing (`runs/tb08_top_response_register.rst`). The fixes for those classes are in the flow and the top's ECO stage; tb09 (t09: the metadata bits tied in the top, port buffers, scan-enable trees, a 10% slew margin) reaches global route with 37 overflows, setup -14.3 ps, hold +10.1 ps and one slew pin (`runs/tb09_top_slew_causes.rst`), and its detailed route was running when these figures were written. Figures name their run: the slice's come from be08 (flow at 4a222e9); the top's from tb08 (tree and global route with the flow of a9f3597, detailed route, finishing and the sign-off groups at 97924a7), from t09 (RTL and flow at b93b517) and tb09 (tree and global route at 97924a7), or, where marked, from earlier runs.
 
 Closed:
 - The top routes: tb08's detailed route ended with no violation in 2 h 9 min on 10 threads (24,356 after its first pass, against 33,449 and 5 h 20 min in tb03), and sign-off's equivalence, RTL comparison, macros, clocks, structure, placement, routing, power, sdc, constrained and exceptions checks pass on it; their pending rows are removed (`runs/tb08_top_response_register.rst`).
@@ -45,7 +45,7 @@ Open (each is in `signoff/pending` where sign-off judges it):
 - Top slew: 1,117 pins over the limit at SS on tb08 (161 `meta_flit` pins up to 1.152 ns, `scan_out[7]` at 1.069 ns, then mostly response-crossbar pins with a median of 349 ps) and 3 over the capacitance limit. Each class has its fix at the cause (`runs/tb09_top_slew_causes.rst`): the RTL ties metadata bits [83:64] in the top, output ports driven from afar get a buffer beside them, the top's clock-gate SE nets are trees, and global route repairs to a 10% margin; tb09 has one slew pin at global route. Grid and IR: tb08's trunk inverters have their supply pins on no net, since `global_connect` skips do-not-touch cells, so IR did not run (the flow's own report: 1.96% VDD, 1.80% VSS against 1.5%); the tree and the ECO now connect them. Crossings: the scan inputs into the slices are now listed as a static crossing of functional mode. None of these fixes has a routed sign-off run yet.
 - Clock insertion and skew, own check on tb08 with be08: fails at SS (497.7 to 624.5 ps against 595 ps, skew 126.8 ps against 100 ps; the top's registers at 554.3 to 624.5 ps, about 48 ps behind the slices'), passes at FF (358.5 to 442.1 ps, skew 83.7 ps). The spine's target now moves by -45 ps (`TOP_SPINE_TARGET_OFFSET_PS`); its tree, tb10, reaches global route with the spine at 503.5 to 564.6 ps against 527.0 ps (`port_south_0` 34 ps late at its least delay), setup -34.5 ps by the flow's views, which keep the slices at 214 ps, and hold +10.0 ps (`runs/tb10_top_spine_target.rst`); it is not routed. Flat timing and scan shift did not run on tb08.
 - `make signoff` has not run through in one go. From an empty `build/` it makes each level's placement first; the slice's back end takes about 1 h 40 min beside the top's placement, and the top's back end about 5 h 20 min to GDS by its parts (tree and global route 1 h 50 min on 4 threads, detailed route 2 h 9 min on 10 threads in tb08, where tb03 took 5 h 20 min, final database and ECO about an hour), before sign-off's runs (the top's took 1 h 45 min in tb04). It does not yet fit in six hours.
-- Slice mutant survivors: the whole run on be08 passes the mutant bars (27 of 30, 19 of 20) with four survivors, 4, 6, 27 and 96. Mutant 0 is now caught by a case of the top bench's `r6_rsp_credit`. Mutant 27 (`u_out.g_link[2].load` stuck at 1) survived the slice-level bench `tb/dct_slice_tb.sv`, which sign-off runs as an extra bench, since the drawn mutant changes one entry's write and the test held the queue full with its head at one entry; `full_link_queue` now holds it full at each of the four, and a run of mutants alone on the slice catches 27 with it (record be08). 4, 6 and 96 were judged equivalent by reading the RTL and by hashing every slice output in every cycle of all twelve bench runs against the RTL's; no formal proof was run. The interface specification does not bound how late the top may return a slice's response credits, which mutant 27's test relies on.
+- Slice mutant survivors: the slice's whole run, repeated on be08 at b3d5464 (SIGNOFF PASS, 28 checks), catches 27 of 30 and 19 of 20 with three survivors, 4, 6 and 96; mutant 27 (`u_out.g_link[2].load` stuck at 1), which survived the first whole run on be08, is caught by the slice bench's `full_link_queue`, which holds link 2's queue full with its head at each of the four entries. Mutant 0 is caught by a case of the top bench's `r6_rsp_credit`. 4, 6 and 96 were judged equivalent by reading the RTL and by hashing every slice output in every cycle of all twelve bench runs against the RTL's; no formal proof was run. The interface specification does not bound how late the top may return a slice's response credits, which mutant 27's test relies on.
 - Top mutant survivors: four mutants of the last draw change nothing at the pins (3: a blocked pick's way; 23: extra footprint reads; 99: the reset of one drain flag during the SRAM clear; 100: the reset of one S3 select bit, recomputed before use), so no bench check can catch them. The commit messages of f06a9d4 and 3cf4c45 say that they catch mutants 3 and 100; their tests catch only a wider hand-made form of each, not the drawn mutants.
 - Weaknesses: the 10-entry tracker holds the lookup rate only while far fills take under about 250 ns (the design plan, section Fill tracker); one not-found install at a time per slice caps pages new to HBM at about 0.5% of a slice's lookups; the south margin of the top is crowded with the mesh links' port registers; the step from slice 0 into chain 0's `apb_clk` flops has no lockup latch and holds only because `apb_clk` reaches its flops long before `core_clk` reaches the slice's.
 
