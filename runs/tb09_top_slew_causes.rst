@@ -127,3 +127,32 @@ the router, peak 24.0 GB, and no violation left::
     4           4            3 min 54 s
     5           1
     6           0            36 s
+
+Routed timing (tb09, before the ECO)
+------------------------------------
+
+Read with OpenSTA in the flow (``6_final.odb`` and its SPEF at both
+corners, the functional SDC, the routed slice's final views; not sign-off):
+setup -54.0 ps at SS on 68 endpoints (34 in the response crossbar, 17 in
+the command merge, 13 in link 0's input, 4 HBM outputs), against -14.3 ps
+at global route. The worst path runs from ``u_rsp_xbar/in_link[0]`` through
+three wire buffers (about 140 ps) and 15 stages of the crossbar's selection
+to ``u_rsp_xbar/rsp_flit[59]``, whose last gate, an AOI21x1, drives 21.2 fF
+at 273 ps of slew (122.8 ps). tb08 lost 55 ps from global route to sign-off
+on the same kind of path (``in_link[0]`` to ``slice_credit[23]``): both
+repairs at global route worked to a setup margin of 0 on estimates that
+the routed long nets exceed.
+
+Routed ECO (tb09)
+-----------------
+
+``make top-final`` with the routed ECO (``TOP_ECO_ROUTE = 1``), 10 threads.
+The ECO's own read of the routed database, with the reset delay chains
+already in and their new nets estimated from placement, gave setup
+-108.9 ps, hold -12.6 ps and 196 slew violations (up to 440.1 ps at
+``u_rsp_xbar/wire4950/A``); its repairs inserted 239 buffers for slew,
+swapped 66 cells' Vt and inserted 144 hold buffers, and left -96.6 ps and
++10.0 ps. Which path gave the ECO's -108.9 ps, against -54.0 ps on the
+same database before the edits, was not read. Its detailed route of 902
+nets made a whole first pass over the die (7,651 violations after it) and
+was still running when this record was written.
