@@ -59,7 +59,11 @@ export TOP_GATE_SE_SPAN_UM = 30
 export TOP_GATE_SE_BUFFER = BUFx4f_ASAP7_75t_R
 # Output-port buffers (port_buffers.tcl, in the post-tree hook): the resizer
 # does not repair slew at output ports, and on tb08's placement scan_out[7]
-# stood 543 um from its inverter at 1,580.6 ps after a repair_design run
+# stood 543 um from its inverter at 1,580.6 ps after a repair_design run.
+# tb10's scan_out[1], 55 um from the stitch's INVx2, read 339.9 ps at global
+# route; the 47 functional ports whose BUFx2 stands 20 to 60 um away read
+# under the limit, so the threshold stays, and the scan outputs' drivers are
+# the stitch's to place (not yet changed).
 export TOP_PORT_BUFFER_UM = 60
 export TOP_PORT_BUFFER = BUFx4f_ASAP7_75t_R
 # TOP_GROUP_LEAVES: the most leaves under one group root
@@ -97,6 +101,12 @@ export MACRO_OBS_MASTER = dct_slice
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_BE_FLOW)/global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(TOP_BE_FLOW)/post_global_route.tcl
 export SKIP_INCREMENTAL_REPAIR ?= 0
+# TOP_GRT_SETUP_MARGIN (ps): setup repair at global route works to this
+# margin. Both routed tops lost setup between global and detailed route on
+# the response crossbar's long nets: tb08 from -5.0 to -60.1 ps (sign-off)
+# and tb09 from -14.3 to -54.0 ps (the flow's timer with the final slice
+# views), after repairs to a margin of 0.
+export TOP_GRT_SETUP_MARGIN = 50
 # SLEW_MARGIN, CAP_MARGIN (percent): the flow's repair at global route worked
 # to the limit itself, and its own buffers' nets, routed only afterwards,
 # left 2 pins of the command merge at 324.3 and 465.6 ps on tb08's estimate;

@@ -34,9 +34,10 @@ set_wire_rc -clock -layers {M5 M6 M7}
 # The flow's helper repairs setup and hold together without a limit, and hold
 # repair after the tree stopped gaining after 2,000 iterations while it kept
 # adding buffers, and -max_iterations does not bound it. The global-route
-# step calls this in its place.
+# step calls this in its place. Setup is repaired to TOP_GRT_SETUP_MARGIN
+# (backend.mk), the loss measured from global to detailed route.
 proc ::repair_timing_helper {args} {
-  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT) \
+  repair_timing -setup -setup_margin $::env(TOP_GRT_SETUP_MARGIN) -repair_tns $::env(TNS_END_PERCENT) \
     -max_iterations 200 -verbose
   top_capped_hold_repair 1
 }
