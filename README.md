@@ -10,7 +10,7 @@ The specification is in `doc/` (reStructuredText): the design plan, the interfac
 
 ## Status
 
-The RTL is frozen, with five fixes to the top that run reports gave the reasons for. The block is **not signed off**: the slice is, the top is not. The slice's whole `signoff run` on be08 ends **SIGNOFF PASS** with 28 checks passing (`runs/be08_slice_scan_enable_trees.rst`, recorded in `runs/signoff.csv`); since the top's RTL changed after it, and the slice's bench is the top's, sign-off's level check on tb08 counted that run as stale; repeated on the unchanged be08 at b3d5464, it is SIGNOFF PASS again with the same figures (mutant 27 now caught). The top was routed again for the first time since tb04: tb08 (t08's placement, response register, no slew fixes) routed in 2 h 9 min on 10 threads with no violation left (tb03: 5 h 20 min). A run of sign-off's logic, layout and timing groups on it passes equivalence, the RTL comparison, macros, clocks, structure, placement, routing, power, sdc, constrained and exceptions, and leaves setup -60.1 ps, hold -11.5 ps, shift-mode reset removal -28.5 ps, 1,117 slew pins at SS, 44 trunk supply pins on no net (so ir did not run) and one unlisted scan-input crossing (`runs/tb08_top_response_register.rst`). The fixes for those classes are in the flow and the top's ECO stage; tb09 (t09: the metadata bits tied in the top, port buffers, scan-enable trees, a 10% slew margin) reaches global route with 37 overflows, setup -14.3 ps, hold +10.1 ps and one slew pin, and routed in 1 h 58 min with no violation, at -54.0 ps of setup by the flow's timer with the final slice views (`runs/tb09_top_slew_causes.rst`); its routed ECO was running when these figures were written. tb10, with the spine's clock target moved by -45 ps, reaches global route (`runs/tb10_top_spine_target.rst`), and global route now repairs setup to a 50 ps margin, with which no tree has been built yet. Figures name their run: the slice's come from be08 (flow at 4a222e9); the top's from tb08 (tree and global route with the flow of a9f3597, detailed route, finishing and the sign-off groups at 97924a7), from t09 (RTL and flow at b93b517), tb09 (tree and global route at 97924a7, detailed route at df5f639) and tb10 (tree and global route at c4ea56a), or, where marked, from earlier runs.
+The RTL is frozen, with five fixes to the top that run reports gave the reasons for. The block is **not signed off**: the slice is, the top is not. The slice's whole `signoff run` on be08 ends **SIGNOFF PASS** with 28 checks passing (`runs/be08_slice_scan_enable_trees.rst`, recorded in `runs/signoff.csv`); since the top's RTL changed after it, and the slice's bench is the top's, sign-off's level check on tb08 counted that run as stale; repeated on the unchanged be08 at b3d5464, it is SIGNOFF PASS again with the same figures (mutant 27 now caught). The top was routed again for the first time since tb04: tb08 (t08's placement, response register, no slew fixes) routed in 2 h 9 min on 10 threads with no violation left (tb03: 5 h 20 min). A run of sign-off's logic, layout and timing groups on it passes equivalence, the RTL comparison, macros, clocks, structure, placement, routing, power, sdc, constrained and exceptions, and leaves setup -60.1 ps, hold -11.5 ps, shift-mode reset removal -28.5 ps, 1,117 slew pins at SS, 44 trunk supply pins on no net (so ir did not run) and one unlisted scan-input crossing (`runs/tb08_top_response_register.rst`). The fixes for those classes are in the flow and the top's ECO stage; tb09 (t09: the metadata bits tied in the top, port buffers, scan-enable trees, a 10% slew margin) reaches global route with 37 overflows, setup -14.3 ps, hold +10.1 ps and one slew pin, and routed in 1 h 58 min with no violation, at -54.0 ps of setup by the flow's timer with the final slice views (`runs/tb09_top_slew_causes.rst`); its routed ECO was running when these figures were written. tb10, with the spine's clock target moved by -45 ps, reaches global route (`runs/tb10_top_spine_target.rst`), and global route now repairs setup to a 50 ps margin, with which no tree has been built yet. Figures name their run: the slice's come from be08 (flow at 4a222e9); the top's from tb08 (tree and global route with the flow of a9f3597, detailed route, finishing and the sign-off groups at 97924a7), from t09 (RTL and flow at b93b517), tb09 (tree, global and detailed route at 97924a7) and tb10 (tree and global route at c4ea56a), or, where marked, from earlier runs.
 
 Closed:
 - The top routes: tb08's detailed route ended with no violation in 2 h 9 min on 10 threads (24,356 after its first pass, against 33,449 and 5 h 20 min in tb03), and sign-off's equivalence, RTL comparison, macros, clocks, structure, placement, routing, power, sdc, constrained and exceptions checks pass on it; their pending rows are removed (`runs/tb08_top_response_register.rst`).
