@@ -156,14 +156,15 @@ $(TOP_ECO_RESULTS)/6_0_ports.odb: $(TOP_BE_RESULTS)/6_final.odb $(TOP_BE_ROOT)/f
 #   sign-off, tb03) gain what LVT gives and no more
 # ECO_HOLD_MARGIN_PS, ECO_HOLD_MAX_BUFFER_PCT: the flow's hold margin; the
 #   1,006 fast-corner misses (tb03) are link and scan inputs
-# ECO_PORT_DELAYS: the reset synchronizers missed removal in shift mode by up
-#   to 28.5 ps at FF on core_rst_n and 15.8 ps at SS on apb_rst_n (tb08), a
-#   check that the functional constraints, which the flow repairs with, leave
-#   out; six RVT BUFx2 stages behind each reset port
+# No port delay: the reset synchronizers missed removal in shift mode by up
+#   to 28.5 ps at FF on core_rst_n and 15.8 ps at SS on apb_rst_n (tb08), but
+#   six BUFx2 behind each reset port (ECO_PORT_DELAYS) delayed core_rst_n's
+#   path through the port reset gates to the valid and credit outputs as
+#   well, and tb09's ECO missed that bound by 96.1 ps (meta_credit); the
+#   delay belongs on the synchronizers' reset pins alone (not yet written)
 # No port buffer: on tb08 scan_in[0] drives a buffer, and sign-off's check that
 #   every port has one passes (tb04's scan_in[0] met logic directly)
 TOP_ECO_SETTINGS_VALUES = TOP_ECO_ROUTE=$(TOP_ECO_ROUTE) ECO_SLEW_MARGIN_PCT=6 ECO_SETUP_MARGIN_PS=0 \
-  'ECO_PORT_DELAYS=core_rst_n 6 apb_rst_n 6' ECO_PORT_DELAY_CELL=BUFx2_ASAP7_75t_R \
   ECO_HOLD_MARGIN_PS=10 ECO_HOLD_MAX_BUFFER_PCT=3
 TOP_ECO_SETTINGS = $(TOP_ECO_REPORTS)/eco_route_settings.txt
 .PHONY: top-eco-settings
