@@ -152,7 +152,29 @@ already in and their new nets estimated from placement, gave setup
 -108.9 ps, hold -12.6 ps and 196 slew violations (up to 440.1 ps at
 ``u_rsp_xbar/wire4950/A``); its repairs inserted 239 buffers for slew,
 swapped 66 cells' Vt and inserted 144 hold buffers, and left -96.6 ps and
-+10.0 ps. Which path gave the ECO's -108.9 ps, against -54.0 ps on the
-same database before the edits, was not read. Its detailed route of 902
-nets made a whole first pass over the die (7,651 violations after it) and
-was still running when this record was written.
++10.0 ps. Its detailed route of 902 nets made a whole first pass over the
+die (7,651 violations after it) and ended with none after five passes, in
+about 1 h 10 min; the step took 1 h 46 min with its final report.
+
+The ECO's result, read as before (OpenSTA in the flow on the ECO's
+``6_final.odb`` and SPEF, final slice views; not sign-off)::
+
+    worst slack max -96.1
+    worst slack min 8.2
+
+- The worst paths are the reset's: ``core_rst_n`` through the new delay
+  chain (about 140 ps, its cells resized by the repairs) and the port reset
+  gates to ``meta_credit`` (-96.1 ps), ``hbm1_valid`` (-90.1 ps),
+  ``req3_credit`` (-29.5 ps) and three more outputs, against the 690 ps
+  that the reset-to-output bound leaves. The chain delays every load of the
+  port, not only the synchronizers' reset pins, so it is taken out of the
+  top's ECO settings (commit 384b2ba); the removal fix belongs on those pins.
+- Link 0's inputs now miss setup on 36 endpoints (``req0_valid`` to
+  ``gen_link[0].u_link_in/input_flit[66]``, -42.7 ps), where the hold
+  repair buffered their paths.
+- The response crossbar's paths from ``in_link`` improved to -34.5 ps.
+- 15 pins remain over the slew limit, up to 440.4 ps at
+  ``u_rsp_xbar/wire4950/A``.
+- The flow's drop report reads 1.66% on VDD and 1.80% on VSS.
+
+No sign-off run was made on tb09.
