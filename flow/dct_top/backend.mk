@@ -62,9 +62,10 @@ export TOP_GATE_SE_BUFFER = BUFx4f_ASAP7_75t_R
 # stood 543 um from its inverter at 1,580.6 ps after a repair_design run.
 # tb10's scan_out[1], 55 um from the stitch's INVx2, read 339.9 ps at global
 # route; the 47 functional ports whose BUFx2 stands 20 to 60 um away read
-# under the limit, so the threshold stays, and the scan outputs' drivers are
-# the stitch's to place (not yet changed).
+# under the limit, so their threshold stays, and the scan outputs, driven by
+# the stitch's INVx2, get theirs from 20 um (TOP_PORT_BUFFER_SCAN_UM).
 export TOP_PORT_BUFFER_UM = 60
+export TOP_PORT_BUFFER_SCAN_UM = 20
 export TOP_PORT_BUFFER = BUFx4f_ASAP7_75t_R
 # TOP_GROUP_LEAVES: the most leaves under one group root
 export TOP_GROUP_LEAVES = 40

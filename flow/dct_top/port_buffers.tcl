@@ -9,13 +9,20 @@
 # the port, and the long wire moves to the buffer's input, a cell pin that
 # the repairs after the tree and at global route do see.
 #
+# A scan output is driven by the stitch's INVx2, weaker than the functional
+# ports' drivers, so it gets its buffer from a shorter distance: tb10's
+# scan_out[1], 55 um from its inverter, read 339.9 ps at global route
+# against the 320 ps limit, while the 47 functional ports whose BUFx2 stands
+# 20 to 60 um away read under it.
+#
 # Settings:
-#   TOP_PORT_BUFFER_UM  least distance (Manhattan, um) from driver to port
-#   TOP_PORT_BUFFER     the buffer
+#   TOP_PORT_BUFFER_UM       least distance (Manhattan, um) from driver to port
+#   TOP_PORT_BUFFER_SCAN_UM  the same for the scan_out ports
+#   TOP_PORT_BUFFER          the buffer
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-foreach setting {TOP_PORT_BUFFER_UM TOP_PORT_BUFFER} {
+foreach setting {TOP_PORT_BUFFER_UM TOP_PORT_BUFFER_SCAN_UM TOP_PORT_BUFFER} {
   if {![info exists ::env($setting)]} {
     utl::error FLW 990 "port buffers: $setting is not set"
   }
@@ -25,6 +32,7 @@ if {$port_master eq "NULL"} {
   utl::error FLW 991 "port buffers: buffer $::env(TOP_PORT_BUFFER) not found"
 }
 set port_limit [expr {round($::env(TOP_PORT_BUFFER_UM) * $dbu)}]
+set scan_limit [expr {round($::env(TOP_PORT_BUFFER_SCAN_UM) * $dbu)}]
 set core [$block getCoreArea]
 set port_width [$port_master getWidth]
 set port_height [$port_master getHeight]
@@ -49,7 +57,8 @@ foreach bterm [$block getBTerms] {
   set port_x [expr {([$box xMin] + [$box xMax]) / 2}]
   set port_y [expr {([$box yMin] + [$box yMax]) / 2}]
   set distance [expr {abs($port_x - $driver_x) + abs($port_y - $driver_y)}]
-  if {$distance <= $port_limit} continue
+  set limit [expr {[string match {scan_out*} [$bterm getName]] ? $scan_limit : $port_limit}]
+  if {$distance <= $limit} continue
 
   # The driver and any other loads go to a new net; the port's net keeps
   # the port and the buffer's output
@@ -69,4 +78,4 @@ foreach bterm [$block getBTerms] {
   incr port_count
 }
 global_connect
-utl::info FLW 992 "port buffers: $port_count output ports driven from over $::env(TOP_PORT_BUFFER_UM) um, the farthest [format %.1f [expr {$port_longest / double($dbu)}]] um"
+utl::info FLW 992 "port buffers: $port_count output ports driven from over $::env(TOP_PORT_BUFFER_UM) um ($::env(TOP_PORT_BUFFER_SCAN_UM) um for scan outputs), the farthest [format %.1f [expr {$port_longest / double($dbu)}]] um"
