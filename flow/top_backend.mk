@@ -134,7 +134,8 @@ $(TOP_BE_RESULTS)/6_final.gds: $(TOP_BE_RESULTS)/6_final.odb $(TOP_SLICE_GDS)
 
 # ECO on the routed top, in a flow variant of its own: the port drivers that
 # the scan stitch left on stale nets go (eco_ports.tcl), a scan segment that
-# ends on a synchronizer's first stage is reordered (eco_scan_edit.tcl), then slew, the
+# ends on a synchronizer's first stage is reordered (eco_scan_edit.tcl), the reset
+# synchronizers' reset pins get a delay chain (eco_reset_delay.tcl), then slew, the
 # unbuffered scan input, setup by Vt swaps and hold are repaired, placing and
 # routing only what the repairs change (flow/common/eco_route.tcl), on the
 # final slice views that sign-off reads.
@@ -160,12 +161,15 @@ $(TOP_ECO_RESULTS)/6_0_ports.odb: $(TOP_BE_RESULTS)/6_final.odb $(TOP_BE_ROOT)/f
 #   to 28.5 ps at FF on core_rst_n and 15.8 ps at SS on apb_rst_n (tb08), but
 #   six BUFx2 behind each reset port (ECO_PORT_DELAYS) delayed core_rst_n's
 #   path through the port reset gates to the valid and credit outputs as
-#   well, and tb09's ECO missed that bound by 96.1 ps (meta_credit); the
-#   delay belongs on the synchronizers' reset pins alone (not yet written)
+#   well, and tb09's ECO missed that bound by 96.1 ps (meta_credit)
+# TOP_RESET_DELAY_*: the delay goes on the synchronizers' RESETN pins alone
+#   (eco_reset_delay.tcl): four BUFx2 of RVT give about 55 ps at FF (the
+#   Liberty's 12.8 to 15.1 ps a stage at small loads) against the 28.5 ps miss
 # No port buffer: on tb08 scan_in[0] drives a buffer, and sign-off's check that
 #   every port has one passes (tb04's scan_in[0] met logic directly)
 TOP_ECO_SETTINGS_VALUES = TOP_ECO_ROUTE=$(TOP_ECO_ROUTE) ECO_SLEW_MARGIN_PCT=6 ECO_SETUP_MARGIN_PS=0 \
-  ECO_HOLD_MARGIN_PS=10 ECO_HOLD_MAX_BUFFER_PCT=3
+  ECO_HOLD_MARGIN_PS=10 ECO_HOLD_MAX_BUFFER_PCT=3 \
+  TOP_RESET_DELAY_CELL=BUFx2_ASAP7_75t_R TOP_RESET_DELAY_STAGES=4 TOP_RESET_DELAY_MASTER=DFFASRHQNx1_ASAP7_75t_L
 TOP_ECO_SETTINGS = $(TOP_ECO_REPORTS)/eco_route_settings.txt
 .PHONY: top-eco-settings
 top-eco-settings:
@@ -180,13 +184,14 @@ $(TOP_ECO_SETTINGS): top-eco-settings
 # only they mend.
 TOP_ECO_ROUTE ?= 1
 $(TOP_ECO_RESULTS)/6_1_fill.odb: $(TOP_ECO_RESULTS)/6_0_ports.odb $(TOP_BE_ROOT)/flow/common/eco_route.tcl \
-  $(TOP_BE_ROOT)/flow/dct_top/eco_scan_edit.tcl $(TOP_ECO_SETTINGS) $(TOP_SLICE_VIEWS)/dct_slice_slow.lib
+  $(TOP_BE_ROOT)/flow/dct_top/eco_edit.tcl $(TOP_BE_ROOT)/flow/dct_top/eco_scan_edit.tcl \
+  $(TOP_BE_ROOT)/flow/dct_top/eco_reset_delay.tcl $(TOP_ECO_SETTINGS) $(TOP_SLICE_VIEWS)/dct_slice_slow.lib
 	rm -f $(TOP_ECO_RESULTS)/6_1_* $(TOP_ECO_RESULTS)/6_final.*
 ifeq ($(TOP_ECO_ROUTE),1)
 	$(call top_eco_n,run RUN_SCRIPT=$(TOP_BE_ROOT)/flow/common/eco_route.tcl RUN_LOG_NAME_STEM=eco_route \
 	  SLICE_VIEWS=$(TOP_SLICE_VIEWS) ECO_INPUT=$< ECO_SPEF=$(TOP_BE_RESULTS)/6_final.spef \
 	  ECO_SDC=$(TOP_BE_ROOT)/flow/dct_top/func.sdc ECO_CLOCK_LAYERS=M5-M7 \
-	  ECO_EDIT_TCL=$(TOP_BE_ROOT)/flow/dct_top/eco_scan_edit.tcl \
+	  ECO_EDIT_TCL=$(TOP_BE_ROOT)/flow/dct_top/eco_edit.tcl \
 	  ECO_CHAIN_REPORT_IN=$(TOP_BE_REPORTS)/scan_chains_ordered.txt ECO_CHAIN_REPORT_OUT=$(TOP_ECO_REPORTS)/scan_chains.txt \
 	  'ECO_LAYER_ADJUSTMENTS=M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25' \
 	  $(TOP_ECO_SETTINGS_VALUES),$(TOP_BE_ROUTE_THREADS))
