@@ -14,6 +14,22 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -late 1.05 -net_delay
 
+# Slice views at hold
+# write_timing_model gives each output arc of the slice's views a single delay, that of
+# the late analysis, so hold from a slice into the top reads early paths late. On tb08
+# with be08 at FF the own flat timing read u_slice5/u_out/cmd_flit[83] into u_cmd_merge at
+# 145.2 ps from the slice pin (hold -38.9 ps), where sign-off through the view read
+# 163.2 ps (-7.1 ps), and u_slice4's scan_out[3] at 147.6 ps, where the view's arc is
+# 180.3 ps at its least load (171.3 ps with the 5% derate above): 12 to 16% slower than
+# flat. The slice's arcs therefore take an early derate of 0.82 of their own. It changes only the early paths through the slice's
+# model: setup and its checks keep their values, and where the slice comes from its
+# netlist (flat timing) the instance is hierarchical and the derate reaches none of its
+# cells.
+set slice_models [get_cells -quiet -filter "ref_name == dct_slice" *]
+if {[llength $slice_models] > 0} {
+  set_timing_derate -early 0.82 -cell_delay $slice_models
+}
+
 # Scan controls
 # Sign-off holds them at their functional values. The flow leaves them free so that hold
 # repair also sees the shift paths through the scan multiplexers, and times them over the
