@@ -248,7 +248,7 @@ The slice views of be05 therefore carry the slice's real clock insertion. At the
 
 The views leave out the following:
 
-* Early delays. Each arc has the late delay of its corner, so hold checks at the top on paths from a slice output read optimistic. At ``ev_eviction`` the earliest rising arrival is 337.1 ps at the slow corner and 199.6 ps at the fast one, against 354.0 and 207.9 ps in the views.
+* Early delays. Each arc has the late delay of its corner, so hold checks at the top on paths from a slice output read optimistic. At ``ev_eviction`` the earliest rising arrival is 337.1 ps at the slow corner and 199.6 ps at the fast one, against 354.0 and 207.9 ps in the views. In the routed block the gap is wider: on tb08 with be08 at the fast corner our flat timing read ``u_slice5/cmd_flit[83]`` at 145.2 ps from the slice pin into ``u_cmd_merge`` (hold -38.9 ps), where sign-off through the view read 163.2 ps (-7.1 ps). The top's SDC therefore gives the slice's timing model an early derate of 0.82 of its own (the cells' is 0.95), and a level that reads these views should do the same or time the slices flat.
 * Clock uncertainty, derates, drivers and loads. The hold arc of ``core_rst_n`` is 118.6 ps, and the slice's own timing adds its 8 ps of hold uncertainty to that.
 * Input slew. Setup and hold arcs and the clock-tree bounds are single values for an ideal edge at the pin, so a slow edge at a slice pin makes its first stage later than the view says.
 * Paths inside the level, power, and pin slew and capacitance limits. The top's SDC sets the kit's 320 ps slew limit over the whole design, which then also holds at the slice pins.

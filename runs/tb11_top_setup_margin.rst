@@ -1,0 +1,57 @@
+tb11: the setup margin at global route, reset-pin delays and the slice model's early derate
+============================================================================================
+
+tb11 is t09's placement (record ``tb09_top_slew_causes.rst``) with the back
+end of the flow at 2458153: tb10's tree (the spine's target moved by -45 ps,
+record ``tb10_top_spine_target.rst``), scan outputs buffered beside their
+ports from 20 um (62e5273), global route repairing setup to a 50 ps margin
+(``TOP_GRT_SETUP_MARGIN``, 6221151), and in the routed ECO a chain of four RVT
+BUFx2 ahead of the reset synchronizers' RESETN pins (``eco_reset_delay.tcl``,
+e00357c) and the top's SDC with an early derate of 0.82 on the slice's timing
+model (2458153). Made with ``make top-be-seed`` and ``make top-grt`` on 4
+threads, then ``make top-route`` on 10 and ``make top-final``, each later step
+with ``-o`` on the earlier databases, since the SDC and the back end's
+settings changed after the tree was built (neither touches the tree or
+global route).
+
+Tree
+----
+
+The tree step took 23 min 21 s. Its clock balance report is tb10's line for
+line (``diff`` of the group tables is empty), as the thread count is pinned;
+the one change in the step, the scan outputs' buffers, puts 17 output ports
+behind a buffer (tb10: 16)::
+
+    [INFO FLW-0992] port buffers: 17 output ports driven from over 60 um (20 um for scan outputs), the farthest 469.6 um
+    [INFO RSZ-0032] Inserted 2278 hold buffers.
+    worst slack max -17.8
+    worst slack min 10.0
+    tns max -70.2
+
+``port_south_0`` still comes at 561.2 ps at the estimates against the spine's
+527.0 ps, with its least delay.
+
+Global route
+------------
+
+1 h 45 min on 4 threads (tb10: 93 minutes). ``repair_design`` took 3,160 s
+of it (698 slew and 2 capacitance violations, 1,026 buffers in 678 nets), and
+the repair of setup to the 50 ps margin and of hold about 20 minutes::
+
+    [INFO RSZ-0094] Found 255 endpoints with setup violations.
+    [INFO RSZ-0099] Repairing 25 out of 255 (10.00%) violating endpoints...
+           0* |  ...  |  -75.621 |  ...  | u_rsp_xbar/mesh_credits\[4\]$_SDFF_PN0_/D
+    [INFO RSZ-0051] Resized 715 instances: 83 up, 0 up match, 0 down, 632 VT
+    [WARNING RSZ-0062] Unable to repair all setup violations.
+    [INFO RSZ-0032] Inserted 64 hold buffers.
+    worst slack max -22.4
+    worst slack min 9.8
+    tns max -100.8
+
+The margin did not give 50 ps: the repair took the worst path from -75.6 ps
+to -25.5 ps in its first 10 iterations and to -20.3 ps by iteration 180,
+where it stayed, on link 0's pending credits
+(``gen_link[0].u_link_in/pending_credits[0]``) and then an input port's path
+(``u_meta_steer/input_flit[121]``). As in tb10, the figure is the flow's, on slice views moved by
+214 ps and with the spine 45 ps earlier. The first route ended with 44
+overflows (M6 9, M7 35; tb09: 37, tb10: 58), none over 1 a gcell.
