@@ -247,6 +247,8 @@ slice command pin to HBM flit register             about 16     pass-through 2, 
 
 The response path had the least margin, because the wire from a slice in column 3 to the egress at the west end came on top of the arbitration. After the clock trees of runs tb06 and tb07 the paths from ``u_slice6`` and ``u_slice7`` into the egress registers and the slice credits missed setup by up to 147 ps at SS, about 350 ps of which was wire. The slice's response is therefore registered on its way in (the response register), for a hit latency of 9 cycles; the flit and link registers load in every cycle, so that no clock-gate enable waits for the wire.
 
+Hold from the slices is timed through the slice's timing model, whose output arcs carry one delay each, that of the late analysis. On tb08 with be08 at FF, our flat timing read ``u_slice5/cmd_flit[83]`` at 145.2 ps from the slice's clock pin into ``u_cmd_merge`` (hold -38.9 ps), where sign-off through the model read 163.2 ps (-7.1 ps), and the worst flat miss from a slice output was -57.9 ps. The top's SDC therefore gives the slice model an early derate of 0.82 of its own, against the cells' 0.95, so that the flow's hold repair and sign-off see those paths about as flat timing does (tb08 through the model with it: -29.4 ps on 1,228 endpoints at FF). It leaves setup alone, and it reaches no cell where the slice is read from its netlist.
+
 Size
 ----
 
