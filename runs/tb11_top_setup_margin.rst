@@ -55,3 +55,42 @@ where it stayed, on link 0's pending credits
 (``u_meta_steer/input_flit[121]``). As in tb10, the figure is the flow's, on slice views moved by
 214 ps and with the spine 45 ps earlier. The first route ended with 44
 overflows (M6 9, M7 35; tb09: 37, tb10: 58), none over 1 a gcell.
+
+Detailed route
+--------------
+
+2 h 13 min 51 s on 10 threads (``make top-route``), peak 21.8 GB; a clean-clone
+CI run shared the machine's other five cores for 30 minutes of it. The first
+pass left 23,666 violations (tb09: 23,767), and the seventh none::
+
+    [INFO DRT-0199]   Number of violations = 23666.
+    [INFO DRT-0199]   Number of violations = 4064.
+    ...
+    [INFO DRT-0195] Start 6th stubborn tiles iteration.
+    [INFO DRT-0199]   Number of violations = 0.
+
+The routed base (``6_final.odb`` and its SPEF, before the ECO), timed by
+OpenSTA through the flow's ``run`` target with the final slice views and the
+top's SDC at 2458153 (both corners loaded), reads::
+
+    worst slack max -44.9
+       -44.9 meta_valid          u_meta_steer/input_flit[123]$_SDFFE_PN0P_/D
+       -27.7 u_slice4/cmd_valid  u_cmd_merge/hbm_flit[253]$_SDFF_PN0_/D
+       -13.9 u_rsp_xbar/in_link[0]$_DFF_P_/QN  u_rsp_xbar/slice_credit[23]$_SDFF_PN0_/D
+    viol u_meta_steer 10
+    viol u_cmd_merge 1
+    viol u_rsp_xbar 2
+    worst slack min -19.9
+    hold endpoints under 0 at fast (first 400): 4
+    hold    -19.9 req0_valid     gen_link[0].u_link_in/input_valid$_SDFF_PN0_/D
+
+13 endpoints miss setup (tb09's routed base: 68, to -54.0 ps, most in the
+response crossbar). The crossbar is down to two endpoints at -13.9 ps. The
+worst class is new: ``meta_valid`` reaches the metadata input register's
+enables (``port_spine_west_2``, in the spine) through six wire buffers, 568 ps
+of a 690 ps budget, every cell already LVT, so the ECO's Vt swaps cannot
+mend it. Its registers belong next to the metadata pins, or the valid needs a
+register of its own ahead of the enables; neither is made yet. Hold misses
+only on link 0's inputs (``port_south_0``, whose registers the tree brings
+34 ps late at the estimates); the slices' outputs into the top, now timed
+with the slice model's early derate, meet hold at FF.
