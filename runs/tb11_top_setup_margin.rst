@@ -89,8 +89,12 @@ response crossbar). The crossbar is down to two endpoints at -13.9 ps. The
 worst class is new: ``meta_valid`` reaches the metadata input register's
 enables (``port_spine_west_2``, in the spine) through six wire buffers, 568 ps
 of a 690 ps budget, every cell already LVT, so the ECO's Vt swaps cannot
-mend it. Its registers belong next to the metadata pins, or the valid needs a
-register of its own ahead of the enables; neither is made yet. Hold misses
+mend it. The design plan (section Clocks) puts the metadata pin registers
+at the centre of the north edge, in a port group of their own; t09's
+placement has no constraint that keeps them there, and the placer drew them
+into the spine, where the tree then grouped them with the spine's port
+registers. A placement region for them at their pins is the fix at the
+cause; it needs a new placement and is not made yet. Hold misses
 only on link 0's inputs (``port_south_0``, whose registers the tree brings
 34 ps late at the estimates); the slices' outputs into the top, now timed
 with the slice model's early derate, meet hold at FF.
