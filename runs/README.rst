@@ -43,6 +43,7 @@ tb08    dct_top    routed, sign-off groups  -60.1      -689.4       -54   112   
 t09     dct_top    detailed placement       +21.5      0            n/a   n/a       n/a    n/a
 tb09    dct_top    global route             -14.3      -51.4        -56   37        n/a    n/a
 tb10    dct_top    global route             -34.5      -529.6       -66   58        n/a    n/a
+tb11    dct_top    detailed route           -44.9      -294.4       -66   44        0      n/a
 ======  =========  =======================  =========  ===========  ====  ========  =====  =============
 
 Hold is the worst of both corners before any hold repair. WNS and TNS are at
@@ -50,6 +51,7 @@ the last stage reached, from the flow's own timing (be04 to be08, tb03, tb04: si
 on the extracted layout); the overflow column of tb05 and tb07 to tb10 is the global router's count,
 tb07's slack is the tree's, since its global route stopped in the flow's first incremental route,
 and tb08's is sign-off's on the routed top before any routed ECO (its global route read -5.0 ps, after its
-second global-route step; the first failed at its end without a database). DRC is the
+second global-route step; the first failed at its end without a database); tb11's is the flow's timer on the
+routed base before its ECO, with the final slice views (its global route read -22.4 ps). DRC is the
 detailed router's count at its end. Each run has its record, named
 after it (``r04_slice_landed_rtl.rst`` for r04).
