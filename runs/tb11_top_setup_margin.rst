@@ -98,3 +98,39 @@ cause; it needs a new placement and is not made yet. Hold misses
 only on link 0's inputs (``port_south_0``, whose registers the tree brings
 34 ps late at the estimates); the slices' outputs into the top, now timed
 with the slice model's early derate, meet hold at FF.
+
+Routed ECO
+----------
+
+``make top-final`` made the final base (``6_report``: 13 minutes) and the
+port ECO, then the routed ECO (``flow/common/eco_route.tcl``) on the final
+slice views and the top's SDC with the slice model's early derate::
+
+    eco_reset_delay: 7 chains for 22 synchronizer reset pins
+    eco_route: before repair
+    worst slack max -44.9
+    worst slack min -19.9
+    [INFO RSZ-0034] Found 212 slew violations.
+    [INFO RSZ-0038] Inserted 264 buffers in 212 nets.
+    [INFO RSZ-0051] Resized 6 instances: 3 up, 1 up match, 0 down, 2 VT
+    [INFO RSZ-0046] Found 208 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 179 hold buffers.
+    eco_route: after repair, before routing
+    worst slack max -28.9
+    worst slack min 10.0
+    eco_route: 481 cells new, resized or moved; 882 nets to route again (0 beside them), 411 of them had wires
+
+(tb09's ECO changed nets with 4,416 pins.) Its detailed route stopped 4
+minutes into the first pass::
+
+    [ERROR DRT-1231] Pin u_rsp_xbar/gen_slice\[2\].gen_link\[0\].gen_entry\[0\].data\[16\]$_DFF_P_/SE does not have access point
+
+a pin that no repair had touched, as the slice's ECO had met on be07. The top's
+ECO settings had no access retries; they now take the slice's
+(``ECO_ACCESS_RETRIES=6``, ``ECO_ACCESS_HALO_UM=1.0``: the nets of the cells
+within 1 um of each changed cell are routed again too, and a pin without
+access has its neighbours' wires taken out before the next try), and the ECO
+was started again from the same port-ECO database.
+
+The layout picture in ``runs/top_routed.png`` is tb11's final base, before
+the ECO; it replaced tb08's.
