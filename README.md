@@ -44,7 +44,7 @@ Open (each is in `signoff/pending` where sign-off judges it):
 - Top global route: the step with the flow's repair now ends: tb08 (112 overflows on M6 and M7, none over 1 a gcell, 79 minutes) and tb09 (37, 91 minutes); the detailed router cleared tb08's in 2 h 9 min with no violation left. Where the overflows lie was not read, since the router's report lists only the 2D view. The top skips the antenna repair, which without a diode cell in the kit left the router without routes (tb08's first attempt, EST-0005).
 - Top slew: 1,117 pins over the limit at SS on tb08 (161 `meta_flit` pins up to 1.152 ns, `scan_out[7]` at 1.069 ns, then mostly response-crossbar pins with a median of 349 ps) and 3 over the capacitance limit. Each class has its fix at the cause (`runs/tb09_top_slew_causes.rst`): the RTL ties metadata bits [83:64] in the top, output ports driven from afar get a buffer beside them, the top's clock-gate SE nets are trees, and global route repairs to a 10% margin; tb09 has one slew pin at global route. Grid and IR: tb08's trunk inverters have their supply pins on no net, since `global_connect` skips do-not-touch cells, so IR did not run (the flow's own report: 1.96% VDD, 1.80% VSS against 1.5%); the tree and the ECO now connect them. Crossings: the scan inputs into the slices are now listed as a static crossing of functional mode. None of these fixes has a routed sign-off run yet.
 - Clock insertion and skew, own check on tb08 with be08: fails at SS (497.7 to 624.5 ps against 595 ps, skew 126.8 ps against 100 ps; the top's registers at 554.3 to 624.5 ps, about 48 ps behind the slices'), passes at FF (358.5 to 442.1 ps, skew 83.7 ps). The spine's target now moves by -45 ps (`TOP_SPINE_TARGET_OFFSET_PS`); its tree, tb10, reaches global route with the spine at 503.5 to 564.6 ps against 527.0 ps (`port_south_0` 34 ps late at its least delay), setup -34.5 ps by the flow's views, which keep the slices at 214 ps, and hold +10.0 ps (`runs/tb10_top_spine_target.rst`); tb11 routes that tree. Own flat timing on tb08 fails: func setup -60.1 ps, hold -70.0 ps at SS and -57.9 ps at FF (TNS -85.1 ns), mostly from the slices' outputs into the top's registers, which sign-off through the slice views read 30 ps or more better, since the views' output arcs carry the late delay. The top's SDC now derates the slice model early by 0.82 (Top design, section Timing); sign-off's slack check on tb08 with it reads -29.4 ps on 1,228 endpoints at FF, and tb11's routed base, by the flow's timer with it, meets hold everywhere but on link 0's inputs.
-- `make signoff` has not run through in one go. From an empty `build/` it makes each level's placement first; the slice's back end takes about 1 h 40 min beside the top's placement, and the top's back end about 5 h 20 min to GDS by its parts (tree and global route 1 h 50 min on 4 threads, detailed route 2 h 9 min on 10 threads in tb08, where tb03 took 5 h 20 min, final database and ECO about an hour), before sign-off's runs (the top's took 1 h 45 min in tb04). It does not yet fit in six hours.
+- `make signoff` has not run through in one go. From an empty `build/` it makes each level's placement first; the slice's back end takes about 1 h 40 min beside the top's placement, and the top's back end about 5 h 20 min to GDS by its parts (tree and global route 1 h 50 min on 4 threads, detailed route 2 h 9 min on 10 threads in tb08, where tb03 took 5 h 20 min, final database and ECO about an hour), before sign-off's runs (the top's took 1 h 45 min in tb04). In tb11 the tree, global route and detailed route alone took 4 h 23 min (23 min, 1 h 45 min on 4 threads, 2 h 14 min on 10). It does not yet fit in six hours.
 - Slice mutant survivors: the slice's whole run, repeated on be08 at b3d5464 (SIGNOFF PASS, 28 checks), catches 27 of 30 and 19 of 20 with three survivors, 4, 6 and 96; mutant 27 (`u_out.g_link[2].load` stuck at 1), which survived the first whole run on be08, is caught by the slice bench's `full_link_queue`, which holds link 2's queue full with its head at each of the four entries. Mutant 0 is caught by a case of the top bench's `r6_rsp_credit`. 4, 6 and 96 were judged equivalent by reading the RTL and by hashing every slice output in every cycle of all twelve bench runs against the RTL's; no formal proof was run. The interface specification does not bound how late the top may return a slice's response credits, which mutant 27's test relies on.
 - Top mutant survivors: four mutants of the last draw change nothing at the pins (3: a blocked pick's way; 23: extra footprint reads; 99: the reset of one drain flag during the SRAM clear; 100: the reset of one S3 select bit, recomputed before use), so no bench check can catch them. The commit messages of f06a9d4 and 3cf4c45 say that they catch mutants 3 and 100; their tests catch only a wider hand-made form of each, not the drawn mutants.
 - Weaknesses: the 10-entry tracker holds the lookup rate only while far fills take under about 250 ns (the design plan, section Fill tracker); one not-found install at a time per slice caps pages new to HBM at about 0.5% of a slice's lookups; the south margin of the top is crowded with the mesh links' port registers; the step from slice 0 into chain 0's `apb_clk` flops has no lockup latch and holds only because `apb_clk` reaches its flops long before `core_clk` reaches the slice's.
@@ -87,7 +87,7 @@ The test command, which CI runs through `.ci/run`, is
 
 It runs `signoff run --only lock,design,bench,mutants,coverage` on the top and `--only lock,design` on the slice (the slice is tested where it stands in the top's bench), both levels' flows through global placement with their place checks, the slice's floorplan and scan target check, the slice's synthesis twice (which must give the same netlist) with the compare's broken case, the final slice LEF from the floorplan with its check's broken cases, and `signoff run --early` on both levels.
 
-The parts run side by side as far as their inputs allow. The function checks start at once, the top's flow starts from the abstract of the slice's global placement (where the slice's chains are stitched, which the top's chains continue), and each level's checks start on its own placement. `CI_CORES` (by default every core that make may use) shares the machine out. A quarter of it goes to the flow's threads and the rest to the function checks, and the top's early run, which ends the longest chain, takes all of it. Each part's log is kept in `build/ci/`, and the log of a part that fails is printed in full. CI skips the flow's metrics reports, which leaves every database bit for bit as the full flow writes it. On a shared machine, `taskset -c 0-3 make ci` keeps it to four cores, since `CI_CORES` follows the cores that make may use. A run of `.ci/run` in a clean clone at 7a9a811, on 4 of this machine's 15 cores (`CI_CORES=4`) beside a detailed-routing run, passed in 20 minutes, where the same steps one after another had taken 44 minutes on 4 threads; one at 1a714d3, with the synthesis-repeat and slice-abstract parts and the top's abstract taken from the slice's global placement, passed in 17.5 minutes on 8 cores beside the top's global route, one at f3f2278 passed in 22.8 minutes on 8 cores beside the top's tree step, one at de5e0bb, with the slice bench in `make bench`, in 21.1 minutes beside the top's global route, one at 8df7064, with the response register and the slice bench's longer `full_link_queue`, in 20.8 minutes on 8 cores beside the top's global route, one at d9a873b, with the metadata bits tied in the top, in 22.7 minutes on 5 cores shared with the top's global route, beside its detailed route on the other ten, and one at 6221151, with the setup margin at the top's global route, in 23.8 minutes on 5 cores beside the top's routed ECO one at 384b2ba, with the top's ECO settings of then, in 20.8 minutes on 8 cores beside the top's GDS step, and one at 2a9237d, with the scan outputs' port buffers, the reset-pin delays of the top's ECO and the top SDC's early derate on the slice model, in 30.2 minutes on 5 cores beside the top's detailed route on ten. By the parts' own times, CI's 15 cores should bring it to about 15 minutes, set by the top's chain of slice floorplan, abstract, top synthesis, floorplan, global placement and early run.
+The parts run side by side as far as their inputs allow. The function checks start at once, the top's flow starts from the abstract of the slice's global placement (where the slice's chains are stitched, which the top's chains continue), and each level's checks start on its own placement. `CI_CORES` (by default every core that make may use) shares the machine out. A quarter of it goes to the flow's threads and the rest to the function checks, and the top's early run, which ends the longest chain, takes all of it. Each part's log is kept in `build/ci/`, and the log of a part that fails is printed in full. CI skips the flow's metrics reports, which leaves every database bit for bit as the full flow writes it. On a shared machine, `taskset -c 0-3 make ci` keeps it to four cores, since `CI_CORES` follows the cores that make may use. A run of `.ci/run` in a clean clone at 7a9a811, on 4 of this machine's 15 cores (`CI_CORES=4`) beside a detailed-routing run, passed in 20 minutes, where the same steps one after another had taken 44 minutes on 4 threads; one at 1a714d3, with the synthesis-repeat and slice-abstract parts and the top's abstract taken from the slice's global placement, passed in 17.5 minutes on 8 cores beside the top's global route, one at f3f2278 passed in 22.8 minutes on 8 cores beside the top's tree step, one at de5e0bb, with the slice bench in `make bench`, in 21.1 minutes beside the top's global route, one at 8df7064, with the response register and the slice bench's longer `full_link_queue`, in 20.8 minutes on 8 cores beside the top's global route, one at d9a873b, with the metadata bits tied in the top, in 22.7 minutes on 5 cores shared with the top's global route, beside its detailed route on the other ten, and one at 6221151, with the setup margin at the top's global route, in 23.8 minutes on 5 cores beside the top's routed ECO one at 384b2ba, with the top's ECO settings of then, in 20.8 minutes on 8 cores beside the top's GDS step, and one at 2a9237d, with the scan outputs' port buffers, the reset-pin delays of the top's ECO and the top SDC's early derate on the slice model, in 30.2 minutes on 5 cores beside the top's detailed route on ten, and one at ac948b7, with the top ECO's access retries, in 22.4 minutes on 5 cores beside the top's routed ECO (later commits change only the README, records and pending rows). By the parts' own times, CI's 15 cores should bring it to about 15 minutes, set by the top's chain of slice floorplan, abstract, top synthesis, floorplan, global placement and early run.
 
 Other targets: `make bench` (every bench run under Verilator), `make model` (the Murphi protocol models, which need the Debian package `rumur`), `make slice-place` and `make top-place` (each level through detailed placement), `make slice-final` and `make top-final` (each level's back end to GDS, the slice through its ECO), `make slice-views` and `make top-views` (the hand-off views), `make own-checks` and `make own-checks-cases` (the project's own checks on the final files, and their broken cases), `make slice-abstract` (the final slice LEF from the slice floorplan), `make handoff` (the hand-off views and their manifest), and `make signoff`, which rebuilds every level to GDS, runs `signoff` on the slice and then the top, and then the own checks. It has not yet run through in one go: from an empty `build/` it now makes each level's placement first, but the top's detailed route took 5 h 20 min in tb03.
 
