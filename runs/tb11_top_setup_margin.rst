@@ -130,7 +130,21 @@ ECO settings had no access retries; they now take the slice's
 (``ECO_ACCESS_RETRIES=6``, ``ECO_ACCESS_HALO_UM=1.0``: the nets of the cells
 within 1 um of each changed cell are routed again too, and a pin without
 access has its neighbours' wires taken out before the next try), and the ECO
-was started again from the same port-ECO database.
+was started again from the same port-ECO database::
+
+    eco_route: 481 cells new, resized or moved; 10365 nets to route again (9483 beside them), 9894 of them had wires
+    [ERROR DRT-1231] Pin u_rsp_xbar/gen_slice\[2\].gen_link\[0\].gen_entry\[0\].data\[16\]$_DFF_P_/SE does not have access point
+    eco_route: DRT-1231 on u_rsp_xbar/gen_slice\[2\].gen_link\[0\].gen_entry\[0\].data\[16\]$_DFF_P_/SE; 70 nets around it lose their wires, route again
+        Completing 80% with 22535 violations.
+
+The 1 um halo took 9,483 untouched neighbours' nets back to routing, the
+same pin stopped the first try again, and the second try's first pass stood
+at 22,535 violations at 80%, close to a whole route's 23,666. It was stopped
+there, 58 minutes in, since it could not end with its report and a sign-off
+run inside the time left; the halo is too wide for the top, where the
+slice's cells are sparser and its nets shorter. A halo that clears only the
+failing pin's neighbours (the retry's own clearing) is the next try. The
+sign-off groups ran on the final base instead (below).
 
 The layout picture in ``runs/top_routed.png`` is tb11's final base, before
 the ECO; it replaced tb08's.
