@@ -165,17 +165,20 @@ $(TOP_ECO_RESULTS)/6_0_ports.odb: $(TOP_BE_RESULTS)/6_final.odb $(TOP_BE_ROOT)/f
 # TOP_RESET_DELAY_*: the delay goes on the synchronizers' RESETN pins alone
 #   (eco_reset_delay.tcl): four BUFx2 of RVT give about 55 ps at FF (the
 #   Liberty's 12.8 to 15.1 ps a stage at small loads) against the 28.5 ps miss
-# ECO_ACCESS_RETRIES, ECO_ACCESS_HALO_UM: the slice's values; tb11's ECO route
-#   stopped 4 minutes into its first pass with DRT-1231 on
-#   u_rsp_xbar/gen_slice[2].gen_link[0].gen_entry[0].data[16]/SE, a pin that
-#   no repair had touched, so the nets around such a pin lose their wires and
-#   the route runs again (flow/common/eco_route.tcl)
+# ECO_ACCESS_RETRIES: tb11's ECO route stopped 4 minutes into its first pass
+#   with DRT-1231 on u_rsp_xbar/gen_slice[2].gen_link[0].gen_entry[0].data[16]/SE,
+#   a pin that no repair had touched, so the nets of the cells that touch such
+#   a pin's cell lose their wires and the route runs again
+#   (flow/common/eco_route.tcl). With the slice's 1 um halo as well, every
+#   change took its neighbours' nets along (10,365 nets to route for 481
+#   changed cells), the same pin stopped the first try again, and the second
+#   try's first pass stood at 22,535 violations at 80%; the top takes no halo.
 # No port buffer: on tb08 scan_in[0] drives a buffer, and sign-off's check that
 #   every port has one passes (tb04's scan_in[0] met logic directly)
 TOP_ECO_SETTINGS_VALUES = TOP_ECO_ROUTE=$(TOP_ECO_ROUTE) ECO_SLEW_MARGIN_PCT=6 ECO_SETUP_MARGIN_PS=0 \
   ECO_HOLD_MARGIN_PS=10 ECO_HOLD_MAX_BUFFER_PCT=3 \
   TOP_RESET_DELAY_CELL=BUFx2_ASAP7_75t_R TOP_RESET_DELAY_STAGES=4 TOP_RESET_DELAY_MASTER=DFFASRHQNx1_ASAP7_75t_L \
-  ECO_ACCESS_RETRIES=6 ECO_ACCESS_HALO_UM=1.0
+  ECO_ACCESS_RETRIES=6
 TOP_ECO_SETTINGS = $(TOP_ECO_REPORTS)/eco_route_settings.txt
 .PHONY: top-eco-settings
 top-eco-settings:

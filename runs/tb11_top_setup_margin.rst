@@ -141,10 +141,11 @@ The 1 um halo took 9,483 untouched neighbours' nets back to routing, the
 same pin stopped the first try again, and the second try's first pass stood
 at 22,535 violations at 80%, close to a whole route's 23,666. It was stopped
 there, 58 minutes in, since it could not end with its report and a sign-off
-run inside the time left; the halo is too wide for the top, where the
-slice's cells are sparser and its nets shorter. A halo that clears only the
-failing pin's neighbours (the retry's own clearing) is the next try. The
-sign-off groups ran on the final base instead (below).
+run inside the time left. The retry itself got past the pin (the second
+try ran beyond the point where the first had stopped), so the top's ECO now
+keeps the retries and takes no halo (the retry then clears the nets of
+the cells that touch the failing pin's cell); that setting has not run yet.
+The sign-off groups ran on the final base instead (below).
 
 The layout picture in ``runs/top_routed.png`` is tb11's final base, before
 the ECO; it replaced tb08's.
