@@ -149,3 +149,62 @@ The sign-off groups ran on the final base instead (below).
 
 The layout picture in ``runs/top_routed.png`` is tb11's final base, before
 the ECO; it replaced tb08's.
+
+Sign-off groups on the final base
+---------------------------------
+
+With the ECO stopped, ``build/dct_top_be`` was made of links to tb11's final
+base (``6_final.odb``, and its GDS from ``do-gds`` of the base, 29 s) in the
+places of the ECO's files that ``signoff/dct_top.toml`` names, so that this
+run judges the routed top before any routed ECO, as tb08's did.
+``signoff run signoff/dct_top.toml --only logic,layout,timing,levels -j 7``,
+28 minutes::
+
+    PASS  size, structure, placement, equiv, rtl, macros, power, parasitics,
+          corners, routing, exceptions, clocks, constrained, sdc
+    FAIL  crossings    fail pending/*: nothing fails under the pending row dct_top:crossings: remove the row
+    FAIL  grid         fail pending/*: nothing fails under the pending row dct_top:grid: remove the row
+    FAIL  levels       fail pending/*: nothing fails under the pending row dct_top:levels: remove the row
+    OPEN  ir           fail drop/VDD: 2.1739 % (at most 1.5), 15.2 mV at u_slice3 (258.855, 267.72)
+                       fail drop/VSS: 1.939 % (at most 1.5), 13.6 mV at u_slice5 (428.151, 267.72)
+    OPEN  electrical   fail slew/func/SS: 298 pins over; worst u_rsp_xbar/wire4936/A 0.5224 ns (at most 0.32)
+                       fail capacitance/func/SS: 1 pins over; worst u_rsp_xbar/_15064_/Y 24.44 fF (at most 23.04)
+    OPEN  slack        fail setup/func/SS: -0.052917 ns, meta_valid to u_meta_steer/input_flit[123]$_SDFFE_PN0P_/D; 13 of 29819 endpoints miss
+                       fail hold/func/FF: -0.016043 ns, req0_valid to gen_link[0].u_link_in/input_valid$_SDFF_PN0_/D; 3 of 29803 endpoints miss
+                       fail removal/shift/FF: -0.0193 ns, core_rst_n to u_reset/gen_hbm_sync[0].u_sync/second_stage$_DFF_PN0_/RESETN
+                       fail removal/shift/SS: -0.015907 ns, apb_rst_n to u_reset/u_apb_sync/first_stage$_DFF_PN0_/RESETN
+    figures: ... power_mw=394.36 period_ns=1.25 setup_slack_ns=-0.052917 hold_slack_ns=-0.0193 ...
+    SIGNOFF FAIL dct_top (not signed off): 14 passed; failed: crossings, grid, levels; open: ir, slack, electrical
+
+The three failures are pending rows with nothing left under them, and they
+are removed: the scan inputs' crossing listing, the trunk's connected supply
+pins and the slice's repeated whole run hold. Against tb08:
+
+==========================  ==================================  ==================================
+check                       tb08 (no routed ECO)                tb11 final base (no routed ECO)
+==========================  ==================================  ==================================
+setup at SS                 -60.1 ps, 40 endpoints (crossbar)   -52.9 ps, 13 endpoints (meta_valid)
+hold at FF                  -11.5 ps, 11 endpoints              -16.0 ps, 3 endpoints (req0_valid)
+removal in shift            -28.5 ps (FF)                       -19.3 ps (FF), -15.9 ps (SS)
+slew pins at SS             1,117                               298
+IR drop VDD / VSS           not computed (grid)                 2.17% / 1.94% against 1.5%
+==========================  ==================================  ==================================
+
+The hold figure is read with the slice model's early derate, which tb08's
+was not. The removal and slew misses are those that the routed ECO repairs
+(its reset-pin delays and repair_design) and that no finished ECO has yet
+shown repaired. IR is new: both worst points lie in the upper row's slices
+at y = 267.7 um, and the top's grid and bumps were not changed for it.
+
+Own clock check (``make own-clock-insertion-skew`` with the base's netlist and
+SPEF, be08's final files)::
+
+    clock_insertion_skew: func  slow 78344 sinks, insertion 498.9 to 600.9 ps (limit 595), skew 102.0 ps (limit 100)
+      top    13272 sinks,  505.4 to  600.9 ps
+      slice  65072 sinks,  498.9 to  583.9 ps
+    clock_insertion_skew: func  fast 78344 sinks, insertion 359.8 to 429.9 ps (limit 595), skew 70.1 ps (limit 100)
+
+tb08 read 497.7 to 624.5 ps and 126.8 ps at SS: the moved target brought the
+top's registers within 6 ps of the limit. The latest are the command merge's
+``gen_command[3]`` entries behind their leaf gates (600.4 ps), which the
+tree's estimate had at about 560 ps (``spine_west_1_part2``).
