@@ -206,5 +206,5 @@ SPEF, be08's final files)::
 
 tb08 read 497.7 to 624.5 ps and 126.8 ps at SS: the moved target brought the
 top's registers within 6 ps of the limit. The latest are the command merge's
-``gen_command[3]`` entries behind their leaf gates (600.4 ps), which the
-tree's estimate had at about 560 ps (``spine_west_1_part2``).
+``gen_command[3]`` entries behind their leaf gates (600.4 ps); their group
+and its estimate at the tree were not looked up.
