@@ -10,7 +10,7 @@ The specification is in `doc/` (reStructuredText): the design plan, the interfac
 
 ## Status
 
-The RTL is frozen, with five fixes to the top that run reports gave the reasons for. The block is **not signed off**: the slice is, the top is not. The slice's whole `signoff run` on be08 is **SIGNOFF PASS** with 28 checks passing; repeated at c520116 on the final report, GDS and views that tb09's `make top-final` had rebuilt from the unchanged ECO database, it gives the same figures (`runs/be08_slice_scan_enable_trees.rst`, `runs/signoff.csv`). The newest top, tb11 (t09's placement with every fix so far: the metadata bits tied, port buffers, scan-enable trees, the spine's clock target moved by -45 ps, the trunk's supply pins connected, a 50 ps setup margin at global route, and in its ECO the reset synchronizers' pin delays and the SDC's early derate on the slice model), routed in 2 h 14 min on 10 threads with no violation; before its ECO the flow's timer with the final slice views reads setup -44.9 ps on 13 endpoints (ten of them `meta_valid` into the metadata input register, which the placement drew into the spine) and hold -19.9 ps on link 0's inputs only (`runs/tb11_top_setup_margin.rst`). The last sign-off run on a routed top is that of the logic, layout and timing groups on tb08, which passed equivalence, the RTL comparison, macros, clocks, structure, placement, routing, power, sdc, constrained and exceptions (`runs/tb08_top_response_register.rst`). Figures name their run: the slice's come from be08 (flow at 4a222e9); the top's from tb08 (detailed route, finishing and the sign-off groups at 97924a7), t09 (RTL and flow at b93b517), tb09 and tb10 (records of each), and tb11 (back end at 2458153), or, where marked, from earlier runs.
+The RTL is frozen, with five fixes to the top that run reports gave the reasons for. The block is **not signed off**: the slice is, the top is not. The slice's whole `signoff run` on be08 is **SIGNOFF PASS** with 28 checks passing; repeated at c520116 on the final report, GDS and views that tb09's `make top-final` had rebuilt from the unchanged ECO database, it gives the same figures (`runs/be08_slice_scan_enable_trees.rst`, `runs/signoff.csv`). The newest top, tb11 (t09's placement with every fix so far: the metadata bits tied, port buffers, scan-enable trees, the spine's clock target moved by -45 ps, the trunk's supply pins connected, a 50 ps setup margin at global route, and in its ECO the reset synchronizers' pin delays and the SDC's early derate on the slice model), routed in 2 h 14 min on 10 threads with no violation; before its ECO the flow's timer with the final slice views reads setup -44.9 ps on 13 endpoints (ten of them `meta_valid` into the metadata input register, which the placement drew into the spine) and hold -19.9 ps on link 0's inputs only (`runs/tb11_top_setup_margin.rst`). Its routed ECO stopped on DRT-1231 and, restarted with access retries and a 1 um halo, ran too long to finish in the session, so sign-off's logic, layout, timing and levels groups ran on tb11's final base before any routed ECO, as tb08's had: 14 checks pass (size, structure, placement, equivalence, the RTL comparison, macros, power at 394.36 mW, parasitics, corners, routing, exceptions, clocks, constrained, sdc); crossings, grid and levels failed only on their pending rows, under which nothing fails any more, and those rows are removed; open are setup -52.9 ps at SS on 13 endpoints, hold -16.0 ps at FF on 3, shift-mode removal -19.3 ps, 298 slew pins at SS (tb08: 1,117) and IR 2.17% on VDD and 1.94% on VSS against 1.5%. The own clock check reads 498.9 to 600.9 ps at SS with 102.0 ps of skew (tb08: 624.5 and 126.8 ps). Figures name their run: the slice's come from be08 (flow at 4a222e9); the top's from tb08 (detailed route, finishing and the sign-off groups at 97924a7), t09 (RTL and flow at b93b517), tb09 and tb10 (records of each), and tb11 (back end at 2458153), or, where marked, from earlier runs.
 
 Closed:
 - The top routes: tb08's detailed route ended with no violation in 2 h 9 min on 10 threads (24,356 after its first pass, against 33,449 and 5 h 20 min in tb03), and sign-off's equivalence, RTL comparison, macros, clocks, structure, placement, routing, power, sdc, constrained and exceptions checks pass on it; their pending rows are removed (`runs/tb08_top_response_register.rst`).
@@ -70,12 +70,12 @@ Open (each is in `signoff/pending` where sign-off judges it):
 | top detailed-route violations | 0 | 0, in 2 h 9 min on 10 threads (tb03: 5 h 20 min) | tb08 |
 | SLVT instances | 0 | 0 at both levels | Vt mix report, be08 and t04 |
 | slice starting utilization | 54% | 53.3% | floorplan target check at 27882c4 |
-| core_clk insertion from the corner pin / skew | 595 ps / 100 ps | 497.7 to 624.5 ps / 126.8 ps (slow), 358.5 to 442.1 ps / 83.7 ps (fast), 5% OCV | own check on tb08 with be08 |
+| core_clk insertion from the corner pin / skew | 595 ps / 100 ps | 498.9 to 600.9 ps / 102.0 ps (slow), 359.8 to 429.9 ps / 70.1 ps (fast), 5% OCV; tb08: 624.5 ps / 126.8 ps | own check on tb11's final base with be08 |
 | top registers against the slices' registers | within about 25 ps | routed: top 554.3 to 624.5 ps, slices 497.7 to 583.1 ps (SS, 5% OCV); estimates: spine 546.6 to 586.8 ps against 570.2 | own check on tb08, tb08 tree |
-| static IR drop, slice / top | 0.5% / 1.5% | slice 0.30% VDD, 0.34% VSS; top not judged on tb08 (trunk supply pins on no net), flow's own report 1.96% VDD, 1.80% VSS; tb04 11.96% and 27.43% | slice whole run on be08, tb08 final report |
-| top setup / hold at sign-off | 0 / 0 | -60.1 ps at SS (40 endpoints) / -11.5 ps at FF (11 endpoints), before any routed ECO | sign-off groups on tb08 |
-| top pins over the 320 ps slew limit | 0 | 1,117 at SS (meta_flit at 1.152 ns, scan_out[7] 1.069 ns, median 349 ps) | sign-off groups on tb08 |
-| signoff at both levels | SIGNOFF PASS | slice: SIGNOFF PASS, 28 checks (counted stale at the top since the top RTL changed); top: logic, layout and timing groups on tb08 fail, 10 pass | slice whole run on be08, sign-off groups on tb08 |
+| static IR drop, slice / top | 0.5% / 1.5% | slice 0.30% VDD, 0.34% VSS; top 2.17% VDD, 1.94% VSS (tb04: 11.96% and 27.43%) | slice whole run on be08, sign-off groups on tb11's final base |
+| top setup / hold at sign-off | 0 / 0 | -52.9 ps at SS (13 endpoints) / -16.0 ps at FF (3 endpoints), before any routed ECO; tb08: -60.1 ps (40) / -11.5 ps (11) | sign-off groups on tb11's final base |
+| top pins over the 320 ps slew limit | 0 | 298 at SS (worst 522.4 ps at a response-crossbar wire buffer), before any routed ECO; tb08: 1,117 | sign-off groups on tb11's final base |
+| signoff at both levels | SIGNOFF PASS | slice: SIGNOFF PASS, 28 checks; top: logic, layout, timing and levels groups 14 pass, open ir, slack, electrical | slice whole run on be08 (repeated at c520116), sign-off groups on tb11's final base |
 
 Slack figures before detailed routing rest on the kit's typical-only SRAM views and estimated parasitics.
 
