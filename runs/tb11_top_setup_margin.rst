@@ -208,3 +208,21 @@ tb08 read 497.7 to 624.5 ps and 126.8 ps at SS: the moved target brought the
 top's registers within 6 ps of the limit. The latest are the command merge's
 ``gen_command[3]`` entries behind their leaf gates (600.4 ps); their group
 and its estimate at the tree were not looked up.
+
+Own flat timing (``make own-flat-timing`` on the same files, two sessions
+side by side, 6 to 9 minutes and 5.3 to 7.4 GB each)::
+
+    flat_timing: func  slow setup WNS    -52.9 ps  TNS     -347.0 ps
+    flat_timing: func  slow hold  WNS    -36.6 ps  TNS    -1781.4 ps
+    flat_timing: func  fast setup WNS    136.8 ps  TNS        0.0 ps
+    flat_timing: func  fast hold  WNS    -33.5 ps  TNS   -12003.7 ps
+    flat_timing: shift slow hold  WNS    -15.9 ps  TNS      -39.1 ps
+    flat_timing: shift fast hold  WNS    -29.4 ps  TNS     -242.1 ps
+
+tb08 had read hold -70.0 ps and -57.9 ps (TNS -85.1 ns at fast). The worst
+hold endpoints now are nearly all the command merge's ``gen_command[3]``
+entries, the registers that the clock check finds latest; sign-off through
+the slice model, with its early derate, passes them, so the derate covers
+less of the gap there than it did on tb08's path. The late group is the
+common cause of the clock check's 5.9 ps over and of these hold misses, and
+its balance is the next fix at the tree. Scan shift was not run on tb11.
