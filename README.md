@@ -87,7 +87,7 @@ The test command, which CI runs through `.ci/run`, is
 
 It runs `signoff run --only lock,design,bench,mutants,coverage` on the top and `--only lock,design` on the slice (the slice is tested where it stands in the top's bench), both levels' flows through global placement with their place checks, the slice's floorplan and scan target check, the slice's synthesis twice (which must give the same netlist) with the compare's broken case, the final slice LEF from the floorplan with its check's broken cases, and `signoff run --early` on both levels.
 
-The parts run side by side as far as their inputs allow. The function checks start at once, the top's flow starts from the abstract of the slice's global placement (where the slice's chains are stitched, which the top's chains continue), and each level's checks start on its own placement. `CI_CORES` (by default every core that make may use) shares the machine out. A quarter of it goes to the flow's threads and the rest to the function checks, and the top's early run, which ends the longest chain, takes all of it. Each part's log is kept in `build/ci/`, and the log of a part that fails is printed in full. CI skips the flow's metrics reports, which leaves every database bit for bit as the full flow writes it. On a shared machine, `taskset -c 0-3 make ci` keeps it to four cores, since `CI_CORES` follows the cores that make may use. A run of `.ci/run` in a clean clone at 7a9a811, on 4 of this machine's 15 cores (`CI_CORES=4`) beside a detailed-routing run, passed in 20 minutes, where the same steps one after another had taken 44 minutes on 4 threads; one at 1a714d3, with the synthesis-repeat and slice-abstract parts and the top's abstract taken from the slice's global placement, passed in 17.5 minutes on 8 cores beside the top's global route, one at f3f2278 passed in 22.8 minutes on 8 cores beside the top's tree step, one at de5e0bb, with the slice bench in `make bench`, in 21.1 minutes beside the top's global route, one at 8df7064, with the response register and the slice bench's longer `full_link_queue`, in 20.8 minutes on 8 cores beside the top's global route, one at d9a873b, with the metadata bits tied in the top, in 22.7 minutes on 5 cores shared with the top's global route, beside its detailed route on the other ten, and one at 6221151, with the setup margin at the top's global route, in 23.8 minutes on 5 cores beside the top's routed ECO one at 384b2ba, with the top's ECO settings of then, in 20.8 minutes on 8 cores beside the top's GDS step, and one at 2a9237d, with the scan outputs' port buffers, the reset-pin delays of the top's ECO and the top SDC's early derate on the slice model, in 30.2 minutes on 5 cores beside the top's detailed route on ten, and one at ac948b7, with the top ECO's access retries, in 22.4 minutes on 5 cores beside the top's routed ECO (later commits change only the README, records and pending rows). By the parts' own times, CI's 15 cores should bring it to about 15 minutes, set by the top's chain of slice floorplan, abstract, top synthesis, floorplan, global placement and early run.
+The parts run side by side as far as their inputs allow. The function checks start at once, the top's flow starts from the abstract of the slice's global placement (where the slice's chains are stitched, which the top's chains continue), and each level's checks start on its own placement. `CI_CORES` (by default every core that make may use) shares the machine out. A quarter of it goes to the flow's threads and the rest to the function checks, and the top's early run, which ends the longest chain, takes all of it. Each part's log is kept in `build/ci/`, and the log of a part that fails is printed in full. CI skips the flow's metrics reports, which leaves every database bit for bit as the full flow writes it. On a shared machine, `taskset -c 0-3 make ci` keeps it to four cores, since `CI_CORES` follows the cores that make may use. A run of `.ci/run` in a clean clone at 7a9a811, on 4 of this machine's 15 cores (`CI_CORES=4`) beside a detailed-routing run, passed in 20 minutes, where the same steps one after another had taken 44 minutes on 4 threads; one at 1a714d3, with the synthesis-repeat and slice-abstract parts and the top's abstract taken from the slice's global placement, passed in 17.5 minutes on 8 cores beside the top's global route, one at f3f2278 passed in 22.8 minutes on 8 cores beside the top's tree step, one at de5e0bb, with the slice bench in `make bench`, in 21.1 minutes beside the top's global route, one at 8df7064, with the response register and the slice bench's longer `full_link_queue`, in 20.8 minutes on 8 cores beside the top's global route, one at d9a873b, with the metadata bits tied in the top, in 22.7 minutes on 5 cores shared with the top's global route, beside its detailed route on the other ten, and one at 6221151, with the setup margin at the top's global route, in 23.8 minutes on 5 cores beside the top's routed ECO one at 384b2ba, with the top's ECO settings of then, in 20.8 minutes on 8 cores beside the top's GDS step, and one at 2a9237d, with the scan outputs' port buffers, the reset-pin delays of the top's ECO and the top SDC's early derate on the slice model, in 30.2 minutes on 5 cores beside the top's detailed route on ten, one at ac948b7, with the top ECO's access retries, in 22.4 minutes on 5 cores beside the top's routed ECO, and one at 320f28e, with the retries' halo taken out and tb11's pending rows, in 20.7 minutes on 8 cores beside own flat timing (later commits change only the README, records and pending rows). By the parts' own times, CI's 15 cores should bring it to about 15 minutes, set by the top's chain of slice floorplan, abstract, top synthesis, floorplan, global placement and early run.
 
 Other targets: `make bench` (every bench run under Verilator), `make model` (the Murphi protocol models, which need the Debian package `rumur`), `make slice-place` and `make top-place` (each level through detailed placement), `make slice-final` and `make top-final` (each level's back end to GDS, the slice through its ECO), `make slice-views` and `make top-views` (the hand-off views), `make own-checks` and `make own-checks-cases` (the project's own checks on the final files, and their broken cases), `make slice-abstract` (the final slice LEF from the slice floorplan), `make handoff` (the hand-off views and their manifest), and `make signoff`, which rebuilds every level to GDS, runs `signoff` on the slice and then the top, and then the own checks. It has not yet run through in one go: from an empty `build/` it now makes each level's placement first, but the top's detailed route took 5 h 20 min in tb03.
 
