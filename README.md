@@ -13,6 +13,7 @@ The specification is in `doc/` (reStructuredText): the design plan, the interfac
 The RTL is frozen, with five fixes to the top that run reports gave the reasons for. The block is **not signed off**: the slice is, the top is not. The slice's whole `signoff run` on be08 is **SIGNOFF PASS** with 28 checks passing; repeated at c520116 on the final report, GDS and views that tb09's `make top-final` had rebuilt from the unchanged ECO database, it gives the same figures (`runs/be08_slice_scan_enable_trees.rst`, `runs/signoff.csv`). The newest top, tb11 (t09's placement with every fix so far: the metadata bits tied, port buffers, scan-enable trees, the spine's clock target moved by -45 ps, the trunk's supply pins connected, a 50 ps setup margin at global route, and in its ECO the reset synchronizers' pin delays and the SDC's early derate on the slice model), routed in 2 h 14 min on 10 threads with no violation; before its ECO the flow's timer with the final slice views reads setup -44.9 ps on 13 endpoints (ten of them `meta_valid` into the metadata input register, which the placement drew into the spine) and hold -19.9 ps on link 0's inputs only (`runs/tb11_top_setup_margin.rst`). Its routed ECO stopped on DRT-1231 and, restarted with access retries and a 1 um halo, ran too long to finish in the session, so sign-off's logic, layout, timing and levels groups ran on tb11's final base before any routed ECO, as tb08's had: 14 checks pass (size, structure, placement, equivalence, the RTL comparison, macros, power at 394.36 mW, parasitics, corners, routing, exceptions, clocks, constrained, sdc); crossings, grid and levels failed only on their pending rows, under which nothing fails any more, and those rows are removed; open are setup -52.9 ps at SS on 13 endpoints, hold -16.0 ps at FF on 3, shift-mode removal -19.3 ps, 298 slew pins at SS (tb08: 1,117) and IR 2.17% on VDD and 1.94% on VSS against 1.5%. The own clock check reads 498.9 to 600.9 ps at SS with 102.0 ps of skew (tb08: 624.5 and 126.8 ps). Figures name their run: the slice's come from be08 (flow at 4a222e9); the top's from tb08 (detailed route, finishing and the sign-off groups at 97924a7), t09 (RTL and flow at b93b517), tb09 and tb10 (records of each), and tb11 (back end at 2458153), or, where marked, from earlier runs.
 
 Closed:
+- Top grid, crossings and levels (tb11's final base): with the trunk's supply pins connected in the tree step, the grid check passes; the scan inputs' crossing into the slices, listed as static in functional mode, passes the crossings check; and the slice's repeated whole run satisfies the level check. Their pending rows are removed, as sign-off asked (`runs/tb11_top_setup_margin.rst`).
 - The top routes: tb08's detailed route ended with no violation in 2 h 9 min on 10 threads (24,356 after its first pass, against 33,449 and 5 h 20 min in tb03), and sign-off's equivalence, RTL comparison, macros, clocks, structure, placement, routing, power, sdc, constrained and exceptions checks pass on it; their pending rows are removed (`runs/tb08_top_response_register.rst`).
 - Size: the locked `cells` figures (50,000 slice, 30,000 top) are ceilings on the synthesized size, and the design plan states the requirements' estimates (25,000 and 15,000) beside the measured sizes. The slice is about 28,100 cells in the early synthesis that Slice design describes (Yosys `synth -flatten`, RVT cells only) and 39,587 in the flow's synthesis (`flow/common/synth.tcl`: hierarchical, ABC mapped to LVT and RVT, clock gates, ties and buffers), which is the netlist that sign-off's `synth_cells` counts (slice whole run on be06); the top's flow synthesis gave 42,888 cells by the same count (top whole run on tb04). The die outlines meet the specification's `die_area_um2` goals (slice 20,939.3 um2 of 20,940; top 235,754 um2 of 235,760).
 - RTL freeze from commit 27882c4 (the design plan, section Floorplan, which also states the final die outline: `dct_top` 686.99 x 343.17 um, 0.2358 mm2). After that commit an RTL change needs a reason from a report, a review or a failing test. The three changes since (Top design; rows C14 to C16 of the design review) come from tb04's whole run: the queue entry gates no longer wait for arbitration, each scan chain enters its slice first and is wired so in the RTL, and the column and unit reset registers are kept through synthesis. All twelve bench runs pass on the changed RTL, and a run of equivalence and the RTL comparison alone on a placed top with the scan fix passed every item.
