@@ -193,7 +193,7 @@ The SRAM figure is an estimate, because the kit's SRAM models are not characteri
 Supply bumps and grid
 ~~~~~~~~~~~~~~~~~~~~~
 
-The M9 straps run north to south over the full height, 1.6 um wide, with each rail on a 5.4 um pitch (``VSS`` at x = 1.28 um plus multiples of 5.4 um, ``VDD`` 2.7 um east of each). The M8 straps run east to west with the same width, pitch and offsets. The M7 straps below them cross the slices and meet the slices' own M6 straps (``flow/dct_top/pdn.tcl``).
+The M9 straps run north to south over the full height, 1.6 um wide, with each rail on a 5.4 um pitch (``VSS`` at x = 1.28 um plus multiples of 5.4 um, ``VDD`` 2.7 um east of each). The M8 straps run east to west with the same width and pitch. From placement t10 on, each rail's M8 straps stand midway between the two slice rows' M6 straps of that rail (``VSS`` at y = 1.485 um plus multiples of 5.4 um, ``VDD`` 2.7 um north of each), and the M7 straps below them cross the slices on a 3.6 um pitch, 0.288 um wide, with a ``VDD`` strap 0.45 um west and a ``VSS`` strap 0.45 um east of every slice's centre line (``VDD`` at x = 2.805 um plus multiples of 3.6 um). They meet the slices' own M6 straps (``flow/dct_top/pdn.tcl``). Up to tb11 the M7 straps were 0.544 um wide on a 10.8 um pitch, and the M8 straps stood 0.595 um further north.
 
 The grid expects a bump array for each rail at a 50 um pitch, the two arrays offset by half a pitch in both directions and centred on the die, with 16 um pads on the M9 straps of their rail (``flow/dct_top/bumps.tcl``).
 

@@ -94,7 +94,7 @@ When every slice has far commands waiting, each one gets exactly one eighth of t
 Metadata steering
 -----------------
 
-The metadata link is registered at the pins and written into a 4-entry FIFO. The FIFO head goes to the slice named in its bits [124:122] once the top holds a credit for that slice's 2-entry metadata input. The FIFO head drives one 128-bit bus to all slices, with a valid for each. The entries are registers and the slices register their metadata input at the pins, so the bus needs no register of its own. Bus bits [83:64], which no message uses, are tied to zero in the top itself rather than taken from the FIFO head, so that the flow gives each slice pin a tie cell of its own: taken from the steering block's output, one buffer in that block drove each of those bits to all eight slices, and the resizer, which does not repair a constant net, left 1.4 ns of slew at the far pins (placement of t08). Each flit that leaves the FIFO returns one ``meta_credit`` pulse. The slices never hold their metadata input for long, because their install slots are reserved before a metadata read goes out, so the FIFO is never blocked for long by one slice.
+The metadata link is registered at the pins and written into a 4-entry FIFO. The FIFO head goes to the slice named in its bits [124:122] once the top holds a credit for that slice's 2-entry metadata input. The FIFO head drives one 128-bit bus to all slices, with a valid for each. The entries are registers and the slices register their metadata input at the pins, so the bus needs no register of its own. Bus bits [83:64], which no message uses, are tied to zero in the top itself rather than taken from the FIFO head, so that the flow gives each slice pin a tie cell of its own: taken from the steering block's output, one buffer in that block drove each of those bits to all eight slices, and the resizer, which does not repair a constant net, left 1.4 ns of slew at the far pins (placement of t08). The pin register stands in the north margin under the metadata pins, and the FIFO in the spine (from placement t10, ``flow/dct_top/meta_register.tcl``): ``meta_valid`` enables all 109 of its bits, and with the register drawn into the spine (t09) that net crossed the upper slice row through six wire buffers and was the worst setup path of tb11 (-52.9 ps at sign-off). The crossing now lies on the register's outputs, which have a whole cycle to the FIFO. Each flit that leaves the FIFO returns one ``meta_credit`` pulse. The slices never hold their metadata input for long, because their install slots are reserved before a metadata read goes out, so the FIFO is never blocked for long by one slice.
 
 Credit loops
 ------------

@@ -206,6 +206,19 @@ top-bumps:
 	$(call top_orfs,run RUN_SCRIPT=$(FLOW_ROOT)/flow/dct_top/bumps.tcl RUN_LOG_NAME_STEM=bumps \
 	  BUMPS_ODB=$(TOP_RESULTS)/2_floorplan.odb BUMPS_FILE=$(FLOW_ROOT)/flow/dct_top/bumps.toml)
 
+# Own drop estimate of a grid with the slices' power alone, a rail a session
+# (ir_estimate.tcl); no sign-off figure. TOP_IR_SLICE_W is about a slice's
+# share of tb11's 394.36 mW at sign-off, less the spine's.
+TOP_IR_ODB ?= $(TOP_RESULTS)/2_floorplan.odb
+TOP_IR_SLICE_W ?= 0.045
+.PHONY: top-ir-estimate
+top-ir-estimate:
+	for rail in VDD VSS; do \
+	  $(call top_orfs,run RUN_SCRIPT=$(FLOW_ROOT)/flow/dct_top/ir_estimate.tcl RUN_LOG_NAME_STEM=ir_estimate_$$rail \
+	    IR_ODB=$(TOP_IR_ODB) IR_NET=$$rail IR_OUT=$(FLOW_ROOT)/build/dct_top/ir_estimate_$$rail.csv \
+	    IR_SLICE_W=$(TOP_IR_SLICE_W)) || exit 1; \
+	done
+
 TOP_REPORT_ODB ?= $(TOP_RESULTS)/3_place.odb
 top-report:
 	$(call top_orfs,run RUN_SCRIPT=$(FLOW_ROOT)/flow/dct_top/report.tcl RUN_LOG_NAME_STEM=report \

@@ -319,6 +319,15 @@ set ::top_sources {}
 # of the tree builder is driven by its feed alone, since the tree builder put
 # two levels of buffers even above seven leaves.
 set start_master [$db findMaster BUFx12f_ASAP7_75t_L]
+# The longest step between reach stages on a group's path (post_cts.tcl)
+set ::top_stage_reach [expr {round(80.0 * $dbu)}]
+proc top_length {path} {
+  set total 0
+  foreach from [lrange $path 0 end-1] to [lrange $path 1 end] {
+    incr total [expr {abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}]
+  }
+  return $total
+}
 set feed_master [$db findMaster BUFx16f_ASAP7_75t_L]
 set ::top_group_paths {}
 set ::top_group_sources {}
@@ -355,6 +364,29 @@ dict for {group leaves} $::leaf_cells {
     set source column[dict get $::top_group_columns $group]
     lassign [dict get $source_points $source] source_net x y
     set path [list [list $x $y] [list $root_x $spine_y] [list $root_x $root_y]]
+    # A group whose path from its column's tap is longer than one reach
+    # stage spans (post_cts.tcl) hangs instead on the branch point at the
+    # top of the nearest channel, if that path needs no reach stage. Such a
+    # group stands at an end of its column's spine, and the reach stage and
+    # its wire set its registers 25 to 32 ps after the target with one delay
+    # stage (tb11's spine_west_1_part2 at 559.4 ps against 527.0 ps at the
+    # tree, and at 590 to 601 ps routed, the block's latest registers). The
+    # branch point comes one or two trunk stages earlier, which the group's
+    # delay stages take up.
+    if {[top_length $path] > $::top_stage_reach} {
+      set best_length 0
+      foreach candidate {channel1 channel2 channel3} {
+        lassign [dict get $source_points $candidate] candidate_net candidate_x candidate_y
+        set candidate_path [list [list $candidate_x $candidate_y] [list $root_x $spine_y] [list $root_x $root_y]]
+        set length [top_length $candidate_path]
+        if {$length <= $::top_stage_reach && ($best_length == 0 || $length < $best_length)} {
+          set source $candidate
+          set path $candidate_path
+          set best_length $length
+        }
+      }
+      lassign [dict get $source_points $source] source_net x y
+    }
   } elseif {$root_y < $rows_bottom || $root_y > $rows_top} {
     # A group in the south or north margin may go down any channel, since
     # its last leg runs along the margin, past no slice: it takes the channel

@@ -12,6 +12,42 @@ foreach name $::top_trunk_cells {
   [$block findInst $name] setPlacementStatus FIRM
 }
 
+# Leaves left off their tree
+# The tree builder can leave a sink of a group's root net on no net: on
+# t10's placement it dropped one of spine_west_3_part1's 35 leaves (its
+# summary counted 37 sinks with 3 dummy loads), an ICG clone whose 16
+# registers then had no clock. Such a leaf joins the net of the nearest leaf
+# of its group, which stands at the same depth of the same tree.
+set rejoined 0
+dict for {group leaves} $::leaf_cells {
+  set floating {}
+  set connected {}
+  foreach name $leaves {
+    set inst [$block findInst $name]
+    set iterm [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]]
+    if {[$iterm getNet] eq "NULL"} { lappend floating $iterm } else { lappend connected $iterm }
+  }
+  foreach iterm $floating {
+    if {![llength $connected]} { utl::error FLW 1032 "group $group: no leaf is on a clock net" }
+    lassign [[$iterm getInst] getLocation] x y
+    set nearest ""
+    set nearest_distance 0
+    foreach other $connected {
+      lassign [[$other getInst] getLocation] other_x other_y
+      set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
+      if {$nearest eq "" || $distance < $nearest_distance} {
+        set nearest $other
+        set nearest_distance $distance
+      }
+    }
+    $iterm connect [$nearest getNet]
+    incr rejoined
+    utl::warn FLW 1033 [format "leaf %s of %s was on no clock net and joins %s, %.1f um away" \
+      [[$iterm getInst] getName] $group [[$nearest getNet] getName] [expr {double($nearest_distance) / $dbu}]]
+  }
+}
+utl::info FLW 1034 "$rejoined leaves rejoined their trees"
+
 # Placement estimate with the trunk at its rule's RC
 # The estimate gives every clock wire the RC of M5 to M7 at minimum spacing,
 # while the trunk keeps double spacing on M6 and M7. Its nets are therefore
@@ -90,6 +126,9 @@ proc top_arrivals {pins} {
   set greatest -1e9
   foreach pin $pins {
     set arrival [get_property $pin arrival_max_rise]
+    if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
+      utl::error FLW 1031 "clock arrival [get_full_name $pin]: $arrival, no clock reaches it"
+    }
     set sum [expr {$sum + $arrival}]
     set least [expr {min($least, $arrival)}]
     set greatest [expr {max($greatest, $arrival)}]
@@ -154,7 +193,7 @@ utl::info FLW 976 "$detours repair buffers taken off the groups' paths"
 # half a micron apart.
 set delay_master [$db findMaster BUFx12f_ASAP7_75t_L]
 set reach_master [$db findMaster BUFx16f_ASAP7_75t_L]
-set stage_reach [expr {round(80.0 * $dbu)}]
+set stage_reach $::top_stage_reach
 set delay_pitch [expr {round(2.0 * $dbu)}]
 set lane_step [expr {round(0.54 * $dbu)}]
 set ::top_delay_count 0

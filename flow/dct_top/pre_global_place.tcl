@@ -1,6 +1,7 @@
 # Global-placement set-up of the top
 
 source [file join [file dirname [info script]] port_resets.tcl]
+source [file join [file dirname [info script]] meta_register.tcl]
 source [file join [file dirname [info script]] geometry.tcl]
 
 # Channel blockages
