@@ -45,6 +45,7 @@ tb09    dct_top    global route             -14.3      -51.4        -56   37    
 tb10    dct_top    global route             -34.5      -529.6       -66   58        n/a    n/a
 tb11    dct_top    detailed route           -44.9      -294.4       -66   44        0      n/a
 t10     dct_top    detailed placement       +19.7      0            n/a   n/a       n/a    n/a
+tb12    dct_top    global route             -17.0      -25.0        -54   0         n/a    n/a
 ======  =========  =======================  =========  ===========  ====  ========  =====  =============
 
 Hold is the worst of both corners before any hold repair. WNS and TNS are at

@@ -147,6 +147,28 @@ keeps the retries and takes no halo (the retry then clears the nets of
 the cells that touch the failing pin's cell); that setting has not run yet.
 The sign-off groups ran on the final base instead (below).
 
+With the retries and no halo (flow at d7d9685, ``make top-final`` with ``-o``
+on the base's databases, 10 threads) the ECO ran again from the port-ECO
+database in a later session. Its repairs were the first run's to the cell
+(264 slew buffers, 179 hold buffers, 7 reset chains for 22 pins; -28.9 ps and
++10.0 ps before routing, 882 nets to route again). Its detailed route met
+DRT-1231 three times, at the scan pin of a flip-flop that no repair had
+touched: in the first pass, as before, and then twice at the start of the
+third pass (the router's iteration 2)::
+
+    eco_route: DRT-1231 on u_rsp_xbar/gen_slice\[2\].gen_link\[0\].gen_entry\[0\].data\[16\]$_DFF_P_/SE; 22 nets around it lose their wires, route again
+    eco_route: DRT-1231 on u_meta_steer/gen_entry\[0\].data\[41\]$_DFF_P_/SI; 10 nets around it lose their wires, route again
+    eco_route: DRT-1231 on u_rsp_xbar/gen_slice\[0\].gen_link\[3\].gen_entry\[0\].data\[27\]$_DFF_P_/SE; 18 nets around it lose their wires, route again
+
+Each retry starts the route over: the first pass of each try left 8,744 and
+9,006 violations over the whole die (the ECO's 882 nets among the base's
+wires), the second pass 950 and 1,198, and a try took 60 to 70 minutes to
+reach its third pass. The retries do get past each pin, but a new pin
+stopped the next try, so after 2 h 49 min and three stops the ECO was ended
+to give its cores to tb12's detailed route. Why the router loses the access
+points of untouched scan pins in its second iteration was not found; no
+routed ECO of the top has finished since tb09's.
+
 The layout picture in ``runs/top_routed.png`` is tb11's final base, before
 the ECO; it replaced tb08's.
 

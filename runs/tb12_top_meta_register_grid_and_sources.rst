@@ -1,0 +1,86 @@
+tb12: t10's placement, with the spine's end groups on the channels' branch points
+===================================================================================
+
+tb12 is t10's placement (record ``t10_top_meta_register_and_grid.rst``: the
+metadata input register under its pins, M7 straps at the slice centre lines
+and M8 between the rows' M6 straps) with the back end of the flow at d7d9685.
+Made with ``make top-be-seed`` and ``make top-grt`` on 4 threads in
+``build/dct_top_be12``, then ``make top-route`` on 10.
+
+Tree
+----
+
+New in the tree step (``flow/dct_top/cts.tcl``, ``post_cts.tcl``):
+
+- A spine group whose path from its column's tap is longer than one reach
+  stage (80 um) hangs on the nearest channel's branch point when that path
+  needs none. In tb11 every group with one delay stage and one reach stage
+  came 25 to 32 ps after the target, among them ``spine_west_1_part2``, whose
+  clock-gated command-merge entries were the block's latest registers
+  (590 to 601 ps at SS, own clock check on tb11's final base). Eight groups
+  moved: ``spine_east_1_part4`` and ``part6`` and ``spine_west_2_part0`` to the
+  centre, ``spine_west_1_part0`` and ``part2`` and ``spine_east_0_part2`` to the
+  west half's branch point, and ``port_spine_east_2`` and
+  ``port_spine_west_3`` to the east half's, the first groups there.
+- The tree builder left one leaf of ``spine_west_3_part1`` on no net (its
+  summary counted 37 sinks, 34 leaves and 3 dummy loads), and that ICG
+  clone's 16 registers had no clock; the first try of the step stopped there
+  in the delay chains (an arrival of -INF). A leaf left so now joins the net
+  of its group's nearest leaf, and a register without a clock arrival stops
+  the step by name::
+
+    [WARNING FLW-1033] leaf u_cmd_merge/gen_command\[6\].gen_entry\[2\].u_gate/u_icg_leaf7 of spine_west_3_part1 was on no clock net and joins clknet_2_1__leaf_clk_feed_spine_west_3_part1_net, 0.8 um away
+
+The step took 14 min 20 s. The new source on the centre adds load to the
+trunk's centre, and the slice pins come 4 ps later (360.9 to 363.5 ps at SS,
+tb11: 354.4 to 361.3 ps). Clock balance at placement estimates
+(``4_clock_balance.rpt``)::
+
+    group                  registers     mean    least greatest  delay  reach
+    slice_pins                    8    362.2    360.9    363.5
+    spine_east_1_part4          496    537.6    528.1    543.5     10      0
+    spine_east_1_part6          387    524.0    513.6    534.9      9      0
+    spine_west_1_part0          503    531.3    519.5    537.8      5      0
+    spine_west_1_part2          494    535.4    515.5    539.5      5      0
+    spine_west_1_part4          514    539.1    530.0    549.6      2      0
+    spine_east_0_part2          572    528.5    507.8    532.7      4      0
+    port_north_1                 65    532.5    532.0    533.2      9      2
+    port_north_2                 44    531.0    530.3    531.4      9      2
+    port_south_0                 96    528.4    525.6    533.5      1      3
+    spine                     13272    531.5    507.8    549.6
+    target 531.2 ps (slice pins plus 214 ps of slice insertion, moved by -45 ps)
+
+(tb11: spine 503.5 to 564.6 ps against 527.0 ps, ``spine_west_1_part2`` at
+559.4 ps and ``port_south_0`` at 561.2 ps.) No group now needs a reach stage
+in the spine, and the spine's spread is 41.8 ps (tb11: 61.1 ps).
+``port_north_1`` and ``port_north_2`` are the metadata input register, now in
+the north margin and fed up the middle channel. ``port_south_0``, link 0's
+inputs, comes within 3 ps of the target with the same path as in tb11, where
+it came 34 ps late; its registers' centre moved with the new placement, and
+that was not taken apart further. After the tree's repair, at placement
+estimates: setup -10.6 ps, hold +9.7 ps, TNS -38.7 ps.
+
+Global route
+------------
+
+The step took 57 min 13 s on 4 threads (tb11: 1 h 45 min). The first route
+ends without overflow (tb11: 44)::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M6             1533977        394516           25.72%             0 /  0 /  0
+    M7             1171180         43889            3.75%             0 /  0 /  0
+    Total          9912270       2206722           22.26%             0 /  0 /  0
+
+M7's resource is 7% lower with the denser straps (tb11: 1,259,260). Repair
+put 955 buffers on 633 nets for slew and capacitance, 47 buffers, 678
+resizings (604 of them Vt swaps) and 43 pin swaps for setup, and 90 hold
+buffers. The setup repair to the 50 ps margin stalled at -16.9 ps on
+``u_cmd_merge/gen_hbm[0].credits[4]``, behind HBM link 0's credit input
+(``hbm0_credit``, 625 ps of input delay, from the north edge into the
+spine). The step ends at setup -17.0 ps (TNS -25.0 ps; tb11: -22.4 ps) and
+hold +9.7 ps by the flow's timer.
+
+Detailed route
+--------------
+
+Running at the time of this record (``make top-route``, 10 threads).
