@@ -83,4 +83,71 @@ hold +9.7 ps by the flow's timer.
 Detailed route
 --------------
 
-Running at the time of this record (``make top-route``, 10 threads).
+``make top-route`` on 10 threads took 2 h 13 min 57 s (peak 22.4 GB) and
+ended with no violation. Violations after each pass::
+
+    24370  4018  2963  75  7  6  6  0
+
+(tb11: 23,666 after the first pass and none after the seventh.) The final
+base (``do-finish``, 13 min 25 s, and the base's GDS) was made with ``-o`` on
+the earlier databases. No routed ECO was run on tb12 in this session.
+
+Sign-off groups on the final base
+---------------------------------
+
+``build/dct_top_be`` was made of links to tb12's final base (``6_final.odb``
+and the base's GDS in the places of the ECO's files that
+``signoff/dct_top.toml`` names), as for tb11, and
+``signoff run signoff/dct_top.toml --only logic,layout,timing,levels -j 7``
+ran in about 32 minutes (``build/signoff/tb12``)::
+
+    PASS  size, structure, placement, crossings, equiv, grid, rtl, macros, parasitics,
+          corners, power, exceptions, clocks, constrained, sdc, routing, levels
+    OPEN  electrical   fail slew/func/SS: 314 pins over; worst gen_link[0].u_link_in/_2987_/A2 0.4579 ns (at most 0.32)
+                       fail capacitance/func/SS: 4 pins over; worst u_rsp_xbar/_15377_/Y 25.05 fF (at most 23.04)
+    OPEN  slack        fail setup/func/SS: -0.062774 ns, req1_valid to gen_link[1].u_link_in/input_slice[0]$_SDFFE_PN0P_/D; 55 of 29816 endpoints miss
+                       fail hold/func/FF: -0.002165 ns, req1_flit[90] to gen_link[1].u_link_in/input_flit[90]$_SDFFE_PN0P_/D; 9 of 29800 endpoints miss
+                       fail removal/shift/SS: -0.020867 ns, apb_rst_n to u_reset/u_apb_sync/first_stage$_DFF_PN0_/RESETN; 2 of 20 endpoints miss
+    FAIL  ir           fail pending/*: nothing fails under the pending row dct_top:ir: remove the row
+    figures: ... power_mw=394.51 ... setup_slack_ns=-0.062774 hold_slack_ns=-0.020867 ...
+    SIGNOFF FAIL dct_top (not signed off): 17 passed; failed: ir; open: slack, electrical
+
+IR now passes: 7.98 mV on VDD (1.14%, at ``u_slice2``) and 9.28 mV on VSS
+(1.33%, at ``u_slice0``) against 1.5%; the own estimate on t10's floorplan
+had read 1.11% and 1.29% with the slices alone. The ir row is removed from
+``signoff/pending``, as sign-off asked.
+
+==========================  ======================================  ======================================
+check                       tb11 final base                         tb12 final base
+==========================  ======================================  ======================================
+setup at SS                 -52.9 ps, 13 endpoints (meta_valid)     -62.8 ps, 55 endpoints (req1_valid)
+hold at FF                  -16.0 ps, 3 endpoints (req0_valid)      -2.2 ps, 9 endpoints (req1_flit)
+removal in shift            -19.3 ps (FF), -15.9 ps (SS)            -18.2 ps (FF), -20.9 ps (SS)
+slew pins at SS             298                                     314
+capacitance pins at SS      1                                       4
+IR drop VDD / VSS           2.17% / 1.94%                           1.14% / 1.33%
+==========================  ======================================  ======================================
+
+``meta_valid`` is gone from the misses. The worst class is now
+``req1_valid`` into link 1's pin registers: the path's last gate (an
+OA21x2) drives 38.2 fF at 256 ps of slew into ``input_slice[0]``, a long
+routed wire that the routed ECO's slew repair would buffer; its input
+buffer (``input622``) stands away from the pin, like ``hbm0_credit``'s, whose
+buffer stands 149 um from its pin in the spine at global route. The response
+crossbar's ``in_link`` into ``rsp_flit`` reads -39.3 ps. Only the five worst
+paths were read; the classes of the other 50 endpoints were not taken
+apart.
+
+Own clock check (``make own-clock-insertion-skew`` with
+``OWN_TOP_RESULTS`` on the base, be08's slice): it passes at both corners
+and in both modes::
+
+    func slow  78344 sinks, insertion 506.6 to 590.2 ps (limit 595), skew 83.6 ps (limit 100)
+               top 512.2 to 585.8 ps, slices 506.6 to 590.2 ps
+    func fast  insertion 357.4 to 430.0 ps, skew 72.6 ps
+    shift slow insertion 506.6 to 590.2 ps, skew 83.6 ps
+
+(tb11: 498.9 to 600.9 ps and 102.0 ps of skew at SS.) The latest registers
+are now inside the slices of column 1 (``u_slice2``, ``u_slice3``), and the
+top's span at SS is 73.6 ps (tb11: 95.5 ps). The clock_insertion_skew row is
+removed from ``signoff/pending``.
