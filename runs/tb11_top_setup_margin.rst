@@ -169,8 +169,8 @@ to give its cores to tb12's detailed route. Why the router loses the access
 points of untouched scan pins in its second iteration was not found; no
 routed ECO of the top has finished since tb09's.
 
-The layout picture in ``runs/top_routed.png`` is tb11's final base, before
-the ECO; it replaced tb08's.
+The layout picture in ``runs/top_routed.png`` was tb11's final base, before
+the ECO, until tb12's replaced it; it had replaced tb08's.
 
 Sign-off groups on the final base
 ---------------------------------

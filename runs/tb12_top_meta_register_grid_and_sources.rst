@@ -151,3 +151,14 @@ and in both modes::
 are now inside the slices of column 1 (``u_slice2``, ``u_slice3``), and the
 top's span at SS is 73.6 ps (tb11: 95.5 ps). The clock_insertion_skew row is
 removed from ``signoff/pending``.
+
+The layout picture in ``runs/top_routed.png`` is now tb12's final base,
+before any ECO (``flow/signoff_checks/layout_picture.sh``); it replaced
+tb11's.
+
+Routed ECO
+----------
+
+``make top-final`` with ``-o`` on the base's databases was started on tb12 at
+the end of the session, after the sign-off groups; its result was not read
+in this session.

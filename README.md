@@ -4,7 +4,7 @@ Gerygone-DCT is the DRAM-cache tag controller of one HBM stack in the server SoC
 
 ![dct_top routed: eight slices in two rows, the upper row mirrored, with the top logic in the spine between them](runs/top_routed.png)
 
-`dct_top` after detailed routing (run tb11's final database before its ECO, rendered by `flow/signoff_checks/layout_picture.sh`; not signed off). The placement of t04 is in `runs/top_placed.png`, the routed slice (be08) in `runs/slice_routed.png`.
+`dct_top` after detailed routing (run tb12's final database before any ECO, rendered by `flow/signoff_checks/layout_picture.sh`; not signed off). The placement of t04 is in `runs/top_placed.png`, the routed slice (be08) in `runs/slice_routed.png`.
 
 The specification is in `doc/` (reStructuredText): the design plan, the interface specification, the slice and top designs, the protocol models, the review table and the integration notes.
 
