@@ -160,5 +160,26 @@ Routed ECO
 ----------
 
 ``make top-final`` with ``-o`` on the base's databases was started on tb12 at
-the end of the session, after the sign-off groups; its result was not read
-in this session.
+the end of the session, after the sign-off groups; its detailed route was
+still in its first pass when this record was written, and its end was not
+read in this session.
+
+The tb12 ECO's repairs, read from its log before its detailed route: setup
+-68.5 ps and hold -0.9 ps by the flow's timer with the final slice views
+before repair; 282 slew buffers on 233 nets, 22 Vt swaps and 6 upsizes, 238 hold buffers
+and 7 reset chains for 22 pins; -19.2 ps and +10.0 ps after repair, before
+routing; 1,122 nets to route again.
+
+Own flat timing
+---------------
+
+``make own-flat-timing`` with ``OWN_TOP_RESULTS`` on the base (be08's
+slice, one session a mode and corner) fails::
+
+    func  slow  setup WNS  -62.8 ps  TNS  -783.1 ps   hold WNS   +1.4 ps
+    func  fast  setup WNS +158.4 ps                   hold WNS  -23.7 ps  TNS -1290.8 ps
+    shift slow                                        hold WNS  -20.9 ps  TNS   -41.6 ps
+    shift fast                                        hold WNS  -29.4 ps  TNS  -242.1 ps
+
+(tb11's base: func hold -33.5 ps at FF, TNS -12.0 ns.) The run does not list
+its hold endpoints, and they were not taken apart.

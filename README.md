@@ -45,7 +45,7 @@ Open (each is in `signoff/pending` where sign-off judges it):
 - Top setup: sign-off on the routed tb08, before any routed ECO, reads -60.1 ps at SS on 40 endpoints (the response crossbar's `in_link` into `slice_credit`, whose last stage drives 29.6 fF at 372 ps of slew; global route had read -5.0 ps), output setup -11.5 ps, hold -11.5 ps at FF on 11 link inputs, and shift-mode reset removal down to -28.5 ps. The top's routed ECO now repairs slew, setup by Vt swaps and hold (`TOP_ECO_ROUTE = 1`), and global route repairs slew to a 10% margin; tb09, built with these, reads -14.3 ps and +10.1 ps at global route; routed (1 h 58 min, no violation), the flow's timer with the final slice views reads -54.0 ps on 68 endpoints, the same kind of path as tb08's (record `runs/tb09_top_slew_causes.rst`), so both lost 40 to 55 ps between global and detailed route after a repair to a margin of 0. Global route now repairs setup to a 50 ps margin (`TOP_GRT_SETUP_MARGIN`), from that loss; no tree has been built with it. tb09's routed ECO (1 h 46 min) then read -96.1 ps by the same timer: the reset-port delay chains, meant for shift-mode removal, delayed `core_rst_n`'s path through the port reset gates to the valid and credit outputs as well, and are taken out again (384b2ba); link 0's inputs lost setup to its hold buffers (-42.7 ps), and the crossbar's paths came to -34.5 ps. tb11, with the 50 ps margin (whose repair stalled at -20.3 ps at global route), reads -44.9 ps on 13 endpoints after detailed route by the same timer, before its ECO: the crossbar is down to two endpoints at -13.9 ps, and ten are `meta_valid` into the metadata input register's enables through six wire buffers, all LVT already. t10's placement fixes those registers under their pins in the north margin for global placement (`flow/dct_top/meta_register.tcl`), and tb12's global route reads -17.0 ps (tb11: -22.4 ps), its worst endpoint now HBM link 0's credit counter behind `hbm0_credit`, whose pin is on the north edge and whose counter is in the spine. The link FIFO's loop through the request crossbar is 29 gate levels and meets +56.5 ps with ideal clocks (t08).
 - Top global route: the step with the flow's repair now ends: tb08 (112 overflows on M6 and M7, none over 1 a gcell, 79 minutes) and tb09 (37, 91 minutes); the detailed router cleared tb08's in 2 h 9 min with no violation left. Where the overflows lie was not read, since the router's report lists only the 2D view. The top skips the antenna repair, which without a diode cell in the kit left the router without routes (tb08's first attempt, EST-0005).
 - Top slew: 1,117 pins over the limit at SS on tb08 (161 `meta_flit` pins up to 1.152 ns, `scan_out[7]` at 1.069 ns, then mostly response-crossbar pins with a median of 349 ps) and 3 over the capacitance limit. Each class has its fix at the cause (`runs/tb09_top_slew_causes.rst`): the RTL ties metadata bits [83:64] in the top, output ports driven from afar get a buffer beside them, the top's clock-gate SE nets are trees, and global route repairs to a 10% margin; tb09 has one slew pin at global route. On tb11's final base, before any routed ECO, 298 pins are over at SS (worst 522.4 ps at a response-crossbar wire buffer) and one over the capacitance limit. Grid and IR: tb08's trunk inverters had their supply pins on no net, since `global_connect` skips do-not-touch cells; the tree now connects them, and on tb11 the grid check passes and IR runs, at 2.17% on VDD and 1.94% on VSS against 1.5%. Sign-off's analysis draws each slice's current from the middle of its M6 supply straps, and the drop followed the distance from there to the nearest M7 strap (0.8 um in the outer columns, 2.6 to 4.5 um in the inner ones). t10's grid has M7 straps at 3.6 um, 0.45 um either side of every slice's centre line, and M8 straps midway between the two rows' M6 straps of their rail; the own estimate with the slices' power alone reads 1.11% on VDD and 1.29% on VSS (on tb11's grid 2.13%, where sign-off read 2.17%). On tb12's routed base sign-off reads 1.14% and 1.33%, and IR passes. Crossings: the scan inputs into the slices are listed as a static crossing of functional mode, and the check passes on tb11.
-- Clock insertion and skew, own check on tb08 with be08: fails at SS (497.7 to 624.5 ps against 595 ps, skew 126.8 ps against 100 ps; the top's registers at 554.3 to 624.5 ps, about 48 ps behind the slices'), passes at FF (358.5 to 442.1 ps, skew 83.7 ps). The spine's target now moves by -45 ps (`TOP_SPINE_TARGET_OFFSET_PS`); its tree, tb10, reaches global route with the spine at 503.5 to 564.6 ps against 527.0 ps (`port_south_0` 34 ps late at its least delay), setup -34.5 ps by the flow's views, which keep the slices at 214 ps, and hold +10.0 ps (`runs/tb10_top_spine_target.rst`); tb11 routes that tree. Own flat timing on tb08 fails: func setup -60.1 ps, hold -70.0 ps at SS and -57.9 ps at FF (TNS -85.1 ns), mostly from the slices' outputs into the top's registers, which sign-off through the slice views read 30 ps or more better, since the views' output arcs carry the late delay. The top's SDC now derates the slice model early by 0.82 (Top design, section Timing); sign-off's slack check on tb08 with it reads -29.4 ps on 1,228 endpoints at FF, and tb11's routed base, by the flow's timer with it, meets hold everywhere but on link 0's inputs. Own flat timing on tb11's final base reads setup -52.9 ps and hold -36.6 ps at SS and -33.5 ps at FF (TNS -12.0 ns), the hold misses nearly all into the command merge's `gen_command[3]` entries, which the clock check also finds latest (600.4 ps at SS): the derate covers less of the gap there. Those registers hang on `spine_west_1_part2`, one of the groups whose path from their column's tap needed a reach stage and which came 25 to 32 ps after the target; tb12's tree hangs such groups on the channels' branch points, and no spine group needs a reach stage any more (spine 507.8 to 549.6 ps against 531.2 ps at placement estimates); routed, the own clock check passes (506.6 to 590.2 ps at SS, skew 83.6 ps). The tree builder left one leaf of tb12 on no net, which the tree hook now joins to its nearest neighbour's net. Own flat timing on tb12 has not been read yet.
+- Clock insertion and skew, own check on tb08 with be08: fails at SS (497.7 to 624.5 ps against 595 ps, skew 126.8 ps against 100 ps; the top's registers at 554.3 to 624.5 ps, about 48 ps behind the slices'), passes at FF (358.5 to 442.1 ps, skew 83.7 ps). The spine's target now moves by -45 ps (`TOP_SPINE_TARGET_OFFSET_PS`); its tree, tb10, reaches global route with the spine at 503.5 to 564.6 ps against 527.0 ps (`port_south_0` 34 ps late at its least delay), setup -34.5 ps by the flow's views, which keep the slices at 214 ps, and hold +10.0 ps (`runs/tb10_top_spine_target.rst`); tb11 routes that tree. Own flat timing on tb08 fails: func setup -60.1 ps, hold -70.0 ps at SS and -57.9 ps at FF (TNS -85.1 ns), mostly from the slices' outputs into the top's registers, which sign-off through the slice views read 30 ps or more better, since the views' output arcs carry the late delay. The top's SDC now derates the slice model early by 0.82 (Top design, section Timing); sign-off's slack check on tb08 with it reads -29.4 ps on 1,228 endpoints at FF, and tb11's routed base, by the flow's timer with it, meets hold everywhere but on link 0's inputs. Own flat timing on tb11's final base reads setup -52.9 ps and hold -36.6 ps at SS and -33.5 ps at FF (TNS -12.0 ns), the hold misses nearly all into the command merge's `gen_command[3]` entries, which the clock check also finds latest (600.4 ps at SS): the derate covers less of the gap there. Those registers hang on `spine_west_1_part2`, one of the groups whose path from their column's tap needed a reach stage and which came 25 to 32 ps after the target; tb12's tree hangs such groups on the channels' branch points, and no spine group needs a reach stage any more (spine 507.8 to 549.6 ps against 531.2 ps at placement estimates); routed, the own clock check passes (506.6 to 590.2 ps at SS, skew 83.6 ps). The tree builder left one leaf of tb12 on no net, which the tree hook now joins to its nearest neighbour's net. Own flat timing on tb12's final base reads setup -62.8 ps at SS (as sign-off) and hold +1.4 ps at SS and -23.7 ps at FF (TNS -1.29 ns, against tb11's -12.0 ns); shift hold -20.9 and -29.4 ps.
 - The top's routed ECO: no run has finished since tb09's. tb11's, with access retries and no halo, stopped three times on DRT-1231 at scan pins of flip-flops that no repair had touched (once in the first pass, twice at the start of the third), and each retry starts the whole route over, 60 to 70 minutes a try; why the router loses those access points was not found. The removal, hold and slew misses wait on it.
 - `make signoff` has not run through in one go. From an empty `build/` it makes each level's placement first; the slice's back end takes about 1 h 40 min beside the top's placement, and the top's back end about 5 h 20 min to GDS by its parts (tree and global route 1 h 50 min on 4 threads, detailed route 2 h 9 min on 10 threads in tb08, where tb03 took 5 h 20 min, final database and ECO about an hour), before sign-off's runs (the top's took 1 h 45 min in tb04). In tb11 the tree, global route and detailed route alone took 4 h 23 min (23 min, 1 h 45 min on 4 threads, 2 h 14 min on 10). It does not yet fit in six hours.
 - Slice mutant survivors: the slice's whole run, repeated on be08 at b3d5464 (SIGNOFF PASS, 28 checks), catches 27 of 30 and 19 of 20 with three survivors, 4, 6 and 96; mutant 27 (`u_out.g_link[2].load` stuck at 1), which survived the first whole run on be08, is caught by the slice bench's `full_link_queue`, which holds link 2's queue full with its head at each of the four entries. Mutant 0 is caught by a case of the top bench's `r6_rsp_credit`. 4, 6 and 96 were judged equivalent by reading the RTL and by hashing every slice output in every cycle of all twelve bench runs against the RTL's; no formal proof was run. The interface specification does not bound how late the top may return a slice's response credits, which mutant 27's test relies on.
