@@ -27,7 +27,8 @@ TOP_BE_CONFIG = $(TOP_BE_ROOT)/flow/dct_top/backend.mk
 TOP_BE_HOOKS = $(TOP_BE_CONFIG) $(TOP_BE_ROOT)/flow/dct_top/cts.tcl \
   $(TOP_BE_ROOT)/flow/dct_top/post_cts.tcl $(TOP_BE_ROOT)/flow/common/leaf_gates.tcl \
   $(TOP_BE_ROOT)/flow/common/scan_order.tcl $(TOP_BE_ROOT)/flow/common/gate_se_tree.tcl \
-  $(TOP_BE_ROOT)/flow/dct_top/port_buffers.tcl $(TOP_BE_ROOT)/flow/dct_top/func.sdc
+  $(TOP_BE_ROOT)/flow/dct_top/port_buffers.tcl $(TOP_BE_ROOT)/flow/dct_top/func.sdc \
+  $(TOP_BE_ROOT)/flow/dct_top/eco_reset_delay.tcl
 
 # Slice views
 # The abstract of a placed slice gives its clock pin the whole unbuffered
@@ -162,7 +163,9 @@ $(TOP_ECO_RESULTS)/6_0_ports.odb: $(TOP_BE_RESULTS)/6_final.odb $(TOP_BE_ROOT)/f
 #   six BUFx2 behind each reset port (ECO_PORT_DELAYS) delayed core_rst_n's
 #   path through the port reset gates to the valid and credit outputs as
 #   well, and tb09's ECO missed that bound by 96.1 ps (meta_credit)
-# TOP_RESET_DELAY_*: the delay goes on the synchronizers' RESETN pins alone
+# TOP_RESET_DELAY_*: the delay goes on the synchronizers' RESETN pins alone,
+#   built since tb13 in the tree step (flow/dct_top/backend.mk), so that the
+#   ECO finds every pin behind a chain and adds none
 #   (eco_reset_delay.tcl): four BUFx2 of RVT give about 55 ps at FF (the
 #   Liberty's 12.8 to 15.1 ps a stage at small loads) against the 28.5 ps miss
 # ECO_ACCESS_RETRIES: tb11's ECO route stopped 4 minutes into its first pass

@@ -67,6 +67,16 @@ export TOP_GATE_SE_BUFFER = BUFx4f_ASAP7_75t_R
 export TOP_PORT_BUFFER_UM = 60
 export TOP_PORT_BUFFER_SCAN_UM = 20
 export TOP_PORT_BUFFER = BUFx4f_ASAP7_75t_R
+# Input ports whose first cell stands over TOP_PORT_BUFFER_UM from the pin get
+# their buffer beside the pin (port_buffers.tcl), all but the clocks and the
+# static test inputs, whose nets the tree and the scan-enable trees build
+export TOP_PORT_BUFFER_INPUT_SKIP = core_clk apb_clk scan_en test_mode
+# Delay chains ahead of the reset synchronizers' reset pins, built in the
+# post-tree hook (eco_reset_delay.tcl; the reasons and sizes stand with the
+# routed ECO's settings in flow/top_backend.mk, which uses the same values)
+export TOP_RESET_DELAY_CELL = BUFx2_ASAP7_75t_R
+export TOP_RESET_DELAY_STAGES = 4
+export TOP_RESET_DELAY_MASTER = DFFASRHQNx1_ASAP7_75t_L
 # TOP_GROUP_LEAVES: the most leaves under one group root
 export TOP_GROUP_LEAVES = 40
 # TOP_PORT_SKIP: ports whose registers are not port registers. The scan
@@ -91,6 +101,14 @@ export TOP_SPINE_TARGET_OFFSET_PS ?= -45
 export TOP_POST_CTS_REPAIR ?= 1
 # TOP_SDC_FILE is exported by config.mk, since SDC_FILE is unset after floorplan
 export TNS_END_PERCENT = 10
+# HOLD_SLACK_MARGIN: tb12 met hold at global route with +9.7 ps and its routed
+# base missed by 2.2 ps at FF (req1_flit into link 1's pin registers), a loss
+# of 11.9 ps from global to detailed route. tb13 tried 15 ps: the tree step's
+# hold repair then found 1,858 endpoints inside the margin (worst -49.2 ps at
+# FF, between groups of spine_east_1 on the column 1 source and on channel
+# 2's, whose delay chains shrink more than the trunk from SS to FF) and
+# stopped at its cap of 4% of the instances in buffers (2,754) with -33.8 ps
+# left, so the margin stays at 10 ps.
 export HOLD_SLACK_MARGIN = 10
 
 # Global route
@@ -111,9 +129,12 @@ export TOP_GRT_SETUP_MARGIN = 50
 # SLEW_MARGIN, CAP_MARGIN (percent): the flow's repair at global route worked
 # to the limit itself, and its own buffers' nets, routed only afterwards,
 # left 2 pins of the command merge at 324.3 and 465.6 ps on tb08's estimate;
-# the slice's slew grew by up to 8.7% from global to detailed route (be04)
-export SLEW_MARGIN = 10
-export CAP_MARGIN = 10
+# the slice's slew grew by up to 8.7% from global to detailed route (be04).
+# At 10% tb12's routed base still had 314 pins over the limit at SS (worst
+# 457.9 ps) and 4 over the capacitance limit, which only the routed ECO, none
+# of which has finished since tb09, would mend; 20% now.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 # SKIP_ANTENNA_REPAIR: the kit has no antenna rules (sign-off's antenna check
 # does not apply) and no diode cell (GRT-0246). tb08's step failed right
 # after the antenna repair, when estimate_parasitics -global_routing found no

@@ -1,5 +1,7 @@
-# Edit of the top's routed ECO (sourced by eco_edit.tcl, before the repairs):
-# a delay chain ahead of the reset synchronizers' reset pins.
+# A delay chain ahead of the reset synchronizers' reset pins, sourced by the
+# post-tree hook (post_cts.tcl), so that the chains are placed and routed with
+# the rest of the block, and again by the routed ECO's edits (eco_edit.tcl),
+# which leaves a pin already behind a chain alone.
 #
 # In shift mode sign-off checks removal from core_rst_n and apb_rst_n to the
 # synchronizers' asynchronous reset pins (RESETN of DFFASRHQNx1), counted from
@@ -20,11 +22,15 @@
 #   TOP_RESET_DELAY_CELL    the delay cell
 #   TOP_RESET_DELAY_STAGES  cells in each chain
 #   TOP_RESET_DELAY_MASTER  master of the synchronizers' flops
+#   TOP_RESET_DELAY_PREFIX  name prefix of the chains' cells and nets
+#                           (tree step: tree_reset, ECO: eco_reset)
 
 foreach var {TOP_RESET_DELAY_CELL TOP_RESET_DELAY_STAGES TOP_RESET_DELAY_MASTER} {
   if {![info exists ::env($var)]} { error "eco_reset_delay: $var is not set" }
 }
 set reset_stages $::env(TOP_RESET_DELAY_STAGES)
+set reset_prefix [expr {[info exists ::env(TOP_RESET_DELAY_PREFIX)] ? $::env(TOP_RESET_DELAY_PREFIX) : "eco_reset"}]
+if {$reset_prefix ni {tree_reset eco_reset}} { error "eco_reset_delay: TOP_RESET_DELAY_PREFIX is $reset_prefix" }
 if {![string is integer -strict $reset_stages] || $reset_stages < 1} {
   error "eco_reset_delay: TOP_RESET_DELAY_STAGES is $reset_stages"
 }
@@ -41,8 +47,10 @@ foreach inst [$reset_block getInsts] {
   if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
     error "eco_reset_delay: [$inst getName] has no net on RESETN"
   }
-  dict lappend reset_nets [[$iterm getNet] getName] $iterm
   incr reset_pins
+  # A pin behind a chain already (built in the tree step) stays as it is
+  if {[regexp {^(tree|eco)_reset_net_} [[$iterm getNet] getName]]} continue
+  dict lappend reset_nets [[$iterm getNet] getName] $iterm
 }
 if {$reset_pins == 0} {
   error "eco_reset_delay: no $::env(TOP_RESET_DELAY_MASTER) in the block"
@@ -60,17 +68,17 @@ dict for {name iterms} $reset_nets {
   }
   set x [expr {$sum_x / [llength $iterms]}]
   set y [expr {$sum_y / [llength $iterms]}]
-  set delayed [odb::dbNet_create $reset_block eco_reset_net_${reset_chain}_$reset_stages]
+  set delayed [odb::dbNet_create $reset_block ${reset_prefix}_net_${reset_chain}_$reset_stages]
   foreach iterm $iterms {
     $iterm disconnect
     $iterm connect $delayed
   }
   set input $net
   for {set stage 1} {$stage <= $reset_stages} {incr stage} {
-    set cell [odb::dbInst_create $reset_block $reset_master eco_reset_delay_${reset_chain}_$stage]
+    set cell [odb::dbInst_create $reset_block $reset_master ${reset_prefix}_delay_${reset_chain}_$stage]
     [$cell findITerm A] connect $input
     set output [expr {$stage == $reset_stages ? $delayed : \
-      [odb::dbNet_create $reset_block eco_reset_net_${reset_chain}_$stage]}]
+      [odb::dbNet_create $reset_block ${reset_prefix}_net_${reset_chain}_$stage]}]
     foreach iterm [$cell getITerms] {
       if {[$iterm isOutputSignal]} { $iterm connect $output }
     }
@@ -81,4 +89,4 @@ dict for {name iterms} $reset_nets {
   puts "eco_reset_delay: $name delayed by $reset_stages $::env(TOP_RESET_DELAY_CELL) for [llength $iterms] RESETN pins"
   incr reset_chain
 }
-puts "eco_reset_delay: $reset_chain chains for $reset_pins synchronizer reset pins"
+puts "eco_reset_delay: $reset_chain new chains for $reset_pins synchronizer reset pins"

@@ -1,4 +1,4 @@
-# Output-port buffers of the top, sourced by the post-tree hook
+# Port buffers of the top, sourced by the post-tree hook
 #
 # The resizer repairs slew at cell pins but not at the block's output ports:
 # on tb08's placement a repair_design run found 11 slew violations and left
@@ -19,6 +19,7 @@
 #   TOP_PORT_BUFFER_UM       least distance (Manhattan, um) from driver to port
 #   TOP_PORT_BUFFER_SCAN_UM  the same for the scan_out ports
 #   TOP_PORT_BUFFER          the buffer
+#   TOP_PORT_BUFFER_INPUT_SKIP  input ports left alone (glob patterns)
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -77,5 +78,74 @@ foreach bterm [$block getBTerms] {
   set port_longest [expr {max($port_longest, $distance)}]
   incr port_count
 }
+
+# Input ports whose first cell stands far from the pin
+# The flow buffers every input port at the floorplan, and global placement
+# pulls that buffer to its loads: on tb12's global route hbm0_credit's buffer
+# stood 149 um from its pin, core_rst_n's 145 um and far_credit's 97 um, and
+# req1_valid's (input622) away from its pin as well, so that the port's
+# driver model drove the long wire, which no repair can buffer. tb12's setup
+# repair at global route stalled at -16.9 ps behind hbm0_credit, and its
+# routed base missed setup by 62.8 ps behind req1_valid. A lone buffer on such
+# a port's net now moves beside the pin, where the long wire becomes its
+# output net, which the repairs after the tree and at global route see; a
+# port net with other loads gets a new buffer beside the pin. The clock ports
+# and the static test inputs (TOP_PORT_BUFFER_INPUT_SKIP) are left alone.
+set input_moved 0
+set input_added 0
+set input_longest 0
+set input_skip [expr {[info exists ::env(TOP_PORT_BUFFER_INPUT_SKIP)] ? $::env(TOP_PORT_BUFFER_INPUT_SKIP) : ""}]
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT"} continue
+  set port_name [$bterm getName]
+  set skipped 0
+  foreach pattern $input_skip {
+    if {[string match $pattern $port_name]} { set skipped 1 }
+  }
+  if {$skipped} continue
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} continue
+  set loads [$net getITerms]
+  if {[llength $loads] == 0} continue
+  set box [$bterm getBBox]
+  set port_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set port_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  # Distance to the nearest load
+  set distance -1
+  foreach iterm $loads {
+    lassign [$iterm getAvgXY] found load_x load_y
+    if {!$found} {
+      lassign [[$iterm getInst] getLocation] load_x load_y
+    }
+    set load_distance [expr {abs($port_x - $load_x) + abs($port_y - $load_y)}]
+    if {$distance < 0 || $load_distance < $distance} { set distance $load_distance }
+  }
+  if {$distance <= $port_limit} continue
+  set x [expr {min(max($port_x - $port_width / 2, [$core xMin]), [$core xMax] - $port_width)}]
+  set y [expr {min(max($port_y - $port_height / 2, [$core yMin]), [$core yMax] - $port_height)}]
+  set first [[lindex $loads 0] getInst]
+  if {[llength $loads] == 1 && [string match BUF* [[$first getMaster] getName]] \
+      && ![$first isDoNotTouch] && [$first getPlacementStatus] eq "PLACED"} {
+    $first setLocation $x $y
+    incr input_moved
+  } else {
+    # The loads go to a new net behind a new buffer; the port's net keeps
+    # the port and the buffer's input
+    set feed [odb::dbNet_create $block port_input_$input_added]
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $feed
+    }
+    set buffer [odb::dbInst_create $block $port_master port_input_buffer_$input_added]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $feed
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    incr input_added
+  }
+  set input_longest [expr {max($input_longest, $distance)}]
+}
+
 global_connect
+utl::info FLW 1041 "port buffers: $input_moved input buffers moved beside their pins and $input_added added, each first cell over $::env(TOP_PORT_BUFFER_UM) um from its pin, the farthest [format %.1f [expr {$input_longest / double($dbu)}]] um"
 utl::info FLW 992 "port buffers: $port_count output ports driven from over $::env(TOP_PORT_BUFFER_UM) um ($::env(TOP_PORT_BUFFER_SCAN_UM) um for scan outputs), the farthest [format %.1f [expr {$port_longest / double($dbu)}]] um"

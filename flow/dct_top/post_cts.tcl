@@ -354,8 +354,17 @@ puts $report [format "target %.1f ps (slice pins plus %s ps of slice insertion, 
 close $report
 puts [exec cat $::env(REPORTS_DIR)/4_clock_balance.rpt]
 
-# Buffers beside output ports driven from afar, such as the scan outputs
+# Buffers beside ports whose driver or first cell stands far from them, such
+# as the scan outputs and the north edge's credit inputs
 source $::env(TOP_FLOW_DIR)/port_buffers.tcl
+
+# Delay chains ahead of the reset synchronizers' reset pins
+# The routed ECO put them in until tb12, and no top ECO has finished since
+# tb09, so every routed base missed shift-mode removal (tb12: -20.9 ps at SS
+# on apb_rst_n). Built here, they are placed, legalized and routed with the
+# block, and the ECO finds no pin left to delay.
+set ::env(TOP_RESET_DELAY_PREFIX) tree_reset
+source $::env(TOP_FLOW_DIR)/eco_reset_delay.tcl
 
 # Scan-enable nets of the clock gates and their clones, as trees before routing
 source $::env(FLOW_ROOT)/flow/common/gate_se_tree.tcl
@@ -396,6 +405,11 @@ report_worst_slack -min -digits 1
 # so the cap is on buffers, 4% of the instances.
 # TOP_POST_CTS_REPAIR = 0 skips both, for a quick pass to the router.
 if {$::env(TOP_POST_CTS_REPAIR)} {
+  # Slew and capacitance first: the input buffers that port_buffers.tcl moves
+  # to their pins drive the long wire that the port drove before, and on
+  # tb13's tree hbm0_credit's buffer drove 50.9 fF at 543 ps of slew into the
+  # command merge (setup -55.4 ps), which setup repair alone left as it was.
+  repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
   repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT) \
     -max_iterations 400 -verbose
   if {[catch {repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 4 -verbose} message]} {
