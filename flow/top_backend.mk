@@ -176,12 +176,17 @@ $(TOP_ECO_RESULTS)/6_0_ports.odb: $(TOP_BE_RESULTS)/6_final.odb $(TOP_BE_ROOT)/f
 #   change took its neighbours' nets along (10,365 nets to route for 481
 #   changed cells), the same pin stopped the first try again, and the second
 #   try's first pass stood at 22,535 violations at 80%; the top takes no halo.
+#   Without a halo tb11's ECO stopped twice more on other scan pins, and each
+#   try restarts the whole route.
+# ECO_REROUTE_ALL: every signal net is routed again from the incremental
+#   global route (flow/common/eco_route.tcl), as a full route does, which has
+#   never met DRT-1231; the clock nets keep their wires
 # No port buffer: on tb08 scan_in[0] drives a buffer, and sign-off's check that
 #   every port has one passes (tb04's scan_in[0] met logic directly)
 TOP_ECO_SETTINGS_VALUES = TOP_ECO_ROUTE=$(TOP_ECO_ROUTE) ECO_SLEW_MARGIN_PCT=6 ECO_SETUP_MARGIN_PS=0 \
   ECO_HOLD_MARGIN_PS=10 ECO_HOLD_MAX_BUFFER_PCT=3 \
   TOP_RESET_DELAY_CELL=BUFx2_ASAP7_75t_R TOP_RESET_DELAY_STAGES=4 TOP_RESET_DELAY_MASTER=DFFASRHQNx1_ASAP7_75t_L \
-  ECO_ACCESS_RETRIES=6
+  ECO_ACCESS_RETRIES=6 ECO_REROUTE_ALL=1
 TOP_ECO_SETTINGS = $(TOP_ECO_REPORTS)/eco_route_settings.txt
 .PHONY: top-eco-settings
 top-eco-settings:

@@ -22,7 +22,10 @@
 # Routing layers: ECO_CLOCK_LAYERS, and ECO_LAYER_ADJUSTMENTS as layer and
 # adjustment pairs, as the level's global-route hook sets them. With
 # ECO_ACCESS_HALO_UM, the nets of every cell within that distance of a moved
-# cell are routed again as well. ECO_SPLIT_SLEW_PS, ECO_SPLIT_LOADS and
+# cell are routed again as well. With ECO_REROUTE_ALL = 1 every signal net
+# loses its wires and the block is routed again from its global
+# route, with the repairs in place; the clock nets keep theirs.
+# ECO_SPLIT_SLEW_PS, ECO_SPLIT_LOADS and
 # ECO_SPLIT_BUFFER_CELL split the nets that repair_design leaves over the
 # slew target.
 
@@ -325,6 +328,21 @@ if {$halo > 0 && [llength $moved]} {
       }
       break
     }
+  }
+}
+# Every net routed again
+# tb11's routed ECO stopped three times in detailed routing with DRT-1231 on
+# scan pins of flops that no repair had touched, a new pin each try, and each
+# try took the whole route's first passes (the slice's be05 and be07 met the
+# same up to 60 um from any change); no full route of either level has met
+# DRT-1231. With
+# ECO_REROUTE_ALL every signal net is routed again from the incremental
+# global route, as in a full route; the clock nets, which no repair touches,
+# keep their wires.
+set reroute_all [expr {[eco_setting ECO_REROUTE_ALL] eq "1"}]
+if {$reroute_all} {
+  foreach net [$block getNets] {
+    if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} { dict set dirty [$net getName] 1 }
   }
 }
 set destroyed 0
