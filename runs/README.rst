@@ -48,7 +48,7 @@ t10     dct_top    detailed placement       +19.7      0            n/a   n/a   
 tb12    dct_top    routed, sign-off groups  -62.8      -783.2       -54   0         0      n/a
 t11     dct_top    detailed placement       +16.4      0            n/a   n/a       n/a    n/a
 tb13    dct_top    clock tree (stopped)     -55.4      -347.1       -51   n/a       n/a    n/a
-tb14    dct_top    routed, sign-off groups  -34.0      -430.9       -51   0         0      n/a
+tb14    dct_top    routed ECO, sign-off     -23.2      -164.1       -51   0         0      n/a
 ======  =========  =======================  =========  ===========  ====  ========  =====  =============
 
 Hold is the worst of both corners before any hold repair. WNS and TNS are at
@@ -59,7 +59,7 @@ and tb08's is sign-off's on the routed top before any routed ECO (its global rou
 second global-route step; the first failed at its end without a database); tb11's is the flow's timer on the
 routed base before its ECO, with the final slice views (its global route read -22.4 ps); tb12's is sign-off's on its final base
 before any routed ECO (its global route read -17.0 ps, TNS -25.0 ps); t11 is t10's flow rebuilt on a new
-machine, tb13's is its tree step's, after which it was ended, and tb14's is sign-off's on its final base
-before any routed ECO (its global route read +4.1 ps, TNS 0). DRC is the
+machine, tb13's is its tree step's, after which it was ended, and tb14's is sign-off's whole run on its routed
+ECO (its base read -34.0 ps, TNS -430.9 ps, its global route +4.1 ps, TNS 0). DRC is the
 detailed router's count at its end. Each run has its record, named
 after it (``r04_slice_landed_rtl.rst`` for r04).

@@ -149,3 +149,74 @@ link 1's pin registers, one response-crossbar credit and one HBM output. The
 ``req2_flit``, 12 from ``req1_flit``, one each from ``req1_valid`` and
 ``req3_flit``) and two paths from the response crossbar's input register
 (``in_flit``), one into a scan input of the request crossbar.
+
+The own clock check (``make own-clock-insertion-skew`` with
+``OWN_TOP_RESULTS`` on the base and the rebuilt slice) passes in both modes::
+
+    func slow  78344 sinks, insertion 503.6 to 588.8 ps (limit 595), skew 85.3 ps (limit 100)
+    func fast  insertion 360.8 to 429.3 ps, skew 68.6 ps
+
+Own flat timing (``make own-flat-timing`` on the base) fails::
+
+    func  slow  setup WNS  -34.0 ps  TNS  -428.3 ps   hold WNS   -7.5 ps  TNS    -11.8 ps
+    func  fast  setup WNS +195.8 ps                   hold WNS  -26.5 ps  TNS  -1440.6 ps
+    shift slow                                        hold WNS   -7.5 ps
+    shift fast                                        hold WNS  -26.5 ps
+
+Its worst hold path at FF runs from ``u_slice5/u_out/rsp_flit[0]`` into the
+response crossbar's input register ``in_flit[160]``, a slice output that
+sign-off, through the slice views and the SDC's early derate, reads better.
+Only the worst path of each session was read. The run was not repeated on
+the ECO's result.
+
+Routed ECO
+----------
+
+tb11's routed ECO had stopped three times on DRT-1231 at scan pins that no
+repair touched, a new pin each try. No full route of either level has met
+that error, so the ECO now removes every signal net's wires and routes them
+again from its incremental global route, with the repairs in place; the
+clock nets keep theirs (``ECO_REROUTE_ALL``, ``flow/common/eco_route.tcl``,
+commit 5234e8b). ``make top-final`` with ``-o`` on the base's databases:
+
+- before repair, by the flow's timer with the final slice views and the
+  base's SPEF: setup -34.0 ps, hold -7.5 ps, TNS -467.1 ps;
+- no reset chain added (all 22 pins already behind one) and no scan segment
+  moved;
+- 70 buffers on 73 nets for slew and capacitance, 21 resizings (12 Vt swaps)
+  and 6 pin swaps for setup, 319 hold buffers: setup -12.9 ps and hold
+  +10.0 ps before routing; 410 cells new, resized or moved, 59,900 nets to
+  route;
+- detailed route of every signal net with no violation at its end::
+
+      26233  2952  1772  59  17  10  10  0
+
+The step took 1 h 21 min on 10 threads (read, repairs, global and detailed
+route, fill); the report and the GDS about 15 minutes more.
+
+Sign-off's whole run on the ECO
+-------------------------------
+
+``build/dct_top_be`` now links to ``build/dct_top_be14``, and
+``signoff run signoff/dct_top.toml -j 8`` ran in ``build/signoff/tb14_eco_whole``::
+
+    PASS  lock, design, size, bench (16 of 16), placement, structure, crossings, coverage, grid,
+          equiv, macros, rtl, parasitics, corners, gatesim (24 of 24), power, lvs, exceptions,
+          clocks, constrained, sdc, ir, mutants, routing
+    OPEN  electrical   fail slew/func/SS: 7 pins over; worst u_rsp_xbar/wire4918/A 0.4232 ns (at most 0.32)
+                       fail slew/func/TT and FF: 4 pins over each
+    OPEN  slack        fail setup/func/SS: -0.023158 ns, gen_link[3].u_link_in/input_slice[0]$_SDFFE_PN0P_/QN to
+                         gen_link[0].u_link_in/pending_credits[0]$_SDFF_PN0_/D; 19 of 29809 endpoints miss
+                       fail output_setup/func/SS: -0.008776 ns, u_cmd_merge/hbm_flit[7]$_SDFF_PN0_/QN to hbm0_flit[7]
+
+Hold passes at every corner in both modes (at FF in functional mode the
+worst is +4.4 ps, ``req3_flit[18]`` into link 3's pin register), as do capacitance, removal and IR. The 19 setup
+misses: 17 inside the links' input queues (the worst, 1.15 ns of logic and
+wire from link 3's ``input_slice`` through the request crossbar's arbitration
+into link 0's credits and write selects, along the south margin) and 2 from
+``req1_valid``. The slew pins are the response crossbar's repeaters
+(``wire4918``, ``wire4682``, ``wire4814``, ``wire4838``), one top-level
+repeater and two gates of the command merge (324 and 328 ps), which the
+ECO's slew repair, on the base's extracted wires, left over the limit; why
+was not taken apart. The mutant run keeps the top's
+four survivors (3, 23, 99 and 100).
