@@ -3,7 +3,7 @@ Integration notes
 
 ``dct_top`` is placed once per HBM stack, four times on the die. It is a hard macro of 686.988 x 343.17 um with every signal pin on its edges. From the SoC it needs ``core_clk`` at its southwest corner, ``apb_clk``, two resets, supply bumps over its whole area and link partners that keep the rules below. Ports, flit formats and registers are given in the interface specification, and the reasons for the sizes and budgets in the design plan.
 
-The block is **not signed off**. The figures below come from the routed slice of run be05 and the routed top of run tb04, which contains eight copies of it, and the last section lists every item that is still open.
+The block is **not signed off**. The clock, port-reference, IR and open-item figures below come from the routed slice of run be08 (rebuilt unchanged for tb14) and the routed top of run tb14 after its routed ECO, which contains eight copies of it; the power, scan and slice-view sections still carry the figures of be05 and tb04, as each names. The last section lists every item that is still open.
 
 Outline and pins
 ----------------
@@ -118,16 +118,16 @@ Clocks
 
 ``core_clk`` enters on the south edge 3.98 um from the southwest corner, where the mesh stop and the SoC clock spine arrive. It runs at 800 MHz in functional mode and 100 MHz in scan shift. ``apb_clk`` enters on the west edge at y = 174.03 um and runs at 100 MHz in both modes. The two clocks have no phase relation, and every crossing between them is synchronized inside the block, so the SoC's constraints must treat them as asynchronous.
 
-The block's targets are at most 595 ps of ``core_clk`` insertion from the corner pin, to match the neighbouring blocks, and at most 100 ps of skew. The routed block misses both. Our own check on the final files (tb04 with be05, both netlists with their SPEF, 5% OCV) gives the following.
+The block's targets are at most 595 ps of ``core_clk`` insertion from the corner pin, to match the neighbouring blocks, and at most 100 ps of skew. The routed block meets both. Our own check on tb14's routed base before its ECO (both netlists with their SPEF, 5% OCV; the ECO keeps every clock net's wires and adds no clock cell) gives the following, in functional and shift mode alike.
 
-======  ======================  ==========  ==========================
-corner  insertion               skew        registers
-======  ======================  ==========  ==========================
-slow    629.0 to 909.0 ps       280.0 ps    top 675.1 to 909.0 ps, slices 629.0 to 773.4 ps
-fast    453.0 to 674.2 ps       221.2 ps
-======  ======================  ==========  ==========================
+======  ======================  ==========
+corner  insertion               skew
+======  ======================  ==========
+slow    503.6 to 588.8 ps       85.3 ps
+fast    360.8 to 429.3 ps       68.6 ps
+======  ======================  ==========
 
-The port budgets below are counted from the mean arrival of ``core_clk`` at the top's registers, which sign-off measures as 703.2 ps at the slow corner, 567.5 ps at the typical one and 493.5 ps at the fast one (tb04). The mean arrival of ``apb_clk`` is 54.8 ps at the slow corner.
+The port budgets below are counted from the arrival of ``core_clk`` at a reference register near the mean of the top's registers, which sign-off reads as 499.1 ps at the slow corner, 406.1 ps at the typical one and 356.8 ps at the fast one (tb14 after its ECO). The reference arrival of ``apb_clk`` is 58.1 ps at the slow corner.
 
 Port budgets
 ------------
@@ -204,16 +204,16 @@ VDD   91     13, 43.49 to 643.49  7, 21.59 to 321.59   882
 VSS   72     12, 68.49 to 618.49  6, 46.59 to 296.59   702
 ====  =====  ===================  ===================  =================
 
-Static IR drop is shared between the levels, 0.5% inside a slice and 1.5% in the top's grid, so that their sum stays within the 2% of each rail. The top misses its share.
+Static IR drop is shared between the levels, 0.5% inside a slice and 1.5% in the top's grid, so that their sum stays within the 2% of each rail. Both levels meet their shares.
 
-=========  =====  ===================  ===================  ===========================
+=========  =====  ===================  ===================  ======================================
 level      limit  VDD                  VSS                  run
-=========  =====  ===================  ===================  ===========================
-dct_slice  0.5%   0.43% (2.98 mV)      0.36% (2.52 mV)      be05, whole sign-off run
-dct_top    1.5%   11.96% (83.7 mV)     27.43% (192.0 mV)    tb04, whole sign-off run
-=========  =====  ===================  ===================  ===========================
+=========  =====  ===================  ===================  ======================================
+dct_slice  0.5%   0.30%                0.34%                be08, whole sign-off run
+dct_top    1.5%   1.14% (7.98 mV)      1.33% (9.28 mV)      tb14 after its ECO, whole sign-off run
+=========  =====  ===================  ===================  ======================================
 
-Both figures rest on the estimated SRAM power. The top's drop sits on two full-width rails next to the slices that reached a strap only in the channels. ``pdn.tcl`` now stops the spine's M5 straps 0.27 um from the slices instead of 1.08 um, after which the post-grid check finds a strap on every rail, but no top has been built with it yet.
+Both figures rest on the estimated SRAM power. The top's VDD figure is read from the same run's voltage file (lowest 0.692017 V against 0.70 V). The top's grid has M7 straps 0.45 um either side of every slice's centre line and M8 straps midway between the two slice rows' M6 straps, so that each slice's current, drawn from the middle of its M6 straps, reaches an M7 strap within a short distance.
 
 Scan
 ----
@@ -258,7 +258,7 @@ Timing with the slice's netlist and SPEF, as in our flat timing check, covers th
 Not signed off
 --------------
 
-The slice's whole sign-off run on be05 is SIGNOFF OPEN, with slew its only open check. The top's whole run on tb04 is SIGNOFF FAIL, with 17 checks passing. Every item below stands in ``signoff/pending``.
+The slice's whole sign-off run is SIGNOFF PASS (be08, and its unchanged rebuild for tb14). The top's whole run on tb14 after its routed ECO is open on slack and electrical; every other check that had ended when these notes were written passes, and its DRC check was still running. Every item below stands in ``signoff/pending``.
 
 .. list-table::
    :header-rows: 1
@@ -267,39 +267,15 @@ The slice's whole sign-off run on be05 is SIGNOFF OPEN, with slew its only open 
    * - item
      - figure
      - run
-   * - slice slew
-     - 13 pins over the 320 ps limit at the slow corner, by 1.2 to 4.2 ps
-     - be05, whole run
-   * - top setup and hold
-     - setup -318.0 ps at the slow corner on 699 endpoints (the gated enables of the link inputs), output setup -178.8 ps at ``hbm0_flit[3]``, hold -135.3 ps at the fast corner on 1,006 endpoints (link and scan inputs) and -127.7 ps at the slow one, reset removal -60.8 ps in shift
-     - tb04, whole run
-   * - top clocks
-     - port-register skew of ``core_clk`` 130.3 ps against 62.5 ps, clock slew 91.7 ps at the typical corner against 60 ps on 14 pins
-     - tb04, whole run
+   * - top setup
+     - setup -23.2 ps at the slow corner on 19 endpoints (17 inside the mesh links' input queues, through the request crossbar's arbitration along the south edge; 2 from ``req1_valid``), output setup -8.8 ps at ``hbm0_flit[7]``; hold and reset removal pass at every corner in both modes
+     - tb14 after its ECO, whole run
    * - top slew
-     - 2,156 pins over the 320 ps limit at the slow corner (``scan_out[7]`` at 2.5 ns), and ``scan_in[0]`` without an input buffer
-     - tb04, whole run
-   * - top IR drop
-     - 11.96% on VDD and 27.43% on VSS against 1.5%
-     - tb04, whole run
-   * - top equivalence and RTL comparison
-     - 32 of 2,768 macro inputs differ from the synthesized netlist, all of them slice ``scan_in`` pins, and 9 of 13,478 registers stay undecided
-     - tb04, whole run
-   * - top crossings
-     - 2,352 crossings unlisted in the whole run. With the APB handshake and resets listed, chain 0's ``apb_clk`` segment still ends on a synchronizer's first stage.
-     - tb04, whole run and a crossings-only run
-   * - top macros
-     - the slice master in the top's database keeps the placed abstract's obstructions beside the routed slice's
-     - tb04, whole run
-   * - levels
-     - the top needs the slice's whole run to pass
-     - be05, tb04
+     - 7 pins over the 320 ps limit at the slow corner (worst 423.2 ps at a response-crossbar repeater), 4 at the typical and fast ones; no pin over the capacitance limit
+     - tb14 after its ECO, whole run
    * - flat timing
-     - functional mode setup -318.0 ps at the slow corner, hold -128.4 ps slow and -134.4 ps fast, shift hold -116.7 ps slow and -124.3 ps fast
-     - own check on tb04 with be05
-   * - clock insertion and skew
-     - insertion 629.0 to 909.0 ps at the slow corner and 453.0 to 674.2 ps at the fast one against 595 ps, skew 280.0 and 221.2 ps against 100 ps
-     - own check on tb04 with be05
+     - functional mode setup -34.0 ps at the slow corner, hold -7.5 ps slow and -26.5 ps fast (a slice output into the response crossbar's input register), shift hold -7.5 ps slow and -26.5 ps fast
+     - own check on tb14's base before its ECO, with be08's slice
 
 Hand-off files
 --------------

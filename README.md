@@ -10,9 +10,10 @@ The specification is in `doc/` (reStructuredText): the design plan, the interfac
 
 ## Status
 
-The RTL is frozen, with five fixes to the top that run reports gave the reasons for. The block is **not signed off**: the slice is, the top is not. The slice's whole `signoff run` on be08 is **SIGNOFF PASS** with 28 checks passing; repeated at c520116 on the final report, GDS and views that tb09's `make top-final` had rebuilt from the unchanged ECO database, it gives the same figures (`runs/be08_slice_scan_enable_trees.rst`, `runs/signoff.csv`). The newest top that sign-off has judged is tb11 (t09's placement with every fix up to then: the metadata bits tied, port buffers, scan-enable trees, the spine's clock target moved by -45 ps, the trunk's supply pins connected, a 50 ps setup margin at global route, and in its ECO the reset synchronizers' pin delays and the SDC's early derate on the slice model). It routed in 2 h 14 min on 10 threads with no violation (`runs/tb11_top_setup_margin.rst`). Its routed ECO has not finished: with access retries it stopped three times on DRT-1231 at scan pins that no repair had touched, each stop starting the route over, and it was ended after 2 h 49 min. So sign-off's logic, layout, timing and levels groups ran on tb11's final base before any routed ECO, as tb08's had: 14 checks pass (size, structure, placement, equivalence, the RTL comparison, macros, power at 394.36 mW, parasitics, corners, routing, exceptions, clocks, constrained, sdc), and crossings, grid and levels hold, their pending rows removed; open are setup -52.9 ps at SS on 13 endpoints, hold -16.0 ps at FF on 3, shift-mode removal -19.3 ps, 298 slew pins at SS (tb08: 1,117) and IR 2.17% on VDD and 1.94% on VSS against 1.5%. The own clock check reads 498.9 to 600.9 ps at SS with 102.0 ps of skew (tb08: 624.5 and 126.8 ps). tb12 (`runs/tb12_top_meta_register_grid_and_sources.rst`) is a new placement, t10, that puts the metadata input register under its pins in the north margin and gives the grid M7 straps at every slice's centre line and M8 straps between the two rows' M6 straps (`runs/t10_top_meta_register_and_grid.rst`), with a tree that hangs the spine's end groups on the channels' branch points. Its global route ends with no overflow, and its detailed route with no violation in 2 h 14 min. Sign-off's groups on its final base, before any routed ECO, pass 17 checks: IR now passes (1.14% on VDD, 1.33% on VSS against 1.5%), and its pending row is removed. Open are setup -62.8 ps at SS on 55 endpoints (now `req1_valid` into link 1's pin registers; `meta_valid` is gone), hold -2.2 ps at FF on 9 endpoints, shift-mode removal -20.9 ps, 314 slew pins and 4 capacitance pins at SS. The own clock check passes on it: 506.6 to 590.2 ps at SS with 83.6 ps of skew (limits 595 and 100 ps), and 357.4 to 430.0 ps with 72.6 ps at FF. Figures name their run: the slice's come from be08 (flow at 4a222e9); the top's from tb08 (detailed route, finishing and the sign-off groups at 97924a7), t09 (RTL and flow at b93b517), tb09 and tb10 (records of each), tb11 (back end at 2458153), and t10 and tb12 (flow at d7d9685), or, where marked, from earlier runs.
+The RTL is frozen, with five fixes to the top that run reports gave the reasons for. The block is **not signed off**: the slice is, the top is not. The slice's whole `signoff run` is **SIGNOFF PASS**: on be08 (28 checks then), and again on this machine's rebuild of the slice from the committed files, with the same figures and 29 checks passing (`runs/tb14_top_port_inputs_and_tree_resets.rst`). The newest top is tb14 (record as above; flow at 5234e8b): t11, the top's placement rebuilt from the committed files, with the input ports' first buffers moved beside their pins, the reset synchronizers' pin delays built in the tree step, slew repair ahead of setup repair there, and 20% slew and capacitance margins at global route. Its global route ends with no overflow at +4.1 ps and +10.0 ps (tb12: -17.0 and +9.7 ps), its detailed route with no violation in 1 h 2 min on 10 threads, and its routed ECO, which now routes every signal net again from its incremental global route, is the first since tb09's to finish (1 h 21 min, no violation). Sign-off's whole run on tb14's ECO (`build/signoff/tb14_eco_whole`) leaves the top open: hold, removal, capacitance, IR, LVS, gate-level simulation, the bench, mutants and coverage pass among the rest, and open are setup -23.2 ps at SS on 19 endpoints (the mesh links' input queues through the request crossbar, and `req1_valid`), output setup -8.8 ps on `hbm0_flit[7]`, and 7 pins over the slew limit at SS (4 at TT and FF), mostly response-crossbar wire buffers; its DRC check was still running at this commit. The own clock check passes on tb14's base (503.6 to 588.8 ps at SS, skew 85.3 ps). Figures name their run: the slice's come from be08 (flow at 4a222e9) and its rebuild in tb14's record; the top's from tb08 (detailed route, finishing and the sign-off groups at 97924a7), t09 (RTL and flow at b93b517), tb09 and tb10 (records of each), tb11 (back end at 2458153), t10 and tb12 (flow at d7d9685), and t11, tb13 and tb14 (flow at f1cbbd9, ECO at 5234e8b), or, where marked, from earlier runs.
 
 Closed:
+- Top hold, shift-mode removal, capacitance and the routed ECO (tb14, `runs/tb14_top_port_inputs_and_tree_resets.rst`). The reset synchronizers' pin delays are built in the tree step, so removal passes on the routed base without any ECO (tb12's base: -20.9 ps). The routed ECO now takes every signal net's wires off and routes them again from its incremental global route, since tb11's had stopped three times on DRT-1231 at untouched scan pins and no full route ever had; tb14's finished with no violation in 1 h 21 min, with 70 slew buffers, 21 resizings and 319 hold buffers. On its result sign-off's whole run passes hold at every corner and mode (the base read -7.5 ps at SS and -7.1 ps at FF), capacitance, IR (1.33%), LVS, gate-level simulation (24 of 24), the bench, mutants and coverage; its DRC check was still running at this commit.
 - Top IR and clock insertion (tb12's final base). Sign-off's drop analysis draws each slice's current from the middle of its M6 straps, and tb11's drop followed the distance from there to the nearest M7 strap. t10's grid puts M7 straps 0.45 um either side of every slice's centre line and M8 straps between the rows' M6 straps; sign-off reads 1.14% on VDD and 1.33% on VSS (tb11: 2.17% and 1.94%; the own estimate `make top-ir-estimate` had read 1.11% and 1.29% on the floorplan). With the spine's end groups on the channels' branch points, the own clock check passes: 506.6 to 590.2 ps at SS, skew 83.6 ps (tb11: 600.9 ps and 102.0 ps). Both pending rows are removed.
 - Top grid, crossings and levels (tb11's final base): with the trunk's supply pins connected in the tree step, the grid check passes; the scan inputs' crossing into the slices, listed as static in functional mode, passes the crossings check; and the slice's repeated whole run satisfies the level check. Their pending rows are removed, as sign-off asked (`runs/tb11_top_setup_margin.rst`).
 - The top routes: tb08's detailed route ended with no violation in 2 h 9 min on 10 threads (24,356 after its first pass, against 33,449 and 5 h 20 min in tb03), and sign-off's equivalence, RTL comparison, macros, clocks, structure, placement, routing, power, sdc, constrained and exceptions checks pass on it; their pending rows are removed (`runs/tb08_top_response_register.rst`).
@@ -46,8 +47,8 @@ Open (each is in `signoff/pending` where sign-off judges it):
 - Top global route: the step with the flow's repair now ends: tb08 (112 overflows on M6 and M7, none over 1 a gcell, 79 minutes) and tb09 (37, 91 minutes); the detailed router cleared tb08's in 2 h 9 min with no violation left. Where the overflows lie was not read, since the router's report lists only the 2D view. The top skips the antenna repair, which without a diode cell in the kit left the router without routes (tb08's first attempt, EST-0005).
 - Top slew: 1,117 pins over the limit at SS on tb08 (161 `meta_flit` pins up to 1.152 ns, `scan_out[7]` at 1.069 ns, then mostly response-crossbar pins with a median of 349 ps) and 3 over the capacitance limit. Each class has its fix at the cause (`runs/tb09_top_slew_causes.rst`): the RTL ties metadata bits [83:64] in the top, output ports driven from afar get a buffer beside them, the top's clock-gate SE nets are trees, and global route repairs to a 10% margin; tb09 has one slew pin at global route. On tb11's final base, before any routed ECO, 298 pins are over at SS (worst 522.4 ps at a response-crossbar wire buffer) and one over the capacitance limit. Grid and IR: tb08's trunk inverters had their supply pins on no net, since `global_connect` skips do-not-touch cells; the tree now connects them, and on tb11 the grid check passes and IR runs, at 2.17% on VDD and 1.94% on VSS against 1.5%. Sign-off's analysis draws each slice's current from the middle of its M6 supply straps, and the drop followed the distance from there to the nearest M7 strap (0.8 um in the outer columns, 2.6 to 4.5 um in the inner ones). t10's grid has M7 straps at 3.6 um, 0.45 um either side of every slice's centre line, and M8 straps midway between the two rows' M6 straps of their rail; the own estimate with the slices' power alone reads 1.11% on VDD and 1.29% on VSS (on tb11's grid 2.13%, where sign-off read 2.17%). On tb12's routed base sign-off reads 1.14% and 1.33%, and IR passes. Crossings: the scan inputs into the slices are listed as a static crossing of functional mode, and the check passes on tb11.
 - Clock insertion and skew, own check on tb08 with be08: fails at SS (497.7 to 624.5 ps against 595 ps, skew 126.8 ps against 100 ps; the top's registers at 554.3 to 624.5 ps, about 48 ps behind the slices'), passes at FF (358.5 to 442.1 ps, skew 83.7 ps). The spine's target now moves by -45 ps (`TOP_SPINE_TARGET_OFFSET_PS`); its tree, tb10, reaches global route with the spine at 503.5 to 564.6 ps against 527.0 ps (`port_south_0` 34 ps late at its least delay), setup -34.5 ps by the flow's views, which keep the slices at 214 ps, and hold +10.0 ps (`runs/tb10_top_spine_target.rst`); tb11 routes that tree. Own flat timing on tb08 fails: func setup -60.1 ps, hold -70.0 ps at SS and -57.9 ps at FF (TNS -85.1 ns), mostly from the slices' outputs into the top's registers, which sign-off through the slice views read 30 ps or more better, since the views' output arcs carry the late delay. The top's SDC now derates the slice model early by 0.82 (Top design, section Timing); sign-off's slack check on tb08 with it reads -29.4 ps on 1,228 endpoints at FF, and tb11's routed base, by the flow's timer with it, meets hold everywhere but on link 0's inputs. Own flat timing on tb11's final base reads setup -52.9 ps and hold -36.6 ps at SS and -33.5 ps at FF (TNS -12.0 ns), the hold misses nearly all into the command merge's `gen_command[3]` entries, which the clock check also finds latest (600.4 ps at SS): the derate covers less of the gap there. Those registers hang on `spine_west_1_part2`, one of the groups whose path from their column's tap needed a reach stage and which came 25 to 32 ps after the target; tb12's tree hangs such groups on the channels' branch points, and no spine group needs a reach stage any more (spine 507.8 to 549.6 ps against 531.2 ps at placement estimates); routed, the own clock check passes (506.6 to 590.2 ps at SS, skew 83.6 ps). The tree builder left one leaf of tb12 on no net, which the tree hook now joins to its nearest neighbour's net. Own flat timing on tb12's final base reads setup -62.8 ps at SS (as sign-off) and hold +1.4 ps at SS and -23.7 ps at FF (TNS -1.29 ns, against tb11's -12.0 ns); shift hold -20.9 and -29.4 ps.
-- The top's routed ECO: no run has finished since tb09's. tb11's, with access retries and no halo, stopped three times on DRT-1231 at scan pins of flip-flops that no repair had touched (once in the first pass, twice at the start of the third), and each retry starts the whole route over, 60 to 70 minutes a try; why the router loses those access points was not found. The removal, hold and slew misses wait on it.
-- `make signoff` has not run through in one go. From an empty `build/` it makes each level's placement first; the slice's back end takes about 1 h 40 min beside the top's placement, and the top's back end about 5 h 20 min to GDS by its parts (tree and global route 1 h 50 min on 4 threads, detailed route 2 h 9 min on 10 threads in tb08, where tb03 took 5 h 20 min, final database and ECO about an hour), before sign-off's runs (the top's took 1 h 45 min in tb04). In tb11 the tree, global route and detailed route alone took 4 h 23 min (23 min, 1 h 45 min on 4 threads, 2 h 14 min on 10). It does not yet fit in six hours.
+- Top setup and slew after the routed ECO (tb14): setup -23.2 ps at SS on 19 endpoints (17 inside the mesh links' input queues, the worst from link 3's `input_slice` through the request crossbar's arbitration into link 0's credits and write selects, about 1.15 ns of logic and wire along the south margin; 2 from `req1_valid` into link 1's pin registers), output setup -8.8 ps on `hbm0_flit[7]`, and 7 pins over the slew limit at SS (worst `u_rsp_xbar/wire4918/A` at 423.2 ps, repeaters of the response crossbar, which the ECO's slew repair left over the limit; why was not taken apart). The ECO's own timer read -12.9 ps after its Vt swaps, before its route. Before the ECO the base read -34.0 ps on 41 endpoints and 35 slew pins (tb12's base: -62.8 ps and 314). A second ECO round did not fit in this session.
+- `make signoff` has not run through in one go. On this session's machine its parts took: the slice's placement 13 min, its back end to views 38 min on 8 threads beside the top's placement (10 min on 4), the top's tree 7.5 min and global route 25 min on 4 threads, detailed route 1 h 2 min on 10, the base's report and GDS about 15 min, the routed ECO 1 h 21 min on 10 and its report and GDS about 15 min, the slice's whole run about 25 min, the top's whole run about 40 min and the own checks about 45 min: about 6 h in a row, so it does not yet fit in six hours with its checks.
 - Slice mutant survivors: the slice's whole run, repeated on be08 at b3d5464 (SIGNOFF PASS, 28 checks), catches 27 of 30 and 19 of 20 with three survivors, 4, 6 and 96; mutant 27 (`u_out.g_link[2].load` stuck at 1), which survived the first whole run on be08, is caught by the slice bench's `full_link_queue`, which holds link 2's queue full with its head at each of the four entries. Mutant 0 is caught by a case of the top bench's `r6_rsp_credit`. 4, 6 and 96 were judged equivalent by reading the RTL and by hashing every slice output in every cycle of all twelve bench runs against the RTL's; no formal proof was run. The interface specification does not bound how late the top may return a slice's response credits, which mutant 27's test relies on.
 - Top mutant survivors: four mutants of the last draw change nothing at the pins (3: a blocked pick's way; 23: extra footprint reads; 99: the reset of one drain flag during the SRAM clear; 100: the reset of one S3 select bit, recomputed before use), so no bench check can catch them. The commit messages of f06a9d4 and 3cf4c45 say that they catch mutants 3 and 100; their tests catch only a wider hand-made form of each, not the drawn mutants.
 - Weaknesses: the 10-entry tracker holds the lookup rate only while far fills take under about 250 ns (the design plan, section Fill tracker); one not-found install at a time per slice caps pages new to HBM at about 0.5% of a slice's lookups; the south margin of the top is crowded with the mesh links' port registers; the step from slice 0 into chain 0's `apb_clk` flops has no lockup latch and holds only because `apb_clk` reaches its flops long before `core_clk` reaches the slice's.
@@ -69,16 +70,16 @@ Open (each is in `signoff/pending` where sign-off judges it):
 | slice hold WNS, sign-off, worst corner | 0 | +3.0 ps after 10 hold swaps to RVT (-1.5 ps before) | slice whole run on be08 |
 | slice pins over the 320 ps slew limit | 0 | 0 (be07: 26 at SS, 30 at FF, clock-gate SE pins) | slice whole run on be08 |
 | slice detailed-route violations | 0 | 0, in 62.0 min on 8 threads (be04: 2 h 43 min) | be08 |
-| top setup / hold at global route | 0 / 0 | -17.0 ps / +9.7 ps with repair, no overflow (tb12); -22.4 ps / +9.8 ps, 44 overflows (tb11); -14.3 ps / +10.1 ps, 37 overflows (tb09) | tb12, tb11, tb09 |
-| top detailed-route violations | 0 | 0, in 2 h 9 min on 10 threads (tb03: 5 h 20 min) | tb08 |
+| top setup / hold at global route | 0 / 0 | +4.1 ps / +10.0 ps with repair, no overflow (tb14); -17.0 ps / +9.7 ps, no overflow (tb12); -22.4 ps / +9.8 ps, 44 overflows (tb11) | tb14, tb12, tb11 |
+| top detailed-route violations | 0 | 0, in 1 h 2 min on 10 threads (tb14, this machine; tb08: 2 h 9 min, tb03: 5 h 20 min on the replaced one); the routed ECO of every signal net: 0 in 1 h 21 min | tb14, tb08 |
 | SLVT instances | 0 | 0 at both levels | Vt mix report, be08 and t04 |
 | slice starting utilization | 54% | 53.3% | floorplan target check at 27882c4 |
-| core_clk insertion from the corner pin / skew | 595 ps / 100 ps | 506.6 to 590.2 ps / 83.6 ps (slow), 357.4 to 430.0 ps / 72.6 ps (fast), 5% OCV; tb11: 600.9 ps / 102.0 ps | own check on tb12's final base with be08 |
+| core_clk insertion from the corner pin / skew | 595 ps / 100 ps | 503.6 to 588.8 ps / 85.3 ps (slow), 360.8 to 429.3 ps / 68.6 ps (fast), 5% OCV; tb12: 590.2 ps / 83.6 ps | own check on tb14's final base with the rebuilt slice |
 | top registers against the slices' registers | within about 25 ps | routed: top 554.3 to 624.5 ps, slices 497.7 to 583.1 ps (SS, 5% OCV); estimates: spine 546.6 to 586.8 ps against 570.2 | own check on tb08, tb08 tree |
-| static IR drop, slice / top | 0.5% / 1.5% | slice 0.30% VDD, 0.34% VSS; top 1.14% VDD, 1.33% VSS (tb11: 2.17% and 1.94%; own estimate on t10's floorplan with the slices alone 1.11% and 1.29%) | slice whole run on be08, sign-off groups on tb12's final base |
-| top setup / hold at sign-off | 0 / 0 | -62.8 ps at SS (55 endpoints) / -2.2 ps at FF (9 endpoints), before any routed ECO; tb11: -52.9 ps (13) / -16.0 ps (3) | sign-off groups on tb12's final base |
-| top pins over the 320 ps slew limit | 0 | 314 at SS (worst 457.9 ps at a link 0 input gate) and 4 capacitance pins, before any routed ECO; tb11: 298 and 1 | sign-off groups on tb12's final base |
-| signoff at both levels | SIGNOFF PASS | slice: SIGNOFF PASS, 28 checks; top: logic, layout, timing and levels groups 17 pass, open slack and electrical | slice whole run on be08 (repeated at c520116), sign-off groups on tb12's final base |
+| static IR drop, slice / top | 0.5% / 1.5% | slice 0.30% VDD, 0.34% VSS; top 1.14% VDD (7.98 mV), 1.33% VSS (9.28 mV) (tb11: 2.17% and 1.94%) | slice whole run on be08, top whole run on tb14's ECO |
+| top setup / hold at sign-off | 0 / 0 | -23.2 ps at SS (19 endpoints) and output setup -8.8 ps / hold met at every corner, after the routed ECO; base before it -34.0 ps (41) / -7.5 ps; tb12's base -62.8 ps (55) / -2.2 ps (9) | whole run on tb14's ECO, groups on tb14's and tb12's bases |
+| top pins over the 320 ps slew limit | 0 | 7 at SS, 4 at TT and FF (worst 423.2 ps at a response-crossbar repeater), no capacitance pin, after the routed ECO; base before it 35 and 1; tb12's base 314 and 4 | whole run on tb14's ECO, groups on tb14's and tb12's bases |
+| signoff at both levels | SIGNOFF PASS | slice: SIGNOFF PASS, 29 checks; top: OPEN on slack and electrical, every other check that had ended passing (DRC still running at this commit) | slice whole run on the rebuilt slice (be08's figures), top whole run on tb14's ECO |
 
 Slack figures before detailed routing rest on the kit's typical-only SRAM views and estimated parasitics.
 
