@@ -258,7 +258,7 @@ Timing with the slice's netlist and SPEF, as in our flat timing check, covers th
 Not signed off
 --------------
 
-The slice's whole sign-off run is SIGNOFF PASS (be08, and its unchanged rebuild for tb14). The top's whole run on tb14 after its routed ECO is open on slack and electrical; every other check that had ended when these notes were written passes, and its DRC check was still running. Every item below stands in ``signoff/pending``.
+The slice's whole sign-off run is SIGNOFF PASS (be08, and its unchanged rebuild for tb14). The top's whole run on tb14 after its routed ECO is open on slack and electrical; 27 checks pass, DRC and LVS among them, and its record check failed on the top's figures recorded from tb04, 11 of which were then rewritten from tb14. Every item below stands in ``signoff/pending``.
 
 .. list-table::
    :header-rows: 1

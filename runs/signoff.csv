@@ -16,21 +16,21 @@ dct_slice,setup_slack_ns,0.021128
 dct_slice,synth_cells,39587
 dct_slice,timed_endpoints,35038
 dct_slice,wire_length_um,342555
-dct_top,bench_cycles,14352
-dct_top,bench_hit_latency_cycles,8
-dct_top,bench_lookups_per_kcycle,3710
-dct_top,bench_sector_miss_pct_x100,150
-dct_top,bench_tag_miss_pct_x100,57
+dct_top,bench_cycles,14232
+dct_top,bench_hit_latency_cycles,9
+dct_top,bench_lookups_per_kcycle,3678
+dct_top,bench_sector_miss_pct_x100,146
+dct_top,bench_tag_miss_pct_x100,49
 dct_top,cell_area_um2,10716.2
 dct_top,core_area_um2,233533
 dct_top,die_area_um2,235754
 dct_top,excepted_endpoints,1048
 dct_top,exceptions,16
-dct_top,hold_slack_ns,-0.135246
+dct_top,hold_slack_ns,0.004432
 dct_top,max_delays_ns,11.25
 dct_top,period_ns,1.25
-dct_top,power_mw,387.05
-dct_top,setup_slack_ns,-0.317965
-dct_top,synth_cells,42888
+dct_top,power_mw,394.551
+dct_top,setup_slack_ns,-0.023158
+dct_top,synth_cells,42534
 dct_top,timed_endpoints,58317
-dct_top,wire_length_um,1.26883e+06
+dct_top,wire_length_um,1.27019e+06

@@ -202,7 +202,8 @@ Sign-off's whole run on the ECO
 
     PASS  lock, design, size, bench (16 of 16), placement, structure, crossings, coverage, grid,
           equiv, macros, rtl, parasitics, corners, gatesim (24 of 24), power, lvs, exceptions,
-          clocks, constrained, sdc, ir, mutants, routing
+          clocks, constrained, sdc, ir, mutants, routing, drc, levels, goals
+    FAIL  record       13 of 20 items passed
     OPEN  electrical   fail slew/func/SS: 7 pins over; worst u_rsp_xbar/wire4918/A 0.4232 ns (at most 0.32)
                        fail slew/func/TT and FF: 4 pins over each
     OPEN  slack        fail setup/func/SS: -0.023158 ns, gen_link[3].u_link_in/input_slice[0]$_SDFFE_PN0P_/QN to
@@ -220,3 +221,25 @@ repeater and two gates of the command merge (324 and 328 ps), which the
 ECO's slew repair, on the base's extracted wires, left over the limit; why
 was not taken apart. The mutant run keeps the top's
 four survivors (3, 23, 99 and 100).
+
+The run took 69 minutes, most of it the DRC deck (on 483 of the die's 2,415
+windows, the draw that sign-off makes; 585,841 markers in 19 rules that
+stock blocks break too, which it does not judge). Its end::
+
+    figures: ... synth_cells=42534 ... cell_area_um2=10448 wire_length_um=1.2702e+06 power_mw=394.55
+             period_ns=1.25 setup_slack_ns=-0.023158 hold_slack_ns=0.004432 timed_endpoints=60715 ...
+    SIGNOFF FAIL dct_top (not signed off): 27 passed; failed: record; open: slack, electrical;
+             not applicable: frozen, antenna, rebuilt, faults
+
+The record check compares the run's figures with the top's in
+``runs/signoff.csv``, which were still tb04's: the bench's hit latency (9
+cycles since the response register, recorded 8), tag and sector miss rates,
+cell area, setup and hold slack and the timed endpoints. A run of the checks
+that give those figures with ``--record``
+(``signoff run signoff/dct_top.toml --only bench,size,slack,power,routing,record --record``,
+in ``build/signoff/tb14_record``, 17 minutes) wrote 11 of tb14's figures (the
+bench's five, synthesized cells, setup and hold slack, power, wire length and
+the period's). Cell area (10,448 um2, recorded 10,716.2) and the timed
+endpoints (60,715, recorded 58,317) come from the placement and constraint
+checks; a second run of those with ``--record`` was stopped after 12 minutes
+to land, so the record check still fails on those two.

@@ -10,10 +10,10 @@ The specification is in `doc/` (reStructuredText): the design plan, the interfac
 
 ## Status
 
-The RTL is frozen, with five fixes to the top that run reports gave the reasons for. The block is **not signed off**: the slice is, the top is not. The slice's whole `signoff run` is **SIGNOFF PASS**: on be08 (28 checks then), and again on this machine's rebuild of the slice from the committed files, with the same figures and 29 checks passing (`runs/tb14_top_port_inputs_and_tree_resets.rst`). The newest top is tb14 (record as above; flow at 5234e8b): t11, the top's placement rebuilt from the committed files, with the input ports' first buffers moved beside their pins, the reset synchronizers' pin delays built in the tree step, slew repair ahead of setup repair there, and 20% slew and capacitance margins at global route. Its global route ends with no overflow at +4.1 ps and +10.0 ps (tb12: -17.0 and +9.7 ps), its detailed route with no violation in 1 h 2 min on 10 threads, and its routed ECO, which now routes every signal net again from its incremental global route, is the first since tb09's to finish (1 h 21 min, no violation). Sign-off's whole run on tb14's ECO (`build/signoff/tb14_eco_whole`) leaves the top open: hold, removal, capacitance, IR, LVS, gate-level simulation, the bench, mutants and coverage pass among the rest, and open are setup -23.2 ps at SS on 19 endpoints (the mesh links' input queues through the request crossbar, and `req1_valid`), output setup -8.8 ps on `hbm0_flit[7]`, and 7 pins over the slew limit at SS (4 at TT and FF), mostly response-crossbar wire buffers; its DRC check was still running at this commit. The own clock check passes on tb14's base (503.6 to 588.8 ps at SS, skew 85.3 ps). Figures name their run: the slice's come from be08 (flow at 4a222e9) and its rebuild in tb14's record; the top's from tb08 (detailed route, finishing and the sign-off groups at 97924a7), t09 (RTL and flow at b93b517), tb09 and tb10 (records of each), tb11 (back end at 2458153), t10 and tb12 (flow at d7d9685), and t11, tb13 and tb14 (flow at f1cbbd9, ECO at 5234e8b), or, where marked, from earlier runs.
+The RTL is frozen, with five fixes to the top that run reports gave the reasons for. The block is **not signed off**: the slice is, the top is not. The slice's whole `signoff run` is **SIGNOFF PASS**: on be08 (28 checks then), and again on this machine's rebuild of the slice from the committed files, with the same figures and 29 checks passing (`runs/tb14_top_port_inputs_and_tree_resets.rst`). The newest top is tb14 (record as above; flow at 5234e8b): t11, the top's placement rebuilt from the committed files, with the input ports' first buffers moved beside their pins, the reset synchronizers' pin delays built in the tree step, slew repair ahead of setup repair there, and 20% slew and capacitance margins at global route. Its global route ends with no overflow at +4.1 ps and +10.0 ps (tb12: -17.0 and +9.7 ps), its detailed route with no violation in 1 h 2 min on 10 threads, and its routed ECO, which now routes every signal net again from its incremental global route, is the first since tb09's to finish (1 h 21 min, no violation). Sign-off's whole run on tb14's ECO (`build/signoff/tb14_eco_whole`) leaves the top open: hold, removal, capacitance, IR, LVS, gate-level simulation, the bench, mutants and coverage pass among the rest, and open are setup -23.2 ps at SS on 19 endpoints (the mesh links' input queues through the request crossbar, and `req1_valid`), output setup -8.8 ps on `hbm0_flit[7]`, and 7 pins over the slew limit at SS (4 at TT and FF), mostly response-crossbar wire buffers. 27 checks pass, DRC and LVS among them; the run's `record` check failed, since `runs/signoff.csv` still held tb04's figures for the top, and a run with `--record` of bench, size, slack, power and routing wrote 11 of tb14's figures; cell area and the timed endpoints, which the placement and constraint checks give, are still tb04's (a second run with `--record` was stopped after 12 minutes), so the record check still fails. The own clock check passes on tb14's base (503.6 to 588.8 ps at SS, skew 85.3 ps). Figures name their run: the slice's come from be08 (flow at 4a222e9) and its rebuild in tb14's record; the top's from tb08 (detailed route, finishing and the sign-off groups at 97924a7), t09 (RTL and flow at b93b517), tb09 and tb10 (records of each), tb11 (back end at 2458153), t10 and tb12 (flow at d7d9685), and t11, tb13 and tb14 (flow at f1cbbd9, ECO at 5234e8b), or, where marked, from earlier runs.
 
 Closed:
-- Top hold, shift-mode removal, capacitance and the routed ECO (tb14, `runs/tb14_top_port_inputs_and_tree_resets.rst`). The reset synchronizers' pin delays are built in the tree step, so removal passes on the routed base without any ECO (tb12's base: -20.9 ps). The routed ECO now takes every signal net's wires off and routes them again from its incremental global route, since tb11's had stopped three times on DRT-1231 at untouched scan pins and no full route ever had; tb14's finished with no violation in 1 h 21 min, with 70 slew buffers, 21 resizings and 319 hold buffers. On its result sign-off's whole run passes hold at every corner and mode (the base read -7.5 ps at SS and -7.1 ps at FF), capacitance, IR (1.33%), LVS, gate-level simulation (24 of 24), the bench, mutants and coverage; its DRC check was still running at this commit.
+- Top hold, shift-mode removal, capacitance and the routed ECO (tb14, `runs/tb14_top_port_inputs_and_tree_resets.rst`). The reset synchronizers' pin delays are built in the tree step, so removal passes on the routed base without any ECO (tb12's base: -20.9 ps). The routed ECO now takes every signal net's wires off and routes them again from its incremental global route, since tb11's had stopped three times on DRT-1231 at untouched scan pins and no full route ever had; tb14's finished with no violation in 1 h 21 min, with 70 slew buffers, 21 resizings and 319 hold buffers. On its result sign-off's whole run passes hold at every corner and mode (the base read -7.5 ps at SS and -7.1 ps at FF), capacitance, IR (1.33%), LVS, DRC (the deck on 483 of the die's 2,415 windows, as sign-off draws them), gate-level simulation (24 of 24), the bench, mutants and coverage.
 - Top IR and clock insertion (tb12's final base). Sign-off's drop analysis draws each slice's current from the middle of its M6 straps, and tb11's drop followed the distance from there to the nearest M7 strap. t10's grid puts M7 straps 0.45 um either side of every slice's centre line and M8 straps between the rows' M6 straps; sign-off reads 1.14% on VDD and 1.33% on VSS (tb11: 2.17% and 1.94%; the own estimate `make top-ir-estimate` had read 1.11% and 1.29% on the floorplan). With the spine's end groups on the channels' branch points, the own clock check passes: 506.6 to 590.2 ps at SS, skew 83.6 ps (tb11: 600.9 ps and 102.0 ps). Both pending rows are removed.
 - Top grid, crossings and levels (tb11's final base): with the trunk's supply pins connected in the tree step, the grid check passes; the scan inputs' crossing into the slices, listed as static in functional mode, passes the crossings check; and the slice's repeated whole run satisfies the level check. Their pending rows are removed, as sign-off asked (`runs/tb11_top_setup_margin.rst`).
 - The top routes: tb08's detailed route ended with no violation in 2 h 9 min on 10 threads (24,356 after its first pass, against 33,449 and 5 h 20 min in tb03), and sign-off's equivalence, RTL comparison, macros, clocks, structure, placement, routing, power, sdc, constrained and exceptions checks pass on it; their pending rows are removed (`runs/tb08_top_response_register.rst`).
@@ -79,7 +79,7 @@ Open (each is in `signoff/pending` where sign-off judges it):
 | static IR drop, slice / top | 0.5% / 1.5% | slice 0.30% VDD, 0.34% VSS; top 1.14% VDD (7.98 mV), 1.33% VSS (9.28 mV) (tb11: 2.17% and 1.94%) | slice whole run on be08, top whole run on tb14's ECO |
 | top setup / hold at sign-off | 0 / 0 | -23.2 ps at SS (19 endpoints) and output setup -8.8 ps / hold met at every corner, after the routed ECO; base before it -34.0 ps (41) / -7.5 ps; tb12's base -62.8 ps (55) / -2.2 ps (9) | whole run on tb14's ECO, groups on tb14's and tb12's bases |
 | top pins over the 320 ps slew limit | 0 | 7 at SS, 4 at TT and FF (worst 423.2 ps at a response-crossbar repeater), no capacitance pin, after the routed ECO; base before it 35 and 1; tb12's base 314 and 4 | whole run on tb14's ECO, groups on tb14's and tb12's bases |
-| signoff at both levels | SIGNOFF PASS | slice: SIGNOFF PASS, 29 checks; top: OPEN on slack and electrical, every other check that had ended passing (DRC still running at this commit) | slice whole run on the rebuilt slice (be08's figures), top whole run on tb14's ECO |
+| signoff at both levels | SIGNOFF PASS | slice: SIGNOFF PASS, 29 checks; top: SIGNOFF FAIL on the record check (figures recorded from tb04, 11 of them since rewritten from tb14) and open on slack and electrical, 27 checks passing, DRC and LVS among them | slice whole run on the rebuilt slice (be08's figures), top whole run on tb14's ECO |
 
 Slack figures before detailed routing rest on the kit's typical-only SRAM views and estimated parasitics.
 
