@@ -48,7 +48,7 @@ Open (each is in `signoff/pending` where sign-off judges it):
 - Top slew: 1,117 pins over the limit at SS on tb08 (161 `meta_flit` pins up to 1.152 ns, `scan_out[7]` at 1.069 ns, then mostly response-crossbar pins with a median of 349 ps) and 3 over the capacitance limit. Each class has its fix at the cause (`runs/tb09_top_slew_causes.rst`): the RTL ties metadata bits [83:64] in the top, output ports driven from afar get a buffer beside them, the top's clock-gate SE nets are trees, and global route repairs to a 10% margin; tb09 has one slew pin at global route. On tb11's final base, before any routed ECO, 298 pins are over at SS (worst 522.4 ps at a response-crossbar wire buffer) and one over the capacitance limit. Grid and IR: tb08's trunk inverters had their supply pins on no net, since `global_connect` skips do-not-touch cells; the tree now connects them, and on tb11 the grid check passes and IR runs, at 2.17% on VDD and 1.94% on VSS against 1.5%. Sign-off's analysis draws each slice's current from the middle of its M6 supply straps, and the drop followed the distance from there to the nearest M7 strap (0.8 um in the outer columns, 2.6 to 4.5 um in the inner ones). t10's grid has M7 straps at 3.6 um, 0.45 um either side of every slice's centre line, and M8 straps midway between the two rows' M6 straps of their rail; the own estimate with the slices' power alone reads 1.11% on VDD and 1.29% on VSS (on tb11's grid 2.13%, where sign-off read 2.17%). On tb12's routed base sign-off reads 1.14% and 1.33%, and IR passes. Crossings: the scan inputs into the slices are listed as a static crossing of functional mode, and the check passes on tb11.
 - Clock insertion and skew, own check on tb08 with be08: fails at SS (497.7 to 624.5 ps against 595 ps, skew 126.8 ps against 100 ps; the top's registers at 554.3 to 624.5 ps, about 48 ps behind the slices'), passes at FF (358.5 to 442.1 ps, skew 83.7 ps). The spine's target now moves by -45 ps (`TOP_SPINE_TARGET_OFFSET_PS`); its tree, tb10, reaches global route with the spine at 503.5 to 564.6 ps against 527.0 ps (`port_south_0` 34 ps late at its least delay), setup -34.5 ps by the flow's views, which keep the slices at 214 ps, and hold +10.0 ps (`runs/tb10_top_spine_target.rst`); tb11 routes that tree. Own flat timing on tb08 fails: func setup -60.1 ps, hold -70.0 ps at SS and -57.9 ps at FF (TNS -85.1 ns), mostly from the slices' outputs into the top's registers, which sign-off through the slice views read 30 ps or more better, since the views' output arcs carry the late delay. The top's SDC now derates the slice model early by 0.82 (Top design, section Timing); sign-off's slack check on tb08 with it reads -29.4 ps on 1,228 endpoints at FF, and tb11's routed base, by the flow's timer with it, meets hold everywhere but on link 0's inputs. Own flat timing on tb11's final base reads setup -52.9 ps and hold -36.6 ps at SS and -33.5 ps at FF (TNS -12.0 ns), the hold misses nearly all into the command merge's `gen_command[3]` entries, which the clock check also finds latest (600.4 ps at SS): the derate covers less of the gap there. Those registers hang on `spine_west_1_part2`, one of the groups whose path from their column's tap needed a reach stage and which came 25 to 32 ps after the target; tb12's tree hangs such groups on the channels' branch points, and no spine group needs a reach stage any more (spine 507.8 to 549.6 ps against 531.2 ps at placement estimates); routed, the own clock check passes (506.6 to 590.2 ps at SS, skew 83.6 ps). The tree builder left one leaf of tb12 on no net, which the tree hook now joins to its nearest neighbour's net. Own flat timing on tb12's final base reads setup -62.8 ps at SS (as sign-off) and hold +1.4 ps at SS and -23.7 ps at FF (TNS -1.29 ns, against tb11's -12.0 ns); shift hold -20.9 and -29.4 ps.
 - Top setup and slew after the routed ECO (tb14): setup -23.2 ps at SS on 19 endpoints (17 inside the mesh links' input queues, the worst from link 3's `input_slice` through the request crossbar's arbitration into link 0's credits and write selects, about 1.15 ns of logic and wire along the south margin; 2 from `req1_valid` into link 1's pin registers), output setup -8.8 ps on `hbm0_flit[7]`, and 7 pins over the slew limit at SS (worst `u_rsp_xbar/wire4918/A` at 423.2 ps, repeaters of the response crossbar, which the ECO's slew repair left over the limit; why was not taken apart). The ECO's own timer read -12.9 ps after its Vt swaps, before its route. Before the ECO the base read -34.0 ps on 41 endpoints and 35 slew pins (tb12's base: -62.8 ps and 314). A second ECO round did not fit in this session.
-- `make signoff` has not run through in one go. On this session's machine its parts took: the slice's placement 13 min, its back end to views 38 min on 8 threads beside the top's placement (10 min on 4), the top's tree 7.5 min and global route 25 min on 4 threads, detailed route 1 h 2 min on 10, the base's report and GDS about 15 min, the routed ECO 1 h 21 min on 10 and its report and GDS about 15 min, the slice's whole run about 25 min, the top's whole run about 40 min and the own checks about 45 min: about 6 h in a row, so it does not yet fit in six hours with its checks.
+- `make signoff` has not run through in one go. On this session's machine its parts took: the slice's placement 13 min, its back end to views 38 min on 8 threads beside the top's placement (10 min on 4), the top's tree 7.5 min and global route 25 min on 4 threads, detailed route 1 h 2 min on 10, the base's report and GDS about 15 min, the routed ECO 1 h 21 min on 10 and its report and GDS about 15 min, the slice's whole run about 25 min, the top's whole run 69 min and the own checks about 45 min: about 6.5 h in a row, so it does not yet fit in six hours with its checks.
 - Slice mutant survivors: the slice's whole run, repeated on be08 at b3d5464 (SIGNOFF PASS, 28 checks), catches 27 of 30 and 19 of 20 with three survivors, 4, 6 and 96; mutant 27 (`u_out.g_link[2].load` stuck at 1), which survived the first whole run on be08, is caught by the slice bench's `full_link_queue`, which holds link 2's queue full with its head at each of the four entries. Mutant 0 is caught by a case of the top bench's `r6_rsp_credit`. 4, 6 and 96 were judged equivalent by reading the RTL and by hashing every slice output in every cycle of all twelve bench runs against the RTL's; no formal proof was run. The interface specification does not bound how late the top may return a slice's response credits, which mutant 27's test relies on.
 - Top mutant survivors: four mutants of the last draw change nothing at the pins (3: a blocked pick's way; 23: extra footprint reads; 99: the reset of one drain flag during the SRAM clear; 100: the reset of one S3 select bit, recomputed before use), so no bench check can catch them. The commit messages of f06a9d4 and 3cf4c45 say that they catch mutants 3 and 100; their tests catch only a wider hand-made form of each, not the drawn mutants.
 - Weaknesses: the 10-entry tracker holds the lookup rate only while far fills take under about 250 ns (the design plan, section Fill tracker); one not-found install at a time per slice caps pages new to HBM at about 0.5% of a slice's lookups; the south margin of the top is crowded with the mesh links' port registers; the step from slice 0 into chain 0's `apb_clk` flops has no lockup latch and holds only because `apb_clk` reaches its flops long before `core_clk` reaches the slice's.
