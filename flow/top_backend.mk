@@ -153,9 +153,24 @@ $(TOP_ECO_RESULTS)/6_0_ports.odb: $(TOP_BE_RESULTS)/6_final.odb $(TOP_BE_ROOT)/f
 	test -f $@
 
 # Settings of the routed ECO, kept in a file that changes only with them
-# ECO_SLEW_MARGIN_PCT: 20 ps under the 320 ps limit
-# ECO_SETUP_MARGIN_PS: Vt swaps only, so the gated link enables (-318 ps at
-#   sign-off, tb03) gain what LVT gives and no more
+# ECO_SLEW_MARGIN_PCT: 10%, 32 ps under the 320 ps limit. tb14's ECO
+#   repaired to 6% on its estimates, and two of u_cmd_merge's nets then read
+#   324 and 328 ps at sign-off after the route.
+# ECO_SPLIT_*: nets with a pin over 280 ps on the extracted wires after
+#   repair_design are split (flow/common/eco_route.tcl), and a net with one
+#   load gets a repeater halfway along its routed wire (ECO_SPLIT_REPEAT).
+#   tb14's ECO left 5 two-pin nets over the limit (u_rsp_xbar/wire4918/A
+#   423 ps, wire4682/A 416 ps, wire4814/A 373 ps, wire11092/A 368 ps,
+#   wire4838/A 332 ps), each from the middle channel to the south margin past
+#   slice 0 on 250 to 270 um of M6 and M7 round the west margin, whose wire
+#   repair_design's estimate read in limits.
+# ECO_SETUP_MARGIN_PS, ECO_SETUP_MOVES: repair_timing's own moves with a
+#   15 ps margin. tb14's ECO swapped Vt alone with no margin and stopped at
+#   -19.5 ps, and sign-off read -23.2 ps after the route (the worst path runs
+#   from link 3's input_slice through the request crossbar into link 0's
+#   pending credits, 1.15 ns with about 300 ps in long wires); the swaps-only
+#   rule dates from the gated link enables (-318 ps at sign-off, tb03), which
+#   are no longer among the misses (tb14's base: -34.0 ps on 41 endpoints).
 # ECO_HOLD_MARGIN_PS, ECO_HOLD_MAX_BUFFER_PCT: the flow's hold margin; the
 #   1,006 fast-corner misses (tb03) are link and scan inputs
 # No port delay: the reset synchronizers missed removal in shift mode by up
@@ -183,7 +198,9 @@ $(TOP_ECO_RESULTS)/6_0_ports.odb: $(TOP_BE_RESULTS)/6_final.odb $(TOP_BE_ROOT)/f
 #   never met DRT-1231; the clock nets keep their wires
 # No port buffer: on tb08 scan_in[0] drives a buffer, and sign-off's check that
 #   every port has one passes (tb04's scan_in[0] met logic directly)
-TOP_ECO_SETTINGS_VALUES = TOP_ECO_ROUTE=$(TOP_ECO_ROUTE) ECO_SLEW_MARGIN_PCT=6 ECO_SETUP_MARGIN_PS=0 \
+TOP_ECO_SETTINGS_VALUES = TOP_ECO_ROUTE=$(TOP_ECO_ROUTE) ECO_SLEW_MARGIN_PCT=10 \
+  ECO_SPLIT_SLEW_PS=280 ECO_SPLIT_LOADS=16 ECO_SPLIT_BUFFER_CELL=BUFx6f_ASAP7_75t_L ECO_SPLIT_REPEAT=1 \
+  ECO_SETUP_MARGIN_PS=15 ECO_SETUP_MOVES=all \
   ECO_HOLD_MARGIN_PS=10 ECO_HOLD_MAX_BUFFER_PCT=3 \
   TOP_RESET_DELAY_CELL=BUFx2_ASAP7_75t_R TOP_RESET_DELAY_STAGES=4 TOP_RESET_DELAY_MASTER=DFFASRHQNx1_ASAP7_75t_L \
   ECO_ACCESS_RETRIES=6 ECO_REROUTE_ALL=1

@@ -11,7 +11,9 @@
 #                          at the port
 #   ECO_SLEW_MARGIN_PCT    repair_design, with that margin under the slew
 #                          limit
-#   ECO_SETUP_MARGIN_PS    setup repair by Vt swaps only
+#   ECO_SETUP_MARGIN_PS    setup repair by Vt swaps only, or by the moves
+#                          that ECO_SETUP_MOVES names (repair_timing's
+#                          -sequence; "all" for its default moves)
 #   ECO_HOLD_MARGIN_PS     hold repair, with at most ECO_HOLD_MAX_BUFFER_PCT of
 #                          the instances in buffers
 # New and resized cells are legalized with every other cell locked; the wires
@@ -27,7 +29,8 @@
 # route, with the repairs in place; the clock nets keep theirs.
 # ECO_SPLIT_SLEW_PS, ECO_SPLIT_LOADS and
 # ECO_SPLIT_BUFFER_CELL split the nets that repair_design leaves over the
-# slew target.
+# slew target; with ECO_SPLIT_REPEAT = 1 a group of one load gets its buffer
+# halfway along the wire, as a repeater.
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -201,6 +204,40 @@ if {[eco_setting ECO_SLEW_MARGIN_PCT] ne ""} {
 # 366 ps, so it left them alone. The loads of each net with a pin over
 # ECO_SPLIT_SLEW_PS on the extracted wires are split by place into groups of
 # at most ECO_SPLIT_LOADS, each behind a new ECO_SPLIT_BUFFER_CELL at its centre.
+# A group of one load has its centre on the load itself, where a buffer
+# shortens no wire: tb14's routed ECO left u_rsp_xbar/wire4918/A at 423 ps
+# (sign-off at SS), the one load of a BUFx6f 134 um away on 66 fF, since
+# repair_design's estimate of that wire read it in limits. With
+# ECO_SPLIT_REPEAT = 1 such a buffer stands halfway along the wire instead:
+# halfway along the routed wire of a net with one load (that net ran 266 um
+# on M6 and M7 round the west margin, past slice 0, whose middle a straight
+# line crosses), else halfway between the driver and the load.
+proc eco_wire_midpoint {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} { return {} }
+  set walker [odb::new_dbWirePathItr]
+  set path [odb::new_dbWirePath]
+  set piece [odb::new_dbWirePathShape]
+  $walker begin $wire
+  set segments {}
+  set total 0
+  while {[$walker getNextPath $path]} {
+    while {[$walker getNextShape $piece]} {
+      set shape [odb::dbWirePathShape_shape_get $piece]
+      if {[$shape isVia]} continue
+      set length [expr {max([$shape getDX], [$shape getDY])}]
+      lappend segments [list $length [expr {([$shape xMin] + [$shape xMax]) / 2}] [expr {([$shape yMin] + [$shape yMax]) / 2}]]
+      incr total $length
+    }
+  }
+  set reached 0
+  foreach segment $segments {
+    lassign $segment length x y
+    incr reached $length
+    if {2 * $reached >= $total} { return [list $x $y] }
+  }
+  return {}
+}
 if {[eco_setting ECO_SPLIT_SLEW_PS] ne ""} {
   set split_master [[ord::get_db] findMaster $::env(ECO_SPLIT_BUFFER_CELL)]
   if {$split_master eq "NULL"} { error "eco_route: no master $::env(ECO_SPLIT_BUFFER_CELL)" }
@@ -213,11 +250,25 @@ if {[eco_setting ECO_SPLIT_SLEW_PS] ne ""} {
     dict set split_nets [$net getName] $net
   }
   set split_count 0
+  set repeat [expr {[eco_setting ECO_SPLIT_REPEAT] eq "1"}]
   dict for {name net} $split_nets {
+    # The driver's place: an output pin's cell, or an input port
+    set driver_xy {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver_xy [[$iterm getInst] getLocation] }
+    }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        set box [$bterm getBBox]
+        set driver_xy [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+      }
+    }
     set loads {}
     foreach iterm [$net getITerms] {
       if {[$iterm isInputSignal]} { lappend loads $iterm }
     }
+    set middle {}
+    if {$repeat && [llength $loads] == 1} { set middle [eco_wire_midpoint $net] }
     set xs {}
     set ys {}
     foreach iterm $loads {
@@ -247,7 +298,22 @@ if {[eco_setting ECO_SPLIT_SLEW_PS] ne ""} {
       }
       [$buffer findITerm A] connect $net
       [$buffer findITerm Y] connect $output
-      $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+      set x [expr {$sum_x / [llength $group]}]
+      set y [expr {$sum_y / [llength $group]}]
+      if {$repeat && [llength $group] == 1} {
+        if {[llength $middle] == 2} {
+          lassign $middle x y
+          set along "its routed wire"
+        } else {
+          if {$driver_xy eq ""} { error "eco_route: no driver on $name for a repeater" }
+          lassign $driver_xy driver_x driver_y
+          set x [expr {($x + $driver_x) / 2}]
+          set y [expr {($y + $driver_y) / 2}]
+          set along "the line from its driver"
+        }
+        puts "eco_route: repeater eco_split_$split_count halfway along $name, on $along"
+      }
+      $buffer setLocation $x $y
       $buffer setPlacementStatus PLACED
       incr split_count
     }
@@ -255,8 +321,19 @@ if {[eco_setting ECO_SPLIT_SLEW_PS] ne ""} {
   }
   puts "eco_route: [dict size $split_nets] nets split by $split_count buffers"
 }
+# Setup: Vt swaps alone unless ECO_SETUP_MOVES names the moves. tb14's ECO
+# took the top from -34.0 to -19.5 ps by swaps and stopped there (sign-off
+# then read -23.2 ps after the route), with the worst path's long wires
+# between the mesh links and the request crossbar left as they were.
 if {[eco_setting ECO_SETUP_MARGIN_PS] ne ""} {
-  repair_timing -setup -sequence vt_swap -setup_margin $::env(ECO_SETUP_MARGIN_PS) -repair_tns 100 -verbose
+  set moves [eco_setting ECO_SETUP_MOVES]
+  set sequence [list -sequence vt_swap]
+  if {$moves eq "all"} {
+    set sequence {}
+  } elseif {$moves ne ""} {
+    set sequence [list -sequence $moves]
+  }
+  repair_timing -setup {*}$sequence -setup_margin $::env(ECO_SETUP_MARGIN_PS) -repair_tns 100 -verbose
 }
 if {[eco_setting ECO_HOLD_MARGIN_PS] ne ""} {
   if {[catch {repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS) \
