@@ -42,28 +42,40 @@ OWN_TOP_NETLIST ?= $(OWN_TOP_RESULTS)/6_final.v
 OWN_TOP_SPEF ?= $(OWN_TOP_RESULTS)/6_final.spef
 OWN_TOP_CHAINS ?= $(OWN_TOP_REPORTS)/scan_chains.txt
 
-.PHONY: own-flat-timing own-flat-timing-case own-clock-insertion-skew own-clock-insertion-skew-case
+.PHONY: own-flat-timing own-flat-timing-case own-flat-timing-stitch-case
+.PHONY: own-clock-insertion-skew own-clock-insertion-skew-case
 .PHONY: own-scan-shift-top own-scan-shift-top-case own-scan-shift-slice-case
 
 own-checks: own-flat-timing own-clock-insertion-skew own-scan-shift-top
 
-own-checks-cases: own-flat-timing-case own-clock-insertion-skew-case own-scan-shift-top-case own-scan-shift-slice-case
+own-checks-cases: own-flat-timing-case own-flat-timing-stitch-case own-clock-insertion-skew-case own-scan-shift-top-case own-scan-shift-slice-case
 
 # Setup and hold of the flat block in both modes at both corners
 own-flat-timing:
 	$(CHECKS_DIR)/flat_check.sh flat_timing $(CHECKS_BUILD)/flat_timing \
 	  $(OWN_TOP_NETLIST) $(OWN_TOP_SPEF) $(OWN_SLICE_NETLIST) $(OWN_SLICE_SPEF) $(OWN_SLICE_VIEWS)
 
-# The same with the slice SPEF cut off halfway, which must fail on reading it or on
-# its annotation, depending on where the cut falls
+# The same with the slice SPEF cut off halfway, which must fail in the SPEF stitch, on
+# the cut net or on the port nets lost after it
 FLAT_TIMING_CASE = $(CHECKS_BUILD)/flat_timing_case
 own-flat-timing-case:
 	rm -rf $(FLAT_TIMING_CASE) && mkdir -p $(FLAT_TIMING_CASE)
 	$(CHECKS_CASES)/flat_timing/spef_truncated.sh $(OWN_SLICE_SPEF) $(FLAT_TIMING_CASE)/dct_slice.spef
 	! $(CHECKS_DIR)/flat_check.sh flat_timing $(FLAT_TIMING_CASE) \
 	  $(OWN_TOP_NETLIST) $(OWN_TOP_SPEF) $(OWN_SLICE_NETLIST) $(FLAT_TIMING_CASE)/dct_slice.spef $(OWN_SLICE_VIEWS)
-	grep -Eq '^flat_timing: FAIL (read_spef -path u_slice0 |[0-9]+ drivers without parasitics)' $(FLAT_TIMING_CASE)/flat_timing_func_slow.log
+	grep -Eq '^spef_stitch: FAIL .*(file ends inside net|is wired in the netlist but has no port net)' $(FLAT_TIMING_CASE)/stitch.log
 	@echo "flat_timing: the case with a truncated slice SPEF fails, as it must"
+
+# The same without the slice's rsp_flit[0] net, which must fail in the stitch rather
+# than time that boundary net on the top's wire alone
+FLAT_STITCH_CASE = $(CHECKS_BUILD)/flat_timing_stitch_case
+own-flat-timing-stitch-case:
+	rm -rf $(FLAT_STITCH_CASE) && mkdir -p $(FLAT_STITCH_CASE)
+	$(CHECKS_CASES)/flat_timing/spef_port_net_removed.sh $(OWN_SLICE_SPEF) 'rsp_flit[0]' $(FLAT_STITCH_CASE)/dct_slice.spef
+	! $(CHECKS_DIR)/flat_check.sh flat_timing $(FLAT_STITCH_CASE) \
+	  $(OWN_TOP_NETLIST) $(OWN_TOP_SPEF) $(OWN_SLICE_NETLIST) $(FLAT_STITCH_CASE)/dct_slice.spef $(OWN_SLICE_VIEWS)
+	grep -q '^spef_stitch: FAIL .*port rsp_flit\[0\] is wired in the netlist but has no port net' $(FLAT_STITCH_CASE)/stitch.log
+	@echo "flat_timing: the case without the slice's rsp_flit[0] net fails, as it must"
 
 # core_clk insertion from the corner pin and skew over every sink of the block
 own-clock-insertion-skew:

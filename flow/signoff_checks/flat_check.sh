@@ -52,6 +52,13 @@ libraries() {
 slow=$(libraries SS)
 fast=$(libraries FF)
 
+# Top and slice parasitics joined at the slice pins, once for every session
+command -v python3 >/dev/null || fail "python3 not found"
+rm -rf "$work/stitch"
+python3 "$here/spef_stitch.py" "$top_spef" "$slice_spef" "$slice_netlist" "$work/stitch" > "$work/stitch.log" 2>&1 \
+  || { cat "$work/stitch.log" >&2; fail "SPEF stitch (see $work/stitch.log)"; }
+cat "$work/stitch.log"
+
 # One session for each mode and corner, a few at a time
 sessions=()
 for mode in func shift; do
@@ -99,7 +106,7 @@ run_session() {
     fi
   fi
 
-  FLAT_SDC="$sdc" FLAT_SLICE_NETLIST="$slice_netlist" FLAT_SLICE_SPEF="$slice_spef" \
+  FLAT_SDC="$sdc" FLAT_SLICE_NETLIST="$slice_netlist" FLAT_STITCH="$work/stitch/stitch.txt" \
     FLAT_REPORT="$work/${check}_${mode}_${corner}.rpt" \
     run_sta "$mode $corner flat" $check.tcl "$log" || true
 }
