@@ -156,8 +156,8 @@ $(TOP_ECO_RESULTS)/6_0_ports.odb: $(TOP_BE_RESULTS)/6_final.odb $(TOP_BE_ROOT)/f
 # ECO_SLEW_MARGIN_PCT: 10%, 32 ps under the 320 ps limit. tb14's ECO
 #   repaired to 6% on its estimates, and two of u_cmd_merge's nets then read
 #   324 and 328 ps at sign-off after the route.
-# ECO_SPLIT_*: nets with a pin over 280 ps on the extracted wires after
-#   repair_design are split (flow/common/eco_route.tcl), and a net with one
+# ECO_SPLIT_*: nets with a pin over 280 ps on the extracted wires are split
+#   ahead of repair_design (flow/common/eco_route.tcl), and a net with one
 #   load gets a repeater halfway along its routed wire (ECO_SPLIT_REPEAT).
 #   tb14's ECO left 5 two-pin nets over the limit (u_rsp_xbar/wire4918/A
 #   423 ps, wire4682/A 416 ps, wire4814/A 373 ps, wire11092/A 368 ps,
@@ -198,17 +198,25 @@ $(TOP_ECO_RESULTS)/6_0_ports.odb: $(TOP_BE_RESULTS)/6_final.odb $(TOP_BE_ROOT)/f
 #   never met DRT-1231; the clock nets keep their wires
 # No port buffer: on tb08 scan_in[0] drives a buffer, and sign-off's check that
 #   every port has one passes (tb04's scan_in[0] met logic directly)
+# TOP_ECO_LAYER_ADJUSTMENTS: those of the global-route hook
+#   (flow/dct_top/global_route.tcl), so that a net that the ECO routes again
+#   finds the layers as the base's route did. With the platform's flat 0.25,
+#   tb15's ECO moved net3283 of link 1's req1_valid path (wire3284 to
+#   rebuffer10617, 138 um across slice 0), whose loads a repair had changed,
+#   from M5 in the base and in tb14 to M3, and that path lost 38 ps.
+TOP_ECO_LAYER_ADJUSTMENTS = M2 0.45 M3 0.35 M4 0.15 M5 0.15 M6 0.05 M7 0.15
 TOP_ECO_SETTINGS_VALUES = TOP_ECO_ROUTE=$(TOP_ECO_ROUTE) ECO_SLEW_MARGIN_PCT=10 \
   ECO_SPLIT_SLEW_PS=280 ECO_SPLIT_LOADS=16 ECO_SPLIT_BUFFER_CELL=BUFx6f_ASAP7_75t_L ECO_SPLIT_REPEAT=1 \
   ECO_SETUP_MARGIN_PS=15 ECO_SETUP_MOVES=all \
   ECO_HOLD_MARGIN_PS=10 ECO_HOLD_MAX_BUFFER_PCT=3 \
   TOP_RESET_DELAY_CELL=BUFx2_ASAP7_75t_R TOP_RESET_DELAY_STAGES=4 TOP_RESET_DELAY_MASTER=DFFASRHQNx1_ASAP7_75t_L \
   ECO_ACCESS_RETRIES=6 ECO_REROUTE_ALL=1
+TOP_ECO_SETTINGS_TEXT = $(TOP_ECO_SETTINGS_VALUES) layers $(TOP_ECO_LAYER_ADJUSTMENTS)
 TOP_ECO_SETTINGS = $(TOP_ECO_REPORTS)/eco_route_settings.txt
 .PHONY: top-eco-settings
 top-eco-settings:
 	mkdir -p $(TOP_ECO_REPORTS)
-	echo "$(TOP_ECO_SETTINGS_VALUES)" | cmp -s - $(TOP_ECO_SETTINGS) || echo "$(TOP_ECO_SETTINGS_VALUES)" > $(TOP_ECO_SETTINGS)
+	echo "$(TOP_ECO_SETTINGS_TEXT)" | cmp -s - $(TOP_ECO_SETTINGS) || echo "$(TOP_ECO_SETTINGS_TEXT)" > $(TOP_ECO_SETTINGS)
 $(TOP_ECO_SETTINGS): top-eco-settings
 
 # TOP_ECO_ROUTE = 0 leaves the routed repairs out, and the final top is the
@@ -227,7 +235,7 @@ ifeq ($(TOP_ECO_ROUTE),1)
 	  ECO_SDC=$(TOP_BE_ROOT)/flow/dct_top/func.sdc ECO_CLOCK_LAYERS=M5-M7 \
 	  ECO_EDIT_TCL=$(TOP_BE_ROOT)/flow/dct_top/eco_edit.tcl \
 	  ECO_CHAIN_REPORT_IN=$(TOP_BE_REPORTS)/scan_chains_ordered.txt ECO_CHAIN_REPORT_OUT=$(TOP_ECO_REPORTS)/scan_chains.txt \
-	  'ECO_LAYER_ADJUSTMENTS=M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25' \
+	  'ECO_LAYER_ADJUSTMENTS=$(TOP_ECO_LAYER_ADJUSTMENTS)' \
 	  $(TOP_ECO_SETTINGS_VALUES),$(TOP_BE_ROUTE_THREADS))
 else
 	cp $< $@

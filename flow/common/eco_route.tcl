@@ -194,10 +194,6 @@ foreach corner {slow fast} {
   read_spef -corner $corner $::env(ECO_SPEF)
 }
 eco_report "before repair"
-if {[eco_setting ECO_SLEW_MARGIN_PCT] ne ""} {
-  repair_design -slew_margin $::env(ECO_SLEW_MARGIN_PCT) -verbose
-}
-
 # Nets whose wire sets the slew
 # repair_design estimates the wire of a net that it works on, and on be07's
 # scan-enable nets of 180 um it read 109 ps where the extracted wires give
@@ -320,6 +316,14 @@ if {[eco_setting ECO_SPLIT_SLEW_PS] ne ""} {
     puts "eco_route: $name split into $groups groups of [llength $loads] loads"
   }
   puts "eco_route: [dict size $split_nets] nets split by $split_count buffers"
+}
+
+# Slew repair after the split, which must read the extracted slews: on tb15
+# repair_design had first rebuffered net14584 (wire11092/A, 344 ps extracted)
+# on its own estimate, the split then read that estimate, and sign-off found
+# 423 ps after the route
+if {[eco_setting ECO_SLEW_MARGIN_PCT] ne ""} {
+  repair_design -slew_margin $::env(ECO_SLEW_MARGIN_PCT) -verbose
 }
 # Setup: Vt swaps alone unless ECO_SETUP_MOVES names the moves. tb14's ECO
 # took the top from -34.0 to -19.5 ps by swaps and stopped there (sign-off
