@@ -234,20 +234,37 @@ proc eco_wire_midpoint {net} {
   }
   return {}
 }
+set split_nets [dict create]
 if {[eco_setting ECO_SPLIT_SLEW_PS] ne ""} {
   set split_master [[ord::get_db] findMaster $::env(ECO_SPLIT_BUFFER_CELL)]
   if {$split_master eq "NULL"} { error "eco_route: no master $::env(ECO_SPLIT_BUFFER_CELL)" }
-  set split_nets [dict create]
   foreach pin [get_pins -hierarchical *] {
     if {[get_property $pin direction] ne "input"} continue
     set slew [get_property $pin slew_max]
     if {$slew eq "" || $slew <= $::env(ECO_SPLIT_SLEW_PS)} continue
-    set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
-    dict set split_nets [$net getName] $net
+    set net [get_nets -of_objects $pin]
+    dict set split_nets [get_full_name $net] [list [sta::sta_to_db_net $net] $net]
   }
+}
+
+# Slew repair, with the nets to split left to the split
+# The split reads the extracted slews. On tb15 repair_design came first and
+# put a BUFx16f at the driver's end of net11092 (wire11092/A, 344 ps
+# extracted) on its own estimate, the split then read that estimate, and
+# sign-off found 423 ps after the route. The split's edits come after the
+# repair, since edits on the database leave the parasitics inconsistent for
+# it (EST-0104).
+dict for {name pair} $split_nets { set_dont_touch [lindex $pair 1] }
+if {[eco_setting ECO_SLEW_MARGIN_PCT] ne ""} {
+  repair_design -slew_margin $::env(ECO_SLEW_MARGIN_PCT) -verbose
+}
+dict for {name pair} $split_nets { unset_dont_touch [lindex $pair 1] }
+
+if {[dict size $split_nets] > 0} {
   set split_count 0
   set repeat [expr {[eco_setting ECO_SPLIT_REPEAT] eq "1"}]
-  dict for {name net} $split_nets {
+  dict for {name pair} $split_nets {
+    set net [lindex $pair 0]
     # The driver's place: an output pin's cell, or an input port
     set driver_xy {}
     foreach iterm [$net getITerms] {
@@ -318,13 +335,6 @@ if {[eco_setting ECO_SPLIT_SLEW_PS] ne ""} {
   puts "eco_route: [dict size $split_nets] nets split by $split_count buffers"
 }
 
-# Slew repair after the split, which must read the extracted slews: on tb15
-# repair_design had first rebuffered net14584 (wire11092/A, 344 ps extracted)
-# on its own estimate, the split then read that estimate, and sign-off found
-# 423 ps after the route
-if {[eco_setting ECO_SLEW_MARGIN_PCT] ne ""} {
-  repair_design -slew_margin $::env(ECO_SLEW_MARGIN_PCT) -verbose
-}
 # Setup: Vt swaps alone unless ECO_SETUP_MOVES names the moves. tb14's ECO
 # took the top from -34.0 to -19.5 ps by swaps and stopped there (sign-off
 # then read -23.2 ps after the route), with the worst path's long wires
