@@ -3,7 +3,7 @@ Integration notes
 
 ``dct_top`` is placed once per HBM stack, four times on the die. It is a hard macro of 686.988 x 343.17 um with every signal pin on its edges. From the SoC it needs ``core_clk`` at its southwest corner, ``apb_clk``, two resets, supply bumps over its whole area and link partners that keep the rules below. Ports, flit formats and registers are given in the interface specification, and the reasons for the sizes and budgets in the design plan.
 
-The block is **not signed off**. The clock, port-reference, IR and open-item figures below come from the routed slice of run be08 (rebuilt unchanged for tb14) and the routed top of run tb14 after its routed ECO, which contains eight copies of it; the power, scan and slice-view sections still carry the figures of be05 and tb04, as each names. The last section lists every item that is still open.
+The block is **not signed off**. The figures below come from the routed slice of run be08 (rebuilt unchanged for tb14) and the routed top of run tb15 after its routed ECO, which contains eight copies of it, unless a figure names another run. The pin positions are those of tb04's LEF, which later runs kept. The last section lists every item that is still open.
 
 Outline and pins
 ----------------
@@ -118,14 +118,16 @@ Clocks
 
 ``core_clk`` enters on the south edge 3.98 um from the southwest corner, where the mesh stop and the SoC clock spine arrive. It runs at 800 MHz in functional mode and 100 MHz in scan shift. ``apb_clk`` enters on the west edge at y = 174.03 um and runs at 100 MHz in both modes. The two clocks have no phase relation, and every crossing between them is synchronized inside the block, so the SoC's constraints must treat them as asynchronous.
 
-The block's targets are at most 595 ps of ``core_clk`` insertion from the corner pin, to match the neighbouring blocks, and at most 100 ps of skew. The routed block meets both. Our own check on tb14's routed base before its ECO (both netlists with their SPEF, 5% OCV; the ECO keeps every clock net's wires and adds no clock cell) gives the following, in functional and shift mode alike.
+The block's targets are at most 595 ps of ``core_clk`` insertion from the corner pin, to match the neighbouring blocks, and at most 100 ps of skew. The routed block misses both at the slow corner and meets both at the fast one. Our own check on tb15 after its ECO (both netlists, the top's and the slice's SPEF joined at the slice pins, 5% OCV) gives the following, in functional and shift mode alike.
 
-======  ======================  ==========
-corner  insertion               skew
-======  ======================  ==========
-slow    503.6 to 588.8 ps       85.3 ps
-fast    360.8 to 429.3 ps       68.6 ps
-======  ======================  ==========
+======  ======================  ==========  ==========================================
+corner  insertion               skew        registers
+======  ======================  ==========  ==========================================
+slow    510.4 to 624.2 ps       113.8 ps    top 510.4 to 585.3 ps, slices 536.2 to 624.2 ps
+fast    362.1 to 455.4 ps       93.3 ps     met
+======  ======================  ==========  ==========================================
+
+Each column's last trunk inverter drives the clock pins of its two slices, and the slices' first buffers see about 65 ps of slew at the slow corner. The slices' registers therefore arrive about 32 ps later than the slice views, written for an ideal edge at the pin, put them. An integrator who times the block through its views should add that much to the slices' clock latency at the slow corner until the tree is rebuilt.
 
 The port budgets below are counted from the arrival of ``core_clk`` at a reference register near the mean of the top's registers, which sign-off reads as 499.1 ps at the slow corner, 406.1 ps at the typical one and 356.8 ps at the fast one (tb14 after its ECO). The reference arrival of ``apb_clk`` is 58.1 ps at the slow corner.
 
@@ -177,15 +179,15 @@ The mesh side must keep the IDs of its outstanding requests unique per link, and
 Power
 -----
 
-The block runs from one supply, nominally 0.70 V (0.63 V at the slow corner and 0.77 V at the fast one). On the testbench's sustained workload at 800 MHz the whole run of tb04 measures 387.05 mW at the typical corner.
+The block runs from one supply, nominally 0.70 V (0.63 V at the slow corner and 0.77 V at the fast one). On the testbench's sustained workload at 800 MHz the whole run of tb15 measures 394.58 mW at the typical corner. Sign-off counts each slice with the 45.74 mW of the slice's own whole run (be08).
 
 =====================================  ==========  ===========================================
 part                                   power       source
 =====================================  ==========  ===========================================
-72 SRAMs                               296.5 mW    estimate, 8 x 37.06 mW (be05)
-logic of the eight slices              65.7 mW     8 x 8.21 mW (be05)
-top logic and clock tree               24.8 mW     tb04
-block                                  387.05 mW   tb04
+72 SRAMs                               296.0 mW    estimate, 8 x 37.00 mW (be08)
+logic of the eight slices              70.0 mW     8 x 8.75 mW (be08)
+top logic and clock tree               28.6 mW     tb15 (6.0 mW of it in the clock network)
+block                                  394.58 mW   tb15
 =====================================  ==========  ===========================================
 
 The SRAM figure is an estimate, because the kit's SRAM models are not characterized for power. It is the models' own figure plus 2.0 mW for each 256x64 and 1.2 mW for each 256x32 and 128x64, the SRAM power that the design plan sets for IR drop.
@@ -210,26 +212,26 @@ Static IR drop is shared between the levels, 0.5% inside a slice and 1.5% in the
 level      limit  VDD                  VSS                  run
 =========  =====  ===================  ===================  ======================================
 dct_slice  0.5%   0.30%                0.34%                be08, whole sign-off run
-dct_top    1.5%   1.14% (7.98 mV)      1.33% (9.28 mV)      tb14 after its ECO, whole sign-off run
+dct_top    1.5%   1.14% (7.98 mV)      1.33% (9.28 mV)      tb15 after its ECO, whole sign-off run
 =========  =====  ===================  ===================  ======================================
 
-Both figures rest on the estimated SRAM power. The top's VDD figure is read from the same run's voltage file (lowest 0.692017 V against 0.70 V). The top's grid has M7 straps 0.45 um either side of every slice's centre line and M8 straps midway between the two slice rows' M6 straps, so that each slice's current, drawn from the middle of its M6 straps, reaches an M7 strap within a short distance.
+Both figures rest on the estimated SRAM power. The same figures came from tb14's whole run. The top's grid has M7 straps 0.45 um either side of every slice's centre line and M8 straps midway between the two slice rows' M6 straps, so that each slice's current, drawn from the middle of its M6 straps, reaches an M7 strap within a short distance.
 
 Scan
 ----
 
-The block is full scan, with eight chains from ``scan_in[k]`` to ``scan_out[k]``. Chain k holds flip-flops of the top and then the four chains of ``u_slice<k>`` (2,031 flip-flops each, be05). Chain 0 starts with the 50 ``apb_clk`` flip-flops and reaches the ``core_clk`` ones through the lockup latch ``scan_lockup_0``. The lengths are those of tb04's chain report.
+The block is full scan, with eight chains from ``scan_in[k]`` to ``scan_out[k]``. Chain k enters ``u_slice<k>`` first and runs through its four chains (2,031 flip-flops each, be08), and then through 1,663 flip-flops of the top. In chain 0 the top's part starts with the 50 ``apb_clk`` flip-flops and reaches the ``core_clk`` ones through the lockup latch ``scan_lockup_0``. The step from slice 0 into those ``apb_clk`` flip-flops has no lockup latch, and it holds only because ``apb_clk`` reaches its flip-flops long before ``core_clk`` reaches the slice's. The lengths are those of tb15's chain report, which tb14's equals.
 
 =====  ============  =====  ============
 chain  flip-flops    chain  flip-flops
 =====  ============  =====  ============
-0      10,759        4      8,964
-1      9,476         5      9,507
-2      11,841        6      8,723
-3      9,879         7      8,859
+0      9,787         4      9,787
+1      9,787         5      9,787
+2      9,787         6      9,787
+3      9,787         7      9,787
 =====  ============  =====  ============
 
-A load of the longest chain takes 118.4 us at the 100 MHz shift clock. Our scan shift simulation of tb04's netlist shifts 512 bits through every chain without an error.
+A load of a chain takes 97.9 us at the 100 MHz shift clock. Our scan shift simulation of tb15's netlist shifts 512 bits through every chain without an error.
 
 ============  ===============  ===========  ===================================================
 mode          ``test_mode``    ``scan_en``  clocks
@@ -244,21 +246,21 @@ Timing views
 
 The Liberty views of each level are written from its routed database with its SPEF, one corner a session, with the clocks propagated through the built tree (``flow/common/views.tcl``). Their SDC is the level's own without its drivers, loads and derates, since the level above applies its own and a driver at the clock port would count into every arc.
 
-The slice views of be05 therefore carry the slice's real clock insertion. At the slow corner its registers' clocks arrive 173.2 to 269.9 ps after the slice's clock pin (108.3 to 180.5 ps at the fast one), which are the view's clock-tree bounds. For example, the view's clock-to-output delay of ``ev_eviction`` at the slow corner and 1.44 fF is 354.5 ps, and the slice's own timing gives 354.4 ps, of which 227.6 ps is the clock arrival at the register behind the pin. The setup arc of ``core_rst_n`` (-82.9 ps) is the 107.6 ps of its data path less the 204.4 ps clock arrival at its register, plus the register's 13.9 ps setup time.
+The slice views of be08 therefore carry the slice's real clock insertion from an ideal edge at its clock pin. At the slow corner its registers' clocks arrive 141.5 to 214.5 ps after the pin (88.0 to 142.3 ps at the fast one), which are the view's clock-tree bounds, and the pin's capacitance is 9.97 fF. For example, the view's clock-to-output delay of ``ev_eviction`` at 1.44 fF is 299.8 ps at the slow corner and 172.4 ps at the fast one.
 
 The views leave out the following:
 
-* Early delays. Each arc has the late delay of its corner, so hold checks at the top on paths from a slice output read optimistic. At ``ev_eviction`` the earliest rising arrival is 337.1 ps at the slow corner and 199.6 ps at the fast one, against 354.0 and 207.9 ps in the views. In the routed block the gap is wider: on tb08 with be08 at the fast corner our flat timing read ``u_slice5/cmd_flit[83]`` at 145.2 ps from the slice pin into ``u_cmd_merge`` (hold -38.9 ps), where sign-off through the view read 163.2 ps (-7.1 ps). The top's SDC therefore gives the slice's timing model an early derate of 0.82 of its own (the cells' is 0.95), and a level that reads these views should do the same or time the slices flat.
-* Clock uncertainty, derates, drivers and loads. The hold arc of ``core_rst_n`` is 118.6 ps, and the slice's own timing adds its 8 ps of hold uncertainty to that.
-* Input slew. Setup and hold arcs and the clock-tree bounds are single values for an ideal edge at the pin, so a slow edge at a slice pin makes its first stage later than the view says.
+* Early delays. Each arc has the late delay of its corner, so hold checks at the top on paths from a slice output read optimistic. The top's SDC therefore gives the slice's timing model an early derate of 0.82 of its own (the cells' is 0.95). That figure came from tb08, where our flat timing read ``u_slice5/cmd_flit[83]`` at 145.2 ps from the slice pin and the view 163.2 ps. The flat check of then read the top's SPEF last and so timed every net across a slice pin without its wire (on tb14, 0.6 fF in place of 22.2 fF at ``u_slice5/rsp_flit[0]``), which made slice outputs look early. With both sides joined, flat timing on tb14 after its ECO reads the path from ``u_slice5/rsp_flit[0]`` into ``u_rsp_xbar/in_flit[160]`` at +33.6 ps of hold at the fast corner, where sign-off through the derated view reads +16.1 ps. The derate is kept, since it only adds hold margin, but it has not been measured again.
+* Input slew and the wire inside the slice up to its first buffer. Setup and hold arcs and the clock-tree bounds are single values for an ideal edge at the pin. In the block each column's inverter drives two slice pins, and its edge reaches the slices' first clock buffers at about 65 ps at the slow corner. Our flat clock check on tb14 after its ECO reads the slices' registers 32 ps later than the views put them (see the last section).
+* Clock uncertainty, derates, drivers and loads. The slice's own timing adds its 8 ps of hold uncertainty to each hold arc.
 * Paths inside the level, power, and pin slew and capacitance limits. The top's SDC sets the kit's 320 ps slew limit over the whole design, which then also holds at the slice pins.
 
-Timing with the slice's netlist and SPEF, as in our flat timing check, covers the first three. The top's views are written the same way from ``func.sdc``. Their setup arc of ``scan_en`` (1,178 ps at the slow corner) is a single-cycle figure, and the port must be static in functional mode anyway. Each level has one SPEF, because the kit's extraction rules hold a single RC corner. The slow, typical and fast corners have no parasitics of their own, and the flow and sign-off time all three with that one file.
+Timing with the slice's netlist and SPEF, joined to the top's at the slice pins as in our flat checks, covers the first three. The top's views are written the same way from ``func.sdc``. Their setup arc of ``scan_en`` (1,178 ps at the slow corner) is a single-cycle figure, and the port must be static in functional mode anyway. Each level has one SPEF, because the kit's extraction rules hold a single RC corner. The slow, typical and fast corners have no parasitics of their own, and the flow and sign-off time all three with that one file.
 
 Not signed off
 --------------
 
-The slice's whole sign-off run is SIGNOFF PASS (be08, and its unchanged rebuild for tb14). The top's whole run on tb14 after its routed ECO is open on slack and electrical; 27 checks pass, DRC and LVS among them, and its record check failed on the top's figures recorded from tb04, 11 of which were then rewritten from tb14. Every item below stands in ``signoff/pending``.
+The slice's whole sign-off run is SIGNOFF PASS (be08, and its unchanged rebuild for tb14). The top's whole run on tb15 after its routed ECO is SIGNOFF OPEN: 27 checks pass, DRC and LVS among them, and slack and electrical are open. Every item below stands in ``signoff/pending``.
 
 .. list-table::
    :header-rows: 1
@@ -268,14 +270,17 @@ The slice's whole sign-off run is SIGNOFF PASS (be08, and its unchanged rebuild 
      - figure
      - run
    * - top setup
-     - setup -23.2 ps at the slow corner on 19 endpoints (17 inside the mesh links' input queues, through the request crossbar's arbitration along the south edge; 2 from ``req1_valid``), output setup -8.8 ps at ``hbm0_flit[7]``; hold and reset removal pass at every corner in both modes
-     - tb14 after its ECO, whole run
+     - -43.5 ps at the slow corner on 16 endpoints (13 from ``req1_valid`` into link 1's pin registers, 3 from link 3's queue through the request crossbar's arbitration into link 0's credits, -5.7 ps); hold, reset removal and the output budgets pass at every corner in both modes
+     - tb15 after its ECO, whole run
    * - top slew
-     - 7 pins over the 320 ps limit at the slow corner (worst 423.2 ps at a response-crossbar repeater), 4 at the typical and fast ones; no pin over the capacitance limit
-     - tb14 after its ECO, whole run
+     - 3 pins over the 320 ps limit at the slow corner (worst 423.5 ps at ``wire11092/A``), 2 at the typical and fast ones; no pin over the capacitance limit
+     - tb15 after its ECO, whole run
+   * - clock insertion and skew
+     - 510.4 to 624.2 ps and 113.8 ps at the slow corner against 595 ps and 100 ps; met at the fast corner
+     - own check on tb15, with be08's slice
    * - flat timing
-     - functional mode setup -34.0 ps at the slow corner, hold -7.5 ps slow and -26.5 ps fast (a slice output into the response crossbar's input register), shift hold -7.5 ps slow and -26.5 ps fast
-     - own check on tb14's base before its ECO, with be08's slice
+     - functional mode setup -45.6 ps at the slow corner (the same paths as sign-off's); hold passes at every corner in both modes
+     - own check on tb15, with be08's slice
 
 Hand-off files
 --------------
@@ -291,7 +296,7 @@ Hand-off files
      - content
    * - ``dct_slice.odb``
      - ``dct_top.odb``
-     - final database (be05, tb04)
+     - final database
    * - ``dct_slice.gds``
      - ``dct_top.gds``
      - layout, the top's with the eight slices merged
@@ -323,4 +328,4 @@ Hand-off files
      - ``dct_top_vt_mix.txt``
      - Vt mix, with no SLVT instance
 
-The Vt mix counts every instance in the level's own database, fill and tap cells included, and the top's report leaves the slices to the slice's. The slice has 59,781 RVT and 48,189 LVT instances and the top 124,463 RVT and 180,775 LVT, with no SLVT instance in either.
+The Vt mix counts every instance in the level's own database, fill and tap cells included, and the top's report leaves the slices to the slice's. The slice has 58,492 RVT and 49,062 LVT instances (be08) and the top 113,909 RVT and 184,567 LVT (tb15), with no SLVT instance in either.
