@@ -3,7 +3,7 @@ Integration notes
 
 ``dct_top`` is placed once per HBM stack, four times on the die. It is a hard macro of 686.988 x 343.17 um with every signal pin on its edges. From the SoC it needs ``core_clk`` at its southwest corner, ``apb_clk``, two resets, supply bumps over its whole area and link partners that keep the rules below. Ports, flit formats and registers are given in the interface specification, and the reasons for the sizes and budgets in the design plan.
 
-The block is **not signed off**. The figures below come from the routed slice of run be08 (rebuilt unchanged for tb14) and the routed top of run tb15 after its routed ECO, which contains eight copies of it, unless a figure names another run. The pin positions are those of tb04's LEF, which later runs kept. The last section lists every item that is still open.
+The block is **not signed off**. The figures below come from the routed slice of run be08 (rebuilt unchanged for tb14) and the routed top of run tb15 after its routed ECO, which contains eight copies of it, unless a figure names another run (tb16 for the open timing items). The pin positions are those of tb04's LEF, which later runs kept. The last section lists every item that is still open.
 
 Outline and pins
 ----------------
@@ -260,7 +260,7 @@ Timing with the slice's netlist and SPEF, joined to the top's at the slice pins 
 Not signed off
 --------------
 
-The slice's whole sign-off run is SIGNOFF PASS (be08, and its unchanged rebuild for tb14). The top's whole run on tb15 after its routed ECO is SIGNOFF OPEN: 27 checks pass, DRC and LVS among them, and slack and electrical are open. Every item below stands in ``signoff/pending``.
+The slice's whole sign-off run is SIGNOFF PASS (be08, and its unchanged rebuild for tb14). The top's whole run on tb15 after its routed ECO is SIGNOFF OPEN: 27 checks pass, DRC and LVS among them, and slack and electrical are open. tb16, a later ECO of the same base, has sign-off's timing group. Every item below stands in ``signoff/pending``.
 
 .. list-table::
    :header-rows: 1
@@ -270,17 +270,17 @@ The slice's whole sign-off run is SIGNOFF PASS (be08, and its unchanged rebuild 
      - figure
      - run
    * - top setup
-     - -43.5 ps at the slow corner on 16 endpoints (13 from ``req1_valid`` into link 1's pin registers, 3 from link 3's queue through the request crossbar's arbitration into link 0's credits, -5.7 ps); hold, reset removal and the output budgets pass at every corner in both modes
-     - tb15 after its ECO, whole run
+     - -10.9 ps at the slow corner on 8 endpoints (6 from link 3's queue through the request crossbar's arbitration into link 0's credits, 2 from ``req1_valid`` into link 1's pin registers); hold, reset removal and the output budgets pass at every corner in both modes
+     - tb16 after its ECO, timing group
    * - top slew
-     - 3 pins over the 320 ps limit at the slow corner (worst 423.5 ps at ``wire11092/A``), 2 at the typical and fast ones; no pin over the capacitance limit
-     - tb15 after its ECO, whole run
+     - 9 pins over the 320 ps limit at the slow corner, at most 36 ps over, none at the typical and fast ones; no pin over the capacitance limit
+     - tb16 after its ECO, timing group
    * - clock insertion and skew
      - 510.4 to 624.2 ps and 113.8 ps at the slow corner against 595 ps and 100 ps; met at the fast corner
      - own check on tb15, with be08's slice
    * - flat timing
-     - functional mode setup -45.6 ps at the slow corner (the same paths as sign-off's); hold passes at every corner in both modes
-     - own check on tb15, with be08's slice
+     - functional mode setup -10.9 ps at the slow corner (the same paths as sign-off's); hold passes at every corner in both modes
+     - own check on tb16, with be08's slice
 
 Hand-off files
 --------------

@@ -199,11 +199,12 @@ $(TOP_ECO_RESULTS)/6_0_ports.odb: $(TOP_BE_RESULTS)/6_final.odb $(TOP_BE_ROOT)/f
 # No port buffer: on tb08 scan_in[0] drives a buffer, and sign-off's check that
 #   every port has one passes (tb04's scan_in[0] met logic directly)
 # TOP_ECO_LAYER_ADJUSTMENTS: those of the global-route hook
-#   (flow/dct_top/global_route.tcl), so that a net that the ECO routes again
-#   finds the layers as the base's route did. With the platform's flat 0.25,
-#   tb15's ECO moved net3283 of link 1's req1_valid path (wire3284 to
-#   rebuffer10617, 138 um across slice 0), whose loads a repair had changed,
-#   from M5 in the base and in tb14 to M3, and that path lost 38 ps.
+#   (flow/dct_top/global_route.tcl), so that the nets that the ECO routes
+#   again find the layers as the base's route did, in place of the platform's
+#   flat 0.25. In tb15 the net from wire3284 to rebuffer10617 on link 1's
+#   req1_valid path (138 um across slice 0) moved from M5 to M3 and carried
+#   28.3 fF, and the path lost 38 ps; in tb16, with these values, it is on M3
+#   as well but carries 20.1 fF, and the path is back at -5.3 ps.
 TOP_ECO_LAYER_ADJUSTMENTS = M2 0.45 M3 0.35 M4 0.15 M5 0.15 M6 0.05 M7 0.15
 TOP_ECO_SETTINGS_VALUES = TOP_ECO_ROUTE=$(TOP_ECO_ROUTE) ECO_SLEW_MARGIN_PCT=10 \
   ECO_SPLIT_SLEW_PS=280 ECO_SPLIT_LOADS=16 ECO_SPLIT_BUFFER_CELL=BUFx6f_ASAP7_75t_L ECO_SPLIT_REPEAT=1 \

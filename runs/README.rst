@@ -50,6 +50,7 @@ t11     dct_top    detailed placement       +16.4      0            n/a   n/a   
 tb13    dct_top    clock tree (stopped)     -55.4      -347.1       -51   n/a       n/a    n/a
 tb14    dct_top    routed ECO, sign-off     -23.2      -164.1       -51   0         0      n/a
 tb15    dct_top    routed ECO, sign-off     -43.5      -335.9       -51   0         0      n/a
+tb16    dct_top    routed ECO, sign-off     -10.9      -39.4        -51   0         0      n/a
 ======  =========  =======================  =========  ===========  ====  ========  =====  =============
 
 Hold is the worst of both corners before any hold repair. WNS and TNS are at
@@ -61,8 +62,8 @@ second global-route step; the first failed at its end without a database); tb11'
 routed base before its ECO, with the final slice views (its global route read -22.4 ps); tb12's is sign-off's on its final base
 before any routed ECO (its global route read -17.0 ps, TNS -25.0 ps); t11 is t10's flow rebuilt on a new
 machine, tb13's is its tree step's, after which it was ended, and tb14's is sign-off's whole run on its routed
-ECO (its base read -34.0 ps, TNS -430.9 ps, its global route +4.1 ps, TNS 0); tb15 is a second ECO of tb14's
-base, with sign-off's whole run on it. DRC is the
+ECO (its base read -34.0 ps, TNS -430.9 ps, its global route +4.1 ps, TNS 0); tb15 and tb16 are further ECOs of tb14's
+base, with sign-off's whole run on tb15 and its timing group on tb16. DRC is the
 detailed router's count at its end. Each run has its record, named
 after it (``r04_slice_landed_rtl.rst`` for r04); tb15 and tb16 share
 ``tb15_top_eco_repeaters_and_flat_stitch.rst``.

@@ -75,14 +75,14 @@ at the far end of its 142 um net in the same way.
 The ``req1_valid`` class lost 38 ps. Its path zigzags between the south
 margin and the middle channel (port at y = 1.1 um, ``_2753_`` at 164.2 um,
 ``rebuffer10617`` at 8.6 um, ``wire3241`` at 142.6 um, the register at
-163.6 um), and the net from ``wire3284`` to ``rebuffer10617`` (138 um across
-slice 0) ran on M5 in the base and in tb14 (``M4:21 M5:138 M6:20``) and on
-M3 in tb15 (``M2:40 M3:138``), where its stage took 141 ps. A setup repair
-had changed that net's loads, so the incremental global route routed it
-again, with the platform's flat layer adjustment of 0.25 in place of the
-base's 0.45 on M2 and 0.35 on M3. The repair's own estimate had also jumped
-from -7.0 to -19.0 ps at iteration 350, when a rebuffer made a long net's
-parasitics an estimate in place of its SPEF.
+163.6 um). The net from ``wire3284`` to ``rebuffer10617`` (138 um across
+slice 0), whose loads a setup repair had changed, ran on M5 in the base and
+in tb14 (``M4:21 M5:138 M6:20``) and on M3 in tb15 (``M2:40 M3:138``), with
+28.3 fF, and its stage took 141 ps. The repair's own estimate had also
+jumped from -7.0 to -19.0 ps at iteration 350, when a rebuffer made a long
+net's parasitics an estimate in place of its SPEF. The ECO's incremental
+global route used the platform's flat layer adjustment of 0.25, where the
+base's route has 0.45 on M2 and 0.35 on M3.
 
 tb16
 ----
@@ -96,10 +96,57 @@ tb16's first try stopped in repair_design with EST-0104 (inconsistent
 parasitics state): the split's edits on the database, now ahead of it,
 left the parasitics that it reads behind. The nets to split are now chosen
 first, repair_design leaves them alone (``set_dont_touch``), and the split
-follows it (fd4978b). The second try was in its detailed route when this
-record was written: 142 nets split by 185 buffers (``net11092`` among them,
-on its routed wire), 325 hold buffers, setup -18.5 ps before routing by
-the ECO's timer, as tb15's.
+follows it (fd4978b). The second try:
+
+- split: 142 nets over 280 ps on the extracted wires, 185 buffers, 104 of
+  them repeaters (99 on a routed wire, ``net11092`` among them);
+  repair_design then found nothing to do;
+- setup and hold as in tb15 (22 buffers, 53 resizings, 13 pin swaps; 325
+  hold buffers); before routing setup -18.5 ps, hold +10.0 ps;
+- 573 cells new, resized or moved, 60,043 nets routed again; detailed route
+  with no violation::
+
+      26819  3026  1947  66  4  3  3  0
+
+- 1 h 38 min on 10 threads with the report and the GDS, the first passes
+  beside the CI dry run on the other five cores.
+
+Sign-off's timing group (``signoff run signoff/dct_top.toml --only timing
+-j 8``, ``build/signoff/tb16_groups``, 13 minutes)::
+
+    OPEN  electrical   fail slew/func/SS: 9 pins over; worst eco_split_116/A 0.356 ns (at most 0.32),
+                       eco_split_140/A 0.3393 ns (at most 0.32)
+    OPEN  slack        fail setup/func/SS: -0.010893 ns (at least 0), gen_link[3].u_link_in/input_slice[0]
+                       $_SDFFE_PN0P_/QN to gen_link[0].u_link_in/pending_credits[0]$_SDFF_PN0_/D;
+                       8 of 29809 endpoints miss, by 0.03938 ns in all
+    PASS  parasitics, corners, clocks, constrained, exceptions, sdc
+
+==========================================  ==================  ==================  ==================
+sign-off, SS                                tb14's ECO          tb15's ECO          tb16's ECO
+==========================================  ==================  ==================  ==================
+setup WNS / endpoints / TNS (ps)            -23.2 / 19 / -173   -43.5 / 16 / -336   -10.9 / 8 / -39
+link 3 into link 0 (``pending_credits``)    -23.2               -5.7                -10.9
+``req1_valid`` into link 1                  -5.2                -43.5               -5.3
+output ``hbm0_flit[7]``                     -8.8                +9.3                +24.3
+slew pins SS / TT / FF                      7 / 4 / 4           3 / 2 / 2           9 / 0 / 0
+worst slew at SS (ps)                       423.2               423.5               356.0
+hold                                        met                 met                 met (+4.0 ps at FF)
+==========================================  ==================  ==================  ==================
+
+``net11092`` and the other long one-load nets are off the slew list. The
+nine pins left are at most 36 ps over, all at SS: six are inputs of the
+split's own buffers (``eco_split_116``, ``115``, ``140``, ``134``,
+``139``, ``133``), whose nets repair_design now leaves alone, so their
+drivers were not sized up for the added wire, two are response-crossbar
+input registers' outputs (``in_flit[0]``, ``in_flit[60]``) and one is
+``u_cmd_merge/_21749_/A``. On the ``req1_valid`` path the net from
+``wire3284`` to ``rebuffer10617`` is on M3 again (``M2:40 M3:138``), but
+with 20.1 fF in place of tb15's 28.3 fF its stage takes 100 ps in place of
+141 ps, so the layer alone does not explain tb15's loss.
+
+Sign-off's whole run on tb16 (``-j 10 --record``, ``build/signoff/tb16_eco_whole``)
+was started after the timing group and had not ended when this record was
+written.
 
 Flat checks with both sides of the slice pins
 ---------------------------------------------
@@ -180,3 +227,13 @@ slice, on cores 10 to 14::
 Flat timing took 16.5 minutes (peak 8.0 GB), the clock check 9.7 minutes and the scan shift simulation 16.9 minutes (4.4 GB).
 Flat setup agrees with sign-off's within 2.1 ps, and flat hold passes
 everywhere.
+
+Own flat timing on tb16's ECO (``make own-flat-timing`` with ``CHECKS_BUILD``
+in ``build/own_checks_tb16``)::
+
+    flat_timing: func  slow setup WNS -10.9 ps  TNS -39.9 ps   hold WNS +17.7 ps
+    flat_timing: func  fast setup WNS +200.4 ps               hold WNS  +3.0 ps
+    flat_timing: shift slow hold WNS +23.0 ps;  shift fast hold WNS +3.6 ps
+
+The clock check and the scan shift simulation were not run again on tb16:
+its ECO keeps every clock net's wires and does not touch the chains.

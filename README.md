@@ -4,7 +4,7 @@ Gerygone-DCT is the DRAM-cache tag controller of one HBM stack in the server SoC
 
 ![dct_top routed: eight slices in two rows, the upper row mirrored, with the top logic in the channel between them](runs/top_routed.png)
 
-`dct_top` after its routed ECO (run tb15, rendered by `flow/signoff_checks/layout_picture.sh`; not signed off). The placement of t04 is in `runs/top_placed.png`, the routed slice (be08) in `runs/slice_routed.png`.
+`dct_top` after its routed ECO (run tb16, rendered by `flow/signoff_checks/layout_picture.sh`; not signed off). The placement of t04 is in `runs/top_placed.png`, the routed slice (be08) in `runs/slice_routed.png`.
 
 The specification is in `doc/` (reStructuredText): the design plan, the interface specification, the slice and top designs, the protocol models, the review table and the integration notes.
 
@@ -13,16 +13,16 @@ The specification is in `doc/` (reStructuredText): the design plan, the interfac
 The block is **not signed off**: the slice is, the top is not.
 
 - **Slice:** the whole `signoff run` is **SIGNOFF PASS**, on be08 (flow at 4a222e9) and again on this machine's rebuild from the committed files (29 checks, the same figures; `runs/tb14_top_port_inputs_and_tree_resets.rst`).
-- **Top:** the newest finished top is tb15 (`runs/tb15_top_eco_repeaters_and_flat_stitch.rst`): tb14's routed base (t11's placement, flow at f1cbbd9) with the routed ECO of commit bfa3135. Sign-off's whole run on it (`signoff run signoff/dct_top.toml -j 8 --record`, 70 minutes) is **SIGNOFF OPEN**: every miss stands in `signoff/pending`. Open are setup at SS, -43.5 ps on 16 endpoints, and 3 pins over the slew limit at SS (2 at TT and FF). Hold, removal, capacitance, IR (1.14% on VDD, 1.33% on VSS), DRC, LVS, equivalence, gate-level simulation (24 of 24), the bench, mutants, coverage and the rest pass.
-- **Own checks on tb15** (with the top and slice SPEF now joined at the slice pins, commit d82d547): scan shift passes (8 chains of 9,787 flip-flops). Flat timing fails on setup only (-45.6 ps at SS, as sign-off) and passes hold everywhere. The clock check fails at SS: 510.4 to 624.2 ps against 595 ps, skew 113.8 ps against 100 ps. It had passed before the SPEF join, which had hidden about 32 ps of the slices' clock arrival.
-- **tb16**, tb14's base with the ECO of commit fd4978b (the split ahead of slew repair, the base's layer adjustments in the ECO's global route), was in its detailed route when these figures were written, and has no sign-off result yet.
+- **Top:** the newest top is tb16 (`runs/tb15_top_eco_repeaters_and_flat_stitch.rst`): tb14's routed base (t11's placement, flow at f1cbbd9) with the routed ECO of commit fd4978b. Sign-off's timing group on it reads setup -10.9 ps at SS on 8 endpoints (TNS -39.4 ps) and 9 pins over the slew limit at SS, at most 36 ps over, with hold and the output budgets met at every corner. Its whole run had not ended when this was written, so the whole-run figures below are tb15's.
+- **tb15**, the ECO of commit bfa3135 on the same base, has sign-off's whole run (`signoff run signoff/dct_top.toml -j 8 --record`, 70 minutes): **SIGNOFF OPEN**, 27 checks passing (hold, removal, capacitance, IR at 1.14% and 1.33%, DRC, LVS, equivalence, gate-level simulation 24 of 24, the bench, mutants, coverage and the rest), open on setup (-43.5 ps on 16 endpoints) and slew (3 pins at SS).
+- **Own checks** (with the top and slice SPEF now joined at the slice pins, commit d82d547): flat timing on tb16 fails on setup only (-10.9 ps at SS, as sign-off) and passes hold everywhere. Scan shift passes on tb15's netlist (8 chains of 9,787 flip-flops; the ECO does not touch the chains). The clock check fails at SS on tb15: 510.4 to 624.2 ps against 595 ps, skew 113.8 ps against 100 ps. It had passed before the SPEF join, which had hidden about 32 ps of the slices' clock arrival; tb16's ECO keeps every clock net's wires.
 
-Figures name their run. The slice's come from be08 and its rebuild. The top's come from tb14 (base at f1cbbd9, ECO at 5234e8b), tb15 (ECO at bfa3135) and the own checks at d82d547, or, where marked, from earlier runs whose records are in `runs/`.
+Figures name their run. The slice's come from be08 and its rebuild. The top's come from tb14 (base at f1cbbd9, ECO at 5234e8b), tb15 (ECO at bfa3135), tb16 (ECO at fd4978b) and the own checks at d82d547, or, where marked, from earlier runs whose records are in `runs/`.
 
 Closed:
 - Top hold, removal, capacitance, IR, DRC and LVS after the routed ECO (tb14, tb15). The reset synchronizers' pin delays are built in the tree step. The routed ECO takes every signal net's wires off and routes them again from its incremental global route, since tb11's ECO had stopped three times on DRT-1231 at untouched scan pins. tb15's ECO routed with no violation in 1 h 24 min on 10 threads.
-- Output setup: `hbm0_flit[7]` passes on tb15 (+9.3 ps; tb14: -8.8 ps).
-- Long two-pin nets across a slice (tb15): four of the five response-crossbar nets that tb14 left at up to 423 ps now carry a repeater halfway along their routed wire (`ECO_SPLIT_REPEAT`).
+- Output setup: `hbm0_flit[7]` passes on tb15 and tb16 (+9.3 and +24.3 ps; tb14: -8.8 ps).
+- Long one-load nets across a slice (tb15, tb16): the routed ECO puts a repeater halfway along the routed wire of each net that reads over 280 ps on the extracted wires (`ECO_SPLIT_REPEAT`), chosen ahead of repair_design. tb14 had left five at up to 423 ps, and tb16 has none; its worst slew is 356 ps.
 - Own flat checks read both sides of the 4,282 nets that cross a slice pin (`flow/signoff_checks/spef_stitch.py`). The old session read the top's SPEF last, which cut the slice side off those nets (0.6 fF in place of 22.2 fF on `u_slice5/rsp_flit[0]`). It reported flat hold -26.5 ps at FF, where the joined reading is +3.0 ps. A missing port net now fails the check (`make own-checks-cases`).
 - Top IR and grid (t10 onward): 1.14% on VDD and 1.33% on VSS against 1.5% (tb14), with M7 straps beside every slice's centre line and M8 straps between the rows' M6 straps.
 - Top routing converges: global route without overflow (tb14: 25 min on 4 threads) and detailed route with no violation (tb14: 1 h 2 min on 10 threads; tb03: 5 h 20 min with 33,449 violations after the first pass), from the channels' soft blockages, the spine's layer adjustments and the trunk's rules.
@@ -34,11 +34,11 @@ Closed:
 - Own checks beside sign-off (`make own-checks`, `make own-checks-cases`): four-state reset, scan shift, flat timing and the clock check, each seen to fail on its broken cases.
 
 Open (each is in `signoff/pending`):
-- **Top setup**, -43.5 ps at SS on 16 endpoints after tb15's ECO (tb14's: -23.2 ps on 19). 13 are `req1_valid` into link 1's pin registers and 3 run from link 3's `input_slice` through the request crossbar into link 0's credits (-5.7 ps). The cause is placement. Each link's logic is split between the 10 um south margin and the middle channel, so its port paths cross a slice row, and the `req1_valid` path crosses it three times. Its 138 um net across slice 0 ran on M5 in tb14 and on M3 in tb15, after a repair had changed its loads, which cost 38 ps. Three ECO settings (tb14, tb15, tb16) have not closed it, and the next step is the links' placement.
-- **Top slew**, 3 pins at SS on tb15 (worst `wire11092/A` at 423.5 ps). Two are the one loads of 134 and 142 um nets on which repair_design had put its buffer at one end before the split ran. The split now runs first (fd4978b).
+- **Top setup**, -10.9 ps at SS on 8 endpoints after tb16's ECO (tb15's: -43.5 ps on 16; tb14's: -23.2 ps on 19). 6 run from link 3's `input_slice` through the request crossbar into link 0's credits and write selects, and 2 are `req1_valid` into link 1's pin registers (-5.3 ps). The cause is placement. Each link's logic is split between the 10 um south margin and the middle channel, so its port paths cross a slice row, and the `req1_valid` path crosses it three times. Its 138 um net across slice 0 carried 28.3 fF in tb15 and 20.1 fF in tb16, which moved that path by 38 ps between two ECOs of one base. Three ECO settings (tb14, tb15, tb16) have not closed it, and the next step is the links' placement.
+- **Top slew**, 9 pins at SS on tb16, none at TT or FF, at most 36 ps over. Six are inputs of the split's own buffers, whose drivers repair_design now leaves alone, so they were not sized up for the added wire.
 - **Clock insertion and skew**, own check on tb15: the slices' registers arrive 536.2 to 624.2 ps at SS and the top's 510.4 to 585.3 ps. Each column inverter drives two slice pins, the slices' roots see about 65 ps of slew, and the tree balanced the top to a slice insertion of 214 ps measured with a BUFx4 at the slice pin. Meeting 595 ps and 100 ps needs a new tree with a sharper edge at each slice pin, a shorter trunk and the top balanced to the slices' real arrival.
-- **Flat timing**, own check on tb15: setup -45.6 ps at SS, the same class as sign-off's.
-- **`make signoff`** has not run through in one go. On this machine its parts take about 6.5 hours in a row: slice placement 13 min, slice back end to views 38 min on 8 threads beside the top's placement (10 min on 4), top tree 7.5 min, global route 25 min on 4 threads, detailed route 1 h 2 min on 10, base report and GDS 15 min, routed ECO with report and GDS 1 h 33 min on 10, slice whole run 25 min, top whole run 70 min, own checks 45 min.
+- **Flat timing**, own check on tb16: setup -10.9 ps at SS, the same paths as sign-off's.
+- **`make signoff`** has not run through in one go. On this machine its parts take about 6.5 hours in a row: slice placement 13 min, slice back end to views 38 min on 8 threads beside the top's placement (10 min on 4), top tree 7.5 min, global route 25 min on 4 threads, detailed route 1 h 2 min on 10, base report and GDS 15 min, routed ECO with report and GDS 1 h 33 to 1 h 38 min on 10, slice whole run 25 min, top whole run 70 min, own checks 45 min.
 - **Mutant survivors:** slice 4, 6 and 96, judged equivalent by reading the RTL and by hashing every slice output in every cycle of every bench run (no formal proof); top 3, 23, 99 and 100, which change nothing at the pins.
 - **Known weaknesses:** the 10-entry tracker holds the lookup rate only while far fills take under about 250 ns (the design plan, section Fill tracker); one not-found install at a time per slice caps pages new to HBM at about 0.5% of a slice's lookups; the south margin is crowded with the links' port registers; the step from slice 0 into chain 0's `apb_clk` flip-flops has no lockup latch and holds only because `apb_clk` reaches its flip-flops long before `core_clk` reaches the slice's; the slice's tree spreads 63 ps against the plan's 50 ps; the top's SDC derates the slice model early by 0.82, a figure taken from the flat check before its SPEF join, which has not been measured again.
 
@@ -66,8 +66,8 @@ Open (each is in `signoff/pending`):
 | core_clk insertion from the corner pin / skew | 595 ps / 100 ps | 510.4 to 624.2 ps / 113.8 ps (slow, missed), 362.1 to 455.4 ps / 93.3 ps (fast), 5% OCV, top and slice SPEF joined; before the join the check read 503.6 to 588.8 ps / 85.3 ps on tb14's base | own check on tb15's ECO with the rebuilt slice |
 | top registers against the slices' registers | within about 25 ps | top 510.4 to 585.3 ps, slices 536.2 to 624.2 ps (SS, 5% OCV) | own check on tb15's ECO |
 | static IR drop, slice / top | 0.5% / 1.5% | slice 0.30% VDD, 0.34% VSS; top 1.14% VDD (7.98 mV), 1.33% VSS (9.28 mV) | slice whole run on be08, top whole run on tb15's ECO |
-| top setup / hold at sign-off | 0 / 0 | -43.5 ps at SS (16 endpoints, TNS -335.9 ps) / met at every corner, output budgets met, after tb15's ECO; tb14's ECO -23.2 ps (19) with output setup -8.8 ps; tb14's base -34.0 ps (41) / -7.5 ps | whole runs on tb15's and tb14's ECOs, groups on tb14's base |
-| top pins over the 320 ps slew limit | 0 | 3 at SS, 2 at TT and FF (worst 423.5 ps at `wire11092/A`), no capacitance pin, after tb15's ECO; tb14's ECO 7 at SS; tb14's base 35 and 1 capacitance pin | whole runs on tb15's and tb14's ECOs, groups on tb14's base |
+| top setup / hold at sign-off | 0 / 0 | -10.9 ps at SS (8 endpoints, TNS -39.4 ps) / met at every corner (+4.0 ps at FF), output budgets met, after tb16's ECO; tb15's ECO -43.5 ps (16); tb14's ECO -23.2 ps (19) with output setup -8.8 ps; tb14's base -34.0 ps (41) / -7.5 ps | timing group on tb16's ECO, whole runs on tb15's and tb14's ECOs, groups on tb14's base |
+| top pins over the 320 ps slew limit | 0 | 9 at SS, none at TT and FF (worst 356.0 ps), no capacitance pin, after tb16's ECO; tb15's ECO 3 at SS (worst 423.5 ps); tb14's ECO 7; tb14's base 35 and 1 capacitance pin | timing group on tb16's ECO, whole runs on tb15's and tb14's ECOs, groups on tb14's base |
 | signoff at both levels | SIGNOFF PASS | slice: SIGNOFF PASS, 29 checks; top: SIGNOFF OPEN, 27 checks passing (DRC and LVS among them), open on slack and electrical | slice whole run on the rebuilt slice (be08's figures), top whole run with `--record` on tb15's ECO |
 
 Slack figures before detailed routing rest on the kit's typical-only SRAM views and estimated parasitics.
