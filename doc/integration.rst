@@ -260,7 +260,7 @@ Timing with the slice's netlist and SPEF, joined to the top's at the slice pins 
 Not signed off
 --------------
 
-The slice's whole sign-off run is SIGNOFF PASS (be08, and its unchanged rebuild for tb14). The top's whole run on tb15 after its routed ECO is SIGNOFF OPEN: 27 checks pass, DRC and LVS among them, and slack and electrical are open. tb16, a later ECO of the same base, has sign-off's timing group. Every item below stands in ``signoff/pending``.
+The slice's whole sign-off run is SIGNOFF PASS (be08, and its unchanged rebuild for tb14). The top's whole run on tb16 after its routed ECO is SIGNOFF OPEN: 27 checks pass, DRC and LVS among them, and slack and electrical are open (tb15, an earlier ECO of the same base: the same verdict). Every item below stands in ``signoff/pending``.
 
 .. list-table::
    :header-rows: 1
@@ -271,10 +271,10 @@ The slice's whole sign-off run is SIGNOFF PASS (be08, and its unchanged rebuild 
      - run
    * - top setup
      - -10.9 ps at the slow corner on 8 endpoints (6 from link 3's queue through the request crossbar's arbitration into link 0's credits, 2 from ``req1_valid`` into link 1's pin registers); hold, reset removal and the output budgets pass at every corner in both modes
-     - tb16 after its ECO, timing group
+     - tb16 after its ECO, whole run
    * - top slew
      - 9 pins over the 320 ps limit at the slow corner, at most 36 ps over, none at the typical and fast ones; no pin over the capacitance limit
-     - tb16 after its ECO, timing group
+     - tb16 after its ECO, whole run
    * - clock insertion and skew
      - 510.4 to 624.2 ps and 113.8 ps at the slow corner against 595 ps and 100 ps; met at the fast corner
      - own check on tb15, with be08's slice

@@ -144,9 +144,11 @@ input registers' outputs (``in_flit[0]``, ``in_flit[60]``) and one is
 with 20.1 fF in place of tb15's 28.3 fF its stage takes 100 ps in place of
 141 ps, so the layer alone does not explain tb15's loss.
 
-Sign-off's whole run on tb16 (``-j 10 --record``, ``build/signoff/tb16_eco_whole``)
-was started after the timing group and had not ended when this record was
-written.
+Sign-off's whole run on tb16 (``-j 10 --record``, ``build/signoff/tb16_eco_whole``,
+62 minutes) ends ``SIGNOFF OPEN dct_top (not signed off): 27 passed; open: slack,
+electrical`` with the timing group's figures, IR at 1.14% on VDD and 1.33% on VSS,
+no DRC marker beyond the stock ones, LVS clean and 394.61 mW. It rewrote the top's
+figures in ``runs/signoff.csv``.
 
 Flat checks with both sides of the slice pins
 ---------------------------------------------

@@ -13,14 +13,14 @@ The specification is in `doc/` (reStructuredText): the design plan, the interfac
 The block is **not signed off**: the slice is, the top is not.
 
 - **Slice:** the whole `signoff run` is **SIGNOFF PASS**, on be08 (flow at 4a222e9) and again on this machine's rebuild from the committed files (29 checks, the same figures; `runs/tb14_top_port_inputs_and_tree_resets.rst`).
-- **Top:** the newest top is tb16 (`runs/tb15_top_eco_repeaters_and_flat_stitch.rst`): tb14's routed base (t11's placement, flow at f1cbbd9) with the routed ECO of commit fd4978b. Sign-off's timing group on it reads setup -10.9 ps at SS on 8 endpoints (TNS -39.4 ps) and 9 pins over the slew limit at SS, at most 36 ps over, with hold and the output budgets met at every corner. Its whole run had not ended when this was written, so the whole-run figures below are tb15's.
-- **tb15**, the ECO of commit bfa3135 on the same base, has sign-off's whole run (`signoff run signoff/dct_top.toml -j 8 --record`, 70 minutes): **SIGNOFF OPEN**, 27 checks passing (hold, removal, capacitance, IR at 1.14% and 1.33%, DRC, LVS, equivalence, gate-level simulation 24 of 24, the bench, mutants, coverage and the rest), open on setup (-43.5 ps on 16 endpoints) and slew (3 pins at SS).
+- **Top:** the newest top is tb16 (`runs/tb15_top_eco_repeaters_and_flat_stitch.rst`): tb14's routed base (t11's placement, flow at f1cbbd9) with the routed ECO of commit fd4978b. Sign-off's timing group on it reads setup -10.9 ps at SS on 8 endpoints (TNS -39.4 ps) and 9 pins over the slew limit at SS, at most 36 ps over, with hold and the output budgets met at every corner. Sign-off's whole run on it (`signoff run signoff/dct_top.toml -j 10 --record`, 62 minutes) is **SIGNOFF OPEN**: 27 checks pass (hold, removal, capacitance, IR at 1.14% and 1.33%, DRC, LVS, equivalence, gate-level simulation, the bench, mutants, coverage and the rest), and slack and electrical are open.
+- **tb15**, the ECO of commit bfa3135 on the same base, also has sign-off's whole run (`signoff run signoff/dct_top.toml -j 8 --record`, 70 minutes): **SIGNOFF OPEN**, 27 checks passing (hold, removal, capacitance, IR at 1.14% and 1.33%, DRC, LVS, equivalence, gate-level simulation 24 of 24, the bench, mutants, coverage and the rest), open on setup (-43.5 ps on 16 endpoints) and slew (3 pins at SS).
 - **Own checks** (with the top and slice SPEF now joined at the slice pins, commit d82d547): flat timing on tb16 fails on setup only (-10.9 ps at SS, as sign-off) and passes hold everywhere. Scan shift passes on tb15's netlist (8 chains of 9,787 flip-flops; the ECO does not touch the chains). The clock check fails at SS on tb15: 510.4 to 624.2 ps against 595 ps, skew 113.8 ps against 100 ps. It had passed before the SPEF join, which had hidden about 32 ps of the slices' clock arrival; tb16's ECO keeps every clock net's wires.
 
 Figures name their run. The slice's come from be08 and its rebuild. The top's come from tb14 (base at f1cbbd9, ECO at 5234e8b), tb15 (ECO at bfa3135), tb16 (ECO at fd4978b) and the own checks at d82d547, or, where marked, from earlier runs whose records are in `runs/`.
 
 Closed:
-- Top hold, removal, capacitance, IR, DRC and LVS after the routed ECO (tb14, tb15). The reset synchronizers' pin delays are built in the tree step. The routed ECO takes every signal net's wires off and routes them again from its incremental global route, since tb11's ECO had stopped three times on DRT-1231 at untouched scan pins. tb15's ECO routed with no violation in 1 h 24 min on 10 threads.
+- Top hold, removal, capacitance, IR, DRC and LVS after the routed ECO (tb14, tb15, tb16). The reset synchronizers' pin delays are built in the tree step. The routed ECO takes every signal net's wires off and routes them again from its incremental global route, since tb11's ECO had stopped three times on DRT-1231 at untouched scan pins. tb15's ECO routed with no violation in 1 h 24 min on 10 threads.
 - Output setup: `hbm0_flit[7]` passes on tb15 and tb16 (+9.3 and +24.3 ps; tb14: -8.8 ps).
 - Long one-load nets across a slice (tb15, tb16): the routed ECO puts a repeater halfway along the routed wire of each net that reads over 280 ps on the extracted wires (`ECO_SPLIT_REPEAT`), chosen ahead of repair_design. tb14 had left five at up to 423 ps, and tb16 has none; its worst slew is 356 ps.
 - Own flat checks read both sides of the 4,282 nets that cross a slice pin (`flow/signoff_checks/spef_stitch.py`). The old session read the top's SPEF last, which cut the slice side off those nets (0.6 fF in place of 22.2 fF on `u_slice5/rsp_flit[0]`). It reported flat hold -26.5 ps at FF, where the joined reading is +3.0 ps. A missing port net now fails the check (`make own-checks-cases`).
@@ -65,10 +65,10 @@ Open (each is in `signoff/pending`):
 | slice starting utilization | 54% | 53.3% | floorplan target check at 27882c4 |
 | core_clk insertion from the corner pin / skew | 595 ps / 100 ps | 510.4 to 624.2 ps / 113.8 ps (slow, missed), 362.1 to 455.4 ps / 93.3 ps (fast), 5% OCV, top and slice SPEF joined; before the join the check read 503.6 to 588.8 ps / 85.3 ps on tb14's base | own check on tb15's ECO with the rebuilt slice |
 | top registers against the slices' registers | within about 25 ps | top 510.4 to 585.3 ps, slices 536.2 to 624.2 ps (SS, 5% OCV) | own check on tb15's ECO |
-| static IR drop, slice / top | 0.5% / 1.5% | slice 0.30% VDD, 0.34% VSS; top 1.14% VDD (7.98 mV), 1.33% VSS (9.28 mV) | slice whole run on be08, top whole run on tb15's ECO |
-| top setup / hold at sign-off | 0 / 0 | -10.9 ps at SS (8 endpoints, TNS -39.4 ps) / met at every corner (+4.0 ps at FF), output budgets met, after tb16's ECO; tb15's ECO -43.5 ps (16); tb14's ECO -23.2 ps (19) with output setup -8.8 ps; tb14's base -34.0 ps (41) / -7.5 ps | timing group on tb16's ECO, whole runs on tb15's and tb14's ECOs, groups on tb14's base |
-| top pins over the 320 ps slew limit | 0 | 9 at SS, none at TT and FF (worst 356.0 ps), no capacitance pin, after tb16's ECO; tb15's ECO 3 at SS (worst 423.5 ps); tb14's ECO 7; tb14's base 35 and 1 capacitance pin | timing group on tb16's ECO, whole runs on tb15's and tb14's ECOs, groups on tb14's base |
-| signoff at both levels | SIGNOFF PASS | slice: SIGNOFF PASS, 29 checks; top: SIGNOFF OPEN, 27 checks passing (DRC and LVS among them), open on slack and electrical | slice whole run on the rebuilt slice (be08's figures), top whole run with `--record` on tb15's ECO |
+| static IR drop, slice / top | 0.5% / 1.5% | slice 0.30% VDD, 0.34% VSS; top 1.14% VDD (7.98 mV), 1.33% VSS (9.28 mV) | slice whole run on be08, top whole run on tb16's ECO |
+| top setup / hold at sign-off | 0 / 0 | -10.9 ps at SS (8 endpoints, TNS -39.4 ps) / met at every corner (+4.0 ps at FF), output budgets met, after tb16's ECO; tb15's ECO -43.5 ps (16); tb14's ECO -23.2 ps (19) with output setup -8.8 ps; tb14's base -34.0 ps (41) / -7.5 ps | whole runs on tb16's, tb15's and tb14's ECOs, groups on tb14's base |
+| top pins over the 320 ps slew limit | 0 | 9 at SS, none at TT and FF (worst 356.0 ps), no capacitance pin, after tb16's ECO; tb15's ECO 3 at SS (worst 423.5 ps); tb14's ECO 7; tb14's base 35 and 1 capacitance pin | whole runs on tb16's, tb15's and tb14's ECOs, groups on tb14's base |
+| signoff at both levels | SIGNOFF PASS | slice: SIGNOFF PASS, 29 checks; top: SIGNOFF OPEN, 27 checks passing (DRC and LVS among them), open on slack and electrical | slice whole run on the rebuilt slice (be08's figures), top whole run with `--record` on tb16's ECO (tb15's: the same verdict, 27 checks) |
 
 Slack figures before detailed routing rest on the kit's typical-only SRAM views and estimated parasitics.
 
