@@ -159,7 +159,7 @@ Resets
 
 Both resets are active low and asynchronous at assertion. ``core_rst_n`` must be held low for at least 8 ``core_clk`` cycles and ``apb_rst_n`` for at least 4 ``apb_clk`` cycles, with the clocks running. Either may be asserted alone, in any cycle, or both together in either order.
 
-After ``core_rst_n`` rises, the block clears its SRAMs for 256 cycles and then returns its link credits, so the first credit appears about 260 cycles later. Until then every link output is idle and every link input is ignored. APB accesses end with ``apb_pslverr`` only while ``core_rst_n`` is low and for the few cycles until the core domain has left reset, and ``STATUS`` then shows when the slices are ready. The SoC must reset the link partners together with ``core_rst_n``, because the block's credit counters restart from zero. A reset of ``apb_rst_n`` alone does not disturb traffic.
+After ``core_rst_n`` rises, the block clears its SRAMs for 256 cycles and then returns its link credits. The interface specification (section Credit-based links) gives the exact edge of the first credit. Until then every link output is idle and every link input is ignored. APB accesses end with ``apb_pslverr`` only while ``core_rst_n`` is low and for the few cycles until the core domain has left reset, and ``STATUS`` then shows when the slices are ready. The block's credit counters restart from zero, so the SoC must reset the link partners with ``core_rst_n``, and every partner must be out of reset by the block's first credit. A reset of ``apb_rst_n`` alone does not disturb traffic.
 
 In scan modes ``test_mode`` passes ``core_rst_n`` and ``apb_rst_n`` straight through the reset synchronizers, so the tester controls the resets.
 
@@ -169,12 +169,13 @@ Link partners
 Every link is credit based. After reset the block's counters for its outgoing links are zero, and a partner grants at most 31 credits on a link. A partner must keep to these rules, on which the block's freedom from deadlock and its data order depend:
 
 * It returns credits on each link whatever happens on the others. A partner that holds a response link's credits until some other link moves can deadlock the block.
+* After a core reset, a partner of the response, HBM or far-memory links returns its depth from the cycle of the block's first credit on. A pulse before that cycle is lost for good. The far side cannot see the first credit and counts edges from ``core_rst_n`` instead, as the interface specification (section Credit-based links) gives.
 * The HBM side executes the commands of one slice in the order of its link, and answers each fence once every earlier command of that slice is done in HBM.
 * The far side executes the commands for one frame, and those for one page, in the order of the link. A demand read carries no frame, so only the page order keeps it behind an earlier write-back of its page.
 * The far side sends a fill-done only after the filled lines are written into HBM, because a hit can follow the fill-done at once, and a write-back-done only after the written-back lines have been read out of the frame, because the frame's next page can be written at once.
 * A message on the metadata return link names a slice and a slot or tracker entry that has a request outstanding. Any other message is a protocol error whose effect is not defined.
 
-The mesh side must keep the IDs of its outstanding requests unique per link, and it must match responses by ID, since responses to different lines can leave in another order than their requests arrived.
+The mesh side must keep request IDs as the interface specification (section Request links) requires, and it must match responses by ID, since responses can leave in another order than their requests arrived.
 
 Power
 -----

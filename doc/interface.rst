@@ -26,18 +26,18 @@ port                      direction  description
 Credit-based links
 ------------------
 
-Every link carries one flit per cycle with a ``*_valid`` qualifier. The sender holds a credit counter that is zero after reset. It sends only while the counter is above zero, and each flit costs one credit. The receiver pulses ``*_credit`` for one cycle for each entry that it frees, at most one pulse per cycle. After reset the receiver returns its whole depth, one pulse per cycle.
+Every link carries one flit per cycle with a ``*_valid`` qualifier. The sender holds a credit counter that is zero after reset. It sends only while the counter is above zero, and each flit costs one credit. The receiver pulses ``*_credit`` for one cycle for each entry that it frees, at most one pulse per cycle. After reset the receiver returns its whole depth, one pulse per cycle, from the cycle of the block's first credit on. A pulse in that cycle counts.
 
 The block's credit counters for its outgoing links are 5 bits wide, so a link partner may grant at most 31 credits. A partner returns credits on one link whatever happens on the others. The block depends on this to avoid deadlock.
 
-=====================  =====  =======================================================================
-link                   depth  credits returned after ``core_rst_n`` rises
-=====================  =====  =======================================================================
-request link, per link 8      8 pulses on ``req<n>_credit``, once all eight slices have cleared their SRAMs
-metadata return        4      4 pulses on ``meta_credit``, once all eight slices have cleared their SRAMs
-=====================  =====  =======================================================================
+======================  =====  =======================================================================
+link                    depth  credits returned after ``core_rst_n`` rises
+======================  =====  =======================================================================
+request link, per link  8      8 pulses on ``req<n>_credit``, once all eight slices have cleared their SRAMs
+metadata return         4      4 pulses on ``meta_credit``, once all eight slices have cleared their SRAMs
+======================  =====  =======================================================================
 
-The SRAM clear takes 256 cycles after reset, so the first credit appears about 260 cycles after ``core_rst_n`` rises. While ``core_rst_n`` is low, and until the first credit, all ``*_valid`` and ``*_credit`` outputs are 0 and every input flit and credit pulse is ignored.
+The block drives its first credit from the 264th rising edge of ``core_clk`` after ``core_rst_n`` rises, or from the 265th when the reset synchronizer misses the first edge. The SRAM clear takes 256 of these cycles. While ``core_rst_n`` is low, and until the first credit, all ``*_valid`` and ``*_credit`` outputs are 0 and every input flit and credit pulse is ignored. The far-memory side cannot see the first credit, so it drives its first credit pulse from the 265th edge or later. Every link partner must be out of reset by the block's first credit.
 
 Request links
 -------------
@@ -55,7 +55,7 @@ bits        field       description
 
 A page is 2 KiB of 32 lines of 64 bytes. The page number is ``page = addr[45:11]`` (35 bits) and the line is ``line = addr[10:6]``. A write always writes a whole line.
 
-The sender keeps IDs unique among its outstanding requests. The block does not check this.
+The mesh keeps each ID unique over all four links until its response and data have arrived. The block does not check this.
 
 Address mapping
 ---------------
@@ -85,8 +85,8 @@ bits        field        description
 
 Each request gets exactly one response. The status means:
 
-* hit: the line is in HBM and one access command for it has been sent on the HBM link.
-* miss: the line is not in HBM. A demand read has been sent on the far-memory link, and the far side returns the data to the requester.
+* hit: the line is in HBM, and one access command for it is sent on the HBM link, possibly after the response.
+* miss: the line is not in HBM. A demand read is sent on the far-memory link, possibly after the response, and the far side returns the data to the requester.
 * error: the opcode is reserved. Nothing else happens for this request.
 
 Outcome of a request
@@ -106,11 +106,11 @@ write, L pending                       parked until the fill is done, then repla
 read, L not valid                      miss; far demand read of P, line L; and a fill of the fetch set below, if it is not empty
 =====================================  ==============================================================================
 
-Each slice has 10 fill tracker entries, numbered 0 to 9 in fill commands and fill-done messages. A page that needs a new entry takes the lowest-numbered free one, and an entry is free again once its last pending line is filled. The fetch set of a read miss is the demanded line and the predicted lines, less the lines that are valid or pending. The predicted lines are those whose footprint counter is 2 or more, read from the footprint table at the request's footprint index, and they are added only while ``CONTROL.PREDICT`` is 1. A non-empty fetch set is merged into the pending bitmap of the page's tracker entry, or takes a new entry if the page has none. If the fetch set is not empty and all tracker entries are busy, the read is parked until an entry retires. A read of a pending line therefore gets a miss with a demand read and, at most, a fill of predicted lines.
+Each slice has 10 fill tracker entries, numbered 0 to 9 in fill commands and fill-done messages. A page that needs a new entry takes the lowest-numbered free one, and an entry is free again once its last pending line is filled. The fetch set of a read miss is the demanded line and the predicted lines, less the lines that are valid or pending. The predicted lines are those whose footprint counter is 2 or more, read from the footprint table at the request's footprint index, and they are added only while ``CONTROL.PREDICT`` is 1. A non-empty fetch set is merged into the pending bitmap of the page's tracker entry, or takes a new entry if the page has none. If the fetch set is not empty, the page has no tracker entry and all entries are busy, the read is parked until an entry retires. A read of a pending line therefore gets a miss with a demand read and, at most, a fill of predicted lines.
 
 The footprint index of a request is ``fp = pc[6:0] ^ pc[13:7] ^ {pc[15:14], line}``. The footprint table has 128 entries of 32 two-bit counters (line i in bits [2i+1:2i]), all zero after reset.
 
-While requests are parked on a line, every later request to that line is parked behind them, whatever its opcode, and a line's parked requests replay in arrival order. Requests to other lines and other pages are not held up, so responses can leave in another order than the requests arrived. The testbench must match responses by ID.
+While requests are parked on a line, every later read or write to that line is parked behind them, and a line's parked requests replay in arrival order. A request with a reserved opcode is answered at once, and its response may leave ahead of those of requests parked on its line. Parking on a line does not hold up other lines while the slice's replay queue has room. When it is full the slice takes no new request until a parked one is decided, and requests waiting for that slice hold up their links. Responses can therefore leave in another order than the requests arrived, and the testbench must match them by ID.
 
 Tag miss, install and eviction
 ------------------------------
@@ -129,9 +129,9 @@ A not-found return offers a victim frame F of P's HBM set, with the frame's page
 
 Training adds one to each counter whose line was valid and takes one from each other counter, saturating at 3 and 0.
 
-Requests parked on P replay after the install. Requests to V that arrive between the return and step 5 are parked and replay after it, and then miss the tag cache.
+Requests parked on P replay after the install. A request to V decided after the not-found return is parked, replays after step 5 and then misses the tag cache.
 
-A slice works on one not-found return at a time, from step 1 to step 5, so two installs can never take one frame. If a metadata read for V itself is outstanding when the not-found return arrives, step 1 waits until V's return has been installed or dropped. A return is stale if the slice sent a registration or a bitmap write-back for the same tag set after the metadata read that it answers, because HBM may have answered before that write arrived. A stale return is dropped, and the read is sent again from the same slot.
+A slice works on one not-found return at a time, from step 1 to step 5, so two installs can never take one frame. If a metadata read for V itself is outstanding when the not-found return arrives, step 1 waits until V's return has been installed or dropped. A return is stale if the slice sent a registration or a bitmap write-back for the same tag set after the metadata read that it answers, because HBM may have answered before that write arrived. A stale return is dropped, and the read is sent again from the same slot. A tag miss therefore has no bounded wait, because each registration or bitmap write-back of its set while it waits sends its read again.
 
 The footprint index of P is that of the request whose tag miss sent the metadata read.
 
@@ -186,7 +186,7 @@ kind  message          fields
 5     write-back-done  [121:120] ``slot``
 ====  ===============  ===============================================================================================================
 
-A found or not-found message answers the metadata read of the same slice and slot, a fence-done the fence of that slice and slot, and a write-back-done the far write-back of that slice and slot. A fill-done reports the lines of one fill command as written into HBM. Any other message, such as a fill-done for lines that are not pending, is a protocol error of the partner and its effect is not defined.
+A found or not-found message answers the metadata read of the same slice and slot, a fence-done the fence of that slice and slot, and a write-back-done the far write-back of that slice and slot. When victim present is 0, the other victim fields except ``hbm_way`` are ignored. A fill-done reports the lines of one fill command as written into HBM. Any other message, such as a fill-done for lines that are not pending, is a protocol error of the partner and its effect is not defined.
 
 Far-memory command link
 -----------------------
@@ -224,7 +224,7 @@ offset   register           access  reset        description
 
 A slice is ready once its SRAM clear after reset is done. Counters are 32 bits and wrap. A counter counts an event in the cycle that the slice makes its decision, so a read may run a few cycles behind the link. Writes to read-only registers are ignored. An access to any other offset ends with ``apb_pslverr`` = 1 and reads as 0.
 
-Every control and status bit lives in the core domain. While ``core_rst_n`` is low, and until the core domain has left reset, every APB access ends with ``apb_pslverr`` = 1, reads as 0 and writes nothing. This includes an access that was already waiting when the core reset began. A write that ended with an error is never carried out later. After a core reset alone, ``CONTROL`` reads its reset value.
+Every control and status bit lives in the core domain. While ``core_rst_n`` is low, and until the core domain has left reset, every APB access ends with ``apb_pslverr`` = 1, reads as 0 and writes nothing. This includes an access that was already waiting when the core reset began. An access whose ``apb_pready`` is already high when ``core_rst_n`` falls ends normally. A write that ended with an error is never carried out later. After a core reset alone, ``CONTROL`` reads its reset value.
 
 A reset of ``apb_rst_n`` alone clears only the APB slave. Traffic on the links goes on, and the registers keep their values. An access cut short by the APB reset may or may not have been carried out.
 
@@ -234,15 +234,16 @@ Ordering and collisions
 =====================================================  ============================================================================================
 requests meeting on                                    outcome
 =====================================================  ============================================================================================
-one line, same link                                    served in arrival order
+one line, same link                                    reads and writes served in arrival order; a reserved opcode is answered at once and may leave ahead of them
 one line, different links                              served in the order that the crossbar grants them, which is free; each order gives the outcomes of the table above taken in that order
-one line, a parked write ahead                         parked behind it, replayed in arrival order
+one line, a parked write ahead                         a read or write is parked behind it and replayed in arrival order
 one page, different lines                              free order; one tracker entry per page and one metadata read per page
 one page, tag miss outstanding                         parked until the install; no second metadata read
 one tracker entry, consecutive cycles                  the second request sees the first one's merge, so no line is fetched twice and no page has two entries
 fill-done and a miss of the same page                  the line is valid or pending for the miss, never neither
 one tag set, more tag misses than free ways            the install waits in its slot until a way is free; the metadata link is never blocked by it
-victim page V and a request to V                       a request decided before the way is invalidated accesses V in F ahead of the fence; a later one is parked and then misses the tag cache
+returns waiting to install in one slice                free order (the lowest slot first)
+victim page V and a request to V                       a request decided before the not-found return accesses V in F ahead of the fence; a later one is parked and then misses the tag cache
 footprint training and a prediction at one index       free order
 one response link without credits                      requests of that link wait; the other links keep their full rate
 =====================================================  ============================================================================================
@@ -264,7 +265,7 @@ port                        direction  description
 ``lane<k>_link[1:0]``       in         request link that the flit came from
 ``in_credit``               out        one pulse per freed input queue entry (depth 6)
 ``rsp_valid``               out        response to the top
-``rsp_flit[47:0]``          out
+``rsp_flit[47:0]``          out        the response link's format, with ``slice`` = ``slice_id``
 ``rsp_link[1:0]``           out        response link
 ``rsp_credit[3:0]``         in         one pulse per freed egress entry of that link
 ``cmd_valid``               out        HBM command to the command merge
@@ -288,4 +289,4 @@ port                        direction  description
 ``scan_out[3:0]``           out
 ==========================  =========  ============================================================================
 
-The request crossbar grants a request of link n to a slice only while it holds a response credit for that slice and link. It holds 4 for each pair, and gets one back whenever the response crossbar takes a response of that slice and link. Each slice keeps a response queue of 4 entries per link, so a response never waits for room inside the slice.
+The request crossbar grants a request of link n to a slice only while it holds a response credit for that slice and link. It holds 4 for each pair, and gets one back whenever the response crossbar takes a response of that slice and link. Each slice keeps a response queue of 4 entries per link, so a response never waits for room inside the slice. A link whose requests all go to one slice is served at most 0.4 requests per cycle, because the slice sends that link's responses against 2 egress credits that each return 5 cycles after they are spent. A stream of read hits to one page is such traffic.

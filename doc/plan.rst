@@ -16,7 +16,7 @@ The target is 3.5 lookups per cycle on the sustained workload, which the testben
 
 The return path has the same trap. With one response queue per slice, a response waiting for a busy link holds up the responses behind it for the other links, and eight such queues carry only about 3.4 responses per cycle. Each slice therefore keeps one response queue per link and sends from any queue whose link has an egress credit.
 
-HBM link 0 carries the commands of slices 0 to 3 and link 1 those of slices 4 to 7. At 3.5 lookups per cycle each link carries up to 1.75 access commands per cycle, counting every lookup as a hit, against its 2 slots (two 64-bit commands per flit). That leaves 0.25 slots per cycle for tag misses. In the worst case a tag miss costs 6 slots: the metadata read, the write-back of the displaced entry (2 slots), the fence and the registration write (2 slots). The highest tag-miss rate that a link can then carry is 0.25 / (1.75 x 6) = 2.4% of lookups, which is why the workload holds it under 2%. A found return with a changed entry costs 3 slots and would allow 4.8%.
+HBM link 0 carries the commands of slices 0 to 3 and link 1 those of slices 4 to 7. At 3.5 lookups per cycle each link carries up to 1.75 access commands per cycle, counting every lookup as a hit, against its 2 slots (two 64-bit commands per flit). That leaves 0.25 slots per cycle for tag misses. In the worst case a tag miss costs 6 slots: the metadata read, the write-back of the displaced entry (2 slots), the fence and the registration write (2 slots). The highest tag-miss rate that a link can then carry is 0.25 / (1.75 x 6) = 2.4% of lookups, which is why the workload holds it under 2%. A found return with a changed entry costs 3 slots and would allow 4.8%. These counts leave out the reads that stale returns send again (see Eviction and the fence). A tag miss has no bounded wait, because each registration or bitmap write-back of its set while it waits sends its read again, and a stream of new pages in one tag set costs more slots than counted here.
 
 The other links have more room. The far-memory link needs at most 0.18 demand reads, 0.18 fills and 0.07 write-backs per cycle at the workload's rates, 0.42 of its one flit per cycle, and the metadata return link about 0.39 messages per cycle (returns, fence-dones, write-back-dones and fill-dones).
 
@@ -43,12 +43,12 @@ The tracker has ``TRACKER_ENTRIES`` entries in flops, 10 by default. An entry ho
 
 The page compares are made in S2 against the entries as they stand, corrected at the end of S2 for the operation in S3, and registered, so that S3 holds a match that counts every allocation, merge and retirement made while the request was in S1 and S2. Without the correction, sector misses to pages P, Q and P in consecutive cycles gave P two entries, because the second P was compared before the first P's allocation. A fill-done clears its pending bits in the same cycle that its valid bits enter the write buffer, which forwards them to S2, and S3 reads the write buffer again for its own set. Forwarding only what the buffer held during S2 was not enough, because a fill-done in S3 while a read of its page was in S2 cleared the pending bits at the end of that cycle while S2 registered the old valid bits, so in S3 the line was neither valid nor pending and would have been fetched again. The second read in S3 sees the fill-done's words, which entered the buffer at the end of that cycle. Slice design gives the cycle-by-cycle detail.
 
-The entry count sets how many fills a slice can have outstanding, not its lookup rate. At 3.5 lookups per cycle a slice sees 0.44 lookups per cycle, and at a 5% sector-miss rate 0.022 fills per cycle. With a far fill latency of 400 ns (320 cycles, a CXL read and the HBM write behind it) that is 7 entries busy on average. The 16 entries first planned held bursts of more than twice the mean. The first synthesis with 16 came out far above the 25,000-cell estimate, with the tracker as the largest unit, so the specification takes 10, the smallest accepted size, which leaves 40% over the mean. When all entries are busy a read whose fetch set is not empty is parked, and hits go on. With fills arriving at random and a fixed latency, the number of busy entries is close to a Poisson count, so 10 entries at a mean of 7 are all busy about 17% of the time, against 0.2% for 16. Reads then park, and after four of them the replay queue stops S1 and the slice's lookups with it. Ten entries therefore keep the lookup rate only while the fill latency stays under about 250 ns, where the mean is 4.5 and the tracker is full 2% of the time. The testbench's faster partners (see Queue sizes) keep about 1.2 entries busy, so its workload does not show this.
+The entry count sets how many fills a slice can have outstanding, not its lookup rate. At 3.5 lookups per cycle a slice sees 0.44 lookups per cycle, and at a 5% sector-miss rate 0.022 fills per cycle. With a far fill latency of 400 ns (320 cycles, a CXL read and the HBM write behind it) that is 7 entries busy on average. The 16 entries first planned held bursts of more than twice the mean. The first synthesis with 16 came out far above the 25,000-cell estimate, with the tracker as the largest unit, so the specification takes 10, the smallest accepted size, which leaves 40% over the mean. When all entries are busy, a read whose fetch set is not empty and whose page has no entry is parked, and hits go on. With fills arriving at random and a fixed latency, the number of busy entries is close to a Poisson count, so 10 entries at a mean of 7 are all busy about 17% of the time, against 0.2% for 16. Reads then park, and after four of them the replay queue stops S1 and the slice's lookups with it. Ten entries therefore keep the lookup rate only while the fill latency stays under about 250 ns, where the mean is 4.5 and the tracker is full 2% of the time. The testbench's faster partners (see Queue sizes) keep about 1.2 entries busy, so its workload does not show this.
 
 Parked requests
 ---------------
 
-A request that cannot be decided yet waits in the replay queue and goes through S1 again later. A write to a line with a fill pending is parked until the fill is done, because the fill would otherwise overwrite the written line in HBM with the older data from far memory. Every later request to a line with a parked request is parked behind it, reads included, and a line's parked requests replay in arrival order. Without that rule a write to a pending line was parked and a read of the same line granted after it was answered from before the write. For example, take a write W and then a read R to line 5 of page P while line 5 is pending. W parks, R parks behind W, the fill-done arrives, W replays as a hit, and R then hits and sees W's data. Requests to other lines are not held up.
+A request that cannot be decided yet waits in the replay queue and goes through S1 again later. A write to a line with a fill pending is parked until the fill is done, because the fill would otherwise overwrite the written line in HBM with the older data from far memory. Every later read or write to a line with a parked request is parked behind it, and a line's parked requests replay in arrival order. Without that rule a write to a pending line was parked and a read of the same line granted after it was answered from before the write. For example, take a write W and then a read R to line 5 of page P while line 5 is pending. W parks, R parks behind W, the fill-done arrives, W replays as a hit, and R then hits and sees W's data. Requests to other lines are not held up while the replay queue has room.
 
 A replay keeps its queue entry until it is decided and parks again in place, a new request parks behind any entry of its line, waiting or replaying, and a replay waits only for older entries of its line. If a replay left the queue as it went to S1, a new request to the same line could find no parked request and be decided first, and a replay that parked again would fall behind a younger request of its line.
 
@@ -64,7 +64,7 @@ The table is trained at eviction, because a page's footprint is only known when 
 Replacement
 -----------
 
-Replacement is first in, first out among the ways of the set that no tracker entry holds and no other install has reserved. A way held by a tracker entry has a fill in flight whose fill-done must find the entry, and a reserved way is the target of an install already under way. First-in-first-out order needs a write only at an install, and it can be followed exactly from the ports, so the testbench's reference model predicts each eviction.
+Replacement is first in, first out among the ways of the set that no tracker entry holds and no other install has reserved. A way held by a tracker entry has a fill in flight whose fill-done must find the entry, and a reserved way is the target of an install already under way. First-in-first-out order needs a write only at an install. While each tag set has at most one tag miss in flight, the order can be followed exactly from the ports, so the testbench's reference model predicts each eviction. With more, the order in which their returns install is free (the interface specification, section Ordering and collisions).
 
 Each way's rank is kept in its own tag RAM, and an install rewrites the rank in all four ways, in one SRAM cycle because the four tag RAMs are written together. After the clear the ranks of ways 0 to 3 are 3, 2, 1 and 0. For example, the first install in a set takes way 0 and leaves the ranks 0, 3, 2, 1, and the next one takes way 1 and leaves 1, 0, 3, 2.
 
@@ -112,13 +112,13 @@ Each size below is set by a credit round trip or by the rate that the queue must
      - The credit loop between the crossbar's counter and the queue is 4 cycles at one read per cycle. 2 more entries take a double grant in a cycle in which the slice cannot read.
    * - response credits
      - 4 per slice and link
-     - A credit is held from the grant until the response crossbar takes the response, about 9 cycles for a hit, while a hashed link needs about 0.11 grants per cycle in each slice. The rest cover requests parked on tag misses.
+     - A credit is held from the grant until the response crossbar has taken the response and reported it, 9 cycles for a hit without contention, while a hashed link needs about 0.11 grants per cycle in each slice. The rest cover requests parked on tag misses.
    * - slice response queue
      - 4 per link
      - Equal to the response credits, so a response always finds room and S4 never waits.
    * - egress entries
      - 2 per slice and link
-     - The loop from the slice's output register through the egress entry and back on ``rsp_credit`` is about 4 cycles, so a slice and link pair carries half a response per cycle, and a slice two over its four links, twice its lookup rate.
+     - The loop from the slice's output register through the response register and the egress entry and back on ``rsp_credit`` is 5 cycles, so a slice and link pair carries 0.4 responses per cycle, and a slice 1.6 over its four links. A link whose requests all go to one slice is held to that 0.4, and its 4 response credits are then each held about 10 cycles.
    * - metadata FIFO (top)
      - 4
      - The partner's credit loop of about 5 cycles gives 0.8 messages per cycle against about 0.39 needed. Each message is consumed at once, and the FIFO does not block.
@@ -375,7 +375,7 @@ Resets
 
 A reset of ``core_rst_n`` alone clears all core-domain state, drops the requests in flight, holds all link outputs idle and returns no credits. The SoC resets the link partners together with it. The SRAMs are not reset, so after reset each slice writes invalid entries with the initial ranks to all 256 tag sets and clears the footprint table, which takes 256 cycles, and only then returns its credits. Without the clear a lookup after power-up or after a core reset alone could hit a random or old entry, and an install could write a random entry over real HBM metadata. The SRAM models power up unknown, so that a missing clear shows in simulation. Every clock gate has the synchronous reset ORed into its enable. Otherwise a tracker entry behind a closed gate would keep its page through a reset, and later misses to that page would wait for a fill that never comes.
 
-From the start of a core reset until the core domain has left it, every APB access ends with ``apb_pslverr``. A reset of ``apb_rst_n`` alone clears only the APB slave and its end of the handshake, and traffic goes on. Both resets together clear both domains, in either order.
+From the start of a core reset until the core domain has left it, every APB access ends with ``apb_pslverr``, except one whose ``apb_pready`` is already high when the reset starts. A reset of ``apb_rst_n`` alone clears only the APB slave and its end of the handshake, and traffic goes on. Both resets together clear both domains, in either order.
 
 We require each domain to leave reset with every register holding a defined value, the synchronizer stages included, so that the first cycle after a reset does not depend on the state before it. The synchronizers carry no reset of their own and become defined only when a defined value has passed through them. Both resets assert asynchronously at their reset synchronizers, and each synchronizer holds its domain in reset for two more edges after the pin rises. The worst case is both resets together from an unknown start.
 

@@ -106,8 +106,8 @@ storage                            depth       sender's counter    loop     rate
 =================================  ==========  ==================  =======  ====================================================
 request link FIFO                  8           mesh                mesh     1 flit per cycle
 slice input queue                  6           top, 3 bits         4        1 grant per cycle, 2 in a cycle from stored credits
-response credits, slice and link   4           top, 3 bits         8        0.5 per cycle for one pair
-egress queue, slice and link       2           slice               4        0.5 per cycle for one pair
+response credits, slice and link   4           top, 3 bits         9        0.44 per cycle for one pair
+egress queue, slice and link       2           slice               5        0.4 per cycle for one pair
 response link                      up to 31    top, 5 bits         mesh
 command buffer, per slice          4           slice               4        1 command per cycle
 HBM link                           up to 31    top, 5 bits         HBM
@@ -118,7 +118,7 @@ metadata FIFO                      4           partner             partner
 slice metadata input               2           top, 2 bits         slice
 =================================  ==========  ==================  =======  ====================================================
 
-The input queue loop runs from the grant through the lane select register and the slice's lane register, where an empty queue passes the request to S1, to the slice's ``in_credit`` register and the crossbar's counter. The response credit is held from the grant until the response crossbar takes the response, which for a hit is the cycle after edge 7 of the latency count, plus the register that reports it. Every freed entry sends its credit pulse from the next register at once, and a count of owed credits holds only those that could not go out because another pulse was already leaving, so the count adds no cycle to a loop. The loops with the slice count the slice's credit input register.
+The input queue loop runs from the grant through the lane select register and the slice's lane register, where an empty queue passes the request to S1, to the slice's ``in_credit`` register and the crossbar's counter. The response credit is held from the grant until the response crossbar takes the response, which for a hit is the cycle after edge 8 of the latency count, plus the register that reports it. The egress loop runs from the slice's output register through the response register and the egress queue to ``rsp_credit`` and the slice's counter. It is the tighter of the two, so a link whose requests all go to one slice gets 0.4 responses per cycle, and its response credits are then each held about 10 cycles. Every freed entry sends its credit pulse from the next register at once, and a count of owed credits holds only those that could not go out because another pulse was already leaving, so the count adds no cycle to a loop. The loops with the slice count the slice's credit input register.
 
 A slice that is alone on its HBM link can send one command per cycle, as many as it makes lookups, and the pass-through keeps that loop at 4 cycles for the 4 entries. When all four slices of a link are busy each gets half a command slot per cycle. A slice's far share is one eighth of a flit when all slices are busy, and one slice alone gets 0.2 flits per cycle, against the 0.05 that the workload needs of each slice. The slices keep their own output queues for bursts.
 
@@ -240,7 +240,7 @@ path                                               gate levels  contents
 =================================================  ===========  ==========================================================
 request pins to link pin register                  about 5      hash 4, enable 1, plus about 150 um of wire from the south edge
 link pin register to trunk and lane selects        about 18     bypass 2, slice decode 2, two round-robin picks 8, grant 2, FIFO pointers 4
-slice response pin to response register           about 1      plus about 520 um of wire
+slice response pin to response register            about 1      plus about 520 um of wire
 response register to egress register               about 16     link decode 2, queue head 2, round-robin pick 8, flit multiplexer 4
 slice command pin to HBM flit register             about 16     pass-through 2, two round-robin picks 8, slot multiplexers 4, enables 2, plus up to 300 um of wire
 =================================================  ===========  ==========================================================
