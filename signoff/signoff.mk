@@ -32,7 +32,7 @@ else \
 fi
 endef
 
-CI_PARTS = ci-top-function ci-slice-function ci-slice-synth-repeat \
+CI_PARTS = ci-top-function ci-slice-function ci-credit-bound ci-slice-synth-repeat \
   ci-slice-floorplan ci-slice-abstract ci-slice-place ci-slice-place-check ci-slice-targets ci-slice-early \
   ci-top-abstract ci-top-synth ci-top-floorplan ci-top-place ci-top-place-check ci-top-early
 
@@ -61,6 +61,10 @@ ci-top-function:
 
 ci-slice-function:
 	$(call ci_part,$@,$(SIGNOFF) run signoff/dct_slice.toml --only $(CI_SLICE_CHECKS) -j 1 --out $(BUILD)/signoff/ci_slice_function)
+
+# The credit-bound cases of the three top units (tests/cases/credit_bound)
+ci-credit-bound:
+	$(call ci_part,$@,$(MAKE) --no-print-directory -f tb/bench.mk credit-bound-cases)
 
 # Slice through global placement, then its checks side by side
 ci-slice-floorplan:

@@ -17,10 +17,10 @@ SLICE_BENCH_BINARY := $(BENCH_DIR)/slice_obj/Vdct_slice_tb
 # Verilator is always run, since the list of RTL files can change without touching any of them
 bench-build:
 	mkdir -p $(BENCH_DIR)
-	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module dct_top_tb \
+	verilator --binary --timing --assert -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module dct_top_tb \
 	  -Mdir $(BENCH_DIR)/obj $(BENCH_RTL) $(BENCH_TB) > $(BENCH_DIR)/build.log 2>&1 \
 	  || { tail -40 $(BENCH_DIR)/build.log; exit 1; }
-	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module dct_slice_tb \
+	verilator --binary --timing --assert -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module dct_slice_tb \
 	  -Mdir $(BENCH_DIR)/slice_obj $(SLICE_BENCH_RTL) tb/dct_slice_tb.sv > $(BENCH_DIR)/slice_build.log 2>&1 \
 	  || { tail -40 $(BENCH_DIR)/slice_build.log; exit 1; }
 
@@ -45,3 +45,39 @@ bench: bench-build
 	done; \
 	echo "total $$(echo "$$(date +%s.%N) - $$total_start" | bc) s"; \
 	exit $$failed
+
+# Credit-bound cases of the three top units that load the entry at the write pointer on every
+# arrival (tests/cases/credit_bound/credit_bound_tb.sv). A sender that keeps to its credits,
+# from random register states and with valid inputs before the first reset, must fire no
+# assertion; a sender that sends one flit beyond its credits must fire the unit's assertion.
+CREDIT_BOUND_DIR ?= $(BENCH_DIR)/credit_bound
+CREDIT_BOUND_RTL = $(filter-out %/dct_reset_sync.sv %/dct_sync.sv,$(wildcard rtl/common/*.sv)) \
+  rtl/top/dct_link_in.sv rtl/top/dct_rsp_xbar.sv rtl/top/dct_cmd_merge.sv
+CREDIT_BOUND_UNITS = link_in rsp_xbar cmd_merge
+
+.PHONY: credit-bound-cases
+credit-bound-cases:
+	rm -rf $(CREDIT_BOUND_DIR) && mkdir -p $(CREDIT_BOUND_DIR)
+	verilator --binary --timing --assert --x-initial unique -j 4 -Wno-fatal -Wno-lint -Wno-style \
+	  --top-module credit_bound_tb -Mdir $(CREDIT_BOUND_DIR)/obj $(CREDIT_BOUND_RTL) \
+	  tests/cases/credit_bound/credit_bound_tb.sv > $(CREDIT_BOUND_DIR)/build.log 2>&1 \
+	  || { tail -40 $(CREDIT_BOUND_DIR)/build.log; exit 1; }
+	@for unit in $(CREDIT_BOUND_UNITS); do \
+	  for seed in 1 2 3; do \
+	    log=$(CREDIT_BOUND_DIR)/$${unit}_credits_$$seed.log; \
+	    timeout 60 $(CREDIT_BOUND_DIR)/obj/Vcredit_bound_tb +unit=$$unit +sends=credits \
+	      +verilator+rand+reset+2 +verilator+seed+$$seed > $$log 2>&1; status=$$?; \
+	    if [ $$status -ne 0 ] || grep -q '%Error' $$log || ! grep -qx "CASE DONE" $$log; then \
+	      cat $$log; echo "credit_bound: FAIL $$unit, a sender within its credits (seed $$seed)"; exit 1; \
+	    fi; \
+	  done; \
+	  log=$(CREDIT_BOUND_DIR)/$${unit}_overrun.log; \
+	  timeout 60 $(CREDIT_BOUND_DIR)/obj/Vcredit_bound_tb +unit=$$unit +sends=overrun \
+	    +verilator+rand+reset+2 +verilator+seed+1 > $$log 2>&1; status=$$?; \
+	  if [ $$status -eq 0 ] || ! grep -q "%Error.*dct_$$unit: .*(credit overrun)" $$log \
+	     || [ $$(grep -c '%Error.*(credit overrun)' $$log) -ne 1 ]; then \
+	    cat $$log; echo "credit_bound: FAIL $$unit, a sender beyond its credits did not fire the assertion once"; exit 1; \
+	  fi; \
+	  echo "credit_bound: $$unit quiet within its credits (3 random starts), fires once beyond them"; \
+	done
+	@echo "credit_bound: PASS"

@@ -393,4 +393,20 @@ module dct_cmd_merge (
     end
   end
 
+  // Credit bound. A simulation starts from random register states, and rst_n is itself a
+  // register, so the check waits until this unit has seen its first reset cycle.
+  logic seen_reset = 1'b0;
+  always_ff @(posedge clk) begin
+    if (!rst_n) seen_reset <= 1'b1;
+  end
+
+  for (genvar s = 0; s < 8; s++) begin : gen_bound
+    always_ff @(posedge clk) begin
+      if (seen_reset && rst_n && slice_cmd_valid[s]) begin
+        assert (command_count[s] < 3'(CommandDepth))
+          else $error("dct_cmd_merge: slice %0d sent a command with all %0d entries held (credit overrun)", s, CommandDepth);
+      end
+    end
+  end
+
 endmodule

@@ -150,4 +150,18 @@ module dct_link_in (
     end
   end
 
+  // Credit bound. A simulation starts from random register states, and rst_n is itself a
+  // register, so the check waits until this unit has seen its first reset cycle.
+  logic seen_reset = 1'b0;
+  always_ff @(posedge clk) begin
+    if (!rst_n) seen_reset <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (seen_reset && rst_n && input_valid) begin
+      assert (count < 4'(Depth))
+        else $error("dct_link_in: a flit arrived with all %0d entries held (credit overrun)", Depth);
+    end
+  end
+
 endmodule

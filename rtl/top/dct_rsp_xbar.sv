@@ -194,4 +194,22 @@ module dct_rsp_xbar (
     end
   end
 
+  // Credit bound. A simulation starts from random register states, and rst_n is itself a
+  // register, so the check waits until this unit has seen its first reset cycle.
+  logic seen_reset = 1'b0;
+  always_ff @(posedge clk) begin
+    if (!rst_n) seen_reset <= 1'b1;
+  end
+
+  for (genvar s = 0; s < 8; s++) begin : gen_bound_slice
+    for (genvar l = 0; l < 4; l++) begin : gen_bound_link
+      always_ff @(posedge clk) begin
+        if (seen_reset && rst_n && arrive[s][l]) begin
+          assert (count[s][l] < 2'd2)
+            else $error("dct_rsp_xbar: slice %0d sent a response for link %0d with both entries held (credit overrun)", s, l);
+        end
+      end
+    end
+  end
+
 endmodule
