@@ -60,10 +60,24 @@ set_input_delay {*}$apb_outside -min 0 $apb_inputs
 set_output_delay {*}$apb_outside -max 3000 $apb_outputs
 set_output_delay {*}$apb_outside -min 0 $apb_outputs
 
+# Data and asynchronous pins of the registers of one clock, other than scan inputs
+proc crossing_endpoints {clock} {
+  set pins {}
+  foreach pin [concat [all_registers -clock $clock -data_pins] [all_registers -clock $clock -async_pins]] {
+    if {[get_property $pin lib_pin_name] ne "SI"} { lappend pins $pin }
+  }
+  return [lsort -unique $pins]
+}
+
 # Crossings between core_clk and apb_clk
-# The clocks stay asynchronous in shift. A chain that crosses does so through a lockup
-# latch, and the handshake's held bits need only arrive within one shift period.
+# Both clocks pulse together in shift, from one tester edge. Chain 0 crosses twice: from
+# slice 0's last scan flop (core_clk) into the first apb_clk flop, with no latch, and from
+# the last apb_clk flop through a lockup latch into the spine (core_clk). Both steps end at
+# scan inputs (SI) and keep their hold check, whose slack is the offset that the two clock
+# pins may have. The functional crossing's held bits need only arrive within one shift
+# period, and hold is left out only where it ends: at the data and asynchronous pins of each
+# clock's registers, other than their scan inputs.
 set_max_delay 10000 -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks core_clk]
-set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks apb_clk] -to [crossing_endpoints core_clk]
 set_max_delay 10000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks apb_clk]
-set_false_path -hold -from [get_clocks core_clk] -to [get_clocks apb_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [crossing_endpoints apb_clk]

@@ -42,13 +42,13 @@ OWN_TOP_NETLIST ?= $(OWN_TOP_RESULTS)/6_final.v
 OWN_TOP_SPEF ?= $(OWN_TOP_RESULTS)/6_final.spef
 OWN_TOP_CHAINS ?= $(OWN_TOP_REPORTS)/scan_chains.txt
 
-.PHONY: own-flat-timing own-flat-timing-case own-flat-timing-stitch-case
+.PHONY: own-flat-timing own-flat-timing-case own-flat-timing-stitch-case own-flat-timing-crossing-case
 .PHONY: own-clock-insertion-skew own-clock-insertion-skew-case
 .PHONY: own-scan-shift-top own-scan-shift-top-case own-scan-shift-slice-case
 
 own-checks: own-flat-timing own-clock-insertion-skew own-scan-shift-top
 
-own-checks-cases: own-flat-timing-case own-flat-timing-stitch-case own-clock-insertion-skew-case own-scan-shift-top-case own-scan-shift-slice-case
+own-checks-cases: own-flat-timing-case own-flat-timing-stitch-case own-flat-timing-crossing-case own-clock-insertion-skew-case own-scan-shift-top-case own-scan-shift-slice-case
 
 # Setup and hold of the flat block in both modes at both corners
 own-flat-timing:
@@ -76,6 +76,20 @@ own-flat-timing-stitch-case:
 	  $(OWN_TOP_NETLIST) $(OWN_TOP_SPEF) $(OWN_SLICE_NETLIST) $(FLAT_STITCH_CASE)/dct_slice.spef $(OWN_SLICE_VIEWS)
 	grep -q '^spef_stitch: FAIL .*port rsp_flit\[0\] is wired in the netlist but has no port net' $(FLAT_STITCH_CASE)/stitch.log
 	@echo "flat_timing: the case without the slice's rsp_flit[0] net fails, as it must"
+
+# Shift mode at SS with hold cut between the clocks wholesale, which must fail for want of
+# chain 0's scan steps between them
+FLAT_CROSSING_CASE = $(CHECKS_BUILD)/flat_timing_crossing_case
+own-flat-timing-crossing-case:
+	rm -rf $(FLAT_CROSSING_CASE) && mkdir -p $(FLAT_CROSSING_CASE)/sdc
+	cp $(CHECKS_ROOT)/flow/dct_top/func.sdc $(FLAT_CROSSING_CASE)/sdc/func.sdc
+	sed -f $(CHECKS_CASES)/flat_timing/shift_hold_blanket.sed $(CHECKS_ROOT)/flow/dct_top/shift.sdc \
+	  > $(FLAT_CROSSING_CASE)/sdc/shift.sdc
+	[ $$(diff $(CHECKS_ROOT)/flow/dct_top/shift.sdc $(FLAT_CROSSING_CASE)/sdc/shift.sdc | grep -c '^>') -eq 2 ]
+	! FLAT_SDC_DIR=$(FLAT_CROSSING_CASE)/sdc FLAT_SESSIONS="shift slow" $(CHECKS_DIR)/flat_check.sh flat_timing \
+	  $(FLAT_CROSSING_CASE) $(OWN_TOP_NETLIST) $(OWN_TOP_SPEF) $(OWN_SLICE_NETLIST) $(OWN_SLICE_SPEF) $(OWN_SLICE_VIEWS)
+	grep -q '^flat_timing: FAIL shift slow: no hold path from core_clk to apb_clk' $(FLAT_CROSSING_CASE)/flat_timing_shift_slow.log
+	@echo "flat_timing: the case with hold cut between the clocks in shift fails, as it must"
 
 # core_clk insertion from the corner pin and skew over every sink of the block
 own-clock-insertion-skew:

@@ -59,14 +59,19 @@ python3 "$here/spef_stitch.py" "$top_spef" "$slice_spef" "$slice_netlist" "$work
   || { cat "$work/stitch.log" >&2; fail "SPEF stitch (see $work/stitch.log)"; }
 cat "$work/stitch.log"
 
-# One session for each mode and corner, a few at a time
+# One session for each mode and corner, a few at a time. A case may time other
+# constraints (FLAT_SDC_DIR) in some sessions alone (FLAT_SESSIONS="shift slow").
+sdc_dir=${FLAT_SDC_DIR:-$root/flow/dct_top}
 sessions=()
 for mode in func shift; do
-  [ -s "$root/flow/dct_top/$mode.sdc" ] || fail "missing flow/dct_top/$mode.sdc"
+  [ -s "$sdc_dir/$mode.sdc" ] || fail "missing $sdc_dir/$mode.sdc"
   for corner in slow fast; do
     sessions+=("$mode $corner")
   done
 done
+if [ -n "${FLAT_SESSIONS:-}" ]; then
+  sessions=("$FLAT_SESSIONS")
+fi
 rm -f "$work/sessions.txt"
 run_sta() {
   local step=$1 script=$2 log=$3 timer=()
@@ -75,7 +80,7 @@ run_sta() {
     ${timer[@]+"${timer[@]}"} timeout 1800 sta -no_init -no_splash -exit -threads "$threads" "$here/$script" > "$log" 2>&1
 }
 run_session() {
-  local mode=$1 corner=$2 libs sdc="$root/flow/dct_top/$1.sdc"
+  local mode=$1 corner=$2 libs sdc="$sdc_dir/$1.sdc"
   local log="$work/${check}_${mode}_${corner}.log"
   [ "$corner" = slow ] && libs=$slow || libs=$fast
 
@@ -85,7 +90,7 @@ run_session() {
     local budgets="$work/budgets_${mode}_${corner}"
     sdc="$work/dct_top_${mode}_${corner}.sdc"
     rm -f "$sdc"
-    FLAT_SLICE_VIEW="$slice_views/dct_slice_$corner.lib" FLAT_SDC="$root/flow/dct_top/$mode.sdc" FLAT_RESOLVED_SDC="$sdc" \
+    FLAT_SLICE_VIEW="$slice_views/dct_slice_$corner.lib" FLAT_SDC="$sdc_dir/$mode.sdc" FLAT_RESOLVED_SDC="$sdc" \
       run_sta "$mode $corner budgets" top_budgets.tcl "$budgets.log" || true
     FLAT_SLICE_VIEW="$slice_views/dct_slice_$corner.lib" FLAT_SDC="$sdc" \
       run_sta "$mode $corner budgets check" top_budgets.tcl "${budgets}_resolved.log" || true

@@ -13,6 +13,23 @@ foreach {check side} {setup max hold min} {
   if {$worst < 0} { set verdict FAIL }
 }
 
+# Scan steps between the clocks in shift. Both clock pins get one tester edge, and the hold
+# slack of each step is the offset that the capturing clock's pin may lag the other's.
+# Chain 0 crosses both ways, into a scan input each time.
+if {$mode eq "shift"} {
+  foreach {from to} {core_clk apb_clk apb_clk core_clk} {
+    set paths [find_timing_paths -path_delay min -from [get_clocks $from] -to [get_clocks $to] -group_path_count 1]
+    if {[llength $paths] != 1} { flat_fail "$mode $corner: no hold path from $from to $to (the scan step of chain 0)" }
+    set path [lindex $paths 0]
+    set endpoint [get_full_name [get_property $path endpoint]]
+    if {![string match */SI $endpoint]} { flat_fail "$mode $corner: the hold path from $from to $to ends at $endpoint, not at a scan input" }
+    set slack [sta::time_sta_ui [get_property $path slack]]
+    puts [format "flat_timing: %s %s crossing %s to %s hold %8.1f ps  %s to %s" $mode $corner $from $to $slack \
+      [get_full_name [get_property $path startpoint]] $endpoint]
+    if {$slack < 0} { set verdict FAIL }
+  }
+}
+
 # Clock arrival at each reference pin of the port budgets
 foreach pin [lsort -unique [regexp -all -inline {\-reference_pin \[get_pins \{[^\}]+\}\]} [read [open $::env(FLAT_SDC)]]]] {
   regexp {\{([^\}]+)\}} $pin -> name
