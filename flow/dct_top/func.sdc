@@ -113,24 +113,15 @@ set_false_path -hold -from [get_ports core_rst_n]
 set_max_delay 10000 -ignore_clock_latency -from [get_ports apb_rst_n]
 set_false_path -hold -from [get_ports apb_rst_n]
 
-# Data and asynchronous pins of the registers of one clock, other than scan inputs
-proc crossing_endpoints {clock} {
-  set pins {}
-  foreach pin [concat [all_registers -clock $clock -data_pins] [all_registers -clock $clock -async_pins]] {
-    if {[get_property $pin lib_pin_name] ne "SI"} { lappend pins $pin }
-  }
-  return [lsort -unique $pins]
-}
-
 # Crossings between core_clk and apb_clk
 # The APB handshake holds its address and data stable while the request or acknowledge
 # passes two synchronizer stages, so the held bits only need to arrive within one
-# core_clk period. Hold is left out only where a functional crossing ends: at the data and
-# asynchronous pins of each clock's registers, other than their scan inputs. Chain 0's scan
-# steps between the clocks end at scan inputs (SI) and keep their hold check, because both
-# clocks pulse together in scan shift. Shift mode signs that check off, and here it lets
-# hold repair see the steps.
+# core_clk period. In functional mode the clocks have no phase relation, so hold between
+# them has no meaning. Chain 0's scan steps between the clocks are timed in shift mode,
+# where both clocks pulse together. Here the flow would time them at this mode's periods,
+# where apb_clk's falling edge meets a core_clk edge, and hold repair would delay the step
+# from the lockup latch by some 400 ps for nothing.
 set_max_delay 1250 -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks core_clk]
-set_false_path -hold -from [get_clocks apb_clk] -to [crossing_endpoints core_clk]
+set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks core_clk]
 set_max_delay 1250 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks apb_clk]
-set_false_path -hold -from [get_clocks core_clk] -to [crossing_endpoints apb_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks apb_clk]
