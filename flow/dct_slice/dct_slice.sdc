@@ -17,9 +17,17 @@ set_clock_uncertainty -hold 8 [get_clocks core_clk]
 
 # Test controls
 # Sign-off holds scan_en in each mode, so that it times capture and shift apart.
-# The flow leaves it free, so that hold repair also sees the shift paths.
+# The flow leaves it free, so that hold repair also sees the shift paths. Shift holds
+# it at the scan flip-flops rather than at the port, because OpenSTA drops a clock
+# gate's CLK to GCLK arc when its test enable is a constant 1, and every register
+# behind the gate would then launch and capture nothing. The gates' test enables see
+# the port, which has the inputs' budget.
 if {[info exists ::env(SIGNOFF_MODE)]} {
-  set_case_analysis [expr {$mode eq "shift"}] [get_ports scan_en]
+  if {$mode eq "shift"} {
+    set_case_analysis 1 [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDFH*"] -filter "lib_pin_name == SE"]
+  } else {
+    set_case_analysis 0 [get_ports scan_en]
+  }
 }
 
 # On-chip variation

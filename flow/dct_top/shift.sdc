@@ -31,8 +31,15 @@ if {[llength $slice_models] > 0} {
 }
 
 # Scan controls
-# Shift holds the scan enable and the test mode, which bypasses the reset synchronizers.
-set_case_analysis 1 [get_ports {scan_en test_mode}]
+# Shift holds the test mode, which bypasses the reset synchronizers, and the scan enable.
+# The scan enable is held at the scan flip-flops and the slices' pins rather than at its
+# port, because OpenSTA drops a clock gate's CLK to GCLK arc when its test enable is a
+# constant 1, and every register behind the gate would then launch and capture nothing.
+# The gates' test enables see the port, which is timed as a core input below.
+set_case_analysis 1 [get_ports test_mode]
+set scan_flop_enables [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDFH*"] -filter "lib_pin_name == SE"]
+set slice_scan_enables [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name == dct_slice" *] -filter "lib_pin_name == scan_en"]
+set_case_analysis 1 [concat $scan_flop_enables $slice_scan_enables]
 
 # Drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
@@ -44,7 +51,7 @@ set_max_transition 320 [current_design]
 
 # Core ports, every one at 30% of the shift period
 set core_outside [at_mean_arrival core_clk]
-set core_inputs [get_ports {core_rst_n req*_valid req*_flit[*] rsp*_credit hbm*_credit meta_valid meta_flit[*] far_credit scan_in[*]}]
+set core_inputs [get_ports {core_rst_n req*_valid req*_flit[*] rsp*_credit hbm*_credit meta_valid meta_flit[*] far_credit scan_in[*] scan_en}]
 set core_outputs [get_ports {req*_credit rsp*_valid rsp*_flit[*] hbm*_valid hbm*_flit[*] meta_credit far_valid far_flit[*] scan_out[*]}]
 set_input_delay {*}$core_outside -max 3000 $core_inputs
 set_input_delay {*}$core_outside -min 0 $core_inputs
