@@ -8,13 +8,13 @@ dct_slice,cell_area_um2,6274.72
 dct_slice,core_area_um2,19976.6
 dct_slice,die_area_um2,20939.3
 dct_slice,excepted_endpoints,0
-dct_slice,exceptions,1
+dct_slice,exceptions,2
 dct_slice,hold_slack_ns,0.003008
 dct_slice,period_ns,1.25
 dct_slice,power_mw,45.745
 dct_slice,setup_slack_ns,0.021128
 dct_slice,synth_cells,39587
-dct_slice,timed_endpoints,35038
+dct_slice,timed_endpoints,35538
 dct_slice,wire_length_um,342555
 dct_top,bench_cycles,14232
 dct_top,bench_hit_latency_cycles,9
