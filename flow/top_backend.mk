@@ -171,6 +171,11 @@ $(TOP_ECO_RESULTS)/6_0_ports.odb: $(TOP_BE_RESULTS)/6_final.odb $(TOP_BE_ROOT)/f
 #   pending credits, 1.15 ns with about 300 ps in long wires); the swaps-only
 #   rule dates from the gated link enables (-318 ps at sign-off, tb03), which
 #   are no longer among the misses (tb14's base: -34.0 ps on 41 endpoints).
+#   The moves are Vt swaps and upsizing. With every move, tb17's ECO stopped
+#   in its tenth iteration (-60.5 to -38.4 ps, after 7 resizings and the
+#   first 2 pin swaps) with GRT-0703, a pin that no segment of its net's
+#   incremental global route reaches. Neither move connects a net to another
+#   pin or makes a net, as pin swaps and buffers do.
 # ECO_HOLD_MARGIN_PS, ECO_HOLD_MAX_BUFFER_PCT: the flow's hold margin; the
 #   1,006 fast-corner misses (tb03) are link and scan inputs
 # No port delay: the reset synchronizers missed removal in shift mode by up
@@ -208,7 +213,7 @@ $(TOP_ECO_RESULTS)/6_0_ports.odb: $(TOP_BE_RESULTS)/6_final.odb $(TOP_BE_ROOT)/f
 TOP_ECO_LAYER_ADJUSTMENTS = M2 0.45 M3 0.35 M4 0.15 M5 0.15 M6 0.05 M7 0.15
 TOP_ECO_SETTINGS_VALUES = TOP_ECO_ROUTE=$(TOP_ECO_ROUTE) ECO_SLEW_MARGIN_PCT=10 \
   ECO_SPLIT_SLEW_PS=280 ECO_SPLIT_LOADS=16 ECO_SPLIT_BUFFER_CELL=BUFx6f_ASAP7_75t_L ECO_SPLIT_REPEAT=1 \
-  ECO_SETUP_MARGIN_PS=15 ECO_SETUP_MOVES=all \
+  ECO_SETUP_MARGIN_PS=15 ECO_SETUP_MOVES=vt_swap,sizeup \
   ECO_HOLD_MARGIN_PS=10 ECO_HOLD_MAX_BUFFER_PCT=3 \
   TOP_RESET_DELAY_CELL=BUFx2_ASAP7_75t_R TOP_RESET_DELAY_STAGES=4 TOP_RESET_DELAY_MASTER=DFFASRHQNx1_ASAP7_75t_L \
   ECO_ACCESS_RETRIES=6 ECO_REROUTE_ALL=1
