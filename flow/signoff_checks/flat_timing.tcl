@@ -23,7 +23,8 @@ if {$mode eq "shift"} {
     set path [lindex $paths 0]
     set endpoint [get_full_name [get_property $path endpoint]]
     if {![string match */SI $endpoint]} { flat_fail "$mode $corner: the hold path from $from to $to ends at $endpoint, not at a scan input" }
-    set slack [sta::time_sta_ui [get_property $path slack]]
+    # A path's slack property is already in the user's time unit
+    set slack [get_property $path slack]
     puts [format "flat_timing: %s %s crossing %s to %s hold %8.1f ps  %s to %s" $mode $corner $from $to $slack \
       [get_full_name [get_property $path startpoint]] $endpoint]
     if {$slack < 0} { set verdict FAIL }
