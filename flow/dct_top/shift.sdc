@@ -32,13 +32,20 @@ if {[llength $slice_models] > 0} {
 
 # Scan controls
 # Shift holds the test mode, which bypasses the reset synchronizers, and the scan enable.
-# The scan enable is held at the scan flip-flops and the slices' pins rather than at its
-# port, because OpenSTA drops a clock gate's CLK to GCLK arc when its test enable is a
-# constant 1, and every register behind the gate would then launch and capture nothing.
-# The gates' test enables see the port, which is timed as a core input below.
 set_case_analysis 1 [get_ports test_mode]
+
+# Scan flip-flops and the slices' scan-enable pins
 set scan_flop_enables [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDFH*"] -filter "lib_pin_name == SE"]
-set slice_scan_enables [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name == dct_slice" *] -filter "lib_pin_name == scan_en"]
+set slice_scan_enables {}
+if {[llength [get_lib_cells -quiet */dct_slice]]} {
+  set slice_scan_enables [get_pins -of_objects [get_cells -filter "ref_name == dct_slice" *] -filter "lib_pin_name == scan_en"]
+}
+# The scan enable is held at these pins rather than at its port, because OpenSTA drops a
+# clock gate's CLK to GCLK arc when its test enable is a constant 1, and every register
+# behind the gate would then launch and capture nothing. The gates' test enables see the
+# port, which is timed as a core input below. A slice read from its netlist (flat timing)
+# has its flip-flops in the first list, and a case on its hierarchical pin would reach its
+# own clock gates.
 set_case_analysis 1 [concat $scan_flop_enables $slice_scan_enables]
 
 # Drivers and loads

@@ -4,14 +4,6 @@ source [file join [file dirname [info script]] flat_load.tcl]
 set insertion_limit 595.0
 set skew_limit 100.0
 
-# Clock gates in shift
-# With scan_en held at 1, OpenSTA disables the rising CLK to GCLK arcs of the kit's
-# clock gates, so no rising edge reaches a gated register. The enable does not change
-# the tree's delay, so this check lifts the case on scan_en and keeps test_mode's.
-if {$mode eq "shift"} {
-  unset_case_analysis [get_ports scan_en]
-}
-
 # Sinks: every register clock pin and every SRAM clock pin, at both levels. Clock gates
 # are nodes of the tree, and apb_clk registers are left out.
 set clock [get_clocks core_clk]
