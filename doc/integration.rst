@@ -3,7 +3,7 @@ Integration notes
 
 ``dct_top`` is placed once per HBM stack, four times on the die. It is a hard macro of 686.988 x 343.17 um with every signal pin on its edges. From the SoC it needs ``core_clk`` at its southwest corner, ``apb_clk``, two resets, supply bumps over its whole area and link partners that keep the rules below. Ports, flit formats and registers are given in the interface specification, and the reasons for the sizes and budgets in the design plan.
 
-The block is **not signed off**. The figures below come from the routed slice of run be08 (rebuilt unchanged for tb14) and the routed top of run tb15 after its routed ECO, which contains eight copies of it, unless a figure names another run (tb16 for the open timing items). The pin positions are those of tb04's LEF, which later runs kept. The last section lists every item that is still open.
+The block is **not signed off**. The figures below come from the routed slice of run be08 (rebuilt unchanged for tb14 and tb17) and the routed top of run tb15 after its routed ECO, which contains eight copies of it, unless a figure names another run (tb17, the current top, for the clock, scan and open items). The pin positions are those of tb04's LEF, which later runs kept. The last section lists every item that is still open.
 
 Outline and pins
 ----------------
@@ -116,15 +116,15 @@ The east and west groups sit at the height of the spine between the two slice ro
 Clocks
 ------
 
-``core_clk`` enters on the south edge 3.98 um from the southwest corner, where the mesh stop and the SoC clock spine arrive. It runs at 800 MHz in functional mode and 100 MHz in scan shift. ``apb_clk`` enters on the west edge at y = 174.03 um and runs at 100 MHz in both modes. The two clocks have no phase relation, and every crossing between them is synchronized inside the block, so the SoC's constraints must treat them as asynchronous.
+``core_clk`` enters on the south edge 3.98 um from the southwest corner, where the mesh stop and the SoC clock spine arrive. It runs at 800 MHz in functional mode and 100 MHz in scan shift. ``apb_clk`` enters on the west edge at y = 174.03 um and runs at 100 MHz in both modes. In functional mode the two clocks have no phase relation, and every crossing between them is synchronized inside the block, so the SoC's constraints must treat them as asynchronous. In scan shift both clocks must pulse together from one tester edge, because chain 0 passes from ``core_clk`` flip-flops into ``apb_clk`` ones and back (section Scan). The step into the ``apb_clk`` flip-flops holds while ``apb_clk`` reaches its pin at most 420 ps after ``core_clk`` reaches its own, and the step back, through a lockup latch, while ``core_clk`` lags ``apb_clk`` by at most 4.6 ns. These are the two steps' hold slacks in shift mode at the fast corner, where they are smallest (421.2 ps and 4,681.5 ps; 621.8 ps and 4,619.5 ps at the slow corner), from our flat timing of tb17 after its ECO.
 
-The block's targets are at most 595 ps of ``core_clk`` insertion from the corner pin, to match the neighbouring blocks, and at most 100 ps of skew. The routed block misses both at the slow corner and meets both at the fast one. Our own check on tb15 after its ECO (both netlists, the top's and the slice's SPEF joined at the slice pins, 5% OCV) gives the following, in functional and shift mode alike.
+The block's targets are at most 595 ps of ``core_clk`` insertion from the corner pin, to match the neighbouring blocks, and at most 100 ps of skew. The routed block misses both at the slow corner and the skew at the fast one. Our own check on tb17 after its ECO (both netlists, the top's and the slice's SPEF joined at the slice pins, 5% OCV) gives the following, in functional and shift mode alike.
 
 ======  ======================  ==========  ==========================================
-corner  insertion               skew        registers
+corner  insertion               skew        latest registers
 ======  ======================  ==========  ==========================================
-slow    510.4 to 624.2 ps       113.8 ps    top 510.4 to 585.3 ps, slices 536.2 to 624.2 ps
-fast    362.1 to 455.4 ps       93.3 ps     met
+slow    514.1 to 626.5 ps       112.4 ps    in the slices (``u_slice2``, ``u_slice3``)
+fast    354.4 to 457.7 ps       103.2 ps    in the slices
 ======  ======================  ==========  ==========================================
 
 Each column's last trunk inverter drives the clock pins of its two slices, and the slices' first buffers see about 65 ps of slew at the slow corner. The slices' registers therefore arrive about 32 ps later than the slice views, written for an ideal edge at the pin, put them. An integrator who times the block through its views should add that much to the slices' clock latency at the slow corner until the tree is rebuilt.
@@ -136,9 +136,9 @@ Port budgets
 
 An input budget is the latest arrival of the partner's data at the pin. An output budget is the time that the partner needs from the pin to its capturing register. Both are counted from the clock edge at the mean arrival above, and every hold requirement is 0 ns against the same edge. Every input is timed as driven by a ``BUFx4_ASAP7_75t_R`` and every output with a 5 fF load.
 
-===============================================  ============  ================  ==========
+===============================================  ============  ================  ===================================
 ports                                            clock         functional mode   scan shift
-===============================================  ============  ================  ==========
+===============================================  ============  ================  ===================================
 request and response links (``req*``, ``rsp*``)  ``core_clk``  500 ps            3.0 ns
 HBM command links (``hbm*``)                     ``core_clk``  625 ps            3.0 ns
 metadata return (``meta*``)                      ``core_clk``  560 ps            3.0 ns
@@ -147,8 +147,9 @@ APB3 (``apb_p*``)                                ``apb_clk``   3.5 ns           
 ``scan_in``, ``scan_out``                        ``core_clk``  375 ps            3.0 ns
 ``core_rst_n``                                   ``core_clk``  1.25 ns, no hold  3.0 ns
 ``apb_rst_n``                                    ``apb_clk``   10 ns, no hold    3.0 ns
-``scan_en``, ``test_mode``                       ``core_clk``  held at 0         held at 1
-===============================================  ============  ================  ==========
+``scan_en``                                      ``core_clk``  held at 0         3.0 ns, held at 1 at the flip-flops
+``test_mode``                                    ``core_clk``  held at 0         held at 1
+===============================================  ============  ================  ===================================
 
 Each budget holds for inputs and outputs alike. In functional mode the scan chain ends carry no data, so they are also bounded by one shift period (10 ns), and ``scan_en`` and ``test_mode`` must be static. Each reset is asserted asynchronously and released through a synchronizer inside the block, so its path from the pin is bounded by one period of its clock, without the clock's latency and without hold.
 
@@ -221,7 +222,7 @@ Both figures rest on the estimated SRAM power. The same figures came from tb14's
 Scan
 ----
 
-The block is full scan, with eight chains from ``scan_in[k]`` to ``scan_out[k]``. Chain k enters ``u_slice<k>`` first and runs through its four chains (2,031 flip-flops each, be08), and then through 1,663 flip-flops of the top. In chain 0 the top's part starts with the 50 ``apb_clk`` flip-flops and reaches the ``core_clk`` ones through the lockup latch ``scan_lockup_0``. The step from slice 0 into those ``apb_clk`` flip-flops has no lockup latch, and it holds only because ``apb_clk`` reaches its flip-flops long before ``core_clk`` reaches the slice's. The lengths are those of tb15's chain report, which tb14's equals.
+The block is full scan, with eight chains from ``scan_in[k]`` to ``scan_out[k]``. Chain k enters ``u_slice<k>`` first and runs through its four chains (2,031 flip-flops each, be08), and then through 1,663 flip-flops of the top. In chain 0 the top's part starts with the 50 ``apb_clk`` flip-flops and reaches the ``core_clk`` ones through the lockup latch ``scan_lockup_0``. The step from slice 0 into those ``apb_clk`` flip-flops has no lockup latch. Its hold is timed in shift mode with both clocks on one edge, and its slack limits how far the clock pins may be apart (section Clocks). The lengths are those of tb17's chain report, as of tb14's and tb15's.
 
 =====  ============  =====  ============
 chain  flip-flops    chain  flip-flops
@@ -232,7 +233,7 @@ chain  flip-flops    chain  flip-flops
 3      9,787         7      9,787
 =====  ============  =====  ============
 
-A load of a chain takes 97.9 us at the 100 MHz shift clock. Our scan shift simulation of tb15's netlist shifts 512 bits through every chain without an error.
+A load of a chain takes 97.9 us at the 100 MHz shift clock. Our scan shift simulation of tb17's netlist shifts 512 bits through every chain without an error.
 
 ============  ===============  ===========  ===================================================
 mode          ``test_mode``    ``scan_en``  clocks
@@ -261,7 +262,7 @@ Timing with the slice's netlist and SPEF, joined to the top's at the slice pins 
 Not signed off
 --------------
 
-The slice's whole sign-off run is SIGNOFF PASS (be08, and its unchanged rebuild for tb14). The top's whole run on tb16 after its routed ECO is SIGNOFF OPEN: 27 checks pass, DRC and LVS among them, and slack and electrical are open (tb15, an earlier ECO of the same base: the same verdict). Every item below stands in ``signoff/pending``.
+The slice's whole sign-off run is SIGNOFF PASS (be08, and its rebuilds for tb14 and tb17). The top's whole run on tb17 after its routed ECO is SIGNOFF FAIL: 27 checks pass, DRC and LVS among them, slack is open, and electrical failed on slew pins at the typical and fast corners that the pending list did not yet name. Every item below now stands in ``signoff/pending``.
 
 .. list-table::
    :header-rows: 1
@@ -271,17 +272,17 @@ The slice's whole sign-off run is SIGNOFF PASS (be08, and its unchanged rebuild 
      - figure
      - run
    * - top setup
-     - -10.9 ps at the slow corner on 8 endpoints (6 from link 3's queue through the request crossbar's arbitration into link 0's credits, 2 from ``req1_valid`` into link 1's pin registers); hold, reset removal and the output budgets pass at every corner in both modes
-     - tb16 after its ECO, whole run
+     - -150.8 ps at the slow corner on 222 endpoints, the worst from ``req1_valid`` into link 1's pin registers; hold, reset removal and the output budgets pass at every corner in both modes
+     - tb17 after its ECO, whole run
    * - top slew
-     - 9 pins over the 320 ps limit at the slow corner, at most 36 ps over, none at the typical and fast ones; no pin over the capacitance limit
-     - tb16 after its ECO, whole run
+     - 15 pins over the 320 ps limit at the slow corner, 3 at the typical and 2 at the fast one, in both modes (worst 586.7 ps); no pin over the capacitance limit
+     - tb17 after its ECO, whole run
    * - clock insertion and skew
-     - 510.4 to 624.2 ps and 113.8 ps at the slow corner against 595 ps and 100 ps; met at the fast corner
-     - own check on tb15, with be08's slice
+     - 514.1 to 626.5 ps and 112.4 ps at the slow corner, 103.2 ps at the fast corner, against 595 ps and 100 ps
+     - own check on tb17, with the rebuilt slice
    * - flat timing
-     - functional mode setup -10.9 ps at the slow corner (the same paths as sign-off's); hold passes at every corner in both modes
-     - own check on tb16, with be08's slice
+     - functional mode setup -150.0 ps at the slow corner (the same paths as sign-off's); hold passes at every corner in both modes
+     - own check on tb17, with the rebuilt slice
 
 Hand-off files
 --------------
