@@ -186,5 +186,8 @@ pins reached their own clock gates in the flat session. The first flat
 timing printed the steps' slack scaled twice (a48cfd9). Both were mended
 and run again.
 
-What was not run: the other own cases (``make own-checks-cases``), which
-read files that this step did not change, and ``make signoff`` in one go.
+``make own-checks-cases`` on tb17's files then ran every broken case (the
+four-state reset without a pready reset, the truncated and the cut slice
+SPEF, the blanket hold cut in shift, the open slice clock pin, and a cut
+chain at each level), and each failed, as it must. ``make signoff`` did not
+run in one go; its parts ran as above.
