@@ -12,7 +12,7 @@ The specification is in `doc/` (reStructuredText): the design plan, the interfac
 
 The block is **not signed off**: the slice is, the top is not.
 
-This machine started with an empty `build/`, so both levels were rebuilt from the committed files, with the changes of this step: chain 0's two scan steps between `core_clk` and `apb_clk` now keep their hold check in shift mode, the registers behind clock gates are timed in shift at both levels, the three credit-bound assertions are back, and the pending rows name their items (`runs/tb17_top_rebuild_and_scan_steps.rst`). The layout's inputs are those of commit 77c4b52.
+This machine started with an empty `build/`, so both levels were rebuilt from the committed files, with the changes of this step: chain 0's two scan steps between `core_clk` and `apb_clk` now keep their hold check in shift mode, the registers behind clock gates are timed in shift at both levels, the three credit-bound assertions are back, and the pending rows name their items (`runs/tb17_top_rebuild_and_scan_steps.rst`). The layout's inputs are those of commit 77c4b52, and its sign-off and own checks ran with the constraints and scripts of 14699db.
 
 - **Slice:** the whole `signoff run` (`-j 6 --record`) is **SIGNOFF PASS** with 28 checks, on the rebuild with the new shift constraints. Its figures are be08's, and shift mode now times 500 more endpoints (35,538).
 - **Top:** the newest top is tb17, a new placement (t12) and back end, since the restored assertions changed the synthesized netlist (42,690 cells against 42,534). Sign-off's whole run on its routed ECO (`signoff run signoff/dct_top.toml -j 8 --record`) is **SIGNOFF FAIL**: setup -150.8 ps at SS on 222 endpoints (TNS -15.02 ns), and 15 pins over the slew limit at SS, 3 at TT and 2 at FF, in both modes (worst 586.7 ps). Hold, removal and the output budgets pass at every corner in both modes, and 27 checks pass in all, DRC, LVS, IR at 1.14% and 1.33%, equivalence, gate-level simulation 24 of 24, the bench, mutants, coverage and the clocks among them. The verdict is FAIL rather than OPEN because the slew pending row then named only `slew/func/SS`, tb16's one failing item. The row now covers `slew/*`, and sign-off's two checks run again after that change (`--only electrical,slack`, `build/signoff/tb17_timing`) both read OPEN.
