@@ -204,7 +204,7 @@ metadata FIFO          4               pin register valid, write pointer        
 
 Before this, the entries of the link FIFOs, the egress queues and the command buffers were enabled only when the arrival was not taken in the same cycle. The top's first whole sign-off run (tb04) then missed setup at SS on their gates: by 318 ps on the link FIFOs, whose enables waited for the crossbar's grant, by 103 ps on the egress queues behind the link arbiters, and by up to 116 ps on the command buffers, whose worst path came from the merged reset register (see Reset). The far buffers' and far stage queues' gates missed by 101 and 76 ps from the same reset register.
 
-The entry at the write pointer is always free when something arrives, because the sender holds one credit for every free place. For a link input the mesh's credits, the credit pulse on its way, the credits still owed, the FIFO count and the pin register's flit always add up to 8. While the pin register holds a flit the FIFO therefore holds at most 7, and the write pointer, which is the read pointer advanced by the count, names an entry outside them. For example, with 7 flits stored and one in the pin register the mesh holds no credit, and the write pointer names the eighth entry, the only free one. The egress queues (2 places, credited to the slice) and the command buffers (4 places) work the same way. Each of the three units asserts that an arrival finds its queue below full. Simulation starts from random register states, and ``rst_n`` is itself a register that may start high, so each assertion waits until its unit has seen a reset cycle. The credit-bound cases (``make -f tb/bench.mk credit-bound-cases``) drive each unit alone from three random starts with valid inputs before the reset: a sender that keeps to its credits fires no assertion, and one that sends a flit beyond them fires its unit's assertion once.
+The entry at the write pointer is always free when something arrives, because the sender holds one credit for every free place. For a link input the mesh's credits, the credit pulse on its way, the credits still owed, the FIFO count and the pin register's flit always add up to 8. While the pin register holds a flit the FIFO therefore holds at most 7, and the write pointer, which is the read pointer advanced by the count, names an entry outside them. For example, with 7 flits stored and one in the pin register the mesh holds no credit, and the write pointer names the eighth entry, the only free one. The egress queues (2 places, credited to the slice) and the command buffers (4 places) work the same way. Each of the three units asserts that an arrival finds its queue below full. Simulation starts from random register states, and ``rst_n`` is itself a register that may start high, so each assertion waits until its unit has seen a reset cycle. The assertions and that flag are simulation code: they stand inside ``ifndef SYNTHESIS``, which the flow's synthesis defines, between the markers ``// simulation check: begin`` and ``// simulation check: end``. ``make own-check-free-netlist`` (in CI) synthesizes each unit that has such a region from its file as it stands and from the file without its regions, and fails unless the netlists are the same, or if an assertion, a system task, an initial block or an initialized declaration stands outside a region. The credit-bound cases (``make -f tb/bench.mk credit-bound-cases``) drive each unit alone from three random starts with valid inputs before the reset: a sender that keeps to its credits fires no assertion, and one that sends a flit beyond them fires its unit's assertion once.
 
 An entry has no reset gate of its own. Because reset opens its clock gate, it loads its write data in every reset cycle, and that data comes from a register that is zero in reset: a link or metadata pin register, the flit that a far stage picks, which is zero while the stage sends nothing, or the response crossbar's response register, which loads a slice output register in every cycle, and the slice zeroes that register in reset and whenever it is idle. Every entry is therefore zero from the second edge of the unit's reset on, and an egress entry from the third, well inside the specification's minimum reset length. This saves one gate per stored bit, about 11,000 in all.
 

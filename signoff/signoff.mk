@@ -32,7 +32,7 @@ else \
 fi
 endef
 
-CI_PARTS = ci-top-function ci-slice-function ci-credit-bound ci-slice-synth-repeat \
+CI_PARTS = ci-top-function ci-slice-function ci-credit-bound ci-check-free-netlist ci-eco-repeater ci-slice-synth-repeat \
   ci-slice-floorplan ci-slice-abstract ci-slice-place ci-slice-place-check ci-slice-targets ci-slice-early \
   ci-top-abstract ci-top-synth ci-top-floorplan ci-top-place ci-top-place-check ci-top-early
 
@@ -65,6 +65,14 @@ ci-slice-function:
 # The credit-bound cases of the three top units (tests/cases/credit_bound)
 ci-credit-bound:
 	$(call ci_part,$@,$(MAKE) --no-print-directory -f tb/bench.mk credit-bound-cases)
+
+# Simulation checks leave the netlist as it is without them, and the check's broken cases
+ci-check-free-netlist:
+	$(call ci_part,$@,$(MAKE) --no-print-directory own-check-free-netlist own-check-free-netlist-cases)
+
+# The routed ECO's repeater cases, on the run-time kit that the floorplan part makes
+ci-eco-repeater: ci-slice-floorplan
+	$(call ci_part,$@,$(MAKE) --no-print-directory own-eco-repeater-cases)
 
 # Slice through global placement, then its checks side by side
 ci-slice-floorplan:

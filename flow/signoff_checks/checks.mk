@@ -7,10 +7,35 @@ CHECKS_CASES = $(CHECKS_ROOT)/tests/cases
 
 .PHONY: own-checks own-checks-cases
 .PHONY: own-four-state-reset own-four-state-reset-case
+.PHONY: own-check-free-netlist own-check-free-netlist-cases
 
-own-checks: own-four-state-reset
+own-checks: own-four-state-reset own-check-free-netlist
 
-own-checks-cases: own-four-state-reset-case
+own-checks-cases: own-four-state-reset-case own-check-free-netlist-cases own-eco-repeater-cases
+
+# Simulation checks leave the netlist as it is without them
+own-check-free-netlist:
+	$(CHECKS_DIR)/check_free_netlist.sh $(CHECKS_ROOT)/rtl $(CHECKS_BUILD)/check_free_netlist
+
+# The same on copies of the RTL where dct_link_in's check has lost its SYNTHESIS guard, and
+# where it has lost its region markers, which must fail on the netlist and on the stray
+# check code
+FREE_NETLIST_CASE = $(CHECKS_BUILD)/check_free_netlist_case
+own-check-free-netlist-cases:
+	rm -rf $(FREE_NETLIST_CASE) && mkdir -p $(FREE_NETLIST_CASE)
+	for case in unguarded unmarked; do \
+	  cp -r $(CHECKS_ROOT)/rtl $(FREE_NETLIST_CASE)/rtl_$$case && \
+	  sed -i -f $(CHECKS_CASES)/check_free_netlist/link_in_$$case.sed $(FREE_NETLIST_CASE)/rtl_$$case/top/dct_link_in.sv && \
+	  [ $$(diff $(CHECKS_ROOT)/rtl/top/dct_link_in.sv $(FREE_NETLIST_CASE)/rtl_$$case/top/dct_link_in.sv | grep -c '^<') -eq 2 ] || exit 1; \
+	done
+	! $(CHECKS_DIR)/check_free_netlist.sh $(FREE_NETLIST_CASE)/rtl_unguarded $(FREE_NETLIST_CASE)/unguarded \
+	  2> $(FREE_NETLIST_CASE)/unguarded.log
+	grep -q '^check_free_netlist: FAIL dct_link_in: the netlist with its checks differs' $(FREE_NETLIST_CASE)/unguarded.log
+	@echo "check_free_netlist: the case with dct_link_in's check unguarded fails, as it must"
+	! $(CHECKS_DIR)/check_free_netlist.sh $(FREE_NETLIST_CASE)/rtl_unmarked $(FREE_NETLIST_CASE)/unmarked \
+	  2> $(FREE_NETLIST_CASE)/unmarked.log
+	grep -q '^check_free_netlist: FAIL .*/dct_link_in.sv: check code outside a simulation check region' $(FREE_NETLIST_CASE)/unmarked.log
+	@echo "check_free_netlist: the case with dct_link_in's check unmarked fails, as it must"
 
 # Four-state reset on the RTL
 own-four-state-reset:
@@ -26,6 +51,32 @@ own-four-state-reset-case:
 	! $(CHECKS_DIR)/four_state_reset.sh $(FOUR_STATE_CASE)/rtl $(FOUR_STATE_CASE)/work
 	grep -q '^four_state_reset: apb_pready unknown' $(FOUR_STATE_CASE)/work/run.log
 	@echo "four_state_reset: the case without a pready reset fails, as it must"
+
+# The routed ECO's repeaters (flow/common/eco_repeaters.tcl) on small case layouts: a
+# repeater 3 um from its driver must fail, one halfway must pass, and no free point may be
+# found where a keep-out covers the middle of the way. Needs the run-time kit (make platform).
+ECO_REPEATER_CASE = $(CHECKS_BUILD)/eco_repeater_case
+eco_repeater_case = CASE_DEF=$(CHECKS_CASES)/eco_repeater/$(1).def \
+  CASE_TECH_LEF=$(CHECKS_ROOT)/build/platform/asap7/lef/asap7_tech_1x_201209.lef \
+  CASE_CELL_LEF=$(CHECKS_ROOT)/build/platform/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  CASE_FLOW_ROOT=$(CHECKS_ROOT) $(2) openroad -exit -no_init -no_splash -threads 1 \
+  $(CHECKS_CASES)/eco_repeater/check_case.tcl > $(ECO_REPEATER_CASE)/$(3).log 2>&1
+.PHONY: own-eco-repeater-cases
+own-eco-repeater-cases:
+	test -f $(CHECKS_ROOT)/build/platform/asap7/lef/asap7_tech_1x_201209.lef
+	rm -rf $(ECO_REPEATER_CASE) && mkdir -p $(ECO_REPEATER_CASE)
+	! $(call eco_repeater_case,near_driver,,near_driver)
+	grep -q '^eco_repeater_check: FAIL eco_split_0 .* beside its driver$$' $(ECO_REPEATER_CASE)/near_driver.log
+	@echo "eco_repeater: the repeater beside its driver fails, as it must"
+	$(call eco_repeater_case,halfway,,halfway)
+	grep -q '^eco_repeater_check: 1 repeaters stand between their drivers and loads$$' $(ECO_REPEATER_CASE)/halfway.log
+	@echo "eco_repeater: the repeater halfway passes"
+	! $(call eco_repeater_case,halfway,CASE_KEEPOUT_UM="0 40 100 120",keepout_middle)
+	grep -q 'no free point between 30% and 70% of the way' $(ECO_REPEATER_CASE)/keepout_middle.log
+	@echo "eco_repeater: no free point is found under a keep-out over the middle of the way, as it must"
+	$(call eco_repeater_case,halfway,CASE_KEEPOUT_UM="0 60 100 90",keepout_part)
+	grep -q '^eco_repeater case: free point at (20.1, 90.1) um, 58% of the way$$' $(ECO_REPEATER_CASE)/keepout_part.log
+	@echo "eco_repeater: the free point nearest halfway is found beside a keep-out"
 
 # Final views of both levels, each from its ECO. The slice's ECO keeps the chains
 # that were stitched before it, so its report stays with the base run; the top's

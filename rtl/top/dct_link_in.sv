@@ -150,8 +150,12 @@ module dct_link_in (
     end
   end
 
-  // Credit bound. A simulation starts from random register states, and rst_n is itself a
-  // register, so the check waits until this unit has seen its first reset cycle.
+  // simulation check: begin
+`ifndef SYNTHESIS
+  // Credit bound, checked in simulation only: the flow synthesizes with SYNTHESIS defined,
+  // so that the netlist is the same as without the check. A simulation starts from random
+  // register states, and rst_n is itself a register, so the check waits until this unit
+  // has seen its first reset cycle.
   logic seen_reset = 1'b0;
   always_ff @(posedge clk) begin
     if (!rst_n) seen_reset <= 1'b1;
@@ -163,5 +167,7 @@ module dct_link_in (
         else $error("dct_link_in: a flit arrived with all %0d entries held (credit overrun)", Depth);
     end
   end
+`endif
+  // simulation check: end
 
 endmodule

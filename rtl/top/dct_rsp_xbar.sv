@@ -194,8 +194,12 @@ module dct_rsp_xbar (
     end
   end
 
-  // Credit bound. A simulation starts from random register states, and rst_n is itself a
-  // register, so the check waits until this unit has seen its first reset cycle.
+  // simulation check: begin
+`ifndef SYNTHESIS
+  // Credit bound, checked in simulation only: the flow synthesizes with SYNTHESIS defined,
+  // so that the netlist is the same as without the check. A simulation starts from random
+  // register states, and rst_n is itself a register, so the check waits until this unit
+  // has seen its first reset cycle.
   logic seen_reset = 1'b0;
   always_ff @(posedge clk) begin
     if (!rst_n) seen_reset <= 1'b1;
@@ -211,5 +215,7 @@ module dct_rsp_xbar (
       end
     end
   end
+`endif
+  // simulation check: end
 
 endmodule
