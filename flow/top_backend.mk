@@ -158,7 +158,12 @@ $(TOP_ECO_RESULTS)/6_0_ports.odb: $(TOP_BE_RESULTS)/6_final.odb $(TOP_BE_ROOT)/f
 #   324 and 328 ps at sign-off after the route.
 # ECO_SPLIT_*: nets with a pin over 280 ps on the extracted wires are split
 #   ahead of repair_design (flow/common/eco_route.tcl), and a net with one
-#   load gets a repeater halfway along its routed wire (ECO_SPLIT_REPEAT).
+#   load gets a repeater at the free point nearest halfway along its routed
+#   wire (ECO_SPLIT_REPEAT), or is left to repair_design where no point
+#   between 30% and 70% of the way is free of the slices. tb17's ECO put
+#   eco_split_145 and eco_split_146 halfway along wires across slice 0, and
+#   the legalizer moved them beside their drivers, each still driving 231 or
+#   269 um; the ECO now fails if a repeater stands beside its driver or load.
 #   tb14's ECO left 5 two-pin nets over the limit (u_rsp_xbar/wire4918/A
 #   423 ps, wire4682/A 416 ps, wire4814/A 373 ps, wire11092/A 368 ps,
 #   wire4838/A 332 ps), each from the middle channel to the south margin past
@@ -171,11 +176,14 @@ $(TOP_ECO_RESULTS)/6_0_ports.odb: $(TOP_BE_RESULTS)/6_final.odb $(TOP_BE_ROOT)/f
 #   pending credits, 1.15 ns with about 300 ps in long wires); the swaps-only
 #   rule dates from the gated link enables (-318 ps at sign-off, tb03), which
 #   are no longer among the misses (tb14's base: -34.0 ps on 41 endpoints).
-#   The moves are Vt swaps and upsizing. With every move, tb17's ECO stopped
-#   in its tenth iteration (-60.5 to -38.4 ps, after 7 resizings and the
-#   first 2 pin swaps) with GRT-0703, a pin that no segment of its net's
-#   incremental global route reaches. Neither move connects a net to another
-#   pin or makes a net, as pin swaps and buffers do.
+#   With every move, tb16's ECO reached -10.9 ps at sign-off, and tb17's
+#   stopped in its tenth iteration (-60.5 to -38.4 ps, after 7 resizings and
+#   the first 2 pin swaps) with GRT-0703, a pin that no segment of its net's
+#   incremental global route reaches; with Vt swaps and upsizing alone, which
+#   connect no net to another pin and make no net, tb17's reached -36.5 ps
+#   before the route. So every move is tried first, and where that stops with
+#   GRT-0703 the repair goes on with Vt swaps and upsizing
+#   (ECO_SETUP_FALLBACK_MOVES).
 # ECO_HOLD_MARGIN_PS, ECO_HOLD_MAX_BUFFER_PCT: the flow's hold margin; the
 #   1,006 fast-corner misses (tb03) are link and scan inputs
 # No port delay: the reset synchronizers missed removal in shift mode by up
@@ -213,7 +221,7 @@ $(TOP_ECO_RESULTS)/6_0_ports.odb: $(TOP_BE_RESULTS)/6_final.odb $(TOP_BE_ROOT)/f
 TOP_ECO_LAYER_ADJUSTMENTS = M2 0.45 M3 0.35 M4 0.15 M5 0.15 M6 0.05 M7 0.15
 TOP_ECO_SETTINGS_VALUES = TOP_ECO_ROUTE=$(TOP_ECO_ROUTE) ECO_SLEW_MARGIN_PCT=10 \
   ECO_SPLIT_SLEW_PS=280 ECO_SPLIT_LOADS=16 ECO_SPLIT_BUFFER_CELL=BUFx6f_ASAP7_75t_L ECO_SPLIT_REPEAT=1 \
-  ECO_SETUP_MARGIN_PS=15 ECO_SETUP_MOVES=vt_swap,sizeup \
+  ECO_SETUP_MARGIN_PS=15 ECO_SETUP_MOVES=all ECO_SETUP_FALLBACK_MOVES=vt_swap,sizeup \
   ECO_HOLD_MARGIN_PS=10 ECO_HOLD_MAX_BUFFER_PCT=3 \
   TOP_RESET_DELAY_CELL=BUFx2_ASAP7_75t_R TOP_RESET_DELAY_STAGES=4 TOP_RESET_DELAY_MASTER=DFFASRHQNx1_ASAP7_75t_L \
   ECO_ACCESS_RETRIES=6 ECO_REROUTE_ALL=1
@@ -232,6 +240,7 @@ $(TOP_ECO_SETTINGS): top-eco-settings
 # only they mend.
 TOP_ECO_ROUTE ?= 1
 $(TOP_ECO_RESULTS)/6_1_fill.odb: $(TOP_ECO_RESULTS)/6_0_ports.odb $(TOP_BE_ROOT)/flow/common/eco_route.tcl \
+  $(TOP_BE_ROOT)/flow/common/eco_repeaters.tcl \
   $(TOP_BE_ROOT)/flow/dct_top/eco_edit.tcl $(TOP_BE_ROOT)/flow/dct_top/eco_scan_edit.tcl \
   $(TOP_BE_ROOT)/flow/dct_top/eco_reset_delay.tcl $(TOP_ECO_SETTINGS) $(TOP_SLICE_VIEWS)/dct_slice_slow.lib
 	rm -f $(TOP_ECO_RESULTS)/6_1_* $(TOP_ECO_RESULTS)/6_final.*

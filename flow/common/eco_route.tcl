@@ -13,7 +13,9 @@
 #                          limit
 #   ECO_SETUP_MARGIN_PS    setup repair by Vt swaps only, or by the moves
 #                          that ECO_SETUP_MOVES names (repair_timing's
-#                          -sequence; "all" for its default moves)
+#                          -sequence; "all" for its default moves); where
+#                          that stops with GRT-0703, it goes on by the moves
+#                          of ECO_SETUP_FALLBACK_MOVES, if given
 #   ECO_HOLD_MARGIN_PS     hold repair, with at most ECO_HOLD_MAX_BUFFER_PCT of
 #                          the instances in buffers
 # New and resized cells are legalized with every other cell locked; the wires
@@ -30,9 +32,14 @@
 # ECO_SPLIT_SLEW_PS, ECO_SPLIT_LOADS and
 # ECO_SPLIT_BUFFER_CELL split the nets that repair_design leaves over the
 # slew target; with ECO_SPLIT_REPEAT = 1 a group of one load gets its buffer
-# halfway along the wire, as a repeater.
+# along the wire, as a repeater, at the free point nearest halfway, or the
+# net is left to repair_design where no point between 30% and 70% of the way
+# is free. After legalization the ECO fails if a repeater stands beside its
+# driver or its load (flow/common/eco_repeaters.tcl). ECO_DRY_RUN = 1 ends
+# after the legalization and that check, writing nothing.
 
 source $::env(SCRIPTS_DIR)/util.tcl
+source [file join [file dirname [file normalize [info script]]] eco_repeaters.tcl]
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 foreach var {ECO_INPUT ECO_SPEF ECO_SDC ECO_CLOCK_LAYERS ECO_LAYER_ADJUSTMENTS} {
   if {![info exists ::env($var)]} { error "eco_route: $var is not set" }
@@ -204,36 +211,9 @@ eco_report "before repair"
 # shortens no wire: tb14's routed ECO left u_rsp_xbar/wire4918/A at 423 ps
 # (sign-off at SS), the one load of a BUFx6f 134 um away on 66 fF, since
 # repair_design's estimate of that wire read it in limits. With
-# ECO_SPLIT_REPEAT = 1 such a buffer stands halfway along the wire instead:
-# halfway along the routed wire of a net with one load (that net ran 266 um
-# on M6 and M7 round the west margin, past slice 0, whose middle a straight
-# line crosses), else halfway between the driver and the load.
-proc eco_wire_midpoint {net} {
-  set wire [$net getWire]
-  if {$wire eq "NULL"} { return {} }
-  set walker [odb::new_dbWirePathItr]
-  set path [odb::new_dbWirePath]
-  set piece [odb::new_dbWirePathShape]
-  $walker begin $wire
-  set segments {}
-  set total 0
-  while {[$walker getNextPath $path]} {
-    while {[$walker getNextShape $piece]} {
-      set shape [odb::dbWirePathShape_shape_get $piece]
-      if {[$shape isVia]} continue
-      set length [expr {max([$shape getDX], [$shape getDY])}]
-      lappend segments [list $length [expr {([$shape xMin] + [$shape xMax]) / 2}] [expr {([$shape yMin] + [$shape yMax]) / 2}]]
-      incr total $length
-    }
-  }
-  set reached 0
-  foreach segment $segments {
-    lassign $segment length x y
-    incr reached $length
-    if {2 * $reached >= $total} { return [list $x $y] }
-  }
-  return {}
-}
+# ECO_SPLIT_REPEAT = 1 such a buffer stands along the wire instead, as a
+# repeater (that net ran 266 um on M6 and M7 round the west margin, past slice
+# 0, whose middle a straight line crosses).
 set split_nets [dict create]
 if {[eco_setting ECO_SPLIT_SLEW_PS] ne ""} {
   set split_master [[ord::get_db] findMaster $::env(ECO_SPLIT_BUFFER_CELL)]
@@ -244,6 +224,53 @@ if {[eco_setting ECO_SPLIT_SLEW_PS] ne ""} {
     if {$slew eq "" || $slew <= $::env(ECO_SPLIT_SLEW_PS)} continue
     set net [get_nets -of_objects $pin]
     dict set split_nets [get_full_name $net] [list [sta::sta_to_db_net $net] $net]
+  }
+}
+# Where each repeater stands, chosen before repair_design so that a net with no
+# free point along it is left to repair_design: {net {load {x y share}} ...}.
+# Free means inside the core and off the blocks (grown by 2 um) and the hard
+# placement blockages; the point is the free one nearest halfway along the
+# routed wire of a net with one load, else along the straight path from the
+# driver to the load, within 30% to 70% of the length.
+set repeat [expr {[eco_setting ECO_SPLIT_REPEAT] eq "1"}]
+set repeater_stands [dict create]
+if {$repeat && [dict size $split_nets] > 0} {
+  set dbu [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set keepouts [eco_repeater_keepouts $block [expr {2 * $dbu}]]
+  dict for {name pair} $split_nets {
+    set net [lindex $pair 0]
+    set driver_xy [eco_repeater_driver $net]
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} { lappend loads $iterm }
+    }
+    set groups [expr {max(2, ($::env(ECO_SPLIT_LOADS) + [llength $loads] - 1) / $::env(ECO_SPLIT_LOADS))}]
+    if {[llength $loads] > $groups} continue
+    if {$driver_xy eq ""} { error "eco_route: no driver on $name for a repeater" }
+    set stands [dict create]
+    foreach iterm $loads {
+      set load_xy [eco_repeater_centre [$iterm getInst]]
+      set points {}
+      if {[llength $loads] == 1} { set points [eco_repeater_wire_points $net $dbu] }
+      set along "its routed wire"
+      if {[llength $points] == 0} {
+        set points [eco_repeater_line_points $driver_xy $load_xy $dbu]
+        set along "the path from its driver"
+      }
+      set stand [eco_repeater_stand $points $core $keepouts 0.3]
+      if {[llength $stand] == 0} {
+        puts "eco_route: no free point for a repeater between 30% and 70% along $along on $name; the net is left to repair_design"
+        set stands {}
+        break
+      }
+      dict set stands [[$iterm getInst] getName]/[[$iterm getMTerm] getName] [concat $stand [list $along]]
+    }
+    if {[llength $stands] == 0} {
+      dict unset split_nets $name
+    } else {
+      dict set repeater_stands $name $stands
+    }
   }
 }
 
@@ -260,28 +287,15 @@ if {[eco_setting ECO_SLEW_MARGIN_PCT] ne ""} {
 }
 dict for {name pair} $split_nets { unset_dont_touch [lindex $pair 1] }
 
+set repeaters {}
 if {[dict size $split_nets] > 0} {
   set split_count 0
-  set repeat [expr {[eco_setting ECO_SPLIT_REPEAT] eq "1"}]
   dict for {name pair} $split_nets {
     set net [lindex $pair 0]
-    # The driver's place: an output pin's cell, or an input port
-    set driver_xy {}
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} { set driver_xy [[$iterm getInst] getLocation] }
-    }
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getIoType] eq "INPUT"} {
-        set box [$bterm getBBox]
-        set driver_xy [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-      }
-    }
     set loads {}
     foreach iterm [$net getITerms] {
       if {[$iterm isInputSignal]} { lappend loads $iterm }
     }
-    set middle {}
-    if {$repeat && [llength $loads] == 1} { set middle [eco_wire_midpoint $net] }
     set xs {}
     set ys {}
     foreach iterm $loads {
@@ -313,18 +327,13 @@ if {[dict size $split_nets] > 0} {
       [$buffer findITerm Y] connect $output
       set x [expr {$sum_x / [llength $group]}]
       set y [expr {$sum_y / [llength $group]}]
-      if {$repeat && [llength $group] == 1} {
-        if {[llength $middle] == 2} {
-          lassign $middle x y
-          set along "its routed wire"
-        } else {
-          if {$driver_xy eq ""} { error "eco_route: no driver on $name for a repeater" }
-          lassign $driver_xy driver_x driver_y
-          set x [expr {($x + $driver_x) / 2}]
-          set y [expr {($y + $driver_y) / 2}]
-          set along "the line from its driver"
-        }
-        puts "eco_route: repeater eco_split_$split_count halfway along $name, on $along"
+      if {[dict exists $repeater_stands $name] && [llength $group] == 1} {
+        set iterm [lindex $group 0]
+        lassign [dict get $repeater_stands $name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] x y share along
+        set x [expr {$x - [$split_master getWidth] / 2}]
+        set y [expr {$y - [$split_master getHeight] / 2}]
+        lappend repeaters eco_split_$split_count
+        puts [format "eco_route: repeater eco_split_%d on %s, %.0f%% along %s" $split_count $name [expr {100.0 * $share}] $along]
       }
       $buffer setLocation $x $y
       $buffer setPlacementStatus PLACED
@@ -347,7 +356,13 @@ if {[eco_setting ECO_SETUP_MARGIN_PS] ne ""} {
   } elseif {$moves ne ""} {
     set sequence [list -sequence $moves]
   }
-  repair_timing -setup {*}$sequence -setup_margin $::env(ECO_SETUP_MARGIN_PS) -repair_tns 100 -verbose
+  if {[catch {repair_timing -setup {*}$sequence -setup_margin $::env(ECO_SETUP_MARGIN_PS) \
+      -repair_tns 100 -verbose} message]} {
+    set fallback [eco_setting ECO_SETUP_FALLBACK_MOVES]
+    if {$fallback eq "" || ![string match *GRT-0703* $message]} { error $message }
+    puts "eco_route: setup repair by '$moves' stopped with GRT-0703; it goes on by $fallback"
+    repair_timing -setup -sequence $fallback -setup_margin $::env(ECO_SETUP_MARGIN_PS) -repair_tns 100 -verbose
+  }
 }
 if {[eco_setting ECO_HOLD_MARGIN_PS] ne ""} {
   if {[catch {repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS) \
@@ -372,6 +387,15 @@ foreach inst [$block getInsts] {
 detailed_placement
 foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement -verbose
+if {[llength $repeaters]} {
+  eco_repeater_check $block $repeaters 0.2
+}
+# ECO_DRY_RUN = 1 ends here, with nothing written: a trial of the edits and
+# the legalization on a copy's settings
+if {[eco_setting ECO_DRY_RUN] eq "1"} {
+  puts "eco_route: dry run, ended after legalization"
+  exit 0
+}
 
 # Nets whose pins changed, or whose cells moved or changed master, are routed again
 set insts_after [eco_inst_state $block]

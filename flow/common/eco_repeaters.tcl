@@ -1,0 +1,186 @@
+# Repeaters of the ECO's split (eco_route.tcl): where one may stand, and a check
+# that none stands beside its driver or its load.
+#
+# A repeater shortens a wire only if it stands along it, away from both ends.
+# tb17's ECO put eco_split_145 and eco_split_146 halfway along routed wires that
+# cross slice 0, where no cell can stand; the legalizer moved them beside their
+# drivers in the south margin, so each still drove 231 or 269 um of wire and the
+# ECO added a stage for nothing.
+
+# Boxes where no cell stands: every block instance, grown by margin (DBU), and
+# every hard placement blockage
+proc eco_repeater_keepouts {block margin} {
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    lappend boxes [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+      [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+  }
+  foreach blockage [$block getBlockages] {
+    if {[$blockage isSoft]} continue
+    set box [$blockage getBBox]
+    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  return $boxes
+}
+
+proc eco_repeater_free {x y core keepouts} {
+  if {$x < [$core xMin] || $x > [$core xMax] || $y < [$core yMin] || $y > [$core yMax]} { return 0 }
+  foreach box $keepouts {
+    lassign $box x1 y1 x2 y2
+    if {$x >= $x1 && $x <= $x2 && $y >= $y1 && $y <= $y2} { return 0 }
+  }
+  return 1
+}
+
+# Points along a net's routed wire, in the order of its paths, each with the
+# wire length before it: {x y reached} ... and the total length last. Each
+# straight piece runs from the end nearer the previous point, sampled at step.
+proc eco_repeater_wire_points {net step} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} { return {} }
+  set walker [odb::new_dbWirePathItr]
+  set path [odb::new_dbWirePath]
+  set piece [odb::new_dbWirePathShape]
+  $walker begin $wire
+  set points {}
+  set reached 0
+  set last {}
+  while {[$walker getNextPath $path]} {
+    while {[$walker getNextShape $piece]} {
+      set shape [odb::dbWirePathShape_shape_get $piece]
+      if {[$shape isVia]} continue
+      set cx [expr {([$shape xMin] + [$shape xMax]) / 2}]
+      set cy [expr {([$shape yMin] + [$shape yMax]) / 2}]
+      if {[$shape getDX] >= [$shape getDY]} {
+        set ends [list [list [$shape xMin] $cy] [list [$shape xMax] $cy]]
+      } else {
+        set ends [list [list $cx [$shape yMin]] [list $cx [$shape yMax]]]
+      }
+      lassign $ends a b
+      if {[llength $last] == 2} {
+        lassign $last lx ly
+        set da [expr {abs([lindex $a 0] - $lx) + abs([lindex $a 1] - $ly)}]
+        set db [expr {abs([lindex $b 0] - $lx) + abs([lindex $b 1] - $ly)}]
+        if {$db < $da} { lassign [list $b $a] a b }
+      }
+      lassign $a ax ay
+      lassign $b bx by
+      set length [expr {abs($bx - $ax) + abs($by - $ay)}]
+      for {set s 0} {$s <= $length} {incr s $step} {
+        set t [expr {$length == 0 ? 0.0 : double($s) / $length}]
+        lappend points [list [expr {round($ax + $t * ($bx - $ax))}] [expr {round($ay + $t * ($by - $ay))}] \
+          [expr {$reached + $s}]]
+      }
+      incr reached $length
+      set last $b
+    }
+  }
+  if {$reached == 0} { return {} }
+  lappend points $reached
+  return $points
+}
+
+# The same along the straight path from a driver to a load, first in x, then in y
+proc eco_repeater_line_points {from to step} {
+  lassign $from fx fy
+  lassign $to tx ty
+  set total [expr {abs($tx - $fx) + abs($ty - $fy)}]
+  if {$total == 0} { return {} }
+  set points {}
+  for {set s 0} {$s <= $total} {incr s $step} {
+    set along_x [expr {min($s, abs($tx - $fx))}]
+    set along_y [expr {$s - $along_x}]
+    set x [expr {$fx + ($tx >= $fx ? $along_x : -$along_x)}]
+    set y [expr {$fy + ($ty >= $fy ? $along_y : -$along_y)}]
+    lappend points [list $x $y $s]
+  }
+  lappend points $total
+  return $points
+}
+
+# The free point nearest halfway whose share of the length lies within
+# [low, 1 - low]: {x y share}, or {} where none is free
+proc eco_repeater_stand {points core keepouts low} {
+  if {[llength $points] < 2} { return {} }
+  set total [lindex $points end]
+  set best {}
+  set best_off 2.0
+  foreach point [lrange $points 0 end-1] {
+    lassign $point x y reached
+    set share [expr {double($reached) / $total}]
+    if {$share < $low || $share > 1.0 - $low} continue
+    set off [expr {abs($share - 0.5)}]
+    if {$off >= $best_off} continue
+    if {![eco_repeater_free $x $y $core $keepouts]} continue
+    set best [list $x $y $share]
+    set best_off $off
+  }
+  return $best
+}
+
+proc eco_repeater_centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Where a net's driver stands: its output pin's cell, or its input port; {} if none
+proc eco_repeater_driver {net} {
+  set driver {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver [eco_repeater_centre [$iterm getInst]] }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      set box [$bterm getBBox]
+      set driver [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+  }
+  return $driver
+}
+
+# Each repeater named must stand between its driver and its one load, with at
+# least min_share of the driver-to-load distance (Manhattan, through the
+# repeater) on each side. A repeater beside its driver or its load is an error.
+proc eco_repeater_check {block names min_share} {
+  set dbu [$block getDbUnitsPerMicron]
+  set bad {}
+  foreach name $names {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} { error "eco_repeater_check: no repeater $name" }
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm Y] getNet]
+    if {$input eq "NULL" || $output eq "NULL"} { error "eco_repeater_check: $name is not connected" }
+    set driver [eco_repeater_driver $input]
+    if {$driver eq ""} { error "eco_repeater_check: no driver of $name" }
+    set loads {}
+    foreach iterm [$output getITerms] {
+      if {[$iterm isInputSignal]} { lappend loads [eco_repeater_centre [$iterm getInst]] }
+    }
+    if {[llength $loads] != 1 || [llength [$output getBTerms]] != 0} {
+      error "eco_repeater_check: $name drives [llength $loads] cell loads and [llength [$output getBTerms]] ports, not one load"
+    }
+    lassign [eco_repeater_centre $inst] x y
+    lassign $driver dx dy
+    lassign [lindex $loads 0] lx ly
+    set before [expr {abs($x - $dx) + abs($y - $dy)}]
+    set after [expr {abs($lx - $x) + abs($ly - $y)}]
+    set share [expr {$before + $after == 0 ? 0.0 : double($before) / ($before + $after)}]
+    set line [format "%s at (%.1f, %.1f) um: %.1f um from its driver, %.1f um to its load (%.0f%%)" \
+      $name [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [expr {double($before) / $dbu}] \
+      [expr {double($after) / $dbu}] [expr {100.0 * $share}]]
+    if {$share < $min_share} {
+      lappend bad "$line, beside its driver"
+    } elseif {$share > 1.0 - $min_share} {
+      lappend bad "$line, beside its load"
+    } else {
+      puts "eco_repeater_check: $line"
+    }
+  }
+  if {[llength $bad]} {
+    foreach line $bad { puts "eco_repeater_check: FAIL $line" }
+    error "eco_repeater_check: [llength $bad] of [llength $names] repeaters stand beside their driver or load"
+  }
+  puts "eco_repeater_check: [llength $names] repeaters stand between their drivers and loads"
+}
