@@ -120,6 +120,59 @@ proc eco_repeater_stand {points core keepouts low} {
   return $best
 }
 
+# Where the path's own points are all covered, the free point nearest the
+# path's halfway point, off the path: searched in square rings of one step
+# out to radius (DBU), taking the first ring that holds a point whose share
+# of the way through it, d(driver, point) / (d(driver, point) + d(point,
+# load)), lies within [low, 1 - low] and whose way through it is at most
+# detour times the direct distance; on that ring, the shortest such way.
+# {x y share}, or {}.
+proc eco_repeater_stand_near {points driver load core keepouts low detour radius step} {
+  if {[llength $points] < 2} { return {} }
+  set total [lindex $points end]
+  set mid {}
+  foreach point [lrange $points 0 end-1] {
+    if {2 * [lindex $point 2] >= $total} { set mid $point; break }
+  }
+  if {$mid eq ""} { return {} }
+  lassign $mid mx my
+  lassign $driver dx dy
+  lassign $load lx ly
+  set direct [expr {abs($lx - $dx) + abs($ly - $dy)}]
+  if {$direct == 0} { return {} }
+  for {set r $step} {$r <= $radius} {incr r $step} {
+    set best {}
+    set best_way 0
+    for {set i [expr {-$r}]} {$i <= $r} {incr i $step} {
+      foreach {x y} [list [expr {$mx + $i}] [expr {$my - $r}] [expr {$mx + $i}] [expr {$my + $r}] \
+          [expr {$mx - $r}] [expr {$my + $i}] [expr {$mx + $r}] [expr {$my + $i}]] {
+        set before [expr {abs($x - $dx) + abs($y - $dy)}]
+        set after [expr {abs($lx - $x) + abs($ly - $y)}]
+        set way [expr {$before + $after}]
+        set share [expr {double($before) / $way}]
+        if {$share < $low || $share > 1.0 - $low || $way > $detour * $direct} continue
+        if {$best ne "" && $way >= $best_way} continue
+        if {![eco_repeater_free $x $y $core $keepouts]} continue
+        set best [list $x $y $share]
+        set best_way $way
+      }
+    }
+    if {$best ne ""} { return $best }
+  }
+  return {}
+}
+
+# A repeater's place for a path from driver to load: on the path first, then
+# off it (1.5 times the direct distance at most, within 80 um of its middle):
+# {x y share where}, or {}
+proc eco_repeater_find {points driver load core keepouts dbu} {
+  set stand [eco_repeater_stand $points $core $keepouts 0.3]
+  if {[llength $stand]} { return [concat $stand [list "on its path"]] }
+  set stand [eco_repeater_stand_near $points $driver $load $core $keepouts 0.3 1.5 [expr {80 * $dbu}] $dbu]
+  if {[llength $stand]} { return [concat $stand [list "off its path, beside its middle"]] }
+  return {}
+}
+
 proc eco_repeater_centre {inst} {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -183,4 +236,35 @@ proc eco_repeater_check {block names min_share} {
     error "eco_repeater_check: [llength $bad] of [llength $names] repeaters stand beside their driver or load"
   }
   puts "eco_repeater_check: [llength $names] repeaters stand between their drivers and loads"
+}
+
+# The strongest master of a cell's family and Vt (ASAP7 names: BUFx6f_ASAP7_75t_L
+# is family BUF, drive 6, Vt L) with the same pins, up to drive 16, so that
+# the cell's own input stays a load that its driver can take, and none that
+# dont_use patterns name; the master itself where none is stronger
+proc eco_repeater_strongest {master dont_use} {
+  set pattern {^(.+?)x([0-9]+)(f?)_(ASAP7_75t_[RL])$}
+  if {![regexp $pattern [$master getName] -> family drive fast vt]} { return $master }
+  set pins [lsort [lmap mterm [$master getMTerms] {
+    expr {[$mterm getSigType] in {POWER GROUND} ? [continue] : [$mterm getName]}
+  }]]
+  set best $master
+  set best_drive $drive
+  foreach lib [[ord::get_db] getLibs] {
+    foreach other [$lib getMasters] {
+      set name [$other getName]
+      if {![regexp $pattern $name -> other_family other_drive other_fast other_vt]} continue
+      if {$other_family ne $family || $other_vt ne $vt || $other_drive <= $best_drive || $other_drive > 16} continue
+      set banned 0
+      foreach rule $dont_use { if {[string match $rule $name]} { set banned 1 } }
+      if {$banned} continue
+      set other_pins [lsort [lmap mterm [$other getMTerms] {
+        expr {[$mterm getSigType] in {POWER GROUND} ? [continue] : [$mterm getName]}
+      }]]
+      if {$other_pins ne $pins} continue
+      set best $other
+      set best_drive $other_drive
+    }
+  }
+  return $best
 }

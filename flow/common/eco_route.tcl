@@ -32,9 +32,9 @@
 # ECO_SPLIT_SLEW_PS, ECO_SPLIT_LOADS and
 # ECO_SPLIT_BUFFER_CELL split the nets that repair_design leaves over the
 # slew target; with ECO_SPLIT_REPEAT = 1 a group of one load gets its buffer
-# along the wire, as a repeater, at the free point nearest halfway, or the
-# net is left to repair_design where no point between 30% and 70% of the way
-# is free. After legalization the ECO fails if a repeater stands beside its
+# along the wire, as a repeater, at the free point nearest halfway, else at
+# the free point nearest the middle off the wire, or the net is left to
+# repair_design where neither is found. After legalization the ECO fails if a repeater stands beside its
 # driver or its load (flow/common/eco_repeaters.tcl). ECO_DRY_RUN = 1 ends
 # after the legalization and that check, writing nothing.
 
@@ -227,13 +227,17 @@ if {[eco_setting ECO_SPLIT_SLEW_PS] ne ""} {
   }
 }
 # Where each repeater stands, chosen before repair_design so that a net with no
-# free point along it is left to repair_design: {net {load {x y share}} ...}.
+# free point is left to repair_design: {net {load {x y share where}} ...}.
 # Free means inside the core and off the blocks (grown by 2 um) and the hard
-# placement blockages; the point is the free one nearest halfway along the
+# placement blockages. The point is the free one nearest halfway along the
 # routed wire of a net with one load, else along the straight path from the
-# driver to the load, within 30% to 70% of the length.
+# driver to the load, within 30% to 70% of the length; where the middle of
+# the way lies over a slice, the free point nearest that middle, within 80 um
+# of it, through which the way is at most 1.5 times the direct distance and
+# 30% to 70% of it lies before the repeater (eco_repeater_find).
 set repeat [expr {[eco_setting ECO_SPLIT_REPEAT] eq "1"}]
 set repeater_stands [dict create]
+set upsize_nets {}
 if {$repeat && [dict size $split_nets] > 0} {
   set dbu [$block getDbUnitsPerMicron]
   set core [$block getCoreArea]
@@ -258,13 +262,15 @@ if {$repeat && [dict size $split_nets] > 0} {
         set points [eco_repeater_line_points $driver_xy $load_xy $dbu]
         set along "the path from its driver"
       }
-      set stand [eco_repeater_stand $points $core $keepouts 0.3]
+      set stand [eco_repeater_find $points $driver_xy $load_xy $core $keepouts $dbu]
       if {[llength $stand] == 0} {
-        puts "eco_route: no free point for a repeater between 30% and 70% along $along on $name; the net is left to repair_design"
+        puts "eco_route: no free point for a repeater on $name, along $along or beside its middle; the net is left to repair_design, and its driver is sized up after it"
+        lappend upsize_nets $name $net
         set stands {}
         break
       }
-      dict set stands [[$iterm getInst] getName]/[[$iterm getMTerm] getName] [concat $stand [list $along]]
+      lassign $stand x y share where
+      dict set stands [[$iterm getInst] getName]/[[$iterm getMTerm] getName] [list $x $y $share "$along, $where"]
     }
     if {[llength $stands] == 0} {
       dict unset split_nets $name
@@ -286,6 +292,23 @@ if {[eco_setting ECO_SLEW_MARGIN_PCT] ne ""} {
   repair_design -slew_margin $::env(ECO_SLEW_MARGIN_PCT) -verbose
 }
 dict for {name pair} $split_nets { unset_dont_touch [lindex $pair 1] }
+
+# A net that no repeater can serve gets the strongest driver of its cell's
+# family and Vt, after repair_design has done what it would
+foreach {name net} $upsize_nets {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    set strongest [eco_repeater_strongest $master [eco_setting DONT_USE_CELLS]]
+    if {$strongest eq $master} {
+      puts "eco_route: [$inst getName] ([$master getName]) on $name is the strongest of its family"
+    } else {
+      replace_cell [$inst getName] [$strongest getName]
+      puts "eco_route: [$inst getName] on $name sized up from [$master getName] to [$strongest getName]"
+    }
+  }
+}
 
 set repeaters {}
 if {[dict size $split_nets] > 0} {

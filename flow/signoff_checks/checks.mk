@@ -53,8 +53,10 @@ own-four-state-reset-case:
 	@echo "four_state_reset: the case without a pready reset fails, as it must"
 
 # The routed ECO's repeaters (flow/common/eco_repeaters.tcl) on small case layouts: a
-# repeater 3 um from its driver must fail, one halfway must pass, and no free point may be
-# found where a keep-out covers the middle of the way. Needs the run-time kit (make platform).
+# repeater 3 um from its driver must fail, one halfway must pass, no free point may be found
+# where a keep-out covers the middle of the way from edge to edge, and the free point nearest
+# halfway is found on the path, or beside its middle where a keep-out covers the path. Needs
+# the run-time kit (make platform).
 ECO_REPEATER_CASE = $(CHECKS_BUILD)/eco_repeater_case
 eco_repeater_case = CASE_DEF=$(CHECKS_CASES)/eco_repeater/$(1).def \
   CASE_TECH_LEF=$(CHECKS_ROOT)/build/platform/asap7/lef/asap7_tech_1x_201209.lef \
@@ -71,12 +73,15 @@ own-eco-repeater-cases:
 	$(call eco_repeater_case,halfway,,halfway)
 	grep -q '^eco_repeater_check: 1 repeaters stand between their drivers and loads$$' $(ECO_REPEATER_CASE)/halfway.log
 	@echo "eco_repeater: the repeater halfway passes"
-	! $(call eco_repeater_case,halfway,CASE_KEEPOUT_UM="0 40 100 120",keepout_middle)
-	grep -q 'no free point between 30% and 70% of the way' $(ECO_REPEATER_CASE)/keepout_middle.log
+	! $(call eco_repeater_case,halfway,CASE_KEEPOUT_UM="0 20 100 140",keepout_middle)
+	grep -q 'no free point on the way or beside its middle' $(ECO_REPEATER_CASE)/keepout_middle.log
 	@echo "eco_repeater: no free point is found under a keep-out over the middle of the way, as it must"
 	$(call eco_repeater_case,halfway,CASE_KEEPOUT_UM="0 60 100 90",keepout_part)
-	grep -q '^eco_repeater case: free point at (20.1, 90.1) um, 58% of the way$$' $(ECO_REPEATER_CASE)/keepout_part.log
+	grep -q '^eco_repeater case: free point at (20.1, 90.1) um, 58% of the way, on its path$$' $(ECO_REPEATER_CASE)/keepout_part.log
 	@echo "eco_repeater: the free point nearest halfway is found beside a keep-out"
+	$(call eco_repeater_case,halfway,CASE_KEEPOUT_UM="10 40 40 120",keepout_path)
+	grep -q '^eco_repeater case: free point at (9.1, 69.1) um, 44% of the way, off its path, beside its middle$$' $(ECO_REPEATER_CASE)/keepout_path.log
+	@echo "eco_repeater: the free point beside the middle is found where a keep-out covers the path"
 
 # Final views of both levels, each from its ECO. The slice's ECO keeps the chains
 # that were stitched before it, so its report stays with the base run; the top's
