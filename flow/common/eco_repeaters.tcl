@@ -34,9 +34,11 @@ proc eco_repeater_free {x y core keepouts} {
   return 1
 }
 
-# Points along a net's routed wire, in the order of its paths, each with the
-# wire length before it: {x y reached} ... and the total length last. Each
-# straight piece runs from the end nearer the previous point, sampled at step.
+# Points on a net's routed wire, each straight piece sampled at step: {x y}
+# ... and the wire's length last. The wire's paths come in no order along
+# the way (tb18's first ECO took the middle of that order for the middle of
+# the wire, and 9 of 97 repeaters stood beside their driver or load), so a
+# point's place on the way is judged by its distances alone.
 proc eco_repeater_wire_points {net step} {
   set wire [$net getWire]
   if {$wire eq "NULL"} { return {} }
@@ -45,8 +47,7 @@ proc eco_repeater_wire_points {net step} {
   set piece [odb::new_dbWirePathShape]
   $walker begin $wire
   set points {}
-  set reached 0
-  set last {}
+  set total 0
   while {[$walker getNextPath $path]} {
     while {[$walker getNextShape $piece]} {
       set shape [odb::dbWirePathShape_shape_get $piece]
@@ -54,35 +55,20 @@ proc eco_repeater_wire_points {net step} {
       set cx [expr {([$shape xMin] + [$shape xMax]) / 2}]
       set cy [expr {([$shape yMin] + [$shape yMax]) / 2}]
       if {[$shape getDX] >= [$shape getDY]} {
-        set ends [list [list [$shape xMin] $cy] [list [$shape xMax] $cy]]
+        for {set x [$shape xMin]} {$x <= [$shape xMax]} {incr x $step} { lappend points [list $x $cy] }
+        incr total [$shape getDX]
       } else {
-        set ends [list [list $cx [$shape yMin]] [list $cx [$shape yMax]]]
+        for {set y [$shape yMin]} {$y <= [$shape yMax]} {incr y $step} { lappend points [list $cx $y] }
+        incr total [$shape getDY]
       }
-      lassign $ends a b
-      if {[llength $last] == 2} {
-        lassign $last lx ly
-        set da [expr {abs([lindex $a 0] - $lx) + abs([lindex $a 1] - $ly)}]
-        set db [expr {abs([lindex $b 0] - $lx) + abs([lindex $b 1] - $ly)}]
-        if {$db < $da} { lassign [list $b $a] a b }
-      }
-      lassign $a ax ay
-      lassign $b bx by
-      set length [expr {abs($bx - $ax) + abs($by - $ay)}]
-      for {set s 0} {$s <= $length} {incr s $step} {
-        set t [expr {$length == 0 ? 0.0 : double($s) / $length}]
-        lappend points [list [expr {round($ax + $t * ($bx - $ax))}] [expr {round($ay + $t * ($by - $ay))}] \
-          [expr {$reached + $s}]]
-      }
-      incr reached $length
-      set last $b
     }
   }
-  if {$reached == 0} { return {} }
-  lappend points $reached
+  if {$total == 0} { return {} }
+  lappend points $total
   return $points
 }
 
-# The same along the straight path from a driver to a load, first in x, then in y
+# The same on the straight path from a driver to a load, first in x, then in y
 proc eco_repeater_line_points {from to step} {
   lassign $from fx fy
   lassign $to tx ty
@@ -92,24 +78,32 @@ proc eco_repeater_line_points {from to step} {
   for {set s 0} {$s <= $total} {incr s $step} {
     set along_x [expr {min($s, abs($tx - $fx))}]
     set along_y [expr {$s - $along_x}]
-    set x [expr {$fx + ($tx >= $fx ? $along_x : -$along_x)}]
-    set y [expr {$fy + ($ty >= $fy ? $along_y : -$along_y)}]
-    lappend points [list $x $y $s]
+    lappend points [list [expr {$fx + ($tx >= $fx ? $along_x : -$along_x)}] [expr {$fy + ($ty >= $fy ? $along_y : -$along_y)}]]
   }
   lappend points $total
   return $points
 }
 
-# The free point nearest halfway whose share of the length lies within
+# A point's share of the way from driver to load through it, as
+# eco_repeater_check measures it: d(driver, point) / (d(driver, point) +
+# d(point, load)), Manhattan; and that way's length
+proc eco_repeater_share {x y driver load} {
+  lassign $driver dx dy
+  lassign $load lx ly
+  set before [expr {abs($x - $dx) + abs($y - $dy)}]
+  set way [expr {$before + abs($lx - $x) + abs($ly - $y)}]
+  return [list [expr {$way == 0 ? 0.0 : double($before) / $way}] $way]
+}
+
+# The free point of the path whose share is nearest one half, within
 # [low, 1 - low]: {x y share}, or {} where none is free
-proc eco_repeater_stand {points core keepouts low} {
+proc eco_repeater_stand {points driver load core keepouts low} {
   if {[llength $points] < 2} { return {} }
-  set total [lindex $points end]
   set best {}
   set best_off 2.0
   foreach point [lrange $points 0 end-1] {
-    lassign $point x y reached
-    set share [expr {double($reached) / $total}]
+    lassign $point x y
+    lassign [eco_repeater_share $x $y $driver $load] share way
     if {$share < $low || $share > 1.0 - $low} continue
     set off [expr {abs($share - 0.5)}]
     if {$off >= $best_off} continue
@@ -120,37 +114,31 @@ proc eco_repeater_stand {points core keepouts low} {
   return $best
 }
 
-# Where the path's own points are all covered, the free point nearest the
-# path's halfway point, off the path: searched in square rings of one step
-# out to radius (DBU), taking the first ring that holds a point whose share
-# of the way through it, d(driver, point) / (d(driver, point) + d(point,
-# load)), lies within [low, 1 - low] and whose way through it is at most
-# detour times the direct distance; on that ring, the shortest such way.
-# {x y share}, or {}.
+# Where the path's points with a share within [low, 1 - low] are all
+# covered, the free point nearest the path's point whose share is nearest
+# one half, off the path: searched in square rings of one step out to
+# radius (DBU), taking the first ring that holds a point whose share lies
+# within [low, 1 - low] and whose way is at most detour times the path's
+# length; on that ring, the shortest way. {x y share}, or {}.
 proc eco_repeater_stand_near {points driver load core keepouts low detour radius step} {
   if {[llength $points] < 2} { return {} }
   set total [lindex $points end]
   set mid {}
+  set mid_off 2.0
   foreach point [lrange $points 0 end-1] {
-    if {2 * [lindex $point 2] >= $total} { set mid $point; break }
+    lassign $point x y
+    set off [expr {abs([lindex [eco_repeater_share $x $y $driver $load] 0] - 0.5)}]
+    if {$off < $mid_off} { set mid $point; set mid_off $off }
   }
-  if {$mid eq ""} { return {} }
   lassign $mid mx my
-  lassign $driver dx dy
-  lassign $load lx ly
-  set direct [expr {abs($lx - $dx) + abs($ly - $dy)}]
-  if {$direct == 0} { return {} }
   for {set r $step} {$r <= $radius} {incr r $step} {
     set best {}
     set best_way 0
     for {set i [expr {-$r}]} {$i <= $r} {incr i $step} {
       foreach {x y} [list [expr {$mx + $i}] [expr {$my - $r}] [expr {$mx + $i}] [expr {$my + $r}] \
           [expr {$mx - $r}] [expr {$my + $i}] [expr {$mx + $r}] [expr {$my + $i}]] {
-        set before [expr {abs($x - $dx) + abs($y - $dy)}]
-        set after [expr {abs($lx - $x) + abs($ly - $y)}]
-        set way [expr {$before + $after}]
-        set share [expr {double($before) / $way}]
-        if {$share < $low || $share > 1.0 - $low || $way > $detour * $direct} continue
+        lassign [eco_repeater_share $x $y $driver $load] share way
+        if {$share < $low || $share > 1.0 - $low || $way > $detour * $total} continue
         if {$best ne "" && $way >= $best_way} continue
         if {![eco_repeater_free $x $y $core $keepouts]} continue
         set best [list $x $y $share]
@@ -163,10 +151,10 @@ proc eco_repeater_stand_near {points driver load core keepouts low detour radius
 }
 
 # A repeater's place for a path from driver to load: on the path first, then
-# off it (1.5 times the direct distance at most, within 80 um of its middle):
-# {x y share where}, or {}
+# off it (a way of 1.5 times the path's length at most, within 80 um of its
+# middle): {x y share where}, or {}
 proc eco_repeater_find {points driver load core keepouts dbu} {
-  set stand [eco_repeater_stand $points $core $keepouts 0.3]
+  set stand [eco_repeater_stand $points $driver $load $core $keepouts 0.3]
   if {[llength $stand]} { return [concat $stand [list "on its path"]] }
   set stand [eco_repeater_stand_near $points $driver $load $core $keepouts 0.3 1.5 [expr {80 * $dbu}] $dbu]
   if {[llength $stand]} { return [concat $stand [list "off its path, beside its middle"]] }

@@ -228,20 +228,24 @@ if {[eco_setting ECO_SPLIT_SLEW_PS] ne ""} {
 }
 # Where each repeater stands, chosen before repair_design so that a net with no
 # free point is left to repair_design: {net {load {x y share where}} ...}.
-# Free means inside the core and off the blocks (grown by 2 um) and the hard
-# placement blockages. The point is the free one nearest halfway along the
-# routed wire of a net with one load, else along the straight path from the
-# driver to the load, within 30% to 70% of the length; where the middle of
-# the way lies over a slice, the free point nearest that middle, within 80 um
-# of it, through which the way is at most 1.5 times the direct distance and
-# 30% to 70% of it lies before the repeater (eco_repeater_find).
+# Free means inside the core and off the blocks and the hard placement
+# blockages; the legalizer then moves a point in a block's 1.08 um halo out of
+# it. A point's share is its Manhattan distance from the driver over the way
+# from driver to load through it, as the check after legalization measures
+# it. The point is the free one with the share nearest one half, within 30%
+# to 70%, on the routed wire of a net with one load, else on the straight
+# path from the driver to the load; where no such point is free, the free
+# point nearest the path's middle, within 80 um of it, whose share is within
+# 30% to 70% and whose way is at most 1.5 times the path's length
+# (eco_repeater_find). tb18's west-margin wires, 9 um from slice 0's edge,
+# were within the 2 um that the first try kept from the slices.
 set repeat [expr {[eco_setting ECO_SPLIT_REPEAT] eq "1"}]
 set repeater_stands [dict create]
 set upsize_nets {}
 if {$repeat && [dict size $split_nets] > 0} {
   set dbu [$block getDbUnitsPerMicron]
   set core [$block getCoreArea]
-  set keepouts [eco_repeater_keepouts $block [expr {2 * $dbu}]]
+  set keepouts [eco_repeater_keepouts $block 0]
   dict for {name pair} $split_nets {
     set net [lindex $pair 0]
     set driver_xy [eco_repeater_driver $net]
@@ -260,7 +264,7 @@ if {$repeat && [dict size $split_nets] > 0} {
       set along "its routed wire"
       if {[llength $points] == 0} {
         set points [eco_repeater_line_points $driver_xy $load_xy $dbu]
-        set along "the path from its driver"
+        set along "the straight path"
       }
       set stand [eco_repeater_find $points $driver_xy $load_xy $core $keepouts $dbu]
       if {[llength $stand] == 0} {
@@ -356,7 +360,7 @@ if {[dict size $split_nets] > 0} {
         set x [expr {$x - [$split_master getWidth] / 2}]
         set y [expr {$y - [$split_master getHeight] / 2}]
         lappend repeaters eco_split_$split_count
-        puts [format "eco_route: repeater eco_split_%d on %s, %.0f%% along %s" $split_count $name [expr {100.0 * $share}] $along]
+        puts [format "eco_route: repeater eco_split_%d on %s, %.0f%% of the way, %s" $split_count $name [expr {100.0 * $share}] $along]
       }
       $buffer setLocation $x $y
       $buffer setPlacementStatus PLACED

@@ -80,7 +80,7 @@ own-eco-repeater-cases:
 	grep -q '^eco_repeater case: free point at (20.1, 90.1) um, 58% of the way, on its path$$' $(ECO_REPEATER_CASE)/keepout_part.log
 	@echo "eco_repeater: the free point nearest halfway is found beside a keep-out"
 	$(call eco_repeater_case,halfway,CASE_KEEPOUT_UM="10 40 40 120",keepout_path)
-	grep -q '^eco_repeater case: free point at (9.1, 69.1) um, 44% of the way, off its path, beside its middle$$' $(ECO_REPEATER_CASE)/keepout_path.log
+	grep -q '^eco_repeater case: free point at (9.1, 68.1) um, 43% of the way, off its path, beside its middle$$' $(ECO_REPEATER_CASE)/keepout_path.log
 	@echo "eco_repeater: the free point beside the middle is found where a keep-out covers the path"
 
 # Final views of both levels, each from its ECO. The slice's ECO keeps the chains
