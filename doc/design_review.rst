@@ -187,7 +187,7 @@ The interface specification made C1 to C4 while fixing the formats. The protocol
      - high
      - The top's first whole sign-off run (tb04) missed setup at SS by 318 ps on the clock-gate enables of the link FIFO entries, which waited for the crossbar's grant in the same cycle, and by up to 116 ps on those of the egress queues and the command buffers behind their arbiters. A gate sees its clock before its registers, so the enable has less than a cycle.
      - The entry at the write pointer loads every arrival and the pointer moves only when the arrival is kept, so an arrival that passes straight through lands in a free entry. Each enable is about two gates from registers. The credit count keeps that entry free, which each unit asserts.
-     - the three assertions in every testbench run and in gate-level simulation from random starts (each waits for its unit's first reset cycle), the credit-bound cases (`make -f tb/bench.mk credit-bound-cases`), in which a sender within its credits fires none from three random starts and a sender one flit beyond them fires each unit's once, and the slack check of the top's whole sign-off runs
+     - the three assertions, simulation code that leaves the synthesized netlist as it is without them (`make own-check-free-netlist`), in every testbench run and in gate-level simulation from random starts (each waits for its unit's first reset cycle), the credit-bound cases (`make -f tb/bench.mk credit-bound-cases`), in which a sender within its credits fires none from three random starts and a sender one flit beyond them fires each unit's once, and the slack check of the top's whole sign-off runs
    * - C15
      - medium
      - In tb04, equivalence and the RTL comparison failed on the 32 slice ``scan_in`` pins. The RTL tied them to 0, while the stitch drove each chain through spine flip-flops first and then into the slice.
