@@ -116,7 +116,9 @@ Sign-off's whole run on the routed ECO (``signoff run signoff/dct_top.toml
 Hold passes at every corner in both modes (worst +3.8 ps at FF). The run
 was made with the pending rows of tb17, which covered these items; the rows
 now carry tb18's figures, with the slew row narrowed to ``slew/func/SS``
-and ``slew/shift/SS``.
+and ``slew/shift/SS``, and ``signoff run signoff/dct_top.toml --only
+electrical,slack -j 8`` (``build/signoff/tb18_timing``) reads both checks
+OPEN with them.
 
 ==========================================  ======================  ======================  ======================
 sign-off, SS                                tb16's ECO              tb17's ECO              tb18's ECO
