@@ -153,9 +153,12 @@ $(TOP_ECO_RESULTS)/6_0_ports.odb: $(TOP_BE_RESULTS)/6_final.odb $(TOP_BE_ROOT)/f
 	test -f $@
 
 # Settings of the routed ECO, kept in a file that changes only with them
-# ECO_SLEW_MARGIN_PCT: 10%, 32 ps under the 320 ps limit. tb14's ECO
+# ECO_SLEW_MARGIN_PCT: 15%, 48 ps under the 320 ps limit. tb14's ECO
 #   repaired to 6% on its estimates, and two of u_cmd_merge's nets then read
-#   324 and 328 ps at sign-off after the route.
+#   324 and 328 ps at sign-off after the route. tb18's repaired to 10%, and
+#   u_cmd_merge/_21749_/A, 278.2 ps on the routed base's extraction at SS and
+#   so left alone, read 326.2 ps at sign-off once every net was routed again
+#   (35.3 fF of wire on an OA211x2 of RVT): 17% more.
 # ECO_SPLIT_*: nets with a pin over 280 ps on the extracted wires are split
 #   ahead of repair_design (flow/common/eco_route.tcl), and a net with one
 #   load gets a repeater at the free point nearest halfway along its routed
@@ -169,6 +172,19 @@ $(TOP_ECO_RESULTS)/6_0_ports.odb: $(TOP_BE_RESULTS)/6_final.odb $(TOP_BE_ROOT)/f
 #   wire4838/A 332 ps), each from the middle channel to the south margin past
 #   slice 0 on 250 to 270 um of M6 and M7 round the west margin, whose wire
 #   repair_design's estimate read in limits.
+# ECO_SPLIT_UPSIZE: the driver of every split net takes the strongest cell of
+#   its family and Vt, since repair_design leaves split nets alone. On tb18
+#   the SDFHx1 u_rsp_xbar/in_flit[0] drove the two repeaters eco_split_115 and
+#   eco_split_116 over 22.5 fF of wire, and sign-off at SS read 321.2 ps on
+#   its QN and 334.3 and 325.2 ps on the repeaters' inputs.
+# TOP_SKEW_CELL, TOP_SKEW_LIST: useful skew (flow/dct_top/eco_useful_skew.tcl).
+#   The registers that flow/dct_top/useful_skew.txt names, which capture
+#   tb18's setup misses and launch paths with hundreds of picoseconds to
+#   spare, take their clock behind one BUFx2 of LVT per clock net. On tb18's
+#   sign-off parasitics (the new nets without wire) it took the worst miss
+#   from -14.6 to +9.1 ps at SS and left hold into those registers at -0.8 ps
+#   at worst at FF, which the ECO's hold repair then mends; a BUFx2 of RVT
+#   gave +17.1 ps and -4.3 ps (the list gives each group's figures).
 # ECO_SETUP_MARGIN_PS, ECO_SETUP_MOVES: repair_timing's own moves with a
 #   15 ps margin. tb14's ECO swapped Vt alone with no margin and stopped at
 #   -19.5 ps, and sign-off read -23.2 ps after the route (the worst path runs
@@ -184,6 +200,15 @@ $(TOP_ECO_RESULTS)/6_0_ports.odb: $(TOP_BE_RESULTS)/6_final.odb $(TOP_BE_ROOT)/f
 #   before the route. So every move is tried first, and where that stops with
 #   GRT-0703 the repair goes on with Vt swaps and upsizing
 #   (ECO_SETUP_FALLBACK_MOVES).
+# ECO_SETUP_TNS_PCT, ECO_SETUP_LAST_GASP: the repair works on the worst
+#   endpoint alone (repair_timing -repair_tns 0) and skips its last gasp. With
+#   the useful skew in, a first try with every violating endpoint (-repair_tns
+#   100) reached -0.4 ps on its estimates by iteration 70, then moves for
+#   other endpoints took hbm1_valid to -12.8 ps, and the last gasp ended at
+#   -16.2 ps (input_flit[23] of link 1); after the hold repair it read -15.6 ps,
+#   TNS -87.9 ps. Dry runs of the same edits (ECO_DRY_RUN) read -3.2 ps, TNS
+#   -7.7 ps, without the last gasp, and -1.5 ps, TNS -3.6 ps, on the worst
+#   endpoint alone.
 # ECO_HOLD_MARGIN_PS, ECO_HOLD_MAX_BUFFER_PCT: the flow's hold margin; the
 #   1,006 fast-corner misses (tb03) are link and scan inputs
 # No port delay: the reset synchronizers missed removal in shift mode by up
@@ -219,9 +244,12 @@ $(TOP_ECO_RESULTS)/6_0_ports.odb: $(TOP_BE_RESULTS)/6_final.odb $(TOP_BE_ROOT)/f
 #   28.3 fF, and the path lost 38 ps; in tb16, with these values, it is on M3
 #   as well but carries 20.1 fF, and the path is back at -5.3 ps.
 TOP_ECO_LAYER_ADJUSTMENTS = M2 0.45 M3 0.35 M4 0.15 M5 0.15 M6 0.05 M7 0.15
-TOP_ECO_SETTINGS_VALUES = TOP_ECO_ROUTE=$(TOP_ECO_ROUTE) ECO_SLEW_MARGIN_PCT=10 \
+TOP_SKEW_LIST = $(TOP_BE_ROOT)/flow/dct_top/useful_skew.txt
+TOP_ECO_SETTINGS_VALUES = TOP_ECO_ROUTE=$(TOP_ECO_ROUTE) ECO_SLEW_MARGIN_PCT=15 \
   ECO_SPLIT_SLEW_PS=280 ECO_SPLIT_LOADS=16 ECO_SPLIT_BUFFER_CELL=BUFx6f_ASAP7_75t_L ECO_SPLIT_REPEAT=1 \
+  ECO_SPLIT_UPSIZE=1 TOP_SKEW_CELL=BUFx2_ASAP7_75t_L \
   ECO_SETUP_MARGIN_PS=15 ECO_SETUP_MOVES=all ECO_SETUP_FALLBACK_MOVES=vt_swap,sizeup \
+  ECO_SETUP_TNS_PCT=0 ECO_SETUP_LAST_GASP=0 \
   ECO_HOLD_MARGIN_PS=10 ECO_HOLD_MAX_BUFFER_PCT=3 \
   TOP_RESET_DELAY_CELL=BUFx2_ASAP7_75t_R TOP_RESET_DELAY_STAGES=4 TOP_RESET_DELAY_MASTER=DFFASRHQNx1_ASAP7_75t_L \
   ECO_ACCESS_RETRIES=6 ECO_REROUTE_ALL=1
@@ -242,13 +270,14 @@ TOP_ECO_ROUTE ?= 1
 $(TOP_ECO_RESULTS)/6_1_fill.odb: $(TOP_ECO_RESULTS)/6_0_ports.odb $(TOP_BE_ROOT)/flow/common/eco_route.tcl \
   $(TOP_BE_ROOT)/flow/common/eco_repeaters.tcl \
   $(TOP_BE_ROOT)/flow/dct_top/eco_edit.tcl $(TOP_BE_ROOT)/flow/dct_top/eco_scan_edit.tcl \
-  $(TOP_BE_ROOT)/flow/dct_top/eco_reset_delay.tcl $(TOP_ECO_SETTINGS) $(TOP_SLICE_VIEWS)/dct_slice_slow.lib
+  $(TOP_BE_ROOT)/flow/dct_top/eco_reset_delay.tcl $(TOP_BE_ROOT)/flow/dct_top/eco_useful_skew.tcl $(TOP_SKEW_LIST) \
+  $(TOP_ECO_SETTINGS) $(TOP_SLICE_VIEWS)/dct_slice_slow.lib
 	rm -f $(TOP_ECO_RESULTS)/6_1_* $(TOP_ECO_RESULTS)/6_final.*
 ifeq ($(TOP_ECO_ROUTE),1)
 	$(call top_eco_n,run RUN_SCRIPT=$(TOP_BE_ROOT)/flow/common/eco_route.tcl RUN_LOG_NAME_STEM=eco_route \
 	  SLICE_VIEWS=$(TOP_SLICE_VIEWS) ECO_INPUT=$< ECO_SPEF=$(TOP_BE_RESULTS)/6_final.spef \
 	  ECO_SDC=$(TOP_BE_ROOT)/flow/dct_top/func.sdc ECO_CLOCK_LAYERS=M5-M7 \
-	  ECO_EDIT_TCL=$(TOP_BE_ROOT)/flow/dct_top/eco_edit.tcl \
+	  ECO_EDIT_TCL=$(TOP_BE_ROOT)/flow/dct_top/eco_edit.tcl TOP_SKEW_LIST=$(TOP_SKEW_LIST) \
 	  ECO_CHAIN_REPORT_IN=$(TOP_BE_REPORTS)/scan_chains_ordered.txt ECO_CHAIN_REPORT_OUT=$(TOP_ECO_REPORTS)/scan_chains.txt \
 	  'ECO_LAYER_ADJUSTMENTS=$(TOP_ECO_LAYER_ADJUSTMENTS)' \
 	  $(TOP_ECO_SETTINGS_VALUES),$(TOP_BE_ROUTE_THREADS))

@@ -21,16 +21,16 @@ dct_top,bench_hit_latency_cycles,9
 dct_top,bench_lookups_per_kcycle,3678
 dct_top,bench_sector_miss_pct_x100,146
 dct_top,bench_tag_miss_pct_x100,49
-dct_top,cell_area_um2,10464.4
+dct_top,cell_area_um2,10475.5
 dct_top,core_area_um2,233533
 dct_top,die_area_um2,235754
 dct_top,excepted_endpoints,1046
 dct_top,exceptions,17
-dct_top,hold_slack_ns,0.003807
+dct_top,hold_slack_ns,0.004222
 dct_top,max_delays_ns,11.25
 dct_top,period_ns,1.25
-dct_top,power_mw,394.606
-dct_top,setup_slack_ns,-0.014579
+dct_top,power_mw,394.641
+dct_top,setup_slack_ns,-0.004815
 dct_top,synth_cells,42534
 dct_top,timed_endpoints,61484
-dct_top,wire_length_um,1.27336e+06
+dct_top,wire_length_um,1.27395e+06

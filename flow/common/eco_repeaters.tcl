@@ -229,7 +229,10 @@ proc eco_repeater_check {block names min_share} {
 # The strongest master of a cell's family and Vt (ASAP7 names: BUFx6f_ASAP7_75t_L
 # is family BUF, drive 6, Vt L) with the same pins, up to drive 16, so that
 # the cell's own input stays a load that its driver can take, and none that
-# dont_use patterns name; the master itself where none is stronger
+# dont_use patterns name; the master itself where none is stronger. A pattern
+# that names the master itself bars nothing here: it is synthesis' rule for
+# cells that a later step places (SDF*, the scan flip-flops, whose SDFHx1 on
+# tb19's split net u_rsp_xbar/_00452_ the pattern left at its size).
 proc eco_repeater_strongest {master dont_use} {
   set pattern {^(.+?)x([0-9]+)(f?)_(ASAP7_75t_[RL])$}
   if {![regexp $pattern [$master getName] -> family drive fast vt]} { return $master }
@@ -244,7 +247,9 @@ proc eco_repeater_strongest {master dont_use} {
       if {![regexp $pattern $name -> other_family other_drive other_fast other_vt]} continue
       if {$other_family ne $family || $other_vt ne $vt || $other_drive <= $best_drive || $other_drive > 16} continue
       set banned 0
-      foreach rule $dont_use { if {[string match $rule $name]} { set banned 1 } }
+      foreach rule $dont_use {
+        if {[string match $rule $name] && ![string match $rule [$master getName]]} { set banned 1 }
+      }
       if {$banned} continue
       set other_pins [lsort [lmap mterm [$other getMTerms] {
         expr {[$mterm getSigType] in {POWER GROUND} ? [continue] : [$mterm getName]}

@@ -28,14 +28,17 @@
 # ECO_ACCESS_HALO_UM, the nets of every cell within that distance of a moved
 # cell are routed again as well. With ECO_REROUTE_ALL = 1 every signal net
 # loses its wires and the block is routed again from its global
-# route, with the repairs in place; the clock nets keep theirs.
+# route, with the repairs in place; the clock nets keep theirs, but for those
+# whose pins the level's edits changed.
 # ECO_SPLIT_SLEW_PS, ECO_SPLIT_LOADS and
 # ECO_SPLIT_BUFFER_CELL split the nets that repair_design leaves over the
 # slew target; with ECO_SPLIT_REPEAT = 1 a group of one load gets its buffer
 # along the wire, as a repeater, at the free point nearest halfway, else at
 # the free point nearest the middle off the wire, or the net is left to
-# repair_design where neither is found. After legalization the ECO fails if a repeater stands beside its
-# driver or its load (flow/common/eco_repeaters.tcl). ECO_DRY_RUN = 1 ends
+# repair_design where neither is found; with ECO_SPLIT_UPSIZE = 1 the driver
+# of each split net takes the strongest cell of its family and Vt. After
+# legalization the ECO fails if a repeater stands beside its driver or its
+# load (flow/common/eco_repeaters.tcl). ECO_DRY_RUN = 1 ends
 # after the legalization and that check, writing nothing.
 
 source $::env(SCRIPTS_DIR)/util.tcl
@@ -298,12 +301,23 @@ if {[eco_setting ECO_SLEW_MARGIN_PCT] ne ""} {
 dict for {name pair} $split_nets { unset_dont_touch [lindex $pair 1] }
 
 # A net that no repeater can serve gets the strongest driver of its cell's
-# family and Vt, after repair_design has done what it would
+# family and Vt, after repair_design has done what it would. With
+# ECO_SPLIT_UPSIZE = 1 so does every net that the split serves: repair_design
+# leaves those nets alone, and their driver still drives the wire up to each
+# new buffer. On tb18 the SDFHx1 u_rsp_xbar/in_flit[0] drove two repeaters,
+# eco_split_115 and eco_split_116, over 22.5 fF of wire, and sign-off read
+# 321.2 ps on its QN and 334.3 ps on eco_split_116/A at SS.
+if {[eco_setting ECO_SPLIT_UPSIZE] eq "1"} {
+  dict for {name pair} $split_nets {
+    if {[lsearch -exact $upsize_nets $name] < 0} { lappend upsize_nets $name [lindex $pair 0] }
+  }
+}
 foreach {name net} $upsize_nets {
   foreach iterm [$net getITerms] {
     if {![$iterm isOutputSignal]} continue
     set inst [$iterm getInst]
     set master [$inst getMaster]
+    if {[$master isBlock]} continue
     set strongest [eco_repeater_strongest $master [eco_setting DONT_USE_CELLS]]
     if {$strongest eq $master} {
       puts "eco_route: [$inst getName] ([$master getName]) on $name is the strongest of its family"
@@ -316,7 +330,11 @@ foreach {name net} $upsize_nets {
 
 set repeaters {}
 if {[dict size $split_nets] > 0} {
+  # A second pass on an ECO's result finds the first pass's eco_split_N, and
+  # dbInst_create and dbNet_create give NULL for a name in use: the numbers go
+  # on from the first free one (tb19's second pass stopped on ODB-0440).
   set split_count 0
+  set split_index 0
   dict for {name pair} $split_nets {
     set net [lindex $pair 0]
     set loads {}
@@ -339,8 +357,12 @@ if {[dict size $split_nets] > 0} {
     set size [expr {([llength $ordered] + $groups - 1) / $groups}]
     for {set first 0} {$first < [llength $ordered]} {incr first $size} {
       set group [lmap item [lrange $ordered $first [expr {$first + $size - 1}]] {lindex $item 0}]
-      set buffer [odb::dbInst_create $block $split_master eco_split_$split_count]
-      set output [odb::dbNet_create $block eco_split_net_$split_count]
+      while {[$block findInst eco_split_$split_index] ne "NULL" || [$block findNet eco_split_net_$split_index] ne "NULL"} {
+        incr split_index
+      }
+      set buffer [odb::dbInst_create $block $split_master eco_split_$split_index]
+      set output [odb::dbNet_create $block eco_split_net_$split_index]
+      if {$buffer eq "NULL" || $output eq "NULL"} { error "eco_route: cannot make eco_split_$split_index" }
       set sum_x 0
       set sum_y 0
       foreach iterm $group {
@@ -359,12 +381,13 @@ if {[dict size $split_nets] > 0} {
         lassign [dict get $repeater_stands $name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] x y share along
         set x [expr {$x - [$split_master getWidth] / 2}]
         set y [expr {$y - [$split_master getHeight] / 2}]
-        lappend repeaters eco_split_$split_count
-        puts [format "eco_route: repeater eco_split_%d on %s, %.0f%% of the way, %s" $split_count $name [expr {100.0 * $share}] $along]
+        lappend repeaters eco_split_$split_index
+        puts [format "eco_route: repeater eco_split_%d on %s, %.0f%% of the way, %s" $split_index $name [expr {100.0 * $share}] $along]
       }
       $buffer setLocation $x $y
       $buffer setPlacementStatus PLACED
       incr split_count
+      incr split_index
     }
     puts "eco_route: $name split into $groups groups of [llength $loads] loads"
   }
@@ -383,12 +406,14 @@ if {[eco_setting ECO_SETUP_MARGIN_PS] ne ""} {
   } elseif {$moves ne ""} {
     set sequence [list -sequence $moves]
   }
-  if {[catch {repair_timing -setup {*}$sequence -setup_margin $::env(ECO_SETUP_MARGIN_PS) \
-      -repair_tns 100 -verbose} message]} {
+  set extra [list -repair_tns [expr {[eco_setting ECO_SETUP_TNS_PCT] eq "" ? 100 : $::env(ECO_SETUP_TNS_PCT)}]]
+  if {[eco_setting ECO_SETUP_LAST_GASP] eq "0"} { lappend extra -skip_last_gasp }
+  if {[catch {repair_timing -setup {*}$sequence {*}$extra -setup_margin $::env(ECO_SETUP_MARGIN_PS) \
+      -verbose} message]} {
     set fallback [eco_setting ECO_SETUP_FALLBACK_MOVES]
     if {$fallback eq "" || ![string match *GRT-0703* $message]} { error $message }
     puts "eco_route: setup repair by '$moves' stopped with GRT-0703; it goes on by $fallback"
-    repair_timing -setup -sequence $fallback -setup_margin $::env(ECO_SETUP_MARGIN_PS) -repair_tns 100 -verbose
+    repair_timing -setup -sequence $fallback {*}$extra -setup_margin $::env(ECO_SETUP_MARGIN_PS) -verbose
   }
 }
 if {[eco_setting ECO_HOLD_MARGIN_PS] ne ""} {
@@ -503,6 +528,9 @@ set routed_now [eco_routed_nets $block]
 set lost {}
 foreach name $routed_before {
   if {[dict exists $dirty $name]} continue
+  # A net that a removed buffer took with it is gone, not unrouted (tb19's
+  # second pass: gen_link[1].u_link_in/_0943_)
+  if {[$block findNet $name] eq "NULL"} continue
   if {[lsearch -exact -sorted $routed_now $name] < 0} { lappend lost $name }
 }
 if {[llength $lost]} {
@@ -565,10 +593,12 @@ while {[catch {detailed_route {*}$route_args} message]} {
   puts "eco_route: DRT-1231 on $pin; $cleared nets around it lose their wires, route again"
 }
 
-# Every signal net with more than one pin has wires again
+# Every signal net with more than one pin has wires again, and so does every
+# clock net that the ECO made or changed (eco_useful_skew.tcl's)
 set open {}
 foreach net [$block getNets] {
-  if {[$net getSigType] ne "SIGNAL"} continue
+  set type [$net getSigType]
+  if {$type ne "SIGNAL" && !($type eq "CLOCK" && [dict exists $dirty [$net getName]])} continue
   if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
   if {[$net getWire] eq "NULL"} { lappend open [$net getName] }
 }

@@ -4,26 +4,27 @@ Gerygone-DCT is the DRAM-cache tag controller of one HBM stack in the server SoC
 
 ![dct_top routed: eight slices in two rows, the upper row mirrored, with the top logic in the channel between them](runs/top_routed.png)
 
-`dct_top` after its routed ECO (run tb18, rendered by `flow/signoff_checks/layout_picture.sh`; not signed off). The placement of t04 is in `runs/top_placed.png`, the routed slice (be08) in `runs/slice_routed.png`.
+`dct_top` after its routed ECO (run tb19, rendered by `flow/signoff_checks/layout_picture.sh`; not signed off). The placement of t04 is in `runs/top_placed.png`, the routed slice (be08) in `runs/slice_routed.png`.
 
 The specification is in `doc/` (reStructuredText): the design plan, the interface specification, the slice and top designs, the protocol models, the review table and the integration notes.
 
 ## Status
 
-The block is **not signed off**: the slice is, the top is not. The layout was made with the files of commit fbfe876 (`runs/tb18_top_checks_out_of_netlist.rst`); the figures below come from its runs.
+The block is **not signed off**: the slice is, the top is not. The layout was made with the files of the commit that adds `runs/tb19_top_useful_skew.rst`, its record; the figures below come from its runs.
 
 - **Slice:** the whole `signoff run signoff/dct_slice.toml -j 4 --record` is **SIGNOFF PASS** with 28 checks, on be08's layout.
-- **Top:** tb18, the routed ECO of placement t13. Sign-off's whole run on its routed ECO (`signoff run signoff/dct_top.toml -j 8 --record`) is **SIGNOFF OPEN**, with 27 checks passing and slack and electrical open: setup -14.6 ps at SS on 10 endpoints (TNS -55.7 ps), and 4 pins over the slew limit at SS in both modes (worst 334.3 ps), none at TT or FF. Hold, removal and the output budgets pass at every corner in both modes (+3.8 ps at FF), and DRC, LVS, IR (1.14% and 1.33%), equivalence, gate-level simulation 24 of 24, the bench, mutants, coverage and the clocks pass. Against the figures stated before (tb16's -10.9 ps, 9 slew pins at SS and none at TT or FF, 93.3 ps of skew at FF), slew and the fast corner's skew are met again and setup is 3.7 ps worse.
-- **Own checks on tb18:** flat timing fails on setup only (-14.6 ps at SS, as sign-off) and passes hold everywhere, in both modes; in shift mode chain 0's step into the `apb_clk` flip-flops has +620.2 ps of hold at SS and +422.3 ps at FF, and the step from the lockup latch +4,661.4 and +4,711.4 ps. The clock check fails at SS (510.4 to 624.4 ps, skew 114.0 ps, against 595 ps and 100 ps) and passes at FF (362.1 to 455.5 ps, skew 93.4 ps). Scan shift passes (8 chains of 9,787 flip-flops, 512 bits through each). Every broken case of `make own-checks-cases` fails, as it must.
+- **Top:** tb19, the routed ECO of placement t13 with useful skew on 15 registers of links 0 and 1. Sign-off's whole run on its routed ECO (`signoff run signoff/dct_top.toml -j 8 --record`) is **SIGNOFF OPEN**, with 27 checks passing and slack and electrical open: setup -4.8 ps at SS on 3 endpoints (TNS -6.5 ps), and 8 pins over the slew limit at SS in both modes (worst 374.7 ps, 7 of them on one net), none at TT or FF. Hold, removal and the output budgets pass at every corner in both modes (+4.2 ps at FF), and DRC, LVS, IR (1.14% and 1.33%), equivalence, gate-level simulation 24 of 24, the bench, mutants, coverage and the clocks pass. Against the figures stated before (tb16's -10.9 ps on 8 endpoints, 9 slew pins at SS and none at TT or FF with the worst at 356.0 ps, 93.3 ps of skew at FF), setup is met again with 6.1 ps to spare, slew at TT and FF stays clean and there are fewer pins at SS, but the worst pin at SS is 18.7 ps worse, and the fast corner's skew is 94.0 ps.
+- **Own checks on tb19:** flat timing fails on setup only in functional mode (-4.8 ps at SS, TNS -6.5 ps, as sign-off) and passes hold (+17.6 ps at SS, +3.0 ps at FF); the shift-mode figures are in the run record. The clock check fails at SS (511.8 to 626.4 ps, skew 114.6 ps, against 595 ps and 100 ps) and passes at FF (363.2 to 457.1 ps, skew 94.0 ps). Scan shift and `make own-checks-cases` on tb19's files: see the run record.
 
 Closed:
 - Simulation checks stay out of the netlist: the three credit-bound checks stand inside `` `ifndef SYNTHESIS `` between `// simulation check: begin` and `// simulation check: end`, so the synthesized top is the one without them (42,542 cells). `make own-check-free-netlist` (in CI) synthesizes each such unit with and without its regions, requires the same netlist, and fails on check code outside a region; its cases fail as they must.
-- The routed ECO puts a split repeater only where a cell can stand, at the free point nearest the middle of its way, and fails if a repeater stands beside its driver or its load (`flow/common/eco_repeaters.tcl`, cases in `make own-eco-repeater-cases`, in CI). On tb18 its 103 repeaters stand at 43% to 51% of their way.
+- Top setup no worse than the figure stated before: the routed ECO delays the clock of the registers that capture tb18's misses, by one buffer for each clock net (`flow/dct_top/eco_useful_skew.tcl`, the registers and their slacks in `flow/dct_top/useful_skew.txt`), and repairs setup on the worst endpoint alone; tb19 reads -4.8 ps at SS against tb16's -10.9 ps and tb18's -14.6 ps.
+- The routed ECO puts a split repeater only where a cell can stand, at the free point nearest the middle of its way, and fails if a repeater stands beside its driver or its load (`flow/common/eco_repeaters.tcl`, cases in `make own-eco-repeater-cases`, in CI). On tb19 its 103 repeaters stand at 43% to 50% of their way.
 - Chain 0's scan steps between the clocks: shift mode cuts hold between `core_clk` and `apb_clk` only at the data and asynchronous pins of each clock's registers, so both steps are timed with both clocks on one edge. The integration notes give the offsets that the clock pins may have in shift, and the own flat timing prints the steps' slack at every corner and fails without them (`make own-flat-timing-crossing-case`). The functional constraints cut hold between the clocks whole, with the reason.
 - Gated registers in shift, at both levels: OpenSTA drops a clock gate's CLK to GCLK arc when its test enable is a constant 1, so the scan enable is held at the scan flip-flops in shift, and the gates' test enables are timed from the port.
 - The credit-bound assertions of `dct_link_in`, `dct_rsp_xbar` and `dct_cmd_merge` stay quiet in every bench run (built with `--assert`) and in gate-level simulation from random starts, and `make -f tb/bench.mk credit-bound-cases` (in CI) shows each one firing on a sender one flit beyond its credits.
-- Top hold, removal, capacitance, IR, DRC and LVS after the routed ECO (tb14 to tb18), and the top's slew at TT and FF (tb18: no pin over the limit at either). The reset synchronizers' pin delays are built in the tree step, and the routed ECO routes every signal net again from its incremental global route.
-- Top routing converges: global route without overflow and detailed route with no violation (tb18: 67 min on 10 threads; its routed ECO routed every signal net again in 69 min with none).
+- Top hold, removal, capacitance, IR, DRC and LVS after the routed ECO (tb14 to tb19), and the top's slew at TT and FF (tb19: no pin over the limit at either). The reset synchronizers' pin delays are built in the tree step, and the routed ECO routes every signal net again from its incremental global route.
+- Top routing converges: global route without overflow and detailed route with no violation (tb18: 67 min on 10 threads; its routed ECO routed every signal net again in 69 min with none; tb19's in 66 min with none).
 - Size and outline: the locked `cells` figures are ceilings on the synthesized size, and both die outlines meet the specification's `die_area_um2` goals (slice 20,939.3 um2 of 20,940, top 235,754 um2 of 235,760).
 - RTL freeze from commit 27882c4, with the reasoned changes since listed in the design review (rows C14 to C17). All bench runs pass, the mutant bars are met, and coverage is 100% of lines and 99.5% of branches.
 - Synthesis repeats exactly (`make slice-synth-repeat`, in CI); the top's placement, tree and global route repeat tb14's figures from the same netlist (t13 against t11).
@@ -32,14 +33,14 @@ Closed:
 - Own checks beside sign-off (`make own-checks`, `make own-checks-cases`): four-state reset, the netlist without simulation checks, scan shift, flat timing and the clock check, each seen to fail on its broken cases, and the ECO's repeater cases.
 
 Open (each is in `signoff/pending`):
-- **Top setup**, -14.6 ps at SS on 10 endpoints (TNS -55.7 ps) after tb18's ECO, 3.7 ps worse than tb16's -10.9 ps on the same base, so the figure stated before is not yet met again. All ten are in link 0's input unit, on the path from link 3's `input_slice` through the request crossbar into `pending_credits` and `write_select`: 1.14 ns of logic, LVT but for one cell, with four wire buffers between the links. The cause is placement, each link's logic split between the south margin and the middle channel, which an ECO does not change.
-- **Top slew**, 4 pins over the 320 ps limit at SS in both modes, none at TT or FF; worst `eco_split_116/A` at 334.3 ps. Two are inputs of the split's own buffers, whose drivers repair_design leaves alone.
-- **Clock insertion and skew at SS**, own check on tb18: 510.4 to 624.4 ps and 114.0 ps against 595 ps and 100 ps (FF is within both). The tree balanced the top to a slice insertion of 214 ps measured with a sharp edge at the slice pin, where each column inverter drives two slice pins and the slices' registers arrive later. Meeting both needs a new tree with a sharper edge at each slice pin and the top balanced to the slices' real arrival.
-- **Flat timing**, own check on tb18: setup -14.6 ps at SS, the same paths as sign-off's.
-- **`make signoff`** has not run through in one go. Its parts took about 5 hours in a row on this machine for this step: top placement 18 min, tree, global and detailed route 1 h 54 min, base report and port ECO 10 min, routed ECO with report and GDS 1 h 30 min, the top's whole run 1 h 12 min (70 min of it DRC), and the slice's whole run beside the top's placement.
-- **Earlier layouts:** tb17's routed ECO (repeaters halfway in the wire's path order, setup by Vt swaps and upsizing) is `flow/common/eco_route.tcl` and `flow/top_backend.mk` at commit 40b26da; no later layout uses it.
+- **Top setup**, -4.8 ps at SS on 3 endpoints (TNS -6.5 ps) after tb19's ECO. All three paths start at link 3's `input_slice[0]`, whose clock comes 120 ps after that of the capturing registers, and run through the request crossbar into link 3's, link 0's and link 1's input units. The cause is placement, each link's logic split between the south margin and the middle channel, which an ECO does not change.
+- **Top slew**, 8 pins over the 320 ps limit at SS in both modes, none at TT or FF; worst `u_rsp_xbar/_11294_/A1` at 374.7 ps, which is 18.7 ps worse than the worst stated before (356.0 ps). Seven are on one net, the QN of the SDFHx1 `u_rsp_xbar/in_flit[84]` with six loads over 23.6 fF, which the ECO's route of every net made longer than the base's extraction had it. A second ECO pass on tb19's extracted result mended that net but split again nets that the first pass had split, and left 12 pins at SS and 6 at TT and 2 at FF (worst 528.0 ps), so it was not taken (run record).
+- **Clock insertion and skew at SS**, own check on tb19: 511.8 to 626.4 ps and 114.6 ps against 595 ps and 100 ps (FF is within both). The tree balanced the top to a slice insertion of 214 ps measured with a sharp edge at the slice pin, where each column inverter drives two slice pins and the slices' registers arrive later. Meeting both needs a new tree with a sharper edge at each slice pin and the top balanced to the slices' real arrival.
+- **Flat timing**, own check on tb19: setup -4.8 ps at SS, the same paths as sign-off's.
+- **`make signoff`** has not run through in one go. Its parts took about 5 hours in a row on this machine for this step: top placement 18 min, tree, global and detailed route 1 h 54 min, base report and port ECO 10 min, routed ECO with report and GDS 1 h 45 min, the top's whole run 1 h 12 min (70 min of it DRC), and the slice's whole run beside the top's placement.
+- **Earlier layouts:** tb17's routed ECO (repeaters halfway in the wire's path order, setup by Vt swaps and upsizing) is `flow/common/eco_route.tcl` and `flow/top_backend.mk` at commit 40b26da, and tb18's (no useful skew, setup repair over every violating endpoint, slew margin 10%) is the same files at commit 3ffaa96; no later layout uses them.
 - **Mutant survivors:** slice 4, 6 and 96, judged equivalent by reading the RTL and by hashing every slice output in every cycle of every bench run (no formal proof); top 3, 23, 99 and 100, which change nothing at the pins.
-- **Known weaknesses:** the 10-entry tracker holds the lookup rate only while far fills take under about 250 ns (the design plan, section Fill tracker); one not-found install at a time per slice caps pages new to HBM at about 0.5% of a slice's lookups; the south margin is crowded with the links' port registers; chain 0's step from slice 0 into the `apb_clk` flip-flops has no lockup latch, so in shift `apb_clk` may lag `core_clk` by at most 420 ps; the slice's tree spreads 63 ps against the plan's 50 ps; the top's SDC derates the slice model early by 0.82, a figure taken from the flat check before its SPEF join, which has not been measured again; the own check of the netlist compares Yosys' generic synthesis of each unit, not the flow's mapped netlist.
+- **Known weaknesses:** the 10-entry tracker holds the lookup rate only while far fills take under about 250 ns (the design plan, section Fill tracker); one not-found install at a time per slice caps pages new to HBM at about 0.5% of a slice's lookups; the south margin is crowded with the links' port registers; chain 0's step from slice 0 into the `apb_clk` flip-flops has no lockup latch, so in shift `apb_clk` may lag `core_clk` by at most 420 ps; the slice's tree spreads 63 ps against the plan's 50 ps; the top's SDC derates the slice model early by 0.82, a figure taken from the flat check before its SPEF join, which has not been measured again; the own check of the netlist compares Yosys' generic synthesis of each unit, not the flow's mapped netlist; the routed ECO's split, run a second time on its own result, splits again nets whose loads are already its group buffers (the second pass on tb19), so the ECO runs once; the useful skew names its registers by hand, from one layout's slacks (`flow/dct_top/useful_skew.txt`).
 
 ## Targets and results
 
@@ -59,15 +60,15 @@ Open (each is in `signoff/pending`):
 | slice pins over the 320 ps slew limit | 0 | 0 (be07: 26 at SS, 30 at FF, clock-gate SE pins) | slice whole run on be08 |
 | slice detailed-route violations | 0 | 0, in 62.0 min on 8 threads (be04: 2 h 43 min) | be08 |
 | top setup / hold at global route | 0 / 0 | +4.1 ps / +10.0 ps with repair, no overflow (tb18, as tb14); -17.0 ps / +9.7 ps, no overflow (tb12); -22.4 ps / +9.8 ps, 44 overflows (tb11) | tb18, tb14, tb12, tb11 |
-| top detailed-route violations | 0 | 0, in 67 min on 10 threads (tb18; tb03: 5 h 20 min on an older machine); the routed ECO of every signal net: 0 in 69 min | tb18 |
+| top detailed-route violations | 0 | 0, in 67 min on 10 threads (tb18; tb03: 5 h 20 min on an older machine); the routed ECO of every signal net: 0 in 69 min (tb18), 0 in 66 min (tb19) | tb18, tb19 |
 | SLVT instances | 0 | 0 at both levels | Vt mix report, be08 and t04 |
 | slice starting utilization | 54% | 53.3% | floorplan target check at 27882c4 |
-| core_clk insertion from the corner pin / skew | 595 ps / 100 ps | 510.4 to 624.4 ps / 114.0 ps (slow, missed), 362.1 to 455.5 ps / 93.4 ps (fast, met), 5% OCV, top and slice SPEF joined, in both modes | own check on tb18's ECO |
+| core_clk insertion from the corner pin / skew | 595 ps / 100 ps | 511.8 to 626.4 ps / 114.6 ps (slow, missed), 363.2 to 457.1 ps / 94.0 ps (fast, met), 5% OCV, top and slice SPEF joined, in both modes | own check on tb19's ECO |
 | top registers against the slices' registers | within about 25 ps | on tb15's ECO: top 510.4 to 585.3 ps, slices 536.2 to 624.2 ps (SS, 5% OCV) | own check on tb15's ECO |
-| static IR drop, slice / top | 0.5% / 1.5% | slice 0.30% VDD, 0.34% VSS; top 1.14% VDD (7.98 mV), 1.33% VSS (9.28 mV) | slice whole run on be08, top whole run on tb18's ECO |
-| top setup / hold at sign-off | 0 / 0 | -14.6 ps at SS (10 endpoints, TNS -55.7 ps) / met at every corner in both modes (+3.8 ps at FF), output budgets met, after tb18's ECO; tb16's ECO -10.9 ps (8) | whole runs on tb18's and tb16's ECOs |
-| top pins over the 320 ps slew limit | 0 | 4 at SS, none at TT or FF, in both modes (worst 334.3 ps), no capacitance pin, after tb18's ECO | whole run on tb18's ECO |
-| signoff at both levels | SIGNOFF PASS | slice: SIGNOFF PASS, 28 checks; top: SIGNOFF OPEN, 27 checks passing (DRC and LVS among them), open on slack and electrical | slice whole run at fbfe876, top whole run with `--record` on tb18's ECO |
+| static IR drop, slice / top | 0.5% / 1.5% | slice 0.30% VDD, 0.34% VSS; top 1.14% VDD (7.98 mV), 1.33% VSS (9.28 mV) | slice whole run on be08, top whole run on tb19's ECO |
+| top setup / hold at sign-off | 0 / 0 | -4.8 ps at SS (3 endpoints, TNS -6.5 ps) / met at every corner in both modes (+4.2 ps at FF), output budgets met, after tb19's ECO; tb18's -14.6 ps (10), tb16's -10.9 ps (8) | whole runs on tb19's, tb18's and tb16's ECOs |
+| top pins over the 320 ps slew limit | 0 | 8 at SS, none at TT or FF, in both modes (worst 374.7 ps), no capacitance pin, after tb19's ECO; tb18's 4 (334.3 ps) | whole runs on tb19's and tb18's ECOs |
+| signoff at both levels | SIGNOFF PASS | slice: SIGNOFF PASS, 28 checks; top: SIGNOFF OPEN, 27 checks passing (DRC and LVS among them), open on slack and electrical | slice whole run at fbfe876, top whole run with `--record` on tb19's ECO |
 
 Slack figures before detailed routing rest on the kit's typical-only SRAM views and estimated parasitics.
 
