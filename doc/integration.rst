@@ -3,7 +3,7 @@ Integration notes
 
 ``dct_top`` is placed once per HBM stack, four times on the die. It is a hard macro of 686.988 x 343.17 um with every signal pin on its edges. From the SoC it needs ``core_clk`` at its southwest corner, ``apb_clk``, two resets, supply bumps over its whole area and link partners that keep the rules below. Ports, flit formats and registers are given in the interface specification, and the reasons for the sizes and budgets in the design plan.
 
-The block is **not signed off**. The figures below come from the routed slice of run be08 (rebuilt unchanged since) and the routed top of run tb15 after its routed ECO, which contains eight copies of it, unless a figure names another run (tb18, the current top, for the clock, scan and open items). The pin positions are those of tb04's LEF, which later runs kept. The last section lists every item that is still open.
+The block is **not signed off**. The figures below come from the routed slice of run be08 (rebuilt unchanged since) and the routed top of run tb15 after its routed ECO, which contains eight copies of it, unless a figure names another run (tb19, the current top, for the clock, scan and open items). The pin positions are those of tb04's LEF, which later runs kept. The last section lists every item that is still open.
 
 Outline and pins
 ----------------
@@ -116,15 +116,15 @@ The east and west groups sit at the height of the spine between the two slice ro
 Clocks
 ------
 
-``core_clk`` enters on the south edge 3.98 um from the southwest corner, where the mesh stop and the SoC clock spine arrive. It runs at 800 MHz in functional mode and 100 MHz in scan shift. ``apb_clk`` enters on the west edge at y = 174.03 um and runs at 100 MHz in both modes. In functional mode the two clocks have no phase relation, and every crossing between them is synchronized inside the block, so the SoC's constraints must treat them as asynchronous. In scan shift both clocks must pulse together from one tester edge, because chain 0 passes from ``core_clk`` flip-flops into ``apb_clk`` ones and back (section Scan). The step into the ``apb_clk`` flip-flops holds while ``apb_clk`` reaches its pin at most 420 ps after ``core_clk`` reaches its own, and the step back, through a lockup latch, while ``core_clk`` lags ``apb_clk`` by at most 4.6 ns. These are the smaller of each step's hold slacks over the corners in shift mode, from the project's own flat timing of tb18 after its ECO: 422.3 ps at the fast corner for the step into the ``apb_clk`` flip-flops, and 4,661.4 ps at the slow corner for the step from the latch.
+``core_clk`` enters on the south edge 3.98 um from the southwest corner, where the mesh stop and the SoC clock spine arrive. It runs at 800 MHz in functional mode and 100 MHz in scan shift. ``apb_clk`` enters on the west edge at y = 174.03 um and runs at 100 MHz in both modes. In functional mode the two clocks have no phase relation, and every crossing between them is synchronized inside the block, so the SoC's constraints must treat them as asynchronous. In scan shift both clocks must pulse together from one tester edge, because chain 0 passes from ``core_clk`` flip-flops into ``apb_clk`` ones and back (section Scan). The step into the ``apb_clk`` flip-flops holds while ``apb_clk`` reaches its pin at most 420 ps after ``core_clk`` reaches its own, and the step back, through a lockup latch, while ``core_clk`` lags ``apb_clk`` by at most 4.6 ns. These are the smaller of each step's hold slacks over the corners in shift mode, from the project's own flat timing of tb19 after its ECO: 423.1 ps at the fast corner for the step into the ``apb_clk`` flip-flops, and 4,661.0 ps at the slow corner for the step from the latch.
 
-The block's targets are at most 595 ps of ``core_clk`` insertion from the corner pin, to match the neighbouring blocks, and at most 100 ps of skew. The routed block misses both at the slow corner and meets both at the fast one. The project's own check on tb18 after its ECO (both netlists, the top's and the slice's SPEF joined at the slice pins, 5% OCV) gives the following, in functional and shift mode alike.
+The block's targets are at most 595 ps of ``core_clk`` insertion from the corner pin, to match the neighbouring blocks, and at most 100 ps of skew. The routed block misses both at the slow corner and meets both at the fast one. The project's own check on tb19 after its ECO (both netlists, the top's and the slice's SPEF joined at the slice pins, 5% OCV) gives the following, in functional and shift mode alike.
 
 ======  ======================  ==========  ==========================================
 corner  insertion               skew        latest registers
 ======  ======================  ==========  ==========================================
-slow    510.4 to 624.4 ps       114.0 ps    in the slices
-fast    362.1 to 455.5 ps       93.4 ps     in the slices
+slow    511.8 to 626.4 ps       114.6 ps    in the slices
+fast    363.2 to 457.1 ps       94.0 ps     in the slices
 ======  ======================  ==========  ==========================================
 
 Each column's last trunk inverter drives the clock pins of its two slices, and the slices' first buffers see about 65 ps of slew at the slow corner. The slices' registers therefore arrive about 32 ps later than the slice views, written for an ideal edge at the pin, put them. An integrator who times the block through its views should add that much to the slices' clock latency at the slow corner until the tree is rebuilt.
@@ -222,7 +222,7 @@ Both figures rest on the estimated SRAM power. The same figures came from tb14's
 Scan
 ----
 
-The block is full scan, with eight chains from ``scan_in[k]`` to ``scan_out[k]``. Chain k enters ``u_slice<k>`` first and runs through its four chains (2,031 flip-flops each, be08), and then through 1,663 flip-flops of the top. In chain 0 the top's part starts with the 50 ``apb_clk`` flip-flops and reaches the ``core_clk`` ones through the lockup latch ``scan_lockup_0``. The step from slice 0 into those ``apb_clk`` flip-flops has no lockup latch. Its hold is timed in shift mode with both clocks on one edge, and its slack limits how far the clock pins may be apart (section Clocks). The lengths are those of tb18's chain report, as of tb14's to tb17's.
+The block is full scan, with eight chains from ``scan_in[k]`` to ``scan_out[k]``. Chain k enters ``u_slice<k>`` first and runs through its four chains (2,031 flip-flops each, be08), and then through 1,663 flip-flops of the top. In chain 0 the top's part starts with the 50 ``apb_clk`` flip-flops and reaches the ``core_clk`` ones through the lockup latch ``scan_lockup_0``. The step from slice 0 into those ``apb_clk`` flip-flops has no lockup latch. Its hold is timed in shift mode with both clocks on one edge, and its slack limits how far the clock pins may be apart (section Clocks). The lengths are those of tb19's chain report, as of tb14's to tb18's.
 
 =====  ============  =====  ============
 chain  flip-flops    chain  flip-flops
@@ -233,7 +233,7 @@ chain  flip-flops    chain  flip-flops
 3      9,787         7      9,787
 =====  ============  =====  ============
 
-A load of a chain takes 97.9 us at the 100 MHz shift clock. The project's own scan shift simulation of tb18's netlist shifts 512 bits through every chain without an error.
+A load of a chain takes 97.9 us at the 100 MHz shift clock. The project's own scan shift simulation of tb19's netlist shifts 512 bits through every chain without an error.
 
 ============  ===============  ===========  ===================================================
 mode          ``test_mode``    ``scan_en``  clocks
@@ -262,7 +262,7 @@ Timing with the slice's netlist and SPEF, joined to the top's at the slice pins 
 Not signed off
 --------------
 
-The slice's whole sign-off run is SIGNOFF PASS (be08, and its rebuilds since). The top's whole run on tb18 after its routed ECO is SIGNOFF OPEN: 27 checks pass, DRC and LVS among them, and slack and electrical are open. Every item below stands in ``signoff/pending``.
+The slice's whole sign-off run is SIGNOFF PASS (be08, and its rebuilds since). The top's whole run on tb19 after its routed ECO is SIGNOFF OPEN: 27 checks pass, DRC and LVS among them, and slack and electrical are open. Every item below stands in ``signoff/pending``.
 
 .. list-table::
    :header-rows: 1
@@ -272,17 +272,17 @@ The slice's whole sign-off run is SIGNOFF PASS (be08, and its rebuilds since). T
      - figure
      - run
    * - top setup
-     - -14.6 ps at the slow corner on 10 endpoints, all in link 0's input unit, the worst from link 3's ``input_slice`` through the request crossbar; hold, reset removal and the output budgets pass at every corner in both modes
-     - tb18 after its ECO, whole run
+     - -4.8 ps at the slow corner on 3 endpoints, all from link 3's ``input_slice`` through the request crossbar; hold, reset removal and the output budgets pass at every corner in both modes
+     - tb19 after its ECO, whole run
    * - top slew
-     - 4 pins over the 320 ps limit at the slow corner in both modes (worst 334.3 ps), none at the typical or fast corner; no pin over the capacitance limit
-     - tb18 after its ECO, whole run
+     - 8 pins over the 320 ps limit at the slow corner in both modes (worst 374.7 ps, 7 of them on one net), none at the typical or fast corner; no pin over the capacitance limit
+     - tb19 after its ECO, whole run
    * - clock insertion and skew
-     - 510.4 to 624.4 ps and 114.0 ps at the slow corner, against 595 ps and 100 ps; within both at the fast corner (93.4 ps of skew)
-     - own check on tb18, with the slice of be08
+     - 511.8 to 626.4 ps and 114.6 ps at the slow corner, against 595 ps and 100 ps; within both at the fast corner (94.0 ps of skew)
+     - own check on tb19, with the slice of be08
    * - flat timing
-     - functional mode setup -14.6 ps at the slow corner (the same paths as sign-off's); hold passes at every corner in both modes
-     - own check on tb18, with the slice of be08
+     - functional mode setup -4.8 ps at the slow corner (the same paths as sign-off's); hold passes at every corner in both modes
+     - own check on tb19, with the slice of be08
 
 Hand-off files
 --------------

@@ -217,7 +217,7 @@ The RTL wires the slice part. Slice k's ``scan_in[0]`` comes from ``scan_in[k]``
 
 The slices are identical, so equal segments give chains of equal length. Chain k takes flip-flops from slice k's side of the spine, and each side's flip-flops are handed out from west to east to its four chains in column order, the same number to each. If one side holds more than its four chains need, its flip-flops nearest the middle of the spine go to the other side. A segment runs from east to west in columns of 5 um, down one and up the next, so that it ends near the ``scan_out`` pins on the west edge. Every spine flip-flop inverts, since the kit's flip-flops have only an inverted output, and the slices' chains do not, so a chain with an odd number of spine flip-flops ends in an inverter rather than a buffer. No segment ends on a synchronizer's first stage, whose output may reach only its second stage.
 
-Chain 0's segment starts with the 50 ``apb_clk`` flip-flops, followed by a lockup latch that is open while ``apb_clk`` is low, so that the first ``core_clk`` flip-flop behind it samples the last ``apb_clk`` flip-flop's value from before the edge. The step from slice 0 into the first ``apb_clk`` flip-flop needs no latch. Both clocks pulse together in shift, and ``apb_clk`` reaches its flip-flops at the west end about 55 ps after its pin, while ``core_clk`` reaches the slice's flip-flops at least 350 ps after its pin (every ``core_clk`` sink of tb18 is reached 510.4 ps or more after the pin at the slow corner and 362.1 ps or more at the fast one), so the ``apb_clk`` flip-flop has sampled well before the slice's output changes. The shift constraints keep the hold check of both steps, and cut hold between the clocks only where a functional crossing ends. On tb18 the step into the ``apb_clk`` flip-flops has 620.2 ps of hold slack at the slow corner and 422.3 ps at the fast one, and the step from the latch 4,661.4 and 4,711.4 ps. The functional constraints cut hold between the clocks whole, since the clocks have no phase relation there and the flow would otherwise time the step from the latch at the functional periods.
+Chain 0's segment starts with the 50 ``apb_clk`` flip-flops, followed by a lockup latch that is open while ``apb_clk`` is low, so that the first ``core_clk`` flip-flop behind it samples the last ``apb_clk`` flip-flop's value from before the edge. The step from slice 0 into the first ``apb_clk`` flip-flop needs no latch. Both clocks pulse together in shift, and ``apb_clk`` reaches its flip-flops at the west end about 55 ps after its pin, while ``core_clk`` reaches the slice's flip-flops at least 350 ps after its pin (every ``core_clk`` sink of tb19 is reached 511.8 ps or more after the pin at the slow corner and 363.2 ps or more at the fast one), so the ``apb_clk`` flip-flop has sampled well before the slice's output changes. The shift constraints keep the hold check of both steps, and cut hold between the clocks only where a functional crossing ends. On tb19 the step into the ``apb_clk`` flip-flops has 621.4 ps of hold slack at the slow corner and 423.1 ps at the fast one, and the step from the latch 4,661.0 and 4,711.1 ps. The functional constraints cut hold between the clocks whole, since the clocks have no phase relation there and the flow would otherwise time the step from the latch at the functional periods.
 
 The chains of the globally placed top, with the routed slice's four chains of 2,031 flip-flops each:
 

@@ -140,6 +140,16 @@ each other::
     clock_insertion_skew: func  slow 78344 sinks, insertion 511.8 to 626.4 ps (limit 595), skew 114.6 ps (limit 100)
     clock_insertion_skew: func  fast 78344 sinks, insertion 363.2 to 457.1 ps (limit 595), skew 94.0 ps (limit 100)
 
-Shift mode gives the same clock figures. The shift-mode flat timing, the
-scan shift and the broken cases are given below as far as they had ended
-when this record was written.
+    flat_timing: shift slow hold  WNS     17.6 ps  TNS        0.0 ps
+    flat_timing: shift fast hold  WNS      4.3 ps  TNS        0.0 ps
+    flat_timing: shift slow crossing core_clk to apb_clk hold    621.4 ps
+    flat_timing: shift slow crossing apb_clk to core_clk hold   4661.0 ps
+    flat_timing: shift fast crossing core_clk to apb_clk hold    423.1 ps
+    flat_timing: shift fast crossing apb_clk to core_clk hold   4711.1 ps
+    scan_shift: PASS (8 chains of 9,787)
+
+Shift mode gives the same clock figures. The useful-skew cells sit on two
+leaves that arrive early, so they narrow the spread rather than widen it.
+The fast corner's skew is 94.0 ps, against tb18's 93.4 ps. The chain steps
+between the clocks keep the offsets that the integration notes give (420 ps
+and 4.6 ns).

@@ -14,7 +14,7 @@ The block is **not signed off**: the slice is, the top is not. The layout was ma
 
 - **Slice:** the whole `signoff run signoff/dct_slice.toml -j 4 --record` is **SIGNOFF PASS** with 28 checks, on be08's layout.
 - **Top:** tb19, the routed ECO of placement t13 with useful skew on 15 registers of links 0 and 1. Sign-off's whole run on its routed ECO (`signoff run signoff/dct_top.toml -j 8 --record`) is **SIGNOFF OPEN**, with 27 checks passing and slack and electrical open: setup -4.8 ps at SS on 3 endpoints (TNS -6.5 ps), and 8 pins over the slew limit at SS in both modes (worst 374.7 ps, 7 of them on one net), none at TT or FF. Hold, removal and the output budgets pass at every corner in both modes (+4.2 ps at FF), and DRC, LVS, IR (1.14% and 1.33%), equivalence, gate-level simulation 24 of 24, the bench, mutants, coverage and the clocks pass. Against the figures stated before (tb16's -10.9 ps on 8 endpoints, 9 slew pins at SS and none at TT or FF with the worst at 356.0 ps, 93.3 ps of skew at FF), setup is met again with 6.1 ps to spare, slew at TT and FF stays clean and there are fewer pins at SS, but the worst pin at SS is 18.7 ps worse, and the fast corner's skew is 94.0 ps.
-- **Own checks on tb19:** flat timing fails on setup only in functional mode (-4.8 ps at SS, TNS -6.5 ps, as sign-off) and passes hold (+17.6 ps at SS, +3.0 ps at FF); the shift-mode figures are in the run record. The clock check fails at SS (511.8 to 626.4 ps, skew 114.6 ps, against 595 ps and 100 ps) and passes at FF (363.2 to 457.1 ps, skew 94.0 ps). Scan shift and `make own-checks-cases` on tb19's files: see the run record.
+- **Own checks on tb19:** flat timing fails on setup only in functional mode (-4.8 ps at SS, TNS -6.5 ps, as sign-off) and passes hold (+17.6 ps at SS, +3.0 ps at FF); in shift mode hold passes too (+17.6 ps at SS, +4.3 ps at FF), chain 0's step into the `apb_clk` flip-flops has +621.4 ps of hold at SS and +423.1 ps at FF, and the step from the lockup latch +4,661.0 and +4,711.1 ps. The clock check fails at SS (511.8 to 626.4 ps, skew 114.6 ps, against 595 ps and 100 ps) and passes at FF (363.2 to 457.1 ps, skew 94.0 ps). Scan shift passes (8 chains of 9,787 flip-flops, 512 bits through each). `make own-checks-cases` on tb19's files: see the run record.
 
 Closed:
 - Simulation checks stay out of the netlist: the three credit-bound checks stand inside `` `ifndef SYNTHESIS `` between `// simulation check: begin` and `// simulation check: end`, so the synthesized top is the one without them (42,542 cells). `make own-check-free-netlist` (in CI) synthesizes each such unit with and without its regions, requires the same netlist, and fails on check code outside a region; its cases fail as they must.
