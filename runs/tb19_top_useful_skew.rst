@@ -153,3 +153,11 @@ leaves that arrive early, so they narrow the spread rather than widen it.
 The fast corner's skew is 94.0 ps, against tb18's 93.4 ps. The chain steps
 between the clocks keep the offsets that the integration notes give (420 ps
 and 4.6 ns).
+
+``make own-checks-cases`` on tb19's files ran every broken case, and each
+failed as it must. The cases were the four-state reset without a pready
+reset, ``dct_link_in``'s check without its guard and without its markers,
+the repeater beside its driver and the keep-out over the middle, the
+truncated and the cut slice SPEF, the blanket hold cut in shift, the open
+slice clock pin, and a cut chain at each level. The repeater cases that
+must pass passed.

@@ -14,7 +14,7 @@ The block is **not signed off**: the slice is, the top is not. The layout was ma
 
 - **Slice:** the whole `signoff run signoff/dct_slice.toml -j 4 --record` is **SIGNOFF PASS** with 28 checks, on be08's layout.
 - **Top:** tb19, the routed ECO of placement t13 with useful skew on 15 registers of links 0 and 1. Sign-off's whole run on its routed ECO (`signoff run signoff/dct_top.toml -j 8 --record`) is **SIGNOFF OPEN**, with 27 checks passing and slack and electrical open: setup -4.8 ps at SS on 3 endpoints (TNS -6.5 ps), and 8 pins over the slew limit at SS in both modes (worst 374.7 ps, 7 of them on one net), none at TT or FF. Hold, removal and the output budgets pass at every corner in both modes (+4.2 ps at FF), and DRC, LVS, IR (1.14% and 1.33%), equivalence, gate-level simulation 24 of 24, the bench, mutants, coverage and the clocks pass. Against the figures stated before (tb16's -10.9 ps on 8 endpoints, 9 slew pins at SS and none at TT or FF with the worst at 356.0 ps, 93.3 ps of skew at FF), setup is met again with 6.1 ps to spare, slew at TT and FF stays clean and there are fewer pins at SS, but the worst pin at SS is 18.7 ps worse, and the fast corner's skew is 94.0 ps.
-- **Own checks on tb19:** flat timing fails on setup only in functional mode (-4.8 ps at SS, TNS -6.5 ps, as sign-off) and passes hold (+17.6 ps at SS, +3.0 ps at FF); in shift mode hold passes too (+17.6 ps at SS, +4.3 ps at FF), chain 0's step into the `apb_clk` flip-flops has +621.4 ps of hold at SS and +423.1 ps at FF, and the step from the lockup latch +4,661.0 and +4,711.1 ps. The clock check fails at SS (511.8 to 626.4 ps, skew 114.6 ps, against 595 ps and 100 ps) and passes at FF (363.2 to 457.1 ps, skew 94.0 ps). Scan shift passes (8 chains of 9,787 flip-flops, 512 bits through each). `make own-checks-cases` on tb19's files: see the run record.
+- **Own checks on tb19:** flat timing fails on setup only in functional mode (-4.8 ps at SS, TNS -6.5 ps, as sign-off) and passes hold (+17.6 ps at SS, +3.0 ps at FF); in shift mode hold passes too (+17.6 ps at SS, +4.3 ps at FF), chain 0's step into the `apb_clk` flip-flops has +621.4 ps of hold at SS and +423.1 ps at FF, and the step from the lockup latch +4,661.0 and +4,711.1 ps. The clock check fails at SS (511.8 to 626.4 ps, skew 114.6 ps, against 595 ps and 100 ps) and passes at FF (363.2 to 457.1 ps, skew 94.0 ps). Scan shift passes (8 chains of 9,787 flip-flops, 512 bits through each). Every broken case of `make own-checks-cases` fails on tb19's files, as it must.
 
 Closed:
 - Simulation checks stay out of the netlist: the three credit-bound checks stand inside `` `ifndef SYNTHESIS `` between `// simulation check: begin` and `// simulation check: end`, so the synthesized top is the one without them (42,542 cells). `make own-check-free-netlist` (in CI) synthesizes each such unit with and without its regions, requires the same netlist, and fails on check code outside a region; its cases fail as they must.
@@ -80,7 +80,7 @@ The test command, which CI runs through `.ci/run`, is
 
 It runs `signoff run --only lock,design,bench,mutants,coverage` on the top and `--only lock,design` on the slice (the slice is tested where it stands in the top's bench), the credit-bound cases of the three top units that load their queues without a full check, the check that the RTL's simulation checks leave the synthesized netlist as it is without them (`make own-check-free-netlist`) with its broken cases, the routed ECO's repeater cases (`make own-eco-repeater-cases`), both levels' flows through global placement with their place checks, the slice's floorplan and scan target check, the slice's synthesis twice (which must give the same netlist) with the compare's broken case, the final slice LEF from the floorplan with its check's broken cases, and `signoff run --early` on both levels.
 
-The parts run side by side as far as their inputs allow. The function checks start at once, the top's flow starts from the abstract of the slice's global placement (where the slice's chains are stitched, which the top's chains continue), and each level's checks start on its own placement. `CI_CORES` (by default every core that make may use) shares the machine out. A quarter of it goes to the flow's threads and the rest to the function checks, and the top's early run, which ends the longest chain, takes all of it. Each part's log is kept in `build/ci/`, and the log of a part that fails is printed in full. CI skips the flow's metrics reports, which leaves every database bit for bit as the full flow writes it. On a shared machine, `taskset -c 0-3 make ci` keeps it to four cores, since `CI_CORES` follows the cores that make may use. A clean-clone run of `.ci/run` with an empty `HOME` on 5 of this machine's 15 cores, beside the top's back end on the others, passed in 15.6 minutes at fbfe876 (17.1 at 711e7d5).
+The parts run side by side as far as their inputs allow. The function checks start at once, the top's flow starts from the abstract of the slice's global placement (where the slice's chains are stitched, which the top's chains continue), and each level's checks start on its own placement. `CI_CORES` (by default every core that make may use) shares the machine out. A quarter of it goes to the flow's threads and the rest to the function checks, and the top's early run, which ends the longest chain, takes all of it. Each part's log is kept in `build/ci/`, and the log of a part that fails is printed in full. CI skips the flow's metrics reports, which leaves every database bit for bit as the full flow writes it. On a shared machine, `taskset -c 0-3 make ci` keeps it to four cores, since `CI_CORES` follows the cores that make may use. A clean-clone run of `.ci/run` with an empty `HOME` on 5 of this machine's 15 cores, beside the top's back end on the others, passed in 17.0 minutes at 6d9a6d4 (15.6 at fbfe876).
 
 Other targets: `make bench` (every bench run under Verilator), `make model` (the Murphi protocol models, which need the Debian package `rumur`), `make slice-place` and `make top-place` (each level through detailed placement), `make slice-final` and `make top-final` (each level's back end to GDS, the slice through its ECO), `make slice-views` and `make top-views` (the hand-off views), `make own-checks` and `make own-checks-cases` (the project's own checks on the final files, and their broken cases), `make slice-abstract` (the final slice LEF from the slice floorplan), `make handoff` (the hand-off views and their manifest), and `make signoff`, which rebuilds every level to GDS, runs `signoff` on the slice and then the top, and then the own checks. It has not yet run through in one go; its parts took about 5 hours in a row on this machine for the last layout step (see Open).
 
