@@ -153,96 +153,36 @@ $(TOP_ECO_RESULTS)/6_0_ports.odb: $(TOP_BE_RESULTS)/6_final.odb $(TOP_BE_ROOT)/f
 	test -f $@
 
 # Settings of the routed ECO, kept in a file that changes only with them
-# ECO_SLEW_MARGIN_PCT: 15%, 48 ps under the 320 ps limit. tb14's ECO
-#   repaired to 6% on its estimates, and two of u_cmd_merge's nets then read
-#   324 and 328 ps at sign-off after the route. tb18's repaired to 10%, and
-#   u_cmd_merge/_21749_/A, 278.2 ps on the routed base's extraction at SS and
-#   so left alone, read 326.2 ps at sign-off once every net was routed again
-#   (35.3 fF of wire on an OA211x2 of RVT): 17% more.
-# ECO_SPLIT_*: nets with a pin over 280 ps on the extracted wires are split
-#   ahead of repair_design (flow/common/eco_route.tcl), and a net with one
-#   load gets a repeater at the free point nearest halfway along its routed
-#   wire (ECO_SPLIT_REPEAT), or is left to repair_design where no point
-#   between 30% and 70% of the way is free of the slices. tb17's ECO put
-#   eco_split_145 and eco_split_146 halfway along wires across slice 0, and
-#   the legalizer moved them beside their drivers, each still driving 231 or
-#   269 um; the ECO now fails if a repeater stands beside its driver or load.
-#   tb14's ECO left 5 two-pin nets over the limit (u_rsp_xbar/wire4918/A
-#   423 ps, wire4682/A 416 ps, wire4814/A 373 ps, wire11092/A 368 ps,
-#   wire4838/A 332 ps), each from the middle channel to the south margin past
-#   slice 0 on 250 to 270 um of M6 and M7 round the west margin, whose wire
-#   repair_design's estimate read in limits.
-# ECO_SPLIT_UPSIZE: the driver of every split net takes the strongest cell of
-#   its family and Vt, since repair_design leaves split nets alone. On tb18
-#   the SDFHx1 u_rsp_xbar/in_flit[0] drove the two repeaters eco_split_115 and
-#   eco_split_116 over 22.5 fF of wire, and sign-off at SS read 321.2 ps on
-#   its QN and 334.3 and 325.2 ps on the repeaters' inputs.
-# TOP_SKEW_CELL, TOP_SKEW_LIST: useful skew (flow/dct_top/eco_useful_skew.tcl).
-#   The registers that flow/dct_top/useful_skew.txt names, which capture
-#   tb18's setup misses and launch paths with hundreds of picoseconds to
-#   spare, take their clock behind one BUFx2 of LVT per clock net. On tb18's
-#   sign-off parasitics (the new nets without wire) it took the worst miss
-#   from -14.6 to +9.1 ps at SS and left hold into those registers at -0.8 ps
-#   at worst at FF, which the ECO's hold repair then mends; a BUFx2 of RVT
-#   gave +17.1 ps and -4.3 ps (the list gives each group's figures).
-# ECO_SETUP_MARGIN_PS, ECO_SETUP_MOVES: repair_timing's own moves with a
-#   15 ps margin. tb14's ECO swapped Vt alone with no margin and stopped at
-#   -19.5 ps, and sign-off read -23.2 ps after the route (the worst path runs
-#   from link 3's input_slice through the request crossbar into link 0's
-#   pending credits, 1.15 ns with about 300 ps in long wires); the swaps-only
-#   rule dates from the gated link enables (-318 ps at sign-off, tb03), which
-#   are no longer among the misses (tb14's base: -34.0 ps on 41 endpoints).
-#   With every move, tb16's ECO reached -10.9 ps at sign-off, and tb17's
-#   stopped in its tenth iteration (-60.5 to -38.4 ps, after 7 resizings and
-#   the first 2 pin swaps) with GRT-0703, a pin that no segment of its net's
-#   incremental global route reaches; with Vt swaps and upsizing alone, which
-#   connect no net to another pin and make no net, tb17's reached -36.5 ps
-#   before the route. So every move is tried first, and where that stops with
-#   GRT-0703 the repair goes on with Vt swaps and upsizing
-#   (ECO_SETUP_FALLBACK_MOVES).
-# ECO_SETUP_TNS_PCT, ECO_SETUP_LAST_GASP: the repair works on the worst
-#   endpoint alone (repair_timing -repair_tns 0) and skips its last gasp. With
-#   the useful skew in, a first try with every violating endpoint (-repair_tns
-#   100) reached -0.4 ps on its estimates by iteration 70, then moves for
-#   other endpoints took hbm1_valid to -12.8 ps, and the last gasp ended at
-#   -16.2 ps (input_flit[23] of link 1); after the hold repair it read -15.6 ps,
-#   TNS -87.9 ps. Dry runs of the same edits (ECO_DRY_RUN) read -3.2 ps, TNS
-#   -7.7 ps, without the last gasp, and -1.5 ps, TNS -3.6 ps, on the worst
-#   endpoint alone.
-# ECO_HOLD_MARGIN_PS, ECO_HOLD_MAX_BUFFER_PCT: the flow's hold margin; the
-#   1,006 fast-corner misses (tb03) are link and scan inputs
-# No port delay: the reset synchronizers missed removal in shift mode by up
-#   to 28.5 ps at FF on core_rst_n and 15.8 ps at SS on apb_rst_n (tb08), but
-#   six BUFx2 behind each reset port (ECO_PORT_DELAYS) delayed core_rst_n's
-#   path through the port reset gates to the valid and credit outputs as
-#   well, and tb09's ECO missed that bound by 96.1 ps (meta_credit)
-# TOP_RESET_DELAY_*: the delay goes on the synchronizers' RESETN pins alone,
-#   built since tb13 in the tree step (flow/dct_top/backend.mk), so that the
-#   ECO finds every pin behind a chain and adds none
-#   (eco_reset_delay.tcl): four BUFx2 of RVT give about 55 ps at FF (the
-#   Liberty's 12.8 to 15.1 ps a stage at small loads) against the 28.5 ps miss
-# ECO_ACCESS_RETRIES: tb11's ECO route stopped 4 minutes into its first pass
-#   with DRT-1231 on u_rsp_xbar/gen_slice[2].gen_link[0].gen_entry[0].data[16]/SE,
-#   a pin that no repair had touched, so the nets of the cells that touch such
-#   a pin's cell lose their wires and the route runs again
-#   (flow/common/eco_route.tcl). With the slice's 1 um halo as well, every
-#   change took its neighbours' nets along (10,365 nets to route for 481
-#   changed cells), the same pin stopped the first try again, and the second
-#   try's first pass stood at 22,535 violations at 80%; the top takes no halo.
-#   Without a halo tb11's ECO stopped twice more on other scan pins, and each
-#   try restarts the whole route.
-# ECO_REROUTE_ALL: every signal net is routed again from the incremental
-#   global route (flow/common/eco_route.tcl), as a full route does, which has
-#   never met DRT-1231; the clock nets keep their wires
-# No port buffer: on tb08 scan_in[0] drives a buffer, and sign-off's check that
-#   every port has one passes (tb04's scan_in[0] met logic directly)
+# (flow/common/eco_route.tcl describes each; the run records give the runs
+# that chose them)
+# ECO_SLEW_MARGIN_PCT: repair_design 15% under the 320 ps limit, since a net
+#   that the ECO routes again can come out longer than the base had it.
+# ECO_SPLIT_*: a net with a pin over 280 ps on the extracted wires is split
+#   into groups of at most 16 loads, each behind a BUFx6f of LVT, before
+#   repair_design, whose own estimate of such a wire can read it in limits;
+#   a net with one load gets a repeater along its routed wire, never beside
+#   its driver or load, or is left to repair_design where no point is free.
+# ECO_SPLIT_UPSIZE: the driver of a split net takes the strongest cell of its
+#   family and Vt, since repair_design leaves split nets alone.
+# TOP_SKEW_CELL, TOP_SKEW_LIST: useful skew (flow/dct_top/eco_useful_skew.tcl)
+#   behind one BUFx2 of LVT a clock net; the list gives each group's figures.
+# ECO_SETUP_*: repair_timing's own moves with a 15 ps margin, on the worst
+#   endpoint alone and without the last gasp, which took other endpoints
+#   further than it gained; where a move stops the repair with GRT-0703 (a
+#   pin that no segment of its net's incremental global route reaches), it
+#   goes on with Vt swaps and upsizing, which make and reconnect no net.
+# ECO_HOLD_MARGIN_PS, ECO_HOLD_MAX_BUFFER_PCT: the flow's hold margin.
+# TOP_RESET_DELAY_*: four BUFx2 of RVT (about 55 ps at FF) ahead of the reset
+#   synchronizers' RESETN pins alone, for their removal check in shift mode;
+#   a delay at the reset ports would delay the port reset gates' paths too.
+# ECO_ACCESS_RETRIES, ECO_REROUTE_ALL: every signal net is routed again from
+#   the incremental global route, as a full route does, since an incremental
+#   detailed route stopped on pins that no repair touched (DRT-1231); the
+#   clock nets keep their wires. Where a pin still has no access point, the
+#   nets around it lose their wires and the route runs again.
 # TOP_ECO_LAYER_ADJUSTMENTS: those of the global-route hook
-#   (flow/dct_top/global_route.tcl), so that the nets that the ECO routes
-#   again find the layers as the base's route did, in place of the platform's
-#   flat 0.25. In tb15 the net from wire3284 to rebuffer10617 on link 1's
-#   req1_valid path (138 um across slice 0) moved from M5 to M3 and carried
-#   28.3 fF, and the path lost 38 ps; in tb16, with these values, it is on M3
-#   as well but carries 20.1 fF, and the path is back at -5.3 ps.
+#   (flow/dct_top/global_route.tcl), so that the nets routed again find the
+#   layers as the base's route did.
 TOP_ECO_LAYER_ADJUSTMENTS = M2 0.45 M3 0.35 M4 0.15 M5 0.15 M6 0.05 M7 0.15
 TOP_SKEW_LIST = $(TOP_BE_ROOT)/flow/dct_top/useful_skew.txt
 TOP_ECO_SETTINGS_VALUES = TOP_ECO_ROUTE=$(TOP_ECO_ROUTE) ECO_SLEW_MARGIN_PCT=15 \
@@ -287,6 +227,7 @@ else
 	cp $(TOP_BE_REPORTS)/scan_chains_ordered.txt $(TOP_ECO_REPORTS)/scan_chains.txt
 endif
 	test -f $@
+
 	cp $(TOP_BE_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/6_1_fill.sdc
 
 $(TOP_ECO_RESULTS)/6_final.odb: $(TOP_ECO_RESULTS)/6_1_fill.odb $(TOP_BE_ROOT)/flow/dct_top/final_report.tcl
@@ -301,6 +242,19 @@ $(TOP_ECO_RESULTS)/6_final.gds: $(TOP_ECO_RESULTS)/6_final.odb $(TOP_SLICE_GDS)
 top-eco: $(TOP_ECO_RESULTS)/6_final.gds
 
 top-final: $(TOP_ECO_RESULTS)/6_final.gds
+
+# Trial of the slew repair on the routed ECO's own wires (flow/common/eco_slew.tcl),
+# outside the chain to GDS until its incremental detailed route completes on
+# the top (run record tb20). ECO_SLEW_TARGET_PS is 20 ps under the limit,
+# since the flow's extraction gives sign-off's figures.
+TOP_SLEW_TRIAL_RESULTS = $(TOP_BE_HOME)/results/asap7/dct_top/eco_slew_trial
+.PHONY: top-eco-slew-trial
+top-eco-slew-trial: $(TOP_ECO_RESULTS)/6_final.odb
+	$(call top_be_n,FLOW_VARIANT=eco_slew_trial run RUN_SCRIPT=$(TOP_BE_ROOT)/flow/common/eco_slew.tcl \
+	  RUN_LOG_NAME_STEM=eco_slew ECO_SLEW_INPUT=$(TOP_ECO_RESULTS)/6_1_fill.odb ECO_SLEW_SPEF=$(TOP_ECO_RESULTS)/6_final.spef ECO_SLEW_OUTPUT=$(TOP_SLEW_TRIAL_RESULTS)/6_1_fill.odb \
+	  ECO_SDC=$(TOP_BE_ROOT)/flow/dct_top/func.sdc ECO_CLOCK_LAYERS=M5-M7 \
+	  'ECO_LAYER_ADJUSTMENTS=$(TOP_ECO_LAYER_ADJUSTMENTS)' ECO_SLEW_TARGET_PS=300 ECO_SLEW_LIMIT_PS=320 \
+	  ECO_SLEW_HOLD_MARGIN_PS=10 ECO_ACCESS_HALO_UM=2,$(TOP_BE_ROUTE_THREADS))
 
 # Clock arrivals of one stage, a corner a session: make top-clock-report TOP_CLOCK_STAGE=4_cts
 TOP_CLOCK_STAGE ?= 4_cts

@@ -1,11 +1,7 @@
 # Repeaters of the ECO's split (eco_route.tcl): where one may stand, and a check
-# that none stands beside its driver or its load.
-#
-# A repeater shortens a wire only if it stands along it, away from both ends.
-# tb17's ECO put eco_split_145 and eco_split_146 halfway along routed wires that
-# cross slice 0, where no cell can stand; the legalizer moved them beside their
-# drivers in the south margin, so each still drove 231 or 269 um of wire and the
-# ECO added a stage for nothing.
+# that none stands beside its driver or its load. A repeater shortens a wire
+# only if it stands along it, away from both ends; a point over a block is no
+# place for one, since the legalizer would move it to the block's edge.
 
 # Boxes where no cell stands: every block instance, grown by margin (DBU), and
 # every hard placement blockage
@@ -36,9 +32,7 @@ proc eco_repeater_free {x y core keepouts} {
 
 # Points on a net's routed wire, each straight piece sampled at step: {x y}
 # ... and the wire's length last. The wire's paths come in no order along
-# the way (tb18's first ECO took the middle of that order for the middle of
-# the wire, and 9 of 97 repeaters stood beside their driver or load), so a
-# point's place on the way is judged by its distances alone.
+# the way, so a point's place on the way is judged by its distances alone.
 proc eco_repeater_wire_points {net step} {
   set wire [$net getWire]
   if {$wire eq "NULL"} { return {} }
@@ -230,9 +224,8 @@ proc eco_repeater_check {block names min_share} {
 # is family BUF, drive 6, Vt L) with the same pins, up to drive 16, so that
 # the cell's own input stays a load that its driver can take, and none that
 # dont_use patterns name; the master itself where none is stronger. A pattern
-# that names the master itself bars nothing here: it is synthesis' rule for
-# cells that a later step places (SDF*, the scan flip-flops, whose SDFHx1 on
-# tb19's split net u_rsp_xbar/_00452_ the pattern left at its size).
+# that names the master itself bars nothing here: such a pattern (SDF*, the
+# scan flip-flops) keeps synthesis from cells that a later step places.
 proc eco_repeater_strongest {master dont_use} {
   set pattern {^(.+?)x([0-9]+)(f?)_(ASAP7_75t_[RL])$}
   if {![regexp $pattern [$master getName] -> family drive fast vt]} { return $master }

@@ -205,18 +205,13 @@ foreach corner {slow fast} {
 }
 eco_report "before repair"
 # Nets whose wire sets the slew
-# repair_design estimates the wire of a net that it works on, and on be07's
-# scan-enable nets of 180 um it read 109 ps where the extracted wires give
-# 366 ps, so it left them alone. The loads of each net with a pin over
-# ECO_SPLIT_SLEW_PS on the extracted wires are split by place into groups of
-# at most ECO_SPLIT_LOADS, each behind a new ECO_SPLIT_BUFFER_CELL at its centre.
-# A group of one load has its centre on the load itself, where a buffer
-# shortens no wire: tb14's routed ECO left u_rsp_xbar/wire4918/A at 423 ps
-# (sign-off at SS), the one load of a BUFx6f 134 um away on 66 fF, since
-# repair_design's estimate of that wire read it in limits. With
-# ECO_SPLIT_REPEAT = 1 such a buffer stands along the wire instead, as a
-# repeater (that net ran 266 um on M6 and M7 round the west margin, past slice
-# 0, whose middle a straight line crosses).
+# repair_design estimates the wire of a net that it works on, and can read a
+# long routed wire in limits where its extraction is far over. The loads of
+# each net with a pin over ECO_SPLIT_SLEW_PS on the extracted wires are split
+# by place into groups of at most ECO_SPLIT_LOADS, each behind a new
+# ECO_SPLIT_BUFFER_CELL at its centre. A group of one load has its centre on
+# the load itself, where a buffer shortens no wire: with ECO_SPLIT_REPEAT = 1
+# such a buffer stands along the wire instead, as a repeater.
 set split_nets [dict create]
 if {[eco_setting ECO_SPLIT_SLEW_PS] ne ""} {
   set split_master [[ord::get_db] findMaster $::env(ECO_SPLIT_BUFFER_CELL)]
@@ -240,8 +235,7 @@ if {[eco_setting ECO_SPLIT_SLEW_PS] ne ""} {
 # path from the driver to the load; where no such point is free, the free
 # point nearest the path's middle, within 80 um of it, whose share is within
 # 30% to 70% and whose way is at most 1.5 times the path's length
-# (eco_repeater_find). tb18's west-margin wires, 9 um from slice 0's edge,
-# were within the 2 um that the first try kept from the slices.
+# (eco_repeater_find).
 set repeat [expr {[eco_setting ECO_SPLIT_REPEAT] eq "1"}]
 set repeater_stands [dict create]
 set upsize_nets {}
@@ -287,13 +281,10 @@ if {$repeat && [dict size $split_nets] > 0} {
   }
 }
 
-# Slew repair, with the nets to split left to the split
-# The split reads the extracted slews. On tb15 repair_design came first and
-# put a BUFx16f at the driver's end of net11092 (wire11092/A, 344 ps
-# extracted) on its own estimate, the split then read that estimate, and
-# sign-off found 423 ps after the route. The split's edits come after the
-# repair, since edits on the database leave the parasitics inconsistent for
-# it (EST-0104).
+# Slew repair, with the nets to split left to the split, which must read the
+# extracted slews and not repair_design's estimates. The split's edits come
+# after the repair, since edits on the database leave the parasitics
+# inconsistent for it (EST-0104).
 dict for {name pair} $split_nets { set_dont_touch [lindex $pair 1] }
 if {[eco_setting ECO_SLEW_MARGIN_PCT] ne ""} {
   repair_design -slew_margin $::env(ECO_SLEW_MARGIN_PCT) -verbose
@@ -304,9 +295,7 @@ dict for {name pair} $split_nets { unset_dont_touch [lindex $pair 1] }
 # family and Vt, after repair_design has done what it would. With
 # ECO_SPLIT_UPSIZE = 1 so does every net that the split serves: repair_design
 # leaves those nets alone, and their driver still drives the wire up to each
-# new buffer. On tb18 the SDFHx1 u_rsp_xbar/in_flit[0] drove two repeaters,
-# eco_split_115 and eco_split_116, over 22.5 fF of wire, and sign-off read
-# 321.2 ps on its QN and 334.3 ps on eco_split_116/A at SS.
+# new buffer.
 if {[eco_setting ECO_SPLIT_UPSIZE] eq "1"} {
   dict for {name pair} $split_nets {
     if {[lsearch -exact $upsize_nets $name] < 0} { lappend upsize_nets $name [lindex $pair 0] }
@@ -330,9 +319,9 @@ foreach {name net} $upsize_nets {
 
 set repeaters {}
 if {[dict size $split_nets] > 0} {
-  # A second pass on an ECO's result finds the first pass's eco_split_N, and
+  # A pass on an ECO's result finds an earlier pass's eco_split_N, and
   # dbInst_create and dbNet_create give NULL for a name in use: the numbers go
-  # on from the first free one (tb19's second pass stopped on ODB-0440).
+  # on from the first free one.
   set split_count 0
   set split_index 0
   dict for {name pair} $split_nets {
@@ -394,10 +383,7 @@ if {[dict size $split_nets] > 0} {
   puts "eco_route: [dict size $split_nets] nets split by $split_count buffers"
 }
 
-# Setup: Vt swaps alone unless ECO_SETUP_MOVES names the moves. tb14's ECO
-# took the top from -34.0 to -19.5 ps by swaps and stopped there (sign-off
-# then read -23.2 ps after the route), with the worst path's long wires
-# between the mesh links and the request crossbar left as they were.
+# Setup: Vt swaps alone unless ECO_SETUP_MOVES names the moves
 if {[eco_setting ECO_SETUP_MARGIN_PS] ne ""} {
   set moves [eco_setting ECO_SETUP_MOVES]
   set sequence [list -sequence vt_swap]
@@ -471,7 +457,7 @@ dict for {name pins} [eco_net_pins $block] {
 }
 # Nets beside the moved cells are routed again too. A new cell can take the
 # access point of a neighbour's pin, and the router then stopped on that
-# untouched pin (DRT-1231, u_lookup/s2_id[18]/SE, be05's routed ECO).
+# untouched pin (DRT-1231).
 set halo [expr {round([eco_setting ECO_ACCESS_HALO_UM] eq "" ? 0 : $::env(ECO_ACCESS_HALO_UM) * [$block getDbUnitsPerMicron])}]
 set neighbours 0
 if {$halo > 0 && [llength $moved]} {
@@ -498,14 +484,11 @@ if {$halo > 0 && [llength $moved]} {
   }
 }
 # Every net routed again
-# tb11's routed ECO stopped three times in detailed routing with DRT-1231 on
-# scan pins of flops that no repair had touched, a new pin each try, and each
-# try took the whole route's first passes (the slice's be05 and be07 met the
-# same up to 60 um from any change); no full route of either level has met
-# DRT-1231. With
-# ECO_REROUTE_ALL every signal net is routed again from the incremental
-# global route, as in a full route; the clock nets, which no repair touches,
-# keep their wires.
+# An incremental detailed route can stop with DRT-1231 on pins that no repair
+# touched, far from any change, and each try takes the whole route's first
+# passes; no full route has met it. With ECO_REROUTE_ALL every signal net is
+# routed again from the incremental global route, as in a full route; the
+# clock nets, which no repair touches, keep their wires.
 set reroute_all [expr {[eco_setting ECO_REROUTE_ALL] eq "1"}]
 if {$reroute_all} {
   foreach net [$block getNets] {
@@ -528,8 +511,7 @@ set routed_now [eco_routed_nets $block]
 set lost {}
 foreach name $routed_before {
   if {[dict exists $dirty $name]} continue
-  # A net that a removed buffer took with it is gone, not unrouted (tb19's
-  # second pass: gen_link[1].u_link_in/_0943_)
+  # A net that a removed buffer took with it is gone, not unrouted
   if {[$block findNet $name] eq "NULL"} continue
   if {[lsearch -exact -sorted $routed_now $name] < 0} { lappend lost $name }
 }
@@ -545,8 +527,7 @@ if {[env_var_exists_and_non_empty OR_SEED]} { lappend route_args -or_seed $::env
 if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} { lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) }
 
 # The router can stop on a pin far from every change that has no access point
-# among the wires kept (DRT-1231: u_in_queue/g_entry[4].data_q[63]/SE on be07,
-# 60 um from the nearest new cell). The nets of that cell and of its
+# among the wires kept (DRT-1231). The nets of that cell and of its
 # neighbours lose their wires too, and the route runs again, up to
 # ECO_ACCESS_RETRIES times. The pin is read from the step's own log, since
 # the error carries only its code.

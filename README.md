@@ -34,13 +34,13 @@ Closed:
 
 Open (each is in `signoff/pending`):
 - **Top setup**, -4.8 ps at SS on 3 endpoints (TNS -6.5 ps) after tb19's ECO. All three paths start at link 3's `input_slice[0]`, whose clock comes 120 ps after that of the capturing registers, and run through the request crossbar into link 3's, link 0's and link 1's input units. The cause is placement, each link's logic split between the south margin and the middle channel, which an ECO does not change.
-- **Top slew**, 8 pins over the 320 ps limit at SS in both modes, none at TT or FF; worst `u_rsp_xbar/_11294_/A1` at 374.7 ps, which is 18.7 ps worse than the worst stated before (356.0 ps). Seven are on one net, the QN of the SDFHx1 `u_rsp_xbar/in_flit[84]` with six loads over 23.6 fF, which the ECO's route of every net made longer than the base's extraction had it. A second ECO pass on tb19's extracted result mended that net but split again nets that the first pass had split, and left 12 pins at SS and 6 at TT and 2 at FF (worst 528.0 ps), so it was not taken (run record).
-- **Clock insertion and skew at SS**, own check on tb19: 511.8 to 626.4 ps and 114.6 ps against 595 ps and 100 ps (FF is within both). The tree balanced the top to a slice insertion of 214 ps measured with a sharp edge at the slice pin, where each column inverter drives two slice pins and the slices' registers arrive later. Meeting both needs a new tree with a sharper edge at each slice pin and the top balanced to the slices' real arrival.
+- **Top slew**, 8 pins over the 320 ps limit at SS in both modes, none at TT or FF; worst `u_rsp_xbar/_11294_/A1` at 374.7 ps, which is 18.7 ps worse than the worst stated before (356.0 ps). Seven are on one net, the QN of the SDFHx1 `u_rsp_xbar/in_flit[84]` with six loads over 23.6 fF, which the ECO's route of every net made longer than the base's extraction had it. The mend is a slew repair on the wires that the ECO leaves (`flow/common/eco_slew.tcl`, `make top-eco-slew-trial`): it reads the ECO's extraction, which gives sign-off's figures, and sizes up the drivers of the nets over 300 ps. Its routing has not yet completed on the top (run record tb20), so it stands outside the chain to GDS, and the layout is tb19's.
+- **Clock insertion and skew at SS**, own check on tb19: 511.8 to 626.4 ps and 114.6 ps against 595 ps and 100 ps (FF is within both). The tree balanced the top to a slice insertion of 214 ps measured with a sharp edge at the slice pin, where each column inverter drives two slice pins and the slices' registers arrive later. Meeting both needs a new tree with a sharper edge at each slice pin and the top balanced to the slices' real arrival. The latest sinks are in slices 2 and 3, whose clock pins arrive 18 to 23 ps after those of the east slices, since the west half's trunk nets carry about 35% more capacitance for the same length (run record tb20); that insertion is 2.2 ps over the 624.2 ps stated before, and its skew 0.8 ps over 113.8 ps.
 - **Flat timing**, own check on tb19: setup -4.8 ps at SS, the same paths as sign-off's.
-- **`make signoff`** has not run through in one go. Its parts took about 5 hours in a row on this machine for this step: top placement 18 min, tree, global and detailed route 1 h 54 min, base report and port ECO 10 min, routed ECO with report and GDS 1 h 45 min, the top's whole run 1 h 12 min (70 min of it DRC), and the slice's whole run beside the top's placement.
+- **`make signoff`** has not run through in one go.
 - **Earlier layouts:** tb17's routed ECO (repeaters halfway in the wire's path order, setup by Vt swaps and upsizing) is `flow/common/eco_route.tcl` and `flow/top_backend.mk` at commit 40b26da, and tb18's (no useful skew, setup repair over every violating endpoint, slew margin 10%) is the same files at commit 3ffaa96; no later layout uses them.
 - **Mutant survivors:** slice 4, 6 and 96, judged equivalent by reading the RTL and by hashing every slice output in every cycle of every bench run (no formal proof); top 3, 23, 99 and 100, which change nothing at the pins.
-- **Known weaknesses:** the 10-entry tracker holds the lookup rate only while far fills take under about 250 ns (the design plan, section Fill tracker); one not-found install at a time per slice caps pages new to HBM at about 0.5% of a slice's lookups; the south margin is crowded with the links' port registers; chain 0's step from slice 0 into the `apb_clk` flip-flops has no lockup latch, so in shift `apb_clk` may lag `core_clk` by at most 420 ps; the slice's tree spreads 63 ps against the plan's 50 ps; the top's SDC derates the slice model early by 0.82, a figure taken from the flat check before its SPEF join, which has not been measured again; the own check of the netlist compares Yosys' generic synthesis of each unit, not the flow's mapped netlist; the routed ECO's split, run a second time on its own result, splits again nets whose loads are already its group buffers (the second pass on tb19), so the ECO runs once; the useful skew names its registers by hand, from one layout's slacks (`flow/dct_top/useful_skew.txt`).
+- **Known weaknesses:** the 10-entry tracker holds the lookup rate only while far fills take under about 250 ns (the design plan, section Fill tracker); one not-found install at a time per slice caps pages new to HBM at about 0.5% of a slice's lookups; the south margin is crowded with the links' port registers; chain 0's step from slice 0 into the `apb_clk` flip-flops has no lockup latch, so in shift `apb_clk` may lag `core_clk` by at most 420 ps; the slice's tree spreads 63 ps against the plan's 50 ps; the top's SDC derates the slice model early by 0.82, a figure taken from the flat check before its SPEF join, which has not been measured again; the own check of the netlist compares Yosys' generic synthesis of each unit, not the flow's mapped netlist; the routed ECO's split, run a second time on its own result, splits again nets whose loads are already its group buffers, so the ECO runs once; the useful skew names its registers by hand, from one layout's slacks (`flow/dct_top/useful_skew.txt`).
 
 ## Targets and results
 
@@ -82,7 +82,7 @@ It runs `signoff run --only lock,design,bench,mutants,coverage` on the top and `
 
 The parts run side by side as far as their inputs allow. The function checks start at once, the top's flow starts from the abstract of the slice's global placement (where the slice's chains are stitched, which the top's chains continue), and each level's checks start on its own placement. `CI_CORES` (by default every core that make may use) shares the machine out. A quarter of it goes to the flow's threads and the rest to the function checks, and the top's early run, which ends the longest chain, takes all of it. Each part's log is kept in `build/ci/`, and the log of a part that fails is printed in full. CI skips the flow's metrics reports, which leaves every database bit for bit as the full flow writes it. On a shared machine, `taskset -c 0-3 make ci` keeps it to four cores, since `CI_CORES` follows the cores that make may use. A clean-clone run of `.ci/run` with an empty `HOME` on 5 of this machine's 15 cores, beside the top's back end on the others, passed in 17.0 minutes at 6d9a6d4 (15.6 at fbfe876).
 
-Other targets: `make bench` (every bench run under Verilator), `make model` (the Murphi protocol models, which need the Debian package `rumur`), `make slice-place` and `make top-place` (each level through detailed placement), `make slice-final` and `make top-final` (each level's back end to GDS, the slice through its ECO), `make slice-views` and `make top-views` (the hand-off views), `make own-checks` and `make own-checks-cases` (the project's own checks on the final files, and their broken cases), `make slice-abstract` (the final slice LEF from the slice floorplan), `make handoff` (the hand-off views and their manifest), and `make signoff`, which rebuilds every level to GDS, runs `signoff` on the slice and then the top, and then the own checks. It has not yet run through in one go; its parts took about 5 hours in a row on this machine for the last layout step (see Open).
+Other targets: `make bench` (every bench run under Verilator), `make model` (the Murphi protocol models, which need the Debian package `rumur`), `make slice-place` and `make top-place` (each level through detailed placement), `make slice-final` and `make top-final` (each level's back end to GDS, the slice through its ECO), `make slice-views` and `make top-views` (the hand-off views), `make own-checks` and `make own-checks-cases` (the project's own checks on the final files, and their broken cases), `make slice-abstract` (the final slice LEF from the slice floorplan), `make handoff` (the hand-off views and their manifest), and `make signoff`, which rebuilds every level to GDS, runs `signoff` on the slice and then the top, and then the own checks. It has not yet run through in one go (see Open).
 
 Tools: the project needs the installed `signoff` command, which is its sign-off (only `SIGNOFF PASS` from it is signed off), OpenROAD-flow-scripts with OpenROAD and Yosys (with `read_slang`), Verilator, and the ASAP7 kit as ORFS installs it. The flow makes a run-time copy of the kit without any SLVT library, LEF, GDS or cell under `build/`, and uses only that copy. `build/` may be a link to a folder elsewhere.
 
