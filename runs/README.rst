@@ -56,7 +56,7 @@ tb17    dct_top    routed ECO, sign-off     -150.8     -15,020      -61   0     
 t13     dct_top    detailed placement       +16.4      0            n/a   n/a       n/a    n/a
 tb18    dct_top    routed ECO, sign-off     -14.6      -55.7        -51   0         0      n/a
 tb19    dct_top    routed ECO, sign-off     -4.8       -6.5         -51   0         0      n/a
-tb20    dct_top    slew trial on tb19       -4.8       n/a          n/a   n/a       n/a    n/a
+tb20    dct_top    slew trial, sign-off     -5.1       -8.0         n/a   n/a       4      n/a
 ======  =========  =======================  =========  ===========  ====  ========  =====  =============
 
 Hold is the worst of both corners before any hold repair. WNS and TNS are at
@@ -69,7 +69,7 @@ routed base before its ECO, with the final slice views (its global route read -2
 before any routed ECO (its global route read -17.0 ps, TNS -25.0 ps); t11 is t10's flow rebuilt on a new
 machine, tb13's is its tree step's, after which it was ended, and tb14's is sign-off's whole run on its routed
 ECO (its base read -34.0 ps, TNS -430.9 ps, its global route +4.1 ps, TNS 0); tb15 and tb16 are further ECOs of tb14's
-base, with sign-off's whole run on tb15 and its timing group on tb16; t12 and tb17 are the whole block rebuilt from the committed files on a new machine, and tb17's figure is sign-off's whole run on its routed ECO (its global route read -90.3 ps, TNS -442.2 ps); t13 and tb18 are the top again from t11's netlist, once the simulation checks had left it, and tb18's figure is sign-off's whole run on its routed ECO (its global route read +4.1 ps, TNS 0, and its base -34.0 ps, as tb14's). tb19 is the routed ECO of t13's base again, with useful skew and the setup repair on the worst endpoint, and its figure is sign-off's whole run on it. tb20 is a trial of the slew repair on tb19's routed ECO, outside the chain to GDS, and its figure is the step's own timer on tb19's extraction before its route. DRC is the
+base, with sign-off's whole run on tb15 and its timing group on tb16; t12 and tb17 are the whole block rebuilt from the committed files on a new machine, and tb17's figure is sign-off's whole run on its routed ECO (its global route read -90.3 ps, TNS -442.2 ps); t13 and tb18 are the top again from t11's netlist, once the simulation checks had left it, and tb18's figure is sign-off's whole run on its routed ECO (its global route read +4.1 ps, TNS 0, and its base -34.0 ps, as tb14's). tb19 is the routed ECO of t13's base again, with useful skew and the setup repair on the worst endpoint, and its figure is sign-off's whole run on it. tb20 is a trial of the slew repair on tb19's routed ECO, outside the chain to GDS, and its figure is sign-off's slack group on its result. DRC is the
 detailed router's count at its end. Each run has its record, named
 after it (``r04_slice_landed_rtl.rst`` for r04); tb15 and tb16 share
 ``tb15_top_eco_repeaters_and_flat_stitch.rst``, t12 and tb17

@@ -60,10 +60,40 @@ Routing
 - Third try: the input's extraction is read from the ECO's final report
   rather than made in the step; that was the only change from the second
   try. 237 violations at 10% of the first pass, 3,589 at its end, 23 after
-  the second pass and 20 after the third, on 8 threads (about 15 minutes a
-  pass at first, 3 minutes later). The route was still running when this
-  record was written, so its end, the extraction of its result and the slews
-  on it are not in this record, and sign-off has not run on it.
+  the second pass, and 4 from the fifth pass on; the router ended after its
+  iterations with those 4, in 63 min on 8 threads. All 4 are Metal Spacing
+  markers on M2 beside the trunk's inverters, between a clock trunk net,
+  which keeps its wires and its double-spacing rule, and VDD or a net routed
+  again (``clk_column0_0_net``, ``clk_column1_0_net``, ``clk_trunk_4_net``,
+  ``clk_column1_top_net``). No DRC deck was run on the result.
+
+Result of the trial
+-------------------
+
+- The step's extraction of its result: one pin over 300 ps,
+  ``u_cmd_merge/_22571_/A`` at 321.1 ps, on a net routed again as a
+  neighbour of a resized cell; the step failed on it, as it must on a pin
+  over 320 ps, after writing its database. Setup -5.1 ps, TNS -11.2 ps, on
+  the step's timer.
+- Sign-off's electrical and slack groups (``signoff run --only
+  electrical,slack -j 8``, on an uncommitted copy of the top's sign-off file
+  that named the trial's database): slew fails at SS in both modes with that
+  one pin (321.1 ps), and every other item of the group passes, slew at TT
+  and FF among them; setup -5.1 ps at SS on 4 of 29,809 endpoints (TNS
+  -8.0 ps), from ``gen_link[3].u_link_in/input_slice[0]`` into
+  ``gen_link[3].u_link_in/write_select[5]`` as on tb19; hold +3.8 ps at FF,
+  +14.8 ps at TT and +17.2 ps at SS. The rest of sign-off was not run.
+- Against the figures stated before: worst slew pin at SS 321.1 ps against
+  356.0 ps, one pin against 9, none at TT or FF; setup -5.1 ps against
+  -10.9 ps; hold met at every corner.
+- The own clock check (``make own-clock-insertion-skew`` with the trial's
+  database written out as a netlist and the step's extraction): at SS
+  511.5 to 626.6 ps, skew 115.1 ps, in both modes, against tb19's 511.8 to
+  626.4 ps and 114.6 ps and the 624.2 ps and 113.8 ps stated before; at FF
+  363.6 to 457.5 ps, skew 93.8 ps, within both limits. The latest sinks are
+  still slice 3's.
+- The step makes one round: a pin that its own route takes over the target,
+  as on ``u_cmd_merge/_22571_/A``, is listed and not repaired.
 
 The code committed differs from the third try's in two loops rewritten
 without a change of behaviour (the lock before legalization and the test for

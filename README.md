@@ -34,7 +34,7 @@ Closed:
 
 Open (each is in `signoff/pending`):
 - **Top setup**, -4.8 ps at SS on 3 endpoints (TNS -6.5 ps) after tb19's ECO. All three paths start at link 3's `input_slice[0]`, whose clock comes 120 ps after that of the capturing registers, and run through the request crossbar into link 3's, link 0's and link 1's input units. The cause is placement, each link's logic split between the south margin and the middle channel, which an ECO does not change.
-- **Top slew**, 8 pins over the 320 ps limit at SS in both modes, none at TT or FF; worst `u_rsp_xbar/_11294_/A1` at 374.7 ps, which is 18.7 ps worse than the worst stated before (356.0 ps). Seven are on one net, the QN of the SDFHx1 `u_rsp_xbar/in_flit[84]` with six loads over 23.6 fF, which the ECO's route of every net made longer than the base's extraction had it. The mend is a slew repair on the wires that the ECO leaves (`flow/common/eco_slew.tcl`, `make top-eco-slew-trial`): it reads the ECO's extraction, which gives sign-off's figures, and sizes up the drivers of the nets over 300 ps. Its routing has not yet completed on the top (run record tb20), so it stands outside the chain to GDS, and the layout is tb19's.
+- **Top slew**, 8 pins over the 320 ps limit at SS in both modes, none at TT or FF; worst `u_rsp_xbar/_11294_/A1` at 374.7 ps, which is 18.7 ps worse than the worst stated before (356.0 ps). Seven are on one net, the QN of the SDFHx1 `u_rsp_xbar/in_flit[84]` with six loads over 23.6 fF, which the ECO's route of every net made longer than the base's extraction had it. The mend is a slew repair on the wires that the ECO leaves (`flow/common/eco_slew.tcl`, `make top-eco-slew-trial`): it reads the ECO's extraction, which gives sign-off's figures, and sizes up the drivers of the nets over 300 ps. Its trial on tb19 (run record tb20) left one pin over at SS, `u_cmd_merge/_22571_/A` at 321.1 ps, none at TT or FF, with setup -5.1 ps and hold +3.8 ps (sign-off's electrical and slack groups only), but its router ended with 4 spacing markers beside the clock trunk and the clock at SS came out at 626.6 ps and 115.1 ps. So it stands outside the chain to GDS, and the layout is tb19's.
 - **Clock insertion and skew at SS**, own check on tb19: 511.8 to 626.4 ps and 114.6 ps against 595 ps and 100 ps (FF is within both). The tree balanced the top to a slice insertion of 214 ps measured with a sharp edge at the slice pin, where each column inverter drives two slice pins and the slices' registers arrive later. Meeting both needs a new tree with a sharper edge at each slice pin and the top balanced to the slices' real arrival. The latest sinks are in slices 2 and 3, whose clock pins arrive 18 to 23 ps after those of the east slices, since the west half's trunk nets carry about 35% more capacitance for the same length (run record tb20); that insertion is 2.2 ps over the 624.2 ps stated before, and its skew 0.8 ps over 113.8 ps.
 - **Flat timing**, own check on tb19: setup -4.8 ps at SS, the same paths as sign-off's.
 - **`make signoff`** has not run through in one go.
